@@ -1,0 +1,46 @@
+# Scan-offload card build
+#
+# Each unit adds its own rules in mk/*.mk and appends its targets to the lists
+# below. build/ may be a link to a cache folder.
+
+BUILD      ?= build
+PYTHON     ?= python3
+VERILATOR  ?= verilator
+IVERILOG   ?= iverilog
+YOSYS      ?= yosys
+NEXTPNR    ?= nextpnr-ecp5
+ECPPACK    ?= ecppack
+RUMUR      ?= rumur
+
+DEVICE_FLAGS = --85k --package CABGA381 --speed 8
+
+LIB_SRC   = $(wildcard rtl/lib/*.v)
+PRIM_SIM  = $(wildcard sim/prims/*.v)
+
+LINT_TARGETS   :=
+TEST_TARGETS   :=
+FULL_TARGETS   :=
+MODEL_TARGETS  :=
+OOC_TARGETS    :=
+
+.PHONY: all lint test ci model full ooc docs clean
+
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+docs:
+	$(PYTHON) tools/check_rst.py $(wildcard doc/*.rst)
+
+lint: $(LINT_TARGETS)
+
+test: docs lint $(TEST_TARGETS)
+
+model: $(MODEL_TARGETS)
+
+ooc: $(OOC_TARGETS)
+
+full: $(FULL_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/*

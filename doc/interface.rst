@@ -1,0 +1,453 @@
+Scan-offload card interface
+===========================
+
+The card takes newline-delimited JSON from four storage ports, filters each
+record against the loaded query and returns the accepted records, each with a
+tag, on one output link. The host loads queries and reads status over SPI.
+This document gives everything that can be seen at the pins and registers. The
+design behind it is in the design specification.
+
+Pins
+----
+
+====================  =====  ===========  =================================================
+Signal                Pairs  Direction    Use
+====================  =====  ===========  =================================================
+``rx_clk_p[3:0]``     4      in           forwarded 250 MHz clock of each storage port
+``rx_lane_p[15:0]``   16     in           four data lanes per port, lane ``4*port+k``
+``rx_credit_p[3:0]``  4      out          credit stream to each storage port
+``tx_clk_p``          1      out          forwarded 250 MHz clock of the output link
+``tx_lane_p[7:0]``    8      out          output link data lanes
+``tx_credit_p``       1      in           credit stream from the host
+``spi_sck``           --     in           SPI clock, mode 0, 5 MHz at most
+``spi_cs_n``          --     in           SPI select, active low
+``spi_mosi``          --     in           SPI data in
+``spi_miso``          --     out          SPI data out, driven only while ``spi_cs_n`` is low
+``osc_25m``           --     in           25 MHz board oscillator
+``status_led[3:0]``   --     out          port 0 to 3 aligned
+====================  =====  ===========  =================================================
+
+Differential pairs are LVDS at 2.5 V. The pin and bank plan gives the package
+pins.
+
+Lane coding
+-----------
+
+Every lane of both links runs at 500 Mb/s with 8b/10b coding, so one symbol
+takes 20 ns. The forwarded clock runs at 250 MHz and data changes on both of
+its edges. The bits of a symbol go out in the usual order, ``a`` first.
+
+Symbols are sent in slots. A slot is one symbol on every lane of the link at
+the same time. In a data slot, lane ``k`` carries byte ``k`` of a word, so a
+storage port moves 4-byte words and the output link 8-byte words. Multi-byte
+fields are little-endian. A control slot carries the same K symbol on every
+lane.
+
+=========  ======  ===================================================
+Symbol     Name    Meaning
+=========  ======  ===================================================
+K28.5      /I/     idle, comma for symbol alignment
+K28.3      /A/     lane alignment, sent on all lanes in the same slot
+K27.7      /S/     start of frame
+K29.7      /T/     end of frame
+=========  ======  ===================================================
+
+Between frames a sender puts one or more idle slots. It must send /A/ in place
+of /I/ in at least one idle slot of every 16 idle slots, and in the first idle
+slot after each frame whose sequence of idle slots since the last /A/ has
+reached 16. After a reset or a clock restart it sends at least 64 idle slots,
+including at least four /A/ slots, before the first frame. A frame may follow
+the last idle slot at once.
+
+The receiver finds symbol boundaries on the comma in /I/ and /A/, one lane at a
+time, and lines up the lanes on /A/. Lane skew of up to three slots (60 ns) is
+absorbed. A lane that shows a code or disparity error, or /A/ on some lanes and
+not others, costs the port its alignment.
+
+Storage port frames
+-------------------
+
+A frame on a storage port is a sequence of slots::
+
+   /S/  H0 H1 H2 H3  P0 ... Pn-1  CRC  /T/
+
+The header is four words.
+
+====  ======  ==============================================================
+Word  Bits    Field
+====  ======  ==============================================================
+H0    9:0     ``length``, payload bytes, 0 to 512
+H0    11:10   ``type``: 0 data, 1 sync; 2 and 3 are errors
+H0    12      ``first_valid``, a record starts in this frame
+H0    21:13   ``first_offset``, payload offset of the first record start
+H0    31:22   reserved, sent as 0
+H1    31:0    ``record_count``, records started before the first payload byte
+H2    31:0    ``byte_count``, payload bytes sent before this frame
+H3    31:0    ``credit_count``, credits used before this frame
+====  ======  ==============================================================
+
+A record starts at the first byte of the stream and at the byte after each
+newline. The payload follows in ``ceil(length/4)`` words and the bytes after
+``length`` in the last word are sent as 0. The CRC word holds the CRC-32 of
+IEEE 802.3 (reflected, initial value and final XOR ``0xFFFFFFFF``, the value of
+``zlib.crc32``) over the header and payload words, padding included, with its
+low byte on lane 0.
+
+A data frame has a length of 1 to 512 and uses ``ceil(length/256)`` credits.
+A sync frame has length 0, uses no credit and stores nothing. Its counts are the
+sender's counts for the next data frame. A sender that has data but not enough
+credit sends a sync frame at least every 10 us, and it sends one before its
+first data frame after training. The card uses sync frames to find gaps and to
+correct its credit account.
+
+The card checks every frame. A frame with a bad CRC, a reserved type, a length
+over 512, a data slot or /T/ in the wrong place, or a lane error is discarded.
+Of a frame that passes, the card compares ``byte_count``, ``credit_count`` and
+``record_count`` with the values it expects from the last good frame. Any
+difference means frames were lost, and the card then does what it does for a
+discarded frame: the records that began or continued in the missing data are
+reported lost (see loss notices), and the credit account is taken from the new
+header.
+
+Credit streams
+--------------
+
+Each storage port has a credit pair from the card, and the output link has one
+from the host. A credit stream is a UART-like serial line at 15.625 Mb/s (64 ns
+a bit), high when idle. A character is a start bit (0), eight data bits, least
+significant first, and a stop bit (1). A message is six characters:
+
+====  ============================================================
+Byte  Value
+====  ============================================================
+0     ``0xA5``
+1-4   ``credit_limit``, 32 bits, little-endian
+5     CRC-8 of bytes 1 to 4, polynomial ``0x07``, initial value 0
+====  ============================================================
+
+``credit_limit`` is cumulative. On a storage port it counts credits of 256
+bytes, and a sender may start a data frame while its ``credit_count`` plus the
+frame's credits is at most ``credit_limit`` (modulo 2**32). On the output link
+it counts payload bytes, and the card may start a data frame while its
+``byte_count`` plus the frame's length is at most ``credit_limit``. A message
+with a bad CRC-8 or a wrong first byte is ignored. Because every message
+carries the whole count, a lost or repeated message is corrected by the next.
+
+The card sends credit messages back to back with two idle bits between them, so
+a new limit reaches the sender within two messages (7.7 us). The card's window
+on each storage port is 16 credits (the 4 KB receive FIFO). After a core reset
+the card sends no message on a storage port until it has seen a good frame
+header there, so the sender keeps the limit it had. After a reset of the port
+alone the card goes on sending its last limit, which is still safe, and
+corrects it from the next good header.
+
+The host is expected to send a message at least every 10 us. After a reset of
+the transmit side the card starts no data frame until a message has arrived.
+
+Output link frames
+------------------
+
+A frame on the output link is::
+
+   /S/  H  P0 ... Pn-1  CRC  /T/
+
+==========  ======  ==========================================================
+Word        Bytes   Field
+==========  ======  ==========================================================
+H           0-1     ``length``, payload bytes, 0 to 8200
+H           2       ``type``: 1 data, 2 sync
+H           3       ``frame_number``, counts data frames modulo 256
+H           4-7     ``byte_count``, payload bytes sent before this frame
+CRC         0-3     CRC-32 as on the storage ports, over H and the payload words
+CRC         4-7     0
+==========  ======  ==========================================================
+
+The payload is ``ceil(length/8)`` words, padded with zero bytes. A sync frame
+has length 0 and is sent when the card has had no credit for 10 us. A frame that
+is sent again after a transmit reset carries the same ``frame_number`` and
+``byte_count`` as before.
+
+The payload of a data frame is a sequence of entries packed byte by byte with
+no gaps. An entry is an 8-byte tag and then ``tag.length`` bytes. A frame ends
+on an entry boundary and holds at least one entry. The card closes a frame when
+the next entry would take it past 8200 bytes, when it holds 4096 bytes or
+more, or when no entry has come for 2 us.
+
+Record tag
+^^^^^^^^^^
+
+======  ==============================================================
+Bits    Field
+======  ==============================================================
+31:0    ``sequence``, the storage port's record number
+45:32   ``length``, bytes that follow the tag, 0 to 8192
+47:46   ``port``
+51:48   ``query_id``, the query the verdict was made under
+52      ``host_evaluate``, the card could not decide the record
+53      ``oversize``, a fragment of a record longer than 8192 bytes
+54      ``last``, the last fragment of an oversize record
+55      ``loss``, a loss notice
+56      ``malformed``, set together with ``host_evaluate``
+63:57   reserved, 0
+======  ==============================================================
+
+An accepted record has all flags clear. Its bytes are the record as received,
+without the newline.
+
+A record that is longer than 8192 bytes is sent in fragments of 4096 bytes, the
+last one shorter, each with ``oversize`` set and the last one with ``last``.
+The card does not evaluate it. Its ``query_id`` is the one in force when its
+first byte was read.
+
+A loss notice has ``loss`` set, ``sequence`` equal to the first lost record,
+and ``length`` 4. Its four bytes are the last lost sequence number. Every
+record from the first to the last, inclusive, is lost, and this includes a
+record whose head was delivered as oversize fragments before the loss. Such a
+record then ends with a fragment that has ``last`` set and ``length`` 0, ahead
+of the notice.
+
+Losses
+^^^^^^
+
+A gap is a discarded frame, a header whose ``byte_count`` is not the one
+expected, or the port going down. At a gap the card closes the record in flight,
+if any, with a notice that names that record alone. It then drops bytes until
+the next good header. If that header's ``record_count`` is ``R`` and the next
+record the card expected to start was ``N``, records ``N`` to ``R - 1`` started
+in the gap and a second notice names them, if ``R > N``. Bytes before
+``first_offset`` in that frame belong to record ``R - 1`` and are dropped.
+
+For example, records 100 to 104 are in flight and frame 8, which holds the end
+of record 100, records 101 and 102 and the start of 103, fails its CRC. Frame 9
+has ``record_count`` 104 and starts inside record 103. The card returns the
+notice 100 to 100 as soon as it reaches the discarded frame, and the notice 101
+to 103 at frame 9, and record 104 goes on as usual.
+
+Ordering
+^^^^^^^^
+
+On each port, entries leave in the order of their sequence numbers, and a loss
+notice takes the place of the records it names. Entries of different ports
+interleave in an order that is free. The fragments of an oversize record can be
+interleaved with entries of other ports, but never with entries of their own
+port.
+
+Record semantics
+----------------
+
+A record is the bytes between two newlines. The card returns a record when the
+query's predicate is true for it, returns it with ``host_evaluate`` when the
+card cannot decide, and drops it when the predicate is false. A record that is
+empty or holds only spaces, tabs and carriage returns is dropped and counted,
+but it still takes a sequence number.
+
+Paths and values
+^^^^^^^^^^^^^^^^
+
+A path is a list of one to eight object keys from the record's top-level
+object. Arrays are never entered. Keys are compared after the two-character
+escapes (``\" \\ \/ \b \f \n \r \t``) are decoded. A path takes the first value
+found at its place in the record, and a path that is not found has no value.
+
+A key that holds a ``\u`` escape cannot be compared. Every path that is still
+matching at the key's parent and passes through the key's level, and has no
+value yet, takes the value *unknown*. The key's own value is then read as
+if no path matched it.
+
+Comparators
+^^^^^^^^^^^
+
+Each comparator slot tests one path and gives true, false or unknown.
+
+====  ==============  ========================================================
+Op    Name            True when the path's value
+====  ==============  ========================================================
+0     ``off``         never (the slot gives false)
+1     ``int_eq``      is an integer equal to ``low``
+2     ``int_range``   is an integer with ``low <= value <= high``
+3     ``str_eq``      is a string equal to the constant
+4     ``str_prefix``  is a string that begins with the constant
+5     ``is_true``     is ``true``
+6     ``is_false``    is ``false``
+7     ``is_null``     is ``null``
+8     ``exists``      exists, of any type
+====  ==============  ========================================================
+
+Integers are signed 64-bit. String constants are 0 to 32 bytes. A slot gives
+unknown in these cases, and false in every other case where it is not true:
+
+- the path's value is unknown (the ``\u`` key rule above);
+- an integer test meets a number with a fraction or exponent, or one outside the
+  signed 64-bit range;
+- ``str_eq`` meets a string with a ``\u`` escape anywhere;
+- ``str_prefix`` meets a string with a ``\u`` escape that starts before decoded
+  position ``const_length``.
+
+A number is the JSON token ``-?[0-9]+(\.[0-9]+)?([eE][+-]?[0-9]+)?`` after the
+colon. The card reads the token loosely: a leading ``+`` or leading zeros do
+not make a record malformed.
+
+Predicate
+^^^^^^^^^
+
+The predicate is an OR of up to 16 products. Each product has a ``care`` mask
+and an ``invert`` mask over the comparator slots. A literal is a slot's outcome,
+inverted when its ``invert`` bit is set (unknown stays unknown). A product is
+false if any of its literals is false, otherwise unknown if any is unknown,
+otherwise true. A product whose ``care`` mask is 0 is false. The predicate is
+true if any product is true, otherwise unknown if any product is unknown,
+otherwise false.
+
+Malformed records
+^^^^^^^^^^^^^^^^^
+
+The card does not validate JSON. A record is malformed when its first
+non-blank byte is not ``{``, when the bracket count (``{`` and ``[`` add one,
+``}`` and ``]`` take one, outside strings) falls below zero or is not zero at
+the end of the record, when a string is still open at the end of the record, or
+when a non-blank byte follows the top-level object. The kind of a bracket is not
+checked. A malformed record is returned with ``host_evaluate`` and
+``malformed``. Other invalid JSON gives a verdict that this document does not
+fix.
+
+Query tables
+------------
+
+The host writes a query into the shadow tables and then writes ``COMMIT``. Each
+port switches at its next record boundary, at once if it is idle or down, so
+every record is evaluated wholly under one query. Until all eight engines have
+switched, ``STATUS.commit_pending`` is set and writes to the shadow tables are
+refused and counted in ``TABLE_REFUSED``. A commit while one is pending is
+refused the same way.
+
+The query compiler turns a query into the table image below. Keys are stored
+once per (level, key) pair, in a dictionary of 128 entries reached through a
+minimal perfect hash. For a key at level ``l`` (1 to 8) with decoded bytes
+``c[0..n-1]``::
+
+   h = seed XOR (l << 24)
+   for each byte c:  h = (h + (h << 5) + c) mod 2**32
+   f = h XOR (h >> 16)
+   bucket = f[5:0]
+   index  = f[14:8] XOR displacement[bucket]
+
+A key longer than 32 bytes has no entry. The entry at ``index`` is compared with
+the key's level, length and bytes, so no hash collision can make a match.
+
+Register map
+------------
+
+Registers are 32 bits wide and addressed by word. Reserved bits read 0.
+
+Control and status
+^^^^^^^^^^^^^^^^^^
+
+=======  ===================  ====  =============================================
+Address  Name                 Type  Contents
+=======  ===================  ====  =============================================
+0x0000   ``ID``               RO    ``0x4A53_4346``
+0x0001   ``VERSION``          RO    release number, ``0x0001_0000``
+0x0002   ``RESET``            RW    bit 0 core, bits 4:1 ports 0 to 3, bit 5
+                                    transmit; a bit held at 1 holds its domain
+                                    in reset
+0x0003   ``STATUS``           RO    bits 3:0 port aligned, bit 4 output credit
+                                    seen, bit 8 ``commit_pending``, bits 15:12
+                                    active query ID, bits 23:16 engines switched
+0x0004   ``COMMIT``           WO    bits 3:0 query ID of the shadow tables;
+                                    any write commits
+0x0005   ``TABLE_REFUSED``    RO    count of refused table writes and commits
+0x0006   ``SNAPSHOT``         WO    any write copies every counter at once
+0x0007   ``SLOTS``            RO    comparator slots per engine (16)
+=======  ===================  ====  =============================================
+
+Counters
+^^^^^^^^
+
+Counters are 32 bits and wrap. They count all the time, and reads return the
+values copied by the last write to ``SNAPSHOT``, so one snapshot is consistent
+across all counters. Port ``p`` has its block at ``0x0100 + 16*p``.
+
+======  =====================  ==============================================
+Offset  Name                   Counts
+======  =====================  ==============================================
+0       ``records``            records written to an engine, whole or in part
+1       ``accepted``           records returned with no flag
+2       ``host_evaluate``      records returned with ``host_evaluate``
+3       ``rejected``           records dropped, blank ones included
+4       ``oversize``           oversize records
+5       ``lost``               records named in loss notices
+6       ``frames``             good data frames
+7       ``frame_errors``       discarded frames and gaps found
+8       ``retrains``           times the port went down
+9       ``bytes``              payload bytes in good frames
+10      ``stall_cycles``       core cycles the dispatcher waited for space
+======  =====================  ==============================================
+
+The output link has its block at ``0x0140``: offset 0 ``frames``, 1 ``bytes``,
+2 ``credit_stall_cycles``, 3 ``resent_frames``.
+
+Shadow tables
+^^^^^^^^^^^^^
+
+Tables are write-only, and reads of them return 0. Writes land in the shadow
+bank of every engine.
+
+============  ===============================================================
+Address       Contents
+============  ===============================================================
+0x1000-103F   ``displacement[b]``, bits 6:0
+0x1040        ``seed``
+0x1080-108F   ``path_length[p]``, bits 3:0, 0 for an unused path
+0x1200-13FF   comparator slot ``s`` at ``0x1200 + 16*s``, see below
+0x1400-141F   product ``t`` at ``0x1400 + 2*t``: ``care`` then ``invert``,
+              one bit per slot
+0x2000-27FF   dictionary entry ``i`` at ``0x2000 + 16*i``, see below
+============  ===============================================================
+
+A comparator slot takes 16 words: word 0 has ``op`` in bits 3:0, the path in
+bits 7:4 and ``const_length`` in bits 13:8, words 1 and 2 are ``low`` (low word
+first), words 3 and 4 are ``high``, and words 8 to 15 are the string constant,
+byte 0 in bits 7:0 of word 8. A dictionary entry takes 16 words: word 0 has
+``valid`` in bit 15, ``level`` in bits 11:8 and ``length`` in bits 5:0, word 1
+has the mask of paths that use the entry in bits 15:0, and words 8 to 15 are
+the key bytes packed like a string constant.
+
+SPI
+---
+
+SPI runs in mode 0 (data sampled on the rising edge of ``spi_sck``) with the
+most significant bit first, at up to 5 MHz. ``spi_cs_n`` must be high for at
+least 400 ns between transfers. A transfer is a command byte, a 16-bit word
+address and then data.
+
+=========  ==============================================================
+Command    Transfer
+=========  ==============================================================
+``0x02``   write: four bytes per register, the address rising by one for
+           every further four bytes
+``0x03``   read: one turnaround byte, then four bytes per register, the
+           address rising by one for every further four bytes
+=========  ==============================================================
+
+A write takes effect when its fourth data byte is complete. A transfer that
+ends inside a register has no effect on that register.
+
+Events that meet
+----------------
+
+=====================================================  ===========================================
+Case                                                   Outcome
+=====================================================  ===========================================
+Shadow table write while a switch is pending           refused, ``TABLE_REFUSED`` counts it
+``COMMIT`` while a switch is pending                   refused, ``TABLE_REFUSED`` counts it
+``COMMIT`` while a port is retraining                  the port switches at once, as when idle
+Core reset while a switch is pending                   every engine takes the committed query
+                                                       when the reset ends, and the switch is
+                                                       complete
+Counter read while it counts                           the snapshot value is read
+Losses on two ports at once                            each port gets its own notice, in its own
+                                                       order; their order on the link is free
+Entries of several ports ready at once                 order on the link is free
+Port reset while a frame arrives                       the frame is lost and reported lost
+Transmit reset mid-frame                               the whole frame is sent again
+=====================================================  ===========================================
