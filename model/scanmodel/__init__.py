@@ -1,0 +1,1 @@
+"""Reference model of the scan-offload card."""

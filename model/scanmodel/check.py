@@ -1,0 +1,237 @@
+"""Compare a captured output link against a case's expected entries.
+
+Usage: python3 -m scanmodel.check <case directory> <capture file>
+       python3 -m scanmodel.check --golden <case directory> <capture file to write>
+"""
+import sys
+
+from .expect import VERDICT_FLAGS as FLAGS
+from .expect import LossItem, OversizeItem, RecordItem, golden_entries, read_expect
+from .output import capture_of, decode_capture, pack_frames
+
+
+def read_capture(path):
+    """One hex byte per line or per token, one per sampled clock edge."""
+    values = []
+    with open(path, encoding="ascii") as handle:
+        for number, line in enumerate(handle, start=1):
+            for token in line.split():
+                try:
+                    value = int(token, 16)
+                except ValueError:
+                    raise ValueError(f"{path}:{number}: {token!r} is not a hex byte") from None
+                if not 0 <= value <= 0xFF:
+                    raise ValueError(f"{path}:{number}: {token!r} is not a hex byte")
+                values.append(value)
+    return bytes(values)
+
+
+class PortChecker:
+    def __init__(self, port, items, entries, order, switches):
+        self.port = port
+        self.items = items
+        self.entries = entries
+        self.position = 0
+        self.order = order
+        self.switches = sorted(switches, key=lambda pair: pair[1])
+        self.query_index = 0
+        self.passed = 0
+        self.failures = []
+
+    def fail(self, text):
+        self.failures.append(f"port {self.port}: {text}")
+
+    def peek(self):
+        return self.entries[self.position] if self.position < len(self.entries) else None
+
+    def lowest_index(self, sequence):
+        index = self.query_index
+        for query_id, bound in self.switches:
+            if sequence >= bound and query_id in self.order:
+                index = max(index, self.order.index(query_id))
+        return index
+
+    def skip_stale(self, sequence):
+        """Entries that name a sequence number below the next expected one."""
+        while True:
+            entry = self.peek()
+            if entry is None or entry.sequence >= sequence:
+                return
+            self.fail(f"unexpected entry ({entry.describe()})")
+            self.position += 1
+
+    def take_query(self, entry, sequence):
+        lowest = self.lowest_index(sequence)
+        if entry.query_id not in self.order:
+            self.fail(f"seq {sequence} carries query ID {entry.query_id}, which was never committed")
+            return None
+        index = self.order.index(entry.query_id)
+        if index < lowest:
+            self.fail(f"seq {sequence} carries query ID {entry.query_id}, older than query "
+                      f"{self.order[lowest]} already in force")
+            return None
+        self.query_index = index
+        return entry.query_id
+
+    def record(self, item):
+        self.skip_stale(item.sequence)
+        entry = self.peek()
+        lowest = self.lowest_index(item.sequence)
+        allowed = self.order[lowest:]
+
+        if entry is None or entry.sequence != item.sequence or entry.flags & {"loss", "oversize"}:
+            dropping = [q for q in allowed if item.outcomes.get(q) in ("reject", "blank")]
+            if dropping:
+                self.query_index = self.order.index(dropping[0])
+                self.passed += 1
+            else:
+                verdicts = ", ".join(f"query {q} {item.outcomes.get(q)}" for q in allowed)
+                self.fail(f"seq {item.sequence} missing ({verdicts})")
+            return
+
+        self.position += 1
+        query_id = self.take_query(entry, item.sequence)
+        if query_id is None:
+            return
+        outcome = item.outcomes.get(query_id)
+        if outcome not in FLAGS:
+            self.fail(f"seq {item.sequence} returned, but query {query_id} gives {outcome}")
+            return
+        if entry.flags != FLAGS[outcome]:
+            self.fail(f"seq {item.sequence} flags {sorted(entry.flags)}, expected "
+                      f"{sorted(FLAGS[outcome])} for {outcome} under query {query_id}")
+            return
+        if entry.payload != item.data:
+            self.fail(f"seq {item.sequence} bytes differ ({len(entry.payload)} returned, "
+                      f"{len(item.data)} expected)")
+            return
+        self.passed += 1
+
+    def oversize(self, item):
+        self.skip_stale(item.sequence)
+        query_id = None
+        for number, (payload, last) in enumerate(item.fragments()):
+            entry = self.peek()
+            flags = frozenset({"oversize", "last"} if last else {"oversize"})
+            if entry is None or entry.sequence != item.sequence or "loss" in entry.flags:
+                self.fail(f"seq {item.sequence} oversize fragment {number} missing")
+                return
+            self.position += 1
+            if query_id is None:
+                query_id = self.take_query(entry, item.sequence)
+                if query_id is None:
+                    return
+            elif entry.query_id != query_id:
+                self.fail(f"seq {item.sequence} fragment {number} changes query ID")
+                return
+            if entry.flags != flags or entry.payload != payload:
+                self.fail(f"seq {item.sequence} oversize fragment {number} is "
+                          f"{entry.describe()}, expected length {len(payload)} "
+                          f"flags {sorted(flags)}")
+                return
+        self.passed += 1
+
+    def loss(self, item):
+        self.skip_stale(item.first)
+        entry = self.peek()
+        last = (item.last & 0xFFFFFFFF).to_bytes(4, "little")
+        if entry is None or entry.sequence != item.first:
+            self.fail(f"loss notice {item.first} to {item.last} missing")
+            return
+        self.position += 1
+        if entry.flags != frozenset({"loss"}) or entry.payload != last:
+            self.fail(f"loss notice {item.first} to {item.last} is {entry.describe()}")
+            return
+        self.passed += 1
+
+    def run(self):
+        for item in self.items:
+            if isinstance(item, RecordItem):
+                self.record(item)
+            elif isinstance(item, OversizeItem):
+                self.oversize(item)
+            elif isinstance(item, LossItem):
+                self.loss(item)
+        while self.peek() is not None:
+            self.fail(f"unexpected entry ({self.peek().describe()})")
+            self.position += 1
+
+
+def compare(expectation, report):
+    """Lines of mismatches and the pass and fail counts."""
+    lines = list(report.problems)
+    passed = 0
+    by_port = {}
+    for entry in report.entries:
+        by_port.setdefault(entry.port, []).append(entry)
+
+    for port in sorted(set(expectation.ports) | set(by_port)):
+        checker = PortChecker(port, expectation.ports.get(port, []), by_port.get(port, []),
+                              expectation.order, expectation.switches.get(port, []))
+        checker.run()
+        passed += checker.passed
+        lines.extend(checker.failures)
+    return lines, passed, len(lines)
+
+
+def golden_capture(expectation):
+    """Capture of a card that returns every expected entry, switching query at
+    each switch bound and taking the ports in turn."""
+    queues = []
+    for port, items in sorted(expectation.ports.items()):
+        bounds = sorted(expectation.switches.get(port, []), key=lambda pair: pair[1])
+
+        def choose(sequence, bounds=bounds):
+            query_id = expectation.order[0]
+            for switch_id, bound in bounds:
+                if sequence >= bound:
+                    query_id = switch_id
+            return query_id
+
+        queues.append(golden_entries(port, items, choose))
+
+    merged = []
+    while any(queues):
+        for queue in queues:
+            if queue:
+                merged.append(queue.pop(0))
+    return capture_of(pack_frames(merged))
+
+
+def write_capture(path, capture):
+    with open(path, "w", encoding="ascii") as handle:
+        handle.write("".join(f"{value:02x}\n" for value in capture))
+
+
+def main(argv):
+    if len(argv) == 3 and argv[0] == "--golden":
+        write_capture(argv[2], golden_capture(read_expect(f"{argv[1]}/expect.txt")))
+        return 0
+    if len(argv) != 2:
+        print("usage: python3 -m scanmodel.check [--golden] <case directory> <capture file>")
+        return 2
+    try:
+        expectation = read_expect(f"{argv[0]}/expect.txt")
+        capture = read_capture(argv[1])
+    except (OSError, ValueError) as error:
+        print(f"check: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    if not capture:
+        print("check: the capture is empty")
+        print("0 passed, 1 failed")
+        return 1
+
+    report = decode_capture(capture, expectation.allow_cut)
+    lines, passed, failed = compare(expectation, report)
+    for line in lines:
+        print(line)
+    if passed == 0 and failed == 0:
+        print("check: nothing was expected and nothing was captured")
+        failed = 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
