@@ -1,0 +1,35 @@
+# Register port: lint, smoke test and out-of-context timing
+
+REG_SRC   := $(sort $(wildcard rtl/reg/*.v))
+REG_BUILD := $(BUILD)/reg
+
+.PHONY: reg-lint reg-smoke reg-ooc
+
+reg-lint:
+	for module in $(basename $(notdir $(REG_SRC))); do \
+	    $(VERILATOR) --lint-only -Wall -y rtl/lib -y rtl/reg rtl/reg/$$module.v \
+	        --top-module $$module || exit 1; \
+	done
+
+reg-smoke:
+	mkdir -p $(REG_BUILD)
+	$(IVERILOG) -g2012 -Wall -Wno-timescale -o $(REG_BUILD)/reg_smoke.vvp -s reg_smoke_tb \
+	    tb/reg_smoke/reg_smoke_tb.v $(REG_SRC) $(LIB_SRC)
+	timeout 120 vvp -n $(REG_BUILD)/reg_smoke.vvp > $(REG_BUILD)/reg_smoke.log; \
+	    status=$$?; cat $(REG_BUILD)/reg_smoke.log; test $$status -eq 0
+	grep -q "^reg_smoke: PASS" $(REG_BUILD)/reg_smoke.log
+	! grep -q "FAIL" $(REG_BUILD)/reg_smoke.log
+
+reg-ooc:
+	mkdir -p $(REG_BUILD)/ooc
+	rm -f $(REG_BUILD)/ooc/reg_port.json $(REG_BUILD)/ooc/report.json
+	TMPDIR=/tmp $(YOSYS) -q -l $(REG_BUILD)/ooc/yosys.log \
+	    -p "read_verilog $(REG_SRC) $(LIB_SRC); synth_ecp5 -top reg_port -json $(REG_BUILD)/ooc/reg_port.json; tee -o $(REG_BUILD)/ooc/stat.txt stat"
+	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --placer static \
+	    --json $(REG_BUILD)/ooc/reg_port.json --sdc rtl/reg/reg_port_ooc.sdc \
+	    --report $(REG_BUILD)/ooc/report.json -l $(REG_BUILD)/ooc/nextpnr.log -q
+	$(PYTHON) flow/timing.py $(REG_BUILD)/ooc/report.json --log $(REG_BUILD)/ooc/nextpnr.log
+
+LINT_TARGETS += reg-lint
+TEST_TARGETS += reg-smoke
+OOC_TARGETS  += reg-ooc

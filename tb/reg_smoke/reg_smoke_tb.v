@@ -1,0 +1,578 @@
+// Designer's smoke test of reg_port over SPI
+`timescale 1ns / 1ps
+
+module reg_smoke_tb;
+
+    // SPI at 5 MHz
+    localparam real SCK_HALF = 100.0;
+
+    integer errors = 0;
+
+    task check(input condition, input [8*64-1:0] message);
+        begin
+            if (condition !== 1'b1) begin
+                errors = errors + 1;
+                $display("reg_smoke: FAIL at %0t: %0s", $realtime, message);
+            end
+        end
+    endtask
+
+    // clocks
+    reg clk_ctrl = 1'b0;
+    reg clk_core = 1'b0;
+    reg clk_tx   = 1'b0;
+
+    always #10.0   clk_ctrl = !clk_ctrl;
+    always #5.555  clk_core = !clk_core;
+    always #4.0    clk_tx   = !clk_tx;
+
+    // resets as the top combines them
+    reg  power_on = 1'b1;
+    wire soft_rst_core;
+    wire [3:0] soft_rst_port;
+    wire soft_rst_tx;
+    wire rst_ctrl;
+    wire rst_core;
+    wire rst_core_por;
+    wire rst_tx;
+
+    reset_sync ctrl_reset (.clk(clk_ctrl), .rst_in(power_on), .rst_out(rst_ctrl));
+    reset_sync core_por_reset (.clk(clk_core), .rst_in(power_on), .rst_out(rst_core_por));
+    reset_sync core_reset (.clk(clk_core), .rst_in(power_on || soft_rst_core), .rst_out(rst_core));
+    reset_sync tx_reset (.clk(clk_tx), .rst_in(power_on || soft_rst_core || soft_rst_tx),
+                         .rst_out(rst_tx));
+
+    // SPI pins
+    reg  spi_sck  = 1'b0;
+    reg  spi_cs_n = 1'b1;
+    reg  spi_mosi = 1'b0;
+    wire spi_miso;
+    wire spi_miso_enable;
+
+    // receive ports
+    reg  [3:0] rx_clock_on = 4'b0111;
+    reg  [3:0] rx_aligned  = 4'b0000;
+    reg  [3:0] rx_clk      = 4'b0000;
+    reg  [1:0] rx_divider [0:3];
+    reg  [3:0] rx_alive    = 4'b0000;
+    wire [3:0] down_req;
+    reg  [3:0] down_ack    = 4'b0000;
+    wire [3:0] retrain_rst_port;
+    wire [3:0] status_led;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : rx_clocks
+            initial rx_divider[g] = 2'd0;
+            always #4.0 if (rx_clock_on[g]) rx_clk[g] = !rx_clk[g];
+            always @(posedge rx_clk[g]) begin
+                rx_divider[g] <= rx_divider[g] + 2'd1;
+                if (rx_divider[g] == 2'd3)
+                    rx_alive[g] <= !rx_alive[g];
+            end
+        end
+    endgenerate
+
+    // rx_port stand-in: acknowledge down_req once seen in clk_core, and keep
+    // the acknowledge for ack_linger cycles after down_req falls
+    reg [3:0] down_req_meta = 4'b0000;
+    reg [3:0] down_req_core = 4'b0000;
+    integer   ack_linger = 0;
+    integer   linger_left [0:3];
+    realtime  req_rose [0:3];
+    realtime  ack_rose [0:3];
+    integer   q;
+
+    initial
+        for (q = 0; q < 4; q = q + 1) begin
+            linger_left[q] = 0;
+            req_rose[q] = 0.0;
+            ack_rose[q] = 0.0;
+        end
+
+    always @(posedge clk_core) begin
+        down_req_meta <= down_req;
+        down_req_core <= down_req_meta;
+        for (q = 0; q < 4; q = q + 1)
+            if (down_req_core[q]) begin
+                down_ack[q] <= 1'b1;
+                linger_left[q] = ack_linger;
+            end else if (linger_left[q] > 0) begin
+                linger_left[q] = linger_left[q] - 1;
+            end else begin
+                down_ack[q] <= 1'b0;
+            end
+    end
+
+    // A port reset must answer an acknowledge of the current down_req.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : down_order
+            always @(posedge down_req[g]) req_rose[g] = $realtime;
+            always @(posedge down_ack[g]) ack_rose[g] = $realtime;
+            always @(posedge retrain_rst_port[g])
+                check(ack_rose[g] > req_rose[g], "port reset before its acknowledge");
+        end
+    endgenerate
+
+    // engines: each flips some cycles after epoch_req, unless held
+    wire        tbl_we;
+    wire [15:0] tbl_addr;
+    wire [31:0] tbl_wdata;
+    wire        commit_bank;
+    wire [3:0]  commit_query_id;
+    wire        epoch_req;
+    reg  [7:0]  engine_bank = 8'h00;
+    reg  [7:0]  engine_hold = 8'h00;
+    integer     engine_wait [0:7];
+    integer     epochs = 0;
+    integer     e;
+
+    initial for (e = 0; e < 8; e = e + 1) engine_wait[e] = 0;
+
+    always @(posedge clk_core) begin
+        if (epoch_req)
+            epochs = epochs + 1;
+        for (e = 0; e < 8; e = e + 1) begin
+            if (rst_core) begin
+                engine_bank[e] <= commit_bank;
+                engine_wait[e] = 0;
+            end else if (epoch_req) begin
+                engine_wait[e] = 10 + 7 * e;
+            end else if (engine_wait[e] > 1) begin
+                engine_wait[e] = engine_wait[e] - 1;
+            end else if (engine_wait[e] == 1 && !engine_hold[e]) begin
+                engine_wait[e] = 0;
+                engine_bank[e] <= commit_bank;
+            end
+        end
+    end
+
+    // table bus log
+    reg [15:0] table_addr_log [0:63];
+    reg [31:0] table_data_log [0:63];
+    integer    table_writes = 0;
+
+    always @(posedge clk_core)
+        if (tbl_we) begin
+            table_addr_log[table_writes] = tbl_addr;
+            table_data_log[table_writes] = tbl_wdata;
+            table_writes = table_writes + 1;
+        end
+
+    // port and link events
+    reg [3:0]   ev_record = 0, ev_accepted = 0, ev_host_evaluate = 0, ev_rejected = 0;
+    reg [3:0]   ev_oversize = 0, ev_frame = 0, ev_frame_error = 0, ev_stall = 0, ev_lost = 0;
+    reg [127:0] ev_lost_count = 0;
+    reg [39:0]  ev_bytes = 0;
+    reg         ev_tx_frame = 0, ev_tx_stall = 0, ev_tx_resent = 0;
+    reg [13:0]  ev_tx_bytes = 0;
+    reg         tx_credit_seen = 1'b0;
+
+    reg_port dut (
+        .clk_ctrl         (clk_ctrl),
+        .rst_ctrl         (rst_ctrl),
+        .spi_sck          (spi_sck),
+        .spi_cs_n         (spi_cs_n),
+        .spi_mosi         (spi_mosi),
+        .spi_miso         (spi_miso),
+        .spi_miso_enable  (spi_miso_enable),
+        .soft_rst_core    (soft_rst_core),
+        .soft_rst_port    (soft_rst_port),
+        .soft_rst_tx      (soft_rst_tx),
+        .retrain_rst_port (retrain_rst_port),
+        .status_led       (status_led),
+        .rx_alive         (rx_alive),
+        .aligned          (rx_aligned),
+        .down_req         (down_req),
+        .down_ack         (down_ack),
+        .clk_core         (clk_core),
+        .rst_core         (rst_core),
+        .rst_core_por     (rst_core_por),
+        .tbl_we           (tbl_we),
+        .tbl_addr         (tbl_addr),
+        .tbl_wdata        (tbl_wdata),
+        .commit_bank      (commit_bank),
+        .commit_query_id  (commit_query_id),
+        .epoch_req        (epoch_req),
+        .engine_bank      (engine_bank),
+        .ev_record        (ev_record),
+        .ev_accepted      (ev_accepted),
+        .ev_host_evaluate (ev_host_evaluate),
+        .ev_rejected      (ev_rejected),
+        .ev_oversize      (ev_oversize),
+        .ev_frame         (ev_frame),
+        .ev_frame_error   (ev_frame_error),
+        .ev_stall         (ev_stall),
+        .ev_lost          (ev_lost),
+        .ev_lost_count    (ev_lost_count),
+        .ev_bytes         (ev_bytes),
+        .clk_tx           (clk_tx),
+        .rst_tx           (rst_tx),
+        .ev_tx_frame      (ev_tx_frame),
+        .ev_tx_bytes      (ev_tx_bytes),
+        .ev_tx_stall      (ev_tx_stall),
+        .ev_tx_resent     (ev_tx_resent),
+        .tx_credit_seen   (tx_credit_seen)
+    );
+
+    // MISO timing at 5 MHz: settled 100 ns before each rising edge, and
+    // never changing within 20 ns after one
+    realtime miso_changed = 0.0;
+    realtime sck_rose = -1000.0;
+
+    always @(spi_miso) begin
+        miso_changed = $realtime;
+        if (!spi_cs_n)
+            check($realtime - sck_rose >= 20.0, "MISO changed too soon after SCK rose");
+    end
+
+    always @(posedge spi_sck) begin
+        sck_rose = $realtime;
+        check($realtime - miso_changed >= 100.0, "MISO not settled 100 ns before SCK rose");
+    end
+
+    always @(spi_cs_n or spi_miso_enable)
+        #0.1 check(spi_miso_enable == !spi_cs_n, "MISO enable does not follow CS_N");
+
+    // Counter copies cross into clk_ctrl without synchronizers, so no counter
+    // read may overlap a snapshot handshake.
+    reg reading_counters = 1'b0;
+
+    always @(posedge spi_sck)
+        if (reading_counters)
+            check(!dut.core_snapshot_link.src_busy && !dut.tx_snapshot_link.src_busy,
+                  "counter read during a snapshot handshake");
+
+    // SPI master
+    reg [31:0] read_word;
+    reg [7:0]  discard;
+
+    task spi_bit(input value, output sampled);
+        begin
+            spi_mosi = value;
+            #(SCK_HALF);
+            spi_sck = 1'b1;
+            sampled = spi_miso;
+            #(SCK_HALF);
+            spi_sck = 1'b0;
+        end
+    endtask
+
+    task spi_byte(input [7:0] value, output [7:0] sampled);
+        integer i;
+        begin
+            for (i = 7; i >= 0; i = i - 1)
+                spi_bit(value[i], sampled[i]);
+        end
+    endtask
+
+    task spi_header(input [7:0] command, input [15:0] address);
+        reg [7:0] ignored;
+        begin
+            spi_cs_n = 1'b0;
+            spi_byte(command, ignored);
+            spi_byte(address[15:8], ignored);
+            spi_byte(address[7:0], ignored);
+        end
+    endtask
+
+    task spi_end;
+        begin
+            #(SCK_HALF);
+            spi_cs_n = 1'b1;
+            #400;
+        end
+    endtask
+
+    task spi_word_out(input [31:0] value);
+        reg [7:0] ignored;
+        integer i;
+        begin
+            for (i = 3; i >= 0; i = i - 1)
+                spi_byte(value[8*i +: 8], ignored);
+        end
+    endtask
+
+    task spi_word_in(output [31:0] value);
+        integer i;
+        begin
+            for (i = 3; i >= 0; i = i - 1)
+                spi_byte(8'h00, value[8*i +: 8]);
+        end
+    endtask
+
+    task reg_write(input [15:0] address, input [31:0] value);
+        begin
+            spi_header(8'h02, address);
+            spi_word_out(value);
+            spi_end;
+        end
+    endtask
+
+    task reg_read(input [15:0] address, output [31:0] value);
+        reg [7:0] ignored;
+        begin
+            reading_counters = address[15:8] == 8'h01;
+            spi_header(8'h03, address);
+            spi_byte(8'h00, ignored);
+            spi_word_in(value);
+            spi_end;
+            reading_counters = 1'b0;
+        end
+    endtask
+
+    task expect_read(input [15:0] address, input [31:0] expected, input [8*64-1:0] message);
+        begin
+            reg_read(address, read_word);
+            if (read_word !== expected)
+                $display("reg_smoke: read 0x%04h gave 0x%08h, expected 0x%08h",
+                         address, read_word, expected);
+            check(read_word === expected, message);
+        end
+    endtask
+
+    // event pulses in their own domains
+    task core_events(input integer port, input integer count, input [9:0] bytes,
+                     input [31:0] lost);
+        integer i;
+        begin
+            for (i = 0; i < count; i = i + 1) begin
+                @(posedge clk_core);
+                ev_record[port]            <= 1'b1;
+                ev_accepted[port]          <= 1'b1;
+                ev_frame[port]             <= 1'b1;
+                ev_bytes[10*port +: 10]    <= bytes;
+                ev_stall[port]             <= 1'b1;
+                ev_lost[port]              <= 1'b1;
+                ev_lost_count[32*port +: 32] <= lost;
+                @(posedge clk_core);
+                ev_record   <= 0;
+                ev_accepted <= 0;
+                ev_frame    <= 0;
+                ev_stall    <= 0;
+                ev_lost     <= 0;
+                ev_bytes    <= 40'hFF_FFFF_FFFF;
+                ev_lost_count <= {128{1'b1}};
+            end
+        end
+    endtask
+
+    task tx_events(input integer count, input [13:0] bytes);
+        integer i;
+        begin
+            for (i = 0; i < count; i = i + 1) begin
+                @(posedge clk_tx);
+                ev_tx_frame  <= 1'b1;
+                ev_tx_bytes  <= bytes;
+                ev_tx_resent <= 1'b1;
+                @(posedge clk_tx);
+                ev_tx_frame  <= 1'b0;
+                ev_tx_resent <= 1'b0;
+                ev_tx_bytes  <= 14'h3FFF;
+            end
+        end
+    endtask
+
+    // retrain observation
+    integer reset_cycles = 0;
+
+    always @(posedge clk_ctrl)
+        if (retrain_rst_port[2] === 1'b1)
+            reset_cycles = reset_cycles + 1;
+
+    reg [3:0] down_seen = 4'b0000;
+    realtime  clock_stopped = 0.0;
+    realtime  down_req_rose = 0.0;
+    realtime  reset_fell = 0.0;
+
+    always @(posedge down_req[2])
+        down_req_rose = $realtime;
+
+    always @(negedge retrain_rst_port[2])
+        reset_fell = $realtime;
+
+    always @(posedge clk_ctrl)
+        if (!rst_ctrl)
+            down_seen <= down_seen | down_req;
+
+    // test sequence
+    integer start_writes;
+    integer start_epochs;
+    reg     old_bank;
+
+    initial begin
+        $timeformat(-9, 1, " ns", 1);
+        #200;
+        power_on = 1'b0;
+        #2000;
+
+        // no unknown control output once the resets have ended
+        check(^{spi_miso, spi_miso_enable, soft_rst_core, soft_rst_port, soft_rst_tx,
+                retrain_rst_port, status_led, down_req, tbl_we, tbl_addr, tbl_wdata,
+                commit_bank, commit_query_id, epoch_req} !== 1'bx, "unknown output after reset");
+
+        // identity and a plain register write
+        expect_read(16'h0000, 32'h4A53_4346, "ID");
+        expect_read(16'h0001, 32'h0001_0000, "VERSION");
+        expect_read(16'h0007, 32'd16, "SLOTS");
+        reg_write(16'h0002, 32'h0000_0020);
+        check(soft_rst_tx && !soft_rst_core && soft_rst_port == 4'd0, "RESET bit 5 drives soft_rst_tx");
+        expect_read(16'h0002, 32'h0000_0020, "RESET reads back");
+        reg_write(16'h0002, 32'h0000_0000);
+        check(!soft_rst_tx, "RESET cleared");
+
+        // burst read with auto-increment
+        spi_header(8'h03, 16'h0000);
+        spi_byte(8'h00, discard);
+        spi_word_in(read_word);
+        check(read_word == 32'h4A53_4346, "burst word 0");
+        spi_word_in(read_word);
+        check(read_word == 32'h0001_0000, "burst word 1");
+        spi_word_in(read_word);
+        check(read_word == 32'h0000_0000, "burst word 2");
+        spi_end;
+
+        // table writes reach the table bus in order
+        start_writes = table_writes;
+        spi_header(8'h02, 16'h1000);
+        spi_word_out(32'h0000_0011);
+        spi_word_out(32'h0000_0022);
+        spi_word_out(32'hDEAD_BEEF);
+        spi_byte(8'h55, discard);
+        spi_end;
+        #1000;
+        check(table_writes == start_writes + 3, "three table writes, the partial word dropped");
+        check(table_addr_log[start_writes] == 16'h1000 && table_data_log[start_writes] == 32'h11,
+              "table write 0");
+        check(table_addr_log[start_writes + 1] == 16'h1001 && table_data_log[start_writes + 1] == 32'h22,
+              "table write 1");
+        check(table_addr_log[start_writes + 2] == 16'h1002 &&
+              table_data_log[start_writes + 2] == 32'hDEAD_BEEF, "table write 2");
+
+        // commit while engine 5 lags, then refused writes while pending
+        engine_hold = 8'h20;
+        old_bank = commit_bank;
+        start_epochs = epochs;
+        reg_write(16'h0004, 32'h0000_0005);
+        check(commit_bank == !old_bank && commit_query_id == 4'd5, "commit flips the bank");
+        check(epochs == start_epochs + 1, "one epoch request");
+        #2000;
+        expect_read(16'h0003, 32'h00DF_5100, "STATUS while engine 5 lags");
+        start_writes = table_writes;
+        reg_write(16'h1040, 32'h1234_5678);
+        reg_write(16'h0004, 32'h0000_0006);
+        #1000;
+        check(table_writes == start_writes, "no table write while pending");
+        check(commit_query_id == 4'd5 && epochs == start_epochs + 1, "second commit refused");
+        expect_read(16'h0005, 32'd2, "TABLE_REFUSED counts both");
+        engine_hold = 8'h00;
+        #2000;
+        expect_read(16'h0003, 32'h00FF_5000, "STATUS after the switch");
+        reg_write(16'h1040, 32'h1234_5678);
+        #1000;
+        check(table_writes == start_writes + 1 && table_addr_log[start_writes] == 16'h1040,
+              "table write accepted after the switch");
+
+        // a core reset completes a pending switch and refuses table writes
+        engine_hold = 8'hFF;
+        reg_write(16'h0004, 32'h0000_0007);
+        reg_write(16'h0002, 32'h0000_0001);
+        start_writes = table_writes;
+        reg_write(16'h1041, 32'h0000_0001);
+        check(table_writes == start_writes, "table write refused in core reset");
+        reg_write(16'h0002, 32'h0000_0000);
+        engine_hold = 8'h00;
+        #2000;
+        check(engine_bank == {8{commit_bank}} && commit_query_id == 4'd7,
+              "engines on the committed bank after core reset");
+        expect_read(16'h0003, 32'h00FF_7000, "STATUS after core reset");
+        expect_read(16'h0005, 32'd3, "TABLE_REFUSED after core reset");
+
+        // snapshot copies stay put until the next snapshot
+        core_events(1, 7, 10'd100, 32'd5);
+        tx_events(2, 14'd1000);
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0110, 32'd7, "port 1 records");
+        expect_read(16'h0111, 32'd7, "port 1 accepted");
+        expect_read(16'h0115, 32'd35, "port 1 lost");
+        expect_read(16'h0116, 32'd7, "port 1 frames");
+        expect_read(16'h0119, 32'd700, "port 1 bytes");
+        expect_read(16'h011A, 32'd7, "port 1 stall cycles");
+        expect_read(16'h0100, 32'd0, "port 0 records");
+        expect_read(16'h0140, 32'd2, "output frames");
+        expect_read(16'h0141, 32'd2000, "output bytes");
+        expect_read(16'h0143, 32'd2, "output resent frames");
+        core_events(1, 3, 10'd1, 32'd1);
+        tx_events(1, 14'd1);
+        expect_read(16'h0110, 32'd7, "port 1 records held");
+        expect_read(16'h0140, 32'd2, "output frames held");
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0110, 32'd10, "port 1 records after snapshot");
+        expect_read(16'h0119, 32'd703, "port 1 bytes after snapshot");
+        expect_read(16'h0141, 32'd2001, "output bytes after snapshot");
+
+        // link monitors: port 3 never had a clock, port 2 loses its clock
+        rx_aligned = 4'b0111;
+        #3000;
+        check(status_led == 4'b0111, "ports 0 to 2 aligned");
+        rx_clock_on[2] = 1'b0;
+        clock_stopped = $realtime;
+        #3000;
+        $display("reg_smoke: port 2 clock stopped, down_req after %0t, port reset released after %0t",
+                 down_req_rose - clock_stopped, reset_fell - clock_stopped);
+        check(down_seen == 4'b0100 && down_req == 4'b0000, "port 2 went down and down_req dropped");
+        check(reset_cycles == 16, "port 2 reset held for 16 cycles");
+        rx_aligned[2] = 1'b0;
+        #3000;
+        check(status_led == 4'b0011, "port 2 stays down without its clock");
+        rx_clock_on[2] = 1'b1;
+        #2000;
+        rx_aligned[2] = 1'b1;
+        #2000;
+        check(status_led == 4'b0111 && down_seen == 4'b0100, "port 2 back, no other port went down");
+        // port 1 rides out a short loss of alignment but not a long one
+        rx_aligned[1] = 1'b0;
+        #500;
+        rx_aligned[1] = 1'b1;
+        #2000;
+        check(down_seen == 4'b0100, "500 ns without alignment is no retrain");
+        rx_aligned[1] = 1'b0;
+        #2000;
+        check(down_seen == 4'b0110 && down_req == 4'b0000, "port 1 retrained");
+        rx_aligned[1] = 1'b1;
+        #1000;
+        check(status_led == 4'b0111, "port 1 back");
+
+        // a second loss while the last acknowledge still lingers
+        ack_linger = 400;
+        rx_aligned[1] = 1'b0;
+        #2000;
+        rx_aligned[1] = 1'b1;
+        #1000;
+        rx_aligned[1] = 1'b0;
+        #2000;
+        rx_aligned[1] = 1'b1;
+        #5000;
+        check(down_req == 4'b0000, "no down_req left");
+        ack_linger = 0;
+        check(status_led == 4'b0111, "port 1 back again");
+
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0118, 32'd2, "port 1 retrains");
+        expect_read(16'h0128, 32'd1, "port 2 retrains");
+        expect_read(16'h0138, 32'd0, "port 3 retrains");
+
+        if (errors == 0)
+            $display("reg_smoke: PASS");
+        else
+            $display("reg_smoke: FAIL with %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #5_000_000;
+        $display("reg_smoke: FAIL, time-out");
+        $finish;
+    end
+
+endmodule
