@@ -44,3 +44,11 @@ full: $(FULL_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/*
+
+CI_STAGES ?= docs lint test-units synth pack mutants
+
+.PHONY: ci test-units
+test-units: $(TEST_TARGETS)
+
+ci:
+	tools/ci.sh $(CI_STAGES)

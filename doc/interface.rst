@@ -52,16 +52,15 @@ K27.7      /S/     start of frame
 K29.7      /T/     end of frame
 =========  ======  ===================================================
 
-Between frames a sender puts one or more idle slots. It must send /A/ in place
-of /I/ in at least one idle slot of every 16 idle slots, and in the first idle
-slot after each frame whose sequence of idle slots since the last /A/ has
-reached 16. After a reset or a clock restart it sends at least 64 idle slots,
-including at least four /A/ slots, before the first frame. A frame may follow
-the last idle slot at once.
+Between frames a sender puts one or more idle slots. Counting idle slots only,
+every sixteenth one is /A/ and the others are /I/, so two /A/ slots are always at
+least 16 slots apart. After a reset or a clock restart a sender sends at least
+64 idle slots before its first frame. A frame may follow the last idle slot at
+once.
 
-The receiver finds symbol boundaries on the comma in /I/ and /A/, one lane at a
-time, and lines up the lanes on /A/. Lane skew of up to three slots (60 ns) is
-absorbed. A lane that shows a code or disparity error, or /A/ on some lanes and
+The receiver finds symbol boundaries on the comma in /I/ (K28.5 is the only
+comma of the four symbols), one lane at a time, and lines up the lanes on /A/.
+Lane skew of up to three slots (60 ns) is absorbed. A lane that shows a code or disparity error, or /A/ on some lanes and
 not others, costs the port its alignment.
 
 Storage port frames
@@ -94,20 +93,22 @@ IEEE 802.3 (reflected, initial value and final XOR ``0xFFFFFFFF``, the value of
 low byte on lane 0.
 
 A data frame has a length of 1 to 512 and uses ``ceil(length/256)`` credits.
-A sync frame has length 0, uses no credit and stores nothing. Its counts are the
-sender's counts for the next data frame. A sender that has data but not enough
+A sync frame has length 0, ``first_valid`` and ``first_offset`` 0, uses no
+credit and stores nothing. Its counts are the sender's counts for the next data
+frame. A sender that has data but not enough
 credit sends a sync frame at least every 10 us, and it sends one before its
 first data frame after training. The card uses sync frames to find gaps and to
 correct its credit account.
 
 The card checks every frame. A frame with a bad CRC, a reserved type, a length
 over 512, a data slot or /T/ in the wrong place, or a lane error is discarded.
-Of a frame that passes, the card compares ``byte_count``, ``credit_count`` and
-``record_count`` with the values it expects from the last good frame. Any
-difference means frames were lost, and the card then does what it does for a
-discarded frame: the records that began or continued in the missing data are
-reported lost (see loss notices), and the credit account is taken from the new
-header.
+Data slots outside a frame are discarded the same way, so a frame whose /S/ was
+destroyed is a discarded frame. A CRC error can hide the type, so a damaged
+sync frame is a gap like any other. Of a frame that passes, the card compares
+``byte_count`` with the value it expects from the last good frame. A difference
+means frames were lost, and the card then does what it does for a discarded
+frame (see Losses). The credit account is taken from ``credit_count`` of every
+good header.
 
 Credit streams
 --------------
@@ -126,10 +127,12 @@ Byte  Value
 ====  ============================================================
 
 ``credit_limit`` is cumulative. On a storage port it counts credits of 256
-bytes, and a sender may start a data frame while its ``credit_count`` plus the
-frame's credits is at most ``credit_limit`` (modulo 2**32). On the output link
-it counts payload bytes, and the card may start a data frame while its
-``byte_count`` plus the frame's length is at most ``credit_limit``. A message
+bytes, and a sender may start a data frame when ``credit_limit - credit_count``,
+taken modulo 2**32, is at least the frame's credits and below 2**31. On the
+output link it counts payload bytes, and the card may start a data frame when
+``credit_limit - byte_count``, taken the same way, is at least the frame's
+length. A sender's limit is 0 at power-on, so a storage sender starts with a
+sync frame. A message
 with a bad CRC-8 or a wrong first byte is ignored. Because every message
 carries the whole count, a lost or repeated message is corrected by the next.
 
@@ -162,10 +165,11 @@ CRC         0-3     CRC-32 as on the storage ports, over H and the payload words
 CRC         4-7     0
 ==========  ======  ==========================================================
 
-The payload is ``ceil(length/8)`` words, padded with zero bytes. A sync frame
-has length 0 and is sent when the card has had no credit for 10 us. A frame that
-is sent again after a transmit reset carries the same ``frame_number`` and
-``byte_count`` as before.
+The payload is ``ceil(length/8)`` words, padded with zero bytes.
+``frame_number`` and ``byte_count`` start at 0 after a data-path reset. A sync
+frame has length 0, carries the ``frame_number`` and ``byte_count`` of the next
+data frame, and is sent when the card has had no credit for 10 us. A frame that
+is sent again after a transmit reset is the same frame, bit for bit.
 
 The payload of a data frame is a sequence of entries packed byte by byte with
 no gaps. An entry is an 8-byte tag and then ``tag.length`` bytes. A frame ends
@@ -196,11 +200,13 @@ without the newline.
 
 A record that is longer than 8192 bytes is sent in fragments of 4096 bytes, the
 last one shorter, each with ``oversize`` set and the last one with ``last``.
-The card does not evaluate it. Its ``query_id`` is the one in force when its
-first byte was read.
+The card learns that the record has ended only at its newline, so a record
+whose length is a multiple of 4096 ends with an empty last fragment. The card
+does not evaluate it, even when it is blank or malformed. Its ``query_id`` is
+the one of the engine that holds it.
 
 A loss notice has ``loss`` set, ``sequence`` equal to the first lost record,
-and ``length`` 4. Its four bytes are the last lost sequence number. Every
+``query_id`` 0 and ``length`` 4. Its four bytes are the last lost sequence number. Every
 record from the first to the last, inclusive, is lost, and this includes a
 record whose head was delivered as oversize fragments before the loss. Such a
 record then ends with a fragment that has ``last`` set and ``length`` 0, ahead
@@ -216,6 +222,10 @@ the next good header. If that header's ``record_count`` is ``R`` and the next
 record the card expected to start was ``N``, records ``N`` to ``R - 1`` started
 in the gap and a second notice names them, if ``R > N``. Bytes before
 ``first_offset`` in that frame belong to record ``R - 1`` and are dropped.
+
+Bytes of a frame that holds no record start are dropped too, and the card
+goes on dropping until a record starts. After a data-path reset the first good
+header sets the numbering with no notice.
 
 For example, records 100 to 104 are in flight and frame 8, which holds the end
 of record 100, records 101 and 102 and the start of 103, fails its CRC. Frame 9
@@ -289,6 +299,9 @@ not make a record malformed.
 
 Predicate
 ^^^^^^^^^
+
+An ``off`` slot gives false whatever the value. ``exists`` gives unknown on an
+unknown value.
 
 The predicate is an OR of up to 16 products. Each product has a ``care`` mask
 and an ``invert`` mask over the comparator slots. A literal is a slot's outcome,
