@@ -1,0 +1,52 @@
+# Engine: lint of every engine file, the ring's smoke test and its out-of-context timing
+
+ENGINE_SRC       := $(sort $(wildcard rtl/engine/*.v))
+ENGINE_RING_SRC  := $(sort $(wildcard rtl/engine/ring_*.v rtl/engine/indexer*.v rtl/engine/copy_out*.v))
+ENGINE_RING_DIR  := $(BUILD)/engine_ring
+ENGINE_RING_MHZ  := 120
+
+.PHONY: lint-engine engine-smoke engine-smoke-fault engine-ooc
+
+lint-engine:
+	@test -n "$(ENGINE_SRC)" || { echo "lint-engine: no files in rtl/engine"; exit 1; }
+	@failed=0; \
+	for file in $(ENGINE_SRC); do \
+	    module=$$(basename $$file .v); \
+	    $(VERILATOR) --lint-only -Wall -Irtl/engine -Irtl/lib --top-module $$module $$file \
+	        || { echo "lint-engine: $$file failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "lint-engine: $$failed of $(words $(ENGINE_SRC)) files failed"; \
+	test $$failed -eq 0
+
+$(ENGINE_RING_DIR)/smoke.vvp: tb/engine_smoke/engine_smoke.v $(ENGINE_RING_SRC)
+	mkdir -p $(ENGINE_RING_DIR)
+	$(IVERILOG) -g2012 -o $@ -y rtl/engine tb/engine_smoke/engine_smoke.v
+
+engine-smoke: $(ENGINE_RING_DIR)/smoke.vvp
+	vvp -n $< > $(ENGINE_RING_DIR)/smoke.log
+	@cat $(ENGINE_RING_DIR)/smoke.log
+	@grep -q '^PASS engine_smoke' $(ENGINE_RING_DIR)/smoke.log
+	@! grep -q '^FAIL' $(ENGINE_RING_DIR)/smoke.log
+
+# The same run with one expected ring byte flipped must fail.
+engine-smoke-fault: $(ENGINE_RING_DIR)/smoke.vvp
+	vvp -n $< +corrupt > $(ENGINE_RING_DIR)/smoke_fault.log
+	@grep -q '^FAIL ring word (7)' $(ENGINE_RING_DIR)/smoke_fault.log \
+	    || { echo "engine-smoke-fault: the flipped byte was not caught"; exit 1; }
+	@! grep -q '^PASS' $(ENGINE_RING_DIR)/smoke_fault.log
+	@echo "engine-smoke-fault: flipped byte caught"
+
+engine-ooc: $(ENGINE_RING_SRC)
+	mkdir -p $(ENGINE_RING_DIR)
+	TMPDIR=/tmp $(YOSYS) -q -l $(ENGINE_RING_DIR)/yosys.log \
+	    -p "read_verilog $(ENGINE_RING_SRC); synth_ecp5 -top ring_store -json $(ENGINE_RING_DIR)/ring_store.json"
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(ENGINE_RING_DIR)/ring_store.json --out-of-context \
+	    --freq $(ENGINE_RING_MHZ) --placer static --seed 1 \
+	    --report $(ENGINE_RING_DIR)/report.json -l $(ENGINE_RING_DIR)/nextpnr.log -q
+	@grep "Max frequency for clock 'clk'" $(ENGINE_RING_DIR)/nextpnr.log | tail -1 | \
+	    grep "PASS at $(ENGINE_RING_MHZ).00 MHz" \
+	    || { echo "engine-ooc: no passing clock figure in the nextpnr log"; exit 1; }
+
+LINT_TARGETS += lint-engine
+TEST_TARGETS += engine-smoke engine-smoke-fault
+OOC_TARGETS  += engine-ooc
