@@ -12,7 +12,7 @@ DEFAULT_DB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 BANK_VCCIO = {0: "3.3", 1: "3.3", 2: "2.5", 3: "2.5", 6: "2.5", 7: "2.5"}
 
 # Storage ports: bank, forwarded clock pin function and the two rows of their
-# lane pairs, A/B pair first. A port's lanes sit in two neighbouring rows.
+# lane pairs, A/B pair first. A port's lanes sit in two neighboring rows.
 RX_PORTS = [
     (7, "PCLKT7_0", [41, 38]),
     (7, "PCLKT7_1", [20, 17]),

@@ -1,0 +1,289 @@
+Clock and reset plan
+====================
+
+The card runs nine clocks. Each storage port brings its own 250 MHz forwarded
+clock, and its receive logic runs at 125 MHz in a clock derived from it. The
+transmit side, the filter core and the control logic run from two PLLs fed by
+the 25 MHz board oscillator. Every clock domain has its own reset, asserted
+asynchronously and released on its own clock.
+
+Clocks
+------
+
+===============  =========  ===============================================  ==============================
+Clock            Frequency  Source                                           Logic
+===============  =========  ===============================================  ==============================
+``clk_rx[0]``    125 MHz    PCLKT7_0, ECLKSYNCB (bank 7 ECLK0), CLKDIVF /2   ``rx_phy`` STYLE 0, ``rx_port``
+``clk_rx[1]``    125 MHz    PCLKT7_1, ECLKSYNCB (bank 7 ECLK1), CLKDIVF /2   ``rx_phy`` STYLE 0, ``rx_port``
+``clk_cap[2]``   250 MHz    PCLKT6_0 as a primary clock                      IDDRX1F, capture FIFO write
+``clk_cap[3]``   250 MHz    PCLKT6_1 as a primary clock                      IDDRX1F, capture FIFO write
+``clk_rx[2]``    125 MHz    ``clk_cap[2]`` / 2 in a fabric flop, primary     ``rx_phy`` STYLE 1, ``rx_port``
+``clk_rx[3]``    125 MHz    ``clk_cap[3]`` / 2 in a fabric flop, primary     ``rx_phy`` STYLE 1, ``rx_port``
+``clk_tx``       125 MHz    PLL 250 MHz, ECLKSYNCB (bank 2 ECLK0), CLKDIVF   ``tx_phy``, ``tx_link``
+``clk_core``     90 MHz     core PLL, CLKOP                                  dispatchers, engines, merger
+``clk_ctrl``     50 MHz     core PLL, CLKOS                                  SPI, registers, link monitors
+===============  =========  ===============================================  ==============================
+
+The 250 MHz edge clocks of ports 0 and 1 and of the transmit side only clock
+the I/O cells (IDDRX2F and ODDRX2F) and are not counted as domains.
+
+Why nine clocks and not seven
+-----------------------------
+
+The requirements list seven clocks, with every receive port geared four bits
+per lane in its I/O cells. That needs one edge clock and one edge-clock
+divider per port, and the ports' clocks are independent, so they cannot share
+a divider. The left side of the device has four edge clocks but only two
+dividers. In the Trellis database the device has one ``ECLK_L`` tile
+(``CIB_R46C2``) and one ``ECLK_R`` tile (``CIB_R46C124``). The ``ECLK_L`` bits
+hold four edge-clock synchronizers (``ECLKSYNC0_BK6.MODE``,
+``ECLKSYNC1_BK6.MODE``, ``ECLKSYNC0_BK7.MODE`` and ``ECLKSYNC1_BK7.MODE``, each
+with the value ``ECLKSYNCB``) but only two dividers, ``CLKDIV_L0.DIV`` and
+``CLKDIV_L1.DIV``. No ``CLKDIV_L2`` or higher exists, and the ``ECLK_R`` tile
+likewise holds only ``CLKDIV_R0`` and ``CLKDIV_R1``.
+
+Ports 0 and 1 therefore take the two left dividers. Ports 2 and 3 capture two
+bits per lane at 250 MHz with IDDRX1F on the forwarded clock used as a primary
+clock, and a fabric flop divides that clock by two for the rest of the port.
+This adds ``clk_cap[2]`` and ``clk_cap[3]``. Both styles give four bits per lane
+per ``clk_rx`` cycle to the same alignment and deskew logic, so ``rx_port``
+cannot tell them apart.
+
+PLL settings
+------------
+
+With feedback from CLKOP, the PLL gives
+``f_CLKOP = f_CLKI * CLKFB_DIV / CLKI_DIV`` and runs its VCO at
+``f_VCO = f_CLKOP * CLKOP_DIV``, which must lie between 400 and 800 MHz.
+
+============  =============  ========  ======  =========  =================  =======  =================
+PLL           Input          CLKI_DIV  PFD     CLKFB_DIV  Output dividers    VCO      Outputs
+============  =============  ========  ======  =========  =================  =======  =================
+transmit      A19, 25 MHz    1         25 MHz  10         CLKOP 2            500 MHz  CLKOP 250 MHz
+core          clock network  5         5 MHz   18         CLKOP 5, CLKOS 9   450 MHz  CLKOP 90 MHz,
+                                                                                      CLKOS 50 MHz
+============  =============  ========  ======  =========  =================  =======  =================
+
+For the transmit PLL, 25 * 10 / 1 = 250 MHz and 250 * 2 = 500 MHz. For the
+core PLL, 25 * 18 / 5 = 90 MHz, 90 * 5 = 450 MHz and 450 / 9 = 50 MHz. One PLL
+cannot make both 250 and 90 MHz, because a VCO that divides down to both must
+run at a multiple of 2250 MHz, far above 800 MHz.
+
+The oscillator pin A19 is the dedicated input URC_GPLL1T_IN, and nextpnr
+places the transmit PLL on that corner (``EHXPLL_UR``), next to bank 2. It
+placed the core PLL at ``EHXPLL_LR`` and fed it through the clock network.
+``card_clocks`` holds the transmit CLKDIVF in reset until the transmit PLL
+reports lock, so ``clk_tx`` starts cleanly, and it brings out both lock
+signals for the reset logic.
+
+Receive clocks and the slot interface
+-------------------------------------
+
+A lane runs at 500 Mb/s, so a 10-bit symbol takes 2.5 cycles of ``clk_rx`` at
+four bits a cycle, and ``rx_phy`` gives two slots in every five cycles. A slot
+leaves on the cycle where ``slot_valid`` is high, together with
+``slot_data``, ``slot_k`` and ``slot_error``. ``slot_valid`` is low while
+``aligned`` is low.
+
+A lane finds its symbol boundary on the first comma (K28.5 or K28.3) it sees,
+at any of the ten bit positions, so symbol alignment needs no bit slips. The
+lanes are then deskewed on /A/. A lane keeps a FIFO of eight symbols, and the
+port aligns when all four lanes show the first /A/ of a run at the head of
+their FIFO at once, which absorbs the three slots of skew that the interface
+allows with room to spare. When a slot has a code or disparity error on any
+lane, or /A/ on some lanes and not others, it is still passed on, with
+``slot_error`` set. The port drops ``aligned`` in the next cycle and starts
+over from the comma search. A lane that loses its boundary, or a lane
+FIFO that overflows, does the same. Nothing else is needed to recover, so the
+port realigns from any state once the sender's idles and /A/ slots come
+through.
+
+``rx_alive`` is a square wave at one eighth of ``clk_rx``. It runs whenever the
+forwarded clock runs, port reset or not, because the CLKDIVF of ports 0 and 1
+is never reset and the divider flop of ports 2 and 3 has no reset.
+
+Transmit clock and the slot interface
+-------------------------------------
+
+``tx_phy`` also sends two slots every five ``clk_tx`` cycles, on a fixed
+five-cycle schedule. It raises ``slot_ready`` for one cycle when it needs the
+next slot. ``slot_data`` and ``slot_k`` are sampled on the ``clk_tx`` edge at
+the end of that same cycle, so the source must always present a slot (an idle
+slot when it has nothing else) and move to the next one in the cycle after
+``slot_ready``. The pulses are two and three cycles apart in turn. The encode
+tables are applied to the slot as it is taken, and the running disparity in
+the cycle after.
+
+The forwarded clock ``tx_clk_p`` comes from an ODDRX2F with the fixed pattern
+1010, so its edges line up with the data transitions. The host receiver must
+center its sampling point itself, as ``rx_phy`` does with DELAYG.
+
+Resets
+------
+
+=================  ==============  ==========================================  ==========================================
+Domain             Reset           Asserted by                                 Contents that clear
+=================  ==============  ==========================================  ==========================================
+``clk_rx[p]``      ``rst_rx[p]``   port reset, data-path reset, link monitor   lane alignment, deskew, capture FIFO read
+                                                                               side
+``clk_cap[p]``     from            ``rst_rx[p]``, released by ``reset_sync``   IDDRX1F, capture FIFO write side
+                   ``rst_rx[p]``   on ``clk_cap[p]`` inside ``rx_phy``
+``clk_tx``         ``rst_tx``      transmit reset, data-path reset             slot schedule, held slot, disparity,
+                                                                               gearbox, ODDRX2F
+``clk_core``       ``rst_core``    data-path reset                             core logic
+``clk_ctrl``       ``rst_ctrl``    power-on and PLL lock only                  control logic
+=================  ==============  ==========================================  ==========================================
+
+Every reset is asserted asynchronously and released by ``reset_sync`` on its
+own clock, as the block interfaces require. ``rx_phy`` expects ``rst_rx``
+already released on ``clk_rx`` and makes its own capture-side reset from it.
+During a port reset the port's clocks keep running, ``slot_valid`` and
+``aligned`` are low, and after it the port aligns again from the line. During
+a transmit reset ``slot_ready`` is low, so no slot is taken, and the lanes go
+out as idles until the first slot after the reset.
+
+Crossings in the PHYs
+---------------------
+
+==============  ===============  ==============  =====================================================
+From            To               Signal          Method
+==============  ===============  ==============  =====================================================
+``clk_cap[p]``  ``clk_rx[p]``    lane words      LUT RAM per lane, Gray-coded write count through
+                                                 ``gray_sync``, equal rates
+``clk_rx[p]``   ``clk_cap[p]``   reset           ``reset_sync`` on ``clk_cap[p]``
+``clk_rx[p]``   ``clk_ctrl``     ``rx_alive``    two-flop synchronizer in the link monitor
+==============  ===============  ==============  =====================================================
+
+The capture FIFO reader waits for four words before it starts and then reads
+one word per cycle, since both sides run from the same forwarded clock. It
+stops and starts over if the count it sees falls to zero or passes ten, and
+the lane logic then realigns. No multicycle or false path is used in the PHYs.
+
+Input timing budget
+-------------------
+
+A lane bit lasts 2.0 ns, and the forwarded clock has an edge at every bit
+boundary. DELAYG moves each data input by about a quarter of the clock period
+(``ECLK_CENTERED`` for ports 0 and 1, ``SCLK_CENTERED`` for ports 2 and 3) so
+that the register samples near the middle of the bit. The register figures
+below are those of the Trellis timing database for speed grade 8
+(``IOLOGIC:MODE=IDDRX2F`` and ``IOLOGIC:MODE=IDDRX1F``). Figures marked
+assumed are not known to the project and must be replaced by the storage
+side's and the board's data.
+
+=======================================  ===============  ===============  ==============
+Item                                     STYLE 0, ports   STYLE 1, ports   Source
+                                         0 and 1          2 and 3
+=======================================  ===============  ===============  ==============
+Bit time                                 2000 ps          2000 ps          lane rate
+Register setup                           284 ps           305 ps           database
+Register hold                            98 ps            197 ps           database
+Sender clock to data skew                300 ps           300 ps           assumed
+Board skew between clock and data pairs  200 ps           200 ps           assumed
+Jitter, clock and data                   200 ps           200 ps           assumed
+Left for delay centering and clock       918 ps           798 ps           remainder
+insertion
+=======================================  ===============  ===============  ==============
+
+The remainder has to cover the error of the DELAYG centering and the
+difference between the clock's insertion delay and the data path. nextpnr's
+database gives neither the DELAYG delay nor a corner spread for the clock
+trees, so this part of the budget is not closed. For ports 0 and 1 the edge
+clock is a short dedicated path and the margin looks comfortable. For ports 2
+and 3 the forwarded clock crosses the primary clock network, whose insertion
+delay is a few nanoseconds and varies with voltage and temperature, so a fixed
+DELAYG setting may not hold the sampling point inside 798 ps across corners.
+Per-lane DELAYF training, which the design does not have, is the way to close
+it if the storage side's data leaves less margin.
+
+The database also gives a minimum pulse width of 2000 ps on the IDDRX1F clock.
+At 250 MHz each half period is exactly 2000 ps, so ports 2 and 3 have no margin
+for duty-cycle distortion of the forwarded clock. The IDDRX2F edge clock has a
+minimum pulse width of 1250 ps, which leaves 750 ps at 250 MHz.
+
+Output timing
+-------------
+
+The nine output link pairs sit in bank 2 on one edge clock, and every lane and
+the forwarded clock leave through the same kind of ODDRX2F and LVDS buffer.
+The database gives 973 to 977 ps from the edge clock to the I/O cell output and
+957 to 959 ps through the LVDS output buffer, the same for every pair, so the
+skew between the pairs is that of the bank's edge-clock spine and the package,
+for which nextpnr has no figure. The host sees the clock edge-aligned with the
+data, as the storage ports do at our inputs.
+
+Runs
+----
+
+The figures below come from ``make io-pin-pnr`` (the stand-in top level with
+every card pin, nextpnr seed 1, static placer) and from ``make io-ooc`` (seed
+1, static placer), which times the PHY fabric logic out of context. The I/O
+cells cannot be placed without pins, so the out-of-context runs cover
+``rx_align`` (the lane and deskew logic of both styles), ``rx_cap_fifo`` (the
+250 MHz capture stage and its crossing) and ``tx_gear`` (encoders and gearing).
+The targets there are 165 MHz for the 125 MHz logic and 250 MHz for the
+capture stage.
+
+==================  ==============  ========  ==========
+Run                 Clock           Target    Reached
+==================  ==============  ========  ==========
+``io-pin-pnr``      ``clk_rx[0]``   125 MHz   184.2 MHz
+``io-pin-pnr``      ``clk_rx[1]``   125 MHz   172.7 MHz
+``io-pin-pnr``      ``clk_rx[2]``   125 MHz   176.7 MHz
+``io-pin-pnr``      ``clk_rx[3]``   125 MHz   183.6 MHz
+``io-pin-pnr``      ``clk_cap[2]``  250 MHz   473.0 MHz
+``io-pin-pnr``      ``clk_cap[3]``  250 MHz   296.0 MHz
+``io-pin-pnr``      ``clk_tx``      125 MHz   214.9 MHz
+``io-pin-pnr``      ``clk_ctrl``    50 MHz    491.6 MHz
+``io-ooc``          ``rx_align``    165 MHz   170.3 MHz
+``io-ooc``          capture stage   250 MHz   479.9 MHz
+``io-ooc``          capture read    165 MHz   198.2 MHz
+``io-ooc``          ``tx_gear``     165 MHz   227.8 MHz
+==================  ==============  ========  ==========
+
+Both runs synthesize with ``-nowidelut`` like the card flow. Earlier runs of
+the same commands without that option gave 184 MHz for ``rx_align`` and
+238 MHz for ``tx_gear``. Adding it, first by hand for ``rx_align`` and then in
+``make io-ooc``, dropped them to 154 MHz and 172 MHz, with eight LUT levels
+through the 8b/10b tables. The tables are now registered ahead of the
+disparity logic on both sides, which gave the figures above. A symbol needs its running disparity only two
+cycles after the one before, so the extra register costs latency and nothing
+else.
+
+In the pin test run the stand-in top has no register path in ``clk_core``, so
+nextpnr reports no figure for it, and the edge clocks are not timed as clocks.
+The worst capture path of port 3 runs from its I/O cell in row 83 to a LUT RAM
+that the placer put in row 68, with 2.81 ns of routing. It meets 250 MHz here,
+but nothing holds those RAMs next to their pins, so the floorplan of the card
+has to keep them there. The routed delay of the capture FIFO crossing
+(``clk_cap[p]`` to ``clk_rx[p]``) is 0.92 ns for port 2 and 0.94 ns for port
+3, well inside one 4 ns capture cycle. The out-of-context units use 1077 LUTs
+and 385 flops (``rx_align``, one port, its 12 LUT RAMs included), 106 LUTs and
+67 flops (``rx_cap_fifo``) and 814 LUTs and 236 flops (``tx_gear``, eight
+lanes). Alone, one 8b/10b decoder takes 108 LUTs and one encoder 97.
+
+The loopback testbench (``make io-loopback`` in Icarus and
+``make io-loopback-verilator``) sends 72 us of traffic from ``tx_phy`` into one
+port of each style, with lane skews up to 60 ns and the oscillator 100 ppm
+slow. The faults are a 30 ns burst of bit errors on one lane of each port, a
+port reset in mid-traffic, a 2 us stop of the forwarded clock and a transmit
+reset. After each, both ports dropped ``aligned``, aligned again within 2.6 us
+in Icarus and 1.5 us in Verilator, and went on checking slots. Outside the
+10 us after each fault, every slot that arrived without ``slot_error`` matched
+the slot sent (3188 and 3129 slots in Icarus, 3108 and 3102 in Verilator).
+
+Inside those windows the STYLE 1 port passed some wrong slots without
+``slot_error``, one in Icarus (in the bit-error burst) and three in Verilator
+(one in the burst, two as the forwarded clock restarted), because a corrupted
+or cut symbol can still form a legal code. The frame CRC behind the PHY has to
+catch such slots. The first Verilator run of the final testbench failed on
+one of them, because the check that resynchronizes on a data slot did not yet
+allow for the fault window, and the testbench was changed to treat it like
+the other slots in the window. With the deskew restart on a bad slot removed
+from a copy of ``rx_deskew``, the same testbench fails its recovery checks
+for the lane fault, the clock stop and the transmit reset.
+
+The real top level has not been placed with these constraints yet. Hold
+timing inside the I/O cells and the edge-clock to divided-clock transfer are
+not modeled by nextpnr beyond the zero setup and hold that its database
+gives.

@@ -1,0 +1,126 @@
+# Pins, clocks, link PHYs: lint, pin plan check, loopback tests, pin test
+# place and route, out-of-context timing of the PHY logic
+
+IO_RTL      := $(sort $(wildcard rtl/io/*.v)) rtl/top/card_clocks.v
+IO_LIB      := rtl/lib/reset_sync.v rtl/lib/sync_bit.v rtl/lib/gray_sync.v
+IO_DIR      := $(BUILD)/io
+IO_SIM_SRC  := $(PRIM_SIM) $(IO_RTL) $(IO_LIB)
+IO_VERILATE := $(VERILATOR) --timescale 1ns/1ps -Isim/prims -Irtl/io -Irtl/lib -Irtl/top
+
+.PHONY: lint-io io-pins-check io-pins-check-fault io-code io-code-fault io-loopback io-loopback-fault \
+        io-loopback-verilator io-pin-pnr io-ooc
+
+# lint: each PHY top in both styles, the clocks, the 8b/10b pair and the
+# simulation models
+lint-io:
+	@failed=0; \
+	for top in "rx_phy -GSTYLE=0" "rx_phy -GSTYLE=1" "tx_phy" "card_clocks" "enc8b10b" "dec8b10b"; do \
+	    set -- $$top; \
+	    $(IO_VERILATE) --lint-only -Wall --top-module $$1 $$2 $(IO_RTL) $(IO_LIB) $(PRIM_SIM) \
+	        || { echo "lint-io: $$top failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "lint-io: $$failed of 6 tops failed"; \
+	test $$failed -eq 0
+
+# the committed constraints and pin table must match the plan
+io-pins-check:
+	$(PYTHON) tools/pinplan.py --check
+
+# A moved clock pin in a copy of the constraints must be caught
+io-pins-check-fault:
+	mkdir -p $(IO_DIR)
+	sed 's/SITE "F2"/SITE "E2"/' constraints/scan_card.lpf > $(IO_DIR)/moved_pin.lpf
+	@! $(PYTHON) tools/pinplan.py --check --lpf $(IO_DIR)/moved_pin.lpf > $(IO_DIR)/pins_fault.log
+	@grep -q 'moved_pin.lpf differs from the plan' $(IO_DIR)/pins_fault.log \
+	    || { echo "io-pins-check-fault: the moved pin was not caught"; exit 1; }
+	@echo "io-pins-check-fault: moved pin caught"
+
+# 8b/10b encoder and decoder, every character and every code word
+$(IO_DIR)/code.vvp: tb/io/tb_code8b10b.v $(wildcard rtl/io/enc8b10b*.v rtl/io/dec8b10b*.v)
+	mkdir -p $(IO_DIR)
+	$(IVERILOG) -g2012 -o $@ $^
+
+io-code: $(IO_DIR)/code.vvp
+	vvp -n $< > $(IO_DIR)/code.log
+	@cat $(IO_DIR)/code.log
+	@grep -q '^PASS tb_code8b10b' $(IO_DIR)/code.log
+	@! grep -q '^FAIL' $(IO_DIR)/code.log
+
+io-code-fault: $(IO_DIR)/code.vvp
+	vvp -n $< +corrupt > $(IO_DIR)/code_fault.log
+	@grep -q '^FAIL encode K28.5 rd 0' $(IO_DIR)/code_fault.log \
+	    || { echo "io-code-fault: the wrong code was not caught"; exit 1; }
+	@! grep -q '^PASS' $(IO_DIR)/code_fault.log
+	@echo "io-code-fault: wrong code caught"
+
+# tx_phy into rx_phy of both styles, with skew, a lane fault, a port reset
+# and a stop of the forwarded clock
+$(IO_DIR)/loopback.vvp: tb/io/tb_link_loopback.v $(IO_SIM_SRC)
+	mkdir -p $(IO_DIR)
+	$(IVERILOG) -g2012 -o $@ tb/io/tb_link_loopback.v $(IO_SIM_SRC)
+
+io-loopback: $(IO_DIR)/loopback.vvp
+	timeout 300 vvp -n $< > $(IO_DIR)/loopback.log
+	@tail -4 $(IO_DIR)/loopback.log
+	@grep -q '^PASS tb_link_loopback' $(IO_DIR)/loopback.log
+	@! grep -q '^FAIL' $(IO_DIR)/loopback.log
+
+io-loopback-fault: $(IO_DIR)/loopback.vvp
+	timeout 300 vvp -n $< +corrupt > $(IO_DIR)/loopback_fault.log
+	@grep -q 'port 0: slot 500 got' $(IO_DIR)/loopback_fault.log \
+	    || { echo "io-loopback-fault: the corrupted slot was not caught"; exit 1; }
+	@! grep -q '^PASS' $(IO_DIR)/loopback_fault.log
+	@echo "io-loopback-fault: corrupted slot caught"
+
+io-loopback-verilator: tb/io/tb_link_loopback.v $(IO_SIM_SRC)
+	mkdir -p $(IO_DIR)/verilator
+	$(IO_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_link_loopback -Mdir $(IO_DIR)/verilator -o loopback tb/io/tb_link_loopback.v
+	timeout 300 $(IO_DIR)/verilator/loopback > $(IO_DIR)/loopback_verilator.log
+	@tail -6 $(IO_DIR)/loopback_verilator.log
+	@grep -q '^PASS tb_link_loopback' $(IO_DIR)/loopback_verilator.log
+	@! grep -q '^FAIL' $(IO_DIR)/loopback_verilator.log
+
+# every pin of the card placed and routed with the real constraints
+io-pin-pnr: $(IO_RTL) $(IO_LIB) tb/io/io_pin_top.v constraints/scan_card.lpf
+	mkdir -p $(IO_DIR)/pins
+	TMPDIR=/tmp $(YOSYS) -q -l $(IO_DIR)/pins/yosys.log \
+	    -p "read_verilog $(IO_LIB) $(IO_RTL) tb/io/io_pin_top.v; synth_ecp5 -nowidelut -top io_pin_top -json $(IO_DIR)/pins/io_pin_top.json"
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(IO_DIR)/pins/io_pin_top.json --lpf constraints/scan_card.lpf \
+	    --placer static --seed 1 --textcfg $(IO_DIR)/pins/io_pin_top.config \
+	    --report $(IO_DIR)/pins/report.json -l $(IO_DIR)/pins/nextpnr.log -q
+	@! grep "does not exist in design" $(IO_DIR)/pins/nextpnr.log
+	$(PYTHON) flow/timing.py $(IO_DIR)/pins/report.json --log $(IO_DIR)/pins/nextpnr.log
+	$(ECPPACK) $(IO_DIR)/pins/io_pin_top.config $(IO_DIR)/pins/io_pin_top.bit
+
+# Out-of-context timing of the PHY fabric logic. The I/O cells cannot be
+# placed without pins, so the lane logic, the capture crossing and the
+# transmit gearing are timed as modules of their own at the unit targets.
+# Synthesis uses -nowidelut like the card flow.
+IO_OOC_UNITS := rx_align rx_cap_fifo tx_gear
+IO_OOC_CLOCKS_rx_align    := clk:165
+IO_OOC_CLOCKS_rx_cap_fifo := clk_cap:250 clk_rx:165
+IO_OOC_CLOCKS_tx_gear     := clk_tx:165
+
+io-ooc: $(addprefix io-ooc-,$(IO_OOC_UNITS))
+
+io-ooc-%: $(IO_RTL) $(IO_LIB)
+	mkdir -p $(IO_DIR)/ooc
+	TMPDIR=/tmp $(YOSYS) -q -l $(IO_DIR)/ooc/$*.yosys.log \
+	    -p "read_verilog $(IO_LIB) $(IO_RTL); synth_ecp5 -nowidelut -top $* -json $(IO_DIR)/ooc/$*.json"
+	for clock in $(IO_OOC_CLOCKS_$*); do \
+	    echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})"; \
+	done > $(IO_DIR)/ooc/$*.clocks.py
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(IO_DIR)/ooc/$*.json --out-of-context \
+	    --pre-pack $(IO_DIR)/ooc/$*.clocks.py --placer static --seed 1 \
+	    --report $(IO_DIR)/ooc/$*.report.json -l $(IO_DIR)/ooc/$*.nextpnr.log -q
+	$(PYTHON) flow/timing.py $(IO_DIR)/ooc/$*.report.json --log $(IO_DIR)/ooc/$*.nextpnr.log
+	@for clock in $(IO_OOC_CLOCKS_$*); do \
+	    grep -q "\"\(\$$glbnet\$$\)\?$${clock%%:*}\"" $(IO_DIR)/ooc/$*.report.json \
+	        || { echo "io-ooc-$*: clock $${clock%%:*} missing from the report"; exit 1; }; \
+	done
+
+LINT_TARGETS += lint-io io-pins-check
+TEST_TARGETS += io-pins-check-fault io-code io-code-fault io-loopback io-loopback-fault
+FULL_TARGETS += io-loopback-verilator io-pin-pnr
+OOC_TARGETS  += io-ooc
