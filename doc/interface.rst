@@ -95,10 +95,11 @@ low byte on lane 0.
 A data frame has a length of 1 to 512 and uses ``ceil(length/256)`` credits.
 A sync frame has length 0, ``first_valid`` and ``first_offset`` 0, uses no
 credit and stores nothing. Its counts are the sender's counts for the next data
-frame. A sender that has data but not enough
-credit sends a sync frame at least every 10 us, and it sends one before its
-first data frame after training. The card uses sync frames to find gaps and to
-correct its credit account.
+frame. A sender sends a sync frame at least every 10 us whenever it is not
+sending data frames, because it has no data or not enough credit, and it sends
+one before its first data frame after training. The card uses sync frames to
+find gaps and to correct its credit account. Without them, records that start
+in a lost last frame of a scan would never be named.
 
 The card checks every frame. A frame with a bad CRC, a reserved type, a length
 over 512, a data slot or /T/ in the wrong place, or a lane error is discarded.
@@ -203,7 +204,9 @@ last one shorter, each with ``oversize`` set and the last one with ``last``.
 The card learns that the record has ended only at its newline, so a record
 whose length is a multiple of 4096 ends with an empty last fragment. The card
 does not evaluate it, even when it is blank or malformed. Its ``query_id`` is
-the one of the engine that holds it.
+that of the last query switch of its port before the record. An empty last
+fragment that is followed by a loss notice for the record means the record was
+cut.
 
 A loss notice has ``loss`` set, ``sequence`` equal to the first lost record,
 ``query_id`` 0 and ``length`` 4. Its four bytes are the last lost sequence number. Every
@@ -216,9 +219,10 @@ Losses
 ^^^^^^
 
 A gap is a discarded frame, a header whose ``byte_count`` is not the one
-expected, or the port going down. At a gap the card closes the record in flight,
-if any, with a notice that names that record alone. It then drops bytes until
-the next good header. If that header's ``record_count`` is ``R`` and the next
+expected, or the port going down (the first good header after a port reset is
+always a gap). At a gap the card closes the record in flight, if any, with a
+notice that names that record alone. It then drops bytes until the next good
+header. If that header's ``record_count`` is ``R`` and the next
 record the card expected to start was ``N``, records ``N`` to ``R - 1`` started
 in the gap and a second notice names them, if ``R > N``. Bytes before
 ``first_offset`` in that frame belong to record ``R - 1`` and are dropped.
@@ -230,8 +234,9 @@ header sets the numbering with no notice.
 For example, records 100 to 104 are in flight and frame 8, which holds the end
 of record 100, records 101 and 102 and the start of 103, fails its CRC. Frame 9
 has ``record_count`` 104 and starts inside record 103. The card returns the
-notice 100 to 100 as soon as it reaches the discarded frame, and the notice 101
-to 103 at frame 9, and record 104 goes on as usual.
+notice 100 to 100 and then the notice 101 to 103, and record 104 goes on as
+usual. When the record in flight is closed is not fixed, but the order of the
+entries is.
 
 Ordering
 ^^^^^^^^
