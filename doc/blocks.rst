@@ -305,3 +305,16 @@ words hold key bytes 0 to 15 and 16 to 31. Bits 143:128 of the first word hold
 ``valid`` (bit 10), ``level`` (bits 9:6) and ``length`` (bits 5:0), and of the
 second word the path mask. Engine 0 reads through port A, which also takes the
 table writes, and engine 1 through port B.
+
+Receive FIFO descriptors (clk_rx to clk_core)
+---------------------------------------------
+
+A failed frame, a header whose counts are not the ones expected, and the first
+good header after a port reset set a gap flag on the receive side. No loss
+marker is written. The next good data frame's descriptor carries the flag and
+clears it. A good sync frame writes a descriptor of its own only while a gap is
+pending and the descriptor FIFO is empty, so the FIFO never holds more than 17
+descriptors (16 data frames and one sync frame). The dispatcher treats a
+descriptor with the gap flag as a gap, and after a gap resolved by a sync
+descriptor it goes on dropping bytes up to the first record start of the next
+data frame.

@@ -23,6 +23,25 @@ module gray_sync #(
         else
             src_gray <= src_count ^ (src_count >> 1);
 
+`ifndef SYNTHESIS
+    // A jump of more than one changes several Gray bits at once, and the far
+    // side can then sample a value that was never sent.
+    reg [WIDTH-1:0] last_count;
+    reg             last_valid;
+
+    always @(posedge src_clk or posedge src_rst)
+        if (src_rst) begin
+            last_valid <= 1'b0;
+            last_count <= {WIDTH{1'b0}};
+        end else begin
+            last_valid <= 1'b1;
+            last_count <= src_count;
+            if (last_valid && src_count != last_count && src_count != last_count + 1'b1) begin
+                $fatal(1, "gray_sync %m: count stepped from %0d to %0d", last_count, src_count);
+            end
+        end
+`endif
+
     always @(posedge dst_clk or posedge dst_rst)
         if (dst_rst) begin
             meta   <= {WIDTH{1'b0}};
