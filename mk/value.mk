@@ -1,0 +1,71 @@
+# Value unit: lint, designer's smoke test and out-of-context timing
+
+VALUE_SRC   := rtl/engine/value_unit.v rtl/engine/value_capture.v \
+               rtl/engine/compare_bank.v rtl/engine/predicate.v \
+               rtl/engine/value_constant_ram.v
+VALUE_TB    := tb/value_smoke/value_smoke_tb.v
+VALUE_BUILD := $(BUILD)/engine_value
+VALUE_SLOTS := 16 18
+
+.PHONY: value-lint value-smoke value-smoke-bad value-ooc value-ooc-seeds
+
+value-lint:
+	for slots in $(VALUE_SLOTS); do \
+	    $(VERILATOR) --lint-only -Wall -GSLOTS=$$slots --top-module value_unit \
+	        $(VALUE_SRC) || exit 1; \
+	done
+
+# The smoke test passes only on its summary line with no failure and a zero exit
+value-smoke: $(VALUE_SRC) $(VALUE_TB)
+	mkdir -p $(VALUE_BUILD)/smoke
+	for slots in $(VALUE_SLOTS); do \
+	    $(IVERILOG) -g2012 -Wall -Pvalue_smoke_tb.SLOTS=$$slots -s value_smoke_tb \
+	        -o $(VALUE_BUILD)/smoke/value_smoke_$$slots $(VALUE_TB) $(VALUE_SRC) || exit 1; \
+	    vvp -n $(VALUE_BUILD)/smoke/value_smoke_$$slots > $(VALUE_BUILD)/smoke/value_smoke_$$slots.log; \
+	    status=$$?; \
+	    cat $(VALUE_BUILD)/smoke/value_smoke_$$slots.log; \
+	    test $$status -eq 0 || exit 1; \
+	    grep -q "^value_smoke SLOTS=$$slots: [0-9]* checks, 0 failed$$" \
+	        $(VALUE_BUILD)/smoke/value_smoke_$$slots.log || exit 1; \
+	done
+
+# The same test with one expectation turned wrong must fail
+value-smoke-bad: value-smoke
+	if vvp -n $(VALUE_BUILD)/smoke/value_smoke_16 +bad_expectation=1 \
+	        > $(VALUE_BUILD)/smoke/value_smoke_bad.log; then \
+	    echo "value-smoke-bad: the smoke test passed a wrong expectation"; exit 1; \
+	fi
+	grep -q "^value_smoke SLOTS=16: [0-9]* checks, 1 failed$$" $(VALUE_BUILD)/smoke/value_smoke_bad.log
+
+# Synthesis and place and route use the settings of the whole-card flow
+value-ooc: $(VALUE_SRC)
+	mkdir -p $(VALUE_BUILD)/ooc
+	rm -f $(VALUE_BUILD)/ooc/value_unit.json $(VALUE_BUILD)/ooc/report.json
+	TMPDIR=/tmp $(YOSYS) -q -l $(VALUE_BUILD)/ooc/yosys.log -p "read_verilog $(VALUE_SRC); \
+	    chparam -set SLOTS 18 value_unit; \
+	    synth_ecp5 -top value_unit -nowidelut -json $(VALUE_BUILD)/ooc/value_unit.json; \
+	    tee -o $(VALUE_BUILD)/ooc/stat.txt stat" > /dev/null
+	$(NEXTPNR) $(DEVICE_FLAGS) --json $(VALUE_BUILD)/ooc/value_unit.json --out-of-context \
+	    --freq 120 --placer static --router router2 --seed 1 \
+	    --report $(VALUE_BUILD)/ooc/report.json -l $(VALUE_BUILD)/ooc/nextpnr.log -q
+	$(PYTHON) flow/timing.py $(VALUE_BUILD)/ooc/report.json --log $(VALUE_BUILD)/ooc/nextpnr.log
+
+# Seeds 2 to 4 beside seed 1, judged as the whole-card seeds are. A seed that
+# misses is reported and left to the summary, which needs seed 1 and one other.
+VALUE_SEEDS := 2 3 4
+
+value-ooc-seeds: value-ooc
+	for seed in $(VALUE_SEEDS); do \
+	    rm -f $(VALUE_BUILD)/ooc/report$$seed.json; \
+	    $(NEXTPNR) $(DEVICE_FLAGS) --json $(VALUE_BUILD)/ooc/value_unit.json --out-of-context \
+	        --freq 120 --placer static --router router2 --seed $$seed \
+	        --report $(VALUE_BUILD)/ooc/report$$seed.json \
+	        -l $(VALUE_BUILD)/ooc/nextpnr$$seed.log -q \
+	        || echo "value-ooc-seeds: seed $$seed missed 120 MHz"; \
+	done
+	$(PYTHON) flow/timing.py --summary $(VALUE_BUILD)/ooc/report.json \
+	    $(foreach seed,$(VALUE_SEEDS),$(VALUE_BUILD)/ooc/report$(seed).json)
+
+LINT_TARGETS += value-lint
+TEST_TARGETS += value-smoke value-smoke-bad
+OOC_TARGETS  += value-ooc

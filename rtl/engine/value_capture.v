@@ -1,0 +1,261 @@
+// Value capture: decodes string escapes and converts number tokens
+//
+// Each beat of up to two raw bytes is classified as it is loaded into the event
+// register and used in the cycle after. A string's bytes are decoded and written
+// at their decoded position, so the first 32 decoded bytes end up in place with a
+// saturating length and the position of the first \u escape. A number token is
+// accumulated as an unsigned magnitude with shifts and adds, two digits a cycle,
+// and is negated only when it is read out.
+module value_capture (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         load,
+    input  wire [15:0]  load_data,
+    input  wire [1:0]   load_count,
+
+    input  wire         start,
+    input  wire [2:0]   start_type,
+    input  wire         beat,
+
+    output reg  [255:0] string_bytes,
+    output reg  [5:0]   string_length,
+    output reg          string_has_u,
+    output reg  [5:0]   string_u_position,
+    output wire [63:0]  number_value,
+    output wire         number_integer
+);
+
+    localparam TYPE_STRING = 3'd0;
+    localparam TYPE_NUMBER = 3'd1;
+
+    localparam [5:0] LENGTH_OVER = 6'd33;
+
+    function [7:0] unescape;
+        input [7:0] code;
+        case (code)
+            "b":     unescape = 8'h08;
+            "f":     unescape = 8'h0c;
+            "n":     unescape = 8'h0a;
+            "r":     unescape = 8'h0d;
+            "t":     unescape = 8'h09;
+            default: unescape = code;
+        endcase
+    endfunction
+
+    function is_digit;
+        input [7:0] code;
+        is_digit = (code >= "0") && (code <= "9");
+    endfunction
+
+    function is_sign;
+        input [7:0] code;
+        is_sign = (code == "-") || (code == "+");
+    endfunction
+
+    reg is_string;
+    reg is_number;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            is_string <= 1'b0;
+            is_number <= 1'b0;
+        end else if (start) begin
+            is_string <= start_type == TYPE_STRING;
+            is_number <= start_type == TYPE_NUMBER;
+        end
+
+    // Beat classification
+    reg  [7:0] byte0;
+    reg  [7:0] byte1;
+    reg        two;
+    reg  [7:0] unescaped0;
+    reg  [7:0] unescaped1;
+    reg        backslash0;
+    reg        backslash1;
+    reg        letter_u0;
+    reg        letter_u1;
+    reg        digit0;
+    reg        digit1;
+    reg        sign0;
+    reg        sign1;
+    reg        minus0;
+    reg        minus1;
+    reg  [6:0] addend;
+
+    wire [7:0] load_byte0 = load_data[7:0];
+    wire [7:0] load_byte1 = load_data[15:8];
+    wire       load_two   = load_count == 2'd2;
+    wire       load_digit0 = is_digit(load_byte0);
+    wire       load_digit1 = load_two && is_digit(load_byte1);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            byte0      <= 8'd0;
+            byte1      <= 8'd0;
+            two        <= 1'b0;
+            unescaped0 <= 8'd0;
+            unescaped1 <= 8'd0;
+            backslash0 <= 1'b0;
+            backslash1 <= 1'b0;
+            letter_u0  <= 1'b0;
+            letter_u1  <= 1'b0;
+            digit0     <= 1'b0;
+            digit1     <= 1'b0;
+            sign0      <= 1'b0;
+            sign1      <= 1'b0;
+            minus0     <= 1'b0;
+            minus1     <= 1'b0;
+            addend     <= 7'd0;
+        end else if (load) begin
+            byte0      <= load_byte0;
+            byte1      <= load_byte1;
+            two        <= load_two;
+            unescaped0 <= unescape(load_byte0);
+            unescaped1 <= unescape(load_byte1);
+            backslash0 <= load_byte0 == "\\";
+            backslash1 <= load_two && load_byte1 == "\\";
+            letter_u0  <= load_byte0 == "u";
+            letter_u1  <= load_two && load_byte1 == "u";
+            digit0     <= load_digit0;
+            digit1     <= load_digit1;
+            sign0      <= is_sign(load_byte0);
+            sign1      <= load_two && is_sign(load_byte1);
+            minus0     <= load_byte0 == "-";
+            minus1     <= load_two && load_byte1 == "-";
+            if (load_digit0 && load_digit1)
+                addend <= {load_byte0[3:0], 3'd0} + {2'd0, load_byte0[3:0], 1'b0} +
+                          {3'd0, load_byte1[3:0]};
+            else
+                addend <= {3'd0, load_digit0 ? load_byte0[3:0] : load_byte1[3:0]};
+        end
+
+    // String escape decoding
+    reg escape;
+    reg frozen;
+
+    wire byte0_backslash = !escape && backslash0;
+    wire byte0_u         = escape && letter_u0;
+    wire byte0_emit      = !byte0_backslash && !byte0_u;
+    wire [7:0] byte0_out = escape ? unescaped0 : byte0;
+
+    wire escape_after0   = byte0_backslash;
+    wire byte1_backslash = !escape_after0 && backslash1;
+    wire byte1_u         = escape_after0 && letter_u1;
+    wire byte1_emit      = two && !byte1_backslash && !byte1_u && !byte0_u;
+    wire [7:0] byte1_out = escape_after0 ? unescaped1 : byte1;
+
+    wire       string_beat = beat && is_string && !frozen;
+    wire [1:0] emit_count  = {1'b0, byte0_emit} + {1'b0, byte1_emit};
+    wire [7:0] first_out   = byte0_emit ? byte0_out : byte1_out;
+
+    // Both saturating sums come from the register alone, which keeps the decoded
+    // bytes off the adder.
+    wire [5:0] length_plus_one = (string_length >= 6'd32) ? LENGTH_OVER : string_length + 6'd1;
+    wire [5:0] length_plus_two = (string_length >= 6'd31) ? LENGTH_OVER : string_length + 6'd2;
+
+    integer i;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            string_bytes      <= 256'd0;
+            string_length     <= 6'd0;
+            string_has_u      <= 1'b0;
+            string_u_position <= 6'd0;
+            escape            <= 1'b0;
+            frozen            <= 1'b0;
+        end else if (start) begin
+            string_length     <= 6'd0;
+            string_has_u      <= 1'b0;
+            string_u_position <= 6'd0;
+            escape            <= 1'b0;
+            frozen            <= 1'b0;
+        end else if (string_beat) begin
+            for (i = 0; i < 32; i = i + 1) begin
+                if (emit_count != 2'd0 && string_length == i[5:0])
+                    string_bytes[8*i +: 8] <= first_out;
+                if (emit_count == 2'd2 && length_plus_one == i[5:0])
+                    string_bytes[8*i +: 8] <= byte1_out;
+            end
+
+            if (emit_count == 2'd1)
+                string_length <= length_plus_one;
+            if (emit_count == 2'd2)
+                string_length <= length_plus_two;
+
+            if (byte0_u || byte1_u) begin
+                frozen            <= 1'b1;
+                string_has_u      <= 1'b1;
+                string_u_position <= string_length;
+            end
+
+            escape <= two ? byte1_backslash : byte0_backslash;
+        end
+
+    // Number conversion
+    reg        negative;
+    reg        digits_seen;
+    reg        not_integer;
+    reg [69:0] magnitude;
+
+    wire sign0_allowed = sign0 && !digits_seen;
+    wire sign1_allowed = sign1 && !digits_seen && !digit0;
+    wire bad0          = !digit0 && !sign0_allowed;
+    wire bad1          = two && !digit1 && !sign1_allowed;
+
+    // Keep the magnitude only while it is at most 2**63 so it never wraps
+    wire magnitude_over = (|magnitude[69:64]) || (magnitude[63] && |magnitude[62:0]);
+
+    // Both steps are added in parallel and picked after their carry chains, so
+    // the loop holds one carry-save level, one carry chain and one multiplexer.
+    wire        hundred = digit0 && digit1;
+    wire [69:0] addend_wide = {63'd0, addend};
+
+    wire [69:0] hundred_x     = {magnitude[63:0], 6'd0};
+    wire [69:0] hundred_y     = {magnitude[64:0], 5'd0};
+    wire [69:0] hundred_z     = {magnitude[67:0], 2'd0};
+    wire [69:0] hundred_sum   = hundred_x ^ hundred_y ^ hundred_z;
+    wire [69:0] hundred_carry = {(hundred_x[68:0] & hundred_y[68:0]) |
+                                 (hundred_x[68:0] & hundred_z[68:0]) |
+                                 (hundred_y[68:0] & hundred_z[68:0]), 1'b0};
+    wire [69:0] hundred_sum2   = hundred_sum ^ hundred_carry ^ addend_wide;
+    wire [69:0] hundred_carry2 = {(hundred_sum[68:0] & hundred_carry[68:0]) |
+                                  (hundred_sum[68:0] & addend_wide[68:0]) |
+                                  (hundred_carry[68:0] & addend_wide[68:0]), 1'b0};
+
+    wire [69:0] ten_x     = {magnitude[66:0], 3'd0};
+    wire [69:0] ten_y     = {magnitude[68:0], 1'b0};
+    wire [69:0] ten_sum   = ten_x ^ ten_y ^ addend_wide;
+    wire [69:0] ten_carry = {(ten_x[68:0] & ten_y[68:0]) | (ten_x[68:0] & addend_wide[68:0]) |
+                             (ten_y[68:0] & addend_wide[68:0]), 1'b0};
+
+    wire [69:0] times_hundred = hundred_sum2 + hundred_carry2;
+    wire [69:0] times_ten     = ten_sum + ten_carry;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            negative    <= 1'b0;
+            digits_seen <= 1'b0;
+            not_integer <= 1'b0;
+            magnitude   <= 70'd0;
+        end else if (start) begin
+            negative    <= 1'b0;
+            digits_seen <= 1'b0;
+            not_integer <= 1'b0;
+            magnitude   <= 70'd0;
+        end else if (beat && is_number) begin
+            negative    <= negative || (sign0_allowed && minus0) || (sign1_allowed && minus1);
+            digits_seen <= digits_seen || digit0 || digit1;
+            not_integer <= not_integer || bad0 || bad1;
+            if ((digit0 || digit1) && !magnitude_over)
+                magnitude <= hundred ? times_hundred : times_ten;
+        end
+
+    // Read out
+    wire magnitude_top = magnitude[63] && !(|magnitude[62:0]);
+
+    assign number_value   = negative ? -magnitude[63:0] : magnitude[63:0];
+    assign number_integer = is_number && digits_seen && !not_integer && !magnitude_over &&
+                            !(magnitude_top && !negative);
+
+endmodule
