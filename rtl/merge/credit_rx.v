@@ -1,0 +1,115 @@
+// Host credit receiver: UART characters sampled eight times a bit, and
+// six-character messages checked by their start byte and CRC-8
+module credit_rx (
+    input  wire        clk_tx,
+    input  wire        rst_tx,
+    input  wire        credit_line,
+    output reg  [31:0] credit_limit,
+    output reg         credit_valid
+);
+
+    localparam MESSAGE_START = 8'hA5;
+
+    function [7:0] crc8_byte;
+        input [7:0] crc;
+        input [7:0] data;
+        integer i;
+        begin
+            crc8_byte = crc ^ data;
+            for (i = 0; i < 8; i = i + 1)
+                crc8_byte = crc8_byte[7] ? {crc8_byte[6:0], 1'b0} ^ 8'h07 : {crc8_byte[6:0], 1'b0};
+        end
+    endfunction
+
+    wire line;
+
+    sync_bit #(.RESET_VALUE(1'b1)) line_sync (
+        .clk (clk_tx),
+        .rst (rst_tx),
+        .d   (credit_line),
+        .q   (line)
+    );
+
+    // Characters
+    reg       line_previous;
+    reg       receiving;
+    reg [2:0] countdown;
+    reg [3:0] bit_index;
+    reg [7:0] shift;
+    reg       character_valid;
+    reg       framing_error;
+
+    always @(posedge clk_tx or posedge rst_tx)
+        if (rst_tx) begin
+            line_previous   <= 1'b1;
+            receiving       <= 1'b0;
+            countdown       <= 3'd0;
+            bit_index       <= 4'd0;
+            shift           <= 8'd0;
+            character_valid <= 1'b0;
+            framing_error   <= 1'b0;
+        end else begin
+            line_previous   <= line;
+            character_valid <= 1'b0;
+            framing_error   <= 1'b0;
+
+            if (!receiving) begin
+                // Start bit, sampled mid-bit four cycles on
+                if (line_previous && !line) begin
+                    receiving <= 1'b1;
+                    countdown <= 3'd3;
+                    bit_index <= 4'd0;
+                end
+            end else if (countdown != 3'd0) begin
+                countdown <= countdown - 3'd1;
+            end else begin
+                countdown <= 3'd7;
+                bit_index <= bit_index + 4'd1;
+                if (bit_index == 4'd0) begin
+                    receiving <= !line;
+                end else if (bit_index == 4'd9) begin
+                    receiving       <= 1'b0;
+                    character_valid <= line;
+                    framing_error   <= !line;
+                end else begin
+                    shift <= {line, shift[7:1]};
+                end
+            end
+        end
+
+    // Messages
+    reg [2:0]  byte_index;
+    reg [31:0] limit_bytes;
+    reg [7:0]  crc;
+
+    always @(posedge clk_tx or posedge rst_tx)
+        if (rst_tx) begin
+            byte_index   <= 3'd0;
+            limit_bytes  <= 32'd0;
+            crc          <= 8'd0;
+            credit_limit <= 32'd0;
+            credit_valid <= 1'b0;
+        end else if (framing_error) begin
+            byte_index <= 3'd0;
+        end else if (character_valid) begin
+            case (byte_index)
+                3'd0: begin
+                    crc        <= 8'd0;
+                    byte_index <= shift == MESSAGE_START ? 3'd1 : 3'd0;
+                end
+                3'd5: begin
+                    byte_index <= 3'd0;
+                    if (shift == crc) begin
+                        credit_limit <= limit_bytes;
+                        credit_valid <= 1'b1;
+                    end
+                end
+                default: begin
+                    limit_bytes <= {shift, limit_bytes[31:8]};
+                    crc         <= crc8_byte(crc, shift);
+                    byte_index  <= byte_index + 3'd1;
+                end
+            endcase
+        end
+
+endmodule

@@ -1,0 +1,64 @@
+// Storage port credit serializer: the current limit in six-character messages,
+// back to back with two idle bits between them, eight clk_tx cycles a bit
+module credit_tx (
+    input  wire        clk_tx,
+    input  wire        rst_tx,
+    input  wire [31:0] limit,
+    input  wire        limit_valid,
+    output reg         credit_line
+);
+
+    localparam MESSAGE_START = 8'hA5;
+    localparam MESSAGE_BITS  = 6'd62;
+
+    function [7:0] crc8_byte;
+        input [7:0] crc;
+        input [7:0] data;
+        integer i;
+        begin
+            crc8_byte = crc ^ data;
+            for (i = 0; i < 8; i = i + 1)
+                crc8_byte = crc8_byte[7] ? {crc8_byte[6:0], 1'b0} ^ 8'h07 : {crc8_byte[6:0], 1'b0};
+        end
+    endfunction
+
+    // Message, first bit in bit 0
+    wire [7:0] check = crc8_byte(crc8_byte(crc8_byte(crc8_byte(8'd0, limit[7:0]), limit[15:8]),
+                                           limit[23:16]), limit[31:24]);
+
+    wire [61:0] message = {2'b11,
+                           1'b1, check,          1'b0,
+                           1'b1, limit[31:24],   1'b0,
+                           1'b1, limit[23:16],   1'b0,
+                           1'b1, limit[15:8],    1'b0,
+                           1'b1, limit[7:0],     1'b0,
+                           1'b1, MESSAGE_START,  1'b0};
+
+    reg [2:0]  bit_timer;
+    reg [5:0]  bits_left;
+    reg [61:0] shift;
+
+    always @(posedge clk_tx or posedge rst_tx)
+        if (rst_tx) begin
+            bit_timer   <= 3'd0;
+            bits_left   <= 6'd0;
+            shift       <= {62{1'b1}};
+            credit_line <= 1'b1;
+        end else begin
+            bit_timer <= bit_timer + 3'd1;
+            if (bit_timer == 3'd7) begin
+                if (bits_left != 6'd0) begin
+                    credit_line <= shift[0];
+                    shift       <= {1'b1, shift[61:1]};
+                    bits_left   <= bits_left - 6'd1;
+                end else if (limit_valid) begin
+                    credit_line <= message[0];
+                    shift       <= {1'b1, message[61:1]};
+                    bits_left   <= MESSAGE_BITS - 6'd1;
+                end else begin
+                    credit_line <= 1'b1;
+                end
+            end
+        end
+
+endmodule

@@ -1,0 +1,371 @@
+// Scan-offload card top level. Four storage ports feed four engine pairs, the
+// merger returns accepted records on the output link, and the register port
+// loads queries over SPI. Every domain gets its own reset, released in its own
+// clock, and the data-path reset also holds the ports and the transmit side.
+module scan_card (
+    input  wire [3:0]  rx_clk_p,
+    input  wire [15:0] rx_lane_p,
+    output wire [3:0]  rx_credit_p,
+
+    output wire        tx_clk_p,
+    output wire [7:0]  tx_lane_p,
+    input  wire        tx_credit_p,
+
+    input  wire        spi_sck,
+    input  wire        spi_cs_n,
+    input  wire        spi_mosi,
+    output wire        spi_miso,
+
+    input  wire        osc_25m,
+    output wire [3:0]  status_led
+);
+
+    // clocks
+    wire eclk_tx;
+    wire clk_tx;
+    wire clk_core;
+    wire clk_ctrl;
+    wire tx_locked;
+    wire core_locked;
+
+    card_clocks clocks (
+        .osc_25m    (osc_25m),
+        .eclk_tx    (eclk_tx),
+        .clk_tx     (clk_tx),
+        .clk_core   (clk_core),
+        .clk_ctrl   (clk_ctrl),
+        .tx_locked  (tx_locked),
+        .core_locked(core_locked)
+    );
+
+    // resets
+    wire       soft_rst_core;
+    wire [3:0] soft_rst_port;
+    wire       soft_rst_tx;
+    wire [3:0] retrain_rst_port;
+
+    wire power_on      = !core_locked || !tx_locked;
+    wire datapath_hold = power_on || soft_rst_core;
+
+    wire rst_ctrl;
+    wire rst_core;
+    wire rst_core_por;
+    wire rst_tx;
+    wire rst_tx_path;
+
+    reset_sync ctrl_reset     (.clk(clk_ctrl), .rst_in(!core_locked),               .rst_out(rst_ctrl));
+    reset_sync core_reset     (.clk(clk_core), .rst_in(datapath_hold),              .rst_out(rst_core));
+    reset_sync core_por_reset (.clk(clk_core), .rst_in(power_on),                   .rst_out(rst_core_por));
+    reset_sync tx_reset       (.clk(clk_tx),   .rst_in(datapath_hold || soft_rst_tx), .rst_out(rst_tx));
+    reset_sync tx_path_reset  (.clk(clk_tx),   .rst_in(datapath_hold),              .rst_out(rst_tx_path));
+
+    // storage ports
+    wire [3:0]   clk_rx;
+    wire [3:0]   rst_rx;
+    wire [3:0]   rst_rx_path;
+    wire [3:0]   rx_alive;
+    wire [3:0]   aligned;
+    wire [3:0]   down_req;
+    wire [3:0]   down_ack;
+
+    wire [127:0] credit_limit_rx;
+    wire [3:0]   credit_limit_rx_valid;
+    wire [127:0] credit_limit_tx;
+    wire [3:0]   credit_limit_tx_valid;
+
+    wire         tbl_we;
+    wire [15:0]  tbl_addr;
+    wire [31:0]  tbl_wdata;
+    wire         commit_bank;
+    wire [3:0]   commit_query_id;
+    wire         epoch_req;
+    wire [7:0]   engine_bank;
+
+    wire [3:0]   job_valid;
+    wire [3:0]   job_ready;
+    wire [7:0]   job_kind;
+    wire [3:0]   job_engine;
+    wire [127:0] job_seq;
+    wire [127:0] job_last_seq;
+    wire [7:0]   job_flags;
+    wire [15:0]  job_query_id;
+
+    wire [7:0]   co_avail;
+    wire [111:0] co_length;
+    wire [7:0]   co_final;
+    wire [7:0]   co_start;
+    wire [7:0]   co_valid;
+    wire [7:0]   co_ready;
+    wire [511:0] co_data;
+    wire [31:0]  co_count;
+    wire [7:0]   co_last;
+
+    wire [3:0]   ev_record;
+    wire [3:0]   ev_accepted;
+    wire [3:0]   ev_host_evaluate;
+    wire [3:0]   ev_rejected;
+    wire [3:0]   ev_oversize;
+    wire [3:0]   ev_frame;
+    wire [3:0]   ev_frame_error;
+    wire [3:0]   ev_stall;
+    wire [3:0]   ev_lost;
+    wire [127:0] ev_lost_count;
+    wire [39:0]  ev_bytes;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : storage
+            wire        slot_valid;
+            wire [31:0] slot_data;
+            wire [3:0]  slot_k;
+            wire        slot_error;
+
+            wire [1:0]  wr_valid;
+            wire [1:0]  wr_ready;
+            wire [3:0]  wr_kind;
+            wire [63:0] wr_data;
+            wire [5:0]  wr_count;
+            wire [1:0]  wr_last;
+            wire [63:0] wr_seq;
+
+            wire [1:0]  vd_valid;
+            wire [1:0]  vd_ready;
+            wire [5:0]  vd_kind;
+            wire [1:0]  vd_malformed;
+            wire [63:0] vd_seq;
+            wire [27:0] vd_length;
+            wire [7:0]  vd_query_id;
+
+            wire port_hold = datapath_hold || soft_rst_port[port] || retrain_rst_port[port];
+
+            // Ports 0 and 1 have the left side's two edge-clock dividers, so
+            // ports 2 and 3 capture at 250 MHz and gear in the fabric.
+            rx_phy #(.STYLE(port < 2 ? 0 : 1)) phy (
+                .pad_clk   (rx_clk_p[port]),
+                .pad_lane  (rx_lane_p[4*port +: 4]),
+                .rst_rx    (port_hold),
+                .clk_rx    (clk_rx[port]),
+                .rx_alive  (rx_alive[port]),
+                .slot_valid(slot_valid),
+                .slot_data (slot_data),
+                .slot_k    (slot_k),
+                .slot_error(slot_error),
+                .aligned   (aligned[port])
+            );
+
+            reset_sync rx_reset      (.clk(clk_rx[port]), .rst_in(port_hold),     .rst_out(rst_rx[port]));
+            reset_sync rx_path_reset (.clk(clk_rx[port]), .rst_in(datapath_hold), .rst_out(rst_rx_path[port]));
+
+            rx_port receive (
+                .clk_rx            (clk_rx[port]),
+                .rst_rx            (rst_rx[port]),
+                .rst_rx_path       (rst_rx_path[port]),
+                .slot_valid        (slot_valid),
+                .slot_data         (slot_data),
+                .slot_k            (slot_k),
+                .slot_error        (slot_error),
+                .aligned           (aligned[port]),
+                .credit_limit      (credit_limit_rx[32*port +: 32]),
+                .credit_limit_valid(credit_limit_rx_valid[port]),
+                .clk_core          (clk_core),
+                .rst_core          (rst_core),
+                .wr_valid          (wr_valid),
+                .wr_ready          (wr_ready),
+                .wr_kind           (wr_kind),
+                .wr_data           (wr_data),
+                .wr_count          (wr_count),
+                .wr_last           (wr_last),
+                .wr_seq            (wr_seq),
+                .vd_valid          (vd_valid),
+                .vd_ready          (vd_ready),
+                .vd_kind           (vd_kind),
+                .vd_malformed      (vd_malformed),
+                .vd_seq            (vd_seq),
+                .vd_length         (vd_length),
+                .vd_query_id       (vd_query_id),
+                .job_valid         (job_valid[port]),
+                .job_ready         (job_ready[port]),
+                .job_kind          (job_kind[2*port +: 2]),
+                .job_engine        (job_engine[port]),
+                .job_seq           (job_seq[32*port +: 32]),
+                .job_last_seq      (job_last_seq[32*port +: 32]),
+                .job_flags         (job_flags[2*port +: 2]),
+                .job_query_id      (job_query_id[4*port +: 4]),
+                .epoch_req         (epoch_req),
+                .down_req          (down_req[port]),
+                .down_ack          (down_ack[port]),
+                .ev_record         (ev_record[port]),
+                .ev_accepted       (ev_accepted[port]),
+                .ev_host_evaluate  (ev_host_evaluate[port]),
+                .ev_rejected       (ev_rejected[port]),
+                .ev_oversize       (ev_oversize[port]),
+                .ev_frame          (ev_frame[port]),
+                .ev_frame_error    (ev_frame_error[port]),
+                .ev_stall          (ev_stall[port]),
+                .ev_lost           (ev_lost[port]),
+                .ev_lost_count     (ev_lost_count[32*port +: 32]),
+                .ev_bytes          (ev_bytes[10*port +: 10])
+            );
+
+            engine_pair engines (
+                .clk            (clk_core),
+                .rst            (rst_core),
+                .wr_valid       (wr_valid),
+                .wr_ready       (wr_ready),
+                .wr_kind        (wr_kind),
+                .wr_data        (wr_data),
+                .wr_count       (wr_count),
+                .wr_last        (wr_last),
+                .wr_seq         (wr_seq),
+                .vd_valid       (vd_valid),
+                .vd_ready       (vd_ready),
+                .vd_kind        (vd_kind),
+                .vd_malformed   (vd_malformed),
+                .vd_seq         (vd_seq),
+                .vd_length      (vd_length),
+                .vd_query_id    (vd_query_id),
+                .co_avail       (co_avail[2*port +: 2]),
+                .co_length      (co_length[28*port +: 28]),
+                .co_final       (co_final[2*port +: 2]),
+                .co_start       (co_start[2*port +: 2]),
+                .co_valid       (co_valid[2*port +: 2]),
+                .co_ready       (co_ready[2*port +: 2]),
+                .co_data        (co_data[128*port +: 128]),
+                .co_count       (co_count[8*port +: 8]),
+                .co_last        (co_last[2*port +: 2]),
+                .tbl_we         (tbl_we),
+                .tbl_addr       (tbl_addr),
+                .tbl_wdata      (tbl_wdata),
+                .commit_bank    (commit_bank),
+                .commit_query_id(commit_query_id),
+                .engine_bank    (engine_bank[2*port +: 2])
+            );
+
+            // The limit is a jumping count, so it crosses as a held word.
+            cdc_word #(.WIDTH(33)) credit_crossing (
+                .src_clk   (clk_rx[port]),
+                .src_rst   (rst_rx_path[port]),
+                .src_data  ({credit_limit_rx_valid[port], credit_limit_rx[32*port +: 32]}),
+                .dst_clk   (clk_tx),
+                .dst_rst   (rst_tx_path),
+                .dst_data  ({credit_limit_tx_valid[port], credit_limit_tx[32*port +: 32]}),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .dst_valid (),
+                .dst_update()
+                /* verilator lint_on PINCONNECTEMPTY */
+            );
+        end
+    endgenerate
+
+    // output link
+    wire        slot_ready;
+    wire [63:0] tx_slot_data;
+    wire [7:0]  tx_slot_k;
+    wire        tx_credit_seen;
+    wire        ev_tx_frame;
+    wire [13:0] ev_tx_bytes;
+    wire        ev_tx_stall;
+    wire        ev_tx_resent;
+
+    output_link output_side (
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .clk_tx          (clk_tx),
+        .rst_tx          (rst_tx),
+        .rst_tx_path     (rst_tx_path),
+        .job_valid       (job_valid),
+        .job_ready       (job_ready),
+        .job_kind        (job_kind),
+        .job_engine      (job_engine),
+        .job_seq         (job_seq),
+        .job_last_seq    (job_last_seq),
+        .job_flags       (job_flags),
+        .job_query_id    (job_query_id),
+        .co_avail        (co_avail),
+        .co_length       (co_length),
+        .co_final        (co_final),
+        .co_start        (co_start),
+        .co_valid        (co_valid),
+        .co_ready        (co_ready),
+        .co_data         (co_data),
+        .co_count        (co_count),
+        .co_last         (co_last),
+        .slot_ready      (slot_ready),
+        .slot_data       (tx_slot_data),
+        .slot_k          (tx_slot_k),
+        .tx_credit       (tx_credit_p),
+        .tx_credit_seen  (tx_credit_seen),
+        .rx_credit_limit (credit_limit_tx),
+        .rx_credit_valid (credit_limit_tx_valid),
+        .rx_credit       (rx_credit_p),
+        .ev_tx_frame     (ev_tx_frame),
+        .ev_tx_bytes     (ev_tx_bytes),
+        .ev_tx_stall     (ev_tx_stall),
+        .ev_tx_resent    (ev_tx_resent)
+    );
+
+    tx_phy #(.LANES(8)) transmit (
+        .clk_tx    (clk_tx),
+        .eclk_tx   (eclk_tx),
+        .rst_tx    (rst_tx),
+        .slot_ready(slot_ready),
+        .slot_data (tx_slot_data),
+        .slot_k    (tx_slot_k),
+        .pad_lane  (tx_lane_p),
+        .pad_clk   (tx_clk_p)
+    );
+
+    // registers
+    wire miso_data;
+    wire miso_enable;
+
+    reg_port registers (
+        .clk_ctrl        (clk_ctrl),
+        .rst_ctrl        (rst_ctrl),
+        .spi_sck         (spi_sck),
+        .spi_cs_n        (spi_cs_n),
+        .spi_mosi        (spi_mosi),
+        .spi_miso        (miso_data),
+        .spi_miso_enable (miso_enable),
+        .soft_rst_core   (soft_rst_core),
+        .soft_rst_port   (soft_rst_port),
+        .soft_rst_tx     (soft_rst_tx),
+        .retrain_rst_port(retrain_rst_port),
+        .status_led      (status_led),
+        .rx_alive        (rx_alive),
+        .aligned         (aligned),
+        .down_req        (down_req),
+        .down_ack        (down_ack),
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .rst_core_por    (rst_core_por),
+        .tbl_we          (tbl_we),
+        .tbl_addr        (tbl_addr),
+        .tbl_wdata       (tbl_wdata),
+        .commit_bank     (commit_bank),
+        .commit_query_id (commit_query_id),
+        .epoch_req       (epoch_req),
+        .engine_bank     (engine_bank),
+        .ev_record       (ev_record),
+        .ev_accepted     (ev_accepted),
+        .ev_host_evaluate(ev_host_evaluate),
+        .ev_rejected     (ev_rejected),
+        .ev_oversize     (ev_oversize),
+        .ev_frame        (ev_frame),
+        .ev_frame_error  (ev_frame_error),
+        .ev_stall        (ev_stall),
+        .ev_lost         (ev_lost),
+        .ev_lost_count   (ev_lost_count),
+        .ev_bytes        (ev_bytes),
+        .clk_tx          (clk_tx),
+        .rst_tx          (rst_tx),
+        .ev_tx_frame     (ev_tx_frame),
+        .ev_tx_bytes     (ev_tx_bytes),
+        .ev_tx_stall     (ev_tx_stall),
+        .ev_tx_resent    (ev_tx_resent),
+        .tx_credit_seen  (tx_credit_seen)
+    );
+
+    assign spi_miso = miso_enable ? miso_data : 1'bz;
+
+endmodule
