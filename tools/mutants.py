@@ -30,7 +30,7 @@ OPERATORS = {
     "constant_plus_one": (r"(?<![\w'])(\d+)'d(\d+)|(?<![\w'.])(\d+)(?![\w'.])", None),
     "stuck_zero": (r"^(\s*[\w\[\]:]+\s*<=\s*)([^;]+);", None),
     "lpf_frequency_half": (r"FREQUENCY (PORT|NET) \"[^\"]+\" ([\d.]+) MHZ", None),
-    "lpf_io_type": (r"IO_TYPE=LVDS25", "IO_TYPE=LVCMOS25"),
+    "lpf_io_type": (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
 }
 
 RTL_OPERATORS = ["eq_to_ne", "ne_to_eq", "and_to_or", "or_to_and", "plus_to_minus",
@@ -59,6 +59,12 @@ def apply_operator(operator, line):
     return line[:match.start()] + replacement + line[match.end():]
 
 
+def already_zero(operator, line):
+    # a line that already assigns zero gives an equivalent fault
+    match = re.search(OPERATORS["stuck_zero"][0], line)
+    return operator == "stuck_zero" and bool(match) and re.fullmatch(r"\s*(\d+'[bdh])?0+\s*|\s*\{\d+\{1'b0\}\}\s*", match.group(2)) is not None
+
+
 def read_table():
     if not os.path.exists(TABLE):
         return []
@@ -83,7 +89,7 @@ def candidate_lines(path, operators):
         if lines.count(line) != 1:
             continue
         for operator in operators:
-            if apply_operator(operator, line) not in (None, line):
+            if apply_operator(operator, line) not in (None, line) and not already_zero(operator, line):
                 found.append((number, line, operator))
     return found
 
