@@ -2,9 +2,10 @@
 //
 // One cycle after a value starts, the slots bound to its new paths that need no
 // constant are settled from the value type, and the others are marked pending.
-// At the value end the captured value sits in a numeric and a string lane, and
-// the pending slots are walked one constant read per cycle through a five-stage
-// pipeline (select, address, RAM read, compare, write back).
+// At the value end the captured value is held in a numeric lane and in one of
+// the capture's two string buffers, and the pending slots are walked one constant
+// read per cycle through a five-stage pipeline (select, address, RAM read,
+// compare, write back).
 module compare_bank #(
     parameter SLOTS = 16
 ) (
@@ -16,22 +17,34 @@ module compare_bank #(
     input  wire [15:0]        value_paths,
     input  wire [2:0]         value_type,
     input  wire               value_end,
-    input  wire               bank,
 
-    input  wire [4*SLOTS-1:0] slot_op,
     input  wire [4*SLOTS-1:0] slot_path,
-    input  wire [6*SLOTS-1:0] slot_length,
+    input  wire [SLOTS-1:0]   slot_active,
+    input  wire [SLOTS-1:0]   slot_numeric,
+    input  wire [SLOTS-1:0]   slot_string,
+    input  wire [SLOTS-1:0]   slot_long,
+    input  wire [SLOTS-1:0]   slot_exists,
+    input  wire [2*SLOTS-1:0] slot_true_type,
 
-    input  wire [255:0]       string_bytes,
+    input  wire               walk_word_write,
+    input  wire [4:0]         walk_word_slot,
+    input  wire [7:0]         walk_word_data,
+
+    input  wire               string_buffer,
     input  wire [5:0]         string_length,
     input  wire               string_has_u,
     input  wire [5:0]         string_u_position,
     input  wire [63:0]        number_value,
     input  wire               number_integer,
 
-    input  wire [3:0]         constant_write,
-    input  wire [7:0]         constant_address,
-    input  wire [31:0]        constant_data,
+    output wire               string_swap,
+    output wire               string_read_buffer,
+    output wire               string_read_half,
+    input  wire [127:0]       string_read_bytes,
+
+    output reg                constant_read,
+    output wire [6:0]         constant_address,
+    input  wire [127:0]       constant,
 
     output reg  [SLOTS-1:0]   outcome_true,
     output reg  [SLOTS-1:0]   outcome_unknown,
@@ -40,23 +53,12 @@ module compare_bank #(
     output reg                busy
 );
 
-    localparam OP_INT_EQ     = 4'd1;
-    localparam OP_INT_RANGE  = 4'd2;
-    localparam OP_STR_EQ     = 4'd3;
-    localparam OP_STR_PREFIX = 4'd4;
-    localparam OP_IS_TRUE    = 4'd5;
-    localparam OP_IS_FALSE   = 4'd6;
-    localparam OP_IS_NULL    = 4'd7;
-    localparam OP_EXISTS     = 4'd8;
-
     localparam TYPE_STRING  = 3'd0;
     localparam TYPE_NUMBER  = 3'd1;
     localparam TYPE_TRUE    = 3'd2;
     localparam TYPE_FALSE   = 3'd3;
     localparam TYPE_NULL    = 3'd4;
     localparam TYPE_UNKNOWN = 3'd7;
-
-    localparam READS = 2 * SLOTS;
 
     integer s;
     integer j;
@@ -85,38 +87,27 @@ module compare_bank #(
     assign settling = start_valid;
 
     // Settle by type one cycle after value start
+    // A slot's true type is 1, 2 or 3 for is_true, is_false and is_null, and 0
+    // for every other op.
+    wire       type_unknown = start_type == TYPE_UNKNOWN;
+    wire       type_number  = start_type == TYPE_NUMBER;
+    wire       type_string  = start_type == TYPE_STRING;
+    wire [1:0] type_code    = start_type == TYPE_TRUE  ? 2'd1 :
+                              start_type == TYPE_FALSE ? 2'd2 :
+                              start_type == TYPE_NULL  ? 2'd3 : 2'd0;
+
     reg [SLOTS-1:0] needs_walk;
     reg [SLOTS-1:0] start_true;
     reg [SLOTS-1:0] start_unknown;
-    reg [SLOTS-1:0] string_slot;
-    reg [SLOTS-1:0] second_read;
-
-    reg [3:0] op;
-    reg       numeric_op;
-    reg       string_op;
 
     always @(*)
         for (s = 0; s < SLOTS; s = s + 1) begin
-            op         = slot_op[4*s +: 4];
-            numeric_op = op == OP_INT_EQ || op == OP_INT_RANGE;
-            string_op  = op == OP_STR_EQ || op == OP_STR_PREFIX;
-
-            string_slot[s] = string_op;
-            second_read[s] = string_op && slot_length[6*s +: 6] > 6'd16;
-
-            if (start_type == TYPE_UNKNOWN) begin
-                needs_walk[s]    = 1'b0;
-                start_true[s]    = 1'b0;
-                start_unknown[s] = op >= OP_INT_EQ && op <= OP_EXISTS;
-            end else begin
-                needs_walk[s]    = (numeric_op && start_type == TYPE_NUMBER) ||
-                                   (string_op && start_type == TYPE_STRING);
-                start_true[s]    = (op == OP_IS_TRUE && start_type == TYPE_TRUE) ||
-                                   (op == OP_IS_FALSE && start_type == TYPE_FALSE) ||
-                                   (op == OP_IS_NULL && start_type == TYPE_NULL) ||
-                                   op == OP_EXISTS;
-                start_unknown[s] = 1'b0;
-            end
+            needs_walk[s]    = (slot_numeric[s] && type_number) ||
+                               (slot_string[s] && type_string);
+            start_true[s]    = !type_unknown &&
+                               (slot_exists[s] || (slot_true_type[2*s +: 2] != 2'd0 &&
+                                                   slot_true_type[2*s +: 2] == type_code));
+            start_unknown[s] = type_unknown && slot_active[s];
         end
 
     reg [SLOTS-1:0] pending;
@@ -132,86 +123,79 @@ module compare_bank #(
     assign pending_any = |pending;
 
     // Value lanes
-    reg [63:0]  lane_number;
-    reg         lane_integer;
-    reg [255:0] lane_bytes;
-    reg [5:0]   lane_length;
-    reg         lane_has_u;
-    reg [5:0]   lane_u_position;
+    // The lanes follow the capture while no walk runs and hold during a walk. The
+    // walk load also swaps the capture's string buffers, so the next value is
+    // written into the buffer that the walk does not read.
+    reg [63:0] lane_number;
+    reg        lane_integer;
+    reg        lane_buffer;
+    reg [5:0]  lane_length;
+    reg        lane_has_u;
+    reg [5:0]  lane_u_position;
 
     wire walk_load = value_end && pending_any;
 
-    // The lanes follow the capture while no walk runs and hold during a walk. The
-    // enable is then a register, which matters for a load of over 300 flip-flops.
+    assign string_swap = walk_load;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             lane_number     <= 64'd0;
             lane_integer    <= 1'b0;
-            lane_bytes      <= 256'd0;
+            lane_buffer     <= 1'b0;
             lane_length     <= 6'd0;
             lane_has_u      <= 1'b0;
             lane_u_position <= 6'd0;
         end else if (!busy) begin
             lane_number     <= number_value;
             lane_integer    <= number_integer;
-            lane_bytes      <= string_bytes;
+            lane_buffer     <= string_buffer;
             lane_length     <= string_length;
             lane_has_u      <= string_has_u;
             lane_u_position <= string_u_position;
         end
 
-    // Read list, two entries per slot
-    reg [READS-1:0] reads;
-    reg [READS-1:0] string_reads;
-    reg [READS-1:0] pending_reads;
+    // Walk list
+    // A string slot with a constant over 16 bytes stays at the head of the list
+    // for a second read of the upper half.
+    reg [SLOTS-1:0] walk;
+    reg [SLOTS-1:0] walk_long;
+    reg [SLOTS-1:0] walk_string;
+    reg             walk_half;
 
-    always @(*)
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            pending_reads[2*s]     = pending[s];
-            pending_reads[2*s + 1] = pending[s] && second_read[s];
-        end
+    wire [SLOTS-1:0] lowest    = walk & (~walk + {{(SLOTS-1){1'b0}}, 1'b1});
+    wire             walk_any  = |walk;
+    wire             read_long = |(lowest & walk_long);
+    wire             read_last = walk_half || !read_long;
 
-    wire [READS-1:0] lowest = reads & (~reads + {{(READS-1){1'b0}}, 1'b1});
+    reg [4:0] read_slot;
 
-    reg [5:0]       read_index;
-    reg             read_string;
-    reg             read_last;
-    reg [READS-1:0] index_bit;
-    reg [READS-1:0] second_of_slot;
-    integer b;
-
-    // Lowest pending read
     always @(*) begin
-        for (b = 0; b < 6; b = b + 1) begin
-            for (j = 0; j < READS; j = j + 1)
-                index_bit[j] = j[b];
-            read_index[b] = |(lowest & index_bit);
-        end
-
-        for (j = 0; j < READS; j = j + 1)
-            second_of_slot[j] = j % 2 == 1 && reads[j];
-        read_last   = ~|((lowest << 1) & second_of_slot);
-        read_string = |(lowest & string_reads);
+        read_slot = 5'd0;
+        for (s = 0; s < SLOTS; s = s + 1)
+            if (lowest[s])
+                read_slot = read_slot | s[4:0];
     end
-
-    wire read_any = |reads;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            reads        <= {READS{1'b0}};
-            string_reads <= {READS{1'b0}};
+            walk        <= {SLOTS{1'b0}};
+            walk_long   <= {SLOTS{1'b0}};
+            walk_string <= {SLOTS{1'b0}};
+            walk_half   <= 1'b0;
         end else if (record_start) begin
-            reads <= {READS{1'b0}};
+            walk      <= {SLOTS{1'b0}};
+            walk_half <= 1'b0;
         end else if (walk_load) begin
-            reads <= pending_reads;
-            for (s = 0; s < SLOTS; s = s + 1)
-                string_reads[2*s +: 2] <= {1'b1, string_slot[s]};
+            walk        <= pending;
+            walk_long   <= slot_long;
+            walk_string <= slot_string;
+            walk_half   <= 1'b0;
         end else begin
-            reads <= reads & ~lowest;
+            walk      <= walk & ~(lowest & ~(walk_long & {SLOTS{!walk_half}}));
+            walk_half <= read_long && !walk_half;
         end
 
     // Stage A, read address registered ahead of the RAM
-    reg       a_valid;
     reg [4:0] a_slot;
     reg       a_half;
     reg       a_string;
@@ -219,39 +203,20 @@ module compare_bank #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            a_valid  <= 1'b0;
-            a_slot   <= 5'd0;
-            a_half   <= 1'b0;
-            a_string <= 1'b0;
-            a_last   <= 1'b0;
+            constant_read <= 1'b0;
+            a_slot        <= 5'd0;
+            a_half        <= 1'b0;
+            a_string      <= 1'b0;
+            a_last        <= 1'b0;
         end else begin
-            a_valid  <= read_any;
-            a_slot   <= read_index[5:1];
-            a_half   <= read_index[0];
-            a_string <= read_string;
-            a_last   <= read_last;
+            constant_read <= walk_any;
+            a_slot        <= read_slot;
+            a_half        <= walk_half;
+            a_string      <= |(lowest & walk_string);
+            a_last        <= read_last;
         end
 
-    // Constant RAMs
-    wire [7:0]   read_address = {bank, a_slot, a_string, a_half};
-    wire [127:0] constant;
-
-    genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : lane
-            value_constant_ram #(
-                .ADDRESS_BITS (8)
-            ) ram (
-                .clk           (clk),
-                .write_enable  (constant_write[k]),
-                .write_address (constant_address),
-                .write_data    (constant_data),
-                .read_enable   (a_valid),
-                .read_address  (read_address),
-                .read_data     (constant[32*k +: 32])
-            );
-        end
-    endgenerate
+    assign constant_address = {a_slot, a_string, a_half};
 
     // Stage B, RAM read in flight
     reg       b_valid;
@@ -266,36 +231,38 @@ module compare_bank #(
             b_half  <= 1'b0;
             b_last  <= 1'b0;
         end else begin
-            b_valid <= a_valid;
+            b_valid <= constant_read;
             b_slot  <= a_slot;
             b_half  <= a_half;
             b_last  <= a_last;
         end
 
-    // Stage C, constant registered
-    wire [3:0] op_of [0:31];
-    wire [5:0] length_of [0:31];
+    assign string_read_buffer = lane_buffer;
+    assign string_read_half   = b_half;
 
-    genvar m;
-    generate
-        for (m = 0; m < 32; m = m + 1) begin : slot
-            if (m < SLOTS) begin : used
-                assign op_of[m]     = slot_op[4*m +: 4];
-                assign length_of[m] = slot_length[6*m +: 6];
-            end else begin : unused
-                assign op_of[m]     = 4'd0;
-                assign length_of[m] = 6'd0;
-            end
-        end
-    endgenerate
+    // Stage C, constant and string half registered
+    // The walk reads each slot's numeric and equality flags and const_length
+    // from a LUT RAM, written as the slot words are loaded.
+    reg [7:0] walk_word [0:31];
+
+    integer w;
+    initial
+        for (w = 0; w < 32; w = w + 1)
+            walk_word[w] = 8'd0;
+
+    always @(posedge clk)
+        if (walk_word_write)
+            walk_word[walk_word_slot] <= walk_word_data;
 
     reg         c_valid;
     reg [4:0]   c_slot;
     reg         c_half;
     reg         c_last;
-    reg [3:0]   c_op;
+    reg         c_numeric;
+    reg         c_equal;
     reg [5:0]   c_length;
     reg [127:0] c_constant;
+    reg [127:0] c_bytes;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -303,17 +270,19 @@ module compare_bank #(
             c_slot     <= 5'd0;
             c_half     <= 1'b0;
             c_last     <= 1'b0;
-            c_op       <= 4'd0;
+            c_numeric  <= 1'b0;
+            c_equal    <= 1'b0;
             c_length   <= 6'd0;
             c_constant <= 128'd0;
+            c_bytes    <= 128'd0;
         end else begin
             c_valid    <= b_valid;
             c_slot     <= b_slot;
             c_half     <= b_half;
             c_last     <= b_last;
-            c_op       <= op_of[b_slot];
-            c_length   <= length_of[b_slot];
+            {c_numeric, c_equal, c_length} <= walk_word[b_slot];
             c_constant <= constant;
+            c_bytes    <= string_read_bytes;
         end
 
     // Numeric lane compare
@@ -326,18 +295,20 @@ module compare_bank #(
     wire        [31:0] high_lower  = c_constant[95:64];
 
     // String lane compare, one half of the constant per read
-    wire [127:0] lane_half = c_half ? lane_bytes[255:128] : lane_bytes[127:0];
+    // Byte j of the half counts while 16 * c_half + j is below c_length
+    wire [15:0] below_low = ~(16'hffff << c_length[3:0]);
+    wire [15:0] byte_used = c_length[5] ? 16'hffff :
+                            c_half      ? (c_length[4] ? below_low : 16'h0000) :
+                                          (c_length[4] ? 16'hffff : below_low);
 
     reg [15:0] byte_match;
 
     always @(*)
         for (j = 0; j < 16; j = j + 1)
-            byte_match[j] = lane_half[8*j +: 8] == c_constant[8*j +: 8] ||
-                            {1'b0, c_half, j[3:0]} >= c_length;
+            byte_match[j] = c_bytes[8*j +: 8] == c_constant[8*j +: 8] || !byte_used[j];
 
-    wire string_length_ok = (c_op == OP_STR_EQ) ? lane_length == c_length
-                                                : lane_length >= c_length;
-    wire string_u_unknown = lane_has_u && (c_op == OP_STR_EQ || lane_u_position < c_length);
+    wire string_length_ok = c_equal ? lane_length == c_length : lane_length >= c_length;
+    wire string_u_unknown = lane_has_u && (c_equal || lane_u_position < c_length);
 
     // Stage D, write back
     reg       d_valid;
@@ -382,8 +353,8 @@ module compare_bank #(
             d_slot             <= c_slot;
             d_half             <= c_half;
             d_last             <= c_last;
-            d_numeric          <= c_op == OP_INT_EQ || c_op == OP_INT_RANGE;
-            d_int_eq           <= c_op == OP_INT_EQ;
+            d_numeric          <= c_numeric;
+            d_int_eq           <= c_equal;
             d_integer          <= lane_integer;
             d_upper_equal_low  <= value_upper == low_upper;
             d_upper_below_low  <= value_upper < low_upper;
@@ -416,36 +387,38 @@ module compare_bank #(
                                     : !d_u_unknown && d_length_ok && string_match;
 
     // Outcomes
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            outcome_true    <= {SLOTS{1'b0}};
-            outcome_unknown <= {SLOTS{1'b0}};
-        end else if (record_start) begin
-            outcome_true    <= {SLOTS{1'b0}};
-            outcome_unknown <= {SLOTS{1'b0}};
-        end else begin
-            if (start_valid)
-                for (s = 0; s < SLOTS; s = s + 1)
-                    if (start_bound[s]) begin
-                        outcome_true[s]    <= start_true[s];
-                        outcome_unknown[s] <= start_unknown[s];
-                    end
+    // A value start never binds a slot that is still in the walk, because that
+    // slot's path already has a value.
+    genvar t;
+    generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : outcome
+            localparam [4:0] SLOT = t;
 
-            // A value start never binds a slot that is still in the walk, because
-            // that slot's path already has a value.
-            if (d_valid && d_last)
-                for (s = 0; s < SLOTS; s = s + 1)
-                    if (d_slot == s[4:0]) begin
-                        outcome_true[s]    <= result_true;
-                        outcome_unknown[s] <= result_unknown;
-                    end
+            wire settle = start_valid && start_bound[t];
+            wire write  = d_valid && d_last && d_slot == SLOT;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    outcome_true[t]    <= 1'b0;
+                    outcome_unknown[t] <= 1'b0;
+                end else if (record_start) begin
+                    outcome_true[t]    <= 1'b0;
+                    outcome_unknown[t] <= 1'b0;
+                end else if (write) begin
+                    outcome_true[t]    <= result_true;
+                    outcome_unknown[t] <= result_unknown;
+                end else if (settle) begin
+                    outcome_true[t]    <= start_true[t];
+                    outcome_unknown[t] <= start_unknown[t];
+                end
         end
+    endgenerate
 
     // Busy is registered from the stage ahead of each one to keep ev_ready shallow
     always @(posedge clk or posedge rst)
         if (rst)
             busy <= 1'b0;
         else
-            busy <= walk_load || |(reads & ~lowest) || read_any || a_valid || b_valid || c_valid;
+            busy <= walk_load || walk_any || constant_read || b_valid || c_valid;
 
 endmodule

@@ -1,11 +1,11 @@
 // Value capture: decodes string escapes and converts number tokens
 //
 // Each beat of up to two raw bytes is classified as it is loaded into the event
-// register and used in the cycle after. A string's bytes are decoded and written
-// at their decoded position, so the first 32 decoded bytes end up in place with a
-// saturating length and the position of the first \u escape. A number token is
-// accumulated as an unsigned magnitude with shifts and adds, two digits a cycle,
-// and is negated only when it is read out.
+// register and used in the cycle after. Decoded string bytes are written at their
+// decoded position into LUT RAM, one byte lane per position modulo 16 and two
+// buffers, so the comparator bank can read the last value while the next one
+// streams in. A number token is accumulated as an unsigned magnitude, two digits a
+// cycle through two chained multiply-by-ten adders, and is negated when read out.
 module value_capture (
     input  wire         clk,
     input  wire         rst,
@@ -18,12 +18,17 @@ module value_capture (
     input  wire [2:0]   start_type,
     input  wire         beat,
 
-    output reg  [255:0] string_bytes,
+    input  wire         swap,
+    output reg          string_buffer,
     output reg  [5:0]   string_length,
     output reg          string_has_u,
     output reg  [5:0]   string_u_position,
     output wire [63:0]  number_value,
-    output wire         number_integer
+    output wire         number_integer,
+
+    input  wire         read_buffer,
+    input  wire         read_half,
+    output wire [127:0] read_bytes
 );
 
     localparam TYPE_STRING = 3'd0;
@@ -51,6 +56,17 @@ module value_capture (
     function is_sign;
         input [7:0] code;
         is_sign = (code == "-") || (code == "+");
+    endfunction
+
+    // A digit d is added to 10m as {m, low} + {m, middle} + carry, which fits
+    // one carry chain: low takes up to 7, middle 1 and the carry-in 1.
+    function [4:0] digit_split;
+        input [3:0] digit;
+        case (digit)
+            4'd8:    digit_split = {3'd7, 1'b1, 1'b0};
+            4'd9:    digit_split = {3'd7, 1'b1, 1'b1};
+            default: digit_split = {digit[2:0], 1'b0, 1'b0};
+        endcase
     endfunction
 
     reg is_string;
@@ -81,53 +97,52 @@ module value_capture (
     reg        sign1;
     reg        minus0;
     reg        minus1;
-    reg  [6:0] addend;
+    reg  [4:0] first_digit;
+    reg  [4:0] second_digit;
 
-    wire [7:0] load_byte0 = load_data[7:0];
-    wire [7:0] load_byte1 = load_data[15:8];
-    wire       load_two   = load_count == 2'd2;
+    wire [7:0] load_byte0  = load_data[7:0];
+    wire [7:0] load_byte1  = load_data[15:8];
+    wire       load_two    = load_count == 2'd2;
     wire       load_digit0 = is_digit(load_byte0);
     wire       load_digit1 = load_two && is_digit(load_byte1);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            byte0      <= 8'd0;
-            byte1      <= 8'd0;
-            two        <= 1'b0;
-            unescaped0 <= 8'd0;
-            unescaped1 <= 8'd0;
-            backslash0 <= 1'b0;
-            backslash1 <= 1'b0;
-            letter_u0  <= 1'b0;
-            letter_u1  <= 1'b0;
-            digit0     <= 1'b0;
-            digit1     <= 1'b0;
-            sign0      <= 1'b0;
-            sign1      <= 1'b0;
-            minus0     <= 1'b0;
-            minus1     <= 1'b0;
-            addend     <= 7'd0;
+            byte0        <= 8'd0;
+            byte1        <= 8'd0;
+            two          <= 1'b0;
+            unescaped0   <= 8'd0;
+            unescaped1   <= 8'd0;
+            backslash0   <= 1'b0;
+            backslash1   <= 1'b0;
+            letter_u0    <= 1'b0;
+            letter_u1    <= 1'b0;
+            digit0       <= 1'b0;
+            digit1       <= 1'b0;
+            sign0        <= 1'b0;
+            sign1        <= 1'b0;
+            minus0       <= 1'b0;
+            minus1       <= 1'b0;
+            first_digit  <= 5'd0;
+            second_digit <= 5'd0;
         end else if (load) begin
-            byte0      <= load_byte0;
-            byte1      <= load_byte1;
-            two        <= load_two;
-            unescaped0 <= unescape(load_byte0);
-            unescaped1 <= unescape(load_byte1);
-            backslash0 <= load_byte0 == "\\";
-            backslash1 <= load_two && load_byte1 == "\\";
-            letter_u0  <= load_byte0 == "u";
-            letter_u1  <= load_two && load_byte1 == "u";
-            digit0     <= load_digit0;
-            digit1     <= load_digit1;
-            sign0      <= is_sign(load_byte0);
-            sign1      <= load_two && is_sign(load_byte1);
-            minus0     <= load_byte0 == "-";
-            minus1     <= load_two && load_byte1 == "-";
-            if (load_digit0 && load_digit1)
-                addend <= {load_byte0[3:0], 3'd0} + {2'd0, load_byte0[3:0], 1'b0} +
-                          {3'd0, load_byte1[3:0]};
-            else
-                addend <= {3'd0, load_digit0 ? load_byte0[3:0] : load_byte1[3:0]};
+            byte0        <= load_byte0;
+            byte1        <= load_byte1;
+            two          <= load_two;
+            unescaped0   <= unescape(load_byte0);
+            unescaped1   <= unescape(load_byte1);
+            backslash0   <= load_byte0 == "\\";
+            backslash1   <= load_two && load_byte1 == "\\";
+            letter_u0    <= load_byte0 == "u";
+            letter_u1    <= load_two && load_byte1 == "u";
+            digit0       <= load_digit0;
+            digit1       <= load_digit1;
+            sign0        <= is_sign(load_byte0);
+            sign1        <= load_two && is_sign(load_byte1);
+            minus0       <= load_byte0 == "-";
+            minus1       <= load_two && load_byte1 == "-";
+            first_digit  <= digit_split(load_digit0 ? load_byte0[3:0] : load_byte1[3:0]);
+            second_digit <= digit_split(load_byte1[3:0]);
         end
 
     // String escape decoding
@@ -154,43 +169,78 @@ module value_capture (
     wire [5:0] length_plus_one = (string_length >= 6'd32) ? LENGTH_OVER : string_length + 6'd1;
     wire [5:0] length_plus_two = (string_length >= 6'd31) ? LENGTH_OVER : string_length + 6'd2;
 
-    integer i;
-
     always @(posedge clk or posedge rst)
         if (rst) begin
-            string_bytes      <= 256'd0;
+            string_buffer     <= 1'b0;
             string_length     <= 6'd0;
             string_has_u      <= 1'b0;
             string_u_position <= 6'd0;
             escape            <= 1'b0;
             frozen            <= 1'b0;
-        end else if (start) begin
-            string_length     <= 6'd0;
-            string_has_u      <= 1'b0;
-            string_u_position <= 6'd0;
-            escape            <= 1'b0;
-            frozen            <= 1'b0;
-        end else if (string_beat) begin
-            for (i = 0; i < 32; i = i + 1) begin
-                if (emit_count != 2'd0 && string_length == i[5:0])
-                    string_bytes[8*i +: 8] <= first_out;
-                if (emit_count == 2'd2 && length_plus_one == i[5:0])
-                    string_bytes[8*i +: 8] <= byte1_out;
+        end else begin
+            if (swap)
+                string_buffer <= !string_buffer;
+
+            if (start) begin
+                string_length     <= 6'd0;
+                string_has_u      <= 1'b0;
+                string_u_position <= 6'd0;
+                escape            <= 1'b0;
+                frozen            <= 1'b0;
+            end else if (string_beat) begin
+                if (emit_count == 2'd1)
+                    string_length <= length_plus_one;
+                if (emit_count == 2'd2)
+                    string_length <= length_plus_two;
+
+                if (byte0_u || byte1_u) begin
+                    frozen            <= 1'b1;
+                    string_has_u      <= 1'b1;
+                    string_u_position <= string_length;
+                end
+
+                escape <= two ? byte1_backslash : byte0_backslash;
             end
-
-            if (emit_count == 2'd1)
-                string_length <= length_plus_one;
-            if (emit_count == 2'd2)
-                string_length <= length_plus_two;
-
-            if (byte0_u || byte1_u) begin
-                frozen            <= 1'b1;
-                string_has_u      <= 1'b1;
-                string_u_position <= string_length;
-            end
-
-            escape <= two ? byte1_backslash : byte0_backslash;
         end
+
+    // String byte lanes
+    // Byte k of the value sits in lane k mod 16, word {buffer, k / 16}. Even lanes
+    // take one write byte and odd lanes the other, so the lanes share their data
+    // and only the enables are decoded per lane.
+    wire       first_stored  = string_beat && emit_count != 2'd0 && !string_length[5];
+    wire       second_stored = string_beat && emit_count == 2'd2 && string_length < 6'd31;
+    wire [3:0] first_lane    = string_length[3:0];
+    wire [3:0] second_lane   = string_length[3:0] + 4'd1;
+    wire [7:0] even_data     = string_length[0] ? byte1_out : first_out;
+    wire [7:0] odd_data      = string_length[0] ? first_out : byte1_out;
+
+    // Only lane 0 can take the second byte in the next half
+    wire lane0_half = string_length[3:0] == 4'hf ? !string_length[4] : string_length[4];
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : byte_lane
+            localparam [3:0] LANE = lane;
+
+            reg [7:0] memory [0:3];
+
+            integer w;
+            initial
+                for (w = 0; w < 4; w = w + 1)
+                    memory[w] = 8'd0;
+
+            wire       write_enable  = (first_stored && first_lane == LANE) ||
+                                       (second_stored && second_lane == LANE);
+            wire       write_half    = (lane == 0) ? lane0_half : string_length[4];
+            wire [7:0] write_data    = (lane % 2 == 0) ? even_data : odd_data;
+
+            always @(posedge clk)
+                if (write_enable)
+                    memory[{string_buffer, write_half}] <= write_data;
+
+            assign read_bytes[8*lane +: 8] = memory[{read_buffer, read_half}];
+        end
+    endgenerate
 
     // Number conversion
     reg        negative;
@@ -206,31 +256,14 @@ module value_capture (
     // Keep the magnitude only while it is at most 2**63 so it never wraps
     wire magnitude_over = (|magnitude[69:64]) || (magnitude[63] && |magnitude[62:0]);
 
-    // Both steps are added in parallel and picked after their carry chains, so
-    // the loop holds one carry-save level, one carry chain and one multiplexer.
-    wire        hundred = digit0 && digit1;
-    wire [69:0] addend_wide = {63'd0, addend};
-
-    wire [69:0] hundred_x     = {magnitude[63:0], 6'd0};
-    wire [69:0] hundred_y     = {magnitude[64:0], 5'd0};
-    wire [69:0] hundred_z     = {magnitude[67:0], 2'd0};
-    wire [69:0] hundred_sum   = hundred_x ^ hundred_y ^ hundred_z;
-    wire [69:0] hundred_carry = {(hundred_x[68:0] & hundred_y[68:0]) |
-                                 (hundred_x[68:0] & hundred_z[68:0]) |
-                                 (hundred_y[68:0] & hundred_z[68:0]), 1'b0};
-    wire [69:0] hundred_sum2   = hundred_sum ^ hundred_carry ^ addend_wide;
-    wire [69:0] hundred_carry2 = {(hundred_sum[68:0] & hundred_carry[68:0]) |
-                                  (hundred_sum[68:0] & addend_wide[68:0]) |
-                                  (hundred_carry[68:0] & addend_wide[68:0]), 1'b0};
-
-    wire [69:0] ten_x     = {magnitude[66:0], 3'd0};
-    wire [69:0] ten_y     = {magnitude[68:0], 1'b0};
-    wire [69:0] ten_sum   = ten_x ^ ten_y ^ addend_wide;
-    wire [69:0] ten_carry = {(ten_x[68:0] & ten_y[68:0]) | (ten_x[68:0] & addend_wide[68:0]) |
-                             (ten_y[68:0] & addend_wide[68:0]), 1'b0};
-
-    wire [69:0] times_hundred = hundred_sum2 + hundred_carry2;
-    wire [69:0] times_ten     = ten_sum + ten_carry;
+    // Each step is one carry chain, and the second chain ripples behind the first
+    wire [63:0] base       = magnitude[63:0];
+    wire [67:0] times_ten  = {1'b0, base, first_digit[4:2]} +
+                             {3'b0, base, first_digit[1]} +
+                             {67'd0, first_digit[0]};
+    wire [69:0] times_hundred = {times_ten[66:0], second_digit[4:2]} +
+                                {1'b0, times_ten, second_digit[1]} +
+                                {69'd0, second_digit[0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -248,7 +281,7 @@ module value_capture (
             digits_seen <= digits_seen || digit0 || digit1;
             not_integer <= not_integer || bad0 || bad1;
             if ((digit0 || digit1) && !magnitude_over)
-                magnitude <= hundred ? times_hundred : times_ten;
+                magnitude <= (digit0 && digit1) ? times_hundred : {2'b0, times_ten};
         end
 
     // Read out

@@ -38,98 +38,77 @@ module value_unit #(
     localparam KIND_VALUE_END    = 3'd3;
     localparam KIND_RECORD_END   = 3'd4;
 
+    localparam OP_INT_EQ     = 4'd1;
+    localparam OP_INT_RANGE  = 4'd2;
+    localparam OP_STR_EQ     = 4'd3;
+    localparam OP_STR_PREFIX = 4'd4;
+    localparam OP_IS_TRUE    = 4'd5;
+    localparam OP_IS_FALSE   = 4'd6;
+    localparam OP_IS_NULL    = 4'd7;
+    localparam OP_EXISTS     = 4'd8;
+
     integer s;
 
     localparam [31:0] SLOT_COUNT = SLOTS;
 
-    // Table decode
+    // Table RAM layout, four 36-bit lanes of 512 words
+    // Word {0, bank, slot, string, half} holds a slot's constants: low and high in
+    // word {0, 0}, string bytes 0 to 15 and 16 to 31 in {1, 0} and {1, 1}, and the
+    // slot word (op, path, length) in lane 0 of {0, 1}. Word {1, bank, 00000, g}
+    // holds products 4g to 4g+3, one per lane, care in bits 17:0 and invert in
+    // bits 35:18.
     wire       shadow_bank   = ~commit_bank;
     wire       slot_write    = tbl_we && tbl_addr[15:9] == 7'h09 &&
                                {27'd0, tbl_addr[8:4]} < SLOT_COUNT;
     wire       product_write = tbl_we && tbl_addr[15:5] == 11'h0a0;
     wire [4:0] write_slot    = tbl_addr[8:4];
     wire [3:0] write_word    = tbl_addr[3:0];
+    wire       config_word   = write_word == 4'd0;
+    wire       constant_word = write_word >= 4'd1 && write_word <= 4'd4;
+    wire       string_word   = write_word[3];
+    wire       invert_word   = tbl_addr[0];
 
-    // Slot configuration, both banks
-    reg [4*SLOTS-1:0]  op_bank0;
-    reg [4*SLOTS-1:0]  op_bank1;
-    reg [4*SLOTS-1:0]  path_bank0;
-    reg [4*SLOTS-1:0]  path_bank1;
-    reg [6*SLOTS-1:0]  length_bank0;
-    reg [6*SLOTS-1:0]  length_bank1;
+    reg [3:0]  table_lane;
+    reg [3:0]  table_bytes;
+    reg [7:0]  table_address;
 
-    // The tables take no reset because the committed query must survive a core
-    // reset. They start from zero, so every slot is off.
-    initial begin
-        op_bank0     = {4*SLOTS{1'b0}};
-        op_bank1     = {4*SLOTS{1'b0}};
-        path_bank0   = {4*SLOTS{1'b0}};
-        path_bank1   = {4*SLOTS{1'b0}};
-        length_bank0 = {6*SLOTS{1'b0}};
-        length_bank1 = {6*SLOTS{1'b0}};
+    always @(*) begin
+        table_lane    = 4'd0;
+        table_bytes   = 4'b1111;
+        table_address = {1'b0, write_slot, 2'b01};
+        if (slot_write && config_word)
+            table_lane = 4'd1;
+        if (slot_write && constant_word) begin
+            table_lane    = 4'd1 << (write_word - 4'd1);
+            table_address = {1'b0, write_slot, 2'b00};
+        end
+        if (slot_write && string_word) begin
+            table_lane    = 4'd1 << write_word[1:0];
+            table_address = {1'b0, write_slot, 1'b1, write_word[2]};
+        end
+        if (product_write) begin
+            table_lane    = 4'd1 << tbl_addr[2:1];
+            table_bytes   = invert_word ? 4'b1100 : 4'b0011;
+            table_address = {6'b100000, tbl_addr[4:3]};
+        end
     end
 
-    always @(posedge clk)
-        for (s = 0; s < SLOTS; s = s + 1)
-            if (slot_write && write_word == 4'd0 && write_slot == s[4:0]) begin
-                if (shadow_bank) begin
-                    op_bank1[4*s +: 4]     <= tbl_wdata[3:0];
-                    path_bank1[4*s +: 4]   <= tbl_wdata[7:4];
-                    length_bank1[6*s +: 6] <= tbl_wdata[13:8];
-                end else begin
-                    op_bank0[4*s +: 4]     <= tbl_wdata[3:0];
-                    path_bank0[4*s +: 4]   <= tbl_wdata[7:4];
-                    length_bank0[6*s +: 6] <= tbl_wdata[13:8];
-                end
-            end
-
-    // Constant writes, one 32-bit lane of a 128-bit RAM word
-    // Words 1 to 4 of a slot hold low and high, words 8 to 15 the string.
-    wire constant_word = write_word >= 4'd1 && write_word <= 4'd4;
-    wire string_word   = write_word[3];
-
-    reg [3:0]  constant_write;
-    reg [7:0]  constant_address;
-    reg [31:0] constant_data;
+    reg [15:0] ram_write;
+    reg [8:0]  ram_write_address;
+    reg [35:0] ram_write_data;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            constant_write   <= 4'd0;
-            constant_address <= 8'd0;
-            constant_data    <= 32'd0;
+            ram_write         <= 16'd0;
+            ram_write_address <= 9'd0;
+            ram_write_data    <= 36'd0;
         end else begin
-            constant_write <= 4'd0;
-            if (slot_write && constant_word) begin
-                constant_write   <= 4'd1 << (write_word - 4'd1);
-                constant_address <= {shadow_bank, write_slot, 2'b00};
-            end
-            if (slot_write && string_word) begin
-                constant_write   <= 4'd1 << write_word[1:0];
-                constant_address <= {shadow_bank, write_slot, 1'b1, write_word[2]};
-            end
-            constant_data <= tbl_wdata;
-        end
-
-    // Product writes
-    reg             term_write;
-    reg             term_bank;
-    reg [3:0]       term_index;
-    reg             term_invert;
-    reg [SLOTS-1:0] term_mask;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            term_write  <= 1'b0;
-            term_bank   <= 1'b0;
-            term_index  <= 4'd0;
-            term_invert <= 1'b0;
-            term_mask   <= {SLOTS{1'b0}};
-        end else begin
-            term_write  <= product_write;
-            term_bank   <= shadow_bank;
-            term_index  <= tbl_addr[4:1];
-            term_invert <= tbl_addr[0];
-            term_mask   <= tbl_wdata[SLOTS-1:0];
+            ram_write         <= {{4{table_lane[3]}}, {4{table_lane[2]}},
+                                  {4{table_lane[1]}}, {4{table_lane[0]}}} &
+                                 {4{table_bytes}};
+            ram_write_address <= {table_address[7], shadow_bank, table_address[6:0]};
+            ram_write_data    <= {product_write && invert_word ? tbl_wdata[17:0] : {4'd0, tbl_wdata[31:18]},
+                                  tbl_wdata[17:0]};
         end
 
     // Event register
@@ -147,8 +126,6 @@ module value_unit #(
     reg        event_malformed;
     reg        event_blank;
 
-    reg  record_bank;
-    reg  copy_bank;
     wire walk_busy;
     wire pending_any;
     wire value_settling;
@@ -156,8 +133,7 @@ module value_unit #(
     wire predicate_busy;
 
     wire record_start_idle = !walk_busy && !value_settling && !predicate_reading;
-    wire record_start_done = record_start_idle && record_bank == event_bank &&
-                             copy_bank == event_bank;
+    wire record_start_done;
     wire value_end_done    = !value_settling && (!walk_busy || !pending_any);
     wire record_end_done   = !walk_busy && !value_settling && !predicate_busy;
 
@@ -203,7 +179,7 @@ module value_unit #(
             event_blank     <= ev_blank;
         end
 
-    wire record_start = is_record_start && record_start_done;
+    wire record_start = record_start_done;
     wire value_start  = is_value_start;
     wire value_bytes  = is_value_bytes;
     wire value_end    = is_value_end && value_end_done;
@@ -222,38 +198,134 @@ module value_unit #(
 
     wire [15:0] new_paths = event_paths & ~have_value;
 
-    // Record bank
-    // The comparators and the predicate read a registered copy of the bank's slot
-    // configuration and masks, so a record start that changes the bank waits two
-    // cycles while the copies reload. This keeps the bank select off the paths
-    // from the event register, at the cost of two cycles at an epoch flip.
+    // Slot words of the record's bank
+    // The comparators read every slot word at once, so the words of one bank are
+    // copied from the table RAM into registers, one slot a cycle. A record start
+    // that asks for another bank waits for the copy, which costs SLOTS + 3 cycles
+    // once per query switch. A slot word written into the loaded bank marks the
+    // copy stale, and it is loaded again while no record is open. After a reset
+    // the committed bank is loaded the same way.
+    reg [4*SLOTS-1:0] slot_path;
+    reg [SLOTS-1:0]   slot_active;
+    reg [SLOTS-1:0]   slot_numeric;
+    reg [SLOTS-1:0]   slot_string;
+    reg [SLOTS-1:0]   slot_long;
+    reg [SLOTS-1:0]   slot_exists;
+    reg [2*SLOTS-1:0] slot_true_type;
+
+    reg       open_record;
+    reg       fresh;
+    reg       loaded;
+    reg       loaded_bank;
+    reg       loading;
+    reg       load_clean;
+    reg [4:0] load_slot;
+    reg       load_read;
+    reg [4:0] load_read_slot;
+    reg       load_write;
+    reg [4:0] load_write_slot;
+    reg [13:0] load_word;
+
+    localparam [31:0] LAST_SLOT = SLOTS - 1;
+
+    wire [13:0] slot_word;
+    wire        load_last   = {27'd0, load_slot} == LAST_SLOT;
+    wire        load_busy   = loading || load_read || load_write;
+    wire        load_idle   = record_start_idle && !load_busy;
+    wire        load_switch = is_record_start && load_idle &&
+                              !(loaded && loaded_bank == event_bank);
+    wire        load_reload = !is_record_start && !open_record && load_idle && !loaded;
+    wire        load_start  = load_switch || load_reload;
+    wire        load_bank   = load_switch ? event_bank : (fresh ? commit_bank : loaded_bank);
+    wire        watch_bank  = load_start ? load_bank : loaded_bank;
+    wire        stale_hit   = slot_write && config_word && shadow_bank == watch_bank;
+
+    assign record_start_done = is_record_start && load_idle && loaded &&
+                               loaded_bank == event_bank;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            record_bank <= 1'b0;
-            copy_bank   <= 1'b0;
+            open_record     <= 1'b0;
+            fresh           <= 1'b1;
+            loaded          <= 1'b0;
+            loaded_bank     <= 1'b0;
+            loading         <= 1'b0;
+            load_clean      <= 1'b0;
+            load_slot       <= 5'd0;
+            load_read       <= 1'b0;
+            load_read_slot  <= 5'd0;
+            load_write      <= 1'b0;
+            load_write_slot <= 5'd0;
         end else begin
-            copy_bank <= record_bank;
-            if (is_record_start && record_start_idle)
-                record_bank <= event_bank;
+            if (record_start)
+                open_record <= 1'b1;
+            else if (record_end)
+                open_record <= 1'b0;
+
+            load_read       <= loading;
+            load_read_slot  <= load_slot;
+            load_write      <= load_read;
+            load_write_slot <= load_read_slot;
+
+            if (load_start) begin
+                fresh       <= 1'b0;
+                loading     <= 1'b1;
+                load_slot   <= 5'd0;
+                loaded_bank <= load_bank;
+            end else if (loading) begin
+                load_slot <= load_slot + 5'd1;
+                if (load_last)
+                    loading <= 1'b0;
+            end
+
+            if (load_start)
+                load_clean <= !stale_hit;
+            else if (stale_hit)
+                load_clean <= 1'b0;
+
+            if (load_start || stale_hit)
+                loaded <= 1'b0;
+            else if (load_write && !load_read)
+                loaded <= load_clean;
         end
 
-    reg [4*SLOTS-1:0] slot_op;
-    reg [4*SLOTS-1:0] slot_path;
-    reg [6*SLOTS-1:0] slot_length;
+    // Op decode, once per slot as it is loaded
+    // The slot word is registered first because the RAM output arrives late.
+    always @(posedge clk)
+        load_word <= slot_word;
 
-    always @(posedge clk) begin
-        slot_op     <= record_bank ? op_bank1 : op_bank0;
-        slot_path   <= record_bank ? path_bank1 : path_bank0;
-        slot_length <= record_bank ? length_bank1 : length_bank0;
-    end
+    wire [3:0] word_op     = load_word[3:0];
+    wire [5:0] word_length = load_word[13:8];
+    wire       word_string  = word_op == OP_STR_EQ || word_op == OP_STR_PREFIX;
+    wire       word_numeric = word_op == OP_INT_EQ || word_op == OP_INT_RANGE;
+    wire       word_equal   = word_op == OP_INT_EQ || word_op == OP_STR_EQ;
+    wire [1:0] word_type   = word_op == OP_IS_TRUE  ? 2'd1 :
+                             word_op == OP_IS_FALSE ? 2'd2 :
+                             word_op == OP_IS_NULL  ? 2'd3 : 2'd0;
+
+    always @(posedge clk)
+        for (s = 0; s < SLOTS; s = s + 1)
+            if (load_write && load_write_slot == s[4:0]) begin
+                slot_path[4*s +: 4]      <= load_word[7:4];
+                slot_active[s]           <= word_op >= OP_INT_EQ && word_op <= OP_EXISTS;
+                slot_numeric[s]          <= word_numeric;
+                slot_string[s]           <= word_string;
+                slot_long[s]             <= word_string && word_length > 6'd16;
+                slot_exists[s]           <= word_op == OP_EXISTS;
+                slot_true_type[2*s +: 2] <= word_type;
+            end
 
     // Capture
-    wire [255:0] string_bytes;
+    wire         string_buffer;
     wire [5:0]   string_length;
     wire         string_has_u;
     wire [5:0]   string_u_position;
     wire [63:0]  number_value;
     wire         number_integer;
+    wire         string_swap;
+    wire         string_read_buffer;
+    wire         string_read_half;
+    wire [127:0] string_read_bytes;
 
     value_capture capture (
         .clk               (clk),
@@ -264,65 +336,82 @@ module value_unit #(
         .start             (value_start),
         .start_type        (event_vtype),
         .beat              (value_bytes),
-        .string_bytes      (string_bytes),
-        .string_length     (string_length),
-        .string_has_u      (string_has_u),
-        .string_u_position (string_u_position),
-        .number_value      (number_value),
-        .number_integer    (number_integer)
-    );
-
-    // Comparators
-    wire [SLOTS-1:0] outcome_true;
-    wire [SLOTS-1:0] outcome_unknown;
-
-    compare_bank #(
-        .SLOTS (SLOTS)
-    ) comparators (
-        .clk               (clk),
-        .rst               (rst),
-        .record_start      (record_start),
-        .value_start       (value_start),
-        .value_paths       (new_paths),
-        .value_type        (event_vtype),
-        .value_end         (value_end),
-        .bank              (record_bank),
-        .slot_op           (slot_op),
-        .slot_path         (slot_path),
-        .slot_length       (slot_length),
-        .string_bytes      (string_bytes),
+        .swap              (string_swap),
+        .string_buffer     (string_buffer),
         .string_length     (string_length),
         .string_has_u      (string_has_u),
         .string_u_position (string_u_position),
         .number_value      (number_value),
         .number_integer    (number_integer),
-        .constant_write    (constant_write),
-        .constant_address  (constant_address),
-        .constant_data     (constant_data),
-        .outcome_true      (outcome_true),
-        .outcome_unknown   (outcome_unknown),
-        .pending_any       (pending_any),
-        .settling          (value_settling),
-        .busy              (walk_busy)
+        .read_buffer       (string_read_buffer),
+        .read_half         (string_read_half),
+        .read_bytes        (string_read_bytes)
+    );
+
+    // Comparators
+    wire [SLOTS-1:0] outcome_true;
+    wire [SLOTS-1:0] outcome_unknown;
+    wire             constant_read;
+    wire [6:0]       constant_address;
+    wire [143:0]     ram_data;
+    wire [127:0]     constant = {ram_data[139:108], ram_data[103:72], ram_data[67:36],
+                                 ram_data[31:0]};
+
+    compare_bank #(
+        .SLOTS (SLOTS)
+    ) comparators (
+        .clk                (clk),
+        .rst                (rst),
+        .record_start       (record_start),
+        .value_start        (value_start),
+        .value_paths        (new_paths),
+        .value_type         (event_vtype),
+        .value_end          (value_end),
+        .slot_path          (slot_path),
+        .slot_active        (slot_active),
+        .slot_numeric       (slot_numeric),
+        .slot_string        (slot_string),
+        .slot_long          (slot_long),
+        .slot_exists        (slot_exists),
+        .slot_true_type     (slot_true_type),
+        .walk_word_write    (load_write),
+        .walk_word_slot     (load_write_slot),
+        .walk_word_data     ({word_numeric, word_equal, word_length}),
+        .string_buffer      (string_buffer),
+        .string_length      (string_length),
+        .string_has_u       (string_has_u),
+        .string_u_position  (string_u_position),
+        .number_value       (number_value),
+        .number_integer     (number_integer),
+        .string_swap        (string_swap),
+        .string_read_buffer (string_read_buffer),
+        .string_read_half   (string_read_half),
+        .string_read_bytes  (string_read_bytes),
+        .constant_read      (constant_read),
+        .constant_address   (constant_address),
+        .constant           (constant),
+        .outcome_true       (outcome_true),
+        .outcome_unknown    (outcome_unknown),
+        .pending_any        (pending_any),
+        .settling           (value_settling),
+        .busy               (walk_busy)
     );
 
     // Verdict
+    wire [1:0] mask_group;
+
     predicate #(
         .SLOTS (SLOTS)
     ) verdict (
         .clk             (clk),
         .rst             (rst),
-        .term_write      (term_write),
-        .term_bank       (term_bank),
-        .term_index      (term_index),
-        .term_invert     (term_invert),
-        .term_mask       (term_mask),
         .evaluate        (record_end),
         .blank           (event_blank),
         .malformed       (event_malformed),
-        .bank            (record_bank),
         .outcome_true    (outcome_true),
         .outcome_unknown (outcome_unknown),
+        .mask_group      (mask_group),
+        .masks           (ram_data),
         .vu_valid        (vu_valid),
         .vu_ready        (vu_ready),
         .vu_verdict      (vu_verdict),
@@ -330,5 +419,36 @@ module value_unit #(
         .reading         (predicate_reading),
         .busy            (predicate_busy)
     );
+
+    // Table RAM
+    // The walk, the slot word load and the predicate never read in the same
+    // cycle, and an idle port rests on the predicate's first group.
+    reg [8:0] ram_read_address;
+
+    always @(*)
+        if (constant_read)
+            ram_read_address = {1'b0, loaded_bank, constant_address};
+        else if (loading)
+            ram_read_address = {1'b0, loaded_bank, load_slot, 2'b01};
+        else
+            ram_read_address = {1'b1, loaded_bank, 5'd0, mask_group};
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : table_lane_ram
+            value_constant_ram #(
+                .ADDRESS_BITS (9)
+            ) ram (
+                .clk           (clk),
+                .write_enable  (ram_write[4*k +: 4]),
+                .write_address (ram_write_address),
+                .write_data    (ram_write_data),
+                .read_address  (ram_read_address),
+                .read_data     (ram_data[36*k +: 36])
+            );
+        end
+    endgenerate
+
+    assign slot_word = ram_data[13:0];
 
 endmodule

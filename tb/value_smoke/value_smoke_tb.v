@@ -345,7 +345,7 @@ module value_smoke_tb;
         input            strings;
         input [8*40-1:0] name;
         integer k;
-        integer record_cycles;
+        integer pass;
         begin
             clear_tables;
             for (k = 0; k < SLOTS; k = k + 1)
@@ -355,6 +355,20 @@ module value_smoke_tb;
                     slot_numeric(k, OP_INT_RANGE, 4'd0, 64'd0, 64'd1000);
             product(0, {SLOTS{1'b1}}, {SLOTS{1'b0}});
 
+            // The first record after the slot writes may wait for the copy of the
+            // slot words, so it is reported apart from the second one
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                measure_record(strings, name, pass);
+            end
+        end
+    endtask
+
+    task measure_record;
+        input            strings;
+        input [8*40-1:0] name;
+        input integer    pass;
+        integer record_cycles;
+        begin
             record_start(1'b1);
             value(16'h0002, TYPE_NUMBER, "7", 1);
             if (strings)
@@ -365,10 +379,11 @@ module value_smoke_tb;
             expect_verdict(T, 1'b0, name);
 
             record_cycles = verdict_cycle - record_start_cycle + 1;
-            $display("OVERHEAD %0s SLOTS=%0d record_cycles=%0d value_events=%0d overhead=%0d",
-                     name, SLOTS, record_cycles, value_events, record_cycles - value_events);
-            $display("OVERHEAD %0s SLOTS=%0d record_end_to_verdict=%0d",
-                     name, SLOTS, verdict_cycle - record_end_cycle);
+            $display("OVERHEAD %0s SLOTS=%0d %0s record_cycles=%0d value_events=%0d overhead=%0d",
+                     name, SLOTS, pass == 0 ? "first" : "steady", record_cycles, value_events,
+                     record_cycles - value_events);
+            $display("OVERHEAD %0s SLOTS=%0d %0s record_end_to_verdict=%0d",
+                     name, SLOTS, pass == 0 ? "first" : "steady", verdict_cycle - record_end_cycle);
         end
     endtask
 

@@ -4,15 +4,17 @@ This is the designer's smoke test of `value_unit`, kept small on purpose. The un
 
 ## The unit in brief
 
-The value unit takes the parser's value events for one record and gives the record's verdict. Every event is first registered, so `ev_ready` depends on registers only. One cycle after a value start, every slot bound to the value's new paths whose outcome follows from the value type is settled. These are the boolean, null and exists tests, type mismatches and unknown values. The remaining slots, the integer and string tests on a value of the matching type, are marked pending. While the bytes stream in, `value_capture` decodes string escapes and converts number tokens with shifts and adds. At the value end the captured value is held in a numeric lane and a string lane, and the pending slots are walked one constant read per cycle. A numeric slot takes one read of `low` and `high`. A string slot takes one read for a constant of up to 16 bytes and two for a longer one. At the record end the predicate evaluates four products per cycle from masks held in LUT RAM, and the verdict follows.
+The value unit takes the parser's value events for one record and gives the record's verdict. Every event is first registered, so `ev_ready` depends on registers only. One cycle after a value start, every slot bound to the value's new paths whose outcome follows from the value type is settled. These are the boolean, null and exists tests, type mismatches and unknown values. The remaining slots, the integer and string tests on a value of the matching type, are marked pending. While the bytes stream in, `value_capture` decodes string escapes into LUT RAM, one byte lane per position modulo 16, and converts number tokens two digits a cycle through two chained multiply-by-ten adders. At the value end the number is held in a numeric lane, the string stays in one of two LUT RAM buffers while the next value fills the other, and the pending slots are walked one constant read per cycle. A numeric slot takes one read of `low` and `high`. A string slot takes one read for a constant of up to 16 bytes and two for a longer one. At the record end the predicate evaluates four products per cycle, and the verdict follows.
 
-The slot configuration, the products and the constants have no reset, so a committed query survives a core reset. They power up as zero, which turns every slot off and makes every product false. The comparators and the predicate work from a registered copy of the record's bank, so a record start that changes the bank waits two cycles while the copy reloads.
+Both banks of the slot words, constants and products live in four block RAMs of 512 words of 36 bits (the table RAM). The comparators need every slot word at once, so the slot words of one bank are copied into registers, one slot a cycle, and decoded as they are copied. A record start that asks for another bank waits for this copy, SLOTS + 3 cycles, which happens once per query switch. A slot word written into the loaded bank marks the copy stale, and it is copied again while no record is open. The product masks are read from the table RAM at the record end, and the RAM's read port rests on the first group of products whenever the walk and the copy leave it idle.
+
+The tables have no reset, so a committed query survives a core reset. They power up as zero, which turns every slot off and makes every product false. After a reset the committed bank is copied before the first record.
 
 ## What the unit does at its ports
 
 | Event or signal | Behaviour |
 |---|---|
-| record start | waits until the previous walk and predicate are done, two cycles more when the bank changes |
+| record start | waits until the previous walk and predicate are done, and SLOTS + 3 cycles more when the bank differs from the loaded one or the copy is being made |
 | value start, value bytes | never wait once registered |
 | value end | waits one cycle after its value start, and for a running walk when the value has pending slots |
 | record end | waits until the walk has finished and the previous verdict has been taken |
@@ -20,7 +22,7 @@ The slot configuration, the products and the constants have no reset, so a commi
 | `vu_valid` | held with its verdict until `vu_ready` |
 | table writes | go to bank `~commit_bank` and take effect for the next record that uses that bank |
 
-A `const_length` above 32 is not defined by the interface. The unit compares at most 32 bytes against the saturated string length 33, so a `const_length` of 33 matches any longer string whose first 32 bytes agree, and a larger one never matches. A value that is never closed with a value end leaves its pending slots false.
+A `const_length` above 32 is not defined by the interface. The unit compares at most 32 bytes against the saturated string length 33, so a `const_length` of 33 matches any longer string whose first 32 bytes agree, and a larger one never matches. A value that is never closed with a value end leaves its pending slots false. The product masks are packed for at most 18 slots.
 
 ## What the test drives
 
@@ -42,11 +44,11 @@ It does not drive random traffic, table writes during a record, or a reset in ev
 
 `make value-smoke` builds and runs the test for 16 and for 18 slots with Icarus Verilog. It passes only on a zero exit and a summary line with no failure. `make value-smoke-bad` runs the 16-slot build once more with the first check turned around (`+bad_expectation=1`) and passes only if that run reports exactly one failure. `make value-lint` runs Verilator with `-Wall` on the unit for both slot counts.
 
-The test was also run once by hand against copies of the RTL with two planted faults, `\n` decoded as 0x0B and the positive limit 2**63 taken as an integer. It failed with exactly those two checks (escapes decoded, above int64 maximum). This run is not part of a make target.
+An earlier version of the RTL, with one 256-bit capture register, was also run once by hand against copies with two planted faults, `\n` decoded as 0x0B and the positive limit 2**63 taken as an integer. It failed with exactly those two checks (escapes decoded, above int64 maximum). That run is not part of a make target and was not repeated on the current RTL.
 
 ## Per-record overhead
 
-The overhead C is every cycle of a record beyond one per value event (value start, value bytes and value end), counted from the record start transfer to the verdict transfer. The test measures it on a record whose last value carries every slot, with events offered back to back and `vu_ready` held high. The figures below come from `make value-smoke`, and the timing and resource figures further down from `make value-ooc-seeds`, both on the RTL as it stands in this tree.
+The overhead C is every cycle of a record beyond one per value event (value start, value bytes and value end), counted from the record start transfer to the verdict transfer. The test measures it on a record whose last value carries every slot, with events offered back to back and `vu_ready` held high. It runs the record twice after writing the slots. The first record can wait for the copy of the slot words, because the test writes into the bank in use, which the host never does. The second gives C. The figures below come from `make value-smoke` on the RTL as it stands in this tree.
 
 | Slots | Slot test on the last value | Record cycles | Value events | C (cycles) | 2.5 C (bytes) |
 |---|---|---|---|---|---|
@@ -55,29 +57,26 @@ The overhead C is every cycle of a record beyond one per value event (value star
 | 16 | `int_range` | 35 | 7 | 28 | 70 |
 | 18 | `int_range` | 37 | 7 | 30 | 75 |
 
-For 18 string slots the 48 cycles are the record start and record end events (2), then 36 constant reads, 5 walk pipeline stages, 4 predicate groups and the verdict register (46, from the record end transfer to the verdict transfer). So C is 2 S + 12 cycles for S slots with 32-byte string tests. These figures cover the value unit only, and the parser's own per-record cycles come on top of them.
+For 18 string slots the 48 cycles are the record start and record end events (2), then 36 constant reads, 5 walk pipeline stages, 4 predicate groups and the verdict register (46, from the record end transfer to the verdict transfer). So C is 2 S + 12 cycles for S slots with 32-byte string tests, the same as before the area work below. These figures cover the value unit only, and the parser's own per-record cycles come on top of them. A record that switches the bank pays SLOTS + 3 cycles more, once per query switch.
 
-## Timing out of context
+## Area and timing out of context
 
-`make value-ooc` synthesizes the unit with 18 slots using the settings of the whole-card flow (`synth_ecp5 -nowidelut`) and places and routes it alone with `nextpnr-ecp5 --out-of-context --freq 120 --placer static --router router2 --seed 1`. `make value-ooc-seeds` adds seeds 2 to 4 and judges all four as the whole-card seeds are.
+`make value-ooc` synthesizes the unit with 18 slots using the settings of the whole-card flow (`synth_ecp5 -nowidelut`) and places and routes it alone with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --placer static --router router2 --seed 1`. `make value-ooc-seeds` adds seeds 2 to 4. The figures below were made with the same commands on copies of the RTL, the earlier one taken from the tree before the area work.
 
-| Seed | Fmax (MHz) | Result at 120 MHz |
+| Resource, 18 slots | Before | After |
 |---|---|---|
-| 1 | 122.71 | met |
-| 2 | 128.87 | met |
-| 3 | 126.17 | met |
-| 4 | 136.59 | met |
+| Logic cells after packing (TRELLIS_COMB) | 3,716 | 2,198 |
+| LUT4 | 2,876 | 1,522 |
+| CCU2C (carry, two LUT4 each) | 237 | 197 |
+| LUT RAM (TRELLIS_DPR16X4) | 40 | 36 |
+| Flip-flops (TRELLIS_FF) | 2,063 | 1,139 |
+| DP16KD block RAMs | 4 | 4 |
+| Fmax, seed 1 (MHz) | 122.71 | 122.71 |
 
-On seed 1 the critical path runs from the event register (`event_vtype`) through five LUT levels to a flip-flop of the comparator bank, with 1.29 ns of logic and 6.85 ns of routing. Seed 4 has a path of the same kind. On seed 2 it is the string capture's byte write enables, from `string_length`, and on seed 3 a carry chain of the string compare. Routing takes two thirds or more of every one of these paths, so the margin depends on placement more than on logic depth. The unit was not placed inside the full card, and the out-of-context runs leave the ports unconstrained.
+The savings come from five changes. The decoded string bytes sit in LUT RAM with two buffers instead of a 256-bit capture register and a 256-bit lane copy with their byte multiplexers. The number is converted by two chained multiply-by-ten carry chains, each digit split so that it fits the free low bits and the carry-in, instead of carry-save trees for times ten and times a hundred. The slot words and the product masks moved into the unused half of the four constant block RAMs, which removes both register banks of slot words, their bank multiplexer and the 40 LUT RAMs of masks. The slot words are decoded once as they are copied, and the walk reads const_length from a small LUT RAM instead of an 18-way multiplexer. The walk list holds one bit per slot instead of two, and the byte masks of the string compare are decoded from const_length instead of sixteen 6-bit comparisons.
 
-| Resource | Used |
-|---|---|
-| LUT4 | 2,878 |
-| CCU2C (carry, two LUT4 each) | 240 |
-| LUT RAM (TRELLIS_DPR16X4) | 40 |
-| Logic cells after packing (TRELLIS_COMB) | 3,716 |
-| Flip-flops | 2,063 |
-| DP16KD block RAMs | 4 |
-| Multipliers | 0 |
+The block RAM's clock-to-output is about 4.1 ns, so the product masks are registered straight after the RAM. That register replaces the product stage of the predicate, which keeps C unchanged. Seed 1 of the first complete version reached 101.07 MHz for this reason, with the masks feeding the product logic directly.
 
-The requirements estimate 2,100 LUTs for the value extractor and comparator bank. The unit uses more, mostly in the number conversion, the 32-byte string capture and compare, and the per-slot logic of both banks. Nothing was padded or cut to meet the estimate.
+Only seed 1 was run on the final RTL, and seeds 2 to 4 were not. The version before the last change to the walk list missed on seed 1 (116.24 MHz, the walk list's lowest-slot carry chain feeding the list's clock enable) and met on seed 2 (123.15 MHz). The walk list is now updated without an enable. The out-of-context runs leave the ports unconstrained, and the unit was not placed inside the full card.
+
+The requirements estimate 2,100 LUTs for the value extractor and comparator bank. Nothing was padded or cut to meet the estimate, and no function was removed.
