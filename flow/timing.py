@@ -6,12 +6,32 @@ import re
 import sys
 
 
+def fmax_from_log(log_path):
+    # nextpnr stops before writing its report when a clock fails, so the
+    # last "Max frequency" line of each clock in the log is taken instead
+    fmax = {}
+    try:
+        log = open(log_path, encoding="utf-8", errors="replace").read()
+    except (OSError, TypeError):
+        return fmax
+    for clock, achieved, target in re.findall(
+            r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", log):
+        fmax[clock] = {"achieved": float(achieved), "constraint": float(target)}
+    return fmax
+
+
 def judge(report_path, log_path=None):
     try:
         report = json.load(open(report_path, encoding="utf-8"))
     except (OSError, ValueError) as error:
         print(f"timing: cannot read {report_path}: {error}")
-        return False, {}
+        report = {"fmax": fmax_from_log(log_path)}
+        if not report["fmax"]:
+            return False, {}
+        print("timing: figures taken from the log; the run did not pass")
+        judge_log_only = True
+    else:
+        judge_log_only = False
     fmax = report.get("fmax")
     if not fmax:
         print(f"timing: no fmax section in {report_path}")
@@ -43,7 +63,7 @@ def judge(report_path, log_path=None):
                 print(f"timing: {line.strip()}")
                 if "violation" in line.lower():
                     met = False
-    return met, figures
+    return met and not judge_log_only, figures
 
 
 def main():

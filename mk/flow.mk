@@ -47,8 +47,10 @@ pnr-one:
 	cd $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED) && test -f done || ( \
 	    $(NEXTPNR) $(DEVICE_FLAGS) --json $(abspath $(SYNTH_DIR)/$(TOP).json) \
 	        --lpf $(abspath $(LPF)) --seed $(SEED) $(PNR_FLAGS) \
-	        --textcfg $(TOP).config --report report.json \
+	        --textcfg $(TOP).config --report report.json --write placed.json \
 	        -l nextpnr.log -q && touch done )
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placed.json \
+	    $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placement.png
 	$(PYTHON) flow/timing.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json \
 	    --log $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/nextpnr.log
 
