@@ -1,0 +1,96 @@
+# Parser and key store: lint, designer's smoke test, rate run and out-of-context timing
+
+PARSER_SRC   := rtl/engine/parser.v rtl/engine/parser_advance.v rtl/engine/parser_step.v \
+                rtl/engine/parser_key.v rtl/engine/parser_events.v \
+                rtl/engine/parser_tables.v rtl/engine/skip_controller.v
+PARSER_KEYS  := rtl/engine/key_store.v
+PARSER_VALUE := rtl/engine/value_unit.v rtl/engine/value_capture.v rtl/engine/compare_bank.v \
+                rtl/engine/predicate.v rtl/engine/value_constant_ram.v
+PARSER_TOOL  := tb/parser_smoke/parser_smoke.py
+PARSER_BUILD := $(BUILD)/engine_parser
+PARSER_MHZ   := 120
+
+# One 128-byte record every 115 cycles per engine carries 200 MB/s on a pair at 90 MHz.
+PARSER_RATE_LIMIT := 115
+
+.PHONY: parser-lint parser-smoke parser-smoke-bad parser-rate parser-ooc
+
+parser-lint:
+	$(VERILATOR) --lint-only -Wall --top-module parser $(PARSER_SRC)
+	$(VERILATOR) --lint-only -Wall --top-module key_store $(PARSER_KEYS)
+	$(VERILATOR) --lint-only -Wall -Irtl/engine -Irtl/lib --top-module engine_pair \
+	    rtl/engine/engine_pair.v
+
+$(PARSER_BUILD)/smoke/smoke.vvp: tb/parser_smoke/parser_smoke_tb.v $(PARSER_SRC) $(PARSER_KEYS)
+	mkdir -p $(PARSER_BUILD)/smoke
+	$(IVERILOG) -g2012 -o $@ -s parser_smoke_tb $^
+
+# Each run passes only on the checker's verdict over a finished log. The two
+# runs differ in the random records, in the stalls on the value unit side and
+# in the gap between table writes.
+parser-smoke: $(PARSER_BUILD)/smoke/smoke.vvp
+	for run in 7:1:3 8:0:0; do \
+	    seed=$${run%%:*}; rest=$${run#*:}; stalls=$${rest%:*}; gap=$${rest#*:}; \
+	    $(PYTHON) $(PARSER_TOOL) build --out $(PARSER_BUILD)/smoke --seed $$seed || exit 1; \
+	    timeout 300 vvp -n $< +stalls=$$stalls +table_gap=$$gap \
+	        > $(PARSER_BUILD)/smoke/vvp_$$seed.log || exit 1; \
+	    ! grep -i "error" $(PARSER_BUILD)/smoke/vvp_$$seed.log || exit 1; \
+	    $(PYTHON) $(PARSER_TOOL) check --out $(PARSER_BUILD)/smoke || exit 1; \
+	    cp $(PARSER_BUILD)/smoke/events.log $(PARSER_BUILD)/smoke/events_$$seed.log; \
+	done
+
+# The checker must reject a log with one value's path mask changed
+parser-smoke-bad: parser-smoke
+	sed '0,/^S [0-9a-f]*/s//S ffff/' $(PARSER_BUILD)/smoke/events_8.log > $(PARSER_BUILD)/smoke/events.log
+	! cmp -s $(PARSER_BUILD)/smoke/events.log $(PARSER_BUILD)/smoke/events_8.log
+	if $(PYTHON) $(PARSER_TOOL) check --out $(PARSER_BUILD)/smoke; then \
+	    echo "parser-smoke-bad: the checker passed a wrong path mask"; exit 1; \
+	fi
+	@echo "parser-smoke-bad: wrong path mask caught"
+
+# The plain records carry a few long values and the dense ones a key lookup
+# every six bytes. Both must keep to the limit with the worst query, and the
+# stub run gives the parser's own figure for the plain records.
+PARSER_RATE_RUNS := plain:0 plain:1 dense:0
+
+parser-rate: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE)
+	mkdir -p $(PARSER_BUILD)/rate
+	$(PYTHON) $(PARSER_TOOL) rate --out $(PARSER_BUILD)/rate/plain
+	$(PYTHON) $(PARSER_TOOL) rate --dense --out $(PARSER_BUILD)/rate/dense
+	for run in $(PARSER_RATE_RUNS); do \
+	    kind=$${run%:*}; stub=$${run#*:}; \
+	    $(IVERILOG) -g2012 -Pparser_rate_tb.STUB=$$stub \
+	        -Pparser_rate_tb.STIMULUS=\"$(PARSER_BUILD)/rate/$$kind\" \
+	        -o $(PARSER_BUILD)/rate/$${kind}_$$stub.vvp -s parser_rate_tb \
+	        tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE) || exit 1; \
+	    timeout 300 vvp -n $(PARSER_BUILD)/rate/$${kind}_$$stub.vvp \
+	        > $(PARSER_BUILD)/rate/$${kind}_$$stub.log || exit 1; \
+	    echo "$$kind records, stub $$stub:"; grep '^parser_rate' $(PARSER_BUILD)/rate/$${kind}_$$stub.log; \
+	done
+	for kind in plain dense; do \
+	    grep -q '^parser_rate: 32 of 32 verdicts true$$' $(PARSER_BUILD)/rate/$${kind}_0.log || exit 1; \
+	    $(PYTHON) -c "import re, sys; \
+	        text = open('$(PARSER_BUILD)/rate/'+'$$kind'+'_0.log').read(); \
+	        found = re.search(r'records 8 to 31, (\d+) cycles a record taken, (\d+) cycles a verdict', text); \
+	        sys.exit('parser-rate: no rate line') if not found else None; \
+	        worst = max(int(found.group(1)), int(found.group(2))); \
+	        print('parser-rate: $$kind records, %d cycles a record against %d' % (worst, $(PARSER_RATE_LIMIT))); \
+	        sys.exit(worst > $(PARSER_RATE_LIMIT))" || exit 1; \
+	done
+
+parser-ooc: $(PARSER_SRC)
+	mkdir -p $(PARSER_BUILD)/ooc
+	rm -f $(PARSER_BUILD)/ooc/parser.json $(PARSER_BUILD)/ooc/report.json
+	TMPDIR=/tmp $(YOSYS) -q -l $(PARSER_BUILD)/ooc/yosys.log \
+	    -p "read_verilog $(PARSER_SRC); synth_ecp5 -top parser -json $(PARSER_BUILD)/ooc/parser.json; tee -o $(PARSER_BUILD)/ooc/stat.txt stat"
+	@test -s $(PARSER_BUILD)/ooc/stat.txt || { echo "parser-ooc: no cell statistics"; exit 1; }
+	@! grep -q MULT18X18D $(PARSER_BUILD)/ooc/stat.txt \
+	    || { echo "parser-ooc: the parser maps to a multiplier"; exit 1; }
+	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --freq $(PARSER_MHZ) --placer static --seed 1 \
+	    --json $(PARSER_BUILD)/ooc/parser.json --report $(PARSER_BUILD)/ooc/report.json \
+	    -l $(PARSER_BUILD)/ooc/nextpnr.log -q
+	$(PYTHON) flow/timing.py $(PARSER_BUILD)/ooc/report.json --log $(PARSER_BUILD)/ooc/nextpnr.log
+
+LINT_TARGETS += parser-lint
+TEST_TARGETS += parser-smoke parser-smoke-bad parser-rate
+OOC_TARGETS  += parser-ooc

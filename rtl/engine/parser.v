@@ -1,0 +1,851 @@
+// Record parser: fetch, tokenizer and path matcher
+//
+// The parser takes one complete record at a time from the ring, fetches it a
+// word ahead and tokenizes a byte pair per cycle, or one byte when both bytes
+// of the pair move the grammar state. Keys stream into the key unit, which
+// hashes them and looks up one dictionary entry, and values leave through the
+// event queue, which holds each one until its key's result is known. An object
+// or array that no live path reaches is counted through to the end of its
+// block and, if still open there, handed to the skip controller, which walks
+// the block summaries and lands the tokenizer in the closing block.
+module parser (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         tbl_we,
+    input  wire [15:0]  tbl_addr,
+    input  wire [31:0]  tbl_wdata,
+    input  wire         commit_bank,
+
+    input  wire         rec_valid,
+    output wire         rec_ready,
+    // Records start on a 16-byte block, so the low address bits are zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [13:0]  rec_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [13:0]  rec_length,
+    input  wire         rec_bank,
+
+    output wire         rd_en,
+    output wire [10:0]  rd_addr,
+    input  wire [63:0]  rd_data,
+
+    output wire         sum_en,
+    output wire [9:0]   sum_addr,
+    input  wire [13:0]  sum_data,
+
+    output wire         ks_en,
+    output wire [8:0]   ks_addr,
+    input  wire         ks_ready,
+    input  wire [143:0] ks_data,
+
+    output wire         ev_valid,
+    input  wire         ev_ready,
+    output wire [2:0]   ev_kind,
+    output wire         ev_bank,
+    output wire [15:0]  ev_paths,
+    output wire [2:0]   ev_vtype,
+    output wire [15:0]  ev_data,
+    output wire [1:0]   ev_count,
+    output wire         ev_malformed,
+    output wire         ev_blank
+);
+
+    // Byte codes
+    // Strings are tracked when a pair is loaded, ahead of the tokenizer. A quote
+    // outside a string always opens one, whatever the grammar state, so the
+    // string and escape state never depends on the tokenizer. Each byte is
+    // reduced to one of the codes of parser_step, with brackets and punctuation
+    // inside strings coded as string bytes.
+    localparam [3:0] CODE_OTHER   = 4'd0;
+    localparam [3:0] CODE_TRUE    = 4'd1;
+    localparam [3:0] CODE_FALSE   = 4'd2;
+    localparam [3:0] CODE_NULL    = 4'd3;
+    localparam [3:0] CODE_QUOTE   = 4'd4;
+    localparam [3:0] CODE_ENDS    = 4'd5;
+    localparam [3:0] CODE_ESCAPER = 4'd6;
+    localparam [3:0] CODE_STRING  = 4'd7;
+    localparam [3:0] CODE_ESCAPED = 4'd8;
+    localparam [3:0] CODE_BRACE   = 4'd9;
+    localparam [3:0] CODE_BRACKET = 4'd10;
+    localparam [3:0] CODE_CLOSE   = 4'd11;
+    localparam [3:0] CODE_COLON   = 4'd12;
+    localparam [3:0] CODE_COMMA   = 4'd13;
+    localparam [3:0] CODE_BLANK   = 4'd14;
+
+    // Code of a byte read outside strings, with a backslash flag on top. This
+    // is worked out as a word arrives, so only the string state is left for
+    // the pair load.
+    function [4:0] raw_code;
+        input [7:0] c;
+        begin
+            case (c)
+                8'h22:                      raw_code = {1'b0, CODE_QUOTE};
+                8'h7B:                      raw_code = {1'b0, CODE_BRACE};
+                8'h5B:                      raw_code = {1'b0, CODE_BRACKET};
+                8'h7D, 8'h5D:               raw_code = {1'b0, CODE_CLOSE};
+                8'h3A:                      raw_code = {1'b0, CODE_COLON};
+                8'h2C:                      raw_code = {1'b0, CODE_COMMA};
+                8'h20, 8'h09, 8'h0D, 8'h0A: raw_code = {1'b0, CODE_BLANK};
+                8'h74:                      raw_code = {1'b0, CODE_TRUE};
+                8'h66:                      raw_code = {1'b0, CODE_FALSE};
+                8'h6E:                      raw_code = {1'b0, CODE_NULL};
+                8'h5C:                      raw_code = {1'b1, CODE_OTHER};
+                default:                    raw_code = {1'b0, CODE_OTHER};
+            endcase
+        end
+    endfunction
+
+    // Code of one byte given the string state, with the string and escape
+    // state after it on top
+    function [5:0] classify;
+        input [4:0] raw;
+        input       in_string;
+        input       escaped;
+        reg   [3:0] code;
+        reg         quote;
+        begin
+            quote = raw[3:0] == CODE_QUOTE;
+            if (!in_string)
+                code = raw[3:0];
+            else if (escaped)
+                code = CODE_ESCAPED;
+            else if (quote)
+                code = CODE_ENDS;
+            else if (raw[4])
+                code = CODE_ESCAPER;
+            else
+                code = CODE_STRING;
+            classify = {in_string ? escaped || !quote : quote,
+                        in_string && !escaped && raw[4], code};
+        end
+    endfunction
+
+    // Byte pairs that the tokenizer can take whole even though both bytes are
+    // active, one flag per pattern: key end then colon, colon then string,
+    // colon then token, token start then comma, comma then key, string end
+    // then comma. The tokenizer checks the state each pattern needs.
+    function [5:0] combo;
+        input [3:0] first;
+        input [3:0] second;
+        reg         token;
+        begin
+            token = second == CODE_OTHER || second == CODE_TRUE || second == CODE_FALSE
+                    || second == CODE_NULL;
+            combo = {first == CODE_ENDS && second == CODE_COMMA,
+                     first == CODE_COMMA && second == CODE_QUOTE,
+                     (first == CODE_OTHER || first == CODE_TRUE || first == CODE_FALSE
+                      || first == CODE_NULL) && second == CODE_COMMA,
+                     first == CODE_COLON && token,
+                     first == CODE_COLON && second == CODE_QUOTE,
+                     first == CODE_ENDS && second == CODE_COLON};
+        end
+    endfunction
+
+    // Tokenizer states
+    localparam S_PRE    = 4'd0;
+    localparam S_SKIP   = 4'd9;
+    localparam S_POST   = 4'd10;
+    localparam S_BAD    = 4'd11;
+
+    // Record phases
+    localparam R_IDLE = 2'd0;
+    localparam R_RUN  = 2'd1;
+    localparam R_SKIP = 2'd2;
+    localparam R_END  = 2'd3;
+
+    // Queue entry kinds
+    localparam [1:0] K_RECORD_START = 2'd0;
+    localparam [1:0] K_VALUE        = 2'd1;
+    localparam [1:0] K_RECORD_END   = 2'd2;
+    localparam [1:0] K_ORPHAN       = 2'd3;
+
+    reg  [1:0]  phase;
+    reg  [10:0] base_word;
+    reg  [9:0]  base_block;
+    reg  [13:0] length;
+    reg         bank;
+
+    wire        queue_full;
+    wire        results_crowded;
+    wire        key_busy;
+    wire        skip_done;
+    wire [9:0]  land_offset;
+    wire [13:0] land_count;
+    wire        land_string;
+    wire        land_escape;
+
+    wire        take_record = phase == R_IDLE && rec_valid && !queue_full;
+    assign rec_ready = phase == R_IDLE && !queue_full;
+
+    wire [10:0] record_words = length[13:3] + {10'b0, length[2:0] != 3'b0};
+    wire [9:0]  last_block   = length[13:4] - {9'b0, length[3:0] == 4'b0};
+
+    // Fetch restart, at a record start or a skip landing
+    reg         restart;
+    reg  [9:0]  restart_block;
+
+    // Word fetch
+    reg  [10:0] fetch_addr;
+    reg  [10:0] fetch_left;
+    reg  [1:0]   read_pipe;
+    reg  [255:0] words;
+    reg  [159:0] word_codes;
+    reg  [1:0]   word_write;
+    reg  [1:0]   word_read;
+    reg  [2:0]   word_count;
+
+    wire [2:0]  words_owed = word_count + {2'b0, read_pipe[0]} + {2'b0, read_pipe[1]};
+    wire        issue = phase == R_RUN && !restart && fetch_left != 11'd0 && words_owed < 3'd4;
+
+    assign rd_en   = issue;
+    assign rd_addr = fetch_addr;
+
+    // Pair register
+    reg         pair_valid;
+    reg  [7:0]  pair_byte0;
+    reg  [7:0]  pair_byte1;
+    reg  [3:0]  pair_class0;
+    reg  [3:0]  pair_class1;
+    reg  [5:0]  pair_combo;
+    reg         pair_number;
+    reg         lexical_string;
+    reg         lexical_escape;
+    reg         restart_string;
+    reg         restart_escape;
+
+    reg         pair_second;
+    reg         pair_last;
+    reg         pair_block_start;
+    reg  [9:0]  pair_block;
+    reg  [13:0] load_offset;
+
+    // Whether a pair can be loaded is kept in a register, worked out for both
+    // outcomes of this cycle's load, so the load enable waits only on the
+    // tokenizer.
+    wire        pair_done;
+    reg         can_load;
+    wire        load_pair = (!pair_valid || pair_done) && can_load && !restart && phase == R_RUN;
+    wire [63:0] head_word  = words[64*word_read +: 64];
+    reg  [39:0] head_codes;
+    reg  [9:0]  head_raw;
+    wire [15:0] head_pair  = head_word[16*load_offset[2:1] +: 16];
+    wire [5:0]  lexical0   = classify(head_raw[4:0], lexical_string, lexical_escape);
+    wire [5:0]  lexical1   = classify(head_raw[9:5], lexical0[5], lexical0[4]);
+
+    // Selects by case, since a 40-bit or 10-bit stride would be built with a
+    // multiplier.
+    always @* begin
+        case (word_read)
+            2'd0:    head_codes = word_codes[39:0];
+            2'd1:    head_codes = word_codes[79:40];
+            2'd2:    head_codes = word_codes[119:80];
+            default: head_codes = word_codes[159:120];
+        endcase
+        case (load_offset[2:1])
+            2'd0:    head_raw = head_codes[9:0];
+            2'd1:    head_raw = head_codes[19:10];
+            2'd2:    head_raw = head_codes[29:20];
+            default: head_raw = head_codes[39:30];
+        endcase
+    end
+
+    reg  [39:0] arriving_codes;
+    integer     a;
+    always @*
+        for (a = 0; a < 8; a = a + 1)
+            arriving_codes[5*a +: 5] = raw_code(rd_data[8*a +: 8]);
+    wire        pair_ends_word = load_offset[2:1] == 2'd3 || load_offset + 14'd2 >= length;
+    wire        word_pop  = load_pair && pair_ends_word;
+    wire        word_arrive = read_pipe[1] && !restart;
+
+    wire [2:0]  words_kept  = word_count + {2'b0, word_arrive};
+    wire        load_after  = (words_kept != {2'b0, pair_ends_word}) && load_offset + 14'd2 < length;
+    wire        still_load  = words_kept != 3'd0 && load_offset < length;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_pipe  <= 2'b00;
+            word_count <= 3'd0;
+            pair_valid <= 1'b0;
+            can_load   <= 1'b0;
+            fetch_left <= 11'd0;
+        end else if (restart) begin
+            read_pipe  <= 2'b00;
+            word_count <= 3'd0;
+            pair_valid <= 1'b0;
+            can_load   <= 1'b0;
+            fetch_left <= record_words - {restart_block, 1'b0};
+        end else begin
+            read_pipe  <= {read_pipe[0], issue};
+            can_load   <= load_pair ? load_after : still_load;
+            if (word_arrive && !word_pop)
+                word_count <= word_count + 3'd1;
+            else if (!word_arrive && word_pop)
+                word_count <= word_count - 3'd1;
+            if (load_pair)
+                pair_valid <= 1'b1;
+            else if (pair_done)
+                pair_valid <= 1'b0;
+            if (issue)
+                fetch_left <= fetch_left - 11'd1;
+        end
+
+    always @(posedge clk) begin
+        if (restart) begin
+            fetch_addr     <= base_word + {restart_block, 1'b0};
+            word_write     <= 2'd0;
+            word_read      <= 2'd0;
+            load_offset    <= {restart_block, 4'b0};
+            lexical_string <= restart_string;
+            lexical_escape <= restart_escape;
+        end else begin
+            if (issue)
+                fetch_addr <= fetch_addr + 11'd1;
+            if (word_arrive) begin
+                words[64*word_write +: 64]      <= rd_data;
+                case (word_write)
+                    2'd0:    word_codes[39:0]    <= arriving_codes;
+                    2'd1:    word_codes[79:40]   <= arriving_codes;
+                    2'd2:    word_codes[119:80]  <= arriving_codes;
+                    default: word_codes[159:120] <= arriving_codes;
+                endcase
+                word_write        <= word_write + 2'd1;
+            end
+            if (word_pop)
+                word_read <= word_read + 2'd1;
+            if (load_pair) begin
+                load_offset      <= load_offset + 14'd2;
+                pair_byte0       <= head_pair[7:0];
+                pair_byte1       <= head_pair[15:8];
+                pair_class0      <= lexical0[3:0];
+                pair_class1      <= lexical1[3:0];
+                pair_combo       <= combo(lexical0[3:0], lexical1[3:0]);
+                pair_number      <= lexical1[3:0] == CODE_OTHER;
+                lexical_string   <= lexical1[5];
+                lexical_escape   <= lexical1[4];
+                pair_second      <= load_offset + 14'd1 < length;
+                pair_last        <= load_offset + 14'd2 >= length;
+                pair_block       <= load_offset[13:4];
+                pair_block_start <= load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block;
+            end
+        end
+    end
+
+    // Tables
+    wire [31:0] seed;
+    wire [5:0]  bucket;
+    wire [6:0]  displacement;
+    wire [63:0] path_lengths;
+
+    parser_tables tables (
+        .clk          (clk),
+        .tbl_we       (tbl_we),
+        .tbl_addr     (tbl_addr),
+        .tbl_wdata    (tbl_wdata),
+        .commit_bank  (commit_bank),
+        .bank         (bank),
+        .seed         (seed),
+        .bucket       (bucket),
+        .displacement (displacement),
+        .path_lengths (path_lengths)
+    );
+
+    reg [15:0] paths_used;
+    integer p;
+    always @*
+        for (p = 0; p < 16; p = p + 1)
+            paths_used[p] = path_lengths[4*p +: 4] != 4'd0;
+
+    // Tokenizer state
+    reg  [3:0]   state;
+    reg  [13:0]  skip_count;
+    reg          count_one;
+    reg          depth_one;
+    reg          half;
+    reg          lost;
+    reg  [3:0]   depth;
+    reg          token_number;
+    reg          awaiting_value;
+    reg          result_held;
+    reg  [1:0]   lookups;
+    reg  [15:0]  result_continue_held;
+    reg          result_enters;
+    reg          result_unwanted;
+    reg  [143:0] live;
+    reg          landed;
+    reg          key_end_pending;
+
+    wire        result_valid;
+    wire        result_unknown;
+    wire [15:0] result_complete;
+    wire [15:0] result_continue;
+
+    // The landing block itself is always tokenized, even though it starts on
+    // a block boundary inside the skip.
+    wire hand_off = phase == R_RUN && !restart && pair_valid && !half && state == S_SKIP
+                    && !landed && pair_block_start;
+    wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off;
+
+    // State update
+    wire        take0;
+    wire        take1;
+    wire        use0;
+    wire        use1;
+    wire        use_combo;
+    wire [13:0] step0;
+    wire [13:0] step1;
+    wire [6:0]  step_combo;
+    wire [3:0]  middle_state;
+    wire        lookup_busy = key_busy || key_end_pending;
+
+    parser_advance advance (
+        .run             (run),
+        .half            (half),
+        .pair_second     (pair_second),
+        .pair_class0     (pair_class0),
+        .pair_class1     (pair_class1),
+        .pair_combo      (pair_combo),
+        .combo_number    (pair_number),
+        .state           (state),
+        .lost            (lost),
+        .token_number    (token_number),
+        .awaiting_value  (awaiting_value),
+        .depth_one       (depth_one),
+        .depth_full      (depth == 4'd8),
+        .count_one       (count_one),
+        .result_held     (result_held),
+        .result_enters   (result_enters),
+        .lookup_busy     (lookup_busy),
+        .results_crowded (results_crowded),
+        .take0           (take0),
+        .take1           (take1),
+        .use0            (use0),
+        .use1            (use1),
+        .use_combo       (use_combo),
+        .step0           (step0),
+        .step1           (step1),
+        .step_combo      (step_combo),
+        .middle_state    (middle_state)
+    );
+
+    // Skip count and depth
+    // Every candidate and its flag is ready from the registers, and each
+    // step's choice is resolved before the final pick between the two steps.
+    // The keep attribute stops synthesis from sharing one adder behind the
+    // select.
+    localparam [2:0] N_KEEP       = 3'd0;
+    localparam [2:0] N_UP         = 3'd1;
+    localparam [2:0] N_DOWN       = 3'd2;
+    localparam [2:0] N_ONE        = 3'd3;
+    localparam [2:0] N_DEPTH      = 3'd4;
+    localparam [2:0] N_DEPTH_UP   = 3'd5;
+    localparam [2:0] N_DEPTH_DOWN = 3'd6;
+
+    wire [13:0] depth_wide = {10'b0, depth};
+    wire        count_two  = skip_count == 14'd2;
+    (* keep *) wire [13:0] count_up        = skip_count + 14'd1;
+    (* keep *) wire [13:0] count_down      = skip_count - 14'd1;
+    (* keep *) wire [13:0] depth_wide_up   = depth_wide + 14'd1;
+    (* keep *) wire [13:0] depth_wide_down = depth_wide - 14'd1;
+
+    // Count and depth after each step's select, with the flag of one on top.
+    // The functions take every signal they read as an argument so that
+    // simulation follows all of them.
+    function [14:0] count_after;
+        input [2:0]  select;
+        input [13:0] now;
+        input        now_one;
+        input        now_two;
+        input [13:0] up;
+        input [13:0] down;
+        input [3:0]  level;
+        input        level_one;
+        input [13:0] level_up;
+        input [13:0] level_down;
+        case (select)
+            N_UP:         count_after = {1'b0, up};
+            N_DOWN:       count_after = {now_two, down};
+            N_ONE:        count_after = {1'b1, 14'd1};
+            N_DEPTH:      count_after = {level_one, 10'b0, level};
+            N_DEPTH_UP:   count_after = {level == 4'd0, level_up};
+            N_DEPTH_DOWN: count_after = {level == 4'd2, level_down};
+            default:      count_after = {now_one, now};
+        endcase
+    endfunction
+
+    function [4:0] depth_after;
+        input [2:0]  select;
+        input [3:0]  level;
+        input        level_one;
+        input [3:0]  level_up;
+        input [3:0]  level_down;
+        case (select)
+            N_KEEP:  depth_after = {level_one, level};
+            N_UP:    depth_after = {level == 4'd0, level_up};
+            N_DOWN:  depth_after = {level == 4'd2, level_down};
+            N_ONE:   depth_after = {1'b1, 4'd1};
+            default: depth_after = {1'b0, 4'd0};
+        endcase
+    endfunction
+
+    wire [14:0] count0 = count_after(step0[6:4], skip_count, count_one, count_two, count_up,
+                                     count_down, depth, depth_one, depth_wide_up,
+                                     depth_wide_down);
+    wire [14:0] count1 = count_after(step1[6:4], skip_count, count_one, count_two, count_up,
+                                     count_down, depth, depth_one, depth_wide_up,
+                                     depth_wide_down);
+    wire [4:0]  depth0 = depth_after(step0[3:1], depth, depth_one, depth_wide_up[3:0],
+                                     depth_wide_down[3:0]);
+    wire [4:0]  depth1 = depth_after(step1[3:1], depth, depth_one, depth_wide_up[3:0],
+                                     depth_wide_down[3:0]);
+
+    wire [3:0]  s         = use_combo ? step_combo[6:3] : use0 ? step0[13:10]
+                          : use1 ? step1[13:10] : state;
+    wire        tn        = use_combo ? step_combo[2] : use0 ? step0[8] : use1 ? step1[8]
+                          : token_number;
+    wire        aw        = use_combo ? step_combo[1] : use0 ? step0[7] : use1 ? step1[7]
+                          : awaiting_value;
+    wire        lo        = use0 ? step0[9] : use1 ? step1[9] : lost;
+    wire [14:0] count_all = use0 ? count0 : use1 ? count1 : {count_one, skip_count};
+    wire [4:0]  depth_all = use0 ? depth0 : use1 ? depth1 : {depth_one, depth};
+    wire        key_ended = (use_combo && step_combo[0]) || (use0 && step0[0])
+                         || (use1 && step1[0]);
+
+    // Outputs a cycle later
+    // The step sees registered copies of this cycle's inputs and the bytes
+    // taken, so it repeats the same decisions. Its outputs are the entries,
+    // the key bytes and the live mask writes, none of which feed back.
+    reg        late_run;
+    reg [1:0]  late_take;
+    reg [3:0]  late_state;
+    reg [3:0]  late_middle_state;
+    reg        late_middle_number;
+    reg        late_middle_awaiting;
+    reg        late_lost;
+    reg        late_token_number;
+    reg        late_awaiting_value;
+    reg [3:0]  late_depth;
+    reg        late_count_one;
+    reg        late_result_enters;
+    reg [3:0]  late_class0;
+    reg [3:0]  late_class1;
+    reg [7:0]  late_byte0;
+    reg [7:0]  late_byte1;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            late_run        <= 1'b0;
+            key_end_pending <= 1'b0;
+        end else begin
+            late_run        <= take0 || take1;
+            key_end_pending <= key_ended;
+        end
+
+    always @(posedge clk) begin
+        late_take           <= {take1, take0};
+        late_state           <= state;
+        late_middle_state    <= middle_state;
+        late_middle_number   <= use0 ? step0[8] : token_number;
+        late_middle_awaiting <= use0 ? step0[7] : awaiting_value;
+        late_lost           <= lost;
+        late_token_number   <= token_number;
+        late_awaiting_value <= awaiting_value;
+        late_depth          <= depth;
+        late_count_one      <= count_one;
+        late_result_enters  <= result_enters;
+        late_class0         <= pair_class0;
+        late_class1         <= pair_class1;
+        late_byte0          <= pair_byte0;
+        late_byte1          <= pair_byte1;
+    end
+
+    wire [1:0] data;
+    wire       entry_start;
+    wire       entry_end;
+    wire       entry_orphan;
+    wire [2:0] entry_vtype;
+    wire       key_begin;
+    wire       key_end;
+    wire [1:0] key_valid;
+    wire [1:0] key_escaped;
+    wire       live_write;
+    wire       live_first;
+
+    parser_step step (
+        .run             (late_run),
+        .take            (late_take),
+        .state           (late_state),
+        .middle_state    (late_middle_state),
+        .lost            (late_lost),
+        .token_number    (late_token_number),
+        .middle_number   (late_middle_number),
+        .awaiting_value  (late_awaiting_value),
+        .middle_awaiting (late_middle_awaiting),
+        .depth           (late_depth),
+        .count_one       (late_count_one),
+        .result_enters   (late_result_enters),
+        .pair_class0     (late_class0),
+        .pair_class1     (late_class1),
+        .data            (data),
+        .entry_start     (entry_start),
+        .entry_end       (entry_end),
+        .entry_orphan    (entry_orphan),
+        .entry_vtype     (entry_vtype),
+        .key_begin       (key_begin),
+        .key_end         (key_end),
+        .key_valid       (key_valid),
+        .key_escaped     (key_escaped),
+        .live_write      (live_write),
+        .live_first      (live_first)
+    );
+
+    // Value bytes of the pair, packed from byte 0 up
+    wire [1:0]  entry_count = {1'b0, data[0]} + {1'b0, data[1]};
+    wire [15:0] entry_data  = data[0] ? {late_byte1, late_byte0} : {8'h00, late_byte1};
+    wire [15:0] key_bytes   = {late_byte1, late_byte0};
+
+    assign pair_done = (half || take0) && (!pair_second || take1);
+
+    // Once the key's result shows that no path ends here, the value's middle
+    // entries are left out, so the queue fills only with wanted bytes. Its start
+    // and end entries still go in to keep the queue paired with the results.
+    wire entry_push = late_run && (entry_start || entry_end || entry_orphan
+                              || (entry_count != 2'd0 && !(result_held && result_unwanted)));
+
+    // Record phases
+    wire        record_tail = pair_done && pair_last;
+    wire        end_ready   = phase == R_END && !late_run && !lookup_busy && !queue_full;
+    wire        push_orphan = end_ready && awaiting_value;
+    wire        push_end    = end_ready && !awaiting_value;
+    wire        malformed   = state == S_BAD || (state != S_POST && state != S_PRE);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            phase   <= R_IDLE;
+            restart <= 1'b0;
+        end else begin
+            restart <= 1'b0;
+            case (phase)
+                R_IDLE:
+                    if (take_record) begin
+                        phase   <= rec_length == 14'd0 ? R_END : R_RUN;
+                        restart <= 1'b1;
+                    end
+                R_RUN:
+                    if (hand_off)
+                        phase <= R_SKIP;
+                    else if (record_tail)
+                        phase <= R_END;
+                R_SKIP:
+                    if (skip_done) begin
+                        phase   <= R_RUN;
+                        restart <= 1'b1;
+                    end
+                default:
+                    if (push_end)
+                        phase <= R_IDLE;
+            endcase
+        end
+
+    always @(posedge clk) begin
+        if (take_record) begin
+            base_word      <= rec_addr[13:3];
+            base_block     <= rec_addr[13:4];
+            length         <= rec_length;
+            bank           <= rec_bank;
+            restart_block  <= 10'd0;
+            restart_string <= 1'b0;
+            restart_escape <= 1'b0;
+        end
+        if (phase == R_SKIP && skip_done) begin
+            restart_block  <= pair_block + land_offset;
+            restart_string <= land_string;
+            restart_escape <= land_escape;
+        end
+    end
+
+    // Tokenizer registers
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state          <= S_PRE;
+            half           <= 1'b0;
+            awaiting_value <= 1'b0;
+            result_held    <= 1'b0;
+            lookups        <= 2'd0;
+            landed         <= 1'b0;
+        end else begin
+            if (phase == R_SKIP && skip_done)
+                landed <= 1'b1;
+            else if (pair_done)
+                landed <= 1'b0;
+
+            if (take_record) begin
+                state          <= S_PRE;
+                half           <= 1'b0;
+                lost           <= 1'b0;
+                depth          <= 4'd0;
+                depth_one      <= 1'b0;
+                awaiting_value <= 1'b0;
+            end else if (phase == R_SKIP && skip_done) begin
+                skip_count <= land_count;
+                count_one  <= land_count == 14'd1;
+                half       <= 1'b0;
+            end else if (run) begin
+                state          <= s;
+                skip_count     <= count_all[13:0];
+                count_one      <= count_all[14];
+                lost           <= lo;
+                depth          <= depth_all[3:0];
+                depth_one      <= depth_all[4];
+                token_number   <= tn;
+                awaiting_value <= aw;
+                half           <= (half || take0) && !pair_done;
+            end else if (push_orphan)
+                awaiting_value <= 1'b0;
+
+            // With lookups overlapping, a result is the latest key's only
+            // when no other lookup is still outstanding.
+            if (key_ended && !result_valid)
+                lookups <= lookups + 2'd1;
+            else if (!key_ended && result_valid)
+                lookups <= lookups - 2'd1;
+            if (key_ended)
+                result_held <= 1'b0;
+            else if (result_valid)
+                result_held <= lookups == 2'd1;
+        end
+
+    // Live path masks
+    // The write lands at the end of the second cycle after the object opens.
+    // A key inside ends two cycles after the opening at the earliest, because
+    // its quotes are active bytes that share a cycle neither with the brace
+    // nor with each other, and the key unit reads the mask in the late step a
+    // cycle after that.
+    reg        live_pending;
+    reg [3:0]  live_slot;
+    reg [15:0] live_value;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            live_pending <= 1'b0;
+        else
+            live_pending <= late_run && live_write;
+
+    always @(posedge clk) begin
+        if (result_valid) begin
+            result_continue_held <= result_continue;
+            result_enters        <= !result_unknown && result_continue != 16'b0;
+            result_unwanted      <= !result_unknown && result_complete == 16'b0;
+        end
+        if (late_run && live_write) begin
+            live_slot  <= live_first ? 4'd0 : late_depth;
+            live_value <= live_first ? paths_used : result_continue_held;
+        end
+        if (live_pending)
+            live[16*live_slot +: 16] <= live_value;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (late_run && key_end && live_pending && live_slot == late_depth - 4'd1)
+            $error("parser: key end reads a live mask before its write lands");
+`endif
+
+    // Key unit
+    parser_key key (
+        .clk             (clk),
+        .rst             (rst),
+        .key_begin       (late_run && key_begin),
+        .key_level       (late_depth),
+        .key_valid       (late_run ? key_valid : 2'b00),
+        .key_bytes       (key_bytes),
+        .key_escaped     (key_escaped),
+        .key_end         (late_run && key_end),
+        .key_live        (live[16*(late_depth - 4'd1) +: 16]),
+        .key_busy        (key_busy),
+        .bank            (bank),
+        .seed            (seed),
+        .bucket          (bucket),
+        .displacement    (displacement),
+        .path_lengths    (path_lengths),
+        .ks_en           (ks_en),
+        .ks_addr         (ks_addr),
+        .ks_ready        (ks_ready),
+        .ks_data         (ks_data),
+        .result_valid    (result_valid),
+        .result_unknown  (result_unknown),
+        .result_complete (result_complete),
+        .result_continue (result_continue)
+    );
+
+    // Event queue
+    reg [26:0] entry;
+    always @* begin
+        entry = 27'b0;
+        if (take_record)
+            entry = {1'b0, rec_bank, 18'b0, 3'b0, 1'b0, 1'b0, K_RECORD_START};
+        else if (push_orphan)
+            entry = {20'b0, 3'b0, 1'b1, 1'b1, K_ORPHAN};
+        else if (push_end)
+            entry = {state == S_PRE, malformed && state != S_PRE, 18'b0, 3'b0, 2'b0, K_RECORD_END};
+        else
+            entry = {2'b0, entry_count, entry_data, entry_vtype, entry_end, entry_start,
+                     entry_orphan ? K_ORPHAN : K_VALUE};
+    end
+
+    // Entries are staged for a cycle on their way into the queue, which
+    // reports full early enough for the entries still on their way.
+    reg        entry_staged;
+    reg [26:0] entry_stage;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            entry_staged <= 1'b0;
+        else
+            entry_staged <= take_record || push_orphan || push_end || entry_push;
+
+    always @(posedge clk)
+        entry_stage <= entry;
+
+    parser_events events (
+        .clk             (clk),
+        .rst             (rst),
+        .push            (entry_staged),
+        .push_entry      (entry_stage),
+        .full            (queue_full),
+        .result_valid    (result_valid),
+        .result_unknown  (result_unknown),
+        .result_complete (result_complete),
+        .results_crowded (results_crowded),
+        .ev_valid        (ev_valid),
+        .ev_ready        (ev_ready),
+        .ev_kind         (ev_kind),
+        .ev_bank         (ev_bank),
+        .ev_paths        (ev_paths),
+        .ev_vtype        (ev_vtype),
+        .ev_data         (ev_data),
+        .ev_count        (ev_count),
+        .ev_malformed    (ev_malformed),
+        .ev_blank        (ev_blank)
+    );
+
+    // Skip controller
+    skip_controller skip (
+        .clk          (clk),
+        .rst          (rst),
+        .start        (hand_off),
+        .start_block  (base_block + pair_block),
+        .blocks_after (last_block - pair_block),
+        .start_count  (skip_count),
+        .sum_en       (sum_en),
+        .sum_addr     (sum_addr),
+        .sum_data     (sum_data),
+        .done         (skip_done),
+        .land_offset  (land_offset),
+        .land_count   (land_count),
+        .land_string  (land_string),
+        .land_escape  (land_escape)
+    );
+
+endmodule

@@ -1,0 +1,335 @@
+// Key decoder, hash and dictionary lookup
+//
+// Key bytes arrive from the tokenizer up to two a cycle and are decoded, hashed
+// and captured two cycles later. When the key ends we derive the dictionary
+// index from the hash, read the entry's two words from the key store and
+// compare level, length and every byte, so the result is an exact match. The
+// next key can stream in and end while the store is read for this one, and the
+// tokenizer holds a key end only while the earlier key still waits for the
+// store.
+module parser_key (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         key_begin,
+    input  wire [3:0]   key_level,
+    input  wire [1:0]   key_valid,
+    input  wire [15:0]  key_bytes,
+    input  wire [1:0]   key_escaped,
+    input  wire         key_end,
+    input  wire [15:0]  key_live,
+    output reg          key_busy,
+
+    input  wire         bank,
+    input  wire [31:0]  seed,
+    output wire [5:0]   bucket,
+    input  wire [6:0]   displacement,
+    input  wire [63:0]  path_lengths,
+
+    output reg          ks_en,
+    output reg  [8:0]   ks_addr,
+    input  wire         ks_ready,
+    input  wire [143:0] ks_data,
+
+    output reg          result_valid,
+    output reg          result_unknown,
+    output reg  [15:0]  result_complete,
+    output reg  [15:0]  result_continue
+);
+
+    localparam [5:0] LENGTH_OVER = 6'd33;
+
+    // Input stage
+    reg        in_begin;
+    reg [3:0]  in_level;
+    reg [1:0]  in_valid;
+    reg [15:0] in_bytes;
+    reg [1:0]  in_escaped;
+    reg        in_end;
+    reg [15:0] in_live;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            in_begin <= 1'b0;
+            in_valid <= 2'b00;
+            in_end   <= 1'b0;
+        end else begin
+            in_begin <= key_begin;
+            in_valid <= key_valid;
+            in_end   <= key_end;
+        end
+
+    always @(posedge clk) begin
+        if (key_begin)
+            in_level <= key_level;
+        in_bytes   <= key_bytes;
+        in_escaped <= key_escaped;
+        if (key_end)
+            in_live <= key_live;
+    end
+
+    // Escape decode
+    function [8:0] decode;
+        input [7:0] raw;
+        input       escaped;
+        begin
+            decode = {1'b0, raw};
+            if (escaped)
+                case (raw)
+                    8'h62: decode = 9'h008;
+                    8'h66: decode = 9'h00C;
+                    8'h6E: decode = 9'h00A;
+                    8'h72: decode = 9'h00D;
+                    8'h74: decode = 9'h009;
+                    8'h75: decode = 9'h175;
+                    default: decode = {1'b0, raw};
+                endcase
+        end
+    endfunction
+
+    wire [8:0] decoded_0 = decode(in_bytes[7:0], in_escaped[0]);
+    wire [8:0] decoded_1 = decode(in_bytes[15:8], in_escaped[1]);
+
+    // Decoded bytes, packed from byte 0 up
+    reg        byte_begin;
+    reg        byte_end;
+    reg [3:0]  byte_level;
+    reg [1:0]  count;
+    reg [7:0]  char_0;
+    reg [7:0]  char_1;
+    reg [12:0] pair_term;
+    reg        has_u;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            byte_begin <= 1'b0;
+            byte_end   <= 1'b0;
+            count      <= 2'd0;
+        end else begin
+            byte_begin <= in_begin;
+            byte_end   <= in_end;
+            count      <= {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
+        end
+
+    always @(posedge clk) begin
+        byte_level <= in_level;
+        char_0     <= in_valid[0] ? decoded_0[7:0] : decoded_1[7:0];
+        char_1     <= decoded_1[7:0];
+        pair_term  <= {decoded_0[7:0], 5'b0} + {5'b0, decoded_0[7:0]} + {5'b0, decoded_1[7:0]};
+        has_u      <= (in_valid[0] & decoded_0[8]) | (in_valid[1] & decoded_1[8]);
+    end
+
+    // Hash and capture
+    reg [31:0]  hash;
+    reg [5:0]   length;
+    reg         unknown;
+    reg [255:0] capture;
+    reg [3:0]   level;
+
+    wire [31:0] hash_base    = byte_begin ? (seed ^ {4'b0, byte_level, 24'b0}) : hash;
+    wire [5:0]  length_base  = byte_begin ? 6'd0 : length;
+    wire        unknown_base = byte_begin ? 1'b0 : unknown;
+
+    // One byte folds as h*33 + c and two as h*1089 + 33*c0 + c1, with
+    // 1089 = 1024 + 64 + 1. The terms are reduced with carry-save stages so
+    // that each fold has a single carry chain.
+    wire [31:0] one_a     = hash_base;
+    wire [31:0] one_b     = {hash_base[26:0], 5'b0};
+    wire [31:0] one_c     = {24'b0, char_0};
+    wire [31:0] one_sum   = one_a ^ one_b ^ one_c;
+    wire [31:0] one_carry = {(one_a[30:0] & one_b[30:0]) | (one_a[30:0] & one_c[30:0])
+                             | (one_b[30:0] & one_c[30:0]), 1'b0};
+    wire [31:0] hash_one  = one_sum + one_carry;
+
+    wire [31:0] two_a      = hash_base;
+    wire [31:0] two_b      = {hash_base[25:0], 6'b0};
+    wire [31:0] two_c      = {hash_base[21:0], 10'b0};
+    wire [31:0] two_d      = {19'b0, pair_term};
+    wire [31:0] two_sum1   = two_a ^ two_b ^ two_c;
+    wire [31:0] two_carry1 = {(two_a[30:0] & two_b[30:0]) | (two_a[30:0] & two_c[30:0])
+                              | (two_b[30:0] & two_c[30:0]), 1'b0};
+    wire [31:0] two_sum2   = two_sum1 ^ two_carry1 ^ two_d;
+    wire [31:0] two_carry2 = {(two_sum1[30:0] & two_carry1[30:0]) | (two_sum1[30:0] & two_d[30:0])
+                              | (two_carry1[30:0] & two_d[30:0]), 1'b0};
+    wire [31:0] hash_two   = two_sum2 + two_carry2;
+
+    wire [6:0] length_sum = {1'b0, length_base} + {5'b0, count};
+
+    always @(posedge clk) begin
+        if (byte_begin || count != 2'd0) begin
+            hash    <= count == 2'd2 ? hash_two : count == 2'd1 ? hash_one : hash_base;
+            length  <= length_sum > {1'b0, LENGTH_OVER} ? LENGTH_OVER : length_sum[5:0];
+            unknown <= unknown_base | has_u;
+        end
+        if (byte_begin)
+            level <= byte_level;
+    end
+
+    integer i;
+    always @(posedge clk)
+        for (i = 0; i < 32; i = i + 1) begin
+            if (count != 2'd0 && length_base == i[5:0])
+                capture[8*i +: 8] <= char_0;
+            if (count == 2'd2 && length_base + 6'd1 == i[5:0])
+                capture[8*i +: 8] <= char_1;
+        end
+
+    // Index and path-length masks
+    wire [6:0] folded_index = hash[14:8] ^ hash[30:24];
+    assign bucket = hash[5:0] ^ hash[21:16];
+
+    reg [15:0] ends_here;
+    reg [15:0] goes_on;
+    integer p;
+    always @* begin
+        for (p = 0; p < 16; p = p + 1) begin
+            ends_here[p] = path_lengths[4*p +: 4] == level;
+            goes_on[p]   = path_lengths[4*p +: 4] > level;
+        end
+    end
+
+    // Staged lookup
+    // The key's index and compare data are staged a cycle after its hash is
+    // final, so the next key can stream in while the key store is read for
+    // this one. Lookups leave the stage in order, and a key that cannot match
+    // or is unknown leaves only when no read is under way, so results stay in
+    // order too. The bank goes with the lookup because the next record, under
+    // another bank, can start while the store is still read.
+    reg         index_pending;
+    reg         staged_valid;
+    reg         staged_direct;
+    reg [6:0]   staged_index;
+    reg [255:0] staged_bytes;
+    reg [5:0]   staged_length;
+    reg [3:0]   staged_level;
+    reg [15:0]  staged_live;
+    reg [15:0]  staged_ends;
+    reg [15:0]  staged_goes;
+    reg         staged_unknown;
+    reg         staged_bank;
+
+    // Store reads
+    localparam B_IDLE  = 2'd0;
+    localparam B_READ0 = 2'd1;
+    localparam B_READ1 = 2'd2;
+    localparam B_WAIT  = 2'd3;
+
+    reg [1:0]   state;
+    reg [6:0]   index;
+    reg         index_bank;
+    reg [255:0] compare_bytes;
+    reg [5:0]   compare_length;
+    reg [3:0]   compare_level;
+    reg [15:0]  compare_live;
+    reg [15:0]  compare_ends;
+    reg [15:0]  compare_goes;
+    reg [1:0]   word0_pipe;
+    reg [1:0]   word1_pipe;
+    reg         first_equal;
+
+    wire finishing = state == B_WAIT && word1_pipe[1];
+    wire take      = staged_valid && (state == B_IDLE || (finishing && !staged_direct));
+    wire staged_on = index_pending || (staged_valid && !take);
+
+    always @* begin
+        ks_en   = state == B_READ0 || state == B_READ1;
+        ks_addr = {index_bank, index, state == B_READ1};
+    end
+
+    // Entry compare
+    wire [15:0] meta = ks_data[143:128];
+    reg  [15:0] byte_equal;
+    integer b;
+    always @* begin
+        for (b = 0; b < 16; b = b + 1) begin
+            if (word0_pipe[1])
+                byte_equal[b] = ks_data[8*b +: 8] == compare_bytes[8*b +: 8]
+                                || compare_length <= b[5:0];
+            else
+                byte_equal[b] = ks_data[8*b +: 8] == compare_bytes[128 + 8*b +: 8]
+                                || compare_length <= b[5:0] + 6'd16;
+        end
+    end
+
+    wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
+    wire [15:0] matched = meta & compare_live & {16{first_equal & (&byte_equal)}};
+
+    // A key may end while the input stages and the stage are free, as worked
+    // out for the next cycle.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            index_pending <= 1'b0;
+            staged_valid  <= 1'b0;
+            state         <= B_IDLE;
+            word0_pipe    <= 2'b00;
+            word1_pipe    <= 2'b00;
+            result_valid  <= 1'b0;
+            key_busy      <= 1'b0;
+        end else begin
+            key_busy      <= key_end || in_end || byte_end || staged_on;
+            index_pending <= byte_end;
+            staged_valid  <= staged_on;
+            result_valid  <= 1'b0;
+            word0_pipe    <= {word0_pipe[0], state == B_READ0 && ks_ready};
+            word1_pipe    <= {word1_pipe[0], state == B_READ1 && ks_ready};
+            case (state)
+                B_READ0:
+                    if (ks_ready)
+                        state <= B_READ1;
+                B_READ1:
+                    if (ks_ready)
+                        state <= B_WAIT;
+                B_WAIT:
+                    if (word1_pipe[1]) begin
+                        result_valid <= 1'b1;
+                        state        <= B_IDLE;
+                    end
+                default: ;
+            endcase
+            if (take) begin
+                if (staged_direct)
+                    result_valid <= 1'b1;
+                else
+                    state <= B_READ0;
+            end
+        end
+
+    always @(posedge clk) begin
+        if (index_pending) begin
+            staged_index   <= folded_index ^ displacement;
+            staged_direct  <= unknown || length == LENGTH_OVER;
+            staged_bytes   <= capture;
+            staged_length  <= length;
+            staged_level   <= level;
+            staged_live    <= in_live;
+            staged_ends    <= ends_here;
+            staged_goes    <= goes_on;
+            staged_unknown <= unknown;
+            staged_bank    <= bank;
+        end
+        if (take) begin
+            index          <= staged_index;
+            index_bank     <= staged_bank;
+            compare_length <= staged_length;
+            compare_level  <= staged_level;
+            compare_live   <= staged_live;
+            compare_ends   <= staged_ends;
+            compare_goes   <= staged_goes;
+            compare_bytes  <= staged_bytes;
+        end
+        if (word0_pipe[1])
+            first_equal <= meta_equal & (&byte_equal);
+
+        // Results, from a finished read or from a key taken without one
+        if (finishing) begin
+            result_unknown  <= 1'b0;
+            result_complete <= matched & compare_ends;
+            result_continue <= matched & compare_goes;
+        end else if (take && staged_direct) begin
+            result_unknown  <= staged_unknown;
+            result_complete <= staged_unknown ? staged_live : 16'b0;
+            result_continue <= 16'b0;
+        end
+    end
+
+endmodule

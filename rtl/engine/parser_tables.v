@@ -1,0 +1,50 @@
+// Hash seed, displacement and path-length tables of the parser, two banks
+module parser_tables (
+    input  wire        clk,
+
+    input  wire        tbl_we,
+    input  wire [15:0] tbl_addr,
+    input  wire [31:0] tbl_wdata,
+    input  wire        commit_bank,
+
+    input  wire        bank,
+    output wire [31:0] seed,
+    input  wire [5:0]  bucket,
+    output wire [6:0]  displacement,
+    output wire [63:0] path_lengths
+);
+
+    // Table storage has no reset because the committed query must survive a
+    // core reset.
+    reg [31:0] seed_bank0;
+    reg [31:0] seed_bank1;
+    reg [6:0]  displacement_bank [0:127];
+    reg [63:0] length_bank0;
+    reg [63:0] length_bank1;
+
+    wire shadow = ~commit_bank;
+
+    // Write decode
+    always @(posedge clk) begin
+        if (tbl_we && tbl_addr == 16'h1040) begin
+            if (shadow)
+                seed_bank1 <= tbl_wdata;
+            else
+                seed_bank0 <= tbl_wdata;
+        end
+        if (tbl_we && tbl_addr[15:6] == 10'b0001_0000_00)
+            displacement_bank[{shadow, tbl_addr[5:0]}] <= tbl_wdata[6:0];
+        if (tbl_we && tbl_addr[15:4] == 12'h108) begin
+            if (shadow)
+                length_bank1[4*tbl_addr[3:0] +: 4] <= tbl_wdata[3:0];
+            else
+                length_bank0[4*tbl_addr[3:0] +: 4] <= tbl_wdata[3:0];
+        end
+    end
+
+    // Read side
+    assign seed         = bank ? seed_bank1 : seed_bank0;
+    assign displacement = displacement_bank[{bank, bucket}];
+    assign path_lengths = bank ? length_bank1 : length_bank0;
+
+endmodule
