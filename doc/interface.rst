@@ -350,7 +350,10 @@ minimal perfect hash. For a key at level ``l`` (1 to 8) with decoded bytes
    index  = f[14:8] XOR displacement[bucket]
 
 A key longer than 32 bytes has no entry. The entry at ``index`` is compared with
-the key's level, length and bytes, so no hash collision can make a match.
+the key's level, length and bytes, so no hash collision can make a match. The
+shadow bank keeps whatever was written into it, so a query image sets word 0 of
+every one of the 128 entries, and an entry that the query does not use has
+``valid`` clear.
 
 Register map
 ------------
