@@ -3,7 +3,7 @@
 REG_SRC   := $(sort $(wildcard rtl/reg/*.v))
 REG_BUILD := $(BUILD)/reg
 
-.PHONY: reg-lint reg-smoke reg-ooc
+.PHONY: reg-lint reg-smoke reg-smoke-bad reg-ooc
 
 reg-lint:
 	for module in $(basename $(notdir $(REG_SRC))); do \
@@ -20,16 +20,24 @@ reg-smoke:
 	grep -q "^reg_smoke: PASS" $(REG_BUILD)/reg_smoke.log
 	! grep -q "FAIL" $(REG_BUILD)/reg_smoke.log
 
+# With clk_core at 2.5 MHz a copy sweep outlasts the SPI turnaround, so the
+# check on counter reads must fire.
+reg-smoke-bad: reg-smoke
+	timeout 120 vvp -n $(REG_BUILD)/reg_smoke.vvp +core_half=200 > $(REG_BUILD)/reg_smoke_bad.log; \
+	    test $$? -eq 0
+	grep -q "counter word loaded during a snapshot sweep" $(REG_BUILD)/reg_smoke_bad.log
+	! grep -q "^reg_smoke: PASS" $(REG_BUILD)/reg_smoke_bad.log
+
 reg-ooc:
 	mkdir -p $(REG_BUILD)/ooc
 	rm -f $(REG_BUILD)/ooc/reg_port.json $(REG_BUILD)/ooc/report.json
 	TMPDIR=/tmp $(YOSYS) -q -l $(REG_BUILD)/ooc/yosys.log \
-	    -p "read_verilog $(REG_SRC) $(LIB_SRC); synth_ecp5 -top reg_port -json $(REG_BUILD)/ooc/reg_port.json; tee -o $(REG_BUILD)/ooc/stat.txt stat"
+	    -p "read_verilog $(REG_SRC) $(LIB_SRC); synth_ecp5 -top reg_port -nowidelut -json $(REG_BUILD)/ooc/reg_port.json; tee -o $(REG_BUILD)/ooc/stat.txt stat"
 	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --placer static \
 	    --json $(REG_BUILD)/ooc/reg_port.json --sdc rtl/reg/reg_port_ooc.sdc \
 	    --report $(REG_BUILD)/ooc/report.json -l $(REG_BUILD)/ooc/nextpnr.log -q
 	$(PYTHON) flow/timing.py $(REG_BUILD)/ooc/report.json --log $(REG_BUILD)/ooc/nextpnr.log
 
 LINT_TARGETS += reg-lint
-TEST_TARGETS += reg-smoke
+TEST_TARGETS += reg-smoke reg-smoke-bad
 OOC_TARGETS  += reg-ooc

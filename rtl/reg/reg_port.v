@@ -1,8 +1,8 @@
 // We decode the host's register accesses from SPI in clk_ctrl, and keep the
 // soft resets, link monitors and refusal count there. Table writes and commits
 // cross to clk_core as one held word each. A SNAPSHOT write makes every domain
-// copy its own counters in one of its cycles, so counter reads return copies
-// that stand still while they are read.
+// copy its own counters as of one of its cycles, so counter reads return copies
+// that stand still while they are read. The port counters live in block RAM.
 module reg_port (
     input  wire          clk_ctrl,
     input  wire          rst_ctrl,
@@ -58,7 +58,11 @@ module reg_port (
 
     // transmit side
     input  wire          clk_tx,
+    // rst_tx is also synchronized as a level, to tell clk_ctrl that the
+    // transmit side is in reset.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire          rst_tx,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          ev_tx_frame,
     input  wire [13:0]   ev_tx_bytes,
     input  wire          ev_tx_stall,
@@ -123,6 +127,11 @@ module reg_port (
 
     sync_bit pending_sync (
         .clk(clk_ctrl), .rst(rst_ctrl), .d(query_pending), .q(pending_seen));
+
+    wire tx_reset_seen;
+
+    sync_bit #(.RESET_VALUE(1'b1)) tx_reset_ctrl_sync (
+        .clk(clk_ctrl), .rst(rst_ctrl), .d(rst_tx), .q(tx_reset_seen));
 
     sync_bit credit_sync (
         .clk(clk_ctrl), .rst(rst_ctrl), .d(tx_credit_seen), .q(credit_seen));
@@ -267,57 +276,112 @@ module reg_port (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // counters, 16 words a port and the output link as a fifth block
-    wire [32*80-1:0] counter_words;
+    // port counters
+    // The bank index is 4*kind + port, where kind is the block offset with the
+    // retrains word left out, so offsets 9 and 10 are kinds 8 and 9.
+    localparam CORE_COUNTERS = 40;
+
+    // A sweep of the bank takes 40 cycles. A 6-bit tally covers 40 events,
+    // and a 16-bit one 40 frames of up to 1023 bytes. A loss notice can name
+    // up to 2**32 - 1 records, so lost has a full 32-bit tally.
+    localparam [6*CORE_COUNTERS-1:0] CORE_TALLY_WIDTHS =
+        {{4{6'd6}}, {4{6'd16}}, {8{6'd6}}, {4{6'd32}}, {20{6'd6}}};
+
+    wire [CORE_COUNTERS-1:0]    core_events;
+    wire [32*CORE_COUNTERS-1:0] core_amounts;
 
     generate
-        for (p = 0; p < 4; p = p + 1) begin : port_counters
-            wire [31:0] lost_amount  = ev_lost[p] ? ev_lost_count[32*p +: 32] : 32'd0;
-            wire [9:0]  bytes_amount = ev_frame[p] ? ev_bytes[10*p +: 10] : 10'd0;
-            wire [32*16-1:0] words;
+        for (p = 0; p < 4; p = p + 1) begin : port_events
+            assign core_events[4*0 + p] = ev_record[p];
+            assign core_events[4*1 + p] = ev_accepted[p];
+            assign core_events[4*2 + p] = ev_host_evaluate[p];
+            assign core_events[4*3 + p] = ev_rejected[p];
+            assign core_events[4*4 + p] = ev_oversize[p];
+            assign core_events[4*5 + p] = ev_lost[p];
+            assign core_events[4*6 + p] = ev_frame[p];
+            assign core_events[4*7 + p] = ev_frame_error[p];
+            assign core_events[4*8 + p] = ev_frame[p];
+            assign core_events[4*9 + p] = ev_stall[p];
 
-            event_counter records (.clk(clk_core), .rst(rst_core), .amount(ev_record[p]),
-                .snapshot(core_snapshot), .copy(words[32*0 +: 32]));
-            event_counter accepted (.clk(clk_core), .rst(rst_core), .amount(ev_accepted[p]),
-                .snapshot(core_snapshot), .copy(words[32*1 +: 32]));
-            event_counter host_evaluate (.clk(clk_core), .rst(rst_core), .amount(ev_host_evaluate[p]),
-                .snapshot(core_snapshot), .copy(words[32*2 +: 32]));
-            event_counter rejected (.clk(clk_core), .rst(rst_core), .amount(ev_rejected[p]),
-                .snapshot(core_snapshot), .copy(words[32*3 +: 32]));
-            event_counter oversize (.clk(clk_core), .rst(rst_core), .amount(ev_oversize[p]),
-                .snapshot(core_snapshot), .copy(words[32*4 +: 32]));
-            event_counter #(.AMOUNT_WIDTH(32)) lost (.clk(clk_core), .rst(rst_core),
-                .amount(lost_amount), .snapshot(core_snapshot), .copy(words[32*5 +: 32]));
-            event_counter frames (.clk(clk_core), .rst(rst_core), .amount(ev_frame[p]),
-                .snapshot(core_snapshot), .copy(words[32*6 +: 32]));
-            event_counter frame_errors (.clk(clk_core), .rst(rst_core), .amount(ev_frame_error[p]),
-                .snapshot(core_snapshot), .copy(words[32*7 +: 32]));
-            event_counter retrains (.clk(clk_ctrl), .rst(rst_ctrl), .amount(retrain[p]),
-                .snapshot(write_snapshot), .copy(words[32*8 +: 32]));
-            event_counter #(.AMOUNT_WIDTH(10)) bytes (.clk(clk_core), .rst(rst_core),
-                .amount(bytes_amount), .snapshot(core_snapshot), .copy(words[32*9 +: 32]));
-            event_counter stall_cycles (.clk(clk_core), .rst(rst_core), .amount(ev_stall[p]),
-                .snapshot(core_snapshot), .copy(words[32*10 +: 32]));
-
-            assign words[32*16-1:32*11] = {(32*5){1'b0}};
-            assign counter_words[512*p +: 512] = words;
+            assign core_amounts[32*(4*5 + p) +: 32] = ev_lost_count[32*p +: 32];
+            assign core_amounts[32*(4*8 + p) +: 32] = {22'd0, ev_bytes[10*p +: 10]};
         end
     endgenerate
 
-    wire [13:0] tx_bytes_amount = ev_tx_frame ? ev_tx_bytes : 14'd0;
-    wire [32*16-1:0] tx_words;
+    assign core_amounts[32*(4*5)-1:0]         = {(4*5){32'd1}};
+    assign core_amounts[32*(4*8)-1:32*(4*6)]  = {(4*2){32'd1}};
+    assign core_amounts[32*CORE_COUNTERS-1:32*(4*9)] = {4{32'd1}};
 
-    event_counter tx_frames (.clk(clk_tx), .rst(rst_tx), .amount(ev_tx_frame),
-        .snapshot(tx_snapshot), .copy(tx_words[32*0 +: 32]));
-    event_counter #(.AMOUNT_WIDTH(14)) tx_bytes (.clk(clk_tx), .rst(rst_tx),
-        .amount(tx_bytes_amount), .snapshot(tx_snapshot), .copy(tx_words[32*1 +: 32]));
-    event_counter tx_credit_stall_cycles (.clk(clk_tx), .rst(rst_tx), .amount(ev_tx_stall),
-        .snapshot(tx_snapshot), .copy(tx_words[32*2 +: 32]));
-    event_counter tx_resent_frames (.clk(clk_tx), .rst(rst_tx), .amount(ev_tx_resent),
-        .snapshot(tx_snapshot), .copy(tx_words[32*3 +: 32]));
+    // Each bank reads 0 unless its own counters are addressed, so the
+    // copies are simply ORed.
+    wire        port_block     = read_address[15:6] == 10'h004;
+    wire [3:0]  counter_offset = read_address[3:0];
+    wire [3:0]  counter_kind   = counter_offset - {3'd0, counter_offset[3]};
+    wire        core_selected  = port_block && counter_offset != 4'd8 &&
+                                 counter_offset <= 4'd10 && !core_reset_seen;
+    wire        retrain_selected = port_block && counter_offset == 4'd8;
+    wire        tx_selected    = read_address[15:2] == 14'h0050 && !tx_reset_seen;
+    wire [31:0] core_copy;
 
-    assign tx_words[32*16-1:32*4] = {(32*12){1'b0}};
-    assign counter_words[2048 +: 512] = tx_words;
+    counter_bank #(
+        .COUNTERS     (CORE_COUNTERS),
+        .INDEX_WIDTH  (6),
+        .TALLY_WIDTHS (CORE_TALLY_WIDTHS)
+    ) core_counters (
+        .clk          (clk_core),
+        .rst          (rst_core),
+        .events       (core_events),
+        .amounts      (core_amounts),
+        .snapshot     (core_snapshot),
+        .read_clk     (clk_ctrl),
+        .read_select  (core_selected),
+        .read_address ({counter_kind, read_address[5:4]}),
+        .read_data    (core_copy)
+    );
+
+    // retrain counters
+    // Every retrain is followed by at least 16 cycles of port reset, so a
+    // sweep of four cycles sees at most one and a 2-bit tally has room. The
+    // bank is in LUT RAM to keep the register port within four block RAMs.
+    wire [31:0] retrain_copy;
+
+    counter_bank #(
+        .COUNTERS     (4),
+        .INDEX_WIDTH  (2),
+        .TALLY_WIDTHS ({4{6'd2}}),
+        .BLOCK_RAM    (0)
+    ) retrain_counters (
+        .clk          (clk_ctrl),
+        .rst          (rst_ctrl),
+        .events       (retrain),
+        .amounts      ({4{32'd1}}),
+        .snapshot     (write_snapshot),
+        .read_clk     (clk_ctrl),
+        .read_select  (retrain_selected),
+        .read_address (read_address[5:4]),
+        .read_data    (retrain_copy)
+    );
+
+    // output link counters
+    // A sweep takes four cycles, so 3-bit tallies cover the pulses and a
+    // 16-bit one four frames of up to 16383 bytes.
+    wire [31:0] tx_copy;
+
+    counter_bank #(
+        .COUNTERS     (4),
+        .INDEX_WIDTH  (2),
+        .TALLY_WIDTHS ({6'd3, 6'd3, 6'd16, 6'd3})
+    ) tx_counters (
+        .clk          (clk_tx),
+        .rst          (rst_tx),
+        .events       ({ev_tx_resent, ev_tx_stall, ev_tx_frame, ev_tx_frame}),
+        .amounts      ({32'd1, 32'd1, 18'd0, ev_tx_bytes, 32'd1}),
+        .snapshot     (tx_snapshot),
+        .read_clk     (clk_ctrl),
+        .read_select  (tx_selected),
+        .read_address (read_address[1:0]),
+        .read_data    (tx_copy)
+    );
 
     // register reads
     wire [31:0] status_word = {8'd0, query_status[7:0],
@@ -325,9 +389,11 @@ module reg_port (
                                3'd0, credit_seen, port_aligned};
 
     // Core and transmit copies are read straight into clk_ctrl. They change
-    // only while a snapshot handshake runs, which ends within a microsecond of
-    // the SNAPSHOT write, and the next read data is loaded at least 32 SCK
-    // periods later, so these paths carry no timing requirement.
+    // only in the sweep after a SNAPSHOT write, which ends within about 90
+    // core cycles (1 us at 90 MHz) of the write, and the next read data is
+    // loaded at least 32 SCK periods later, so these paths carry no timing
+    // requirement. Core and transmit copies read 0 while their domain is in
+    // reset, as they are cleared only when it ends.
     reg [31:0] register_value;
 
     always @(*) begin
@@ -339,9 +405,7 @@ module reg_port (
             16'h0003: register_value = status_word;
             16'h0005: register_value = table_refused;
             16'h0007: register_value = SLOTS_VALUE;
-            default:
-                if (read_address[15:7] == 9'h002 && read_address[6:0] < 7'd80)
-                    register_value = counter_words[32*read_address[6:0] +: 32];
+            default:  register_value = core_copy | retrain_copy | tx_copy;
         endcase
     end
 

@@ -22,9 +22,16 @@ module reg_smoke_tb;
     reg clk_core = 1'b0;
     reg clk_tx   = 1'b0;
 
-    always #10.0   clk_ctrl = !clk_ctrl;
-    always #5.555  clk_core = !clk_core;
-    always #4.0    clk_tx   = !clk_tx;
+    // +core_half=<ns> slows clk_core, which must trip the copy-read check
+    real core_half = 5.555;
+
+    initial
+        if ($value$plusargs("core_half=%f", core_half))
+            $display("reg_smoke: clk_core half period %0.3f ns", core_half);
+
+    always #10.0         clk_ctrl = !clk_ctrl;
+    always #(core_half)  clk_core = !clk_core;
+    always #4.0          clk_tx   = !clk_tx;
 
     // resets as the top combines them
     reg  power_on = 1'b1;
@@ -168,6 +175,39 @@ module reg_smoke_tb;
     reg [13:0]  ev_tx_bytes = 0;
     reg         tx_credit_seen = 1'b0;
 
+    // full-rate events: every pulse in every cycle with the widest amounts
+    reg  [3:0]   flood_core = 4'b0000;
+    reg          flood_tx   = 1'b0;
+    wire [39:0]  port_bytes;
+    wire [127:0] port_lost_count;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : flood_amounts
+            assign port_bytes[10*g +: 10] = flood_core[g] ? 10'd1023 : ev_bytes[10*g +: 10];
+            assign port_lost_count[32*g +: 32] =
+                flood_core[g] ? 32'hFFFF_FFFF : ev_lost_count[32*g +: 32];
+        end
+    endgenerate
+
+    integer flood_core_cycles = 0;
+    integer flood_tx_cycles   = 0;
+    integer snapshot_core_cycles = 0;
+    integer snapshot_tx_cycles   = 0;
+
+    always @(posedge clk_core)
+        if (flood_core[0] && !rst_core)
+            flood_core_cycles = flood_core_cycles + 1;
+
+    always @(posedge clk_tx)
+        if (flood_tx && !rst_tx)
+            flood_tx_cycles = flood_tx_cycles + 1;
+
+    always @(posedge clk_ctrl)
+        if (dut.write_snapshot) begin
+            snapshot_core_cycles = flood_core_cycles;
+            snapshot_tx_cycles   = flood_tx_cycles;
+        end
+
     reg_port dut (
         .clk_ctrl         (clk_ctrl),
         .rst_ctrl         (rst_ctrl),
@@ -195,23 +235,23 @@ module reg_smoke_tb;
         .commit_query_id  (commit_query_id),
         .epoch_req        (epoch_req),
         .engine_bank      (engine_bank),
-        .ev_record        (ev_record),
-        .ev_accepted      (ev_accepted),
-        .ev_host_evaluate (ev_host_evaluate),
-        .ev_rejected      (ev_rejected),
-        .ev_oversize      (ev_oversize),
-        .ev_frame         (ev_frame),
-        .ev_frame_error   (ev_frame_error),
-        .ev_stall         (ev_stall),
-        .ev_lost          (ev_lost),
-        .ev_lost_count    (ev_lost_count),
-        .ev_bytes         (ev_bytes),
+        .ev_record        (ev_record | flood_core),
+        .ev_accepted      (ev_accepted | flood_core),
+        .ev_host_evaluate (ev_host_evaluate | flood_core),
+        .ev_rejected      (ev_rejected | flood_core),
+        .ev_oversize      (ev_oversize | flood_core),
+        .ev_frame         (ev_frame | flood_core),
+        .ev_frame_error   (ev_frame_error | flood_core),
+        .ev_stall         (ev_stall | flood_core),
+        .ev_lost          (ev_lost | flood_core),
+        .ev_lost_count    (port_lost_count),
+        .ev_bytes         (port_bytes),
         .clk_tx           (clk_tx),
         .rst_tx           (rst_tx),
-        .ev_tx_frame      (ev_tx_frame),
-        .ev_tx_bytes      (ev_tx_bytes),
-        .ev_tx_stall      (ev_tx_stall),
-        .ev_tx_resent     (ev_tx_resent),
+        .ev_tx_frame      (ev_tx_frame | flood_tx),
+        .ev_tx_bytes      (flood_tx ? 14'h3FFF : ev_tx_bytes),
+        .ev_tx_stall      (ev_tx_stall | flood_tx),
+        .ev_tx_resent     (ev_tx_resent | flood_tx),
         .tx_credit_seen   (tx_credit_seen)
     );
 
@@ -234,14 +274,36 @@ module reg_smoke_tb;
     always @(spi_cs_n or spi_miso_enable)
         #0.1 check(spi_miso_enable == !spi_cs_n, "MISO enable does not follow CS_N");
 
-    // Counter copies cross into clk_ctrl without synchronizers, so no counter
-    // read may overlap a snapshot handshake.
+    // Counter copies cross into clk_ctrl without synchronizers, so when the
+    // SPI slave loads a counter word, no snapshot handshake or copy sweep may
+    // have been running in the last eight clk_ctrl cycles.
     reg reading_counters = 1'b0;
 
-    always @(posedge spi_sck)
-        if (reading_counters)
-            check(!dut.core_snapshot_link.src_busy && !dut.tx_snapshot_link.src_busy,
-                  "counter read during a snapshot handshake");
+    // Copies of a domain in reset read 0, so only the time after it counts.
+    wire core_copying = !dut.core_reset_seen && (dut.core_snapshot_link.src_busy ||
+                        dut.core_counters.copy_pending || dut.core_counters.copy_sweep ||
+                        dut.core_counters.fetch_copy || dut.core_counters.split_copy ||
+                        dut.core_counters.update_copy);
+    wire tx_copying   = !dut.tx_reset_seen && (dut.tx_snapshot_link.src_busy ||
+                        dut.tx_counters.copy_pending || dut.tx_counters.copy_sweep ||
+                        dut.tx_counters.fetch_copy || dut.tx_counters.split_copy ||
+                        dut.tx_counters.update_copy);
+    wire ctrl_copying = dut.retrain_counters.copy_pending || dut.retrain_counters.copy_sweep ||
+                        dut.retrain_counters.fetch_copy || dut.retrain_counters.split_copy ||
+                        dut.retrain_counters.update_copy;
+
+    reg [7:0] copying_history = 8'd0;
+
+    wire word_load = dut.spi.sck_rise &&
+                     ((dut.spi.phase == 3'd2 && dut.spi.bit_count == 5'd7) ||
+                      (dut.spi.phase == 3'd4 && dut.spi.bit_count == 5'd31));
+
+    always @(posedge clk_ctrl) begin
+        copying_history <= {copying_history[6:0], core_copying || tx_copying || ctrl_copying};
+        if (reading_counters && word_load)
+            check(copying_history == 8'd0 && !core_copying && !tx_copying && !ctrl_copying,
+                  "counter word loaded during a snapshot sweep");
+    end
 
     // SPI master
     reg [31:0] read_word;
@@ -328,6 +390,84 @@ module reg_smoke_tb;
                 $display("reg_smoke: read 0x%04h gave 0x%08h, expected 0x%08h",
                          address, read_word, expected);
             check(read_word === expected, message);
+        end
+    endtask
+
+    // burst read of a counter block
+    reg [31:0] counter_word [0:15];
+
+    task read_counters(input [15:0] address, input integer count);
+        integer i;
+        begin
+            reading_counters = 1'b1;
+            spi_header(8'h03, address);
+            spi_byte(8'h00, discard);
+            for (i = 0; i < count; i = i + 1)
+                spi_word_in(counter_word[i]);
+            spi_end;
+            reading_counters = 1'b0;
+        end
+    endtask
+
+    // A flooded port counts one of every unit event, 1023 bytes and 2**32 - 1
+    // lost records per cycle, so its block shows one count n and its
+    // multiples, with n between the flood cycles at the SNAPSHOT write and
+    // the cycles the copy can take after it.
+    reg [31:0] port_base [0:3][0:10];
+    reg [31:0] port_delta [0:3][0:10];
+    reg [31:0] tx_base [0:3];
+    reg [31:0] tx_delta [0:3];
+
+    task take_port(input integer port, input base);
+        integer i;
+        begin
+            read_counters(16'h0100 + 16 * port, 11);
+            for (i = 0; i < 11; i = i + 1)
+                if (base)
+                    port_base[port][i] = counter_word[i];
+                else
+                    port_delta[port][i] = counter_word[i] - port_base[port][i];
+        end
+    endtask
+
+    task take_tx(input base);
+        integer i;
+        begin
+            read_counters(16'h0140, 4);
+            for (i = 0; i < 4; i = i + 1)
+                if (base)
+                    tx_base[i] = counter_word[i];
+                else
+                    tx_delta[i] = counter_word[i] - tx_base[i];
+        end
+    endtask
+
+    task check_flooded_port(input integer port, input integer low, input integer high);
+        reg [31:0] n;
+        integer i;
+        begin
+            n = port_delta[port][0];
+            $display("reg_smoke: port %0d counted %0d flood cycles, window %0d to %0d",
+                     port, n, low, high);
+            check(n >= low && n <= high, "flooded count outside the snapshot window");
+            for (i = 1; i < 11; i = i + 1)
+                if (i != 5 && i != 8 && i != 9)
+                    check(port_delta[port][i] == n, "unit counters of one snapshot differ");
+            check(port_delta[port][5] == -n, "lost is not n times 2**32 - 1");
+            check(port_delta[port][8] == 32'd0, "retrains moved under the flood");
+            check(port_delta[port][9] == n * 32'd1023, "bytes is not n times 1023");
+        end
+    endtask
+
+    task check_flooded_tx(input integer low, input integer high);
+        reg [31:0] n;
+        begin
+            n = tx_delta[0];
+            $display("reg_smoke: output link counted %0d flood cycles, window %0d to %0d",
+                     n, low, high);
+            check(n >= low && n <= high, "flooded output count outside the snapshot window");
+            check(tx_delta[2] == n && tx_delta[3] == n, "output counters of one snapshot differ");
+            check(tx_delta[1] == n * 32'd16383, "output bytes is not n times 16383");
         end
     endtask
 
@@ -561,6 +701,62 @@ module reg_smoke_tb;
         expect_read(16'h0118, 32'd2, "port 1 retrains");
         expect_read(16'h0128, 32'd1, "port 2 retrains");
         expect_read(16'h0138, 32'd0, "port 3 retrains");
+
+        // every counter of ports 0 and 3 and the output link in every cycle
+        reg_write(16'h0006, 32'h0);
+        take_port(0, 1'b1);
+        take_port(3, 1'b1);
+        take_tx(1'b1);
+        @(posedge clk_core);
+        flood_core <= 4'b1001;
+        @(posedge clk_tx);
+        flood_tx <= 1'b1;
+        #5000;
+        reg_write(16'h0006, 32'h0);
+        take_port(0, 1'b0);
+        check_flooded_port(0, snapshot_core_cycles, snapshot_core_cycles + 100);
+        take_port(3, 1'b0);
+        check_flooded_port(3, snapshot_core_cycles, snapshot_core_cycles + 100);
+        check(port_delta[3][0] == port_delta[0][0], "ports 0 and 3 copied at different cycles");
+        take_tx(1'b0);
+        check_flooded_tx(snapshot_tx_cycles, snapshot_tx_cycles + 20);
+
+        // the copy stands still while the counters run on
+        #3000;
+        expect_read(16'h0100, port_base[0][0] + port_delta[0][0], "port 0 records held while counting");
+        expect_read(16'h0141, tx_base[1] + tx_delta[1], "output bytes held while counting");
+        reg_write(16'h0006, 32'h0);
+        take_port(0, 1'b0);
+        check_flooded_port(0, snapshot_core_cycles, snapshot_core_cycles + 100);
+
+        // exact totals once the flood stops
+        @(posedge clk_core);
+        flood_core <= 4'b0000;
+        @(posedge clk_tx);
+        flood_tx <= 1'b0;
+        #1000;
+        reg_write(16'h0006, 32'h0);
+        take_port(0, 1'b0);
+        check_flooded_port(0, flood_core_cycles, flood_core_cycles);
+        take_port(3, 1'b0);
+        check_flooded_port(3, flood_core_cycles, flood_core_cycles);
+        take_tx(1'b0);
+        check_flooded_tx(flood_tx_cycles, flood_tx_cycles);
+
+        // a core reset clears the port and output counters, not the retrains
+        reg_write(16'h0002, 32'h0000_0001);
+        expect_read(16'h0100, 32'd0, "port 0 records read 0 in core reset");
+        expect_read(16'h0141, 32'd0, "output bytes read 0 in core reset");
+        reg_write(16'h0002, 32'h0000_0000);
+        #2000;
+        expect_read(16'h0119, 32'd0, "port 1 bytes cleared by the core reset");
+        expect_read(16'h0140, 32'd0, "output frames cleared by the core reset");
+        core_events(0, 2, 10'd9, 32'd3);
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0100, 32'd2, "port 0 records restart at 0");
+        expect_read(16'h0105, 32'd6, "port 0 lost restarts at 0");
+        expect_read(16'h0109, 32'd18, "port 0 bytes restart at 0");
+        expect_read(16'h0118, 32'd2, "port 1 retrains survive the core reset");
 
         if (errors == 0)
             $display("reg_smoke: PASS");
