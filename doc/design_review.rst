@@ -1,0 +1,301 @@
+Design review
+=============
+
+The card's plan was reviewed before any RTL was written, by working concrete
+cases through it: rates, buffer depths, clock crossings, resources and pins.
+Every fault below was shown with a failing case, and the design specification
+carries each fix that has been made. A row stays open until the test that
+covers it exists and passes. The top-level cases are described in *Top-level
+testbench cases*. The status comes from one run of ``make top-cases`` on this
+tree, in which ``crc_twenty``, ``escapes``, ``losses``, ``skip_string``,
+``smoke`` and ``tx_reset`` passed and ``clock_stop``, ``oversize`` and
+``query_switch`` failed. A row reads "passes" when every test it names passed
+in that run, and "open" otherwise.
+
+Severity follows the effect on the host. A critical fault loses or corrupts
+records or hangs a port for good, a major one breaks a rate, an order or a
+recovery rule, and a minor one costs margin.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Every port was geared through ECLKSYNCB and CLKDIVF, but the left side
+       has only ``CLKDIV_L0`` and ``CLKDIV_L1``, so ports 2 and 3 had no divided
+       clock for IDDRX2F.
+     - critical
+     - Ports 2 and 3 capture with IDDRX1F at 250 MHz and gear in the fabric onto
+       a 125 MHz clock divided from their own forwarded clock. The design has
+       nine clocks.
+     - Place and route of the full card with all four ports, the ``cap`` clocks
+       closing at 250 MHz, and the input timing budget for both capture styles.
+     - open
+   * - 2
+     - Query ``status == "shipped"`` on ``{"user":{"name":"Alexandra
+       Smith","city":"Berlin"},"status":"pending"}``. The skip lands in the
+       block that starts on the closing quote of ``"Berlin"``, the tokenizer
+       reads it as an opening quote, and every later quote is read the wrong way
+       round.
+     - critical
+     - Each block summary holds whether the block starts inside a string or just
+       after a backslash, and the tokenizer loads both on resume.
+     - Top-level case ``skip_string``, which lands in a string, on a quote and
+       after a backslash at every offset of a block.
+     - passes
+   * - 3
+     - Frame k fails its CRC and holds the tail of record n, records n+1 and n+2
+       and the head of n+3. Only n was reported lost, and every later sequence
+       number on the port was two or three too low.
+     - critical
+     - Headers carry ``record_count`` and ``first_offset``, the dispatcher
+       renumbers from them after a gap, and a loss notice names the first and
+       last lost record.
+     - Top-level cases ``losses`` and ``clock_stop``, both checked against the
+       storage side's numbering. ``clock_stop`` fails: on each of its two
+       stopped ports the card names one record lost that the model expects to
+       be delivered.
+     - open
+   * - 4
+     - Sixteen 32-byte string slots on the last value, read 36 bits a cycle,
+       took about 128 cycles, so a port carried about 125 MB/s of 128-byte
+       records.
+     - major
+     - Constants are read 128 bits wide from four block RAMs, a string slot
+       takes at most two reads and a numeric slot one. The value unit's smoke
+       test (``make value-smoke``) measures ``C`` at 48 cycles for 18 string
+       slots, so ``2.5 C`` is 120 bytes.
+     - Full-length rate run ``rate_string_slots`` (to be written), 128-byte
+       records with 18 string slots on the last value. A short Icarus run of
+       ``engine_pair`` with that query gives 258 to 314 MB/s per port at
+       128 bytes.
+     - open
+   * - 5
+     - A frame discarded for its CRC was never returned as credit. After eight
+       512-byte frames the 16-credit window was empty and the port stalled with
+       its lanes still aligned.
+     - major
+     - The credit account is taken from the first good header after any gap.
+     - Top-level case ``crc_twenty``, twenty CRC errors on one port followed by
+       full-length frames.
+     - passes
+   * - 6
+     - A commit while port 3 was idle, or port 2 down, never completed, because
+       those engines never took a record of the new epoch. The shadow tables
+       stayed locked.
+     - major
+     - At a commit every dispatcher writes an epoch mark into both rings, at
+       once on an idle or down port, and an engine flips at the mark.
+     - Top-level cases ``commit_port_idle``, ``commit_port_down`` and
+       ``commit_one_record`` (to be written), each followed by a third query.
+       ``query_switch`` covers only a commit with every port busy, and it
+       fails with 86 records missing after the switch and a capture that ends
+       inside a frame.
+     - open
+   * - 7
+     - With output credits withheld for 300 µs, a 2 µs clock stop on port 2 kept
+       the port down until the dispatcher could drain its FIFO, far past 100 µs.
+     - major
+     - The core only latches the committed descriptor pointer and acknowledges,
+       the port reset is released at once, and the record in flight is closed
+       when the read pointer reaches the latched value.
+     - Top-level case ``clock_stop``, where the host holds its credit for 40 µs.
+       It fails (see row 3), and the testbench does not yet measure the
+       retrain time against the specification's 100 µs.
+     - open
+   * - 8
+     - A core reset cleared the receive FIFO's read pointer while its write
+       pointer stood at 6000, so 4 KB were dispatched again. A transmit reset
+       cleared the output FIFO's read pointer and resent 10 KB.
+     - major
+     - A core reset resets the whole data path. Ports and the transmit side can
+       be reset alone, and the pointers that the other side depends on survive
+       those resets.
+     - Top-level case ``reset_each_domain`` (to be written), each reset alone in
+       mid-traffic and an access in the first cycle after it ends. ``tx_reset``
+       covers the transmit reset alone.
+     - open
+   * - 9
+     - A prefix test on URLs whose encoder escapes every ``/`` made every value
+       unknown, so every record went to the host flagged and the input was
+       throttled while only 5% matched.
+     - major
+     - The two-character escapes are decoded during capture, and only a ``\u``
+       inside the compared bytes leaves a slot unknown.
+     - Top-level case ``escapes``, and rate run ``rate_escaped_values`` (to be
+       written) at 5% acceptance.
+     - open
+   * - 10
+     - With one frame and one CRC per record, 128-byte records with their tags
+       at 400 MB/s needed about 412 MB/s of output link.
+     - minor
+     - Entries go back to back in frames of 4096 bytes or more with one CRC
+       each. The framing arithmetic of both links is in the specification.
+     - Rate run ``rate_half_acceptance`` (to be written), showing no throttling
+       at the half-input point.
+     - open
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Nothing was run for it.
+Every one of them held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A Gray pointer that jumps by a whole frame can be read wrongly. A commit
+       from 7 to 12 changes three Gray bits (``0100`` to ``1010``), and the
+       other side can read ``1000``, which is 15, past the written data. The
+       receive FIFO's committed pointer, the output FIFO's read pointer at frame
+       ends and a freed-credit count after a gap all jumped.
+     - critical
+     - Every Gray-coded pointer steps by one (descriptor pointers, freed
+       credits one at a time). Values that jump cross as held words with a
+       request and an acknowledge (``cdc_word``).
+     - The step assertion in ``gray_sync``, which stops a simulation when a
+       Gray count moves by more than one in a cycle (``make lib-gray-step``
+       shows a jump of five caught), in every top-level case, and the crossing
+       list of the specification checked against the RTL.
+     - open
+   * - S2
+     - A port hangs for good if every outstanding credit is lost in a link
+       fault, because no frame can then arrive to resynchronize from. The same
+       happens after a core reset, where the card's counts restart and the
+       sender's do not.
+     - critical
+     - A sender with data but no credit sends a sync frame (header only, no
+       credit) at least every 10 µs, and the card takes its credit account from
+       any good header.
+     - Top-level cases ``credit_window_lost`` and ``core_reset_mid_traffic``
+       (to be written), and the link protocol model.
+     - open
+   * - S3
+     - A frame whose ``/S/`` is destroyed is never recognized and leaves no
+       loss marker, so two records are joined. Two outages under backpressure
+       behave the same, because the second latched pointer replaces the first.
+     - critical
+     - The dispatcher checks ``byte_count`` at every header and treats a
+       mismatch as a gap.
+     - Top-level case ``losses`` (a destroyed ``/S/``) and ``second_port_down``
+       (to be written).
+     - open
+   * - S4
+     - A record whose key holds a ``\u`` escape cannot match, so its paths go
+       missing and the record is dropped without the host seeing it.
+     - major
+     - The ``\u`` key rule of the interface: the paths through that key take
+       the value unknown, and the record goes to the host flagged.
+     - Top-level case ``escapes``, which holds ``\u`` keys.
+     - passes
+   * - S5
+     - A core reset during or after a query switch returns every engine to
+       bank 0, which may not hold the committed query.
+     - major
+     - ``commit_bank`` and ``commit_query_id`` in ``query_state`` survive a core
+       reset, and every engine takes them at reset release.
+     - Top-level cases ``core_reset_during_switch`` and
+       ``core_reset_after_switch`` (to be written).
+     - open
+   * - S6
+     - A transmit reset loses the output credit account, and the card can then
+       send past the host's limit.
+     - major
+     - The cumulative sent count survives a transmit reset with the published
+       read pointer, and no data frame starts after the reset until a fresh
+       credit message has arrived.
+     - Top-level case ``tx_reset``. The checker does not yet check each frame
+       against the host's limit.
+     - open
+
+Found during design
+-------------------
+
+These faults were found while the specification was written, by reading the
+RTL and the plan, by two synthesis runs (``yosys`` 0.69, ``synth_ecp5``) and by
+short Icarus runs of the engine RTL. The link protocol models
+found six more in the rules themselves. They are listed with their traces, the
+fixed rules and the testbench cases that cover them in *Link protocol models*,
+sections "Counterexamples" and "Testbench cases", and are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The block interfaces give each engine of a pair its own 144-bit read
+       port on the key store. DP16KD ports are at most 18 bits wide when both
+       are used, so two such ports take eight block RAMs, not four. A
+       ``synth_ecp5`` run of a 512 by 144 memory with one write port gives
+       4 DP16KD with one read port and 8 with two.
+     - minor
+     - ``key_store`` serves both parsers from one read port, taking turns when
+       both ask, and ``synth_ecp5`` maps it to 4 DP16KD. A lookup then takes up
+       to two cycles longer under contention (D2).
+     - Synthesis of the full card, block RAM count of each engine pair.
+     - open
+   * - D2
+     - The parser made one key lookup at a time, about 7 cycles from the key's
+       closing quote, so a record of pairs like ``"k":1,`` ran at one pair per
+       lookup. A short Icarus run of ``engine_pair`` took 198 cycles for a
+       127-byte record of 21 such pairs, 116 MB/s per port. Its tokenizer also
+       takes only one active byte per cycle, and almost every byte of such a
+       record is active.
+     - major
+     - ``parser_key`` now lets the next key end while the store is read for the
+       last one. The same run then takes 135 cycles, 171 MB/s, and the rest is
+       the one active byte per cycle, for which there is no fix yet.
+     - ``make parser-rate``, whose dense record holds twelve short pairs and
+       takes 110 cycles against 115. A record made only of short pairs is not
+       yet in a project test (``rate_dense_short_keys``, to be written).
+     - open
+   * - D3
+     - ``rx_port`` produces a storage port's credit limit in ``clk_rx``, and
+       ``credit_tx`` loads the 32 bits straight into its shift register in
+       ``clk_tx`` and computes the CRC-8 over what it loaded. A load while the
+       limit steps from ``0x000000FF`` to ``0x00000100`` can take
+       ``0x000001FF``, a valid message 256 credits too high, and the sender
+       then overruns the receive FIFO.
+     - critical
+     - ``scan_card`` carries the limit and its valid flag from ``clk_rx`` to
+       ``clk_tx`` as a 33-bit held word (``cdc_word``).
+     - The routed bound of the new crossing, and the top-level cases that
+       check every credit message against the sender's window.
+     - open
+   * - D4
+     - ``parser`` hands an unmatched object that is still open at a block
+       boundary to the skip controller and restarts its fetch in the landing
+       block, even when that is the next block. In a short Icarus run of one
+       ``engine``, a 140-byte record with four 7-byte unmatched objects, each
+       across a block boundary, took 151 cycles against 81 for the same record
+       with strings in their place, and the port fell from 313 to 168 MB/s.
+       About 9 cycles of each object's 17 are the skip, and most of the rest is
+       the wait for the key's result and the object's own active bytes.
+     - major
+     - None yet. Landing in the block after the hand-over could keep the
+       sequential fetch instead of restarting it.
+     - Rate run ``rate_small_skipped_objects`` (to be written).
+     - open

@@ -1,0 +1,622 @@
+Design specification
+====================
+
+The card filters newline-delimited JSON records from four storage ports and
+returns the accepted ones to the host on one output link. Each storage port
+feeds a receive port, which checks the frames, buffers them in a receive FIFO
+and cuts the byte stream into records. Every record is written whole into the
+record ring of one of two filter engines. An engine walks the record at two
+bytes per core cycle, follows only the key paths of the loaded query, and gives
+a verdict. The port's verdict collector takes the verdicts in arrival order and
+hands each accepted record to the result merger, which packs it behind an
+8-byte tag into output frames. Everything runs in an LFE5U-85F-8 in the
+CABGA381 package.
+
+What is seen at the pins and registers is fixed in *Scan-offload card
+interface*, and the signals between blocks in *Block interfaces*. This document
+explains why the design is built the way it is, and derives the sizes and
+margins that verification checks against. A figure taken from the RTL names the
+module it was read from. A figure marked as an estimate was not counted
+exactly. Apart from the value unit's smoke test and two short Icarus
+runs of the engine RTL, named where they are used, no figure here has been
+measured in simulation.
+
+How a record travels
+--------------------
+
+Take one record, ``{"status":"shipped","qty":3}``, arriving on port 2. The
+storage side sends it inside a frame, four bytes per slot, one byte on each of
+the four lanes. The receive port captures the lanes, finds the symbol
+boundaries on commas, lines up the lanes on the alignment character and decodes
+8b/10b. The framer checks the frame's CRC-32 and commits the frame to the
+receive FIFO only once it has passed, so a bad frame never reaches the core.
+
+In the core, the port's dispatcher reads the FIFO four bytes per cycle. It finds
+the newline that ends the record, numbers the record from the frame header's
+``record_count``, and writes it into the ring of whichever engine has room. The
+engine number goes into the port's order FIFO. While the record is written, the
+structural indexer stores a 14-bit summary of every 16-byte block (net bracket
+count, lowest running count and string state).
+
+Once the record is complete, the engine's parser tokenizes it two bytes per
+cycle. It hashes ``status`` as the key streams past, reads the one candidate
+entry of the key dictionary and compares the stored bytes, so a hash collision
+can never make a match. The value ``"shipped"`` goes to the value unit, which
+decodes it and walks the comparator slots bound to that path. When the parser
+meets an object or array that no query path can reach, it counts brackets to
+the end of the current block and hands over to the skip controller, which walks
+the block summaries one per cycle and lands the parser in the block that holds
+the matching close, with that block's string state. At the record end the
+predicate gives true, false or unknown.
+
+The verdict collector pops the order FIFO, waits for that engine's verdict and
+passes one job per record to the merger, so a port's records leave in order
+whatever their lengths. The merger copies an accepted record out of the ring
+eight bytes per cycle behind its tag, and the transmit side stripes the output
+frames over eight lanes. A rejected record only frees its ring space.
+
+Rates
+-----
+
+Every lane of both links runs at 500 Mb/s with 8b/10b coding, so a lane moves
+50 MB/s and a slot takes 20 ns. A storage port carries 200 MB/s of symbols and
+the output link 400 MB/s. We size every per-port stage for the full 200 MB/s,
+although framing leaves at most 188.2 MB/s of payload (see Link framing), so the
+card's own paths never limit a port. The merger and the output link serve all
+four ports and are sized for the half-input point of 376.5 MB/s.
+
+==========================  =====  ===============================  ==============  =======  ======
+Stage                       Clock  Work per cycle                   Capacity        Needed   Margin
+==========================  =====  ===============================  ==============  =======  ======
+Lanes of one port           none   4 lanes at 500 Mb/s              200 MB/s        200      1.0
+Capture and gearbox         rx     4 bits per lane                  200 MB/s        200      1.0
+Alignment, decode, framer   rx     one slot                         500 MB/s        200      2.5
+Receive FIFO write          rx     4 bytes                          500 MB/s        200      2.5
+Dispatcher                  core   4 bytes                          360 MB/s        200      1.8
+Tokenizers of two engines   core   2 bytes, one of them active      360 MB/s        200      1.8
+Key lookup                  core   two key store reads a key        see below
+Skip                        core   one 16-byte summary per engine   2880 MB/s       none     see below
+Comparator lanes            core   one 128-bit constant read        36 reads        in C
+                                                                    per record
+Verdict collector           core   one verdict                      90 M records/s  1.55 M   58
+Copy-out                    core   8 bytes in cycles the parser     540 MB/s        94       5.7
+                                   leaves free                      per engine
+Merger                      core   8 bytes                          720 MB/s        376.5    1.9
+Output link                 tx     8 lanes at 500 Mb/s              396.1 MB/s      376.5    1.05
+==========================  =====  ===============================  ==============  =======  ======
+
+The capture stage of ports 0 and 1 delivers four bits per lane per 125 MHz
+cycle from IDDRX2F. Ports 2 and 3 take two bits per 250 MHz cycle from IDDRX1F
+and pass them through a 16-entry LUT RAM onto their 125 MHz clock
+(``rx_cap_fifo``). That clock is divided from the same forwarded clock, so both
+sides run at exactly the same rate. A 10-bit symbol takes 2.5 cycles of four
+bits, so the logic after the gearbox sees one slot every 2.5 cycles and could
+take one per cycle.
+
+The dispatcher reads one 32-bit FIFO word per cycle. A record's last beat may
+be short and the next record starts in a fresh beat, so a record of ``L`` bytes
+and its newline cost at most ``ceil((L + 1)/4) + 1`` cycles. A 128-byte record
+takes 34 cycles, and the next one arrives 58 core cycles later at 200 MB/s.
+
+The parser finishes the current block itself, counting brackets without looking
+up keys, because a summary describes a block from its start. If the object is
+still open at the next block boundary, the skip controller reads one summary
+per cycle with a two-cycle latency, and the parser restarts its ring reads in
+the landing block (``parser``, ``skip_controller``). From the hand-over to the
+first byte pair of the landing block takes about ``n + 10`` cycles when ``n``
+whole blocks are passed, against ``8n`` for tokenizing them. A skip therefore
+gains from two whole blocks on, and a skip that lands in the very next block
+loses about 9 cycles. A short Icarus run of one ``engine`` with no query loaded
+shows this. A record of 95 to 110 bytes takes 22 cycles over ``L/2`` when a
+7-byte unmatched object lies inside one block and 31 cycles when it straddles a
+boundary. A record with many small unmatched objects pays this loss
+on each of them that straddles a boundary (*Design review*, D4).
+
+The comparator bank copies each value into a numeric lane and a string lane,
+each with its own registered copy, so the fan-out to the slots starts from two
+registers. It then reads one constant per cycle for the slots bound to the value
+(``compare_bank``), and the per-record cost of that walk is counted in ``C``
+below. The verdict collector (``rx_collect``) takes a verdict in any cycle in
+which no job waits for the merger. At one record per cycle it has 58 times the
+1.55 million records per second that 128-byte records bring at 200 MB/s.
+
+Copy-out shares the ring's read port with the parser, which reads one 8-byte
+word every four cycles while it tokenizes. Copy-out therefore gets at least
+three cycles in four, 6 bytes per cycle. At the half-input point a port sends
+about 94 MB/s of entries.
+
+Tokenizer and key lookup
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tokenizer takes two bytes per cycle, but only one of them may move the
+grammar state (``parser_advance``). A byte is passive when the state ignores it:
+string bytes inside a key or value, token bytes inside a token, blanks, and
+every byte but a bracket inside a skip. A pair of two active bytes takes two
+cycles. In minified JSON the runs ``":"`` and ``","`` each put two active bytes
+into one pair, so a key-value pair costs about two cycles more than half its
+length in bytes. The 128-byte rows of the table under Per-record overhead show this.
+
+Every key on a level where some path is still live is looked up. The key unit
+(``parser_key``) hashes the key as it streams. At the closing quote it forms
+the dictionary index and reads the entry's two 144-bit words, and it compares
+level, length and every byte. The next key can stream in and end while the
+store is read for the last one, and the tokenizer holds a key end only while an
+earlier key still waits for the store. A scalar value waits for its key's
+result in the event queue, so the tokenizer stops at a value only when it is an
+object, which it must either enter or skip. The two engines of a pair share one
+read port of the key store, taking turns when both ask (``key_store``).
+
+Dense structure is the slow case for both rules. The Icarus run of
+``engine_pair`` described under Per-record overhead takes 135 cycles for a
+127-byte record of 21 pairs ``"k":1``, about 6.4 cycles a pair, because almost
+every byte of such a record is active. The port then carries 171 MB/s. This is
+listed in *Design review* as D2.
+
+Per-record overhead
+-------------------
+
+An engine runs its parser and its value unit as a pipeline. The parser passes
+value events through a 32-entry event queue, and it takes the next record as
+soon as it has queued the end of the last one. While it tokenizes the next
+record, the value unit walks the slots of the last value and gives the verdict.
+In steady state an engine therefore spends the longer of two times on each
+record, the parser's and the value unit's.
+
+The value unit handles one value event per cycle, and a record holds at most
+one event for every two of its bytes. It spends at most ``L/2 + C`` cycles on a
+record of ``L`` bytes, where ``C`` counts its cycles beyond one per event. Two
+engines share a port, so the port carries ``2L / (L/2 + C)`` bytes per core
+cycle. At 90 MHz this reaches 200 MB/s when ``180 L = 200 (L/2 + C)``, which is
+``L = 2.5 C``. Records of at least ``2.5 C`` bytes therefore run at the full
+port rate, and ``2.5 C`` must be 128 bytes or less, so ``C`` may be at most 51
+cycles.
+
+We take ``C`` for the second release, with 18 comparator slots, in the worst
+case where every slot is bound to the record's last value and is a string test
+with a 32-byte constant. No outcome can then be known before the value ends,
+and the walk cannot overlap the value's own events. A numeric slot or a string
+constant of up to 16 bytes takes one 128-bit constant read, a longer string
+constant two, and the type tests none (``compare_bank``). The value unit's
+smoke test (``make value-smoke``) measures this case:
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+Record start and record end events                  2
+18 string slots, two constant reads each            36
+Walk pipeline                                       5
+Predicate, four products per cycle                  4
+Verdict register                                    1
+**C**                                               **48**
+==================================================  ======
+
+With ``C = 48``, ``2.5 C`` is 120 bytes, 8 bytes inside the bound. The same
+test gives 44 cycles (110 bytes) for the 16 slots of the first release. In
+general ``C`` is ``2S + 12`` for ``S`` string slots with constants longer than
+16 bytes.
+
+The parser spends ``L/2`` cycles on a record, one more for every byte pair that
+holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
+record. Those 9 cycles run while the value unit finishes the last record, so
+they do not add to ``C``. A short Icarus run of ``engine_pair`` with the
+worst-case query, compiled by the reference model's query compiler, shows both
+limits. It sends 24 identical records through one engine and takes the
+interval between the last 20 verdicts.
+
+============  ============  =================  =============
+Record bytes  Pairs before  Cycles per record  Port rate
+              the last      (one engine)       (two engines)
+============  ============  =================  =============
+60            1             66                 166 MB/s
+80            1             70                 208 MB/s
+100           1             70                 260 MB/s
+120           1             70                 311 MB/s
+128           1             74                 314 MB/s
+128           3             90                 258 MB/s
+128           5             90                 258 MB/s
+============  ============  =================  =============
+
+Up to about 120 bytes the value unit sets the pace, with 18 events for the
+32-byte value, 48 cycles of ``C`` and a few cycles of hand-over, and the port
+reaches 200 MB/s from about 77 bytes. At 128 bytes the parser sets the pace,
+and the port carries 258 to 314 MB/s. The bound of 128 bytes therefore holds
+with room, except for records made of very short pairs or of small unmatched
+objects (*Design review*, D2 and D4).
+
+Two rate runs of the project check the same bound with the 16 slots of the
+first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
+long values and 110 cycles with twelve short pairs ahead of the last value,
+against the 115 cycles that carry 200 MB/s on a pair. ``make engine-tb-rate``
+checks a record with one long pair against ``C`` of 51.2 cycles.
+
+Shorter records run below the port rate and are slowed through credits without
+loss. The extreme is a run of empty lines, which cost one dispatcher beat and
+one 16-byte ring block each.
+
+Link framing
+------------
+
+A full storage port frame carries 512 payload bytes in 128 words and costs
+136 slots: ``/S/``, four header words, the payload, the CRC word, ``/T/`` and at
+least one idle slot. An alignment character takes the place of an idle slot and
+costs nothing extra. The overhead is 8 slots in 136, or 5.9%, so a port carries
+at most 188.2 MB/s of payload and four ports 752.9 MB/s.
+
+The requirements ask for a sustained 800 MB/s from four ports. That figure
+contradicts the frame format, which cannot carry more than 752.9 MB/s over four
+200 MB/s ports. Following the requirements, we keep the external figure of
+800 MB/s as the target and record the arithmetic here. The card's own paths are
+sized for 200 MB/s of payload per port, 800 MB/s in all, as the rate table
+shows, so the shortfall lies in the link format and not in the card. The target
+cannot be shown at the pins and stays open.
+
+The output link sends entries (an 8-byte tag and the record without its
+newline) back to back, with ``/S/``, one header word, one CRC word, ``/T/`` and
+an idle slot per frame. Under load a frame is closed once it holds 4096 bytes,
+so it costs 5 slots in at least 517, and the link carries at least 396.1 MB/s
+of entries.
+
+The requirements put the half-input point where accepted bytes with their tags
+are half the input. At the 752.9 MB/s that the storage ports can deliver, that
+is 376.5 MB/s, and the output link keeps up with 5% to spare. At the
+requirements' 800 MB/s it would be 400 MB/s, which is 3.9 MB/s more than the
+output link can carry, and the card would throttle the storage side by 1%. This
+follows from the same contradiction and is recorded with it.
+
+As an example, take 128-byte records with every second one accepted. Each pair
+of records brings 258 bytes and sends 136, which is 52.7% of the input and
+slightly past the half-input point. At 752.9 MB/s it needs 396.9 MB/s, so the
+card throttles the ports by 0.2% and loses no record.
+
+Buffers and credits
+-------------------
+
+======================  ============================  ============================================
+Buffer                  Size                          Derivation
+======================  ============================  ============================================
+Receive FIFO            4 KB, 2 block RAMs            16 credits of 256 bytes, the credit window
+Receive descriptors     16 and one held apart         16 data frames and one sync or loss entry,
+                        (``rx_descriptor_ram``)       17 at most
+Record ring             16 KB per engine, 8 block     two records of 8192 bytes, one waiting for
+                        RAMs                          copy-out while the next is written
+Record descriptors      1024 per engine               one per 16-byte block, so the ring fills
+                        (``ring_control``)            first
+Block summaries         1024 per engine               one per 16-byte block
+Order FIFO              2048 entries and 16 loss      more entries than both rings can hold
+                        notices (``rx_collect``)      records
+Output FIFO             16 KB, 8 block RAMs           a frame on the link and the next one being
+                                                      filled
+Output descriptors      16 (``output_fifo``)          two frames per 4 KB of payload under load, 8
+                                                      at most
+======================  ============================  ============================================
+
+The receive FIFO holds exactly the credit window, so a sender that keeps to its
+credits cannot overrun it. A data frame of 1 to 256 bytes takes one credit, so
+at most 16 data frames are in the FIFO at once. The receive side compares every
+good header, sync frames included, with the counts it expects from the last good
+frame. A gap (a discarded frame, a mismatch, or the first header after a port
+reset) is carried as a flag on the next data frame's descriptor. Only when the
+FIFO is empty does a gap get a descriptor of its own, a loss descriptor at a
+failed frame or a sync descriptor at a good sync frame, so that the record in
+flight is closed without waiting for data. Sync frames keep coming
+every 10 µs while a sender has no credit, and this rule keeps them from filling
+the descriptor FIFO. It never holds more than 16 data descriptors and one sync
+or loss descriptor, and ``rx_descriptor_ram`` keeps that one in registers of its
+own, since it is always the oldest.
+
+A record that passes 8192 bytes becomes oversize and its ring acts as a FIFO for
+it. Every record starts on a 16-byte block, so an empty record still takes
+16 bytes. ``ring_control`` stops the dispatcher at 16352 bytes used, one beat
+short of full, because its ready flag is registered.
+
+The order FIFO holds one entry per record and one per loss notice, and a notice
+for records that started in a gap has an entry of its own (*Link protocol
+models*, rule 9). Two rings hold at most 2044 records, so the 2048 entries of
+``rx_collect`` let the rings fill first. A 16-entry side queue holds the
+sequence numbers of pending notices.
+
+Two frames of 8200 bytes do not fit in the 16 KB output FIFO (16400 bytes
+against 16384). When two such frames follow each other, the merger waits for the
+first to leave before it writes the last 16 bytes of the second, and the link
+idles for the crossing time, about 0.1 µs in 41 µs of frames. Under load a frame
+holds at least 4096 bytes, or is a short frame closed ahead of a long entry, so
+there are at most two frames per 4096 bytes of payload.
+
+Credit round trip
+^^^^^^^^^^^^^^^^^
+
+A credit message is six characters of ten bits at 64 ns a bit, 3.84 µs, with two
+idle bits between messages. A credit freed just after a message has begun waits
+for that message and the next, so it reaches the sender within 7.81 µs. Note
+that this is 0.1 µs more than the rounded 7.7 µs of the interface, because of
+the idle bits. The round trip from one freed credit to the next at full rate is:
+
+===============================================  ============  ==========
+Step                                             Time          Source
+===============================================  ============  ==========
+Freed count to rx, limit on to tx                0.1 µs        estimate
+Two credit messages                              7.81 µs       interface
+Sender's next frame on the lanes, 136 slots      2.72 µs       interface
+Receive pipeline and commit into the core        0.21 µs       estimate
+Dispatcher reads the frame, 128 cycles           1.42 µs       dispatcher
+**Round trip**                                   **12.2 µs**
+===============================================  ============  ==========
+
+At 188.2 MB/s the round trip holds 2297 bytes, or 9 credits. A 512-byte frame
+needs two credits at once, so we add one frame and need 11. The window of 16
+credits covers a round trip of 21.8 µs, which leaves 9.6 µs for the sender's own
+turnaround. The interface does not bound that turnaround, so it is an assumed
+figure of the storage side.
+
+Clocks
+------
+
+The card runs nine clocks: ``rx`` at 125 MHz for each receive port, ``cap`` at
+250 MHz for ports 2 and 3, ``tx`` at 125 MHz, ``core`` at 90 MHz and ``ctrl`` at
+50 MHz. Their sources and the PLL settings are in *Clock and reset plan*,
+section "Clocks".
+
+The requirements plan seven clocks, one per receive port plus ``tx``, ``core``
+and ``ctrl``. That cannot be kept. IDDRX2F needs a divided edge clock, and the
+left side of the LFE5U-85F has only two edge-clock dividers (``CLKDIV_L0`` and
+``CLKDIV_L1`` in the Trellis database). The four forwarded clocks are
+independent, so two ports cannot share a divider. Ports 2 and 3 therefore
+capture at 250 MHz and gear in the fabric, and each adds a ``cap`` clock. The
+receive logic after the gearbox is the same for all four ports.
+
+Every block on a divided clock takes that clock itself at its boundary, never
+the faster clock with an enable. The receive logic of ports 2 and 3 runs on its
+own ``rx`` clock, and ``tx_phy`` takes both the 250 MHz edge clock and
+``clk_tx`` from the same CLKDIVF. ``ctrl`` comes from the core PLL, so the two
+are related, but every signal between them is still synchronized as if they were
+not.
+
+Clock crossings
+---------------
+
+A Gray-coded count steps by one between two samples, so the other side reads
+either the old value or the new one. A value that can jump, such as a pointer
+that moves by a whole frame, crosses as a held word with a request and an
+acknowledge (``cdc_word`` or ``event_handshake``). The destination takes the
+word two cycles after the request arrives, when it has been stable since before
+the request left.
+
+Each method holds only if the routed delay of its paths is bounded. For a Gray
+count the bound is one step of the count, for a held word one destination
+period, and for a synchronizer input one destination period. The bounds must be
+checked in the routed design, which has not been placed and routed yet. For a
+block RAM the write and the read use the RAM's own clocks and no routed path
+crosses. The storage credit limit is computed in ``clk_rx`` and loaded straight
+into the serializer's shift register in ``clk_tx``, so it crosses as a held word
+in ``scan_card`` (*Design review*, D3).
+
+========  ========  ===============================  ========================================  ==============
+From      To        Signal                           Method                                    Bound
+========  ========  ===============================  ========================================  ==============
+cap p     rx p      four-bit lane words              LUT RAM, Gray write count, read four      8 ns for the
+                                                     words behind (``rx_cap_fifo``)            count, 32 ns
+                                                                                               for the data
+rx p      core      receive FIFO payload             block RAM, written before its descriptor  none
+                                                     (``rx_payload_ram``)
+rx p      core      receive descriptors              LUT RAM, written before the pointer       11.1 ns
+                                                     steps (``rx_descriptor_ram``)
+rx p      core      descriptor write pointer         Gray, steps by one (``rx_port``)          8 ns
+rx p      core      discard count                    Gray, steps by one (``rx_port``)          8 ns
+core      rx p      descriptor read pointer          Gray, steps by one (``rx_port``)          11.1 ns
+core      rx p      freed credits                    Gray, one credit at a time (``rx_port``)  11.1 ns
+rx p      tx        storage credit limit             held word of 33 bits (``cdc_word`` in     8 ns
+                                                     ``scan_card``)
+ctrl      core      ``down_req``                     ``sync_bit`` (``rx_dispatch``)            11.1 ns
+core      ctrl      ``down_ack``                     ``sync_bit`` (``link_monitor``)           20 ns
+rx p      ctrl      ``rx_alive`` toggle,             ``sync_bit`` (``link_monitor``)           20 ns
+                    ``aligned``
+core      tx        output FIFO payload              block RAM, written before its descriptor  none
+                                                     (``output_fifo``)
+core      tx        output descriptors               LUT RAM, written before the pointer       8 ns
+                                                     steps (``output_fifo``)
+core      tx        output descriptor write pointer  Gray, steps by one (``output_fifo``)      11.1 ns
+tx        core      published descriptor pointer     Gray, steps by one (``output_fifo``)      8 ns
+ctrl      core      table writes and commits         held word of 49 bits                      11.1 ns
+                                                     (``event_handshake``)
+core      ctrl      query ID, engines switched       held word of 12 bits (``cdc_word``)       20 ns
+core      ctrl      commit pending, core in reset    ``sync_bit`` (``reg_port``)               20 ns
+ctrl      core, tx  ``SNAPSHOT``                     ``event_handshake`` without a word        11.1 ns, 8 ns
+core, tx  ctrl      counter copies                   read directly, still while read           5 µs
+tx        ctrl      output credit seen               ``sync_bit`` (``reg_port``)               20 ns
+ctrl      all       ``RESET`` bits, port resets      ``reset_sync``, asynchronous assertion    one
+                                                                                               destination
+                                                                                               period
+pin       tx        host credit stream               ``sync_bit``, 8 samples per bit           8 ns
+                                                     (``credit_rx``)
+pins      ctrl      SPI clock, select, data in       ``sync_bit``, 10 samples per bit at 5     20 ns
+                                                     MHz (``spi_slave``)
+========  ========  ===============================  ========================================  ==============
+
+The counter copies are the one crossing without a synchronizer. A copy changes
+only during a snapshot handshake, which ends within 1 µs of the ``SNAPSHOT``
+write, and the SPI slave loads the next read data at least 32 SCK periods
+(6.4 µs) later. Any routed delay under 5 µs is therefore safe.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. The host can reset the data path, each receive port and the
+transmit side through ``RESET``, and holds a domain in reset for as long as its
+bit is 1. A port of a crossing takes no transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Reset
+     - What it clears
+     - What survives and what is seen
+   * - Data path (``RESET`` bit 0, power-on, loss of lock)
+     - Every receive port, the core and the transmit side at once, so both sides
+       of each FIFO clear together.
+     - The committed query (``commit_bank`` and ``commit_query_id``) survives,
+       and every engine takes it at reset release, so a pending switch
+       completes. Records in the card are lost without a notice, the port
+       counters restart at 0, and the output link starts again from
+       ``byte_count`` 0 and ``frame_number`` 0. Table writes and commits are
+       refused and counted in ``TABLE_REFUSED``. No credit message goes to a
+       storage port until a good header has been seen there. Power-on and a
+       loss of lock in either PLL also clear the committed query, so the host
+       must load and commit one again.
+   * - Receive port p (``RESET`` bits 4:1, link monitor)
+     - The port's capture, alignment and framer, and the uncommitted part of a
+       frame.
+     - The receive FIFO's committed write pointers survive, so the core side is
+       unaffected. The frame in progress is lost and reported lost. The credit
+       stream goes on sending its last limit. Other ports run on.
+   * - Transmit (``RESET`` bit 5)
+     - The output framer, the encoder, the credit serializers and the credit
+       receiver.
+     - The output descriptor read pointer and the payload read position survive,
+       so a frame cut by the reset is sent again whole with the same
+       ``frame_number`` and ``byte_count``. No data frame starts until a fresh
+       credit message has arrived. A credit message to a storage port that is
+       cut by the reset fails its check at the sender, and the next one carries
+       the whole limit again.
+   * - Control (power-on, PLL lock)
+     - The SPI slave, the registers and ``RESET`` bits, the link monitors, and
+       the ``retrains`` and ``TABLE_REFUSED`` counts.
+     - This happens only at power-on and when the core PLL loses lock, and the
+       data path is then reset with it.
+
+An access that meets a domain in reset is held or refused, never half taken.
+Table writes and commits are refused and counted while the core is in reset. A
+``SNAPSHOT`` write waits in its handshake until the reset ends, and a second one
+in that time is merged with it (``reg_port``). The merger keeps filling the
+output FIFO during a transmit reset and stops when it is full, and the receive
+FIFO's committed part stays readable during a port reset.
+
+The committed write pointers of the receive FIFO are on the data-path reset,
+not on the port reset. This keeps a port reset from dispatching the same bytes
+twice (*Design review*, finding 8). A port held in reset by ``RESET`` loses its
+alignment, and after 1 µs its link monitor takes it down as for a lost
+alignment, so the core latches the committed pointer and closes the record in
+flight. An SPI write takes at least 6.4 µs, so the bit is always held longer
+than that.
+
+Retraining
+----------
+
+When a port's clock stops, or its lanes stay out of alignment, the link monitor
+waits 1 µs, asks the core to latch the port's committed descriptor pointer,
+holds the port reset for 16 control cycles and releases it (``link_monitor``).
+The port then retrains from the idles and alignment characters that the storage
+side sends. Nothing in this sequence waits for the dispatcher or the output, so
+output backpressure cannot delay it. The dispatcher closes the record in flight
+as lost when its read pointer reaches the latched pointer.
+
+Each lane locks on the first comma it sees (``rx_lane``), and the port aligns on
+the first alignment slot that every lane shows (``rx_deskew``). Commas come only
+in ``/I/`` slots, and the interface guarantees an alignment slot in every 16
+idle slots. During traffic a sender may put a single idle slot after each
+135-slot frame, so the next alignment slot can be 16 frames and 16 idle slots
+away, 2176 slots or 43.5 µs. The worst case is a loss of alignment with no idle
+preamble to train on:
+
+===========================================================  ==========
+Step                                                         Time
+===========================================================  ==========
+Alignment loss seen, synchronizer and 50 control cycles      1.05 µs
+Latch request, latch in the core, acknowledge                0.1 µs
+Port reset of 16 control cycles and its release              0.35 µs
+First comma, in the next idle slot                           2.72 µs
+Next alignment slot                                          43.5 µs
+**From the loss to the first frame**                         **47.7 µs**
+===========================================================  ==========
+
+A clock stop shorter than the 1 µs detection time can end this way too, and adds
+its own length, for 48.7 µs at most. A longer stop is seen from the stopped
+clock after 1.1 µs, and the port reset is applied while the clock is still
+stopped. Its release waits for the clock, because a synchronous release needs
+one. When the clock returns, the reset is released within three cycles, and the
+sender sends at least 64 idle slots (1.28 µs). The lanes lock on the first of
+them, and since one idle slot in every 16 is an alignment slot, the port aligns
+within 0.32 µs, inside the preamble. It takes the first frame 1.3 µs after the
+return. A stop of any length up to 98 µs
+is therefore over within 100 µs. For a longer stop we count the 100 µs from the
+clock's return, since no port can train without its clock.
+
+Link protocol
+-------------
+
+The rules for credits, losses, numbering, per-port order and the query switch
+were written as two Murphi models before their RTL, and both pass. The models,
+their results and what they leave out are in *Link protocol models*. They
+changed nine rules of the interface and block documents, listed in that
+document's section "Protocol rules", and several of the figures above rest on
+them:
+
+- A gap travels as a flag on the next data descriptor, so the receive
+  descriptors never exceed 17.
+- The first good header after a port reset counts as a gap.
+- The credit account is taken from every good header (``rx_commit``), so the
+  credits of a discarded frame come back at the next one.
+- A storage sender sends a sync frame at least every 10 µs while it sends no
+  data frames, whether or not it has data waiting.
+- An engine flips its bank only once every record ahead of the epoch mark has
+  its verdict.
+- Loss notices take entries in the order FIFO.
+
+The models leave out timing, Gray pointers, cycle-level hazards inside a
+pipeline stage and the interleaving of two busy ports in the output FIFO.
+Those are left to the top-level testbench and to the crossing bounds above.
+
+Record semantics
+----------------
+
+The exact rules are in *Scan-offload card interface*, section "Record
+semantics". In short, a query is up to 16 paths of object keys from the
+record's top level, each path takes the first value found at its place, and
+arrays are never entered. Comparator outcomes and the predicate have three
+values, so a record that the card cannot decide goes to the host flagged
+instead of being dropped. A few examples:
+
+=======================================  ===========================  ================
+Record                                   Query                        Result
+=======================================  ===========================  ================
+``{"status":"shipped","qty":3}``         ``status`` equals            accepted
+                                         ``shipped``
+``{"status":"pending"}``                 ``status`` equals            dropped
+                                         ``shipped``
+``{"status":"ship\/ped"}``               ``status`` equals            accepted
+                                         ``ship/ped``
+``{"qty":2.5}``                          ``qty`` equals 2             host evaluate
+``{"st\u0061tus":"shipped"}``            ``status`` equals            host evaluate
+                                         ``shipped``
+``{"a":[{"b":1}]}``                      ``a.b`` exists               dropped
+``{"status":"shipped"``                  ``status`` equals            host evaluate,
+                                         ``shipped``                  malformed
+=======================================  ===========================  ================
+
+In the third row the escape ``\/`` is decoded before the comparison. In the
+fourth, an integer test meets a number with a fraction and gives unknown. In the
+fifth the key holds a ``\u`` escape, so it cannot be compared, and every path
+still live at that level takes the value unknown. In the sixth the path would
+have to pass through an array, so it has no value and ``exists`` is false. The
+last record never closes its object, so it is malformed.
+
+Known limits
+------------
+
+- The requirements' sustained 800 MB/s from four ports is 47 MB/s above what
+  the storage frame format can carry (752.9 MB/s), and the half-input point at
+  800 MB/s is 3.9 MB/s above the output link's capacity. Both are recorded under
+  Link framing and stay open.
+- A stop longer than 98 µs cannot end within 100 µs of the stop itself, and
+  the retrain time is counted from the clock's return.
+- Records of very short key-value pairs run below the port rate, because
+  almost every byte is active (*Design review*, D2).
+- A skip that lands in the next block costs about 9 cycles more than
+  tokenizing through (*Design review*, D4).
+- The engine figures come from short Icarus runs that are not part of the
+  project's tests, on a parser that is still changing. The full-length rate
+  runs must confirm them.
+- The storage side's credit turnaround is assumed to be under 9.6 µs.
+- The routed bounds of the clock crossings are not yet checked.
