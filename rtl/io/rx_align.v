@@ -18,6 +18,9 @@ module rx_align (
     wire [31:0] lane_data;
     wire [3:0]  lane_k;
     wire [3:0]  lane_error;
+    wire [3:0]  table_read;
+    wire [39:0] table_code;
+    wire [51:0] table_entry;
 
     genvar m;
     generate
@@ -33,7 +36,23 @@ module rx_align (
                 .sym_data(lane_data[8*m +: 8]),
                 .sym_k(lane_k[m]),
                 .sym_error(lane_error[m]),
-                .locked(lane_locked[m])
+                .locked(lane_locked[m]),
+                .table_read(table_read[m]),
+                .table_code(table_code[10*m +: 10]),
+                .table_entry(table_entry[13*m +: 13])
+            );
+        end
+
+        // one block RAM of decode tables for each pair of lanes
+        for (m = 0; m < 4; m = m + 2) begin : pair
+            dec8b10b_rom decode (
+                .clk(clk),
+                .read_a(table_read[m]),
+                .code_a(table_code[10*m +: 10]),
+                .entry_a(table_entry[13*m +: 13]),
+                .read_b(table_read[m+1]),
+                .code_b(table_code[10*(m+1) +: 10]),
+                .entry_b(table_entry[13*(m+1) +: 13])
             );
         end
     endgenerate

@@ -6,17 +6,21 @@
 // Once locked, a comma seen off the boundary or a decode error is reported
 // with the next symbol, and the lane hunts again unless the port holds it.
 module rx_lane (
-    input  wire       clk,
-    input  wire       rst,
-    input  wire       restart,
-    input  wire       hold,
-    input  wire       bits_valid,
-    input  wire [3:0] bits,
-    output reg        sym_valid,
-    output reg  [7:0] sym_data,
-    output reg        sym_k,
-    output reg        sym_error,
-    output reg        locked
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        restart,
+    input  wire        hold,
+    input  wire        bits_valid,
+    input  wire [3:0]  bits,
+    output reg         sym_valid,
+    output reg  [7:0]  sym_data,
+    output reg         sym_k,
+    output reg         sym_error,
+    output reg         locked,
+
+    output wire        table_read,
+    output wire [9:0]  table_code,
+    input  wire [12:0] table_entry
 );
 
     // bit history, newest in bit 0, with the comma flags of each candidate
@@ -90,6 +94,10 @@ module rx_lane (
     wire misplaced = |(comma & ~at_boundary);
 
     // symbol boundary and gearing
+    // One candidate mux serves both the locking comma and later symbols.
+    wire [1:0] pick   = locked ? end_position : first_comma;
+    wire [9:0] picked = candidate[pick];
+
     reg [9:0] code;
     reg       code_valid;
     reg       code_first;
@@ -115,13 +123,13 @@ module rx_lane (
                 if (fresh && |comma) begin
                     locked     <= 1'b1;
                     boundary   <= residue[first_comma];
-                    code       <= candidate[first_comma];
+                    code       <= picked;
                     code_valid <= 1'b1;
                     code_first <= 1'b1;
                 end
             end else if (fresh) begin
                 if (|at_boundary) begin
-                    code         <= candidate[end_position];
+                    code         <= picked;
                     code_valid   <= 1'b1;
                     slip_pending <= misplaced;
                 end else if (misplaced) begin
@@ -130,100 +138,38 @@ module rx_lane (
             end
         end
 
-    // decode tables, registered
-    wire [7:0] looked_data;
-    wire       looked_k;
-    wire [1:0] looked_six_form;
-    wire       looked_six_balanced;
-    wire       looked_complemented;
-    wire [1:0] looked_four_form;
-    wire       looked_four_unbalanced;
-    wire [4:0] looked_flags;
+    // Decode table read, registered in the block RAM shared with a
+    // neighbouring lane
+    assign table_read = code_valid;
+    assign table_code = code;
 
-    dec8b10b_lookup lookup (
-        .code(code),
-        .data(looked_data),
-        .k(looked_k),
-        .six_form(looked_six_form),
-        .six_balanced(looked_six_balanced),
-        .complemented(looked_complemented),
-        .four_form(looked_four_form),
-        .four_unbalanced(looked_four_unbalanced),
-        .k28(looked_flags[4]),
-        .alternate(looked_flags[3]),
-        .primary(looked_flags[2]),
-        .low_set(looked_flags[1]),
-        .high_set(looked_flags[0])
-    );
-
-    reg       fields_valid;
-    reg       fields_first;
-    reg       polarity;
-    reg       report_slip;
-    reg [7:0] data;
-    reg       k;
-    reg [1:0] six_form;
-    reg       six_balanced;
-    reg       complemented;
-    reg [1:0] four_form;
-    reg       four_unbalanced;
-    reg [4:0] flags;
+    reg  fields_valid;
+    reg  fields_first;
+    reg  polarity;
+    reg  report_slip;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            fields_valid    <= 1'b0;
-            fields_first    <= 1'b0;
-            polarity        <= 1'b0;
-            report_slip     <= 1'b0;
-            data            <= 8'd0;
-            k               <= 1'b0;
-            six_form        <= 2'd0;
-            six_balanced    <= 1'b0;
-            complemented    <= 1'b0;
-            four_form       <= 2'd0;
-            four_unbalanced <= 1'b0;
-            flags           <= 5'd0;
+            fields_valid <= 1'b0;
+            fields_first <= 1'b0;
+            polarity     <= 1'b0;
+            report_slip  <= 1'b0;
         end else begin
             fields_valid <= code_valid && locked && !restart && !drop_lock;
             fields_first <= code_first;
             polarity     <= code[0];
             report_slip  <= slip_pending && locked && fresh && |at_boundary;
-            if (code_valid) begin
-                data            <= looked_data;
-                k               <= looked_k;
-                six_form        <= looked_six_form;
-                six_balanced    <= looked_six_balanced;
-                complemented    <= looked_complemented;
-                four_form       <= looked_four_form;
-                four_unbalanced <= looked_four_unbalanced;
-                flags           <= looked_flags;
-            end
         end
 
     // Disparity check. Symbols are at least two cycles apart, so the running
     // disparity is always updated before the next symbol needs it. The
-    // locking comma sets it from its own polarity.
+    // locking comma sets it from its own polarity. The table entry holds
+    // no reset value, which is safe because fields_valid is low until the
+    // first read has landed.
     reg  disparity;
-    wire disparity_in = fields_first ? polarity : disparity;
-    wire checked_disparity;
-    wire checked_error;
-
-    dec8b10b_check check (
-        .rd_in(disparity_in),
-        .six_form(six_form),
-        .six_balanced(six_balanced),
-        .complemented(complemented),
-        .four_form(four_form),
-        .four_unbalanced(four_unbalanced),
-        .k(k),
-        .k28(flags[4]),
-        .alternate(flags[3]),
-        .primary(flags[2]),
-        .low_set(flags[1]),
-        .high_set(flags[0]),
-        .rd_out(checked_disparity),
-        .error(checked_error)
-    );
+    wire disparity_in      = fields_first ? polarity : disparity;
+    wire checked_disparity = disparity_in ? table_entry[12] : table_entry[11];
+    wire checked_error     = disparity_in ? table_entry[10] : table_entry[9];
 
     reg slip_flag;
 
@@ -241,8 +187,8 @@ module rx_lane (
                 slip_flag <= report_slip;
             if (fields_valid) begin
                 disparity <= checked_disparity;
-                sym_data  <= data;
-                sym_k     <= k;
+                sym_data  <= table_entry[7:0];
+                sym_k     <= table_entry[8];
                 sym_error <= checked_error || slip_flag;
             end
         end

@@ -32,9 +32,10 @@ module rx_commit (
 
     output wire        descriptor_write,
     output wire [4:0]  descriptor_addr,
-    output wire [90:0] descriptor_data,
+    output wire [59:0] descriptor_data,
     output reg  [4:0]  write_pointer,
     output reg  [4:0]  discard_count,
+    output wire        gap_found,
 
     output reg  [31:0] credit_limit,
     output reg         credit_limit_valid
@@ -76,12 +77,46 @@ module rx_commit (
     wire       stage_header = stage_data || stage_sync;
     wire [1:0] stage_slots  = !stage_data ? 2'd0 : header_length > 10'd256 ? 2'd2 : 2'd1;
 
+    // Byte count check
+    // header_byte_count is compared with the count expected from the last
+    // good header, so the descriptor needs no byte count. header_mismatch is
+    // registered and settles long before the frame's /T/. A mismatch on a
+    // sync frame that is not stored goes back to the framer as a gap and
+    // rides on the next descriptor as a counted mismatch.
+    reg [31:0] expected_bytes;
+    reg        expected_bytes_valid;
+    reg        header_mismatch;
+    reg        mismatch_pending;
+
+    wire stage_mismatch = stage_header && header_mismatch;
+
+    assign gap_found = stage_mismatch && !stage_store;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            expected_bytes       <= 32'd0;
+            expected_bytes_valid <= 1'b0;
+            header_mismatch      <= 1'b0;
+            mismatch_pending     <= 1'b0;
+        end else begin
+            header_mismatch <= expected_bytes_valid && header_byte_count != expected_bytes;
+            if (stage_header) begin
+                expected_bytes       <= header_byte_count + {22'd0, header_length};
+                expected_bytes_valid <= 1'b1;
+            end
+            if (stage_store)
+                mismatch_pending <= 1'b0;
+            else if (gap_found)
+                mismatch_pending <= 1'b1;
+        end
+
     // Descriptor write
     assign descriptor_write = stage_store;
     assign descriptor_addr  = write_pointer;
-    assign descriptor_data  = {stage_loss ? KIND_LOSS : stage_kind, stage_gap, header_length,
+    assign descriptor_data  = {stage_loss ? KIND_LOSS : stage_kind, stage_gap || stage_mismatch,
+                               stage_mismatch || mismatch_pending, header_length,
                                header_first_valid, header_first_offset, header_record_count,
-                               header_byte_count, slot_base};
+                               slot_base};
 
     // Committed position
     reg [4:0] written;
@@ -121,32 +156,42 @@ module rx_commit (
             discard_count <= discard_count + 5'd1;
 
     // Credit account
-    // expected is the sender's credit_count for its next frame. It is taken
-    // from every good header, so credits of discarded frames come back at the
-    // next one. The limit adds the registered free_slots to expected delayed
-    // by the same cycle, because a commit raises one and lowers the other and
-    // a limit from a mix of the two could run a frame ahead of the FIFO.
+    // The sender's credit_count for its next frame is the last good header's
+    // count plus that frame's slots. It is taken from every good header, so
+    // credits of discarded frames come back at the next one. The limit adds
+    // the registered free_slots to the count delayed by the same cycle,
+    // because a commit raises one and lowers the other and a limit from a mix
+    // of the two could run a frame ahead of the FIFO. The frame's slots join
+    // free_slots in a short add so that one 32-bit carry chain remains.
     reg [31:0] expected;
+    reg [1:0]  expected_slots;
     reg [31:0] expected_seen;
+    reg [1:0]  slots_seen;
     reg        expected_valid;
     reg        seen_valid;
+
+    wire [4:0] limit_step = free_slots + {3'd0, slots_seen};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             expected           <= 32'd0;
+            expected_slots     <= 2'd0;
             expected_seen      <= 32'd0;
+            slots_seen         <= 2'd0;
             expected_valid     <= 1'b0;
             seen_valid         <= 1'b0;
             credit_limit       <= 32'd0;
             credit_limit_valid <= 1'b0;
         end else begin
             if (stage_header) begin
-                expected       <= header_credit_count + {30'd0, stage_slots};
+                expected       <= header_credit_count;
+                expected_slots <= stage_slots;
                 expected_valid <= 1'b1;
             end
             expected_seen      <= expected;
+            slots_seen         <= expected_slots;
             seen_valid         <= expected_valid;
-            credit_limit       <= expected_seen + {27'd0, free_slots};
+            credit_limit       <= expected_seen + {27'd0, limit_step};
             credit_limit_valid <= seen_valid;
         end
 

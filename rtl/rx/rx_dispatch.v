@@ -1,20 +1,19 @@
 // Receive FIFO reader: gaps, record numbering and record writes into the engines
 //
-// The dispatcher takes committed descriptors in order, checks each header's
-// byte_count against the last one, and reads the payload one word per cycle
-// into a small byte buffer. The buffer cuts the byte stream at newlines and
-// hands out beats of up to four bytes, each record starting in a fresh beat
-// and going whole to one engine of the pair. At a gap it waits until every
-// byte before the gap has left the buffer, aborts and names the record in
-// flight, drops bytes up to the next record start and renumbers from the
-// next header.
+// The dispatcher takes committed descriptors in order and reads the payload
+// one word per cycle. Each word is rotated onto the bytes held from the last
+// one, cut at newlines into beats of up to four bytes, so every record starts
+// in a fresh beat and goes whole to one engine of the pair. At a flagged
+// descriptor or a loss marker it waits until every byte before the gap has
+// left, aborts and names the record in flight, drops bytes up to the next
+// record start and renumbers from the next header.
 module rx_dispatch (
     input  wire        clk,
     input  wire        rst,
 
     input  wire [4:0]  descriptor_write_pointer,
     output reg  [4:0]  descriptor_read_pointer,
-    input  wire [90:0] descriptor_data,
+    input  wire [59:0] descriptor_data,
 
     output wire        payload_read,
     output wire [9:0]  payload_addr,
@@ -96,11 +95,11 @@ module rx_dispatch (
     reg  [2:0]  state;
     reg  [1:0]  frame_kind;
     reg         frame_gap;
+    reg         frame_mismatch;
     reg  [9:0]  frame_length;
     reg         frame_first_valid;
     reg  [8:0]  frame_first_offset;
     reg  [31:0] frame_record_count;
-    reg  [31:0] frame_byte_count;
     reg  [3:0]  frame_slot;
 
     wire [1:0]  frame_slots = frame_length > 10'd256 ? 2'd2 : 2'd1;
@@ -109,18 +108,12 @@ module rx_dispatch (
     reg  [31:0] record_number;
     reg         numbered;
     reg         dropping;
-    reg  [31:0] expected_bytes;
-    reg         expected_valid;
     reg         engine_open;
     reg         open_engine;
     reg         last_engine;
     reg         gap_in_flight;
     reg         gap_then_header;
-    reg  [11:0] outstanding_0;
-    reg  [11:0] outstanding_1;
-
-    wire mismatch = frame_kind != KIND_LOSS && expected_valid &&
-                    frame_byte_count != expected_bytes;
+    reg  [12:0] balance;
 
     // Records started in a gap
     // renumber_loss is registered, and STATE_NUMBER gives it a cycle to settle
@@ -165,44 +158,59 @@ module rx_dispatch (
     assign payload_read = feed_issue;
     assign payload_addr = {frame_slot + {3'd0, feed_word[6]}, feed_word[5:0]};
 
-    // Byte buffer
-    reg  [63:0] buffer_data;
-    reg  [7:0]  buffer_newline;
-    reg  [2:0]  buffer_read;
-    reg  [2:0]  buffer_write;
-    reg  [3:0]  buffer_count;
+    // Beat assembly
+    // hold keeps the first hold_count bytes of a beat whose end has not yet
+    // arrived, and the head word is read from word byte skip on. A beat is
+    // the held bytes followed by the word's bytes, so one rotation of the
+    // word by skip - hold_count serves the beat and the next held bytes.
+    // A record that ends on a four-byte boundary sees its newline only in
+    // the next beat and so ends with an empty beat.
+    reg  [23:0] hold;
+    reg  [1:0]  hold_count;
+    reg  [1:0]  skip;
 
     wire [38:0] word_head  = word_queue[word_read[1:0]];
     wire        word_valid = word_count != 3'd0;
     wire [31:0] word_bytes = word_head[31:0];
     wire [3:0]  word_lines = word_head[35:32];
     wire [2:0]  word_size  = word_head[38:36];
-    wire        word_take  = word_valid && buffer_count <= 4'd4;
 
-    wire [31:0] window_data;
-    wire [3:0]  window_newline;
+    wire [1:0]  rotation   = skip - hold_count;
+    wire [63:0] doubled    = {word_bytes, word_bytes};
+    wire [31:0] rotated    = doubled[8*rotation +: 32];
+    wire [31:0] merged;
+    wire [3:0]  newline_at = word_lines & (4'b1111 << skip) & ~(4'b1111 << word_size);
+    wire [2:0]  avail      = {1'b0, hold_count} + word_size - {1'b0, skip};
     genvar      g;
 
     generate
-        for (g = 0; g < 4; g = g + 1) begin : window
-            localparam [3:0] OFFSET = g;
-            wire [2:0] index = buffer_read + OFFSET[2:0];
+        for (g = 0; g < 4; g = g + 1) begin : position
+            localparam [2:0] INDEX = g;
 
-            assign window_data[8*g +: 8] = buffer_data[8*index +: 8];
-            assign window_newline[g]     = buffer_newline[index] && buffer_count > OFFSET;
+            if (g < 3) begin : held_byte
+                assign merged[8*g +: 8] = INDEX < {1'b0, hold_count} ? hold[8*g +: 8] :
+                                                                       rotated[8*g +: 8];
+            end else begin : word_byte
+                assign merged[8*g +: 8] = rotated[8*g +: 8];
+            end
         end
     endgenerate
 
-    wire       beat_found = |window_newline;
-    wire [2:0] beat_size  = window_newline[0] ? 3'd0 : window_newline[1] ? 3'd1 :
-                            window_newline[2] ? 3'd2 : window_newline[3] ? 3'd3 : 3'd4;
+    // first newline in the word from skip on, and its place in the beat
+    wire       found    = |newline_at;
+    wire [1:0] line_end = newline_at[0] ? 2'd0 : newline_at[1] ? 2'd1 :
+                          newline_at[2] ? 2'd2 : 2'd3;
+    wire [2:0] line_at  = {1'b0, line_end} - {1'b0, skip} + {1'b0, hold_count};
 
-    wire        beat_ready   = beat_found || buffer_count >= 4'd4;
-    wire [2:0]  beat_consume = beat_found ? beat_size + 3'd1 : 3'd4;
-    wire [31:0] beat_data    = window_data & (beat_size == 3'd0 ? 32'h0000_0000 :
-                                              beat_size == 3'd1 ? 32'h0000_00FF :
-                                              beat_size == 3'd2 ? 32'h0000_FFFF :
-                                              beat_size == 3'd3 ? 32'h00FF_FFFF : 32'hFFFF_FFFF);
+    wire        beat_found = found && !line_at[2];
+    wire        beat_full  = !beat_found && avail[2];
+    wire [2:0]  beat_size  = beat_found ? line_at : 3'd4;
+    wire [31:0] beat_data  = merged & (beat_size == 3'd0 ? 32'h0000_0000 :
+                                       beat_size == 3'd1 ? 32'h0000_00FF :
+                                       beat_size == 3'd2 ? 32'h0000_FFFF :
+                                       beat_size == 3'd3 ? 32'h00FF_FFFF : 32'hFFFF_FFFF);
+
+    wire        beat_ready = word_valid && (beat_found || beat_full);
 
     // Cut beats
     // Beats wait in a two-entry queue, so the buffer never looks at the
@@ -249,8 +257,7 @@ module rx_dispatch (
         if (rst)
             quiet <= 1'b0;
         else
-            quiet <= !feed_active && !pipe_valid && !raw_valid && !word_valid && !beat_ready &&
-                     held_count == 2'd0;
+            quiet <= !feed_active && !pipe_valid && !raw_valid && !word_valid && held_count == 2'd0;
 
     // Output queue
     reg  [70:0] out_entry_0;
@@ -279,8 +286,7 @@ module rx_dispatch (
     // A new record goes to the engine with fewer records waiting for their
     // verdicts, and a tie to the other engine than the last record's.
     wire record_start = !engine_open;
-    wire chosen       = outstanding_0 < outstanding_1 ? 1'b0 :
-                        outstanding_1 < outstanding_0 ? 1'b1 : !last_engine;
+    wire chosen       = balance[12] ? 1'b0 : balance != 13'd0 ? 1'b1 : !last_engine;
     wire beat_engine  = engine_open ? open_engine : chosen;
     wire beat_push    = held_valid && out_room && !abort_push && !epoch_push &&
                         (!record_start || order_room);
@@ -361,11 +367,11 @@ module rx_dispatch (
             descriptor_read_pointer <= 5'd0;
             frame_kind              <= KIND_DATA;
             frame_gap               <= 1'b0;
+            frame_mismatch          <= 1'b0;
             frame_length            <= 10'd0;
             frame_first_valid       <= 1'b0;
             frame_first_offset      <= 9'd0;
             frame_record_count      <= 32'd0;
-            frame_byte_count        <= 32'd0;
             frame_slot              <= 4'd0;
             gap_in_flight           <= 1'b0;
             gap_then_header         <= 1'b0;
@@ -376,21 +382,22 @@ module rx_dispatch (
                         gap_then_header <= 1'b0;
                         state           <= STATE_GAP;
                     end else if (descriptor_ready) begin
-                        frame_kind <= descriptor_data[90:89];
-                        frame_gap  <= descriptor_data[88];
-                        if (descriptor_data[90:89] != KIND_LOSS) begin
-                            frame_length       <= descriptor_data[87:78];
-                            frame_first_valid  <= descriptor_data[77];
-                            frame_first_offset <= descriptor_data[76:68];
-                            frame_record_count <= descriptor_data[67:36];
-                            frame_byte_count   <= descriptor_data[35:4];
+                        frame_kind     <= descriptor_data[59:58];
+                        frame_gap      <= descriptor_data[57];
+                        frame_mismatch <= descriptor_data[56];
+                        if (descriptor_data[59:58] != KIND_LOSS)
+                            frame_record_count <= descriptor_data[35:4];
+                        if (descriptor_data[59:58] == KIND_DATA) begin
+                            frame_length       <= descriptor_data[55:46];
+                            frame_first_valid  <= descriptor_data[45];
+                            frame_first_offset <= descriptor_data[44:36];
                             frame_slot         <= descriptor_data[3:0];
                         end
                         descriptor_read_pointer <= descriptor_read_pointer + 5'd1;
                         state                   <= STATE_CHECK;
                     end
                 STATE_CHECK:
-                    if (frame_kind == KIND_LOSS || frame_gap || mismatch) begin
+                    if (frame_kind == KIND_LOSS || frame_gap) begin
                         gap_then_header <= frame_kind != KIND_LOSS;
                         state           <= STATE_GAP;
                     end else begin
@@ -400,7 +407,7 @@ module rx_dispatch (
                     state <= STATE_HEADER;
                 STATE_GAP:
                     if (quiet && (!engine_open || abort_push)) begin
-                        gap_in_flight <= engine_open || buffer_count != 4'd0;
+                        gap_in_flight <= engine_open || hold_count != 2'd0;
                         state         <= STATE_NOTICE;
                     end
                 STATE_NOTICE:
@@ -425,17 +432,10 @@ module rx_dispatch (
             record_number  <= 32'd0;
             numbered       <= 1'b0;
             dropping       <= 1'b1;
-            expected_bytes <= 32'd0;
-            expected_valid <= 1'b0;
             engine_open    <= 1'b0;
             open_engine    <= 1'b0;
             last_engine    <= 1'b1;
         end else begin
-            if (state == STATE_CHECK && frame_kind != KIND_LOSS) begin
-                expected_bytes <= frame_byte_count + {22'd0, frame_length};
-                expected_valid <= 1'b1;
-            end
-
             if (beat_push) begin
                 if (record_start)
                     last_engine <= beat_engine;
@@ -463,16 +463,19 @@ module rx_dispatch (
         end
 
     // Engine balance
+    // balance is the engine 0 count of records waiting for a verdict less
+    // the engine 1 count, each at most 2048.
+    wire       start_0 = beat_push && record_start && !beat_engine;
+    wire       start_1 = beat_push && record_start && beat_engine;
+    wire [1:0] raise   = {1'b0, start_0} + {1'b0, entry_taken[1]};
+    wire [1:0] lower   = {1'b0, start_1} + {1'b0, entry_taken[0]};
+    wire [2:0] step    = {1'b0, raise} - {1'b0, lower};
+
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            outstanding_0 <= 12'd0;
-            outstanding_1 <= 12'd0;
-        end else begin
-            outstanding_0 <= outstanding_0 + {11'd0, beat_push && record_start && !beat_engine}
-                                           - {11'd0, entry_taken[0]};
-            outstanding_1 <= outstanding_1 + {11'd0, beat_push && record_start && beat_engine}
-                                           - {11'd0, entry_taken[1]};
-        end
+        if (rst)
+            balance <= 13'd0;
+        else
+            balance <= balance + {{10{step[2]}}, step};
 
     // Payload reads
     always @(posedge clk or posedge rst)
@@ -516,6 +519,37 @@ module rx_dispatch (
             raw_data   <= payload_data;
         end
 
+    // Beat assembly steps
+    // After a full beat the rest of the word moves into hold, unless a
+    // newline lies in it, in which case the word stays at the head for
+    // the beat that ends there.
+    wire       flush      = state == STATE_NOTICE && !notice_wait;
+    wire       word_step  = word_valid && (!beat_ready || beat_cut);
+    wire [2:0] after_line = {1'b0, line_end} + 3'd1;
+    wire       word_stays = beat_found ? after_line != word_size : beat_full && found;
+    wire       word_take  = word_step && !word_stays;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            hold       <= 24'd0;
+            hold_count <= 2'd0;
+            skip       <= 2'd0;
+        end else if (flush) begin
+            hold_count <= 2'd0;
+        end else if (word_step) begin
+            if (beat_found) begin
+                hold_count <= 2'd0;
+                skip       <= word_stays ? after_line[1:0] : 2'd0;
+            end else if (beat_full && found) begin
+                hold_count <= 2'd0;
+                skip       <= rotation;
+            end else begin
+                hold       <= beat_full ? rotated[23:0] : merged[23:0];
+                hold_count <= avail[1:0];
+                skip       <= 2'd0;
+            end
+        end
+
     // Word queue
     wire [31:0] aligned_bytes = raw_data >> {raw_shift, 3'd0};
     reg  [3:0]  aligned_lines;
@@ -540,46 +574,6 @@ module rx_dispatch (
                 word_read <= word_read + 3'd1;
         end
 
-    // Byte buffer fill and drain
-    wire       flush = state == STATE_NOTICE && !notice_wait;
-    wire [7:0] fill;
-    wire [7:0] fill_newline;
-    wire [63:0] fill_data;
-
-    generate
-        for (g = 0; g < 8; g = g + 1) begin : entry
-            localparam [2:0] POSITION = g;
-            wire [2:0] offset = POSITION - buffer_write;
-
-            assign fill[g]               = word_take && offset < word_size;
-            assign fill_newline[g]       = word_lines[offset[1:0]];
-            assign fill_data[8*g +: 8]   = word_bytes[8*offset[1:0] +: 8];
-
-            always @(posedge clk)
-                if (fill[g])
-                    buffer_data[8*g +: 8] <= fill_data[8*g +: 8];
-        end
-    endgenerate
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            buffer_newline <= 8'd0;
-            buffer_read    <= 3'd0;
-            buffer_write   <= 3'd0;
-            buffer_count   <= 4'd0;
-        end else if (flush) begin
-            buffer_read  <= buffer_write;
-            buffer_count <= 4'd0;
-        end else begin
-            buffer_newline <= (buffer_newline & ~fill) | (fill_newline & fill);
-            if (word_take)
-                buffer_write <= buffer_write + word_size;
-            if (beat_cut)
-                buffer_read <= buffer_read + beat_consume;
-            buffer_count <= buffer_count + (word_take ? {1'b0, word_size} : 4'd0)
-                                         - (beat_cut ? {1'b0, beat_consume} : 4'd0);
-        end
-
     // Freed credits
     reg  [4:0] free_pending;
     wire [1:0] free_add = frame_skip ? frame_slots :
@@ -601,7 +595,7 @@ module rx_dispatch (
     assign ev_record   = beat_push && record_start;
     assign ev_frame    = state == STATE_CHECK && frame_kind == KIND_DATA;
     assign ev_bytes    = frame_length;
-    assign ev_mismatch = state == STATE_CHECK && mismatch;
+    assign ev_mismatch = state == STATE_CHECK && frame_mismatch;
     assign ev_stall    = out_valid && !wr_ready[out_engine];
 
 endmodule

@@ -20,6 +20,7 @@ module rx_framer (
     input  wire [3:0]  slot_base,
     input  wire [4:0]  free_slots,
     input  wire        queue_empty,
+    input  wire        gap_found,
 
     output reg         payload_write,
     output reg  [9:0]  payload_addr,
@@ -83,9 +84,8 @@ module rx_framer (
 
     // Slot classes
     // Slots are classified and header word 0 is checked one cycle ahead, so
-    // the frame state sees only registered flags. The CRC is linear, so the
-    // word's own share of it is also taken a cycle early. free_slots can only
-    // grow in that cycle, because the last commit is at least three slots back.
+    // the frame state sees only registered flags. free_slots can only grow in
+    // that cycle, because the last commit is at least three slots back.
     wire [7:0] symbol  = slot_data[7:0];
     wire       control = !slot_error && slot_k == 4'hF && slot_data[15:8] == symbol &&
                          slot_data[23:16] == symbol && slot_data[31:24] == symbol;
@@ -98,7 +98,6 @@ module rx_framer (
 
     reg         slot_present;
     reg  [31:0] word;
-    reg  [31:0] word_crc;
     reg         is_data;
     reg         is_idle;
     reg         is_start;
@@ -112,7 +111,6 @@ module rx_framer (
         if (rst) begin
             slot_present <= 1'b0;
             word         <= 32'd0;
-            word_crc     <= 32'd0;
             is_data      <= 1'b0;
             is_idle      <= 1'b0;
             is_start     <= 1'b0;
@@ -124,7 +122,6 @@ module rx_framer (
         end else begin
             slot_present <= slot_valid;
             word         <= slot_data;
-            word_crc     <= crc_word(32'd0, slot_data);
             is_data      <= !slot_error && slot_k == 4'h0;
             is_idle      <= control && (symbol == SYMBOL_IDLE || symbol == SYMBOL_ALIGN);
             is_start     <= control && symbol == SYMBOL_START;
@@ -150,6 +147,8 @@ module rx_framer (
     reg  [6:0]  words_left;
     reg         payload_last;
     reg  [31:0] crc;
+    wire [31:0] crc_shifted;
+    wire [31:0] crc_next = crc_shifted ^ word;
     reg         crc_match;
     reg         header_sync;
     reg         gap_pending;
@@ -200,7 +199,7 @@ module rx_framer (
         end else if (frame_good && (!header_sync || sync_stored)) begin
             gap_pending <= 1'b0;
             run_marked  <= 1'b0;
-        end else if (discard && !run_marked) begin
+        end else if (gap_found || discard && !run_marked) begin
             gap_pending <= 1'b1;
         end
 
@@ -256,7 +255,7 @@ module rx_framer (
                         if (!is_data) begin
                             state <= is_idle ? STATE_IDLE : STATE_JUNK;
                         end else begin
-                            crc_match <= ~crc == word;
+                            crc_match <= crc_next == 32'hFFFFFFFF;
                             state     <= STATE_END;
                         end
                     STATE_END:
@@ -268,11 +267,14 @@ module rx_framer (
         end
 
     // CRC
-    // Every data slot is folded in whatever the state, which keeps the frame
-    // state out of the CRC path. Only the value at the CRC slot is used, and
-    // /S/ starts it afresh. Each state bit is written as one XOR reduction, so
-    // synthesis builds a balanced tree instead of the 32-step chain.
-    wire [31:0] crc_shifted;
+    // Over a 32-bit word the CRC step is linear in the state XOR the word, so
+    // the register holds the state with the newest word already folded in
+    // and each slot costs one XOR tree per bit. After the CRC word itself the
+    // register is the CRC XOR the sent CRC, all ones for a good frame. /S/
+    // loads CRC_START, the state that one step turns into the usual initial
+    // value 0xFFFFFFFF. Every data slot is folded in whatever the state,
+    // which keeps the frame state out of the CRC path.
+    localparam [31:0] CRC_START = 32'h9226F562;
     genvar      g;
 
     generate
@@ -286,11 +288,11 @@ module rx_framer (
 
     always @(posedge clk or posedge rst)
         if (rst)
-            crc <= 32'hFFFFFFFF;
+            crc <= CRC_START;
         else if (slot_present && is_start)
-            crc <= 32'hFFFFFFFF;
+            crc <= CRC_START;
         else if (slot_present && is_data)
-            crc <= crc_shifted ^ word_crc;
+            crc <= crc_next;
 
     // Header fields
     // These registers have no reset. The commit stage samples them after the

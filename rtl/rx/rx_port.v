@@ -89,6 +89,7 @@ module rx_port (
     wire [3:0]  slot_base;
     wire [4:0]  free_slots;
     wire        queue_empty;
+    wire        gap_found;
 
     rx_framer framer (
         .clk                 (clk_rx),
@@ -101,6 +102,7 @@ module rx_port (
         .slot_base           (slot_base),
         .free_slots          (free_slots),
         .queue_empty         (queue_empty),
+        .gap_found           (gap_found),
         .payload_write       (payload_write),
         .payload_addr        (payload_write_addr),
         .payload_data        (payload_write_data),
@@ -120,7 +122,7 @@ module rx_port (
     // Committed position and credits
     wire        descriptor_write;
     wire [4:0]  descriptor_write_addr;
-    wire [90:0] descriptor_write_data;
+    wire [59:0] descriptor_write_data;
     wire [4:0]  write_pointer;
     wire [4:0]  discard_count;
     wire [4:0]  read_pointer_seen;
@@ -150,6 +152,7 @@ module rx_port (
         .descriptor_data     (descriptor_write_data),
         .write_pointer       (write_pointer),
         .discard_count       (discard_count),
+        .gap_found           (gap_found),
         .credit_limit        (credit_limit),
         .credit_limit_valid  (credit_limit_valid)
     );
@@ -159,7 +162,7 @@ module rx_port (
     wire [9:0]  payload_read_addr;
     wire [31:0] payload_read_data;
     wire [4:0]  descriptor_read_pointer;
-    wire [90:0] descriptor_read_data;
+    wire [59:0] descriptor_read_data;
 
     rx_payload_ram payload (
         .write_clk    (clk_rx),
@@ -174,9 +177,11 @@ module rx_port (
 
     rx_descriptor_ram descriptors (
         .write_clk    (clk_rx),
+        .write_rst    (rst_rx_path),
         .write_enable (descriptor_write),
         .write_addr   (descriptor_write_addr),
         .write_data   (descriptor_write_data),
+        .read_seen    (read_pointer_seen),
         .read_addr    (descriptor_read_pointer),
         .read_data    (descriptor_read_data)
     );

@@ -379,7 +379,7 @@ module rx_smoke_tb;
     always @(posedge clk_core) begin
         if (rate_mode && !drained && $time >= 40000) begin
             draining <= 1'b1;
-            if (draining && fifo_empty && dut.dispatch.buffer_count == 4'd0) begin
+            if (draining && fifo_empty && dut.dispatch.hold_count == 2'd0) begin
                 drained  <= 1'b1;
                 draining <= 1'b0;
             end
@@ -437,6 +437,26 @@ module rx_smoke_tb;
             $fdisplay(log, "FAIL descriptor FIFO holds more than 17 entries");
             failures = failures + 1;
         end
+        if (dut.committed.stage_header && dut.committed.header_mismatch !==
+            (dut.committed.expected_bytes_valid &&
+             dut.header_byte_count != dut.committed.expected_bytes)) begin
+            $fdisplay(log, "FAIL byte count check not settled at the commit");
+            failures = failures + 1;
+        end
+        if (dut.committed.descriptor_write && dut.committed.descriptor_data[59:58] != 2'd0 &&
+            dut.read_pointer_seen != dut.write_pointer) begin
+            $fdisplay(log, "FAIL sync or loss descriptor written into a FIFO that is not empty");
+            failures = failures + 1;
+        end
+        // A data descriptor may overwrite the RAM entry 16 pointers back only
+        // once that one is read or was a sync or loss descriptor.
+        if (dut.committed.descriptor_write && dut.committed.descriptor_data[59:58] == 2'd0 &&
+            dut.write_pointer - dut.descriptor_read_pointer >= 5'd16 &&
+            !(dut.descriptors.other_valid &&
+              dut.descriptors.other_pointer == dut.write_pointer - 5'd16)) begin
+            $fdisplay(log, "FAIL an unread data descriptor overwritten");
+            failures = failures + 1;
+        end
     end
 
     always @(posedge clk_core) begin
@@ -469,10 +489,10 @@ module rx_smoke_tb;
 
     always @(posedge clk_rx)
         if (dut.committed.descriptor_write)
-            case (dut.committed.descriptor_data[90:89])
+            case (dut.committed.descriptor_data[59:58])
                 2'd0: begin
                     stored_data = stored_data + 1;
-                    if (dut.committed.descriptor_data[88])
+                    if (dut.committed.descriptor_data[57])
                         flagged_data = flagged_data + 1;
                 end
                 2'd1: stored_sync = stored_sync + 1;
