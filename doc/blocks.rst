@@ -310,11 +310,12 @@ Receive FIFO descriptors (clk_rx to clk_core)
 ---------------------------------------------
 
 A failed frame, a header whose counts are not the ones expected, and the first
-good header after a port reset set a gap flag on the receive side. No loss
-marker is written. The next good data frame's descriptor carries the flag and
-clears it. A good sync frame writes a descriptor of its own only while a gap is
-pending and the descriptor FIFO is empty, so the FIFO never holds more than 17
-descriptors (16 data frames and one sync frame). The dispatcher treats a
+good header after a port reset set a gap flag on the receive side. The next
+stored descriptor carries the flag and clears it. A descriptor that holds no
+payload (a good sync frame, or a loss descriptor for a pending gap) is written
+only into an empty descriptor FIFO, so it is always the oldest and the FIFO
+never holds more than 17 descriptors (16 data frames and one without
+payload). The dispatcher treats a
 descriptor with the gap flag as a gap, and after a gap resolved by a sync
 descriptor it goes on dropping bytes up to the first record start of the next
 data frame.
