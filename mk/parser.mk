@@ -23,7 +23,8 @@ parser-lint:
 
 $(PARSER_BUILD)/smoke/smoke.vvp: tb/parser_smoke/parser_smoke_tb.v $(PARSER_SRC) $(PARSER_KEYS)
 	mkdir -p $(PARSER_BUILD)/smoke
-	$(IVERILOG) -g2012 -o $@ -s parser_smoke_tb $^
+	$(IVERILOG) -g2012 -Pparser_smoke_tb.STIMULUS=\"$(PARSER_BUILD)/smoke\" \
+	    -Pparser_smoke_tb.LOG=\"$(PARSER_BUILD)/smoke/events.log\" -o $@ -s parser_smoke_tb $^
 
 # Each run passes only on the checker's verdict over a finished log. The two
 # runs differ in the random records, in the stalls on the value unit side and
@@ -78,18 +79,31 @@ parser-rate: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PAR
 	        sys.exit(worst > $(PARSER_RATE_LIMIT))" || exit 1; \
 	done
 
-parser-ooc: $(PARSER_SRC)
-	mkdir -p $(PARSER_BUILD)/ooc
-	rm -f $(PARSER_BUILD)/ooc/parser.json $(PARSER_BUILD)/ooc/report.json
-	TMPDIR=/tmp $(YOSYS) -q -l $(PARSER_BUILD)/ooc/yosys.log \
-	    -p "read_verilog $(PARSER_SRC); synth_ecp5 -top parser -json $(PARSER_BUILD)/ooc/parser.json; tee -o $(PARSER_BUILD)/ooc/stat.txt stat"
-	@test -s $(PARSER_BUILD)/ooc/stat.txt || { echo "parser-ooc: no cell statistics"; exit 1; }
-	@! grep -q MULT18X18D $(PARSER_BUILD)/ooc/stat.txt \
-	    || { echo "parser-ooc: the parser maps to a multiplier"; exit 1; }
-	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --freq $(PARSER_MHZ) --placer static --seed 1 \
-	    --json $(PARSER_BUILD)/ooc/parser.json --report $(PARSER_BUILD)/ooc/report.json \
-	    -l $(PARSER_BUILD)/ooc/nextpnr.log -q
-	$(PYTHON) flow/timing.py $(PARSER_BUILD)/ooc/report.json --log $(PARSER_BUILD)/ooc/nextpnr.log
+# Each unit is synthesized as the card flow does it and placed alone. The
+# parser is instantiated eight times and the key store four times, so both are
+# held to the core target on their own.
+PARSER_SEED ?= 1
+
+define parser_ooc_unit
+	mkdir -p $(PARSER_BUILD)/ooc/$(1)
+	rm -f $(PARSER_BUILD)/ooc/$(1)/$(1).json $(PARSER_BUILD)/ooc/$(1)/report.json
+	TMPDIR=/tmp $(YOSYS) -q -l $(PARSER_BUILD)/ooc/$(1)/yosys.log \
+	    -p "read_verilog $(2); synth_ecp5 -top $(1) -nowidelut -json $(PARSER_BUILD)/ooc/$(1)/$(1).json; tee -o $(PARSER_BUILD)/ooc/$(1)/stat.txt stat"
+	@test -s $(PARSER_BUILD)/ooc/$(1)/stat.txt || { echo "parser-ooc: no cell statistics for $(1)"; exit 1; }
+	@! grep -q MULT18X18D $(PARSER_BUILD)/ooc/$(1)/stat.txt \
+	    || { echo "parser-ooc: $(1) maps to a multiplier"; exit 1; }
+	$(NEXTPNR) $(DEVICE_FLAGS) --out-of-context --freq $(PARSER_MHZ) --placer $(3) --seed $(PARSER_SEED) \
+	    --json $(PARSER_BUILD)/ooc/$(1)/$(1).json --report $(PARSER_BUILD)/ooc/$(1)/report.json \
+	    -l $(PARSER_BUILD)/ooc/$(1)/nextpnr.log -q
+	$(PYTHON) flow/timing.py $(PARSER_BUILD)/ooc/$(1)/report.json --log $(PARSER_BUILD)/ooc/$(1)/nextpnr.log
+	$(PYTHON) flow/utilization.py nextpnr $(PARSER_BUILD)/ooc/$(1)/report.json
+endef
+
+# The key store is placed with the heap placer, because the static placer
+# kept iterating for minutes on it without settling.
+parser-ooc: $(PARSER_SRC) $(PARSER_KEYS)
+	$(call parser_ooc_unit,parser,$(PARSER_SRC),static)
+	$(call parser_ooc_unit,key_store,$(PARSER_KEYS),heap)
 
 LINT_TARGETS += parser-lint
 TEST_TARGETS += parser-smoke parser-smoke-bad parser-rate

@@ -1,11 +1,10 @@
 // Key dictionary of an engine pair, shared by both parsers
 //
-// The store holds both banks of the dictionary as 512 words of 144 bits in four
-// block RAMs. A 36-bit block RAM port exists only in pseudo dual-port mode, so
-// the store has one write port and one read port, and the read port is shared
-// by the two parsers and the table writes. A table write covers only 32 of the
-// 144 bits, so each one reads its word as it arrives and writes it back merged
-// two cycles later, which lets table writes come every cycle.
+// The store holds both banks of the dictionary as 512 words of 144 bits. The
+// key bytes sit in four block RAMs of 32 bits and the entry fields in a fifth
+// of 16 bits, so every table write lands whole in one RAM and no word is read
+// back and merged. The single read port is shared by the two parsers, and it
+// is still refused in a table write cycle so that ks_ready keeps its meaning.
 module key_store (
     input  wire         clk,
     input  wire         rst,
@@ -26,7 +25,19 @@ module key_store (
     output reg  [143:0] read_data
 );
 
-    reg [143:0] ram [0:511];
+    // A read and a write of one word in the same cycle are left undefined,
+    // which saves a collision bypass on every bit. Writes go to the shadow
+    // bank, and no engine reads that bank while table writes are accepted.
+    (* no_rw_check *)
+    reg [31:0] key_ram0 [0:511];
+    (* no_rw_check *)
+    reg [31:0] key_ram1 [0:511];
+    (* no_rw_check *)
+    reg [31:0] key_ram2 [0:511];
+    (* no_rw_check *)
+    reg [31:0] key_ram3 [0:511];
+    (* no_rw_check *)
+    reg [15:0] field_ram [0:511];
 
     // Dictionary writes
     // Words 2 to 7 of an entry are not stored. Words 0 and 8 to 11 land in
@@ -36,83 +47,42 @@ module key_store (
     wire [8:0] write_word       = {~commit_bank, tbl_addr[10:4],
                                    tbl_addr[3:2] == 2'b11 || tbl_addr[3:0] == 4'd1};
 
-    // Merge pipeline
-    reg        waiting_valid;
-    reg [8:0]  waiting_addr;
-    reg [3:0]  waiting_slot;
-    reg [31:0] waiting_data;
-    reg        merge_valid;
-    reg [8:0]  merge_addr;
-    reg [3:0]  merge_slot;
-    reg [31:0] merge_data;
+    // Registered write
+    reg        write_valid;
+    reg [8:0]  write_addr;
+    reg [2:0]  write_slot;
+    reg [31:0] write_data;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            waiting_valid <= 1'b0;
-            merge_valid   <= 1'b0;
-        end else begin
-            waiting_valid <= dictionary_write;
-            merge_valid   <= waiting_valid;
-        end
-
-    always @(posedge clk) begin
-        waiting_addr <= write_word;
-        waiting_slot <= tbl_addr[3:0];
-        waiting_data <= tbl_wdata;
-        merge_addr   <= waiting_addr;
-        merge_slot   <= waiting_slot;
-        merge_data   <= waiting_data;
-    end
-
-    // The two merges before this one reach the RAM too late for its read, so
-    // their words are forwarded when the address matches, the newer first.
-    reg         last_valid;
-    reg [8:0]   last_addr;
-    reg [143:0] last_word;
-    reg         before_valid;
-    reg [8:0]   before_addr;
-    reg [143:0] before_word;
-    reg [143:0] merged;
-
-    always @* begin
-        if (last_valid && last_addr == merge_addr)
-            merged = last_word;
-        else if (before_valid && before_addr == merge_addr)
-            merged = before_word;
+        if (rst)
+            write_valid <= 1'b0;
         else
-            merged = read_data;
-        case (merge_slot)
-            4'd0:    merged[143:128] = {5'b0, merge_data[15], merge_data[11:8], merge_data[5:0]};
-            4'd1:    merged[143:128] = merge_data[15:0];
-            default: merged[32*merge_slot[1:0] +: 32] = merge_data;
-        endcase
-    end
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            last_valid   <= 1'b0;
-            before_valid <= 1'b0;
-        end else begin
-            last_valid   <= merge_valid;
-            before_valid <= last_valid;
-        end
+            write_valid <= dictionary_write;
 
     always @(posedge clk) begin
-        last_addr   <= merge_addr;
-        last_word   <= merged;
-        before_addr <= last_addr;
-        before_word <= last_word;
+        write_addr <= write_word;
+        write_slot <= {tbl_addr[3], tbl_addr[1:0]};
+        write_data <= tbl_wdata;
     end
+
+    wire        field_write = write_valid && !write_slot[2];
+    wire [15:0] field_data  = write_slot[0] ? write_data[15:0]
+                            : {5'b0, write_data[15], write_data[11:8], write_data[5:0]};
+    wire [3:0]  key_write;
+
+    assign key_write[0] = write_valid && write_slot[2] && write_slot[1:0] == 2'd0;
+    assign key_write[1] = write_valid && write_slot[2] && write_slot[1:0] == 2'd1;
+    assign key_write[2] = write_valid && write_slot[2] && write_slot[1:0] == 2'd2;
+    assign key_write[3] = write_valid && write_slot[2] && write_slot[1:0] == 2'd3;
 
     // Read arbitration
-    // A table write takes the read port in the cycle it arrives, and the
-    // parsers take turns when both ask.
+    // The parsers take turns when both ask.
     reg  turn;
     assign a_ready = !dictionary_write && (!b_en || !turn);
     assign b_ready = !dictionary_write && (!a_en || turn);
 
-    wire       read_any  = dictionary_write || (a_en && a_ready) || (b_en && b_ready);
-    wire [8:0] read_addr = dictionary_write ? write_word : (a_en && a_ready) ? a_addr : b_addr;
+    wire       read_any  = (a_en && a_ready) || (b_en && b_ready);
+    wire [8:0] read_addr = (a_en && a_ready) ? a_addr : b_addr;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -120,15 +90,45 @@ module key_store (
         else if (a_en && b_en && !dictionary_write)
             turn <= !turn;
 
-    // Two-cycle read, merged write
+    // Two-cycle read
     reg [143:0] read_word;
 
     always @(posedge clk) begin
-        if (merge_valid)
-            ram[merge_addr] <= merged;
+        if (key_write[0])
+            key_ram0[write_addr] <= write_data;
         if (read_any)
-            read_word <= ram[read_addr];
-        read_data <= read_word;
+            read_word[31:0] <= key_ram0[read_addr];
     end
+
+    always @(posedge clk) begin
+        if (key_write[1])
+            key_ram1[write_addr] <= write_data;
+        if (read_any)
+            read_word[63:32] <= key_ram1[read_addr];
+    end
+
+    always @(posedge clk) begin
+        if (key_write[2])
+            key_ram2[write_addr] <= write_data;
+        if (read_any)
+            read_word[95:64] <= key_ram2[read_addr];
+    end
+
+    always @(posedge clk) begin
+        if (key_write[3])
+            key_ram3[write_addr] <= write_data;
+        if (read_any)
+            read_word[127:96] <= key_ram3[read_addr];
+    end
+
+    always @(posedge clk) begin
+        if (field_write)
+            field_ram[write_addr] <= field_data;
+        if (read_any)
+            read_word[143:128] <= field_ram[read_addr];
+    end
+
+    always @(posedge clk)
+        read_data <= read_word;
 
 endmodule

@@ -73,39 +73,36 @@ module parser (
     localparam [3:0] CODE_COMMA   = 4'd13;
     localparam [3:0] CODE_BLANK   = 4'd14;
 
-    // Code of a byte read outside strings, with a backslash flag on top. This
-    // is worked out as a word arrives, so only the string state is left for
-    // the pair load.
-    function [4:0] raw_code;
+    // Code of a byte read outside strings
+    function [3:0] raw_code;
         input [7:0] c;
         begin
             case (c)
-                8'h22:                      raw_code = {1'b0, CODE_QUOTE};
-                8'h7B:                      raw_code = {1'b0, CODE_BRACE};
-                8'h5B:                      raw_code = {1'b0, CODE_BRACKET};
-                8'h7D, 8'h5D:               raw_code = {1'b0, CODE_CLOSE};
-                8'h3A:                      raw_code = {1'b0, CODE_COLON};
-                8'h2C:                      raw_code = {1'b0, CODE_COMMA};
-                8'h20, 8'h09, 8'h0D, 8'h0A: raw_code = {1'b0, CODE_BLANK};
-                8'h74:                      raw_code = {1'b0, CODE_TRUE};
-                8'h66:                      raw_code = {1'b0, CODE_FALSE};
-                8'h6E:                      raw_code = {1'b0, CODE_NULL};
-                8'h5C:                      raw_code = {1'b1, CODE_OTHER};
-                default:                    raw_code = {1'b0, CODE_OTHER};
+                8'h22:                      raw_code = CODE_QUOTE;
+                8'h7B:                      raw_code = CODE_BRACE;
+                8'h5B:                      raw_code = CODE_BRACKET;
+                8'h7D, 8'h5D:               raw_code = CODE_CLOSE;
+                8'h3A:                      raw_code = CODE_COLON;
+                8'h2C:                      raw_code = CODE_COMMA;
+                8'h20, 8'h09, 8'h0D, 8'h0A: raw_code = CODE_BLANK;
+                8'h74:                      raw_code = CODE_TRUE;
+                8'h66:                      raw_code = CODE_FALSE;
+                8'h6E:                      raw_code = CODE_NULL;
+                default:                    raw_code = CODE_OTHER;
             endcase
         end
     endfunction
 
     // Code of one byte given the string state, with the string and escape
-    // state after it on top
+    // state after it on top. The quote and backslash flags come from the
+    // word buffer, so the string state does not wait for the byte decode.
     function [5:0] classify;
         input [4:0] raw;
+        input       quote;
         input       in_string;
         input       escaped;
         reg   [3:0] code;
-        reg         quote;
         begin
-            quote = raw[3:0] == CODE_QUOTE;
             if (!in_string)
                 code = raw[3:0];
             else if (escaped)
@@ -125,20 +122,32 @@ module parser (
     // active, one flag per pattern: key end then colon, colon then string,
     // colon then token, token start then comma, comma then key, string end
     // then comma. The tokenizer checks the state each pattern needs.
+    // The flags are found from the raw codes and the string state before the
+    // pair, because a byte that is coded outside strings leaves the string
+    // state closed, and this keeps the byte classifier out of the path.
     function [5:0] combo;
         input [3:0] first;
         input [3:0] second;
-        reg         token;
+        input       first_quote;
+        input       in_string;
+        input       escaped;
+        reg         outside;
+        reg         string_end;
+        reg         first_token;
+        reg         second_token;
         begin
-            token = second == CODE_OTHER || second == CODE_TRUE || second == CODE_FALSE
-                    || second == CODE_NULL;
-            combo = {first == CODE_ENDS && second == CODE_COMMA,
-                     first == CODE_COMMA && second == CODE_QUOTE,
-                     (first == CODE_OTHER || first == CODE_TRUE || first == CODE_FALSE
-                      || first == CODE_NULL) && second == CODE_COMMA,
-                     first == CODE_COLON && token,
-                     first == CODE_COLON && second == CODE_QUOTE,
-                     first == CODE_ENDS && second == CODE_COLON};
+            outside      = !in_string;
+            string_end   = in_string && !escaped && first_quote;
+            first_token  = first == CODE_OTHER || first == CODE_TRUE || first == CODE_FALSE
+                           || first == CODE_NULL;
+            second_token = second == CODE_OTHER || second == CODE_TRUE || second == CODE_FALSE
+                           || second == CODE_NULL;
+            combo = {string_end && second == CODE_COMMA,
+                     outside && first == CODE_COMMA && second == CODE_QUOTE,
+                     outside && first_token && second == CODE_COMMA,
+                     outside && first == CODE_COLON && second_token,
+                     outside && first == CODE_COLON && second == CODE_QUOTE,
+                     string_end && second == CODE_COLON};
         end
     endfunction
 
@@ -163,7 +172,7 @@ module parser (
     reg  [1:0]  phase;
     reg  [10:0] base_word;
     reg  [9:0]  base_block;
-    reg  [13:0] length;
+    reg  [13:0] length_less_one;
     reg         bank;
 
     wire        queue_full;
@@ -178,8 +187,11 @@ module parser (
     wire        take_record = phase == R_IDLE && rec_valid && !queue_full;
     assign rec_ready = phase == R_IDLE && !queue_full;
 
-    wire [10:0] record_words = length[13:3] + {10'b0, length[2:0] != 3'b0};
-    wire [9:0]  last_block   = length[13:4] - {9'b0, length[3:0] == 4'b0};
+    // Record limits
+    // The limits are taken from the offset of the record's last byte, so each
+    // test on the fetch and load positions is an equality.
+    wire [9:0]  last_block = length_less_one[13:4];
+    wire        odd_length = !length_less_one[0];
 
     // Fetch restart, at a record start or a skip landing
     reg         restart;
@@ -187,16 +199,17 @@ module parser (
 
     // Word fetch
     reg  [10:0] fetch_addr;
-    reg  [10:0] fetch_left;
+    reg  [10:0] fetch_last;
+    reg         fetch_done;
     reg  [1:0]   read_pipe;
-    reg  [255:0] words;
-    reg  [159:0] word_codes;
+    (* ram_style = "distributed" *)
+    reg  [79:0]  words [0:3];
     reg  [1:0]   word_write;
     reg  [1:0]   word_read;
     reg  [2:0]   word_count;
 
     wire [2:0]  words_owed = word_count + {2'b0, read_pipe[0]} + {2'b0, read_pipe[1]};
-    wire        issue = phase == R_RUN && !restart && fetch_left != 11'd0 && words_owed < 3'd4;
+    wire        issue = phase == R_RUN && !restart && !fetch_done && words_owed < 3'd4;
 
     assign rd_en   = issue;
     assign rd_addr = fetch_addr;
@@ -226,42 +239,48 @@ module parser (
     wire        pair_done;
     reg         can_load;
     wire        load_pair = (!pair_valid || pair_done) && can_load && !restart && phase == R_RUN;
-    wire [63:0] head_word  = words[64*word_read +: 64];
-    reg  [39:0] head_codes;
-    reg  [9:0]  head_raw;
-    wire [15:0] head_pair  = head_word[16*load_offset[2:1] +: 16];
-    wire [5:0]  lexical0   = classify(head_raw[4:0], lexical_string, lexical_escape);
-    wire [5:0]  lexical1   = classify(head_raw[9:5], lexical0[5], lexical0[4]);
+    // Each pair is kept with quote and backslash flags for its two bytes,
+    // found as the word arrives. The pair is picked by case, since a 20-bit
+    // stride would be built with a multiplier.
+    wire [79:0] head_word = words[word_read];
+    reg  [15:0] head_pair;
+    reg  [1:0]  head_quote;
+    reg  [1:0]  head_backslash;
 
-    // Selects by case, since a 40-bit or 10-bit stride would be built with a
-    // multiplier.
-    always @* begin
-        case (word_read)
-            2'd0:    head_codes = word_codes[39:0];
-            2'd1:    head_codes = word_codes[79:40];
-            2'd2:    head_codes = word_codes[119:80];
-            default: head_codes = word_codes[159:120];
-        endcase
+    always @*
         case (load_offset[2:1])
-            2'd0:    head_raw = head_codes[9:0];
-            2'd1:    head_raw = head_codes[19:10];
-            2'd2:    head_raw = head_codes[29:20];
-            default: head_raw = head_codes[39:30];
+            2'd0:    {head_backslash, head_quote, head_pair} = head_word[19:0];
+            2'd1:    {head_backslash, head_quote, head_pair} = head_word[39:20];
+            2'd2:    {head_backslash, head_quote, head_pair} = head_word[59:40];
+            default: {head_backslash, head_quote, head_pair} = head_word[79:60];
         endcase
-    end
 
-    reg  [39:0] arriving_codes;
+    wire [4:0]  head_raw0 = {head_backslash[0], raw_code(head_pair[7:0])};
+    wire [4:0]  head_raw1 = {head_backslash[1], raw_code(head_pair[15:8])};
+    wire [5:0]  lexical0  = classify(head_raw0, head_quote[0], lexical_string, lexical_escape);
+    wire [5:0]  lexical1  = classify(head_raw1, head_quote[1], lexical0[5], lexical0[4]);
+
+    // Flags of an arriving word
+    reg  [79:0] arriving;
     integer     a;
     always @*
-        for (a = 0; a < 8; a = a + 1)
-            arriving_codes[5*a +: 5] = raw_code(rd_data[8*a +: 8]);
-    wire        pair_ends_word = load_offset[2:1] == 2'd3 || load_offset + 14'd2 >= length;
+        for (a = 0; a < 4; a = a + 1)
+            arriving[20*a +: 20] = {rd_data[16*a + 8 +: 8] == 8'h5C, rd_data[16*a +: 8] == 8'h5C,
+                                    rd_data[16*a + 8 +: 8] == 8'h22, rd_data[16*a +: 8] == 8'h22,
+                                    rd_data[16*a +: 16]};
+
+    // A pair is the record's last when it holds the last byte or the byte
+    // before it. Pairs are loaded only below the record length, so an
+    // equality on the pair offset is enough.
+    reg         pairs_left;
+    wire        last_pair      = load_offset[13:1] == length_less_one[13:1];
+    wire        pair_ends_word = load_offset[2:1] == 2'd3 || last_pair;
     wire        word_pop  = load_pair && pair_ends_word;
     wire        word_arrive = read_pipe[1] && !restart;
 
     wire [2:0]  words_kept  = word_count + {2'b0, word_arrive};
-    wire        load_after  = (words_kept != {2'b0, pair_ends_word}) && load_offset + 14'd2 < length;
-    wire        still_load  = words_kept != 3'd0 && load_offset < length;
+    wire        load_after  = (words_kept != {2'b0, pair_ends_word}) && !last_pair;
+    wire        still_load  = words_kept != 3'd0 && pairs_left;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -269,13 +288,15 @@ module parser (
             word_count <= 3'd0;
             pair_valid <= 1'b0;
             can_load   <= 1'b0;
-            fetch_left <= 11'd0;
+            fetch_done <= 1'b1;
+            pairs_left <= 1'b0;
         end else if (restart) begin
             read_pipe  <= 2'b00;
             word_count <= 3'd0;
             pair_valid <= 1'b0;
             can_load   <= 1'b0;
-            fetch_left <= record_words - {restart_block, 1'b0};
+            fetch_done <= 1'b0;
+            pairs_left <= 1'b1;
         end else begin
             read_pipe  <= {read_pipe[0], issue};
             can_load   <= load_pair ? load_after : still_load;
@@ -287,13 +308,16 @@ module parser (
                 pair_valid <= 1'b1;
             else if (pair_done)
                 pair_valid <= 1'b0;
-            if (issue)
-                fetch_left <= fetch_left - 11'd1;
+            if (issue && fetch_addr == fetch_last)
+                fetch_done <= 1'b1;
+            if (load_pair && last_pair)
+                pairs_left <= 1'b0;
         end
 
     always @(posedge clk) begin
         if (restart) begin
             fetch_addr     <= base_word + {restart_block, 1'b0};
+            fetch_last     <= base_word + length_less_one[13:3];
             word_write     <= 2'd0;
             word_read      <= 2'd0;
             load_offset    <= {restart_block, 4'b0};
@@ -303,13 +327,7 @@ module parser (
             if (issue)
                 fetch_addr <= fetch_addr + 11'd1;
             if (word_arrive) begin
-                words[64*word_write +: 64]      <= rd_data;
-                case (word_write)
-                    2'd0:    word_codes[39:0]    <= arriving_codes;
-                    2'd1:    word_codes[79:40]   <= arriving_codes;
-                    2'd2:    word_codes[119:80]  <= arriving_codes;
-                    default: word_codes[159:120] <= arriving_codes;
-                endcase
+                words[word_write] <= arriving;
                 word_write        <= word_write + 2'd1;
             end
             if (word_pop)
@@ -320,12 +338,13 @@ module parser (
                 pair_byte1       <= head_pair[15:8];
                 pair_class0      <= lexical0[3:0];
                 pair_class1      <= lexical1[3:0];
-                pair_combo       <= combo(lexical0[3:0], lexical1[3:0]);
+                pair_combo       <= combo(head_raw0[3:0], head_raw1[3:0], head_quote[0],
+                                              lexical_string, lexical_escape);
                 pair_number      <= lexical1[3:0] == CODE_OTHER;
                 lexical_string   <= lexical1[5];
                 lexical_escape   <= lexical1[4];
-                pair_second      <= load_offset + 14'd1 < length;
-                pair_last        <= load_offset + 14'd2 >= length;
+                pair_second      <= !(last_pair && odd_length);
+                pair_last        <= last_pair;
                 pair_block       <= load_offset[13:4];
                 pair_block_start <= load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block;
             end
@@ -372,7 +391,7 @@ module parser (
     reg  [15:0]  result_continue_held;
     reg          result_enters;
     reg          result_unwanted;
-    reg  [143:0] live;
+    reg  [15:0]  live [0:15];
     reg          landed;
     reg          key_end_pending;
 
@@ -442,12 +461,17 @@ module parser (
     localparam [2:0] N_DEPTH_UP   = 3'd5;
     localparam [2:0] N_DEPTH_DOWN = 3'd6;
 
-    wire [13:0] depth_wide = {10'b0, depth};
+    // The depth steps are written bit by bit, because a four-bit carry chain
+    // takes more cells than the few LUTs it replaces.
     wire        count_two  = skip_count == 14'd2;
+    wire [3:0]  depth_up   = {depth[3] ^ (&depth[2:0]), depth[2] ^ (&depth[1:0]),
+                              depth[1] ^ depth[0], !depth[0]};
+    wire [3:0]  depth_down = {depth[3] ^ !(|depth[2:0]), depth[2] ^ !(|depth[1:0]),
+                              depth[1] ^ !depth[0], !depth[0]};
     (* keep *) wire [13:0] count_up        = skip_count + 14'd1;
     (* keep *) wire [13:0] count_down      = skip_count - 14'd1;
-    (* keep *) wire [13:0] depth_wide_up   = depth_wide + 14'd1;
-    (* keep *) wire [13:0] depth_wide_down = depth_wide - 14'd1;
+    (* keep *) wire [13:0] depth_wide_up   = {9'b0, &depth, depth_up};
+    (* keep *) wire [13:0] depth_wide_down = {{10{depth == 4'd0}}, depth_down};
 
     // Count and depth after each step's select, with the flag of one on top.
     // The functions take every signal they read as an argument so that
@@ -650,18 +674,18 @@ module parser (
 
     always @(posedge clk) begin
         if (take_record) begin
-            base_word      <= rec_addr[13:3];
-            base_block     <= rec_addr[13:4];
-            length         <= rec_length;
-            bank           <= rec_bank;
-            restart_block  <= 10'd0;
-            restart_string <= 1'b0;
-            restart_escape <= 1'b0;
+            base_word       <= rec_addr[13:3];
+            base_block      <= rec_addr[13:4];
+            length_less_one <= rec_length - 14'd1;
+            bank            <= rec_bank;
+            restart_block   <= 10'd0;
+            restart_string  <= 1'b0;
+            restart_escape  <= 1'b0;
         end
         if (phase == R_SKIP && skip_done) begin
-            restart_block  <= pair_block + land_offset;
-            restart_string <= land_string;
-            restart_escape <= land_escape;
+            restart_block   <= pair_block + land_offset;
+            restart_string  <= land_string;
+            restart_escape  <= land_escape;
         end
     end
 
@@ -743,7 +767,7 @@ module parser (
             live_value <= live_first ? paths_used : result_continue_held;
         end
         if (live_pending)
-            live[16*live_slot +: 16] <= live_value;
+            live[live_slot] <= live_value;
     end
 
 `ifndef SYNTHESIS
@@ -762,7 +786,7 @@ module parser (
         .key_bytes       (key_bytes),
         .key_escaped     (key_escaped),
         .key_end         (late_run && key_end),
-        .key_live        (live[16*(late_depth - 4'd1) +: 16]),
+        .key_live        (live[late_depth - 4'd1]),
         .key_busy        (key_busy),
         .bank            (bank),
         .seed            (seed),

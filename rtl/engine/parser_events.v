@@ -42,6 +42,35 @@ module parser_events (
 
     localparam V_UNKNOWN = 3'd7;
 
+    // Counter helpers
+    // The compares with a fixed limit and the steps of one are written bit by
+    // bit so that they map to LUTs. A carry chain this short takes more cells
+    // once packed.
+    function at_least;
+        input [5:0] value;
+        input [5:0] limit;
+        integer     j;
+        begin
+            at_least = 1'b1;
+            for (j = 0; j < 6; j = j + 1)
+                at_least = (value[j] & ~limit[j]) | ((value[j] ~^ limit[j]) & at_least);
+        end
+    endfunction
+
+    function [5:0] step_up;
+        input [5:0] value;
+        integer     j;
+        for (j = 0; j < 6; j = j + 1)
+            step_up[j] = value[j] ^ ((value & ((6'd1 << j) - 6'd1)) == ((6'd1 << j) - 6'd1));
+    endfunction
+
+    function [5:0] step_down;
+        input [5:0] value;
+        integer     j;
+        for (j = 0; j < 6; j = j + 1)
+            step_down[j] = value[j] ^ ((value & ((6'd1 << j) - 6'd1)) == 6'd0);
+    endfunction
+
     // Entry queue
     // The queue is deep enough to hold the start of the next record while the
     // value unit walks its slots for the last value of the current one.
@@ -58,9 +87,13 @@ module parser_events (
 
     // Push arrives late in the cycle, so it only selects between precomputed
     // pointer and count values.
-    wire [4:0] entry_write_next = entry_write + 5'd1;
-    wire [5:0] entry_count_up   = entry_count + 6'd1;
-    wire [5:0] entry_count_down = entry_count - 6'd1;
+    // The pointers wrap, so the top bit of their next values is not used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] entry_write_next = step_up({1'b0, entry_write});
+    wire [5:0] entry_read_next  = step_up({1'b0, entry_read});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [5:0] entry_count_up   = step_up(entry_count);
+    wire [5:0] entry_count_down = step_down(entry_count);
 
     always @(posedge clk)
         if (push)
@@ -74,15 +107,15 @@ module parser_events (
             full_flag   <= 1'b0;
         end else begin
             if (push)
-                entry_write <= entry_write_next;
+                entry_write <= entry_write_next[4:0];
             if (entry_pop)
-                entry_read <= entry_read + 5'd1;
+                entry_read <= entry_read_next[4:0];
             if (push && !entry_pop) begin
                 entry_count <= entry_count_up;
-                full_flag   <= entry_count_up >= 6'd30;
+                full_flag   <= at_least(entry_count, 6'd29);
             end else if (!push && entry_pop) begin
                 entry_count <= entry_count_down;
-                full_flag   <= entry_count_down >= 6'd30;
+                full_flag   <= at_least(entry_count, 6'd31);
             end
         end
 
@@ -99,13 +132,18 @@ module parser_events (
     // with the count.
     // The pop arrives late in the cycle, so it only selects between
     // precomputed counts and flags.
-    wire [4:0] result_count_up   = result_count + 5'd1;
-    wire [4:0] result_count_down = result_count - 5'd1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] result_count_up   = step_up({1'b0, result_count});
+    wire [5:0] result_count_down = step_down({1'b0, result_count});
+    wire [5:0] result_write_next = step_up({2'b0, result_write});
+    wire [5:0] result_read_next  = step_up({2'b0, result_read});
+    /* verilator lint_on UNUSEDSIGNAL */
     wire       result_both       = result_valid == result_pop;
     wire [4:0] result_count_next = result_both ? result_count
-                                 : result_valid ? result_count_up : result_count_down;
-    wire       crowded_next      = result_both ? result_count >= 5'd14
-                                 : result_valid ? result_count >= 5'd13 : result_count >= 5'd15;
+                                 : result_valid ? result_count_up[4:0] : result_count_down[4:0];
+    wire       crowded_next      = result_both ? at_least({1'b0, result_count}, 6'd14)
+                                 : result_valid ? at_least({1'b0, result_count}, 6'd13)
+                                 : at_least({1'b0, result_count}, 6'd15);
 
     always @(posedge clk)
         if (result_valid)
@@ -120,9 +158,9 @@ module parser_events (
         end else begin
             results_crowded <= crowded_next;
             if (result_valid)
-                result_write <= result_write + 4'd1;
+                result_write <= result_write_next[3:0];
             if (result_pop)
-                result_read <= result_read + 4'd1;
+                result_read <= result_read_next[3:0];
             result_count <= result_count_next;
         end
 

@@ -165,16 +165,33 @@ module parser_key (
             level <= byte_level;
     end
 
+    // Of two bytes taken together one lands on an even place and one on an
+    // odd place, so each capture byte needs only its own write enable. A flag
+    // per place marks the bytes of this key, and the compare ignores the rest.
+    wire [7:0]  even_char = length_base[0] ? char_1 : char_0;
+    wire [7:0]  odd_char  = length_base[0] ? char_0 : char_1;
+    reg  [31:0] capture_write;
+    reg  [31:0] present;
+
     integer i;
+    always @*
+        for (i = 0; i < 32; i = i + 1)
+            capture_write[i] = (count != 2'd0 && length_base == i[5:0])
+                               || (count == 2'd2 && length_base == i[5:0] - 6'd1);
+
+    integer k;
     always @(posedge clk)
-        for (i = 0; i < 32; i = i + 1) begin
-            if (count != 2'd0 && length_base == i[5:0])
-                capture[8*i +: 8] <= char_0;
-            if (count == 2'd2 && length_base + 6'd1 == i[5:0])
-                capture[8*i +: 8] <= char_1;
+        for (k = 0; k < 32; k = k + 1) begin
+            if (capture_write[k])
+                capture[8*k +: 8] <= k[0] ? odd_char : even_char;
+            if (byte_begin || capture_write[k])
+                present[k] <= capture_write[k];
         end
 
     // Index and path-length masks
+    // The displacement table is a block RAM, so its word for this bucket
+    // comes a cycle after the hash is final. The index is finished then, and
+    // a key taken in that cycle uses it directly.
     wire [6:0] folded_index = hash[14:8] ^ hash[30:24];
     assign bucket = hash[5:0] ^ hash[21:16];
 
@@ -196,10 +213,13 @@ module parser_key (
     // order too. The bank goes with the lookup because the next record, under
     // another bank, can start while the store is still read.
     reg         index_pending;
+    reg         index_settle;
     reg         staged_valid;
     reg         staged_direct;
+    reg [6:0]   staged_folded;
     reg [6:0]   staged_index;
     reg [255:0] staged_bytes;
+    reg [31:0]  staged_present;
     reg [5:0]   staged_length;
     reg [3:0]   staged_level;
     reg [15:0]  staged_live;
@@ -221,6 +241,7 @@ module parser_key (
     reg [5:0]   compare_length;
     reg [3:0]   compare_level;
     reg [15:0]  compare_live;
+    reg [31:0]  beyond;
     reg [15:0]  compare_ends;
     reg [15:0]  compare_goes;
     reg [1:0]   word0_pipe;
@@ -237,28 +258,27 @@ module parser_key (
     end
 
     // Entry compare
+    // Each half of the key has its own comparator, so neither waits on a
+    // select of the half. Bytes past the key's length always compare equal.
     wire [15:0] meta = ks_data[143:128];
-    reg  [15:0] byte_equal;
+    reg  [15:0] low_equal;
+    reg  [15:0] high_equal;
     integer b;
-    always @* begin
+    always @*
         for (b = 0; b < 16; b = b + 1) begin
-            if (word0_pipe[1])
-                byte_equal[b] = ks_data[8*b +: 8] == compare_bytes[8*b +: 8]
-                                || compare_length <= b[5:0];
-            else
-                byte_equal[b] = ks_data[8*b +: 8] == compare_bytes[128 + 8*b +: 8]
-                                || compare_length <= b[5:0] + 6'd16;
+            low_equal[b]  = ks_data[8*b +: 8] == compare_bytes[8*b +: 8] || beyond[b];
+            high_equal[b] = ks_data[8*b +: 8] == compare_bytes[128 + 8*b +: 8] || beyond[16 + b];
         end
-    end
 
     wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
-    wire [15:0] matched = meta & compare_live & {16{first_equal & (&byte_equal)}};
+    wire [15:0] matched = meta & compare_live & {16{first_equal & (&high_equal)}};
 
     // A key may end while the input stages and the stage are free, as worked
     // out for the next cycle.
     always @(posedge clk or posedge rst)
         if (rst) begin
             index_pending <= 1'b0;
+            index_settle  <= 1'b0;
             staged_valid  <= 1'b0;
             state         <= B_IDLE;
             word0_pipe    <= 2'b00;
@@ -268,6 +288,7 @@ module parser_key (
         end else begin
             key_busy      <= key_end || in_end || byte_end || staged_on;
             index_pending <= byte_end;
+            index_settle  <= index_pending;
             staged_valid  <= staged_on;
             result_valid  <= 1'b0;
             word0_pipe    <= {word0_pipe[0], state == B_READ0 && ks_ready};
@@ -296,9 +317,10 @@ module parser_key (
 
     always @(posedge clk) begin
         if (index_pending) begin
-            staged_index   <= folded_index ^ displacement;
+            staged_folded  <= folded_index;
             staged_direct  <= unknown || length == LENGTH_OVER;
             staged_bytes   <= capture;
+            staged_present <= present;
             staged_length  <= length;
             staged_level   <= level;
             staged_live    <= in_live;
@@ -307,8 +329,10 @@ module parser_key (
             staged_unknown <= unknown;
             staged_bank    <= bank;
         end
+        if (index_settle)
+            staged_index <= staged_folded ^ displacement;
         if (take) begin
-            index          <= staged_index;
+            index          <= index_settle ? staged_folded ^ displacement : staged_index;
             index_bank     <= staged_bank;
             compare_length <= staged_length;
             compare_level  <= staged_level;
@@ -316,9 +340,10 @@ module parser_key (
             compare_ends   <= staged_ends;
             compare_goes   <= staged_goes;
             compare_bytes  <= staged_bytes;
+            beyond         <= ~staged_present;
         end
         if (word0_pipe[1])
-            first_equal <= meta_equal & (&byte_equal);
+            first_equal <= meta_equal & (&low_equal);
 
         // Results, from a finished read or from a key taken without one
         if (finishing) begin

@@ -18,7 +18,11 @@ module parser_tables (
     // core reset.
     reg [31:0] seed_bank0;
     reg [31:0] seed_bank1;
+    // Writes land in the shadow bank, and no record is parsed under that bank
+    // while table writes are accepted, so the RAM needs no collision bypass.
+    (* ram_style = "block", no_rw_check *)
     reg [6:0]  displacement_bank [0:127];
+    reg [6:0]  displacement_read;
     reg [63:0] length_bank0;
     reg [63:0] length_bank1;
 
@@ -34,17 +38,27 @@ module parser_tables (
         end
         if (tbl_we && tbl_addr[15:6] == 10'b0001_0000_00)
             displacement_bank[{shadow, tbl_addr[5:0]}] <= tbl_wdata[6:0];
-        if (tbl_we && tbl_addr[15:4] == 12'h108) begin
-            if (shadow)
-                length_bank1[4*tbl_addr[3:0] +: 4] <= tbl_wdata[3:0];
-            else
-                length_bank0[4*tbl_addr[3:0] +: 4] <= tbl_wdata[3:0];
-        end
     end
 
+    // One enable per path length, so each one is written without a shifter
+    integer p;
+    always @(posedge clk)
+        for (p = 0; p < 16; p = p + 1)
+            if (tbl_we && tbl_addr == 16'h1080 + p[15:0]) begin
+                if (shadow)
+                    length_bank1[4*p +: 4] <= tbl_wdata[3:0];
+                else
+                    length_bank0[4*p +: 4] <= tbl_wdata[3:0];
+            end
+
     // Read side
+    // The displacement is read in every cycle and comes a cycle after its
+    // bucket.
+    always @(posedge clk)
+        displacement_read <= displacement_bank[{bank, bucket}];
+
     assign seed         = bank ? seed_bank1 : seed_bank0;
-    assign displacement = displacement_bank[{bank, bucket}];
+    assign displacement = displacement_read;
     assign path_lengths = bank ? length_bank1 : length_bank0;
 
 endmodule
