@@ -153,6 +153,7 @@ module rx_framer (
     reg         header_sync;
     reg         gap_pending;
     reg         run_marked;
+    reg         running;
 
     wire in_frame = state == STATE_HEADER || state == STATE_PAYLOAD ||
                     state == STATE_CHECK || state == STATE_END;
@@ -175,11 +176,19 @@ module rx_framer (
     // the FIFO at 16 data descriptors and one other however long the
     // dispatcher is stalled.
     wire sync_stored  = frame_good && header_sync && queue_empty;
-    wire marker_write = !frame_good && gap_pending && queue_empty;
+    wire marker_write = running && !frame_good && gap_pending && queue_empty;
 
-    // A port reset can turn a frame's commit into a loss marker's. The loss
-    // kind differs from both others in bit 1 only, and header_sync has no
-    // reset, so a commit sampled during that change is still one whole kind.
+    // The commit side runs on the data-path reset, so nothing may be offered
+    // while the port reset holds the framer. running clears at once with the
+    // reset and sets a cycle after its release, so a port reset can only take
+    // a frame's commit away, never turn it into a marker, and header_sync has
+    // no reset, so the kind stays whole while the commit falls.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
+
     assign commit       = frame_good || marker_write;
     assign commit_store = frame_good && !header_sync || sync_stored || marker_write;
     assign commit_kind  = marker_write ? KIND_LOSS : header_sync ? KIND_SYNC : KIND_DATA;
