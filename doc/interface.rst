@@ -470,5 +470,7 @@ Losses on two ports at once                            each port gets its own no
                                                        order; their order on the link is free
 Entries of several ports ready at once                 order on the link is free
 Port reset while a frame arrives                       the frame is lost and reported lost
+Clock stop within 1 us after a frame's /T/             the frame may be lost with the retrain, and
+                                                       is then reported lost
 Transmit reset mid-frame                               the whole frame is sent again
 =====================================================  ===========================================

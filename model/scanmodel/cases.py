@@ -222,9 +222,12 @@ def build(name):
         case["ports"][2] = Port(frames)
         case["ports"][0] = Port(plain_port(42, 60))
     elif name == "clock_stop":
+        # A frame that ends less than a microsecond before the clock stops can
+        # still be inside the receive path, and the interface lets it be lost,
+        # so each stop comes at least 1 us after the last /T/.
         frames = plain_port(51, 100)
-        case["ports"][3] = Port(frames, stops={25: 6})
-        case["ports"][1] = Port(plain_port(52, 100), stops={30: 0})
+        case["ports"][3] = Port(frames, stops={25: 6}, pauses={25: 1000})
+        case["ports"][1] = Port(plain_port(52, 100), stops={30: 0}, pauses={30: 1000})
         case["ports"][0] = Port(plain_port(53, 60))
         case["credit"] = [(0, 2048), (40000, 0x7FFFFFFF)]
     elif name == "query_switch":
