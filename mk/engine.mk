@@ -28,13 +28,26 @@ engine-smoke: $(ENGINE_RING_DIR)/smoke.vvp
 	@grep -q '^PASS engine_smoke' $(ENGINE_RING_DIR)/smoke.log
 	@! grep -q '^FAIL' $(ENGINE_RING_DIR)/smoke.log
 
-# The same run with one expected ring byte flipped must fail.
+# The same run with one expected ring byte flipped must fail, and so must a
+# copy of the ring that ends an oversize record while a whole chunk is left.
+ENGINE_RING_PLANT := $(ENGINE_RING_DIR)/chunk_fault
+
 engine-smoke-fault: $(ENGINE_RING_DIR)/smoke.vvp
 	vvp -n $< +corrupt > $(ENGINE_RING_DIR)/smoke_fault.log
 	@grep -q '^FAIL ring word (7)' $(ENGINE_RING_DIR)/smoke_fault.log \
 	    || { echo "engine-smoke-fault: the flipped byte was not caught"; exit 1; }
 	@! grep -q '^PASS' $(ENGINE_RING_DIR)/smoke_fault.log
-	@echo "engine-smoke-fault: flipped byte caught"
+	rm -rf $(ENGINE_RING_PLANT)
+	mkdir -p $(ENGINE_RING_PLANT)
+	cp $(ENGINE_RING_SRC) $(ENGINE_RING_PLANT)/
+	sed -i 's/end_remaining >= CHUNK_BYTES/end_remaining > CHUNK_BYTES/' $(ENGINE_RING_PLANT)/ring_control.v
+	! cmp -s rtl/engine/ring_control.v $(ENGINE_RING_PLANT)/ring_control.v
+	$(IVERILOG) -g2012 -o $(ENGINE_RING_PLANT)/smoke.vvp -y $(ENGINE_RING_PLANT) tb/engine_smoke/engine_smoke.v
+	vvp -n $(ENGINE_RING_PLANT)/smoke.vvp > $(ENGINE_RING_PLANT)/smoke.log
+	@grep -q '^FAIL oversize final chunk with a whole chunk left' $(ENGINE_RING_PLANT)/smoke.log \
+	    || { echo "engine-smoke-fault: the early final chunk was not caught"; exit 1; }
+	@! grep -q '^PASS' $(ENGINE_RING_PLANT)/smoke.log
+	@echo "engine-smoke-fault: flipped byte and early final chunk caught"
 
 engine-ooc: $(ENGINE_RING_SRC)
 	mkdir -p $(ENGINE_RING_DIR)

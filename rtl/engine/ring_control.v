@@ -436,14 +436,15 @@ module ring_control (
                         chunk_final  <= 1'b1;
                         tail_state   <= TAIL_OFFER;
                     end else if (!release_empty && !oversize_end_empty) begin
-                        if (oversize_end_aborted) begin
-                            chunk_length <= 14'd0;
-                            chunk_final  <= 1'b1;
-                        end else if (end_remaining > CHUNK_BYTES) begin
+                        // A whole chunk left at the end goes out as a full chunk
+                        // and the record ends with an empty one, so the chunks do
+                        // not depend on when the record closed. A cut record sends
+                        // its whole chunks and drops the rest.
+                        if (end_remaining >= CHUNK_BYTES) begin
                             chunk_length <= CHUNK_BYTES[13:0];
                             chunk_final  <= 1'b0;
                         end else begin
-                            chunk_length <= end_remaining[13:0];
+                            chunk_length <= oversize_end_aborted ? 14'd0 : end_remaining[13:0];
                             chunk_final  <= 1'b1;
                         end
                         tail_state <= TAIL_OFFER;

@@ -538,6 +538,8 @@ module engine_smoke;
             end else if (!co_final) begin
                 if (chunk_bytes != 4096)
                     fail("oversize chunk length", r);
+            end else if (written - copy_position >= 4096) begin
+                fail("oversize final chunk with a whole chunk left", r);
             end else if (record_abort[r] >= 0) begin
                 if (chunk_bytes != 0)
                     fail("aborted oversize final chunk", r);
@@ -637,6 +639,8 @@ module engine_smoke;
         add_record(12000, 10000, 1'b0);
         add_record(12288, -1, 1'b0);
         add_record(8193, -1, 1'b0);
+        add_record(16000, 12288, 1'b0);
+        add_record(12288, -1, 1'b0);
         for (r = 0; r < 300; r = r + 1)
             add_record($random(seed) & 63, -1, r == 150);
         for (r = 0; r < 1200; r = r + 1)
@@ -672,9 +676,12 @@ module engine_smoke;
 
         // The merger stalls while the longest record and the one-byte records
         // arrive, and the collector while the empty records arrive, so the ring
-        // and the table both fill.
+        // and the table both fill. It also stalls while the records of 12288
+        // bytes and the one cut at 12288 arrive, so that they close before
+        // their copy-out reaches the last whole chunk.
         for (write_record = 0; write_record < record_count; write_record = write_record + 1) begin
-            if (record_length[write_record] == 20000 || write_record == record_count - 2301)
+            if (record_length[write_record] == 20000 || record_length[write_record] == 12288 ||
+                record_abort[write_record] == 12288 || write_record == record_count - 2301)
                 merge_stall_until = $time + 100000;
             if (write_record == record_count - 1101)
                 stall_until = $time + 40000;
