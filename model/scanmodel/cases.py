@@ -196,6 +196,7 @@ def build(name):
     pending = querymod.from_dict(PENDING)
     shipped = querymod.from_dict(SHIPPED)
     case = {"queries": [orders], "ports": {}, "switch": None, "credit": [(0, 0x7FFFFFFF)],
+            "tail_ns": 20000,
             "allow_cut": False, "tx_reset": None}
 
     if name == "smoke":
@@ -235,6 +236,9 @@ def build(name):
         for p in range(PORTS):
             case["ports"][p] = Port(plain_port(60 + p, 120))
         case["switch"] = 20
+        # The second query returns most of the input, more than the output
+        # link carries while the ports run, so the run waits for the drain.
+        case["tail_ns"] = 200000
     elif name == "tx_reset":
         for p in range(PORTS):
             case["ports"][p] = Port(plain_port(90 + p, 80, odd_rate=0))
@@ -378,7 +382,7 @@ def write_case(name, directory):
             lines.append(f"write {REGISTER_RESET:04x} 1")
             lines.append(f"{value:08x}")
             lines.append("wait 2000")
-    lines.append("wait_done 20000")
+    lines.append(f"wait_done {case['tail_ns']}")
     lines.append(f"write {REGISTER_SNAPSHOT:04x} 1")
     lines.append("00000001")
     for p in sorted(per_port):
