@@ -256,3 +256,66 @@ follows, and the cases keep clear of the last three.
   cases keep their first and last frames free of errors.
 - Records whose verdict the interface document leaves open (invalid JSON that
   is not malformed) are flagged by the model, and the generator refuses them.
+
+Top-level testbench
+-------------------
+
+The testbench ``scan_card_tb`` drives every pin of the card from one case
+directory. Each storage port has a sender model with its own forwarded clock,
+its own 8b/10b encoder and a decoder for the port's credit stream. An SPI
+master runs ``spi.txt`` in mode 0 at 5 MHz, and a host model sends credit
+messages from ``tx_credit.txt`` back to back. The card changes its data lanes
+and ``tx_clk_p`` on the same edge, so the capture samples the lanes 1 ns after
+every edge of the clock, where a board receiver would center its sampling.
+A failed register read or poll, a time-out or an unknown level on a control
+output ends the run with ``scan_card_tb: FAIL``. Make prints the testbench's
+own result and then the checker's.
+
+Where the sender rules leave a choice, the testbench makes it as follows.
+
+- A sync frame is sent after training, and while credit is short it is sent
+  when the wait begins and every 5 us after that. Otherwise data frames follow
+  one another with a single idle slot between them.
+- The idle count starts again at training, so the 64 training slots hold four
+  /A/ slots. The /I/ slot that stands in for a destroyed /S/ is not counted.
+- A clock stop holds the clock low and every lane at its last level. Bits that
+  are still in a lane's skew delay when the clock stops are never sent, as on
+  a board.
+- A port without frames still trains after ``start`` and then sends idles.
+- The host sends no credit message before ``start``.
+- Control outputs are checked for unknown levels from 10 us after power-on,
+  when the register script begins. ``spi_miso`` is checked when it is sampled.
+
+By default the port clocks run at +100, -100, +60 and -40 ppm against the
+oscillator, and the lanes of every port are skewed by up to 30 bits (three
+slots). Plusargs change the run:
+
+======================  ==================================================
+Plusarg                 Effect
+======================  ==================================================
+``+ppm<p>=N``           frequency offset of port ``p`` in ppm
+``+skew<p>=a:b:c:d``    delay of lanes 0 to 3 of port ``p`` in bits, 0 to 30
+``+osc_ppm=N``          frequency offset of the oscillator in ppm
+``+lane_dump=DIR``      writes the storage lanes, one hex digit per edge
+``+replay=FILE``        replays a capture in place of the card's output
+``+tail_us=N``          lengthens ``wait_done``, for diagnosis only
+``+stall_us=N``         fails a wait that sees no frame sent for N us (500)
+``+limit_us=N``         fails a run longer than N us (20000)
+======================  ==================================================
+
+``tb/top/sender_check.py`` decodes a lane dump with the model's own comma
+alignment and deskew and compares the frames, the sync frames and the /A/ rule
+with the case, so the senders are checked independently of the card.
+
+=====================  ============================================================
+Target                 Run
+=====================  ============================================================
+``top-smoke``          ``smoke`` in Verilator with the sender check (in CI)
+``top-cases``          every case under ``tests/cases`` in Verilator
+``top-icarus``         ``smoke`` in Icarus, four-state
+``top-gate``           ``smoke`` on the netlist that Yosys writes after
+                       ``synth_ecp5``, with the installed ECP5 cell models
+``top-tb-selftest``    the golden capture replayed through the capture path must
+                       pass, and a flipped capture bit, a wrong expected register
+                       value and a flipped lane bit must each fail
+=====================  ============================================================

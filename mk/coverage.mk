@@ -1,0 +1,61 @@
+# Line coverage of the RTL over every case of the card testbench
+
+COVERAGE_BUILD  := $(BUILD)/coverage
+COVERAGE_VL     := $(COVERAGE_BUILD)/vl/scan_card_tb
+COVERAGE_TOOL   := tools/coverage_report.py
+COVERAGE_MERGE  ?= verilator_coverage
+COVERAGE_GOAL   := 90
+
+.PHONY: coverage coverage-selftest
+
+# mk/top_tb.mk is read after this file, so the prerequisites name the source
+# folders themselves and the recipe takes the testbench's own lists
+COVERAGE_SOURCES = cat $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) | sha256sum | cut -c1-16
+
+$(COVERAGE_VL): $(wildcard tb/top/*.v rtl/*/*.v) $(PRIM_SIM)
+	@test -n "$(TOP_TB_SRC)" || { echo "coverage: the card testbench has no sources"; exit 1; }
+	mkdir -p $(COVERAGE_BUILD)/vl
+	@$(COVERAGE_SOURCES) > $(COVERAGE_BUILD)/vl/sources.txt
+	$(VERILATOR) $(TOP_TB_VFLAGS) --coverage-line --Mdir $(COVERAGE_BUILD)/vl -o scan_card_tb \
+	    $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) > $(COVERAGE_BUILD)/vl/build.log 2>&1 \
+	    || { tail -20 $(COVERAGE_BUILD)/vl/build.log; exit 1; }
+	@$(COVERAGE_SOURCES) | cmp -s - $(COVERAGE_BUILD)/vl/sources.txt \
+	    || { rm -f $@; echo "coverage: the sources changed during the build"; exit 1; }
+
+# A case that fails still counts for coverage and is listed, but a case that
+# leaves no coverage data stops the target.
+coverage: $(COVERAGE_VL)
+	@test -n "$(TOP_TB_CASES)" || { echo "coverage: no case in tests/cases"; exit 1; }
+	@command -v $(COVERAGE_MERGE) > /dev/null || { echo "coverage: $(COVERAGE_MERGE) not found"; exit 1; }
+	rm -rf $(COVERAGE_BUILD)/cases $(COVERAGE_BUILD)/merged.dat $(COVERAGE_BUILD)/annotate
+	@echo "coverage: sources $$(cat $(COVERAGE_BUILD)/vl/sources.txt)"
+	@failed=""; \
+	for case in $(TOP_TB_CASES); do \
+	    echo "=== $$case"; \
+	    $(TOP_TB_RUN) tests/cases/$$case $(COVERAGE_BUILD)/cases/$$case $(COVERAGE_VL) \
+	        +verilator+coverage+file+$(COVERAGE_BUILD)/cases/$$case/coverage.dat || failed="$$failed $$case"; \
+	    test -s $(COVERAGE_BUILD)/cases/$$case/coverage.dat \
+	        || { echo "coverage: $$case wrote no coverage data"; exit 1; }; \
+	done; \
+	echo "coverage: $(words $(TOP_TB_CASES)) cases run, failed:$${failed:- none}" \
+	    | tee $(COVERAGE_BUILD)/cases.txt
+	$(COVERAGE_MERGE) --write $(COVERAGE_BUILD)/merged.dat \
+	    $(foreach case,$(TOP_TB_CASES),$(COVERAGE_BUILD)/cases/$(case)/coverage.dat)
+	$(COVERAGE_MERGE) --annotate $(COVERAGE_BUILD)/annotate --annotate-min 1 $(COVERAGE_BUILD)/merged.dat \
+	    > $(COVERAGE_BUILD)/annotate.log
+	$(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/merged.dat \
+	    $(TOP_TB_RTL) > $(COVERAGE_BUILD)/report.txt; status=$$?; cat $(COVERAGE_BUILD)/report.txt; exit $$status
+
+# The report must fail on an unreadable line, on a file without data and on a
+# share below the goal
+coverage-selftest:
+	@test -s $(COVERAGE_BUILD)/merged.dat || { echo "coverage-selftest: run make coverage first"; exit 1; }
+	rm -rf $(COVERAGE_BUILD)/selftest
+	mkdir -p $(COVERAGE_BUILD)/selftest
+	sed '5s/^C /X /' $(COVERAGE_BUILD)/merged.dat > $(COVERAGE_BUILD)/selftest/garbled.dat
+	! $(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/selftest/garbled.dat $(TOP_TB_RTL)
+	! $(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/selftest/missing.dat $(TOP_TB_RTL)
+	! $(PYTHON) $(COVERAGE_TOOL) --goal 100 --source rtl $(COVERAGE_BUILD)/merged.dat $(TOP_TB_RTL)
+	@echo "coverage-selftest: garbled line, missing data and a goal of 100% each failed"
+
+FULL_TARGETS += coverage coverage-selftest

@@ -1,0 +1,644 @@
+// Self-checking testbench of the whole card, driven by a case directory
+`timescale 1ns / 1fs
+module scan_card_tb;
+
+    // oscillator
+    integer osc_ppm;
+    reg     osc_25m;
+
+    initial begin
+        osc_25m = 1'b0;
+        if ($value$plusargs("osc_ppm=%d", osc_ppm) == 0)
+            osc_ppm = 0;
+        /* verilator lint_off ZERODLY */
+        forever #(20.0 * 1.0e6 / (1.0e6 + osc_ppm)) osc_25m = !osc_25m;
+        /* verilator lint_on ZERODLY */
+    end
+
+    // card
+    wire [3:0]  rx_clk_p;
+    wire [15:0] rx_lane_p;
+    wire [3:0]  rx_credit_p;
+    wire        tx_clk_p;
+    wire [7:0]  tx_lane_p;
+    reg         tx_credit_p;
+    reg         spi_sck;
+    reg         spi_cs_n;
+    reg         spi_mosi;
+    wire        spi_miso;
+    wire [3:0]  status_led;
+
+    scan_card card (
+        .rx_clk_p   (rx_clk_p),
+        .rx_lane_p  (rx_lane_p),
+        .rx_credit_p(rx_credit_p),
+        .tx_clk_p   (tx_clk_p),
+        .tx_lane_p  (tx_lane_p),
+        .tx_credit_p(tx_credit_p),
+        .spi_sck    (spi_sck),
+        .spi_cs_n   (spi_cs_n),
+        .spi_mosi   (spi_mosi),
+        .spi_miso   (spi_miso),
+        .osc_25m    (osc_25m),
+        .status_led (status_led)
+    );
+
+    // storage ports
+    // The defaults drift every port clock against the oscillator and skew
+    // the lanes by up to three slots (30 bits). Plusargs override them.
+    reg          start;
+    wire [127:0] frames_done;
+    wire [127:0] frames_total;
+    wire [127:0] sender_errors;
+
+    storage_sender #(.PORT(0), .DEFAULT_PPM(100), .DEFAULT_SKEW("0:7:19:30")) port0 (
+        .start(start), .credit_line(rx_credit_p[0]),
+        .link_clock(rx_clk_p[0]), .lanes(rx_lane_p[3:0]),
+        .frames_done(frames_done[31:0]), .frames_total(frames_total[31:0]), .errors(sender_errors[31:0])
+    );
+
+    storage_sender #(.PORT(1), .DEFAULT_PPM(-100), .DEFAULT_SKEW("30:0:12:3")) port1 (
+        .start(start), .credit_line(rx_credit_p[1]),
+        .link_clock(rx_clk_p[1]), .lanes(rx_lane_p[7:4]),
+        .frames_done(frames_done[63:32]), .frames_total(frames_total[63:32]), .errors(sender_errors[63:32])
+    );
+
+    storage_sender #(.PORT(2), .DEFAULT_PPM(60), .DEFAULT_SKEW("11:0:30:5")) port2 (
+        .start(start), .credit_line(rx_credit_p[2]),
+        .link_clock(rx_clk_p[2]), .lanes(rx_lane_p[11:8]),
+        .frames_done(frames_done[95:64]), .frames_total(frames_total[95:64]), .errors(sender_errors[95:64])
+    );
+
+    storage_sender #(.PORT(3), .DEFAULT_PPM(-40), .DEFAULT_SKEW("4:30:0:17")) port3 (
+        .start(start), .credit_line(rx_credit_p[3]),
+        .link_clock(rx_clk_p[3]), .lanes(rx_lane_p[15:12]),
+        .frames_done(frames_done[127:96]), .frames_total(frames_total[127:96]), .errors(sender_errors[127:96])
+    );
+
+    function integer port_done;
+        input integer port;
+        begin
+            port_done = frames_done[32*port +: 32];
+        end
+    endfunction
+
+    function integer port_total;
+        input integer port;
+        begin
+            port_total = frames_total[32*port +: 32];
+        end
+    endfunction
+
+    function all_done;
+        input integer least;
+        integer p;
+        begin
+            all_done = 1;
+            for (p = 0; p < 4; p = p + 1)
+                if (port_done(p) < least && port_done(p) < port_total(p))
+                    all_done = 0;
+        end
+    endfunction
+
+    // run state
+    reg [8*512-1:0] case_dir;
+    reg [8*600-1:0] path;
+    integer failures;
+    integer checks;
+    real    start_time;
+
+    initial begin
+        failures = 0;
+        checks = 0;
+        start = 1'b0;
+        start_time = 0.0;
+        if ($value$plusargs("case=%s", case_dir) == 0) begin
+            $display("FAIL no +case");
+            $finish;
+        end
+    end
+
+    reg [8*240-1:0] message;
+
+    task fail;
+        input [8*240-1:0] text;
+        begin
+            $display("FAIL %0.3f us: %0s", $realtime / 1000.0, text);
+            failures = failures + 1;
+        end
+    endtask
+
+    // host credit, 64 ns a bit, messages back to back with two idle bits
+    localparam real CREDIT_BIT_NS = 64.0;
+    localparam integer MAX_LIMITS = 64;
+
+    real       limit_time [0:MAX_LIMITS-1];
+    reg [31:0] limit_value [0:MAX_LIMITS-1];
+    integer    limit_total;
+
+    task load_limits;
+        // the generator's banner line is skipped
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg [8*1024-1:0] line;
+        /* verilator lint_on UNUSEDSIGNAL */
+        reg [8*16-1:0]   token;
+        integer file, status, time_ns;
+        reg [31:0] limit;
+        begin
+            limit_total = 0;
+            $sformat(path, "%0s/tx_credit.txt", case_dir);
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                fail("cannot open tx_credit.txt");
+            end else begin
+                status = $fgets(line, file);
+                token = "";
+                while (token != "end") begin
+                    status = $fscanf(file, "%s", token);
+                    if (status != 1) begin
+                        fail("tx_credit.txt ends without end");
+                        token = "end";
+                    end else if (token == "limit" && limit_total < MAX_LIMITS) begin
+                        status = $fscanf(file, "%d %h", time_ns, limit);
+                        if (status != 2)
+                            fail("a limit line of tx_credit.txt cannot be read");
+                        limit_time[limit_total] = time_ns;
+                        limit_value[limit_total] = limit;
+                        limit_total = limit_total + 1;
+                    end else if (token != "end") begin
+                        fail("tx_credit.txt has an unknown line");
+                        token = "end";
+                    end
+                end
+                $fclose(file);
+            end
+        end
+    endtask
+
+    function [7:0] crc8_step;
+        input [7:0] crc;
+        input [7:0] value;
+        integer i;
+        reg [7:0] c;
+        begin
+            c = crc ^ value;
+            for (i = 0; i < 8; i = i + 1)
+                c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
+            crc8_step = c;
+        end
+    endfunction
+
+    task send_credit_character;
+        input [7:0] value;
+        integer i;
+        begin
+            tx_credit_p = 1'b0;
+            #(CREDIT_BIT_NS);
+            for (i = 0; i < 8; i = i + 1) begin
+                tx_credit_p = value[i];
+                #(CREDIT_BIT_NS);
+            end
+            tx_credit_p = 1'b1;
+            #(CREDIT_BIT_NS);
+        end
+    endtask
+
+    reg [31:0] host_limit;
+    reg [7:0]  host_crc;
+    integer    host_messages;
+    integer    l;
+
+    initial begin
+        tx_credit_p = 1'b1;
+        host_messages = 0;
+        load_limits;
+        wait (start);
+        forever begin
+            host_limit = 32'd0;
+            for (l = 0; l < limit_total; l = l + 1)
+                if ($realtime - start_time >= limit_time[l])
+                    host_limit = limit_value[l];
+            host_crc = 8'd0;
+            for (l = 0; l < 4; l = l + 1)
+                host_crc = crc8_step(host_crc, host_limit[8*l +: 8]);
+
+            send_credit_character(8'hA5);
+            for (l = 0; l < 4; l = l + 1)
+                send_credit_character(host_limit[8*l +: 8]);
+            send_credit_character(host_crc);
+            #(2 * CREDIT_BIT_NS);
+            host_messages = host_messages + 1;
+        end
+    end
+
+    // output link capture
+    // Data and the forwarded clock leave the card on the same edge, so the
+    // capture samples a quarter clock period after each edge, where a board
+    // receiver would center its sampling.
+    localparam real SAMPLE_DELAY_NS = 1.0;
+
+    integer capture_file;
+    integer captured;
+    integer capture_unknown;
+    reg     capturing;
+
+    // A golden capture can be replayed in place of the card's output to test
+    // the capture and check path alone.
+    reg [8*512-1:0] replay_name;
+    integer replay_file;
+    reg     replay_clock;
+    reg [7:0] replay_lanes;
+    reg     replay_done;
+    integer replay_status;
+    reg     replaying;
+
+    wire       link_clock = replaying ? replay_clock : tx_clk_p;
+    wire [7:0] link_lanes = replaying ? replay_lanes : tx_lane_p;
+
+    initial begin
+        captured = 0;
+        capture_unknown = 0;
+        capture_file = 0;
+        capturing = 1'b0;
+        replay_clock = 1'b0;
+        replay_lanes = 8'd0;
+        replay_done = 1'b0;
+        replaying = $value$plusargs("replay=%s", replay_name) != 0;
+        if ($value$plusargs("capture=%s", path) == 0) begin
+            fail("no +capture");
+        end else begin
+            capture_file = $fopen(path, "w");
+            if (capture_file == 0)
+                fail("cannot open the capture file");
+            else
+                capturing = 1'b1;
+        end
+
+        if (replaying) begin
+            replay_file = $fopen(replay_name, "r");
+            if (replay_file == 0) begin
+                fail("cannot open the replay file");
+                replay_done = 1'b1;
+            end
+            while (!replay_done) begin
+                replay_status = $fscanf(replay_file, "%h", replay_lanes);
+                if (replay_status != 1) begin
+                    replay_done = 1'b1;
+                end else begin
+                    replay_clock = !replay_clock;
+                    #(2.0);
+                end
+            end
+            capturing = 1'b0;
+        end
+    end
+
+    always @(link_clock)
+        if (capturing) begin
+            #(SAMPLE_DELAY_NS);
+            if (capturing) begin
+                $fwrite(capture_file, "%h\n", link_lanes);
+                captured = captured + 1;
+                if ($isunknown(link_lanes)) begin
+                    if (capture_unknown == 0)
+                        fail("unknown bit on tx_lane_p");
+                    capture_unknown = capture_unknown + 1;
+                end
+            end
+        end
+
+    // control outputs must never be unknown once the card is out of reset
+    reg     armed;
+    integer unknown_outputs;
+
+    integer unknown_miso;
+
+    initial begin
+        armed = 1'b0;
+        unknown_outputs = 0;
+        unknown_miso = 0;
+    end
+
+    reg [16:0] outputs_seen;
+
+    always @(armed or tx_clk_p or tx_lane_p or rx_credit_p or status_led) begin
+        outputs_seen = {tx_clk_p, tx_lane_p, rx_credit_p, status_led};
+        if (armed && $isunknown(outputs_seen)) begin
+            if (unknown_outputs == 0)
+                $display("FAIL %0.3f us: unknown control output, tx_clk_p tx_lane_p rx_credit_p status_led %b",
+                         $realtime / 1000.0, outputs_seen);
+            unknown_outputs = unknown_outputs + 1;
+        end
+    end
+
+    // SPI master, mode 0 at 5 MHz
+    localparam real SCK_HALF_NS = 100.0;
+    localparam real CS_HIGH_NS = 500.0;
+    localparam integer MAX_BURST = 256;
+
+    reg [31:0] burst_words [0:MAX_BURST-1];
+    integer    transfers;
+
+    task spi_byte;
+        input  [7:0] out_value;
+        output [7:0] in_value;
+        integer i;
+        begin
+            for (i = 7; i >= 0; i = i - 1) begin
+                spi_mosi = out_value[i];
+                #(SCK_HALF_NS);
+                spi_sck = 1'b1;
+                in_value[i] = spi_miso;
+                if ($isunknown(spi_miso)) begin
+                    if (unknown_miso == 0)
+                        $display("FAIL %0.3f us: unknown spi_miso while selected", $realtime / 1000.0);
+                    unknown_miso = unknown_miso + 1;
+                end
+                #(SCK_HALF_NS);
+                spi_sck = 1'b0;
+            end
+        end
+    endtask
+
+    task spi_select;
+        begin
+            spi_cs_n = 1'b0;
+            #(SCK_HALF_NS);
+        end
+    endtask
+
+    task spi_release;
+        begin
+            #(SCK_HALF_NS);
+            spi_cs_n = 1'b1;
+            spi_mosi = 1'b0;
+            #(CS_HIGH_NS);
+            transfers = transfers + 1;
+        end
+    endtask
+
+    task spi_write;
+        input [15:0] address;
+        input integer count;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [7:0]  ignored;
+        /* verilator lint_on UNUSEDSIGNAL */
+        integer i, b;
+        begin
+            spi_select;
+            spi_byte(8'h02, ignored);
+            spi_byte(address[15:8], ignored);
+            spi_byte(address[7:0], ignored);
+            for (i = 0; i < count; i = i + 1)
+                for (b = 3; b >= 0; b = b - 1)
+                    spi_byte(burst_words[i][8*b +: 8], ignored);
+            spi_release;
+        end
+    endtask
+
+    task spi_read;
+        input [15:0] address;
+        input integer count;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [7:0]  ignored;
+        /* verilator lint_on UNUSEDSIGNAL */
+        reg   [7:0]  value;
+        integer i, b;
+        begin
+            spi_select;
+            spi_byte(8'h03, ignored);
+            spi_byte(address[15:8], ignored);
+            spi_byte(address[7:0], ignored);
+            spi_byte(8'h00, ignored);
+            for (i = 0; i < count; i = i + 1)
+                for (b = 3; b >= 0; b = b - 1) begin
+                    spi_byte(8'h00, value);
+                    burst_words[i][8*b +: 8] = value;
+                end
+            spi_release;
+        end
+    endtask
+
+    // watchdog
+    // A wait that sees no frame sent on any port for stall_us fails, and so
+    // does a run longer than limit_us.
+    integer stall_us;
+    integer limit_us;
+    real    last_progress;
+    integer progress_mark;
+
+    wire [31:0] frames_sent_total = frames_done[31:0] + frames_done[63:32] + frames_done[95:64]
+                                    + frames_done[127:96];
+
+    task report_ports;
+        integer p;
+        begin
+            for (p = 0; p < 4; p = p + 1)
+                $display("port %0d: %0d of %0d frames sent", p, port_done(p), port_total(p));
+            $display("port credit limits %0d %0d %0d %0d, credit messages %0d %0d %0d %0d",
+                     port0.credit_limit, port1.credit_limit, port2.credit_limit, port3.credit_limit,
+                     port0.credit_messages, port1.credit_messages, port2.credit_messages,
+                     port3.credit_messages);
+            $display("sync frames %0d %0d %0d %0d, host credit messages %0d, captured %0d samples",
+                     port0.sync_sent, port1.sync_sent, port2.sync_sent, port3.sync_sent,
+                     host_messages, captured);
+        end
+    endtask
+
+    task finish_run;
+        integer p;
+        begin
+            if (capture_file != 0) begin
+                capturing = 1'b0;
+                $fclose(capture_file);
+                capture_file = 0;
+            end
+            for (p = 0; p < 4; p = p + 1)
+                failures = failures + sender_errors[32*p +: 32];
+            if (unknown_outputs + unknown_miso > 0)
+                $display("FAIL unknown control outputs seen %0d times, spi_miso %0d times",
+                         unknown_outputs, unknown_miso);
+            failures = failures + unknown_outputs + unknown_miso;
+            report_ports;
+            $display("scan_card_tb: simulated %0.3f us, %0d SPI transfers, %0d register checks",
+                     $realtime / 1000.0, transfers, checks);
+            if (failures == 0)
+                $display("scan_card_tb: PASS");
+            else
+                $display("scan_card_tb: FAIL, %0d failures", failures);
+            $finish;
+        end
+    endtask
+
+    initial begin
+        if ($value$plusargs("limit_us=%d", limit_us) == 0)
+            limit_us = 20000;
+        /* verilator lint_off ZERODLY */
+        #(limit_us * 1000.0);
+        /* verilator lint_on ZERODLY */
+        $sformat(message, "run limit of %0d us reached", limit_us);
+        fail(message);
+        finish_run;
+    end
+
+    task wait_for_frames;
+        input integer least;
+        input [8*16-1:0] step;
+        begin
+            last_progress = $realtime;
+            progress_mark = frames_sent_total;
+            while (!all_done(least)) begin
+                #(100.0);
+                if (frames_sent_total != progress_mark) begin
+                    progress_mark = frames_sent_total;
+                    last_progress = $realtime;
+                end else if ($realtime - last_progress > stall_us * 1000.0) begin
+                    $sformat(message, "%0s: no frame sent for %0d us", step, stall_us);
+                    fail(message);
+                    finish_run;
+                end
+            end
+        end
+    endtask
+
+    // register script
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [8*1024-1:0] line;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [8*16-1:0]   token;
+    integer          script;
+    integer          status;
+    reg [15:0]       address;
+    integer          count;
+    integer          value;
+    integer          i;
+    reg [31:0]       expected [0:MAX_BURST-1];
+    reg [31:0]       mask [0:MAX_BURST-1];
+    reg [31:0]       word;
+    reg [31:0]       word_mask;
+    reg [15:0]       register_address;
+    reg [31:0]       poll_mask;
+    reg [31:0]       poll_value;
+    real             deadline;
+    integer          settle_us;
+    integer          tail_us;
+
+    initial begin
+        spi_sck = 1'b0;
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        transfers = 0;
+        if ($value$plusargs("stall_us=%d", stall_us) == 0)
+            stall_us = 500;
+        if ($value$plusargs("settle_us=%d", settle_us) == 0)
+            settle_us = 10;
+
+        // A longer tail after wait_done is for diagnosis only, and a run that
+        // needs it has failed its case.
+        if ($value$plusargs("tail_us=%d", tail_us) == 0)
+            tail_us = 0;
+
+        $sformat(path, "%0s/spi.txt", case_dir);
+        script = $fopen(path, "r");
+        if (script == 0) begin
+            fail("cannot open spi.txt");
+            finish_run;
+        end
+        status = $fgets(line, script);
+
+        // The PLL model locks 2 us after the oscillator starts
+        /* verilator lint_off ZERODLY */
+        #(settle_us * 1000.0);
+        /* verilator lint_on ZERODLY */
+        armed = 1'b1;
+
+        token = "";
+        while (token != "end") begin
+            status = $fscanf(script, "%s", token);
+            if (status != 1) begin
+                fail("spi.txt ends without end");
+                token = "end";
+            end else if (token == "write") begin
+                status = $fscanf(script, "%h %d", address, count);
+                if (status != 2 || count < 1 || count > MAX_BURST) begin
+                    fail("a write step cannot be read");
+                    finish_run;
+                end
+                for (i = 0; i < count; i = i + 1) begin
+                    status = $fscanf(script, "%h", word);
+                    burst_words[i] = word;
+                end
+                spi_write(address[15:0], count);
+            end else if (token == "read") begin
+                status = $fscanf(script, "%h %d", address, count);
+                if (status != 2 || count < 1 || count > MAX_BURST) begin
+                    fail("a read step cannot be read");
+                    finish_run;
+                end
+                for (i = 0; i < count; i = i + 1) begin
+                    status = $fscanf(script, "%h %h", word, word_mask);
+                    expected[i] = word;
+                    mask[i] = word_mask;
+                end
+                spi_read(address[15:0], count);
+                for (i = 0; i < count; i = i + 1) begin
+                    checks = checks + 1;
+                    register_address = address[15:0] + i[15:0];
+                    if (((burst_words[i] ^ expected[i]) & mask[i]) != 0) begin
+                        $sformat(message, "register 0x%04x read 0x%08x, expected 0x%08x in mask 0x%08x",
+                                 register_address, burst_words[i], expected[i], mask[i]);
+                        fail(message);
+                    end
+                end
+            end else if (token == "commit") begin
+                status = $fscanf(script, "%d", value);
+                burst_words[0] = value;
+                spi_write(16'h0004, 1);
+            end else if (token == "poll") begin
+                status = $fscanf(script, "%h %h %h %d", address, poll_mask, poll_value, value);
+                if (status != 4) begin
+                    fail("a poll step cannot be read");
+                    finish_run;
+                end
+                deadline = $realtime + value;
+                spi_read(address[15:0], 1);
+                while (((burst_words[0] ^ poll_value) & poll_mask) != 0 && $realtime < deadline)
+                    spi_read(address[15:0], 1);
+                checks = checks + 1;
+                if (((burst_words[0] ^ poll_value) & poll_mask) != 0) begin
+                    $sformat(message, "poll of register 0x%04x timed out after %0d ns, read 0x%08x, mask 0x%08x",
+                             address[15:0], value, burst_words[0], poll_mask);
+                    fail(message);
+                end
+            end else if (token == "start") begin
+                start_time = $realtime;
+                start = 1'b1;
+            end else if (token == "wait_frames") begin
+                status = $fscanf(script, "%d", value);
+                wait_for_frames(value, "wait_frames");
+            end else if (token == "wait") begin
+                status = $fscanf(script, "%d", value);
+                /* verilator lint_off ZERODLY */
+                #(value * 1.0);
+                /* verilator lint_on ZERODLY */
+            end else if (token == "wait_done") begin
+                status = $fscanf(script, "%d", value);
+                wait_for_frames(32'h7FFFFFFF, "wait_done");
+                /* verilator lint_off ZERODLY */
+                #(value * 1.0 + tail_us * 1000.0);
+                /* verilator lint_on ZERODLY */
+                if (capture_file != 0) begin
+                    capturing = 1'b0;
+                    $fclose(capture_file);
+                    capture_file = 0;
+                end
+            end else if (token != "end") begin
+                $sformat(message, "unknown step %0s in spi.txt", token);
+                fail(message);
+                finish_run;
+            end
+        end
+        finish_run;
+    end
+
+endmodule

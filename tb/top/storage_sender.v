@@ -1,0 +1,561 @@
+// Storage side of one port for the card testbench
+`timescale 1ns / 1fs
+module storage_sender #(
+    parameter PORT = 0,
+    parameter DEFAULT_PPM = 0,
+    parameter [8*64-1:0] DEFAULT_SKEW = "0:0:0:0",
+    parameter MAX_FRAMES = 4096,
+    parameter MAX_WORDS = 1 << 17,
+    parameter MAX_EVENTS = 64
+) (
+    input  wire       start,
+    input  wire       credit_line,
+
+    output reg        link_clock,
+    output reg  [3:0] lanes,
+
+    output integer    frames_done,
+    output integer    frames_total,
+    output integer    errors
+);
+
+    localparam [7:0] SYMBOL_IDLE  = 8'hBC;
+    localparam [7:0] SYMBOL_ALIGN = 8'h7C;
+    localparam [7:0] SYMBOL_START = 8'hFB;
+    localparam [7:0] SYMBOL_END   = 8'hFD;
+
+    localparam real SYNC_INTERVAL_NS = 5000.0;
+
+    // 8b/10b, bit a sent first from bit 9
+    function [10:0] encode;
+        input [7:0] value;
+        input       control;
+        input       positive;
+        reg   [4:0] x;
+        reg   [2:0] y;
+        reg   [5:0] six;
+        reg   [3:0] four;
+        reg         alternate;
+        reg         middle;
+        begin
+            x = value[4:0];
+            y = value[7:5];
+
+            alternate = 1'b0;
+            case (x)
+                5'd0:  begin six = 6'b100111; alternate = 1'b1; end
+                5'd1:  begin six = 6'b011101; alternate = 1'b1; end
+                5'd2:  begin six = 6'b101101; alternate = 1'b1; end
+                5'd3:  six = 6'b110001;
+                5'd4:  begin six = 6'b110101; alternate = 1'b1; end
+                5'd5:  six = 6'b101001;
+                5'd6:  six = 6'b011001;
+                5'd7:  begin six = 6'b111000; alternate = 1'b1; end
+                5'd8:  begin six = 6'b111001; alternate = 1'b1; end
+                5'd9:  six = 6'b100101;
+                5'd10: six = 6'b010101;
+                5'd11: six = 6'b110100;
+                5'd12: six = 6'b001101;
+                5'd13: six = 6'b101100;
+                5'd14: six = 6'b011100;
+                5'd15: begin six = 6'b010111; alternate = 1'b1; end
+                5'd16: begin six = 6'b011011; alternate = 1'b1; end
+                5'd17: six = 6'b100011;
+                5'd18: six = 6'b010011;
+                5'd19: six = 6'b110010;
+                5'd20: six = 6'b001011;
+                5'd21: six = 6'b101010;
+                5'd22: six = 6'b011010;
+                5'd23: begin six = 6'b111010; alternate = 1'b1; end
+                5'd24: begin six = 6'b110011; alternate = 1'b1; end
+                5'd25: six = 6'b100110;
+                5'd26: six = 6'b010110;
+                5'd27: begin six = 6'b110110; alternate = 1'b1; end
+                5'd28: six = 6'b001110;
+                5'd29: begin six = 6'b101110; alternate = 1'b1; end
+                5'd30: begin six = 6'b011110; alternate = 1'b1; end
+                default: begin six = 6'b101011; alternate = 1'b1; end
+            endcase
+            if (control && x == 5'd28) begin
+                six = 6'b001111;
+                alternate = 1'b1;
+            end
+            if (positive && alternate)
+                six = ~six;
+            middle = (six[0] + six[1] + six[2] + six[3] + six[4] + six[5] == 3) ? positive : !positive;
+
+            alternate = 1'b1;
+            if (control) begin
+                case (y)
+                    3'd0: four = 4'b1011;
+                    3'd1: four = 4'b0110;
+                    3'd2: four = 4'b1010;
+                    3'd3: four = 4'b1100;
+                    3'd4: four = 4'b1101;
+                    3'd5: four = 4'b0101;
+                    3'd6: four = 4'b1001;
+                    default: four = 4'b0111;
+                endcase
+            end else begin
+                case (y)
+                    3'd0: four = 4'b1011;
+                    3'd1: begin four = 4'b1001; alternate = 1'b0; end
+                    3'd2: begin four = 4'b0101; alternate = 1'b0; end
+                    3'd3: four = 4'b1100;
+                    3'd4: four = 4'b1101;
+                    3'd5: begin four = 4'b1010; alternate = 1'b0; end
+                    3'd6: begin four = 4'b0110; alternate = 1'b0; end
+                    default:
+                        if ((!middle && (x == 5'd17 || x == 5'd18 || x == 5'd20))
+                            || (middle && (x == 5'd11 || x == 5'd13 || x == 5'd14)))
+                            four = 4'b0111;
+                        else
+                            four = 4'b1110;
+                endcase
+            end
+            if (middle && alternate)
+                four = ~four;
+
+            encode = {(four[0] + four[1] + four[2] + four[3] == 2) ? middle : !middle, six, four};
+        end
+    endfunction
+
+    // settings
+    integer ppm;
+    integer skew [0:3];
+    real    half_period;
+    reg [8*64-1:0]  skew_text;
+    reg [8*512-1:0] case_dir;
+    reg [8*512-1:0] lane_dump_dir;
+    reg [8*600-1:0] path;
+    integer lane_dump;
+
+    // frames and events from the case
+    reg [31:0] words [0:MAX_WORDS-1];
+    reg [31:0] sync_words [0:5*MAX_FRAMES-1];
+    integer    frame_first [0:MAX_FRAMES-1];
+    integer    frame_length [0:MAX_FRAMES-1];
+    reg [31:0] frame_credit_count [0:MAX_FRAMES-1];
+    integer    frame_credits [0:MAX_FRAMES-1];
+
+    reg [8*16-1:0] event_kind [0:MAX_EVENTS-1];
+    integer    event_frame [0:MAX_EVENTS-1];
+    integer    event_slot [0:MAX_EVENTS-1];
+    integer    event_ns [0:MAX_EVENTS-1];
+    integer    event_total;
+
+    // Lane skews in bits, written as 0:7:19:30
+    task read_skew;
+        reg [7:0] character;
+        integer   c, lane;
+        begin
+            lane = 0;
+            skew[0] = 0;
+            for (c = 63; c >= 0; c = c - 1) begin
+                character = skew_text[8*c +: 8];
+                if (character == ":") begin
+                    lane = lane + 1;
+                    if (lane < 4)
+                        skew[lane] = 0;
+                end else if (character >= "0" && character <= "9" && lane < 4) begin
+                    skew[lane] = 10 * skew[lane] + {24'd0, character} - 48;
+                end else if (character != 0) begin
+                    lane = 4;
+                end
+            end
+            if (lane != 3)
+                $fatal(1, "FAIL port %0d: lane skew %0s is not four bit counts", PORT, skew_text);
+        end
+    endtask
+
+    // line state
+    reg        disparity [0:3];
+    reg [63:0] history [0:3];
+    integer    idle_count;
+    reg [31:0] credit_limit;
+    integer    sync_sent;
+    reg        trained;
+    integer    credit_messages;
+
+    initial begin
+        link_clock = 1'b0;
+        lanes = 4'd0;
+        frames_done = 0;
+        frames_total = 0;
+        errors = 0;
+        event_total = 0;
+        idle_count = 0;
+        credit_limit = 32'd0;
+        sync_sent = 0;
+        trained = 1'b0;
+        credit_messages = 0;
+        lane_dump = 0;
+    end
+
+    task fail;
+        input [8*200-1:0] text;
+        begin
+            $display("FAIL port %0d: %0s", PORT, text);
+            errors = errors + 1;
+        end
+    endtask
+
+    // case files
+    task load_frames;
+        // the generator's banner line is skipped
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg [8*1024-1:0] line;
+        /* verilator lint_on UNUSEDSIGNAL */
+        reg [8*16-1:0]   token;
+        integer file, status, index, count, credits, i;
+        integer word_top;
+        reg [31:0] word;
+        begin
+            $sformat(path, "%0s/port%0d_frames.txt", case_dir, PORT);
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                fail("cannot open the frames file");
+            end else begin
+                status = $fgets(line, file);
+                word_top = 0;
+                token = "";
+                while (token != "end") begin
+                    status = $fscanf(file, "%s", token);
+                    if (status != 1) begin
+                        fail("frames file ends without end");
+                        token = "end";
+                    end else if (token == "frame") begin
+                        // Icarus cannot scan into an array element, so values pass through word
+                        status = $fscanf(file, "%d %d %d %d", index, word, credits, count);
+                        if (status != 4 || index != frames_total || frames_total >= MAX_FRAMES
+                            || word_top + count > MAX_WORDS)
+                            $fatal(1, "FAIL port %0d: frame line %0d cannot be read", PORT, frames_total);
+                        frame_credit_count[frames_total] = word;
+                        frame_credits[frames_total] = credits;
+                        for (i = 0; i < 5; i = i + 1) begin
+                            status = $fscanf(file, "%h", word);
+                            sync_words[5 * frames_total + i] = word;
+                        end
+                        frame_first[frames_total] = word_top;
+                        frame_length[frames_total] = count;
+                        for (i = 0; i < count; i = i + 1) begin
+                            status = $fscanf(file, "%h", word);
+                            words[word_top + i] = word;
+                        end
+                        if (status != 1)
+                            $fatal(1, "FAIL port %0d: words of frame %0d cannot be read", PORT, index);
+                        word_top = word_top + count;
+                        frames_total = frames_total + 1;
+                    end else if (token != "end") begin
+                        $fatal(1, "FAIL port %0d: unknown token %0s in the frames file", PORT, token);
+                    end
+                end
+                $fclose(file);
+            end
+        end
+    endtask
+
+    task load_events;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg [8*1024-1:0] line;
+        /* verilator lint_on UNUSEDSIGNAL */
+        reg [8*16-1:0]   token;
+        integer file, status, frame, slot, ns;
+        begin
+            $sformat(path, "%0s/port%0d_events.txt", case_dir, PORT);
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                fail("cannot open the events file");
+            end else begin
+                status = $fgets(line, file);
+                token = "";
+                while (token != "end") begin
+                    status = $fscanf(file, "%s", token);
+                    if (status != 1) begin
+                        fail("events file ends without end");
+                        token = "end";
+                    end else if (token != "end") begin
+                        if (event_total >= MAX_EVENTS)
+                            $fatal(1, "FAIL port %0d: too many events", PORT);
+                        event_kind[event_total] = token;
+                        status = $fscanf(file, "%d %d %d", frame, slot, ns);
+                        event_frame[event_total] = frame;
+                        event_slot[event_total] = slot;
+                        event_ns[event_total] = ns;
+                        if (status != 3 || (token != "stop" && token != "pause" && token != "destroy_start"))
+                            $fatal(1, "FAIL port %0d: event %0s cannot be read", PORT, token);
+                        event_total = event_total + 1;
+                    end
+                end
+                $fclose(file);
+            end
+        end
+    endtask
+
+    // Index of the event of a kind at a frame, or -1
+    function integer find_event;
+        input [8*16-1:0] kind;
+        input integer    frame;
+        integer i;
+        begin
+            find_event = -1;
+            for (i = 0; i < event_total; i = i + 1)
+                if (event_kind[i] == kind && event_frame[i] == frame)
+                    find_event = i;
+        end
+    endfunction
+
+    // line
+    task send_slot;
+        input [31:0] data;
+        input [3:0]  control;
+        reg   [10:0] coded [0:3];
+        integer      k, b;
+        begin
+            for (k = 0; k < 4; k = k + 1) begin
+                coded[k] = encode(data[8*k +: 8], control[k], disparity[k]);
+                disparity[k] = coded[k][10];
+            end
+
+            for (b = 9; b >= 0; b = b - 1) begin
+                // the period comes from the port's drift at run time
+                /* verilator lint_off ZERODLY */
+                #(half_period);
+                /* verilator lint_on ZERODLY */
+                link_clock = !link_clock;
+                for (k = 0; k < 4; k = k + 1) begin
+                    history[k] = {history[k][62:0], coded[k][b]};
+                    lanes[k] = history[k][skew[k]];
+                end
+                if (lane_dump != 0)
+                    $fwrite(lane_dump, "%h\n", lanes);
+            end
+        end
+    endtask
+
+    // Counting idle slots only, every sixteenth is /A/
+    task send_idle;
+        begin
+            if (idle_count % 16 == 15)
+                send_slot({4{SYMBOL_ALIGN}}, 4'hF);
+            else
+                send_slot({4{SYMBOL_IDLE}}, 4'hF);
+            idle_count = idle_count + 1;
+        end
+    endtask
+
+    task send_idles_for;
+        input real ns;
+        real finish_time;
+        begin
+            finish_time = $realtime + ns;
+            send_idle;
+            while ($realtime < finish_time)
+                send_idle;
+        end
+    endtask
+
+    task train;
+        integer i;
+        begin
+            idle_count = 0;
+            for (i = 0; i < 64; i = i + 1)
+                send_idle;
+            trained = 1'b1;
+        end
+    endtask
+
+    task send_sync;
+        input integer frame;
+        integer i;
+        begin
+            send_slot({4{SYMBOL_START}}, 4'hF);
+            for (i = 0; i < 5; i = i + 1)
+                send_slot(sync_words[5 * frame + i], 4'h0);
+            send_slot({4{SYMBOL_END}}, 4'hF);
+            send_idle;
+            sync_sent = sync_sent + 1;
+        end
+    endtask
+
+    // The clock is low at every slot boundary, so a stop holds it low
+    task stop_clock;
+        input integer ns;
+        begin
+            /* verilator lint_off ZERODLY */
+            #(ns * 1.0);
+            /* verilator lint_on ZERODLY */
+        end
+    endtask
+
+    // frame numbers are checked against MAX_FRAMES when the file is read
+    /* verilator lint_off UNUSEDSIGNAL */
+    function credit_ok;
+        input integer frame;
+        reg [31:0] room;
+        begin
+            room = credit_limit - frame_credit_count[frame];
+            credit_ok = !room[31] && room >= frame_credits[frame];
+        end
+    endfunction
+
+    // Sends the frame, or its first slots when stop_after is above 0
+    task send_frame;
+        input integer frame;
+        input integer stop_after;
+        input         destroyed;
+        integer i, slots;
+        begin
+            slots = 0;
+            if (destroyed)
+                send_slot({4{SYMBOL_IDLE}}, 4'hF);
+            else
+                send_slot({4{SYMBOL_START}}, 4'hF);
+            slots = 1;
+            for (i = 0; i < frame_length[frame] && !(stop_after > 0 && slots >= stop_after); i = i + 1) begin
+                send_slot(words[frame_first[frame] + i], 4'h0);
+                slots = slots + 1;
+            end
+            if (!(stop_after > 0 && slots >= stop_after)) begin
+                send_slot({4{SYMBOL_END}}, 4'hF);
+                send_idle;
+            end
+        end
+    endtask
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // sender
+    integer frame;
+    integer lane;
+    integer found;
+    real    last_sync;
+
+    initial begin
+        ppm = DEFAULT_PPM;
+        skew_text = DEFAULT_SKEW;
+        found = 0;
+        case (PORT)
+            0: found = $value$plusargs("ppm0=%d", ppm) + $value$plusargs("skew0=%s", skew_text);
+            1: found = $value$plusargs("ppm1=%d", ppm) + $value$plusargs("skew1=%s", skew_text);
+            2: found = $value$plusargs("ppm2=%d", ppm) + $value$plusargs("skew2=%s", skew_text);
+            default: found = $value$plusargs("ppm3=%d", ppm) + $value$plusargs("skew3=%s", skew_text);
+        endcase
+        read_skew;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (skew[lane] < 0 || skew[lane] > 30)
+                $fatal(1, "FAIL port %0d: lane skew is 0 to 30 bits", PORT);
+            disparity[lane] = 1'b0;
+            history[lane] = 64'd0;
+        end
+        half_period = 2.0 * 1.0e6 / (1.0e6 + ppm);
+
+        if ($value$plusargs("case=%s", case_dir) == 0)
+            $fatal(1, "FAIL port %0d: no +case", PORT);
+        load_frames;
+        load_events;
+        if ($value$plusargs("lane_dump=%s", lane_dump_dir) != 0) begin
+            $sformat(path, "%0s/port%0d_lanes.txt", lane_dump_dir, PORT);
+            lane_dump = $fopen(path, "w");
+        end
+
+        wait (start);
+        train;
+
+        frame = 0;
+        while (frame < frames_total) begin
+            found = find_event("pause", frame);
+            if (found >= 0)
+                send_idles_for(event_ns[found]);
+
+            found = find_event("stop", frame);
+            if (found >= 0 && event_slot[found] == 0) begin
+                stop_clock(event_ns[found]);
+                train;
+            end
+
+            // sync frames after training and every 5 us while credit is short
+            if (trained || !credit_ok(frame)) begin
+                send_sync(frame);
+                last_sync = $realtime;
+                trained = 1'b0;
+            end
+            while (!credit_ok(frame)) begin
+                send_idle;
+                if ($realtime - last_sync >= SYNC_INTERVAL_NS) begin
+                    send_sync(frame);
+                    last_sync = $realtime;
+                end
+            end
+
+            if (found >= 0 && event_slot[found] > 0) begin
+                send_frame(frame, event_slot[found], 1'b0);
+                stop_clock(event_ns[found]);
+                train;
+            end else begin
+                send_frame(frame, 0, find_event("destroy_start", frame) >= 0);
+            end
+            frames_done = frames_done + 1;
+            frame = frame + 1;
+        end
+
+        forever
+            send_idle;
+    end
+
+    // credit stream from the card, 64 ns a bit
+    localparam real BIT_NS = 64.0;
+
+    function [7:0] crc8_step;
+        input [7:0] crc;
+        input [7:0] value;
+        integer i;
+        reg [7:0] c;
+        begin
+            c = crc ^ value;
+            for (i = 0; i < 8; i = i + 1)
+                c = c[7] ? {c[6:0], 1'b0} ^ 8'h07 : {c[6:0], 1'b0};
+            crc8_step = c;
+        end
+    endfunction
+
+    reg [7:0]  character;
+    reg [7:0]  message [0:5];
+    integer    received;
+    integer    i;
+    reg [7:0]  crc;
+
+    initial received = 0;
+
+    always begin
+        @(negedge credit_line);
+        #(BIT_NS / 2.0);
+        if (credit_line === 1'b0) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                #(BIT_NS);
+                character[i] = credit_line;
+            end
+            #(BIT_NS);
+            if (credit_line === 1'b1) begin
+                if (received == 0 && character != 8'hA5) begin
+                    received = 0;
+                end else begin
+                    message[received] = character;
+                    received = received + 1;
+                end
+                if (received == 6) begin
+                    received = 0;
+                    crc = 8'd0;
+                    for (i = 1; i < 5; i = i + 1)
+                        crc = crc8_step(crc, message[i]);
+                    if (crc == message[5]) begin
+                        credit_limit = {message[4], message[3], message[2], message[1]};
+                        credit_messages = credit_messages + 1;
+                    end
+                end
+            end else begin
+                received = 0;
+            end
+        end
+    end
+
+endmodule
