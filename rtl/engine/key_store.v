@@ -39,6 +39,18 @@ module key_store (
     (* no_rw_check *)
     reg [15:0] field_ram [0:511];
 
+    // Both banks read as zero at power-on, as the block RAMs do after
+    // configuration, so a word the host never wrote has a defined value.
+    integer word;
+    initial
+        for (word = 0; word < 512; word = word + 1) begin
+            key_ram0[word]  = 32'd0;
+            key_ram1[word]  = 32'd0;
+            key_ram2[word]  = 32'd0;
+            key_ram3[word]  = 32'd0;
+            field_ram[word] = 16'd0;
+        end
+
     // Dictionary writes
     // Words 2 to 7 of an entry are not stored. Words 0 and 8 to 11 land in
     // the entry's first RAM word, 1 and 12 to 15 in its second.

@@ -26,6 +26,18 @@ module parser_tables (
     reg [63:0] length_bank0;
     reg [63:0] length_bank1;
 
+    // Both banks read as zero at power-on, as the device starts after
+    // configuration, so a table the host never wrote has a defined value.
+    integer entry;
+    initial begin
+        seed_bank0   = 32'd0;
+        seed_bank1   = 32'd0;
+        length_bank0 = 64'd0;
+        length_bank1 = 64'd0;
+        for (entry = 0; entry < 128; entry = entry + 1)
+            displacement_bank[entry] = 7'd0;
+    end
+
     wire shadow = ~commit_bank;
 
     // Write decode
