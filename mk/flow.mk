@@ -8,7 +8,7 @@ RTL_SRC   := $(sort $(wildcard rtl/*/*.v))
 LPF       := constraints/scan_card.lpf
 SEEDS     ?= 1 2 3 4
 PNR_SEED  ?= 1
-PNR_FLAGS := --placer static --router router2
+PNR_FLAGS := --placer static
 
 hash_of    = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash_of,$(RTL_SRC) flow/synth.tcl)
