@@ -116,14 +116,20 @@ def draw(args):
     return 0
 
 
+def same_line(first, second):
+    # spacing alone does not make a line another line
+    return " ".join(first.split()) == " ".join(second.split())
+
+
 def plant(row, root):
     path = os.path.join(root, row["file"])
     text = open(path, encoding="utf-8").read().split("\n")
-    if text.count(row["line"]) != 1:
+    matches = [index for index, line in enumerate(text) if same_line(line, row["line"])]
+    if len(matches) != 1:
         return f"line not found once in {row['file']}"
-    index = text.index(row["line"])
-    mutated = apply_operator(row["operator"], row["line"])
-    if mutated in (None, row["line"]):
+    index = matches[0]
+    mutated = apply_operator(row["operator"], text[index])
+    if mutated in (None, text[index]):
         return f"operator {row['operator']} does not apply"
     text[index] = mutated
     open(path, "w", encoding="utf-8").write("\n".join(text))
