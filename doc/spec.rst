@@ -227,7 +227,17 @@ Two rate runs of the project check the same bound with the 16 slots of the
 first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
 long values and 110 cycles with twelve short pairs ahead of the last value,
 against the 115 cycles that carry 200 MB/s on a pair. ``make engine-tb-rate``
-checks a record with one long pair against ``C`` of 51.2 cycles.
+sends 400 records of 128 bytes through one engine of ``engine_pair`` with the
+worst query of the first release and no stalls. They take 74 cycles each, so
+the overhead beyond the 64 cycles of two bytes a cycle is 10 cycles, well inside
+the 51.2 allowed, because the slot walk overlaps the next record.
+
+The full-length rate runs of the whole card (``make rate``, *Top-level
+testbench cases*) confirm it at the pins. With every port sending full frames of
+128-byte records under the worst query, and also of 110-byte records (2.5 ``C``
+for 16 slots), every port carried its full framed rate of 188.2 MB/s and no
+sender waited for credit. The 18 slots of the second release have not been run
+through the whole card.
 
 Shorter records run below the port rate and are slowed through credits without
 loss. The extreme is a run of empty lines, which cost one dispatcher beat and
@@ -615,8 +625,10 @@ Known limits
   almost every byte is active (*Design review*, D2).
 - A skip that lands in the next block costs about 9 cycles more than
   tokenizing through (*Design review*, D4).
-- The engine figures come from short Icarus runs that are not part of the
-  project's tests, on a parser that is still changing. The full-length rate
-  runs must confirm them.
+- The table of cycles per record under Per-record overhead, and the D2 and D4
+  figures, come from short Icarus runs of ``engine_pair`` whose testbench was
+  not kept in the project, so they cannot be repeated from it. The kept runs
+  (``make parser-rate``, ``make engine-tb-rate``, ``make rate``) agree with them
+  where they overlap.
 - The storage side's credit turnaround is assumed to be under 9.6 µs.
 - The routed bounds of the clock crossings are not yet checked.
