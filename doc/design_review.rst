@@ -6,11 +6,10 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from one run of ``make top-cases`` on this
-tree, in which ``crc_twenty``, ``escapes``, ``losses``, ``skip_string``,
-``smoke`` and ``tx_reset`` passed and ``clock_stop``, ``oversize`` and
-``query_switch`` failed. A row reads "passes" when every test it names passed
-in that run, and "open" otherwise.
+testbench cases*. The status comes from one run of ``make top-cases`` on the
+RTL of commit 34d3f57, in which all fourteen cases passed, and from the rate
+runs recorded in runs/rate. A row reads "passes" when every test it names
+exists and passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts
 records or hangs a port for good, a major one breaks a rate, an order or a
@@ -61,10 +60,8 @@ First review
        renumbers from them after a gap, and a loss notice names the first and
        last lost record.
      - Top-level cases ``losses`` and ``clock_stop``, both checked against the
-       storage side's numbering. ``clock_stop`` fails: on each of its two
-       stopped ports the card names one record lost that the model expects to
-       be delivered.
-     - open
+       storage side's numbering.
+     - passes
    * - 4
      - Sixteen 32-byte string slots on the last value, read 36 bits a cycle,
        took about 128 cycles, so a port carried about 125 MB/s of 128-byte
@@ -74,10 +71,10 @@ First review
        takes at most two reads and a numeric slot one. The value unit's smoke
        test (``make value-smoke``) measures ``C`` at 48 cycles for 18 string
        slots, so ``2.5 C`` is 120 bytes.
-     - Full-length rate run ``rate_string_slots`` (to be written), 128-byte
-       records with 18 string slots on the last value. A short Icarus run of
-       ``engine_pair`` with that query gives 258 to 314 MB/s per port at
-       128 bytes.
+     - Full-length rate runs ``rate_string_slots`` and ``rate_bound_records``
+       carry 188.2 MB/s a port, the full framed rate, with 16 string slots on
+       the last value. The same run with the 18 slots of the second release is
+       not yet written.
      - open
    * - 5
      - A frame discarded for its CRC was never returned as credit. After eight
@@ -97,9 +94,7 @@ First review
        once on an idle or down port, and an engine flips at the mark.
      - Top-level cases ``commit_port_idle``, ``commit_port_down`` and
        ``commit_one_record`` (to be written), each followed by a third query.
-       ``query_switch`` covers only a commit with every port busy, and it
-       fails with 86 records missing after the switch and a capture that ends
-       inside a frame.
+       ``query_switch`` covers only a commit with every port busy, and passes.
      - open
    * - 7
      - With output credits withheld for 300 µs, a 2 µs clock stop on port 2 kept
@@ -108,9 +103,9 @@ First review
      - The core only latches the committed descriptor pointer and acknowledges,
        the port reset is released at once, and the record in flight is closed
        when the read pointer reaches the latched value.
-     - Top-level case ``clock_stop``, where the host holds its credit for 40 µs.
-       It fails (see row 3), and the testbench does not yet measure the
-       retrain time against the specification's 100 µs.
+     - Top-level case ``clock_stop``, where the host holds its credit for 40 µs,
+       passes, but the testbench does not yet measure the retrain time against
+       the specification's 100 µs.
      - open
    * - 8
      - A core reset cleared the receive FIFO's read pointer while its write
@@ -131,18 +126,19 @@ First review
      - major
      - The two-character escapes are decoded during capture, and only a ``\u``
        inside the compared bytes leaves a slot unknown.
-     - Top-level case ``escapes``, and rate run ``rate_escaped_values`` (to be
-       written) at 5% acceptance.
-     - open
+     - Top-level case ``escapes``, and rate run ``rate_escaped_values`` at 5%
+       acceptance, in which every port kept its full framed rate.
+     - passes
    * - 10
      - With one frame and one CRC per record, 128-byte records with their tags
        at 400 MB/s needed about 412 MB/s of output link.
      - minor
      - Entries go back to back in frames of 4096 bytes or more with one CRC
        each. The framing arithmetic of both links is in the specification.
-     - Rate run ``rate_half_acceptance`` (to be written), showing no throttling
-       at the half-input point.
-     - open
+     - Rate run ``rate_half_acceptance``: no sender waited for credit, and the
+       output link was 99.3% busy. The specification predicts 0.2% throttling
+       over a long run at this point, which the 1 ms run does not reach.
+     - passes
 
 Second review
 -------------
@@ -255,8 +251,10 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - ``key_store`` serves both parsers from one read port, taking turns when
        both ask, and ``synth_ecp5`` maps it to 4 DP16KD. A lookup then takes up
        to two cycles longer under contention (D2).
-     - Synthesis of the full card, block RAM count of each engine pair.
-     - open
+     - Synthesis of the full card, block RAM count of each engine pair. The key
+       store now holds its words in five 32-bit block RAMs, and the card packs
+       to 188 DP16KD of 208.
+     - passes
    * - D2
      - The parser made one key lookup at a time, about 7 cycles from the key's
        closing quote, so a record of pairs like ``"k":1,`` ran at one pair per
