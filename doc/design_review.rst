@@ -177,9 +177,9 @@ Every one of them held for the plan as written.
        happens after a core reset, where the card's counts restart and the
        sender's do not.
      - critical
-     - A sender with data but no credit sends a sync frame (header only, no
-       credit) at least every 10 µs, and the card takes its credit account from
-       any good header.
+     - A sender that is not sending data frames sends a sync frame (header
+       only, no credit) at least every 10 µs, and the card takes its credit
+       account from any good header.
      - Top-level cases ``credit_window_lost`` and ``core_reset_mid_traffic``
        (to be written), and the link protocol model.
      - open

@@ -7,13 +7,9 @@ TOP_TB_RTL    := $(sort $(wildcard rtl/*/*.v))
 TOP_TB_RUN    := tb/top/run_case.sh
 TOP_TB_ENV    := PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1
 TOP_TB_CASES  := $(sort $(patsubst tests/cases/%/,%,$(dir $(wildcard tests/cases/*/spi.txt tests/cases/*/expect.txt))))
-TOP_TB_SHARE  := $(shell $(YOSYS)-config --datdir 2>/dev/null)
-TOP_TB_CELLS  := $(TOP_TB_SHARE)/ecp5/cells_sim.v $(TOP_TB_SHARE)/simcells.v
 
 TOP_TB_VL     := $(TOP_TB_BUILD)/vl/scan_card_tb
 TOP_TB_IVL    := $(TOP_TB_BUILD)/ivl/scan_card_tb.vvp
-TOP_TB_NET    := $(TOP_TB_BUILD)/gate/scan_card_netlist.v
-TOP_TB_GATE   := $(TOP_TB_BUILD)/gate/vl/scan_card_tb
 TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
                  --top-module scan_card_tb -j 4
 
@@ -34,21 +30,40 @@ $(TOP_TB_IVL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 	mkdir -p $(TOP_TB_BUILD)/ivl
 	$(IVERILOG) -g2012 -s scan_card_tb -o $@ $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 
-# The netlist keeps the I/O primitives and the PLLs as black boxes, so their
-# models come from sim/prims, and the fabric cells and the tristate buffer of
-# spi_miso from the Yosys installation. NO_INCLUDES keeps cells_sim.v from reading
-# the flip-flop and I/O wrappers twice, and the netlist uses neither.
-$(TOP_TB_NET): $(TOP_TB_RTL)
-	mkdir -p $(TOP_TB_BUILD)/gate
-	TMPDIR=/tmp $(YOSYS) -q -l $(TOP_TB_BUILD)/gate/yosys.log \
-	    -p "read_verilog -defer $(TOP_TB_RTL); hierarchy -top scan_card; synth_ecp5 -top scan_card -nowidelut; write_verilog -noattr $@"
+# Gate-level netlist
+# Every engine and receive port is a Verilator hierarchical block, so each
+# compiles once. We verilate first and build from the generated makefile
+# afterwards, because with --build the parallel make verilates every block
+# twice at once and one run can rewrite headers that the other is compiling.
+# The I/O primitives and PLLs are black boxes in the netlist and take their
+# models from sim/prims. NO_INCLUDES keeps cells_sim.v from reading the
+# flip-flop and I/O wrappers, which the netlist does not use.
+GATE_BUILD  := $(BUILD)/gate
+GATE_NET    := $(GATE_BUILD)/scan_card_netlist.v
+GATE_VL     := $(GATE_BUILD)/vl/scan_card_tb
+GATE_SHARE  := $(shell $(YOSYS)-config --datdir 2>/dev/null)
+GATE_CELLS  := $(GATE_SHARE)/ecp5/cells_sim.v $(GATE_SHARE)/simcells.v
+GATE_BLOCKS := engine rx_port
+GATE_VFLAGS := --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
+               --top-module scan_card_tb --hierarchical -j 8
 
-$(TOP_TB_GATE): $(TOP_TB_SRC) $(TOP_TB_NET) $(PRIM_SIM)
-	ls $(TOP_TB_CELLS)
-	mkdir -p $(TOP_TB_BUILD)/gate/vl
-	$(VERILATOR) $(TOP_TB_VFLAGS) --Mdir $(TOP_TB_BUILD)/gate/vl -o scan_card_tb \
-	    +define+NO_INCLUDES +incdir+$(TOP_TB_SHARE)/ecp5 $(TOP_TB_SRC) $(TOP_TB_NET) $(PRIM_SIM) $(TOP_TB_CELLS) \
-	    > $(TOP_TB_BUILD)/gate/vl/build.log 2>&1 || { tail -20 $(TOP_TB_BUILD)/gate/vl/build.log; exit 1; }
+$(GATE_NET): $(TOP_TB_RTL) flow/gate_netlist.tcl
+	mkdir -p $(GATE_BUILD)
+	TMPDIR=/tmp RTL_SRC="$(TOP_TB_RTL)" TOP=scan_card OUT=$(GATE_BUILD) \
+	    $(YOSYS) -c flow/gate_netlist.tcl -l $(GATE_BUILD)/yosys.log > /dev/null
+
+$(GATE_VL): $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM)
+	ls $(GATE_CELLS)
+	rm -rf $(GATE_BUILD)/vl
+	mkdir -p $(GATE_BUILD)/vl
+	printf '`verilator_config\n' > $(GATE_BUILD)/vl/blocks.vlt
+	printf 'hier_block -module "%s"\n' $(GATE_BLOCKS) >> $(GATE_BUILD)/vl/blocks.vlt
+	$(VERILATOR) $(GATE_VFLAGS) --Mdir $(GATE_BUILD)/vl -o scan_card_tb \
+	    +define+NO_INCLUDES +incdir+$(GATE_SHARE)/ecp5 $(GATE_BUILD)/vl/blocks.vlt \
+	    $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM) $(GATE_CELLS) \
+	    > $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
+	$(MAKE) -j 8 -C $(GATE_BUILD)/vl -f Vscan_card_tb_hier.mk hier_build \
+	    >> $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
 
 # The smoke run also dumps the storage lanes, which we decode against the case
 top-smoke: $(TOP_TB_VL)
@@ -71,8 +86,8 @@ top-cases: $(TOP_TB_VL)
 top-icarus: $(TOP_TB_IVL)
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/icarus vvp -n $(TOP_TB_IVL)
 
-top-gate: $(TOP_TB_GATE)
-	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/gate/smoke $(TOP_TB_GATE)
+top-gate: $(GATE_VL)
+	$(TOP_TB_RUN) tests/cases/smoke $(GATE_BUILD)/smoke $(GATE_VL)
 
 # The golden capture replayed through the capture path must pass, and one with
 # a flipped bit must fail. The replay run also reads a case copy whose ID
