@@ -47,6 +47,11 @@ module engine (
     input  wire [143:0] ks_data
 );
 
+    wire        ring_rec_valid;
+    wire        ring_rec_ready;
+    wire [13:0] ring_rec_addr;
+    wire [13:0] ring_rec_length;
+    wire        ring_rec_bank;
     wire        rec_valid;
     wire        rec_ready;
     wire [13:0] rec_addr;
@@ -104,11 +109,11 @@ module engine (
         .commit_bank     (commit_bank),
         .commit_query_id (commit_query_id),
         .engine_bank     (engine_bank),
-        .rec_valid       (rec_valid),
-        .rec_ready       (rec_ready),
-        .rec_addr        (rec_addr),
-        .rec_length      (rec_length),
-        .rec_bank        (rec_bank),
+        .rec_valid       (ring_rec_valid),
+        .rec_ready       (ring_rec_ready),
+        .rec_addr        (ring_rec_addr),
+        .rec_length      (ring_rec_length),
+        .rec_bank        (ring_rec_bank),
         .rd_en           (rd_en),
         .rd_addr         (rd_addr),
         .rd_data         (rd_data),
@@ -120,6 +125,38 @@ module engine (
         .vu_verdict      (vu_verdict),
         .vu_malformed    (vu_malformed)
     );
+
+    // Record offer stage
+    // The ring and the parser of one engine can be placed far apart, and the
+    // offer decision was the longest core path of the placed card, so the
+    // offer crosses in a register. The ring refills it while the parser works
+    // through the record before.
+    reg        offer_full;
+    reg [13:0] offer_addr;
+    reg [13:0] offer_length;
+    reg        offer_bank;
+
+    assign ring_rec_ready = !offer_full;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            offer_full <= 1'b0;
+        else if (!offer_full)
+            offer_full <= ring_rec_valid;
+        else if (rec_ready)
+            offer_full <= 1'b0;
+
+    always @(posedge clk)
+        if (!offer_full) begin
+            offer_addr   <= ring_rec_addr;
+            offer_length <= ring_rec_length;
+            offer_bank   <= ring_rec_bank;
+        end
+
+    assign rec_valid  = offer_full;
+    assign rec_addr   = offer_addr;
+    assign rec_length = offer_length;
+    assign rec_bank   = offer_bank;
 
     parser parse (
         .clk          (clk),
