@@ -6,8 +6,8 @@
 TOP       := scan_card
 RTL_SRC   := $(sort $(wildcard rtl/*/*.v))
 LPF       := constraints/scan_card.lpf
-SEEDS     ?= 1 2 3 4
-PNR_SEED  ?= 1
+SEEDS     ?= 2 1 3 4
+PNR_SEED  ?= 2
 PNR_FLAGS := --placer static
 
 hash_of    = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
