@@ -313,8 +313,10 @@ Target                 Run
 ``top-smoke``          ``smoke`` in Verilator with the sender check (in CI)
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-icarus``         ``smoke`` in Icarus, four-state
-``top-gate``           ``smoke`` on the netlist that Yosys writes after
-                       ``synth_ecp5``, with the installed ECP5 cell models
+``top-gate``           ``smoke`` on the netlist that Yosys writes with
+                       ``synth_ecp5 -noflatten``, with the installed ECP5 cell
+                       models; the memories stay inferred arrays, because the
+                       installed library has no DP16KD behaviour
 ``top-tb-selftest``    the golden capture replayed through the capture path must
                        pass, and a flipped capture bit, a wrong expected register
                        value and a flipped lane bit must each fail
