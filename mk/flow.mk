@@ -57,3 +57,5 @@ pnr-one:
 bitstream: pnr
 	$(ECPPACK) --compress $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).config \
 	    $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).bit
+
+FULL_TARGETS += pnr-seeds bitstream

@@ -60,3 +60,6 @@ fell to 190 and rose past 4,500), so the flow keeps the default router.
 | copy-out, table bus and jobs across the die (core) | register slices at the engine pairs and the merger | planned |
 | engines of one pair spread over the die | a floorplan that keeps each engine in a band, as the plan asks | planned |
 | seeds that stall in routing | the same fixes shorten the long nets; rerun all four seeds | planned |
+
+The routed configuration of seed 2 packs with `ecppack --compress` into a
+bitstream of 1,754,043 bytes, which is not committed.
