@@ -1,4 +1,7 @@
-// Two filter engines and their shared key store
+// Two filter engines and their shared key store. The table bus, the query
+// inputs, the engine banks and each engine's copy-out port cross the die to
+// the register port and the merger, so each passes a register here. The
+// copy-out beats go through a two-entry slice that keeps full rate.
 module engine_pair (
     input  wire         clk,
     input  wire         rst,
@@ -19,24 +22,52 @@ module engine_pair (
     output wire [27:0]  vd_length,
     output wire [7:0]   vd_query_id,
 
-    output wire [1:0]   co_avail,
-    output wire [27:0]  co_length,
-    output wire [1:0]   co_final,
+    output reg  [1:0]   co_avail,
+    output reg  [27:0]  co_length,
+    output reg  [1:0]   co_final,
     input  wire [1:0]   co_start,
-    output wire [1:0]   co_valid,
+    output reg  [1:0]   co_valid,
     input  wire [1:0]   co_ready,
-    output wire [127:0] co_data,
-    output wire [7:0]   co_count,
-    output wire [1:0]   co_last,
+    output reg  [127:0] co_data,
+    output reg  [7:0]   co_count,
+    output reg  [1:0]   co_last,
 
     input  wire         tbl_we,
     input  wire [15:0]  tbl_addr,
     input  wire [31:0]  tbl_wdata,
     input  wire         commit_bank,
     input  wire [3:0]   commit_query_id,
-    output wire [1:0]   engine_bank
+    output reg  [1:0]   engine_bank
 );
 
+    // Table bus and query inputs
+    // These registers have no reset so that they go on following query_state
+    // through a core reset. An engine loads commit_bank in its first cycle out
+    // of reset, and a cleared copy would hand it bank 0. The write and the
+    // commit are delayed by the same cycle, so they keep their order.
+    reg        table_write;
+    reg [15:0] table_address;
+    reg [31:0] table_data;
+    reg        query_bank;
+    reg [3:0]  query_id;
+
+    always @(posedge clk) begin
+        table_write   <= tbl_we;
+        table_address <= tbl_addr;
+        table_data    <= tbl_wdata;
+        query_bank    <= commit_bank;
+        query_id      <= commit_query_id;
+    end
+
+    wire [1:0] unit_bank;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            engine_bank <= 2'b00;
+        else
+            engine_bank <= unit_bank;
+
+    // Key store
     wire [1:0]   ks_en;
     wire [17:0]  ks_addr;
     wire [1:0]   ks_ready;
@@ -45,10 +76,10 @@ module engine_pair (
     key_store keys (
         .clk         (clk),
         .rst         (rst),
-        .tbl_we      (tbl_we),
-        .tbl_addr    (tbl_addr),
-        .tbl_wdata   (tbl_wdata),
-        .commit_bank (commit_bank),
+        .tbl_we      (table_write),
+        .tbl_addr    (table_address),
+        .tbl_wdata   (table_data),
+        .commit_bank (query_bank),
         .a_en        (ks_en[0]),
         .a_addr      (ks_addr[8:0]),
         .a_ready     (ks_ready[0]),
@@ -58,9 +89,20 @@ module engine_pair (
         .read_data   (ks_data)
     );
 
+    // Engines and their copy-out slices
     genvar n;
     generate
         for (n = 0; n < 2; n = n + 1) begin : engines
+            wire        unit_avail;
+            wire [13:0] unit_length;
+            wire        unit_final;
+            reg         unit_start;
+            wire        unit_valid;
+            wire        unit_ready;
+            wire [63:0] unit_data;
+            wire [3:0]  unit_count;
+            wire        unit_last;
+
             engine unit (
                 .clk             (clk),
                 .rst             (rst),
@@ -78,26 +120,109 @@ module engine_pair (
                 .vd_seq          (vd_seq[32*n +: 32]),
                 .vd_length       (vd_length[14*n +: 14]),
                 .vd_query_id     (vd_query_id[4*n +: 4]),
-                .co_avail        (co_avail[n]),
-                .co_length       (co_length[14*n +: 14]),
-                .co_final        (co_final[n]),
-                .co_start        (co_start[n]),
-                .co_valid        (co_valid[n]),
-                .co_ready        (co_ready[n]),
-                .co_data         (co_data[64*n +: 64]),
-                .co_count        (co_count[4*n +: 4]),
-                .co_last         (co_last[n]),
-                .tbl_we          (tbl_we),
-                .tbl_addr        (tbl_addr),
-                .tbl_wdata       (tbl_wdata),
-                .commit_bank     (commit_bank),
-                .commit_query_id (commit_query_id),
-                .engine_bank     (engine_bank[n]),
+                .co_avail        (unit_avail),
+                .co_length       (unit_length),
+                .co_final        (unit_final),
+                .co_start        (unit_start),
+                .co_valid        (unit_valid),
+                .co_ready        (unit_ready),
+                .co_data         (unit_data),
+                .co_count        (unit_count),
+                .co_last         (unit_last),
+                .tbl_we          (table_write),
+                .tbl_addr        (table_address),
+                .tbl_wdata       (table_data),
+                .commit_bank     (query_bank),
+                .commit_query_id (query_id),
+                .engine_bank     (unit_bank[n]),
                 .ks_en           (ks_en[n]),
                 .ks_addr         (ks_addr[9*n +: 9]),
                 .ks_ready        (ks_ready[n]),
                 .ks_data         (ks_data)
             );
+
+            // Chunk handshake
+            // A chunk is taken on a cycle where co_avail and co_start are both
+            // high, and the engine sees that a cycle later while its own offer
+            // is still up. The offer is hidden from the taking cycle until the
+            // engine has left it, or the merger would take the same chunk twice.
+            wire chunk_taken = co_avail[n] && co_start[n];
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    unit_start            <= 1'b0;
+                    co_avail[n]           <= 1'b0;
+                    co_length[14*n +: 14] <= 14'd0;
+                    co_final[n]           <= 1'b0;
+                end else begin
+                    unit_start            <= chunk_taken;
+                    co_avail[n]           <= unit_avail && !chunk_taken && !unit_start;
+                    co_length[14*n +: 14] <= unit_length;
+                    co_final[n]           <= unit_final;
+                end
+
+            // Beat stream slice
+            reg         beat_ready;
+            reg         spare_valid;
+            reg  [63:0] spare_data;
+            reg  [3:0]  spare_count;
+            reg         spare_last;
+
+            wire beat_take = unit_valid && beat_ready;
+            wire beat_free = co_ready[n] || !co_valid[n];
+
+            assign unit_ready = beat_ready;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    beat_ready  <= 1'b0;
+                    co_valid[n] <= 1'b0;
+                    spare_valid <= 1'b0;
+                end else begin
+                    if (beat_free) begin
+                        co_valid[n] <= spare_valid || beat_take;
+                        spare_valid <= 1'b0;
+                    end else if (beat_take) begin
+                        spare_valid <= 1'b1;
+                    end
+                    beat_ready <= beat_free || !spare_valid && !beat_take;
+                end
+
+            always @(posedge clk) begin
+                if (beat_free) begin
+                    co_data[64*n +: 64] <= spare_valid ? spare_data  : unit_data;
+                    co_count[4*n +: 4]  <= spare_valid ? spare_count : unit_count;
+                    co_last[n]          <= spare_valid ? spare_last  : unit_last;
+                end
+                if (!beat_free && beat_take) begin
+                    spare_data  <= unit_data;
+                    spare_count <= unit_count;
+                    spare_last  <= unit_last;
+                end
+            end
+
+`ifndef SYNTHESIS
+            // Chunk handshake check
+            // chunks_started counts the chunks this engine has started, and
+            // offer_number is the count behind the offer the merger now sees.
+            reg [31:0] chunks_started;
+            reg [31:0] offer_number;
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    chunks_started <= 32'd0;
+                    offer_number <= 32'd0;
+                end else begin
+                    if (unit_start && unit_avail)
+                        chunks_started <= chunks_started + 32'd1;
+                    offer_number <= chunks_started;
+
+                    if (unit_start && !unit_avail)
+                        $fatal(1, "engine_pair %m: co_start reached the engine with no chunk offered");
+                    if (co_avail[n] && (offer_number != chunks_started || unit_start))
+                        $fatal(1, "engine_pair %m: co_avail shown for a chunk already started");
+                end
+`endif
         end
     endgenerate
 

@@ -90,6 +90,15 @@ module scan_card (
     wire [7:0]   job_flags;
     wire [15:0]  job_query_id;
 
+    wire [3:0]   merge_job_valid;
+    wire [3:0]   merge_job_ready;
+    wire [7:0]   merge_job_kind;
+    wire [3:0]   merge_job_engine;
+    wire [127:0] merge_job_seq;
+    wire [127:0] merge_job_last_seq;
+    wire [7:0]   merge_job_flags;
+    wire [15:0]  merge_job_query_id;
+
     wire [7:0]   co_avail;
     wire [111:0] co_length;
     wire [7:0]   co_final;
@@ -241,6 +250,22 @@ module scan_card (
                 .engine_bank    (engine_bank[2*port +: 2])
             );
 
+            // Job slice toward the merger
+            skid_buffer #(.WIDTH(73)) job_slice (
+                .clk       (clk_core),
+                .rst       (rst_core),
+                .in_valid  (job_valid[port]),
+                .in_ready  (job_ready[port]),
+                .in_data   ({job_kind[2*port +: 2], job_engine[port], job_seq[32*port +: 32],
+                             job_last_seq[32*port +: 32], job_flags[2*port +: 2],
+                             job_query_id[4*port +: 4]}),
+                .out_valid (merge_job_valid[port]),
+                .out_ready (merge_job_ready[port]),
+                .out_data  ({merge_job_kind[2*port +: 2], merge_job_engine[port],
+                             merge_job_seq[32*port +: 32], merge_job_last_seq[32*port +: 32],
+                             merge_job_flags[2*port +: 2], merge_job_query_id[4*port +: 4]})
+            );
+
             // The limit is a jumping count, so it crosses as a held word.
             cdc_word #(.WIDTH(33)) credit_crossing (
                 .src_clk   (clk_rx[port]),
@@ -273,14 +298,14 @@ module scan_card (
         .clk_tx          (clk_tx),
         .rst_tx          (rst_tx),
         .rst_tx_path     (rst_tx_path),
-        .job_valid       (job_valid),
-        .job_ready       (job_ready),
-        .job_kind        (job_kind),
-        .job_engine      (job_engine),
-        .job_seq         (job_seq),
-        .job_last_seq    (job_last_seq),
-        .job_flags       (job_flags),
-        .job_query_id    (job_query_id),
+        .job_valid       (merge_job_valid),
+        .job_ready       (merge_job_ready),
+        .job_kind        (merge_job_kind),
+        .job_engine      (merge_job_engine),
+        .job_seq         (merge_job_seq),
+        .job_last_seq    (merge_job_last_seq),
+        .job_flags       (merge_job_flags),
+        .job_query_id    (merge_job_query_id),
         .co_avail        (co_avail),
         .co_length       (co_length),
         .co_final        (co_final),
