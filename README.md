@@ -72,9 +72,13 @@ Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database, Verilator
 
 Figures come from the commit named with each, and 34d3f57 and 1138434 have the
 same RTL. Runs are recorded in runs/. After them, e0d59dd moved the engine's
-record offer into a register to shorten the slowest routed path; on that RTL the
-engine testbench (C = 10 cycles, every case) and the top-level smoke case were
-run again and pass, and nothing else was rerun.
+record offer into a register to shorten the slowest routed path, and 78d05b9
+added register slices on the table bus, the copy-out ports and the jobs, which
+cross the die. On 78d05b9 the lint targets, the engine testbench (C = 10
+cycles, every case), the smoke tests and all fourteen top-level cases pass, and
+the card packs to 67,079 logic cells, 40,182 flip-flops and 188 DP16KD. Place
+and route, rate, coverage, gate-level and four-state runs were not repeated on
+it.
 
 | Check | Result | Run |
 |---|---|---|
@@ -100,9 +104,10 @@ against an aim of 20 minutes.
 - Place and route does not yet close timing. On the committed seed the core
   clock reaches 89.93 MHz against 90 MHz, limited by a path from an engine's
   ring to its parser placed far apart, and seeds 1 and 4 had not finished
-  routing when the session's runs ended (runs/pnr). The fix for that path is in
-  the RTL but not yet placed, and the floorplan that keeps each engine in a
-  band is not yet written. No seed other than the committed one has closed, so
+  routing when the session's runs ended (runs/pnr). The fix for that path and
+  the register slices on the nets that cross the die are in the RTL but not yet
+  placed, and the floorplan that keeps each engine in a band is not yet
+  written. No seed other than the committed one has closed, so
   the sign-off rule of one more seed is not met.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9

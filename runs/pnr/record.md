@@ -56,8 +56,8 @@ fell to 190 and rose past 4,500), so the flow keeps the default router.
 
 | Path | Fix | State |
 |---|---|---|
-| ring offer to parser take (core) | the record offer crosses in a register in engine.v, so the parser's take no longer waits on the ring's verdict queue | in the RTL after 34d3f57, not yet placed |
-| copy-out, table bus and jobs across the die (core) | register slices at the engine pairs and the merger | planned |
+| ring offer to parser take (core) | the record offer crosses in a register in engine.v, so the parser's take no longer waits on the ring's verdict queue | in the RTL at e0d59dd, not yet placed |
+| copy-out, table bus and jobs across the die (core) | register slices at the engine pairs and before the merger | in the RTL at 78d05b9, not yet placed |
 | engines of one pair spread over the die | a floorplan that keeps each engine in a band, as the plan asks | planned |
 | seeds that stall in routing | the same fixes shorten the long nets; rerun all four seeds | planned |
 
