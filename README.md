@@ -96,7 +96,7 @@ it.
 | Place and route | routed on seed 2 with no hold violation reported; every clock met except clk_core at 89.93 MHz against 90 MHz | `make pnr-one SEED=2`, 34d3f57, runs/pnr |
 | Gate-level smoke | passes (240 passed, 0 failed) on the mapped netlist with memories kept as arrays | `make top-gate`, 1138434 |
 
-CI (`make ci`) took about 37 minutes on this machine, 25 of them in Yosys,
+CI (`make ci`) took 29 minutes on a clean checkout of this machine, 19 of them in Yosys,
 against an aim of 20 minutes.
 
 ## Known issues
@@ -141,5 +141,5 @@ against an aim of 20 minutes.
 - A storage sender must send a sync frame at least every 10 us while idle
   (interface, Storage port frames); the card cannot name records lost in a
   scan's last frame otherwise.
-- CI takes about 37 minutes against an aim of 20, most of it whole-card
+- CI takes 29 minutes against an aim of 20, most of it whole-card
   synthesis.
