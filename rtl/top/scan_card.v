@@ -152,7 +152,7 @@ module scan_card (
             rx_phy #(.STYLE(port < 2 ? 0 : 1)) phy (
                 .pad_clk   (rx_clk_p[port]),
                 .pad_lane  (rx_lane_p[4*port +: 4]),
-                .rst_rx    (port_hold),
+                .rst_rx    (rst_rx[port]),
                 .clk_rx    (clk_rx[port]),
                 .rx_alive  (rx_alive[port]),
                 .slot_valid(slot_valid),
