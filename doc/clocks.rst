@@ -5,27 +5,79 @@ The card runs nine clocks. Each storage port brings its own 250 MHz forwarded
 clock, and its receive logic runs at 125 MHz in a clock derived from it. The
 transmit side, the filter core and the control logic run from two PLLs fed by
 the 25 MHz board oscillator. Every clock domain has its own reset, asserted
-asynchronously and released on its own clock.
+asynchronously and released on its own clock, with the one exception noted
+under Resets.
 
 Clocks
 ------
 
-===============  =========  ===============================================  ==============================
-Clock            Frequency  Source                                           Logic
-===============  =========  ===============================================  ==============================
-``clk_rx[0]``    125 MHz    PCLKT7_0, ECLKSYNCB (bank 7 ECLK0), CLKDIVF /2   ``rx_phy`` STYLE 0, ``rx_port``
-``clk_rx[1]``    125 MHz    PCLKT7_1, ECLKSYNCB (bank 7 ECLK1), CLKDIVF /2   ``rx_phy`` STYLE 0, ``rx_port``
-``clk_cap[2]``   250 MHz    PCLKT6_0 as a primary clock                      IDDRX1F, capture FIFO write
-``clk_cap[3]``   250 MHz    PCLKT6_1 as a primary clock                      IDDRX1F, capture FIFO write
-``clk_rx[2]``    125 MHz    ``clk_cap[2]`` / 2 in a fabric flop, primary     ``rx_phy`` STYLE 1, ``rx_port``
-``clk_rx[3]``    125 MHz    ``clk_cap[3]`` / 2 in a fabric flop, primary     ``rx_phy`` STYLE 1, ``rx_port``
-``clk_tx``       125 MHz    PLL 250 MHz, ECLKSYNCB (bank 2 ECLK0), CLKDIVF   ``tx_phy``, ``tx_link``
-``clk_core``     90 MHz     core PLL, CLKOP                                  dispatchers, engines, merger
-``clk_ctrl``     50 MHz     core PLL, CLKOS                                  SPI, registers, link monitors
-===============  =========  ===============================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 33 24 20
+
+   * - Clock
+     - Frequency
+     - Source and primitives
+     - Constraint
+     - Logic
+   * - ``osc_25m``
+     - 25 MHz
+     - board oscillator on A19 (URC_GPLL1T_IN)
+     - ``FREQUENCY PORT "osc_25m" 25 MHZ``
+     - CLKI of both PLLs
+   * - edge clocks of ports 0 and 1
+     - 250 MHz
+     - ``rx_clk_p[0]`` on PCLKT7_0 and ``rx_clk_p[1]`` on PCLKT7_1, each
+       through ECLKSYNCB onto bank 7 ECLK0 and ECLK1
+     - ``FREQUENCY PORT "rx_clk_p[p]" 250 MHZ``, carried to the edge clock
+       by nextpnr
+     - IDDRX2F, CLKDIVF
+   * - ``clk_rx[0]``, ``clk_rx[1]``
+     - 125 MHz
+     - CLKDIVF ``DIV "2.0"`` of the port's edge clock (CLKDIV_L0 and
+       CLKDIV_L1), primary clock network
+     - ``FREQUENCY NET "clk_rx[p]" 125 MHZ``
+     - ``rx_phy`` STYLE 0 lane logic, ``rx_port``
+   * - ``clk_cap[2]``, ``clk_cap[3]``
+     - 250 MHz
+     - ``rx_clk_p[2]`` on PCLKT6_0 and ``rx_clk_p[3]`` on PCLKT6_1 as primary
+       clocks (nets ``rx_clk_p[p]$TRELLIS_IO_IN``)
+     - ``FREQUENCY PORT "rx_clk_p[p]" 250 MHZ``
+     - IDDRX1F, capture FIFO write side, the divider flop
+   * - ``clk_rx[2]``, ``clk_rx[3]``
+     - 125 MHz
+     - ``clk_cap[p]`` divided by 2 in a fabric flop, primary clock network
+     - ``FREQUENCY NET "clk_rx[p]" 125 MHZ``
+     - ``rx_phy`` STYLE 1 lane logic, capture FIFO read side, ``rx_port``
+   * - ``eclk_tx``
+     - 250 MHz
+     - transmit PLL CLKOP through ECLKSYNCB onto bank 2 ECLK0
+     - ``FREQUENCY NET "eclk_tx" 250 MHZ``
+     - ODDRX2F of the eight lanes and the forwarded clock
+   * - ``clk_tx``
+     - 125 MHz
+     - CLKDIVF ``DIV "2.0"`` of ``eclk_tx`` (CLKDIV_R0), held in reset until
+       the transmit PLL locks, primary clock network
+     - ``FREQUENCY NET "clk_tx" 125 MHZ``
+     - ``tx_phy``, ``tx_link``, credit serializers and receiver, output FIFO
+       read side
+   * - ``clk_core``
+     - 90 MHz
+     - core PLL CLKOP, primary clock network
+     - ``FREQUENCY NET "clk_core" 90 MHZ``
+     - dispatchers, engines, merger, output FIFO write side
+   * - ``clk_ctrl``
+     - 50 MHz
+     - core PLL CLKOS, primary clock network
+     - ``FREQUENCY NET "clk_ctrl" 50 MHZ``
+     - SPI, registers, link monitors
 
 The 250 MHz edge clocks of ports 0 and 1 and of the transmit side only clock
-the I/O cells (IDDRX2F and ODDRX2F) and are not counted as domains.
+the I/O cells (IDDRX2F and ODDRX2F) and are not counted as domains. The
+constraints are written by ``tools/pinplan.py`` with the pins. nextpnr also
+derives the PLL and CLKDIVF outputs itself, and a constraint on a net overrides
+the derived one with the same value. The placement of the dividers and edge
+clocks above is that of ``make io-pin-pnr`` on 9cb8c29.
 
 Why nine clocks and not seven
 -----------------------------
@@ -69,9 +121,17 @@ core PLL, 25 * 18 / 5 = 90 MHz, 90 * 5 = 450 MHz and 450 / 9 = 50 MHz. One PLL
 cannot make both 250 and 90 MHz, because a VCO that divides down to both must
 run at a multiple of 2250 MHz, far above 800 MHz.
 
-The oscillator pin A19 is the dedicated input URC_GPLL1T_IN, and nextpnr
-places the transmit PLL on that corner (``EHXPLL_UR``), next to bank 2. It
-placed the core PLL at ``EHXPLL_LR`` and fed it through the clock network.
+Both PLLs take their feedback from CLKOP (``FEEDBK_PATH "CLKOP"``) and shift
+no output, since each CPHASE is its divider less one and each FPHASE is 0.
+They carry the loop settings that nextpnr writes into the bitstream
+(``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1,
+``MFG_GMCREF_SEL`` 2). PLL reset, standby and dynamic phase shift are
+disabled, and LOCK is the only status output used.
+
+The oscillator pin A19 is the dedicated input URC_GPLL1T_IN. In
+``make io-pin-pnr`` on 9cb8c29 nextpnr placed the transmit PLL on that corner
+(``EHXPLL_UR`` at X125/Y4), next to bank 2, and the core PLL at ``EHXPLL_LR``
+(X124/Y94), fed through the clock network.
 ``card_clocks`` holds the transmit CLKDIVF in reset until the transmit PLL
 reports lock, so ``clk_tx`` starts cleanly, and it brings out both lock
 signals for the reset logic.
@@ -85,9 +145,9 @@ leaves on the cycle where ``slot_valid`` is high, together with
 ``slot_data``, ``slot_k`` and ``slot_error``. ``slot_valid`` is low while
 ``aligned`` is low.
 
-A lane finds its symbol boundary on the first comma (K28.5 or K28.3) it sees,
-at any of the ten bit positions, so symbol alignment needs no bit slips. The
-lanes are then deskewed on /A/. A lane keeps a FIFO of eight symbols, and the
+A lane finds its symbol boundary on the first comma it sees (K28.5, the only
+comma that the links send), at any of the ten bit positions, so symbol
+alignment needs no bit slips. The lanes are then deskewed on /A/. A lane keeps a FIFO of eight symbols, and the
 port aligns when all four lanes show the first /A/ of a run at the head of
 their FIFO at once, which absorbs the three slots of skew that the interface
 allows with room to spare. When a slot has a code or disparity error on any
@@ -121,26 +181,90 @@ center its sampling point itself, as ``rx_phy`` does with DELAYG.
 Resets
 ------
 
-=================  ==============  ==========================================  ==========================================
-Domain             Reset           Asserted by                                 Contents that clear
-=================  ==============  ==========================================  ==========================================
-``clk_rx[p]``      ``rst_rx[p]``   port reset, data-path reset, link monitor   lane alignment, deskew, capture FIFO read
-                                                                               side
-``clk_cap[p]``     from            ``rst_rx[p]``, released by ``reset_sync``   IDDRX1F, capture FIFO write side
-                   ``rst_rx[p]``   on ``clk_cap[p]`` inside ``rx_phy``
-``clk_tx``         ``rst_tx``      transmit reset, data-path reset             slot schedule, held slot, disparity,
-                                                                               gearbox, ODDRX2F
-``clk_core``       ``rst_core``    data-path reset                             core logic
-``clk_ctrl``       ``rst_ctrl``    power-on and PLL lock only                  control logic
-=================  ==============  ==========================================  ==========================================
+Every reset below is asserted asynchronously, and all but the unsynchronized
+port hold and the transmit divider are released by ``reset_sync`` (three
+flops) on their own clock. The inputs are combined in ``scan_card``:
+``power_on`` is high while either PLL is out of lock, the data-path hold is
+``power_on`` or ``RESET`` bit 0, and the hold of port ``p`` adds ``RESET`` bit
+``p + 1`` and the port reset of its link monitor.
 
-Every reset is asserted asynchronously and released by ``reset_sync`` on its
-own clock, as the block interfaces require. ``rx_phy`` expects ``rst_rx``
-already released on ``clk_rx`` and makes its own capture-side reset from it.
-During a port reset the port's clocks keep running, ``slot_valid`` and
-``aligned`` are low, and after it the port aligns again from the line. During
-a transmit reset ``slot_ready`` is low, so no slot is taken, and the lanes go
-out as idles until the first slot after the reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 27 46
+
+   * - Reset
+     - Clock
+     - Asserted by
+     - What it clears
+   * - ``rst_ctrl``
+     - ``clk_ctrl``
+     - core PLL out of lock
+     - SPI slave, ``RESET`` bits, ``TABLE_REFUSED``, link monitors and the
+       ``retrains`` counts, status outputs, the control ends of every
+       handshake
+   * - ``rst_core``
+     - ``clk_core``
+     - data-path hold
+     - dispatchers, collectors, engines (each takes ``commit_bank`` at
+       release), merger, output FIFO write side, port counters, the core ends
+       of the receive and output FIFO crossings and of the ``SNAPSHOT``
+       handshake
+   * - ``rst_core_por``
+     - ``clk_core``
+     - ``power_on``
+     - committed query (``commit_bank``, ``commit_query_id``), switch
+       tracking, the core end of the table handshake, the query status word
+   * - ``rst_tx``
+     - ``clk_tx``
+     - data-path hold, ``RESET`` bit 5
+     - output framer and its sequencer, host credit receiver, storage credit
+       serializers, ``tx_phy`` gearing, disparity and ODDRX2F, output link
+       counters
+   * - ``rst_tx_path``
+     - ``clk_tx``
+     - data-path hold
+     - published position of the output FIFO (descriptor, word,
+       ``frame_number``, ``byte_count``), the transmit ends of the output FIFO
+       pointers and of the storage credit limits
+   * - ``rst_rx[p]``
+     - ``clk_rx[p]``
+     - hold of port ``p``
+     - framer: frame state, CRC, gap flag, payload writes
+   * - ``rst_rx_path[p]``
+     - ``clk_rx[p]``
+     - data-path hold
+     - committed write position, descriptor write pointer, credit account and
+       discard count (``rx_commit``), the receive ends of the receive FIFO
+       pointers, the source of the credit limit crossing
+   * - hold of port ``p``, unsynchronized
+     - ``clk_rx[p]``
+     - hold of port ``p``
+     - inside ``rx_phy``: IDDRX2F (STYLE 0), lane alignment, deskew and decode,
+       capture FIFO read side (STYLE 1)
+   * - capture reset
+     - ``clk_cap[p]``
+     - hold of port ``p``, through ``reset_sync`` on ``clk_cap[p]`` in
+       ``rx_phy``
+     - IDDRX1F, capture FIFO write side
+   * - transmit divider
+     - ``eclk_tx``
+     - transmit PLL out of lock, no synchronizer
+     - CLKDIVF of ``clk_tx``
+
+The receive clocks run through every reset. During a port reset ``slot_valid`` and ``aligned`` are low, and after it the
+port aligns again from the line. During a transmit reset ``slot_ready`` is
+low, so no slot is taken, and the lanes go out as idles until the first slot
+after the reset. A reset whose clock has stopped is released only when the
+clock returns, since the release is synchronous.
+
+Note that ``scan_card`` passes the hold of each port to ``rx_phy`` as it is,
+not ``rst_rx[p]``, so the lane logic in ``clk_rx[p]`` and the read side of the
+capture FIFO leave reset asynchronously to their clock. The block interfaces
+ask for a synchronized release, and nextpnr does not time these paths. The
+lane logic starts over from the comma search from any state, so we expect a
+bad release to cost a realignment and nothing else, but no run has shown it.
+The fix is to connect ``rst_rx[p]`` instead, which the pin test top level
+(``io_pin_top``) already does.
 
 Crossings in the PHYs
 ---------------------
@@ -212,6 +336,34 @@ skew between the pairs is that of the bank's edge-clock spine and the package,
 for which nextpnr has no figure. The host sees the clock edge-aligned with the
 data, as the storage ports do at our inputs.
 
+Hold checks
+-----------
+
+nextpnr checks hold after routing. Its timing analysis walks the shortest
+arrival to every register input, and a path whose launch and capture are in
+the same clock, or in two clocks with one common driver, fails when that
+arrival is under the capture register's hold time. Paths between unrelated
+clocks are not checked, so the crossings are left to ``make crossings``
+(*Design specification*, "Clock crossings"). A failing path shows in the log
+as ``N Hold/min time violations (showing 10 worst paths)`` followed by one
+``Hold/min time violation for clock ...`` error per path, and nextpnr then
+exits with an error unless ``--timing-allow-fail`` is given. Nothing is printed
+when every path holds, and ``report.json`` has no hold figure at all, since
+its ``fmax`` and ``critical_paths`` sections are setup only. A run that ends
+without such a line has therefore met hold as nextpnr models it, but it gives
+no slack to record.
+
+Two limits of that model matter here. nextpnr gives every global net a delay of
+zero on this device, so clock skew on the primary clocks does not enter, and it
+uses the slow routing figure of each connection for the shortest arrival as
+well. The transfer from the edge clock to the divided clock inside IDDRX2F and
+ODDRX2F has zero setup and hold in the database and is not checked by anyone.
+
+``make crossings`` therefore also computes the worst hold slack of every clock
+from the routed design, with the fast routing figures and the smallest cell
+delays of the database, and with no clock skew as in nextpnr. The smallest
+figure bounds the primary clock skew that the design can take.
+
 Runs
 ----
 
@@ -222,45 +374,55 @@ cells cannot be placed without pins, so the out-of-context runs cover
 ``rx_align`` (the lane and deskew logic of both styles), ``rx_cap_fifo`` (the
 250 MHz capture stage and its crossing) and ``tx_gear`` (encoders and gearing).
 The targets there are 165 MHz for the 125 MHz logic and 250 MHz for the
-capture stage.
+capture stage. The first column is the run recorded with the pin plan
+(e36718d), and the second is both commands run again on 9cb8c29, whose
+receive side is smaller.
 
-==================  ==============  ========  ==========
-Run                 Clock           Target    Reached
-==================  ==============  ========  ==========
-``io-pin-pnr``      ``clk_rx[0]``   125 MHz   184.2 MHz
-``io-pin-pnr``      ``clk_rx[1]``   125 MHz   172.7 MHz
-``io-pin-pnr``      ``clk_rx[2]``   125 MHz   176.7 MHz
-``io-pin-pnr``      ``clk_rx[3]``   125 MHz   183.6 MHz
-``io-pin-pnr``      ``clk_cap[2]``  250 MHz   473.0 MHz
-``io-pin-pnr``      ``clk_cap[3]``  250 MHz   296.0 MHz
-``io-pin-pnr``      ``clk_tx``      125 MHz   214.9 MHz
-``io-pin-pnr``      ``clk_ctrl``    50 MHz    491.6 MHz
-``io-ooc``          ``rx_align``    165 MHz   170.3 MHz
-``io-ooc``          capture stage   250 MHz   479.9 MHz
-``io-ooc``          capture read    165 MHz   198.2 MHz
-``io-ooc``          ``tx_gear``     165 MHz   227.8 MHz
-==================  ==============  ========  ==========
+==================  ==============  ========  ==========  ==========
+Run                 Clock           Target    e36718d     9cb8c29
+==================  ==============  ========  ==========  ==========
+``io-pin-pnr``      ``clk_rx[0]``   125 MHz   184.2 MHz   175.5 MHz
+``io-pin-pnr``      ``clk_rx[1]``   125 MHz   172.7 MHz   176.3 MHz
+``io-pin-pnr``      ``clk_rx[2]``   125 MHz   176.7 MHz   172.1 MHz
+``io-pin-pnr``      ``clk_rx[3]``   125 MHz   183.6 MHz   177.8 MHz
+``io-pin-pnr``      ``clk_cap[2]``  250 MHz   473.0 MHz   303.8 MHz
+``io-pin-pnr``      ``clk_cap[3]``  250 MHz   296.0 MHz   261.9 MHz
+``io-pin-pnr``      ``clk_tx``      125 MHz   214.9 MHz   212.6 MHz
+``io-pin-pnr``      ``clk_ctrl``    50 MHz    491.6 MHz   434.6 MHz
+``io-ooc``          ``rx_align``    165 MHz   170.3 MHz   181.0 MHz
+``io-ooc``          capture stage   250 MHz   479.9 MHz   446.2 MHz
+``io-ooc``          capture read    165 MHz   198.2 MHz   197.3 MHz
+``io-ooc``          ``tx_gear``     165 MHz   227.8 MHz   244.1 MHz
+==================  ==============  ========  ==========  ==========
+
+In the run on 9cb8c29 ABC aborted inside its last step (``&mfs``, an assertion
+in ``abc_global.h``) while mapping ``io_pin_top``. Yosys went on with the
+netlist that ABC had written just before, printed only a warning, and
+``make io-pin-pnr`` did not fail, so those figures rest on a synthesis step
+that crashed.
 
 Both runs synthesize with ``-nowidelut`` like the card flow. Earlier runs of
 the same commands without that option gave 184 MHz for ``rx_align`` and
 238 MHz for ``tx_gear``. Adding it, first by hand for ``rx_align`` and then in
 ``make io-ooc``, dropped them to 154 MHz and 172 MHz, with eight LUT levels
 through the 8b/10b tables. The tables are now registered ahead of the
-disparity logic on both sides, which gave the figures above. A symbol needs its running disparity only two
-cycles after the one before, so the extra register costs latency and nothing
-else.
+disparity logic on both sides, which gave the e36718d figures above. A symbol
+needs its running disparity only two cycles after the one before, so the extra
+register costs latency and nothing else.
 
 In the pin test run the stand-in top has no register path in ``clk_core``, so
 nextpnr reports no figure for it, and the edge clocks are not timed as clocks.
-The worst capture path of port 3 runs from its I/O cell in row 83 to a LUT RAM
-that the placer put in row 68, with 2.81 ns of routing. It meets 250 MHz here,
-but nothing holds those RAMs next to their pins, so the floorplan of the card
-has to keep them there. The routed delay of the capture FIFO crossing
-(``clk_cap[p]`` to ``clk_rx[p]``) is 0.92 ns for port 2 and 0.94 ns for port
-3, well inside one 4 ns capture cycle. The out-of-context units use 1077 LUTs
-and 385 flops (``rx_align``, one port, its 12 LUT RAMs included), 106 LUTs and
-67 flops (``rx_cap_fifo``) and 814 LUTs and 236 flops (``tx_gear``, eight
-lanes). Alone, one 8b/10b decoder takes 108 LUTs and one encoder 97.
+On 9cb8c29 the worst capture path of port 3 runs from its I/O cell at X0/Y86
+to a LUT RAM that the placer put at X45/Y71, with 3.25 ns of routing, and that
+of port 2 from X0/Y50 to X47/Y51 with 2.72 ns. At e36718d the port 3 RAM sat in
+row 68 with 2.81 ns. Both still meet 250 MHz, but nothing holds those RAMs next
+to their pins, so the floorplan of the card has to keep them there. The routed
+delay of the capture FIFO crossing (``clk_cap[p]`` to ``clk_rx[p]``) is
+0.92 ns for port 2 and 1.10 ns for port 3, well inside one 4 ns capture cycle.
+On 9cb8c29 the out-of-context units use 556 logic cells and 301 flip-flops
+(``rx_align``, one port, with 12 LUT RAM slices), 106 and 67 (``rx_cap_fifo``)
+and 814 and 236 (``tx_gear``, eight lanes). At e36718d one 8b/10b decoder alone
+took 108 LUTs and one encoder 97.
 
 The loopback testbench (``make io-loopback`` in Icarus and
 ``make io-loopback-verilator``) sends 72 us of traffic from ``tx_phy`` into one
@@ -283,7 +445,25 @@ the other slots in the window. With the deskew restart on a bad slot removed
 from a copy of ``rx_deskew``, the same testbench fails its recovery checks
 for the lane fault, the clock stop and the transmit reset.
 
-The real top level has not been placed with these constraints yet. Hold
-timing inside the I/O cells and the edge-clock to divided-clock transfer are
+The whole card was placed and routed on these constraints from the netlist
+of 34d3f57, with nextpnr seed 2 and the static placer (run record *First place
+and route of the whole card*). Every clock met its target except
+``clk_core``:
+
+===================  ========  ==========
+Clock                Target    Reached
+===================  ========  ==========
+``clk_core``         90 MHz    89.93 MHz
+``clk_ctrl``         50 MHz    118.71 MHz
+``clk_rx[0]``        125 MHz   154.54 MHz
+``clk_rx[1]``        125 MHz   139.72 MHz
+``clk_rx[2]``        125 MHz   153.49 MHz
+``clk_rx[3]``        125 MHz   145.39 MHz
+``clk_tx``           125 MHz   143.99 MHz
+``clk_cap[2]``       250 MHz   320.10 MHz
+``clk_cap[3]``       250 MHz   275.03 MHz
+===================  ========  ==========
+
+Hold timing inside the I/O cells and the edge-clock to divided-clock transfer are
 not modeled by nextpnr beyond the zero setup and hold that its database
 gives.

@@ -138,7 +138,7 @@ with a bad CRC-8 or a wrong first byte is ignored. Because every message
 carries the whole count, a lost or repeated message is corrected by the next.
 
 The card sends credit messages back to back with two idle bits between them, so
-a new limit reaches the sender within two messages (7.7 us). The card's window
+a new limit reaches the sender within two messages (7.81 us). The card's window
 on each storage port is 16 credits (the 4 KB receive FIFO). After a core reset
 the card sends no message on a storage port until it has seen a good frame
 header there, so the sender keeps the limit it had. After a reset of the port
@@ -373,7 +373,8 @@ Address  Name                 Type  Contents
                                     in reset
 0x0003   ``STATUS``           RO    bits 3:0 port aligned, bit 4 output credit
                                     seen, bit 8 ``commit_pending``, bits 15:12
-                                    active query ID, bits 23:16 engines switched
+                                    query ID of the last commit, bits 23:16
+                                    engines switched
 0x0004   ``COMMIT``           WO    bits 3:0 query ID of the shadow tables;
                                     any write commits
 0x0005   ``TABLE_REFUSED``    RO    count of refused table writes and commits
@@ -452,25 +453,182 @@ Command    Transfer
 
 A write takes effect when its fourth data byte is complete. A transfer that
 ends inside a register has no effect on that register.
+A transfer with any other command byte is ignored, and ``spi_miso`` stays low
+until ``spi_cs_n`` rises.
 
 Events that meet
 ----------------
 
-=====================================================  ===========================================
-Case                                                   Outcome
-=====================================================  ===========================================
-Shadow table write while a switch is pending           refused, ``TABLE_REFUSED`` counts it
-``COMMIT`` while a switch is pending                   refused, ``TABLE_REFUSED`` counts it
-``COMMIT`` while a port is retraining                  the port switches at once, as when idle
-Core reset while a switch is pending                   every engine takes the committed query
-                                                       when the reset ends, and the switch is
-                                                       complete
-Counter read while it counts                           the snapshot value is read
-Losses on two ports at once                            each port gets its own notice, in its own
-                                                       order; their order on the link is free
-Entries of several ports ready at once                 order on the link is free
-Port reset while a frame arrives                       the frame is lost and reported lost
-Clock stop within 1 us after a frame's /T/             the frame may be lost with the retrain, and
-                                                       is then reported lost
-Transmit reset mid-frame                               the whole frame is sent again
-=====================================================  ===========================================
+Where two requests can meet on one register, counter, port or link, the card
+gives the outcome below. Where the order is free, either outcome is correct and
+a testbench must accept both.
+
+Registers and SPI
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Counter read while it counts
+     - The copy made by the last ``SNAPSHOT`` write is read, and it does not
+       move while the counter runs on. Before the first ``SNAPSHOT`` after its
+       domain's reset a counter reads 0.
+   * - Counter read while its domain is in reset
+     - 0. The port counters read 0 during a data-path reset, and the output
+       link's during a transmit or data-path reset. ``retrains`` can always be
+       read.
+   * - ``SNAPSHOT`` during a data-path or transmit reset
+     - ``retrains`` is copied at once. The other copies of the domain in reset
+       are made when the reset ends, from the counts of the first 40 core
+       cycles (port counters) or 4 transmit cycles (output link) after it.
+       Further ``SNAPSHOT`` writes during the same reset add nothing.
+   * - Two ``SNAPSHOT`` writes close together
+     - Each one copies every counter, and the second copy replaces the first.
+       Two writes are at least 11.6 us apart at 5 MHz, and a copy is complete
+       within 1 us of its write.
+   * - ``RESET``, ``SNAPSHOT`` or a write to a read-only word while a switch is
+       pending
+     - Taken as at any other time. Only shadow table writes and ``COMMIT`` are
+       refused during a switch.
+   * - Shadow table write or ``COMMIT`` during a data-path reset
+     - Refused and counted in ``TABLE_REFUSED``.
+   * - Write to a read-only or reserved word below 0x1000 or above 0x2FFF
+     - Ignored, and not counted in ``TABLE_REFUSED``.
+   * - Write to an unused word from 0x1000 to 0x2FFF
+     - Handled as a table write. It is refused and counted whenever a table
+       write would be, and otherwise changes nothing.
+   * - Read of a write-only or reserved word
+     - 0.
+   * - The same table word written twice
+     - The second value stays.
+   * - ``COMMIT`` in the same transfer as table writes
+     - A burst's address rises by one per word, so a burst that starts in the
+       tables reaches ``COMMIT`` only by wrapping past 0xFFFF, and it writes
+       ``RESET`` on the way. Words take effect one at a time in the order they
+       complete, so the table writes of earlier transfers are all in the shadow
+       bank before the ``COMMIT`` takes effect.
+   * - Transfer cut short by ``spi_cs_n``
+     - Every word completed before the cut has taken effect. A cut inside the
+       command or address has no effect, and the next transfer starts again
+       from its command byte.
+   * - ``spi_sck`` stops within a transfer
+     - The card waits with no time-out. The transfer goes on when the clock
+       does, or ends when ``spi_cs_n`` rises.
+   * - ``STATUS`` read as the last engine switches
+     - ``commit_pending`` and the switched bits can disagree in one read for up
+       to 0.3 us, in either order, and the order is free. A later read agrees.
+
+Query switch
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Shadow table write while a switch is pending
+     - Refused, and ``TABLE_REFUSED`` counts it.
+   * - ``COMMIT`` while a switch is pending
+     - Refused, and ``TABLE_REFUSED`` counts it.
+   * - ``COMMIT`` with the ID of the active query
+     - A switch like any other. Records from before and after it carry the same
+       ``query_id``, so the host can tell them apart only if it gives each
+       commit a new ID.
+   * - Data-path reset while a switch is pending
+     - Every engine takes the committed query when the reset ends, and the
+       switch is complete.
+   * - ``COMMIT`` while a port is down or retraining, or a port that goes down
+       while a switch is pending
+     - The port's engines switch once every record ahead of the switch has its
+       verdict, the record cut by the port-down included. The switch does not
+       wait for the port to come back.
+   * - ``COMMIT`` during an oversize record
+     - The record keeps the ``query_id`` of the last switch before it, and its
+       engine switches when the record ends. ``commit_pending`` stays set until
+       then, however long the record is.
+   * - ``COMMIT`` while the host withholds output credit
+     - An engine switches only when its port has taken the verdicts of the
+       records ahead of the switch, and a port takes them no faster than their
+       entries leave. ``commit_pending`` can stay set until credit returns.
+   * - Loss of lock in either PLL during a commit
+     - The card starts again as at power-on. The commit and the running query
+       are lost, ``STATUS`` shows query ID 0, and records are evaluated under
+       tables that the host cannot name until it loads and commits a query
+       again.
+
+Resets and port-down
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - ``RESET`` of a port that is up
+     - The port loses alignment, and 1 us later its link monitor takes it down
+       as for a lost link. ``retrains`` counts one, and the record in flight is
+       closed with a loss notice. The port trains again once its bit is
+       cleared.
+   * - ``RESET`` written while the link monitor takes the same port down
+     - One port-down, counted once. The port stays in reset until its bit is
+       cleared and then trains again.
+   * - ``RESET`` of a port during a retrain, or a new loss before the port has
+       aligned again
+     - No second port-down. The port trains again once its bit is cleared and
+       its link is back, and ``retrains`` counts the first loss only.
+   * - ``RESET`` bit 0 while ports are up
+     - Every port that is up loses alignment and is taken down by its link
+       monitor 1 us later, and ``retrains`` counts it. The core answers the
+       link monitors only when the reset ends, so each such port is reset once
+       more for 0.32 us right after that, before it can align.
+   * - Port reset while a frame arrives
+     - The frame is lost, and its records are named in loss notices.
+   * - Clock stop within 1 us after a frame's /T/
+     - The frame may be lost with the retrain, and its records are then named
+       in loss notices.
+   * - A second port-down before the card has drained the first
+     - Each port-down closes the record in flight at its own place in the
+       stream, and the records are named as for two gaps.
+   * - Transmit reset mid-frame
+     - The whole frame is sent again.
+
+Links and credits
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Losses on two ports at once
+     - Each port gets its own notices, in its own order. Their order on the
+       link is free.
+   * - Entries of several ports ready at once
+     - Their order on the link is free.
+   * - Storage credit message that reaches the sender as it starts a frame
+     - The sender may go by the last whole message or by the new one. The card
+       never sends a limit that its receive FIFO cannot hold, so the frame fits
+       either way.
+   * - Data frame that needs more credits than the card has free
+     - Discarded as a gap, like a frame with a bad CRC.
+   * - Host credit message that ends as the card starts an output frame
+     - A frame starts only when the last whole message covers its entire
+       length. A message that ends in the 0.2 us before the frame's /S/ appears
+       on the lanes applies to this frame or to the next one, and the order is
+       free. A frame that has started is sent whole, whatever later messages
+       say.
+   * - Host credit message that covers a waiting frame just as a sync frame is
+       due
+     - The data frame is sent, and the sync frame is dropped.
+   * - Transmit reset while a host credit message is being received
+     - The part already received is dropped, and the first whole message after
+       the reset sets the limit.
+   * - Transmit reset while the card sends a storage credit message
+     - The message is cut, and the line stays high until the reset ends. The
+       first message after the reset carries the whole limit again.

@@ -47,12 +47,16 @@ I/O cell, so their lanes can sit anywhere in bank 6.
 The four lanes of a port use the A/B and the C/D pair of two neighboring rows.
 Keeping them together matters most for ports 2 and 3, whose 250 MHz capture
 stage writes each lane into a LUT RAM in the fabric. In a first plan port 3
-had rows 56 and 83, and the placer put its capture RAMs between them. The pin
-test run then reached 254 MHz against 250 MHz, with one RAM for the port and
-with one RAM per lane alike. With rows 83 and 86 the same run reached 312 MHz,
-and 296 MHz in the last run. Ports 2 and 3 now use rows 50 and 53 and rows 83
-and 86. Port 1 uses rows 20 and 17 for the same reason, although its capture
-runs at 125 MHz.
+had rows 56 and 83, and the placer put its capture RAMs between them.
+``make io-pin-pnr`` then reached 254 MHz against 250 MHz, with one RAM for the
+port and with one RAM per lane alike, and with rows 83 and 86 it reached
+312 MHz. Those two runs were made while the pins were chosen and are recorded
+only by these figures. Ports 2 and 3 now use rows 50 and 53 and rows 83 and 86.
+Port 1 uses rows 20 and 17 for the same reason, although its capture runs at
+125 MHz. On commit 9cb8c29 the same run reaches 261.9 MHz for port 3, because
+the placer puts its capture RAMs 45 columns into the die (*Clock and reset
+plan*, section "Runs"). The pins alone do not keep the RAMs near the pads, so
+the floorplan has to.
 
 Output link and credits
 -----------------------
@@ -79,11 +83,37 @@ The oscillator goes to A19, whose function in the package database is
 URC_GPLL1T_IN, a dedicated input of the upper right PLL. nextpnr places the
 transmit PLL there (``EHXPLL_UR``), next to bank 2 whose edge clock it drives.
 The board has a single oscillator pin, so the core PLL gets the oscillator
-through the clock network. nextpnr placed it at ``EHXPLL_LR`` in the pin test
-run, and the dedicated input of the upper left PLL (A6, ULC_GPLL1T_IN in bank
-0) stays free. The SPI pins and the status outputs are
+through the clock network. nextpnr placed it at ``EHXPLL_LR`` in
+``make io-pin-pnr`` on 9cb8c29, and the dedicated input of the upper left PLL
+(A6, ULC_GPLL1T_IN in bank 0) stays free. The SPI pins and the status outputs are
 plain LVCMOS33 pins of banks 0 and 1 with no special function, and the clock
 and PLL input pins of the top banks are left free.
+
+Pins with a second function
+---------------------------
+
+Some of the chosen balls have a special function in the package database,
+which the card gives up by using them as plain I/O.
+
+==================  ====================  ==============================================
+Ball                Function              Used as
+==================  ====================  ==============================================
+H4, H5              GR_PCLK7_1, 7_0       lanes 0 and 1 of port 0
+J4, J3              GR_PCLK6_0, 6_1       lanes 0 and 1 of port 2
+C18, D17            URC_GPLL0T_IN, 0C_IN  ``tx_lane_p[0]``, so the upper right PLL can
+                                          take its input only from A19
+G19                 GR_PCLK2_1            ``tx_lane_p[6]``
+J19, K19            PCLKT2_1, PCLKC2_1    ``tx_lane_p[7]``
+P16                 VREF1_3               complement of ``rx_credit_p[1]``, so bank 3
+                                          cannot use a referenced standard
+==================  ====================  ==============================================
+
+The constraints set no drive strength, slew rate or pull mode on the LVCMOS33
+pins, so the tools' defaults apply. The configuration written by
+``make io-pin-pnr`` on 9cb8c29 has no pull mode entry for these pins, which
+leaves them at the database default, a weak pull-down (``PULLMODE DOWN``). An
+undriven ``spi_cs_n`` therefore reads as selected, and the board must pull it
+up if the host can leave it floating.
 
 Pins
 ----
@@ -143,15 +173,13 @@ Port                Ball  Pair  Bank  PIO         Standard  Dir  Use
 Clock constraints
 -----------------
 
-The constraint file gives 25 MHz on ``osc_25m`` and 250 MHz on each
-``rx_clk_p`` port. The generated clocks are named by their nets in the top
-level: ``clk_rx[0]`` to ``clk_rx[3]`` at 125 MHz, ``eclk_tx`` at 250 MHz,
-``clk_tx`` at 125 MHz, ``clk_core`` at 90 MHz and ``clk_ctrl`` at 50 MHz, so
-the top level must use exactly these names for those nets. nextpnr only warns
-("does not exist in design, ignoring clock constraint") when a named net is
-missing, and the pin test run fails on that warning. nextpnr also derives the
-PLL and CLKDIVF outputs itself, and a constraint given here overrides the
-derived one with the same value.
+The constraint file also carries one frequency for each clock of *Clock and
+reset plan*, section "Clocks". The generated clocks are named by their nets in
+the top level (``clk_rx[0]`` to ``clk_rx[3]``, ``eclk_tx``, ``clk_tx``,
+``clk_core`` and ``clk_ctrl``), so the top level must use exactly these names
+for those nets. nextpnr only warns ("does not exist in design, ignoring clock
+constraint") when a named net is missing, and the pin test run fails on that
+warning.
 
 Checks
 ------

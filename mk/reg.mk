@@ -3,7 +3,7 @@
 REG_SRC   := $(sort $(wildcard rtl/reg/*.v))
 REG_BUILD := $(BUILD)/reg
 
-.PHONY: reg-lint reg-smoke reg-smoke-bad reg-ooc
+.PHONY: reg-lint reg-smoke reg-smoke-bad reg-smoke-meet-bad reg-ooc
 
 reg-lint:
 	for module in $(basename $(notdir $(REG_SRC))); do \
@@ -28,6 +28,15 @@ reg-smoke-bad: reg-smoke
 	grep -q "counter word loaded during a snapshot sweep" $(REG_BUILD)/reg_smoke_bad.log
 	! grep -q "^reg_smoke: PASS" $(REG_BUILD)/reg_smoke_bad.log
 
+# A port that keeps its alignment in reset and a cut write that sends its
+# last bit must each trip the checks on events that meet.
+reg-smoke-meet-bad: reg-smoke
+	timeout 120 vvp -n $(REG_BUILD)/reg_smoke.vvp +alignment_kept +cut_late > $(REG_BUILD)/reg_smoke_meet_bad.log; \
+	    test $$? -eq 0
+	grep -q "FAIL at .*: port held by RESET taken down by its monitor" $(REG_BUILD)/reg_smoke_meet_bad.log
+	grep -q "FAIL at .*: table write cut one bit short reached the bus" $(REG_BUILD)/reg_smoke_meet_bad.log
+	! grep -q "^reg_smoke: PASS" $(REG_BUILD)/reg_smoke_meet_bad.log
+
 reg-ooc:
 	mkdir -p $(REG_BUILD)/ooc
 	rm -f $(REG_BUILD)/ooc/reg_port.json $(REG_BUILD)/ooc/report.json
@@ -39,5 +48,5 @@ reg-ooc:
 	$(PYTHON) flow/timing.py $(REG_BUILD)/ooc/report.json --log $(REG_BUILD)/ooc/nextpnr.log
 
 LINT_TARGETS += reg-lint
-TEST_TARGETS += reg-smoke reg-smoke-bad
+TEST_TARGETS += reg-smoke reg-smoke-bad reg-smoke-meet-bad
 OOC_TARGETS  += reg-ooc

@@ -97,11 +97,31 @@ module reg_smoke_tb;
             ack_rose[q] = 0.0;
         end
 
+    // With model_port_resets set, the stand-in also behaves as rx_dispatch does
+    // in a core reset and gives no acknowledge, and a port in reset shows no
+    // alignment. The plain tests leave both out. +alignment_kept keeps ports
+    // aligned in reset, which the port reset cases must catch.
+    reg model_port_resets = 1'b0;
+    reg alignment_kept    = 1'b0;
+
+    initial
+        if ($test$plusargs("alignment_kept")) begin
+            alignment_kept = 1'b1;
+            $display("reg_smoke: ports keep their alignment in reset");
+        end
+
+    wire [3:0] port_held  = soft_rst_port | {4{soft_rst_core}} | retrain_rst_port;
+    wire [3:0] aligned_in = model_port_resets && !alignment_kept ? rx_aligned & ~port_held :
+                                                                   rx_aligned;
+
     always @(posedge clk_core) begin
         down_req_meta <= down_req;
         down_req_core <= down_req_meta;
         for (q = 0; q < 4; q = q + 1)
-            if (down_req_core[q]) begin
+            if (model_port_resets && rst_core) begin
+                down_ack[q] <= 1'b0;
+                linger_left[q] = 0;
+            end else if (down_req_core[q]) begin
                 down_ack[q] <= 1'b1;
                 linger_left[q] = ack_linger;
             end else if (linger_left[q] > 0) begin
@@ -158,13 +178,41 @@ module reg_smoke_tb;
     reg [15:0] table_addr_log [0:63];
     reg [31:0] table_data_log [0:63];
     integer    table_writes = 0;
+    realtime   table_write_time = 0.0;
 
     always @(posedge clk_core)
         if (tbl_we) begin
             table_addr_log[table_writes] = tbl_addr;
             table_data_log[table_writes] = tbl_wdata;
             table_writes = table_writes + 1;
+            table_write_time = $realtime;
         end
+
+    // commit, snapshot and retrain events as the domains see them
+    realtime epoch_time = 0.0;
+    integer  core_snapshots = 0;
+    integer  retrain_pulses [0:3];
+    integer  m;
+
+    initial for (m = 0; m < 4; m = m + 1) retrain_pulses[m] = 0;
+
+    always @(posedge clk_core) begin
+        if (epoch_req)
+            epoch_time = $realtime;
+        if (dut.core_snapshot)
+            core_snapshots = core_snapshots + 1;
+    end
+
+    integer tx_snapshots = 0;
+
+    always @(posedge clk_tx)
+        if (dut.tx_snapshot)
+            tx_snapshots = tx_snapshots + 1;
+
+    always @(posedge clk_ctrl)
+        for (m = 0; m < 4; m = m + 1)
+            if (dut.retrain[m])
+                retrain_pulses[m] = retrain_pulses[m] + 1;
 
     // port and link events
     reg [3:0]   ev_record = 0, ev_accepted = 0, ev_host_evaluate = 0, ev_rejected = 0;
@@ -222,7 +270,7 @@ module reg_smoke_tb;
         .retrain_rst_port (retrain_rst_port),
         .status_led       (status_led),
         .rx_alive         (rx_alive),
-        .aligned          (rx_aligned),
+        .aligned          (aligned_in),
         .down_req         (down_req),
         .down_ack         (down_ack),
         .clk_core         (clk_core),
@@ -393,6 +441,36 @@ module reg_smoke_tb;
         end
     endtask
 
+    task expect_zero(input [15:0] address);
+        begin
+            reg_read(address, read_word);
+            if (read_word !== 32'd0)
+                $display("reg_smoke: read 0x%04h gave 0x%08h", address, read_word);
+            check(read_word === 32'd0, "write-only or reserved word reads 0");
+        end
+    endtask
+
+    // a write whose last data bit is never clocked, unless +cut_late asks
+    // for the whole word to show that the check can fail
+    reg cut_late = 1'b0;
+
+    initial
+        if ($test$plusargs("cut_late")) begin
+            cut_late = 1'b1;
+            $display("reg_smoke: cut writes send their last bit");
+        end
+
+    task write_cut(input [15:0] address, input [31:0] value);
+        reg sampled;
+        integer i;
+        begin
+            spi_header(8'h02, address);
+            for (i = 31; i >= (cut_late ? 0 : 1); i = i - 1)
+                spi_bit(value[i], sampled);
+            spi_end;
+        end
+    endtask
+
     // burst read of a counter block
     reg [31:0] counter_word [0:15];
 
@@ -538,7 +616,27 @@ module reg_smoke_tb;
     // test sequence
     integer start_writes;
     integer start_epochs;
+    integer start_snapshots;
+    integer start_tx_snapshots;
+    integer start_retrains [0:3];
+    integer port_index;
     reg     old_bank;
+    reg [31:0] refused_before;
+
+    // flood cycles before the counters restarted after the last core reset
+    integer core_reset_mark = 0;
+
+    always @(negedge rst_core)
+        core_reset_mark = flood_core_cycles;
+
+    realtime monitor_req_rose = 0.0;
+    realtime reset_port_rose = 0.0;
+
+    always @(posedge down_req[1])
+        monitor_req_rose = $realtime;
+
+    always @(posedge soft_rst_port[1])
+        reset_port_rose = $realtime;
 
     initial begin
         $timeformat(-9, 1, " ns", 1);
@@ -757,6 +855,233 @@ module reg_smoke_tb;
         expect_read(16'h0105, 32'd6, "port 0 lost restarts at 0");
         expect_read(16'h0109, 32'd18, "port 0 bytes restart at 0");
         expect_read(16'h0118, 32'd2, "port 1 retrains survive the core reset");
+
+        // reads of write-only and reserved words
+        expect_zero(16'h0004);
+        expect_zero(16'h0006);
+        expect_zero(16'h0008);
+        expect_zero(16'h00FF);
+        expect_zero(16'h010B);
+        expect_zero(16'h013F);
+        expect_zero(16'h0144);
+        expect_zero(16'h0FFF);
+        expect_zero(16'h1040);
+        expect_zero(16'h2000);
+        expect_zero(16'hFFFF);
+
+        // writes to read-only words
+        start_writes = table_writes;
+        start_epochs = epochs;
+        reg_read(16'h0005, refused_before);
+        reg_write(16'h0000, 32'hFFFF_FFFF);
+        reg_write(16'h0003, 32'hFFFF_FFFF);
+        reg_write(16'h0005, 32'h0000_0000);
+        reg_write(16'h0007, 32'h0000_0000);
+        reg_write(16'h0100, 32'h0000_0000);
+        expect_read(16'h0000, 32'h4A53_4346, "ID after a write to it");
+        expect_read(16'h0005, refused_before, "TABLE_REFUSED unchanged by writes to read-only words");
+        expect_read(16'h0007, 32'd16, "SLOTS after a write to it");
+        expect_read(16'h0100, 32'd2, "counter copy unchanged by a write to it");
+        check(table_writes == start_writes && epochs == start_epochs && !soft_rst_core &&
+              soft_rst_port == 4'd0 && !soft_rst_tx, "writes to read-only words have no effect");
+
+        // an unknown command, and transfers cut short
+        spi_header(8'h05, 16'h0002);
+        spi_word_out(32'h0000_003F);
+        spi_end;
+        check(!soft_rst_core && soft_rst_port == 4'd0 && !soft_rst_tx, "unknown command ignored");
+        spi_cs_n = 1'b0;
+        spi_byte(8'h02, discard);
+        spi_byte(8'h00, discard);
+        spi_end;
+        start_writes = table_writes;
+        write_cut(16'h1041, 32'h0000_0001);
+        #1000;
+        check(table_writes == start_writes, "table write cut one bit short reached the bus");
+        spi_header(8'h03, 16'h0000);
+        spi_byte(8'h00, discard);
+        spi_byte(8'h00, discard);
+        spi_end;
+        expect_read(16'h0000, 32'h4A53_4346, "whole transfer after cut ones");
+
+        // the same table word written twice
+        start_writes = table_writes;
+        reg_write(16'h1040, 32'hAAAA_0001);
+        reg_write(16'h1040, 32'hAAAA_0002);
+        #1000;
+        check(table_writes == start_writes + 2 &&
+              table_addr_log[start_writes] == 16'h1040 && table_data_log[start_writes] == 32'hAAAA_0001 &&
+              table_addr_log[start_writes + 1] == 16'h1040 &&
+              table_data_log[start_writes + 1] == 32'hAAAA_0002,
+              "two writes to one table word reach the bus in order");
+
+        // table writes, then a COMMIT inside a burst of control words
+        start_writes = table_writes;
+        start_epochs = epochs;
+        spi_header(8'h02, 16'h107E);
+        spi_word_out(32'h0000_0001);
+        spi_word_out(32'h0000_0002);
+        spi_word_out(32'h0000_0003);
+        spi_end;
+        spi_header(8'h02, 16'h0003);
+        spi_word_out(32'hFFFF_FFFF);
+        spi_word_out(32'h0000_0009);
+        spi_word_out(32'h0000_0000);
+        spi_end;
+        check(table_writes == start_writes + 3 && table_addr_log[start_writes] == 16'h107E &&
+              table_addr_log[start_writes + 2] == 16'h1080,
+              "reserved table words go on the table bus like the others");
+        check(epochs == start_epochs + 1 && commit_query_id == 4'd9, "COMMIT inside a burst");
+        check(table_write_time < epoch_time, "table writes reach the bus ahead of the commit");
+        #2000;
+        reg_read(16'h0003, read_word);
+        check(read_word[23:8] == 16'hFF90, "switch to query 9 complete");
+
+        // a commit with the active query ID
+        old_bank = commit_bank;
+        start_epochs = epochs;
+        reg_write(16'h0004, 32'h0000_0009);
+        check(commit_bank == !old_bank && epochs == start_epochs + 1 && commit_query_id == 4'd9,
+              "commit with the active ID switches banks");
+        #2000;
+        reg_read(16'h0003, read_word);
+        check(read_word[23:8] == 16'hFF90, "switch with the active ID complete");
+
+        // RESET and SNAPSHOT while a switch is pending
+        engine_hold = 8'h08;
+        reg_write(16'h0004, 32'h0000_000A);
+        #2000;
+        reg_read(16'h0005, refused_before);
+        core_events(2, 4, 10'd1, 32'd1);
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0120, 32'd4, "SNAPSHOT taken while a switch is pending");
+        reg_write(16'h0002, 32'h0000_0020);
+        check(soft_rst_tx, "RESET written while a switch is pending");
+        reg_write(16'h0002, 32'h0000_0000);
+        reg_write(16'h0000, 32'h0000_0000);
+        expect_read(16'h0005, refused_before, "RESET, SNAPSHOT and ID writes not refused while pending");
+        reg_read(16'h0003, read_word);
+        check(read_word[8] && read_word[23:16] == 8'hF7, "switch still pending on engine 3");
+        engine_hold = 8'h00;
+        #2000;
+        reg_read(16'h0003, read_word);
+        check(read_word[23:8] == 16'hFFA0, "switch to query 10 complete");
+
+        // SNAPSHOT and COMMIT during a core reset
+        @(posedge clk_core);
+        flood_core <= 4'b0001;
+        reg_write(16'h0002, 32'h0000_0001);
+        start_snapshots = core_snapshots;
+        reg_write(16'h0006, 32'h0);
+        reg_write(16'h0006, 32'h0);
+        reg_write(16'h0004, 32'h0000_000B);
+        expect_read(16'h0100, 32'd0, "port 0 records read 0 while the core is in reset");
+        check(core_snapshots == start_snapshots, "no core snapshot while the core is in reset");
+        reg_write(16'h0002, 32'h0000_0000);
+        #3000;
+        check(core_snapshots == start_snapshots + 1,
+              "two SNAPSHOT writes held through a core reset are taken once");
+        check(commit_query_id == 4'd10, "COMMIT refused in core reset");
+        reg_read(16'h0100, read_word);
+        $display("reg_smoke: snapshot held through the core reset copied %0d records", read_word);
+        check(read_word > 0 && read_word < 100, "held SNAPSHOT copies the counts of the first sweep");
+
+        // two SNAPSHOT writes in a row
+        start_snapshots = core_snapshots;
+        reg_write(16'h0006, 32'h0);
+        reg_write(16'h0006, 32'h0);
+        #1000;
+        check(core_snapshots == start_snapshots + 2, "two SNAPSHOT writes in a row make two copies");
+        reg_read(16'h0100, read_word);
+        $display("reg_smoke: second of two snapshots copied %0d records, write at %0d",
+                 read_word, snapshot_core_cycles - core_reset_mark);
+        check(read_word + 2 >= snapshot_core_cycles - core_reset_mark &&
+              read_word <= snapshot_core_cycles - core_reset_mark + 100,
+              "copy is that of the second SNAPSHOT");
+        @(posedge clk_core);
+        flood_core <= 4'b0000;
+
+        // SNAPSHOT during a transmit reset
+        @(posedge clk_tx);
+        flood_tx <= 1'b1;
+        reg_write(16'h0002, 32'h0000_0020);
+        start_snapshots    = core_snapshots;
+        start_tx_snapshots = tx_snapshots;
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0140, 32'd0, "output frames read 0 in transmit reset");
+        check(tx_snapshots == start_tx_snapshots && core_snapshots == start_snapshots + 1,
+              "port counters copied at once, output link held in transmit reset");
+        reg_write(16'h0002, 32'h0000_0000);
+        #1000;
+        check(tx_snapshots == start_tx_snapshots + 1, "held SNAPSHOT taken when the transmit reset ends");
+        reg_read(16'h0140, read_word);
+        $display("reg_smoke: snapshot held through the transmit reset copied %0d frames", read_word);
+        check(read_word > 0 && read_word < 16, "held SNAPSHOT copies the first transmit sweep");
+        @(posedge clk_tx);
+        flood_tx <= 1'b0;
+
+        // port resets meeting the link monitors
+        model_port_resets = 1'b1;
+        #1000;
+        check(status_led == 4'b0111, "ports 0 to 2 up before the port reset cases");
+        for (port_index = 0; port_index < 4; port_index = port_index + 1)
+            start_retrains[port_index] = retrain_pulses[port_index];
+
+        reg_write(16'h0002, 32'h0000_0004);
+        #3000;
+        check(retrain_pulses[1] == start_retrains[1] + 1 && down_req == 4'd0 &&
+              status_led == 4'b0101, "port held by RESET taken down by its monitor");
+        reg_write(16'h0002, 32'h0000_0000);
+        #2000;
+        check(status_led == 4'b0111 && retrain_pulses[1] == start_retrains[1] + 1,
+              "port back after RESET with one retrain");
+
+        fork
+            reg_write(16'h0002, 32'h0000_0004);
+            begin
+                #10100;
+                rx_aligned[1] = 1'b0;
+            end
+        join
+        $display("reg_smoke: RESET reached port 1 %0t after its link monitor's down_req",
+                 reset_port_rose - monitor_req_rose);
+        #3000;
+        check(retrain_pulses[1] == start_retrains[1] + 2 && down_req == 4'd0,
+              "RESET that meets a port-down gives one retrain");
+        rx_aligned[1] = 1'b1;
+        #1000;
+        check(status_led[1] == 1'b0, "port stays down while RESET holds it");
+        reg_write(16'h0002, 32'h0000_0000);
+        #2000;
+        check(status_led == 4'b0111 && retrain_pulses[1] == start_retrains[1] + 2,
+              "port back after RESET and port-down together");
+
+        rx_aligned[1] = 1'b0;
+        #2000;
+        check(retrain_pulses[1] == start_retrains[1] + 3 && down_req == 4'd0, "port 1 retraining");
+        reg_write(16'h0002, 32'h0000_0004);
+        rx_aligned[1] = 1'b1;
+        #2000;
+        check(status_led[1] == 1'b0 && retrain_pulses[1] == start_retrains[1] + 3,
+              "RESET during a retrain holds the port with no second retrain");
+        reg_write(16'h0002, 32'h0000_0000);
+        #2000;
+        check(status_led == 4'b0111 && retrain_pulses[1] == start_retrains[1] + 3,
+              "port back after RESET during a retrain");
+
+        reg_write(16'h0002, 32'h0000_0001);
+        #2000;
+        check(down_req == 4'b0111, "down requests wait while the core is in reset");
+        reg_write(16'h0002, 32'h0000_0000);
+        #3000;
+        check(down_req == 4'd0 && status_led == 4'b0111, "ports back after the core reset");
+        check(retrain_pulses[0] == start_retrains[0] + 1 && retrain_pulses[1] == start_retrains[1] + 4 &&
+              retrain_pulses[2] == start_retrains[2] + 1 && retrain_pulses[3] == start_retrains[3],
+              "core reset counts one retrain on every port that was up");
+        reg_write(16'h0006, 32'h0);
+        expect_read(16'h0118, 32'd6, "port 1 retrains after the port reset cases");
+        expect_read(16'h0128, 32'd2, "port 2 retrains after the port reset cases");
+        model_port_resets = 1'b0;
 
         if (errors == 0)
             $display("reg_smoke: PASS");
