@@ -137,6 +137,24 @@ sync frame. A message
 with a bad CRC-8 or a wrong first byte is ignored. Because every message
 carries the whole count, a lost or repeated message is corrected by the next.
 
+On the host's credit pair the characters of a message must follow each other
+with at most 10 idle bits (640 ns) between the stop bit of one and the start
+bit of the next. When the line stays idle for 12 bits (768 ns) or more inside a
+message, the card discards the part it has received and takes the next
+character as a possible first byte. A gap between 10 and 12 bits can go either
+way. A host that abandons a message part-way, for example when its sender is
+reset, must keep the line high for at least 12 bits before it starts the next
+message. Otherwise the card reads the two as one message, and only the CRC-8
+stands in the way of a wrong limit. Inside a message a byte of ``0xA5`` is
+data and never restarts the message, because a limit or a CRC-8 can take that
+value.
+
+The card's own streams leave no idle bit inside a message, and neither does a
+host UART that has the whole message in its transmit FIFO. The 10 bits leave
+room for a second stop bit or a short refill delay. We keep the time-out short
+because the pause it asks for after a cut message then costs little against the
+10 us within which the host sends its next message.
+
 The card sends credit messages back to back with two idle bits between them, so
 a new limit reaches the sender within two messages (7.81 us). The card's window
 on each storage port is 16 credits (the 4 KB receive FIFO). After a core reset

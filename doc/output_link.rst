@@ -186,7 +186,11 @@ Credit streams
 ``credit_rx`` synchronizes the host credit pin and samples it eight times a
 bit. A character starts on a falling edge, is sampled in the middle of each
 bit, and is dropped when its start or stop bit is wrong. A message is taken
-when its first byte is ``0xA5`` and its CRC-8 matches. ``credit_tx`` loads its
+when its first byte is ``0xA5`` and its CRC-8 matches. A counter runs from
+each stop bit while the line is idle inside a message and drops the partial
+message after 91 ``clk_tx`` cycles. G idle bits give 8G + 3 cycles, within five
+either way for jitter and the synchronizer, so a gap of 10 bits keeps a message
+and one of 12 drops it. ``credit_tx`` loads its
 port's limit at the start of each message and sends 62 bits, the six
 characters and two idle bits, for as long as ``limit_valid`` is high. Its line
 stays high until the first valid limit after a reset.
@@ -252,6 +256,13 @@ lanes as a capture together with the expected entries, and
 ``scanmodel.check`` of the reference model must pass them. ``make merge-smoke-fault`` flips one record byte in a stub and must see
 the checker fail on exactly that record.
 
+At the end the host sends five credit cases: a message cut after two bytes and
+followed by a good one (its bytes chosen so that the mixed message has a good
+CRC-8), a message with a 12-bit gap inside, the message after it, a message
+with 10 idle bits between all its characters, and a limit whose bytes and CRC-8
+are ``0xA5``. ``make merge-smoke-gap-fault`` ties the time-out off in a copy of
+``credit_rx`` and must see the first two fail.
+
 Run of ``make merge-smoke`` in this checkout:
 
 =========================================  =================================
@@ -292,6 +303,11 @@ Clock              Target MHz  Seed 1 MHz     Seed 2 MHz
 ``clk_core``       120         149.7          156.7
 ``clk_tx``         165         178.1          183.4
 =================  ==========  =============  =============
+
+The table is from the RTL before the host credit time-out was added. On the
+RTL with it, seed 1 gives 152.5 MHz on ``clk_core`` and 173.4 MHz on ``clk_tx``
+with 3247 LUT4 and 1676 flip-flops, and the slowest ``clk_tx`` path is in
+``tx_link``'s header logic.
 
 The same synthesis gives the cells below. They exclude ``tx_phy``, whose
 encoders and gearing belong to the output link too. The requirements estimate

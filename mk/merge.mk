@@ -8,7 +8,7 @@ MERGE_BUILD := $(BUILD)/merge
 MERGE_SEED  ?= 1
 MERGE_CHECK := env PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m scanmodel.check
 
-.PHONY: merge-lint merge-smoke merge-smoke-fault merge-ooc
+.PHONY: merge-lint merge-smoke merge-smoke-fault merge-smoke-gap-fault merge-ooc
 
 merge-lint:
 	@test -n "$(MERGE_SRC)" || { echo "merge-lint: no files in rtl/merge"; exit 1; }
@@ -54,6 +54,29 @@ merge-smoke-fault: $(MERGE_BUILD)/smoke.vvp
 	    || { echo "merge-smoke-fault: unexpected summary"; exit 1; }
 	@echo "merge-smoke-fault: flipped byte caught"
 
+# A credit receiver without its idle time-out must fail the gap cases
+MERGE_NO_GAP := $(MERGE_BUILD)/no_gap
+
+merge-smoke-gap-fault: $(MERGE_TB) $(MERGE_SRC) $(MERGE_LIB) $(MERGE_GEAR)
+	rm -rf $(MERGE_NO_GAP)
+	mkdir -p $(MERGE_NO_GAP)/rtl
+	sed 's/^\( *wire *gap_expired\) = .*;$$/\1 = 1'"'"'b0;/' rtl/merge/credit_rx.v > $(MERGE_NO_GAP)/rtl/credit_rx.v
+	@if cmp -s rtl/merge/credit_rx.v $(MERGE_NO_GAP)/rtl/credit_rx.v; then \
+	    echo "merge-smoke-gap-fault: the time-out line was not found in credit_rx.v"; exit 1; \
+	fi
+	$(IVERILOG) -g2012 -o $(MERGE_NO_GAP)/smoke.vvp -s merge_smoke_tb -y rtl/io $(MERGE_TB) \
+	    $(filter-out rtl/merge/credit_rx.v,$(MERGE_SRC)) $(MERGE_NO_GAP)/rtl/credit_rx.v $(MERGE_LIB)
+	timeout 300 vvp -n $(MERGE_NO_GAP)/smoke.vvp +out=$(MERGE_NO_GAP) > $(MERGE_NO_GAP)/smoke.log || true
+	@if grep -q '^merge_smoke: PASS$$' $(MERGE_NO_GAP)/smoke.log; then \
+	    echo "merge-smoke-gap-fault: the receiver without the time-out passed"; exit 1; \
+	fi
+	@for message in 'cut message mixed into the next' 'message with a long gap taken'; do \
+	    grep -q "^merge_smoke: FAIL at .*: $$message$$" $(MERGE_NO_GAP)/smoke.log \
+	        || { echo "merge-smoke-gap-fault: no failure '$$message'"; cat $(MERGE_NO_GAP)/smoke.log; exit 1; }; \
+	done
+	@grep '^merge_smoke: host credit limit' $(MERGE_NO_GAP)/smoke.log
+	@echo "merge-smoke-gap-fault: missing time-out caught"
+
 # Both clocks at the unit targets in one place and route
 MERGE_OOC := $(MERGE_BUILD)/ooc
 MERGE_PNR := $(MERGE_OOC)/seed$(MERGE_SEED)
@@ -75,5 +98,5 @@ merge-ooc: $(MERGE_SRC) $(MERGE_LIB)
 	done
 
 LINT_TARGETS += merge-lint
-TEST_TARGETS += merge-smoke merge-smoke-fault
+TEST_TARGETS += merge-smoke merge-smoke-fault merge-smoke-gap-fault
 OOC_TARGETS  += merge-ooc

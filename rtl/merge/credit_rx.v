@@ -1,5 +1,8 @@
-// Host credit receiver: UART characters sampled eight times a bit, and
-// six-character messages checked by their start byte and CRC-8
+// Host credit receiver. UART characters are sampled eight times a bit, and a
+// six-character message is taken when it starts with 0xA5 and its CRC-8
+// matches. A message whose line stays idle too long between two characters is
+// dropped, so the next character may start a new one. Inside a message 0xA5 is
+// plain data.
 module credit_rx (
     input  wire        clk_tx,
     input  wire        rst_tx,
@@ -77,8 +80,27 @@ module credit_rx (
             end
         end
 
+    // Gap between characters
+    // The count runs from the stop-bit sample to the next start edge, 8 G + 3
+    // cycles for G idle bits, and 16 ns of jitter on both edges and the
+    // synchronizer move it by up to 5. We drop the message at 91, between the
+    // 10 idle bits a sender may leave (88 at most) and the 12 it must leave
+    // after a cut message (94 at least).
+    localparam GAP_CYCLES = 7'd91;
+
+    reg [2:0] byte_index;
+    reg [6:0] gap_cycles;
+    wire      gap_expired = gap_cycles == GAP_CYCLES;
+
+    always @(posedge clk_tx or posedge rst_tx)
+        if (rst_tx)
+            gap_cycles <= 7'd0;
+        else if (character_valid || byte_index == 3'd0)
+            gap_cycles <= 7'd0;
+        else if (!receiving && !gap_expired)
+            gap_cycles <= gap_cycles + 7'd1;
+
     // Messages
-    reg [2:0]  byte_index;
     reg [31:0] limit_bytes;
     reg [7:0]  crc;
 
@@ -89,7 +111,7 @@ module credit_rx (
             crc          <= 8'd0;
             credit_limit <= 32'd0;
             credit_valid <= 1'b0;
-        end else if (framing_error) begin
+        end else if (framing_error || gap_expired) begin
             byte_index <= 3'd0;
         end else if (character_valid) begin
             case (byte_index)

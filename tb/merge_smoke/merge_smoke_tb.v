@@ -429,14 +429,79 @@ module merge_smoke_tb;
         send_framed(value, 1'b1);
     endtask
 
+    task send_message(input [31:0] value, input integer gap_ns);
+        integer b;
+        begin
+            send_character(8'hA5);
+            for (b = 0; b < 5; b = b + 1) begin
+                #(gap_ns);
+                send_character(b < 4 ? value[8*b +: 8] : crc8(value));
+            end
+        end
+    endtask
+
+    integer gap_cases = 0;
+
+    task expect_limit(input [31:0] value, input [8*80-1:0] message);
+        begin
+            #(2 * BIT_NS);
+            gap_cases = gap_cases + 1;
+            if (dut.link.host_credit.credit_limit !== value) begin
+                $display("merge_smoke: host credit limit %h, expected %h",
+                         dut.link.host_credit.credit_limit, value);
+                fail(message);
+            end
+        end
+    endtask
+
+    // Gaps inside a message. Each is 32 ns nearer the other side of the rule
+    // than its bit count, as jitter on two edges could make it. The cut
+    // message's 0xFA makes the mixed message's CRC-8 match, so a receiver
+    // without the time-out takes limit 0x0100A5FA instead of the good one.
+    task send_gap_cases;
+        begin
+            send_character(8'hA5);
+            send_character(8'hFA);
+            #(12 * BIT_NS - 32);
+            send_message(32'h0010_0100, 0);
+            expect_limit(32'h0010_0100, "cut message mixed into the next");
+
+            send_character(8'hA5);
+            send_character(8'h00);
+            send_character(8'h02);
+            #(12 * BIT_NS - 32);
+            send_character(8'h10);
+            send_character(8'h00);
+            send_character(crc8(32'h0010_0200));
+            expect_limit(32'h0010_0100, "message with a long gap taken");
+
+            send_message(32'h0010_0300, 0);
+            expect_limit(32'h0010_0300, "message after a dropped one not taken");
+
+            send_message(32'h0010_0400, 10 * BIT_NS + 32);
+            expect_limit(32'h0010_0400, "message with 10 idle bits between characters dropped");
+
+            // 0xA5 in the limit and as the CRC-8
+            send_message(32'h0082_A5A5, 0);
+            expect_limit(32'h0082_A5A5, "message holding 0xA5 bytes not taken");
+        end
+    endtask
+
     reg [31:0] message_limit;
     reg        bad_messages_due = 1'b0;
+    reg        gap_cases_due = 1'b0;
+    reg        gap_cases_done = 1'b0;
 
     // Three messages with a large limit that the card must ignore, with a
     // bad CRC-8, a wrong first byte and a broken stop bit
     initial begin
         #(200);
         forever begin
+            if (gap_cases_due) begin
+                gap_cases_due = 1'b0;
+                send_gap_cases;
+                gap_cases_done = 1'b1;
+            end
             if (bad_messages_due) begin
                 bad_messages_due = 1'b0;
                 message_limit = 32'h0100_0000;
@@ -680,6 +745,8 @@ module merge_smoke_tb;
               job_head[2] == job_count[2] && job_head[3] == job_count[3]);
         wait (dut.link.published_descriptor == dut.fifo.descriptor_write && !dut.merge.fifo_write &&
               dut.merge.state == 3'd0 && dut.merge.frame_bytes == 14'd0);
+        gap_cases_due = 1'b1;
+        wait (gap_cases_done);
         #(3000);
         finish_run;
     end
@@ -700,6 +767,8 @@ module merge_smoke_tb;
                 fail("storage credit stream");
             if (!tx_credit_seen)
                 fail("tx_credit_seen low");
+            if (!gap_cases_done)
+                fail("host credit gap cases not run");
             $display("merge_smoke: %0d data frames, %0d sync frames, %0d resent, %0d bytes published",
                      data_frames, sync_frames, resent_events, published_bytes);
             $display("merge_smoke: %0d credit stall cycles, %0d storage credit messages, %0d notice frames",
@@ -709,6 +778,7 @@ module merge_smoke_tb;
             if (notice_frames < TRICKLE_NOTICES - 2)
                 fail("notices released 2.5 us apart did not close a frame each");
             $display("merge_smoke: shortest gap between frames %0d idle slots", shortest_gap);
+            $display("merge_smoke: %0d host credit gap cases checked", gap_cases);
             $display("merge_smoke: merger wrote %0d words in %0d core cycles that were not held",
                      words_written, core_cycles);
             finished  = 1'b1;
