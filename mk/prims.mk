@@ -1,0 +1,62 @@
+# Primitive models: lint, the DP16KD testbench and its planted faults
+PRIMS_BUILD := $(BUILD)/prims
+PRIMS_TB    := tb/prims/dp16kd_tb.v
+PRIMS_RAM   := sim/prims/DP16KD.v
+
+.PHONY: prims-lint prims-dp16kd prims-dp16kd-fault
+
+# The widths and reset modes that the card netlist uses
+prims-lint:
+	for config in "2 ASYNC" "9 ASYNC" "18 ASYNC" "36 ASYNC" "36 SYNC"; do \
+	    set -- $$config; \
+	    $(VERILATOR) --lint-only -Wall --top-module DP16KD -GDATA_WIDTH_A=$$1 -GDATA_WIDTH_B=$$1 \
+	        -GRESETMODE='"'$$2'"' -GWRITEMODE_A='"READBEFOREWRITE"' -GWRITEMODE_B='"READBEFOREWRITE"' \
+	        $(PRIMS_RAM) || exit 1; \
+	done
+
+# Verilator runs the gate-level netlist, and Icarus shows unknown values
+$(PRIMS_BUILD)/vl/dp16kd_tb: $(PRIMS_TB) $(PRIMS_RAM)
+	mkdir -p $(PRIMS_BUILD)/vl
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dp16kd_tb -j 3 \
+	    --Mdir $(PRIMS_BUILD)/vl -o dp16kd_tb $(PRIMS_TB) $(PRIMS_RAM) > $(PRIMS_BUILD)/vl/build.log 2>&1 \
+	    || { tail -20 $(PRIMS_BUILD)/vl/build.log; exit 1; }
+
+prims-dp16kd: $(PRIMS_BUILD)/vl/dp16kd_tb
+	$(PRIMS_BUILD)/vl/dp16kd_tb > $(PRIMS_BUILD)/verilator.log 2>&1 || { tail -20 $(PRIMS_BUILD)/verilator.log; exit 1; }
+	grep '^PASS dp16kd' $(PRIMS_BUILD)/verilator.log
+	$(IVERILOG) -g2012 -s dp16kd_tb -o $(PRIMS_BUILD)/dp16kd_tb.vvp $(PRIMS_TB) $(PRIMS_RAM)
+	vvp -n $(PRIMS_BUILD)/dp16kd_tb.vvp > $(PRIMS_BUILD)/icarus.log 2>&1 || { tail -20 $(PRIMS_BUILD)/icarus.log; exit 1; }
+	grep '^PASS dp16kd' $(PRIMS_BUILD)/icarus.log
+
+# Each fault goes into its own copy of the model, and the testbench must fail
+# on every copy. A fault whose line is no longer in the model stops the target.
+PRIMS_PLANT := $(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); \
+    sys.exit("fault line not found: " + sys.argv[3]) if text.count(sys.argv[3]) != 1 else None; \
+    open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))'
+
+prims-dp16kd-fault: $(PRIMS_TB) $(PRIMS_RAM)
+	rm -rf $(PRIMS_BUILD)/fault
+	mkdir -p $(PRIMS_BUILD)/fault
+	$(PRIMS_PLANT) $(PRIMS_RAM) $(PRIMS_BUILD)/fault/old_read.v 'if (!WEA || OLD_A)' 'if (!WEA)'
+	$(PRIMS_PLANT) $(PRIMS_RAM) $(PRIMS_BUILD)/fault/no_outreg.v \
+	    'out_a = OUTREG_A ? register_a : latch_a' 'out_a = latch_a'
+	$(PRIMS_PLANT) $(PRIMS_RAM) $(PRIMS_BUILD)/fault/byte_enable.v \
+	    '{9{address_a[3]}}, {9{address_a[2]}}' '{9{address_a[2]}}, {9{address_a[3]}}'
+	$(PRIMS_PLANT) $(PRIMS_RAM) $(PRIMS_BUILD)/fault/x9_field.v \
+	    '9:       field_offset = address[3] * 9;' '9:       field_offset = 0;'
+	$(PRIMS_PLANT) $(PRIMS_RAM) $(PRIMS_BUILD)/fault/init_layout.v '(word % 16) * 20' '(word % 16) * 18'
+	for fault in old_read no_outreg byte_enable x9_field init_layout; do \
+	    $(IVERILOG) -g2012 -s dp16kd_tb -o $(PRIMS_BUILD)/fault/$$fault.vvp $(PRIMS_TB) \
+	        $(PRIMS_BUILD)/fault/$$fault.v || exit 1; \
+	    if vvp -n $(PRIMS_BUILD)/fault/$$fault.vvp +stop > $(PRIMS_BUILD)/fault/$$fault.log 2>&1; then \
+	        echo "prims-dp16kd-fault: $$fault was not caught"; exit 1; \
+	    fi; \
+	    grep -m 1 '^FAIL dp16kd' $(PRIMS_BUILD)/fault/$$fault.log || exit 1; \
+	done
+	$(IVERILOG) -g2012 -s DP16KD -PDP16KD.DATA_WIDTH_B=9 -o $(PRIMS_BUILD)/fault/mixed.vvp $(PRIMS_RAM)
+	! vvp -n $(PRIMS_BUILD)/fault/mixed.vvp > $(PRIMS_BUILD)/fault/mixed.log 2>&1
+	grep 'unsupported configuration' $(PRIMS_BUILD)/fault/mixed.log
+	@echo "prims-dp16kd-fault: all five planted faults and the mixed widths caught"
+
+LINT_TARGETS += prims-lint
+TEST_TARGETS += prims-dp16kd prims-dp16kd-fault
