@@ -3,6 +3,7 @@
 
 Usage: python3 tools/rate_case.py write <case> <directory>
        python3 tools/rate_case.py measure <case directory> <run directory>
+       python3 tools/rate_case.py delay <capture> <capture to write> <idle periods>
        python3 tools/rate_case.py --list
 """
 import os
@@ -17,26 +18,30 @@ from scanmodel.cases import (COMMIT_PENDING, COUNTER_BASE, COUNTER_OFFSETS,  # n
                              REGISTER_SNAPSHOT, REGISTER_VERSION, hex_words)
 from scanmodel.check import read_capture                                  # noqa: E402
 from scanmodel.codec import K27_7, K29_7                                  # noqa: E402
-from scanmodel.expect import RecordItem, port_items, read_expect, write_expect  # noqa: E402
+from scanmodel.expect import NEWLINE, RecordItem, port_items, read_expect, write_expect  # noqa: E402
 from scanmodel.lanes import capture_slots                                 # noqa: E402
+from scanmodel.output import parse_entries                                # noqa: E402
 from scanmodel.records import stream                                      # noqa: E402
 from scanmodel.storage import MAX_PAYLOAD, split_stream                   # noqa: E402
 
 PORTS = 4
 VALUE_BYTES = 32
 
-# Acceptance share, record length, records per port and whether every slash of
-# a value is escaped. 1536 records of 128 bytes and their newlines fill 387
-# frames, 1.05 ms at the full port rate. The throttled case runs 2.3 times as
-# long, because the rings and FIFOs take about 1.2 ms of its excess input before
-# the first credit waits. Records of 110 bytes are 2.5 C for the 16 slots of the
+# Acceptance share, record length without the newline, records per port and
+# record layout. 1536 records of 128 bytes and their newlines fill 387 frames,
+# 1.05 ms at the full port rate. The throttled case runs 2.3 times as long,
+# because the rings and FIFOs take about 1.2 ms of its excess input before the
+# first credit waits. Records of 110 bytes are 2.5 C for the 16 slots of the
 # first release (C of 44 cycles), and 2048 of them fill 444 frames.
 CASES = {
-    "rate_string_slots": (0.05, 128, 1536, False),
-    "rate_half_acceptance": (0.50, 128, 1536, False),
-    "rate_throttled": (0.60, 128, 3584, False),
-    "rate_escaped_values": (0.05, 128, 1536, True),
-    "rate_bound_records": (0.05, 110, 2048, False),
+    "rate_string_slots": (0.05, 128, 1536, "plain"),
+    "rate_half_acceptance": (0.50, 128, 1536, "plain"),
+    "rate_throttled": (0.60, 128, 3584, "plain"),
+    "rate_escaped_values": (0.05, 128, 1536, "escaped"),
+    "rate_bound_records": (0.05, 110, 2048, "plain"),
+    "rate_dense_short_keys": (0.05, 128, 1536, "dense"),
+    "rate_small_skipped_objects": (0.05, 128, 1536, "objects"),
+    "rate_one_letter_keys": (0.05, 128, 1536, "letters"),
 }
 
 # After the last frame the card still holds up to 4 KB of receive FIFO and
@@ -106,13 +111,167 @@ def port_records(seed, share, length, count, escaped):
     return texts
 
 
+# Short pairs
+# A pair and its comma take 6 to 12 bytes, so any length from 6 up can be
+# filled exactly by drawing pairs until 12 bytes or fewer are left. A mix
+# weighs keys of one, two and three letters, and values of one digit, two
+# digits, a boolean and a string of one to three letters.
+LETTERS = b"abcdefghijklmnopqrstuvwxyz"
+SHORT_PAIR_MAX = 12
+MIXED = ((90, 6, 4), (90, 4, 3, 3))
+ONE_LETTER = ((1, 0, 0), (1, 0, 0, 0))
+
+
+def short_value(rng, weights):
+    kind = rng.choices(range(4), weights)[0]
+    if kind == 0:
+        return b"%d" % rng.randrange(10)
+    if kind == 1:
+        return b"%d" % rng.randrange(10, 100)
+    if kind == 2:
+        return rng.choice([b"true", b"false"])
+    return b'"' + bytes(rng.choice(LETTERS) for _ in range(rng.randrange(1, 4))) + b'"'
+
+
+def new_key(rng, used, size):
+    while True:
+        key = bytes(rng.choice(LETTERS) for _ in range(size))
+        if key not in used and key != b"sku":
+            used.add(key)
+            return key
+
+
+def short_pair(rng, used, largest, mix):
+    while True:
+        key_size = rng.choices((1, 2, 3), mix[0])[0]
+        value = short_value(rng, mix[1])
+        if key_size + len(value) + 4 <= largest:
+            return b'"' + new_key(rng, used, key_size) + b'":' + value + b","
+
+
+def exact_pair(rng, used, size):
+    choices = []
+    for key_size in (1, 2, 3):
+        width = size - key_size - 4
+        if width == 1:
+            choices.append((key_size, b"%d" % rng.randrange(10)))
+        elif width == 2:
+            choices.append((key_size, b"%d" % rng.randrange(10, 100)))
+        elif width in (4, 5):
+            choices.append((key_size, b"true" if width == 4 else b"false"))
+        if 3 <= width <= 5:
+            choices.append((key_size, b'"' + bytes(rng.choice(LETTERS) for _ in range(width - 2)) + b'"'))
+    key_size, value = rng.choice(choices)
+    return b'"' + new_key(rng, used, key_size) + b'":' + value + b","
+
+
+def short_pairs(rng, used, size, mix=MIXED):
+    if size != 0 and size < 6:
+        raise CaseError(f"{size} bytes cannot be filled with short pairs")
+    text = b""
+    while size - len(text) > SHORT_PAIR_MAX:
+        text += short_pair(rng, used, size - len(text) - 6, mix)
+    if size > len(text):
+        text += exact_pair(rng, used, size - len(text))
+    return text
+
+
+def sku_tail(value):
+    return b'"sku":"' + value + b'"}'
+
+
+def dense_record(rng, value, length, mix):
+    """Short pairs only, the last one the queried key. A rejected record holds
+    a short string there, which still costs the whole slot walk, and only an
+    accepted one carries the 32-byte value."""
+    if value is None:
+        value = bytes(rng.choice(LETTERS) for _ in range(rng.randrange(1, 4)))
+    tail = sku_tail(value)
+    return b"{" + short_pairs(rng, set(), length - 1 - len(tail), mix) + tail
+
+
+# Small skipped objects
+# Every record starts on a 16-byte ring block, so block boundaries lie at
+# record offsets 16, 32, 48 and so on. Each 7-byte object {"k":1} is placed
+# with at least one byte on either side of its boundary.
+OBJECT_BYTES = 7
+OBJECTS = 4
+
+
+def object_layout(rng, boundaries, position, end):
+    """(filler bytes, key length) ahead of each object, so that object i
+    crosses boundaries[i] and the last filler ends exactly at end."""
+    if not boundaries:
+        gap = end - position
+        return [] if gap == 0 or gap >= 6 else None
+    boundary = boundaries[0]
+    options = []
+    for start in range(boundary - OBJECT_BYTES + 1, boundary):
+        for key_size in (1, 2, 3, 4):
+            filler = start - key_size - 3 - position
+            if filler == 0 or filler >= 6:
+                options.append((filler, key_size, start))
+    rng.shuffle(options)
+    for filler, key_size, start in options:
+        rest = object_layout(rng, boundaries[1:], start + OBJECT_BYTES + 1, end)
+        if rest is not None:
+            return [(filler, key_size)] + rest
+    return None
+
+
+def object_record(rng, value, length):
+    tail = sku_tail(value or rejected_value(rng))
+    end = length - len(tail)
+    candidates = list(range(16, end - 2, 16))
+    while True:
+        boundaries = sorted(rng.sample(candidates, OBJECTS))
+        layout = object_layout(rng, boundaries, 1, end)
+        if layout is not None:
+            break
+    used = set()
+    text = b"{"
+    for filler, key_size in layout:
+        text += short_pairs(rng, used, filler)
+        key = new_key(rng, used, key_size)
+        inner = b'{"' + bytes([rng.choice(LETTERS)]) + b'":%d}' % rng.randrange(10)
+        text += b'"' + key + b'":' + inner + b","
+    text += short_pairs(rng, used, end - len(text)) + tail
+    return text
+
+
+def shaped_records(seed, share, length, count, layout):
+    """Records of exactly length bytes, the accepted ones placed at random
+    with an exact count."""
+    rng = random.Random(seed)
+    accepted = set(rng.sample(range(count), round(share * count)))
+    texts = []
+    for n in range(count):
+        value = rng.choice(CONSTANTS) if n in accepted else None
+        if layout == "objects":
+            texts.append(object_record(rng, value, length))
+        else:
+            mix = ONE_LETTER if layout == "letters" else MIXED
+            texts.append(dense_record(rng, value, length, mix))
+        if len(texts[-1]) != length:
+            raise CaseError(f"record {n} has {len(texts[-1])} bytes")
+    return texts
+
+
+def case_records(name, port):
+    share, length, count, layout = CASES[name]
+    seed = 1000 + 10 * list(CASES).index(name) + port
+    if layout in ("plain", "escaped"):
+        return port_records(seed, share, length, count, layout == "escaped")
+    return shaped_records(seed, share, length, count, layout)
+
+
 def full_frames():
     while True:
         yield MAX_PAYLOAD
 
 
 def write_case(name, directory):
-    share, length, count, escaped = CASES[name]
+    count = CASES[name][2]
     query = worst_query()
     banner = f"generated by python3 tools/rate_case.py write {name}, do not edit\n"
     os.makedirs(directory, exist_ok=True)
@@ -122,7 +281,7 @@ def write_case(name, directory):
     frames = {}
     counts = {}
     for p in range(PORTS):
-        data = stream(port_records(1000 + 10 * list(CASES).index(name) + p, share, length, count, escaped))
+        data = stream(case_records(name, p))
         if len(data) % MAX_PAYLOAD:
             raise CaseError(f"{name} port {p}: {len(data)} bytes do not fill whole frames")
         frames[p] = split_stream(data, full_frames())
@@ -198,11 +357,12 @@ def read_dump(path):
 
 
 def link_frames(slots, lanes):
-    """(start bit, end bit, type, length) of every frame found on a link. A
-    storage frame has its type in header bits 11:10, an output frame in byte 2."""
+    """(start bit, end bit, type, length, words) of every frame found on a
+    link. A storage frame has its type in header bits 11:10, an output frame
+    in byte 2."""
     frames = []
     start = None
-    header = None
+    words = []
     errors = []
     for slot in slots:
         if slot.error:
@@ -211,18 +371,19 @@ def link_frames(slots, lanes):
             continue
         control = all(slot.kflags)
         if control and slot.data[0] == K27_7:
-            start, header = slot.time, None
+            start, words = slot.time, []
         elif control and slot.data[0] == K29_7 and start is not None:
-            if header is None:
+            if not words:
                 raise MeasureError(f"frame without a header at bit {start}")
+            header = words[0]
             if lanes == 4:
                 kind, length = header[1] >> 2 & 3, int.from_bytes(header[0:2], "little") & 0x3FF
             else:
                 kind, length = header[2], int.from_bytes(header[0:2], "little")
-            frames.append((start, slot.time + 10, kind, length))
+            frames.append((start, slot.time + 10, kind, length, words))
             start = None
-        elif not control and start is not None and header is None:
-            header = slot.data
+        elif not control and start is not None:
+            words.append(slot.data)
 
     # A dump that ends inside an /A/ slot shows a lane alignment error after
     # the traffic, which does not count
@@ -253,6 +414,17 @@ def port_rate(dump_path):
                 first_wait = previous[1]
     span_slots = (data[-1][1] - data[0][0]) // 10 + 1
     payload = sum(f[3] for f in data)
+
+    # Stream offset and arrival bit of every record's newline, numbered from
+    # the record count of the first frame
+    arrivals = {}
+    sequence = int.from_bytes(data[0][4][1], "little")
+    for start, end, _, length, words in data:
+        offset = int.from_bytes(words[2], "little")
+        for position, byte in enumerate(b"".join(words[4:])[:length]):
+            if byte == NEWLINE:
+                arrivals[sequence] = (offset + position + 1, end)
+                sequence += 1
     return {
         "frames": len(data),
         "payload": payload,
@@ -263,6 +435,7 @@ def port_rate(dump_path):
         "wait_us": wait_slots * SLOT_NS / 1000.0,
         "syncs": syncs_between,
         "data": data,
+        "arrivals": arrivals,
         "settled": first_wait if first_wait is not None else data[0][0],
     }
 
@@ -278,6 +451,11 @@ def output_rate(capture_path, expectation):
     payload = sum(f[3] for f in data)
     entries = sum(1 for items in expectation.ports.values() for item in items
                   if isinstance(item, RecordItem) and item.data)
+    departures = {}
+    for start, _, _, length, words in data:
+        for entry in parse_entries(b"".join(words[1:-1])[:length])[0]:
+            if not entry.flags:
+                departures.setdefault(entry.port, []).append((entry.sequence, start))
     return {
         "frames": len(data),
         "payload": payload,
@@ -286,6 +464,7 @@ def output_rate(capture_path, expectation):
         "rate": payload / (span_bits * OUTPUT_BIT_NS) * 1000.0,
         "utilization": frame_bits / span_bits,
         "largest": max(f[3] for f in data),
+        "departures": departures,
     }
 
 
@@ -312,13 +491,37 @@ def steady_input(ports):
     # lies inside the window
     payload = 0.0
     for port in ports:
-        for start, end, _, length in port["data"]:
+        for start, end, _, length, _ in port["data"]:
             end += 10
             overlap = min(end, last) - max(start, first)
             if overlap > 0:
                 payload += length * overlap / (end - start)
     return payload / ((last - first) * SLOT_NS / 10) * 1000.0, first * SLOT_NS / 10 / 1000.0, \
         last * SLOT_NS / 10 / 1000.0
+
+
+def sustained_rate(port, departures):
+    """Stream bytes over output time between two accepted records of a port.
+    We pick the record with the least latency in the first and in the last
+    quarter, so the 2 us close timer of the output frames drops out. The
+    latency has a fixed offset, because the lane dumps and the capture start
+    at different times."""
+    latencies = []
+    for sequence, start in departures:
+        if sequence not in port["arrivals"]:
+            raise MeasureError(f"entry for sequence {sequence}, which never arrived")
+        offset, arrival = port["arrivals"][sequence]
+        latencies.append((start * OUTPUT_BIT_NS - arrival * SLOT_NS / 10, offset, start))
+    if len(latencies) < 8:
+        raise MeasureError(f"{len(latencies)} accepted records, too few to measure the card's own rate")
+    quarter = len(latencies) // 4
+    early = min(latencies[:quarter])
+    late = min(latencies[-quarter:])
+    if late[2] <= early[2]:
+        raise MeasureError("the first and last accepted records left in one output frame")
+    rate = (late[1] - early[1]) / ((late[2] - early[2]) * OUTPUT_BIT_NS) * 1000.0
+    return {"rate": rate, "growth_us": (late[0] - early[0]) / 1000.0,
+            "span_us": (late[2] - early[2]) * OUTPUT_BIT_NS / 1000.0}
 
 
 def measure(case_dir, run_dir):
@@ -348,15 +551,24 @@ def measure(case_dir, run_dir):
     output = output_rate(os.path.join(run_dir, "capture.txt"), expectation)
     target, share = expected_input(expectation, ports)
     total, window_first, window_last = steady_input(ports)
+    card = []
+    for p, port in enumerate(ports):
+        try:
+            card.append(sustained_rate(port, output["departures"].get(p, [])))
+        except MeasureError as error:
+            card.append({"rate": None, "error": str(error)})
 
     print(f"{os.path.basename(os.path.normpath(case_dir))}, {simulated}")
     print(f"output share of the input {share:.3f}, expected input {target:.1f} MB/s "
           f"(ports {PORTS * PORT_CAPACITY:.1f}, output {OUTPUT_CAPACITY})")
-    print("port  frames  first us  span us  MB/s    of 188.2  waits  wait us  sync frames")
+    print("port  frames  first us  span us  MB/s    of 188.2  waits  wait us  sync frames  "
+          "card MB/s  latency growth us")
     for p, port in enumerate(ports):
+        own = "-          -" if card[p]["rate"] is None else \
+            f"{card[p]['rate']:<9.1f}  {card[p]['growth_us']:.1f} in {card[p]['span_us']:.0f}"
         print(f"{p:<4}  {port['frames']:<6}  {port['first_us']:<8.1f}  {port['span_us']:<7.1f}  "
               f"{port['rate']:<6.1f}  {port['rate'] / PORT_CAPACITY:<8.1%}  {port['waits']:<5}  "
-              f"{port['wait_us']:<7.1f}  {port['syncs']}")
+              f"{port['wait_us']:<7.1f}  {port['syncs']:<11}  {own}")
     print(f"ports together {total:.1f} MB/s from {window_first:.1f} to {window_last:.1f} us, "
           f"{total / target:.1%} of the expected input")
     print(f"output: {output['frames']} data frames over {output['span_us']:.1f} us, "
@@ -371,10 +583,47 @@ def measure(case_dir, run_dir):
             if port["rate"] < ALLOWANCE * PORT_CAPACITY:
                 problems.append(f"port {p} carries {port['rate']:.1f} MB/s, below "
                                 f"{ALLOWANCE:.0%} of {PORT_CAPACITY:.1f}")
+            if port["waits"]:
+                problems.append(f"port {p} waited {port['waits']} times for credit")
+            if card[p]["rate"] is None:
+                problems.append(f"port {p}: {card[p]['error']}")
+            elif card[p]["rate"] < ALLOWANCE * PORT_CAPACITY:
+                problems.append(f"port {p}: the card takes {card[p]['rate']:.1f} MB/s, below "
+                                f"{ALLOWANCE:.0%} of {PORT_CAPACITY:.1f}")
     for text in problems:
         print(f"FAIL {text}")
     print(f"rate: {'PASS' if not problems else 'FAIL'}")
     return 1 if problems else 0
+
+
+# Planted delay
+# One /A/ and fifteen idle slots repeat every 160 bits between output frames,
+# so copies of that period can be spliced in without a code or disparity
+# error. Entries after the splice then leave late, as from a card that falls
+# behind while its ports still run at the full rate.
+IDLE_PERIOD = 160
+
+
+def delayed_capture(source, target, periods):
+    values = read_capture(source)
+    frames = [f for f in link_frames(capture_slots(values, OUTPUT_LANES), OUTPUT_LANES) if f[2] == 1]
+    if not frames:
+        raise MeasureError(f"{source}: no data frame decoded")
+    position = frames[len(frames) // 2][1]
+
+    def periodic(start):
+        return all(values[i] == values[i + IDLE_PERIOD] for i in range(start - 10, start + IDLE_PERIOD + 10))
+
+    while position + 2 * IDLE_PERIOD + 10 <= len(values) and not periodic(position):
+        position += 1
+    if position + 2 * IDLE_PERIOD + 10 > len(values):
+        raise MeasureError(f"{source}: no idle stretch after the middle frame")
+    chunk = values[position:position + IDLE_PERIOD]
+    delayed = values[:position] + chunk * periods + values[position:]
+    with open(target, "w", encoding="ascii") as handle:
+        handle.write("".join(f"{value:02x}\n" for value in delayed))
+    print(f"{periods * IDLE_PERIOD * OUTPUT_BIT_NS / 1000.0:.1f} us of idle slots spliced in "
+          f"at link bit {position}")
 
 
 def main(argv):
@@ -390,6 +639,13 @@ def main(argv):
         except (OSError, ValueError, IndexError) as error:
             print(f"FAIL {error}")
             print("rate: FAIL")
+            return 1
+    if len(argv) == 4 and argv[0] == "delay" and argv[3].isdigit():
+        try:
+            delayed_capture(argv[1], argv[2], int(argv[3]))
+            return 0
+        except (OSError, ValueError) as error:
+            print(f"delay: {error}")
             return 1
     print(__doc__.strip())
     return 2

@@ -128,3 +128,145 @@ tools/rate_case.py lists no case".
 
 The rate cases also sit in tests/cases beside the other top-level cases, so
 `make top-cases` and `make coverage` take them as well.
+
+## Short pairs and small skipped objects
+
+Three cases cover *Design review*, D2 and D4. Their records are 128 bytes long
+without the newline, as the interface counts a record (the bytes between two
+newlines), and 129 bytes on the link. Each port sends 1536 of them in 387 full
+frames, 1.05 ms at the full rate, under the same worst 16-slot query on `sku`,
+and 5% are accepted.
+
+| Case | Records | Pairs a record |
+|---|---|---|
+| rate_dense_short_keys | short pairs only, keys of one letter (90%), two (6%) or three (4%), values of one digit (90%), two digits (4%), a boolean (3%) or a string of one to three letters (3%) | 18.5 on average, 12 to 20 |
+| rate_one_letter_keys | pairs of a one-letter key and a one-digit value, except the pair that pads the record to length | 19.75 on average |
+| rate_small_skipped_objects | four 7-byte objects under keys that no path reaches, each across a different one of the block boundaries at record offsets 16 to 80, short pairs between them and the 32-byte value last | 13.5 on average, with the objects |
+
+In the two short-pair cases a rejected record ends in `"sku"` with a string of
+one to three letters, and only the accepted records carry the 32-byte value.
+`compare_bank` walks every pending string slot with both constant reads
+whatever the length of the value, so the short value still costs the whole
+`C`, and the record stays made of short pairs. Every record starts on a 16-byte
+ring block, so the boundaries lie at fixed record offsets, and each object has
+one to six of its bytes before its boundary. The first records of port 0:
+
+```
+{"t":3,"b":2,"c":8,"n":0,"o":5,"k":5,"r":8,"s":3,"w":2,"p":3,"g":4,"v":3,"i":2,"ws":0,"f":6,"pz":8,"d":4,"z":7,"lg":9,"sku":"m"}
+{"x":5,"c":2,"v":3,"g":7,"q":6,"w":2,"y":2,"a":4,"f":9,"i":5,"k":9,"h":9,"z":1,"p":9,"n":9,"o":4,"m":4,"b":5,"e":"c","sku":"zn"}
+{"k":3,"h":7,"tj":"l","x":{"l":1},"v":"n","m":{"e":3},"lvgz":{"s":0},"a":0,"b":{"e":8},"sku":"warehouse-2291/lot-0077/sku-00Dj"}
+```
+
+### The card's own rate
+
+The lanes show the sender, and a sender waits only once the card's buffers are
+full. A port has 4 KB of receive FIFO and two 16 KB rings, about 36 KB, against
+198 KB in a 1.05 ms run. A card that takes 171 MB/s, the figure of the short
+run in D2, falls 18 KB behind in that time and its sender never waits, so the
+lanes still show 188.2 MB/s. The measurement also ignored credit waits when the
+full rate was due, and a port that waited but kept 99% passed.
+
+We now also measure the card's rate at the output. For every accepted record
+the latency runs from the end of the storage frame that carried its newline to
+the start of the output frame that carried its entry. The lane dumps and the
+capture start at different times, so the latency has a fixed offset, which
+drops out. We take the record with the least latency among the first quarter
+and among the last quarter of a port's accepted records, which removes the up
+to 2 µs that an output frame waits to close, and divide the stream bytes
+between the two records by the time between their output frames. A card that
+keeps up holds its latency and gives the port rate. A card that falls behind
+gives its own rate, because its backlog grows from the first record on. When
+the full rate is expected, each port must now also show no credit wait and a
+card rate of at least 99% of 188.2 MB/s, the same bar as on the lanes. The
+other checks are unchanged.
+
+### Results on 63bb935
+
+The figures come from `make rate BUILD=… TOP_TB_VFLAGS=…` on the tree of
+commit 63bb935, exported with `git archive` and with this change's generator,
+make fragment and cases added (source hash 2b2c95d8b4037e4a). The flags only
+set Verilator's `-j 3` in place of `-j 4`. The RTL under test is that commit's.
+Engine files (`parser*.v`, `ring_control.v`, `skip_controller.v`) were being
+changed in the working tree before and during the run, and those changes were
+not simulated. Wall time was 62 to 85 s a case, and 105 s for the throttled one.
+
+| Case | Each port on the lanes | Credit waits per port | Card rate per port | Latency growth | Checker | Result |
+|---|---|---|---|---|---|---|
+| rate_string_slots | 188.2 MB/s | none | 188.2 to 188.3 MB/s | −0.2 to 0.2 µs | 6144 passed, 0 failed | pass |
+| rate_half_acceptance | 188.2 MB/s | none | 187.1 to 187.6 MB/s, not checked | 3.0 to 5.2 µs | 6144 passed, 0 failed | pass |
+| rate_throttled | 169.1 to 171.4 MB/s | 161 to 205 | 156.2 to 157.4 MB/s, not checked | 212 to 223 µs | 14336 passed, 0 failed | pass |
+| rate_escaped_values | 188.2 MB/s | none | 188.2 to 188.3 MB/s | −0.1 to 0.2 µs | 6144 passed, 0 failed | pass |
+| rate_bound_records | 188.2 MB/s | none | 188.3 MB/s | 0.0 to 0.3 µs | 8192 passed, 0 failed | pass |
+| rate_dense_short_keys | 188.2 MB/s | none | 188.2 to 188.3 MB/s | −0.2 to 0.2 µs | 6144 passed, 0 failed | pass |
+| rate_one_letter_keys | 188.2 MB/s | none | 180.9 to 181.2 MB/s | 28.1 to 32.2 µs | 6144 passed, 0 failed | miss |
+| rate_small_skipped_objects | 168.3 MB/s | 102 | 138.4 to 138.8 MB/s | 242.5 to 249.0 µs | 6144 passed, 0 failed | miss |
+
+Lines of the new cases from their reports:
+
+```
+port  frames  first us  span us  MB/s    of 188.2  waits  wait us  sync frames  card MB/s  latency growth us
+rate_dense_short_keys
+0     387     5.5       1052.6   188.2   100.0%    0      0.0      0            188.3      0.2 in 767
+2     387     5.6       1052.6   188.2   100.0%    0      0.0      0            188.3      -0.1 in 615
+rate_one_letter_keys
+0     387     5.5       1052.6   188.2   100.0%    0      0.0      0            181.0      31.2 in 823
+2     387     5.6       1052.6   188.2   100.0%    0      0.0      0            180.9      32.2 in 829
+FAIL port 2: the card takes 180.9 MB/s, below 99% of 188.2
+rate_small_skipped_objects
+0     387     5.5       1177.4   168.3   89.4%     102    124.7    102          138.4      243.4 in 1293
+ports together 555.6 MB/s from 707.3 to 1182.7 us, 73.8% of the expected input
+FAIL port 0 waited 102 times for credit
+FAIL port 0: the card takes 138.4 MB/s, below 99% of 188.2
+```
+
+The dense case held its latency to within 0.2 µs over 615 to 789 µs of
+accepted records, as did the three earlier cases at full rate over 705 to
+1151 µs, so the card keeps up with them. The one-letter case ran at 181 MB/s a
+port with the lanes at 188.2 MB/s and no credit wait. Its latency grew by 28 to
+32 µs, and the lanes alone would have passed it. The small skipped objects held
+the card to 138.6 MB/s a port. There the buffers filled after 707 µs and the
+senders waited 102 times each, and the four ports together carried 555.6 MB/s
+(138.9 a port) from then on, which agrees with the rate at the output. At
+138.6 MB/s an engine spends about 167 cycles on a record, against the 123 that
+carry 188.2 MB/s on a pair. Both misses stand as *Design review*, D2 and D4,
+describe them, and these are the figures before any fix of the engine.
+
+| Input | Before (lane checks only) | After (lane, wait and card checks) |
+|---|---|---|
+| rate_one_letter_keys | pass, 188.2 MB/s a port, no credit wait | fail, card 180.9 to 181.2 MB/s |
+| rate_small_skipped_objects | fail, 168.3 MB/s a port, 555.6 MB/s together | fail, also card 138.4 to 138.8 MB/s |
+| rate_string_slots with 32 µs of late output (self-test) | pass | fail, card 180.2 to 182.0 MB/s |
+
+Earlier forms of the dense case ran on 9cb8c29 (source hash
+6a30df8aa243c625) before the one committed. The first put the 32-byte value in
+every record behind about 11 short pairs, two lighter mixes held 16.4 and 17.6
+pairs a record, and the committed mix drawn in another order held 18.5. All
+four took 188.2 to 188.3 MB/s a port with the latency flat to 0.3 µs. A first
+form of rate_one_letter_keys, drawn in another order from the same seeds, gave
+the same figures on 9cb8c29 as the committed one on ee80ae4 and 63bb935. The card therefore falls
+behind somewhere between 18.5 and 19.75 short pairs a record. The other six
+cases gave the same figures on 9cb8c29, ee80ae4 and 63bb935.
+
+`make rate-selftest` now has a fifth bad input. It splices 100 periods of
+16 idle slots (32 µs) into the capture of rate_string_slots after its middle
+output frame. The checker still passes that capture and the lanes still show
+188.2 MB/s, and only the card rate fails ("port 2: the card takes 180.2 MB/s,
+below 99% of 188.2"). The throttled run measured against the case that returns
+nothing must now also report its credit waits. All five inputs failed as
+required.
+
+### Not covered
+
+- A fix for D2 or D4, so there is no after run of the engine.
+- The card rate rests on two records a port, and a case needs at least 8
+  accepted records a port to give it. One output frame of jitter moved it by
+  0.3 µs at most in these runs. A card at exactly 99% would show about 8 µs of
+  growth over the 800 µs between the two records, so the margin is real but
+  not wide.
+- The wait and card checks apply only where the full rate is expected, so
+  rate_half_acceptance and rate_throttled are still judged on the ports
+  together. Their card rates (187.1 to 187.6 and 156.2 to 157.4 MB/s) are
+  printed but not checked, since the output link sets their pace.
+- D2's own record of 21 pairs in 127 bytes was not run. rate_one_letter_keys
+  holds 19.75 pairs in 128 bytes.
+- The 18 slots of the second release.
