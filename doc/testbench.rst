@@ -54,7 +54,8 @@ Case files
 File                     Reader      Contents
 =======================  ==========  ================================================
 ``port<p>_frames.txt``   testbench   frames to send on storage port ``p``, in order
-``port<p>_events.txt``   testbench   clock stops, pauses and destroyed /S/ symbols
+``port<p>_events.txt``   testbench   clock stops, slips, pauses, destroyed /S/ symbols
+                                     and retrains that must spare the other ports
 ``spi.txt``              testbench   register script
 ``tx_credit.txt``        testbench   credit limits the host sends on ``tx_credit_p``
 ``expect.txt``           checker     expected entries of every port
@@ -108,9 +109,27 @@ Event              Fields                           Action
                                                     the forwarded clock and hold the lanes for
                                                     ``ns``, then train again; a frame cut this way
                                                     is not sent again
+``slip``           ``frame slot bits``              at ``slot`` of the frame, counted as for
+                                                    ``stop``, delay lane 1 by ``bits`` more bit
+                                                    times for the rest of the run, so the lanes
+                                                    lose alignment. A frame cut this way is not
+                                                    sent again, and the sender goes on as after
+                                                    a clock stop.
 ``destroy_start``  ``frame 0 0``                    send an /I/ slot in place of the frame's /S/
-``pause``          ``frame 0 ns``                   send idle slots for ``ns`` before the frame
+``pause``          ``frame 0 ns``                   send idle slots for ``ns`` before the frame,
+                                                    or until a reset of the port
+``await_reset``    ``frame 0 0``                    send idle slots before the frame until a
+                                                    reset of the port from the register script
+                                                    has come and gone, and fail after 1 ms
+``keep_aligned``   ``frame 0 0``                    the other ports' ``status_led`` must stay high
+                                                    through the retrain of the stop or slip at
+                                                    this frame
+``keep_rates``     ``frame 0 0``                    as ``keep_aligned``, and every other port must
+                                                    also send its full framed rate less one frame
 =================  ===============================  ==============================================
+
+At one frame the pause comes first, then the wait for a reset, then a stop
+before the /S/ and a slip before the /S/.
 
 Register script
 ^^^^^^^^^^^^^^^
@@ -132,6 +151,13 @@ Step              Fields                              Action
 ``wait``          ``ns``                              wait for ``ns``
 ``wait_done``     ``ns``                              wait until every port has sent all of its
                                                       frames, then ``ns`` more
+``reset``         ``bits ns``                         write ``bits`` (hex) to ``RESET``, wait ``ns``
+                                                      and write 0, then place the first access of
+                                                      each domain reset in its first cycle (see
+                                                      Resets below)
+``reset_ctrl``    ``ns``                              hold the control domain alone in reset for
+                                                      ``ns``, then start the next transfer in the
+                                                      first ctrl cycle after it
 ================  ==================================  ===============================================
 
 The script writes only the table words that differ from what the shadow bank
@@ -140,7 +166,9 @@ query of a case is written into the shadow bank before ``start``, so that its
 ``commit`` follows ``wait_frames`` within one SPI transfer. At the end the
 script takes a snapshot and reads the port counters that the model predicts
 exactly: ``oversize``, ``lost``, ``frames`` and ``bytes``, and also ``accepted``,
-``host_evaluate`` and ``rejected`` when the case has one query.
+``host_evaluate`` and ``rejected`` when the case has one query. A case with a
+data-path reset leaves out ``frames`` and ``bytes``, which restart at 0 at a
+moment the model does not know.
 
 Host credit
 ^^^^^^^^^^^
@@ -176,6 +204,9 @@ Line                                   Meaning
                                        (``-`` when no query returns it)
 ``oversize port seq complete|cut d``   an oversize record and the bytes the card received of it
 ``loss port first last``               a loss notice
+``core_reset port first last q r``     a data-path reset (see How losses are predicted)
+``retrain_limit_us t``                 a retrain longer than ``t`` us fails, and so does a disturbance
+                                       after which ``status_led`` is not seen to drop and rise
 =====================================  ==============================================================
 
 The checker decodes the capture into frames and checks each frame's CRC,
@@ -203,39 +234,115 @@ The checker prints one line for every mismatch and ends with
 was checked. A capture it cannot read, a missing ``expect.txt`` and an empty
 capture are failures.
 
+Given the testbench's run log (``--log DIR``, which ``run_case.sh`` always
+passes), the checker also checks credits and retrains. A run log it cannot
+read, or one without sample times, is a failure. Without ``--log`` it says that
+these checks were not run.
+
+==================  ==========================================================================
+Check               Rule
+==================  ==========================================================================
+Output credit       Every output data frame, resent ones included, starts when the last
+                    ``credit_limit`` that had reached the card, less the frame's
+                    ``byte_count``, covers its length. After a transmit reset no data frame
+                    starts before a fresh message has reached the card.
+Storage credit      Every credit message to a sender is at most 16 credits above the highest
+                    credit count that the sender's headers, data and sync alike, had carried
+                    when the message began.
+Retrain time        Every retrain ends within ``retrain_limit_us``, when the case sets it.
+Other ports         During a retrain marked ``keep_aligned`` or ``keep_rates``, no other port's
+                    ``status_led`` drops. Under ``keep_rates`` every other port sends at least
+                    188.2 MB/s (its full framed rate) times the retrain's length, less 512 bytes.
+==================  ==========================================================================
+
+A message reaches the card in the middle of its stop bit, and a frame starts
+at its /S/ on the pins, so the output credit check is slightly lenient by the
+card's own pipeline delay. The storage credit check counts the sender's
+headers instead of the frames the card received, because a frame lost on the
+link is counted by the next header that arrives. The rate check counts the
+bytes of each frame in proportion to the part of the frame inside the retrain.
+
 How losses are predicted
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The model follows the card at the level of frames, as the section Losses of
 the interface document describes. A discarded frame, a good header whose
-``byte_count`` is not the expected one, and a clock stop are gaps. At a gap the
+``byte_count`` is not the expected one, a clock stop, a slip and a port reset
+(at its ``await_reset`` frame) are gaps. At a gap the
 record in flight, if any, gets a notice of its own, and the next good header
 gives the second notice and the point where records resume. A dropped frame
 and a frame without its /S/ are found at the next header, which gives the same
 notices as a frame discarded on the spot. The first good header after the
 start sets the numbering and gives no notice.
 
+A data-path reset loses every record inside the card without a notice, and the
+first good header after it sets the numbering again. Which records those are
+depends on timing, so the model gives a window. A record may be lost if it ends
+less than 53,760 bytes (the receive FIFO, both rings, the output FIFO and one
+frame) before the end of the frames that every port is known to have sent when
+the reset comes, normally those of the last ``wait_frames``. The port then
+resumes at the first record of one of the next few frames (``r``, a list with
+commas, in which ``last + 1`` is the highest). A case that lets the card drain
+before the reset narrows the window to the record in flight. The checker takes
+the restart of the output link's ``frame_number`` and ``byte_count`` at 0 as the
+reset and wants one restart for every reset. Entries before the restart must
+follow the port's records without a gap, the lost records must form one run that
+ends at a resume point, entries after it must go on without a gap and carry
+query ``q`` or a later one, and no record may come twice.
+
 Cases
 -----
 
-================  ======  =====================================================================
-Case              Ports   Content
-================  ======  =====================================================================
-``smoke``         0-3     mixed orders in short frames, one query, a pause on port 2
-``skip_string``   0, 1    skipped objects whose landing block starts inside a string, on a
-                          quote and after a backslash, at every offset in a 16-byte block
-``losses``        0-2     the example of the section Losses on port 0, and a payload error,
-                          a dropped frame, a destroyed /S/ and two CRC errors in a row on
-                          port 1
-``crc_twenty``    0, 2    twenty CRC errors on port 2, then full-length frames
-``clock_stop``    0, 1,   a 3 us clock stop inside a frame on port 3 and between frames on
-                  3       port 1, with the host credit held at 2048 bytes for 40 us
-``query_switch``  0-3     a second query committed after 20 frames of every port
-``oversize``      1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
-``escapes``       0       every two-character escape in keys and values, ``\u`` keys and
-                          values, and integers at the signed 64-bit limits
-``tx_reset``      0-3     a transmit reset of 2 us after 15 frames of every port
-================  ======  =====================================================================
+============================  ======  =========================================================
+Case                          Ports   Content
+============================  ======  =========================================================
+``smoke``                     0-3     mixed orders in short frames, one query, a pause on port 2
+``skip_string``               0, 1    skipped objects whose landing block starts inside a
+                                      string, on a quote and after a backslash, at every offset
+                                      in a 16-byte block
+``losses``                    0-2     the example of the section Losses on port 0, and a
+                                      payload error, a dropped frame, a destroyed /S/ and two
+                                      CRC errors in a row on port 1
+``crc_twenty``                0, 2    twenty CRC errors on port 2, then full-length frames
+``clock_stop``                0, 1,   a 3 us clock stop inside a frame on port 3 and between
+                              3       frames on port 1, with the host credit held at 2048 bytes
+                                      for 40 us
+``query_switch``              0-3     a second query committed after 20 frames of every port
+``oversize``                  1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
+``escapes``                   0       every two-character escape in keys and values, ``\u``
+                                      keys and values, and integers at the signed 64-bit limits
+``tx_reset``                  0-3     a transmit reset of 2 us after 15 frames of every port
+``smoke_faults``              0-3     the CI case: short frames with a CRC error, a destroyed
+                                      /S/, a pause, a 3 us clock stop and a reset of port 0,
+                                      and the host credit held at 4096 bytes for 60 us
+``retrain_backpressure``      0-3     host credit held at 2048 bytes for 600 us while port 2
+                                      fills the card with accepted records. A 2 us clock stop
+                                      cuts the last frame port 2 is granted, and a slip of lane
+                                      1 by one symbol follows 40 us later. A 20 us stop comes
+                                      once the credit is free. Every retrain must end within
+                                      100 us and leave the other ports aligned and at their rate.
+``reset_each_domain``         0-3     two data-path resets with the senders waiting and the
+                                      card drained, followed by a counter read and a shadow
+                                      table write, then a reset of each receive port, a
+                                      transmit reset and a control reset, each in mid-traffic
+``credit_window_lost``        0, 1    eight full frames of port 1, its whole window of 16
+                                      credits, lost on the link and recovered from sync frames
+``commit_port_idle``          0-2     a second and a third query committed while port 2 has
+                                      sent all of its frames and port 3 has none
+``commit_port_down``          0-3     the second query committed during a 20 us clock stop of
+                                      port 2, whose last frame comes 250 us later, then a
+                                      third query
+``commit_one_record``         0-3     the second query committed while port 3 holds back its
+                                      last record, which alone follows it, then a third query
+``second_port_down``          0, 2    two clock stops on port 2 within 7 us, while the host
+                                      credit trickles in at 51.2 MB/s and the dispatcher of
+                                      port 2 waits for ring space
+``core_reset_mid_traffic``    0-3     a data-path reset after 160 full frames of every port
+``core_reset_during_switch``  0-3     a data-path reset while the third query's commit waits
+                                      behind records that the withheld host credit holds back
+``core_reset_after_switch``   0-3     a data-path reset just after all eight engines took the
+                                      third query
+============================  ======  =========================================================
 
 Choices the model makes
 -----------------------
@@ -283,8 +390,75 @@ Where the sender rules leave a choice, the testbench makes it as follows.
   a board.
 - A port without frames still trains after ``start`` and then sends idles.
 - The host sends no credit message before ``start``.
+- After a slip the sender idles until the card has reset the port, so that
+  the reset never meets a data frame. If the port realigns by itself first,
+  the wait ends when its ``status_led`` is back, and it ends after 20 us in
+  any case.
+- A replayed capture starts once the first host credit message has been sent,
+  as the card itself starts no frame before it.
 - Control outputs are checked for unknown levels from 10 us after power-on,
   when the register script begins. ``spi_miso`` is checked when it is sampled.
+
+Resets and the first access
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench watches the outputs of the card's reset synchronizers
+(``rst_rx``, ``rst_tx``, ``rst_core`` and ``rst_ctrl`` in ``scan_card``) and
+places an access in the first cycle after each of them falls. It prints one
+``access`` line for every release, with the cycle counted from the release as
+cycle 1.
+
+=========  ========================================================================
+Domain     First access
+=========  ========================================================================
+receive    The sender idles while ``rst_rx`` of its port is high and starts
+           training with /A/ on the first bit after it falls, so the symbol reaches
+           the pins in the first rx cycle. A receiver cannot see that /A/ before it
+           has found a comma, so 64 idles with four /A/ follow it.
+transmit   The host cuts the message on the line when ``rst_tx`` rises and starts
+           the next one as it falls, so its start bit comes in the first tx cycle.
+           The line stays high for at least 12 bits after a cut message, so after
+           a reset shorter than 768 ns the start bit comes later.
+core       After writing 0 to ``RESET`` the testbench holds the data path in reset
+           itself, by forcing ``soft_rst_core``, while the next transfer begins. It
+           releases the force just before the rising SCK edge that fetches the
+           first read word or completes the first written word, and raises that
+           edge in the first core cycle after ``rst_core`` falls. For a shadow
+           table write it also prints the core cycle in which ``tbl_we`` takes it.
+control    ``reset_ctrl`` forces the input of the ``ctrl_reset`` synchronizer, and
+           the next transfer lowers ``spi_cs_n`` in the first ctrl cycle after
+           ``rst_ctrl`` falls.
+=========  ========================================================================
+
+A sender treats every reset of its port like a clock stop, whether it comes
+from ``RESET``, the link monitor or the data path. A data frame that the reset
+cuts is not sent again, and the sync frame and the next data frame follow the
+training. The first training after ``start`` is not watched, because the port
+leaves its power-on reset within three cycles of its clock starting. If the
+step after a data-path reset is not a transfer, the force is released at once.
+The netlist keeps none of these names, so a build with ``SCAN_CARD_NETLIST``
+defined ties them off, and the reset steps then fail.
+
+Retrains
+^^^^^^^^
+
+A retrain runs from the end of a disturbance (the clock's return, the slip, or
+the release of a port reset) to the port's ``status_led`` rising again after it
+dropped. The testbench prints ``retrain port p T us``, and then ``retrain port p
+first frame T us`` for the first data frame that the sender starts after it,
+which needs credit from the card. Under output backpressure that frame can come
+much later than the retrain itself.
+
+The run log
+^^^^^^^^^^^
+
+With ``+log=DIR`` the testbench writes ``tb_log.txt`` and ``port<p>_log.txt``
+into ``DIR``. The first holds the capture's sample times (at every gap in the
+clock and every 4096 samples), every host credit message at the middle of its
+stop bit, the end of every transmit reset, every change of ``status_led`` and
+every retrain. A sender's log holds every data and sync frame it starts, every
+credit message it decodes, its waits and its disturbances. The checker reads
+both, and ``tb/top/spoil_log.py`` spoils a copy of them for the self-test.
 
 By default the port clocks run at +100, -100, +60 and -40 ppm against the
 oscillator, and the lanes of every port are skewed by up to 30 bits (three
@@ -301,6 +475,7 @@ Plusarg                 Effect
 ``+tail_us=N``          lengthens ``wait_done``, for diagnosis only
 ``+stall_us=N``         fails a wait that sees no frame sent for N us (500)
 ``+limit_us=N``         fails a run longer than N us (20000)
+``+log=DIR``            writes the run log into ``DIR``
 ======================  ==================================================
 
 ``tb/top/sender_check.py`` decodes a lane dump with the model's own comma
@@ -311,6 +486,7 @@ with the case, so the senders are checked independently of the card.
 Target                 Run
 =====================  ============================================================
 ``top-smoke``          ``smoke`` in Verilator with the sender check (in CI)
+``top-smoke-faults``   ``smoke_faults`` in Verilator (in CI)
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-icarus``         ``smoke`` in Icarus, four-state
 ``top-gate``           ``smoke`` on the netlist that Yosys writes with
@@ -319,5 +495,10 @@ Target                 Run
                        installed library has no DP16KD behaviour
 ``top-tb-selftest``    the golden capture replayed through the capture path must
                        pass, and a flipped capture bit, a wrong expected register
-                       value and a flipped lane bit must each fail
+                       value and a flipped lane bit must each fail. So must a
+                       host credit log lowered to 1000 bytes, a storage credit
+                       message raised by 17 credits, a retrain limit of 0.1 us,
+                       and a retrain of ``smoke_faults`` marked ``keep_rates``
+                       with another port's frames taken out and another port's
+                       ``status_led`` dropped
 =====================  ============================================================

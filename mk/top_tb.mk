@@ -13,7 +13,7 @@ TOP_TB_IVL    := $(TOP_TB_BUILD)/ivl/scan_card_tb.vvp
 TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
                  --top-module scan_card_tb -j 4
 
-.PHONY: top-tb-lint top-smoke top-cases top-icarus top-gate top-tb-selftest
+.PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-gate top-tb-selftest
 
 top-tb-lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1fs --top-module scan_card_tb \
@@ -35,34 +35,44 @@ $(TOP_TB_IVL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 # compiles once. We verilate first and build from the generated makefile
 # afterwards, because with --build the parallel make verilates every block
 # twice at once and one run can rewrite headers that the other is compiling.
-# The I/O primitives and PLLs are black boxes in the netlist and take their
-# models from sim/prims. NO_INCLUDES keeps cells_sim.v from reading the
-# flip-flop and I/O wrappers, which the netlist does not use.
+# The I/O primitives, PLLs and block RAMs are black boxes in the netlist and
+# take their models from sim/prims. The installed cells_sim.v declares DP16KD
+# as an empty black box, so we compile a copy without it. NO_INCLUDES keeps
+# cells_sim.v from reading the flip-flop and I/O wrappers, which the netlist
+# does not use.
 GATE_BUILD  := $(BUILD)/gate
 GATE_NET    := $(GATE_BUILD)/scan_card_netlist.v
 GATE_VL     := $(GATE_BUILD)/vl/scan_card_tb
 GATE_SHARE  := $(shell $(YOSYS)-config --datdir 2>/dev/null)
-GATE_CELLS  := $(GATE_SHARE)/ecp5/cells_sim.v $(GATE_SHARE)/simcells.v
+GATE_CELLS  := $(GATE_BUILD)/cells_sim.v $(GATE_SHARE)/simcells.v
 GATE_BLOCKS := engine rx_port
+GATE_JOBS   ?= 8
 GATE_VFLAGS := --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
-               --top-module scan_card_tb --hierarchical -j 8
+               --top-module scan_card_tb --hierarchical -j $(GATE_JOBS)
 
 $(GATE_NET): $(TOP_TB_RTL) flow/gate_netlist.tcl
 	mkdir -p $(GATE_BUILD)
 	TMPDIR=/tmp RTL_SRC="$(TOP_TB_RTL)" TOP=scan_card OUT=$(GATE_BUILD) \
 	    $(YOSYS) -c flow/gate_netlist.tcl -l $(GATE_BUILD)/yosys.log > /dev/null
 
-$(GATE_VL): $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM)
+$(GATE_BUILD)/cells_sim.v: $(GATE_SHARE)/ecp5/cells_sim.v
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    text, count = re.subn(r"\(\* blackbox \*\)\nmodule DP16KD\(.*?\nendmodule\n", "", text, flags=re.S); \
+	    sys.exit("no DP16KD black box in " + sys.argv[1]) if count != 1 else open(sys.argv[2], "w").write(text)' \
+	    $< $@
+
+$(GATE_VL): $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM) $(GATE_CELLS)
 	ls $(GATE_CELLS)
 	rm -rf $(GATE_BUILD)/vl
 	mkdir -p $(GATE_BUILD)/vl
 	printf '`verilator_config\n' > $(GATE_BUILD)/vl/blocks.vlt
 	printf 'hier_block -module "%s"\n' $(GATE_BLOCKS) >> $(GATE_BUILD)/vl/blocks.vlt
 	$(VERILATOR) $(GATE_VFLAGS) --Mdir $(GATE_BUILD)/vl -o scan_card_tb \
-	    +define+NO_INCLUDES +incdir+$(GATE_SHARE)/ecp5 $(GATE_BUILD)/vl/blocks.vlt \
+	    +define+NO_INCLUDES +define+SCAN_CARD_NETLIST +incdir+$(GATE_SHARE)/ecp5 $(GATE_BUILD)/vl/blocks.vlt \
 	    $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM) $(GATE_CELLS) \
 	    > $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
-	$(MAKE) -j 8 -C $(GATE_BUILD)/vl -f Vscan_card_tb_hier.mk hier_build \
+	$(MAKE) -j $(GATE_JOBS) -C $(GATE_BUILD)/vl -f Vscan_card_tb_hier.mk hier_build \
 	    >> $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
 
 # The smoke run also dumps the storage lanes, which we decode against the case
@@ -71,6 +81,11 @@ top-smoke: $(TOP_TB_VL)
 	mkdir -p $(TOP_TB_BUILD)/smoke/lanes
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/smoke $(TOP_TB_VL) +lane_dump=$(TOP_TB_BUILD)/smoke/lanes
 	$(TOP_TB_ENV) $(PYTHON) tb/top/sender_check.py tests/cases/smoke $(TOP_TB_BUILD)/smoke/lanes
+
+# The CI case with faults: short frames, a pause, a CRC error, a destroyed
+# /S/, a clock stop, a port reset and withheld output credit
+top-smoke-faults: $(TOP_TB_VL)
+	$(TOP_TB_RUN) tests/cases/smoke_faults $(TOP_TB_BUILD)/smoke_faults $(TOP_TB_VL)
 
 # Every case runs even after a failure, and the target fails at the end
 top-cases: $(TOP_TB_VL)
@@ -92,12 +107,19 @@ top-gate: $(GATE_VL)
 # The golden capture replayed through the capture path must pass, and one with
 # a flipped bit must fail. The replay run also reads a case copy whose ID
 # value is wrong, which the testbench must report, and a sender lane dump
-# with a flipped bit must fail the sender check.
+# with a flipped bit must fail the sender check. Spoiled copies of run logs
+# must fail the output credit, storage credit, retrain time, alignment and
+# rate checks.
 TOP_TB_FLIP := $(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); \
     i = int(sys.argv[3]); lines[i] = format(int(lines[i], 16) ^ int(sys.argv[4]), "0%dx" % len(lines[i])); \
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")'
 
-top-tb-selftest: $(TOP_TB_VL) top-smoke
+TOP_TB_SPOIL = rm -rf $(TOP_TB_BUILD)/selftest/$(2) && cp -r $(TOP_TB_BUILD)/$(1) $(TOP_TB_BUILD)/selftest/$(2) \
+    && $(TOP_TB_ENV) $(PYTHON) tb/top/spoil_log.py $(3) $(TOP_TB_BUILD)/selftest/$(2) \
+    && ! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.check $(4) $(TOP_TB_BUILD)/selftest/$(2)/capture.txt \
+        --log $(TOP_TB_BUILD)/selftest/$(2) > $(TOP_TB_BUILD)/selftest/$(2)/check.log
+
+top-tb-selftest: $(TOP_TB_VL) top-smoke top-smoke-faults
 	rm -rf $(TOP_TB_BUILD)/selftest
 	mkdir -p $(TOP_TB_BUILD)/selftest/bad_id $(TOP_TB_BUILD)/selftest/lanes
 	$(TOP_TB_ENV) $(PYTHON) -m scanmodel.check --golden tests/cases/smoke $(TOP_TB_BUILD)/selftest/golden.txt
@@ -113,8 +135,23 @@ top-tb-selftest: $(TOP_TB_VL) top-smoke
 	cp $(TOP_TB_BUILD)/smoke/lanes/* $(TOP_TB_BUILD)/selftest/lanes/
 	$(TOP_TB_FLIP) $(TOP_TB_BUILD)/smoke/lanes/port1_lanes.txt $(TOP_TB_BUILD)/selftest/lanes/port1_lanes.txt 20000 2
 	! $(TOP_TB_ENV) $(PYTHON) tb/top/sender_check.py tests/cases/smoke $(TOP_TB_BUILD)/selftest/lanes
-	@echo "top-tb-selftest: golden replay passed, flipped capture, wrong register value and flipped lane bit caught"
+	$(call TOP_TB_SPOIL,smoke,low_host,host,tests/cases/smoke)
+	grep -q '^output credit: frame at byte_count .* beyond the host' $(TOP_TB_BUILD)/selftest/low_host/check.log
+	$(call TOP_TB_SPOIL,smoke,high_port,port,tests/cases/smoke)
+	grep -q '^port 0 credit: limit .* is more than 16 credits beyond' $(TOP_TB_BUILD)/selftest/high_port/check.log
+	rm -rf $(TOP_TB_BUILD)/selftest/short_limit
+	cp -r tests/cases/smoke_faults $(TOP_TB_BUILD)/selftest/short_limit
+	echo "retrain_limit_us 0.1" >> $(TOP_TB_BUILD)/selftest/short_limit/expect.txt
+	! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.check $(TOP_TB_BUILD)/selftest/short_limit \
+	    $(TOP_TB_BUILD)/smoke_faults/capture.txt --log $(TOP_TB_BUILD)/smoke_faults \
+	    > $(TOP_TB_BUILD)/selftest/short_limit/check.log
+	grep -q '^retrain port . took .* limit 0.1 us' $(TOP_TB_BUILD)/selftest/short_limit/check.log
+	$(call TOP_TB_SPOIL,smoke_faults,slow_port,retrain,tests/cases/smoke_faults)
+	grep -q '^retrain port 3: port 0 sent 0 bytes' $(TOP_TB_BUILD)/selftest/slow_port/check.log
+	grep -q '^retrain port 3: status_led of port 1 dropped' $(TOP_TB_BUILD)/selftest/slow_port/check.log
+	@echo "top-tb-selftest: golden replay passed, flipped capture, wrong register value, flipped lane bit," \
+	    "lowered host credit, raised port credit, retrain limit, slow port and dropped status_led caught"
 
 LINT_TARGETS += top-tb-lint
-TEST_TARGETS += top-smoke
+TEST_TARGETS += top-smoke top-smoke-faults
 FULL_TARGETS += top-cases top-icarus top-gate top-tb-selftest

@@ -9,7 +9,8 @@ import sys
 
 from . import query as querymod
 from . import records
-from .expect import LossItem, OversizeItem, port_items, switch_bound, write_expect
+from .expect import (LossItem, OversizeItem, insert_reset, port_items, reset_window, switch_bound,
+                     write_expect)
 from .storage import split_stream, with_fate
 
 PORTS = 4
@@ -71,12 +72,42 @@ SHIPPED = {
     "products": [{"care": [0]}],
 }
 
+# The third query of a switch case differs from the first only in its
+# products, so its load into the bank that holds the first is one short write.
+ORDERS_SHIPPED = dict(ORDERS, query_id=4, products=[{"care": [0]}, {"care": [4, 7]}])
+
 
 class Port:
-    def __init__(self, frames, stops=None, pauses=None):
+    """Frames of a storage port and what happens on its lanes. Clock stops and
+    slips map a frame index to the slot they cut (0 before the /S/), a slip
+    also to the bits that lane 1 falls behind, pauses to ns, resets name the
+    frames before which the sender waits for a port reset from the script,
+    and keep names the retrains that must leave the other ports "aligned" or
+    at their full "rates"."""
+
+    def __init__(self, frames, stops=None, pauses=None, slips=None, resets=(), stop_ns=3000, keep=None):
         self.frames = frames
-        self.stops = stops or {}
+        self.clock_stops = stops or {}
         self.pauses = pauses or {}
+        self.slips = slips or {}
+        self.resets = set(resets)
+        self.stop_ns = stop_ns
+        self.keep = keep or {}
+
+    @property
+    def stops(self):
+        """Every place where the card sees the port go down, as frame index to
+        the slot cut, which the model treats alike. A clock stop may also be
+        given as (slot, ns) to last other than stop_ns."""
+        gaps = {index: 0 for index in self.resets}
+        gaps.update({index: slot for index, (slot, _) in self.slips.items()})
+        gaps.update({index: stop[0] if isinstance(stop, tuple) else stop
+                     for index, stop in self.clock_stops.items()})
+        return gaps
+
+    @stops.setter
+    def stops(self, value):
+        self.clock_stops = value or {}
 
 
 def frame_lengths(seed, short=True):
@@ -190,14 +221,37 @@ def escape_records():
     return texts * 3
 
 
+def full_ports(seed, ports, count=400):
+    return {p: Port(plain_port(seed + p, count, short=False)) for p in ports}
+
+
+# After a core reset a sender goes on for at most its 16 credits, eight full
+# frames, before it needs a header seen by the card. With the reset write
+# taking five frames and the ports two frames apart, the first frame after
+# the reset is within 20 frames of the wait_frames that comes before it.
+RESUME_FRAMES = 20
+
+
+def third_query_script(first, third, bounds=None, checks=()):
+    """Two commits during the traffic, each checked to complete with all eight
+    engines switched, and the third query loaded between them. bounds names
+    the frame and slack of a port whose second query is in force sooner, and
+    checks are steps right after the second query's commit."""
+    return [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
+            ("wait_frames", first), ("commit_only", 1, bounds or {}), *checks, ("settled", 1),
+            ("refused", 0), ("tables", 2), ("refused", 0),
+            ("wait_frames", third), ("commit_only", 2), ("settled", 2), ("refused", 0)]
+
+
 def build(name):
     """Queries, ports, SPI steps around the traffic, switches and host credit."""
     orders = querymod.from_dict(ORDERS)
     pending = querymod.from_dict(PENDING)
     shipped = querymod.from_dict(SHIPPED)
+    orders_shipped = querymod.from_dict(ORDERS_SHIPPED)
     case = {"queries": [orders], "ports": {}, "switch": None, "credit": [(0, 0x7FFFFFFF)],
             "tail_ns": 20000,
-            "allow_cut": False, "tx_reset": None}
+            "allow_cut": False, "tx_reset": None, "script": None}
 
     if name == "smoke":
         for p in range(PORTS):
@@ -251,18 +305,268 @@ def build(name):
     elif name == "escapes":
         stream = records.stream(escape_records())
         case["ports"][0] = Port(split_stream(stream, frame_lengths(81)))
+    elif name == "commit_port_idle":
+        # Port 2 has sent all of its frames before the commit and port 3 has none
+        case["queries"] = [orders, pending, orders_shipped]
+        case["ports"] = full_ports(110, (0, 1))
+        case["ports"][2] = Port(plain_port(112, 30, short=False))
+        case["script"] = third_query_script(20, 80)
+        case["tail_ns"] = 200000
+    elif name == "commit_port_down":
+        # An early pause makes port 2 the last to reach wait_frames. It then
+        # stops its clock for 20 us from 5 us later, so the commit lands
+        # 6 us into the outage and the STATUS read after it still finds the
+        # port down. Its last frame follows 250 us later, longer than the
+        # poll, so its engines must switch without a record.
+        case["queries"] = [orders, pending, orders_shipped]
+        case["ports"] = full_ports(120, (0, 1, 3), 450)
+        frames = plain_port(122, 94, short=False)
+        cut = len(frames) - 2
+        case["ports"][2] = Port(frames, stops={cut: 60}, pauses={5: 8000, cut: 3800, cut + 1: 250000},
+                                stop_ns=20000)
+        case["script"] = third_query_script(cut, cut + 110, {2: (cut, 0)}, [("status", 0, 1 << 2)])
+        case["tail_ns"] = 200000
+    elif name == "commit_one_record":
+        # Port 3 holds back its last record, alone in the last frame, for
+        # 100 us, and the commit falls into that pause. Query 1 rejects the
+        # record and query 2 accepts it.
+        case["queries"] = [orders, pending, orders_shipped]
+        case["ports"] = full_ports(130, (0, 1, 2))
+        texts = records.order_stream(133, 120) + [b'{"status":"pending","amount":12}']
+        head = records.stream(texts[:-1])
+        frames = split_stream(head, frame_lengths(0, short=False))
+        frames += split_stream(records.stream(texts[-1:]), frame_lengths(0, short=False),
+                               record_base=len(texts) - 1, byte_base=len(head),
+                               credit_base=frames[-1].credit_count + frames[-1].credits)
+        last = len(frames) - 1
+        case["ports"][3] = Port(frames, pauses={last: 100000})
+        case["script"] = third_query_script(last, last + 60, {3: (last - 1, 0)})
+        case["tail_ns"] = 200000
+    elif name == "second_port_down":
+        # Host credit trickles in at 51.2 MB/s for 1 ms, so the dispatcher of
+        # port 2 waits for ring space. Frame 168 is cut with a record in
+        # flight, the 256-byte frame 169 comes whole on the lost frame's
+        # credits, and a second stop cuts frame 170 before the first outage
+        # is drained.
+        case["queries"] = [shipped]
+        rng = random.Random(141)
+        texts = [b'{"status":"shipped","n":%d,"pad":"%s"}' % (n, b"x" * rng.randrange(100, 220))
+                 for n in range(700)]
+        lengths = iter([512] * 169 + [256, 256] + [512] * 1000)
+        case["ports"][2] = Port(split_stream(records.stream(texts), lengths), stops={168: 60, 170: 30})
+        case["ports"][0] = Port(plain_port(142, 60))
+        case["credit"] = [(20000 * t, 2048 + 1024 * t) for t in range(50)] + [(1000000, 0x7FFFFFFF)]
+    elif name == "core_reset_mid_traffic":
+        case["ports"] = full_ports(150, range(PORTS), 600)
+        case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("start",),
+                          ("wait_frames", 160), ("reset", 1, 2000, RESUME_FRAMES)]
+        case["allow_cut"] = True
+    elif name == "core_reset_during_switch":
+        # Host credit stops at 8192 bytes until 600 us, so the third commit
+        # stays pending and STATUS shows it just before the reset. The senders
+        # then wait for credit at frames the model cannot know, so any frame
+        # from 2 on may be the first after the reset.
+        case["queries"] = [orders, pending, orders_shipped]
+        case["ports"] = full_ports(160, range(PORTS))
+        case["credit"] = [(0, 8192), (600000, 0x7FFFFFFF)]
+        frames = max(len(port.frames) for port in case["ports"].values())
+        case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
+                          ("wait_frames", 2), ("commit", 1), ("refused", 0), ("tables", 2),
+                          ("refused", 0), ("wait", 150000), ("commit_only", 2),
+                          ("status", COMMIT_PENDING, COMMIT_PENDING), ("reset", 1, 2000, frames, 2),
+                          ("settled", 2)]
+        case["allow_cut"] = True
+        case["tail_ns"] = 200000
+    elif name == "core_reset_after_switch":
+        # The queries return too little to back up the output, so the switch
+        # completes within a poll of one or two reads, and the reset after
+        # its STATUS read comes at most 20 frames later than one right after
+        # wait_frames.
+        case["queries"] = [orders, shipped, orders_shipped]
+        case["ports"] = full_ports(170, range(PORTS))
+        case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
+                          ("wait_frames", 20), ("commit", 1), ("refused", 0), ("tables", 2),
+                          ("refused", 0), ("wait_frames", 70), ("commit_only", 2), ("settled", 2),
+                          ("reset", 1, 2000, RESUME_FRAMES + 25, 70), ("settled", 2)]
+        case["allow_cut"] = True
+        case["tail_ns"] = 200000
+    elif name == "retrain_backpressure":
+        # The host holds its credit at 2048 bytes for 600 us. Port 2 sends
+        # only accepted records and fills the card in about 290 us, so it waits
+        # for credit from frame STALL_FRAME on with its dispatcher stalled. A
+        # 2 us clock stop cuts the last frame granted before that, and a slip
+        # of lane 1 by one symbol follows a 40 us pause. The other ports send
+        # rejected records and keep their full rate all along. A third retrain,
+        # after a 20 us stop that gives the rate check a window of several
+        # frames, comes once the credit is free.
+        case["queries"] = [shipped]
+        case["credit"] = [(0, 2048), (600000, 0x7FFFFFFF)]
+        case["retrain_limit_us"] = 100
+        stall, late = STALL_FRAME, STALL_FRAME + 60
+        case["ports"] = {p: Port(status_frames(180 + p, 340, b"pending")) for p in (0, 1, 3)}
+        case["ports"][2] = Port(status_frames(182, late + 30, b"shipped"), stops={stall - 1: 60, late: (0, 20000)},
+                                stop_ns=2000, pauses={stall: 40000, late: 1000}, slips={stall: (0, 10)},
+                                keep={stall - 1: "rates", stall: "rates", late: "rates"})
+        case["tail_ns"] = 100000
+    elif name == "reset_each_domain":
+        # Every sender waits at the frame before each core reset while the
+        # card drains, so the reset loses only the records still open. A port
+        # reset comes while its own sender waits for it before a frame, and the
+        # others run on. The first access after each reset is the next step: a
+        # counter read and a shadow table write after the two core resets,
+        # the /A/ of the sender after a port reset, a credit message after the
+        # transmit reset, and a read of TABLE_REFUSED after the control reset.
+        case["ports"] = {p: Port(plain_port(190 + p, 700, short=False)) for p in range(PORTS)}
+        first, second = 20, 50
+        port_frames = [80, 100, 120, 140]
+        for p, port in case["ports"].items():
+            port.pauses = {first: 100000, second: 100000}
+            port.resets = {port_frames[p]}
+        script = [("tables", 0), ("commit", 0), ("refused", 0), ("start",)]
+        for frame, access in ((first, ("read", COUNTER_BASE + 6, 0, 0xFFFFFFFF)),
+                              (second, ("register", 0x1040, 0x5A5A5A5A))):
+            script += [("wait_frames", frame), ("wait", 40000), ("reset", 1, 2000, 1, frame, True), access,
+                       ("refused", 0)]
+        for p in range(PORTS):
+            script += [("wait_frames", port_frames[p]), ("reset", 2 << p, 2000)]
+        script += [("wait_frames", 160), ("reset", TRANSMIT_RESET, 2000),
+                   ("wait_frames", 180), ("reset_ctrl", 2000), ("refused", 0),
+                   ("status", 1 << 12 | 0xFF << 16, 0xFFF000)]
+        case["script"] = script
+        case["allow_cut"] = True
+    elif name == "credit_window_lost":
+        # Frames 30 to 37 of port 1, eight full frames and the whole window of
+        # 16 credits, are lost on the link. The sender has counted them, so
+        # it has no credit left until the card takes its account from one of
+        # the sync frames that the sender sends while it waits.
+        frames = plain_port(200, 160, short=False)
+        for index in range(30, 38):
+            frames[index] = with_fate(frames[index], "drop")
+        case["ports"][1] = Port(frames)
+        case["ports"][0] = Port(plain_port(201, 60))
+    elif name == "smoke_faults":
+        # Short frames on every port with a CRC error, a destroyed /S/, a
+        # pause and a 3 us clock stop, the host credit held at 4096 bytes for
+        # the first 60 us, and a reset of port 0 alone.
+        for p in range(PORTS):
+            case["ports"][p] = Port(plain_port(210 + p, 60))
+        frames = case["ports"][0].frames
+        frames[12] = with_fate(frames[12], "crc")
+        case["ports"][0].resets = {40}
+        frames = case["ports"][1].frames
+        frames[20] = with_fate(frames[20], "start")
+        case["ports"][2].pauses = {10: 5000}
+        case["ports"][3].pauses = {25: 1000}
+        case["ports"][3].stops = {25: 0}
+        case["credit"] = [(0, 4096), (60000, 0x7FFFFFFF)]
+        case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("start",),
+                          ("wait_frames", 40), ("reset", 2, 2000)]
     else:
         raise KeyError(name)
     return case
 
 
 CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_switch",
-         "oversize", "escapes", "tx_reset"]
+         "oversize", "escapes", "tx_reset", "commit_port_idle", "commit_port_down", "commit_one_record",
+         "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
+         "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
+         "smoke_faults"]
+
+# Frame of retrain_backpressure at which port 2 first waits for credit, read
+# from a run of the case without its events
+STALL_FRAME = 97
+
+
+def status_frames(seed, count, status):
+    """Full frames of records that all carry one status."""
+    rng = random.Random(seed)
+    texts = []
+    while sum(len(t) + 1 for t in texts) < count * 512:
+        texts.append(b'{"status":"%s","n":%d,"pad":"%s"}' % (status, len(texts), b"x" * rng.randrange(60, 400)))
+    return split_stream(records.stream(texts), frame_lengths(seed, short=False))[:count]
 
 
 def hex_words(words, per_line=8):
     return "".join(" ".join(f"{w:08x}" for w in words[i:i + per_line]) + "\n"
                    for i in range(0, len(words), per_line))
+
+
+# A commit lands within this many bytes of the frame that its wait_frames
+# names, and the port stream moves at most 0.2 bytes per ns while SPI steps
+# run in between.
+SWITCH_SLACK = 8192
+PORT_BYTES_PER_NS = 0.2
+SPI_BIT_NS = 200
+SPI_GAP_NS = 700
+
+# Receive FIFO, both rings, the output FIFO and one frame in the receive path:
+# no more of a port's stream than this is inside the card at a reset.
+CARD_BYTES = 4096 + 2 * 16384 + 16384 + 512
+
+
+def default_script(case):
+    """Register script of a case with at most one query switch and a transmit reset."""
+    script = [("tables", 0), ("commit", 0), ("refused", 0)]
+
+    # The next query goes into the shadow bank before the traffic, so that the
+    # commit itself lands close to the frame that wait_frames names.
+    if len(case["queries"]) > 2:
+        raise ValueError("the default script holds one query switch at most")
+    if len(case["queries"]) == 2:
+        script.append(("tables", 1))
+    script.append(("start",))
+    if len(case["queries"]) == 2:
+        script += [("wait_frames", case["switch"]), ("commit", 1)]
+    if case["tx_reset"] is not None:
+        script.append(("wait_frames", case["tx_reset"]))
+        for value in (TRANSMIT_RESET, 0):
+            script += [("register", REGISTER_RESET, value), ("wait", 2000)]
+    return script
+
+
+def step_ns(step):
+    """Length of a script step that takes a known time, or None."""
+    kind = step[0]
+    if kind in ("commit_only", "register", "refused", "status"):
+        return (4 + (kind in ("refused", "status")) + 3) * 8 * SPI_BIT_NS + SPI_GAP_NS
+    if kind == "wait":
+        return step[1]
+    return None
+
+
+def script_events(script):
+    """Query switches as (query, {port or None: (frame, slack bytes)}) and core
+    resets as (committed query, frame, resume frames). A switch or reset is
+    placed after the last wait_frames before it, and one that follows a step
+    of unknown length is placed only if the builder names its frames."""
+    switches = []
+    resets = []
+    anchor = None
+    committed = None
+    started = False
+    for step in script:
+        kind = step[0]
+        if kind == "start":
+            started = True
+        elif kind == "wait_frames":
+            anchor = [step[1], 0]
+        elif kind in ("commit", "commit_only"):
+            committed = step[1]
+            anchors = dict(step[2]) if len(step) > 2 else {}
+            if started and anchor is not None:
+                anchors.setdefault(None, (anchor[0], SWITCH_SLACK + round(anchor[1] * PORT_BYTES_PER_NS)))
+            if started and None in anchors:
+                switches.append((step[1], anchors))
+        elif kind == "reset" and step[1] & 1:
+            if anchor is None and len(step) < 5:
+                raise ValueError("a core reset needs a wait_frames before it or its own frame")
+            frame = step[4] if len(step) > 4 else anchor[0]
+            resets.append((committed, frame, step[3], len(step) > 5 and step[5]))
+
+        if anchor is not None and kind != "wait_frames":
+            length = step_ns(step)
+            anchor = None if length is None else [anchor[0], anchor[1] + length]
+    return switches, resets
 
 
 def write_case(name, directory):
@@ -271,10 +575,12 @@ def write_case(name, directory):
     banner = f"generated by python3 -m scanmodel.cases {name}, do not edit\n"
     queries = case["queries"]
 
+    script = case["script"] or default_script(case)
+    switch_steps, reset_steps = script_events(script)
+
     # Expected entries and counters
     items = {}
     switches = []
-    totals = {key: 0 for key in COUNTER_OFFSETS}
     per_port = {}
     for p, port in case["ports"].items():
         edges = port.frames[:1] + port.frames[-2:]
@@ -300,11 +606,20 @@ def write_case(name, directory):
                        "reject": "rejected", "blank": "rejected"}[outcome]
                 counts[key] += 1
         per_port[p] = counts
-        if case["switch"] is not None:
-            bound = switch_bound(port.frames, case["switch"], 8192)
+        for number, anchors in switch_steps:
+            frame, slack = anchors.get(p, anchors.get(None))
+            bound = switch_bound(port.frames, frame, slack)
             if bound is not None:
-                switches.append((p, queries[1].query_id, bound))
+                switches.append((p, queries[number].query_id, bound))
+        for number, frame, span, drained in reset_steps:
+            lost_bytes = sum(f.length for f in port.frames[:frame]) - (0 if drained else CARD_BYTES)
+            reset = reset_window(port.frames, lost_bytes, range(frame, frame + span), queries[number].query_id)
+            if reset is not None:
+                items[p] = insert_reset(items[p], reset)
     write_expect(os.path.join(directory, "expect.txt"), queries, items, switches, case["allow_cut"])
+    if case.get("retrain_limit_us") is not None:
+        with open(os.path.join(directory, "expect.txt"), "a", encoding="ascii") as handle:
+            handle.write(f"retrain_limit_us {case['retrain_limit_us']}\n")
 
     # Frames and events of each port
     for p in range(PORTS):
@@ -327,10 +642,18 @@ def write_case(name, directory):
                 if id(frame) not in numbering:
                     continue
                 sent_index = numbering[id(frame)]
+                if index in port.keep:
+                    events.append(f"keep_{port.keep[index]} {sent_index} 0 0")
                 if index in port.pauses:
                     events.append(f"pause {sent_index} 0 {port.pauses[index]}")
-                if index in port.stops:
-                    events.append(f"stop {sent_index} {port.stops[index]} 3000")
+                if index in port.resets:
+                    events.append(f"await_reset {sent_index} 0 0")
+                if index in port.clock_stops:
+                    stop = port.clock_stops[index]
+                    slot, length = stop if isinstance(stop, tuple) else (stop, port.stop_ns)
+                    events.append(f"stop {sent_index} {slot} {length}")
+                if index in port.slips:
+                    events.append(f"slip {sent_index} {port.slips[index][0]} {port.slips[index][1]}")
                 if frame.fate == "start":
                     events.append(f"destroy_start {sent_index} 0 0")
             handle.write("".join(line + "\n" for line in events) + "end\n")
@@ -345,8 +668,6 @@ def write_case(name, directory):
     read(REGISTER_ID, 0x4A534346)
     read(REGISTER_VERSION, 0x00010000)
     read(REGISTER_SLOTS, querymod.SLOTS)
-    if len(queries) > 2:
-        raise ValueError(f"{name}: the script holds one query switch at most")
 
     # Shadow tables read as zero at power-on, and the banks take turns
     banks = [{}, {}]
@@ -359,35 +680,50 @@ def write_case(name, directory):
             lines.append(hex_words(data).rstrip("\n"))
         banks[number % 2] = words
 
-    def commit(q):
-        lines.append(f"commit {q.query_id}")
+    def settled(q, engines):
         lines.append(f"poll {REGISTER_STATUS:04x} {COMMIT_PENDING:08x} 00000000 200000")
-        read(REGISTER_STATUS, q.query_id << 12, 0xF100)
+        if engines:
+            read(REGISTER_STATUS, q.query_id << 12 | 0xFF << 16, 0xFFF100)
+        else:
+            read(REGISTER_STATUS, q.query_id << 12, 0xF100)
 
-    write_tables(0, queries[0])
-    commit(queries[0])
-    read(REGISTER_REFUSED, 0)
-
-    # The next query goes into the shadow bank before the traffic, so that the
-    # commit itself lands close to the frame that wait_frames names.
-    if len(queries) == 2:
-        write_tables(1, queries[1])
-    lines.append("start")
-    if len(queries) == 2:
-        lines.append(f"wait_frames {case['switch']}")
-        commit(queries[1])
-    if case["tx_reset"] is not None:
-        lines.append(f"wait_frames {case['tx_reset']}")
-        for value in (TRANSMIT_RESET, 0):
-            lines.append(f"write {REGISTER_RESET:04x} 1")
-            lines.append(f"{value:08x}")
-            lines.append("wait 2000")
+    for step in script:
+        kind = step[0]
+        if kind == "tables":
+            write_tables(step[1], queries[step[1]])
+        elif kind in ("commit", "commit_only"):
+            lines.append(f"commit {queries[step[1]].query_id}")
+            if kind == "commit":
+                settled(queries[step[1]], False)
+        elif kind == "settled":
+            settled(queries[step[1]], True)
+        elif kind == "refused":
+            read(REGISTER_REFUSED, step[1])
+        elif kind == "status":
+            read(REGISTER_STATUS, step[1], step[2])
+        elif kind == "register":
+            lines.append(f"write {step[1]:04x} 1")
+            lines.append(f"{step[2]:08x}")
+        elif kind == "reset":
+            lines.append(f"reset {step[1]:x} {step[2]}")
+        elif kind == "reset_ctrl":
+            lines.append(f"reset_ctrl {step[1]}")
+        elif kind == "read":
+            read(step[1], step[2], step[3])
+        elif kind in ("start",):
+            lines.append(kind)
+        elif kind in ("wait_frames", "wait"):
+            lines.append(f"{kind} {step[1]}")
+        else:
+            raise ValueError(f"{name}: unknown script step {kind}")
     lines.append(f"wait_done {case['tail_ns']}")
     lines.append(f"write {REGISTER_SNAPSHOT:04x} 1")
     lines.append("00000001")
     for p in sorted(per_port):
         for key, offset in COUNTER_OFFSETS.items():
             if len(queries) > 1 and key in ("accepted", "host_evaluate", "rejected"):
+                continue
+            if reset_steps and key in ("accepted", "host_evaluate", "rejected", "frames", "bytes"):
                 continue
             read(COUNTER_BASE + 16 * p + offset, per_port[p][key] & 0xFFFFFFFF)
     lines.append("end")

@@ -1,13 +1,14 @@
 """Compare a captured output link against a case's expected entries.
 
-Usage: python3 -m scanmodel.check <case directory> <capture file>
+Usage: python3 -m scanmodel.check <case directory> <capture file> [--log <run directory>]
        python3 -m scanmodel.check --golden <case directory> <capture file to write>
 """
 import sys
 
 from .expect import VERDICT_FLAGS as FLAGS
-from .expect import LossItem, OversizeItem, RecordItem, golden_entries, read_expect
+from .expect import LossItem, OversizeItem, RecordItem, ResetItem, golden_entries, read_expect
 from .output import capture_of, decode_capture, pack_frames
+from .runlog import run_checks
 
 
 def read_capture(path):
@@ -27,10 +28,12 @@ def read_capture(path):
 
 
 class PortChecker:
-    def __init__(self, port, items, entries, order, switches):
+    def __init__(self, port, items, entries, order, switches, epochs=None):
         self.port = port
         self.items = items
         self.entries = entries
+        self.epochs = epochs or [0] * len(entries)
+        self.epoch = 0
         self.position = 0
         self.order = order
         self.switches = sorted(switches, key=lambda pair: pair[1])
@@ -144,9 +147,55 @@ class PortChecker:
             return
         self.passed += 1
 
+    def returned(self, item):
+        allowed = self.order[self.lowest_index(item.sequence):]
+        return not any(item.outcomes.get(q) in ("reject", "blank") for q in allowed)
+
+    def reset(self, item, window):
+        """Records of the window up to the first one missing must come before
+        the output link restarts, the rest up to a resume point are lost
+        without a notice, and the port goes on from that point."""
+        matched = None
+        for record in window:
+            entry = self.peek()
+            before = entry is not None and self.epochs[self.position] == self.epoch
+            if before and entry.sequence == record.sequence and not entry.flags & {"loss", "oversize"}:
+                self.record(record)
+                matched = record.sequence
+            elif self.returned(record):
+                break
+        lost_from = matched + 1 if matched is not None else window[0].sequence if window else item.last + 1
+        self.passed += sum(1 for r in window if r.sequence < lost_from and not self.returned(r))
+        while self.peek() is not None and self.epochs[self.position] == self.epoch:
+            self.fail(f"entry ({self.peek().describe()}) after seq {lost_from}, lost at the reset")
+            self.position += 1
+        self.epoch += 1
+
+        entry = self.peek()
+        resumes = [r for r in item.resumes if r >= lost_from and (entry is None or r <= entry.sequence)]
+        if resumes:
+            resume = resumes[-1]
+        else:
+            resume = min([r for r in item.resumes if r >= lost_from] or [item.last + 1])
+            where = f"seq {entry.sequence}" if entry is not None else "no record"
+            self.fail(f"after the reset the port resumes at {where}, not at a frame's first record "
+                      f"from seq {lost_from} on ({min(item.resumes)} to {max(item.resumes)})")
+        if item.query_id in self.order:
+            self.query_index = max(self.query_index, self.order.index(item.query_id))
+        for record in window:
+            if record.sequence >= resume:
+                self.record(record)
+
     def run(self):
-        for item in self.items:
-            if isinstance(item, RecordItem):
+        items = list(self.items)
+        while items:
+            item = items.pop(0)
+            if isinstance(item, ResetItem):
+                window = []
+                while items and isinstance(items[0], RecordItem) and items[0].sequence <= item.last:
+                    window.append(items.pop(0))
+                self.reset(item, window)
+            elif isinstance(item, RecordItem):
                 self.record(item)
             elif isinstance(item, OversizeItem):
                 self.oversize(item)
@@ -162,12 +211,18 @@ def compare(expectation, report):
     lines = list(report.problems)
     passed = 0
     by_port = {}
-    for entry in report.entries:
+    epochs = {}
+    restarts = report.restarts or []
+    for index, entry in enumerate(report.entries):
         by_port.setdefault(entry.port, []).append(entry)
+        epochs.setdefault(entry.port, []).append(sum(1 for r in restarts if r <= index))
+    if len(restarts) != expectation.resets:
+        lines.append(f"output link numbering restarted {len(restarts)} times, "
+                     f"expected {expectation.resets} (data-path resets)")
 
     for port in sorted(set(expectation.ports) | set(by_port)):
         checker = PortChecker(port, expectation.ports.get(port, []), by_port.get(port, []),
-                              expectation.order, expectation.switches.get(port, []))
+                              expectation.order, expectation.switches.get(port, []), epochs.get(port))
         checker.run()
         passed += checker.passed
         lines.extend(checker.failures)
@@ -188,14 +243,19 @@ def golden_capture(expectation):
                     query_id = switch_id
             return query_id
 
-        queues.append(golden_entries(port, items, choose))
+        queues.append(golden_entries(port, items, choose, expectation.order))
 
-    merged = []
-    while any(queues):
-        for queue in queues:
-            if queue:
-                merged.append(queue.pop(0))
-    return capture_of(pack_frames(merged))
+    # Each part ends at a data-path reset, after which the numbering restarts
+    frames = []
+    for part in range(max(len(parts) for parts in queues) if queues else 0):
+        merged = []
+        part_queues = [parts[part] if part < len(parts) else [] for parts in queues]
+        while any(part_queues):
+            for queue in part_queues:
+                if queue:
+                    merged.append(queue.pop(0))
+        frames += pack_frames(merged)
+    return capture_of(frames)
 
 
 def write_capture(path, capture):
@@ -207,8 +267,13 @@ def main(argv):
     if len(argv) == 3 and argv[0] == "--golden":
         write_capture(argv[2], golden_capture(read_expect(f"{argv[1]}/expect.txt")))
         return 0
+    log_dir = None
+    if len(argv) == 4 and argv[2] == "--log":
+        log_dir = argv[3]
+        argv = argv[:2]
     if len(argv) != 2:
-        print("usage: python3 -m scanmodel.check [--golden] <case directory> <capture file>")
+        print("usage: python3 -m scanmodel.check [--golden] <case directory> <capture file> "
+              "[--log <run directory>]")
         return 2
     try:
         expectation = read_expect(f"{argv[0]}/expect.txt")
@@ -222,8 +287,22 @@ def main(argv):
         print("0 passed, 1 failed")
         return 1
 
-    report = decode_capture(capture, expectation.allow_cut)
+    report = decode_capture(capture, expectation.allow_cut, expectation.resets > 0)
     lines, passed, failed = compare(expectation, report)
+
+    # Credit and retrain checks need the testbench's run log
+    if log_dir is None:
+        print("check: no run log, so the credit and retrain checks were not run", file=sys.stderr)
+    else:
+        try:
+            log_lines, log_passed, notes = run_checks(capture, log_dir, f"{argv[0]}/expect.txt")
+        except (OSError, ValueError) as error:
+            log_lines, log_passed, notes = [f"check: {error}"], 0, []
+        for note in notes:
+            print(note)
+        lines += log_lines
+        passed += log_passed
+        failed += len(log_lines)
     for line in lines:
         print(line)
     if passed == 0 and failed == 0:

@@ -44,6 +44,18 @@ class LossItem:
 
 
 @dataclass
+class ResetItem:
+    """A data-path reset. Records first to last may be lost without a notice,
+    in one run that ends just before one of the resume points, and every
+    record returned after the output link restarts carries query_id or a
+    later query."""
+    first: int
+    last: int
+    query_id: int
+    resumes: tuple
+
+
+@dataclass
 class PortModel:
     """The card's receive side of one port, at the level of frames and records."""
     port: int
@@ -131,12 +143,45 @@ def switch_bound(frames, index, slack_bytes):
     """Sequence number from which a query committed while frame index was being
     sent must be in force: the first record starting slack_bytes or more after
     that frame's end."""
+    if index >= len(frames):
+        return None
     frame = frames[index]
     limit = frame.byte_count + frame.length + slack_bytes
     for later in frames[index + 1:]:
         if later.byte_count >= limit and later.first_valid:
             return later.record_count
     return None
+
+
+def reset_window(frames, lost_bytes, resume_frames, query_id):
+    """ResetItem of a data-path reset on a port without errors. Every record
+    that ends after stream byte lost_bytes may be lost, and the port resumes
+    at the first record start at or after the start of one of resume_frames,
+    because the first good header after the reset sets the numbering."""
+    ends = []
+    position = 0
+    for frame in frames:
+        for offset, byte in enumerate(frame.payload):
+            if byte == NEWLINE:
+                ends.append(position + offset)
+        position += frame.length
+    first = sum(1 for end in ends if end < lost_bytes)
+
+    # A frame without a record start resumes at the next frame's first record
+    resumes = sorted({frames[i].record_count for i in resume_frames if i < len(frames)})
+    resumes = [r for r in resumes if r >= first and r < len(ends)]
+    if not resumes:
+        return None
+    return ResetItem(first, resumes[-1] - 1, query_id, tuple(resumes))
+
+
+def insert_reset(items, reset):
+    """Items with the reset placed ahead of the first record it may lose."""
+    for index, item in enumerate(items):
+        sequence = item.first if isinstance(item, (LossItem, ResetItem)) else item.sequence
+        if sequence >= reset.first:
+            return items[:index] + [reset] + items[index:]
+    return items + [reset]
 
 
 def write_expect(path, queries, ports, switches=(), allow_cut=False):
@@ -157,6 +202,9 @@ def write_expect(path, queries, ports, switches=(), allow_cut=False):
                 elif isinstance(item, OversizeItem):
                     state = "complete" if item.complete else "cut"
                     handle.write(f"oversize {port} {item.sequence} {state} {item.data.hex()}\n")
+                elif isinstance(item, ResetItem):
+                    resumes = ",".join(str(r) for r in item.resumes)
+                    handle.write(f"core_reset {port} {item.first} {item.last} {item.query_id} {resumes}\n")
                 else:
                     handle.write(f"loss {port} {item.first} {item.last}\n")
 
@@ -167,6 +215,7 @@ class Expectation:
     allow_cut: bool
     switches: dict          # port to list of (query ID, bound)
     ports: dict             # port to list of items
+    resets: int = 0         # data-path resets, so output link restarts
 
 
 def read_expect(path):
@@ -202,29 +251,55 @@ def read_expect(path):
                 elif kind == "loss":
                     port, first, last = (int(f) for f in fields[1:4])
                     expectation.ports.setdefault(port, []).append(LossItem(first, last))
+                elif kind == "retrain_limit_us":
+                    float(fields[1])
+                elif kind == "core_reset":
+                    port, first, last, query_id = (int(f) for f in fields[1:5])
+                    resumes = tuple(int(r) for r in fields[5].split(","))
+                    expectation.ports.setdefault(port, []).append(ResetItem(first, last, query_id, resumes))
                 else:
                     raise ValueError(kind)
             except (ValueError, IndexError) as error:
                 raise ValueError(f"{path}:{number}: cannot read line ({error})") from None
     if not expectation.order:
         raise ValueError(f"{path}: no queries line")
+    expectation.resets = max((sum(isinstance(i, ResetItem) for i in items)
+                              for items in expectation.ports.values()), default=0)
     return expectation
 
 
-def golden_entries(port, items, choose):
+def golden_entries(port, items, choose, order=()):
     """Entries of a card that gets everything right, where choose(sequence)
-    gives the query ID each record is evaluated under."""
-    entries = []
+    gives the query ID each record is evaluated under and order lists the
+    committed queries. The result has one list for each run of the output
+    link, since a data-path reset restarts it. At the reset this card resumes
+    at the first resume point and loses nothing before it, and later records
+    carry at least the reset's query."""
+    parts = [[]]
+    resume = None
+    floor = None
     for item in items:
+        if isinstance(item, ResetItem):
+            resume = item.resumes[0]
+            floor = item.query_id
+            continue
+        sequence = item.first if isinstance(item, LossItem) else item.sequence
+        if resume is not None and sequence >= resume:
+            parts.append([])
+            resume = None
+        entries = parts[-1]
         if isinstance(item, LossItem):
             entries.append(loss_notice(port, item.first, item.last))
-        elif isinstance(item, OversizeItem):
+            continue
+        query_id = choose(item.sequence)
+        if floor is not None and len(parts) > 1 and order.index(query_id) < order.index(floor):
+            query_id = floor
+        if isinstance(item, OversizeItem):
             for payload, last in item.fragments():
                 names = {"oversize", "last"} if last else {"oversize"}
-                entries.append(Entry(port, item.sequence, choose(item.sequence), frozenset(names), payload))
+                entries.append(Entry(port, item.sequence, query_id, frozenset(names), payload))
         else:
-            query_id = choose(item.sequence)
             outcome = item.outcomes[query_id]
             if outcome in VERDICT_FLAGS:
                 entries.append(Entry(port, item.sequence, query_id, VERDICT_FLAGS[outcome], item.data))
-    return entries
+    return parts

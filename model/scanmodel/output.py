@@ -132,11 +132,14 @@ class LinkReport:
     sync_frames: int = 0
     resent: int = 0
     cut: int = 0
+    restarts: list = None   # index in entries at each restart of the numbering
 
 
-def decode_capture(capture, allow_cut=False):
-    """Entries carried by a captured output link, checked frame by frame."""
-    report = LinkReport([], [])
+def decode_capture(capture, allow_cut=False, restarts=False):
+    """Entries carried by a captured output link, checked frame by frame. With
+    restarts, a frame that starts the numbering again from 0 after a data-path
+    reset is a restart, not a mismatch."""
+    report = LinkReport([], [], restarts=[])
     expected_number = 0
     expected_bytes = 0
     sent = {}
@@ -218,6 +221,11 @@ def decode_capture(capture, allow_cut=False):
         if any(body[8 + length:]):
             problem(start_time, "padding is not zero")
 
+        restart = restarts and (number, byte_count) == (0, 0) != (expected_number, expected_bytes)
+        if restart and not (frame_type == TYPE_DATA and sent.get((0, 0)) == payload):
+            report.restarts.append(len(report.entries))
+            sent = {}
+            expected_number, expected_bytes = 0, 0
         if (number, byte_count) in sent and frame_type == TYPE_DATA:
             if sent[(number, byte_count)] != payload:
                 problem(start_time, f"frame {number} sent again with other contents")

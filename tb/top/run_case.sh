@@ -8,24 +8,24 @@ out_dir=$2
 shift 2
 name=$(basename "$case_dir")
 mkdir -p "$out_dir"
-rm -f "$out_dir/capture.txt" "$out_dir/sim.log" "$out_dir/check.log"
+rm -f "$out_dir/capture.txt" "$out_dir/sim.log" "$out_dir/check.log" "$out_dir"/*_log.txt
 
 # simulation
 start=$(date +%s.%N)
-timeout "${TOP_TB_TIMEOUT:-3600}" "$@" +case="$case_dir" +capture="$out_dir/capture.txt" \
+timeout "${TOP_TB_TIMEOUT:-3600}" "$@" +case="$case_dir" +capture="$out_dir/capture.txt" +log="$out_dir" \
     > "$out_dir/sim.log" 2>&1
 sim_status=$?
 wall=$(echo "$(date +%s.%N) - $start" | bc)
 
 grep -m 20 '^FAIL' "$out_dir/sim.log"
-grep '^port \|^sync frames\|^scan_card_tb:' "$out_dir/sim.log"
+grep '^port \|^sync frames\|^retrain \|^access \|^scan_card_tb:' "$out_dir/sim.log"
 [ "$sim_status" -eq 124 ] && echo "$name: simulation timed out"
 sim_ok=0
 grep -q '^scan_card_tb: PASS' "$out_dir/sim.log" && [ "$sim_status" -eq 0 ] && sim_ok=1
 
 # capture check
 PYTHONPATH=model PYTHONDONTWRITEBYTECODE=1 python3 -m scanmodel.check "$case_dir" "$out_dir/capture.txt" \
-    > "$out_dir/check.log" 2>&1
+    --log "$out_dir" > "$out_dir/check.log" 2>&1
 check_status=$?
 head -n -1 "$out_dir/check.log" | head -n 30
 [ "$(wc -l < "$out_dir/check.log")" -gt 31 ] && echo "... (see $out_dir/check.log)"

@@ -43,6 +43,31 @@ module scan_card_tb;
         .status_led (status_led)
     );
 
+    // internal reset nets
+    // The netlist has none of these names, so a gate-level run leaves them
+    // tied off and cannot run the reset steps.
+`ifdef SCAN_CARD_NETLIST
+    wire [3:0] card_rx_reset = 4'd0;
+    wire [3:0] card_rx_clock = 4'd0;
+    wire       card_tx_reset = 1'b0;
+    wire       card_tx_clock = 1'b0;
+    wire       card_core_reset = 1'b0;
+    wire       card_core_clock = 1'b0;
+    wire       card_ctrl_reset = 1'b0;
+    wire       card_ctrl_clock = 1'b0;
+    wire       card_table_write = 1'b0;
+`else
+    wire [3:0] card_rx_reset = card.rst_rx;
+    wire [3:0] card_rx_clock = card.clk_rx;
+    wire       card_tx_reset = card.rst_tx;
+    wire       card_tx_clock = card.clk_tx;
+    wire       card_core_reset = card.rst_core;
+    wire       card_core_clock = card.clk_core;
+    wire       card_ctrl_reset = card.rst_ctrl;
+    wire       card_ctrl_clock = card.clk_ctrl;
+    wire       card_table_write = card.tbl_we;
+`endif
+
     // storage ports
     // The defaults drift every port clock against the oscillator and skew
     // the lanes by up to three slots (30 bits). Plusargs override them.
@@ -53,24 +78,28 @@ module scan_card_tb;
 
     storage_sender #(.PORT(0), .DEFAULT_PPM(100), .DEFAULT_SKEW("0:7:19:30")) port0 (
         .start(start), .credit_line(rx_credit_p[0]),
+        .card_reset(card_rx_reset[0]), .card_clock(card_rx_clock[0]), .card_aligned(status_led[0]),
         .link_clock(rx_clk_p[0]), .lanes(rx_lane_p[3:0]),
         .frames_done(frames_done[31:0]), .frames_total(frames_total[31:0]), .errors(sender_errors[31:0])
     );
 
     storage_sender #(.PORT(1), .DEFAULT_PPM(-100), .DEFAULT_SKEW("30:0:12:3")) port1 (
         .start(start), .credit_line(rx_credit_p[1]),
+        .card_reset(card_rx_reset[1]), .card_clock(card_rx_clock[1]), .card_aligned(status_led[1]),
         .link_clock(rx_clk_p[1]), .lanes(rx_lane_p[7:4]),
         .frames_done(frames_done[63:32]), .frames_total(frames_total[63:32]), .errors(sender_errors[63:32])
     );
 
     storage_sender #(.PORT(2), .DEFAULT_PPM(60), .DEFAULT_SKEW("11:0:30:5")) port2 (
         .start(start), .credit_line(rx_credit_p[2]),
+        .card_reset(card_rx_reset[2]), .card_clock(card_rx_clock[2]), .card_aligned(status_led[2]),
         .link_clock(rx_clk_p[2]), .lanes(rx_lane_p[11:8]),
         .frames_done(frames_done[95:64]), .frames_total(frames_total[95:64]), .errors(sender_errors[95:64])
     );
 
     storage_sender #(.PORT(3), .DEFAULT_PPM(-40), .DEFAULT_SKEW("4:30:0:17")) port3 (
         .start(start), .credit_line(rx_credit_p[3]),
+        .card_reset(card_rx_reset[3]), .card_clock(card_rx_clock[3]), .card_aligned(status_led[3]),
         .link_clock(rx_clk_p[3]), .lanes(rx_lane_p[15:12]),
         .frames_done(frames_done[127:96]), .frames_total(frames_total[127:96]), .errors(sender_errors[127:96])
     );
@@ -106,15 +135,23 @@ module scan_card_tb;
     integer failures;
     integer checks;
     real    start_time;
+    integer log_file;
 
     initial begin
         failures = 0;
         checks = 0;
         start = 1'b0;
         start_time = 0.0;
+        log_file = 0;
         if ($value$plusargs("case=%s", case_dir) == 0) begin
             $display("FAIL no +case");
             $finish;
+        end
+        if ($value$plusargs("log=%s", path) != 0) begin
+            $sformat(path, "%0s/tb_log.txt", path);
+            log_file = $fopen(path, "w");
+            if (log_file == 0)
+                $display("FAIL cannot open the run log");
         end
     end
 
@@ -188,18 +225,62 @@ module scan_card_tb;
         end
     endfunction
 
+    // A transmit reset cuts the message on the line, and the next one starts
+    // at the release, so its start bit meets the first tx cycle. The line
+    // stays high for at least 12 bits after a cut message, as the interface
+    // asks, so a reset shorter than that starts it later.
+    localparam real CUT_IDLE_NS = 12 * CREDIT_BIT_NS;
+
+    real    host_cut_time;
+    reg     host_cut;
+    reg     host_access;
+    integer tx_cycles;
+    integer tx_release_cycle;
+    real    tx_release_time;
+
+    initial begin
+        tx_cycles = 0;
+        tx_release_cycle = 0;
+        tx_release_time = 0.0;
+        host_access = 1'b0;
+    end
+
+    // Cycle counts advance before any register of that edge, so a release
+    // seen at an edge reads a count that already holds it.
+    /* verilator lint_off BLKSEQ */
+    always @(posedge card_tx_clock)
+        tx_cycles = tx_cycles + 1;
+    /* verilator lint_on BLKSEQ */
+
+    task send_credit_bit;
+        input value;
+        begin
+            if (card_tx_reset === 1'b1 && !host_cut) begin
+                host_cut = 1'b1;
+                host_cut_time = $realtime;
+            end
+            if (!host_cut && host_access) begin
+                host_access = 1'b0;
+                $display("access transmit: credit start bit %0.3f ns after the transmit reset fell, tx cycle %0d",
+                         $realtime - tx_release_time, tx_cycles - tx_release_cycle + 1);
+                if (log_file != 0)
+                    $fwrite(log_file, "tx_release %0.3f %0d\n", tx_release_time, tx_cycles - tx_release_cycle + 1);
+            end
+            if (!host_cut) begin
+                tx_credit_p = value;
+                #(CREDIT_BIT_NS);
+            end
+        end
+    endtask
+
     task send_credit_character;
         input [7:0] value;
         integer i;
         begin
-            tx_credit_p = 1'b0;
-            #(CREDIT_BIT_NS);
-            for (i = 0; i < 8; i = i + 1) begin
-                tx_credit_p = value[i];
-                #(CREDIT_BIT_NS);
-            end
-            tx_credit_p = 1'b1;
-            #(CREDIT_BIT_NS);
+            send_credit_bit(1'b0);
+            for (i = 0; i < 8; i = i + 1)
+                send_credit_bit(value[i]);
+            send_credit_bit(1'b1);
         end
     endtask
 
@@ -211,6 +292,8 @@ module scan_card_tb;
     initial begin
         tx_credit_p = 1'b1;
         host_messages = 0;
+        host_cut = 1'b0;
+        host_cut_time = 0.0;
         load_limits;
         wait (start);
         forever begin
@@ -226,8 +309,29 @@ module scan_card_tb;
             for (l = 0; l < 4; l = l + 1)
                 send_credit_character(host_limit[8*l +: 8]);
             send_credit_character(host_crc);
-            #(2 * CREDIT_BIT_NS);
-            host_messages = host_messages + 1;
+            // The card can take a message from the middle of its stop bit
+            if (!host_cut) begin
+                if (log_file != 0)
+                    $fwrite(log_file, "host %0.3f %0d\n", $realtime - CREDIT_BIT_NS / 2.0, host_limit);
+                send_credit_bit(1'b1);
+                send_credit_bit(1'b1);
+            end
+            if (!host_cut)
+                host_messages = host_messages + 1;
+
+            if (host_cut) begin
+                tx_credit_p = 1'b1;
+                while (card_tx_reset === 1'b1)
+                    @(card_tx_reset);
+                tx_release_cycle = tx_cycles;
+                tx_release_time = $realtime;
+                /* verilator lint_off ZERODLY */
+                if ($realtime < host_cut_time + CUT_IDLE_NS)
+                    #(host_cut_time + CUT_IDLE_NS - $realtime);
+                /* verilator lint_on ZERODLY */
+                host_cut = 1'b0;
+                host_access = 1'b1;
+            end
         end
     end
 
@@ -275,6 +379,8 @@ module scan_card_tb;
         end
 
         if (replaying) begin
+            // The replayed card starts no frame before it has credit
+            wait (host_messages > 0);
             replay_file = $fopen(replay_name, "r");
             if (replay_file == 0) begin
                 fail("cannot open the replay file");
@@ -293,11 +399,20 @@ module scan_card_tb;
         end
     end
 
+    // Sample times go to the run log at every gap in the clock and every
+    // 4096 samples, which is enough to time each frame.
+    real last_sample;
+
+    initial last_sample = 0.0;
+
     always @(link_clock)
         if (capturing) begin
             #(SAMPLE_DELAY_NS);
             if (capturing) begin
                 $fwrite(capture_file, "%h\n", link_lanes);
+                if (log_file != 0 && (captured % 4096 == 0 || $realtime - last_sample > 3.0))
+                    $fwrite(log_file, "sample %0d %0.3f\n", captured, $realtime);
+                last_sample = $realtime;
                 captured = captured + 1;
                 if ($isunknown(link_lanes)) begin
                     if (capture_unknown == 0)
@@ -331,6 +446,132 @@ module scan_card_tb;
         end
     end
 
+    // port status and retrains
+    real    led_fall [0:3];
+    real    led_rise [0:3];
+    reg     [3:0] led_last;
+    integer retrain_waiting [0:3];
+    integer lp;
+
+    initial begin
+        led_last = 4'd0;
+        for (lp = 0; lp < 4; lp = lp + 1) begin
+            led_fall[lp] = -1.0;
+            led_rise[lp] = -1.0;
+            retrain_waiting[lp] = 0;
+        end
+    end
+
+    always @(status_led) begin
+        for (lp = 0; lp < 4; lp = lp + 1)
+            if ((status_led[lp] === 1'b1) != led_last[lp]) begin
+                if (led_last[lp])
+                    led_fall[lp] = $realtime;
+                else
+                    led_rise[lp] = $realtime;
+                led_last[lp] = !led_last[lp];
+                if (log_file != 0)
+                    $fwrite(log_file, "led %0d %0d %0.3f\n", lp, led_last[lp], $realtime);
+            end
+    end
+
+    function integer sender_disturbances;
+        input integer port;
+        case (port)
+            0: sender_disturbances = port0.disturbances;
+            1: sender_disturbances = port1.disturbances;
+            2: sender_disturbances = port2.disturbances;
+            default: sender_disturbances = port3.disturbances;
+        endcase
+    endfunction
+
+    function real sender_disturb_start;
+        input integer port;
+        case (port)
+            0: sender_disturb_start = port0.disturb_start;
+            1: sender_disturb_start = port1.disturb_start;
+            2: sender_disturb_start = port2.disturb_start;
+            default: sender_disturb_start = port3.disturb_start;
+        endcase
+    endfunction
+
+    function real sender_disturb_end;
+        input integer port;
+        case (port)
+            0: sender_disturb_end = port0.disturb_end;
+            1: sender_disturb_end = port1.disturb_end;
+            2: sender_disturb_end = port2.disturb_end;
+            default: sender_disturb_end = port3.disturb_end;
+        endcase
+    endfunction
+
+    function real sender_first_frame;
+        input integer port;
+        case (port)
+            0: sender_first_frame = port0.first_frame_time;
+            1: sender_first_frame = port1.first_frame_time;
+            2: sender_first_frame = port2.first_frame_time;
+            default: sender_first_frame = port3.first_frame_time;
+        endcase
+    endfunction
+
+    // A retrain runs from the end of the disturbance (clock restart, slip or
+    // reset release) to the port's status_led rising again, and on to the
+    // first data frame that the port is granted credit for.
+    task automatic watch_retrains;
+        input integer port;
+        integer seen;
+        real    began, ended, deadline, rose;
+        begin
+            seen = 0;
+            forever begin
+                while (sender_disturbances(port) <= seen)
+                    #(100.0);
+                seen = seen + 1;
+                began = sender_disturb_start(port);
+                ended = sender_disturb_end(port);
+                retrain_waiting[port] = 1;
+
+                deadline = ended + 100000.0;
+                while (led_fall[port] < began && $realtime < deadline)
+                    #(100.0);
+                while (led_fall[port] >= began && led_rise[port] < led_fall[port] && $realtime < deadline + 900000.0)
+                    #(100.0);
+                if (led_fall[port] < began) begin
+                    $display("retrain port %0d: status_led did not drop", port);
+                    rose = -1.0;
+                end else if (led_rise[port] < led_fall[port]) begin
+                    $display("retrain port %0d: status_led not back after 1 ms", port);
+                    rose = -1.0;
+                end else begin
+                    rose = led_rise[port];
+                    $display("retrain port %0d %0.3f us", port, (rose - ended) / 1000.0);
+                end
+                if (log_file != 0)
+                    $fwrite(log_file, "retrain %0d %0.3f %0.3f %0.3f\n", port, began, ended, rose);
+
+                retrain_waiting[port] = 2;
+                while (sender_first_frame(port) < 0.0 && sender_disturbances(port) == seen
+                       && port_done(port) < port_total(port))
+                    #(100.0);
+                if (sender_first_frame(port) >= 0.0 && sender_disturbances(port) == seen) begin
+                    $display("retrain port %0d first frame %0.3f us", port,
+                             (sender_first_frame(port) - ended) / 1000.0);
+                    if (log_file != 0)
+                        $fwrite(log_file, "granted %0d %0.3f %0.3f\n", port, ended, sender_first_frame(port));
+                end else begin
+                    $display("retrain port %0d: no data frame after it", port);
+                end
+                retrain_waiting[port] = 0;
+            end
+        end
+    endtask
+
+    initial watch_retrains(0);
+    initial watch_retrains(1);
+    initial watch_retrains(2);
+    initial watch_retrains(3);
+
     // SPI master, mode 0 at 5 MHz
     localparam real SCK_HALF_NS = 100.0;
     localparam real CS_HIGH_NS = 500.0;
@@ -339,14 +580,70 @@ module scan_card_tb;
     reg [31:0] burst_words [0:MAX_BURST-1];
     integer    transfers;
 
+    // After a data-path reset the testbench holds the reset itself until the
+    // next transfer is under way, and releases it just before the rising
+    // SCK edge that fetches a read word or completes a written word. That
+    // edge then meets the first core cycle after the release.
+    reg     core_access;
+    reg     ctrl_access;
+    reg     table_access;
+    integer core_cycles;
+    integer core_release_cycle;
+    integer ctrl_cycles;
+    integer ctrl_release_cycle;
+
+    initial begin
+        core_access = 1'b0;
+        ctrl_access = 1'b0;
+        table_access = 1'b0;
+        core_cycles = 0;
+        core_release_cycle = 0;
+        ctrl_cycles = 0;
+        ctrl_release_cycle = 0;
+    end
+
+    /* verilator lint_off BLKSEQ */
+    always @(posedge card_core_clock) begin
+        core_cycles = core_cycles + 1;
+        if (table_access && card_table_write === 1'b1) begin
+            table_access = 1'b0;
+            $display("access core: table write taken in core cycle %0d after the release",
+                     core_cycles - core_release_cycle + 1);
+        end
+    end
+
+    always @(posedge card_ctrl_clock)
+        ctrl_cycles = ctrl_cycles + 1;
+    /* verilator lint_on BLKSEQ */
+
+    task release_core;
+        input [8*16-1:0] what;
+        begin
+`ifndef SCAN_CARD_NETLIST
+            release card.soft_rst_core;
+`endif
+            while (card_core_reset === 1'b1)
+                @(card_core_reset);
+            core_release_cycle = core_cycles;
+            core_access = 1'b0;
+            $display("access core: %0s at the core reset release, core cycle %0d", what,
+                     core_cycles - core_release_cycle + 1);
+            if (log_file != 0)
+                $fwrite(log_file, "core_release %0.3f %0d\n", $realtime, core_cycles - core_release_cycle + 1);
+        end
+    endtask
+
     task spi_byte;
         input  [7:0] out_value;
         output [7:0] in_value;
+        input        hold_last;
         integer i;
         begin
             for (i = 7; i >= 0; i = i - 1) begin
                 spi_mosi = out_value[i];
                 #(SCK_HALF_NS);
+                if (hold_last && i == 0 && core_access)
+                    release_core("SCK edge");
                 spi_sck = 1'b1;
                 in_value[i] = spi_miso;
                 if ($isunknown(spi_miso)) begin
@@ -362,6 +659,13 @@ module scan_card_tb;
 
     task spi_select;
         begin
+            if (ctrl_access) begin
+                ctrl_access = 1'b0;
+                $display("access control: spi_cs_n falls in ctrl cycle %0d after the control reset release",
+                         ctrl_cycles - ctrl_release_cycle + 1);
+                if (log_file != 0)
+                    $fwrite(log_file, "ctrl_release %0.3f %0d\n", $realtime, ctrl_cycles - ctrl_release_cycle + 1);
+            end
             spi_cs_n = 1'b0;
             #(SCK_HALF_NS);
         end
@@ -385,13 +689,15 @@ module scan_card_tb;
         /* verilator lint_on UNUSEDSIGNAL */
         integer i, b;
         begin
+            if (core_access && (address[15:12] == 4'h1 || address[15:12] == 4'h2))
+                table_access = 1'b1;
             spi_select;
-            spi_byte(8'h02, ignored);
-            spi_byte(address[15:8], ignored);
-            spi_byte(address[7:0], ignored);
+            spi_byte(8'h02, ignored, 1'b0);
+            spi_byte(address[15:8], ignored, 1'b0);
+            spi_byte(address[7:0], ignored, 1'b0);
             for (i = 0; i < count; i = i + 1)
                 for (b = 3; b >= 0; b = b - 1)
-                    spi_byte(burst_words[i][8*b +: 8], ignored);
+                    spi_byte(burst_words[i][8*b +: 8], ignored, i == 0 && b == 0);
             spi_release;
         end
     endtask
@@ -406,13 +712,13 @@ module scan_card_tb;
         integer i, b;
         begin
             spi_select;
-            spi_byte(8'h03, ignored);
-            spi_byte(address[15:8], ignored);
-            spi_byte(address[7:0], ignored);
-            spi_byte(8'h00, ignored);
+            spi_byte(8'h03, ignored, 1'b0);
+            spi_byte(address[15:8], ignored, 1'b0);
+            spi_byte(address[7:0], ignored, 1'b0);
+            spi_byte(8'h00, ignored, 1'b1);
             for (i = 0; i < count; i = i + 1)
                 for (b = 3; b >= 0; b = b - 1) begin
-                    spi_byte(8'h00, value);
+                    spi_byte(8'h00, value, 1'b0);
                     burst_words[i][8*b +: 8] = value;
                 end
             spi_release;
@@ -460,6 +766,13 @@ module scan_card_tb;
                          unknown_outputs, unknown_miso);
             failures = failures + unknown_outputs + unknown_miso;
             report_ports;
+            for (p = 0; p < 4; p = p + 1)
+                if (retrain_waiting[p] == 1)
+                    $display("retrain port %0d: status_led not back by the end of the run", p);
+                else if (retrain_waiting[p] == 2)
+                    $display("retrain port %0d: no data frame after it by the end of the run", p);
+            if (log_file != 0)
+                $fclose(log_file);
             $display("scan_card_tb: simulated %0.3f us, %0d SPI transfers, %0d register checks",
                      $realtime / 1000.0, transfers, checks);
             if (failures == 0)
@@ -555,9 +868,54 @@ module scan_card_tb;
         token = "";
         while (token != "end") begin
             status = $fscanf(script, "%s", token);
+            if (status == 1 && core_access && token != "write" && token != "read" && token != "commit"
+                && token != "poll")
+                release_core("no transfer");
             if (status != 1) begin
                 fail("spi.txt ends without end");
                 token = "end";
+            end else if (token == "reset") begin
+                status = $fscanf(script, "%h %d", word, value);
+                if (status != 2 || word > 32'h3F) begin
+                    fail("a reset step cannot be read");
+                    finish_run;
+                end
+`ifdef SCAN_CARD_NETLIST
+                fail("reset steps need the card's internal reset nets");
+                finish_run;
+`endif
+                burst_words[0] = word;
+                spi_write(16'h0002, 1);
+                /* verilator lint_off ZERODLY */
+                #(value * 1.0);
+                /* verilator lint_on ZERODLY */
+`ifndef SCAN_CARD_NETLIST
+                if (word[0])
+                    force card.soft_rst_core = 1'b1;
+`endif
+                burst_words[0] = 32'd0;
+                spi_write(16'h0002, 1);
+                core_access = word[0];
+            end else if (token == "reset_ctrl") begin
+                status = $fscanf(script, "%d", value);
+                if (status != 1) begin
+                    fail("a reset_ctrl step cannot be read");
+                    finish_run;
+                end
+`ifdef SCAN_CARD_NETLIST
+                fail("reset steps need the card's internal reset nets");
+                finish_run;
+`else
+                force card.ctrl_reset.rst_in = 1'b1;
+                /* verilator lint_off ZERODLY */
+                #(value * 1.0);
+                /* verilator lint_on ZERODLY */
+                release card.ctrl_reset.rst_in;
+`endif
+                while (card_ctrl_reset === 1'b1)
+                    @(card_ctrl_reset);
+                ctrl_release_cycle = ctrl_cycles;
+                ctrl_access = 1'b1;
             end else if (token == "write") begin
                 status = $fscanf(script, "%h %d", address, count);
                 if (status != 2 || count < 1 || count > MAX_BURST) begin

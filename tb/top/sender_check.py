@@ -59,11 +59,11 @@ def check_port(case_dir, dump_dir, port):
     problems = []
     frames = read_words(f"{case_dir}/port{port}_frames.txt")
     events = read_events(f"{case_dir}/port{port}_events.txt")
-    stops = sum(1 for kind, _, _, _ in events if kind == "stop")
+    stops = sum(1 for kind, _, _, _ in events if kind in ("stop", "slip"))
 
     # Frames the card can see whole, in order
     missing = {frame for kind, frame, slot, _ in events
-               if kind == "destroy_start" or (kind == "stop" and slot > 0)}
+               if kind == "destroy_start" or (kind in ("stop", "slip") and slot > 0)}
     expected = [words for index, (_, words) in enumerate(frames) if index not in missing]
     sync_of = {tuple(sync) for sync, _ in frames}
 

@@ -11,6 +11,12 @@ module storage_sender #(
     input  wire       start,
     input  wire       credit_line,
 
+    // the port's synchronized receive reset and its clock inside the card,
+    // and its status_led bit
+    input  wire       card_reset,
+    input  wire       card_clock,
+    input  wire       card_aligned,
+
     output reg        link_clock,
     output reg  [3:0] lanes,
 
@@ -143,6 +149,7 @@ module storage_sender #(
     integer    event_slot [0:MAX_EVENTS-1];
     integer    event_ns [0:MAX_EVENTS-1];
     integer    event_total;
+    integer    log_file;
 
     // Lane skews in bits, written as 0:7:19:30
     task read_skew;
@@ -177,6 +184,21 @@ module storage_sender #(
     reg        trained;
     integer    credit_messages;
 
+    // resets and disturbances
+    reg        slot_cut;
+    reg        reset_cut;
+    reg        expecting_reset;
+    reg        watching;
+    integer    resets_seen;
+    integer    disturbances;
+    real       disturb_start;
+    real       disturb_end;
+    real       first_frame_time;
+    integer    keep_rates;
+    real       release_time;
+    integer    rx_edges;
+    integer    release_edges;
+
     initial begin
         link_clock = 1'b0;
         lanes = 4'd0;
@@ -190,7 +212,33 @@ module storage_sender #(
         trained = 1'b0;
         credit_messages = 0;
         lane_dump = 0;
+        log_file = 0;
+        slot_cut = 1'b0;
+        reset_cut = 1'b0;
+        expecting_reset = 1'b1;
+        watching = 1'b0;
+        resets_seen = 0;
+        disturbances = 0;
+        disturb_start = 0.0;
+        disturb_end = 0.0;
+        first_frame_time = -1.0;
+        keep_rates = 0;
+        release_time = 0.0;
+        rx_edges = 0;
+        release_edges = 0;
     end
+
+    // The edge count advances before the reset synchronizer moves, so the
+    // release reads a count that holds its own edge.
+    /* verilator lint_off BLKSEQ */
+    always @(posedge card_clock)
+        rx_edges = rx_edges + 1;
+
+    always @(negedge card_reset) begin
+        release_time = $realtime;
+        release_edges = rx_edges;
+    end
+    /* verilator lint_on BLKSEQ */
 
     task fail;
         input [8*200-1:0] text;
@@ -282,8 +330,12 @@ module storage_sender #(
                         event_frame[event_total] = frame;
                         event_slot[event_total] = slot;
                         event_ns[event_total] = ns;
-                        if (status != 3 || (token != "stop" && token != "pause" && token != "destroy_start"))
+                        if (status != 3 || (token != "stop" && token != "pause" && token != "destroy_start"
+                                            && token != "slip" && token != "await_reset"
+                                            && token != "keep_aligned" && token != "keep_rates"))
                             $fatal(1, "FAIL port %0d: event %0s cannot be read", PORT, token);
+                        if (token == "slip" && (ns < 1 || skew[1] + ns > 63))
+                            $fatal(1, "FAIL port %0d: a slip takes lane 1 past 63 bits", PORT);
                         event_total = event_total + 1;
                     end
                 end
@@ -306,30 +358,45 @@ module storage_sender #(
     endfunction
 
     // line
+    // A slot can be cut short at a bit boundary, by the port's reset rising
+    // (the sender then stops what it was sending) or falling (the next
+    // symbol then starts on the next bit).
+    localparam integer WATCH_RISE = 1;
+    localparam integer WATCH_FALL = 2;
+
     task send_slot;
-        input [31:0] data;
-        input [3:0]  control;
-        reg   [10:0] coded [0:3];
-        integer      k, b;
+        input [31:0]  data;
+        input [3:0]   control;
+        input integer watch;
+        reg   [10:0]  coded [0:3];
+        integer       k, b;
         begin
             for (k = 0; k < 4; k = k + 1) begin
                 coded[k] = encode(data[8*k +: 8], control[k], disparity[k]);
                 disparity[k] = coded[k][10];
             end
 
-            for (b = 9; b >= 0; b = b - 1) begin
-                // the period comes from the port's drift at run time
-                /* verilator lint_off ZERODLY */
-                #(half_period);
-                /* verilator lint_on ZERODLY */
-                link_clock = !link_clock;
-                for (k = 0; k < 4; k = k + 1) begin
-                    history[k] = {history[k][62:0], coded[k][b]};
-                    lanes[k] = history[k][skew[k]];
+            slot_cut = 1'b0;
+            for (b = 9; b >= 0 && !slot_cut; b = b - 1) begin
+                if ((watch == WATCH_RISE && watching && card_reset === 1'b1)
+                    || (watch == WATCH_FALL && card_reset !== 1'b1)) begin
+                    slot_cut = 1'b1;
+                end else begin
+                    // the period comes from the port's drift at run time
+                    /* verilator lint_off ZERODLY */
+                    #(half_period);
+                    /* verilator lint_on ZERODLY */
+                    link_clock = !link_clock;
+                    for (k = 0; k < 4; k = k + 1) begin
+                        history[k] = {history[k][62:0], coded[k][b]};
+                        lanes[k] = history[k][skew[k]];
+                    end
+                    if (lane_dump != 0)
+                        $fwrite(lane_dump, "%h\n", lanes);
                 end
-                if (lane_dump != 0)
-                    $fwrite(lane_dump, "%h\n", lanes);
             end
+            if (slot_cut && watch == WATCH_RISE)
+                reset_cut = 1'b1;
         end
     endtask
 
@@ -337,9 +404,9 @@ module storage_sender #(
     task send_idle;
         begin
             if (idle_count % 16 == 15)
-                send_slot({4{SYMBOL_ALIGN}}, 4'hF);
+                send_slot({4{SYMBOL_ALIGN}}, 4'hF, WATCH_RISE);
             else
-                send_slot({4{SYMBOL_IDLE}}, 4'hF);
+                send_slot({4{SYMBOL_IDLE}}, 4'hF, WATCH_RISE);
             idle_count = idle_count + 1;
         end
     endtask
@@ -350,17 +417,23 @@ module storage_sender #(
         begin
             finish_time = $realtime + ns;
             send_idle;
-            while ($realtime < finish_time)
+            while ($realtime < finish_time && !reset_cut)
                 send_idle;
         end
     endtask
 
+    // After a port reset the first idle is /A/. A receiver cannot see it
+    // before it has found a comma, so 64 more idles follow.
     task train;
+        input align_first;
         integer i;
         begin
-            idle_count = 0;
-            for (i = 0; i < 64; i = i + 1)
+            idle_count = align_first ? 15 : 0;
+            for (i = 0; i < (align_first ? 65 : 64) && !reset_cut; i = i + 1) begin
                 send_idle;
+                if (align_first && i == 0)
+                    idle_count = 0;
+            end
             trained = 1'b1;
         end
     endtask
@@ -369,22 +442,106 @@ module storage_sender #(
         input integer frame;
         integer i;
         begin
-            send_slot({4{SYMBOL_START}}, 4'hF);
-            for (i = 0; i < 5; i = i + 1)
-                send_slot(sync_words[5 * frame + i], 4'h0);
-            send_slot({4{SYMBOL_END}}, 4'hF);
-            send_idle;
-            sync_sent = sync_sent + 1;
+            if (log_file != 0)
+                $fwrite(log_file, "sync %0d %0.3f %0d\n", frame, $realtime, frame_credit_count[frame]);
+            send_slot({4{SYMBOL_START}}, 4'hF, WATCH_RISE);
+            for (i = 0; i < 5 && !reset_cut; i = i + 1)
+                send_slot(sync_words[5 * frame + i], 4'h0, WATCH_RISE);
+            if (!reset_cut)
+                send_slot({4{SYMBOL_END}}, 4'hF, WATCH_RISE);
+            if (!reset_cut) begin
+                send_idle;
+                sync_sent = sync_sent + 1;
+            end
+        end
+    endtask
+
+    task note_disturbance;
+        input real began;
+        begin
+            disturb_start = began;
+            disturb_end = $realtime;
+            first_frame_time = -1.0;
+            disturbances = disturbances + 1;
+            if (log_file != 0)
+                $fwrite(log_file, "disturbance %0.3f %0.3f %0d\n", disturb_start, disturb_end, keep_rates);
+            keep_rates = 0;
+        end
+    endtask
+
+    // The sender idles while its port is held in reset, and starts training
+    // with /A/ on the first bit after the reset falls, so the symbol reaches
+    // the pins in the first rx cycle after the release.
+    task ride_reset;
+        real began;
+        real landed;
+        integer cycle;
+        begin
+            began = $realtime;
+            reset_cut = 1'b0;
+            resets_seen = resets_seen + 1;
+            slot_cut = 1'b0;
+            while (!slot_cut)
+                send_slot({4{SYMBOL_IDLE}}, 4'hF, WATCH_FALL);
+            landed = $realtime + half_period;
+            cycle = rx_edges - release_edges + 1;
+            $display("access port %0d: /A/ at the pins %0.3f ns after the receive reset fell, rx cycle %0d",
+                     PORT, landed - release_time, cycle);
+            if (log_file != 0)
+                $fwrite(log_file, "access %0.3f %0.3f %0d\n", release_time, landed, cycle);
+            if (!expecting_reset)
+                note_disturbance(began);
+            expecting_reset = 1'b1;
+            train(1'b1);
+        end
+    endtask
+
+    task recover;
+        begin
+            while (reset_cut)
+                ride_reset;
+            expecting_reset = 1'b0;
         end
     endtask
 
     // The clock is low at every slot boundary, so a stop holds it low
-    task stop_clock;
+    task stop_port;
         input integer ns;
+        real began;
         begin
+            began = $realtime;
+            expecting_reset = 1'b1;
             /* verilator lint_off ZERODLY */
             #(ns * 1.0);
             /* verilator lint_on ZERODLY */
+            note_disturbance(began);
+            train(1'b0);
+            recover;
+        end
+    endtask
+
+    // After a slip the sender idles until the card has taken the port down,
+    // so that the port reset never meets a data frame. The port can also
+    // realign by itself before the link monitor acts, and then the wait ends
+    // once status_led is back. It gives up after 20 us.
+    task slip_lane;
+        input integer bits;
+        real finish_time;
+        reg  dropped;
+        begin
+            expecting_reset = 1'b1;
+            skew[1] = skew[1] + bits;
+            note_disturbance($realtime);
+            finish_time = $realtime + 20000.0;
+            dropped = 1'b0;
+            while (!reset_cut && $realtime < finish_time && !(dropped && card_aligned === 1'b1)) begin
+                send_idle;
+                if (card_aligned !== 1'b1)
+                    dropped = 1'b1;
+            end
+            if (!reset_cut)
+                train(1'b0);
+            recover;
         end
     endtask
 
@@ -405,21 +562,30 @@ module storage_sender #(
         input integer stop_after;
         input         destroyed;
         integer i, slots;
+        real    began;
         begin
+            began = $realtime;
+            if (first_frame_time < 0.0)
+                first_frame_time = began;
             slots = 0;
             if (destroyed)
-                send_slot({4{SYMBOL_IDLE}}, 4'hF);
+                send_slot({4{SYMBOL_IDLE}}, 4'hF, WATCH_RISE);
             else
-                send_slot({4{SYMBOL_START}}, 4'hF);
+                send_slot({4{SYMBOL_START}}, 4'hF, WATCH_RISE);
             slots = 1;
-            for (i = 0; i < frame_length[frame] && !(stop_after > 0 && slots >= stop_after); i = i + 1) begin
-                send_slot(words[frame_first[frame] + i], 4'h0);
+            for (i = 0; i < frame_length[frame] && !(stop_after > 0 && slots >= stop_after) && !reset_cut;
+                 i = i + 1) begin
+                send_slot(words[frame_first[frame] + i], 4'h0, WATCH_RISE);
                 slots = slots + 1;
             end
-            if (!(stop_after > 0 && slots >= stop_after)) begin
-                send_slot({4{SYMBOL_END}}, 4'hF);
+            if (!(stop_after > 0 && slots >= stop_after) && !reset_cut)
+                send_slot({4{SYMBOL_END}}, 4'hF, WATCH_RISE);
+            if (!(stop_after > 0 && slots >= stop_after) && !reset_cut)
                 send_idle;
-            end
+            if (log_file != 0)
+                $fwrite(log_file, "frame %0d %0.3f %0.3f %0d %0d %0d %0d\n", frame, began, $realtime,
+                        frame_credit_count[frame], frame_credits[frame],
+                        words[frame_first[frame]] & 32'h3FF, (stop_after > 0 || reset_cut) ? 1 : 0);
         end
     endtask
     /* verilator lint_on UNUSEDSIGNAL */
@@ -428,7 +594,9 @@ module storage_sender #(
     integer frame;
     integer lane;
     integer found;
+    integer prepared;
     real    last_sync;
+    real    wait_began;
 
     initial begin
         ppm = DEFAULT_PPM;
@@ -457,49 +625,99 @@ module storage_sender #(
             $sformat(path, "%0s/port%0d_lanes.txt", lane_dump_dir, PORT);
             lane_dump = $fopen(path, "w");
         end
+        if ($value$plusargs("log=%s", lane_dump_dir) != 0) begin
+            $sformat(path, "%0s/port%0d_log.txt", lane_dump_dir, PORT);
+            log_file = $fopen(path, "w");
+            if (log_file == 0)
+                fail("cannot open the run log");
+        end
 
+        // The port comes out of reset within three cycles of its clock
+        // starting, so the first training is not watched.
         wait (start);
-        train;
+        train(1'b0);
+        watching = 1'b1;
+        expecting_reset = 1'b0;
 
         frame = 0;
+        prepared = -1;
         while (frame < frames_total) begin
-            found = find_event("pause", frame);
-            if (found >= 0)
-                send_idles_for(event_ns[found]);
+            if (prepared != frame) begin
+                prepared = frame;
+                if (find_event("keep_aligned", frame) >= 0)
+                    keep_rates = 1;
+                if (find_event("keep_rates", frame) >= 0)
+                    keep_rates = 2;
 
-            found = find_event("stop", frame);
-            if (found >= 0 && event_slot[found] == 0) begin
-                stop_clock(event_ns[found]);
-                train;
+                found = find_event("pause", frame);
+                if (found >= 0) begin
+                    wait_began = $realtime;
+                    send_idles_for(event_ns[found]);
+                    if (log_file != 0)
+                        $fwrite(log_file, "wait %0.3f %0.3f\n", wait_began, $realtime);
+                    recover;
+                end
+
+                found = find_event("await_reset", frame);
+                if (found >= 0) begin
+                    wait_began = $realtime;
+                    while (!reset_cut && $realtime - wait_began < 1.0e6)
+                        send_idle;
+                    if (!reset_cut)
+                        fail("no reset of the port came within 1 ms");
+                    recover;
+                end
+
+                found = find_event("stop", frame);
+                if (found >= 0 && event_slot[found] == 0)
+                    stop_port(event_ns[found]);
+
+                found = find_event("slip", frame);
+                if (found >= 0 && event_slot[found] == 0)
+                    slip_lane(event_ns[found]);
             end
 
             // sync frames after training and every 5 us while credit is short
+            wait_began = $realtime;
             if (trained || !credit_ok(frame)) begin
                 send_sync(frame);
                 last_sync = $realtime;
                 trained = 1'b0;
             end
-            while (!credit_ok(frame)) begin
+            while (!credit_ok(frame) && !reset_cut) begin
                 send_idle;
-                if ($realtime - last_sync >= SYNC_INTERVAL_NS) begin
+                if ($realtime - last_sync >= SYNC_INTERVAL_NS && !reset_cut) begin
                     send_sync(frame);
                     last_sync = $realtime;
                 end
             end
+            if (log_file != 0 && $realtime > wait_began)
+                $fwrite(log_file, "wait %0.3f %0.3f\n", wait_began, $realtime);
 
-            if (found >= 0 && event_slot[found] > 0) begin
-                send_frame(frame, event_slot[found], 1'b0);
-                stop_clock(event_ns[found]);
-                train;
-            end else begin
-                send_frame(frame, 0, find_event("destroy_start", frame) >= 0);
+            // A reset before the /S/ leaves the frame to be sent after it
+            if (!reset_cut) begin
+                found = find_event("stop", frame);
+                if (found < 0 || event_slot[found] == 0)
+                    found = find_event("slip", frame);
+                if (found >= 0 && event_slot[found] > 0) begin
+                    send_frame(frame, event_slot[found], 1'b0);
+                    if (event_kind[found] == "stop")
+                        stop_port(event_ns[found]);
+                    else
+                        slip_lane(event_ns[found]);
+                end else begin
+                    send_frame(frame, 0, find_event("destroy_start", frame) >= 0);
+                end
+                frames_done = frames_done + 1;
+                frame = frame + 1;
             end
-            frames_done = frames_done + 1;
-            frame = frame + 1;
+            recover;
         end
 
-        forever
+        forever begin
             send_idle;
+            recover;
+        end
     end
 
     // credit stream from the card, 64 ns a bit
@@ -523,11 +741,18 @@ module storage_sender #(
     integer    received;
     integer    i;
     reg [7:0]  crc;
+    real       message_start;
+    real       character_start;
 
-    initial received = 0;
+    initial begin
+        received = 0;
+        message_start = 0.0;
+        character_start = 0.0;
+    end
 
     always begin
         @(negedge credit_line);
+        character_start = $realtime;
         #(BIT_NS / 2.0);
         if (credit_line === 1'b0) begin
             for (i = 0; i < 8; i = i + 1) begin
@@ -539,6 +764,8 @@ module storage_sender #(
                 if (received == 0 && character != 8'hA5) begin
                     received = 0;
                 end else begin
+                    if (received == 0)
+                        message_start = character_start;
                     message[received] = character;
                     received = received + 1;
                 end
@@ -550,6 +777,8 @@ module storage_sender #(
                     if (crc == message[5]) begin
                         credit_limit = {message[4], message[3], message[2], message[1]};
                         credit_messages = credit_messages + 1;
+                        if (log_file != 0)
+                            $fwrite(log_file, "credit %0.3f %0.3f %0d\n", message_start, $realtime, credit_limit);
                     end
                 end
             end else begin

@@ -5,9 +5,9 @@ import zlib
 import pytest
 
 from scanmodel import check
-from scanmodel.cases import CASES, ORDERS, PENDING, SHIPPED, write_case
+from scanmodel.cases import CASES, ORDERS, ORDERS_SHIPPED, PENDING, SHIPPED, write_case
 from scanmodel.check import golden_capture, write_capture
-from scanmodel.expect import RecordItem, port_items, read_expect
+from scanmodel.expect import RecordItem, ResetItem, port_items, read_expect
 from scanmodel.query import from_dict
 from scanmodel.storage import Frame
 
@@ -70,7 +70,8 @@ def test_case_files_give_the_expected_entries(case):
     """Rebuild each port's expectation from the files the testbench reads."""
     directory = os.path.join(COMMITTED, case)
     expectation = read_expect(os.path.join(directory, "expect.txt"))
-    queries = [q for q in (from_dict(ORDERS), from_dict(PENDING), from_dict(SHIPPED))
+    queries = [q for q in (from_dict(ORDERS), from_dict(PENDING), from_dict(SHIPPED),
+                           from_dict(ORDERS_SHIPPED))
                if q.query_id in expectation.order]
     queries.sort(key=lambda q: expectation.order.index(q.query_id))
 
@@ -81,8 +82,13 @@ def test_case_files_give_the_expected_entries(case):
         stops, starts = {}, set()
         for i in range(0, len(events) - 1, 4):
             kind, index, slot, ns = events[i], int(events[i + 1]), int(events[i + 2]), int(events[i + 3])
-            assert 0 <= index < len(frames) and kind in ("stop", "destroy_start", "pause")
-            if kind == "stop":
+            assert 0 <= index < len(frames) and kind in ("stop", "destroy_start", "pause", "slip", "await_reset",
+                                                          "keep_aligned", "keep_rates")
+            if kind == "slip":
+                stops[index] = slot
+            elif kind == "await_reset":
+                stops.setdefault(index, 0)
+            elif kind == "stop":
                 assert ns >= 2000 and 0 <= slot < len(frames[index][3]) + 1
                 stops[index] = slot
             elif kind == "destroy_start":
@@ -95,7 +101,14 @@ def test_case_files_give_the_expected_entries(case):
             assert frame_of(sync, "good").sync() == frame.sync()
             rebuilt.append(frame)
         items = port_items(port, rebuilt, queries, stops).items
-        assert [strip(i) for i in items] == expectation.ports.get(port, [])
+        expected = expectation.ports.get(port, [])
+        assert [strip(i) for i in items] == [i for i in expected if not isinstance(i, ResetItem)]
+
+        # A data-path reset resumes only at a frame's first record
+        starts = {frame_of(words, "good").record_count for _, _, _, words in frames}
+        for reset in (i for i in expected if isinstance(i, ResetItem)):
+            assert set(reset.resumes) <= starts and reset.first <= min(reset.resumes)
+            assert reset.last == max(reset.resumes) - 1
 
 
 def strip(item):

@@ -3,7 +3,7 @@ import pytest
 from scanmodel import check
 from scanmodel.cases import write_case
 from scanmodel.check import compare, golden_capture, write_capture
-from scanmodel.expect import Expectation, LossItem, RecordItem, read_expect
+from scanmodel.expect import Expectation, LossItem, RecordItem, ResetItem, read_expect
 from scanmodel.output import Entry, LinkReport, capture_of, loss_notice, pack_frames
 
 
@@ -124,3 +124,57 @@ def test_round_trip_through_the_link():
     from scanmodel.output import decode_capture
     report = decode_capture(capture_of(pack_frames(entries)))
     assert compare(expectation(ITEMS), report)[2] == 0
+
+
+# Data-path reset: records 2 to 5 may be lost, and frames start at 3, 4 and 6
+RESET_ITEMS = [RecordItem(0, b'{"a":0}', {1: "accept", 2: "accept"}),
+               RecordItem(1, b'{"a":1}', {1: "accept", 2: "accept"}),
+               ResetItem(2, 5, 2, (3, 4, 6))]
+RESET_ITEMS += [RecordItem(n, b'{"a":%d}' % n, {1: "accept", 2: "accept"}) for n in range(2, 9)]
+
+
+def reset_entries(before, after, query_after=2):
+    entries = [Entry(0, n, 1, frozenset(), b'{"a":%d}' % n) for n in before]
+    entries += [Entry(0, n, query_after, frozenset(), b'{"a":%d}' % n) for n in after]
+    return entries
+
+
+def reset_compare(entries, restart_at, order=(1, 2)):
+    expected = Expectation(list(order), True, {}, {0: RESET_ITEMS}, resets=1)
+    report = LinkReport(entries, [], restarts=[] if restart_at is None else [restart_at])
+    return compare(expected, report)
+
+
+@pytest.mark.parametrize("before,after", [((0, 1, 2), range(4, 9)), ((0, 1), range(3, 9)),
+                                          ((0, 1, 2, 3, 4, 5), range(6, 9))])
+def test_reset_loses_one_run_and_resumes_at_a_frame(before, after):
+    lines, passed, failed = reset_compare(reset_entries(before, after), len(before))
+    assert (lines, failed) == ([], 0) and passed == len(before) + len(after)
+
+
+@pytest.mark.parametrize("entries,restart_at,text", [
+    (reset_entries((0, 1, 2), (2, 3, 4, 5, 6, 7, 8)), 3, "resumes at seq 2"),
+    (reset_entries((0, 1), (3, 5, 6, 7, 8)), 2, "seq 4 missing"),
+    (reset_entries((0, 1), (5, 6, 7, 8)), 2, "seq 4 missing"),
+    (reset_entries((0, 2), (4, 5, 6, 7, 8)), 2, "seq 1 missing"),
+    (reset_entries((0, 1, 3), (4, 5, 6, 7, 8)), 3, "lost at the reset"),
+    (reset_entries((0, 1), (4, 5, 6, 7, 8), query_after=1), 2, "older than query 2"),
+    (reset_entries((0, 1), (4, 5, 6, 7, 8)), None, "restarted 0 times"),
+    (reset_entries((0, 1), ()) + [loss_notice(0, 2, 3)] + reset_entries((), (4, 5, 6, 7, 8)),
+     3, "(port 0 loss 2 to 3) after seq 2, lost at the reset"),
+    (reset_entries((0, 1), ()) + [loss_notice(0, 2, 3)] + reset_entries((), (4, 5, 6, 7, 8)),
+     2, "unexpected entry (port 0 loss 2 to 3)"),
+])
+def test_reset_faults_are_caught(entries, restart_at, text):
+    lines, _, failed = reset_compare(entries, restart_at)
+    assert failed >= 1 and any(text in line for line in lines), lines
+
+
+def test_restart_found_on_the_link():
+    entries = reset_entries((0, 1), range(4, 9))
+    frames = pack_frames(entries[:2]) + pack_frames(entries[2:])
+    from scanmodel.output import decode_capture
+    report = decode_capture(capture_of(frames), restarts=True)
+    assert report.problems == [] and report.restarts == [2]
+    assert reset_compare(report.entries, report.restarts[0])[2] == 0
+    assert decode_capture(capture_of(frames)).problems

@@ -1,0 +1,238 @@
+"""Credit and retrain checks on the testbench's run log."""
+import bisect
+from dataclasses import dataclass, field
+
+from .codec import K27_7, K29_7
+from .crc import crc32
+from .lanes import capture_slots
+from .output import LANES, TYPE_DATA
+from .storage import MAX_PAYLOAD
+
+# Receive FIFO of a storage port in credits, and a port's full framed rate in
+# bytes per ns (512 bytes in 136 slots of 20 ns, 188.2 MB/s)
+PORT_WINDOW = 16
+FRAMED_RATE = 512 / (136 * 20.0)
+SAMPLE_NS = 2.0
+
+
+@dataclass
+class RunLog:
+    samples: list = field(default_factory=list)       # (capture index, ns)
+    host: list = field(default_factory=list)          # (ns, credit_limit)
+    tx_releases: list = field(default_factory=list)   # ns
+    leds: dict = field(default_factory=dict)          # port to [(ns, level)]
+    retrains: list = field(default_factory=list)      # (port, began, ended, rose)
+    frames: dict = field(default_factory=dict)        # port to [(began, ended, count, credits, length, cut)]
+    credits: dict = field(default_factory=dict)       # port to [(began, ended, limit)]
+    syncs: dict = field(default_factory=dict)         # port to [(began, credit_count)]
+    disturbances: dict = field(default_factory=dict)  # port to [(began, ended, keep)]
+
+
+def read_run_log(directory):
+    """tb_log.txt and port<p>_log.txt of one run."""
+    log = RunLog()
+    files = [("tb", f"{directory}/tb_log.txt")] + [(p, f"{directory}/port{p}_log.txt") for p in range(4)]
+    for owner, path in files:
+        with open(path, encoding="ascii") as handle:
+            for number, line in enumerate(handle, start=1):
+                fields = line.split()
+                if not fields:
+                    continue
+                try:
+                    kind, values = fields[0], [float(f) for f in fields[1:]]
+                    if owner == "tb" and kind == "sample":
+                        log.samples.append((int(values[0]), values[1]))
+                    elif owner == "tb" and kind == "host":
+                        log.host.append((values[0], int(values[1])))
+                    elif owner == "tb" and kind == "tx_release":
+                        log.tx_releases.append(values[0])
+                    elif owner == "tb" and kind == "led":
+                        log.leds.setdefault(int(values[0]), []).append((values[2], int(values[1])))
+                    elif owner == "tb" and kind == "retrain":
+                        log.retrains.append((int(values[0]), values[1], values[2], values[3]))
+                    elif owner == "tb" and kind in ("granted", "core_release", "ctrl_release"):
+                        continue
+                    elif owner != "tb" and kind == "frame":
+                        log.frames.setdefault(owner, []).append(
+                            (values[1], values[2], int(values[3]), int(values[4]), int(values[5]), int(values[6])))
+                    elif owner != "tb" and kind == "sync":
+                        log.syncs.setdefault(owner, []).append((values[1], int(values[2])))
+                    elif owner != "tb" and kind == "credit":
+                        log.credits.setdefault(owner, []).append((values[0], values[1], int(values[2])))
+                    elif owner != "tb" and kind == "disturbance":
+                        log.disturbances.setdefault(owner, []).append((values[0], values[1], int(values[2])))
+                    elif owner != "tb" and kind in ("wait", "access"):
+                        continue
+                    else:
+                        raise ValueError(kind)
+                except (ValueError, IndexError) as error:
+                    raise ValueError(f"{path}:{number}: cannot read line ({error})") from None
+    if not log.samples:
+        raise ValueError(f"{directory}/tb_log.txt: no sample times")
+    return log
+
+
+def output_frames(capture):
+    """(capture index of /S/, type, length, byte_count) of every frame with a
+    good CRC, resent ones included."""
+    frames = []
+    words = None
+    start = 0
+    for slot in capture_slots(capture, LANES):
+        control = not slot.error and all(slot.kflags) and len(set(slot.data)) == 1
+        if slot.error:
+            words = None
+        elif control and slot.data[0] == K27_7:
+            words, start = [], slot.time
+        elif words is not None and not any(slot.kflags):
+            words.append(slot.data)
+        elif words is not None and control and slot.data[0] == K29_7 and len(words) >= 2:
+            body = b"".join(words[:-1])
+            if crc32(body).to_bytes(4, "little") + bytes(4) == words[-1]:
+                header = words[0]
+                frames.append((start, header[2], int.from_bytes(header[0:2], "little"),
+                               int.from_bytes(header[4:8], "little")))
+            words = None
+        else:
+            words = None
+    return frames
+
+
+def sample_time(samples, index):
+    """Time of a capture sample. The log holds every gap in the clock, so the
+    samples after a logged one follow it at the sampling period."""
+    position = bisect.bisect_right(samples, (index, float("inf"))) - 1
+    if position < 0:
+        raise ValueError(f"capture sample {index} comes before the first logged sample")
+    base, base_time = samples[position]
+    return base_time + (index - base) * SAMPLE_NS
+
+
+def within(limit, used, amount):
+    """A cumulative limit allows amount more after used, modulo 2**32."""
+    room = (limit - used) & 0xFFFFFFFF
+    return room < 1 << 31 and room >= amount
+
+
+def check_host_credit(capture, log):
+    """Every output data frame starts within the last credit_limit that had
+    reached the card, and none starts after a transmit reset before a fresh
+    message."""
+    lines = []
+    checked = 0
+    host_times = [t for t, _ in log.host]
+    for index, frame_type, length, byte_count in output_frames(capture):
+        if frame_type != TYPE_DATA:
+            continue
+        began = sample_time(log.samples, index)
+        last = bisect.bisect_right(host_times, began) - 1
+        limit = log.host[last][1] if last >= 0 else 0
+        releases = [t for t in log.tx_releases if t <= began and (last < 0 or t > host_times[last])]
+        checked += 1
+        if releases:
+            lines.append(f"output credit: frame at byte_count {byte_count} starts at {began / 1000:.3f} us, "
+                         f"after the transmit reset released at {releases[-1] / 1000:.3f} us and before "
+                         f"a fresh credit message")
+        elif not within(limit, byte_count, length):
+            lines.append(f"output credit: frame at byte_count {byte_count} of {length} bytes starts at "
+                         f"{began / 1000:.3f} us beyond the host's credit_limit {limit}")
+    if not checked:
+        lines.append("output credit: no data frame to check")
+    return lines, checked - len(lines)
+
+
+def check_port_credit(log):
+    """Every credit message to a storage sender stays within the receive FIFO
+    beyond the credits that the sender's headers had counted when the message
+    began. A frame lost on the link still counts, because the next header
+    carries it, and so does a sync frame's count."""
+    lines = []
+    checked = 0
+    for port in sorted(set(log.credits) | set(log.frames)):
+        headers = sorted([(f[0], f[2] + f[3]) for f in log.frames.get(port, [])] + log.syncs.get(port, []))
+        starts = [began for began, _ in headers]
+        reached = []
+        high = 0
+        for _, count in headers:
+            high = max(high, count)
+            reached.append(high)
+        for began, _, limit in log.credits.get(port, []):
+            last = bisect.bisect_left(starts, began) - 1
+            used = reached[last] if last >= 0 else 0
+            checked += 1
+            if not within(used + PORT_WINDOW, limit, 0):
+                lines.append(f"port {port} credit: limit {limit} sent at {began / 1000:.3f} us is more than "
+                             f"{PORT_WINDOW} credits beyond the {used} of the frames sent")
+    if not checked:
+        lines.append("port credit: no credit message to check")
+    return lines, checked - len(lines)
+
+
+def read_retrain_limit(path):
+    limit = None
+    with open(path, encoding="ascii") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "retrain_limit_us":
+                limit = float(fields[1])
+    return limit
+
+
+def check_retrains(log, limit):
+    """Every disturbance ends in a retrain within the limit. One marked
+    keep_aligned leaves the other ports aligned, and one marked keep_rates
+    also leaves them at their full framed rate, less one frame."""
+    lines = []
+    notes = []
+    passed = 0
+    measured = {(port, round(ended)): rose for port, _, ended, rose in log.retrains}
+    for port, items in sorted(log.disturbances.items()):
+        for began, ended, keep in items:
+            rose = measured.get((port, round(ended)))
+            if rose is None or rose < 0:
+                if limit is not None or keep:
+                    lines.append(f"retrain port {port} after {ended / 1000:.3f} us: status_led not seen back")
+                continue
+            took = (rose - ended) / 1000
+            if limit is not None:
+                if took > limit:
+                    lines.append(f"retrain port {port} took {took:.3f} us, limit {limit:g} us")
+                else:
+                    passed += 1
+                    notes.append(f"retrain port {port} {took:.3f} us, within {limit:g} us")
+            for other in range(4 if keep else 0):
+                if other == port:
+                    continue
+                drops = [t for t, level in log.leds.get(other, []) if level == 0 and began <= t <= rose]
+                if drops:
+                    lines.append(f"retrain port {port}: status_led of port {other} dropped at "
+                                 f"{drops[0] / 1000:.3f} us")
+                else:
+                    passed += 1
+                if keep < 2:
+                    continue
+                sent = 0.0
+                for start, end, _, _, length, cut in log.frames.get(other, []):
+                    overlap = min(end, rose) - max(start, began)
+                    if overlap > 0 and not cut and end > start:
+                        sent += length * overlap / (end - start)
+                need = FRAMED_RATE * (rose - began) - MAX_PAYLOAD
+                text = (f"retrain port {port}: port {other} sent {sent:.0f} bytes in "
+                        f"{(rose - began) / 1000:.3f} us, at least {need:.0f} needed")
+                if sent < need:
+                    lines.append(text)
+                else:
+                    passed += 1
+                    notes.append(text)
+    return lines, passed, notes
+
+
+def run_checks(capture, log_dir, expect_path):
+    """Mismatch lines, passed count and notes of every run-log check."""
+    log = read_run_log(log_dir)
+    lines, passed = [], 0
+    for check_lines, check_passed in (check_host_credit(capture, log), check_port_credit(log)):
+        lines += check_lines
+        passed += check_passed
+    retrain_lines, retrain_passed, notes = check_retrains(log, read_retrain_limit(expect_path))
+    return lines + retrain_lines, passed + retrain_passed, notes
