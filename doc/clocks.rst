@@ -342,16 +342,19 @@ Hold checks
 nextpnr checks hold after routing. Its timing analysis walks the shortest
 arrival to every register input, and a path whose launch and capture are in
 the same clock, or in two clocks with one common driver, fails when that
-arrival is under the capture register's hold time. Paths between unrelated
-clocks are not checked, so the crossings are left to ``make crossings``
-(*Design specification*, "Clock crossings"). A failing path shows in the log
-as ``N Hold/min time violations (showing 10 worst paths)`` followed by one
-``Hold/min time violation for clock ...`` error per path, and nextpnr then
-exits with an error unless ``--timing-allow-fail`` is given. Nothing is printed
-when every path holds, and ``report.json`` has no hold figure at all, since
-its ``fmax`` and ``critical_paths`` sections are setup only. A run that ends
-without such a line has therefore met hold as nextpnr models it, but it gives
-no slack to record.
+arrival is under the capture register's hold time. No two clocks of the card
+share a driver in that sense (the log of a routed run has no "Clock to clock
+delay" line), so every hold check it makes here lies within one clock. Paths
+between clocks are not checked, and the crossings are left to
+``make crossings`` (*Design specification*, "Clock crossings").
+
+A failing path shows in the log as ``N Hold/min time violations (showing 10
+worst paths)`` followed by one ``Hold/min time violation for clock ...`` error
+per path, and nextpnr then exits with an error unless ``--timing-allow-fail``
+is given. Nothing is printed when every path holds, and ``report.json`` has no
+hold figure at all, since its ``fmax`` and ``critical_paths`` sections are
+setup only. A run that ends without such a line has therefore met hold as
+nextpnr models it, but it gives no slack to record.
 
 Two limits of that model matter here. nextpnr gives every global net a delay of
 zero on this device, so clock skew on the primary clocks does not enter, and it
@@ -361,8 +364,35 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
-delays of the database, and with no clock skew as in nextpnr. The smallest
-figure bounds the primary clock skew that the design can take.
+delays of the database, and with no clock skew as in nextpnr. The figures
+below come from the routed design of seed 1 (``make pnr-one SEED=1`` on
+commit 9cb8c29, synthesis hash b3bd009f9eb4d58e), whose nextpnr log has no
+hold violation. The I/O rows are the paths from the IDDR outputs to the first
+fabric register and from the gearbox into ODDRX2F.
+
+================  ==================  =======================================
+Clock             Worst hold slack    Path
+================  ==================  =======================================
+``clk_core``      0.353 ns            register into a LUT RAM write address
+``clk_ctrl``      0.357 ns            register to register
+``clk_rx[0]``     0.357 ns            register to register
+``clk_rx[1]``     0.357 ns            register to register
+``clk_rx[2]``     0.351 ns            register into a LUT RAM write address
+``clk_rx[3]``     0.357 ns            register to register
+``clk_tx``        0.357 ns            register to register
+``clk_cap[2]``    0.359 ns            register to register
+``clk_cap[3]``    0.361 ns            register to register
+``clk_rx[0]``     0.797 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     0.535 ns            IDDRX2F to the lane logic
+``clk_cap[2]``    1.817 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    1.117 ns            IDDRX1F to the capture FIFO
+``clk_tx``        1.089 ns            gearbox to ODDRX2F
+================  ==================  =======================================
+
+Every worst case is a register feeding another over the shortest local
+routing, so the skew that matters is that between nearby loads of one clock.
+It must stay under about 0.35 ns. The database has no figure for it, and we
+have not checked it against the device data sheet.
 
 Runs
 ----

@@ -1,0 +1,203 @@
+External interface timing
+=========================
+
+The card meets the outside world through five kinds of pins: the storage
+port lanes and their forwarded clocks, the output link with its forwarded
+clock, the slow credit streams in both directions, the SPI port and the status
+outputs. Each has its own timing budget below. A figure marked database comes
+from the Trellis timing database for speed grade 8, which is what nextpnr
+uses. A figure marked routed comes from a routed design of the whole card,
+read by ``make crossings`` (the run is named in *Runs* below). A figure
+marked assumed is not known to the project. Where it comes from the device
+data sheet, the source is "ECP5 and ECP5-5G Family Data Sheet", table
+"ECP5/ECP5-5G External Switching Characteristics", and those figures are quoted
+there for the interfaces at their maximum rate. All other assumed figures must
+be replaced by the storage side's, the host's and the board's own data.
+
+Storage port inputs
+-------------------
+
+Each port sends four lanes at 500 Mb/s and a 250 MHz clock whose edges fall on
+the bit boundaries. Ports 0 and 1 capture with IDDRX2F on an edge clock and
+ports 2 and 3 with IDDRX1F on a primary clock, and DELAYG moves the data by
+about a quarter clock period so that each register samples near the middle of
+its bit. The budget is in *Clock and reset plan*, section "Input timing
+budget", and is kept there. It leaves 918 ps (ports 0 and 1) and 798 ps
+(ports 2 and 3) of the 2000 ps bit for the error of the DELAYG centering and
+for the difference between the clock's insertion delay and the data path,
+after the database register figures and 700 ps of assumed sender skew, board
+skew and jitter. As a cross-check, the data sheet gives a centered window of
+320 ps of setup and 320 ps of hold for the edge-clock style at 800 Mb/s
+(GDDRX2_RX.ECLK.Centered, assumed), which fits the same bit with room.
+
+The capture of ports 2 and 3 is not closed, for two reasons.
+
+- nextpnr's database has no delay for DELAYG and no corner spread for the
+  primary clock tree, so the 798 ps left cannot be checked against the real
+  centering error. The clock of these ports crosses the primary clock network,
+  whose insertion delay is a few nanoseconds and moves with voltage and
+  temperature.
+- The database gives a minimum pulse width of 2000 ps on the IDDRX1F clock,
+  which is exactly half of the 4 ns period. Any duty-cycle distortion of the
+  forwarded clock, on the sender, the board or the clock tree, violates it.
+
+What would close it:
+
+- per-lane DELAYF training, which moves each lane's delay until the comma
+  search and the 8b/10b decoder see no errors, in place of the fixed DELAYG
+  setting (not in the design),
+- the data sheet's figures for the IDDRX1F interface at 250 MHz (the
+  GDDRX1_RX.SCLK.Centered window, its maximum rate and the clock pulse width)
+  and for the primary clock insertion spread, checked against the remainder,
+- a duty-cycle figure for the forwarded clock from the storage side that,
+  with the board and clock tree, stays inside the pulse-width limit.
+
+Output link
+-----------
+
+The eight lanes and the forwarded clock leave bank 2 through ODDRX2F on one
+edge clock, and the clock is sent with the pattern 1010, so its edges fall on
+the data transitions. The host must center its own sampling point, half a
+bit (1 ns, or a quarter of the clock period) after each clock edge.
+
+=======================================  ==========  ==========================
+Item                                     Figure      Source
+=======================================  ==========  ==========================
+Bit time                                 2000 ps     lane rate
+ODDRX2F spread, edge clock to output     4 ps        database (973 to 977 ps)
+LVDS output buffer spread                2 ps        database (957 to 959 ps)
+Data invalid after the clock (tDIA)      160 ps      assumed, data sheet
+                                                     (GDDRX2_TX.ECLK.Aligned)
+Data invalid before the clock (tDIB)     160 ps      assumed, data sheet
+Board skew between clock and data pairs  200 ps      assumed
+Jitter, clock and data                   200 ps      assumed
+Host receiver setup and hold             400 ps      assumed
+Left for the host's centering error      880 ps      remainder
+=======================================  ==========  ==========================
+
+The data sheet's tDIA and tDIB cover the database spreads and also the skew of
+the edge-clock spine across the bank, so the remainder counts them and not the
+spreads.
+The remainder is the error that the host's delay or sampling-point training
+may have on either side of the center, taken over both edges. A host that
+cannot center within 440 ps of the middle of the bit must train per lane.
+
+Credit streams
+--------------
+
+A credit stream is a UART-like line at 15.625 Mb/s, 64 ns a bit, with a start
+bit, eight data bits and a stop bit, so each character lasts 640 ns. Both
+ends run on their own clocks and resynchronize on every start bit, so only
+the position of the sampling point inside each bit matters.
+
+The host's stream is sampled by ``credit_rx`` eight times a bit in
+``clk_tx``. The receiver sees the start edge up to one ``clk_tx`` cycle late,
+and one more if its synchronizer resolves late, and then takes the start bit
+four cycles and every later bit eight cycles after the one before. Each bit is
+therefore sampled between its middle and 16 ns after it.
+
+=======================================  ==========  ==========================
+Item                                     Figure      Source
+=======================================  ==========  ==========================
+Bit time                                 64 ns       interface
+Sampling point after the bit's middle    0 to 16 ns  ``credit_rx``, 8 ns samples
+Clock difference over 9.5 bits           0.12 ns     200 ppm between the two
+                                                     clocks, assumed
+Host edge jitter and distortion allowed  15.8 ns     remainder of the late half
+                                                     bit (32 ns)
+=======================================  ==========  ==========================
+
+The early side has the whole half bit of 32 ns. The pin delay is the same for
+every bit of a character and does not enter.
+
+Each storage port's stream leaves a fabric register in ``clk_tx`` through an
+LVDS output, without I/O gearing. Every bit lasts exactly eight ``clk_tx``
+cycles, so the card's bits are 64 ns long to the accuracy of the 25 MHz
+oscillator, and all bits take the same path to the pin. The storage side's
+receiver must find the middle of each bit itself, as ``credit_rx`` does, and
+its budget is the storage side's.
+
+SPI
+---
+
+SPI runs in mode 0 at up to 5 MHz, so SCK has a period of 200 ns and, at a
+50% duty cycle, 100 ns high and 100 ns low. SCK, CS_N and MOSI are sampled in
+``clk_ctrl`` at 50 MHz (20 ns) through two-flop synchronizers of equal depth,
+and a bit of MOSI is the value its synchronizer took on the same ``clk_ctrl``
+edge that first took SCK high. That edge comes up to one period after the SCK
+edge, and one period later still if the first sample of SCK resolves low, so
+MOSI must hold for two periods after the edge. MISO changes two ``clk_ctrl``
+cycles after the edge that first takes SCK high.
+
+====================================  ==============  ==============================
+Requirement at the card's pins        Figure          Derivation
+====================================  ==============  ==============================
+SCK high and SCK low                  at least 40 ns  two ``clk_ctrl`` periods, so
+                                                      every level is sampled
+MOSI setup before the rising SCK      2 ns            MOSI reaches its register up
+edge                                                  to 0.13 ns after SCK
+                                                      (routed), and margin
+MOSI hold after the rising SCK edge   42 ns           two ``clk_ctrl`` periods, and
+                                                      SCK up to 1.00 ns later than
+                                                      MOSI (routed), and margin
+CS_N low before the first rising SCK  22 ns           one ``clk_ctrl`` period and
+edge                                                  margin
+====================================  ==============  ==============================
+
+The routed paths from the pins to their first registers take 5.70 to 6.32 ns
+for SCK, 5.27 to 5.88 ns for MOSI and 4.89 to 5.48 ns for CS_N, each with the
+database's 0.92 to 0.97 ns of the LVCMOS33 input buffer. A mode 0 master
+changes MOSI on the falling edge, so at 5 MHz it gives about 100 ns of setup
+and 100 ns of hold, far more than the card needs.
+
+For the host, the MISO register changes 40 to 80 ns after SCK reaches its
+first register: up to one ``clk_ctrl`` cycle until SCK is sampled, one more if
+that sample resolves low, and two cycles of logic. The pin delays come on top.
+
+====================================  ==============  ==============================
+Item                                  Figure          Source
+====================================  ==============  ==============================
+SCK pin to its first register         5.70-6.32 ns    routed and database
+SCK register input to MISO change     40-80 ns        ``spi_slave``
+MISO register to pin                  8.94-10.22 ns   routed (7.12 to 8.03 ns) and
+                                                      database (LVCMOS33 output,
+                                                      1.82 to 2.19 ns)
+Board delay, SCK in and MISO out      4 ns            assumed
+MISO change after the host's edge     58.6-100.5 ns   sum
+MISO setup left at the host           99.5 ns         200 ns less the latest change
+MISO hold after the host's edge       58.6 ns         earliest change
+====================================  ==============  ==============================
+
+The host samples MISO on the next rising edge, 200 ns after the one that
+started the change, so a master whose setup requirement stays under 99.5 ns
+and whose hold requirement stays under 58.6 ns reads it. The MISO register
+was placed far from its pin (7 ns of routing), and a register in the I/O cell
+would take most of that away, but the budget does not need it. The MISO
+driver is enabled straight from the CS_N pin without synchronization, 5.0 to
+6.1 ns after CS_N moves (routed, with the database's input and tristate
+buffers).
+
+Status outputs
+--------------
+
+``status_led[3:0]`` are LVCMOS33 outputs of a ``clk_ctrl`` register and show
+each port's alignment. They change only when a port gains or loses alignment
+and have no timing relation to any host clock, so they carry no budget. A
+reader must sample them as asynchronous levels, and a change can take up to
+one ``clk_ctrl`` period and the output delay (database, 1.8 to 2.2 ns through
+the LVCMOS33 buffer) to reach the pin.
+
+Runs
+----
+
+The routed figures come from ``make crossings`` on the routed design of seed 1
+(``make pnr-one SEED=1`` on commit 9cb8c29, synthesis hash b3bd009f9eb4d58e),
+whose ``clk_core`` reaches 83.08 MHz against 90 MHz. The committed seed 2 was
+stopped in routing and has no routed design, and the floorplan that the flow
+now places with had not been routed either. The credit outputs take 2.50 to
+7.69 ns from their registers to the LVDS output buffer (0.96 ns, database),
+the host credit input takes 1.90 to 2.19 ns from the LVDS input buffer to its
+first register, and the status outputs take 1.15 to 3.54 ns to the LVCMOS33
+buffer. None of these enters a budget, since each stream is resampled on its
+own bits and the status outputs are static. No figure in this document was
+measured on hardware.
