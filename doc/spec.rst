@@ -389,63 +389,255 @@ either the old value or the new one. A value that can jump, such as a pointer
 that moves by a whole frame, crosses as a held word with a request and an
 acknowledge (``cdc_word`` or ``event_handshake``). The destination takes the
 word two cycles after the request arrives, when it has been stable since before
-the request left.
+the request left. For a block RAM the write and the read use the RAM's own
+clocks and no routed path crosses. A LUT RAM is written in its write clock and
+read combinationally in the other, so its read path is a routed crossing. The
+storage credit limit is computed in ``clk_rx`` and loaded straight into the
+serializer's shift register in ``clk_tx``, so it crosses as a held word in
+``scan_card`` (*Design review*, D3).
 
-Each method holds only if the routed delay of its paths is bounded. For a Gray
-count the bound is one step of the count, for a held word one destination
-period, and for a synchronizer input one destination period. The bounds must be
-checked in the routed design, which has not been placed and routed yet. For a
-block RAM the write and the read use the RAM's own clocks and no routed path
-crosses. The storage credit limit is computed in ``clk_rx`` and loaded straight
-into the serializer's shift register in ``clk_tx``, so it crosses as a held word
-in ``scan_card`` (*Design review*, D3).
+Each method holds only if the routed delay of its paths is bounded. A path is
+counted from the launching clock edge (clock to output of the register or of
+the LUT RAM) through routing and logic to the capturing pin. The longest path
+takes the slow figures of nextpnr's database and the shortest the fast ones.
+The bound of each row below applies as follows.
 
-========  ========  ===============================  ========================================  ==============
-From      To        Signal                           Method                                    Bound
-========  ========  ===============================  ========================================  ==============
-cap p     rx p      four-bit lane words              LUT RAM, Gray write count, read four      8 ns for the
-                                                     words behind (``rx_cap_fifo``)            count, 32 ns
-                                                                                               for the data
-rx p      core      receive FIFO payload             block RAM, written before its descriptor  none
-                                                     (``rx_payload_ram``)
-rx p      core      receive descriptors              LUT RAM, written before the pointer       11.1 ns
-                                                     steps (``rx_descriptor_ram``)
-rx p      core      descriptor write pointer         Gray, steps by one (``rx_port``)          8 ns
-rx p      core      discard count                    Gray, steps by one (``rx_port``)          8 ns
-core      rx p      descriptor read pointer          Gray, steps by one (``rx_port``)          11.1 ns
-core      rx p      freed credits                    Gray, one credit at a time (``rx_port``)  11.1 ns
-rx p      tx        storage credit limit             held word of 33 bits (``cdc_word`` in     8 ns
-                                                     ``scan_card``)
-ctrl      core      ``down_req``                     ``sync_bit`` (``rx_dispatch``)            11.1 ns
-core      ctrl      ``down_ack``                     ``sync_bit`` (``link_monitor``)           20 ns
-rx p      ctrl      ``rx_alive`` toggle,             ``sync_bit`` (``link_monitor``)           20 ns
-                    ``aligned``
-core      tx        output FIFO payload              block RAM, written before its descriptor  none
-                                                     (``output_fifo``)
-core      tx        output descriptors               LUT RAM, written before the pointer       8 ns
-                                                     steps (``output_fifo``)
-core      tx        output descriptor write pointer  Gray, steps by one (``output_fifo``)      11.1 ns
-tx        core      published descriptor pointer     Gray, steps by one (``output_fifo``)      8 ns
-ctrl      core      table writes and commits         held word of 49 bits                      11.1 ns
-                                                     (``event_handshake``)
-core      ctrl      query ID, engines switched       held word of 12 bits (``cdc_word``)       20 ns
-core      ctrl      commit pending, core in reset    ``sync_bit`` (``reg_port``)               20 ns
-ctrl      core, tx  ``SNAPSHOT``                     ``event_handshake`` without a word        11.1 ns, 8 ns
-core, tx  ctrl      counter copies                   read directly, still while read           5 µs
-tx        ctrl      output credit seen               ``sync_bit`` (``reg_port``)               20 ns
-ctrl      all       ``RESET`` bits, port resets      ``reset_sync``, asynchronous assertion    one
-                                                                                               destination
-                                                                                               period
-pin       tx        host credit stream               ``sync_bit``, 8 samples per bit           8 ns
-                                                     (``credit_rx``)
-pins      ctrl      SPI clock, select, data in       ``sync_bit``, 10 samples per bit at 5     20 ns
-                                                     MHz (``spi_slave``)
-========  ========  ===============================  ========================================  ==============
+- A Gray count passes when every bit arrives within one step of the count,
+  which also keeps the skew between its bits under one step.
+- A held word passes when every data bit arrives within one destination
+  period. The request and acknowledge inside the handshake are synchronizer
+  inputs of their own destination.
+- A synchronizer input must arrive within one destination period.
+- A reset synchronizer takes its input on the asynchronous reset of its
+  flip-flops and releases it two clock cycles later, so its input has no
+  relation to the destination clock. Its input must only arrive within the
+  shortest reset it carries, the link monitor's 16 control cycles (320 ns), so
+  that no domain misses a reset.
+- A LUT RAM read must arrive within the bound given, which is the time between
+  the write and the first read that the pointer allows.
 
-The counter copies are the one crossing without a synchronizer. A copy changes
-only during a snapshot handshake, which ends within 1 µs of the ``SNAPSHOT``
-write, and the SPI slave loads the next read data at least 32 SCK periods
-(6.4 µs) later. Any routed delay under 5 µs is therefore safe.
+The Instances column names the instances in the netlist, with ``*`` for any
+index. Synthesis leaves plain registers no reliable instance name, so a
+crossing out of registers, such as those of the descriptor store, is claimed
+through the source file of its launching register and the parent of the named
+instance. ``make crossings`` reads the routed design of the committed seed, or
+of the run given in ``CROSSINGS_RUN``, and fails on a row over its bound, on an
+instance name that matches nothing in the routed netlist, on a synchronizer
+that no row names, and on any routed path between two clocks that no row
+claims. Clock insertion delay is left out, because nextpnr gives global nets
+no delay and the clocks of a crossing are unrelated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+     - Instances
+     - Bound
+   * - cap
+     - rx
+     - four-bit lane words
+     - LUT RAM, read four words behind the write count
+     - ``storage[*].phy.primary_capture.crossing.lane[*].ram``
+     - 32 ns
+   * - cap
+     - rx
+     - capture write count
+     - Gray, steps every second ``cap`` cycle
+     - ``storage[*].phy.primary_capture.crossing.write_sync``
+     - 8 ns
+   * - rx
+     - core
+     - receive FIFO payload
+     - block RAM, written before its descriptor
+     - ``storage[*].receive.payload.memory``
+     - none
+   * - rx
+     - core
+     - receive descriptors
+     - LUT RAM and registers, written before the pointer steps
+     - ``storage[*].receive.descriptors``
+     - 11.1 ns
+   * - rx
+     - core
+     - descriptor write pointer
+     - Gray, steps by one
+     - ``storage[*].receive.write_pointer_sync``
+     - 8 ns
+   * - rx
+     - core
+     - discard count
+     - Gray, steps by one
+     - ``storage[*].receive.discard_sync``
+     - 8 ns
+   * - core
+     - rx
+     - descriptor read pointer
+     - Gray, steps by one
+     - ``storage[*].receive.read_pointer_sync``
+     - 11.1 ns
+   * - core
+     - rx
+     - freed credits
+     - Gray, one credit at a time
+     - ``storage[*].receive.freed_sync``
+     - 11.1 ns
+   * - rx
+     - tx
+     - storage credit limit
+     - held word of 33 bits (``cdc_word``)
+     - ``storage[*].credit_crossing``
+     - 8 ns
+   * - ctrl
+     - core
+     - ``down_req``
+     - ``sync_bit``
+     - ``storage[*].receive.dispatch.down_sync``
+     - 11.1 ns
+   * - core
+     - ctrl
+     - ``down_ack``
+     - ``sync_bit``
+     - ``registers.monitor[*].link.ack_sync``
+     - 20 ns
+   * - rx
+     - ctrl
+     - ``rx_alive`` toggle, ``aligned``
+     - ``sync_bit``
+     - ``registers.monitor[*].link.alive_sync``,
+       ``registers.monitor[*].link.aligned_sync``
+     - 20 ns
+   * - core
+     - tx
+     - output FIFO payload
+     - block RAM, written before its descriptor
+     - ``output_side.fifo.payload``
+     - none
+   * - core
+     - tx
+     - output descriptors
+     - LUT RAM, written before the pointer steps
+     - ``output_side.fifo.descriptor_byte_count``,
+       ``output_side.fifo.descriptor_length``
+     - 8 ns
+   * - core
+     - tx
+     - output descriptor write pointer
+     - Gray, steps by one
+     - ``output_side.fifo.write_crossing``
+     - 11.1 ns
+   * - tx
+     - core
+     - published descriptor pointer
+     - Gray, steps by one
+     - ``output_side.fifo.free_crossing``
+     - 8 ns
+   * - ctrl
+     - core
+     - table writes and commits
+     - held word of 49 bits (``event_handshake``)
+     - ``registers.table_link``
+     - 11.1 ns
+   * - core
+     - ctrl
+     - query ID, engines switched
+     - held word of 12 bits (``cdc_word``)
+     - ``registers.query_status_link``
+     - 20 ns
+   * - core
+     - ctrl
+     - commit pending, core in reset
+     - ``sync_bit``
+     - ``registers.pending_sync``, ``registers.core_reset_ctrl_sync``
+     - 20 ns
+   * - tx
+     - ctrl
+     - transmit in reset
+     - ``sync_bit``
+     - ``registers.tx_reset_ctrl_sync``
+     - 20 ns
+   * - core
+     - core
+     - core reset seen by the power-on logic
+     - ``sync_bit``, because the reset is asserted asynchronously
+     - ``registers.core_reset_core_sync``
+     - 11.1 ns
+   * - ctrl
+     - core
+     - ``SNAPSHOT`` to the core counters
+     - ``event_handshake`` without a word
+     - ``registers.core_snapshot_link``
+     - 11.1 ns
+   * - ctrl
+     - tx
+     - ``SNAPSHOT`` to the transmit counters
+     - ``event_handshake`` without a word
+     - ``registers.tx_snapshot_link``
+     - 8 ns
+   * - core
+     - ctrl
+     - core counter copies
+     - block RAM, still while read
+     - ``registers.core_counters.block_memory.copies``
+     - none
+   * - tx
+     - ctrl
+     - transmit counter copies
+     - block RAM, still while read
+     - ``registers.tx_counters.block_memory.copies``
+     - none
+   * - tx
+     - ctrl
+     - output credit seen
+     - ``sync_bit``
+     - ``registers.credit_sync``
+     - 20 ns
+   * - any
+     - any
+     - ``RESET`` bits, port resets, PLL lock
+     - ``reset_sync``, asynchronous assertion
+     - ``ctrl_reset``, ``core_reset``, ``core_por_reset``, ``tx_reset``,
+       ``tx_path_reset``, ``storage[*].rx_reset``, ``storage[*].rx_path_reset``,
+       ``storage[*].phy.primary_capture.cap_reset_sync``
+     - 320 ns
+   * - pin
+     - tx
+     - host credit stream
+     - ``sync_bit``, 8 samples per bit
+     - ``output_side.link.host_credit.line_sync``
+     - 8 ns
+   * - pin
+     - ctrl
+     - SPI clock, select, data in
+     - ``sync_bit``, 10 samples per bit at 5 MHz
+     - ``registers.spi.sck_sync``, ``registers.spi.cs_n_sync``,
+       ``registers.spi.mosi_sync``
+     - 20 ns
+
+On the routed design of seed 1 (``make pnr-one SEED=1`` on commit 9cb8c29,
+synthesis hash b3bd009f9eb4d58e, which misses ``clk_core`` at 83.08 MHz),
+``make crossings`` finds each of the 82 synchronizers of the netlist in the
+table and each row in the netlist, and it fails. Seven reset synchronizer
+inputs arrive later than one destination period: ``rx_reset`` of ports 0, 1
+and 3 (up to 12.06 ns against 8 ns), ``rx_path_reset`` of ports 0 and 1
+(8.66 ns and 8.22 ns) and ``cap_reset_sync`` of ports 2 and 3 (7.65 ns and
+9.99 ns against 4 ns). The port reset also reaches the lane logic of
+``rx_phy`` without a reset synchronizer, because ``scan_card`` connects
+``port_hold`` to ``rx_phy`` where ``rx_phy`` expects a reset already released
+on ``clk_rx``. It resets 305 registers of each of ports 0 and 1, the four
+IDDRX2F cells among them, and 334 of each of ports 2 and 3 straight from
+``clk_ctrl`` and the PLL lock, so they leave reset at any point of the clock.
+Every other crossing is within its bound. The closest data crossing is the
+receive descriptor store of port 1, whose registers reach the core in 5.86 ns
+against 11.1 ns, and no Gray count takes more than 1.43 ns against 8 ns.
+
+The counter copies change only during a snapshot handshake, which ends within
+1 µs of the ``SNAPSHOT`` write, and the SPI slave loads the next read data at
+least 32 SCK periods (6.4 µs) later. A copy is therefore never read while it
+is written, although its block RAM has a write port in ``clk_core`` or
+``clk_tx`` and a read port in ``clk_ctrl``.
 
 Resets
 ------

@@ -1,11 +1,13 @@
-# Engine: lint of every engine file, the ring's smoke test and its out-of-context timing
+# Engine: lint of every engine file, the ring's smoke test, out-of-context timing of the ring
+# and of the engine pair
 
 ENGINE_SRC       := $(sort $(wildcard rtl/engine/*.v))
 ENGINE_RING_SRC  := $(sort $(wildcard rtl/engine/ring_*.v rtl/engine/indexer*.v rtl/engine/copy_out*.v))
 ENGINE_RING_DIR  := $(BUILD)/engine_ring
 ENGINE_RING_MHZ  := 120
 
-.PHONY: lint-engine engine-smoke engine-smoke-fault engine-ooc
+.PHONY: lint-engine engine-smoke engine-smoke-fault engine-ooc engine-pair-ooc engine-pair-ooc-check \
+        engine-pair-ooc-bad
 
 lint-engine:
 	@test -n "$(ENGINE_SRC)" || { echo "lint-engine: no files in rtl/engine"; exit 1; }
@@ -60,6 +62,42 @@ engine-ooc: $(ENGINE_RING_SRC)
 	    grep "PASS at $(ENGINE_RING_MHZ).00 MHz" \
 	    || { echo "engine-ooc: no passing clock figure in the nextpnr log"; exit 1; }
 
+# The engine pair holds both hard loops of the core, the skip walk and the
+# tokenizer state, so it is placed alone a third over the core clock.
+ENGINE_PAIR_SRC := $(ENGINE_SRC)
+ENGINE_PAIR_DIR := $(BUILD)/engine_pair_ooc
+ENGINE_PAIR_MHZ := 120
+ENGINE_PAIR_LOG ?= $(ENGINE_PAIR_DIR)/nextpnr.log
+
+engine-pair-ooc: $(ENGINE_PAIR_SRC)
+	mkdir -p $(ENGINE_PAIR_DIR)
+	rm -f $(ENGINE_PAIR_DIR)/engine_pair.json $(ENGINE_PAIR_DIR)/report.json $(ENGINE_PAIR_DIR)/nextpnr.log
+	TMPDIR=/tmp $(YOSYS) -q -l $(ENGINE_PAIR_DIR)/yosys.log \
+	    -p "read_verilog $(ENGINE_PAIR_SRC); synth_ecp5 -top engine_pair -nowidelut -json $(ENGINE_PAIR_DIR)/engine_pair.json; tee -o $(ENGINE_PAIR_DIR)/stat.txt stat"
+	@test -s $(ENGINE_PAIR_DIR)/stat.txt || { echo "engine-pair-ooc: no cell statistics"; exit 1; }
+	-$(NEXTPNR) $(DEVICE_FLAGS) --json $(ENGINE_PAIR_DIR)/engine_pair.json --out-of-context \
+	    --freq $(ENGINE_PAIR_MHZ) --placer static --seed 1 \
+	    --report $(ENGINE_PAIR_DIR)/report.json -l $(ENGINE_PAIR_DIR)/nextpnr.log -q
+	$(MAKE) --no-print-directory engine-pair-ooc-check
+
+# The last figure of the clock must pass at the target, in a log that ran to its end
+engine-pair-ooc-check:
+	@test -s $(ENGINE_PAIR_LOG) || { echo "engine-pair-ooc: no nextpnr log $(ENGINE_PAIR_LOG)"; exit 1; }
+	@grep -q "Program finished normally" $(ENGINE_PAIR_LOG) \
+	    || { echo "engine-pair-ooc: nextpnr did not finish"; exit 1; }
+	@grep "Max frequency for clock 'clk'" $(ENGINE_PAIR_LOG) | tail -1 | \
+	    grep "PASS at $(ENGINE_PAIR_MHZ).00 MHz" \
+	    || { echo "engine-pair-ooc: no passing clock figure in $(ENGINE_PAIR_LOG)"; exit 1; }
+
+# A copy of the log with the clock figure turned into a miss must fail the check
+engine-pair-ooc-bad:
+	@test -s $(ENGINE_PAIR_DIR)/nextpnr.log || { echo "engine-pair-ooc-bad: run engine-pair-ooc first"; exit 1; }
+	sed "s/Max frequency for clock 'clk': .*/Max frequency for clock 'clk': 89.50 MHz (FAIL at $(ENGINE_PAIR_MHZ).00 MHz)/" \
+	    $(ENGINE_PAIR_DIR)/nextpnr.log > $(ENGINE_PAIR_DIR)/nextpnr_missed.log
+	! cmp -s $(ENGINE_PAIR_DIR)/nextpnr.log $(ENGINE_PAIR_DIR)/nextpnr_missed.log
+	! $(MAKE) --no-print-directory engine-pair-ooc-check ENGINE_PAIR_LOG=$(ENGINE_PAIR_DIR)/nextpnr_missed.log
+	@echo "engine-pair-ooc-bad: missed clock caught"
+
 LINT_TARGETS += lint-engine
 TEST_TARGETS += engine-smoke engine-smoke-fault
-OOC_TARGETS  += engine-ooc
+OOC_TARGETS  += engine-ooc engine-pair-ooc
