@@ -10,10 +10,18 @@ SEEDS     ?= 2 1 3 4
 PNR_SEED  ?= 2
 PNR_FLAGS := --placer static
 
+# The band floorplan holds the block RAMs in their bands. It is applied only on
+# request, because no placement with it has finished routing yet.
+FLOORPLAN ?= 0
+ifeq ($(FLOORPLAN),1)
+PNR_FLAGS += --pre-place $(abspath flow/floorplan.py)
+PNR_FLOORPLAN := flow/floorplan.py
+endif
+
 hash_of    = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash_of,$(RTL_SRC) flow/synth.tcl)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
-PNR_KEY    = $(call hash_of,$(SYNTH_DIR)/$(TOP).json $(LPF) mk/flow.mk)
+PNR_KEY    = $(call hash_of,$(SYNTH_DIR)/$(TOP).json $(LPF) mk/flow.mk $(PNR_FLOORPLAN))$(if $(PNR_FLOORPLAN),-floorplan)
 
 .PHONY: synth pack pnr pnr-seeds bitstream
 
@@ -54,8 +62,13 @@ pnr-one:
 	$(PYTHON) flow/timing.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json \
 	    --log $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/nextpnr.log
 
+.PHONY: floorplan-check
+floorplan-check:
+	$(PYTHON) flow/floorplan.py --self-test
+
 bitstream: pnr
 	$(ECPPACK) --compress $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).config \
 	    $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).bit
 
+TEST_TARGETS += floorplan-check
 FULL_TARGETS += pnr-seeds bitstream
