@@ -6,9 +6,10 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from one run of ``make top-cases`` on the
-RTL of commit 34d3f57, in which all fourteen cases passed, and from the rate
-runs recorded in runs/rate. A row reads "passes" when every test it names
+testbench cases*. The status comes from one run of ``make top-cases`` on a
+clean checkout of commit 045305a, in which all 28 cases passed, and from the
+rate, crossing and place and route runs of the same checkout recorded in
+runs/. A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts
@@ -37,7 +38,9 @@ First review
        a 125 MHz clock divided from their own forwarded clock. The design has
        nine clocks.
      - Place and route of the full card with all four ports, the ``cap`` clocks
-       closing at 250 MHz, and the input timing budget for both capture styles.
+       closing at 250 MHz, and the input timing budget for both capture styles
+       (*Interface timing budgets*). The ``cap`` clocks close on every routed
+       seed, but the budget of the 250 MHz capture is not closed.
      - open
    * - 2
      - Query ``status == "shipped"`` on ``{"user":{"name":"Alexandra
@@ -93,9 +96,11 @@ First review
      - At a commit every dispatcher writes an epoch mark into both rings, at
        once on an idle or down port, and an engine flips at the mark.
      - Top-level cases ``commit_port_idle``, ``commit_port_down`` and
-       ``commit_one_record`` (to be written), each followed by a third query.
-       ``query_switch`` covers only a commit with every port busy, and passes.
-     - open
+       ``commit_one_record``, each followed by a third query, with the shadow
+       tables unlocked and all eight engines switched. Each fails on a copy of
+       the RTL whose epoch mark goes only to the engine that takes the next
+       record.
+     - passes
    * - 7
      - With output credits withheld for 300 µs, a 2 µs clock stop on port 2 kept
        the port down until the dispatcher could drain its FIFO, far past 100 µs.
@@ -103,10 +108,12 @@ First review
      - The core only latches the committed descriptor pointer and acknowledges,
        the port reset is released at once, and the record in flight is closed
        when the read pointer reaches the latched value.
-     - Top-level case ``clock_stop``, where the host holds its credit for 40 µs,
-       passes, but the testbench does not yet measure the retrain time against
-       the specification's 100 µs.
-     - open
+     - Top-level case ``retrain_backpressure``: with output credit withheld,
+       port 2 retrains in 0.586 µs after a 2 µs clock stop and in 0.529 µs
+       after a lane slip, against a limit of 100 µs. After a 20 µs stop with
+       free credit it retrains in 0.577 µs, and each other port sends 3873 bytes
+       in the 20.6 µs window against 3361 at its full framed rate less a frame.
+     - passes
    * - 8
      - A core reset cleared the receive FIFO's read pointer while its write
        pointer stood at 6000, so 4 KB were dispatched again. A transmit reset
@@ -115,10 +122,12 @@ First review
      - A core reset resets the whole data path. Ports and the transmit side can
        be reset alone, and the pointers that the other side depends on survive
        those resets.
-     - Top-level case ``reset_each_domain`` (to be written), each reset alone in
-       mid-traffic and an access in the first cycle after it ends. ``tx_reset``
-       covers the transmit reset alone.
-     - open
+     - Top-level case ``reset_each_domain``: each receive port, the transmit
+       side, the core and the control domain reset alone in mid-traffic, each
+       followed by an access in the first cycle after the reset ends, with
+       nothing dispatched twice and the losses the model predicts. ``tx_reset``
+       covers a transmit reset in a frame.
+     - passes
    * - 9
      - A prefix test on URLs whose encoder escapes every ``/`` made every value
        unknown, so every record went to the host flagged and the input was
@@ -169,8 +178,9 @@ Every one of them held for the plan as written.
      - The step assertion in ``gray_sync``, which stops a simulation when a
        Gray count moves by more than one in a cycle (``make lib-gray-step``
        shows a jump of five caught), in every top-level case, and the crossing
-       list of the specification checked against the RTL.
-     - open
+       table checked against the routed design (``make crossings``: every
+       Gray count within 1.33 ns against 8 ns).
+     - passes
    * - S2
      - A port hangs for good if every outstanding credit is lost in a link
        fault, because no frame can then arrive to resynchronize from. The same
@@ -180,9 +190,10 @@ Every one of them held for the plan as written.
      - A sender that is not sending data frames sends a sync frame (header
        only, no credit) at least every 10 µs, and the card takes its credit
        account from any good header.
-     - Top-level cases ``credit_window_lost`` and ``core_reset_mid_traffic``
-       (to be written), and the link protocol model.
-     - open
+     - Top-level cases ``credit_window_lost`` (port 1 waits 5.7 µs for credit
+       and recovers on sync frames alone) and ``core_reset_mid_traffic``, and
+       the link protocol model.
+     - passes
    * - S3
      - A frame whose ``/S/`` is destroyed is never recognized and leaves no
        loss marker, so two records are joined. Two outages under backpressure
@@ -190,9 +201,10 @@ Every one of them held for the plan as written.
      - critical
      - The dispatcher checks ``byte_count`` at every header and treats a
        mismatch as a gap.
-     - Top-level case ``losses`` (a destroyed ``/S/``) and ``second_port_down``
-       (to be written).
-     - open
+     - Top-level cases ``losses`` (a destroyed ``/S/``) and ``second_port_down``,
+       whose second outage is taken while the first is still pending. It fails
+       on a copy of the RTL without the ``byte_count`` check.
+     - passes
    * - S4
      - A record whose key holds a ``\u`` escape cannot match, so its paths go
        missing and the record is dropped without the host seeing it.
@@ -208,8 +220,9 @@ Every one of them held for the plan as written.
      - ``commit_bank`` and ``commit_query_id`` in ``query_state`` survive a core
        reset, and every engine takes them at reset release.
      - Top-level cases ``core_reset_during_switch`` and
-       ``core_reset_after_switch`` (to be written).
-     - open
+       ``core_reset_after_switch``. Both fail on a copy of the RTL whose engines
+       do not take the committed bank at reset release.
+     - passes
    * - S6
      - A transmit reset loses the output credit account, and the card can then
        send past the host's limit.
@@ -217,9 +230,10 @@ Every one of them held for the plan as written.
      - The cumulative sent count survives a transmit reset with the published
        read pointer, and no data frame starts after the reset until a fresh
        credit message has arrived.
-     - Top-level case ``tx_reset``. The checker does not yet check each frame
-       against the host's limit.
-     - open
+     - Top-level case ``tx_reset``, and the checker, which checks every output
+       frame against the last host limit that had reached the card
+       (``top-tb-selftest`` sees it fail on a lowered limit).
+     - passes
 
 Found during design
 -------------------
@@ -266,9 +280,14 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - ``parser_key`` now lets the next key end while the store is read for the
        last one. The same run then takes 135 cycles, 171 MB/s, and the rest is
        the one active byte per cycle, for which there is no fix yet.
-     - ``make parser-rate``, whose dense record holds twelve short pairs and
-       takes 110 cycles against 115. A record made only of short pairs is not
-       yet in a project test (``rate_dense_short_keys``, to be written).
+     - Full-length rate runs. ``rate_dense_short_keys`` (18.5 pairs a
+       128-byte record, mostly one-letter keys) carries 188.2 MB/s a port, and
+       the card keeps up. ``rate_one_letter_keys``, the 21-pair record of the
+       failing case, shows 188.2 MB/s on the lanes, but the card takes only
+       181 MB/s a port and falls behind by 30 µs over the run. A tokenizer that
+       takes both bytes of a pair passed every test, but it grew each engine
+       pair from 12,649 to 16,088 logic cells and the card to 97.1% of the
+       device, so it is not in the card.
      - open
    * - D3
      - ``rx_port`` produces a storage port's credit limit in ``clk_rx``, and
@@ -280,9 +299,11 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - critical
      - ``scan_card`` carries the limit and its valid flag from ``clk_rx`` to
        ``clk_tx`` as a 33-bit held word (``cdc_word``).
-     - The routed bound of the new crossing, and the top-level cases that
-       check every credit message against the sender's window.
-     - open
+     - The routed bound of the new crossing (``make crossings``), and the
+       checker, which checks every storage credit message against the sender's
+       window in every top-level case (``top-tb-selftest`` sees it fail on a
+       message raised by 17 credits).
+     - passes
    * - D4
      - ``parser`` hands an unmatched object that is still open at a block
        boundary to the skip controller and restarts its fetch in the landing
@@ -293,7 +314,33 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        About 9 cycles of each object's 17 are the skip, and most of the rest is
        the wait for the key's result and the object's own active bytes.
      - major
-     - None yet. Landing in the block after the hand-over could keep the
-       sequential fetch instead of restarting it.
-     - Rate run ``rate_small_skipped_objects`` (to be written).
+     - None in the card. The tokenizer of D2 kept the sequential fetch when
+       the close lies in the block after the hand-over, which took each object
+       from 20 to 10 cycles, and it was left out for its area.
+     - Rate run ``rate_small_skipped_objects``, four 7-byte objects across
+       block boundaries in each 128-byte record: the card takes 138.6 MB/s a
+       port and every sender waits for credit.
      - open
+   * - D5
+     - ``credit_rx`` had no idle time-out inside a message. A host message cut
+       after two bytes was completed by the first bytes of the next one, and
+       only the CRC-8 (1 in 256) stood between that and a wrong limit. With the
+       cut chosen so that the mixed message has a good CRC-8, the card took a
+       limit of ``0x0100A5FA`` against ``0x00100100``.
+     - critical
+     - A gap of 12 bit times inside a message drops it, and the interface
+       limits the host to 10 idle bits between characters.
+     - ``make merge-smoke`` with five gap cases, and ``merge-smoke-gap-fault``,
+       which ties the time-out off and sees them fail.
+     - passes
+   * - D6
+     - ``scan_card`` gave ``rx_phy`` the raw port hold as ``rst_rx``, so the
+       lane capture, the alignment and the capture FIFO read side left reset at
+       any point of ``clk_rx``. Found on the routed design of seed 1, where
+       ``make crossings`` listed 305 registers of each port reached from
+       ``clk_ctrl`` with no synchronizer.
+     - major
+     - ``rx_phy`` takes the port's ``rst_rx`` from its ``reset_sync``.
+     - ``make crossings`` on the routed design of the committed seed, which
+       finds no unsynchronized reset.
+     - passes

@@ -616,22 +616,22 @@ no delay and the clocks of a crossing are unrelated.
        ``registers.spi.mosi_sync``
      - 20 ns
 
-On the routed design of seed 1 (``make pnr-one SEED=1`` on commit 9cb8c29,
-synthesis hash b3bd009f9eb4d58e, which misses ``clk_core`` at 83.08 MHz),
-``make crossings`` finds each of the 82 synchronizers of the netlist in the
-table and each row in the netlist, and it fails. Seven reset synchronizer
-inputs arrive later than one destination period: ``rx_reset`` of ports 0, 1
-and 3 (up to 12.06 ns against 8 ns), ``rx_path_reset`` of ports 0 and 1
-(8.66 ns and 8.22 ns) and ``cap_reset_sync`` of ports 2 and 3 (7.65 ns and
-9.99 ns against 4 ns). The port reset also reaches the lane logic of
-``rx_phy`` without a reset synchronizer, because ``scan_card`` connects
-``port_hold`` to ``rx_phy`` where ``rx_phy`` expects a reset already released
-on ``clk_rx``. It resets 305 registers of each of ports 0 and 1, the four
-IDDRX2F cells among them, and 334 of each of ports 2 and 3 straight from
-``clk_ctrl`` and the PLL lock, so they leave reset at any point of the clock.
-Every other crossing is within its bound. The closest data crossing is the
-receive descriptor store of port 1, whose registers reach the core in 5.86 ns
-against 11.1 ns, and no Gray count takes more than 1.43 ns against 8 ns.
+On the routed design of seed 2 from a clean checkout of commit 045305a
+(synthesis hash 83fbc7d5a7733dbf, which misses ``clk_core`` at 83.28 MHz),
+``make crossings`` checks 103 instances in the 29 rows, finds each of the 82
+synchronizers of the netlist in the table and each row in the netlist, and
+reports no failure. No Gray count takes more than 1.33 ns against 8 ns, with a
+skew of at most 0.70 ns, the storage credit limit crosses in at most 1.41 ns
+against 8 ns, the receive descriptors reach the core in at most 4.56 ns
+against 11.1 ns, and the slowest synchronizer input is the SPI clock at
+6.01 ns against 20 ns. The worst hold slack is 0.352 ns in the fabric of every
+clock and 1.200 ns on the I/O paths.
+
+An earlier run on the routed design of seed 1 of commit 9cb8c29 found that
+``scan_card`` gave ``rx_phy`` the raw port hold as its reset, so 305 registers
+of each of ports 0 and 1 and 334 of each of ports 2 and 3 left reset at any
+point of ``clk_rx`` (*Design review*, D6). ``rx_phy`` now takes the port's
+``rst_rx`` from its ``reset_sync``.
 
 The counter copies change only during a snapshot handshake, which ends within
 1 µs of the ``SNAPSHOT`` write, and the SPI slave loads the next read data at

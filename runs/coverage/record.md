@@ -84,3 +84,25 @@ no coverage data stops the target.
 Branch, toggle and expression coverage were not measured, and neither was the
 synthesized netlist. Generate branches that are not elaborated have no points
 and do not count.
+
+## Release run on 045305a
+
+`make coverage` on a clean checkout of 045305a ran the 28 top-level cases of
+that commit in 27 minutes, the build included, and `make coverage-selftest`
+passed (a garbled line, missing data and a goal of 100% each failed).
+
+```
+coverage: 28 cases run, failed: none
+coverage: PASS, 93.5% of 3665 lines under rtl, goal 90%
+```
+
+| File | Lines | Covered | Share |
+|---|---|---|---|
+| rtl/io/dec8b10b_rom.v | 148 | 9 | 6.1% |
+| rtl/rx/rx_framer.v | 139 | 112 | 80.6% |
+| rtl/engine/parser_step.v | 133 | 118 | 88.7% |
+| rtl/reg/counter_bank.v | 91 | 82 | 90.1% |
+| rtl/io/rx_cap_fifo.v | 32 | 29 | 90.6% |
+
+engine.v and engine_pair.v now hold procedural code and are counted, and eight
+files still have no coverage point and are not in the figure.

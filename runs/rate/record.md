@@ -270,3 +270,30 @@ required.
 - D2's own record of 21 pairs in 127 bytes was not run. rate_one_letter_keys
   holds 19.75 pairs in 128 bytes.
 - The 18 slots of the second release.
+
+## Release run on 045305a
+
+`make rate` and `make rate-selftest` ran on a clean checkout of 045305a
+(testbench source hash 31a889a1e57bb183) in 15 minutes. Six cases pass and the
+two shapes of design review D2 and D4 miss, as on 63bb935. The target fails
+with them, and they stay in as listed misses.
+
+| Case | Lanes MB/s a port | Credit waits, four ports | Card MB/s a port | Ports together MB/s | Result |
+|---|---|---|---|---|---|
+| rate_string_slots | 188.2 | 0 | 188.2 to 188.3 | 752.9 | pass |
+| rate_half_acceptance | 188.2 | 0 | 187.1 to 187.6 | 752.9 | pass |
+| rate_throttled | 169.1 to 171.4 | 733 | 156.2 to 157.4 | 626.9 | pass |
+| rate_escaped_values | 188.2 | 0 | 188.2 to 188.3 | 752.9 | pass |
+| rate_bound_records | 188.2 | 0 | 188.3 | 752.9 | pass |
+| rate_dense_short_keys | 188.2 | 0 | 188.2 to 188.3 | 752.9 | pass |
+| rate_small_skipped_objects | 168.3 | 408 | 138.4 to 138.8 | 555.6 | miss |
+| rate_one_letter_keys | 188.2 | 0 | 180.9 to 181.2 | 752.9 | miss |
+
+A tokenizer that takes both bytes of a pair and keeps the skip's fetch
+across a block boundary was built and passed every engine, parser and
+top-level case. On its own testbench (`make parser-rate`) it took 121 to 127
+byte records of short pairs from 129.8 to 91.5 cycles with two parsers on one
+key store, and a 7-byte skipped object from 20 to 10 cycles. It grew each
+engine pair from 12,649 to 16,088 logic cells, so the card packed to 81,186 of
+83,640 (97.1%), and it is not in the card. These two rate runs were not made
+with it.
