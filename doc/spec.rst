@@ -337,9 +337,8 @@ Credit round trip
 
 A credit message is six characters of ten bits at 64 ns a bit, 3.84 µs, with two
 idle bits between messages. A credit freed just after a message has begun waits
-for that message and the next, so it reaches the sender within 7.81 µs. Note
-that this is 0.1 µs more than the rounded 7.7 µs of the interface, because of
-the idle bits. The round trip from one freed credit to the next at full rate is:
+for that message and the next, so it reaches the sender within 7.81 µs, the
+figure of the interface. The round trip from one freed credit to the next at full rate is:
 
 ===============================================  ============  ==========
 Step                                             Time          Source

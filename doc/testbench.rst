@@ -490,9 +490,9 @@ Target                 Run
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-icarus``         ``smoke`` in Icarus, four-state
 ``top-gate``           ``smoke`` on the netlist that Yosys writes with
-                       ``synth_ecp5 -noflatten``, with the installed ECP5 cell
-                       models; the memories stay inferred arrays, because the
-                       installed library has no DP16KD behaviour
+                       ``synth_ecp5 -noflatten``, block RAMs mapped, with the
+                       installed ECP5 cell models and the project's DP16KD
+                       model in ``sim/prims``
 ``top-tb-selftest``    the golden capture replayed through the capture path must
                        pass, and a flipped capture bit, a wrong expected register
                        value and a flipped lane bit must each fail. So must a
