@@ -17,9 +17,8 @@ interface*, and the signals between blocks in *Block interfaces*. This document
 explains why the design is built the way it is, and derives the sizes and
 margins that verification checks against. A figure taken from the RTL names the
 module it was read from. A figure marked as an estimate was not counted
-exactly. Apart from the value unit's smoke test and two short Icarus
-runs of the engine RTL, named where they are used, no figure here has been
-measured in simulation.
+exactly. A figure measured in simulation names the make target or run that
+gave it.
 
 How a record travels
 --------------------
@@ -134,7 +133,8 @@ string bytes inside a key or value, token bytes inside a token, blanks, and
 every byte but a bracket inside a skip. A pair of two active bytes takes two
 cycles. In minified JSON the runs ``":"`` and ``","`` each put two active bytes
 into one pair, so a key-value pair costs about two cycles more than half its
-length in bytes. The 128-byte rows of the table under Per-record overhead show this.
+length in bytes. The short records of ``make parser-rate-table`` (about 124
+bytes of one-letter pairs) take 129.8 cycles, against 62 for half their length.
 
 Every key on a level where some path is still live is looked up. The key unit
 (``parser_key``) hashes the key as it streams. At the closing quote it forms
@@ -146,11 +146,12 @@ result in the event queue, so the tokenizer stops at a value only when it is an
 object, which it must either enter or skip. The two engines of a pair share one
 read port of the key store, taking turns when both ask (``key_store``).
 
-Dense structure is the slow case for both rules. The Icarus run of
-``engine_pair`` described under Per-record overhead takes 135 cycles for a
-127-byte record of 21 pairs ``"k":1``, about 6.4 cycles a pair, because almost
-every byte of such a record is active. The port then carries 171 MB/s. This is
-listed in *Design review* as D2.
+Dense structure is the slow case for both rules. The short records of
+``make parser-rate-table`` (see Per-record overhead) hold nothing but 20 or 21
+pairs such as ``"k":1`` in 121 to 127 bytes. They take 129.8 cycles each, about
+6.4 cycles a pair, because almost every byte of such a record is active, and
+45.6 of those cycles wait for the key store. The port then carries 171.7 MB/s.
+This is listed in *Design review* as D2.
 
 Per-record overhead
 -------------------
@@ -198,30 +199,45 @@ general ``C`` is ``2S + 12`` for ``S`` string slots with constants longer than
 The parser spends ``L/2`` cycles on a record, one more for every byte pair that
 holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
 record. Those 9 cycles run while the value unit finishes the last record, so
-they do not add to ``C``. A short Icarus run of ``engine_pair`` with the
-worst-case query, compiled by the reference model's query compiler, shows both
-limits. It sends 24 identical records through one engine and takes the
-interval between the last 20 verdicts.
+they do not add to ``C``.
+
+``make parser-rate-table`` measures both limits on the RTL of commit ddccdd1.
+It runs the parser with its value unit under the worst case above, 18 string
+slots with a 32-byte constant on the record's last value. A second parser with
+its own value unit takes every record at the same time and shares the key
+store, so the store's read port is as busy as it can be. Each row sends 32
+records of the same length back to back, with padding pairs ``"p":"ppp"``
+ahead of the tested value. The cycles per record are the longer of the mean
+intervals between record takes and between verdicts, from record 8 to record
+31. Two engines take alternate records, so the port rate is ``2L`` bytes per
+that interval at 90 MHz.
 
 ============  ============  =================  =============
 Record bytes  Pairs before  Cycles per record  Port rate
               the last      (one engine)       (two engines)
 ============  ============  =================  =============
-60            1             66                 166 MB/s
-80            1             70                 208 MB/s
-100           1             70                 260 MB/s
-120           1             70                 311 MB/s
-128           1             74                 314 MB/s
-128           3             90                 258 MB/s
-128           5             90                 258 MB/s
+60            1             66.0               163.6 MB/s
+80            1             70.0               205.7 MB/s
+100           1             70.0               257.1 MB/s
+120           1             70.1               308.0 MB/s
+128           1             74.0               311.4 MB/s
+128           3             93.0               247.7 MB/s
+128           5             92.0               250.4 MB/s
 ============  ============  =================  =============
 
-Up to about 120 bytes the value unit sets the pace, with 18 events for the
-32-byte value, 48 cycles of ``C`` and a few cycles of hand-over, and the port
-reaches 200 MB/s from about 77 bytes. At 128 bytes the parser sets the pace,
-and the port carries 258 to 314 MB/s. The bound of 128 bytes therefore holds
-with room, except for records made of very short pairs or of small unmatched
-objects (*Design review*, D2 and D4).
+The target fails when a row of ``2.5 C`` = 120 bytes or more carries less than
+200 MB/s, or when a row gives no figure or fewer than 32 true verdicts. A row
+under the 188.2 MB/s of a port's full frames is printed as a miss, which is the
+60-byte row here.
+
+Up to 100 bytes, and at 128 bytes with three or five padding pairs, the
+testbench's count of the parser's cycles shows it waiting on a full event
+queue, so the value unit sets the pace. Every row stays
+inside the value unit's ``L/2 + C``. From 120 bytes with one padding pair the
+parser's own cycles set the pace. At about 70 cycles a record the port reaches
+200 MB/s from about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s. The
+bound of 128 bytes therefore holds with room, except for records made of very
+short pairs or of small unmatched objects (*Design review*, D2 and D4).
 
 Two rate runs of the project check the same bound with the 16 slots of the
 first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
@@ -816,10 +832,7 @@ Known limits
   almost every byte is active (*Design review*, D2).
 - A skip that lands in the next block costs about 9 cycles more than
   tokenizing through (*Design review*, D4).
-- The table of cycles per record under Per-record overhead, and the D2 and D4
-  figures, come from short Icarus runs of ``engine_pair`` whose testbench was
-  not kept in the project, so they cannot be repeated from it. The kept runs
-  (``make parser-rate``, ``make engine-tb-rate``, ``make rate``) agree with them
-  where they overlap.
+- The D4 figures come from a short Icarus run of one ``engine`` whose
+  testbench was not kept in the project, so they cannot be repeated from it.
 - The storage side's credit turnaround is assumed to be under 9.6 µs.
 - The routed bounds of the clock crossings are not yet checked.

@@ -13,7 +13,8 @@ PARSER_MHZ   := 120
 # One 128-byte record every 115 cycles per engine carries 200 MB/s on a pair at 90 MHz.
 PARSER_RATE_LIMIT := 115
 
-.PHONY: parser-lint parser-smoke parser-smoke-bad parser-rate parser-ooc
+.PHONY: parser-lint parser-smoke parser-smoke-bad parser-rate parser-rate-table parser-rate-table-bad \
+        parser-ooc
 
 parser-lint:
 	$(VERILATOR) --lint-only -Wall --top-module parser $(PARSER_SRC)
@@ -56,8 +57,8 @@ PARSER_RATE_RUNS := plain:0 plain:1 dense:0
 
 parser-rate: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE)
 	mkdir -p $(PARSER_BUILD)/rate
-	$(PYTHON) $(PARSER_TOOL) rate --out $(PARSER_BUILD)/rate/plain
-	$(PYTHON) $(PARSER_TOOL) rate --dense --out $(PARSER_BUILD)/rate/dense
+	$(PYTHON) $(PARSER_TOOL) rate --kind plain --out $(PARSER_BUILD)/rate/plain
+	$(PYTHON) $(PARSER_TOOL) rate --kind dense --out $(PARSER_BUILD)/rate/dense
 	for run in $(PARSER_RATE_RUNS); do \
 	    kind=$${run%:*}; stub=$${run#*:}; \
 	    $(IVERILOG) -g2012 -Pparser_rate_tb.STUB=$$stub \
@@ -78,6 +79,54 @@ parser-rate: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PAR
 	        print('parser-rate: $$kind records, %d cycles a record against %d' % (worst, $(PARSER_RATE_LIMIT))); \
 	        sys.exit(worst > $(PARSER_RATE_LIMIT))" || exit 1; \
 	done
+
+# Rows of the per-record table, of L bytes with P padding pairs ahead of the
+# tested value, under 18 string slots on that value. The short records hold
+# nothing but short pairs. A second parser takes every record together with
+# the first and shares its key store, which is the worst case for the store's
+# read port.
+PARSER_TABLE_ROWS  := bytes60pairs1 bytes80pairs1 bytes100pairs1 bytes120pairs1 bytes128pairs1 \
+                      bytes128pairs3 bytes128pairs5
+PARSER_TABLE_BUILD := $(PARSER_BUILD)/table
+
+# A row under the 188.2 MB/s of a port's full frames is a miss. A row of
+# 2.5 C = 120 bytes or more (C = 48 for 18 slots) under 200 MB/s fails.
+PARSER_TABLE_LIMITS := --port 188.2 --full 200 --bound 120
+
+parser-rate-table: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE)
+	mkdir -p $(PARSER_TABLE_BUILD)
+	for kind in $(PARSER_TABLE_ROWS) short; do \
+	    $(PYTHON) $(PARSER_TOOL) rate --kind $$kind --slots 18 --out $(PARSER_TABLE_BUILD)/$$kind || exit 1; \
+	    $(IVERILOG) -g2012 -Pparser_rate_tb.PAIR=1 -Pparser_rate_tb.SLOTS=18 \
+	        -Pparser_rate_tb.STIMULUS=\"$(PARSER_TABLE_BUILD)/$$kind\" \
+	        -o $(PARSER_TABLE_BUILD)/$${kind}_0_1.vvp -s parser_rate_tb \
+	        tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE) || exit 1; \
+	    timeout 300 vvp -n $(PARSER_TABLE_BUILD)/$${kind}_0_1.vvp > $(PARSER_TABLE_BUILD)/$${kind}_0_1.log || exit 1; \
+	done
+	$(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD) --rate short_0_1 --true short_0_1:0 \
+	    --table $(addsuffix _0_1,$(PARSER_TABLE_ROWS)) $(PARSER_TABLE_LIMITS)
+
+# The table must fail on a slow row at the bound and on a row without its rate
+# line, and must pass a slow row below the bound as a miss
+parser-rate-table-bad: parser-rate-table
+	rm -rf $(PARSER_TABLE_BUILD)_bad
+	mkdir -p $(PARSER_TABLE_BUILD)_bad
+	sed -E 's/, [0-9]+ cycles from take to take/, 99999 cycles from take to take/' \
+	    $(PARSER_TABLE_BUILD)/bytes128pairs1_0_1.log > $(PARSER_TABLE_BUILD)_bad/bytes128pairs1_0_1.log
+	sed -E 's/, [0-9]+ cycles from take to take/, 99999 cycles from take to take/' \
+	    $(PARSER_TABLE_BUILD)/bytes60pairs1_0_1.log > $(PARSER_TABLE_BUILD)_bad/bytes60pairs1_0_1.log
+	grep -v '^parser_rate: records 8 to 30,' \
+	    $(PARSER_TABLE_BUILD)/bytes80pairs1_0_1.log > $(PARSER_TABLE_BUILD)_bad/bytes80pairs1_0_1.log
+	! cmp -s $(PARSER_TABLE_BUILD)/bytes128pairs1_0_1.log $(PARSER_TABLE_BUILD)_bad/bytes128pairs1_0_1.log
+	! cmp -s $(PARSER_TABLE_BUILD)/bytes60pairs1_0_1.log $(PARSER_TABLE_BUILD)_bad/bytes60pairs1_0_1.log
+	! cmp -s $(PARSER_TABLE_BUILD)/bytes80pairs1_0_1.log $(PARSER_TABLE_BUILD)_bad/bytes80pairs1_0_1.log
+	! $(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD)_bad --table bytes128pairs1_0_1 $(PARSER_TABLE_LIMITS)
+	! $(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD)_bad --table bytes80pairs1_0_1 $(PARSER_TABLE_LIMITS)
+	$(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD)_bad --table bytes60pairs1_0_1 $(PARSER_TABLE_LIMITS) \
+	    > $(PARSER_TABLE_BUILD)_bad/miss.txt || { cat $(PARSER_TABLE_BUILD)_bad/miss.txt; exit 1; }
+	cat $(PARSER_TABLE_BUILD)_bad/miss.txt
+	grep -q '^rate_check: table, 60 bytes, 1 pairs, .*  miss$$' $(PARSER_TABLE_BUILD)_bad/miss.txt
+	@echo "parser-rate-table-bad: slow row at the bound and row without a rate line caught, slow short row a miss"
 
 # Each unit is synthesized as the card flow does it and placed alone. The
 # parser is instantiated eight times and the key store four times, so both are
@@ -107,4 +156,5 @@ parser-ooc: $(PARSER_SRC) $(PARSER_KEYS)
 
 LINT_TARGETS += parser-lint
 TEST_TARGETS += parser-smoke parser-smoke-bad parser-rate
+FULL_TARGETS += parser-rate-table parser-rate-table-bad
 OOC_TARGETS  += parser-ooc

@@ -1,9 +1,12 @@
-// Designer's rate run of the parser with the value unit, back-to-back records
+// Designer's rate run of the parser with the value unit, back-to-back records.
+// With PAIR set a second parser takes the same records and shares the key store.
 `timescale 1ns / 1ps
 module parser_rate_tb;
 
     parameter STIMULUS = "build/engine_parser/rate/plain";
     parameter STUB     = 0;
+    parameter PAIR     = 0;
+    parameter SLOTS    = 16;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -77,6 +80,8 @@ module parser_rate_tb;
     wire [8:0]   ks_addr;
     wire         ks_ready;
     wire [143:0] ks_data;
+    wire         other_en;
+    wire [8:0]   other_addr;
     wire         other_ready;
 
     key_store keys (
@@ -89,8 +94,8 @@ module parser_rate_tb;
         .a_en        (ks_en),
         .a_addr      (ks_addr),
         .a_ready     (ks_ready),
-        .b_en        (1'b0),
-        .b_addr      (9'd0),
+        .b_en        (other_en),
+        .b_addr      (other_addr),
         .b_ready     (other_ready),
         .read_data   (ks_data)
     );
@@ -145,7 +150,9 @@ module parser_rate_tb;
     wire [1:0] vu_verdict;
     wire       vu_malformed;
 
-    value_unit values (
+    value_unit #(
+        .SLOTS (SLOTS)
+    ) values (
         .clk          (clk),
         .rst          (rst),
         .ev_valid     (ev_valid),
@@ -168,6 +175,107 @@ module parser_rate_tb;
         .commit_bank  (commit_bank)
     );
 
+    // Second parser of the pair, on the same records
+    generate
+        if (PAIR != 0) begin : pair
+            integer     r = 0;
+            wire        rec_ready;
+            wire        rec_valid  = tables_done && records[r] != 32'hffffffff;
+            wire        rd_en;
+            wire [10:0] rd_addr;
+            reg  [63:0] rd_stage;
+            reg  [63:0] rd_data;
+            wire        sum_en;
+            wire [9:0]  sum_addr;
+            reg  [13:0] sum_stage;
+            reg  [13:0] sum_data;
+            wire        ev_valid;
+            wire        ev_ready;
+            wire [2:0]  ev_kind;
+            wire        ev_bank;
+            wire [15:0] ev_paths;
+            wire [2:0]  ev_vtype;
+            wire [15:0] ev_data;
+            wire [1:0]  ev_count;
+            wire        ev_malformed;
+            wire        ev_blank;
+            wire        vu_valid;
+            wire [1:0]  vu_verdict;
+            wire        vu_malformed;
+
+            always @(posedge clk) begin
+                rd_stage  <= rd_en ? ring[rd_addr] : 64'hx;
+                rd_data   <= rd_stage;
+                sum_stage <= sum_en ? summary[sum_addr] : 14'hx;
+                sum_data  <= sum_stage;
+                if (rec_valid && rec_ready)
+                    r = r + 1;
+            end
+
+            parser twin (
+                .clk          (clk),
+                .rst          (rst),
+                .tbl_we       (tbl_we),
+                .tbl_addr     (tbl_addr),
+                .tbl_wdata    (tbl_wdata),
+                .commit_bank  (commit_bank),
+                .rec_valid    (rec_valid),
+                .rec_ready    (rec_ready),
+                .rec_addr     (records[r][29:16]),
+                .rec_length   (records[r][13:0]),
+                .rec_bank     (1'b0),
+                .rd_en        (rd_en),
+                .rd_addr      (rd_addr),
+                .rd_data      (rd_data),
+                .sum_en       (sum_en),
+                .sum_addr     (sum_addr),
+                .sum_data     (sum_data),
+                .ks_en        (other_en),
+                .ks_addr      (other_addr),
+                .ks_ready     (other_ready),
+                .ks_data      (ks_data),
+                .ev_valid     (ev_valid),
+                .ev_ready     (ev_ready),
+                .ev_kind      (ev_kind),
+                .ev_bank      (ev_bank),
+                .ev_paths     (ev_paths),
+                .ev_vtype     (ev_vtype),
+                .ev_data      (ev_data),
+                .ev_count     (ev_count),
+                .ev_malformed (ev_malformed),
+                .ev_blank     (ev_blank)
+            );
+
+            value_unit #(
+                .SLOTS (SLOTS)
+            ) twin_values (
+                .clk          (clk),
+                .rst          (rst),
+                .ev_valid     (ev_valid),
+                .ev_ready     (ev_ready),
+                .ev_kind      (ev_kind),
+                .ev_bank      (ev_bank),
+                .ev_paths     (ev_paths),
+                .ev_vtype     (ev_vtype),
+                .ev_data      (ev_data),
+                .ev_count     (ev_count),
+                .ev_malformed (ev_malformed),
+                .ev_blank     (ev_blank),
+                .vu_valid     (vu_valid),
+                .vu_ready     (1'b1),
+                .vu_verdict   (vu_verdict),
+                .vu_malformed (vu_malformed),
+                .tbl_we       (tbl_we),
+                .tbl_addr     (tbl_addr),
+                .tbl_wdata    (tbl_wdata),
+                .commit_bank  (commit_bank)
+            );
+        end else begin : alone
+            assign other_en   = 1'b0;
+            assign other_addr = 9'd0;
+        end
+    endgenerate
+
     // Figures
     integer cycle = 0;
     integer take_first = 0;
@@ -179,6 +287,7 @@ module parser_rate_tb;
     integer first_take = 0;
     integer first_end = 0;
     integer first_verdict = 0;
+    integer bytes_taken = 0;
 
     // Cycles of records 8 to 31 by what the parser was doing
     integer busy_bytes = 0;
@@ -217,6 +326,8 @@ module parser_rate_tb;
                 first_take = cycle;
             if (r == 8)
                 take_first = cycle;
+            if (r >= 8 && r <= 30)
+                bytes_taken = bytes_taken + rec_length;
             take_last = cycle;
             r = r + 1;
         end
@@ -236,6 +347,8 @@ module parser_rate_tb;
                      first_end - first_take, first_verdict - first_take);
             $display("parser_rate: records 8 to 31, %0d cycles a record taken, %0d cycles a verdict",
                      (take_last - take_first) / 23, (verdict_last - verdict_first) / 23);
+            $display("parser_rate: records 8 to 30, %0d bytes, %0d cycles from take to take, %0d cycles from verdict to verdict",
+                     bytes_taken, take_last - take_first, verdict_last - verdict_first);
             $display("parser_rate: records 8 to 31, cycles a record: %0d.%0d pairs, %0d.%0d split pairs, %0d.%0d fetch, %0d.%0d key wait, %0d.%0d queue full, %0d.%0d skip, %0d.%0d end, %0d.%0d idle",
                      busy_bytes / 24, (busy_bytes * 10 / 24) % 10, busy_split / 24, (busy_split * 10 / 24) % 10,
                      busy_fetch / 24, (busy_fetch * 10 / 24) % 10,

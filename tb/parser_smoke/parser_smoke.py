@@ -3,6 +3,7 @@
 import argparse
 import json
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -361,27 +362,54 @@ def summarize(record, address, summaries):
 
 # Rate run
 
-def build_rate(out, dense, count=32):
-    """Back-to-back 128-byte records under sixteen 32-byte string slots.
+def rate_record(kind, n, constant):
+    """One record of a rate run.
 
-    The dense records fill the space before the last value with short
-    key-value pairs, each of which needs a key lookup.
+    plain: a few long values before the last one. dense: twelve short pairs,
+    each with a key lookup, then padding. short: nothing but short pairs, 121
+    to 127 bytes. objects: four 7-byte objects that no path reaches, each
+    across a block boundary. strings: the same record with 7-byte strings in
+    place of the objects. bytesLpairsP: L bytes with P padding pairs ahead of
+    the tested value.
     """
+    tail = '"value":"' + constant.decode() + '"}'
+    sized = re.fullmatch(r"bytes(\d+)pairs(\d+)", kind)
+    if sized:
+        # padding pairs "p":"ppp" ahead of the tested value, sharing the length
+        length, pairs = int(sized.group(1)), int(sized.group(2))
+        room = length - 1 - len(tail) - pairs * len('"p":"",')
+        pads = [room // pairs + (1 if i < room % pairs else 0) for i in range(pairs)]
+        return ("{" + "".join('"p":"' + "p" * n + '",' for n in pads) + tail).encode()
+    if kind == "short":
+        extra = n % 7
+        count = 21 if extra == 6 else 20
+        values = [str(10 + i) if i < extra and count == 20 else str(i % 10) for i in range(count)]
+        return ("{" + ",".join('"k":%s' % v for v in values) + "}").encode()
+    if kind in ("objects", "strings"):
+        # The keys put every value three bytes before a block boundary.
+        inner = '{"a":1}' if kind == "objects" else '"aaaaa"'
+        head = '{"' + "o" * 9 + '":' + inner + ("," + '"' + "o" * 5 + '":' + inner) * 3 + ","
+        head += '"p":"' + "p" * (128 - len(head) - len(tail) - 7) + '",'
+        return (head + tail).encode()
+    if kind == "dense":
+        pairs = ",".join('"k":%d' % (i % 10) for i in range(12))
+        head = '{' + pairs + ','
+        head += '"p":"' + "p" * (128 - len(head) - len(tail) - 7) + '",'
+    else:
+        head = '{"name":"record %04d","id":%d,"tags":["x","y"],' % (n, n)
+        head += '"pad":"' + "p" * (128 - len(head) - len(tail) - 9) + '",'
+    return (head + tail).encode()
+
+
+def build_rate(out, kind, slots=16, count=32):
+    """Back-to-back records under 32-byte string slots, all on "value"."""
     constant = b"0123456789abcdefghijklmnopqrstuv"
     paths = [["name"], ["id"], ["tags"], ["value"]]
-    records = []
-    for n in range(count):
-        tail = '"value":"' + constant.decode() + '"}'
-        if dense:
-            pairs = ",".join('"k":%d' % (i % 10) for i in range(12))
-            head = '{' + pairs + ','
-            head += '"p":"' + "p" * (128 - len(head) - len(tail) - 7) + '",'
-        else:
-            head = '{"name":"record %04d","id":%d,"tags":["x","y"],' % (n, n)
-            head += '"pad":"' + "p" * (128 - len(head) - len(tail) - 9) + '",'
-        record = (head + tail).encode()
-        assert len(record) == 128, len(record)
-        records.append(record)
+    records = [rate_record(kind, n, constant) for n in range(count)]
+    for record in records:
+        assert len(record) <= 128, (kind, len(record))
+        if kind in ("plain", "dense", "objects", "strings"):
+            assert len(record) == 128, (kind, len(record))
 
     ring = bytearray(RING_BYTES)
     summaries = [0] * (RING_BYTES // 16)
@@ -394,15 +422,16 @@ def build_rate(out, dense, count=32):
         address += 128
 
     writes = table_writes(paths)
-    for slot in range(16):
+    for slot in range(slots):
         base = 0x1200 + 16 * slot
         writes.append((base, 3 | (3 << 4) | (len(constant) << 8)))
         for w in range(8):
             writes.append((base + 8 + w, int.from_bytes(constant[4 * w:4 * w + 4], "little")))
-    writes.append((0x1400, 0xFFFF))
+    writes.append((0x1400, (1 << slots) - 1))
     writes.append((0x1401, 0x0000))
     write_stimulus(out, ring, summaries, listing, [writes, []])
-    print("parser_rate: %d records of 128 bytes" % count)
+    print("parser_rate: %d %s records of %d to %d bytes, %d bytes in all"
+          % (count, kind, min(map(len, records)), max(map(len, records)), sum(map(len, records))))
 
 
 def write_stimulus(out, ring, summaries, listing, bank_writes):
@@ -512,13 +541,15 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--random", type=int, default=50)
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--dense", action="store_true")
+    parser.add_argument("--kind", default="plain",
+                        help="plain, dense, short, objects, strings or bytesLpairsP")
+    parser.add_argument("--slots", type=int, default=16, choices=(16, 18))
     args = parser.parse_args()
     if args.action == "build":
         build(args.cases, args.out, args.random, args.seed)
         return 0
     if args.action == "rate":
-        build_rate(args.out, args.dense)
+        build_rate(args.out, args.kind, args.slots)
         return 0
     return check(args.out)
 
