@@ -4,8 +4,9 @@ FPGA image of a database scan-offload card on an LFE5U-85F-8 in the CABGA381
 package. The card takes newline-delimited JSON from four LVDS storage ports,
 filters every record against a query loaded over SPI, and returns the accepted
 records, tagged with port and sequence number, on an eight-lane output link.
-Each port feeds a pair of filter engines that read a record two bytes per
-90 MHz cycle, track only the queried paths and skip what no path can reach.
+Each port feeds a pair of filter engines that tokenize a record a byte pair
+per 90 MHz cycle (one byte where both bytes move the grammar state), track
+only the queried paths and skip what no path can reach.
 
 | Document | Contents |
 |---|---|
@@ -14,6 +15,8 @@ Each port feeds a pair of filter engines that read a record two bytes per
 | doc/blocks.rst | interfaces between the blocks |
 | doc/pins.rst | pin and bank plan |
 | doc/clocks.rst | clock and reset plan, input timing budget |
+| doc/floorplan.rst | floorplan of the units on the die |
+| doc/io_timing.rst | timing budget of every external interface |
 | doc/output_link.rst | result merger and output link |
 | doc/protocol.rst | Murphi models of the link protocol |
 | doc/testbench.rst | reference model, top-level testbench and its cases |
@@ -40,11 +43,13 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It checks the documents, lints all RTL with Verilator, runs the reference
-model's tests, the unit testbenches and the top-level smoke case, synthesizes
-the whole card with Yosys, packs it with nextpnr (LUT, register and block RAM
-counts are printed) and checks that the planted faults of tests/mutants.csv
-are caught. It ends with a line `ci: N passed, N failed`. `make test` runs the
-tests alone.
+model's tests, the unit testbenches and two top-level cases against the
+reference model (`smoke`, and `smoke_faults` with short frames, a sender
+pause, withheld output credit, a CRC error, a destroyed /S/, a clock stop, a
+port reset and drifting clocks), synthesizes the whole card with Yosys, packs
+it with nextpnr (LUT, register and block RAM counts are printed) and checks
+that the planted faults of tests/mutants.csv are caught. It ends with a line
+`ci: N passed, N failed`. `make test` runs the tests alone.
 
 Full-size runs are make targets outside CI:
 
@@ -52,63 +57,101 @@ Full-size runs are make targets outside CI:
 |---|---|
 | `make model` | Murphi models of the link protocol (rumur) |
 | `make top-cases` | every top-level case in Verilator |
+| `make top-tb-selftest` | the testbench's own checks, each seen to fail on a spoiled input |
 | `make top-icarus` | the smoke case in Icarus, four-state |
-| `make top-gate` | the smoke case on the synthesized netlist |
+| `make top-gate` | the smoke case on the synthesized netlist, block RAMs mapped |
 | `make rate` | full-length rate runs |
 | `make coverage` | line coverage of the RTL over every top-level case |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
+| `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
 | `make pnr` | place and route on the committed seed |
 | `make pnr-seeds` | place and route on four seeds side by side |
+| `make crossings` | clock crossings and hold checked in the routed design |
+| `make bitstream` | the bitstream of the committed seed |
 | `make full` | every full-size run |
 
+`make pnr-seeds FLOORPLAN=1` applies the band floorplan of flow/floorplan.py.
 `build/` may be a link to a cache folder. Stage folders are named after a hash
 of their inputs, so a later session reuses only results whose inputs are the
 same.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database, Verilator
-5.046, Icarus Verilog 13, Python 3.11 with pytest, rumur 2025.02.02.
+5.046, Icarus Verilog 13, Python 3.11 with pytest, rumur 2025.02.02 (Debian
+package, installed by hand for `make model`).
 
 ## Status
 
-Figures come from the commit named with each, and 34d3f57 and 1138434 have the
-same RTL. Runs are recorded in runs/. After them, e0d59dd moved the engine's
-record offer into a register to shorten the slowest routed path, and 78d05b9
-added register slices on the table bus, the copy-out ports and the jobs, which
-cross the die. On 78d05b9 the lint targets, the engine testbench (C = 10
-cycles, every case), the smoke tests and all fourteen top-level cases pass, and
-the card packs to 67,079 logic cells, 40,182 flip-flops and 188 DP16KD. Place
-and route, rate, coverage, gate-level and four-state runs were not repeated on
-it.
+This is release 1.0. Every figure below comes from one run of each target on
+a clean checkout of 045305a with an empty build folder (runs/release). Later
+commits change documents, run records, the parser's rate testbench and the
+flow's floorplan option. The RTL and the synthesis script are those of
+045305a, and the nextpnr command line is the one the flow gives without
+`FLOORPLAN=1`. The card does not meet its core clock (see Known issues).
 
 | Check | Result | Run |
 |---|---|---|
-| Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci`, 34d3f57 |
-| Reference model | 316 pytest cases pass | `make model-py-test`, 34d3f57 |
-| Unit testbenches | all pass (engine pair 8 cases in Verilator and 2 in Icarus, receive port, merger, register port, value unit, parser, PHY loopback, 8b/10b) | `make ci`, 34d3f57 |
-| Top-level cases | 14 of 14 pass against the reference model, in Verilator | `make top-cases`, 34d3f57 |
-| Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus`, 34d3f57 |
-| Rate runs | every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query; output 99.3% busy at half the input accepted; throttled without loss at 60% | `make rate`, runs/rate |
-| Per-record overhead | 74 cycles for a 128-byte record under the worst query, C = 10 against 51.2 | `make engine-tb-rate` |
-| Line coverage | 93.1% of the RTL lines over 14 cases (goal 90%) | `make coverage`, runs/coverage |
+| Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
+| Reference model | 362 pytest cases pass | `make ci` |
+| Unit testbenches | all pass (engine pair, receive port, merger with host credit gap cases, register port with the events that meet, value unit, parser, PHY loopback, 8b/10b, DP16KD model) | `make ci` |
+| CI | `ci: 6 passed, 0 failed` in 1013 s on a clean checkout with CI=true and an empty HOME, under a load of about 15, and in 890 s on 0791a29 | `.ci/run` |
+| Top-level cases | 28 of 28 pass against the reference model, every review row included | `make top-cases` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
+| Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
+| Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus` |
+| Gate-level smoke | passes (740 passed, 0 failed) on the mapped netlist with the project's DP16KD model | `make top-gate` |
+| Rate runs | 6 of 8 pass: every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query, with short pairs and escaped values too; output 99.3% busy at half the input accepted; throttled without loss at 60%. Two shapes miss (Known issues) | `make rate`, runs/rate |
+| Line coverage | 93.5% of the RTL lines over 28 cases (goal 90%) | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
-| Synthesis and pack | 65,911 of 83,640 logic cells (78.8%), 38,260 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack`, 34d3f57 |
-| Place and route | routed on seed 2 with no hold violation reported; every clock met except clk_core at 89.93 MHz against 90 MHz | `make pnr-one SEED=2`, 34d3f57, runs/pnr |
-| Gate-level smoke | passes (240 passed, 0 failed) on the mapped netlist with memories kept as arrays | `make top-gate`, 1138434 |
+| Engine cases | 76 runs pass at three seeds and stall rates | `make engine-tb-full` |
+| Synthesis and pack | 66,947 of 83,640 logic cells (80.0%), 40,355 flip-flops, 188 of 208 DP16KD, no multipliers | `make ci` |
+| Place and route | see the table below; clk_core missed on every routed seed | `make pnr-seeds`, runs/pnr |
+| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.352 ns in the fabric, 1.200 ns on I/O paths | `make crossings`, doc/spec.rst |
+| Engine pair out of context | 116.82 MHz against 120 MHz, missed | `make engine-pair-ooc` |
+| Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
 
-CI (`make ci`) took 29 minutes on a clean checkout of this machine, 19 of them in Yosys,
-against an aim of 20 minutes.
+| Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 83.28 MHz, missed | not finished, 106,113 of 301,567 arcs left | 80.99 MHz, missed | not finished, 97,266 of 301,911 arcs left |
+| clk_ctrl | 50 MHz | 115.62 MHz | | 128.22 MHz | |
+| clk_rx[0] | 125 MHz | 133.85 MHz | | 151.26 MHz | |
+| clk_rx[1] | 125 MHz | 155.59 MHz | | 142.47 MHz | |
+| clk_rx[2] | 125 MHz | 137.32 MHz | | 139.24 MHz | |
+| clk_rx[3] | 125 MHz | 135.61 MHz | | 151.38 MHz | |
+| clk_tx | 125 MHz | 136.15 MHz | | 140.92 MHz | |
+| capture, port 2 | 250 MHz | 380.08 MHz | | 461.89 MHz | |
+| capture, port 3 | 250 MHz | 369.82 MHz | | 460.19 MHz | |
+| estimate after placement, clk_core | | 62.13 MHz | 75.30 MHz | 58.29 MHz | 70.56 MHz |
+| place and route time | | 50 minutes | stopped after 85 minutes of routing | 90 minutes | stopped after 87 minutes of routing |
 
 ## Known issues
 
-- Place and route does not yet close timing. On the committed seed the core
-  clock reaches 89.93 MHz against 90 MHz, limited by a path from an engine's
-  ring to its parser placed far apart, and seeds 1 and 4 had not finished
-  routing when the session's runs ended (runs/pnr). The fix for that path and
-  the register slices on the nets that cross the die are in the RTL but not yet
-  placed, and the floorplan that keeps each engine in a band is not yet
-  written. No seed other than the committed one has closed, so
-  the sign-off rule of one more seed is not met.
+- The core clock is not met. The best routed figure is 83.28 MHz on the
+  committed seed 2 (80.99 MHz on seed 3), against 90 MHz, and every other
+  clock meets its target with margin on both routed seeds. The slowest paths run through one engine's parser, whose cells the
+  placer spreads over half the die (runs/pnr): about 1.8 ns of logic and
+  10 ns of routing. Three attempts missed: a register on the engine's record
+  offer, register slices on the nets that cross the die, and a band floorplan
+  (doc/floorplan.rst), whose logic regions never legalised with the static
+  placer and whose block RAM regions did not finish routing. A fourth, a keep
+  on the table bus slices so that synthesis stops merging them across the
+  pairs, had not finished routing when the release was recorded. The card is at
+  80% of the device's logic cells, which leaves the router little room. The
+  sign-off rule of every clock on the committed seed and one more is
+  therefore not met.
+- Of the four seeds, 2 and 3 routed, and 1 and 4 stopped converging in
+  routing and were stopped after about 85 minutes of routing, with 106,113
+  and 97,266 arcs left (runs/pnr).
+- Records of very short pairs and records with small unmatched objects across
+  block boundaries run below the port rate (design review D2 and D4).
+  rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
+  port and rate_small_skipped_objects at 138.6 MB/s, against 188.2. A
+  tokenizer that takes both bytes of a pair, and keeps the skip's fetch across
+  a block boundary, passed every test but grew each engine pair from 12,649 to
+  16,088 logic cells, 97.1% of the device for the card, and missed 120 MHz out
+  of context at 114.10 MHz. It is not in the card.
+- The engine pair placed alone reaches 116.82 MHz against the 120 MHz that
+  leaves a third of margin over the core clock (`make engine-pair-ooc`).
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
   MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s
@@ -116,30 +159,37 @@ against an aim of 20 minutes.
   The card's own paths carry the full framed rate of every port.
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is about 66,000 cells against the requirements' estimate of 50,700
-  LUTs, and 188 block RAMs against 124.
+- The logic is 46,154 LUT4 with 5,310 carry cells and 1,179 LUT RAMs, 66,947
+  logic cells in all, against the requirements' estimate of 50,700 LUTs, and
+  188 block RAMs against 124.
 - The input timing budget of the 250 MHz capture of ports 2 and 3 is not
   closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
-  pulse-width margin (clock and reset plan).
-- The gate-level smoke run keeps the memories as inferred arrays, because the
-  installed ECP5 library has only an empty DP16KD model and the project has
-  none of its own. The run is two-state (Verilator).
-- The routed delays of the clock crossings are not yet bounded: the routed
-  design of seed 2 has not been checked crossing by crossing against the
-  specification's table.
+  pulse-width margin (interface timing budgets).
 - The 18 slots of the second release have not been run through the whole card.
-- Records made only of very short pairs, and records with small unmatched
-  objects across block boundaries, run below the port rate (design review D2
-  and D4).
-- Review cases still without their own test: commits with a port idle or
-  down, each domain's reset alone in mid-traffic, a lost credit window, a
-  second port-down before the first is drained, a core reset during a query
-  switch, the retrain time against 100 us, and the host's credit limit checked
-  on every output frame (design review, rows 6, 7, 8, S2, S3, S5, S6).
-- The per-record table in the specification and the D2 and D4 figures come
-  from short runs whose testbench was not kept.
+- Records shorter than the specification's 2.5 C bytes run below the port
+  rate, as the specification allows: 60-byte records of one pair take
+  163.6 MB/s a port (`make parser-rate-table`, run on ddccdd1). The rows from
+  80 bytes up carry the port rate.
+- Synthesis merges logic that is the same in every engine into one copy. The
+  four register slices of the table bus merge into one, and with them the
+  table decode of every engine, which then drives all eight engines from one
+  place; the slowest path of seed 3 runs from an engine of port 0 to one of
+  port 2 through it (runs/pnr).
+- The gate-level run simulates the netlist mapped module by module
+  (flow/gate_netlist.tcl), not the flattened netlist that is placed, and no
+  equivalence check links the two. The DP16KD model is written from the
+  memory's documented behavior and checked against no vendor model.
+- At the start of a data-path reset with the committed bank at 1,
+  commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
+  land in that window, since the reset is written by SPI itself.
+- After a loss of PLL lock the card filters with the tables of bank 0 and
+  tags records with query ID 0 until the host commits a query again.
+- After a transmit reset a storage credit stream starts again with one idle
+  bit, fewer than the 12 that the host's own rule asks for after a cut
+  message.
+- Reset cases predict the records lost at a data-path reset within a window
+  of the card's buffering, not exactly, and do not read the frames and bytes
+  counters.
 - A storage sender must send a sync frame at least every 10 us while idle
   (interface, Storage port frames); the card cannot name records lost in a
   scan's last frame otherwise.
-- CI takes 29 minutes against an aim of 20, most of it whole-card
-  synthesis.
