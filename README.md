@@ -135,7 +135,7 @@ flow's floorplan option. The RTL and the synthesis script are those of
   (doc/floorplan.rst), whose logic regions never legalised with the static
   placer and whose block RAM regions did not finish routing. A fourth, a keep
   on the table bus slices so that synthesis stops merging them across the
-  pairs, had not finished routing when the release was recorded. The card is at
+  pairs, did not finish routing on two seeds either. The card is at
   80% of the device's logic cells, which leaves the router little room. The
   sign-off rule of every clock on the committed seed and one more is
   therefore not met.

@@ -167,9 +167,11 @@ longer shared. engine-tb, top-smoke and top-smoke-faults pass with it. Two
 seeds of that netlist were started at 16:43 UTC with the flow's command line.
 After placement nextpnr estimated the core clock at 78.98 MHz on seed 1,
 against 65.65 and 75.30 MHz for seed 1 of the earlier netlists, and at
-51.90 MHz on seed 2. At 17:14 both were still routing, with 222,799 and
-166,379 arcs left, and they could not finish before these records were
-written, so the change is not in the release. It is the next run to make.
+51.90 MHz on seed 2. Neither finished routing. At 17:55 seed 2 had 36,100
+arcs left and seed 1 202,672, both taking 130 to 250 s a batch of 1,000
+iterations and no longer converging, and both were stopped. The change is
+therefore not in the release, and whether it helps the core clock is still
+open.
 
 ## What limits the core clock
 
