@@ -44,13 +44,16 @@ module engine_pair (
     // These registers have no reset so that they go on following query_state
     // through a core reset. An engine loads commit_bank in its first cycle out
     // of reset, and a cleared copy would hand it bank 0. The write and the
-    // commit are delayed by the same cycle, so they keep their order.
+    // commit are delayed by the same cycle, so they keep their order. Every
+    // pair's copy has the same inputs, so keep stops synthesis from merging
+    // the four copies back into one that drives the whole die.
     reg        table_write;
     reg [15:0] table_address;
     reg [31:0] table_data;
     reg        query_bank;
     reg [3:0]  query_id;
 
+    (* keep *)
     always @(posedge clk) begin
         table_write   <= tbl_we;
         table_address <= tbl_addr;

@@ -56,6 +56,24 @@ module scan_card (
     reset_sync ctrl_reset     (.clk(clk_ctrl), .rst_in(!core_locked),               .rst_out(rst_ctrl));
     reset_sync core_reset     (.clk(clk_core), .rst_in(datapath_hold),              .rst_out(rst_core));
     reset_sync core_por_reset (.clk(clk_core), .rst_in(power_on),                   .rst_out(rst_core_por));
+
+    // Core reset copies
+    // Each storage port, engine pair, the output side and the register port
+    // take the core reset through a register of their own, kept apart in
+    // synthesis, so that no core reset net spans the die. The whole domain
+    // still enters and leaves reset in one cycle.
+    reg [3:0] rst_core_port;
+    reg [3:0] rst_core_pair;
+    reg       rst_core_output;
+    reg       rst_core_registers;
+
+    (* keep *)
+    always @(posedge clk_core)
+        rst_core_output <= rst_core;
+
+    (* keep *)
+    always @(posedge clk_core)
+        rst_core_registers <= rst_core;
     reset_sync tx_reset       (.clk(clk_tx),   .rst_in(datapath_hold || soft_rst_tx), .rst_out(rst_tx));
     reset_sync tx_path_reset  (.clk(clk_tx),   .rst_in(datapath_hold),              .rst_out(rst_tx_path));
 
@@ -162,6 +180,14 @@ module scan_card (
                 .aligned   (aligned[port])
             );
 
+            (* keep *)
+            always @(posedge clk_core)
+                rst_core_port[port] <= rst_core;
+
+            (* keep *)
+            always @(posedge clk_core)
+                rst_core_pair[port] <= rst_core;
+
             reset_sync rx_reset      (.clk(clk_rx[port]), .rst_in(port_hold),     .rst_out(rst_rx[port]));
             reset_sync rx_path_reset (.clk(clk_rx[port]), .rst_in(datapath_hold), .rst_out(rst_rx_path[port]));
 
@@ -177,7 +203,7 @@ module scan_card (
                 .credit_limit      (credit_limit_rx[32*port +: 32]),
                 .credit_limit_valid(credit_limit_rx_valid[port]),
                 .clk_core          (clk_core),
-                .rst_core          (rst_core),
+                .rst_core          (rst_core_port[port]),
                 .wr_valid          (wr_valid),
                 .wr_ready          (wr_ready),
                 .wr_kind           (wr_kind),
@@ -218,7 +244,7 @@ module scan_card (
 
             engine_pair engines (
                 .clk            (clk_core),
-                .rst            (rst_core),
+                .rst            (rst_core_pair[port]),
                 .wr_valid       (wr_valid),
                 .wr_ready       (wr_ready),
                 .wr_kind        (wr_kind),
@@ -253,7 +279,7 @@ module scan_card (
             // Job slice toward the merger
             skid_buffer #(.WIDTH(73)) job_slice (
                 .clk       (clk_core),
-                .rst       (rst_core),
+                .rst       (rst_core_port[port]),
                 .in_valid  (job_valid[port]),
                 .in_ready  (job_ready[port]),
                 .in_data   ({job_kind[2*port +: 2], job_engine[port], job_seq[32*port +: 32],
@@ -294,7 +320,7 @@ module scan_card (
 
     output_link output_side (
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_core_output),
         .clk_tx          (clk_tx),
         .rst_tx          (rst_tx),
         .rst_tx_path     (rst_tx_path),
@@ -362,7 +388,7 @@ module scan_card (
         .down_req        (down_req),
         .down_ack        (down_ack),
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_core_registers),
         .rst_core_por    (rst_core_por),
         .tbl_we          (tbl_we),
         .tbl_addr        (tbl_addr),
