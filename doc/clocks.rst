@@ -181,9 +181,9 @@ center its sampling point itself, as ``rx_phy`` does with DELAYG.
 Resets
 ------
 
-Every reset below is asserted asynchronously, and all but the unsynchronized
-port hold and the transmit divider are released by ``reset_sync`` (three
-flops) on their own clock. The inputs are combined in ``scan_card``:
+Every reset below is asserted asynchronously, and all but the transmit
+divider are released by ``reset_sync`` (three flops) on their own clock. The
+inputs are combined in ``scan_card``:
 ``power_on`` is high while either PLL is out of lock, the data-path hold is
 ``power_on`` or ``RESET`` bit 0, and the hold of port ``p`` adds ``RESET`` bit
 ``p + 1`` and the port reset of its link monitor.
@@ -229,22 +229,18 @@ flops) on their own clock. The inputs are combined in ``scan_card``:
    * - ``rst_rx[p]``
      - ``clk_rx[p]``
      - hold of port ``p``
-     - framer: frame state, CRC, gap flag, payload writes
+     - inside ``rx_phy``: IDDRX2F (STYLE 0), lane alignment, deskew and decode,
+       capture FIFO read side (STYLE 1); framer: frame state, CRC, gap flag,
+       payload writes
    * - ``rst_rx_path[p]``
      - ``clk_rx[p]``
      - data-path hold
      - committed write position, descriptor write pointer, credit account and
        discard count (``rx_commit``), the receive ends of the receive FIFO
        pointers, the source of the credit limit crossing
-   * - hold of port ``p``, unsynchronized
-     - ``clk_rx[p]``
-     - hold of port ``p``
-     - inside ``rx_phy``: IDDRX2F (STYLE 0), lane alignment, deskew and decode,
-       capture FIFO read side (STYLE 1)
    * - capture reset
      - ``clk_cap[p]``
-     - hold of port ``p``, through ``reset_sync`` on ``clk_cap[p]`` in
-       ``rx_phy``
+     - ``rst_rx[p]``, through ``reset_sync`` on ``clk_cap[p]`` in ``rx_phy``
      - IDDRX1F, capture FIFO write side
    * - transmit divider
      - ``eclk_tx``
@@ -266,14 +262,10 @@ low, so no slot is taken, and the lanes go out as idles until the first slot
 after the reset. A reset whose clock has stopped is released only when the
 clock returns, since the release is synchronous.
 
-Note that ``scan_card`` passes the hold of each port to ``rx_phy`` as it is,
-not ``rst_rx[p]``, so the lane logic in ``clk_rx[p]`` and the read side of the
-capture FIFO leave reset asynchronously to their clock. The block interfaces
-ask for a synchronized release, and nextpnr does not time these paths. The
-lane logic starts over from the comma search from any state, so we expect a
-bad release to cost a realignment and nothing else, but no run has shown it.
-The fix is to connect ``rst_rx[p]`` instead, which the pin test top level
-(``io_pin_top``) already does.
+The receive PHY takes ``rst_rx[p]``, the synchronized port reset, and not the
+raw hold of its port. An earlier netlist passed the raw hold, which left the
+lane logic to leave reset asynchronously to ``clk_rx[p]``, and the crossing
+check of the routed design found it (review row D6).
 
 Crossings in the PHYs
 ---------------------
