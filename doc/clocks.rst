@@ -247,14 +247,14 @@ inputs are combined in ``scan_card``:
      - transmit PLL out of lock, no synchronizer
      - CLKDIVF of ``clk_tx``
 
-The core reset drives about 14,000 flip-flops, so ``scan_card`` gives it one
-register stage of copies after ``reset_sync``: one for each storage port's
-core side and job slice, one for each engine pair (about 2,600 loads each),
-one for the output side and one for the register port. Every user of
-``rst_core`` takes exactly one copy, so the whole core domain still enters
-and leaves reset in the same cycle, one cycle later than ``reset_sync``
-alone. The copies carry ``keep`` because they have the same input, and
-synthesis would otherwise merge them back into one net across the die.
+The core reset drives about 14,000 flip-flops, so its synchronizer
+(``core_reset``) has ten copies of its last stage: one for each storage
+port's core side and job slice, one for each engine pair (about 2,600 loads
+each), one for the output side and one for the register port. Every copy is
+set with the others and samples the same second stage, so the whole core
+domain enters and leaves reset in the same cycle, as with one register. The
+copies carry ``keep`` because they have the same input, and synthesis would
+otherwise merge them back into one net across the die.
 
 The receive clocks run through every reset. During a port reset ``slot_valid`` and ``aligned`` are low, and after it the
 port aligns again from the line. During a transmit reset ``slot_ready`` is

@@ -1,20 +1,44 @@
 // Asynchronous assert, synchronous release
 module reset_sync #(
-    parameter STAGES = 3
+    parameter STAGES = 3,
+    parameter COPIES = 1
 ) (
-    input  wire clk,
-    input  wire rst_in,
-    output wire rst_out
+    input  wire              clk,
+    input  wire              rst_in,
+    output wire [COPIES-1:0] rst_out
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+    (* async_reg = "true" *) reg [STAGES-2:0] chain;
 
     always @(posedge clk or posedge rst_in)
         if (rst_in)
-            chain <= {STAGES{1'b1}};
+            chain <= {(STAGES-1){1'b1}};
         else
-            chain <= {chain[STAGES-2:0], 1'b0};
+            chain <= chain << 1;
 
-    assign rst_out = chain[STAGES-1];
+    // Last stage
+    // A wide reset gets several copies of the last stage, each for one part
+    // of the logic, so that no single reset net spans the die. Every copy
+    // samples the same stage and leaves reset in the same cycle, and keep
+    // stops synthesis from merging the copies back into one.
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : last
+            // The register port also samples the core and transmit resets as
+            // levels in other clocks.
+            /* verilator lint_off SYNCASYNCNET */
+            reg stage;
+            /* verilator lint_on SYNCASYNCNET */
+
+            (* keep *)
+            always @(posedge clk or posedge rst_in)
+                if (rst_in)
+                    stage <= 1'b1;
+                else
+                    stage <= chain[STAGES-2];
+
+            assign rst_out[copy] = stage;
+        end
+    endgenerate
 
 endmodule

@@ -47,35 +47,28 @@ module scan_card (
     wire power_on      = !core_locked || !tx_locked;
     wire datapath_hold = power_on || soft_rst_core;
 
-    wire rst_ctrl;
-    wire rst_core;
-    wire rst_core_por;
-    wire rst_tx;
-    wire rst_tx_path;
+    wire       rst_ctrl;
+    wire       rst_core;
+    wire [3:0] rst_core_port;
+    wire [3:0] rst_core_pair;
+    wire       rst_core_registers;
+    wire       rst_core_por;
+    wire       rst_tx;
+    wire       rst_tx_path;
 
     reset_sync ctrl_reset     (.clk(clk_ctrl), .rst_in(!core_locked),               .rst_out(rst_ctrl));
-    reset_sync core_reset     (.clk(clk_core), .rst_in(datapath_hold),              .rst_out(rst_core));
     reset_sync core_por_reset (.clk(clk_core), .rst_in(power_on),                   .rst_out(rst_core_por));
-
-    // Core reset copies
-    // Each storage port, engine pair, the output side and the register port
-    // take the core reset through a register of their own, kept apart in
-    // synthesis, so that no core reset net spans the die. The whole domain
-    // still enters and leaves reset in one cycle.
-    reg [3:0] rst_core_port;
-    reg [3:0] rst_core_pair;
-    reg       rst_core_output;
-    reg       rst_core_registers;
-
-    (* keep *)
-    always @(posedge clk_core)
-        rst_core_output <= rst_core;
-
-    (* keep *)
-    always @(posedge clk_core)
-        rst_core_registers <= rst_core;
     reset_sync tx_reset       (.clk(clk_tx),   .rst_in(datapath_hold || soft_rst_tx), .rst_out(rst_tx));
     reset_sync tx_path_reset  (.clk(clk_tx),   .rst_in(datapath_hold),              .rst_out(rst_tx_path));
+
+    // The core reset drives about 14,000 flip-flops, so each storage port,
+    // engine pair, the output side (rst_core) and the register port take a
+    // copy of their own.
+    reset_sync #(.COPIES(10)) core_reset (
+        .clk    (clk_core),
+        .rst_in (datapath_hold),
+        .rst_out({rst_core_registers, rst_core, rst_core_pair, rst_core_port})
+    );
 
     // storage ports
     wire [3:0]   clk_rx;
@@ -179,14 +172,6 @@ module scan_card (
                 .slot_error(slot_error),
                 .aligned   (aligned[port])
             );
-
-            (* keep *)
-            always @(posedge clk_core)
-                rst_core_port[port] <= rst_core;
-
-            (* keep *)
-            always @(posedge clk_core)
-                rst_core_pair[port] <= rst_core;
 
             reset_sync rx_reset      (.clk(clk_rx[port]), .rst_in(port_hold),     .rst_out(rst_rx[port]));
             reset_sync rx_path_reset (.clk(clk_rx[port]), .rst_in(datapath_hold), .rst_out(rst_rx_path[port]));
@@ -320,7 +305,7 @@ module scan_card (
 
     output_link output_side (
         .clk_core        (clk_core),
-        .rst_core        (rst_core_output),
+        .rst_core        (rst_core),
         .clk_tx          (clk_tx),
         .rst_tx          (rst_tx),
         .rst_tx_path     (rst_tx_path),
