@@ -14,13 +14,14 @@ output link in bank 2 and the credit pairs in bank 3. The register port sits
 on top, under the SPI pins of bank 0.
 
 The regions are written in ``flow/floorplan.py``, which nextpnr runs before
-placement (``--pre-place``) when the flow is given ``FLOORPLAN=1``, for example
-``make pnr-seeds FLOORPLAN=1``. At present only the block RAMs are held in their
-regions, and the logic is drawn into its band by them. The reason is given
-under Placer limits below. The flow does not apply the floorplan by default,
-because none of the placements made with it has finished routing (see Runs),
-while the same netlist routes without it. The release runs are therefore made
-without the floorplan.
+placement (``--pre-place``). The flow applies it unless it is given
+``FLOORPLAN=0``. Only the block RAMs are held in their regions, and the logic
+is drawn into its band by them. The reason is given under Placer limits below.
+On the netlists up to 045305a no placement made with the floorplan finished
+routing. From 278a4f5 on, which gives the core reset a copy per unit and keeps
+the engine pairs' table bus slices apart, the floorplanned seeds route and
+reach a higher core clock than the same seeds without it (see Runs), so the
+flow applies it by default from commit 43a07ad's netlist on.
 
 Device grid
 -----------
@@ -336,3 +337,11 @@ first version still had 228,386 overused wires after 31 minutes of routing
 (172,000 arcs routed), where the baseline of the same seed was down to 97,247
 after 12 minutes. The bands hold 80 to 83% of their LUTs, against 80.2% for the
 die as a whole, and that density may be the cause.
+
+On the netlist of 278a4f5 (synthesis ``3992293792c4b26c``), which gives the
+core reset a copy per unit and keeps the pairs' table bus slices apart, the
+router no longer stalls. Seed 1 with the block RAM regions of
+``flow/floorplan.py`` was placed with an estimate of 81.14 MHz on ``clk_core``,
+routed in 46 minutes and reached 102.56 MHz, with every clock met. The same
+seed without the floorplan reached 87.66 MHz. The other three seeds have not
+been run with the floorplan.

@@ -10,9 +10,9 @@ SEEDS     ?= 2 1 3 4
 PNR_SEED  ?= 2
 PNR_FLAGS := --placer static
 
-# The band floorplan holds the block RAMs in their bands. It is applied only on
-# request, because no placement with it has finished routing yet.
-FLOORPLAN ?= 0
+# The band floorplan holds the block RAMs in their bands, and the engines
+# gather around them. FLOORPLAN=0 places without it.
+FLOORPLAN ?= 1
 ifeq ($(FLOORPLAN),1)
 PNR_FLAGS += --pre-place $(abspath flow/floorplan.py)
 PNR_FLOORPLAN := flow/floorplan.py
