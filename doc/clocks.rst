@@ -366,34 +366,38 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
 delays of the database, and with no clock skew as in nextpnr. The figures
-below come from the routed design of seed 1 (``make pnr-one SEED=1`` on
-commit 9cb8c29, synthesis hash b3bd009f9eb4d58e), whose nextpnr log has no
-hold violation. The I/O rows are the paths from the IDDR outputs to the first
+below come from the routed design of seed 2 of the release run
+(``make pnr-seeds`` on a clean checkout of commit 98b75c7, synthesis hash
+f88a4062fd09a2d0, with the floorplan), whose nextpnr log has no hold
+violation. The I/O rows are the paths from the IDDR outputs to the first
 fabric register and from the gearbox into ODDRX2F.
 
 ================  ==================  =======================================
 Clock             Worst hold slack    Path
 ================  ==================  =======================================
-``clk_core``      0.353 ns            register into a LUT RAM write address
+``clk_core``      0.251 ns            register into a LUT RAM write address
 ``clk_ctrl``      0.357 ns            register to register
-``clk_rx[0]``     0.357 ns            register to register
+``clk_rx[0]``     0.352 ns            register into a LUT RAM write address
 ``clk_rx[1]``     0.357 ns            register to register
-``clk_rx[2]``     0.351 ns            register into a LUT RAM write address
+``clk_rx[2]``     0.352 ns            register into a LUT RAM write address
 ``clk_rx[3]``     0.357 ns            register to register
 ``clk_tx``        0.357 ns            register to register
 ``clk_cap[2]``    0.359 ns            register to register
-``clk_cap[3]``    0.361 ns            register to register
-``clk_rx[0]``     0.797 ns            IDDRX2F to the lane logic
-``clk_rx[1]``     0.535 ns            IDDRX2F to the lane logic
-``clk_cap[2]``    1.817 ns            IDDRX1F to the capture FIFO
-``clk_cap[3]``    1.117 ns            IDDRX1F to the capture FIFO
-``clk_tx``        1.089 ns            gearbox to ODDRX2F
+``clk_cap[3]``    0.357 ns            register to register
+``clk_rx[0]``     1.077 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     0.780 ns            IDDRX2F to the lane logic
+``clk_cap[2]``    0.635 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    0.477 ns            IDDRX1F to the capture FIFO
+``clk_tx``        0.935 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
 Every worst case is a register feeding another over the shortest local
 routing, so the skew that matters is that between nearby loads of one clock.
-It must stay under about 0.35 ns. The database has no figure for it, and we
-have not checked it against the device data sheet.
+It must stay under about 0.25 ns in ``clk_core`` (a comparator bank's walk
+register into its LUT RAM) and 0.35 ns elsewhere. The database has no figure
+for it, and we have not checked it against the device data sheet. The figures
+of the run on 9cb8c29 were within 0.01 ns of these in every fabric row except
+``clk_core`` (0.353 ns).
 
 Runs
 ----

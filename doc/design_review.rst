@@ -7,9 +7,10 @@ Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
 testbench cases*. The status comes from one run of ``make top-cases`` on a
-clean checkout of commit 045305a, in which all 28 cases passed, and from the
-rate, crossing and place and route runs of the same checkout recorded in
-runs/. A row reads "passes" when every test it names
+clean checkout of commit 43a07ad, in which all 28 cases passed, from the rate
+runs of the same checkout, and from the crossing and place and route runs of
+a clean checkout of 98b75c7, which has the same RTL, all recorded in runs/.
+A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts

@@ -21,7 +21,7 @@ On the netlists up to 045305a no placement made with the floorplan finished
 routing. From 278a4f5 on, which gives the core reset a copy per unit and keeps
 the engine pairs' table bus slices apart, the floorplanned seeds route and
 reach a higher core clock than the same seeds without it (see Runs), so the
-flow applies it by default from commit 43a07ad's netlist on.
+flow applies it by default since commit 98b75c7.
 
 Device grid
 -----------
@@ -345,3 +345,15 @@ router no longer stalls. Seed 1 with the block RAM regions of
 routed in 46 minutes and reached 102.56 MHz, with every clock met. The same
 seed without the floorplan reached 87.66 MHz. The other three seeds have not
 been run with the floorplan.
+
+On the netlist of 43a07ad (synthesis ``f88a4062fd09a2d0``), with the copies
+moved into the reset synchronizer, seeds 1 and 2 without the floorplan reached
+86.39 and 78.30 MHz on ``clk_core``. With the block RAM regions the same seeds
+reached 94.73 and 98.48 MHz and met every clock, and their bands held 74.7 to
+89.1% of their LUTs (port 0 the fullest). The placement of seed 2 keeps each
+port in its band (runs/pnr, placement_seed2.png). The release runs of 98b75c7
+are made with the floorplan. Seed 3 met every clock there too (99.87 MHz),
+after 66 minutes of routing, and seed 4 stopped converging with about 29,700
+of 303,803 arcs left. The band of port 0 is the fullest at 89.1%, and moving
+some of its rows to the band of port 2 (74.7%) is the next step if more seeds
+are to finish.

@@ -70,7 +70,8 @@ Full-size runs are make targets outside CI:
 | `make bitstream` | the bitstream of the committed seed |
 | `make full` | every full-size run |
 
-`make pnr-seeds FLOORPLAN=1` applies the band floorplan of flow/floorplan.py.
+The flow places with the band floorplan of flow/floorplan.py, and
+`make pnr-seeds FLOORPLAN=0` places without it.
 `build/` may be a link to a cache folder. Stage folders are named after a hash
 of their inputs, so a later session reuses only results whose inputs are the
 same.
@@ -81,19 +82,19 @@ package, installed by hand for `make model`).
 
 ## Status
 
-This is release 1.0. Every figure below comes from one run of each target on
-a clean checkout of 045305a with an empty build folder (runs/release). Later
-commits change documents, run records, the parser's rate testbench and the
-flow's floorplan option. The RTL and the synthesis script are those of
-045305a, and the nextpnr command line is the one the flow gives without
-`FLOORPLAN=1`. The card does not meet its core clock (see Known issues).
+This is release 1.1, which closes the core clock that release 1.0 (045305a)
+missed. Every figure below comes from one run of each target on a clean
+checkout with an empty build folder (runs/release): the place and route,
+crossing and bitstream runs on 98b75c7, which makes the floorplan the flow's
+default, and every other check on 43a07ad, whose RTL and synthesis script
+are those of 98b75c7. Later commits change documents and run records only.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 362 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair, receive port, merger with host credit gap cases, register port with the events that meet, value unit, parser, PHY loopback, 8b/10b, DP16KD model) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 1013 s on a clean checkout with CI=true and an empty HOME, under a load of about 15, and in 890 s on 0791a29 | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` in 834 s on a clean checkout of 43a07ad with CI=true and an empty HOME, under the load of the release runs | `.ci/run` |
 | Top-level cases | 28 of 28 pass against the reference model, every review row included | `make top-cases` |
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
 | Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
@@ -104,44 +105,58 @@ flow's floorplan option. The RTL and the synthesis script are those of
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
 | Engine cases | 76 runs pass at three seeds and stall rates | `make engine-tb-full` |
-| Synthesis and pack | 66,947 of 83,640 logic cells (80.0%), 40,355 flip-flops, 188 of 208 DP16KD, no multipliers | `make ci` |
-| Place and route | see the table below; clk_core missed on every routed seed | `make pnr-seeds`, runs/pnr |
-| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.352 ns in the fabric, 1.200 ns on I/O paths | `make crossings`, doc/spec.rst |
+| Synthesis and pack | 67,303 of 83,640 logic cells (80.5%), 41,396 flip-flops, 188 of 208 DP16KD, no multipliers | `make ci` |
+| Place and route | every clock met on the committed seed 2 and on seeds 1 and 3; seed 4 stopped converging in routing (table below) | `make pnr-seeds`, runs/pnr |
+| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | `make crossings`, doc/spec.rst |
 | Engine pair out of context | 116.82 MHz against 120 MHz, missed | `make engine-pair-ooc` |
+| Pin test top level | capture of port 3 at 220.31 MHz against 250 MHz, missed (Known issues) | `make io-pin-pnr` |
 | Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
 
 | Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 83.28 MHz, missed | not finished, 106,113 of 301,567 arcs left | 80.99 MHz, missed | not finished, 97,266 of 301,911 arcs left |
-| clk_ctrl | 50 MHz | 115.62 MHz | | 128.22 MHz | |
-| clk_rx[0] | 125 MHz | 133.85 MHz | | 151.26 MHz | |
-| clk_rx[1] | 125 MHz | 155.59 MHz | | 142.47 MHz | |
-| clk_rx[2] | 125 MHz | 137.32 MHz | | 139.24 MHz | |
-| clk_rx[3] | 125 MHz | 135.61 MHz | | 151.38 MHz | |
-| clk_tx | 125 MHz | 136.15 MHz | | 140.92 MHz | |
-| capture, port 2 | 250 MHz | 380.08 MHz | | 461.89 MHz | |
-| capture, port 3 | 250 MHz | 369.82 MHz | | 460.19 MHz | |
-| estimate after placement, clk_core | | 62.13 MHz | 75.30 MHz | 58.29 MHz | 70.56 MHz |
-| place and route time | | 50 minutes | stopped after 85 minutes of routing | 90 minutes | stopped after 87 minutes of routing |
+| clk_core | 90 MHz | 98.48 MHz | 94.73 MHz | 99.87 MHz | not finished, 29,699 of 303,803 arcs left |
+| clk_ctrl | 50 MHz | 116.14 MHz | 123.21 MHz | 117.80 MHz | |
+| clk_rx[0] | 125 MHz | 151.24 MHz | 148.81 MHz | 157.55 MHz | |
+| clk_rx[1] | 125 MHz | 152.07 MHz | 153.85 MHz | 149.90 MHz | |
+| clk_rx[2] | 125 MHz | 146.63 MHz | 147.56 MHz | 150.85 MHz | |
+| clk_rx[3] | 125 MHz | 141.96 MHz | 141.68 MHz | 132.26 MHz | |
+| clk_tx | 125 MHz | 130.68 MHz | 135.14 MHz | 135.23 MHz | |
+| capture, port 2 | 250 MHz | 439.95 MHz | 419.99 MHz | 403.39 MHz | |
+| capture, port 3 | 250 MHz | 453.31 MHz | 487.09 MHz | 477.78 MHz | |
+| estimate after placement, clk_core | | 77.96 MHz | 77.62 MHz | 82.38 MHz | 73.35 MHz |
+| place and route time | | 23 minutes | 22 minutes | 82 minutes | stopped after 36 minutes of routing |
+
+nextpnr printed no hold violation on any routed seed, and it checks hold
+within each clock (clock and reset plan, Hold checks).
 
 ## Known issues
 
-- The core clock is not met. The best routed figure is 83.28 MHz on the
-  committed seed 2 (80.99 MHz on seed 3), against 90 MHz, and every other
-  clock meets its target with margin on both routed seeds. The slowest paths run through one engine's parser, whose cells the
-  placer spreads over half the die (runs/pnr): about 1.8 ns of logic and
-  10 ns of routing. Three attempts missed: a register on the engine's record
-  offer, register slices on the nets that cross the die, and a band floorplan
-  (doc/floorplan.rst), whose logic regions never legalised with the static
-  placer and whose block RAM regions did not finish routing. A fourth, a keep
-  on the table bus slices so that synthesis stops merging them across the
-  pairs, did not finish routing on two seeds either. The card is at
-  80% of the device's logic cells, which leaves the router little room. The
-  sign-off rule of every clock on the committed seed and one more is
-  therefore not met.
-- Of the four seeds, 2 and 3 routed, and 1 and 4 stopped converging in
-  routing and were stopped after about 85 minutes of routing, with 106,113
-  and 97,266 arcs left (runs/pnr).
+- The placement decides the core clock more than the logic does. Without the
+  floorplan two of the seven routed seeds met 90 MHz over the netlists of
+  278a4f5 and 43a07ad, and the same seed moved from 99.98 to 78.30 MHz when
+  the reset copies moved into the synchronizer (runs/pnr). With the floorplan
+  every seed that finished routing met it, at 94.73 to 102.56 MHz (four runs
+  over the two netlists), and one did not finish (below). The floorplan
+  holds only the block RAMs, because the static placer never legalised logic
+  regions at the card's 80% fill (floorplan).
+- Seed 4 of the release run stopped converging in routing: its arcs left
+  rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
+  1,000 iterations, and it was stopped after 36 minutes of routing, so
+  `make pnr-seeds` ends with a failure. Seed 3 took 66 minutes to route. The
+  band of port 0 holds 89.1% of its LUTs, against 80.5% for the die, and we
+  expect the congestion to be there, but the router's log does not say where
+  its overused wires are.
+- The engine pair placed alone reaches 116.82 MHz against the 120 MHz that
+  leaves a third of margin over the core clock (`make engine-pair-ooc`). A
+  version with fewer LUT levels in the tokenizer, key unit and ring reaches
+  122.09 MHz out of context but grows each pair by about 490 LUTs, and its
+  one routed seed on the card reached 84.37 MHz without the floorplan. It is
+  not in the card.
+- The pin test top level (`make io-pin-pnr`) misses the 250 MHz capture of
+  port 3 at 220.31 MHz on 43a07ad, because the placer put the capture LUT
+  RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
+  278a4f5. On the card the capture clocks meet with margin, and no
+  constraint yet holds the capture logic next to its pins.
 - Records of very short pairs and records with small unmatched objects across
   block boundaries run below the port rate (design review D2 and D4).
   rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
@@ -150,8 +165,6 @@ flow's floorplan option. The RTL and the synthesis script are those of
   a block boundary, passed every test but grew each engine pair from 12,649 to
   16,088 logic cells, 97.1% of the device for the card, and missed 120 MHz out
   of context at 114.10 MHz. It is not in the card.
-- The engine pair placed alone reaches 116.82 MHz against the 120 MHz that
-  leaves a third of margin over the core clock (`make engine-pair-ooc`).
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
   MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s
@@ -159,7 +172,7 @@ flow's floorplan option. The RTL and the synthesis script are those of
   The card's own paths carry the full framed rate of every port.
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is 46,154 LUT4 with 5,310 carry cells and 1,179 LUT RAMs, 66,947
+- The logic is 46,522 LUT4 with 5,308 carry cells and 1,179 LUT RAMs, 67,303
   logic cells in all, against the requirements' estimate of 50,700 LUTs, and
   188 block RAMs against 124.
 - The input timing budget of the 250 MHz capture of ports 2 and 3 is not
@@ -168,13 +181,11 @@ flow's floorplan option. The RTL and the synthesis script are those of
 - The 18 slots of the second release have not been run through the whole card.
 - Records shorter than the specification's 2.5 C bytes run below the port
   rate, as the specification allows: 60-byte records of one pair take
-  163.6 MB/s a port (`make parser-rate-table`, run on ddccdd1). The rows from
+  163.6 MB/s a port (`make parser-rate-table` on 43a07ad). The rows from
   80 bytes up carry the port rate.
-- Synthesis merges logic that is the same in every engine into one copy. The
-  four register slices of the table bus merge into one, and with them the
-  table decode of every engine, which then drives all eight engines from one
-  place; the slowest path of seed 3 runs from an engine of port 0 to one of
-  port 2 through it (runs/pnr).
+- Synthesis still merges logic that is the same in the two engines of a pair.
+  The table bus slices of the four pairs are kept apart, but the two engines
+  of a pair share one copy of the parser's table registers (runs/pnr).
 - The gate-level run simulates the netlist mapped module by module
   (flow/gate_netlist.tcl), not the flattened netlist that is placed, and no
   equivalence check links the two. The DP16KD model is written from the

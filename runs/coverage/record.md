@@ -106,3 +106,16 @@ coverage: PASS, 93.5% of 3665 lines under rtl, goal 90%
 
 engine.v and engine_pair.v now hold procedural code and are counted, and eight
 files still have no coverage point and are not in the figure.
+
+## Release run on 43a07ad
+
+`make coverage` on a clean checkout of 43a07ad ran the same 28 cases in 21
+minutes, the build included, and `make coverage-selftest` passed. The count of
+lines moved from 3665 to 3669 with the reset synchronizer's copies, and the
+five files with the lowest share are those of 045305a with the same figures.
+
+```
+coverage: 28 cases run, failed: none
+coverage: PASS, 93.5% of 3669 lines under rtl, goal 90%
+```
+

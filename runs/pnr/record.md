@@ -173,9 +173,9 @@ iterations and no longer converging, and both were stopped. The change is
 therefore not in the release, and whether it helps the core clock is still
 open.
 
-## What limits the core clock
+## What limited the core clock at 045305a
 
-Every attempt so far has left the core clock near 83 MHz, and the limit is
+Every attempt up to 045305a left the core clock near 83 MHz, and the limit is
 the placement of the parsers, not their logic. Out of context the engine pair
 reaches 116.82 MHz, and in the card the same paths spend five times their logic
 delay in routing. The band floorplan would bound each parser's spread, but the
@@ -185,3 +185,184 @@ the netlist with the table bus slices kept apart, routed to the end,
 regions for the parsers alone with room to spare around them, a placer run
 per band out of context, and logic kept out of the parser's pair load and
 take decision so that the loop holds fewer LUT levels.
+
+# Core reset copies and kept table bus slices
+
+## Cause
+
+The logs of the stalled seeds gave the reason for both the slow routing and
+part of the spread. Each batch of 1,000 router iterations took 130 to 250 s
+because the router kept ripping up and routing again a few very large nets,
+and the largest was the core reset, one flip-flop driving 14,230 loads over
+the whole die. The netlist also held 190 nets that reached all eight parsers
+at once, the table registers that synthesis had merged across the engines
+behind the merged table bus slices. Both pull every engine towards the middle
+of the die.
+
+## Fix
+
+Commit 278a4f5 gives each storage port, engine pair, the output side and the
+register port a register copy of the core reset (about 2,600 loads a pair,
+clock and reset plan, Resets), and keeps the four pairs' table bus slices
+apart. Both carry `keep`. The netlist (synthesis hash 3992293792c4b26c) has
+46,559 LUT4, 41,397 flip-flops and 188 DP16KD, and packs to 67,334 of 83,640
+logic cells (80.5%). The two engines of a pair still share one copy of the
+table registers.
+
+## Runs
+
+`make pnr-seeds` ran the four seeds side by side with the flow's command line
+(`--placer static`, default router, no allow-fail option), first in the
+working build folder and then on a clean checkout of 278a4f5 (runs/release).
+Routing now takes 2 to 40 s a batch, and every seed finished.
+
+| Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 99.98 MHz | 87.66 MHz, missed | 95.55 MHz | 88.07 MHz, missed |
+| clk_ctrl | 50 MHz | 113.96 MHz | 123.79 MHz | 127.84 MHz | 135.89 MHz |
+| clk_rx[0] | 125 MHz | 169.89 MHz | 154.34 MHz | 164.88 MHz | 157.70 MHz |
+| clk_rx[1] | 125 MHz | 171.35 MHz | 158.63 MHz | 148.99 MHz | 175.32 MHz |
+| clk_rx[2] | 125 MHz | 157.53 MHz | 152.42 MHz | 154.56 MHz | 156.20 MHz |
+| clk_rx[3] | 125 MHz | 142.90 MHz | 132.86 MHz | 145.54 MHz | 160.62 MHz |
+| clk_tx | 125 MHz | 134.28 MHz | 144.43 MHz | 139.22 MHz | 144.51 MHz |
+| capture, port 2 | 250 MHz | 306.84 MHz | 359.07 MHz | 431.97 MHz | 434.97 MHz |
+| capture, port 3 | 250 MHz | 477.33 MHz | 493.83 MHz | 343.64 MHz | 380.08 MHz |
+| estimate after placement, clk_core | | 77.32 MHz | 74.47 MHz | 75.06 MHz | 60.46 MHz |
+| place and route time | | 45 minutes | 67 minutes | 42 minutes | 42 minutes |
+
+Every clock meets its target on the committed seed 2 and on seed 3. Seeds 1
+and 4 miss the core clock by 0.30 and 0.24 ns. nextpnr printed no hold
+violation, and `make crossings` on seed 2 gives a worst hold slack of
+0.316 ns in the fabric (clk_core) and 0.525 ns on the I/O paths.
+
+```
+Info: Max frequency for clock '$glbnet$clk_core': 99.98 MHz (PASS at 90.00 MHz)
+Info: 2.74 ns logic, 7.26 ns routing
+```
+
+The slowest core path of seed 2 runs from the dispatcher of port 3 into
+the ring control of its engine 1, through the length sum carry chain and
+the close type decode into a LUT RAM write enable. It is the engine pair's
+own slowest path out of context, and its longest net is 1.91 ns. On the
+missing seeds the slowest paths are again in a parser (seed 1, from a pair
+class register to a pair register enable, 2.02 ns of logic and 9.39 ns of
+routing) and from an engine's release queue to its parser's event queue
+(seed 4, one net of 4.59 ns from (37,43) to (99,88)).
+
+| Netlist | Seeds routed | Seeds meeting every clock | Best clk_core |
+|---|---|---|---|
+| 045305a | 2 of 4 | none | 83.28 MHz |
+| keep on the slices alone (not committed) | 0 of 2 | none | not routed |
+| 278a4f5 | 4 of 4 | 2 (seeds 2 and 3) | 99.98 MHz |
+
+Two more runs of the same netlist were made outside the flow. Seed 1 with
+the block RAM regions of the floorplan (`FLOORPLAN=1`) routed in 46 minutes
+and reached 102.56 MHz on clk_core with every clock met, against 87.66 MHz
+without it. Seed 2 with `--tmg-ripup` gave the same 99.98 MHz as without.
+A third, seed 2 with `--router router2`, was stopped after 104 iterations
+with overuse rising from 2,956 to 5,450 wires.
+
+The placement picture is now that of seed 2 of 278a4f5 (placement_seed2.png,
+ports 0 to 3 in red, orange, green and blue, their receive logic darker,
+output side purple, registers grey).
+
+# Reset copies in the synchronizer, and the floorplan by default
+
+## Seeds of 43a07ad without the floorplan
+
+The copies of 278a4f5 were plain registers after `reset_sync`, so the core
+logic ran one clock edge after configuration before they were set. 43a07ad
+makes them copies of the synchronizer's last stage, set with it. That moved
+every cell of the placement. On a clean checkout of 43a07ad (synthesis hash
+f88a4062fd09a2d0, 46,522 LUT4, 41,396 flip-flops) the four seeds of the flow
+without the floorplan gave:
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 78.30 MHz, missed | 86.39 MHz, missed | 89.57 MHz, missed | stopped in routing, 146,232 arcs left |
+| clk_ctrl | 50 MHz | 139.88 MHz | 114.35 MHz | 140.75 MHz | |
+| clk_rx[0] to [3] | 125 MHz | 153.21, 161.37, 149.43, 135.10 MHz | 137.01, 150.63, 151.56, 130.07 MHz | 146.56, 154.42, 150.04, 145.24 MHz | |
+| clk_tx | 125 MHz | 133.39 MHz | 135.92 MHz | 141.22 MHz | |
+| capture, ports 2 and 3 | 250 MHz | 364.70, 458.93 MHz | 298.86, 414.08 MHz | 456.00, 351.49 MHz | |
+| estimate after placement, clk_core | | 58.95 MHz | 64.11 MHz | 71.49 MHz | 69.05 MHz |
+
+Seed 4 was still routing after 39 minutes of routing when it was stopped. The
+slowest paths of seeds 1 and 2 start at the result queue's crowded flag of a
+parser's event queue, which the placer put next to the value unit, and one net
+from it to the tokenizer takes 5.19 ns (seed 1, (89,36) to (15,79)) and
+6.35 ns (seed 2, (105,20) to (14,75)). So the figures of 278a4f5 came from
+placements that happened to keep each parser together, and a small change of
+the netlist lost that. The spread between seeds is about 20 MHz.
+
+## Seeds of the same netlist with the floorplan
+
+The same netlist was placed with the block RAM regions of flow/floorplan.py
+(the flow's command line with `FLOORPLAN=1`), which hold each engine pair's
+39 block RAMs in its band. The bands then hold 74.7 to 89.1% of their LUTs.
+
+| Clock | Target | Seed 2 | Seed 1 |
+|---|---|---|---|
+| clk_core | 90 MHz | 98.48 MHz | 94.73 MHz |
+| clk_ctrl | 50 MHz | 116.14 MHz | 123.21 MHz |
+| clk_rx[0] to [3] | 125 MHz | 151.24, 152.07, 146.63, 141.96 MHz | 148.81, 153.85, 147.56, 141.68 MHz |
+| clk_tx | 125 MHz | 130.68 MHz | 135.14 MHz |
+| capture, ports 2 and 3 | 250 MHz | 439.95, 453.31 MHz | 419.99, 487.09 MHz |
+| estimate after placement, clk_core | | 77.96 MHz | 77.62 MHz |
+| place and route time | | about 22 minutes | about 21 minutes |
+
+Both seeds met every clock, and seeds 3 and 4 of this run were stopped by
+mistake while still routing. The slowest core paths stay inside one parser
+and its key store (seed 2, key store read data to the key unit's result,
+2.19 ns of logic and 7.96 ns of routing). With 278a4f5 the floorplanned seed
+1 had also met every clock (102.56 MHz), so three floorplanned runs out of
+three met the core clock, against two of the seven seeds routed without it. 98b75c7 makes
+the floorplan the flow's default, and the placement picture is now that of
+the floorplanned seed 2 (placement_seed2.png), in which each port holds its
+own band: port 1 (orange) on top, then ports 0, 2 and 3.
+
+## Release run on 98b75c7
+
+`make pnr-seeds` on a clean checkout of 98b75c7 (synthesis hash
+f88a4062fd09a2d0, the netlist of 43a07ad) placed all four seeds with the
+floorplan, side by side, and reproduced the runs above to the picosecond:
+seed 2 at 98.48 MHz and seed 1 at 94.73 MHz on clk_core, every clock met on
+both, in 23 and 22 minutes. Seed 3 routed in 82 minutes, 66 of them in the
+router, and met every clock with 99.87 MHz on clk_core. Seed 4 stopped
+converging: its arcs left rose from 28,170 to 29,699 of 303,803 over its last
+20 minutes, at about 100 s a batch of 1,000 iterations, and it was stopped at
+22:25 UTC after 36 minutes of routing. The band of port 0 holds 89.1% of its
+LUTs, and we expect its congestion to be the cause, but router1 does not
+report where its overused wires are.
+
+| Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 98.48 MHz | 94.73 MHz | 99.87 MHz | not finished |
+| clk_ctrl | 50 MHz | 116.14 MHz | 123.21 MHz | 117.80 MHz | |
+| clk_rx[0] to [3] | 125 MHz | 151.24, 152.07, 146.63, 141.96 MHz | 148.81, 153.85, 147.56, 141.68 MHz | 157.55, 149.90, 150.85, 132.26 MHz | |
+| clk_tx | 125 MHz | 130.68 MHz | 135.14 MHz | 135.23 MHz | |
+| capture, ports 2 and 3 | 250 MHz | 439.95, 453.31 MHz | 419.99, 487.09 MHz | 403.39, 477.78 MHz | |
+| estimate after placement, clk_core | | 77.96 MHz | 77.62 MHz | 82.38 MHz | 73.35 MHz |
+
+```
+Info: Max frequency for clock '$glbnet$clk_core': 98.48 MHz (PASS at 90.00 MHz)
+Info: 2.19 ns logic, 7.96 ns routing
+crossings: 103 instances in 29 rows checked, 0 failures
+```
+
+`make crossings` on seed 2 found every crossing within its bound, with a
+worst hold slack of 0.251 ns in the fabric and 0.477 ns on the I/O paths, and
+the routed configuration packs with `ecppack --compress` into a bitstream of
+1,745,335 bytes, which is not committed.
+
+## Seeds of the parser branch
+
+An engine with fewer LUT levels in its loops (register copies of the key
+unit's enables, registered queue flags and a pre-registered limit test in the
+ring) reaches 122.09 MHz out of context against 116.82 MHz, at about 490 more
+LUTs a pair, and grows the card to 48,540 LUT4 and 42,812 flip-flops. Merged
+with 43a07ad and placed without the floorplan, its seed 2 reached 84.37 MHz
+on clk_core and its seed 3 was stopped in routing. With the floorplan it was
+not placed at all: the floorplan's capacity check stopped nextpnr, because
+the cells that fall to the output region grew to 3,641 logic cells against the
+region's 3,520. It is not in the card.
+

@@ -297,3 +297,23 @@ key store, and a 7-byte skipped object from 20 to 10 cycles. It grew each
 engine pair from 12,649 to 16,088 logic cells, so the card packed to 81,186 of
 83,640 (97.1%), and it is not in the card. These two rate runs were not made
 with it.
+
+## Release run on 43a07ad
+
+`make rate` and `make rate-selftest` ran on a clean checkout of 43a07ad
+(testbench source hash 7336e509ac501a9b) in 8 minutes. Every case gives the
+figures of 045305a to the tenth of a MB/s, so the six passes and the two
+listed misses of D2 and D4 stand as in the table above. The core reset copies
+of that commit change no cycle of the data path.
+
+| Case | Card MB/s a port | Result |
+|---|---|---|
+| rate_string_slots | 188.2 to 188.3 | pass |
+| rate_half_acceptance | 187.1 to 187.6 | pass |
+| rate_throttled | 156.2 to 157.4 | pass |
+| rate_escaped_values | 188.2 to 188.3 | pass |
+| rate_bound_records | 188.3 | pass |
+| rate_dense_short_keys | 188.2 to 188.3 | pass |
+| rate_small_skipped_objects | 138.4 to 138.8 | miss |
+| rate_one_letter_keys | 180.9 to 181.2 | miss |
+

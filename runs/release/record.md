@@ -1,4 +1,94 @@
-# Release 1.0 runs
+# Release runs
+
+## Release 1.1 on 43a07ad and 98b75c7
+
+Every release check ran once on clean clones with empty build folders, on
+2026-12-21, with the targets side by side on one machine. The checks of the
+RTL ran on 43a07ad from 20:34 UTC. The place and route, the crossing check
+and the bitstream ran on 98b75c7 from 21:34 UTC, because that commit turns
+the floorplan on by default and changes nothing else that the build reads.
+`.ci/run` ran on a third clean clone of 43a07ad with CI=true and an empty
+HOME. rumur was already installed from Debian's packages.
+
+| Target | Commit | Result | Time |
+|---|---|---|---|
+| `.ci/run` (`make ci`) | 43a07ad | `ci: 6 passed, 0 failed` | 834 s |
+| `make top-cases` | 43a07ad | `top-cases: 28 cases, failed: none` | 985 s |
+| `make top-tb-selftest` | 43a07ad | every spoiled input caught | 61 s |
+| `make rate` | 43a07ad | 6 of 8 cases pass, rate_small_skipped_objects and rate_one_letter_keys miss | 467 s |
+| `make rate-selftest` | 43a07ad | every bad input fails | 42 s |
+| `make coverage` | 43a07ad | `coverage: PASS, 93.5% of 3669 lines under rtl, goal 90%` | 1232 s |
+| `make coverage-selftest` | 43a07ad | garbled line, missing data and a goal of 100% each fail | 1 s |
+| `make top-icarus` | 43a07ad | `740 passed, 0 failed`, testbench pass | 691 s |
+| `make top-gate` | 43a07ad | `740 passed, 0 failed`, block RAMs mapped | 441 s |
+| `make model` | 43a07ad | both models pass, seven counterexamples reproduced | 279 s |
+| `make engine-tb-full` | 43a07ad | 76 runs pass | 303 s |
+| `make parser-rate-table` | 43a07ad | 7 rows, one miss under 188.2 MB/s (60 bytes, 163.6 MB/s) | 20 s |
+| `make parser-rate-table-bad` | 43a07ad | slow row at the bound and row without a rate line caught | 21 s |
+| `make io-loopback-verilator` | 43a07ad | pass | 20 s |
+| `make io-pin-pnr` | 43a07ad | `ERROR: Max frequency for clock '$glbnet$rx_clk_p[3]$TRELLIS_IO_IN': 220.31 MHz (FAIL at 250.00 MHz)` | 97 s |
+| `make engine-pair-ooc` | 43a07ad | `ERROR: Max frequency for clock 'clk': 116.82 MHz (FAIL at 120.00 MHz)` | 301 s |
+| `make pnr-seeds` | 98b75c7 | every clock met on seeds 2 (98.48 MHz on clk_core), 1 (94.73 MHz) and 3 (99.87 MHz); seed 4 stopped converging in routing and was stopped, so the target ends with a failure | 85 min |
+| `make crossings` | 98b75c7 | `103 instances in 29 rows checked, 0 failures` on seed 2, worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | 112 s |
+| `make crossings-fault` | 98b75c7 | tightened bound, renamed synchronizer and failing hold path caught | 7 s |
+| `ecppack --compress` (`make bitstream`) | 98b75c7 | seed 2 packs into 1,745,335 bytes | 8 s |
+
+The CI stages took 1 s (docs), 55 s (lint), 419 s (unit tests with both
+top-level cases), 281 s (synthesis), 12 s (pack) and 64 s (planted faults),
+under the load of the release targets.
+
+The pin test top level missed on 43a07ad and met on 278a4f5 (261.92 MHz).
+Its slowest capture path runs from the IDDRX1F of a lane of port 3 at the
+pin (0,86) to the capture LUT RAM at (54,66), 3.97 ns of routing, so the
+placer, not the logic, sets it. It stays in as a listed miss, with the
+constraint that would hold the capture logic at its pins still to be
+written. The place and route of 43a07ad without the floorplan (runs/pnr) met
+no seed and was the reason for 98b75c7.
+
+## Checks on 278a4f5
+
+Every release check ran once on a clean clone of commit 278a4f5 with an
+empty build folder, on 2026-12-21 from 19:25 UTC, with the targets side by
+side on one machine. `.ci/run` ran on a second clean clone of the same commit
+with CI=true and an empty HOME. rumur was already installed from Debian's
+packages. The commit gives the core reset a register copy per unit and keeps
+the engine pairs' table bus slices apart (runs/pnr). Nothing else in the RTL,
+the synthesis script or the nextpnr command line changed since 045305a.
+The core reset copies of that commit were plain registers after the
+synchronizer, which left the core logic out of reset for the first clock
+edge after configuration. 43a07ad moved them into the synchronizer, and the
+release was run again on it (above). The place and route of 278a4f5 was
+made in the working build folder on the same netlist (runs/pnr), and the
+clean run of it was stopped when 43a07ad replaced it.
+
+| Target | Result | Time |
+|---|---|---|
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` | 900 s |
+| `make top-cases` | `top-cases: 28 cases, failed: none` | 1172 s |
+| `make top-tb-selftest` | every spoiled input caught | 89 s |
+| `make rate` | 6 of 8 cases pass, rate_small_skipped_objects and rate_one_letter_keys miss, with the figures of 045305a | 681 s |
+| `make rate-selftest` | every bad input fails | 49 s |
+| `make coverage` | `coverage: PASS, 93.5% of 3674 lines under rtl, goal 90%` | 1350 s |
+| `make coverage-selftest` | garbled line, missing data and a goal of 100% each fail | 1 s |
+| `make top-icarus` | `740 passed, 0 failed`, testbench pass | 675 s |
+| `make top-gate` | `740 passed, 0 failed`, block RAMs mapped | 418 s |
+| `make model` | both models pass, seven counterexamples reproduced | 274 s |
+| `make engine-tb-full` | 76 runs pass | 320 s |
+| `make parser-rate-table` | 7 rows, one miss under 188.2 MB/s (60 bytes, 163.6 MB/s), as on ddccdd1 | 27 s |
+| `make parser-rate-table-bad` | slow row at the bound and row without a rate line caught | 25 s |
+| `make io-loopback-verilator`, `make io-pin-pnr` | pass | 15 s, 69 s |
+| `make engine-pair-ooc` | `ERROR: Max frequency for clock 'clk': 116.82 MHz (FAIL at 120.00 MHz)` | 289 s |
+
+The CI stages took 1 s (docs), 41 s (lint), 440 s (unit tests with both
+top-level cases), 318 s (synthesis), 13 s (pack) and 84 s (planted faults),
+under the load of the release targets. A first CI attempt was started with
+a bare PATH that lost the Python installation, stopped in its first seconds on
+a refused pip install, and was started again with the normal PATH.
+
+The two rate misses are the shapes of design review D2 and D4 and stay in as
+listed misses. `make engine-pair-ooc` fails on its own target.
+
+## Release 1.0 on 045305a
 
 Every release check ran once on a clean clone of commit 045305a with an empty
 build folder, on 2026-12-21 from 15:08 UTC, with the targets side by side on
