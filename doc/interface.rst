@@ -156,7 +156,9 @@ because the pause it asks for after a cut message then costs little against the
 10 us within which the host sends its next message.
 
 The card sends credit messages back to back with two idle bits between them, so
-a new limit reaches the sender within two messages (7.81 us). The card's window
+a new limit reaches the sender within two messages (7.81 us). A reset of the
+transmit side can cut a message, and after it the card keeps every storage
+credit line high for at least 12 bits before the next message starts. The card's window
 on each storage port is 16 credits (the 4 KB receive FIFO). After a core reset
 the card sends no message on a storage port until it has seen a good frame
 header there, so the sender keeps the limit it had. After a reset of the port
@@ -290,7 +292,8 @@ if no path matched it.
 Comparators
 ^^^^^^^^^^^
 
-Each comparator slot tests one path and gives true, false or unknown.
+An engine has 18 comparator slots. Each slot tests one path and gives true,
+false or unknown.
 
 ====  ==============  ========================================================
 Op    Name            True when the path's value
@@ -327,7 +330,7 @@ An ``off`` slot gives false whatever the value. ``exists`` gives unknown on an
 unknown value.
 
 The predicate is an OR of up to 16 products. Each product has a ``care`` mask
-and an ``invert`` mask over the comparator slots. A literal is a slot's outcome,
+and an ``invert`` mask over the 18 comparator slots. A literal is a slot's outcome,
 inverted when its ``invert`` bit is set (unknown stays unknown). A product is
 false if any of its literals is false, otherwise unknown if any is unknown,
 otherwise true. A product whose ``care`` mask is 0 is false. The predicate is
@@ -371,7 +374,11 @@ A key longer than 32 bytes has no entry. The entry at ``index`` is compared with
 the key's level, length and bytes, so no hash collision can make a match. The
 shadow bank keeps whatever was written into it, so a query image sets word 0 of
 every one of the 128 entries, and an entry that the query does not use has
-``valid`` clear.
+``valid`` clear. For the same reason it sets word 0 of all 18 comparator slots,
+``off`` for a slot that the query does not use, and both masks of all 16
+products. An image written for the 16 slots of the first release leaves slots
+16 and 17 as the query before last wrote them, and a product that names neither
+slot gives the same verdict whatever they hold.
 
 Register map
 ------------
@@ -385,7 +392,7 @@ Control and status
 Address  Name                 Type  Contents
 =======  ===================  ====  =============================================
 0x0000   ``ID``               RO    ``0x4A53_4346``
-0x0001   ``VERSION``          RO    release number, ``0x0001_0000``
+0x0001   ``VERSION``          RO    release number, ``0x0002_0000``
 0x0002   ``RESET``            RW    bit 0 core, bits 4:1 ports 0 to 3, bit 5
                                     transmit; a bit held at 1 holds its domain
                                     in reset
@@ -397,7 +404,7 @@ Address  Name                 Type  Contents
                                     any write commits
 0x0005   ``TABLE_REFUSED``    RO    count of refused table writes and commits
 0x0006   ``SNAPSHOT``         WO    any write copies every counter at once
-0x0007   ``SLOTS``            RO    comparator slots per engine (16)
+0x0007   ``SLOTS``            RO    comparator slots per engine (18)
 =======  ===================  ====  =============================================
 
 Counters
@@ -438,9 +445,10 @@ Address       Contents
 0x1000-103F   ``displacement[b]``, bits 6:0
 0x1040        ``seed``
 0x1080-108F   ``path_length[p]``, bits 3:0, 0 for an unused path
-0x1200-13FF   comparator slot ``s`` at ``0x1200 + 16*s``, see below
+0x1200-131F   comparator slot ``s`` (0 to 17) at ``0x1200 + 16*s``, see
+              below
 0x1400-141F   product ``t`` at ``0x1400 + 2*t``: ``care`` then ``invert``,
-              one bit per slot
+              bit ``s`` for slot ``s``, bits 17:0
 0x2000-27FF   dictionary entry ``i`` at ``0x2000 + 16*i``, see below
 ============  ===============================================================
 

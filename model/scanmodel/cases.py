@@ -666,7 +666,7 @@ def write_case(name, directory):
         lines.append(f"{value:08x} {mask:08x}")
 
     read(REGISTER_ID, 0x4A534346)
-    read(REGISTER_VERSION, 0x00010000)
+    read(REGISTER_VERSION, 0x00020000)
     read(REGISTER_SLOTS, querymod.SLOTS)
 
     # Shadow tables read as zero at power-on, and the banks take turns

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 
 from .record import INT64_MAX, INT64_MIN, OPS
 
-SLOTS = 16
+SLOTS = 18
 MAX_PATHS = 16
 MAX_LEVELS = 8
 MAX_KEY = 32

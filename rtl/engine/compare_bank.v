@@ -7,7 +7,7 @@
 // read per cycle through a five-stage pipeline (select, address, RAM read,
 // compare, write back).
 module compare_bank #(
-    parameter SLOTS = 16
+    parameter SLOTS = 18
 ) (
     input  wire               clk,
     input  wire               rst,

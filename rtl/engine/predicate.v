@@ -7,7 +7,7 @@
 // start until the last group has been evaluated. A blank record gives false and a
 // malformed one unknown, whatever the products say.
 module predicate #(
-    parameter SLOTS = 16
+    parameter SLOTS = 18
 ) (
     input  wire             clk,
     input  wire             rst,

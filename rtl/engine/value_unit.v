@@ -5,7 +5,7 @@
 // evaluated at the record end. The unit holds both banks of the comparator slots
 // and products, written from the table bus into the bank that is not committed.
 module value_unit #(
-    parameter SLOTS = 16
+    parameter SLOTS = 18
 ) (
     input  wire        clk,
     input  wire        rst,

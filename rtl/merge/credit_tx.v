@@ -38,10 +38,12 @@ module credit_tx (
     reg [5:0]  bits_left;
     reg [61:0] shift;
 
+    // A reset can cut a message, so the line stays idle for 12 bits after it,
+    // the gap after which a receiver drops a part message.
     always @(posedge clk_tx or posedge rst_tx)
         if (rst_tx) begin
             bit_timer   <= 3'd0;
-            bits_left   <= 6'd0;
+            bits_left   <= 6'd12;
             shift       <= {62{1'b1}};
             credit_line <= 1'b1;
         end else begin

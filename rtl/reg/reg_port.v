@@ -71,8 +71,8 @@ module reg_port (
 );
 
     localparam [31:0] ID_VALUE      = 32'h4A53_4346;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0000;
-    localparam [31:0] SLOTS_VALUE   = 32'd16;
+    localparam [31:0] VERSION_VALUE = 32'h0002_0000;
+    localparam [31:0] SLOTS_VALUE   = 32'd18;
 
     // SPI slave
     wire        write_strobe;

@@ -651,8 +651,8 @@ module reg_smoke_tb;
 
         // identity and a plain register write
         expect_read(16'h0000, 32'h4A53_4346, "ID");
-        expect_read(16'h0001, 32'h0001_0000, "VERSION");
-        expect_read(16'h0007, 32'd16, "SLOTS");
+        expect_read(16'h0001, 32'h0002_0000, "VERSION");
+        expect_read(16'h0007, 32'd18, "SLOTS");
         reg_write(16'h0002, 32'h0000_0020);
         check(soft_rst_tx && !soft_rst_core && soft_rst_port == 4'd0, "RESET bit 5 drives soft_rst_tx");
         expect_read(16'h0002, 32'h0000_0020, "RESET reads back");
@@ -665,7 +665,7 @@ module reg_smoke_tb;
         spi_word_in(read_word);
         check(read_word == 32'h4A53_4346, "burst word 0");
         spi_word_in(read_word);
-        check(read_word == 32'h0001_0000, "burst word 1");
+        check(read_word == 32'h0002_0000, "burst word 1");
         spi_word_in(read_word);
         check(read_word == 32'h0000_0000, "burst word 2");
         spi_end;
@@ -880,7 +880,7 @@ module reg_smoke_tb;
         reg_write(16'h0100, 32'h0000_0000);
         expect_read(16'h0000, 32'h4A53_4346, "ID after a write to it");
         expect_read(16'h0005, refused_before, "TABLE_REFUSED unchanged by writes to read-only words");
-        expect_read(16'h0007, 32'd16, "SLOTS after a write to it");
+        expect_read(16'h0007, 32'd18, "SLOTS after a write to it");
         expect_read(16'h0100, 32'd2, "counter copy unchanged by a write to it");
         check(table_writes == start_writes && epochs == start_epochs && !soft_rst_core &&
               soft_rst_port == 4'd0 && !soft_rst_tx, "writes to read-only words have no effect");

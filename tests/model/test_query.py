@@ -33,7 +33,7 @@ def test_image_layout():
     assert words[0x1402] == 0b101010 and words[0x1403] == 0b100000
     assert words[0x1404] == 0b10010000 and words[0x1405] == 0
     assert all(words[0x1400 + 2 * t] == 0 for t in range(3, 16))
-    assert all(words[0x1200 + 16 * s] == 0 for s in range(8, 16))
+    assert all(words[0x1200 + 16 * s] == 0 for s in range(8, 18))
 
 
 def test_negative_constants_are_twos_complement():
@@ -106,8 +106,8 @@ def test_failed_seed_search_says_so():
     ({"paths": [["a"]], "slots": [{"op": "greater", "path": 0}]}, "unknown op"),
     ({"paths": [["a"]], "slots": [{"op": "int_eq", "low": 1 << 63}]}, "64-bit"),
     ({"paths": [["a"]], "slots": [{"op": "str_eq", "const": "c" * 33}]}, "constant"),
-    ({"paths": [["a"]], "slots": [{"op": "exists"}] * 17}, "slots"),
-    ({"products": [{"care": 1 << 16}]}, "mask"),
+    ({"paths": [["a"]], "slots": [{"op": "exists"}] * 19}, "slots"),
+    ({"products": [{"care": 1 << 18}]}, "mask"),
     ({"products": [{"care": 1}] * 17}, "products"),
 ])
 def test_bad_queries_are_refused(description, message):
@@ -136,7 +136,7 @@ def test_command_prints_the_image(tmp_path, capsys):
                     '"products": [{"care": [0]}]}')
     assert q.main([str(path)]) == 0
     lines = capsys.readouterr().out.splitlines()
-    assert len(lines) == 64 + 1 + 16 + 16 * 16 + 32 + 128 * 16
+    assert len(lines) == 64 + 1 + 16 + 18 * 16 + 32 + 128 * 16
     assert "1200 00000703" in lines and "1400 00000001" in lines
 
     path.write_text('{"paths": [["a", "b", "c", "d", "e", "f", "g", "h", "i"]]}')
