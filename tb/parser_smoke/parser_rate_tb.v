@@ -298,9 +298,12 @@ module parser_rate_tb;
     integer busy_full = 0;
     integer busy_skip = 0;
     integer busy_end = 0;
+    integer skipping = 0;
 
     always @(posedge clk)
         if (r >= 9 && r <= 32 && verdicts < 32) begin
+            if (dut.phase != 2'd0 && dut.state == 4'd9)
+                skipping = skipping + 1;
             if (dut.phase == 2'd0)
                 busy_idle = busy_idle + 1;
             else if (dut.phase == 2'd2 || dut.hand_off)
@@ -355,6 +358,8 @@ module parser_rate_tb;
                      busy_wait / 24, (busy_wait * 10 / 24) % 10, busy_full / 24, (busy_full * 10 / 24) % 10,
                      busy_skip / 24, (busy_skip * 10 / 24) % 10, busy_end / 24, (busy_end * 10 / 24) % 10,
                      busy_idle / 24, (busy_idle * 10 / 24) % 10);
+            $display("parser_rate: records 8 to 31, %0d.%0d cycles a record in a skip",
+                     skipping / 24, (skipping * 10 / 24) % 10);
             if (STUB != 0)
                 $display("parser_rate: stub, %0d of 32 records not malformed", accepted);
             else
