@@ -5,9 +5,10 @@
 // of the pair move the grammar state. Keys stream into the key unit, which
 // hashes them and looks up one dictionary entry, and values leave through the
 // event queue, which holds each one until its key's result is known. An object
-// or array that no live path reaches is counted through to the end of its
-// block and, if still open there, handed to the skip controller, which walks
-// the block summaries and lands the tokenizer in the closing block.
+// or array that no live path reaches is counted through. At a block boundary
+// the summary of the next block, read ahead, tells whether the close lies in
+// that block. If it does not, the skip controller walks the later summaries
+// and lands the tokenizer in the closing block.
 module parser (
     input  wire         clk,
     input  wire         rst,
@@ -400,10 +401,7 @@ module parser (
     wire [15:0] result_complete;
     wire [15:0] result_continue;
 
-    // The landing block itself is always tokenized, even though it starts on
-    // a block boundary inside the skip.
-    wire hand_off = phase == R_RUN && !restart && pair_valid && !half && state == S_SKIP
-                    && !landed && pair_block_start;
+    reg  hand_off;
     wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off;
 
     // State update
@@ -683,7 +681,7 @@ module parser (
             restart_escape  <= 1'b0;
         end
         if (phase == R_SKIP && skip_done) begin
-            restart_block   <= pair_block + land_offset;
+            restart_block   <= pair_block + land_offset + 10'd1;
             restart_string  <= land_string;
             restart_escape  <= land_escape;
         end
@@ -854,16 +852,75 @@ module parser (
         .ev_blank        (ev_blank)
     );
 
+    // Summary of the next block
+    // It is read while the pair at offset 2 of a block is loaded, so the first
+    // pair of the next block is tested against its own summary even when it
+    // stalls, and it is caught from its own read because the summary port
+    // does not hold its data.
+    wire        walk_en;
+    wire [9:0]  walk_addr;
+    wire [9:0]  next_block = base_block + pair_block + 10'd1;
+    reg         ahead_read;
+    reg  [1:0]  ahead_pipe;
+    reg  [5:0]  ahead_net;
+    reg  [5:0]  ahead_low_less_one;
+
+    assign sum_en   = walk_en || ahead_read;
+    assign sum_addr = walk_en ? walk_addr : next_block;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ahead_read <= 1'b0;
+            ahead_pipe <= 2'b00;
+        end else begin
+            ahead_read <= load_pair && load_offset[3:0] == 4'd2 && load_offset[13:4] != last_block;
+            ahead_pipe <= {ahead_pipe[0], ahead_read && !walk_en};
+        end
+
+    always @(posedge clk)
+        if (ahead_pipe[1]) begin
+            ahead_net          <= sum_data[5:0];
+            ahead_low_less_one <= sum_data[11:6] - 6'd1;
+        end
+
+    // Boundary test
+    // The test runs beside the tokenizer on the count before the block's first
+    // pair and only sets registers, so the skip loop stays as short as before.
+    // When the close is in the block, the tokenizer counts on through it.
+    // Otherwise the pair just taken is dropped and the walk starts a block
+    // later, with that block's net count added. A landing block is tokenized
+    // from its start, so its first pair is not tested.
+    wire        boundary = run && !half && pair_block_start && state == S_SKIP && !landed;
+    wire        close_ahead = $signed({1'b0, skip_count} + {{9{ahead_low_less_one[5]}},
+                                                           ahead_low_less_one}) < 15'sd0;
+    reg  [13:0] walk_count;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            hand_off <= 1'b0;
+        else
+            hand_off <= boundary && !close_ahead;
+
+    always @(posedge clk)
+        if (boundary)
+            walk_count <= skip_count + {{8{ahead_net[5]}}, ahead_net};
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (hand_off && state != S_SKIP)
+            $error("parser: skip closed in a block that its summary passed over");
+`endif
+
     // Skip controller
     skip_controller skip (
         .clk          (clk),
         .rst          (rst),
         .start        (hand_off),
-        .start_block  (base_block + pair_block),
-        .blocks_after (last_block - pair_block),
-        .start_count  (skip_count),
-        .sum_en       (sum_en),
-        .sum_addr     (sum_addr),
+        .start_block  (next_block),
+        .blocks_after (last_block + ~pair_block),
+        .start_count  (walk_count),
+        .sum_en       (walk_en),
+        .sum_addr     (walk_addr),
         .sum_data     (sum_data),
         .done         (skip_done),
         .land_offset  (land_offset),
