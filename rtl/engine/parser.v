@@ -154,6 +154,7 @@ module parser (
 
     // Tokenizer states
     localparam S_PRE    = 4'd0;
+    localparam S_VALUE  = 4'd5;
     localparam S_SKIP   = 4'd9;
     localparam S_POST   = 4'd10;
     localparam S_BAD    = 4'd11;
@@ -404,6 +405,31 @@ module parser (
     reg  hand_off;
     wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off;
 
+    // Objects that no path can enter
+    // When no path of the query is longer than the depth, no key here can lead
+    // into an object, so a brace is skipped without waiting for its key's
+    // result. The flag follows the depth a cycle late, which is soon enough
+    // because a key lies between every depth step and the next value.
+    reg  [15:0] paths_deeper;
+    reg         skip_known;
+    integer     path;
+
+    always @*
+        for (path = 0; path < 16; path = path + 1)
+            paths_deeper[path] = path_lengths[4*path +: 4] > depth;
+
+    always @(posedge clk)
+        skip_known <= paths_deeper == 16'b0;
+
+    wire value_free  = result_held || skip_known;
+    wire enters_here = result_enters && !skip_known;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (run && state == S_VALUE && skip_known != (paths_deeper == 16'b0))
+            $error("parser: value reached before the depth flag follows the depth");
+`endif
+
     // State update
     wire        take0;
     wire        take1;
@@ -431,8 +457,8 @@ module parser (
         .depth_one       (depth_one),
         .depth_full      (depth == 4'd8),
         .count_one       (count_one),
-        .result_held     (result_held),
-        .result_enters   (result_enters),
+        .result_held     (value_free),
+        .result_enters   (enters_here),
         .lookup_busy     (lookup_busy),
         .results_crowded (results_crowded),
         .take0           (take0),
@@ -575,7 +601,7 @@ module parser (
         late_awaiting_value <= awaiting_value;
         late_depth          <= depth;
         late_count_one      <= count_one;
-        late_result_enters  <= result_enters;
+        late_result_enters  <= enters_here;
         late_class0         <= pair_class0;
         late_class1         <= pair_class1;
         late_byte0          <= pair_byte0;
