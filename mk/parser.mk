@@ -93,9 +93,14 @@ PARSER_TABLE_BUILD := $(PARSER_BUILD)/table
 # 2.5 C = 120 bytes or more (C = 48 for 18 slots) under 200 MB/s fails.
 PARSER_TABLE_LIMITS := --port 188.2 --full 200 --bound 120
 
+# Four 7-byte unmatched objects across block boundaries must carry a port's
+# full frames, and the same record with strings in their place is shown beside.
+PARSER_OBJECT_RUNS := objects strings
+PARSER_OBJECT_LIMIT := --rate objects_0_1:188.2 strings_0_1 --true objects_0_1:32 strings_0_1:32
+
 parser-rate-table: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PARSER_VALUE)
 	mkdir -p $(PARSER_TABLE_BUILD)
-	for kind in $(PARSER_TABLE_ROWS) short; do \
+	for kind in $(PARSER_TABLE_ROWS) short $(PARSER_OBJECT_RUNS); do \
 	    $(PYTHON) $(PARSER_TOOL) rate --kind $$kind --slots 18 --out $(PARSER_TABLE_BUILD)/$$kind || exit 1; \
 	    $(IVERILOG) -g2012 -Pparser_rate_tb.PAIR=1 -Pparser_rate_tb.SLOTS=18 \
 	        -Pparser_rate_tb.STIMULUS=\"$(PARSER_TABLE_BUILD)/$$kind\" \
@@ -105,9 +110,13 @@ parser-rate-table: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS)
 	done
 	$(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD) --rate short_0_1 --true short_0_1:0 \
 	    --table $(addsuffix _0_1,$(PARSER_TABLE_ROWS)) $(PARSER_TABLE_LIMITS)
+	grep -h '^parser_rate: records 8 to 31, .* in a skip$$' \
+	    $(addprefix $(PARSER_TABLE_BUILD)/,$(addsuffix _0_1.log,$(PARSER_OBJECT_RUNS)))
+	$(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD) $(PARSER_OBJECT_LIMIT)
 
 # The table must fail on a slow row at the bound and on a row without its rate
-# line, and must pass a slow row below the bound as a miss
+# line, and must pass a slow row below the bound as a miss. The object run must
+# fail when it is slow.
 parser-rate-table-bad: parser-rate-table
 	rm -rf $(PARSER_TABLE_BUILD)_bad
 	mkdir -p $(PARSER_TABLE_BUILD)_bad
@@ -126,7 +135,12 @@ parser-rate-table-bad: parser-rate-table
 	    > $(PARSER_TABLE_BUILD)_bad/miss.txt || { cat $(PARSER_TABLE_BUILD)_bad/miss.txt; exit 1; }
 	cat $(PARSER_TABLE_BUILD)_bad/miss.txt
 	grep -q '^rate_check: table, 60 bytes, 1 pairs, .*  miss$$' $(PARSER_TABLE_BUILD)_bad/miss.txt
-	@echo "parser-rate-table-bad: slow row at the bound and row without a rate line caught, slow short row a miss"
+	sed -E 's/, [0-9]+ cycles from take to take/, 3542 cycles from take to take/' \
+	    $(PARSER_TABLE_BUILD)/objects_0_1.log > $(PARSER_TABLE_BUILD)_bad/objects_0_1.log
+	cp $(PARSER_TABLE_BUILD)/strings_0_1.log $(PARSER_TABLE_BUILD)_bad/
+	! cmp -s $(PARSER_TABLE_BUILD)/objects_0_1.log $(PARSER_TABLE_BUILD)_bad/objects_0_1.log
+	! $(PYTHON) tb/parser_smoke/rate_check.py $(PARSER_TABLE_BUILD)_bad $(PARSER_OBJECT_LIMIT)
+	@echo "parser-rate-table-bad: slow row at the bound and row without a rate line caught, slow short row a miss, slow object run caught"
 
 # Each unit is synthesized as the card flow does it and placed alone. The
 # parser is instantiated eight times and the key store four times, so both are
