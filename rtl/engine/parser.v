@@ -403,32 +403,9 @@ module parser (
     wire [15:0] result_continue;
 
     reg  hand_off;
+    reg  value_free;
+    reg  enters_here;
     wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off;
-
-    // Objects that no path can enter
-    // When no path of the query is longer than the depth, no key here can lead
-    // into an object, so a brace is skipped without waiting for its key's
-    // result. The flag follows the depth a cycle late, which is soon enough
-    // because a key lies between every depth step and the next value.
-    reg  [15:0] paths_deeper;
-    reg         skip_known;
-    integer     path;
-
-    always @*
-        for (path = 0; path < 16; path = path + 1)
-            paths_deeper[path] = path_lengths[4*path +: 4] > depth;
-
-    always @(posedge clk)
-        skip_known <= paths_deeper == 16'b0;
-
-    wire value_free  = result_held || skip_known;
-    wire enters_here = result_enters && !skip_known;
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-        if (run && state == S_VALUE && skip_known != (paths_deeper == 16'b0))
-            $error("parser: value reached before the depth flag follows the depth");
-`endif
 
     // State update
     wire        take0;
@@ -559,6 +536,41 @@ module parser (
     wire [4:0]  depth_all = use0 ? depth0 : use1 ? depth1 : {depth_one, depth};
     wire        key_ended = (use_combo && step_combo[0]) || (use0 && step0[0])
                          || (use1 && step1[0]);
+
+    // Objects that no path can enter
+    // When no path of the query is longer than the depth, no key here can lead
+    // into an object, so a brace is skipped without waiting for its key's
+    // result. The tokenizer sees the held result and its enter flag through
+    // copies with this folded in, so its own logic is unchanged. The copies
+    // follow the depth a cycle late, which is soon enough because a key lies
+    // between every depth step and the next value.
+    reg  [15:0] paths_deeper;
+    integer     path;
+
+    always @*
+        for (path = 0; path < 16; path = path + 1)
+            paths_deeper[path] = path_lengths[4*path +: 4] > depth;
+
+    wire        none_deeper = paths_deeper == 16'b0;
+    wire        held_next   = !key_ended && (result_valid ? lookups == 2'd1 : result_held);
+    wire        enters_next = result_valid ? !result_unknown && result_continue != 16'b0
+                                           : result_enters;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            value_free <= 1'b0;
+        else
+            value_free <= held_next || none_deeper;
+
+    always @(posedge clk)
+        enters_here <= enters_next && !none_deeper;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (run && state == S_VALUE && (value_free != (result_held || none_deeper)
+                                        || enters_here != (result_enters && !none_deeper)))
+            $error("parser: value reached before the depth flag follows the depth");
+`endif
 
     // Outputs a cycle later
     // The step sees registered copies of this cycle's inputs and the bytes
