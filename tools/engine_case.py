@@ -195,21 +195,26 @@ def ops_slots():
         {"op": "str_eq", "path": 5, "const": LONG_CONSTANT},
         {"op": "exists", "path": 6},
         {"op": "is_true", "path": 6},
+        {"op": "int_range", "path": 0, "low": INT64_MIN, "high": 41},
+        {"op": "str_prefix", "path": 5, "const": LONG_CONSTANT[:17]},
     ]
 
 
 def ops_query(query_id, style):
     if style == "single":
-        products = [{"care": [s]} for s in range(16)]
+        # Slot 0 is off, and slot 1 is left to the other styles, because
+        # a query holds at most 16 products.
+        products = [{"care": [s]} for s in range(2, 18)]
     elif style == "inverted":
         products = [{"care": [1, 3], "invert": [3]}, {"care": [5, 6], "invert": [6]},
                     {"care": [2, 4], "invert": [2]}, {"care": [14, 8], "invert": [8]},
                     {"care": [7, 12], "invert": [12]}, {"care": [9, 13, 11], "invert": [9, 11]},
-                    {"care": [10, 15], "invert": [15]}]
+                    {"care": [10, 15], "invert": [15]}, {"care": [16, 17], "invert": [16]}]
     elif style == "unknown":
         products = [{"care": [3, 13]}, {"care": [1, 4, 14]}, {"care": [2, 8], "invert": [2]},
                     {"care": [11, 12], "invert": [11]}, {"care": [5, 15]},
-                    {"care": [7, 10], "invert": [10]}, {"care": 0}, {"care": [0]}]
+                    {"care": [7, 10], "invert": [10]}, {"care": 0}, {"care": [0]},
+                    {"care": [16, 17]}]
     else:
         # An inverted off slot is true, so this product passes every record.
         products = [{"care": [0], "invert": [0]}]
@@ -245,16 +250,19 @@ def wide_query(query_id):
             slots.append({"op": "str_prefix", "path": s, "const": wide_constant(s)[:16 + s]})
         else:
             slots.append({"op": "str_eq", "path": s, "const": wide_constant(s)})
+    slots.append({"op": "str_prefix", "path": 6, "const": wide_constant(6)[:20]})
+    slots.append({"op": "str_eq", "path": 9, "const": wide_constant(9)})
     products = [{"care": [2 * t, 2 * t + 1]} for t in range(8)]
     products += [{"care": [s]} for s in range(0, 16, 5)]
+    products += [{"care": [16]}, {"care": [17, 4]}]
     return {"query_id": query_id, "paths": paths, "slots": slots, "products": products}
 
 
 def worst_query(query_id):
     """Every slot a 32-byte string test on one path, the C of the rate run."""
-    slots = [{"op": "str_eq", "path": 0, "const": LONG_CONSTANT} for _ in range(16)]
+    slots = [{"op": "str_eq", "path": 0, "const": LONG_CONSTANT} for _ in range(querymod.SLOTS)]
     return {"query_id": query_id, "paths": [["name"]], "slots": slots,
-            "products": [{"care": list(range(16))}]}
+            "products": [{"care": list(range(querymod.SLOTS))}]}
 
 
 # Records

@@ -6,7 +6,7 @@ module parser_rate_tb;
     parameter STIMULUS = "build/engine_parser/rate/plain";
     parameter STUB     = 0;
     parameter PAIR     = 0;
-    parameter SLOTS    = 16;
+    parameter SLOTS    = 18;
 
     reg clk = 1'b0;
     reg rst = 1'b1;

@@ -401,7 +401,7 @@ def rate_record(kind, n, constant):
     return (head + tail).encode()
 
 
-def build_rate(out, kind, slots=16, count=32):
+def build_rate(out, kind, slots=18, count=32):
     """Back-to-back records under 32-byte string slots, all on "value"."""
     constant = b"0123456789abcdefghijklmnopqrstuv"
     paths = [["name"], ["id"], ["tags"], ["value"]]
@@ -543,7 +543,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--kind", default="plain",
                         help="plain, dense, short, objects, strings or bytesLpairsP")
-    parser.add_argument("--slots", type=int, default=16, choices=(16, 18))
+    parser.add_argument("--slots", type=int, default=18, choices=(16, 18))
     args = parser.parse_args()
     if args.action == "build":
         build(args.cases, args.out, args.random, args.seed)
