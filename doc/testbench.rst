@@ -344,6 +344,55 @@ Case                          Ports   Content
                                       third query
 ============================  ======  =========================================================
 
+Rate cases
+^^^^^^^^^^
+
+``tools/rate_case.py`` writes the full-length rate cases, which ``make rate``
+runs and measures. Every port sends full 512-byte frames of records of one
+length, with no error or pause, and the host credit is never withheld. Unless
+the table says otherwise, a record is ``{"id":…,"note":"…","sku":"…"}`` and ends
+in a 32-byte value. The query is the specification's worst case for 18 slots.
+Every slot is a 32-byte string test on ``sku``, ``str_eq`` and ``str_prefix``
+on each of nine constants that differ only in their last two bytes, and each
+of the nine products takes the two slots of one constant.
+
+================================  =====  =======  ========  ==================================================
+Case                              Bytes  Records  Accepted  Records
+================================  =====  =======  ========  ==================================================
+``rate_string_slots``             128    1536     5%        plain
+``rate_half_acceptance``          128    1536     50%       plain
+``rate_throttled``                128    3584     60%       plain, the output link sets the pace
+``rate_escaped_values``           128    1536     5%        every ``/`` of the value sent as ``\/``
+``rate_bound_records``            120    2048     5%        plain, 2.5 ``C`` for 18 slots
+``rate_dense_short_keys``         128    1536     5%        short pairs, keys of one to three letters, 18.5
+                                                            pairs a record on average, ``sku`` last
+``rate_one_letter_keys``          128    1536     5%        pairs of a one-letter key and a one-digit value,
+                                                            19.75 a record on average, ``sku`` last
+``rate_small_skipped_objects``    128    1536     5%        four 7-byte objects that no path reaches, each
+                                                            across a ring block boundary, ``sku`` last
+``rate_short_pairs_127``          127    1536     5%        21 pairs of a one-letter key and a one-digit
+                                                            value, the last one ``q``
+================================  =====  =======  ========  ==================================================
+
+Bytes and records count each port's records without their newlines. In the
+short-pair cases a rejected record ends in ``sku`` with a string of one to
+three letters, which still costs the whole slot walk. ``rate_short_pairs_127``
+is the record of *Design review*, D2, for example::
+
+   {"u":5,"t":0,"k":1,"v":6,"h":6,"r":7,"j":3,"y":0,"z":2,"p":2,"l":0,"n":3,"x":0,"i":8,"a":1,"d":0,"g":8,"s":6,"b":2,"f":3,"q":0}
+
+Its values are digits, which a string slot settles at the value start, so
+this case has a query of its own. Slot ``2k`` is ``int_eq`` and slot ``2k+1``
+is ``int_range`` up to 9, both on ``q`` with the digit ``k+1``, so all 18
+slots take one constant read on every record. An accepted record ends in a
+digit from 1 to 9, and a rejected one in ``"q":0``.
+
+A case passes when the testbench and the checker pass and the four ports
+together carry at least 99% of the input that the specification's link
+figures allow. Where that is the full rate, every port must also carry 99% of
+188.2 MB/s on its lanes, wait for no credit, and show the same card rate at
+the output, measured between accepted records of the first and last quarter.
+
 Choices the model makes
 -----------------------
 
