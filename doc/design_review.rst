@@ -10,6 +10,7 @@ testbench cases*. The status comes from one run of ``make top-cases`` on a
 clean checkout of commit 43a07ad, in which all 28 cases passed, from the rate
 runs of the same checkout, and from the crossing and place and route runs of
 a clean checkout of 98b75c7, which has the same RTL, all recorded in runs/.
+Rows 4 and D2 also cite the 18-slot rate runs on commit cd7cc5c.
 A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
@@ -76,10 +77,10 @@ First review
        test (``make value-smoke``) measures ``C`` at 48 cycles for 18 string
        slots, so ``2.5 C`` is 120 bytes.
      - Full-length rate runs ``rate_string_slots`` and ``rate_bound_records``
-       carry 188.2 MB/s a port, the full framed rate, with 16 string slots on
-       the last value. The same run with the 18 slots of the second release is
-       not yet written.
-     - open
+       (128 and 120 bytes) carry 188.2 MB/s a port, the full framed rate, with
+       no credit wait under 18 string slots on the last value (``make rate`` on
+       commit cd7cc5c).
+     - passes
    * - 5
      - A frame discarded for its CRC was never returned as credit. After eight
        512-byte frames the 16-credit window was empty and the port stalled with
@@ -285,7 +286,10 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        128-byte record, mostly one-letter keys) carries 188.2 MB/s a port, and
        the card keeps up. ``rate_one_letter_keys``, the 21-pair record of the
        failing case, shows 188.2 MB/s on the lanes, but the card takes only
-       181 MB/s a port and falls behind by 30 µs over the run. A tokenizer that
+       181 MB/s a port and falls behind by 30 µs over the run.
+       ``rate_short_pairs_127``, 21 pairs of a one-letter key and a one-digit
+       value in every 127-byte record, is taken at 170.7 to 171.1 MB/s a port
+       (``make rate`` on commit cd7cc5c). A tokenizer that
        takes both bytes of a pair passed every test, but it grew each engine
        pair from 12,649 to 16,088 logic cells and the card to 97.1% of the
        device, so it is not in the card.

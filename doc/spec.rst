@@ -151,7 +151,10 @@ Dense structure is the slow case for both rules. The short records of
 pairs such as ``"k":1`` in 121 to 127 bytes. They take 129.8 cycles each, about
 6.4 cycles a pair, because almost every byte of such a record is active, and
 45.6 of those cycles wait for the key store. The port then carries 171.7 MB/s.
-This is listed in *Design review* as D2.
+In the whole card, the rate run ``rate_short_pairs_127`` sends 21 such pairs in
+every 127-byte record at the full framed rate, and the card takes 170.7 to
+171.1 MB/s a port (``make rate`` on commit cd7cc5c). This is listed in *Design
+review* as D2.
 
 Per-record overhead
 -------------------
@@ -178,7 +181,7 @@ with a 32-byte constant. No outcome can then be known before the value ends,
 and the walk cannot overlap the value's own events. A numeric slot or a string
 constant of up to 16 bytes takes one 128-bit constant read, a longer string
 constant two, and the type tests none (``compare_bank``). The value unit's
-smoke test (``make value-smoke``) measures this case:
+smoke test (``make value-smoke`` on commit c0b565a) measures this case:
 
 ==================================================  ======
 Step                                                Cycles
@@ -192,16 +195,18 @@ Verdict register                                    1
 ==================================================  ======
 
 With ``C = 48``, ``2.5 C`` is 120 bytes, 8 bytes inside the bound. The same
-test gives 44 cycles (110 bytes) for the 16 slots of the first release. In
-general ``C`` is ``2S + 12`` for ``S`` string slots with constants longer than
-16 bytes.
+run gives 44 cycles (110 bytes) for the 16 slots of the first release, and 30
+cycles for 18 ``int_range`` slots. In general ``C`` is ``2S + 12`` for ``S``
+string slots with constants longer than 16 bytes, and ``S + 12`` for numeric
+slots.
 
 The parser spends ``L/2`` cycles on a record, one more for every byte pair that
 holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
 record. Those 9 cycles run while the value unit finishes the last record, so
 they do not add to ``C``.
 
-``make parser-rate-table`` measures both limits on the RTL of commit ddccdd1.
+``make parser-rate-table`` measures both limits on commit c0b565a, and gives
+the same figures as on ddccdd1, whose value unit had 16 slots by default.
 It runs the parser with its value unit under the worst case above, 18 string
 slots with a 32-byte constant on the record's last value. A second parser with
 its own value unit takes every record at the same time and shares the key
@@ -239,21 +244,22 @@ parser's own cycles set the pace. At about 70 cycles a record the port reaches
 bound of 128 bytes therefore holds with room, except for records made of very
 short pairs or of small unmatched objects (*Design review*, D2 and D4).
 
-Two rate runs of the project check the same bound with the 16 slots of the
-first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
-long values and 110 cycles with twelve short pairs ahead of the last value,
-against the 115 cycles that carry 200 MB/s on a pair. ``make engine-tb-rate``
-sends 400 records of 128 bytes through one engine of ``engine_pair`` with the
-worst query of the first release and no stalls. They take 74 cycles each, so
-the overhead beyond the 64 cycles of two bytes a cycle is 10 cycles, well inside
+Two rate runs of the project check the same bound with 18 slots, both on
+commit c0b565a. ``make parser-rate`` takes 86 cycles a 128-byte record with a
+few long values and 110 cycles with twelve short pairs ahead of the last value,
+against the 115 cycles that carry 200 MB/s on a pair. With 16 slots it took 82
+and 110. ``make engine-tb-rate`` sends 400 records of 128 bytes through one
+engine of ``engine_pair`` with 18 ``str_eq`` slots of a 32-byte constant on the
+last value and no stalls. They take 74 cycles each, as with 16 slots, so the
+overhead beyond the 64 cycles of two bytes a cycle is 10 cycles, well inside
 the 51.2 allowed, because the slot walk overlaps the next record.
 
 The full-length rate runs of the whole card (``make rate``, *Top-level
-testbench cases*) confirm it at the pins. With every port sending full frames of
-128-byte records under the worst query, and also of 110-byte records (2.5 ``C``
-for 16 slots), every port carried its full framed rate of 188.2 MB/s and no
-sender waited for credit. The 18 slots of the second release have not been run
-through the whole card.
+testbench cases*) confirm it at the pins. On commit cd7cc5c every port sent full
+frames of 128-byte records, and also of 120-byte records (2.5 ``C`` for 18
+slots), under the 18-slot worst query. Every port carried its full framed rate
+of 188.2 MB/s, no sender waited for credit, and the card took 188.2 to
+188.3 MB/s a port at the output with its latency flat to within 0.2 µs.
 
 Shorter records run below the port rate and are slowed through credits without
 loss. The extreme is a run of empty lines, which cost one dispatcher beat and

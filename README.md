@@ -160,7 +160,9 @@ within each clock (clock and reset plan, Hold checks).
 - Records of very short pairs and records with small unmatched objects across
   block boundaries run below the port rate (design review D2 and D4).
   rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
-  port and rate_small_skipped_objects at 138.6 MB/s, against 188.2. A
+  port and rate_small_skipped_objects at 138.6 MB/s, against 188.2.
+  rate_short_pairs_127, the review's own record of 21 pairs in 127 bytes, is
+  taken at 170.7 to 171.1 MB/s (`make rate` on cd7cc5c, 18 slots). A
   tokenizer that takes both bytes of a pair, and keeps the skip's fetch across
   a block boundary, passed every test but grew each engine pair from 12,649 to
   16,088 logic cells, 97.1% of the device for the card, and missed 120 MHz out
@@ -178,10 +180,15 @@ within each clock (clock and reset plan, Hold checks).
 - The input timing budget of the 250 MHz capture of ports 2 and 3 is not
   closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
   pulse-width margin (interface timing budgets).
-- The 18 slots of the second release have not been run through the whole card.
+- The 18 slots of the second release have been run through the whole card
+  only in the rate runs, the engine testbench and the model's cases, not yet
+  placed and routed. Under the 18-slot worst query rate_string_slots and
+  rate_bound_records (120 bytes, 2.5 C) carry 188.2 MB/s a port with no credit
+  wait (`make rate` on cd7cc5c, runs/rate).
 - Records shorter than the specification's 2.5 C bytes run below the port
   rate, as the specification allows: 60-byte records of one pair take
-  163.6 MB/s a port (`make parser-rate-table` on 43a07ad). The rows from
+  163.6 MB/s a port (`make parser-rate-table` on 43a07ad, and with 18 slots
+  on c0b565a). The rows from
   80 bytes up carry the port rate.
 - Synthesis still merges logic that is the same in the two engines of a pair.
   The table bus slices of the four pairs are kept apart, but the two engines

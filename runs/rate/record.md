@@ -317,3 +317,69 @@ of that commit change no cycle of the data path.
 | rate_small_skipped_objects | 138.4 to 138.8 | miss |
 | rate_one_letter_keys | 180.9 to 181.2 | miss |
 
+
+## Eighteen slots on cd7cc5c
+
+The card now has 18 comparator slots (`SLOTS` reads 18), and the cases were
+written again for them. The worst query holds 18 string slots on `sku`,
+`str_eq` and `str_prefix` on each of nine 32-byte constants, because a query
+holds at most 16 products and one product per slot no longer fits. Each of the
+nine products takes the two slots of one constant, so every slot is walked
+with both constant reads and every slot decides the verdict. For 18 slots the
+value unit's smoke test gives `C` of 48 cycles, so rate_bound_records now has
+records of 120 bytes (2048 a port, 484 frames). A new case,
+rate_short_pairs_127, sends the record of *Design review*, D2, 21 pairs of a
+one-letter key and a one-digit value in 127 bytes, under 18 numeric slots on
+its last key `q` (an `int_eq` and an `int_range` slot for each digit 1 to 9).
+The register script of every case also had to expect VERSION 0x0002_0000,
+which the card reports since the 18-slot change. The old scripts expected
+0x0001_0000 and would have failed their first register check.
+
+`make rate` and `make rate-selftest` ran in the working tree of commit cd7cc5c
+with an empty build folder (testbench source hash 595a08d4d60a1380). Files
+that no rate run reads were being edited in the tree during the run. Wall time
+was 38 to 65 s a case, about 7 minutes in all. Six cases pass, and the two
+listed misses of D2 and D4 miss again with the new D2 case, so the target
+fails with three misses.
+
+| Case | Lanes MB/s a port | Credit waits, four ports | Card MB/s a port | Latency growth | Ports together MB/s | Result |
+|---|---|---|---|---|---|---|
+| rate_string_slots | 188.2 | 0 | 188.2 to 188.3 | −0.2 to 0.2 µs | 752.9 | pass |
+| rate_half_acceptance | 188.2 | 0 | 187.0 to 187.6 | 2.9 to 5.6 µs | 752.9 | pass |
+| rate_throttled | 169.1 to 171.4 | 730 | 156.2 to 157.4 | 212 to 223 µs | 626.9 | pass |
+| rate_escaped_values | 188.2 | 0 | 188.2 to 188.3 | −0.1 to 0.2 µs | 752.9 | pass |
+| rate_bound_records | 188.2 | 0 | 188.2 | −0.2 to 0.2 µs | 752.9 | pass |
+| rate_dense_short_keys | 188.2 | 0 | 188.2 to 188.3 | −0.2 to 0.2 µs | 752.9 | pass |
+| rate_small_skipped_objects | 168.3 | 408 | 138.6 to 138.8 | 243 to 250 µs | 555.6 | miss |
+| rate_one_letter_keys | 188.2 | 0 | 180.9 to 181.2 | 28.1 to 32.2 µs | 752.9 | miss |
+| rate_short_pairs_127 | 188.2 | 0 | 170.7 to 171.1 | 73.0 to 80.2 µs | 752.9 | miss |
+
+```
+rate_short_pairs_127
+port  frames  first us  span us  MB/s    of 188.2  waits  wait us  sync frames  card MB/s  latency growth us
+0     384     5.5       1044.5   188.2   100.0%    0      0.0      0            170.8      74.5 in 817
+1     384     5.6       1044.5   188.2   100.0%    0      0.0      0            170.7      80.2 in 855
+output: 170 data frames over 1147.8 us, 36.2 MB/s of entries (94.1% record bytes), utilization 10.3%, largest frame 810 bytes
+FAIL port 1: the card takes 170.7 MB/s, below 99% of 188.2
+```
+
+The 18-slot walk costs the card nothing at these lengths. Against the 16-slot
+runs of 43a07ad every case moved by at most 0.2 MB/s a port, the half-input
+output ran 99.3% busy again (394.2 MB/s of entries), and the throttled case
+carried 626.9 MB/s against the 626.3 that the output link allows. The two old
+misses give the figures of 43a07ad, because the parser sets their pace and the
+value unit's pipeline hides its walk. The D2 case is taken at 170.8 MB/s, the
+figure that `make parser-rate-table` gives for the same records (129.8 cycles a
+record, 171.7 MB/s), so the card falls behind at the parser, and its senders
+never waited only because 1.05 ms of backlog fit in the card's buffers.
+
+`make rate-selftest` failed each of its five bad inputs as required.
+
+### Not covered
+
+- A fix for D2 or D4.
+- The D2 case's query is numeric, because a string slot settles at the value
+  start on a digit. The walk of 18 numeric slots is 18 reads against 36 for
+  string slots, but the parser, not the value unit, sets that case's pace.
+- A clean checkout. The build folder was empty, and the rate inputs were those
+  of cd7cc5c.
