@@ -31,11 +31,11 @@ value-smoke: $(VALUE_SRC) $(VALUE_TB)
 
 # The same test with one expectation turned wrong must fail
 value-smoke-bad: value-smoke
-	if vvp -n $(VALUE_BUILD)/smoke/value_smoke_16 +bad_expectation=1 \
+	if vvp -n $(VALUE_BUILD)/smoke/value_smoke_18 +bad_expectation=1 \
 	        > $(VALUE_BUILD)/smoke/value_smoke_bad.log; then \
 	    echo "value-smoke-bad: the smoke test passed a wrong expectation"; exit 1; \
 	fi
-	grep -q "^value_smoke SLOTS=16: [0-9]* checks, 1 failed$$" $(VALUE_BUILD)/smoke/value_smoke_bad.log
+	grep -q "^value_smoke SLOTS=18: [0-9]* checks, 1 failed$$" $(VALUE_BUILD)/smoke/value_smoke_bad.log
 
 # Synthesis and place and route use the settings of the whole-card flow
 value-ooc: $(VALUE_SRC)

@@ -42,7 +42,7 @@ It does not drive random traffic, table writes during a record, or a reset in ev
 
 ## Running it
 
-`make value-smoke` builds and runs the test for 16 and for 18 slots with Icarus Verilog. It passes only on a zero exit and a summary line with no failure. `make value-smoke-bad` runs the 16-slot build once more with the first check turned around (`+bad_expectation=1`) and passes only if that run reports exactly one failure. `make value-lint` runs Verilator with `-Wall` on the unit for both slot counts.
+`make value-smoke` builds and runs the test for 16 and for 18 slots with Icarus Verilog. It passes only on a zero exit and a summary line with no failure. `make value-smoke-bad` runs the 18-slot build, the card's, once more with the first check turned around (`+bad_expectation=1`) and passes only if that run reports exactly one failure. `make value-lint` runs Verilator with `-Wall` on the unit for both slot counts.
 
 An earlier version of the RTL, with one 256-bit capture register, was also run once by hand against copies with two planted faults, `\n` decoded as 0x0B and the positive limit 2**63 taken as an integer. It failed with exactly those two checks (escapes decoded, above int64 maximum). That run is not part of a make target and was not repeated on the current RTL.
 
