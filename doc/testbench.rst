@@ -374,7 +374,8 @@ Case                              Bytes  Records  Accepted  Records
                                                             value, the last one ``q``
 ================================  =====  =======  ========  ==================================================
 
-Bytes and records count each port's records without their newlines. In the
+Bytes is the length of a record without its newline, and Records is the
+number that each port sends. In the
 short-pair cases a rejected record ends in ``sku`` with a string of one to
 three letters, which still costs the whole slot walk. ``rate_short_pairs_127``
 is the record of *Design review*, D2, for example::

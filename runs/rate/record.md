@@ -383,3 +383,7 @@ never waited only because 1.05 ms of backlog fit in the card's buffers.
   string slots, but the parser, not the value unit, sets that case's pace.
 - A clean checkout. The build folder was empty, and the rate inputs were those
   of cd7cc5c.
+
+The same cases also ran in `make top-cases` on 8f56112 with the other 20
+top-level cases, and all 29 passed against the reference model. Retrains took
+0.50 to 0.99 µs, as on 43a07ad.
