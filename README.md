@@ -180,12 +180,15 @@ within each clock (clock and reset plan, Hold checks).
 - The input timing budget of the 250 MHz capture of ports 2 and 3 is not
   closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
   pulse-width margin (interface timing budgets).
-- The 18 slots of the second release have been simulated through the whole
-  card but not yet synthesized, placed and routed. All 29 top-level cases pass
-  against the reference model (`make top-cases` on 8f56112), and under the
-  18-slot worst query rate_string_slots and rate_bound_records (120 bytes,
-  2.5 C) carry 188.2 MB/s a port with no credit wait (`make rate` on cd7cc5c,
-  runs/rate). Of the top-level cases only the rate cases use slots 16 and 17.
+- The 18 slots of the second release have been simulated, synthesized and
+  packed, but not placed and routed. The card packs to 68,193 logic cells
+  (81.5%), 890 more than release 1.1 (43a07ad, 16 slots), with 47,310 LUT4,
+  41,844 flip-flops and 188 DP16KD (`make pack` on e0e61c6). All 29
+  top-level cases pass against the reference model (`make top-cases` on
+  8f56112), and under the 18-slot worst query rate_string_slots and
+  rate_bound_records (120 bytes, 2.5 C) carry 188.2 MB/s a port with no credit
+  wait (`make rate` on cd7cc5c, runs/rate). Of the top-level cases only the
+  rate cases use slots 16 and 17.
 - Records shorter than the specification's 2.5 C bytes run below the port
   rate, as the specification allows: 60-byte records of one pair take
   163.6 MB/s a port (`make parser-rate-table` on 43a07ad, and with 18 slots
