@@ -169,6 +169,19 @@ def shipped_query(query_id):
             "products": [{"care": [0]}]}
 
 
+def blocks_query(query_id):
+    """Values read after skipped objects, and a path that ends on one."""
+    paths = [["status"], ["amount"], ["user", "name"], ["meta"]]
+    slots = [
+        {"op": "str_eq", "path": 0, "const": "shipped"},
+        {"op": "int_range", "path": 1, "low": 100, "high": 5000},
+        {"op": "str_prefix", "path": 2, "const": "Al"},
+        {"op": "exists", "path": 3},
+    ]
+    products = [{"care": [0, 1]}, {"care": [2]}, {"care": [3, 1], "invert": [1]}]
+    return {"query_id": query_id, "paths": paths, "slots": slots, "products": products}
+
+
 LONG_CONSTANT = "0123456789abcdefghijklmnopqrstuv"
 LONG_PREFIX = "0123456789abcdefghijklmnopqrstu"
 
@@ -395,6 +408,68 @@ def long_record(length, status="shipped", filler="array"):
     return data
 
 
+# Skipped values near block boundaries. In a template, "#" is filled with
+# digits and "~" with letters until the value has the length asked for.
+SKIP_FIXED = [b"{}", b"[]", b"[[]]", b"[{}]", b'{"":[]}', b'[{"":{}}]', b'{"a":[{}]}']
+
+SKIP_TEMPLATES = [
+    "[#]", '{"k":#}', '{"k":"~"}', "[[#]]", '{"a":{"b":#}}', '{"a":[#]}', '[{"b":#}]',
+    "[#,{},[]]", '{"status":#}', '["~}]"]', '["{[~"]', '{"k":"\\"}~"}', '["~\\\\"]',
+    '["\\\\\\"]~"]', '{"\\"":"]~"}', '["~\\""]', '{"k":"\\\\\\\\~"}', '[{"k":["~]"]}]',
+]
+
+SKIP_LONG = [
+    b'{"status":"shipped","amount":150}',
+    b'{"user":{"name":"Alice"},"meta":1}',
+    b'[{"k":"}\\"]"},{"k":"\\\\"},[[["{"]]]]',
+]
+
+
+def filled(template, length):
+    """Template filled to exactly length bytes, or None if it is too long already."""
+    text = template.encode()
+    room = length - len(text) + 1
+    if room < 1:
+        return None
+    for marker, alphabet in ((b"#", b"1234567890"), (b"~", b"abcdefghijklmnopqrstuvwxyz")):
+        if marker in text:
+            fill = bytes(alphabet[i % len(alphabet)] for i in range(room))
+            return text.replace(marker, fill, 1)
+    return None
+
+
+def skip_values(lengths):
+    out = [value for value in SKIP_FIXED if len(value) in lengths]
+    for template in SKIP_TEMPLATES:
+        for length in lengths:
+            value = filled(template, length)
+            if value is not None:
+                out.append(value)
+    return out
+
+
+def boundary_starts(length):
+    """Start offsets in a block that close the value on the last byte of a block
+    or on the first byte of the next, start it on a block's last byte, or not at all."""
+    starts = {0, 15}
+    for close in (15, 16):
+        starts.add((close - (length - 1)) % 16)
+    return sorted(starts)
+
+
+def placed(head, middle, value, tail, start, rng):
+    """head + pad + middle + value + tail with the value at start modulo 16."""
+    pad = (start - len(head) - len(middle)) % 16 + 16 * rng.randrange(2)
+    return head + pad_string(pad).encode() + middle + value + tail
+
+
+def matched_tail(rng):
+    """Status and amount after the skip, the record's close included."""
+    status = rng.choice([b"shipped", b"pending"])
+    amount = rng.choice([b"150", b"7"])
+    return b',"status":"' + status + b'","amount":' + amount + b"}"
+
+
 def ops_value(rng, field):
     domains = {
         "i": ["42", "-5", "5", "6", "-6", "0", str(INT64_MIN), str(INT64_MAX), str(INT64_MAX - 1),
@@ -603,6 +678,63 @@ def case_reset(name):
     return script
 
 
+def case_skip_blocks(name):
+    script = Script(name, 909)
+    script.load(blocks_query(10))
+    script.commit()
+    rng = script.rng
+
+    # Skipped member, values after it
+    for value in skip_values(range(2, 17)):
+        for start in boundary_starts(len(value)):
+            script.record(placed(b'{"p":"', b'","o":', value, matched_tail(rng), start, rng))
+
+    # Every offset of the escape and bracket strings
+    for template in SKIP_TEMPLATES[9:]:
+        value = filled(template, 16)
+        for start in range(16):
+            script.record(placed(b'{"p":"', b'","o":', value, matched_tail(rng), start, rng))
+
+    # Closing in the block after next
+    for value in skip_values(range(17, 34)) + SKIP_LONG:
+        for start in boundary_starts(len(value)):
+            script.record(placed(b'{"p":"', b'","o":', value, matched_tail(rng), start, rng))
+
+    # Record end right after the close
+    for value in skip_values((2, 5, 9, 12, 16, 18)):
+        for start in boundary_starts(len(value)):
+            head = b'{"status":"shipped","amount":' + rng.choice([b"150", b"7"]) + b',"p":"'
+            script.record(placed(head, b'","o":', value, b"}", start, rng))
+            script.record(placed(head, b'","o":', value, b"}\t ", start, rng))
+
+    # Skip one level down, matched key after it
+    for value in skip_values((2, 4, 7, 11, 15, 16, 17)):
+        for start in boundary_starts(len(value)):
+            name_value = rng.choice([b"Alice", b"Bob", b"Al"])
+            tail = b',"name":"' + name_value + b'"},"status":"pending","amount":150}'
+            script.record(placed(b'{"p":"', b'","user":{"x":', value, tail, start, rng))
+
+    # Skipped values back to back
+    small = skip_values(range(2, 17))
+    for _ in range(120):
+        first = rng.choice(small)
+        value = first
+        for key in (b"o2", b"o3")[:rng.randrange(1, 3)]:
+            value += b',"' + key + b'":' + rng.choice(small)
+        start = rng.choice(boundary_starts(len(first)))
+        script.record(placed(b'{"p":"', b'","o":', value, matched_tail(rng), start, rng))
+    for _ in range(40):
+        value = b",".join(rng.choice(small) for _ in range(rng.randrange(2, 5)))
+        start = rng.randrange(16)
+        script.record(placed(b'{"p":"', b'","o":[', value + b"]", matched_tail(rng), start, rng))
+
+    # Path that ends on an object or array
+    for value in skip_values((2, 6, 10, 14, 16, 20)):
+        for start in boundary_starts(len(value)):
+            script.record(placed(b'{"p":"', b'","meta":', value, matched_tail(rng), start, rng))
+    return script
+
+
 def rate_record(hit, first=False, length=128):
     """Record of the worst query, its tested value last or first."""
     value = (LONG_CONSTANT if hit else LONG_CONSTANT[:31] + "!").encode()
@@ -636,6 +768,7 @@ CASES = {
     "engine_long": case_long,
     "engine_switch": case_switch,
     "engine_reset": case_reset,
+    "engine_skip_blocks": case_skip_blocks,
     "engine_rate": lambda name: case_rate(name, True, (0,), 400),
     "engine_rate_reject": lambda name: case_rate(name, False, (1,), 400),
     "engine_rate_pair": lambda name: case_rate(name, True, (0, 1), 800),
