@@ -249,6 +249,13 @@ Output credit       Every output data frame, resent ones included, starts when t
 Storage credit      Every credit message to a sender is at most 16 credits above the highest
                     credit count that the sender's headers, data and sync alike, had carried
                     when the message began.
+Credit gap          After every release of the transmit reset (alone or as part of a data-path
+                    reset), every storage credit line stays high for at least 768 ns (12 bits)
+                    before its next start bit. The gap is counted from the release, or from the
+                    line's last rise if that comes later. Every release that the host model
+                    saw must be in the log for all four lines. A line that sends no message
+                    after a release is noted and not checked, and a case with transmit resets
+                    in which no line could be checked fails.
 Retrain time        Every retrain ends within ``retrain_limit_us``, when the case sets it.
 Other ports         During a retrain marked ``keep_aligned`` or ``keep_rates``, no other port's
                     ``status_led`` drops. Under ``keep_rates`` every other port sends at least
@@ -456,9 +463,13 @@ With ``+log=DIR`` the testbench writes ``tb_log.txt`` and ``port<p>_log.txt``
 into ``DIR``. The first holds the capture's sample times (at every gap in the
 clock and every 4096 samples), every host credit message at the middle of its
 stop bit, the end of every transmit reset, every change of ``status_led`` and
-every retrain. A sender's log holds every data and sync frame it starts, every
-credit message it decodes, its waits and its disturbances. The checker reads
-both, and ``tb/top/spoil_log.py`` spoils a copy of them for the self-test.
+every retrain. For every fall of ``rst_tx`` it also holds one ``credit_gap``
+line per storage port with the release time, the credit line's last rise and
+its first fall after the release (-1 when no message follows before the next
+reset or the end of the run). A sender's log holds every data and sync frame
+it starts, every credit message it decodes, its waits and its disturbances.
+The checker reads both, and ``tb/top/spoil_log.py`` spoils a copy of them for
+the self-test.
 
 By default the port clocks run at +100, -100, +60 and -40 ppm against the
 oscillator, and the lanes of every port are skewed by up to 30 bits (three
@@ -497,7 +508,9 @@ Target                 Run
                        pass, and a flipped capture bit, a wrong expected register
                        value and a flipped lane bit must each fail. So must a
                        host credit log lowered to 1000 bytes, a storage credit
-                       message raised by 17 credits, a retrain limit of 0.1 us,
+                       message raised by 17 credits, a credit gap cut to
+                       100 ns, a transmit reset release that no credit line
+                       saw, a retrain limit of 0.1 us,
                        and a retrain of ``smoke_faults`` marked ``keep_rates``
                        with another port's frames taken out and another port's
                        ``status_led`` dropped

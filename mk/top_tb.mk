@@ -108,8 +108,8 @@ top-gate: $(GATE_VL)
 # a flipped bit must fail. The replay run also reads a case copy whose ID
 # value is wrong, which the testbench must report, and a sender lane dump
 # with a flipped bit must fail the sender check. Spoiled copies of run logs
-# must fail the output credit, storage credit, retrain time, alignment and
-# rate checks.
+# must fail the output credit, storage credit, credit gap, retrain time,
+# alignment and rate checks.
 TOP_TB_FLIP := $(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); \
     i = int(sys.argv[3]); lines[i] = format(int(lines[i], 16) ^ int(sys.argv[4]), "0%dx" % len(lines[i])); \
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")'
@@ -139,6 +139,10 @@ top-tb-selftest: $(TOP_TB_VL) top-smoke top-smoke-faults
 	grep -q '^output credit: frame at byte_count .* beyond the host' $(TOP_TB_BUILD)/selftest/low_host/check.log
 	$(call TOP_TB_SPOIL,smoke,high_port,port,tests/cases/smoke)
 	grep -q '^port 0 credit: limit .* is more than 16 credits beyond' $(TOP_TB_BUILD)/selftest/high_port/check.log
+	$(call TOP_TB_SPOIL,smoke,short_gap,gap,tests/cases/smoke)
+	grep -q '^port 0 credit gap: start bit 100.0 ns after the transmit reset' $(TOP_TB_BUILD)/selftest/short_gap/check.log
+	$(call TOP_TB_SPOIL,smoke,unwatched,unwatched,tests/cases/smoke)
+	grep -q '^port 2 credit gap: the transmit reset released at 5.000 us is not in' $(TOP_TB_BUILD)/selftest/unwatched/check.log
 	rm -rf $(TOP_TB_BUILD)/selftest/short_limit
 	cp -r tests/cases/smoke_faults $(TOP_TB_BUILD)/selftest/short_limit
 	echo "retrain_limit_us 0.1" >> $(TOP_TB_BUILD)/selftest/short_limit/expect.txt
@@ -150,7 +154,8 @@ top-tb-selftest: $(TOP_TB_VL) top-smoke top-smoke-faults
 	grep -q '^retrain port 3: port 0 sent 0 bytes' $(TOP_TB_BUILD)/selftest/slow_port/check.log
 	grep -q '^retrain port 3: status_led of port 1 dropped' $(TOP_TB_BUILD)/selftest/slow_port/check.log
 	@echo "top-tb-selftest: golden replay passed, flipped capture, wrong register value, flipped lane bit," \
-	    "lowered host credit, raised port credit, retrain limit, slow port and dropped status_led caught"
+	    "lowered host credit, raised port credit, short and unwatched credit gaps, retrain limit, slow port" \
+	    "and dropped status_led caught"
 
 LINT_TARGETS += top-tb-lint
 TEST_TARGETS += top-smoke top-smoke-faults

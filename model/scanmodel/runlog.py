@@ -14,12 +14,16 @@ PORT_WINDOW = 16
 FRAMED_RATE = 512 / (136 * 20.0)
 SAMPLE_NS = 2.0
 
+# Idle time after which a receiver drops a part message, 12 bits of 64 ns
+CREDIT_GAP_NS = 12 * 64.0
+
 
 @dataclass
 class RunLog:
     samples: list = field(default_factory=list)       # (capture index, ns)
     host: list = field(default_factory=list)          # (ns, credit_limit)
     tx_releases: list = field(default_factory=list)   # ns
+    credit_gaps: list = field(default_factory=list)   # (port, release, rise, fall), -1 without a message
     leds: dict = field(default_factory=dict)          # port to [(ns, level)]
     retrains: list = field(default_factory=list)      # (port, began, ended, rose)
     frames: dict = field(default_factory=dict)        # port to [(began, ended, count, credits, length, cut)]
@@ -46,6 +50,8 @@ def read_run_log(directory):
                         log.host.append((values[0], int(values[1])))
                     elif owner == "tb" and kind == "tx_release":
                         log.tx_releases.append(values[0])
+                    elif owner == "tb" and kind == "credit_gap":
+                        log.credit_gaps.append((int(values[0]), values[1], values[2], values[3]))
                     elif owner == "tb" and kind == "led":
                         log.leds.setdefault(int(values[0]), []).append((values[2], int(values[1])))
                     elif owner == "tb" and kind == "retrain":
@@ -168,6 +174,38 @@ def check_port_credit(log):
     return lines, checked - len(lines)
 
 
+def check_credit_gap(log):
+    """After every transmit reset, every storage credit line stays high for at
+    least 12 bits before its next start bit. The gap is counted from the
+    release, or from the line's last rise when that comes later."""
+    lines = []
+    notes = []
+    passed = 0
+    checked = 0
+    for port, release, rise, fall in log.credit_gaps:
+        if fall < 0:
+            notes.append(f"port {port} credit gap: no message after the transmit reset released at "
+                         f"{release / 1000:.3f} us, not checked")
+            continue
+        gap = fall - max(release, rise)
+        checked += 1
+        if gap < CREDIT_GAP_NS:
+            lines.append(f"port {port} credit gap: start bit {gap:.1f} ns after the transmit reset released "
+                         f"at {release / 1000:.3f} us, {CREDIT_GAP_NS:.0f} ns needed")
+        else:
+            passed += 1
+
+    # Every release that the host saw must have been watched on every port
+    for release in log.tx_releases:
+        for port in range(4):
+            if not any(p == port and abs(r - release) < 1.0 for p, r, _, _ in log.credit_gaps):
+                lines.append(f"port {port} credit gap: the transmit reset released at {release / 1000:.3f} us "
+                             f"is not in the run log")
+    if log.tx_releases and not checked:
+        lines.append("credit gap: no message after any transmit reset to check")
+    return lines, passed, notes
+
+
 def read_retrain_limit(path):
     limit = None
     with open(path, encoding="ascii") as handle:
@@ -234,5 +272,6 @@ def run_checks(capture, log_dir, expect_path):
     for check_lines, check_passed in (check_host_credit(capture, log), check_port_credit(log)):
         lines += check_lines
         passed += check_passed
+    gap_lines, gap_passed, gap_notes = check_credit_gap(log)
     retrain_lines, retrain_passed, notes = check_retrains(log, read_retrain_limit(expect_path))
-    return lines + retrain_lines, passed + retrain_passed, notes
+    return lines + gap_lines + retrain_lines, passed + gap_passed + retrain_passed, gap_notes + notes

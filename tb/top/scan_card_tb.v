@@ -335,6 +335,62 @@ module scan_card_tb;
         end
     end
 
+    // storage credit lines after a transmit reset
+    // Every release is logged with the line's last rise and its first fall
+    // after the release, or with -1 when no message follows before the next
+    // reset or the end of the run.
+    reg  [3:0] gap_pending;
+    real       gap_release;
+
+    initial begin
+        gap_pending = 4'd0;
+        gap_release = 0.0;
+    end
+
+    task log_credit_gap;
+        input integer port;
+        input real    rise;
+        input real    fall;
+        begin
+            if (log_file != 0)
+                $fwrite(log_file, "credit_gap %0d %0.3f %0.3f %0.3f\n", port, gap_release, rise, fall);
+            gap_pending[port] = 1'b0;
+        end
+    endtask
+
+    task close_credit_gaps;
+        integer p;
+        begin
+            for (p = 0; p < 4; p = p + 1)
+                if (gap_pending[p])
+                    log_credit_gap(p, -1.0, -1.0);
+        end
+    endtask
+
+    /* verilator lint_off BLKSEQ */
+    always @(negedge card_tx_reset) begin
+        close_credit_gaps;
+        gap_release = $realtime;
+        gap_pending = 4'hf;
+    end
+
+    genvar cp;
+    generate
+        for (cp = 0; cp < 4; cp = cp + 1) begin : credit_gap
+            real rise;
+
+            initial rise = 0.0;
+
+            always @(posedge rx_credit_p[cp])
+                rise = $realtime;
+
+            always @(negedge rx_credit_p[cp])
+                if (gap_pending[cp])
+                    log_credit_gap(cp, rise, $realtime);
+        end
+    endgenerate
+    /* verilator lint_on BLKSEQ */
+
     // output link capture
     // Data and the forwarded clock leave the card on the same edge, so the
     // capture samples a quarter clock period after each edge, where a board
@@ -766,6 +822,7 @@ module scan_card_tb;
                          unknown_outputs, unknown_miso);
             failures = failures + unknown_outputs + unknown_miso;
             report_ports;
+            close_credit_gaps;
             for (p = 0; p < 4; p = p + 1)
                 if (retrain_waiting[p] == 1)
                     $display("retrain port %0d: status_led not back by the end of the run", p);

@@ -1,11 +1,14 @@
 """Spoil a copy of a run log so that one of the checker's run-log checks must fail.
 
-Usage: python3 tb/top/spoil_log.py host|port|retrain RUN_DIRECTORY
+Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched RUN_DIRECTORY
 
-host     lowers every host credit_limit to 1000 bytes
-port     raises the last credit message to port 0 by 17 credits
-retrain  marks port 3's first disturbance keep_rates, and takes out port 0's
-         frames and drops port 1's status_led inside that disturbance
+host       lowers every host credit_limit to 1000 bytes
+port       raises the last credit message to port 0 by 17 credits
+retrain    marks port 3's first disturbance keep_rates, and takes out port 0's
+           frames and drops port 1's status_led inside that disturbance
+gap        moves port 0's first start bit after every transmit reset to 100 ns
+           after the release
+unwatched  adds a transmit reset release that no storage credit line saw
 """
 import sys
 
@@ -28,8 +31,15 @@ def raise_port(lines):
     return lines
 
 
+def shorten_gap(lines):
+    for fields in lines:
+        if fields[0] == "credit_gap" and fields[1] == "0" and float(fields[4]) >= 0:
+            fields[4] = f"{max(float(fields[2]), float(fields[3])) + 100:.3f}"
+    return lines
+
+
 def main(argv):
-    if len(argv) != 2 or argv[0] not in ("host", "port", "retrain"):
+    if len(argv) != 2 or argv[0] not in ("host", "port", "retrain", "gap", "unwatched"):
         print(__doc__)
         return 2
     kind, directory = argv
@@ -37,6 +47,10 @@ def main(argv):
         edit(f"{directory}/tb_log.txt", lower_host)
     elif kind == "port":
         edit(f"{directory}/port0_log.txt", raise_port)
+    elif kind == "gap":
+        edit(f"{directory}/tb_log.txt", shorten_gap)
+    elif kind == "unwatched":
+        edit(f"{directory}/tb_log.txt", lambda lines: lines + [["tx_release", "5000.000", "1"]])
     else:
         window = []
 
