@@ -349,6 +349,13 @@ Case                          Ports   Content
                                       behind records that the withheld host credit holds back
 ``core_reset_after_switch``   0-3     a data-path reset just after all eight engines took the
                                       third query
+``eighteen_slots``            0-3     five queries committed in turn, whose slots 16 and 17 hold
+                                      every comparator kind (``int_eq`` and ``int_range`` at the
+                                      signed 64-bit limits, 32-byte ``str_eq`` and
+                                      ``str_prefix``, ``is_true``, ``is_false``, ``is_null`` and
+                                      ``exists``), each read by a plain and an inverted literal
+                                      that alone decides a record, with unknown values from
+                                      ``\u`` escapes and non-integers
 ============================  ======  =========================================================
 
 Choices the model makes
@@ -384,6 +391,13 @@ every edge of the clock, where a board receiver would center its sampling.
 A failed register read or poll, a time-out or an unknown level on a control
 output ends the run with ``scan_card_tb: FAIL``. Make prints the testbench's
 own result and then the checker's.
+
+The testbench also prints how many frames every port has sent when a
+``wait_frames`` step begins and when a ``commit`` is written. The model's switch
+bound assumes that the commit follows the frame that ``wait_frames`` names, so
+a case whose table writes and polls outlast that many frames gets bounds that a
+correct card misses. These lines show whether that happened, and the checker
+does not check it.
 
 Where the sender rules leave a choice, the testbench makes it as follows.
 

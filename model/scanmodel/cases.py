@@ -77,6 +77,44 @@ SHIPPED = {
 ORDERS_SHIPPED = dict(ORDERS, query_id=4, products=[{"care": [0]}, {"care": [4, 7]}])
 
 
+# Queries whose slots 16 and 17 hold every comparator kind. Slots 0 to 3 gate
+# one product each, so a record with one gate true is decided by one literal:
+# slot 16 plain, slot 16 inverted, slot 17 plain or slot 17 inverted. Every
+# query has the same paths and filler slots, so the next one loads in a few
+# writes and its commit comes close to the frame it waits for.
+INT64_MIN = -(1 << 63)
+INT64_MAX = (1 << 63) - 1
+LONG_EQUAL = "0123456789abcdef/ABCDEFGHIJKLMNO"
+LONG_PREFIX = "Zyxwvutsrqponmlkjihgfedcba987654"
+GATES = ["g0", "g1", "g2", "g3"]
+TESTED = ["n", "s", "b", "z"]
+UPPER_PATHS = [[name] for name in GATES + TESTED]
+UPPER_FILLERS = ([{"op": "int_eq", "path": 4, "low": 1000 + k} for k in range(3)]
+                 + [{"op": "int_range", "path": 4, "low": 2000 + k, "high": 2000 + k} for k in range(3)]
+                 + [{"op": "str_eq", "path": 5, "const": f"filler{k}"} for k in range(3)]
+                 + [{"op": "str_prefix", "path": 5, "const": f"prefix{k}"} for k in range(3)])
+UPPER_PRODUCTS = [{"care": [0, 16]}, {"care": [1, 16], "invert": [16]},
+                  {"care": [2, 17]}, {"care": [3, 17], "invert": [17]}]
+
+
+def upper_slots_query(query_id, first, second, fillers=UPPER_FILLERS, products=UPPER_PRODUCTS):
+    slots = [{"op": "is_true", "path": g} for g in range(4)] + fillers + [first, second]
+    return {"query_id": query_id, "paths": UPPER_PATHS, "slots": slots, "products": products}
+
+
+def eighteen_slot_queries():
+    return [
+        upper_slots_query(5, {"op": "int_eq", "path": 4, "low": INT64_MIN},
+                          {"op": "int_range", "path": 4, "low": -5, "high": INT64_MAX}),
+        upper_slots_query(6, {"op": "str_eq", "path": 5, "const": LONG_EQUAL},
+                          {"op": "str_prefix", "path": 5, "const": LONG_PREFIX}),
+        upper_slots_query(7, {"op": "is_true", "path": 6}, {"op": "is_false", "path": 6}),
+        upper_slots_query(8, {"op": "is_null", "path": 7}, {"op": "exists", "path": 7}),
+        upper_slots_query(9, {"op": "int_eq", "path": 4, "low": INT64_MAX},
+                          {"op": "int_range", "path": 4, "low": INT64_MIN, "high": -1}),
+    ]
+
+
 class Port:
     """Frames of a storage port and what happens on its lanes. Clock stops and
     slips map a frame index to the slot they cut (0 before the /S/), a slip
@@ -219,6 +257,60 @@ def escape_records():
         b'{"status":"shipped","amount":1e2}',
     ]
     return texts * 3
+
+
+UPPER_VALUES = {
+    "n": ["0", "-1", "1", "-5", "-6", "5", str(INT64_MIN), str(INT64_MIN + 1), str(INT64_MAX),
+          str(INT64_MAX - 1), "-9223372036854775809", "9223372036854775808", "1.5", "-2e3", "7E0",
+          "-00005", "+9223372036854775807", '"5"', "null", "true", "{}", "[-5]"],
+    "s": ['"' + LONG_EQUAL + '"', '"' + LONG_EQUAL.replace("/", "\\/") + '"', '"' + LONG_EQUAL + 'x"',
+          '"' + LONG_EQUAL[:31] + '"', '"' + LONG_EQUAL[:31] + 'P"', '"' + LONG_EQUAL[:20] + '\\u0041"',
+          '"' + LONG_EQUAL + '\\u0041"', '"' + LONG_PREFIX + '"', '"' + LONG_PREFIX + 'tail\\"}"',
+          '"' + LONG_PREFIX[:31] + '"', '"' + LONG_PREFIX + '\\u0041"', '"' + LONG_PREFIX[:31] + '\\u0034"',
+          '"' + LONG_PREFIX[:5] + '\\u0076' + LONG_PREFIX[6:] + '"', '""', "32", "null", '["' + LONG_PREFIX + '"]'],
+    "b": ["true", "false", "null", '"true"', "0", "1", "{}", "[true]", '"false"'],
+    "z": ["null", "0", "false", '""', "{}", "[]", '"null"', '{"z":null}'],
+}
+
+
+def upper_slot_records(seed, count):
+    """Records with every gate and tested path, one gate true. A tested path
+    may be missing, and then a key spelled with an escape may follow every
+    other member, which leaves the missing paths unknown. Every other record
+    has no gate true and a long pad, so the returned part stays well below
+    the output link and a commit is not held up by backpressure."""
+    rng = random.Random(seed)
+    texts = []
+    for _ in range(count):
+        if rng.random() < 0.5:
+            members = [f'"{g}":false' for g in GATES]
+            members += [f'"{path}":{rng.choice(UPPER_VALUES[path])}' for path in TESTED]
+            members.append('"pad":"' + "x" * rng.randrange(200, 400) + '"')
+            rng.shuffle(members)
+            texts.append(("{" + ",".join(members) + "}").encode())
+            continue
+        gate = rng.randrange(4)
+        members = [f'"{g}":{"true" if k == gate else "false"}' for k, g in enumerate(GATES)]
+        missing = [path for path in TESTED if rng.random() < 0.12]
+        members += [f'"{path}":{rng.choice(UPPER_VALUES[path])}' for path in TESTED if path not in missing]
+        rng.shuffle(members)
+        if missing and rng.random() < 0.6:
+            members.append(f'"\\u00{ord(rng.choice(missing)):02x}":true')
+        texts.append(("{" + ",".join(members) + "}").encode())
+    return texts
+
+
+def chained_query_script(count, spacing):
+    """Each query after the first committed under traffic, spacing frames
+    after the one before, checked to complete on all eight engines before
+    the next is loaded."""
+    script = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",)]
+    for number in range(1, count):
+        script += [("wait_frames", spacing * number), ("commit_only", number), ("settled", number),
+                   ("refused", 0)]
+        if number + 1 < count:
+            script += [("tables", number + 1), ("refused", 0)]
+    return script
 
 
 def full_ports(seed, ports, count=400):
@@ -444,6 +536,16 @@ def build(name):
             frames[index] = with_fate(frames[index], "drop")
         case["ports"][1] = Port(frames)
         case["ports"][0] = Port(plain_port(201, 60))
+    elif name == "eighteen_slots":
+        # Five queries committed in turn 100 frames apart, which outlasts the
+        # table writes between them, and every port sending records that one
+        # literal of slot 16 or 17 decides under each query
+        case["queries"] = [querymod.from_dict(q) for q in eighteen_slot_queries()]
+        for p in range(PORTS):
+            stream = records.stream(upper_slot_records(230 + p, 1000))
+            case["ports"][p] = Port(split_stream(stream, frame_lengths(234 + p, short=False)))
+        case["script"] = chained_query_script(len(case["queries"]), 100)
+        case["tail_ns"] = 200000
     elif name == "smoke_faults":
         # Short frames on every port with a CRC error, a destroyed /S/, a
         # pause and a 3 us clock stop, the host credit held at 4096 bytes for
@@ -470,7 +572,7 @@ CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_sw
          "oversize", "escapes", "tx_reset", "commit_port_idle", "commit_port_down", "commit_one_record",
          "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
          "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
-         "smoke_faults"]
+         "smoke_faults", "eighteen_slots"]
 
 # Frame of retrain_backpressure at which port 2 first waits for credit, read
 # from a run of the case without its events

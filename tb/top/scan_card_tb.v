@@ -1009,6 +1009,8 @@ module scan_card_tb;
                 status = $fscanf(script, "%d", value);
                 burst_words[0] = value;
                 spi_write(16'h0004, 1);
+                $display("commit %0d at %0.3f us, ports at %0d %0d %0d %0d frames", value,
+                         $realtime / 1000.0, port_done(0), port_done(1), port_done(2), port_done(3));
             end else if (token == "poll") begin
                 status = $fscanf(script, "%h %h %h %d", address, poll_mask, poll_value, value);
                 if (status != 4) begin
@@ -1030,6 +1032,8 @@ module scan_card_tb;
                 start = 1'b1;
             end else if (token == "wait_frames") begin
                 status = $fscanf(script, "%d", value);
+                $display("wait_frames %0d from %0.3f us, ports at %0d %0d %0d %0d frames", value,
+                         $realtime / 1000.0, port_done(0), port_done(1), port_done(2), port_done(3));
                 wait_for_frames(value, "wait_frames");
             end else if (token == "wait") begin
                 status = $fscanf(script, "%d", value);
