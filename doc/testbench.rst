@@ -356,6 +356,9 @@ Case                          Ports   Content
                                       ``exists``), each read by a plain and an inverted literal
                                       that alone decides a record, with unknown values from
                                       ``\u`` escapes and non-integers
+``query_switch_18``           0-3     a 16-slot program, two 18-slot ones and a 16-slot one again
+                                      in the bank that held 18 slots, whose products read slots
+                                      16 and 17 inverted, committed under traffic
 ============================  ======  =========================================================
 
 Choices the model makes

@@ -259,6 +259,31 @@ def escape_records():
     return texts * 3
 
 
+def switch_program_queries():
+    """A 16-slot program, two 18-slot ones and a 16-slot one again, which goes
+    into the bank that held the first 18-slot program. Slots 4 and 10 decide
+    the 16-slot programs, and their products read slots 16 and 17 inverted,
+    which must be off there."""
+    fillers = list(UPPER_FILLERS)
+    fillers[0] = {"op": "int_range", "path": 4, "low": -5, "high": INT64_MAX}
+    fillers[6] = {"op": "str_prefix", "path": 5, "const": LONG_PREFIX}
+    sixteen = [{"care": [0, 4]}, {"care": [1, 4], "invert": [4]},
+               {"care": [2, 10]}, {"care": [3, 10], "invert": [10]}]
+    sixteen_again = [{"care": [0, 4]}, {"care": [1, 4, 16], "invert": [4, 16]},
+                     {"care": [2, 10, 17], "invert": [17]}, {"care": [3, 10, 16, 17], "invert": [10, 16, 17]}]
+    first = upper_slots_query(10, {}, {}, fillers, sixteen)
+    first["slots"] = first["slots"][:16]
+    last = upper_slots_query(13, {}, {}, fillers, sixteen_again)
+    last["slots"] = last["slots"][:16]
+    return [
+        first,
+        upper_slots_query(11, {"op": "int_eq", "path": 4, "low": INT64_MIN},
+                          {"op": "str_eq", "path": 5, "const": LONG_EQUAL}, fillers),
+        upper_slots_query(12, {"op": "is_true", "path": 6}, {"op": "exists", "path": 7}, fillers),
+        last,
+    ]
+
+
 UPPER_VALUES = {
     "n": ["0", "-1", "1", "-5", "-6", "5", str(INT64_MIN), str(INT64_MIN + 1), str(INT64_MAX),
           str(INT64_MAX - 1), "-9223372036854775809", "9223372036854775808", "1.5", "-2e3", "7E0",
@@ -546,6 +571,14 @@ def build(name):
             case["ports"][p] = Port(split_stream(stream, frame_lengths(234 + p, short=False)))
         case["script"] = chained_query_script(len(case["queries"]), 100)
         case["tail_ns"] = 200000
+    elif name == "query_switch_18":
+        # From 16 slots to 18 and back, committed under traffic on every port
+        case["queries"] = [querymod.from_dict(q) for q in switch_program_queries()]
+        for p in range(PORTS):
+            stream = records.stream(upper_slot_records(240 + p, 800))
+            case["ports"][p] = Port(split_stream(stream, frame_lengths(244 + p, short=False)))
+        case["script"] = chained_query_script(len(case["queries"]), 100)
+        case["tail_ns"] = 200000
     elif name == "smoke_faults":
         # Short frames on every port with a CRC error, a destroyed /S/, a
         # pause and a 3 us clock stop, the host credit held at 4096 bytes for
@@ -572,7 +605,7 @@ CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_sw
          "oversize", "escapes", "tx_reset", "commit_port_idle", "commit_port_down", "commit_one_record",
          "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
          "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
-         "smoke_faults", "eighteen_slots"]
+         "smoke_faults", "eighteen_slots", "query_switch_18"]
 
 # Frame of retrain_backpressure at which port 2 first waits for credit, read
 # from a run of the case without its events

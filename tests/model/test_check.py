@@ -113,6 +113,21 @@ def test_compare_reports_each_fault(damage, text):
     assert failed >= 1 and any(text in line for line in lines), lines
 
 
+def test_verdict_is_checked_under_the_tagged_query():
+    # Seq 0 is accepted under query 1 and rejected under 2, seq 6 is flagged
+    # under 1 and accepted under 2, so each entry fails once its tag names the
+    # other committed query.
+    entries = entries_under([1, 1, 1, 0, 1])
+    entries[0] = Entry(0, 0, 2, entries[0].flags, entries[0].payload)
+    lines, _, failed = compare(expectation(ITEMS, (1, 2)), report_of(entries))
+    assert failed >= 1 and lines[0] == "port 0: seq 0 returned, but query 2 gives reject", lines
+
+    entries = entries_under([1, 1, 1, 0, 1])
+    entries[-1] = Entry(0, 6, 2, entries[-1].flags, entries[-1].payload)
+    lines, _, failed = compare(expectation(ITEMS, (1, 2)), report_of(entries))
+    assert failed == 1 and lines[0].startswith("port 0: seq 6 flags") and "under query 2" in lines[0], lines
+
+
 def test_entries_of_other_ports_are_unexpected():
     entries = entries_under([1, 1, 1, 0, 1]) + [Entry(3, 0, 1)]
     lines, _, failed = compare(expectation(ITEMS), report_of(entries))
