@@ -10,7 +10,8 @@ testbench cases*. The status comes from one run of ``make top-cases`` on a
 clean checkout of commit 43a07ad, in which all 28 cases passed, from the rate
 runs of the same checkout, and from the crossing and place and route runs of
 a clean checkout of 98b75c7, which has the same RTL, all recorded in runs/.
-Rows 4 and D2 also cite the 18-slot rate runs on commit cd7cc5c.
+Rows 4 and D2 also cite the 18-slot rate runs on commit cd7cc5c, and row D4
+cites runs in a working tree of commit 2601a6f.
 A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
@@ -319,13 +320,26 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        About 9 cycles of each object's 17 are the skip, and most of the rest is
        the wait for the key's result and the object's own active bytes.
      - major
-     - None in the card. The tokenizer of D2 kept the sequential fetch when
-       the close lies in the block after the hand-over, which took each object
-       from 20 to 10 cycles, and it was left out for its area.
+     - ``parser`` reads the next block's summary ahead. At a boundary inside
+       a skip it adds that block's lowest running count to its own count, and
+       when the close lies in the block it counts on through it with no fetch
+       restart. Only a skip that passes the block goes to the skip controller.
+       A brace at a depth where no query path goes deeper no longer waits for
+       its key's result. In the objects record of ``make parser-rate-table``,
+       four such objects in 128 bytes, an object spends 3 cycles in the skip
+       and none waiting, against 13 and about 10 on commit 3276689, and the
+       record takes 78 cycles against 158. The engine pair packs to 13,240
+       logic cells against 12,878 (``make engine-pair-ooc`` on commits 847047b
+       and 3276689).
      - Rate run ``rate_small_skipped_objects``, four 7-byte objects across
-       block boundaries in each 128-byte record: the card takes 138.6 MB/s a
-       port and every sender waits for credit.
-     - open
+       block boundaries in each 128-byte record: every port carries 188.2 MB/s
+       with no credit wait, and the card takes 188.2 to 188.3 MB/s a port
+       (``make rate`` on commit 2601a6f). The objects record of
+       ``make parser-rate-table`` must carry 188.2 MB/s a port and carries
+       295.4, and ``parser-rate-table-bad`` sees a slow one fail. Engine case
+       ``engine_skip_blocks`` passes at three seeds and stall rates
+       (``make engine-tb-full`` on commit 2601a6f).
+     - passes
    * - D5
      - ``credit_rx`` had no idle time-out inside a message. A host message cut
        after two bytes was completed by the first bytes of the next one, and

@@ -42,10 +42,12 @@ cycle. It hashes ``status`` as the key streams past, reads the one candidate
 entry of the key dictionary and compares the stored bytes, so a hash collision
 can never make a match. The value ``"shipped"`` goes to the value unit, which
 decodes it and walks the comparator slots bound to that path. When the parser
-meets an object or array that no query path can reach, it counts brackets to
-the end of the current block and hands over to the skip controller, which walks
-the block summaries one per cycle and lands the parser in the block that holds
-the matching close, with that block's string state. At the record end the
+meets an object or array that no query path can reach, it counts brackets past
+it. At each block boundary inside such a skip it looks at the summary of the
+block it enters, which it has read ahead. If the matching close lies in that
+block it counts on. Otherwise it hands over to the skip controller, which walks
+the later block summaries one per cycle and lands the parser in the block that
+holds the close, with that block's string state. At the record end the
 predicate gives true, false or unknown.
 
 The verdict collector pops the order FIFO, waits for that engine's verdict and
@@ -97,19 +99,33 @@ be short and the next record starts in a fresh beat, so a record of ``L`` bytes
 and its newline cost at most ``ceil((L + 1)/4) + 1`` cycles. A 128-byte record
 takes 34 cycles, and the next one arrives 58 core cycles later at 200 MB/s.
 
-The parser finishes the current block itself, counting brackets without looking
-up keys, because a summary describes a block from its start. If the object is
-still open at the next block boundary, the skip controller reads one summary
-per cycle with a two-cycle latency, and the parser restarts its ring reads in
-the landing block (``parser``, ``skip_controller``). From the hand-over to the
-first byte pair of the landing block takes about ``n + 10`` cycles when ``n``
-whole blocks are passed, against ``8n`` for tokenizing them. A skip therefore
-gains from two whole blocks on, and a skip that lands in the very next block
-loses about 9 cycles. A short Icarus run of one ``engine`` with no query loaded
-shows this. A record of 95 to 110 bytes takes 22 cycles over ``L/2`` when a
-7-byte unmatched object lies inside one block and 31 cycles when it straddles a
-boundary. A record with many small unmatched objects pays this loss
-on each of them that straddles a boundary (*Design review*, D4).
+The parser counts a skip through the block in which it starts, because a
+summary describes a block from its start. While it tokenizes a block it reads
+the summary of the next one, at the block's second byte pair, so the summary
+has arrived before the next block's first pair can be taken. When that first
+pair is taken inside a skip, the parser adds the block's lowest running count
+to its own count. The sum is formed beside the tokenizer and only sets a
+register, so the tokenizer's loop is no longer than before. If the sum reaches
+zero, the close lies in that block and the tokenizer simply counts on, so a
+skip that closes in the next block costs its bytes at two a cycle and no more.
+Otherwise the pair just taken is dropped, and the skip controller starts at the
+block after, with the count raised by the next block's net count. It reads one
+summary per cycle with a two-cycle latency, and the parser restarts its ring
+reads in the landing block (``parser``, ``skip_controller``). From the boundary
+to the first byte pair of the landing block takes about ``n + 10`` cycles when
+``n`` whole blocks are passed, against ``8n`` for tokenizing them, so the walk
+gains from two whole blocks on.
+
+Take ``"x":{"a":1}`` with its brace three bytes before a block boundary. The
+brace and ``"a`` are counted in the first block. At the boundary the count is 1
+and the next block's lowest running count is −1, so the tokenizer counts on
+through ``":1}`` and leaves the skip after 3 cycles in it. The objects record of
+``make parser-rate-table``, four such objects in 128 bytes, takes 78 cycles on
+commit 2601a6f, against 82 for the same record with 7-byte strings in place of
+the objects. The same run on the RTL of commit 3276689, where every such object
+went to the skip controller, gave 13 cycles in the skip for each object and
+about 10 more waiting for its key's result (see Tokenizer and key lookup), and
+the record took 158 cycles.
 
 The comparator bank copies each value into a numeric lane and a string lane,
 each with its own registered copy, so the fan-out to the slots starts from two
@@ -143,8 +159,13 @@ level, length and every byte. The next key can stream in and end while the
 store is read for the last one, and the tokenizer holds a key end only while an
 earlier key still waits for the store. A scalar value waits for its key's
 result in the event queue, so the tokenizer stops at a value only when it is an
-object, which it must either enter or skip. The two engines of a pair share one
-read port of the key store, taking turns when both ask (``key_store``).
+object, which it must either enter or skip. It does not stop when no path of
+the query is longer than the current depth, because no key there can lead into
+an object. The object is then skipped at once, and its start and end entries
+wait for the key's result in the event queue like a scalar's. Under a query of
+top-level paths only, such as the worst query of the rate runs, no object waits
+for its key. The two engines of a pair share one read port of the key store,
+taking turns when both ask (``key_store``).
 
 Dense structure is the slow case for both rules. The short records of
 ``make parser-rate-table`` (see Per-record overhead) hold nothing but 20 or 21
@@ -242,7 +263,9 @@ inside the value unit's ``L/2 + C``. From 120 bytes with one padding pair the
 parser's own cycles set the pace. At about 70 cycles a record the port reaches
 200 MB/s from about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s. The
 bound of 128 bytes therefore holds with room, except for records made of very
-short pairs or of small unmatched objects (*Design review*, D2 and D4).
+short pairs (*Design review*, D2). On commit 2601a6f the same target also runs
+the objects record of Rates, which carries 295.4 MB/s a port, and it fails if
+that record carries less than 188.2 MB/s.
 
 Two rate runs of the project check the same bound with 18 slots, both on
 commit c0b565a. ``make parser-rate`` takes 86 cycles a 128-byte record with a
@@ -260,6 +283,9 @@ frames of 128-byte records, and also of 120-byte records (2.5 ``C`` for 18
 slots), under the 18-slot worst query. Every port carried its full framed rate
 of 188.2 MB/s, no sender waited for credit, and the card took 188.2 to
 188.3 MB/s a port at the output with its latency flat to within 0.2 µs.
+``rate_small_skipped_objects`` (four 7-byte unmatched objects across block
+boundaries in each 128-byte record) does the same on commit 2601a6f, with the
+card at 188.2 to 188.3 MB/s a port and its latency flat to within 0.4 µs.
 
 Shorter records run below the port rate and are slowed through credits without
 loss. The extreme is a run of empty lines, which cost one dispatcher beat and
@@ -836,9 +862,7 @@ Known limits
   the retrain time is counted from the clock's return.
 - Records of very short key-value pairs run below the port rate, because
   almost every byte is active (*Design review*, D2).
-- A skip that lands in the next block costs about 9 cycles more than
-  tokenizing through (*Design review*, D4).
-- The D4 figures come from a short Icarus run of one ``engine`` whose
-  testbench was not kept in the project, so they cannot be repeated from it.
+- An unmatched object at a depth where some query path goes deeper still
+  waits for its key's result, about 10 cycles, before its skip starts.
 - The storage side's credit turnaround is assumed to be under 9.6 µs.
 - The routed bounds of the clock crossings are not yet checked.

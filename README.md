@@ -151,22 +151,32 @@ within each clock (clock and reset plan, Hold checks).
   version with fewer LUT levels in the tokenizer, key unit and ring reaches
   122.09 MHz out of context but grows each pair by about 490 LUTs, and its
   one routed seed on the card reached 84.37 MHz without the floorplan. It is
-  not in the card.
+  not in the card. With the skip change of design review D4 (commit 847047b)
+  the same target reached 121.02 MHz on its seed, against 117.25 MHz for
+  commit 3276689 in a run of the same target, and its limiting path moved
+  from the ring word buffer to the key unit's byte compare. This rests on one
+  seed each, and the card has not been placed and routed with the change.
 - The pin test top level (`make io-pin-pnr`) misses the 250 MHz capture of
   port 3 at 220.31 MHz on 43a07ad, because the placer put the capture LUT
   RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
   278a4f5. On the card the capture clocks meet with margin, and no
   constraint yet holds the capture logic next to its pins.
-- Records of very short pairs and records with small unmatched objects across
-  block boundaries run below the port rate (design review D2 and D4).
+- Records of very short pairs run below the port rate (design review D2).
   rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
-  port and rate_small_skipped_objects at 138.6 MB/s, against 188.2.
-  rate_short_pairs_127, the review's own record of 21 pairs in 127 bytes, is
-  taken at 170.7 to 171.1 MB/s (`make rate` on cd7cc5c, 18 slots). A
-  tokenizer that takes both bytes of a pair, and keeps the skip's fetch across
-  a block boundary, passed every test but grew each engine pair from 12,649 to
-  16,088 logic cells, 97.1% of the device for the card, and missed 120 MHz out
-  of context at 114.10 MHz. It is not in the card.
+  port, against 188.2. rate_short_pairs_127, the review's own record of 21
+  pairs in 127 bytes, is taken at 170.7 to 171.1 MB/s (`make rate` on cd7cc5c,
+  18 slots). A tokenizer that takes both bytes of a pair, and keeps the skip's
+  fetch across a block boundary, passed every test but grew each engine pair
+  from 12,649 to 16,088 logic cells, 97.1% of the device for the card, and
+  missed 120 MHz out of context at 114.10 MHz. It is not in the card.
+- Small unmatched objects across block boundaries (design review D4) now run
+  at the port rate. rate_small_skipped_objects is taken at 188.2 to
+  188.3 MB/s a port with no credit wait (`make rate` on 2601a6f). The change
+  grows each engine pair by 362 logic cells, and the card packs to 69,553
+  logic cells (83.2%, `make pack` on 2601a6f). It has not been placed and
+  routed. An object at a depth where some query path goes deeper still waits
+  about 10 cycles for its key's result before it is skipped, and no rate run
+  has such a query.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
   MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s

@@ -387,3 +387,60 @@ never waited only because 1.05 ms of backlog fit in the card's buffers.
 The same cases also ran in `make top-cases` on 8f56112 with the other 20
 top-level cases, and all 29 passed against the reference model. Retrains took
 0.50 to 0.99 µs, as on 43a07ad.
+
+## Small skipped objects after the D4 change, 2601a6f
+
+The parser used to hand every unmatched object still open at a block boundary
+to the skip controller, which restarted the ring fetch in the landing block even
+when that was the next one. It also waited at every object's brace for its
+key's result. It now reads the next block's summary ahead and counts on through
+that block when the close lies in it, and it skips a brace at once when no path
+of the query is longer than the depth, which holds for the one-level worst
+query of every rate case.
+
+`make parser-rate-table` now also runs the objects record (four `{"a":1}`
+objects, each opened three bytes before a block boundary, in 128 bytes) and the
+same record with 7-byte strings in their place. The before figures are the same
+run on the RTL of 3276689.
+
+| Objects record | 3276689 | 2601a6f |
+|---|---|---|
+| Cycles a record | 158 | 78 |
+| Cycles in the skip, each object | 13 | 3 |
+| Key wait a record | 40 | 0 |
+| Cycles with the skip controller a record | 20 | 0 |
+
+```
+rate_check: objects_0_1, 78.0 cycles a record of 128.0 bytes, 295.4 MB/s a port against 188.2  met
+rate_check: strings_0_1, 82.0 cycles a record of 128.0 bytes, 281.0 MB/s a port
+```
+
+`make rate` ran in a working tree of 2601a6f (testbench source hash
+f304414f025b5252) with the 18-slot cases of that commit. Seven of nine cases
+pass. rate_small_skipped_objects passes, and the two D2 cases miss with their
+figures of cd7cc5c.
+
+| Case | Credit waits, four ports | Card MB/s a port | Latency growth | Result |
+|---|---|---|---|---|
+| rate_small_skipped_objects, cd7cc5c | 408 | 138.6 to 138.8 | 243 to 250 µs | miss |
+| rate_small_skipped_objects, 2601a6f | 0 | 188.2 to 188.3 | −0.3 to 0.4 µs | pass |
+
+```
+rate_small_skipped_objects
+0     387     5.5       1052.6   188.2   100.0%    0      0.0      0            188.2      -0.1 in 944
+3     387     5.6       1052.6   188.2   100.0%    0      0.0      0            188.3      0.4 in 1039
+testbench pass, checker pass (8373 passed, 0 failed)
+```
+
+The other eight cases gave the card rates of cd7cc5c. A first run on 5ac5319,
+with only the pass-over and the brace still waiting for its key, took the card
+to 181.8 to 182.0 MB/s a port, a miss, which is why the early skip was added.
+That run used the 16-slot cases of 3276689, whose register script still
+expected VERSION 0x0001_0000 and failed its first register check.
+`make rate-selftest` failed each of its five bad inputs as required.
+
+### Not covered
+
+- A query with a path longer than the depth of the skipped objects, where the
+  brace still waits for its key's result. No rate case has one.
+- A clean checkout.
