@@ -372,6 +372,8 @@ Case                              Bytes  Records  Accepted  Records
                                                             across a ring block boundary, ``sku`` last
 ``rate_short_pairs_127``          127    1536     5%        21 pairs of a one-letter key and a one-digit
                                                             value, the last one ``q``
+``rate_spread_slots``             128    1536     5%        16 pairs of a one-letter key and a string, each
+                                                            value with a walk of its own (below)
 ================================  =====  =======  ========  ==================================================
 
 Bytes is the length of a record without its newline, and Records is the
@@ -387,6 +389,15 @@ this case has a query of its own. Slot ``2k`` is ``int_eq`` and slot ``2k+1``
 is ``int_range`` up to 9, both on ``q`` with the digit ``k+1``, so all 18
 slots take one constant read on every record. An accepted record ends in a
 digit from 1 to 9, and a rejected one in ``"q":0``.
+
+``rate_spread_slots`` spreads the slots over the record's values instead of
+putting them all on the last one. Slot ``k`` is ``str_eq`` on path ``k`` (keys
+``a`` to ``p``) for the first 16, slots 16 and 17 are ``str_prefix`` on ``a``
+and ``b``, and every constant is 32 bytes, so each of the 16 values has its own
+walk of two reads a slot. Product ``k`` is true when path ``k`` holds its
+constant. A rejected record is ``{"a":"e","b":"s",…,"o":"g","p":""}``, and an
+accepted one carries one constant and drops pairs from the end to stay at 128
+bytes.
 
 A case passes when the testbench and the checker pass and the four ports
 together carry at least 99% of the input that the specification's link

@@ -44,6 +44,7 @@ CASES = {
     "rate_small_skipped_objects": (0.05, 128, 1536, "objects"),
     "rate_one_letter_keys": (0.05, 128, 1536, "letters"),
     "rate_short_pairs_127": (0.05, 127, 1536, "pairs"),
+    "rate_spread_slots": (0.05, 128, 1536, "spread"),
 }
 
 # After the last frame the card still holds up to 4 KB of receive FIFO and
@@ -109,8 +110,56 @@ def digit_query():
     })
 
 
+# Slots spread over many values
+# Sixteen one-letter paths, slot s a 32-byte str_eq on path s and slots 16 and
+# 17 a str_prefix of the same constants on paths 0 and 1. Every value then has
+# a walk of its own, two reads a slot, and product k is true only when path k
+# holds its constant.
+SPREAD_KEYS = [bytes([c]) for c in b"abcdefghijklmnop"]
+SPREAD_CONSTANTS = [PREFIX + bytes([a, b]) for a in b"AB" for b in b"cdefghij"]
+
+
+def spread_query():
+    slots = [{"op": "str_eq", "path": k, "const": SPREAD_CONSTANTS[k]} for k in range(16)]
+    slots += [{"op": "str_prefix", "path": k, "const": SPREAD_CONSTANTS[k]} for k in range(2)]
+    return querymod.from_dict({
+        "query_id": 1,
+        "paths": [[key.decode()] for key in SPREAD_KEYS],
+        "slots": slots,
+        "products": [{"care": [k, 16 + k] if k < 2 else [k]} for k in range(16)],
+    })
+
+
+def spread_record(rng, accepted_path, length):
+    """All 16 paths with one-letter values, the last one empty, which is
+    exactly 128 bytes. An accepted record carries its path's constant and
+    drops pairs from the end to keep the length."""
+    values = [bytes([rng.choice(LETTERS)]) for _ in SPREAD_KEYS[:-1]] + [b""]
+    pairs = list(zip(SPREAD_KEYS, values))
+    if accepted_path is not None:
+        pairs[accepted_path] = (SPREAD_KEYS[accepted_path], SPREAD_CONSTANTS[accepted_path])
+
+    def text():
+        return b"{" + b",".join(b'"' + key + b'":"' + value + b'"' for key, value in pairs) + b"}"
+
+    while len(text()) > length:
+        last = max(k for k in range(len(pairs)) if accepted_path is None or
+                   pairs[k][0] != SPREAD_KEYS[accepted_path])
+        del pairs[last]
+    filler = next(k for k in range(len(pairs)) if accepted_path is None or
+                  pairs[k][0] != SPREAD_KEYS[accepted_path])
+    key, value = pairs[filler]
+    pairs[filler] = (key, value + bytes(rng.choice(LETTERS) for _ in range(length - len(text()))))
+    return text()
+
+
 def case_query(name):
-    return digit_query() if CASES[name][3] == "pairs" else worst_query()
+    layout = CASES[name][3]
+    if layout == "pairs":
+        return digit_query()
+    if layout == "spread":
+        return spread_query()
+    return worst_query()
 
 
 def rejected_value(rng):
@@ -289,6 +338,8 @@ def shaped_records(seed, share, length, count, layout):
         value = rng.choice(CONSTANTS) if n in accepted else None
         if layout == "pairs":
             texts.append(pair_record(rng, rng.choice(PAIR_DIGITS) if n in accepted else 0))
+        elif layout == "spread":
+            texts.append(spread_record(rng, rng.randrange(16) if n in accepted else None, length))
         elif layout == "objects":
             texts.append(object_record(rng, value, length))
         else:
