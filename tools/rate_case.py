@@ -317,7 +317,7 @@ def write_case(name, directory):
         lines.append(f"{value:08x} {mask:08x}")
 
     read(REGISTER_ID, 0x4A534346)
-    read(REGISTER_VERSION, 0x00010000)
+    read(REGISTER_VERSION, 0x00020000)
     read(REGISTER_SLOTS, querymod.SLOTS)
     words = querymod.image(query)
     for address, data in querymod.bursts(querymod.changes({}, words), words, join=3):
