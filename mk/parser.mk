@@ -81,12 +81,13 @@ parser-rate: tb/parser_smoke/parser_rate_tb.v $(PARSER_SRC) $(PARSER_KEYS) $(PAR
 	done
 
 # Rows of the per-record table, of L bytes with P padding pairs ahead of the
-# tested value, under 18 string slots on that value. The short records hold
-# nothing but short pairs. A second parser takes every record together with
-# the first and shares its key store, which is the worst case for the store's
-# read port.
+# tested value, under 18 string slots on that value. The spread rows of L bytes
+# hold one short string on each of 16 paths and bind slot s to path s mod 16,
+# so every value starts a walk. The short records hold nothing but short pairs.
+# A second parser takes every record together with the first and shares its
+# key store, which is the worst case for the store's read port.
 PARSER_TABLE_ROWS  := bytes60pairs1 bytes80pairs1 bytes100pairs1 bytes120pairs1 bytes128pairs1 \
-                      bytes128pairs3 bytes128pairs5
+                      bytes128pairs3 bytes128pairs5 bytes120spread bytes128spread
 PARSER_TABLE_BUILD := $(PARSER_BUILD)/table
 
 # A row under the 188.2 MB/s of a port's full frames is a miss. A row of

@@ -370,8 +370,16 @@ def rate_record(kind, n, constant):
     to 127 bytes. objects: four 7-byte objects that no path reaches, each
     across a block boundary. strings: the same record with 7-byte strings in
     place of the objects. bytesLpairsP: L bytes with P padding pairs ahead of
-    the tested value.
+    the tested value. bytesLspread: L bytes of 113 to 128, one pair on each of
+    the paths "a" to "p", the first L - 113 of them with the value "x" and the
+    rest with an empty string.
     """
+    spread = re.fullmatch(r"bytes(\d+)spread", kind)
+    if spread:
+        filled = int(spread.group(1)) - 113
+        assert 0 <= filled <= 15, kind
+        pairs = ['"%s":"%s"' % (chr(ord("a") + p), "x" if p < filled else "") for p in range(16)]
+        return ("{" + ",".join(pairs) + "}").encode()
     tail = '"value":"' + constant.decode() + '"}'
     sized = re.fullmatch(r"bytes(\d+)pairs(\d+)", kind)
     if sized:
@@ -402,9 +410,18 @@ def rate_record(kind, n, constant):
 
 
 def build_rate(out, kind, slots=16, count=32):
-    """Back-to-back records under 32-byte string slots, all on "value"."""
+    """Back-to-back records under 32-byte string slots, all on "value".
+
+    The spread rows put slot s on path s mod 16 instead, and their one product
+    inverts every slot, so a record whose values all differ from the constant
+    is true.
+    """
     constant = b"0123456789abcdefghijklmnopqrstuv"
-    paths = [["name"], ["id"], ["tags"], ["value"]]
+    spread = kind.endswith("spread")
+    if spread:
+        paths = [[chr(ord("a") + p)] for p in range(16)]
+    else:
+        paths = [["name"], ["id"], ["tags"], ["value"]]
     records = [rate_record(kind, n, constant) for n in range(count)]
     for record in records:
         assert len(record) <= 128, (kind, len(record))
@@ -424,11 +441,12 @@ def build_rate(out, kind, slots=16, count=32):
     writes = table_writes(paths)
     for slot in range(slots):
         base = 0x1200 + 16 * slot
-        writes.append((base, 3 | (3 << 4) | (len(constant) << 8)))
+        path = slot % 16 if spread else 3
+        writes.append((base, 3 | (path << 4) | (len(constant) << 8)))
         for w in range(8):
             writes.append((base + 8 + w, int.from_bytes(constant[4 * w:4 * w + 4], "little")))
     writes.append((0x1400, (1 << slots) - 1))
-    writes.append((0x1401, 0x0000))
+    writes.append((0x1401, (1 << slots) - 1 if spread else 0x0000))
     write_stimulus(out, ring, summaries, listing, [writes, []])
     print("parser_rate: %d %s records of %d to %d bytes, %d bytes in all"
           % (count, kind, min(map(len, records)), max(map(len, records)), sum(map(len, records))))
@@ -542,7 +560,7 @@ def main():
     parser.add_argument("--random", type=int, default=50)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--kind", default="plain",
-                        help="plain, dense, short, objects, strings or bytesLpairsP")
+                        help="plain, dense, short, objects, strings, bytesLpairsP or bytesLspread")
     parser.add_argument("--slots", type=int, default=16, choices=(16, 18))
     args = parser.parse_args()
     if args.action == "build":

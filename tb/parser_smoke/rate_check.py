@@ -11,7 +11,7 @@ RECORDS = 23
 RATE_LINE = re.compile(r"^parser_rate: records 8 to 30, (\d+) bytes, (\d+) cycles from take to take, "
                        r"(\d+) cycles from verdict to verdict$", re.MULTILINE)
 TRUE_LINE = re.compile(r"^parser_rate: (\d+) of 32 verdicts true$", re.MULTILINE)
-SIZED_RUN = re.compile(r"bytes(\d+)pairs(\d+)_\d+_\d+")
+SIZED_RUN = re.compile(r"bytes(\d+)(?:pairs(\d+)|spread)_\d+_\d+")
 
 
 def measure(folder, run):
@@ -44,7 +44,8 @@ def table(folder, runs, port, full, bound):
             print("rate_check: table, %s is not a sized run" % run)
             failed += 1
             continue
-        length, pairs = int(sized.group(1)), int(sized.group(2))
+        length = int(sized.group(1))
+        layout = "%s pairs" % sized.group(2) if sized.group(2) else "spread"
         figures, error = measure(folder, run)
         if error:
             print("rate_check: table, %s" % error)
@@ -67,8 +68,8 @@ def table(folder, runs, port, full, bound):
             misses += 1
         else:
             verdict = "met"
-        print("rate_check: table, %d bytes, %d pairs, %.1f cycles a record, %.1f MB/s a port  %s"
-              % (length, pairs, cycles, rate, verdict))
+        print("rate_check: table, %d bytes, %s, %.1f cycles a record, %.1f MB/s a port  %s"
+              % (length, layout, cycles, rate, verdict))
     print("rate_check: table, %d rows, %d misses under %g MB/s, %d failed" % (len(runs), misses, port, failed))
     return failed
 
@@ -78,7 +79,7 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--rate", nargs="*", default=[], help="RUN:MB/s, or RUN alone to report it")
     parser.add_argument("--true", nargs="*", default=[], help="RUN:verdicts")
-    parser.add_argument("--table", nargs="*", default=[], help="bytesLpairsP runs, one a row")
+    parser.add_argument("--table", nargs="*", default=[], help="bytesLpairsP or bytesLspread runs, one a row")
     parser.add_argument("--port", type=float, default=188.2, help="MB/s under which a row is a miss")
     parser.add_argument("--full", type=float, default=200.0, help="MB/s that long rows must carry")
     parser.add_argument("--bound", type=int, default=120, help="bytes from which a row must carry --full")

@@ -387,7 +387,37 @@ module value_smoke_tb;
         end
     endtask
 
+    // Spread layout, slot s on path s mod 16, where every value starts its own walk
+    // The 16 values are those of the 128-byte record {"a":"x",...,"o":"x","p":""},
+    // and the product inverts every slot, so the verdict is true.
+    task measure_spread;
+        integer k;
+        integer pass;
+        integer record_cycles;
+        begin
+            clear_tables;
+            for (k = 0; k < SLOTS; k = k + 1)
+                slot_string(k, OP_STR_EQ, k % 16, "0123456789abcdefghijklmnopqrstuv", 32);
+            product(0, {SLOTS{1'b1}}, {SLOTS{1'b1}});
+
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                record_start(1'b1);
+                for (k = 0; k < 16; k = k + 1)
+                    value(16'h0001 << k, TYPE_STRING, "x", k < 15 ? 1 : 0);
+                record_end(1'b0, 1'b0);
+                expect_verdict(T, 1'b0, "spread");
+
+                record_cycles = verdict_cycle - record_start_cycle + 1;
+                $display("OVERHEAD spread SLOTS=%0d %0s record_cycles=%0d value_events=%0d overhead=%0d",
+                         SLOTS, pass == 0 ? "first" : "steady", record_cycles, value_events,
+                         record_cycles - value_events);
+            end
+        end
+    endtask
+
     integer k;
+    integer path;
+    reg [SLOTS-1:0] expect_true;
 
     initial begin
         if (!$value$plusargs("bad_expectation=%d", bad_expectation))
@@ -576,9 +606,39 @@ module value_smoke_tb;
         record_end(1'b0, 1'b0);
         expect_verdict(T, 1'b0, "record after reset");
 
+        // Record 7: walks back to back, numbers and strings alternating
+        // Each path holds two or three one-read slots, so a walk takes longer than
+        // its value's three events and the next walk loads while the last one is
+        // still in the pipeline.
+        clear_tables;
+        expect_true = {SLOTS{1'b0}};
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            path = k % 8;
+            if (path % 2 == 0) begin
+                slot_numeric(k, k < 8 ? OP_INT_EQ : OP_INT_RANGE, path, path, path + 1);
+                expect_true[k] = k >= 8 || path % 4 == 0;
+            end else begin
+                slot_string(k, k < 8 ? OP_STR_EQ : OP_STR_PREFIX, path, 8'h61 + path, 1);
+                expect_true[k] = path % 4 == 1;
+            end
+        end
+        product(0, {SLOTS{1'b1}}, ~expect_true);
+        record_start(1'b1);
+        for (path = 0; path < 8; path = path + 1)
+            if (path % 2 == 0)
+                value(16'h0001 << path, TYPE_NUMBER, 8'h30 + path + (path % 4 == 0 ? 0 : 1), 1);
+            else
+                value(16'h0001 << path, TYPE_STRING, path % 4 == 1 ? 8'h61 + path : "z", 1);
+        record_end(1'b0, 1'b0);
+        expect_verdict(T, 1'b0, "record 7 verdict");
+
+        for (k = 0; k < SLOTS; k = k + 1)
+            expect_slot(k, expect_true[k] ? T : F, "walks back to back");
+
         // Overhead figures
         measure(1'b1, "strings");
         measure(1'b0, "numbers");
+        measure_spread;
 
         $display("value_smoke SLOTS=%0d: %0d checks, %0d failed", SLOTS, checks, failures);
         if (failures != 0)
