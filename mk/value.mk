@@ -29,13 +29,31 @@ value-smoke: $(VALUE_SRC) $(VALUE_TB)
 	        $(VALUE_BUILD)/smoke/value_smoke_$$slots.log || exit 1; \
 	done
 
-# The same test with one expectation turned wrong must fail
+# The same test with one expectation turned wrong must fail, and so must two
+# copies of the unit: one whose lanes load with the walk, while the last walk
+# still reads them, and one whose value end does not wait for the walk list.
+# Arguments: fault name, file, sed edit, expected report.
+define value_smoke_plant
+	rm -rf $(VALUE_BUILD)/plant/$(1)
+	mkdir -p $(VALUE_BUILD)/plant/$(1)
+	cp $(VALUE_SRC) $(VALUE_BUILD)/plant/$(1)/
+	sed -i $(3) $(VALUE_BUILD)/plant/$(1)/$(2)
+	! cmp -s rtl/engine/$(2) $(VALUE_BUILD)/plant/$(1)/$(2)
+	$(IVERILOG) -g2012 -Pvalue_smoke_tb.SLOTS=18 -s value_smoke_tb -o $(VALUE_BUILD)/plant/$(1)/smoke \
+	    $(VALUE_TB) $(addprefix $(VALUE_BUILD)/plant/$(1)/,$(notdir $(VALUE_SRC)))
+	! vvp -n $(VALUE_BUILD)/plant/$(1)/smoke > $(VALUE_BUILD)/plant/$(1)/smoke.log
+	grep -q $(4) $(VALUE_BUILD)/plant/$(1)/smoke.log
+endef
+
 value-smoke-bad: value-smoke
 	if vvp -n $(VALUE_BUILD)/smoke/value_smoke_16 +bad_expectation=1 \
 	        > $(VALUE_BUILD)/smoke/value_smoke_bad.log; then \
 	    echo "value-smoke-bad: the smoke test passed a wrong expectation"; exit 1; \
 	fi
 	grep -q "^value_smoke SLOTS=16: [0-9]* checks, 1 failed$$" $(VALUE_BUILD)/smoke/value_smoke_bad.log
+	$(call value_smoke_plant,lane,compare_bank.v,"s/end else if (lane_load) begin/end else if (walk_load) begin/","^FAIL check [0-9]*. walks back to back$$")
+	$(call value_smoke_plant,early,value_unit.v,"s/value_end_done    = !value_settling && (walk_free || !pending_any);/value_end_done    = !value_settling;/","^FAIL check [0-9]*. no write into a buffer under a walk$$")
+	@echo "value-smoke-bad: wrong expectation, early lane load and early walk load caught"
 
 # Synthesis and place and route use the settings of the whole-card flow
 value-ooc: $(VALUE_SRC)

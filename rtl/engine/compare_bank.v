@@ -5,7 +5,8 @@
 // At the value end the captured value is held in a numeric lane and in one of
 // the capture's two string buffers, and the pending slots are walked one constant
 // read per cycle through a five-stage pipeline (select, address, RAM read,
-// compare, write back).
+// compare, write back). The next value's walk loads as soon as the walk list is
+// empty, so two walks can share the pipeline.
 module compare_bank #(
     parameter SLOTS = 18
 ) (
@@ -50,6 +51,7 @@ module compare_bank #(
     output reg  [SLOTS-1:0]   outcome_unknown,
     output wire               pending_any,
     output wire               settling,
+    output reg                walk_free,
     output reg                busy
 );
 
@@ -123,15 +125,19 @@ module compare_bank #(
     assign pending_any = |pending;
 
     // Value lanes
-    // The lanes follow the capture while no walk runs and hold during a walk. The
-    // walk load also swaps the capture's string buffers, so the next value is
-    // written into the buffer that the walk does not read.
+    // The walk load swaps the capture's string buffers, so the next value is
+    // written into the buffer that the walk does not read, and the buffer number
+    // travels with each read. The lanes load one cycle after the walk load,
+    // because the last read of the previous walk can still be in stage B then.
+    // The capture keeps the value for that cycle, since the next value start
+    // reaches it one cycle later at the earliest.
     reg [63:0] lane_number;
     reg        lane_integer;
-    reg        lane_buffer;
     reg [5:0]  lane_length;
     reg        lane_has_u;
     reg [5:0]  lane_u_position;
+    reg        lane_load;
+    reg        walk_buffer;
 
     wire walk_load = value_end && pending_any;
 
@@ -139,16 +145,24 @@ module compare_bank #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            lane_load   <= 1'b0;
+            walk_buffer <= 1'b0;
+        end else begin
+            lane_load <= walk_load;
+            if (walk_load)
+                walk_buffer <= string_buffer;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
             lane_number     <= 64'd0;
             lane_integer    <= 1'b0;
-            lane_buffer     <= 1'b0;
             lane_length     <= 6'd0;
             lane_has_u      <= 1'b0;
             lane_u_position <= 6'd0;
-        end else if (!busy) begin
+        end else if (lane_load) begin
             lane_number     <= number_value;
             lane_integer    <= number_integer;
-            lane_buffer     <= string_buffer;
             lane_length     <= string_length;
             lane_has_u      <= string_has_u;
             lane_u_position <= string_u_position;
@@ -176,6 +190,8 @@ module compare_bank #(
                 read_slot = read_slot | s[4:0];
     end
 
+    wire [SLOTS-1:0] walk_rest = walk & ~(lowest & ~(walk_long & {SLOTS{!walk_half}}));
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             walk        <= {SLOTS{1'b0}};
@@ -191,15 +207,23 @@ module compare_bank #(
             walk_string <= slot_string;
             walk_half   <= 1'b0;
         end else begin
-            walk      <= walk & ~(lowest & ~(walk_long & {SLOTS{!walk_half}}));
+            walk      <= walk_rest;
             walk_half <= read_long && !walk_half;
         end
+
+    // Walk list empty in this cycle, registered to keep ev_ready shallow
+    always @(posedge clk or posedge rst)
+        if (rst)
+            walk_free <= 1'b1;
+        else
+            walk_free <= record_start || (!walk_load && !(|walk_rest));
 
     // Stage A, read address registered ahead of the RAM
     reg [4:0] a_slot;
     reg       a_half;
     reg       a_string;
     reg       a_last;
+    reg       a_buffer;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -208,41 +232,51 @@ module compare_bank #(
             a_half        <= 1'b0;
             a_string      <= 1'b0;
             a_last        <= 1'b0;
+            a_buffer      <= 1'b0;
         end else begin
             constant_read <= walk_any;
             a_slot        <= read_slot;
             a_half        <= walk_half;
             a_string      <= |(lowest & walk_string);
             a_last        <= read_last;
+            a_buffer      <= walk_buffer;
         end
 
     assign constant_address = {a_slot, a_string, a_half};
 
     // Stage B, RAM read in flight
+    // A walk reads its string buffer here while the value after next may
+    // already stream into the same buffer. Its first byte is written two cycles
+    // after the next walk load at the earliest, and by then the last read of this
+    // walk has left stage B.
     reg       b_valid;
     reg [4:0] b_slot;
     reg       b_half;
     reg       b_last;
+    reg       b_buffer;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            b_valid <= 1'b0;
-            b_slot  <= 5'd0;
-            b_half  <= 1'b0;
-            b_last  <= 1'b0;
+            b_valid  <= 1'b0;
+            b_slot   <= 5'd0;
+            b_half   <= 1'b0;
+            b_last   <= 1'b0;
+            b_buffer <= 1'b0;
         end else begin
-            b_valid <= constant_read;
-            b_slot  <= a_slot;
-            b_half  <= a_half;
-            b_last  <= a_last;
+            b_valid  <= constant_read;
+            b_slot   <= a_slot;
+            b_half   <= a_half;
+            b_last   <= a_last;
+            b_buffer <= a_buffer;
         end
 
-    assign string_read_buffer = lane_buffer;
+    assign string_read_buffer = b_buffer;
     assign string_read_half   = b_half;
 
-    // Stage C, constant and string half registered
+    // Stage C, constant, string half and value registered
     // The walk reads each slot's numeric and equality flags and const_length
-    // from a LUT RAM, written as the slot words are loaded.
+    // from a LUT RAM, written as the slot words are loaded. Each read takes its
+    // own copy of the lanes, which the next walk reloads.
     reg [7:0] walk_word [0:31];
 
     integer w;
@@ -263,34 +297,49 @@ module compare_bank #(
     reg [5:0]   c_length;
     reg [127:0] c_constant;
     reg [127:0] c_bytes;
+    reg [63:0]  c_number;
+    reg         c_integer;
+    reg [5:0]   c_value_length;
+    reg         c_has_u;
+    reg [5:0]   c_u_position;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            c_valid    <= 1'b0;
-            c_slot     <= 5'd0;
-            c_half     <= 1'b0;
-            c_last     <= 1'b0;
-            c_numeric  <= 1'b0;
-            c_equal    <= 1'b0;
-            c_length   <= 6'd0;
-            c_constant <= 128'd0;
-            c_bytes    <= 128'd0;
+            c_valid        <= 1'b0;
+            c_slot         <= 5'd0;
+            c_half         <= 1'b0;
+            c_last         <= 1'b0;
+            c_numeric      <= 1'b0;
+            c_equal        <= 1'b0;
+            c_length       <= 6'd0;
+            c_constant     <= 128'd0;
+            c_bytes        <= 128'd0;
+            c_number       <= 64'd0;
+            c_integer      <= 1'b0;
+            c_value_length <= 6'd0;
+            c_has_u        <= 1'b0;
+            c_u_position   <= 6'd0;
         end else begin
-            c_valid    <= b_valid;
-            c_slot     <= b_slot;
-            c_half     <= b_half;
-            c_last     <= b_last;
+            c_valid        <= b_valid;
+            c_slot         <= b_slot;
+            c_half         <= b_half;
+            c_last         <= b_last;
             {c_numeric, c_equal, c_length} <= walk_word[b_slot];
-            c_constant <= constant;
-            c_bytes    <= string_read_bytes;
+            c_constant     <= constant;
+            c_bytes        <= string_read_bytes;
+            c_number       <= lane_number;
+            c_integer      <= lane_integer;
+            c_value_length <= lane_length;
+            c_has_u        <= lane_has_u;
+            c_u_position   <= lane_u_position;
         end
 
     // Numeric lane compare
     // Each 64-bit compare is split into 32-bit halves here and joined in stage D
-    wire signed [31:0] value_upper = lane_number[63:32];
+    wire signed [31:0] value_upper = c_number[63:32];
     wire signed [31:0] low_upper   = c_constant[63:32];
     wire signed [31:0] high_upper  = c_constant[127:96];
-    wire        [31:0] value_lower = lane_number[31:0];
+    wire        [31:0] value_lower = c_number[31:0];
     wire        [31:0] low_lower   = c_constant[31:0];
     wire        [31:0] high_lower  = c_constant[95:64];
 
@@ -307,8 +356,8 @@ module compare_bank #(
         for (j = 0; j < 16; j = j + 1)
             byte_match[j] = c_bytes[8*j +: 8] == c_constant[8*j +: 8] || !byte_used[j];
 
-    wire string_length_ok = c_equal ? lane_length == c_length : lane_length >= c_length;
-    wire string_u_unknown = lane_has_u && (c_equal || lane_u_position < c_length);
+    wire string_length_ok = c_equal ? c_value_length == c_length : c_value_length >= c_length;
+    wire string_u_unknown = c_has_u && (c_equal || c_u_position < c_length);
 
     // Stage D, write back
     reg       d_valid;
@@ -355,7 +404,7 @@ module compare_bank #(
             d_last             <= c_last;
             d_numeric          <= c_numeric;
             d_int_eq           <= c_equal;
-            d_integer          <= lane_integer;
+            d_integer          <= c_integer;
             d_upper_equal_low  <= value_upper == low_upper;
             d_upper_below_low  <= value_upper < low_upper;
             d_lower_equal_low  <= value_lower == low_lower;

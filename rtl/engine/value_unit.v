@@ -127,6 +127,7 @@ module value_unit #(
     reg        event_blank;
 
     wire walk_busy;
+    wire walk_free;
     wire pending_any;
     wire value_settling;
     wire predicate_reading;
@@ -134,7 +135,7 @@ module value_unit #(
 
     wire record_start_idle = !walk_busy && !value_settling && !predicate_reading;
     wire record_start_done;
-    wire value_end_done    = !value_settling && (!walk_busy || !pending_any);
+    wire value_end_done    = !value_settling && (walk_free || !pending_any);
     wire record_end_done   = !walk_busy && !value_settling && !predicate_busy;
 
     wire event_waits = (is_record_start && !record_start_done) ||
@@ -394,6 +395,7 @@ module value_unit #(
         .outcome_unknown    (outcome_unknown),
         .pending_any        (pending_any),
         .settling           (value_settling),
+        .walk_free          (walk_free),
         .busy               (walk_busy)
     );
 

@@ -115,6 +115,24 @@ module value_smoke_tb;
         end
     end
 
+    // Walk overlap hazard
+    // The capture must never write into a string buffer while a walk's read of
+    // that buffer is in stage A or B, because the next walk loads before the
+    // last one has left the pipeline.
+    integer buffer_hazards = 0;
+
+    always @(posedge clk)
+        if (!rst && (dut.capture.first_stored || dut.capture.second_stored) &&
+            ((dut.comparators.constant_read &&
+              dut.comparators.a_buffer == dut.capture.string_buffer) ||
+             (dut.comparators.b_valid &&
+              dut.comparators.b_buffer == dut.capture.string_buffer))) begin
+            if (buffer_hazards == 0)
+                $display("string buffer %0d written while a walk reads it, cycle %0d",
+                         dut.capture.string_buffer, cycle);
+            buffer_hazards = buffer_hazards + 1;
+        end
+
     // Event driver
     task put;
         input [2:0] kind;
@@ -607,13 +625,13 @@ module value_smoke_tb;
         expect_verdict(T, 1'b0, "record after reset");
 
         // Record 7: walks back to back, numbers and strings alternating
-        // Each path holds two or three one-read slots, so a walk takes longer than
-        // its value's three events and the next walk loads while the last one is
-        // still in the pipeline.
+        // Paths 0 to 3 hold three or four one-read slots, so their walks take
+        // longer than their values' three events, and every walk loads while the
+        // last one is still in the pipeline.
         clear_tables;
         expect_true = {SLOTS{1'b0}};
         for (k = 0; k < SLOTS; k = k + 1) begin
-            path = k % 8;
+            path = k < 8 ? k : k % 4;
             if (path % 2 == 0) begin
                 slot_numeric(k, k < 8 ? OP_INT_EQ : OP_INT_RANGE, path, path, path + 1);
                 expect_true[k] = k >= 8 || path % 4 == 0;
@@ -639,6 +657,8 @@ module value_smoke_tb;
         measure(1'b1, "strings");
         measure(1'b0, "numbers");
         measure_spread;
+
+        check(buffer_hazards == 0, "no write into a buffer under a walk");
 
         $display("value_smoke SLOTS=%0d: %0d checks, %0d failed", SLOTS, checks, failures);
         if (failures != 0)
