@@ -359,15 +359,17 @@ module value_smoke_tb;
     // The overhead is every cycle of the record beyond one per value event, from
     // the record start transfer to the verdict transfer, with the events offered
     // back to back and vu_ready held high.
+    // Kind 0 takes numeric slots, kind 1 string slots, and kind 2 string slots on
+    // an empty last value, whose end waits one cycle for the settle after its start.
     task measure;
-        input            strings;
+        input [1:0]      kind;
         input [8*40-1:0] name;
         integer k;
         integer pass;
         begin
             clear_tables;
             for (k = 0; k < SLOTS; k = k + 1)
-                if (strings)
+                if (kind != 2'd0)
                     slot_string(k, OP_STR_EQ, 4'd0, "abcdefghijklmnopqrstuvwxyz012345", 32);
                 else
                     slot_numeric(k, OP_INT_RANGE, 4'd0, 64'd0, 64'd1000);
@@ -376,25 +378,27 @@ module value_smoke_tb;
             // The first record after the slot writes may wait for the copy of the
             // slot words, so it is reported apart from the second one
             for (pass = 0; pass < 2; pass = pass + 1) begin
-                measure_record(strings, name, pass);
+                measure_record(kind, name, pass);
             end
         end
     endtask
 
     task measure_record;
-        input            strings;
+        input [1:0]      kind;
         input [8*40-1:0] name;
         input integer    pass;
         integer record_cycles;
         begin
             record_start(1'b1);
             value(16'h0002, TYPE_NUMBER, "7", 1);
-            if (strings)
+            if (kind == 2'd1)
                 value(16'h0001, TYPE_STRING, "abcdefghijklmnopqrstuvwxyz012345", 32);
+            else if (kind == 2'd2)
+                value(16'h0001, TYPE_STRING, "", 0);
             else
                 value(16'h0001, TYPE_NUMBER, "999", 3);
             record_end(1'b0, 1'b0);
-            expect_verdict(T, 1'b0, name);
+            expect_verdict(kind == 2'd2 ? F : T, 1'b0, name);
 
             record_cycles = verdict_cycle - record_start_cycle + 1;
             $display("OVERHEAD %0s SLOTS=%0d %0s record_cycles=%0d value_events=%0d overhead=%0d",
@@ -654,8 +658,9 @@ module value_smoke_tb;
             expect_slot(k, expect_true[k] ? T : F, "walks back to back");
 
         // Overhead figures
-        measure(1'b1, "strings");
-        measure(1'b0, "numbers");
+        measure(2'd1, "strings");
+        measure(2'd2, "empty");
+        measure(2'd0, "numbers");
         measure_spread;
 
         check(buffer_hazards == 0, "no write into a buffer under a walk");
