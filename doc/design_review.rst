@@ -74,7 +74,8 @@ First review
      - Constants are read 128 bits wide from four block RAMs, a string slot
        takes at most two reads and a numeric slot one. The value unit's smoke
        test (``make value-smoke``) measures ``C`` at 48 cycles for 18 string
-       slots, so ``2.5 C`` is 120 bytes.
+       slots, so ``2.5 C`` is 120 bytes, and at 49 cycles (122.5 bytes) when
+       the last value is an empty string.
      - Full-length rate runs ``rate_string_slots`` and ``rate_bound_records``
        carry 188.2 MB/s a port, the full framed rate, with 16 string slots on
        the last value. The same run with the 18 slots of the second release is
@@ -344,4 +345,25 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - ``rx_phy`` takes the port's ``rst_rx`` from its ``reset_sync``.
      - ``make crossings`` on the routed design of the committed seed, which
        finds no unsynchronized reset.
+     - passes
+   * - D7
+     - Query of 16 paths ``a`` to ``p`` with slot ``s`` a 32-byte ``str_eq`` on
+       path ``s mod 16``, on records ``{"a":"x","b":"x",...,"o":"x","p":""}``
+       of 128 bytes. Each value's walk waited for the last one to leave the
+       whole walk pipeline, about five cycles a value. A record took 123
+       cycles an engine, and a port carried 187.3 MB/s at 128 bytes and
+       175.6 MB/s at 120 bytes. ``C`` was 79 cycles for this layout, not the
+       48 of every slot on the last value.
+     - major
+     - The next value's walk loads as soon as the walk list is empty. The
+       string buffer number travels with each read, the lanes load one cycle
+       after the walk load, and stage C takes its own copy of them, so two
+       walks share the pipeline. ``C`` is 19 cycles for this layout, and the
+       worst layout is every slot on an empty last value, at 49 cycles
+       (*Design specification*, "Per-record overhead").
+     - The spread rows of ``make parser-rate-table``, 105 cycles a record and
+       205.7 and 219.4 MB/s at 120 and 128 bytes on commit 609bd1f. ``make
+       value-smoke`` with a record whose walks load over a busy pipeline and a
+       check that no capture write reaches a buffer under a walk, which
+       ``value-smoke-bad`` sees fail on two planted copies of the unit.
      - passes

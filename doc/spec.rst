@@ -172,12 +172,19 @@ cycle. At 90 MHz this reaches 200 MB/s when ``180 L = 200 (L/2 + C)``, which is
 port rate, and ``2.5 C`` must be 128 bytes or less, so ``C`` may be at most 51
 cycles.
 
-We take ``C`` for the second release, with 18 comparator slots, in the worst
-case where every slot is bound to the record's last value and is a string test
-with a 32-byte constant. No outcome can then be known before the value ends,
-and the walk cannot overlap the value's own events. A numeric slot or a string
-constant of up to 16 bytes takes one 128-bit constant read, a longer string
-constant two, and the type tests none (``compare_bank``). The value unit's
+We take ``C`` for the second release, with 18 comparator slots. A numeric slot
+or a string constant of up to 16 bytes takes one 128-bit constant read, a
+longer string constant two, and the type tests none (``compare_bank``). The
+slots bound to a value are walked from its end event, one read per cycle, and
+each outcome is written five cycles after its read. The next value's walk loads
+as soon as the walk list is empty, while the last reads of the previous walk
+are still in the pipeline. A walk of ``R`` reads therefore holds back the next
+value's end for ``R + 1`` cycles. The record end waits until the pipeline has
+drained.
+
+Where the slots sit decides ``C``. When every slot is bound to the record's
+last value and is a string test with a 32-byte constant, no outcome can be
+known before that value ends, and nothing overlaps the walk. The value unit's
 smoke test (``make value-smoke``) measures this case:
 
 ==================================================  ======
@@ -191,23 +198,61 @@ Verdict register                                    1
 **C**                                               **48**
 ==================================================  ======
 
-With ``C = 48``, ``2.5 C`` is 120 bytes, 8 bytes inside the bound. The same
-test gives 44 cycles (110 bytes) for the 16 slots of the first release. In
-general ``C`` is ``2S + 12`` for ``S`` string slots with constants longer than
-16 bytes.
+A value without bytes, such as an empty string, waits one cycle after its start
+before its end is taken, because its slots are marked pending in that cycle.
+With an empty last value ``C`` is 49 cycles. In general ``C`` is ``2S + 12``
+for ``S`` string slots with constants longer than 16 bytes on the last value,
+and ``2S + 13`` when that value is empty. With the 16 slots of the first
+release the same test gives 44 and 45 cycles.
+
+When the slots are spread over many values, a value whose events take ``e``
+cycles and whose walk has ``R`` reads adds ``R + 1 - e`` cycles where that is
+positive, and nothing otherwise. A one-byte string takes three events (start,
+bytes and end), and an empty one two events and the settle cycle, so ``e`` is
+at least 3. As an example we take 16 paths ``a`` to ``p`` with slot ``s`` a
+``str_eq`` on path ``s mod 16`` with a 32-byte constant, and the 128-byte record
+``{"a":"x","b":"x",...,"o":"x","p":""}``. Paths ``a`` and ``b`` carry two slots
+and four reads each. The other walks take two reads and end within the next
+value's events. The last value is empty, so it adds its settle cycle and its
+two reads to the 12 cycles of the table above:
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+Walks of ``a`` and ``b``, 5 cycles against 3 each   4
+Walks of ``c`` to ``o``, 3 cycles against 3 each    0
+Settle of the empty value on ``p``                  1
+Walk of ``p``, two constant reads                   2
+Record events, walk pipeline, predicate, verdict    12
+**C**                                               **19**
+==================================================  ======
+
+The smoke test measures 19 cycles for this layout, and 15 with 16 slots.
+Moving a slot to the last value adds all of its reads to ``C`` and saves at
+most as many on the value it leaves, so the worst layout is every slot on the
+last value, with that value empty. Its ``C`` of 49 cycles gives ``2.5 C`` =
+122.5 bytes, 5.5 bytes inside the bound. All figures of this section come from
+``make value-smoke`` on commit 609bd1f.
+
+Before commit 6316f06 a walk loaded only once the previous one had left the
+whole pipeline, so every walk held the unit for ``R + 5`` cycles. The spread
+layout was then the worst, at ``C`` = 79 cycles (75 with 16 slots), and
+``2.5 C`` was 197.5 bytes (smoke test of commit 47b6410).
 
 The parser spends ``L/2`` cycles on a record, one more for every byte pair that
 holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
 record. Those 9 cycles run while the value unit finishes the last record, so
 they do not add to ``C``.
 
-``make parser-rate-table`` measures both limits on the RTL of commit ddccdd1.
-It runs the parser with its value unit under the worst case above, 18 string
-slots with a 32-byte constant on the record's last value. A second parser with
-its own value unit takes every record at the same time and shares the key
-store, so the store's read port is as busy as it can be. Each row sends 32
-records of the same length back to back, with padding pairs ``"p":"ppp"``
-ahead of the tested value. The cycles per record are the longer of the mean
+``make parser-rate-table`` measures both limits on the RTL of commit 609bd1f.
+Most rows run the parser with its value unit under 18 string slots with a
+32-byte constant on the record's last value. A second parser with its own value
+unit takes every record at the same time and shares the key store, so the
+store's read port is as busy as it can be. Each row sends 32 records of the same
+length back to back, with padding pairs ``"p":"ppp"`` ahead of the tested
+value. The two spread rows hold the spread layout above, with the value ``"x"``
+on the first ``L - 113`` paths and an empty string on the rest, and one product
+that inverts every slot. The cycles per record are the longer of the mean
 intervals between record takes and between verdicts, from record 8 to record
 31. Two engines take alternate records, so the port rate is ``2L`` bytes per
 that interval at 90 MHz.
@@ -223,21 +268,34 @@ Record bytes  Pairs before  Cycles per record  Port rate
 128           1             74.0               311.4 MB/s
 128           3             93.0               247.7 MB/s
 128           5             92.0               250.4 MB/s
+120           spread        105.0              205.7 MB/s
+128           spread        105.0              219.4 MB/s
 ============  ============  =================  =============
 
-The target fails when a row of ``2.5 C`` = 120 bytes or more carries less than
-200 MB/s, or when a row gives no figure or fewer than 32 true verdicts. A row
-under the 188.2 MB/s of a port's full frames is printed as a miss, which is the
-60-byte row here.
+The target fails when a row of 120 bytes or more carries less than 200 MB/s,
+or when a row gives no figure or fewer than 32 true verdicts. The 120 bytes
+are ``2.5 C`` for a 32-byte last value, which is stricter than the 122.5 bytes
+of an empty one. A row under the 188.2 MB/s of a port's full frames is printed
+as a miss, which is the 60-byte row here.
 
 Up to 100 bytes, and at 128 bytes with three or five padding pairs, the
 testbench's count of the parser's cycles shows it waiting on a full event
-queue, so the value unit sets the pace. Every row stays
-inside the value unit's ``L/2 + C``. From 120 bytes with one padding pair the
-parser's own cycles set the pace. At about 70 cycles a record the port reaches
-200 MB/s from about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s. The
-bound of 128 bytes therefore holds with room, except for records made of very
-short pairs or of small unmatched objects (*Design review*, D2 and D4).
+queue, so the value unit sets the pace, and every such row stays inside the
+value unit's ``L/2 + C``. From 120 bytes with one padding pair the parser's own
+cycles set the pace. At about 70 cycles a record the port reaches 200 MB/s from
+about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s.
+
+In the spread rows the parser sets the pace as well. Of its 105 cycles, 64 go
+to byte pairs, 17 to pairs with two active bytes, 15 to waits for the key store
+on the 16 lookups, and about 10 to fetch, record end and idle. At 105 cycles a
+port carries 200 MB/s from about 117 bytes, so a record of 16 one-letter pairs
+that is shorter than that runs below it, as the short records of D2 do
+(*Design review*). On
+commit 47b6410, before the walks overlapped, both spread rows took 123 cycles a
+record, 28 of them with the parser waiting on a full event queue, and carried
+175.6 and 187.3 MB/s. The bound of 128 bytes therefore holds with room, except
+for records made of very short pairs or of small unmatched objects
+(*Design review*, D2 and D4).
 
 Two rate runs of the project check the same bound with the 16 slots of the
 first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
