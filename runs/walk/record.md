@@ -57,7 +57,20 @@ RTL is that of 609bd1f. The value unit's seeds after the fix were run with the
 same nextpnr command as `make value-ooc-seeds`, by hand, because the target
 stops when seed 1 misses.
 
+## Other runs
+
+On 609bd1f (RTL of 6316f06) `make value-smoke`, `make value-smoke-bad`,
+`make engine-tb`, `make engine-tb-full` (76 runs), `make parser-rate-table`,
+`make parser-rate-table-bad` and `make test` passed. `make top-cases` passed
+20 of 28 cases.
+
 ## What failed or was not checked
+
+- The eight `rate_*` cases of `make top-cases` fail on one register read,
+  `register 0x0001 read 0x00020000, expected 0x00010000`, because their
+  expected version word is still that of release 1. Their checkers pass
+  (8,304 to 18,370 checks, none failed). The version word and those cases
+  are the same on 3276689, and the cases were not changed here.
 
 - The engine pair misses 120 MHz before and after. Its worst path is in the
   parser in both runs (`word_pop` to `pair_class0` before, `state` to
