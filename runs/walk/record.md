@@ -59,10 +59,11 @@ stops when seed 1 misses.
 
 ## Other runs
 
-On 609bd1f (RTL of 6316f06) `make value-smoke`, `make value-smoke-bad`,
-`make engine-tb`, `make engine-tb-full` (76 runs), `make parser-rate-table`,
-`make parser-rate-table-bad` and `make test` passed. `make top-cases` passed
-20 of 28 cases.
+On the RTL of 6316f06, which the later commits keep, `make engine-tb` and
+`make engine-tb-full` (76 runs) passed at 6316f06, `make value-smoke`,
+`make value-smoke-bad`, `make parser-rate-table` and
+`make parser-rate-table-bad` passed at 609bd1f, and `make test` passed at
+14bc4fb. `make top-cases` passed 20 of 28 cases at 14bc4fb.
 
 ## What failed or was not checked
 
