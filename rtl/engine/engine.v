@@ -44,7 +44,7 @@ module engine (
     output wire         ks_en,
     output wire [8:0]   ks_addr,
     input  wire         ks_ready,
-    input  wire [143:0] ks_data
+    input  wire [159:0] ks_data
 );
 
     wire        ring_rec_valid;

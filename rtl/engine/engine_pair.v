@@ -74,7 +74,7 @@ module engine_pair (
     wire [1:0]   ks_en;
     wire [17:0]  ks_addr;
     wire [1:0]   ks_ready;
-    wire [143:0] ks_data;
+    wire [159:0] ks_data;
 
     key_store keys (
         .clk         (clk),

@@ -1,9 +1,10 @@
 // Key dictionary of an engine pair, shared by both parsers
 //
-// The store holds both banks of the dictionary as 512 words of 144 bits. The
-// key bytes sit in four block RAMs of 32 bits and the entry fields in a fifth
-// of 16 bits, so every table write lands whole in one RAM and no word is read
-// back and merged. The single read port is shared by the two parsers, and it
+// The store holds both banks of the dictionary as 512 words of 160 bits. The
+// key bytes sit in four block RAMs of 32 bits and the entry fields in a fifth,
+// whose first word of an entry holds level, length and path mask together, so
+// a short key needs one read. Every table write lands whole in one RAM or one
+// half of the field word, and no word is read back and merged. The single read port is shared by the two parsers, and it
 // is still refused in a table write cycle so that ks_ready keeps its meaning.
 module key_store (
     input  wire         clk,
@@ -22,7 +23,7 @@ module key_store (
     input  wire [8:0]   b_addr,
     output wire         b_ready,
 
-    output reg  [143:0] read_data
+    output reg  [159:0] read_data
 );
 
     // A read and a write of one word in the same cycle are left undefined,
@@ -37,7 +38,7 @@ module key_store (
     (* no_rw_check *)
     reg [31:0] key_ram3 [0:511];
     (* no_rw_check *)
-    reg [15:0] field_ram [0:511];
+    reg [31:0] field_ram [0:511];
 
     // Both banks read as zero at power-on, as the block RAMs do after
     // configuration, so a word the host never wrote has a defined value.
@@ -48,16 +49,15 @@ module key_store (
             key_ram1[word]  = 32'd0;
             key_ram2[word]  = 32'd0;
             key_ram3[word]  = 32'd0;
-            field_ram[word] = 16'd0;
+            field_ram[word] = 32'd0;
         end
 
     // Dictionary writes
-    // Words 2 to 7 of an entry are not stored. Words 0 and 8 to 11 land in
-    // the entry's first RAM word, 1 and 12 to 15 in its second.
+    // Words 2 to 7 of an entry are not stored. Words 0, 1 and 8 to 11 land in
+    // the entry's first RAM word, 12 to 15 in its second.
     wire       dictionary_write = tbl_we && tbl_addr[15:11] == 5'b00100
                                   && (tbl_addr[3:0] < 4'd2 || tbl_addr[3]);
-    wire [8:0] write_word       = {~commit_bank, tbl_addr[10:4],
-                                   tbl_addr[3:2] == 2'b11 || tbl_addr[3:0] == 4'd1};
+    wire [8:0] write_word       = {~commit_bank, tbl_addr[10:4], tbl_addr[3:2] == 2'b11};
 
     // Registered write
     reg        write_valid;
@@ -77,9 +77,9 @@ module key_store (
         write_data <= tbl_wdata;
     end
 
-    wire        field_write = write_valid && !write_slot[2];
-    wire [15:0] field_data  = write_slot[0] ? write_data[15:0]
-                            : {5'b0, write_data[15], write_data[11:8], write_data[5:0]};
+    wire        fields_write = write_valid && !write_slot[2] && !write_slot[0];
+    wire        mask_write   = write_valid && !write_slot[2] && write_slot[0];
+    wire [15:0] fields_data  = {5'b0, write_data[15], write_data[11:8], write_data[5:0]};
     wire [3:0]  key_write;
 
     assign key_write[0] = write_valid && write_slot[2] && write_slot[1:0] == 2'd0;
@@ -103,7 +103,7 @@ module key_store (
             turn <= !turn;
 
     // Two-cycle read
-    reg [143:0] read_word;
+    reg [159:0] read_word;
 
     always @(posedge clk) begin
         if (key_write[0])
@@ -134,10 +134,12 @@ module key_store (
     end
 
     always @(posedge clk) begin
-        if (field_write)
-            field_ram[write_addr] <= field_data;
+        if (fields_write)
+            field_ram[write_addr][15:0] <= fields_data;
+        if (mask_write)
+            field_ram[write_addr][31:16] <= write_data[15:0];
         if (read_any)
-            read_word[143:128] <= field_ram[read_addr];
+            read_word[159:128] <= field_ram[read_addr];
     end
 
     always @(posedge clk)

@@ -37,7 +37,7 @@ module parser (
     output wire         ks_en,
     output wire [8:0]   ks_addr,
     input  wire         ks_ready,
-    input  wire [143:0] ks_data,
+    input  wire [159:0] ks_data,
 
     output wire         ev_valid,
     input  wire         ev_ready,
@@ -178,6 +178,7 @@ module parser (
     wire        queue_full;
     wire        results_crowded;
     wire        key_busy;
+    wire        key_pending;
     wire        skip_done;
     wire [9:0]  land_offset;
     wire [13:0] land_count;
@@ -639,7 +640,8 @@ module parser (
 
     // Record phases
     wire        record_tail = pair_done && pair_last;
-    wire        end_ready   = phase == R_END && !late_run && !lookup_busy && !queue_full;
+    wire        end_ready   = phase == R_END && !late_run && !key_pending && !key_end_pending
+                              && !queue_full;
     wire        push_orphan = end_ready && awaiting_value;
     wire        push_end    = end_ready && !awaiting_value;
     wire        malformed   = state == S_BAD || (state != S_POST && state != S_PRE);
@@ -788,6 +790,7 @@ module parser (
         .key_end         (late_run && key_end),
         .key_live        (live[late_depth - 4'd1]),
         .key_busy        (key_busy),
+        .key_pending     (key_pending),
         .bank            (bank),
         .seed            (seed),
         .bucket          (bucket),

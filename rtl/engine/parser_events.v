@@ -127,9 +127,9 @@ module parser_events (
     reg [4:0]  result_count;
     wire       result_pop;
 
-    // Keys may end only while two slots are left, which covers the key in
-    // flight and one key whose value never started. The flag is registered
-    // with the count.
+    // Keys may end only while three slots are left, which covers the two keys
+    // that can be on their way to the store and one key whose value never
+    // started. The flag is registered with the count.
     // The pop arrives late in the cycle, so it only selects between
     // precomputed counts and flags.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -141,9 +141,9 @@ module parser_events (
     wire       result_both       = result_valid == result_pop;
     wire [4:0] result_count_next = result_both ? result_count
                                  : result_valid ? result_count_up[4:0] : result_count_down[4:0];
-    wire       crowded_next      = result_both ? at_least({1'b0, result_count}, 6'd14)
-                                 : result_valid ? at_least({1'b0, result_count}, 6'd13)
-                                 : at_least({1'b0, result_count}, 6'd15);
+    wire       crowded_next      = result_both ? at_least({1'b0, result_count}, 6'd13)
+                                 : result_valid ? at_least({1'b0, result_count}, 6'd12)
+                                 : at_least({1'b0, result_count}, 6'd14);
 
     always @(posedge clk)
         if (result_valid)

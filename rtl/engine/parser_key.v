@@ -2,11 +2,11 @@
 //
 // Key bytes arrive from the tokenizer up to two a cycle and are decoded, hashed
 // and captured two cycles later. When the key ends we derive the dictionary
-// index from the hash, read the entry's two words from the key store and
-// compare level, length and every byte, so the result is an exact match. The
-// next key can stream in and end while the store is read for this one, and the
-// tokenizer holds a key end only while the earlier key still waits for the
-// store.
+// index from the hash, read the entry from the key store and compare level,
+// length and every byte, so the result is an exact match. A key of up to 16
+// bytes takes one store word and a longer one two. Up to two keys can be on
+// their way to the store while a third is read, and the tokenizer holds a key
+// end whenever the staged slot might still be taken when that key reaches it.
 module parser_key (
     input  wire         clk,
     input  wire         rst,
@@ -19,6 +19,7 @@ module parser_key (
     input  wire         key_end,
     input  wire [15:0]  key_live,
     output reg          key_busy,
+    output reg          key_pending,
 
     input  wire         bank,
     input  wire [31:0]  seed,
@@ -29,7 +30,7 @@ module parser_key (
     output reg          ks_en,
     output reg  [8:0]   ks_addr,
     input  wire         ks_ready,
-    input  wire [143:0] ks_data,
+    input  wire [159:0] ks_data,
 
     output reg          result_valid,
     output reg          result_unknown,
@@ -216,6 +217,7 @@ module parser_key (
     reg         index_settle;
     reg         staged_valid;
     reg         staged_direct;
+    reg         staged_long;
     reg [6:0]   staged_folded;
     reg [6:0]   staged_index;
     reg [255:0] staged_bytes;
@@ -229,12 +231,15 @@ module parser_key (
     reg         staged_bank;
 
     // Store reads
-    localparam B_IDLE  = 2'd0;
-    localparam B_READ0 = 2'd1;
-    localparam B_READ1 = 2'd2;
-    localparam B_WAIT  = 2'd3;
+    // A long key reads its second word first, so every result is formed on
+    // the first word, which also holds the entry's fields and path mask.
+    localparam B_IDLE      = 2'd0;
+    localparam B_READ_LOW  = 2'd1;
+    localparam B_READ_HIGH = 2'd2;
+    localparam B_WAIT      = 2'd3;
 
     reg [1:0]   state;
+    reg [1:0]   state_next;
     reg [6:0]   index;
     reg         index_bank;
     reg [255:0] compare_bytes;
@@ -244,23 +249,53 @@ module parser_key (
     reg [31:0]  beyond;
     reg [15:0]  compare_ends;
     reg [15:0]  compare_goes;
-    reg [1:0]   word0_pipe;
-    reg [1:0]   word1_pipe;
-    reg         first_equal;
+    reg [1:0]   low_pipe;
+    reg [1:0]   high_pipe;
+    reg         high_equal_held;
 
-    wire finishing = state == B_WAIT && word1_pipe[1];
+    wire finishing = state == B_WAIT && low_pipe[1];
     wire take      = staged_valid && (state == B_IDLE || (finishing && !staged_direct));
     wire staged_on = index_pending || (staged_valid && !take);
 
     always @* begin
-        ks_en   = state == B_READ0 || state == B_READ1;
-        ks_addr = {index_bank, index, state == B_READ1};
+        ks_en   = state == B_READ_LOW || state == B_READ_HIGH;
+        ks_addr = {index_bank, index, state == B_READ_HIGH};
     end
+
+    always @* begin
+        state_next = state;
+        case (state)
+            B_READ_HIGH:
+                if (ks_ready)
+                    state_next = B_READ_LOW;
+            B_READ_LOW:
+                if (ks_ready)
+                    state_next = B_WAIT;
+            B_WAIT:
+                if (low_pipe[1])
+                    state_next = B_IDLE;
+            default: ;
+        endcase
+        if (take && !staged_direct)
+            state_next = staged_long ? B_READ_HIGH : B_READ_LOW;
+    end
+
+    // Key end hold
+    // A key that ends now reaches index_pending four cycles later, and key
+    // ends lie at least three cycles apart. One key ahead of it in the input
+    // stages or the staged slot is therefore taken in time when the compare
+    // is idle or its last read has been granted, which leaves a fixed two
+    // cycles to the result. A compare still waiting for the shared read port
+    // can wait without bound, so the key end is held then.
+    wire [2:0] ahead = {2'b0, key_end} + {2'b0, in_end} + {2'b0, byte_end}
+                     + {2'b0, index_pending} + {2'b0, staged_valid && !take};
+    wire       compare_settles = state_next == B_IDLE || state_next == B_WAIT;
 
     // Entry compare
     // Each half of the key has its own comparator, so neither waits on a
     // select of the half. Bytes past the key's length always compare equal.
-    wire [15:0] meta = ks_data[143:128];
+    wire [10:0] meta = ks_data[138:128];
+    wire [15:0] mask = ks_data[159:144];
     reg  [15:0] low_equal;
     reg  [15:0] high_equal;
     integer b;
@@ -271,7 +306,7 @@ module parser_key (
         end
 
     wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
-    wire [15:0] matched = meta & compare_live & {16{first_equal & (&high_equal)}};
+    wire [15:0] matched = mask & compare_live & {16{high_equal_held & meta_equal & (&low_equal)}};
 
     // A key may end while the input stages and the stage are free, as worked
     // out for the next cycle.
@@ -281,44 +316,28 @@ module parser_key (
             index_settle  <= 1'b0;
             staged_valid  <= 1'b0;
             state         <= B_IDLE;
-            word0_pipe    <= 2'b00;
-            word1_pipe    <= 2'b00;
+            low_pipe      <= 2'b00;
+            high_pipe     <= 2'b00;
             result_valid  <= 1'b0;
             key_busy      <= 1'b0;
+            key_pending   <= 1'b0;
         end else begin
-            key_busy      <= key_end || in_end || byte_end || staged_on;
+            key_busy      <= ahead > 3'd1 || (ahead == 3'd1 && !compare_settles);
+            key_pending   <= ahead != 3'd0;
             index_pending <= byte_end;
             index_settle  <= index_pending;
             staged_valid  <= staged_on;
-            result_valid  <= 1'b0;
-            word0_pipe    <= {word0_pipe[0], state == B_READ0 && ks_ready};
-            word1_pipe    <= {word1_pipe[0], state == B_READ1 && ks_ready};
-            case (state)
-                B_READ0:
-                    if (ks_ready)
-                        state <= B_READ1;
-                B_READ1:
-                    if (ks_ready)
-                        state <= B_WAIT;
-                B_WAIT:
-                    if (word1_pipe[1]) begin
-                        result_valid <= 1'b1;
-                        state        <= B_IDLE;
-                    end
-                default: ;
-            endcase
-            if (take) begin
-                if (staged_direct)
-                    result_valid <= 1'b1;
-                else
-                    state <= B_READ0;
-            end
+            result_valid  <= finishing || (take && staged_direct);
+            low_pipe      <= {low_pipe[0], state == B_READ_LOW && ks_ready};
+            high_pipe     <= {high_pipe[0], state == B_READ_HIGH && ks_ready};
+            state         <= state_next;
         end
 
     always @(posedge clk) begin
         if (index_pending) begin
             staged_folded  <= folded_index;
             staged_direct  <= unknown || length == LENGTH_OVER;
+            staged_long    <= length > 6'd16;
             staged_bytes   <= capture;
             staged_present <= present;
             staged_length  <= length;
@@ -342,8 +361,10 @@ module parser_key (
             compare_bytes  <= staged_bytes;
             beyond         <= ~staged_present;
         end
-        if (word0_pipe[1])
-            first_equal <= meta_equal & (&low_equal);
+        if (take)
+            high_equal_held <= !staged_long;
+        else if (high_pipe[1])
+            high_equal_held <= &high_equal;
 
         // Results, from a finished read or from a key taken without one
         if (finishing) begin
@@ -356,5 +377,11 @@ module parser_key (
             result_continue <= 16'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (index_pending && staged_valid && !take)
+            $error("parser_key: a key reaches the staged slot before the last one is taken");
+`endif
 
 endmodule

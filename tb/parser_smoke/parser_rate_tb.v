@@ -79,7 +79,7 @@ module parser_rate_tb;
     wire         ks_en;
     wire [8:0]   ks_addr;
     wire         ks_ready;
-    wire [143:0] ks_data;
+    wire [159:0] ks_data;
     wire         other_en;
     wire [8:0]   other_addr;
     wire         other_ready;

@@ -114,7 +114,7 @@ module parser_smoke_tb;
     wire         ks_en;
     wire [8:0]   ks_addr;
     wire         ks_ready;
-    wire [143:0] ks_data;
+    wire [159:0] ks_data;
     wire         other_ready;
 
     key_store keys (
