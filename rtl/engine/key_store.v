@@ -1,11 +1,12 @@
 // Key dictionary of an engine pair, shared by both parsers
 //
 // The store holds both banks of the dictionary as 512 words of 160 bits. The
-// key bytes sit in four block RAMs of 32 bits and the entry fields in a fifth,
-// whose first word of an entry holds level, length and path mask together, so
-// a short key needs one read. Every table write lands whole in one RAM or one
-// half of the field word, and no word is read back and merged. The single read port is shared by the two parsers, and it
-// is still refused in a table write cycle so that ks_ready keeps its meaning.
+// key bytes sit in four block RAMs of 32 bits and the entry fields in a fifth.
+// An entry's first field word holds level, length and path mask together, so
+// a key of up to 16 bytes needs one read. Every table write lands whole in one
+// RAM or in one half of a field word, and no word is read back and merged. The
+// single read port is shared by the two parsers, and it is still refused in a
+// table write cycle so that ks_ready keeps its meaning.
 module key_store (
     input  wire         clk,
     input  wire         rst,

@@ -281,12 +281,12 @@ module parser_key (
     end
 
     // Key end hold
-    // A key that ends now reaches index_pending four cycles later, and key
-    // ends lie at least three cycles apart. One key ahead of it in the input
-    // stages or the staged slot is therefore taken in time when the compare
-    // is idle or its last read has been granted, which leaves a fixed two
-    // cycles to the result. A compare still waiting for the shared read port
-    // can wait without bound, so the key end is held then.
+    // A key that the tokenizer ends now reaches index_pending four cycles
+    // later, and key ends lie at least three cycles apart. One key ahead of
+    // it in the input stages or the staged slot is therefore taken in time
+    // when the compare is idle or its last read has been granted, which
+    // leaves a fixed two cycles to the result. A compare still waiting for
+    // the shared read port can wait without bound, so the key end is held.
     wire [2:0] ahead = {2'b0, key_end} + {2'b0, in_end} + {2'b0, byte_end}
                      + {2'b0, index_pending} + {2'b0, staged_valid && !take};
     wire       compare_settles = state_next == B_IDLE || state_next == B_WAIT;
@@ -308,8 +308,7 @@ module parser_key (
     wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
     wire [15:0] matched = mask & compare_live & {16{high_equal_held & meta_equal & (&low_equal)}};
 
-    // A key may end while the input stages and the stage are free, as worked
-    // out for the next cycle.
+    // Lookup control
     always @(posedge clk or posedge rst)
         if (rst) begin
             index_pending <= 1'b0;
