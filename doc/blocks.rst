@@ -292,19 +292,22 @@ Signal                 Width  Meaning
 ``ks_en``              1      from the parser, key store read
 ``ks_addr``            9      bank, entry, half
 ``ks_ready``           1      from the key store, low when a table write takes the cycle
-``ks_data``            144    two cycles after a read that was granted
+``ks_data``            160    two cycles after a read that was granted
 =====================  =====  ========================================================
 
 The parser's record ends with the value unit's verdict, which goes to the ring.
 Copy-out shares the ring's read port and takes the cycles the parser leaves.
 
-The key store of an engine pair is four block RAMs of 512 words of 144 bits,
+The key store of an engine pair holds 512 words of 160 bits in five block RAMs,
 with bank 0 in words 0 to 255 and bank 1 in words 256 to 511. Entry ``i`` of bank
 ``b`` is words ``256*b + 2*i`` and ``256*b + 2*i + 1``. Bits 127:0 of the two
-words hold key bytes 0 to 15 and 16 to 31. Bits 143:128 of the first word hold
-``valid`` (bit 10), ``level`` (bits 9:6) and ``length`` (bits 5:0), and of the
-second word the path mask. Engine 0 reads through port A, which also takes the
-table writes, and engine 1 through port B.
+words hold key bytes 0 to 15 and 16 to 31. In the first word, bits 143:128 hold
+``valid`` (bit 10), ``level`` (bits 9:6) and ``length`` (bits 5:0), and bits
+159:144 the path mask. Bits 159:128 of the second word are not written. The two
+parsers share the one read port and take turns when both ask. A table write
+takes the cycle from both. The host still writes an entry's fields and path
+mask as words 0 and 1 of its 16 table words (*Scan-offload card interface*),
+and the store puts both into the first word's top 32 bits.
 
 Receive FIFO descriptors (clk_rx to clk_core)
 ---------------------------------------------

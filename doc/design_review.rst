@@ -278,18 +278,31 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        takes only one active byte per cycle, and almost every byte of such a
        record is active.
      - major
-     - ``parser_key`` now lets the next key end while the store is read for the
-       last one. The same run then takes 135 cycles, 171 MB/s, and the rest is
-       the one active byte per cycle, for which there is no fix yet.
-     - Full-length rate runs. ``rate_dense_short_keys`` (18.5 pairs a
-       128-byte record, mostly one-letter keys) carries 188.2 MB/s a port, and
-       the card keeps up. ``rate_one_letter_keys``, the 21-pair record of the
-       failing case, shows 188.2 MB/s on the lanes, but the card takes only
-       181 MB/s a port and falls behind by 30 µs over the run. A tokenizer that
-       takes both bytes of a pair passed every test, but it grew each engine
-       pair from 12,649 to 16,088 logic cells and the card to 97.1% of the
-       device, so it is not in the card.
-     - open
+     - Second attempt. The first, a tokenizer that takes both bytes of a pair
+       in 19 patterns, passed every test but grew each engine pair from 12,649
+       to 16,088 logic cells, and it is not in the card. A cycle profile of
+       ``engine_pair`` (``make engine-profile``) then showed that the
+       one-active-byte rule costs these records nothing. The 135 cycles of
+       the 127-byte record held 61 cycles of key ends waiting for the key
+       unit, which took a key only once the one before it had left its staged
+       slot. ``parser_key`` now lets a key end while one earlier key is on its
+       way to that slot whenever the compare will take it in time, and a key
+       of up to 16 bytes takes one key store read, because the entry's first
+       field word now holds the path mask too. The pair packs to 12,836 logic
+       cells against 12,878 before, with no block RAM added
+       (``make engine-pair-ooc`` on 4495ed5).
+     - ``make engine-profile`` on 4495ed5: the 127-byte record takes 92.0
+       cycles on each engine, 250.4 MB/s a port (135.0 and 170.7 MB/s on
+       3276689), and 128-byte one-letter records 84.6 cycles, 274.5 MB/s
+       (127.8 and 181.5 MB/s). ``make parser-rate-table``: the short records
+       take 82.3 cycles, 271.0 MB/s (129.8 and 171.7 MB/s). Full-length rate
+       run ``rate_one_letter_keys``: the card takes 188.2 to 188.3 MB/s a port
+       with its latency flat to 0.5 µs, against 180.9 to 181.2 MB/s before.
+       The testbench itself fails that run, and every rate case, on the
+       version register, which reads ``0x00020000`` against the cases'
+       ``0x00010000``. With that one expected value corrected in a copy of
+       the case, the run passes whole.
+     - passes
    * - D3
      - ``rx_port`` produces a storage port's credit limit in ``clk_rx``, and
        ``credit_tx`` loads the 32 bits straight into its shift register in

@@ -73,7 +73,7 @@ Alignment, decode, framer   rx     one slot                         500 MB/s    
 Receive FIFO write          rx     4 bytes                          500 MB/s        200      2.5
 Dispatcher                  core   4 bytes                          360 MB/s        200      1.8
 Tokenizers of two engines   core   2 bytes, one of them active      360 MB/s        200      1.8
-Key lookup                  core   two key store reads a key        see below
+Key lookup                  core   one key store read a short key   see below
 Skip                        core   one 16-byte summary per engine   2880 MB/s       none     see below
 Comparator lanes            core   one 128-bit constant read        36 reads        in C
                                                                     per record
@@ -131,27 +131,78 @@ The tokenizer takes two bytes per cycle, but only one of them may move the
 grammar state (``parser_advance``). A byte is passive when the state ignores it:
 string bytes inside a key or value, token bytes inside a token, blanks, and
 every byte but a bracket inside a skip. A pair of two active bytes takes two
-cycles. In minified JSON the runs ``":"`` and ``","`` each put two active bytes
-into one pair, so a key-value pair costs about two cycles more than half its
-length in bytes. The short records of ``make parser-rate-table`` (about 124
-bytes of one-letter pairs) take 129.8 cycles, against 62 for half their length.
+cycles, except for six pairs of minified JSON that are found when the pair is
+loaded and taken whole: a key's closing quote and its colon, a colon and the
+quote or first byte of its value, a one-byte token and its comma, a comma and
+the next key's quote, and a string's closing quote and its comma. In
+``{"a":0,"b":1}`` every byte pair but the opening ``{"`` takes one cycle.
 
 Every key on a level where some path is still live is looked up. The key unit
 (``parser_key``) hashes the key as it streams. At the closing quote it forms
-the dictionary index and reads the entry's two 144-bit words, and it compares
-level, length and every byte. The next key can stream in and end while the
-store is read for the last one, and the tokenizer holds a key end only while an
-earlier key still waits for the store. A scalar value waits for its key's
-result in the event queue, so the tokenizer stops at a value only when it is an
-object, which it must either enter or skip. The two engines of a pair share one
-read port of the key store, taking turns when both ask (``key_store``).
+the dictionary index, reads the entry from the key store and compares level,
+length and every byte. The entry's first word holds its fields, its path mask
+and key bytes 0 to 15, so a key of up to 16 bytes takes one read. A longer key
+reads the second word first and then the first. The two engines of a pair
+share one read port of the key store, taking turns when both ask
+(``key_store``).
 
-Dense structure is the slow case for both rules. The short records of
-``make parser-rate-table`` (see Per-record overhead) hold nothing but 20 or 21
-pairs such as ``"k":1`` in 121 to 127 bytes. They take 129.8 cycles each, about
-6.4 cycles a pair, because almost every byte of such a record is active, and
-45.6 of those cycles wait for the key store. The port then carries 171.7 MB/s.
-This is listed in *Design review* as D2.
+A key reaches the staged slot ahead of the compare four cycles after its
+closing quote, and two key ends lie at least three cycles apart. A key may
+therefore end while one earlier key is still on its way to the slot, as long as
+the compare is idle or has had its last read granted, because that earlier key
+is then taken from the slot before the new one arrives. The tokenizer holds a
+key end while two keys are on their way, or while the compare still waits for
+the read port, which can take any number of cycles when the host writes tables
+during a scan. Up to two keys can thus be on their way while a third is read.
+A simulation check in ``parser_key`` reports a key that reaches an occupied
+slot. A scalar value waits for its key's result in the event queue, so the
+tokenizer stops at a value only when it is an object, which it must either
+enter or skip.
+
+Dense structure is the slow case for both rules. ``make engine-profile`` sends
+400 records through ``engine_pair`` in its unit testbench, to the two engines
+in turn and with no stalls, under 18 string slots on ``sku``. A monitor sorts
+every cycle of each parser from its 40th to its 190th record. The pairs record
+is the 127-byte record of *Design review*, D2, ``{"a":0,"b":1,...,"u":0}`` with
+21 pairs. The letters records are 128 bytes of one-letter pairs ending in
+``"sku"``, 19.6 keys a record, like those of the card's rate run of one-letter
+keys. The table gives engine 0 before the fix (3276689) and with it (4495ed5).
+Engine 1 is within 0.8 cycles of it.
+
+===================================  =========  =========  =========  =========
+Cycles a record                      Pairs      Pairs      Letters    Letters
+                                     3276689    4495ed5    3276689    4495ed5
+===================================  =========  =========  =========  =========
+Byte pairs taken whole               43.0       53.0       44.3       53.2
+Pairs split, first byte alone        21.0       11.0       19.7       10.8
+Pairs split, second byte             21.0       11.0       19.7       10.8
+Key end held for the key unit        40.0       7.0        36.1       0.9
+Key end held, result queue full      0          0          0          0.5
+Event queue full                     0          0          0          0.4
+Fetch after the record take          5.0        5.0        5.0        5.0
+Record end                           4.0        4.0        2.0        2.0
+Idle                                 1.0        1.0        1.0        1.0
+**Total**                            **135.0**  **92.0**   **127.8**  **84.6**
+Key store reads                      42.0       21.0       39.2       19.6
+Reads refused for the other engine   4.0        8.0        9.7        1.6
+Port rate, two engines               170.7      250.4      181.5      274.5
+===================================  =========  =========  =========  =========
+
+Before the fix every split pair was a key's last letter taken alone while its
+closing quote was held. The one-active-byte rule cost these records nothing,
+and the key holds cost 61 cycles of the pairs record, about 2.9 a key, because
+a key could end only once the key before it had left the staged slot, six
+cycles after its own end. With the fix 18 cycles of the pairs record are
+still key holds, 11 of them as split pairs. They come where a key ends while
+the compare waits for its read, which is about every other key when both
+engines read every 4.4 cycles. Without any hold the record would take about
+74 cycles. The port rate is ``2 (L + 1)`` bytes per record time at 90 MHz, with
+the newline counted.
+
+The short records of ``make parser-rate-table`` (see Per-record overhead), 20
+or 21 pairs such as ``"k":1`` in 121 to 127 bytes, with a second parser taking
+every record at the same time, take 82.3 cycles a record and carry 271.0 MB/s
+a port on 4495ed5, against 129.8 cycles and 171.7 MB/s before.
 
 Per-record overhead
 -------------------
@@ -201,7 +252,7 @@ holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
 record. Those 9 cycles run while the value unit finishes the last record, so
 they do not add to ``C``.
 
-``make parser-rate-table`` measures both limits on the RTL of commit ddccdd1.
+``make parser-rate-table`` measures both limits, here on commit 4495ed5.
 It runs the parser with its value unit under the worst case above, 18 string
 slots with a 32-byte constant on the record's last value. A second parser with
 its own value unit takes every record at the same time and shares the key
@@ -217,11 +268,11 @@ Record bytes  Pairs before  Cycles per record  Port rate
               the last      (one engine)       (two engines)
 ============  ============  =================  =============
 60            1             66.0               163.6 MB/s
-80            1             70.0               205.7 MB/s
-100           1             70.0               257.1 MB/s
-120           1             70.1               308.0 MB/s
+80            1             66.4               216.9 MB/s
+100           1             66.4               271.1 MB/s
+120           1             70.0               308.6 MB/s
 128           1             74.0               311.4 MB/s
-128           3             93.0               247.7 MB/s
+128           3             87.0               264.8 MB/s
 128           5             92.0               250.4 MB/s
 ============  ============  =================  =============
 
@@ -235,13 +286,14 @@ testbench's count of the parser's cycles shows it waiting on a full event
 queue, so the value unit sets the pace. Every row stays
 inside the value unit's ``L/2 + C``. From 120 bytes with one padding pair the
 parser's own cycles set the pace. At about 70 cycles a record the port reaches
-200 MB/s from about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s. The
-bound of 128 bytes therefore holds with room, except for records made of very
-short pairs or of small unmatched objects (*Design review*, D2 and D4).
+200 MB/s from about 78 bytes, and at 128 bytes it carries 250 to 311 MB/s. The
+bound of 128 bytes therefore holds with room, and records made only of short
+pairs now carry 271 MB/s (see Tokenizer and key lookup). Records with small
+unmatched objects are the exception (*Design review*, D4).
 
 Two rate runs of the project check the same bound with the 16 slots of the
-first release. ``make parser-rate`` takes 82 cycles a 128-byte record with a few
-long values and 110 cycles with twelve short pairs ahead of the last value,
+first release. ``make parser-rate`` takes 81 cycles a 128-byte record with a few
+long values and 84 cycles with twelve short pairs ahead of the last value,
 against the 115 cycles that carry 200 MB/s on a pair. ``make engine-tb-rate``
 sends 400 records of 128 bytes through one engine of ``engine_pair`` with the
 worst query of the first release and no stalls. They take 74 cycles each, so

@@ -64,6 +64,7 @@ Full-size runs are make targets outside CI:
 | `make coverage` | line coverage of the RTL over every top-level case |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
 | `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
+| `make engine-profile` | cycle profile of the engine pair on records of short pairs |
 | `make pnr` | place and route on the committed seed |
 | `make pnr-seeds` | place and route on four seeds side by side |
 | `make crossings` | clock crossings and hold checked in the routed design |
@@ -100,7 +101,7 @@ are those of 98b75c7. Later commits change documents and run records only.
 | Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
 | Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (740 passed, 0 failed) on the mapped netlist with the project's DP16KD model | `make top-gate` |
-| Rate runs | 6 of 8 pass: every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query, with short pairs and escaped values too; output 99.3% busy at half the input accepted; throttled without loss at 60%. Two shapes miss (Known issues) | `make rate`, runs/rate |
+| Rate runs | 7 of 8 meet their rate checks on 4495ed5: every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query, with short and one-letter pairs and escaped values too; throttled without loss at 60%. Small skipped objects miss, and the testbench fails every case on the version register (Known issues) | `make rate`, runs/rate, runs/key_lookup |
 | Line coverage | 93.5% of the RTL lines over 28 cases (goal 90%) | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
@@ -108,7 +109,7 @@ are those of 98b75c7. Later commits change documents and run records only.
 | Synthesis and pack | 67,303 of 83,640 logic cells (80.5%), 41,396 flip-flops, 188 of 208 DP16KD, no multipliers | `make ci` |
 | Place and route | every clock met on the committed seed 2 and on seeds 1 and 3; seed 4 stopped converging in routing (table below) | `make pnr-seeds`, runs/pnr |
 | Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | `make crossings`, doc/spec.rst |
-| Engine pair out of context | 116.82 MHz against 120 MHz, missed | `make engine-pair-ooc` |
+| Engine pair out of context | 115.75 MHz against 120 MHz on 4495ed5, missed | `make engine-pair-ooc` |
 | Pin test top level | capture of port 3 at 220.31 MHz against 250 MHz, missed (Known issues) | `make io-pin-pnr` |
 | Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
 
@@ -157,14 +158,16 @@ within each clock (clock and reset plan, Hold checks).
   RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
   278a4f5. On the card the capture clocks meet with margin, and no
   constraint yet holds the capture logic next to its pins.
-- Records of very short pairs and records with small unmatched objects across
-  block boundaries run below the port rate (design review D2 and D4).
-  rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
-  port and rate_small_skipped_objects at 138.6 MB/s, against 188.2. A
-  tokenizer that takes both bytes of a pair, and keeps the skip's fetch across
-  a block boundary, passed every test but grew each engine pair from 12,649 to
-  16,088 logic cells, 97.1% of the device for the card, and missed 120 MHz out
-  of context at 114.10 MHz. It is not in the card.
+- Records with small unmatched objects across block boundaries run below the
+  port rate (design review D4). rate_small_skipped_objects is taken at
+  151.3 MB/s a port against 188.2 on 4495ed5. A tokenizer that keeps the
+  skip's fetch across a block boundary, with one that takes both bytes of a
+  pair, passed every test but grew each engine pair from 12,649 to 16,088
+  logic cells, 97.1% of the device for the card, and missed 120 MHz out of
+  context at 114.10 MHz. It is not in the card.
+- The rate cases expect the version register at 0x00010000, while the RTL
+  reads 0x00020000, so the testbench fails every case of `make rate` on that
+  one read. The rate figures themselves come from the same runs.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
   MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s
