@@ -72,6 +72,11 @@ rate_one_letter_keys
 2     387     5.6       1052.6   188.2   100.0%    0      0.0      0            188.3      0.1 in 734
 ```
 
+`make top-gate` on 4495ed5 passed ("740 passed, 0 failed"), so the field
+word's two half-word writes also work in the mapped netlist with the project's
+DP16KD model. `make engine-tb`, `make engine-tb-full`, `make parser-smoke` and
+`make parser-smoke-bad` passed on bbc848f, whose logic 4495ed5 keeps.
+
 ## Failed or not checked
 
 - `make rate` fails every case on the version register, which the RTL reads
