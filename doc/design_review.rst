@@ -76,7 +76,8 @@ First review
      - Constants are read 128 bits wide from four block RAMs, a string slot
        takes at most two reads and a numeric slot one. The value unit's smoke
        test (``make value-smoke``) measures ``C`` at 48 cycles for 18 string
-       slots, so ``2.5 C`` is 120 bytes.
+       slots, so ``2.5 C`` is 120 bytes, and at 49 cycles (122.5 bytes) when
+       the last value is an empty string.
      - Full-length rate runs ``rate_string_slots`` and ``rate_bound_records``
        (128 and 120 bytes) carry 188.2 MB/s a port, the full framed rate, with
        no credit wait under 18 string slots on the last value (``make rate`` on
@@ -280,21 +281,27 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        takes only one active byte per cycle, and almost every byte of such a
        record is active.
      - major
-     - ``parser_key`` now lets the next key end while the store is read for the
-       last one. The same run then takes 135 cycles, 171 MB/s, and the rest is
-       the one active byte per cycle, for which there is no fix yet.
-     - Full-length rate runs. ``rate_dense_short_keys`` (18.5 pairs a
-       128-byte record, mostly one-letter keys) carries 188.2 MB/s a port, and
-       the card keeps up. ``rate_one_letter_keys``, the 21-pair record of the
-       failing case, shows 188.2 MB/s on the lanes, but the card takes only
-       181 MB/s a port and falls behind by 30 µs over the run.
-       ``rate_short_pairs_127``, 21 pairs of a one-letter key and a one-digit
-       value in every 127-byte record, is taken at 170.7 to 171.1 MB/s a port
-       (``make rate`` on commit cd7cc5c). A tokenizer that
-       takes both bytes of a pair passed every test, but it grew each engine
-       pair from 12,649 to 16,088 logic cells and the card to 97.1% of the
-       device, so it is not in the card.
-     - open
+     - Second attempt. The first, a tokenizer that takes both bytes of a pair
+       in 19 patterns, passed every test but grew each engine pair from 12,649
+       to 16,088 logic cells, and it is not in the card. A cycle profile of
+       ``engine_pair`` (``make engine-profile``) then showed that the
+       one-active-byte rule costs these records nothing. The 135 cycles of
+       the 127-byte record held 61 cycles of key ends waiting for the key
+       unit, which took a key only once the one before it had left its staged
+       slot. ``parser_key`` now lets a key end while one earlier key is on its
+       way to that slot whenever the compare will take it in time, and a key
+       of up to 16 bytes takes one key store read, because the entry's first
+       field word now holds the path mask too. The pair packs to 12,836 logic
+       cells against 12,878 before, with no block RAM added
+       (``make engine-pair-ooc`` on 4495ed5).
+     - ``make engine-profile`` on 4495ed5: the 127-byte record takes 92.0
+       cycles on each engine, 250.4 MB/s a port (135.0 and 170.7 MB/s on
+       3276689), and 128-byte one-letter records 84.6 cycles, 274.5 MB/s
+       (127.8 and 181.5 MB/s). ``make parser-rate-table``: the short records
+       take 82.3 cycles, 271.0 MB/s (129.8 and 171.7 MB/s). Full-length rate
+       run ``rate_one_letter_keys``: the card takes 188.2 to 188.3 MB/s a port
+       with its latency flat to 0.5 µs, against 180.9 to 181.2 MB/s before.
+     - passes
    * - D3
      - ``rx_port`` produces a storage port's credit limit in ``clk_rx``, and
        ``credit_tx`` loads the 32 bits straight into its shift register in
@@ -362,4 +369,25 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - ``rx_phy`` takes the port's ``rst_rx`` from its ``reset_sync``.
      - ``make crossings`` on the routed design of the committed seed, which
        finds no unsynchronized reset.
+     - passes
+   * - D7
+     - Query of 16 paths ``a`` to ``p`` with slot ``s`` a 32-byte ``str_eq`` on
+       path ``s mod 16``, on records ``{"a":"x","b":"x",...,"o":"x","p":""}``
+       of 128 bytes. Each value's walk waited for the last one to leave the
+       whole walk pipeline, about five cycles a value. A record took 123
+       cycles an engine, and a port carried 187.3 MB/s at 128 bytes and
+       175.6 MB/s at 120 bytes. ``C`` was 79 cycles for this layout, not the
+       48 of every slot on the last value.
+     - major
+     - The next value's walk loads as soon as the walk list is empty. The
+       string buffer number travels with each read, the lanes load one cycle
+       after the walk load, and stage C takes its own copy of them, so two
+       walks share the pipeline. ``C`` is 19 cycles for this layout, and the
+       worst layout is every slot on an empty last value, at 49 cycles
+       (*Design specification*, "Per-record overhead").
+     - The spread rows of ``make parser-rate-table``, 105 cycles a record and
+       205.7 and 219.4 MB/s at 120 and 128 bytes on commit 609bd1f. ``make
+       value-smoke`` with a record whose walks load over a busy pipeline and a
+       check that no capture write reaches a buffer under a walk, which
+       ``value-smoke-bad`` sees fail on two planted copies of the unit.
      - passes

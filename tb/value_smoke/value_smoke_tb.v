@@ -115,6 +115,24 @@ module value_smoke_tb;
         end
     end
 
+    // Walk overlap hazard
+    // The capture must never write into a string buffer while a walk's read of
+    // that buffer is in stage A or B, because the next walk loads before the
+    // last one has left the pipeline.
+    integer buffer_hazards = 0;
+
+    always @(posedge clk)
+        if (!rst && (dut.capture.first_stored || dut.capture.second_stored) &&
+            ((dut.comparators.constant_read &&
+              dut.comparators.a_buffer == dut.capture.string_buffer) ||
+             (dut.comparators.b_valid &&
+              dut.comparators.b_buffer == dut.capture.string_buffer))) begin
+            if (buffer_hazards == 0)
+                $display("string buffer %0d written while a walk reads it, cycle %0d",
+                         dut.capture.string_buffer, cycle);
+            buffer_hazards = buffer_hazards + 1;
+        end
+
     // Event driver
     task put;
         input [2:0] kind;
@@ -341,15 +359,17 @@ module value_smoke_tb;
     // The overhead is every cycle of the record beyond one per value event, from
     // the record start transfer to the verdict transfer, with the events offered
     // back to back and vu_ready held high.
+    // Kind 0 takes numeric slots, kind 1 string slots, and kind 2 string slots on
+    // an empty last value, whose end waits one cycle for the settle after its start.
     task measure;
-        input            strings;
+        input [1:0]      kind;
         input [8*40-1:0] name;
         integer k;
         integer pass;
         begin
             clear_tables;
             for (k = 0; k < SLOTS; k = k + 1)
-                if (strings)
+                if (kind != 2'd0)
                     slot_string(k, OP_STR_EQ, 4'd0, "abcdefghijklmnopqrstuvwxyz012345", 32);
                 else
                     slot_numeric(k, OP_INT_RANGE, 4'd0, 64'd0, 64'd1000);
@@ -358,25 +378,27 @@ module value_smoke_tb;
             // The first record after the slot writes may wait for the copy of the
             // slot words, so it is reported apart from the second one
             for (pass = 0; pass < 2; pass = pass + 1) begin
-                measure_record(strings, name, pass);
+                measure_record(kind, name, pass);
             end
         end
     endtask
 
     task measure_record;
-        input            strings;
+        input [1:0]      kind;
         input [8*40-1:0] name;
         input integer    pass;
         integer record_cycles;
         begin
             record_start(1'b1);
             value(16'h0002, TYPE_NUMBER, "7", 1);
-            if (strings)
+            if (kind == 2'd1)
                 value(16'h0001, TYPE_STRING, "abcdefghijklmnopqrstuvwxyz012345", 32);
+            else if (kind == 2'd2)
+                value(16'h0001, TYPE_STRING, "", 0);
             else
                 value(16'h0001, TYPE_NUMBER, "999", 3);
             record_end(1'b0, 1'b0);
-            expect_verdict(T, 1'b0, name);
+            expect_verdict(kind == 2'd2 ? F : T, 1'b0, name);
 
             record_cycles = verdict_cycle - record_start_cycle + 1;
             $display("OVERHEAD %0s SLOTS=%0d %0s record_cycles=%0d value_events=%0d overhead=%0d",
@@ -387,7 +409,37 @@ module value_smoke_tb;
         end
     endtask
 
+    // Spread layout, slot s on path s mod 16, where every value starts its own walk
+    // The 16 values are those of the 128-byte record {"a":"x",...,"o":"x","p":""},
+    // and the product inverts every slot, so the verdict is true.
+    task measure_spread;
+        integer k;
+        integer pass;
+        integer record_cycles;
+        begin
+            clear_tables;
+            for (k = 0; k < SLOTS; k = k + 1)
+                slot_string(k, OP_STR_EQ, k % 16, "0123456789abcdefghijklmnopqrstuv", 32);
+            product(0, {SLOTS{1'b1}}, {SLOTS{1'b1}});
+
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                record_start(1'b1);
+                for (k = 0; k < 16; k = k + 1)
+                    value(16'h0001 << k, TYPE_STRING, "x", k < 15 ? 1 : 0);
+                record_end(1'b0, 1'b0);
+                expect_verdict(T, 1'b0, "spread");
+
+                record_cycles = verdict_cycle - record_start_cycle + 1;
+                $display("OVERHEAD spread SLOTS=%0d %0s record_cycles=%0d value_events=%0d overhead=%0d",
+                         SLOTS, pass == 0 ? "first" : "steady", record_cycles, value_events,
+                         record_cycles - value_events);
+            end
+        end
+    endtask
+
     integer k;
+    integer path;
+    reg [SLOTS-1:0] expect_true;
 
     initial begin
         if (!$value$plusargs("bad_expectation=%d", bad_expectation))
@@ -576,9 +628,42 @@ module value_smoke_tb;
         record_end(1'b0, 1'b0);
         expect_verdict(T, 1'b0, "record after reset");
 
+        // Record 7: walks back to back, numbers and strings alternating
+        // Paths 0 to 3 hold three or four one-read slots, so their walks take
+        // longer than their values' three events, and every walk loads while the
+        // last one is still in the pipeline.
+        clear_tables;
+        expect_true = {SLOTS{1'b0}};
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            path = k < 8 ? k : k % 4;
+            if (path % 2 == 0) begin
+                slot_numeric(k, k < 8 ? OP_INT_EQ : OP_INT_RANGE, path, path, path + 1);
+                expect_true[k] = k >= 8 || path % 4 == 0;
+            end else begin
+                slot_string(k, k < 8 ? OP_STR_EQ : OP_STR_PREFIX, path, 8'h61 + path, 1);
+                expect_true[k] = path % 4 == 1;
+            end
+        end
+        product(0, {SLOTS{1'b1}}, ~expect_true);
+        record_start(1'b1);
+        for (path = 0; path < 8; path = path + 1)
+            if (path % 2 == 0)
+                value(16'h0001 << path, TYPE_NUMBER, 8'h30 + path + (path % 4 == 0 ? 0 : 1), 1);
+            else
+                value(16'h0001 << path, TYPE_STRING, path % 4 == 1 ? 8'h61 + path : "z", 1);
+        record_end(1'b0, 1'b0);
+        expect_verdict(T, 1'b0, "record 7 verdict");
+
+        for (k = 0; k < SLOTS; k = k + 1)
+            expect_slot(k, expect_true[k] ? T : F, "walks back to back");
+
         // Overhead figures
-        measure(1'b1, "strings");
-        measure(1'b0, "numbers");
+        measure(2'd1, "strings");
+        measure(2'd2, "empty");
+        measure(2'd0, "numbers");
+        measure_spread;
+
+        check(buffer_hazards == 0, "no write into a buffer under a walk");
 
         $display("value_smoke SLOTS=%0d: %0d checks, %0d failed", SLOTS, checks, failures);
         if (failures != 0)
