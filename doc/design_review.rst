@@ -11,7 +11,7 @@ clean checkout of commit 43a07ad, in which all 28 cases passed, from the rate
 runs of the same checkout, and from the crossing and place and route runs of
 a clean checkout of 98b75c7, which has the same RTL, all recorded in runs/.
 Rows 4 and D2 also cite the 18-slot rate runs on commit cd7cc5c, and row D4
-cites runs in a working tree of commit 2601a6f.
+cites runs in a working tree of commit 3dc8648.
 A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
@@ -335,17 +335,17 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        its key's result. In the objects record of ``make parser-rate-table``,
        four such objects in 128 bytes, an object spends 3 cycles in the skip
        and none waiting, against 13 and about 10 on commit 3276689, and the
-       record takes 78 cycles against 158. The engine pair packs to 13,240
-       logic cells against 12,878 (``make engine-pair-ooc`` on commits 847047b
-       and 3276689).
+       record takes 78 cycles against 158. The engine pair packs to 13,231
+       logic cells against 12,886 (``make engine-pair-ooc`` on commits 3dc8648
+       and 39f2324).
      - Rate run ``rate_small_skipped_objects``, four 7-byte objects across
        block boundaries in each 128-byte record: every port carries 188.2 MB/s
        with no credit wait, and the card takes 188.2 to 188.3 MB/s a port
-       (``make rate`` on commit 2601a6f). The objects record of
+       (``make rate`` on commit 3dc8648). The objects record of
        ``make parser-rate-table`` must carry 188.2 MB/s a port and carries
        295.4, and ``parser-rate-table-bad`` sees a slow one fail. Engine case
        ``engine_skip_blocks`` passes at three seeds and stall rates
-       (``make engine-tb-full`` on commit 2601a6f).
+       (``make engine-tb-full`` on commit 3dc8648).
      - passes
    * - D5
      - ``credit_rx`` had no idle time-out inside a message. A host message cut

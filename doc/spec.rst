@@ -121,7 +121,7 @@ brace and ``"a`` are counted in the first block. At the boundary the count is 1
 and the next block's lowest running count is −1, so the tokenizer counts on
 through ``":1}`` and leaves the skip after 3 cycles in it. The objects record of
 ``make parser-rate-table``, four such objects in 128 bytes, takes 78 cycles on
-commit 2601a6f, against 82 for the same record with 7-byte strings in place of
+commit 3dc8648, against 82 for the same record with 7-byte strings in place of
 the objects. The same run on the RTL of commit 3276689, where every such object
 went to the skip controller, gave 13 cycles in the skip for each object and
 about 10 more waiting for its key's result (see Tokenizer and key lookup), and
@@ -367,7 +367,7 @@ commit 47b6410, before the walks overlapped, both spread rows took 123 cycles a
 record, 28 of them with the parser waiting on a full event queue, and carried
 175.6 and 187.3 MB/s. The bound of 128 bytes therefore holds with room, and
 records made only of short pairs carry 271 MB/s (see Tokenizer and key lookup).
-On commit 2601a6f the same target also runs the objects record of Rates, which
+On commit 3dc8648 the same target also runs the objects record of Rates, which
 carries 295.4 MB/s a port, and it fails if that record carries less than
 188.2 MB/s.
 
@@ -388,7 +388,7 @@ slots), under the 18-slot worst query. Every port carried its full framed rate
 of 188.2 MB/s, no sender waited for credit, and the card took 188.2 to
 188.3 MB/s a port at the output with its latency flat to within 0.2 µs.
 ``rate_small_skipped_objects`` (four 7-byte unmatched objects across block
-boundaries in each 128-byte record) does the same on commit 2601a6f, with the
+boundaries in each 128-byte record) does the same on commit 3dc8648, with the
 card at 188.2 to 188.3 MB/s a port and its latency flat to within 0.4 µs.
 
 Shorter records run below the port rate and are slowed through credits without

@@ -152,11 +152,11 @@ within each clock (clock and reset plan, Hold checks).
   version with fewer LUT levels in the tokenizer, key unit and ring reaches
   122.09 MHz out of context but grows each pair by about 490 LUTs, and its
   one routed seed on the card reached 84.37 MHz without the floorplan. It is
-  not in the card. With the skip change of design review D4 (commit 847047b)
-  the same target reached 121.02 MHz on its seed, against 117.25 MHz for
-  commit 3276689 in a run of the same target, and its limiting path moved
-  from the ring word buffer to the key unit's byte compare. This rests on one
-  seed each, and the card has not been placed and routed with the change.
+  not in the card. With the skip change of design review D4 (commit 3dc8648)
+  the same target reached 123.26 MHz on its seed, against 117.58 MHz for
+  commit 39f2324 in a run of the same target, and its limiting path moved
+  from the tokenizer's depth register to the ring word buffer. This rests on
+  one seed each, and the card has not been placed and routed with the change.
 - The pin test top level (`make io-pin-pnr`) misses the 250 MHz capture of
   port 3 at 220.31 MHz on 43a07ad, because the placer put the capture LUT
   RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
@@ -164,10 +164,10 @@ within each clock (clock and reset plan, Hold checks).
   constraint yet holds the capture logic next to its pins.
 - Small unmatched objects across block boundaries (design review D4) now run
   at the port rate. rate_small_skipped_objects is taken at 188.2 to
-  188.3 MB/s a port with no credit wait (`make rate` on 2601a6f). The change
-  grows each engine pair by 362 logic cells, and the card packs to 69,553
-  logic cells (83.2%, `make pack` on 2601a6f). It has not been placed and
-  routed. An object at a depth where some query path goes deeper still waits
+  188.3 MB/s a port with no credit wait (`make rate` on 3dc8648). The change
+  grows each engine pair by 345 logic cells, and the card packs to 69,710
+  logic cells (83.3%, `make pack` on 3dc8648) against 68,238 on 39f2324. It
+  has not been placed and routed. An object at a depth where some query path goes deeper still waits
   about 10 cycles for its key's result before it is skipped, and no rate run
   has such a query.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:

@@ -439,6 +439,21 @@ That run used the 16-slot cases of 3276689, whose register script still
 expected VERSION 0x0001_0000 and failed its first register check.
 `make rate-selftest` failed each of its five bad inputs as required.
 
+After main's key lookup change of D2 was merged in, the same runs were made on
+3dc8648 (testbench source hash e60e3b5365341c3f) with that commit's ten cases.
+All ten pass with no credit wait except in rate_throttled, whose 729 waits are
+expected. rate_small_skipped_objects gives the card 188.2 to 188.3 MB/s a port
+and a latency growth of −0.3 to 0.4 µs, and the objects record of
+`make parser-rate-table` again takes 78 cycles. `make rate-selftest` failed
+each of its five bad inputs as required.
+
+```
+rate_small_skipped_objects
+2     387     5.6       1052.6   188.2   100.0%    0      0.0      0            188.3      -0.3 in 892
+3     387     5.6       1052.6   188.2   100.0%    0      0.0      0            188.2      0.4 in 884
+rate: 10 cases, failed: none
+```
+
 ### Not covered
 
 - A query with a path longer than the depth of the skipped objects, where the
