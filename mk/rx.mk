@@ -33,14 +33,19 @@ rx-smoke: $(RX_SMOKE)/rx_smoke.vvp
 	cd $(RX_SMOKE) && timeout 120 vvp -n rx_smoke.vvp > run.log
 	$(PYTHON) tb/rx_smoke/rx_smoke_check.py $(RX_SMOKE)/expect.json $(RX_SMOKE)/rx_smoke.log
 
-# The same run with one record byte flipped in the engine stub must fail
+# The same run with one record byte flipped in the engine stub must fail. It
+# runs in a folder of its own, because the testbench writes its frames and log
+# in the working folder and rx-smoke may run beside it.
+RX_SMOKE_FAULT := $(RX_DIR)/smoke_fault
+
 rx-smoke-fault: $(RX_SMOKE)/rx_smoke.vvp
-	$(PYTHON) tb/rx_smoke/rx_smoke_case.py $(RX_SMOKE) $(RX_SEED)
-	rm -f $(RX_SMOKE)/rx_smoke.log
-	cd $(RX_SMOKE) && timeout 120 vvp -n rx_smoke.vvp +corrupt > run_fault.log
-	@! $(PYTHON) tb/rx_smoke/rx_smoke_check.py $(RX_SMOKE)/expect.json $(RX_SMOKE)/rx_smoke.log \
-	    > $(RX_SMOKE)/check_fault.log
-	@grep -q '^FAIL record 12 bytes differ' $(RX_SMOKE)/check_fault.log \
+	rm -rf $(RX_SMOKE_FAULT)
+	mkdir -p $(RX_SMOKE_FAULT)
+	$(PYTHON) tb/rx_smoke/rx_smoke_case.py $(RX_SMOKE_FAULT) $(RX_SEED)
+	cd $(RX_SMOKE_FAULT) && timeout 120 vvp -n ../smoke/rx_smoke.vvp +corrupt > run.log
+	@! $(PYTHON) tb/rx_smoke/rx_smoke_check.py $(RX_SMOKE_FAULT)/expect.json $(RX_SMOKE_FAULT)/rx_smoke.log \
+	    > $(RX_SMOKE_FAULT)/check.log
+	@grep -q '^FAIL record 12 bytes differ' $(RX_SMOKE_FAULT)/check.log \
 	    || { echo "rx-smoke-fault: the flipped byte was not caught"; exit 1; }
 	@echo "rx-smoke-fault: flipped byte caught"
 
