@@ -30,29 +30,34 @@ crossings: crossings-delays
 
 # Copies of the table with one bound set below its routed figure and with one
 # synchronizer renamed, and a copy of the delays with one hold slack below
-# zero, must all fail
-crossings-fault:
-	@test -s $(CROSSINGS_JSON) || { echo "crossings-fault: run make crossings first"; exit 1; }
+# zero, must all fail. The copies go in a folder of their own, because
+# crossings may write its log beside the delays at the same time.
+CROSSINGS_FAULT := $(CROSSINGS_DIR)/fault
+
+crossings-fault: crossings-delays
+	@test -s $(CROSSINGS_JSON) || { echo "crossings-fault: no delays in $(CROSSINGS_JSON)"; exit 1; }
+	rm -rf $(CROSSINGS_FAULT)
+	mkdir -p $(CROSSINGS_FAULT)
 	sed '/``storage\[\*\]\.receive\.write_pointer_sync``/{n;s/8 ns/0.1 ns/}' doc/spec.rst \
-	    > $(CROSSINGS_DIR)/spec_tight.rst
-	@! $(CROSSINGS_CHECK) $(CROSSINGS_JSON) --spec $(CROSSINGS_DIR)/spec_tight.rst \
-	    > $(CROSSINGS_DIR)/fault_tight.log
+	    > $(CROSSINGS_FAULT)/spec_tight.rst
+	@! $(CROSSINGS_CHECK) $(CROSSINGS_JSON) --spec $(CROSSINGS_FAULT)/spec_tight.rst \
+	    > $(CROSSINGS_FAULT)/fault_tight.log
 	@grep -q 'FAIL storage\[0\]\.receive\.write_pointer_sync: .* against a bound of 0.10 ns' \
-	    $(CROSSINGS_DIR)/fault_tight.log \
+	    $(CROSSINGS_FAULT)/fault_tight.log \
 	    || { echo "crossings-fault: the tightened bound was not caught"; exit 1; }
 	sed 's/output_side\.link\.host_credit\.line_sync/output_side.link.host_credit.line_gone/' doc/spec.rst \
-	    > $(CROSSINGS_DIR)/spec_renamed.rst
-	@! $(CROSSINGS_CHECK) $(CROSSINGS_JSON) --spec $(CROSSINGS_DIR)/spec_renamed.rst \
-	    > $(CROSSINGS_DIR)/fault_renamed.log
+	    > $(CROSSINGS_FAULT)/spec_renamed.rst
+	@! $(CROSSINGS_CHECK) $(CROSSINGS_JSON) --spec $(CROSSINGS_FAULT)/spec_renamed.rst \
+	    > $(CROSSINGS_FAULT)/fault_renamed.log
 	@grep -q "FAIL row 'host credit stream' matches no routed net with output_side.link.host_credit.line_gone" \
-	        $(CROSSINGS_DIR)/fault_renamed.log \
+	        $(CROSSINGS_FAULT)/fault_renamed.log \
 	    && grep -q 'FAIL synchronizer output_side.link.host_credit.line_sync (sync_bit) is not in the table' \
-	        $(CROSSINGS_DIR)/fault_renamed.log \
+	        $(CROSSINGS_FAULT)/fault_renamed.log \
 	    || { echo "crossings-fault: the renamed synchronizer was not caught"; exit 1; }
-	sed '0,/"slack_ps": [0-9]\+/s//"slack_ps": -50/' $(CROSSINGS_JSON) > $(CROSSINGS_DIR)/delays_hold.json
-	@! $(CROSSINGS_CHECK) $(CROSSINGS_DIR)/delays_hold.json --spec doc/spec.rst \
-	    > $(CROSSINGS_DIR)/fault_hold.log
-	@grep -q 'FAIL hold in .* fails by 0.050 ns' $(CROSSINGS_DIR)/fault_hold.log \
+	sed '0,/"slack_ps": [0-9]\+/s//"slack_ps": -50/' $(CROSSINGS_JSON) > $(CROSSINGS_FAULT)/delays_hold.json
+	@! $(CROSSINGS_CHECK) $(CROSSINGS_FAULT)/delays_hold.json --spec doc/spec.rst \
+	    > $(CROSSINGS_FAULT)/fault_hold.log
+	@grep -q 'FAIL hold in .* fails by 0.050 ns' $(CROSSINGS_FAULT)/fault_hold.log \
 	    || { echo "crossings-fault: the failing hold path was not caught"; exit 1; }
 	@echo "crossings-fault: tightened bound, renamed synchronizer and failing hold path caught"
 
