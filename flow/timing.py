@@ -69,12 +69,16 @@ def judge(report_path, log_path=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
-    parser.add_argument("--log")
+    parser.add_argument("--log", action="append", default=[])
     parser.add_argument("--summary", action="store_true")
     args = parser.parse_args()
+    # one log for every report, in the same order, or none
+    if args.log and len(args.log) != len(args.reports):
+        parser.error(f"{len(args.log)} logs for {len(args.reports)} reports")
+    logs = args.log or [None] * len(args.reports)
     results = []
-    for path in args.reports:
-        met, _ = judge(path, args.log if len(args.reports) == 1 else None)
+    for path, log in zip(args.reports, logs):
+        met, _ = judge(path, log)
         results.append(met)
         print(f"timing: {path}: {'every clock met' if met else 'NOT MET'}")
     if args.summary:

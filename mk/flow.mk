@@ -23,7 +23,7 @@ SYNTH_KEY := $(call hash_of,$(RTL_SRC) flow/synth.tcl)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
 PNR_KEY    = $(call hash_of,$(SYNTH_DIR)/$(TOP).json $(LPF) mk/flow.mk $(PNR_FLOORPLAN))$(if $(PNR_FLOORPLAN),-floorplan)
 
-.PHONY: synth pack pnr pnr-seeds bitstream
+.PHONY: synth pack pnr pnr-seeds pnr-other-seeds bitstream
 
 synth: $(SYNTH_DIR)/$(TOP).json
 
@@ -40,12 +40,25 @@ pack: synth
 	    -l $(SYNTH_DIR)/pack/nextpnr.log -q
 	$(PYTHON) flow/utilization.py nextpnr $(SYNTH_DIR)/pack/report.json
 
+# The seed folders are keyed on the netlist, which exists only after
+# synthesis, so each run is made by a second make that computes the key anew.
 pnr: synth
 	$(MAKE) --no-print-directory pnr-one SEED=$(PNR_SEED)
 
-pnr-seeds: synth
-	$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(SEEDS))
-	$(PYTHON) flow/timing.py --summary $(foreach s,$(SEEDS),$(BUILD)/pnr/$(PNR_KEY)/seed$(s)/report.json)
+# pnr-seeds takes the committed seed from pnr, so that bitstream and crossings
+# in the same make share its run and never start a second nextpnr in its
+# folder. A seed that misses or stops is judged by the summary, which needs
+# the committed seed and one other.
+OTHER_SEEDS = $(filter-out $(PNR_SEED),$(SEEDS))
+
+pnr-seeds: pnr pnr-other-seeds
+	$(PYTHON) flow/timing.py --summary \
+	    $(foreach s,$(PNR_SEED) $(OTHER_SEEDS),$(BUILD)/pnr/$(PNR_KEY)/seed$(s)/report.json) \
+	    $(foreach s,$(PNR_SEED) $(OTHER_SEEDS),--log $(BUILD)/pnr/$(PNR_KEY)/seed$(s)/nextpnr.log)
+
+pnr-other-seeds: synth
+	$(MAKE) --no-print-directory -k -j$(words $(OTHER_SEEDS)) $(addprefix pnr-seed-,$(OTHER_SEEDS)) \
+	    || echo "pnr-seeds: at least one of seeds $(OTHER_SEEDS) missed or did not finish"
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr-one SEED=$*
