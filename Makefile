@@ -27,7 +27,9 @@ OOC_TARGETS    :=
 
 all: test
 
-include $(sort $(wildcard mk/*.mk))
+# The card testbench comes first, because the coverage, rate and gate-level
+# rules name its build in their prerequisites
+include mk/top_tb.mk $(filter-out mk/top_tb.mk,$(sort $(wildcard mk/*.mk)))
 
 docs:
 	$(PYTHON) tools/check_rst.py $(wildcard doc/*.rst)

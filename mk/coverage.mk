@@ -8,11 +8,9 @@ COVERAGE_GOAL   := 90
 
 .PHONY: coverage coverage-selftest
 
-# mk/top_tb.mk is read after this file, so the prerequisites name the source
-# folders themselves and the recipe takes the testbench's own lists
 COVERAGE_SOURCES = cat $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) | sha256sum | cut -c1-16
 
-$(COVERAGE_VL): $(wildcard tb/top/*.v rtl/*/*.v) $(PRIM_SIM)
+$(COVERAGE_VL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 	@test -n "$(TOP_TB_SRC)" || { echo "coverage: the card testbench has no sources"; exit 1; }
 	mkdir -p $(COVERAGE_BUILD)/vl
 	@$(COVERAGE_SOURCES) > $(COVERAGE_BUILD)/vl/sources.txt
@@ -22,12 +20,15 @@ $(COVERAGE_VL): $(wildcard tb/top/*.v rtl/*/*.v) $(PRIM_SIM)
 	@$(COVERAGE_SOURCES) | cmp -s - $(COVERAGE_BUILD)/vl/sources.txt \
 	    || { rm -f $@; echo "coverage: the sources changed during the build"; exit 1; }
 
-# A case that fails still counts for coverage and is listed, but a case that
-# leaves no coverage data stops the target.
-coverage: $(COVERAGE_VL)
+# The merged data is a stage of its own, which the report and the self-test
+# both read. A case that fails still counts for coverage and is listed, but a
+# case that leaves no coverage data stops the stage.
+COVERAGE_DATA := $(COVERAGE_BUILD)/merged.dat
+
+$(COVERAGE_DATA): $(COVERAGE_VL) $(TOP_TB_RUN) $(wildcard tests/cases/*/* model/scanmodel/*.py)
 	@test -n "$(TOP_TB_CASES)" || { echo "coverage: no case in tests/cases"; exit 1; }
 	@command -v $(COVERAGE_MERGE) > /dev/null || { echo "coverage: $(COVERAGE_MERGE) not found"; exit 1; }
-	rm -rf $(COVERAGE_BUILD)/cases $(COVERAGE_BUILD)/merged.dat $(COVERAGE_BUILD)/annotate
+	rm -rf $(COVERAGE_BUILD)/cases $(COVERAGE_DATA) $(COVERAGE_BUILD)/annotate
 	@echo "coverage: sources $$(cat $(COVERAGE_BUILD)/vl/sources.txt)"
 	@failed=""; \
 	for case in $(TOP_TB_CASES); do \
@@ -39,23 +40,28 @@ coverage: $(COVERAGE_VL)
 	done; \
 	echo "coverage: $(words $(TOP_TB_CASES)) cases run, failed:$${failed:- none}" \
 	    | tee $(COVERAGE_BUILD)/cases.txt
-	$(COVERAGE_MERGE) --write $(COVERAGE_BUILD)/merged.dat \
+	$(COVERAGE_MERGE) --write $(COVERAGE_BUILD)/merged.tmp \
 	    $(foreach case,$(TOP_TB_CASES),$(COVERAGE_BUILD)/cases/$(case)/coverage.dat)
-	$(COVERAGE_MERGE) --annotate $(COVERAGE_BUILD)/annotate --annotate-min 1 $(COVERAGE_BUILD)/merged.dat \
+	mv $(COVERAGE_BUILD)/merged.tmp $(COVERAGE_DATA)
+
+coverage: $(COVERAGE_DATA)
+	@cat $(COVERAGE_BUILD)/cases.txt
+	rm -rf $(COVERAGE_BUILD)/annotate
+	$(COVERAGE_MERGE) --annotate $(COVERAGE_BUILD)/annotate --annotate-min 1 $(COVERAGE_DATA) \
 	    > $(COVERAGE_BUILD)/annotate.log
-	$(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/merged.dat \
+	$(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_DATA) \
 	    $(TOP_TB_RTL) > $(COVERAGE_BUILD)/report.txt; status=$$?; cat $(COVERAGE_BUILD)/report.txt; exit $$status
 
 # The report must fail on an unreadable line, on a file without data and on a
 # share below the goal
-coverage-selftest:
-	@test -s $(COVERAGE_BUILD)/merged.dat || { echo "coverage-selftest: run make coverage first"; exit 1; }
+coverage-selftest: $(COVERAGE_DATA)
+	@test -s $(COVERAGE_DATA) || { echo "coverage-selftest: $(COVERAGE_DATA) is empty"; exit 1; }
 	rm -rf $(COVERAGE_BUILD)/selftest
 	mkdir -p $(COVERAGE_BUILD)/selftest
-	sed '5s/^C /X /' $(COVERAGE_BUILD)/merged.dat > $(COVERAGE_BUILD)/selftest/garbled.dat
+	sed '5s/^C /X /' $(COVERAGE_DATA) > $(COVERAGE_BUILD)/selftest/garbled.dat
 	! $(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/selftest/garbled.dat $(TOP_TB_RTL)
 	! $(PYTHON) $(COVERAGE_TOOL) --goal $(COVERAGE_GOAL) --source rtl $(COVERAGE_BUILD)/selftest/missing.dat $(TOP_TB_RTL)
-	! $(PYTHON) $(COVERAGE_TOOL) --goal 100 --source rtl $(COVERAGE_BUILD)/merged.dat $(TOP_TB_RTL)
+	! $(PYTHON) $(COVERAGE_TOOL) --goal 100 --source rtl $(COVERAGE_DATA) $(TOP_TB_RTL)
 	@echo "coverage-selftest: garbled line, missing data and a goal of 100% each failed"
 
 FULL_TARGETS += coverage coverage-selftest

@@ -23,32 +23,34 @@ rate-cases-check:
 	    diff -r -q tests/cases/$$case $(RATE_BUILD)/cases/$$case || exit 1; \
 	done
 
-# The testbench build is made through a second make because mk/top_tb.mk is
-# read after this file, so its variables are still empty in a prerequisite.
-# Every case runs even after a failure, and the target fails at the end. The
-# lane dumps give the storage side's timing, which the testbench does not log.
-RATE_SOURCES = cat $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) | sha256sum | cut -c1-16
-
-rate: rate-cases-check
+# Each case is a run of its own, so the cases go side by side under -j and the
+# self-test can wait for exactly the runs that it spoils. A run that fails
+# leaves FAIL in its status file and the target still succeeds, because the
+# verdict over every case belongs to rate. The lane dumps give the storage
+# side's timing, which the testbench does not log.
+rate-run-%: rate-cases-check $(TOP_TB_VL)
 	@test -n "$(TOP_TB_VL)" || { echo "rate: the card testbench has no build rule"; exit 1; }
-	@test -z "$(filter-out $(RATE_CASES),$(RATE_RUN))" \
-	    || { echo "rate: $(filter-out $(RATE_CASES),$(RATE_RUN)) not listed by $(RATE_TOOL)"; exit 1; }
-	mkdir -p $(RATE_BUILD)
-	@$(RATE_SOURCES) > $(RATE_BUILD)/sources.txt
-	$(MAKE) --no-print-directory $(TOP_TB_VL)
-	@$(RATE_SOURCES) | cmp -s - $(RATE_BUILD)/sources.txt \
-	    || { echo "rate: the sources changed during the build"; exit 1; }
-	@echo "rate: sources $$(cat $(RATE_BUILD)/sources.txt)"
+	@test -n "$(filter $*,$(RATE_CASES))" || { echo "rate: $* not listed by $(RATE_TOOL)"; exit 1; }
+	rm -rf $(RATE_BUILD)/runs/$*
+	mkdir -p $(RATE_BUILD)/runs/$*/lanes
+	@status=pass; \
+	$(TOP_TB_RUN) tests/cases/$* $(RATE_BUILD)/runs/$* $(TOP_TB_VL) \
+	    +lane_dump=$(RATE_BUILD)/runs/$*/lanes || status=FAIL; \
+	$(RATE_ENV) $(PYTHON) $(RATE_TOOL) measure tests/cases/$* $(RATE_BUILD)/runs/$* \
+	    > $(RATE_BUILD)/runs/$*/rate.log 2>&1 || status=FAIL; \
+	cat $(RATE_BUILD)/runs/$*/rate.log; \
+	echo $$status > $(RATE_BUILD)/runs/$*/status; \
+	echo "rate: $* $$status"
+
+# Every case runs even after a failure, and the target fails at the end
+rate: $(addprefix rate-run-,$(RATE_RUN))
+	@test -n "$(RATE_RUN)" || { echo "rate: no case to run"; exit 1; }
+	@$(TOP_TB_SOURCES) | cmp -s - $(TOP_TB_BUILD)/vl/sources.txt \
+	    || { echo "rate: the sources changed after the testbench build"; exit 1; }
+	@echo "rate: sources $$(cat $(TOP_TB_BUILD)/vl/sources.txt)"
 	@failed=""; \
 	for case in $(RATE_RUN); do \
-	    echo "=== $$case"; \
-	    rm -rf $(RATE_BUILD)/runs/$$case; \
-	    mkdir -p $(RATE_BUILD)/runs/$$case/lanes; \
-	    $(TOP_TB_RUN) tests/cases/$$case $(RATE_BUILD)/runs/$$case $(TOP_TB_VL) \
-	        +lane_dump=$(RATE_BUILD)/runs/$$case/lanes || failed="$$failed $$case"; \
-	    $(RATE_ENV) $(PYTHON) $(RATE_TOOL) measure tests/cases/$$case $(RATE_BUILD)/runs/$$case \
-	        > $(RATE_BUILD)/runs/$$case/rate.log 2>&1 || failed="$$failed $$case"; \
-	    cat $(RATE_BUILD)/runs/$$case/rate.log; \
+	    grep -q -x pass $(RATE_BUILD)/runs/$$case/status || failed="$$failed $$case"; \
 	done; \
 	echo "rate: $(words $(RATE_RUN)) cases, failed:$${failed:- none}"; \
 	test -z "$$failed"
@@ -62,9 +64,12 @@ rate: rate-cases-check
 RATE_PROBE := $(firstword $(RATE_CASES))
 RATE_SLOW  := rate_throttled
 
-rate-selftest:
-	@test -f $(RATE_BUILD)/runs/$(RATE_PROBE)/rate.log -a -f $(RATE_BUILD)/runs/$(RATE_SLOW)/rate.log \
-	    || { echo "rate-selftest: run make rate first"; exit 1; }
+# The probe run must pass as it stands, or its spoiled copies prove nothing.
+rate-selftest: rate-run-$(RATE_PROBE) rate-run-$(RATE_SLOW)
+	@grep -q -x pass $(RATE_BUILD)/runs/$(RATE_PROBE)/status \
+	    || { echo "rate-selftest: the run of $(RATE_PROBE) did not pass"; exit 1; }
+	@test -f $(RATE_BUILD)/runs/$(RATE_SLOW)/capture.txt \
+	    || { echo "rate-selftest: the run of $(RATE_SLOW) left no capture"; exit 1; }
 	rm -rf $(RATE_BUILD)/selftest
 	mkdir -p $(RATE_BUILD)/selftest
 	cp -r $(RATE_BUILD)/runs/$(RATE_PROBE) $(RATE_BUILD)/selftest/short_dump

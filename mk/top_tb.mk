@@ -20,11 +20,18 @@ top-tb-lint:
 	    $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 
 # builds
+# The Verilator build records the hash of its sources, which the rate runs
+# print, and is refused if a source changed while it compiled.
+TOP_TB_SOURCES = cat $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) | sha256sum | cut -c1-16
+
 $(TOP_TB_VL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 	mkdir -p $(TOP_TB_BUILD)/vl
+	@$(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/vl/sources.txt
 	$(VERILATOR) $(TOP_TB_VFLAGS) --Mdir $(TOP_TB_BUILD)/vl -o scan_card_tb \
 	    $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM) > $(TOP_TB_BUILD)/vl/build.log 2>&1 \
 	    || { tail -20 $(TOP_TB_BUILD)/vl/build.log; exit 1; }
+	@$(TOP_TB_SOURCES) | cmp -s - $(TOP_TB_BUILD)/vl/sources.txt \
+	    || { rm -f $@; echo "top-tb: the sources changed during the build"; exit 1; }
 
 $(TOP_TB_IVL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 	mkdir -p $(TOP_TB_BUILD)/ivl
