@@ -42,6 +42,12 @@ model: $(MODEL_TARGETS)
 
 ooc: $(OOC_TARGETS)
 
+# A listed miss must not stop the checks that are still to start, so a run of
+# full always keeps going and fails at the end
+ifneq ($(filter full,$(MAKECMDGOALS)),)
+MAKEFLAGS += --keep-going
+endif
+
 full: $(FULL_TARGETS)
 
 clean:
