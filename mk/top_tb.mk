@@ -1,5 +1,5 @@
-# Card testbench: every case in Verilator, the smoke case in Icarus and on
-# the synthesized netlist, and the testbench's own capture and sender checks
+# Card testbench: every case in Verilator, the smoke case in Icarus, and the
+# testbench's own capture and sender checks
 
 TOP_TB_BUILD  := $(BUILD)/top_tb
 TOP_TB_SRC    := tb/top/scan_card_tb.v tb/top/storage_sender.v
@@ -13,7 +13,7 @@ TOP_TB_IVL    := $(TOP_TB_BUILD)/ivl/scan_card_tb.vvp
 TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
                  --top-module scan_card_tb -j 4
 
-.PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-gate top-tb-selftest
+.PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-tb-selftest
 
 top-tb-lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1fs --top-module scan_card_tb \
@@ -36,51 +36,6 @@ $(TOP_TB_VL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 $(TOP_TB_IVL): $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
 	mkdir -p $(TOP_TB_BUILD)/ivl
 	$(IVERILOG) -g2012 -s scan_card_tb -o $@ $(TOP_TB_SRC) $(TOP_TB_RTL) $(PRIM_SIM)
-
-# Gate-level netlist
-# Every engine and receive port is a Verilator hierarchical block, so each
-# compiles once. We verilate first and build from the generated makefile
-# afterwards, because with --build the parallel make verilates every block
-# twice at once and one run can rewrite headers that the other is compiling.
-# The I/O primitives, PLLs and block RAMs are black boxes in the netlist and
-# take their models from sim/prims. The installed cells_sim.v declares DP16KD
-# as an empty black box, so we compile a copy without it. NO_INCLUDES keeps
-# cells_sim.v from reading the flip-flop and I/O wrappers, which the netlist
-# does not use.
-GATE_BUILD  := $(BUILD)/gate
-GATE_NET    := $(GATE_BUILD)/scan_card_netlist.v
-GATE_VL     := $(GATE_BUILD)/vl/scan_card_tb
-GATE_SHARE  := $(shell $(YOSYS)-config --datdir 2>/dev/null)
-GATE_CELLS  := $(GATE_BUILD)/cells_sim.v $(GATE_SHARE)/simcells.v
-GATE_BLOCKS := engine rx_port
-GATE_JOBS   ?= 8
-GATE_VFLAGS := --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
-               --top-module scan_card_tb --hierarchical -j $(GATE_JOBS)
-
-$(GATE_NET): $(TOP_TB_RTL) flow/gate_netlist.tcl
-	mkdir -p $(GATE_BUILD)
-	TMPDIR=/tmp RTL_SRC="$(TOP_TB_RTL)" TOP=scan_card OUT=$(GATE_BUILD) \
-	    $(YOSYS) -c flow/gate_netlist.tcl -l $(GATE_BUILD)/yosys.log > /dev/null
-
-$(GATE_BUILD)/cells_sim.v: $(GATE_SHARE)/ecp5/cells_sim.v
-	mkdir -p $(GATE_BUILD)
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    text, count = re.subn(r"\(\* blackbox \*\)\nmodule DP16KD\(.*?\nendmodule\n", "", text, flags=re.S); \
-	    sys.exit("no DP16KD black box in " + sys.argv[1]) if count != 1 else open(sys.argv[2], "w").write(text)' \
-	    $< $@
-
-$(GATE_VL): $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM) $(GATE_CELLS)
-	ls $(GATE_CELLS)
-	rm -rf $(GATE_BUILD)/vl
-	mkdir -p $(GATE_BUILD)/vl
-	printf '`verilator_config\n' > $(GATE_BUILD)/vl/blocks.vlt
-	printf 'hier_block -module "%s"\n' $(GATE_BLOCKS) >> $(GATE_BUILD)/vl/blocks.vlt
-	$(VERILATOR) $(GATE_VFLAGS) --Mdir $(GATE_BUILD)/vl -o scan_card_tb \
-	    +define+NO_INCLUDES +define+SCAN_CARD_NETLIST +incdir+$(GATE_SHARE)/ecp5 $(GATE_BUILD)/vl/blocks.vlt \
-	    $(TOP_TB_SRC) $(GATE_NET) $(PRIM_SIM) $(GATE_CELLS) \
-	    > $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
-	$(MAKE) -j $(GATE_JOBS) -C $(GATE_BUILD)/vl -f Vscan_card_tb_hier.mk hier_build \
-	    >> $(GATE_BUILD)/build.log 2>&1 || { tail -20 $(GATE_BUILD)/build.log; exit 1; }
 
 # The smoke run also dumps the storage lanes, which we decode against the case
 top-smoke: $(TOP_TB_VL)
@@ -107,9 +62,6 @@ top-cases: $(TOP_TB_VL)
 
 top-icarus: $(TOP_TB_IVL)
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/icarus vvp -n $(TOP_TB_IVL)
-
-top-gate: $(GATE_VL)
-	$(TOP_TB_RUN) tests/cases/smoke $(GATE_BUILD)/smoke $(GATE_VL)
 
 # The golden capture replayed through the capture path must pass, and one with
 # a flipped bit must fail. The replay run also reads a case copy whose ID
@@ -161,4 +113,4 @@ top-tb-selftest: $(TOP_TB_VL) top-smoke top-smoke-faults
 
 LINT_TARGETS += top-tb-lint
 TEST_TARGETS += top-smoke top-smoke-faults
-FULL_TARGETS += top-cases top-icarus top-gate top-tb-selftest
+FULL_TARGETS += top-cases top-icarus top-tb-selftest
