@@ -57,16 +57,16 @@ top-gate-modules: $(GATE_VL)
 # Placed netlist
 # The flat netlist of synth is the one that nextpnr places. Its folder is
 # keyed on the synthesis stage, and Verilator builds it without hierarchy.
-# The sequential logic compiles into a few functions of about 10,000
-# statements each, which take several minutes apiece in the compiler, so the
-# files are not grouped and each compiles as its own job.
+# We split the generated functions at 2,000 statements and leave the files
+# ungrouped, because the default split gives functions of about 10,000
+# statements, one of which took the compiler over half an hour.
 # Arguments: folder, netlist.
 define gate_flat_build
 	rm -rf $(1)/vl
 	mkdir -p $(1)/vl
 	@start=$$(date +%s); \
 	$(VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module scan_card_tb \
-	    -j $(GATE_JOBS) --output-groups 0 --Mdir $(1)/vl -o scan_card_tb $(GATE_DEFINES) \
+	    -j $(GATE_JOBS) --output-groups 0 --output-split-cfuncs 2000 --Mdir $(1)/vl -o scan_card_tb $(GATE_DEFINES) \
 	    $(TOP_TB_SRC) $(2) $(PRIM_SIM) $(GATE_CELLS) > $(1)/build.log 2>&1 \
 	    || { tail -20 $(1)/build.log; exit 1; }; \
 	echo "top-gate: Verilator build of $(2) took $$(( $$(date +%s) - start )) s" | tee $(1)/build_time.txt
