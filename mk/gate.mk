@@ -56,10 +56,11 @@ top-gate-modules: $(GATE_VL)
 
 # Placed netlist
 # The flat netlist of synth is the one that nextpnr places. Its folder is
-# keyed on the synthesis stage, and Verilator builds it without hierarchy.
+# keyed on the inputs of synthesis, the testbench, the cell models and this
+# file, and Verilator builds it without hierarchy.
 # We split the generated functions at 2,000 statements and leave the files
 # ungrouped, because the default split gives functions of about 10,000
-# statements, one of which took the compiler over half an hour.
+# statements, one of which took the compiler 17 minutes alone.
 # Arguments: folder, netlist.
 define gate_flat_build
 	rm -rf $(1)/vl
@@ -72,7 +73,9 @@ define gate_flat_build
 	echo "top-gate: Verilator build of $(2) took $$(( $$(date +%s) - start )) s" | tee $(1)/build_time.txt
 endef
 
-GATE_FLAT_DIR := $(BUILD)/gate_flat/$(SYNTH_KEY)
+GATE_FLAT_KEY := $(call hash_of,$(RTL_SRC) flow/synth.tcl $(TOP_TB_SRC) $(PRIM_SIM) \
+                 $(GATE_SHARE)/ecp5/cells_sim.v $(wildcard $(GATE_SHARE)/ecp5/*.vh) mk/gate.mk)
+GATE_FLAT_DIR := $(BUILD)/gate_flat/$(GATE_FLAT_KEY)
 GATE_FLAT_NET := $(GATE_FLAT_DIR)/$(TOP)_flat.v
 GATE_FLAT_VL  := $(GATE_FLAT_DIR)/vl/scan_card_tb
 
