@@ -489,10 +489,12 @@ Target                 Run
 ``top-smoke-faults``   ``smoke_faults`` in Verilator (in CI)
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-icarus``         ``smoke`` in Icarus, four-state
-``top-gate``           ``smoke`` on the netlist that Yosys writes with
-                       ``synth_ecp5 -noflatten``, block RAMs mapped, with the
-                       installed ECP5 cell models and the project's DP16KD
-                       model in ``sim/prims``
+``top-gate``           ``smoke`` on the flat netlist of ``synth``, which is the
+                       netlist that nextpnr places
+``top-gate-fault``     ``smoke`` on a copy of that netlist with one LUT inverted
+                       must fail in the checker
+``top-gate-modules``   ``smoke`` on the netlist that Yosys writes with
+                       ``synth_ecp5 -noflatten``
 ``top-tb-selftest``    the golden capture replayed through the capture path must
                        pass, and a flipped capture bit, a wrong expected register
                        value and a flipped lane bit must each fail. So must a
@@ -502,3 +504,31 @@ Target                 Run
                        with another port's frames taken out and another port's
                        ``status_led`` dropped
 =====================  ============================================================
+
+Gate-level runs
+^^^^^^^^^^^^^^^
+
+``top-gate`` reads the JSON netlist that ``synth`` writes for place and route,
+turns it into Verilog with ``read_json`` and ``write_verilog`` in Yosys, and
+builds it with the testbench in Verilator. The LUTs, carry cells, flip-flops
+and LUT RAMs take the installed ECP5 cell models, and the block RAMs, I/O
+primitives and PLLs take the models in ``sim/prims``, because the installed
+DP16KD is an empty black box. The testbench is compiled with
+``SCAN_CARD_NETLIST``, which leaves out the steps that force the card's
+internal reset nets, since the netlist does not keep them.
+
+The netlist has no hierarchy, so the Verilator build is long. The generated
+C++ functions are split at 2,000 statements, because with the default split
+the compiler took 17 minutes over one function of about 10,000 statements. ``GATE_JOBS`` (8) sets the compile jobs.
+
+``top-gate-fault`` inverts the INIT of the LUT that drives
+``key_end`` in the key unit of the first engine of port 0, rebuilds the copy and
+runs ``smoke`` on it. The run must fail with records that the checker finds
+wrong. The target fails if no LUT or more than one drives that net, so it
+stops rather than pass on a netlist where the net was renamed.
+
+``top-gate-modules`` builds a netlist mapped module by module, with every engine
+and receive port as a Verilator hierarchical block, and takes a fraction of
+the time of ``top-gate``. Its mapping differs from the placed netlist, and no
+check links the two, so it is a quick check of the mapping and not a release
+run.

@@ -59,7 +59,9 @@ Full-size runs are make targets outside CI:
 | `make top-cases` | every top-level case in Verilator |
 | `make top-tb-selftest` | the testbench's own checks, each seen to fail on a spoiled input |
 | `make top-icarus` | the smoke case in Icarus, four-state |
-| `make top-gate` | the smoke case on the synthesized netlist, block RAMs mapped |
+| `make top-gate` | the smoke case on the flat netlist that is placed, block RAMs mapped |
+| `make top-gate-fault` | the same run with one LUT inverted, which must fail |
+| `make top-gate-modules` | the smoke case on a netlist mapped module by module, quicker and not linked to the placed one |
 | `make rate` | full-length rate runs |
 | `make coverage` | line coverage of the RTL over every top-level case |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
@@ -68,7 +70,11 @@ Full-size runs are make targets outside CI:
 | `make pnr-seeds` | place and route on four seeds side by side |
 | `make crossings` | clock crossings and hold checked in the routed design |
 | `make bitstream` | the bitstream of the committed seed |
-| `make full` | every full-size run |
+| `make full` | every full-size run, going on after a failed check and failing at the end |
+
+Every target names the stages it reads, so `make -j full` and `make -j test`
+can start from an empty build folder. The flat gate-level build and each
+place and route are the longest parts (runs/gate, runs/pnr).
 
 The flow places with the band floorplan of flow/floorplan.py, and
 `make pnr-seeds FLOORPLAN=0` places without it.
@@ -99,7 +105,7 @@ are those of 98b75c7. Later commits change documents and run records only.
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
 | Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
 | Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus` |
-| Gate-level smoke | passes (740 passed, 0 failed) on the mapped netlist with the project's DP16KD model | `make top-gate` |
+| Gate-level smoke | passes (740 passed, 0 failed) on the netlist mapped module by module, with the project's DP16KD model | `make top-gate` of the release, now `make top-gate-modules` |
 | Rate runs | 6 of 8 pass: every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query, with short pairs and escaped values too; output 99.3% busy at half the input accepted; throttled without loss at 60%. Two shapes miss (Known issues) | `make rate`, runs/rate |
 | Line coverage | 93.5% of the RTL lines over 28 cases (goal 90%) | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
@@ -142,7 +148,10 @@ within each clock (clock and reset plan, Hold checks).
 - Seed 4 of the release run stopped converging in routing: its arcs left
   rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
   1,000 iterations, and it was stopped after 36 minutes of routing, so
-  `make pnr-seeds` ends with a failure. Seed 3 took 66 minutes to route. The
+  `make pnr-seeds` of the release ended with a failure before its summary.
+  The target now passes every seed's result to the summary, which needs the
+  committed seed and one other, and it has not been run since that change.
+  Seed 3 took 66 minutes to route. The
   band of port 0 holds 89.1% of its LUTs, against 80.5% for the die, and we
   expect the congestion to be there, but the router's log does not say where
   its overused wires are.
@@ -186,10 +195,17 @@ within each clock (clock and reset plan, Hold checks).
 - Synthesis still merges logic that is the same in the two engines of a pair.
   The table bus slices of the four pairs are kept apart, but the two engines
   of a pair share one copy of the parser's table registers (runs/pnr).
-- The gate-level run simulates the netlist mapped module by module
-  (flow/gate_netlist.tcl), not the flattened netlist that is placed, and no
-  equivalence check links the two. The DP16KD model is written from the
-  memory's documented behavior and checked against no vendor model.
+- The gate-level smoke of the release ran on the netlist mapped module by
+  module (`make top-gate-modules`), which no check links to the flat netlist
+  that is placed. `make top-gate` now runs the smoke case on the placed
+  netlist, and it passed on the netlist of 3276689 (runs/gate), but no
+  release has run it from a clean checkout yet. The DP16KD model is written
+  from the memory's documented behavior and checked against no vendor model.
+- Every rate case of 3276689 fails its register check, because
+  tools/rate_case.py still expects the version register of release 1
+  (0x00010000) and the card returns 0x00020000. `make rate-selftest` then
+  stops on its probe run, which must pass before its spoiled copies mean
+  anything.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
   land in that window, since the reset is written by SPI itself.
