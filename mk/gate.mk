@@ -24,10 +24,11 @@ $(GATE_BUILD)/cells_sim.v: $(GATE_SHARE)/ecp5/cells_sim.v
 
 # Netlist mapped module by module
 # This netlist is mapped apart from the one that is placed and no check links
-# the two, but it builds in a fraction of the time. Every engine and receive port is a Verilator hierarchical block, so each
-# compiles once. We verilate first and build from the generated makefile
-# afterwards, because with --build the parallel make verilates every block
-# twice at once and one run can rewrite headers that the other is compiling.
+# the two, but it builds in a fraction of the time. Every engine and receive
+# port is a Verilator hierarchical block, so each compiles once. We verilate
+# first and build from the generated makefile afterwards, because with
+# --build the parallel make verilates every block twice at once and one run
+# can rewrite headers that the other is compiling.
 GATE_NET    := $(GATE_BUILD)/scan_card_netlist.v
 GATE_VL     := $(GATE_BUILD)/vl/scan_card_tb
 GATE_BLOCKS := engine rx_port

@@ -67,7 +67,7 @@ Full-size runs are make targets outside CI:
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
 | `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
 | `make pnr` | place and route on the committed seed |
-| `make pnr-seeds` | place and route on four seeds side by side |
+| `make -j2 pnr-seeds` | place and route on four seeds side by side |
 | `make crossings` | clock crossings and hold checked in the routed design |
 | `make bitstream` | the bitstream of the committed seed |
 | `make full` | every full-size run, going on after a failed check and failing at the end |
