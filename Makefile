@@ -27,7 +27,9 @@ OOC_TARGETS    :=
 
 all: test
 
-include $(sort $(wildcard mk/*.mk))
+# The card testbench comes first, because the coverage, rate and gate-level
+# rules name its build in their prerequisites
+include mk/top_tb.mk $(filter-out mk/top_tb.mk,$(sort $(wildcard mk/*.mk)))
 
 docs:
 	$(PYTHON) tools/check_rst.py $(wildcard doc/*.rst)
@@ -39,6 +41,12 @@ test: docs lint $(TEST_TARGETS)
 model: $(MODEL_TARGETS)
 
 ooc: $(OOC_TARGETS)
+
+# A listed miss must not stop the checks that are still to start, so a run of
+# full always keeps going and fails at the end
+ifneq ($(filter full,$(MAKECMDGOALS)),)
+MAKEFLAGS += --keep-going
+endif
 
 full: $(FULL_TARGETS)
 
