@@ -10,6 +10,10 @@ SEEDS     ?= 2 1 3 4
 PNR_SEED  ?= 2
 PNR_FLAGS := --placer static
 
+# The 250 MHz capture logic of ports 2 and 3 is held next to its pins, with or
+# without the floorplan.
+PNR_FLAGS += --pre-place $(abspath flow/capture_place.py)
+
 # The band floorplan holds the block RAMs in their bands, and the engines
 # gather around them. FLOORPLAN=0 places without it.
 FLOORPLAN ?= 1
@@ -21,7 +25,7 @@ endif
 hash_of    = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call hash_of,$(RTL_SRC) flow/synth.tcl)
 SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
-PNR_KEY    = $(call hash_of,$(SYNTH_DIR)/$(TOP).json $(LPF) mk/flow.mk $(PNR_FLOORPLAN))$(if $(PNR_FLOORPLAN),-floorplan)
+PNR_KEY    = $(call hash_of,$(SYNTH_DIR)/$(TOP).json $(LPF) mk/flow.mk flow/capture_place.py $(PNR_FLOORPLAN))$(if $(PNR_FLOORPLAN),-floorplan)
 
 .PHONY: synth pack pnr pnr-seeds bitstream
 
@@ -62,13 +66,16 @@ pnr-one:
 	$(PYTHON) flow/timing.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json \
 	    --log $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/nextpnr.log
 
-.PHONY: floorplan-check
+.PHONY: floorplan-check capture-place-check
 floorplan-check:
 	$(PYTHON) flow/floorplan.py --self-test
+
+capture-place-check:
+	$(PYTHON) flow/capture_place.py --self-test
 
 bitstream: pnr
 	$(ECPPACK) --compress $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).config \
 	    $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)/$(TOP).bit
 
-TEST_TARGETS += floorplan-check
+TEST_TARGETS += floorplan-check capture-place-check
 FULL_TARGETS += pnr-seeds bitstream
