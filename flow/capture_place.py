@@ -276,6 +276,8 @@ def self_test():
 
 if "ctx" in globals():
     apply(ctx)  # noqa: F821
+elif __name__ != "__main__":
+    pass
 elif sys.argv[1:] == ["--self-test"]:
     sys.exit(self_test())
 else:

@@ -82,12 +82,14 @@ io-loopback-verilator: tb/io/tb_link_loopback.v $(IO_SIM_SRC)
 	@! grep -q '^FAIL' $(IO_DIR)/loopback_verilator.log
 
 # every pin of the card placed and routed with the real constraints
-io-pin-pnr: $(IO_RTL) $(IO_LIB) tb/io/io_pin_top.v constraints/scan_card.lpf flow/capture_place.py
+io-pin-pnr: $(IO_RTL) $(IO_LIB) tb/io/io_pin_top.v constraints/scan_card.lpf flow/capture_place.py \
+            flow/capture_delays.py
 	mkdir -p $(IO_DIR)/pins
 	TMPDIR=/tmp $(YOSYS) -q -l $(IO_DIR)/pins/yosys.log \
 	    -p "read_verilog $(IO_LIB) $(IO_RTL) tb/io/io_pin_top.v; synth_ecp5 -nowidelut -top io_pin_top -json $(IO_DIR)/pins/io_pin_top.json"
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(IO_DIR)/pins/io_pin_top.json --lpf constraints/scan_card.lpf \
-	    --placer static --seed 1 --pre-place flow/capture_place.py --textcfg $(IO_DIR)/pins/io_pin_top.config \
+	    --placer static --seed 1 --pre-place flow/capture_place.py --post-route flow/capture_delays.py \
+	    --textcfg $(IO_DIR)/pins/io_pin_top.config \
 	    --report $(IO_DIR)/pins/report.json -l $(IO_DIR)/pins/nextpnr.log -q
 	@! grep "does not exist in design" $(IO_DIR)/pins/nextpnr.log
 	$(PYTHON) flow/timing.py $(IO_DIR)/pins/report.json --log $(IO_DIR)/pins/nextpnr.log
