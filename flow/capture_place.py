@@ -9,6 +9,7 @@ LEFT = 2
 WIDEST = 12
 SPARE = 2
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+OUTSIDE = "capture_outside"
 
 PHY = re.compile(r"^(.*\[(\d+)\]\.phy\.primary_capture\.)")
 TILE = re.compile(r"^X(\d+)/Y(\d+)/")
@@ -205,17 +206,36 @@ def apply(ctx):
             if ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1:
                 raise RuntimeError(f"capture place: regions {first} and {second} overlap")
 
+    held_tiles = set()
     for region, ((x0, x1, y0, y1), _) in rectangles.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
         for x in range(x0, x1 + 1):
             for y in range(y0, y1 + 1):
+                held_tiles.add((x, y))
                 for bel, _ in tiles.get((x, y), ()):
                     ctx.addBelToRegion(region, bel)
     for name, region in region_of.items():
         ctx.constrainCellToRegion(name, region)
 
+    # The regions are kept clear of every other fabric cell. The static
+    # legaliser places large clusters first, so the receive logic that crowds
+    # the pins would otherwise fill a region before the held pairs and
+    # registers come up, and a cluster with no free bel in its region is
+    # searched for without end.
+    ctx.createRectangularRegion(OUTSIDE, 1, 1, 0, 0)
+    for tile, found in tiles.items():
+        if tile not in held_tiles:
+            for bel, _ in found:
+                ctx.addBelToRegion(OUTSIDE, bel)
+    kept_out = 0
+    for name, cell in cells.items():
+        if name not in region_of and str(cell.type) in FABRIC:
+            ctx.constrainCellToRegion(name, OUTSIDE)
+            kept_out += 1
+
     print(f"capture place: {len(region_of)} cells held, {matched} by name and "
-          f"{len(region_of) - matched} linked to them by cluster")
+          f"{len(region_of) - matched} linked to them by cluster, "
+          f"{kept_out} other fabric cells kept out of {len(held_tiles)} tiles")
     for region, ((x0, x1, y0, y1), room) in sorted(rectangles.items()):
         used = demand[region]
         print(f"capture place: {region:9s} pins in rows {' '.join(map(str, pins[region]))}, "
