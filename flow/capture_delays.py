@@ -50,6 +50,17 @@ def report(ctx):
             raise SystemExit(f"capture delays: {pin} feeds {' and '.join(sinks)} only")
         print(f"capture delays: {region} {pin}: {sinks['RAM']:.3f} ns to the RAM, "
               f"{sinks['register']:.3f} ns to the first pair register")
+    # divider outputs to their global buffers
+    for name, cell in sorted(cells.items()):
+        if region_of.get(name) != "dividers" or str(cell.type) != "TRELLIS_FF":
+            continue
+        net = [port.net for port_name, port in capture_place.items(cell.ports) if str(port_name) == "Q"][0]
+        for user in capture_place.items(net.users):
+            if str(user.cell.type) == "DCCA":
+                buffer = ctx.getBelLocation(user.cell.bel)
+                print(f"capture delays: {name} to its global buffer at X{buffer.x}/Y{buffer.y}: "
+                      f"{ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)):.3f} ns")
+
     for region, (x0, x1, y0, y1) in sorted(extent.items()):
         lanes = [sinks["RAM"] for (name, _), sinks in worst.items() if name == region]
         worst_ram = f", worst {max(lanes):.3f} ns to the RAM" if lanes else ""
