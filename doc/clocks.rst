@@ -391,6 +391,12 @@ Clock             Worst hold slack    Path
 ``clk_tx``        0.935 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
+Holding the capture logic at its pins shortens the I/O paths of ports 2 and
+3. On seed 2 of ``make pnr-seeds SEEDS="2 1"`` on 6b05765 (synthesis
+b57abba128aa9324) ``make crossings`` gives 0.459 ns for ``clk_cap[2]`` and
+0.457 ns for ``clk_cap[3]`` from the IDDRX1F into the capture FIFO, and finds
+no failure in its 103 instances.
+
 Every worst case is a register feeding another over the shortest local
 routing, so the skew that matters is that between nearby loads of one clock.
 It must stay under about 0.25 ns in ``clk_core`` (a comparator bank's walk
@@ -410,25 +416,27 @@ cells cannot be placed without pins, so the out-of-context runs cover
 250 MHz capture stage and its crossing) and ``tx_gear`` (encoders and gearing).
 The targets there are 165 MHz for the 125 MHz logic and 250 MHz for the
 capture stage. The first column is the run recorded with the pin plan
-(e36718d), and the second is both commands run again on 9cb8c29, whose
-receive side is smaller.
+(e36718d), the second is both commands run again on 9cb8c29, whose receive
+side is smaller, and the third is both commands on e00046b, where
+``make io-pin-pnr`` holds the capture logic of ports 2 and 3 at its pins
+(*Floorplan*, section "Capture logic at the pins").
 
-==================  ==============  ========  ==========  ==========
-Run                 Clock           Target    e36718d     9cb8c29
-==================  ==============  ========  ==========  ==========
-``io-pin-pnr``      ``clk_rx[0]``   125 MHz   184.2 MHz   175.5 MHz
-``io-pin-pnr``      ``clk_rx[1]``   125 MHz   172.7 MHz   176.3 MHz
-``io-pin-pnr``      ``clk_rx[2]``   125 MHz   176.7 MHz   172.1 MHz
-``io-pin-pnr``      ``clk_rx[3]``   125 MHz   183.6 MHz   177.8 MHz
-``io-pin-pnr``      ``clk_cap[2]``  250 MHz   473.0 MHz   303.8 MHz
-``io-pin-pnr``      ``clk_cap[3]``  250 MHz   296.0 MHz   261.9 MHz
-``io-pin-pnr``      ``clk_tx``      125 MHz   214.9 MHz   212.6 MHz
-``io-pin-pnr``      ``clk_ctrl``    50 MHz    491.6 MHz   434.6 MHz
-``io-ooc``          ``rx_align``    165 MHz   170.3 MHz   181.0 MHz
-``io-ooc``          capture stage   250 MHz   479.9 MHz   446.2 MHz
-``io-ooc``          capture read    165 MHz   198.2 MHz   197.3 MHz
-``io-ooc``          ``tx_gear``     165 MHz   227.8 MHz   244.1 MHz
-==================  ==============  ========  ==========  ==========
+==================  ==============  ========  ==========  ==========  ==========
+Run                 Clock           Target    e36718d     9cb8c29     e00046b
+==================  ==============  ========  ==========  ==========  ==========
+``io-pin-pnr``      ``clk_rx[0]``   125 MHz   184.2 MHz   175.5 MHz   168.8 MHz
+``io-pin-pnr``      ``clk_rx[1]``   125 MHz   172.7 MHz   176.3 MHz   179.7 MHz
+``io-pin-pnr``      ``clk_rx[2]``   125 MHz   176.7 MHz   172.1 MHz   175.3 MHz
+``io-pin-pnr``      ``clk_rx[3]``   125 MHz   183.6 MHz   177.8 MHz   150.8 MHz
+``io-pin-pnr``      ``clk_cap[2]``  250 MHz   473.0 MHz   303.8 MHz   478.0 MHz
+``io-pin-pnr``      ``clk_cap[3]``  250 MHz   296.0 MHz   261.9 MHz   487.1 MHz
+``io-pin-pnr``      ``clk_tx``      125 MHz   214.9 MHz   212.6 MHz   220.8 MHz
+``io-pin-pnr``      ``clk_ctrl``    50 MHz    491.6 MHz   434.6 MHz   478.2 MHz
+``io-ooc``          ``rx_align``    165 MHz   170.3 MHz   181.0 MHz   181.0 MHz
+``io-ooc``          capture stage   250 MHz   479.9 MHz   446.2 MHz   446.2 MHz
+``io-ooc``          capture read    165 MHz   198.2 MHz   197.3 MHz   197.3 MHz
+``io-ooc``          ``tx_gear``     165 MHz   227.8 MHz   244.1 MHz   244.1 MHz
+==================  ==============  ========  ==========  ==========  ==========
 
 In the run on 9cb8c29 ABC aborted inside its last step (``&mfs``, an assertion
 in ``abc_global.h``) while mapping ``io_pin_top``. Yosys went on with the
@@ -450,8 +458,14 @@ nextpnr reports no figure for it, and the edge clocks are not timed as clocks.
 On 9cb8c29 the worst capture path of port 3 runs from its I/O cell at X0/Y86
 to a LUT RAM that the placer put at X45/Y71, with 3.25 ns of routing, and that
 of port 2 from X0/Y50 to X47/Y51 with 2.72 ns. At e36718d the port 3 RAM sat in
-row 68 with 2.81 ns. Both still meet 250 MHz, but nothing holds those RAMs next
-to their pins, so the floorplan of the card has to keep them there. The routed
+row 68 with 2.81 ns, and on 3276689 in column 54 with 3.97 ns, which missed
+250 MHz (220.31 MHz). On e00046b the capture logic is held in columns 2 to 5,
+and the worst route from an IDDRX1F output into the RAM is 1.13 ns for port 3
+and 1.26 ns for port 2. The capture FIFO's read registers share slices with
+the RAM's read LUTs and are held with it. The slowest ``clk_rx[3]`` path now
+runs from the synchronized write count through the FIFO's read control (rows
+77 to 81) to the enable of a read register in row 84, with 4.69 ns of routing
+in 6.63 ns, which gives 150.8 MHz against 125 MHz (172.5 MHz on 3276689). The routed
 delay of the capture FIFO crossing (``clk_cap[p]`` to ``clk_rx[p]``) is
 0.92 ns for port 2 and 1.10 ns for port 3, well inside one 4 ns capture cycle.
 On 9cb8c29 the out-of-context units use 556 logic cells and 301 flip-flops

@@ -205,8 +205,76 @@ Holding the block RAMs alone works because the static placer legalises them
 first and then finishes its analytic step with them fixed, so each engine's
 logic gathers around its 17 RAMs in its band's RAM row.
 
-Note that the capture LUT RAMs of ports 2 and 3 are therefore not held next to
-their pins, and the clock and reset plan asks for that.
+Capture logic at the pins
+-------------------------
+
+The 250 MHz capture of ports 2 and 3 has one register level between the
+IDDRX1F and its LUT RAM, so the distance from the pin to the RAM sets its
+timing. The band floorplan holds no logic, and in ``make io-pin-pnr`` on
+3276689 the placer put the capture RAM of port 3 in column 54, 3.97 ns of
+routing from its pin, so the capture missed 250 MHz. A second pre-place
+script, ``flow/capture_place.py``, holds the write side of both capture FIFOs
+and the two divider flops in three small regions at the pins. The card flow
+runs it before ``flow/floorplan.py``, with or without ``FLOORPLAN=0``
+(nextpnr runs its ``--pre-place`` scripts in the order given), and
+``make io-pin-pnr`` runs it alone.
+
+========  ==========================================================  ====================
+Region    Cells                                                       Tiles
+========  ==========================================================  ====================
+capture2  every lane of port 2 (``crossing.lane[0]`` to ``lane[3]``:  rows 49 to 54,
+          first pair registers, write count with its carry chain,     columns 2 to 4
+          LUT RAM with its read LUTs) and the Gray write count
+          (``crossing.write_sync.src_*``)
+capture3  the same for port 3                                         rows 82 to 87,
+                                                                      columns 2 to 5
+dividers  the divider flop of each port and its LUT (``half_*``)      rows 46 to 48,
+                                                                      column 2
+========  ==========================================================  ====================
+
+The regions are derived from the packed netlist and not written down. A
+capture region spans the rows of the I/O cells that feed its cells, and one
+row either side, and the divider region the row of the clock pins behind the
+dividers' clock buffers. Each region then grows column by column from column 2
+until it has twice the LUTs, flip-flops and LUT RAM write ports that its cells
+need. For port 3 the lanes are in rows 83 and 86, so the region takes rows 82
+to 87. Row 82 holds block RAM, which leaves five logic rows of 40 LUTs a
+column, and the 69 LUTs of the region need 138, so it takes four columns
+(160 LUTs).
+
+As in ``flow/floorplan.py``, the held set is closed over the links that
+nextpnr packs into one cluster. This adds the 16 read registers of each
+port's FIFO (``crossing.word``), which share slices with the RAMs' read LUTs,
+so 250 cells are held, 186 by name and 64 through a cluster. Every other
+fabric cell of the design is constrained to the rest of the die, so nothing
+else is placed in the 45 tiles of the regions. With the regions alone, seeds
+2 and 1 of the card stayed in the logic legaliser for 11 minutes and were
+stopped. The likely cause can be read in the legaliser's source. A cluster
+never rips up another cluster and is retried until it is placed, and the
+receive logic that crowds the pins has many clusters of the same size as a
+held LUT and flip-flop pair, so such a pair can find every bel of its region
+already taken. The reserved tiles leave about 180 LUT bels and 220
+flip-flop bels of the die unused.
+
+The script raises an error, and nextpnr stops, when the capture logic of a
+port is missing, a prefix matches no cell, a capture region is not fed by
+exactly four I/O cells, no clock pin is found behind a divider, a cluster
+links cells of two regions, a region cannot hold twice its cells within 12
+columns, or two regions overlap. ``make capture-place-check`` runs the matcher
+with lane 2 of port 3 renamed and with port 2 removed, and the growth with a
+region that is too small, and expects an error from each. Its output ends
+with ``capture place self-test: pass``. A copy of the pin test netlist with
+``crossing.lane[2]`` of port 3 renamed to ``crossing.slot[2]`` stopped nextpnr
+with exit code 125 on ``RuntimeError: capture place: no cell matches
+port[3].phy.primary_capture.crossing.lane[2].``
+
+The divider flops now sit at the clock pins, but the packer places their
+clock buffers (``$gbuf$clk_rx[2]`` and ``$gbuf$clk_rx[3]``) at X67/Y0 before
+any pre-place script runs. The route from each flop to its buffer grew from
+1.02 and 1.05 ns to 5.49 and 5.16 ns in ``make io-pin-pnr``. It is part of the
+insertion delay of ``clk_rx[p]``, which nextpnr does not time, and the
+capture FIFO crosses between the two clocks through Gray-coded counts, so no
+checked path depends on it.
 
 Runs
 ----

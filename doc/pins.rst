@@ -56,7 +56,9 @@ Port 1 uses rows 20 and 17 for the same reason, although its capture runs at
 125 MHz. On commit 9cb8c29 the same run reaches 261.9 MHz for port 3, because
 the placer puts its capture RAMs 45 columns into the die (*Clock and reset
 plan*, section "Runs"). The pins alone do not keep the RAMs near the pads, so
-the floorplan has to.
+``flow/capture_place.py`` holds them in a region that spans each port's two
+lane rows (*Floorplan*, section "Capture logic at the pins"). Two neighboring
+rows keep that region a few columns wide.
 
 Output link and credits
 -----------------------

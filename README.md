@@ -67,11 +67,14 @@ Full-size runs are make targets outside CI:
 | `make pnr` | place and route on the committed seed |
 | `make pnr-seeds` | place and route on four seeds side by side |
 | `make crossings` | clock crossings and hold checked in the routed design |
+| `make capture-delays` | routes from the IDDRX1F outputs of ports 2 and 3 into their capture FIFOs in the routed design |
 | `make bitstream` | the bitstream of the committed seed |
 | `make full` | every full-size run |
 
 The flow places with the band floorplan of flow/floorplan.py, and
-`make pnr-seeds FLOORPLAN=0` places without it.
+`make pnr-seeds FLOORPLAN=0` places without it. Either way,
+flow/capture_place.py holds the 250 MHz capture logic of ports 2 and 3 at
+its pins.
 `build/` may be a link to a cache folder. Stage folders are named after a hash
 of their inputs, so a later session reuses only results whose inputs are the
 same.
@@ -109,7 +112,7 @@ are those of 98b75c7. Later commits change documents and run records only.
 | Place and route | every clock met on the committed seed 2 and on seeds 1 and 3; seed 4 stopped converging in routing (table below) | `make pnr-seeds`, runs/pnr |
 | Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | `make crossings`, doc/spec.rst |
 | Engine pair out of context | 116.82 MHz against 120 MHz, missed | `make engine-pair-ooc` |
-| Pin test top level | capture of port 3 at 220.31 MHz against 250 MHz, missed (Known issues) | `make io-pin-pnr` |
+| Pin test top level | every clock met, capture at 478.01 and 487.09 MHz with the capture logic held at its pins (on e00046b) | `make io-pin-pnr` |
 | Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
 
 | Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
@@ -138,7 +141,8 @@ within each clock (clock and reset plan, Hold checks).
   every seed that finished routing met it, at 94.73 to 102.56 MHz (four runs
   over the two netlists), and one did not finish (below). The floorplan
   holds only the block RAMs, because the static placer never legalised logic
-  regions at the card's 80% fill (floorplan).
+  regions at the card's 80% fill (floorplan). The 250 MHz capture logic is
+  the one exception, held in small reserved regions at its pins.
 - Seed 4 of the release run stopped converging in routing: its arcs left
   rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
   1,000 iterations, and it was stopped after 36 minutes of routing, so
@@ -152,11 +156,13 @@ within each clock (clock and reset plan, Hold checks).
   122.09 MHz out of context but grows each pair by about 490 LUTs, and its
   one routed seed on the card reached 84.37 MHz without the floorplan. It is
   not in the card.
-- The pin test top level (`make io-pin-pnr`) misses the 250 MHz capture of
-  port 3 at 220.31 MHz on 43a07ad, because the placer put the capture LUT
-  RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
-  278a4f5. On the card the capture clocks meet with margin, and no
-  constraint yet holds the capture logic next to its pins.
+- The capture logic of ports 2 and 3 is held at its pins by
+  flow/capture_place.py, which also keeps every other fabric cell out of its
+  45 tiles, because with the regions alone the static placer's legaliser did
+  not finish (floorplan, Capture logic at the pins). Before it, the pin test
+  top level missed the capture of port 3 at 220.31 MHz. The divider flops now
+  sit at the clock pins, 5.1 to 5.5 ns of routing from their global buffers,
+  which the packer places at the top of the die.
 - Records of very short pairs and records with small unmatched objects across
   block boundaries run below the port rate (design review D2 and D4).
   rate_one_letter_keys (19.75 pairs a 128-byte record) is taken at 181 MB/s a
