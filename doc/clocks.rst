@@ -392,10 +392,11 @@ Clock             Worst hold slack    Path
 ================  ==================  =======================================
 
 Holding the capture logic at its pins shortens the I/O paths of ports 2 and
-3. On seed 2 of ``make pnr-seeds SEEDS="2 1"`` on 6b05765 (synthesis
-b57abba128aa9324) ``make crossings`` gives 0.459 ns for ``clk_cap[2]`` and
-0.457 ns for ``clk_cap[3]`` from the IDDRX1F into the capture FIFO, and finds
-no failure in its 103 instances.
+3. On seeds 2 and 3 of the card on 6b05765 (synthesis b57abba128aa9324, run
+record *Capture logic of ports 2 and 3 held at its pins*) ``make crossings``
+gives 0.459 and 0.488 ns for ``clk_cap[2]`` and 0.457 and 0.485 ns for
+``clk_cap[3]`` from the IDDRX1F into the capture FIFO, and finds no failure
+in its 103 instances.
 
 Every worst case is a register feeding another over the shortest local
 routing, so the skew that matters is that between nearby loads of one clock.

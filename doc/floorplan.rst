@@ -254,7 +254,9 @@ never rips up another cluster and is retried until it is placed, and the
 receive logic that crowds the pins has many clusters of the same size as a
 held LUT and flip-flop pair, so such a pair can find every bel of its region
 already taken. The reserved tiles leave about 180 LUT bels and 220
-flip-flop bels of the die unused.
+flip-flop bels of the die unused. With them, seeds 2 and 3 of the card
+placed, routed and met every clock (run record *Capture logic of ports 2 and 3
+held at its pins*).
 
 The script raises an error, and nextpnr stops, when the capture logic of a
 port is missing, a prefix matches no cell, a capture region is not fed by

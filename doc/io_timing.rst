@@ -30,6 +30,30 @@ skew and jitter. As a cross-check, the data sheet gives a centered window of
 320 ps of setup and 320 ps of hold for the edge-clock style at 800 Mb/s
 (GDDRX2_RX.ECLK.Centered, assumed), which fits the same bit with room.
 
+Behind the pins of ports 2 and 3, one register level separates the IDDRX1F
+from the capture FIFO's LUT RAM at 250 MHz, so the route between them counts.
+``flow/capture_place.py`` holds that logic within five columns of the pins
+(*Floorplan*, section "Capture logic at the pins"). The table gives, for each
+port, the worst route from an IDDRX1F output into the RAM's write port over
+its four lanes, as ``make capture-delays`` and ``make io-pin-pnr`` print it.
+nextpnr adds 0.50 ns from the IDDRX1F clock to that output. The card runs are
+``make pnr-seeds SEEDS="2 1"`` and ``make pnr-one SEED=3`` on 6b05765
+(synthesis b57abba128aa9324, floorplan on), and the pin test is seed 1 on
+e00046b. Seed 1 of the card stopped converging in routing and was stopped. The pin test of
+3276689 and the release run of 98b75c7 (an older netlist) are placed without
+the regions, and the routes of the release run were not read.
+
+==========================  ===========  ===========  ==============  ==============
+Run                         Port 2       Port 3       ``clk_cap[2]``  ``clk_cap[3]``
+==========================  ===========  ===========  ==============  ==============
+card, seed 2                1.13 ns      1.00 ns      492.85 MHz      496.03 MHz
+card, seed 3                1.01 ns      1.00 ns      486.14 MHz      479.85 MHz
+card, seed 1                not routed   not routed   not routed      not routed
+pin test, e00046b           1.26 ns      1.13 ns      478.01 MHz      487.09 MHz
+pin test, 3276689           2.63 ns      3.97 ns      313.09 MHz      220.31 MHz
+card, seed 2, 98b75c7       not read     not read     439.95 MHz      453.31 MHz
+==========================  ===========  ===========  ==============  ==============
+
 The capture of ports 2 and 3 is not closed, for two reasons.
 
 - nextpnr's database has no delay for DELAYG and no corner spread for the
