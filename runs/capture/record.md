@@ -15,7 +15,7 @@ capture delays: capture3 placed in columns 51 to 56, rows 64 to 67, worst 3.971 
 
 The fix is a second pre-place script, `flow/capture_place.py`, which holds
 each capture FIFO's write side and the divider flops in regions derived from
-the pins (doc/floorplan.rst, Capture logic at the pins). nextpnr accepts
+the pins (Floorplan, section "Capture logic at the pins"). nextpnr accepts
 `--pre-place` twice and runs the scripts in order, which a two-script run on
 a one-flop design showed, so `flow/floorplan.py` is unchanged.
 
