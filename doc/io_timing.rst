@@ -32,16 +32,17 @@ skew and jitter. As a cross-check, the data sheet gives a centered window of
 
 Behind the pins of ports 2 and 3, one register level separates the IDDRX1F
 from the capture FIFO's LUT RAM at 250 MHz, so the route between them counts.
-``flow/capture_place.py`` holds that logic within five columns of the pins
-(*Floorplan*, section "Capture logic at the pins"). The table gives, for each
+``flow/capture_place.py`` holds that logic in columns 2 to 5, next to the
+pins (*Floorplan*, section "Capture logic at the pins"). The table gives, for each
 port, the worst route from an IDDRX1F output into the RAM's write port over
 its four lanes, as ``make capture-delays`` and ``make io-pin-pnr`` print it.
 nextpnr adds 0.50 ns from the IDDRX1F clock to that output. The card runs are
 ``make pnr-seeds SEEDS="2 1"`` and ``make pnr-one SEED=3`` on 6b05765
 (synthesis b57abba128aa9324, floorplan on), and the pin test is seed 1 on
-e00046b. Seed 1 of the card stopped converging in routing and was stopped. The pin test of
-3276689 and the release run of 98b75c7 (an older netlist) are placed without
-the regions, and the routes of the release run were not read.
+e00046b. Seed 1 of the card stopped converging in routing and was stopped.
+The pin test of 3276689 and the release run of 98b75c7 (an older netlist)
+are placed without the regions, and the routes of the release run were not
+read.
 
 ==========================  ===========  ===========  ==============  ==============
 Run                         Port 2       Port 3       ``clk_cap[2]``  ``clk_cap[3]``
