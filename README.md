@@ -70,6 +70,7 @@ Full-size runs are make targets outside CI:
 | `make pnr` | place and route on the committed seed |
 | `make -j2 pnr-seeds` | place and route on four seeds side by side |
 | `make crossings` | clock crossings and hold checked in the routed design |
+| `make capture-delays` | routes from the IDDRX1F outputs of ports 2 and 3 into their capture FIFOs in the routed design |
 | `make bitstream` | the bitstream of the committed seed |
 | `make full` | every full-size run, going on after a failed check and failing at the end |
 
@@ -78,7 +79,9 @@ can start from an empty build folder. The flat gate-level build and each
 place and route are the longest parts (runs/gate, runs/pnr).
 
 The flow places with the band floorplan of flow/floorplan.py, and
-`make pnr-seeds FLOORPLAN=0` places without it.
+`make pnr-seeds FLOORPLAN=0` places without it. Either way,
+flow/capture_place.py holds the 250 MHz capture logic of ports 2 and 3 at
+its pins.
 `build/` may be a link to a cache folder. Stage folders are named after a hash
 of their inputs, so a later session reuses only results whose inputs are the
 same.
@@ -116,7 +119,7 @@ are those of 98b75c7. Later commits change documents and run records only.
 | Place and route | every clock met on the committed seed 2 and on seeds 1 and 3; seed 4 stopped converging in routing (table below) | `make pnr-seeds`, runs/pnr |
 | Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | `make crossings`, doc/spec.rst |
 | Engine pair out of context | 115.75 MHz against 120 MHz on 4495ed5, missed | `make engine-pair-ooc` |
-| Pin test top level | capture of port 3 at 220.31 MHz against 250 MHz, missed (Known issues) | `make io-pin-pnr` |
+| Pin test top level | every clock met, capture at 478.01 and 487.09 MHz with the capture logic held at its pins (on e00046b) | `make io-pin-pnr` |
 | Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
 
 | Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
@@ -145,7 +148,8 @@ within each clock (clock and reset plan, Hold checks).
   every seed that finished routing met it, at 94.73 to 102.56 MHz (four runs
   over the two netlists), and one did not finish (below). The floorplan
   holds only the block RAMs, because the static placer never legalised logic
-  regions at the card's 80% fill (floorplan).
+  regions at the card's 80% fill (floorplan). The 250 MHz capture logic is
+  the one exception, held in small reserved regions at its pins.
 - Seed 4 of the release run stopped converging in routing: its arcs left
   rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
   1,000 iterations, and it was stopped after 36 minutes of routing, so
@@ -166,11 +170,13 @@ within each clock (clock and reset plan, Hold checks).
   commit 39f2324 in a run of the same target, and its limiting path moved
   from the tokenizer's depth register to the ring word buffer. This rests on
   one seed each, and the card has not been placed and routed with the change.
-- The pin test top level (`make io-pin-pnr`) misses the 250 MHz capture of
-  port 3 at 220.31 MHz on 43a07ad, because the placer put the capture LUT
-  RAM 54 columns from its pin (3.97 ns of routing). It met at 261.92 MHz on
-  278a4f5. On the card the capture clocks meet with margin, and no
-  constraint yet holds the capture logic next to its pins.
+- The capture logic of ports 2 and 3 is held at its pins by
+  flow/capture_place.py, which also keeps every other fabric cell out of its
+  45 tiles, because with the regions alone the static placer's legaliser did
+  not finish (floorplan, Capture logic at the pins). Before it, the pin test
+  top level missed the capture of port 3 at 220.31 MHz. The divider flops now
+  sit at the clock pins, 5.1 to 5.5 ns of routing from their global buffers,
+  which the packer places at the top of the die.
 - Small unmatched objects across block boundaries (design review D4) now run
   at the port rate. rate_small_skipped_objects is taken at 188.2 to
   188.3 MB/s a port with no credit wait (`make rate` on 3dc8648). The change
