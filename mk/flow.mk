@@ -59,6 +59,9 @@ pnr-one:
 	        -l nextpnr.log -q && touch done )
 	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placed.json \
 	    $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placement.png
+	$(if $(PNR_FLOORPLAN),$(PYTHON) flow/band_report.py \
+	    $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/placed.json \
+	    --regions $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/floorplan.json)
 	$(PYTHON) flow/timing.py $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/report.json \
 	    --log $(BUILD)/pnr/$(PNR_KEY)/seed$(SEED)/nextpnr.log
 
