@@ -14,14 +14,13 @@ output link in bank 2 and the credit pairs in bank 3. The register port sits
 on top, under the SPI pins of bank 0.
 
 The regions are written in ``flow/floorplan.py``, which nextpnr runs before
-placement (``--pre-place``). The flow applies it unless it is given
-``FLOORPLAN=0``. Only the block RAMs are held in their regions, and the logic
-is drawn into its band by them. The reason is given under Placer limits below.
-On the netlists up to 045305a no placement made with the floorplan finished
-routing. From 278a4f5 on, which gives the core reset a copy per unit and keeps
-the engine pairs' table bus slices apart, the floorplanned seeds route and
-reach a higher core clock than the same seeds without it (see Runs), so the
-flow applies it by default since commit 98b75c7.
+placement (``--pre-place``). The script does not carry fixed rows. It counts
+the cells that it matches to each region and derives the band edges and the
+region sizes from them (see Bands), so a netlist that grows in one pair moves
+the edges instead of overfilling one band. The flow applies the floorplan
+unless it is given ``FLOORPLAN=0``. Only the block RAMs are held in their
+regions, and the logic is drawn into its band by them. The reason is given
+under Placer limits below.
 
 Device grid
 -----------
@@ -48,9 +47,10 @@ of row 94), the left and right edge clock dividers at row 46 of columns 0 and
 Units
 -----
 
-The sizes below come from the pack of synthesis ``b3bd009f9eb4d58e`` (the
-folder hash of ``make synth``), as ``flow/floorplan.py`` counts them after
-packing. Carry chains that nextpnr builds itself (cells named
+The sizes below are those of the 18-slot netlist (synthesis
+``b57abba128aa9324`` of commit 3276689) as ``flow/floorplan.py`` counts them
+after packing. The card packs into 68,193 of the 83,640 LUTs (81.5%) and
+41,844 flip-flops. Carry chains that nextpnr builds itself (cells named
 ``$nextpnr_CCU2C_...``, about 3,100 LUTs in all) have no instance path, so the
 script gives every chain the region of most of its named cells. A LUT and the
 flip-flops it feeds are kept together in the same way.
@@ -58,71 +58,104 @@ flip-flops it feeds are kept together in the same way.
 ======================  =======  ======  ======  ============================
 Unit                    LUTs     FFs     DP16KD  Instance paths
 ======================  =======  ======  ======  ============================
-engine pair, port 0     12,569   7,532   39      ``storage[0].engines``,
+engine pair, port 0     14,452   8,322   39      ``storage[0].engines``,
                                                  ``job_slice``,
                                                  ``credit_crossing``
-engine pair, port 1     12,614   7,647   39      as port 0
-engine pair, port 2     14,214   8,112   39      as port 0
-engine pair, port 3     12,551   7,545   39      as port 0
-receive side, port 0    2,682    1,559   5       ``storage[0].phy``,
+engine pair, port 1     12,866   8,000   39      as port 0
+engine pair, port 2     12,933   8,014   39      as port 0
+engine pair, port 3     12,889   7,996   39      as port 0
+receive side, port 0    2,631    1,533   5       ``storage[0].phy``,
                                                  ``receive``, ``rx_reset``,
                                                  ``rx_path_reset``
-receive side, port 1    2,684    1,552   5       as port 0
-receive side, port 2    2,772    1,614   5       as port 0
-receive side, port 3    2,738    1,604   5       as port 0
-output side             2,596    1,432   8       ``output_side``, ``transmit``,
+receive side, port 1    2,646    1,533   5       as port 0
+receive side, port 2    2,750    1,601   5       as port 0
+receive side, port 3    2,740    1,600   5       as port 0
+output side             2,593    1,400   8       ``output_side``, ``transmit``,
                                                  ``tx_reset``, ``tx_path_reset``
-register port           1,654    1,787   4       ``registers``, ``ctrl_reset``
+register port           1,649    1,798   4       ``registers``, ``ctrl_reset``
 ======================  =======  ======  ======  ============================
 
-Engine 0 of port 2 is about 1,700 LUTs larger than the other seven engines in
-this netlist (7,559 against about 5,900).
+The eight engines are within 200 LUTs of each other (5,844 to 6,044 LUTs
+under ``engines[e].unit``). The pair of port 0 is larger because synthesis
+names some shared logic after a net of port 0, and the matcher goes by
+name: 1,175 LUTs of carry chains named ``storage[0].engines.engines[0].chunk_taken_...``
+and 505 LUTs named ``storage[0].engines.co_last_...``, against about 70 and
+none in the other pairs. In the placement of seed 2 the first lie in
+columns 23 to 51 of rows 35 to 57 and the second in columns 102 to 110 of rows
+35 to 44, next to the output side. Band 0 is therefore given up to 1,700 LUTs
+more room than its own logic needs. Those cells are not held, so this costs
+room in the other bands and nothing else.
 
 Bands
 -----
 
-The card uses 67,079 of the 83,640 LUTs (80.2%), so every region cannot be
-left at 70 to 75% full. The average fill is fixed by the card itself, and we
-split the die so that each band lands near it. The output column and the
-register block are left below it. The output column must reach from the
-transmit pins (rows 11 to 44) down past the middle of the die, and the register
-port has more flip-flops than LUTs with many different enables, which pack
-two to a slice only when they share one.
+The card fills 81.5% of the die, so the regions cannot all be left at 70 to
+75%. The average fill is fixed by the card itself, and we split the die so
+that each band lands near it. The script derives the split in three steps
+from the cells that it has matched to each region.
 
-The band edges follow the pins. Port 1's lanes are in rows 17 and 20, port 0's
-in rows 38 and 41, port 2's in rows 50 and 53 and port 3's in rows 83 and 86,
-and each band contains the block RAM row nearest to them.
+First the output column and the register block are sized. The output column
+takes rows 11 to 69, from the transmit pins (rows 11 to 44) down past the
+middle of the die, and the register block takes rows 2 to 9 from column 30.
+Each is made the narrowest that leaves 20% of its LUTs and flip-flops free.
+The output side grew past a fixed column once (3,641 logic cells against 3,520
+on a branch with larger engines), and a derived width simply grows with it.
+The register block needs the margin for its flip-flops, which pack two to a
+slice only when they share an enable.
+
+Then the band edges are chosen. A band must contain its block RAM row and
+the rows of its port's lane pins (17 and 20 for port 1, 38 and 41 for port 0,
+50 and 53 for port 2, 83 and 86 for port 3). That leaves the last row of
+band 1 anywhere from 22 to 37, that of band 0 from 46 to 49 and that of band
+2 from 70 to 81. The script tries all 768 combinations and keeps the one
+whose fullest band is emptiest, and on a tie the one whose next band is
+emptiest. A band's room is every LUT of its rows less the output column and
+the register block.
+
+Last, each receive region is made the narrowest block of columns from column
+2 that holds the receive side at its band's fill and has room for its 5 block
+RAMs. The engine region is the rest of the band.
+
+For the 18-slot netlist this gives the table below. The output column takes
+columns 117 to 124 (2,593 of 3,520 LUTs, 73.7%) and the register block columns
+30 to 65 (1,649 of 2,304 LUTs and 1,798 of 2,304 flip-flops, 78.0%).
 
 =====  =========  ===============  ======================  ========================
-Port   Rows       RAM row (used)   Receive region LUTs     Band LUTs
+Port   Rows       RAM row          Receive region          Band LUTs
 =====  =========  ===============  ======================  ========================
-1      2 to 26    22 (52 of 52)    2,684 of 3,496 (77%)    15,298 of 18,664 (82.0%)
-0      27 to 48   46 (48 of 52)    2,682 of 3,360 (80%)    15,251 of 18,400 (82.9%)
-2      49 to 73   70 (44 of 52)    2,772 of 3,680 (75%)    16,986 of 21,352 (79.6%)
-3      74 to 93   82 (44 of 52)    2,738 of 3,648 (75%)    15,289 of 18,696 (81.8%)
+1      2 to 25    22               columns 2 to 19, 83.5%  15,512 of 18,448 (84.1%)
+0      26 to 49   46               columns 2 to 19, 83.0%  17,083 of 20,240 (84.4%)
+2      50 to 72   70               columns 2 to 22, 77.9%  15,683 of 19,448 (80.6%)
+3      73 to 93   82               columns 2 to 23, 77.8%  15,629 of 19,680 (79.4%)
 =====  =========  ===============  ======================  ========================
 
-The receive region of each port takes columns 2 to 20 (port 1), 22 (port 0),
-21 (port 2) or 25 (port 3) over the whole band, which gives it about the
-band's fill. The engine region is the rest of the band, less the output column
-and the register block. The output column takes columns 117 to 124 of rows 11
-to 69 (2,596 of 3,520 LUTs, 73.8%), and its 8 block RAMs go into rows 22 and 46
-at columns 105 to 124, next to the transmit pins. The register block takes
-columns 30 to 76 of rows 2 to 9 (1,654 of 3,008 LUTs, 55%, and 1,787
-flip-flops, 59%), and its 4 block RAMs go into row 22 at the same columns. In
-the placed run of seed 1 the output side put 4 RAMs in each of rows 22 and 46,
-so row 22 is full (44 of port 1, 4 of the register port, 4 of the output
-side) and row 46 holds 48.
+The fixed rows of release 1.1 (2 to 26, 27 to 48, 49 to 73 and 74 to 93) would
+have held this netlist's band 0 at 17,083 of 18,400 LUTs (92.8%). Bands 1 and
+0 stay about 3 points above the die, because the pins of port 2 keep the edge
+between bands 0 and 2 at row 49 at the latest, and the upper half of the die
+also holds the output column and the register block.
 
-The script prints these figures at the start of every run:
+The next netlists add up to 1,000 LUTs to every pair. With that growth (72,193
+LUTs, 86.3% of the die) the same rules give bands of 89.5, 89.3, 85.8 and
+84.5% for ports 1, 0, 2 and 3, and the fullest region (engines of port 1) is
+at 89.7%. This was computed with the grid of the script's self-test, which
+gives the figures of the table above for the 18-slot netlist.
+
+The script prints its layout at the start of every run:
 
 .. code-block:: text
 
-   floorplan: region       held           LUT   fill            FF    DP16KD
-   floorplan: engines1       39  12614/ 15168  83.2%   7647/ 15168  39/ 52
-   floorplan: receive1        5   2684/  3496  76.8%   1552/  3496   5/  8
-   floorplan: output          8   2596/  3520  73.8%   1432/  3520   8/ 18
-   floorplan: band of port 1, rows 2 to 26: 15298/18664 LUT (82.0%)
+   floorplan: region       held           LUT   fill            FF    DP16KD  columns, rows
+   floorplan: engines0       39  14452/ 17072  84.7%   8322/ 17072  39/ 52  20 to 116, 26 to 49
+   floorplan: receive0        5   2631/  3168  83.0%   1533/  3168   5/  8  2 to 19, 26 to 49
+   floorplan: output          8   2593/  3520  73.7%   1400/  3520   8/ 16  117 to 124, 11 to 69
+   floorplan: band of port 0, rows 26 to 49: 17083/20240 LUT (84.4%)
+
+It also writes the regions to ``floorplan.json`` in the run folder, and after
+placement ``flow/band_report.py`` reads them back and reports, for the placed
+design, the LUTs in each band's rows, the cells of every region placed outside
+it, the nets across every band edge and region edge, and a wire demand per
+band (every net's half perimeter spread evenly over its bounding box).
 
 Checks
 ------
@@ -135,17 +168,23 @@ band. The script raises an error, and nextpnr stops, when:
   unit unplaced,
 * a region gets no cell,
 * a region needs more cells of one type than it has bels,
+* a region would be more than 90% full of LUTs,
+* a set of regions whose block RAM rectangles overlap needs more DP16KD than
+  those rectangles hold together (row 22, for example, takes the RAMs of port
+  1, the register port and part of the output side),
 * two regions share a logic bel.
 
+The 90% limit keeps room for growth and stops a netlist that outgrows the
+plan before an hour of placement and routing. It is not a proven routing
+limit: release 1.1 routed seeds 1 to 3 with band 0 at 89.1%.
+
 ``make floorplan-check`` runs the matcher on the full prefix table with
-``storage[2].receive`` renamed and expects the error, then checks that a carry
-chain follows its majority. Its output ends with ``floorplan self-test: pass``
-after the line
-``renamed instance refused (floorplan: no cell matches storage[2].receive.)``.
-The same check was run once in nextpnr on a copy of the netlist of synthesis
-``b3bd009f9eb4d58e`` with the cells of ``storage[2].receive`` renamed to
-``storage[2].rx_port``. nextpnr stopped with exit code 125 after packing, on
-``RuntimeError: floorplan: no cell matches storage[2].receive.``
+``storage[2].receive`` renamed and expects the error, checks that a carry
+chain follows its majority, derives the regions for the cells of the netlist
+of 43a07ad on a grid of the device's shape and checks that every band keeps
+its RAM row and pins, and then adds 8,000 LUTs to the pair of port 0 and
+expects the 90% check to refuse it. Its output ends with
+``floorplan self-test: pass``.
 
 Placer limits
 -------------
@@ -207,6 +246,29 @@ logic gathers around its 17 RAMs in its band's RAM row.
 
 Note that the capture LUT RAMs of ports 2 and 3 are therefore not held next to
 their pins, and the clock and reset plan asks for that.
+
+Parser regions
+~~~~~~~~~~~~~~
+
+The parsers decided the core clock in every failing run, so we tried holding
+them alone in generous regions, on the 18-slot netlist with seed 2. Every
+cell under ``storage[p].engines.engines[e].unit.parse``, with the cells of its
+clusters (about 2,700 LUTs and 1,720 flip-flops an engine), was held in the
+engine region of its band, which it shared with the rest of the pair. A pair's two parsers then take about a third of their region
+(5,449 of 17,072 LUTs for port 0). The block RAMs were held as before.
+
+This time the static placer legalised. The strict legalisation of all 71,190
+cells ended about 8 minutes after nextpnr started, as fast as with the block
+RAMs alone, at a wire length of 483,979 against 457,663 for the block RAMs
+alone. Its annealing refinement then slowed down. It reached its iteration 10
+(wire length 401,316, against 392,694 at the same iteration without the parser
+regions) within 5 minutes and printed nothing more in the next 15 minutes, while
+runs without them on the same machine went from iteration 10 to 20 in about
+4 minutes and ended at iteration 39. We
+stopped it after 27 minutes, so it has no timing estimate and was not routed,
+and the cause of the slow refinement was not found. Parser regions are not in
+the flow, and whether they bound the parsers' spread enough to pay for
+themselves is still open.
 
 Runs
 ----
@@ -354,6 +416,53 @@ reached 94.73 and 98.48 MHz and met every clock, and their bands held 74.7 to
 port in its band (runs/pnr, placement_seed2.png). The release runs of 98b75c7
 are made with the floorplan. Seed 3 met every clock there too (99.87 MHz),
 after 66 minutes of routing, and seed 4 stopped converging with about 29,700
-of 303,803 arcs left. The band of port 0 is the fullest at 89.1%, and moving
-some of its rows to the band of port 2 (74.7%) is the next step if more seeds
-are to finish.
+of 303,803 arcs left. The band of port 0 was the fullest at 89.1%, against 74.7% for
+port 2, and the derived bands described above replace those fixed rows.
+
+Seed 4 of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Seed 4 of the release run of 98b75c7 stopped converging in router1 and kept
+no placed design. We placed it again with the same netlist, script and
+command and ``--no-route`` (the placement is the same, with the same estimate
+of 73.35 MHz on ``clk_core``), and routed a second copy with router2 and
+``--router2-heatmap`` to see where the overused wires are. The table compares
+it with seed 2, which routed. The band figures are from
+``flow/band_report.py`` on the placed designs, the overuse from the router2
+heat maps.
+
+======================================================  =========  =========
+Measure                                                 seed 2     seed 4
+======================================================  =========  =========
+LUTs placed in the rows of band 0 (27 to 48)            79.2%      78.8%
+LUTs of port 0's engine region placed outside it        3,812      4,072
+LUTs of port 2's engines in columns 105 to 124,         139        355
+rows 36 to 47
+nets across the edge of bands 1 and 0 (rows 26 and 27)  1,453      1,590
+router2 overused wires, iteration 20                    268        380
+router2 overused wires, iteration 40                    59         78
+overuse at iteration 40 in band 0, and in columns       24, 30     56, 70
+105 to 124
+======================================================  =========  =========
+
+The coarse figures hardly differ. Both placements fill band 0's rows to
+about 79%, not to the 89.1% the script planned, because about 4,000 of the
+pair's LUTs spill into the neighbouring bands, and the wire demand
+estimated from bounding boxes is even a little lower on seed 4. What differs
+is where the last overused wires are. At iteration 40, 36 of seed 4's 156
+lie in columns 105 to 124 of rows 36 to 47, against 8 of 118 on seed 2, and
+34 in columns 60 to 85 of band 3, against 12. The first place is the right
+end of band 0, next to the output column and the output side's block RAMs in
+row 46. The output column is not held, and in both placements the engines
+of ports 0 and 2 fill it (1,100 to 1,600 LUTs each in columns 117 to 124),
+while the result merger sits further in (columns 97 to 117). On seed 4 the
+engines of port 2 also climb into that corner of band 0, so three units meet
+there. The nets that stay overused are mostly those of the engines of ports
+0 and 3. Router1 does not report where its overuse is, so we have not shown
+that its stall was in the same places.
+
+Router2 did finish seed 4, in 552 s and 198 iterations, but its routes are
+slow: ``clk_core`` 81.85 MHz, ``clk_rx[0]`` 97.97 MHz, ``clk_rx[1]``
+119.52 MHz and ``clk_tx`` 115.97 MHz, all missed. So the placement of seed 4
+can be routed, and router1's failure on it is one of convergence, not of
+wires that do not exist.
