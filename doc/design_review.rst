@@ -370,14 +370,38 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - ``make crossings`` on the routed design of the committed seed, which
        finds no unsynchronized reset.
      - passes
-   * - D7
+
+Review of the second release
+----------------------------
+
+The 18-slot bank and the engine changes for D2 and D4 were reviewed the same
+way before they were merged. The review worked cases through the
+specification, the plans of the two engine changes and their RTL, with short
+Icarus runs of ``parser_rate_tb`` (two parsers and their value units sharing
+one key store) and stress runs of the skip change against the reference
+model. It showed the two faults below. It also found the 16-slot image rule,
+``C`` for every slot on the last value, the switch from 16 to 18 slots and
+back, and every corner of the skip change to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
      - Query of 16 paths ``a`` to ``p`` with slot ``s`` a 32-byte ``str_eq`` on
-       path ``s mod 16``, on records ``{"a":"x","b":"x",...,"o":"x","p":""}``
-       of 128 bytes. Each value's walk waited for the last one to leave the
-       whole walk pipeline, about five cycles a value. A record took 123
-       cycles an engine, and a port carried 187.3 MB/s at 128 bytes and
-       175.6 MB/s at 120 bytes. ``C`` was 79 cycles for this layout, not the
-       48 of every slot on the last value.
+       path ``s mod 16`` (slots 16 and 17 on ``a`` and ``b``), on records
+       ``{"a":"x","b":"x",...,"o":"x","p":""}`` of 128 bytes. Each value's
+       walk waited for the last one to leave the whole walk pipeline, about
+       five cycles a value. A record took 123 cycles an engine, and a pair
+       carried 187.3 MB/s at 128 bytes and 175.6 MB/s at 120 bytes. ``C`` was
+       79 cycles for this layout, not the 48 of every slot on the last value,
+       so ``2.5 C`` was far above 128 bytes.
      - major
      - The next value's walk loads as soon as the walk list is empty. The
        string buffer number travels with each read, the lanes load one cycle
@@ -389,5 +413,19 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        205.7 and 219.4 MB/s at 120 and 128 bytes on commit 609bd1f. ``make
        value-smoke`` with a record whose walks load over a busy pipeline and a
        check that no capture write reaches a buffer under a walk, which
-       ``value-smoke-bad`` sees fail on two planted copies of the unit.
+       ``value-smoke-bad`` sees fail on two planted copies of the unit. Rate
+       run ``rate_spread_slots`` at the full framed rate on every port.
      - passes
+   * - R2
+     - The band of port 0 held 89.1% of its LUTs in release 1.1, where seed 4
+       stopped converging. The 18 slots add 890 logic cells to the card and
+       the engine plans up to 200 a pair more, which puts that band at 90.3
+       to 91.9% in the fixed rows, against about 82% for the die.
+     - minor
+     - ``flow/floorplan.py`` derives the band edges and the region sizes from
+       the cells it matches to each region, keeps the output column and the
+       register block 20% free, and refuses a region above 90% of its LUTs
+       (*Floorplan*, "Bands").
+     - ``make pnr-seeds`` on the release netlist with the band fills that the
+       script prints, recorded in runs/pnr.
+     - open

@@ -560,6 +560,18 @@ Query switch
      - Refused, and ``TABLE_REFUSED`` counts it.
    * - ``COMMIT`` while a switch is pending
      - Refused, and ``TABLE_REFUSED`` counts it.
+   * - Shadow write to slot 16 or 17, or to a product mask, while the running
+       query uses 16 slots
+     - Taken like any shadow table write. Only the shadow bank changes, and
+       the running query's verdicts do not.
+   * - Switch from an 18-slot query to one that uses 16 slots, and back
+     - Every record is evaluated under the slots of the query in its tag. The
+       16-slot query must write slots 16 and 17 ``off`` (see Query tables),
+       and a product that names neither slot is not changed by them.
+   * - Shadow slot write while an engine that has taken no record since the
+       last switch still holds the old bank's slot words
+     - That engine's next record is evaluated under the committed bank, so
+       the write changes no verdict.
    * - ``COMMIT`` with the ID of the active query
      - A switch like any other. Records from before and after it carry the same
        ``query_id``, so the host can tell them apart only if it gives each
