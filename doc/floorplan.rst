@@ -466,3 +466,91 @@ slow: ``clk_core`` 81.85 MHz, ``clk_rx[0]`` 97.97 MHz, ``clk_rx[1]``
 119.52 MHz and ``clk_tx`` 115.97 MHz, all missed. So the placement of seed 4
 can be routed, and router1's failure on it is one of convergence, not of
 wires that do not exist.
+
+Derived bands on the 18-slot netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four seeds of commit 082e32c, which derives the bands, were placed and
+routed side by side on the 18-slot netlist with the flow's command line
+(``--placer static``, router1). All four used the layout in the Bands table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 12 12 12 12
+
+   * - Clock
+     - Target
+     - Seed 2
+     - Seed 1
+     - Seed 3
+     - Seed 4
+   * - ``clk_core``
+     - 90 MHz
+     - 104.20
+     - 104.78
+     - not routed
+     - 98.72
+   * - ``clk_tx``
+     - 125 MHz
+     - 137.12
+     - 134.73
+     -
+     - 123.67, missed
+   * - ``clk_ctrl``
+     - 50 MHz
+     - 132.66
+     - 124.81
+     -
+     - 137.46
+   * - ``clk_rx[0]`` to ``[3]``
+     - 125 MHz
+     - 160.05, 152.95, 143.45, 150.26
+     - 160.75, 160.05, 145.43, 150.90
+     -
+     - 165.70, 147.38, 145.05, 153.92
+   * - capture, ports 2 and 3
+     - 250 MHz
+     - 435.92, 442.67
+     - 413.22, 449.24
+     -
+     - 453.31, 475.29
+   * - estimate after placement, ``clk_core``
+     -
+     - 81.14
+     - 86.81
+     - 86.02
+     - 75.06
+   * - routing time
+     -
+     - 16 minutes
+     - 20 minutes
+     - stopped after 67 minutes
+     - 11 minutes
+
+The placements fill the band rows to 80 to 84% as placed (port 0's band to
+80.1% on seed 2, against the 84.4% the script plans, because about 3,100 of
+its LUTs are placed outside it). The slowest ``clk_core`` paths of seeds 2, 1
+and 4 stay inside one engine (the key store read data of port 1 on seed 2,
+a parser's word pop on seeds 1 and 4), with 7.2 to 7.8 ns of routing. The
+``clk_tx`` path on every seed, also in release 1.1, is the logic after the
+request synchronizer of a port's credit crossing (``storage[p].credit_crossing``),
+about 2.0 ns of logic in ten LUT levels and 5.3 to 6.1 ns of routing, and it
+misses on seed 4 by 0.09 ns. Those cells are matched to the engine region but
+are not held, and they are placed at the left edge beside the receive logic.
+
+Seeds 2 and 1 met every clock, with ``clk_core`` at 104.20 and 104.78 MHz
+against 98.48 and 94.73 MHz on release 1.1, and seed 4 met ``clk_core`` at
+98.72 MHz and routed in 11 minutes. Seed 3 did not finish. Its router1 run
+went from 131,538 arcs left to 124,468 over 35 minutes, fell to 70,023 in the
+next 6 minutes and then rose again to 70,964, at 50 to 240 s a batch of 1,000
+iterations, and it was stopped after 67 minutes of routing. A second copy of
+seed 3 routed with router2 finished in 357 s but at 77.58 MHz on
+``clk_core`` (``clk_rx[2]`` 110.29 MHz, ``clk_tx`` 114.36 MHz). Its heat maps
+put the last overused wires around the block RAM rows inside the engine bands
+(columns 84 to 95 of rows 80 to 87 in band 3, and column 100 of rows 64 to 75
+in band 2), not in the corner that held them on seed 4 of release 1.1. With the
+derived bands the fullest band went from 89.1% to 84.4% of its plan, and the
+seeds that routed reached a higher core clock than those of release 1.1.
+The netlists differ (two more comparator slots a bank), so this is no
+controlled comparison. One seed in four still stalls in router1, now at a
+different place.

@@ -138,14 +138,20 @@ within each clock (clock and reset plan, Hold checks).
   every seed that finished routing met it, at 94.73 to 102.56 MHz (four runs
   over the two netlists), and one did not finish (below). The floorplan
   holds only the block RAMs, because the static placer never legalised logic
-  regions at the card's 80% fill (floorplan).
+  regions for all the logic at the card's 80% fill, and with the parsers
+  alone held it legalised but its refinement stalled (floorplan).
 - Seed 4 of the release run stopped converging in routing: its arcs left
   rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
   1,000 iterations, and it was stopped after 36 minutes of routing, so
-  `make pnr-seeds` ends with a failure. Seed 3 took 66 minutes to route. The
-  band of port 0 holds 89.1% of its LUTs, against 80.5% for the die, and we
-  expect the congestion to be there, but the router's log does not say where
-  its overused wires are.
+  `make pnr-seeds` ends with a failure. Seed 3 took 66 minutes to route.
+  Router2's heat maps of the same placement put its last overused wires at
+  the right end of band 0, beside the output column and the output RAMs of
+  row 46, and in band 3 (runs/pnr). The floorplan now derives its bands from
+  the netlist, which brings the fullest band of the 18-slot netlist to 84.4%
+  (92.8% with the fixed rows). On that netlist seeds 2 and 1 meet every clock
+  (104.20 and 104.78 MHz on clk_core), seed 4 misses clk_tx by 0.09 ns in the
+  logic after a credit crossing's request synchronizer, and seed 3 stalled
+  in router1 with 70,964 arcs left after 67 minutes of routing.
 - The engine pair placed alone reaches 116.82 MHz against the 120 MHz that
   leaves a third of margin over the core clock (`make engine-pair-ooc`). A
   version with fewer LUT levels in the tokenizer, key unit and ring reaches

@@ -366,3 +366,168 @@ not placed at all: the floorplan's capacity check stopped nextpnr, because
 the cells that fall to the output region grew to 3,641 logic cells against the
 region's 3,520. It is not in the card.
 
+
+# Seed 4 of release 1.1, and bands derived from the netlist
+
+## Where seed 4 stayed overused
+
+Seed 4 of the release run of 98b75c7 kept no placed design, so it was placed
+again from the same netlist (synthesis f88a4062fd09a2d0) with the floorplan
+script of 98b75c7 and the flow's command plus `--no-route`, and a second copy
+was routed with `--router router2 --router2-heatmap`. The placement came out
+the same, with the same estimate (73.35 MHz on clk_core). Seed 2 of the
+release, which routed, was placed again and routed with router2 the same way
+for comparison, and stopped at iteration 62 with 27 wires overused. The band
+figures are from `flow/band_report.py` on the placed designs (for seed 2 the
+one kept by the release run).
+
+| Measure | Seed 2 | Seed 4 |
+|---|---|---|
+| LUTs placed in the rows of band 0 (27 to 48) | 79.2% | 78.8% |
+| LUTs of port 0's engine region placed outside it | 3,812 | 4,072 |
+| LUTs of port 2's engines in columns 105 to 124, rows 36 to 47 | 139 | 355 |
+| nets across the edge of bands 1 and 0 | 1,453 | 1,590 |
+| router2 overused wires at iteration 20 and 40 | 268, 59 | 380, 78 |
+| of the overuse at iteration 40, in columns 105 to 124 of rows 36 to 47 | 8 of 118 | 36 of 156 |
+| of the overuse at iteration 40, in columns 60 to 85 of band 3 | 12 of 118 | 34 of 156 |
+
+The band fills and the wire demand from bounding boxes hardly differ between
+the two seeds. Both fill band 0's rows to about 79%, not to the 89.1% that
+the script planned, because about 4,000 of the pair's LUTs spill into the
+next bands. What differs is where the last overused wires are: the right end
+of band 0, next to the output column and the output side's block RAMs in row
+46, and the middle of band 3. The output column is not held, and the engines
+of ports 0 and 2 fill it in both placements (1,100 to 1,600 LUTs each in
+columns 117 to 124). On seed 4 the engines of port 2 also climb into that
+corner of band 0. The nets that stay overused are mostly those of the engines
+of ports 0 and 3. Router1 does not say where its overuse is, so this is
+router2's picture of the same placement.
+
+```
+Info:     iter=40 wires=1218167 overused=78 overuse=78 archfail=NA
+Info:     iter=198 wires=1218771 overused=0 overuse=0 archfail=0
+Info: Router2 time 552.23s
+ERROR: Max frequency for clock                  '$glbnet$clk_core': 81.85 MHz (FAIL at 90.00 MHz)
+```
+
+Router2 finished seed 4 in 552 s, but at 81.85 MHz on clk_core, 97.97 on
+clk_rx[0], 119.52 on clk_rx[1] and 115.97 on clk_tx, all missed, so it is no
+replacement for router1.
+
+## Fix
+
+Commit 082e32c makes `flow/floorplan.py` derive the band rows and region
+sizes from the cells that it matches to each region (doc/floorplan.rst,
+Bands). The output column and the register block are the narrowest that
+leave 20% of their LUTs and flip-flops free, the band edges are chosen so
+that the fullest band is as empty as the block RAM rows and the lane pins
+allow, and nextpnr stops if any region would be more than 90% full. The
+script writes its regions to `floorplan.json`, and `make pnr-one` now runs
+`flow/band_report.py` on every placed design.
+
+## Runs on the 18-slot netlist
+
+The netlist of 3276689 (synthesis b57abba128aa9324, 18 comparator slots a
+bank) packs into 68,193 LUTs (81.5%) and 41,844 flip-flops. With the fixed
+rows of release 1.1 its band 0 would have held 17,083 of 18,400 LUTs (92.8%).
+The derived bands are rows 2 to 25, 26 to 49, 50 to 72 and 73 to 93:
+
+```
+floorplan: band of port 1, rows 2 to 25: 15512/18448 LUT (84.1%)
+floorplan: band of port 0, rows 26 to 49: 17083/20240 LUT (84.4%)
+floorplan: band of port 2, rows 50 to 72: 15683/19448 LUT (80.6%)
+floorplan: band of port 3, rows 73 to 93: 15629/19680 LUT (79.4%)
+```
+
+The four seeds of 082e32c ran side by side with the flow's command line
+(`make pnr-one SEED=n`, `--placer static`, router1, no allow-fail option).
+Seeds 2, 1 and 3 started together and seed 4 seven minutes later, once a
+trial placement had been stopped, so the summary below was taken with
+`flow/timing.py --summary` on the four reports instead of `make pnr-seeds`.
+
+| Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 104.20 MHz | 104.78 MHz | not finished, 70,964 of 307,668 arcs left | 98.72 MHz |
+| clk_ctrl | 50 MHz | 132.66 MHz | 124.81 MHz | | 137.46 MHz |
+| clk_rx[0] to [3] | 125 MHz | 160.05, 152.95, 143.45, 150.26 MHz | 160.75, 160.05, 145.43, 150.90 MHz | | 165.70, 147.38, 145.05, 153.92 MHz |
+| clk_tx | 125 MHz | 137.12 MHz | 134.73 MHz | | 123.67 MHz, missed |
+| capture, ports 2 and 3 | 250 MHz | 435.92, 442.67 MHz | 413.22, 449.24 MHz | | 453.31, 475.29 MHz |
+| estimate after placement, clk_core | | 81.14 MHz | 86.81 MHz | 86.02 MHz | 75.06 MHz |
+| routing time | | 16 minutes | 20 minutes | stopped after 67 minutes | 11 minutes |
+| place and route time | | 33 minutes | 37 minutes | stopped after 86 minutes | 29 minutes |
+
+```
+timing: build/pnr/d50ffb6aa387db05-floorplan/seed2/report.json: every clock met
+timing: build/pnr/d50ffb6aa387db05-floorplan/seed1/report.json: every clock met
+timing: build/pnr/d50ffb6aa387db05-floorplan/seed3/report.json: NOT MET
+timing: $glbnet$clk_tx                             123.67 MHz against  125.00 MHz  MISSED
+timing: 2 passed, 2 failed
+```
+
+The summary passes (the committed seed and one other meet every clock), but
+`make pnr-seeds` would still end in a failure, because nextpnr stops with an
+error on seed 4's clk_tx and seed 3 did not finish. nextpnr printed no hold
+violation on the three routed seeds. `make crossings` and the bitstream were
+not run on these placements.
+
+Seed 3 stalled twice in router1. Its arcs left went from 131,538 to 124,468
+over 35 minutes, fell to 70,023 in the next 6 minutes, and then rose again to
+70,964 over 9 minutes at 50 to 243 s a batch of 1,000 iterations, so it was
+stopped at 67 minutes of routing. A copy placed with `--no-route` shows band
+fills as placed of 80 to 84%, like seed 2. A copy routed with router2
+finished in 357 s at 77.58 MHz on clk_core, and its heat maps put the last
+overused wires around the block RAM rows inside bands 3 and 2 (columns 84 to
+95 of rows 80 to 87, column 100 of rows 64 to 75), not in the corner of
+band 0 that held them on seed 4 of release 1.1.
+
+```
+Info:     300000 |    60126     237444 |  203   797 |    124468|     200.87    3139.36|
+Info:     406000 |    87141     315025 |  245   745 |     70023|      32.20    3466.22|
+Info:     410000 |    89310     316856 |  466   534 |     70964|      99.31    4009.16|
+```
+
+Seed 4 missed clk_tx by 0.09 ns. The slowest tx path is the same on every
+seed here and in release 1.1: the logic after the request synchronizer of a
+port's credit crossing (`storage[p].credit_crossing.req_sync`), ten LUT
+levels and 2.0 ns of logic, with 5.3 to 6.1 ns of routing. Those cells are
+matched to the engine region, are not held, and sit at the left edge beside
+the receive logic.
+
+| | Release 1.1 (98b75c7) | Derived bands (082e32c) |
+|---|---|---|
+| netlist | f88a4062fd09a2d0, 16 slots, 67,303 LUTs (80.5%) | b57abba128aa9324, 18 slots, 68,193 LUTs (81.5%) |
+| band rows | 2-26, 27-48, 49-73, 74-93 | 2-25, 26-49, 50-72, 73-93 |
+| fullest band as planned | port 0, 89.1% | port 0, 84.4% |
+| seeds routed by router1 | 3 of 4 | 3 of 4 |
+| seeds meeting every clock | 3 (2, 1, 3) | 2 (2, 1) |
+| clk_core of the routed seeds | 94.73 to 99.87 MHz | 98.72 to 104.78 MHz |
+| estimate after placement, clk_core | 73.35 to 82.38 MHz | 75.06 to 86.81 MHz |
+| seed that did not finish | seed 4, 29,699 arcs left after 36 minutes | seed 3, 70,964 arcs left after 67 minutes |
+
+The two columns are of different netlists, so the comparison is not on equal
+terms. The placement picture is now that of seed 2 of 082e32c
+(placement_seed2.png, drawn by flow/placement_png.py, ports 0 to 3 in red,
+orange, green and blue, their receive logic darker, output side purple,
+registers grey), in which every port keeps its derived band.
+
+## Parser regions
+
+The parsers were also held in their band's engine region on the 18-slot
+netlist (seed 2, a variant of the script that was not committed). The static
+placer legalised all 71,190 cells within about 8 minutes of the start, but
+its refinement printed iteration 10 and then nothing for 15 minutes, while
+the runs without parser regions took about 4 minutes from iteration 10 to
+20. It was stopped after 27 minutes, without a timing estimate, so whether
+parser regions help is still open (doc/floorplan.rst, Parser regions).
+
+## Not run or not checked
+
+- `make pnr-seeds` itself: the seeds ran as `make pnr-one` with the same
+  command, and the summary was taken by hand as above.
+- The growth case of 1,000 more LUTs a pair was computed on the script's
+  self-test grid, not placed.
+- The 90% limit of the floorplan check is a margin, not a measured routing
+  limit.
+- The cells that synthesis names after port 0 (about 1,700 LUTs of
+  `chunk_taken_` chains and `co_last_` logic) are counted in band 0, which
+  overstates its demand.
