@@ -8,8 +8,6 @@ import os
 import re
 import sys
 
-import numpy
-
 LOGIC_ROWS = [row for row in range(2, 94) if row not in (10, 22, 34, 46, 58, 70, 82)]
 LUTS_PER_TILE = 8
 
@@ -80,10 +78,7 @@ def main():
     ram_rectangles = {name: rects for name, _, _, rects in table}
 
     # fill of every band as placed, all owners counted
-    lut_map = numpy.zeros((128, 96))
-    for cell, (x, y) in where.items():
-        if kinds[cell] == "TRELLIS_COMB":
-            lut_map[x, y] += 1
+    lut_map = collections.Counter(where[cell] for cell in where if kinds[cell] == "TRELLIS_COMB")
     for port in (1, 0, 2, 3):
         used, room = plan["band_luts"][str(port)]
         print(f"band_report: port {port} band, rows {bands[port][0]} to {bands[port][1]}: "
@@ -92,13 +87,13 @@ def main():
     for port in (1, 0, 2, 3):
         first, last = bands[port]
         rows = [row for row in LOGIC_ROWS if first <= row <= last]
-        used = sum(lut_map[2:125, row].sum() for row in rows)
+        used = sum(lut_map[(x, row)] for x in range(2, 125) for row in rows)
         room = len(rows) * 123 * LUTS_PER_TILE
-        full = sum(int((lut_map[2:125, row] >= LUTS_PER_TILE).sum()) for row in rows)
-        print(f"band_report: port {port}        {first:2d} to {last:2d}  {int(used):6d} of {room:6d}"
+        full = sum(lut_map[(x, row)] >= LUTS_PER_TILE for x in range(2, 125) for row in rows)
+        print(f"band_report: port {port}        {first:2d} to {last:2d}  {used:6d} of {room:6d}"
               f"      {100.0 * used / room:5.1f}%  {full:5d} of {len(rows) * 123}")
-    used = lut_map[2:125, LOGIC_ROWS].sum()
-    print(f"band_report: die                     {int(used):6d} of {len(LOGIC_ROWS) * 123 * 8:6d}"
+    used = sum(lut_map[(x, row)] for x in range(2, 125) for row in LOGIC_ROWS)
+    print(f"band_report: die                     {used:6d} of {len(LOGIC_ROWS) * 123 * 8:6d}"
           f"      {100.0 * used / (len(LOGIC_ROWS) * 123 * 8):5.1f}%")
 
     # cells of each region placed outside it
@@ -145,27 +140,33 @@ def main():
         print(f"band_report: {name:10s}  {region_nets[name]:8d}")
 
     # wire demand: every net spreads its half perimeter evenly over its box
-    demand = numpy.zeros((129, 97))
+    demand = [[0.0] * 97 for _ in range(129)]
     for x0, x1, y0, y1 in boxes:
         width, height = x1 - x0 + 1, y1 - y0 + 1
         share = (width + height - 1) / (width * height)
-        demand[x0, y0] += share
-        demand[x1 + 1, y0] -= share
-        demand[x0, y1 + 1] -= share
-        demand[x1 + 1, y1 + 1] += share
-    demand = demand.cumsum(axis=0).cumsum(axis=1)[:128, :96]
+        demand[x0][y0] += share
+        demand[x1 + 1][y0] -= share
+        demand[x0][y1 + 1] -= share
+        demand[x1 + 1][y1 + 1] += share
+    for x in range(129):
+        for y in range(1, 97):
+            demand[x][y] += demand[x][y - 1]
+    for x in range(1, 129):
+        for y in range(97):
+            demand[x][y] += demand[x - 1][y]
     print("band_report: band      mean demand  98th percentile  peak (x, y)")
     for port in (1, 0, 2, 3):
         first, last = bands[port]
-        rows = [row for row in LOGIC_ROWS if first <= row <= last]
-        block = demand[2:125, rows]
-        peak = numpy.unravel_index(block.argmax(), block.shape)
-        print(f"band_report: port {port}    {block.mean():10.2f}  {numpy.percentile(block, 98):15.2f}"
-              f"  {block.max():6.2f} ({peak[0] + 2}, {rows[peak[1]]})")
+        block = sorted((demand[x][row], x, row) for x in range(2, 125) for row in LOGIC_ROWS
+                       if first <= row <= last)
+        mean = sum(value for value, _, _ in block) / len(block)
+        high = block[int(0.98 * (len(block) - 1))][0]
+        peak, x, row = block[-1]
+        print(f"band_report: port {port}    {mean:10.2f}  {high:15.2f}  {peak:6.2f} ({x}, {row})")
     if args.heat_map:
         with open(args.heat_map, "w", encoding="utf-8") as handle:
             for y in range(96):
-                handle.write(",".join(f"{demand[x, y]:.2f}" for x in range(128)) + "\n")
+                handle.write(",".join(f"{demand[x][y]:.2f}" for x in range(128)) + "\n")
     return 0
 
 

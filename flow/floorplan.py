@@ -30,8 +30,9 @@ SPARE = 0.10
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # Only the block RAMs are held, and the logic follows them. The static
-# placer spreads cells without regard to regions, and with the logic held as
-# well its legaliser gave up or ran for over half an hour.
+# placer spreads cells without regard to regions. With all logic held as well
+# its legaliser gave up or ran for over half an hour, and with the parsers
+# held its refinement stalled.
 HELD = ("DP16KD",)
 
 
@@ -453,6 +454,15 @@ def self_test():
         assert first_row <= PIN_ROWS[port][0] and PIN_ROWS[port][1] <= last_row
     report(table, plan, demand, members, collections.Counter())
 
+    demand["registers"]["DP16KD"] += 8
+    table = regions(layout(demand, grid))
+    problems = check(table, demand, members_of(table, tiles))
+    if not problems:
+        print("floorplan self-test: 12 block RAMs in the register port were accepted")
+        return 1
+    print(f"floorplan self-test: shared block RAM row overfilled ({problems[0]})")
+
+    demand["registers"]["DP16KD"] -= 8
     demand["engines0"]["TRELLIS_COMB"] += 8000
     table = regions(layout(demand, grid))
     problems = check(table, demand, members_of(table, tiles))

@@ -7,7 +7,10 @@ TOP       := scan_card
 RTL_SRC   := $(sort $(wildcard rtl/*/*.v))
 LPF       := constraints/scan_card.lpf
 SEEDS     ?= 2 1 3 4
-PNR_SEED  ?= 2
+
+# Seed 4 is the committed seed of release 2.0. On its netlist seeds 2 and 3
+# stalled in routing (runs/pnr).
+PNR_SEED  ?= 4
 PNR_FLAGS := --placer static
 
 # The 250 MHz capture logic of ports 2 and 3 is held next to its pins, with or
