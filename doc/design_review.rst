@@ -6,13 +6,12 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from one run of ``make top-cases`` on a
-clean checkout of commit 43a07ad, in which all 28 cases passed, from the rate
-runs of the same checkout, and from the crossing and place and route runs of
-a clean checkout of 98b75c7, which has the same RTL, all recorded in runs/.
-Rows 4 and D2 also cite the 18-slot rate runs on commit cd7cc5c, and row D4
-cites runs in a working tree of commit 3dc8648.
-A row reads "passes" when every test it names
+testbench cases*. The status comes from the release runs of 2.0, recorded in
+runs/release: ``make -j8 full`` on a clean checkout of commit e2a138f, in
+which all 32 top-level cases and all 10 rate runs passed, and the place and
+route, crossing and bitstream runs on a clean checkout of edf7e2f, which has
+the same RTL and netlist. Figures of a row that name another commit come from
+the run that decided the fix. A row reads "passes" when every test it names
 exists and passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts
@@ -81,7 +80,7 @@ First review
      - Full-length rate runs ``rate_string_slots`` and ``rate_bound_records``
        (128 and 120 bytes) carry 188.2 MB/s a port, the full framed rate, with
        no credit wait under 18 string slots on the last value (``make rate`` on
-       commit cd7cc5c).
+       commit e2a138f).
      - passes
    * - 5
      - A frame discarded for its CRC was never returned as credit. After eight
@@ -299,8 +298,10 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
        3276689), and 128-byte one-letter records 84.6 cycles, 274.5 MB/s
        (127.8 and 181.5 MB/s). ``make parser-rate-table``: the short records
        take 82.3 cycles, 271.0 MB/s (129.8 and 171.7 MB/s). Full-length rate
-       run ``rate_one_letter_keys``: the card takes 188.2 to 188.3 MB/s a port
-       with its latency flat to 0.5 µs, against 180.9 to 181.2 MB/s before.
+       runs ``rate_one_letter_keys`` and ``rate_short_pairs_127`` (the
+       127-byte record above): the card takes 188.2 to 188.3 MB/s a port in
+       both, against 180.9 to 181.2 and 170.7 to 171.1 MB/s before
+       (``make rate`` on commits e2a138f and cd7cc5c).
      - passes
    * - D3
      - ``rx_port`` produces a storage port's credit limit in ``clk_rx``, and
@@ -341,11 +342,11 @@ sections "Counterexamples" and "Testbench cases", and are not repeated here.
      - Rate run ``rate_small_skipped_objects``, four 7-byte objects across
        block boundaries in each 128-byte record: every port carries 188.2 MB/s
        with no credit wait, and the card takes 188.2 to 188.3 MB/s a port
-       (``make rate`` on commit 3dc8648). The objects record of
+       (``make rate`` on commits 3dc8648 and e2a138f). The objects record of
        ``make parser-rate-table`` must carry 188.2 MB/s a port and carries
        295.4, and ``parser-rate-table-bad`` sees a slow one fail. Engine case
        ``engine_skip_blocks`` passes at three seeds and stall rates
-       (``make engine-tb-full`` on commit 3dc8648).
+       (``make engine-tb-full`` on commits 3dc8648 and e2a138f).
      - passes
    * - D5
      - ``credit_rx`` had no idle time-out inside a message. A host message cut
@@ -414,7 +415,9 @@ back, and every corner of the skip change to hold.
        value-smoke`` with a record whose walks load over a busy pipeline and a
        check that no capture write reaches a buffer under a walk, which
        ``value-smoke-bad`` sees fail on two planted copies of the unit. Rate
-       run ``rate_spread_slots`` at the full framed rate on every port.
+       run ``rate_spread_slots``, this layout on every 128-byte record, at
+       188.2 MB/s a port (``make rate`` on e2a138f, where the spread rows take
+       75 cycles a record with the key lookup change of D2).
      - passes
    * - R2
      - The band of port 0 held 89.1% of its LUTs in release 1.1, where seed 4
@@ -426,6 +429,8 @@ back, and every corner of the skip change to hold.
        the cells it matches to each region, keeps the output column and the
        register block 20% free, and refuses a region above 90% of its LUTs
        (*Floorplan*, "Bands").
-     - ``make pnr-seeds`` on the release netlist with the band fills that the
-       script prints, recorded in runs/pnr.
-     - open
+     - ``make pnr-seeds`` on the release netlist, recorded in runs/pnr. The
+       bands of ports 1, 0, 2 and 3 hold 86.2, 86.5, 82.2 and 81.3% of their
+       LUTs against 83.3% for the die, and seeds 4 and 1 meet every clock.
+       Seeds 2 and 3 stalled in routing, which is listed in the README.
+     - passes

@@ -129,6 +129,13 @@ Port   Rows       RAM row          Receive region          Band LUTs
 3      73 to 93   82               columns 2 to 23, 77.8%  15,629 of 19,680 (79.4%)
 =====  =========  ===============  ======================  ========================
 
+The release netlist of 2.0 (synthesis ``55c64f5e5d4bd62e`` of commit
+e2a138f, 69,710 logic cells or 83.3% of the die) adds the engine changes of
+*Design review* D2 and D4 and gets rows 2 to 27, 28 to 49, 50 to 72 and 73 to
+93, at 86.2, 86.5, 82.2 and 81.3% of their LUTs. The output column holds
+2,639 of its 3,520 LUTs (75.0%) and the register block 1,594 of 2,240
+(71.2%).
+
 The fixed rows of release 1.1 (2 to 26, 27 to 48, 49 to 73 and 74 to 93) would
 have held this netlist's band 0 at 17,083 of 18,400 LUTs (92.8%). Bands 1 and
 0 stay about 3 points above the die, because the pins of port 2 keep the edge

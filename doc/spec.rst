@@ -316,7 +316,7 @@ holds two active bytes (see Tokenizer and key lookup), and about 9 cycles per
 record. Those 9 cycles run while the value unit finishes the last record, so
 they do not add to ``C``.
 
-``make parser-rate-table`` measures both limits on the RTL of commit 609bd1f.
+``make parser-rate-table`` measures both limits on commit e2a138f.
 Most rows run the parser with its value unit under 18 string slots with a
 32-byte constant on the record's last value. A second parser with its own value
 unit takes every record at the same time and shares the key store, so the
@@ -340,8 +340,8 @@ Record bytes  Pairs before  Cycles per record  Port rate
 128           1             74.0               311.4 MB/s
 128           3             87.0               264.8 MB/s
 128           5             92.0               250.4 MB/s
-120           spread        105.0              205.7 MB/s
-128           spread        105.0              219.4 MB/s
+120           spread        75.0               288.0 MB/s
+128           spread        75.0               307.2 MB/s
 ============  ============  =================  =============
 
 The target fails when a row of 120 bytes or more carries less than 200 MB/s,
@@ -355,21 +355,19 @@ testbench's count of the parser's cycles shows it waiting on a full event
 queue, so the value unit sets the pace, and every such row stays inside the
 value unit's ``L/2 + C``. From 120 bytes with one padding pair the parser's own
 cycles set the pace. At about 70 cycles a record the port reaches 200 MB/s from
-about 78 bytes, and at 128 bytes it carries 248 to 311 MB/s.
+about 78 bytes, and at 128 bytes it carries 250 to 311 MB/s.
 
-In the spread rows the parser sets the pace as well. Of its 105 cycles, 64 go
-to byte pairs, 17 to pairs with two active bytes, 15 to waits for the key store
-on the 16 lookups, and about 10 to fetch, record end and idle. At 105 cycles a
-port carries 200 MB/s from about 117 bytes, so a record of 16 one-letter pairs
-that is shorter than that runs below it, as the short records of D2 do
-(*Design review*). On
-commit 47b6410, before the walks overlapped, both spread rows took 123 cycles a
-record, 28 of them with the parser waiting on a full event queue, and carried
-175.6 and 187.3 MB/s. The bound of 128 bytes therefore holds with room, and
-records made only of short pairs carry 271 MB/s (see Tokenizer and key lookup).
-On commit 3dc8648 the same target also runs the objects record of Rates, which
-carries 295.4 MB/s a port, and it fails if that record carries less than
-188.2 MB/s.
+In the spread rows the parser sets the pace as well, at 75 cycles a record.
+On commit 609bd1f, before the key lookup change of *Design review* D2, they
+took 105 cycles, of which 64 went to byte pairs, 17 to pairs with two active
+bytes, 15 to waits for the key store on the 16 lookups and about 10 to fetch,
+record end and idle. On commit 47b6410, before the walks overlapped, both
+spread rows took 123 cycles a record, 28 of them with the parser waiting on a
+full event queue, and carried 175.6 and 187.3 MB/s. The bound of 128 bytes
+therefore holds with room, and records made only of short pairs carry
+271.0 MB/s (see Tokenizer and key lookup). The same target also runs the
+objects record of Rates, which carries 295.4 MB/s a port on e2a138f, and it
+fails if that record carries less than 188.2 MB/s.
 
 Two rate runs of the project check the same bound with 18 slots, both on
 commit c0b565a. ``make parser-rate`` takes 86 cycles a 128-byte record with a
@@ -382,14 +380,13 @@ overhead beyond the 64 cycles of two bytes a cycle is 10 cycles, well inside
 the 51.2 allowed, because the slot walk overlaps the next record.
 
 The full-length rate runs of the whole card (``make rate``, *Top-level
-testbench cases*) confirm it at the pins. On commit cd7cc5c every port sent full
-frames of 128-byte records, and also of 120-byte records (2.5 ``C`` for 18
-slots), under the 18-slot worst query. Every port carried its full framed rate
-of 188.2 MB/s, no sender waited for credit, and the card took 188.2 to
-188.3 MB/s a port at the output with its latency flat to within 0.2 µs.
-``rate_small_skipped_objects`` (four 7-byte unmatched objects across block
-boundaries in each 128-byte record) does the same on commit 3dc8648, with the
-card at 188.2 to 188.3 MB/s a port and its latency flat to within 0.4 µs.
+testbench cases*) confirm it at the pins. On commit e2a138f every port sent
+full frames of 128-byte records, and also of 120-byte records (2.5 ``C`` for
+18 slots), under the 18-slot worst query, and of records with the 18 slots
+spread over 16 values, of one-letter pairs, of the 127-byte record of 21
+pairs and of four 7-byte unmatched objects across block boundaries. In every
+case each port carried its full framed rate of 188.2 MB/s, no sender waited
+for credit, and the card took 188.2 to 188.3 MB/s a port at the output.
 
 Shorter records run below the port rate and are slowed through credits without
 loss. The extreme is a run of empty lines, which cost one dispatcher beat and

@@ -119,3 +119,13 @@ coverage: 28 cases run, failed: none
 coverage: PASS, 93.5% of 3669 lines under rtl, goal 90%
 ```
 
+
+## Release run on e2a138f
+
+`make coverage` ran inside `make -j8 full` on a clean checkout of e2a138f
+over all 32 top-level cases, the new `eighteen_slots` and `query_switch_18`
+included, and none failed: 93.5% of 3,734 RTL lines, against the goal of 90%.
+`make coverage-selftest` saw a garbled line, missing data and a goal of 100%
+each fail. The least-covered file is still the 8b/10b decoder's ROM table
+(rtl/io/dec8b10b_rom.v, 6.1%), whose case tables run only at elaboration,
+then rx_framer.v (80.6%) and parser_step.v (88.7%).

@@ -459,3 +459,29 @@ rate: 10 cases, failed: none
 - A query with a path longer than the depth of the skipped objects, where the
   brace still waits for its key's result. No rate case has one.
 - A clean checkout.
+
+## Release run on e2a138f
+
+`make rate` and `make rate-selftest` ran inside `make -j8 full` on a clean
+checkout of e2a138f, which holds the 18 slots, the overlapped slot walks, the
+key lookup change of D2 and the skip change of D4. Every case passes, and
+`rate-selftest` saw each of its spoiled inputs fail.
+
+| Case | Card MB/s a port | Credit waits, four ports | Result |
+|---|---|---|---|
+| rate_string_slots | 188.2 to 188.3 | 0 | pass |
+| rate_half_acceptance | 187.0 to 187.6 | 0 | pass |
+| rate_throttled | 156.2 to 157.4 | 729 | pass |
+| rate_escaped_values | 188.2 to 188.3 | 0 | pass |
+| rate_bound_records | 188.2 | 0 | pass |
+| rate_dense_short_keys | 188.2 to 188.3 | 0 | pass |
+| rate_small_skipped_objects | 188.2 to 188.3 | 0 | pass |
+| rate_one_letter_keys | 188.2 to 188.3 | 0 | pass |
+| rate_short_pairs_127 | 188.2 to 188.3 | 0 | pass |
+| rate_spread_slots | 188.2 to 188.3 | 0 | pass |
+
+The two shapes of design review D2 and D4 that missed in release 1.1 (180.9
+to 181.2 and 138.4 to 138.8 MB/s) and the 127-byte record of 21 pairs (170.7
+to 171.1 MB/s on cd7cc5c) now carry the full framed rate. No case holds a
+query in which a path goes deeper than an unmatched object, so the skip's
+wait for a key's result at such a brace is not measured at the card.
