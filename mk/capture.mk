@@ -4,8 +4,9 @@ CAPTURE_RUN ?= $(BUILD)/pnr/$(PNR_KEY)/seed$(PNR_SEED)
 
 .PHONY: capture-delays
 
-# The routed design is loaded without placing or routing it again
-capture-delays:
+# The routed design is loaded without placing or routing it again. It is
+# read from the run of pnr, so that target comes first.
+capture-delays: pnr
 	@test -f $(CAPTURE_RUN)/placed.json \
 	    || { echo "capture-delays: no routed design in $(CAPTURE_RUN), run make pnr first"; exit 1; }
 	$(NEXTPNR) $(DEVICE_FLAGS) --json $(CAPTURE_RUN)/placed.json --run flow/capture_delays.py \
