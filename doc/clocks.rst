@@ -366,37 +366,34 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
 delays of the database, and with no clock skew as in nextpnr. The figures
-below come from the routed design of seed 2 of the release run
-(``make pnr-seeds`` on a clean checkout of commit 98b75c7, synthesis hash
-f88a4062fd09a2d0, with the floorplan), whose nextpnr log has no hold
-violation. The I/O rows are the paths from the IDDR outputs to the first
-fabric register and from the gearbox into ODDRX2F.
+below come from the routed design of the committed seed 4 of release 2.0
+(``make -j4 pnr-seeds crossings`` on a clean checkout of commit edf7e2f,
+synthesis hash 55c64f5e5d4bd62e, with the floorplan and the capture regions),
+whose nextpnr log has no hold violation. The I/O rows are the paths from the
+IDDR outputs to the first fabric register and from the gearbox into ODDRX2F.
 
 ================  ==================  =======================================
 Clock             Worst hold slack    Path
 ================  ==================  =======================================
-``clk_core``      0.251 ns            register into a LUT RAM write address
+``clk_core``      0.316 ns            register into a block RAM address
 ``clk_ctrl``      0.357 ns            register to register
 ``clk_rx[0]``     0.352 ns            register into a LUT RAM write address
 ``clk_rx[1]``     0.357 ns            register to register
 ``clk_rx[2]``     0.352 ns            register into a LUT RAM write address
 ``clk_rx[3]``     0.357 ns            register to register
 ``clk_tx``        0.357 ns            register to register
-``clk_cap[2]``    0.359 ns            register to register
-``clk_cap[3]``    0.357 ns            register to register
-``clk_rx[0]``     1.077 ns            IDDRX2F to the lane logic
-``clk_rx[1]``     0.780 ns            IDDRX2F to the lane logic
-``clk_cap[2]``    0.635 ns            IDDRX1F to the capture FIFO
-``clk_cap[3]``    0.477 ns            IDDRX1F to the capture FIFO
-``clk_tx``        0.935 ns            gearbox to ODDRX2F
+``clk_cap[2]``    0.357 ns            register to register
+``clk_cap[3]``    0.406 ns            register into a LUT RAM write address
+``clk_rx[0]``     0.780 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     0.605 ns            IDDRX2F to the lane logic
+``clk_cap[2]``    0.527 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    0.590 ns            IDDRX1F to the capture FIFO
+``clk_tx``        0.718 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
-Holding the capture logic at its pins shortens the I/O paths of ports 2 and
-3. On seeds 2 and 3 of the card on 6b05765 (synthesis b57abba128aa9324, run
-record *Capture logic of ports 2 and 3 held at its pins*) ``make crossings``
-gives 0.459 and 0.488 ns for ``clk_cap[2]`` and 0.457 and 0.485 ns for
-``clk_cap[3]`` from the IDDRX1F into the capture FIFO, and finds no failure
-in its 103 instances.
+In release 1.1 (seed 2 of commit 98b75c7, capture logic not held) the worst
+fabric hold slack was 0.251 ns in ``clk_core`` and the worst I/O one
+0.477 ns in ``clk_cap[3]``.
 
 Every worst case is a register feeding another over the shortest local
 routing, so the skew that matters is that between nearby loads of one clock.

@@ -489,8 +489,8 @@ On the netlist of 43a07ad (synthesis ``f88a4062fd09a2d0``), with the copies
 moved into the reset synchronizer, seeds 1 and 2 without the floorplan reached
 86.39 and 78.30 MHz on ``clk_core``. With the block RAM regions the same seeds
 reached 94.73 and 98.48 MHz and met every clock, and their bands held 74.7 to
-89.1% of their LUTs (port 0 the fullest). The placement of seed 2 keeps each
-port in its band (runs/pnr, placement_seed2.png). The release runs of 98b75c7
+89.1% of their LUTs (port 0 the fullest), and the placement of seed 2 kept
+each port in its band. The release runs of 98b75c7
 are made with the floorplan. Seed 3 met every clock there too (99.87 MHz),
 after 66 minutes of routing, and seed 4 stopped converging with about 29,700
 of 303,803 arcs left. The band of port 0 was the fullest at 89.1%, against 74.7% for
@@ -631,3 +631,19 @@ seeds that routed reached a higher core clock than those of release 1.1.
 The netlists differ (two more comparator slots a bank), so this is no
 controlled comparison. One seed in four still stalls in router1, now at a
 different place.
+
+Release 2.0
+~~~~~~~~~~~
+
+The release netlist of e2a138f (69,710 logic cells, 83.3%) was placed on the
+four seeds with the derived bands and the capture regions, on e2a138f and
+again on edf7e2f, which only makes seed 4 the committed seed. The two runs
+gave the same figures. Seeds 4 and 1 met every clock, at 102.04 and
+95.57 MHz on ``clk_core`` from estimates of 88.82 and 74.16 MHz after
+placement. Seeds 2 and 3 stalled in router1 with about 70,000 and 89,000
+arcs left and were stopped. The bands held 86.2, 86.5, 82.2 and 81.3% of
+their LUTs as planned, and 83.5, 82.2, 81.5 and 86.3% of the LUT bels of
+their rows in use as placed on seed 4. The fullest band is thus lower than
+in release 1.1 (89.1%), but two seeds in four stalled against one, so the
+band fill alone does not decide whether router1 finishes. The placement of
+seed 4 is runs/pnr/placement_seed4.png.

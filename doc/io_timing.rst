@@ -36,17 +36,22 @@ from the capture FIFO's LUT RAM at 250 MHz, so the route between them counts.
 pins (*Floorplan*, section "Capture logic at the pins"). The table gives, for each
 port, the worst route from an IDDRX1F output into the RAM's write port over
 its four lanes, as ``make capture-delays`` and ``make io-pin-pnr`` print it.
-nextpnr adds 0.50 ns from the IDDRX1F clock to that output. The card runs are
-``make pnr-seeds SEEDS="2 1"`` and ``make pnr-one SEED=3`` on 6b05765
-(synthesis b57abba128aa9324, floorplan on), and the pin test is seed 1 on
-e00046b. Seed 1 of the card stopped converging in routing and was stopped.
-The pin test of 3276689 and the release run of 98b75c7 (an older netlist)
-are placed without the regions, and the routes of the release run were not
-read.
+nextpnr adds 0.50 ns from the IDDRX1F clock to that output. The release
+runs of 2.0 are seeds 4 (committed) and 1 of ``make -j4 pnr-seeds`` on a clean
+checkout of edf7e2f (synthesis 55c64f5e5d4bd62e), whose seeds 2 and 3 did not
+finish routing, and the pin test of ``make -j8 full`` on e2a138f. The earlier
+card runs are ``make pnr-seeds SEEDS="2 1"`` and ``make pnr-one SEED=3`` on
+6b05765 (synthesis b57abba128aa9324, floorplan on), whose seed 1 did not
+finish routing, and the pin test is seed 1 on e00046b. The pin test of
+3276689 and the release run of 98b75c7 (an older netlist) are placed without
+the regions, and the routes of the release run of 98b75c7 were not read.
 
 ==========================  ===========  ===========  ==============  ==============
 Run                         Port 2       Port 3       ``clk_cap[2]``  ``clk_cap[3]``
 ==========================  ===========  ===========  ==============  ==============
+card, seed 4, edf7e2f       1.00 ns      1.08 ns      496.03 MHz      496.03 MHz
+card, seed 1, edf7e2f       1.26 ns      1.13 ns      445.04 MHz      496.03 MHz
+pin test, e2a138f           1.26 ns      1.13 ns      478.01 MHz      487.09 MHz
 card, seed 2                1.13 ns      1.00 ns      492.85 MHz      496.03 MHz
 card, seed 3                1.01 ns      1.00 ns      486.14 MHz      479.85 MHz
 card, seed 1                not routed   not routed   not routed      not routed

@@ -764,16 +764,16 @@ no delay and the clocks of a crossing are unrelated.
        ``registers.spi.mosi_sync``
      - 20 ns
 
-On the routed design of seed 2 from a clean checkout of commit 98b75c7
-(synthesis hash f88a4062fd09a2d0, placed with the floorplan, every clock
-met), ``make crossings`` checks 103 instances in the 29 rows, finds each of
-the 82 synchronizers of the netlist in the table and each row in the netlist,
-and reports no failure. No Gray count takes more than 1.31 ns against 8 ns,
-with a skew of at most 0.67 ns, the storage credit limit crosses in at most
-2.18 ns against 8 ns, the receive descriptors reach the core in at most
-4.97 ns against 11.1 ns, and the slowest synchronizer input is the SPI data
-input at 2.97 ns against 20 ns. The worst hold slack is 0.251 ns in the
-fabric (``clk_core``) and 0.477 ns on the I/O paths.
+On the routed design of the committed seed 4 from a clean checkout of commit
+edf7e2f (synthesis hash 55c64f5e5d4bd62e, placed with the floorplan and the
+capture regions, every clock met), ``make crossings`` checks 103 instances in
+the 29 rows, finds each of the 82 synchronizers of the netlist in the table
+and each row in the netlist, and reports no failure. No Gray count takes more
+than 1.43 ns against 8 ns, with a skew of at most 0.59 ns, the storage credit
+limit crosses in at most 2.07 ns against 8 ns, the receive descriptors reach
+the core in at most 5.05 ns against 11.1 ns, and the slowest synchronizer
+input is ``down_req`` at 1.90 ns against 11.1 ns. The worst hold slack is
+0.316 ns in the fabric (``clk_core``) and 0.527 ns on the I/O paths.
 
 An earlier run on the routed design of seed 1 of commit 9cb8c29 found that
 ``scan_card`` gave ``rx_phy`` the raw port hold as its reset, so 305 registers

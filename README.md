@@ -92,102 +92,104 @@ package, installed by hand for `make model`).
 
 ## Status
 
-This is release 1.1, which closes the core clock that release 1.0 (045305a)
-missed. Every figure below comes from one run of each target on a clean
-checkout with an empty build folder (runs/release): the place and route,
-crossing and bitstream runs on 98b75c7, which makes the floorplan the flow's
-default, and every other check on 43a07ad, whose RTL and synthesis script
-are those of 98b75c7. Later commits change documents and run records only.
+This is release 2.0. Each comparator bank has 18 slots, the engines carry
+records of one-letter pairs and of small unmatched objects at the port rate,
+and the card is closed again on the pins, I/O standards and clocks of release
+1.1: `git diff 98b75c7 -- constraints/` is empty, so every pin and I/O
+standard line of constraints/scan_card.lpf is that of release 1.1. Every
+figure below comes from one run of each target on a clean checkout with an
+empty build folder (runs/release). `make -j8 full`, the engine pair out of
+context and CI ran on e2a138f. The place and route, the crossing check and
+the bitstream ran again on edf7e2f, which makes seed 4 the committed seed
+after seed 2 stalled in routing on e2a138f, and which changes nothing that
+nextpnr is given. Later commits change documents, run records and one make
+prerequisite (`capture-delays` waits for `pnr`). The key lookup change that
+carries the records of design review D2 is the second attempt at that row.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 362 pytest cases pass | `make ci` |
+| Reference model | 369 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair, receive port, merger with host credit gap cases, register port with the events that meet, value unit, parser, PHY loopback, 8b/10b, DP16KD model) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 834 s on a clean checkout of 43a07ad with CI=true and an empty HOME, under the load of the release runs, and in 622 s on 5a5a9f5 | `.ci/run` |
-| Top-level cases | 28 of 28 pass against the reference model, every review row included | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
+| CI | `ci: 6 passed, 0 failed` in 805 s on a clean checkout of e2a138f with CI=true and an empty HOME, under the load of the release runs | `.ci/run` |
+| Top-level cases | 32 of 32 pass against the reference model, every review row included, with `eighteen_slots` and `query_switch_18` | `make top-cases` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a short and an unwatched storage credit gap, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
 | Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
 | Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus` |
-| Gate-level smoke | passes (740 passed, 0 failed) on the netlist mapped module by module, with the project's DP16KD model | `make top-gate` of the release, now `make top-gate-modules` |
-| Rate runs | 7 of 8 meet their rate checks on 4495ed5: every port at 188.2 MB/s, its full framed rate, under the worst 16-slot query, with short and one-letter pairs and escaped values too; throttled without loss at 60%. Small skipped objects miss, and the testbench fails every case on the version register (Known issues) | `make rate`, runs/rate, runs/key_lookup |
-| Line coverage | 93.5% of the RTL lines over 28 cases (goal 90%) | `make coverage`, runs/coverage |
+| Gate-level smoke | passes (740 passed, 0 failed) on the flat netlist of `make synth` that is placed, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
+| Rate runs | 10 of 10 pass: every port at 188.2 MB/s, its full framed rate, under the worst 18-slot query, with 18 slots spread over 16 values, short and one-letter pairs, the 127-byte record of 21 pairs, small unmatched objects and escaped values; output 99.3% busy at half the input accepted; throttled without loss at 60% | `make rate`, runs/rate |
+| Line coverage | 93.5% of 3,734 RTL lines over 32 cases (goal 90%) | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
-| Engine cases | 76 runs pass at three seeds and stall rates | `make engine-tb-full` |
-| Synthesis and pack | 67,303 of 83,640 logic cells (80.5%), 41,396 flip-flops, 188 of 208 DP16KD, no multipliers | `make ci` |
-| Place and route | every clock met on the committed seed 2 and on seeds 1 and 3; seed 4 stopped converging in routing (table below) | `make pnr-seeds`, runs/pnr |
-| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 2, every synchronizer in the table; worst hold slack 0.251 ns in the fabric, 0.477 ns on I/O paths | `make crossings`, doc/spec.rst |
-| Engine pair out of context | 115.75 MHz against 120 MHz on 4495ed5, missed | `make engine-pair-ooc` |
-| Pin test top level | every clock met, capture at 478.01 and 487.09 MHz with the capture logic held at its pins (on e00046b) | `make io-pin-pnr` |
-| Bitstream | packs with `ecppack --compress` (not committed) | `make bitstream` |
+| Engine cases | 86 runs pass at three seeds and stall rates | `make engine-tb-full` |
+| Engine profile | the 127-byte record of 21 pairs takes 92.0 cycles an engine (250.4 MB/s a port), 128-byte one-letter records 84.6 (274.5 MB/s) | `make engine-profile` |
+| Per-record overhead | 9 rows of the parser rate table, one miss under 188.2 MB/s (60 bytes, 163.6 MB/s); `C` is 49 cycles in the worst layout, so `2.5 C` is 122.5 bytes | `make parser-rate-table`, doc/spec.rst |
+| Synthesis and pack | 69,710 of 83,640 logic cells (83.3%), 48,293 LUT4, 5,514 CCU2C, 1,195 DPR16X4, 42,816 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack` |
+| Engine pair out of context | 123.26 MHz against 120 MHz, met | `make engine-pair-ooc` |
+| Place and route | every clock met on the committed seed 4 and on seed 1; seeds 2 and 3 stalled in routing and were stopped (table below) | `make -j2 pnr-seeds`, runs/pnr |
+| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric, 0.527 ns on I/O paths | `make crossings`, doc/spec.rst |
+| Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.00 and 1.08 ns from an IDDRX1F output into the capture RAM on seed 4, 1.26 and 1.13 ns on seed 1 | `make capture-delays`, doc/io_timing.rst |
+| Pin test top level | every clock met, capture at 478.01 and 487.09 MHz | `make io-pin-pnr` |
+| Bitstream | seed 4 packs with `ecppack --compress` into 1,777,610 bytes (not committed) | `make bitstream` |
 
-| Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+| Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 98.48 MHz | 94.73 MHz | 99.87 MHz | not finished, 29,699 of 303,803 arcs left |
-| clk_ctrl | 50 MHz | 116.14 MHz | 123.21 MHz | 117.80 MHz | |
-| clk_rx[0] | 125 MHz | 151.24 MHz | 148.81 MHz | 157.55 MHz | |
-| clk_rx[1] | 125 MHz | 152.07 MHz | 153.85 MHz | 149.90 MHz | |
-| clk_rx[2] | 125 MHz | 146.63 MHz | 147.56 MHz | 150.85 MHz | |
-| clk_rx[3] | 125 MHz | 141.96 MHz | 141.68 MHz | 132.26 MHz | |
-| clk_tx | 125 MHz | 130.68 MHz | 135.14 MHz | 135.23 MHz | |
-| capture, port 2 | 250 MHz | 439.95 MHz | 419.99 MHz | 403.39 MHz | |
-| capture, port 3 | 250 MHz | 453.31 MHz | 487.09 MHz | 477.78 MHz | |
-| estimate after placement, clk_core | | 77.96 MHz | 77.62 MHz | 82.38 MHz | 73.35 MHz |
-| place and route time | | 23 minutes | 22 minutes | 82 minutes | stopped after 36 minutes of routing |
+| clk_core | 90 MHz | 102.04 MHz | 95.57 MHz | not finished, 70,258 of 313,967 arcs left | not finished, 88,765 of 313,877 arcs left |
+| clk_ctrl | 50 MHz | 118.93 MHz | 124.94 MHz | | |
+| clk_rx[0] | 125 MHz | 152.18 MHz | 158.50 MHz | | |
+| clk_rx[1] | 125 MHz | 158.13 MHz | 164.96 MHz | | |
+| clk_rx[2] | 125 MHz | 134.08 MHz | 146.11 MHz | | |
+| clk_rx[3] | 125 MHz | 150.63 MHz | 149.16 MHz | | |
+| clk_tx | 125 MHz | 131.04 MHz | 137.38 MHz | | |
+| capture, port 2 | 250 MHz | 496.03 MHz | 445.04 MHz | | |
+| capture, port 3 | 250 MHz | 496.03 MHz | 496.03 MHz | | |
+| estimate after placement, clk_core | | 88.82 MHz | 74.16 MHz | 83.54 MHz | 79.50 MHz |
+| place and route time | | 32 minutes | 26 minutes | stopped after 22 minutes of routing | stopped after 17 minutes of routing |
 
-nextpnr printed no hold violation on any routed seed, and it checks hold
-within each clock (clock and reset plan, Hold checks).
+nextpnr printed no hold violation on either routed seed, and it checks hold
+within each clock (clock and reset plan, Hold checks). Seeds 2 and 3 followed
+exactly the iterations of the same seeds on e2a138f, which were stopped in
+the same stall after 32 and 27 minutes of routing (runs/pnr).
 
 ## Known issues
 
-- The placement decides the core clock more than the logic does. Without the
-  floorplan two of the seven routed seeds met 90 MHz over the netlists of
-  278a4f5 and 43a07ad, and the same seed moved from 99.98 to 78.30 MHz when
-  the reset copies moved into the synchronizer (runs/pnr). With the floorplan
-  every seed that finished routing met it, at 94.73 to 102.56 MHz (four runs
-  over the two netlists), and one did not finish (below). The floorplan
-  holds only the block RAMs, because the static placer never legalised logic
-  regions for all the logic at the card's 80% fill, and with the parsers
-  alone held it legalised but its refinement stalled (floorplan). The 250 MHz capture logic is
-  the one exception, held in small reserved regions at its pins.
-- Seed 4 of the release run stopped converging in routing: its arcs left
-  rose from 28,170 to 29,699 over its last 20 minutes, at 100 s a batch of
-  1,000 iterations, and it was stopped after 36 minutes of routing, so
-  `make pnr-seeds` ends with a failure. Seed 3 took 66 minutes to route.
-  Router2's heat maps of the same placement put its last overused wires at
-  the right end of band 0, beside the output column and the output RAMs of
-  row 46, and in band 3 (runs/pnr). The floorplan now derives its bands from
-  the netlist, which brings the fullest band of the 18-slot netlist to 84.4%
-  (92.8% with the fixed rows). On that netlist seeds 2 and 1 meet every clock
-  (104.20 and 104.78 MHz on clk_core), seed 4 misses clk_tx by 0.09 ns in the
-  logic after a credit crossing's request synchronizer, and seed 3 stalled
-  in router1 with 70,964 arcs left after 67 minutes of routing.
-- The engine pair placed alone reaches 116.82 MHz against the 120 MHz that
-  leaves a third of margin over the core clock (`make engine-pair-ooc`). A
-  version with fewer LUT levels in the tokenizer, key unit and ring reaches
-  122.09 MHz out of context but grows each pair by about 490 LUTs, and its
-  one routed seed on the card reached 84.37 MHz without the floorplan. It is
-  not in the card. With the skip change of design review D4 (commit 3dc8648)
-  the same target reached 123.26 MHz on its seed, against 117.58 MHz for
-  commit 39f2324 in a run of the same target, and its limiting path moved
-  from the tokenizer's depth register to the ring word buffer. This rests on
-  one seed each, and the card has not been placed and routed with the change.
-- The capture logic of ports 2 and 3 is held at its pins by
-  flow/capture_place.py, which also keeps every other fabric cell out of its
-  45 tiles, because with the regions alone the static placer's legaliser did
-  not finish (floorplan, Capture logic at the pins). Before it, the pin test
-  top level missed the capture of port 3 at 220.31 MHz. The divider flops now
-  sit at the clock pins, 5.1 to 5.5 ns of routing from their global buffers,
-  which the packer places at the top of the die.
-- Small unmatched objects across block boundaries (design review D4) now run
-  at the port rate. rate_small_skipped_objects is taken at 188.2 to
-  188.3 MB/s a port with no credit wait (`make rate` on 3dc8648). The change
-  grows each engine pair by 345 logic cells, and the card packs to 69,710
-  logic cells (83.3%, `make pack` on 3dc8648) against 68,238 on 39f2324. It
-  has not been placed and routed. An object at a depth where some query path goes deeper still waits
-  about 10 cycles for its key's result before it is skipped, and no rate run
-  has such a query.
+- Two of the four seeds of the release netlist stalled in routing. Seed 2
+  had 70,258 of 313,967 arcs left after 1,903 s of routing, with batches of
+  1,000 iterations taking 58 to 190 s and no progress for its last 10,000
+  iterations, and seed 3 had 88,765 of 313,877 left after 1,608 s, at 25 to
+  85 s a batch. Both were stopped (runs/pnr). Seed 2 had been the committed
+  seed, so the committed seed is now seed 4, which met every clock like
+  seed 1. In release 1.1 one seed in four stalled the same way. Router2's
+  heat maps of such placements put the last overused wires around the
+  output column at the right end of band 0 and around the block RAM rows
+  of bands 2 and 3, but router1 does not report where its overuse is, and
+  the cause is not fixed.
+- The placement decides the core clock more than the logic does. The two
+  seeds that routed reach 102.04 and 95.57 MHz on clk_core from placement
+  estimates of 88.82 and 74.16 MHz. The floorplan holds only the block RAMs
+  and the capture logic of ports 2 and 3. Holding all the logic never
+  legalised at the card's fill, and holding the parsers alone legalised but
+  its refinement stalled (floorplan, Placer limits).
+- The floorplan derives its bands from the netlist, and bands 1 and 0 stay
+  about 3 points above the die's 83.3% fill (86.2 and 86.5%), because port
+  2's lane pins hold the edge between bands 0 and 2 at row 49 at the latest.
+  The 90% limit of its check is a chosen margin, not a measured routing
+  limit. Synthesis names about 1,700 LUTs of logic shared in a pair after
+  port 0's nets, so the matcher counts them in band 0 (floorplan, Units).
+- The slowest clk_tx path on every seed runs from the request synchronizer
+  of a storage port's credit crossing through ten LUT levels, about 2.0 ns
+  of logic and 5.3 to 6.1 ns of routing. It met on the routed seeds (131.04
+  and 137.38 MHz against 125 MHz), but it missed by 0.09 ns on one seed of
+  an earlier 18-slot netlist (runs/pnr).
+- The divider flops of ports 2 and 3 are held at their clock pins, 5.1 to
+  5.9 ns of routing from the global buffers that the packer places at the
+  top of the die (seeds 4 and 1 of edf7e2f). That route is untimed insertion delay of clk_rx[2] and
+  clk_rx[3]. Nothing that is checked depends on it, because both crossings
+  of those clocks are asynchronous FIFOs, but holding the flops next to
+  their buffers would serve better.
+- The input timing budget of the 250 MHz capture of ports 2 and 3 is not
+  closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
+  pulse-width margin (interface timing budgets).
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
   MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s
@@ -195,48 +197,50 @@ within each clock (clock and reset plan, Hold checks).
   The card's own paths carry the full framed rate of every port.
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is 46,522 LUT4 with 5,308 carry cells and 1,179 LUT RAMs, 67,303
+- The logic is 48,293 LUT4 with 5,514 carry cells and 1,195 LUT RAMs, 69,710
   logic cells in all, against the requirements' estimate of 50,700 LUTs, and
-  188 block RAMs against 124.
-- The input timing budget of the 250 MHz capture of ports 2 and 3 is not
-  closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
-  pulse-width margin (interface timing budgets).
-- The 18 slots of the second release have been simulated, synthesized and
-  packed, but not placed and routed. The card packs to 68,193 logic cells
-  (81.5%), 890 more than release 1.1 (43a07ad, 16 slots), with 47,310 LUT4,
-  41,844 flip-flops and 188 DP16KD (`make pack` on e0e61c6). All 29
-  top-level cases pass against the reference model (`make top-cases` on
-  8f56112), and under the 18-slot worst query rate_string_slots and
-  rate_bound_records (120 bytes, 2.5 C) carry 188.2 MB/s a port with no credit
-  wait (`make rate` on cd7cc5c, runs/rate). Of the top-level cases only the
-  rate cases use slots 16 and 17.
+  188 block RAMs against 124. The 18 slots added 890 logic cells to the card,
+  against the requirements' estimate of about 1,600 LUTs, and the skip change
+  362 a pair.
 - Records shorter than the specification's 2.5 C bytes run below the port
   rate, as the specification allows: 60-byte records of one pair take
-  163.6 MB/s a port (`make parser-rate-table` on 43a07ad, and with 18 slots
-  on c0b565a). The rows from
+  163.6 MB/s a port (`make parser-rate-table` on e2a138f). The rows from
   80 bytes up carry the port rate.
+- A brace at a depth where some query path goes deeper still waits about 10
+  cycles for its key's result before an unmatched object is skipped. No rate
+  run has such a query, so small unmatched objects under it can still run
+  below the port rate.
+- An image written for the 16 slots of release 1 leaves slots 16 and 17 as
+  the query before last wrote them. They cannot change a verdict, because the
+  products of such an image name neither slot, but they are still walked and
+  add up to four constant reads to each value they are bound to.
+- The storage credit gap after a transmit reset is 13 bit times against the
+  12 that the interface asks for, one bit (64 ns) of margin, and the
+  testbench's storage sender has no 12-bit time-out of its own, so a cut
+  message followed by a new one is not exercised on the sender side.
+- The checker takes the query of each record from its tag, and it does not
+  check that a record carries a new query only after its commit. A card that
+  applied the shadow query early would pass as long as its verdicts match
+  its tags. The switch cases also assume that a commit follows the frame
+  that their script names, which nothing checks.
 - Synthesis still merges logic that is the same in the two engines of a pair.
   The table bus slices of the four pairs are kept apart, but the two engines
   of a pair share one copy of the parser's table registers (runs/pnr).
-- The gate-level smoke of the release ran on the netlist mapped module by
-  module (`make top-gate-modules`), which no check links to the flat netlist
-  that is placed. `make top-gate` now runs the smoke case on the placed
-  netlist, and it passed on the netlist of 3276689 (runs/gate), but no
-  release has run it from a clean checkout yet. The DP16KD model is written
-  from the memory's documented behavior and checked against no vendor model.
-- Every rate case of 3276689 fails its register check, because
-  tools/rate_case.py still expects the version register of release 1
-  (0x00010000) and the card returns 0x00020000. `make rate-selftest` then
-  stops on its probe run, which must pass before its spoiled copies mean
-  anything.
+- The DP16KD model used by every simulation is written from the memory's
+  documented behavior and checked against no vendor model.
+- The simulation checks inside the parser and the key unit ($error) fail the
+  parser smoke test, but the engine and top-level testbenches judge a run by
+  its mismatches only, so such a message alone does not fail them. No message
+  appears in any passing log.
+- The value unit placed alone (`make value-ooc`) is slower since the walks
+  overlap, 106 to 121 MHz over four seeds against 115 to 123 before, with
+  the predicate's unchanged logic as its worst path. The engine pair and the
+  card meet their clocks.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
   land in that window, since the reset is written by SPI itself.
 - After a loss of PLL lock the card filters with the tables of bank 0 and
   tags records with query ID 0 until the host commits a query again.
-- After a transmit reset a storage credit stream starts again with one idle
-  bit, fewer than the 12 that the host's own rule asks for after a cut
-  message.
 - Reset cases predict the records lost at a data-path reset within a window
   of the card's buffering, not exactly, and do not read the frames and bytes
   counters.

@@ -531,3 +531,95 @@ parser regions help is still open (doc/floorplan.rst, Parser regions).
 - The cells that synthesis names after port 0 (about 1,700 LUTs of
   `chunk_taken_` chains and `co_last_` logic) are counted in band 0, which
   overstates its demand.
+
+# Release 2.0
+
+## Seeds of the release netlist
+
+The release netlist (synthesis 55c64f5e5d4bd62e of e2a138f: 18 slots, the
+overlapped walks, the key lookup change of D2 and the skip change of D4)
+packs into 69,710 logic cells (83.3%). The derived bands are rows 2 to 27,
+28 to 49, 50 to 72 and 73 to 93:
+
+```
+floorplan: band of port 1, rows 2 to 27: 17540/20352 LUT (86.2%)
+floorplan: band of port 0, rows 28 to 49: 15911/18400 LUT (86.5%)
+floorplan: band of port 2, rows 50 to 72: 15992/19448 LUT (82.2%)
+floorplan: band of port 3, rows 73 to 93: 15993/19680 LUT (81.3%)
+```
+
+`make -j8 full` on a clean clone of e2a138f placed all four seeds side by
+side with the floorplan and the capture regions. Seeds 4 and 1 met every
+clock. Seeds 2 and 3 stalled in routing: seed 2's arcs left fell to 69,617
+at the 380,000th iteration and then stayed near 70,000, at 58 to 190 s a
+batch of 1,000 iterations, and it was stopped with 70,258 of 313,967 left
+after 1,903 s of routing. Seed 3 stayed near 89,000 from the 360,000th
+iteration, at 25 to 85 s a batch, and was stopped with 88,765 of 313,877 left
+after 1,608 s. Seed 2 was the committed seed, so `make pnr` failed and the
+crossing check and the bitstream had no routed design.
+
+Commit edf7e2f makes seed 4 the committed seed. It changes nothing that
+nextpnr is given, and `make -j4 pnr-seeds crossings crossings-fault
+bitstream` on a clean clone of it gave every seed the same placement
+estimate and the same routed figures as on e2a138f. Seeds 2 and 3 followed
+the same iterations and arcs left, and they were stopped after 1,294 and
+1,029 s of routing, once they had passed into the stall seen on e2a138f.
+The summary then passes, because the committed seed and one other meet
+every clock:
+
+```
+timing: build/pnr/2b8d5d48b3a3bac7-floorplan/seed4/report.json: every clock met
+timing: build/pnr/2b8d5d48b3a3bac7-floorplan/seed1/report.json: every clock met
+timing: build/pnr/2b8d5d48b3a3bac7-floorplan/seed2/report.json: NOT MET
+timing: build/pnr/2b8d5d48b3a3bac7-floorplan/seed3/report.json: NOT MET
+timing: 2 passed, 2 failed
+crossings: 103 instances in 29 rows checked, 0 failures
+crossings-fault: tightened bound, renamed synchronizer and failing hold path caught
+```
+
+| Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 102.04 MHz | 95.57 MHz | not finished, 70,258 of 313,967 arcs left | not finished, 88,765 of 313,877 arcs left |
+| clk_ctrl | 50 MHz | 118.93 MHz | 124.94 MHz | | |
+| clk_rx[0] to [3] | 125 MHz | 152.18, 158.13, 134.08, 150.63 MHz | 158.50, 164.96, 146.11, 149.16 MHz | | |
+| clk_tx | 125 MHz | 131.04 MHz | 137.38 MHz | | |
+| capture, ports 2 and 3 | 250 MHz | 496.03, 496.03 MHz | 445.04, 496.03 MHz | | |
+| estimate after placement, clk_core | | 88.82 MHz | 74.16 MHz | 83.54 MHz | 79.50 MHz |
+| routing time on edf7e2f | | 17 minutes | 12 minutes | stopped after 22 minutes | stopped after 17 minutes |
+| place and route time on edf7e2f | | 32 minutes | 26 minutes | | |
+
+nextpnr printed no hold violation on the routed seeds, and `make crossings`
+on seed 4 gives a worst hold slack of 0.316 ns in the fabric and 0.527 ns on
+the I/O paths. The routed configuration of seed 4 packs with `ecppack
+--compress` into a bitstream of 1,777,610 bytes, which is not committed.
+`make capture-delays` reads at most 1.08 ns from an IDDRX1F output into a
+capture RAM on seed 4 and 1.26 ns on seed 1. The placement picture is now
+placement_seed4.png, the committed seed of 2.0.
+
+In the placed design of seed 4 the band report counts 83.5, 82.2, 81.5 and
+86.3% of the LUT bels of bands 1, 0, 2 and 3 in use, against 83.3% for the
+die, because about 4,000 LUTs of each pair lie outside its band, as in
+release 1.1. The worst routed path of clk_tx on seed 1 is again the logic
+after the request synchronizer of a storage credit crossing.
+
+## Release 1.1 and 2.0
+
+| | Release 1.1 (98b75c7) | Release 2.0 (edf7e2f) |
+|---|---|---|
+| Logic cells at pack | 67,303 (80.5%) | 69,710 (83.3%) |
+| Fullest band | port 0, 89.1% (fixed rows) | port 0, 86.5% (derived rows) |
+| Committed seed | 2, 98.48 MHz | 4, 102.04 MHz |
+| Other seeds on clk_core | 94.73 and 99.87 MHz, one stalled | 95.57 MHz, two stalled |
+| Slowest clk_tx of a routed seed | 130.68 MHz | 131.04 MHz |
+| Capture of ports 2 and 3, committed seed | 439.95 and 453.31 MHz, not held | 496.03 and 496.03 MHz, held at the pins |
+| Worst hold slack, fabric and I/O | 0.251 and 0.477 ns | 0.316 and 0.527 ns |
+| Bitstream | 1,745,335 bytes | 1,777,610 bytes |
+
+The derived bands took the fullest band from 89.1% (92.8% for the 18-slot
+netlist in the fixed rows) to 86.5%, but one seed in four stalled in
+release 1.1 and two in four here, so the band fill is not the whole cause of
+the stalls. Router2 finishes such placements with a lower core clock, and
+its heat maps of the stalled seeds of the earlier runs put the last overused
+wires around the output column at the right end of band 0 and around the
+block RAM rows of bands 2 and 3. The cause of router1's stall is not fixed,
+and it is listed in the README.

@@ -1,5 +1,59 @@
 # Release runs
 
+## Release 2.0 on e2a138f and edf7e2f
+
+Every release check ran once on clean clones with empty build folders, on
+2026-12-22, with the targets side by side on one machine. `make -j8 full` ran
+on a clean clone of e2a138f from 02:45 UTC and ended after 56 minutes, with
+every target done except the place and route (below). `make
+engine-pair-ooc` ran on the same clone, and `.ci/run` on a second clean clone
+of e2a138f with CI=true and an empty HOME. rumur was already installed from
+Debian's packages.
+
+On e2a138f seeds 4 and 1 met every clock and seeds 2 and 3 stalled in
+routing. Seed 2 was the committed seed, so `make pnr` and with it `make
+crossings` and `make bitstream` had no routed design. Commit edf7e2f makes
+seed 4 the committed seed and changes nothing that nextpnr is given, and the
+place and route, the crossing check and the bitstream ran again on a clean
+clone of it with `make -j4 pnr-seeds crossings crossings-fault bitstream`,
+followed by `make capture-delays`.
+
+| Target | Commit | Result |
+|---|---|---|
+| `.ci/run` (`make ci`) | e2a138f | `ci: 6 passed, 0 failed` in 805 s |
+| `make top-cases` | e2a138f | `top-cases: 32 cases, failed: none` |
+| `make top-tb-selftest` | e2a138f | every spoiled input caught, the short and unwatched storage credit gaps included |
+| `make rate` | e2a138f | `rate: 10 cases, failed: none` (runs/rate) |
+| `make rate-selftest` | e2a138f | short lane dump, checker miss, missing capture, throttled ports and late output each failed |
+| `make coverage` | e2a138f | `coverage: PASS, 93.5% of 3734 lines under rtl, goal 90%` over 32 cases |
+| `make coverage-selftest` | e2a138f | garbled line, missing data and a goal of 100% each failed |
+| `make top-icarus` | e2a138f | `745 passed, 0 failed`, testbench pass, no unknown control output, 642 s |
+| `make top-gate` | e2a138f | flat netlist of `make synth`, Verilator build 943 s, `740 passed, 0 failed` |
+| `make top-gate-fault` | e2a138f | inverted LUT caught |
+| `make model` | e2a138f | link, core and two-port core models pass, seven counterexamples reproduced |
+| `make engine-tb-full` | e2a138f | 86 runs pass |
+| `make engine-tb-coverage` | e2a138f | rtl/engine: 1908 of 1922 lines, 99.3 % |
+| `make engine-profile`, `engine-profile-bad` | e2a138f | 92.0 cycles a 127-byte record, 250.4 MB/s a port; slow record and cut profile caught |
+| `make parser-rate-table`, `parser-rate-table-bad` | e2a138f | 9 rows, one miss under 188.2 MB/s (60 bytes, 163.6 MB/s); bad rows caught |
+| `make io-loopback-verilator` | e2a138f | pass |
+| `make io-pin-pnr` | e2a138f | every clock met, capture at 478.01 and 487.09 MHz |
+| `make engine-pair-ooc` | e2a138f | `Max frequency for clock 'clk': 123.26 MHz (PASS at 120.00 MHz)` in 253 s |
+| `make -j8 full`, place and route | e2a138f | seeds 4 and 1 met every clock, seeds 2 and 3 stalled in routing and were stopped |
+| `make -j4 pnr-seeds` | edf7e2f | every clock met on the committed seed 4 (102.04 MHz on clk_core) and on seed 1 (95.57 MHz); seeds 2 and 3 stalled in routing and were stopped; `timing: 2 passed, 2 failed`, which passes (runs/pnr) |
+| `make crossings` | edf7e2f | `103 instances in 29 rows checked, 0 failures` on seed 4, worst hold slack 0.316 ns in the fabric, 0.527 ns on I/O paths |
+| `make crossings-fault` | edf7e2f | tightened bound, renamed synchronizer and failing hold path caught |
+| `make bitstream` (`ecppack --compress`) | edf7e2f | seed 4 packs into 1,777,610 bytes |
+| `make capture-delays` | edf7e2f | worst route from an IDDRX1F output into a capture RAM 1.00 ns (port 2) and 1.08 ns (port 3) on seed 4 |
+
+The CI stages took 1 s (docs), 40 s (lint), 417 s (unit tests with both
+top-level cases), 258 s (synthesis), 12 s (pack) and 75 s (planted faults),
+under the load of the release runs.
+
+The first start of the runs on edf7e2f named `capture-delays` in the same
+make. It had no prerequisite on `pnr`, found no routed design and stopped
+that make during synthesis, so the runs were started again without it and it
+ran after them. It now waits for `pnr` (c8ca539).
+
 ## Release 1.1 on 43a07ad and 98b75c7
 
 Every release check ran once on clean clones with empty build folders, on
