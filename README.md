@@ -111,7 +111,7 @@ carries the records of design review D2 is the second attempt at that row.
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 369 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair, receive port, merger with host credit gap cases, register port with the events that meet, value unit, parser, PHY loopback, 8b/10b, DP16KD model) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 805 s on a clean checkout of e2a138f with CI=true and an empty HOME, under the load of the release runs | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` in 805 s on a clean checkout of e2a138f with CI=true and an empty HOME, under the load of the release runs, and in 690 s on d2bc66d | `.ci/run` |
 | Top-level cases | 32 of 32 pass against the reference model, every review row included, with `eighteen_slots` and `query_switch_18` | `make top-cases` |
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a short and an unwatched storage credit gap, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
 | Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
