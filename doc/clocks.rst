@@ -358,42 +358,43 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
 delays of the database, and with no clock skew as in nextpnr. The figures
-below come from the routed design of the committed seed 4 of release 2.0
-(``make -j4 pnr-seeds crossings`` on a clean checkout of commit edf7e2f,
-synthesis hash 55c64f5e5d4bd62e, with the floorplan and the capture regions),
-whose nextpnr log has no hold violation. The I/O rows are the paths from the
-IDDR outputs to the first fabric register and from the gearbox into ODDRX2F.
+below come from the routed design of the committed seed 4 of release 2.1
+(``make -j10 full`` on a clean checkout of commit f5f0251, synthesis hash
+b0e63ba2d232850b, placed without the band floorplan and with the capture
+regions), whose nextpnr log has no hold violation. The I/O rows are the paths
+from the IDDR outputs to the first fabric register and from the gearbox into
+ODDRX2F.
 
 ================  ==================  =======================================
 Clock             Worst hold slack    Path
 ================  ==================  =======================================
 ``clk_core``      0.316 ns            register into a block RAM address
 ``clk_ctrl``      0.357 ns            register to register
-``clk_rx[0]``     0.352 ns            register into a LUT RAM write address
+``clk_rx[0]``     0.357 ns            register to register
 ``clk_rx[1]``     0.357 ns            register to register
-``clk_rx[2]``     0.352 ns            register into a LUT RAM write address
-``clk_rx[3]``     0.357 ns            register to register
+``clk_rx[2]``     0.357 ns            register to register
+``clk_rx[3]``     0.351 ns            register into a LUT RAM write address
 ``clk_tx``        0.357 ns            register to register
-``clk_cap[2]``    0.357 ns            register to register
-``clk_cap[3]``    0.406 ns            register into a LUT RAM write address
-``clk_rx[0]``     0.780 ns            IDDRX2F to the lane logic
-``clk_rx[1]``     0.605 ns            IDDRX2F to the lane logic
-``clk_cap[2]``    0.527 ns            IDDRX1F to the capture FIFO
-``clk_cap[3]``    0.590 ns            IDDRX1F to the capture FIFO
+``clk_cap[2]``    0.359 ns            register to register
+``clk_cap[3]``    0.378 ns            register into a LUT RAM write address
+``clk_rx[0]``     0.557 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     1.036 ns            IDDRX2F to the lane logic
+``clk_cap[2]``    0.466 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    0.534 ns            IDDRX1F to the capture FIFO
 ``clk_tx``        0.718 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
-In release 1.1 (seed 2 of commit 98b75c7, capture logic not held) the worst
-fabric hold slack was 0.251 ns in ``clk_core`` and the worst I/O one
-0.477 ns in ``clk_cap[3]``.
+Release 2.0 (seed 4 of commit edf7e2f, with the floorplan) had the same
+worst fabric slack, 0.316 ns in ``clk_core``, and 0.527 ns as its worst I/O
+one, in ``clk_cap[2]``. In release 1.1 (seed 2 of commit 98b75c7, capture
+logic not held) the worst fabric hold slack was 0.251 ns in ``clk_core`` and
+the worst I/O one 0.477 ns in ``clk_cap[3]``.
 
 Every worst case is a register feeding another over the shortest local
 routing, so the skew that matters is that between nearby loads of one clock.
-It must stay under about 0.25 ns in ``clk_core`` (a comparator bank's walk
-register into its LUT RAM) and 0.35 ns elsewhere. The database has no figure
-for it, and we have not checked it against the device data sheet. The figures
-of the run on 9cb8c29 were within 0.01 ns of these in every fabric row except
-``clk_core`` (0.353 ns).
+It must stay under about 0.3 ns in ``clk_core`` (a register into a block RAM
+address) and 0.35 ns elsewhere. The database has no figure for it, and we
+have not checked it against the device data sheet.
 
 Runs
 ----

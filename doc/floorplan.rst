@@ -695,5 +695,14 @@ arcs left and were stopped. The bands held 86.2, 86.5, 82.2 and 81.3% of
 their LUTs as planned, and 83.5, 82.2, 81.5 and 86.3% of the LUT bels of
 their rows in use as placed on seed 4. The fullest band is thus lower than
 in release 1.1 (89.1%), but two seeds in four stalled against one, so the
-band fill alone does not decide whether router1 finishes. The placement of
-seed 4 is runs/pnr/placement_seed4.png.
+band fill alone does not decide whether router1 finishes.
+
+Release 2.1
+~~~~~~~~~~~
+
+The release netlist of f5f0251 (76,671 logic cells, 91.7%) was placed on the
+four seeds without the bands, with the capture regions only, in ``make -j10
+full`` on a clean checkout. All four seeds met every clock, at 97.21, 90.30,
+95.21 and 97.01 MHz on ``clk_core`` (seeds 4, 1, 2 and 3) from estimates of
+69 to 78 MHz after placement, in 783 to 1,080 s of routing. The placement
+of the committed seed 4, coloured by unit, is runs/pnr/placement_seed4.png.

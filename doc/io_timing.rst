@@ -87,6 +87,9 @@ pins (*Floorplan*, section "Capture logic at the pins"). The table gives, for ea
 port, the worst route from an IDDRX1F output into the RAM's write port over
 its four lanes, as ``make capture-delays`` and ``make io-pin-pnr`` print it.
 nextpnr adds 0.50 ns from the IDDRX1F clock to that output. The release
+runs of 2.1 are the committed seed 4 and the pin test of ``make -j10 full``
+on a clean checkout of f5f0251 (synthesis b0e63ba2d232850b, placed without
+the band floorplan), followed by ``make capture-delays``. The release
 runs of 2.0 are seeds 4 (committed) and 1 of ``make -j4 pnr-seeds`` on a clean
 checkout of edf7e2f (synthesis 55c64f5e5d4bd62e), whose seeds 2 and 3 did not
 finish routing, and the pin test of ``make -j8 full`` on e2a138f. The earlier
@@ -99,6 +102,8 @@ the regions, and the routes of the release run of 98b75c7 were not read.
 ==========================  ===========  ===========  ==============  ==============
 Run                         Port 2       Port 3       ``clk_cap[2]``  ``clk_cap[3]``
 ==========================  ===========  ===========  ==============  ==============
+card, seed 4, f5f0251       1.08 ns      1.02 ns      454.13 MHz      451.88 MHz
+pin test, f5f0251           1.11 ns      1.11 ns      489.48 MHz      462.75 MHz
 card, seed 4, edf7e2f       1.00 ns      1.08 ns      496.03 MHz      496.03 MHz
 card, seed 1, edf7e2f       1.26 ns      1.13 ns      445.04 MHz      496.03 MHz
 pin test, e2a138f           1.26 ns      1.13 ns      478.01 MHz      487.09 MHz

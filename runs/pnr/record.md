@@ -602,18 +602,18 @@ die, because about 4,000 LUTs of each pair lie outside its band, as in
 release 1.1. The worst routed path of clk_tx on seed 1 is again the logic
 after the request synchronizer of a storage credit crossing.
 
-## Release 1.1 and 2.0
+## Release 1.1, 2.0 and 2.1
 
-| | Release 1.1 (98b75c7) | Release 2.0 (edf7e2f) |
-|---|---|---|
-| Logic cells at pack | 67,303 (80.5%) | 69,710 (83.3%) |
-| Fullest band | port 0, 89.1% (fixed rows) | port 0, 86.5% (derived rows) |
-| Committed seed | 2, 98.48 MHz | 4, 102.04 MHz |
-| Other seeds on clk_core | 94.73 and 99.87 MHz, one stalled | 95.57 MHz, two stalled |
-| Slowest clk_tx of a routed seed | 130.68 MHz | 131.04 MHz |
-| Capture of ports 2 and 3, committed seed | 439.95 and 453.31 MHz, not held | 496.03 and 496.03 MHz, held at the pins |
-| Worst hold slack, fabric and I/O | 0.251 and 0.477 ns | 0.316 and 0.527 ns |
-| Bitstream | 1,745,335 bytes | 1,777,610 bytes |
+| | Release 1.1 (98b75c7) | Release 2.0 (edf7e2f) | Release 2.1 (f5f0251) |
+|---|---|---|---|
+| Logic cells at pack | 67,303 (80.5%) | 69,710 (83.3%) | 76,671 (91.7%) |
+| Fullest band | port 0, 89.1% (fixed rows) | port 0, 86.5% (derived rows) | no bands |
+| Committed seed | 2, 98.48 MHz | 4, 102.04 MHz | 4, 97.21 MHz |
+| Other seeds on clk_core | 94.73 and 99.87 MHz, one stalled | 95.57 MHz, two stalled | 90.30, 95.21 and 97.01 MHz, none stalled |
+| Slowest clk_tx of a routed seed | 130.68 MHz | 131.04 MHz | 154.92 MHz |
+| Capture of ports 2 and 3, committed seed | 439.95 and 453.31 MHz, not held | 496.03 and 496.03 MHz, held at the pins | 454.13 and 451.88 MHz, held at the pins |
+| Worst hold slack, fabric and I/O | 0.251 and 0.477 ns | 0.316 and 0.527 ns | 0.316 and 0.466 ns |
+| Bitstream | 1,745,335 bytes | 1,777,610 bytes | 1,867,555 bytes |
 
 The derived bands took the fullest band from 89.1% (92.8% for the 18-slot
 netlist in the fixed rows) to 86.5%, but one seed in four stalled in
@@ -623,3 +623,8 @@ its heat maps of the stalled seeds of the earlier runs put the last overused
 wires around the output column at the right end of band 0 and around the
 block RAM rows of bands 2 and 3. The cause of router1's stall is not fixed,
 and it is listed in the README.
+
+Release 2.1 found the cause in the reset nets of the pairs and moved them
+onto global networks (run record *Router1 stalls of release 2.0*). Its netlist fills 91.7%
+of the logic cells, where no band split keeps its margin, so it is placed
+without the bands, and all four seeds routed and met every clock.

@@ -183,22 +183,54 @@ stopped in router1 (with a line cut by the stop) and of a seed stopped in the
 placer. With the summary of release 2.0 it fails, because that summary took
 the placer's estimates in the log for figures.
 
+## The release 2.1 netlist
+
+The release netlist of 9624771 (synthesis b0e63ba2d232850b) adds the lane
+training of every storage lane and the two engine changes, and it fills
+76,671 of 83,640 logic cells (91.7%) against 69,710 (83.3%) in release 2.0.
+In `make -j8 full` on a clean clone of 9624771 every seed stopped in the
+floorplan script before placement, because no band split keeps a tenth of
+its LUTs free at that fill:
+
+```
+RuntimeError: floorplan: region engines1 needs 13709 of its 14688 LUTs, more than 90%;
+region engines0 needs 14824 of its 15288 LUTs, more than 90%; ...
+```
+
+Two placements were then run side by side on the same netlist. With the
+check taken to 100% (a copy of the flow, not committed), seed 4 placed with
+an estimate of 89.07 MHz on clk_core and stalled in router1, with 243,274
+arcs left at iteration 158,000 and batches of 57 to 62 s, and was stopped.
+Seed 1 routed with clk_core at 105.72 MHz but missed clk_rx[2] at 120.95 MHz.
+Without the floorplan (`FLOORPLAN=0`), all four seeds routed and met every
+clock, from estimates of 69 to 78 MHz on clk_core. The capture logic of ports
+2 and 3 stays held at its pins either way. Commit 221f31c makes placement
+without the floorplan the default; nextpnr's command line for each seed is the
+one of those runs.
+
+The reset globals of this record carry the fix of the router1 stall without
+the floorplan too. The routing took 766 to 1,110 s a seed on 9624771, and
+783 to 1,080 s on f5f0251 with the same clock figures.
+
 ## Release 2.0 and 2.1
 
 Release 2.0 is `make -j4 pnr-seeds` on a clean clone of edf7e2f (runs/pnr,
-Release 2.0). The 2.1 column is left for the release run.
+Release 2.0). Release 2.1 is the place and route of `make -j10 full` on a
+clean clone of f5f0251, placed without the floorplan (runs/release). Every
+seed finished routing in 783 to 1,080 s, and nextpnr printed no hold
+violation on any of them.
 
 | Seed | Clock or figure | Release 2.0 | Release 2.1 |
 |---|---|---|---|
-| 4 (committed) | clk_core | 102.04 MHz | |
-| | clk_tx | 131.04 MHz | |
-| | every clock met | yes | |
-| 1 | clk_core | 95.57 MHz | |
-| | clk_tx | 137.38 MHz | |
-| | every clock met | yes | |
-| 2 | clk_core | not finished, 70,258 of 313,967 arcs left | |
-| | clk_tx | | |
-| | every clock met | no, stopped after 22 minutes of routing | |
-| 3 | clk_core | not finished, 88,765 of 313,877 arcs left | |
-| | clk_tx | | |
-| | every clock met | no, stopped after 17 minutes of routing | |
+| 4 (committed) | clk_core | 102.04 MHz | 97.21 MHz |
+| | clk_tx | 131.04 MHz | 155.91 MHz |
+| | every clock met | yes | yes |
+| 1 | clk_core | 95.57 MHz | 90.30 MHz |
+| | clk_tx | 137.38 MHz | 161.11 MHz |
+| | every clock met | yes | yes |
+| 2 | clk_core | not finished, 70,258 of 313,967 arcs left | 95.21 MHz |
+| | clk_tx | | 154.92 MHz |
+| | every clock met | no, stopped after 22 minutes of routing | yes |
+| 3 | clk_core | not finished, 88,765 of 313,877 arcs left | 97.01 MHz |
+| | clk_tx | | 159.80 MHz |
+| | every clock met | no, stopped after 17 minutes of routing | yes |
