@@ -102,3 +102,37 @@ seed 1) gives 111.83 MHz on 5e703f1 with the predicate's mask to verdict path
 as its worst, the path the README already lists, and 109.94 MHz on 9e26168.
 The full-length rate runs of the card (`make rate`), the gate-level runs and
 the place and route of the whole card were not run on this change.
+
+## Engine pair alone on the release 2.1 RTL
+
+`make engine-pair-ooc` on a clean checkout of f5f0251 gives
+`Max frequency for clock 'clk': 115.74 MHz (FAIL at 120.00 MHz)` on seed 1,
+and seeds 2 to 4 run by hand give 113.10, 115.17 and 118.09 MHz. The worst
+path of seed 1 runs from the verdict queue's write pointer through its full
+compare, the pass-through select and the entry mux into the queue's LUT RAM,
+8.64 ns with 2.34 ns of logic.
+
+We then registered the full flags of the verdict and release queues next to
+their pointers, replaced the 14-bit compare against the 8192-byte limit by a
+registered gap to it, and took the entry and type selects from state that
+is the same at every push and pop. An sby k-induction proof at depth 20
+showed each registered form equal to the combinational one it replaced, and
+four planted faults in it were caught. The engine testbench, slot, rate,
+parser table and profile logs matched those of f5f0251 line for line.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean |
+|---|---|---|---|---|---|
+| f5f0251 | 115.74 | 113.10 | 115.17 | 118.09 | 115.53 |
+| verdict queue full flag | 116.65 | 113.03 | 118.01 | 112.35 | 115.01 |
+| and the limit gap | 116.67 | 115.41 | 116.27 | 104.54 | 113.22 |
+| and the release queue flag and type selects | 113.49 | 118.98 | 118.12 | 114.47 | 116.27 |
+
+The ring control left the worst path on every seed, but none of the three
+steps reached 120 MHz on seed 1. The new worst paths are the tokenizer state
+through the one count into the skip count (8.81 ns on seed 1, 2.19 ns of
+logic) and the pair load from the word RAM into the pair class (8.74 ns on
+seed 4). ABC maps the pair decode as a chain of nine LUT levels, and a
+hand-balanced nibble decode synthesized alone kept the nine levels. With
+the target still missed and the mean 0.7 MHz higher, the change was left
+out of the release, so the release RTL is the one measured above. The card
+itself meets clk_core on all four seeds (runs/release).

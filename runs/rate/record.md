@@ -585,3 +585,13 @@ once, and on this RTL the ports' first waits come so late that fewer than
 155.4 MB/s a port (runs/nested). Both cases stay as listed misses. Their
 records enter about 6.6 objects each, and an entered object still waits
 about 9 cycles for its key.
+
+## Release 2.1 on f5f0251
+
+`make rate` in `make -k -j10 full` on a clean clone of f5f0251, whose RTL is
+that of 9624771, gave the same result: `rate: 12 cases, failed:
+rate_nested_objects rate_nested_above_leaf`. In `rate_nested_objects` the
+ports carry 184.9 to 186.6 MB/s and the card takes 151.9 to 154.4 MB/s a
+port, with 8 to 16 credit waits a port, and `rate_nested_above_leaf` again
+fails its measurement with `the ports share less than 1000 slots of
+traffic`. Both stay listed misses. The other ten cases pass.
