@@ -6,13 +6,12 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from the release runs of 2.0, recorded in
-runs/release: ``make -j8 full`` on a clean checkout of commit e2a138f, in
-which all 32 top-level cases and all 10 rate runs passed, and the place and
-route, crossing and bitstream runs on a clean checkout of edf7e2f, which has
-the same RTL and netlist. Figures of a row that name another commit come from
-the run that decided the fix. A row reads "passes" when every test it names
-exists and passed in those runs, and "open" otherwise.
+testbench cases*. The status comes from the release runs of 2.1, recorded
+in runs/release: ``make -j10 full`` on a clean checkout of commit f5f0251,
+with the place and route on all four seeds, the crossing check and the
+bitstream. Figures of a row that name another commit come from the run that
+decided the fix. A row reads "passes" when every test it names exists and
+passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts
 records or hangs a port for good, a major one breaks a rate, an order or a
@@ -570,7 +569,11 @@ now stands.
        claim and value end start from registered flags. Seed 1 gives
        120.24 MHz and seed 3 120.50 MHz on ebfac7b, and seed 2 still misses
        at 118.27 MHz. The parser paths are not changed here.
-     - runs/overlap, ``make engine-pair-ooc`` and seeds 2 and 3 by hand.
+     - runs/overlap, ``make engine-pair-ooc`` and seeds 2 to 4 by hand. On
+       the release RTL of f5f0251 seed 1 gives 115.74 MHz, with the verdict
+       queue's full compare on its worst path. Registered queue flags,
+       proven equal to the compares, left seed 1 at 113.49 MHz with the
+       parser's pair decode and skip count as the limit, and were not taken.
      - open
    * - Q1
      - A card whose port 3 switched to the new query one record early passed
@@ -645,9 +648,10 @@ now stands.
        monitor (*Design specification*, "Lane training").
      - ``make io-training`` on 9a8edb2 passes with eyes of 0.8 ns
        (``narrow_eyes``) and with lanes spread over a bit at steps of 12.5,
-       25 and 50 ps. The top-level training cases with skews spread over a
-       bit have not run on this branch.
-     - open
+       25 and 50 ps. ``make top-cases`` on f5f0251: ``training_skew``,
+       ``training_step_half`` and ``training_step_double`` train every lane
+       within one step of its eye's middle.
+     - passes
    * - T2
      - The setting judged again after a failing fine judgment lay one step
        inside the first failure, in the jitter band by construction. With
@@ -693,9 +697,9 @@ now stands.
        error makes it hunt for a comma again at its trained setting. The link
        monitor's time-out of T1 ends any training that cannot finish.
      - ``make io-training`` on 9a8edb2, runs ``clock_stop`` (0.5 µs at
-       16 µs) and ``slip`` pass. The top-level training cases with a clock
-       stop and a slip in mid-training have not run on this branch.
-     - open
+       16 µs) and ``slip`` pass, and so do ``training_clock_stop`` and
+       ``training_lane_slip`` in ``make top-cases`` on f5f0251.
+     - passes
    * - T5
      - The interface said that training ends within 35.4 µs, a figure counted
        from the first lock and not from the release. With port 3's clock
@@ -796,8 +800,10 @@ now stands.
      - ``make pnr-seeds`` on the release netlist: all four seeds finish
        routing and meet every clock, hold too. On 200f204 and on 187ffaf all
        four seeds did, in 590 to 831 s of routing (runs/pnr). The release
-       netlist has not been run yet.
-     - open
+       netlist of f5f0251, placed without the band floorplan, so with the
+       reset globals as the fix, routed on all four seeds in 783 to 1,080 s
+       and met every clock with no hold violation.
+     - passes
    * - P2
      - The slowest ``clk_tx`` path on every routed seed ran from the request
        synchronizer of a storage credit crossing through the CRC-8 of the
@@ -812,9 +818,9 @@ now stands.
        copy with a wrong check bit seen to fail), ``make top-cases``, and
        ``clk_tx`` at 137.5 MHz or more on every routed seed of ``make
        pnr-seeds``. On 187ffaf seed 3 reached 134.92 MHz, limited by a
-       register merged across the serializers, which e066b6f removes and
-       which has not been routed yet.
-     - open
+       register merged across the serializers, which e066b6f removes. On
+       f5f0251 ``clk_tx`` reaches 154.92 to 161.11 MHz on the four seeds.
+     - passes
    * - P3
      - A seed that stalled in routing ran until it was stopped by hand, so
        ``make -j full`` never ended by itself on a clean checkout.

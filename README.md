@@ -48,8 +48,9 @@ reference model (`smoke`, and `smoke_faults` with short frames, a sender
 pause, withheld output credit, a CRC error, a destroyed /S/, a clock stop, a
 port reset and drifting clocks), synthesizes the whole card with Yosys, packs
 it with nextpnr (LUT, register and block RAM counts are printed) and checks
-that the planted faults of tests/mutants.csv are caught. It ends with a line
-`ci: N passed, N failed`. `make test` runs the tests alone.
+that the planted faults of tests/mutants.csv are caught. The stages run one
+after another, each with its targets side by side on up to eight cores, and
+it ends with a line `ci: N passed, N failed`. `make test` runs the tests alone.
 
 Full-size runs are make targets outside CI:
 
@@ -58,6 +59,8 @@ Full-size runs are make targets outside CI:
 | `make model` | Murphi models of the link protocol (rumur) |
 | `make top-cases` | every top-level case in Verilator |
 | `make top-tb-selftest` | the testbench's own checks, each seen to fail on a spoiled input |
+| `make top-channel-check` | the board channel of the training cases sampled at every delay, against the eye model |
+| `make io-training` | the lane training bench in both capture styles, with its planted wrong centre (`io-training-fault`) |
 | `make top-icarus` | the smoke case in Icarus, four-state |
 | `make top-gate` | the smoke case on the flat netlist that is placed, block RAMs mapped |
 | `make top-gate-fault` | the same run with one LUT inverted, which must fail |
@@ -66,6 +69,7 @@ Full-size runs are make targets outside CI:
 | `make coverage` | line coverage of the RTL over every top-level case |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
 | `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
+| `make prims-dp16kd-card` | the DP16KD configurations of the synthesized card against those of the block RAM comparison |
 | `make engine-profile` | cycle profile of the engine pair on records of short pairs |
 | `make pnr` | place and route on the committed seed |
 | `make -j2 pnr-seeds` | place and route on four seeds side by side |
@@ -88,162 +92,168 @@ same.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database, Verilator
 5.046, Icarus Verilog 13, Python 3.11 with pytest, rumur 2025.02.02 (Debian
-package, installed by hand for `make model`).
+package, installed by hand with `apt-get install rumur`; without it the
+model targets of `make full` fail with `rumur not found`).
 
 ## Status
 
-This is release 2.0. Each comparator bank has 18 slots, the engines carry
-records of one-letter pairs and of small unmatched objects at the port rate,
-and the card is closed again on the pins, I/O standards and clocks of release
-1.1: `git diff 98b75c7 -- constraints/` is empty, so every pin and I/O
-standard line of constraints/scan_card.lpf is that of release 1.1. Every
-figure below comes from one run of each target on a clean checkout with an
-empty build folder (runs/release). `make -j8 full`, the engine pair out of
-context and CI ran on e2a138f. The place and route, the crossing check and
-the bitstream ran again on edf7e2f, which makes seed 4 the committed seed
-after seed 2 stalled in routing on e2a138f, and which changes nothing that
-nextpnr is given. Later commits change documents, run records and one make
-prerequisite (`capture-delays` waits for `pnr`). The key lookup change that
-carries the records of design review D2 is the second attempt at that row.
+This is release 2.1. Every storage lane now trains its own input delay
+(DELAYF) at each bring-up and retrain, the checker derives each record's
+query from the commit time and the records that a reset may lose,
+simulation errors fail every run, unmatched objects under nested queries are
+passed over while their key is looked up, and the verdict of a record runs
+under the next record's parse. The card keeps the pins, I/O standards and
+clocks of release 2.0: `git diff 7c01b83 -- constraints/` is empty, so no pin
+or I/O standard line of constraints/scan_card.lpf has changed since release
+2.0 (and `git diff 98b75c7 -- constraints/`, release 1.1, is empty too).
+Every figure below comes from one run of each target on a clean checkout
+of f5f0251 with an empty build folder (runs/release): `make -j10 full`,
+`make engine-pair-ooc` and `make capture-delays`. CI ran on 2d720b9, which
+changes only the CI scripts. Later commits change documents and run records.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 369 pytest cases pass | `make ci` |
-| Unit testbenches | all pass (engine pair, receive port, merger with host credit gap cases, register port with the events that meet, value unit, parser, PHY loopback, 8b/10b, DP16KD model) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 805 s on a clean checkout of e2a138f with CI=true and an empty HOME, under the load of the release runs, and in 690 s on d2bc66d | `.ci/run` |
-| Top-level cases | 32 of 32 pass against the reference model, every review row included, with `eighteen_slots` and `query_switch_18` | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, a short and an unwatched storage credit gap, a retrain limit, a slow port and a dropped status_led each fail | `make top-tb-selftest` |
-| Retrain time | 0.50 to 0.99 µs from every clock stop, lane slip and reset, against 100 µs, also with output credit withheld | `make top-cases` |
-| Four-state run | smoke case passes in Icarus, no unknown control output after reset | `make top-icarus` |
-| Gate-level smoke | passes (740 passed, 0 failed) on the flat netlist of `make synth` that is placed, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
-| Rate runs | 10 of 10 pass: every port at 188.2 MB/s, its full framed rate, under the worst 18-slot query, with 18 slots spread over 16 values, short and one-letter pairs, the 127-byte record of 21 pairs, small unmatched objects and escaped values; output 99.3% busy at half the input accepted; throttled without loss at 60% | `make rate`, runs/rate |
-| Line coverage | 93.5% of 3,734 RTL lines over 32 cases (goal 90%) | `make coverage`, runs/coverage |
+| Reference model | 414 pytest cases pass | `make ci` |
+| Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
+| CI | `ci: 6 passed, 0 failed` in 559 s on a clean checkout of 2d720b9 with CI=true and an empty HOME, stages running their targets side by side, under the load of the release runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
+| Top-level cases | 42 of 42 pass against the reference model: the seven training cases, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases` |
+| Lane training | the seven training cases train every lane within one step of its eye's middle (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
+| Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off and a wrong channel jitter each fail | `make top-tb-selftest` |
+| Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
+| Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
+| Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; `rate_nested_objects` misses at 151.9 to 154.4 MB/s a port, and `rate_nested_above_leaf` cannot be measured (the ports share less than 1,000 slots of steady traffic) | `make rate`, runs/rate |
+| Line coverage | 93.4% of 4,126 RTL lines over 42 cases (goal 90%) | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
-| Engine cases | 86 runs pass at three seeds and stall rates | `make engine-tb-full` |
-| Engine profile | the 127-byte record of 21 pairs takes 92.0 cycles an engine (250.4 MB/s a port), 128-byte one-letter records 84.6 (274.5 MB/s) | `make engine-profile` |
-| Per-record overhead | 9 rows of the parser rate table, one miss under 188.2 MB/s (60 bytes, 163.6 MB/s); `C` is 49 cycles in the worst layout, so `2.5 C` is 122.5 bytes | `make parser-rate-table`, doc/spec.rst |
-| Synthesis and pack | 69,710 of 83,640 logic cells (83.3%), 48,293 LUT4, 5,514 CCU2C, 1,195 DPR16X4, 42,816 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack` |
-| Engine pair out of context | 123.26 MHz against 120 MHz, met | `make engine-pair-ooc` |
-| Place and route | every clock met on the committed seed 4 and on seed 1; seeds 2 and 3 stalled in routing and were stopped (table below) | `make -j2 pnr-seeds`, runs/pnr |
-| Clock crossings | 103 instances in 29 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric, 0.527 ns on I/O paths | `make crossings`, doc/spec.rst |
-| Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.00 and 1.08 ns from an IDDRX1F output into the capture RAM on seed 4, 1.26 and 1.13 ns on seed 1 | `make capture-delays`, doc/io_timing.rst |
-| Pin test top level | every clock met, capture at 478.01 and 487.09 MHz | `make io-pin-pnr` |
-| Bitstream | seed 4 packs with `ecppack --compress` into 1,777,610 bytes (not committed) | `make bitstream` |
+| Engine cases | 96 runs pass at three seeds and stall rates, `engine_nested_skip` included; `engine-tb-slots` gives 38.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |
+| Engine profile | pairs 92.0 cycles an engine (250.4 MB/s a port), one-letter records 84.2 (275.8 MB/s), small unmatched objects under paths three to eight levels deep 103.8 to 115.0 (200.4 to 222.0 MB/s); chain records of seven entered objects 150.0 cycles (153.6 MB/s), a miss | `make engine-profile`, runs/nested |
+| Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s; `C` is 48 cycles in the worst layout, so `2.5 C` is 120 bytes | `make parser-rate-table`, doc/spec.rst |
+| Engine line coverage | 2,043 of 2,062 lines of rtl/engine, 99.1% | `make engine-tb-coverage` |
+| DP16KD model | no mismatch against Yosys's block RAM mapping in ten memories of the card's shapes, six planted differences caught, the card's 188 DP16KD in nine configurations, each covered | `make prims-dp16kd-yosys`, `make prims-dp16kd-card` |
+| Synthesis and pack | 76,671 of 83,640 logic cells (91.7%), 53,678 LUT4, 6,024 CCU2C, 1,195 DPR16X4, 47,389 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack` |
+| Engine pair out of context | 115.74 MHz against 120 MHz, missed | `make engine-pair-ooc` |
+| Place and route | every clock met on all four seeds, the committed seed 4 included, placed without the floorplan; no hold violation printed (table below) | `make -j4 pnr-seeds`, runs/pnr |
+| Clock crossings | 115 instances in 30 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric (clk_core), 0.466 ns on I/O paths; a tightened bound, a renamed synchronizer and a failing hold path each fail | `make crossings`, `make crossings-fault`, doc/spec.rst |
+| Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.08 ns (port 2) and 1.02 ns (port 3) from an IDDRX1F output into the capture RAM on seed 4 | `make capture-delays`, doc/io_timing.rst |
+| Pin test top level | every clock met, capture at 489.48 and 462.75 MHz | `make io-pin-pnr` |
+| Bitstream | seed 4 packs with `ecppack --compress` into 1,867,555 bytes (not committed) | `make bitstream` |
 
 | Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 102.04 MHz | 95.57 MHz | not finished, 70,258 of 313,967 arcs left | not finished, 88,765 of 313,877 arcs left |
-| clk_ctrl | 50 MHz | 118.93 MHz | 124.94 MHz | | |
-| clk_rx[0] | 125 MHz | 152.18 MHz | 158.50 MHz | | |
-| clk_rx[1] | 125 MHz | 158.13 MHz | 164.96 MHz | | |
-| clk_rx[2] | 125 MHz | 134.08 MHz | 146.11 MHz | | |
-| clk_rx[3] | 125 MHz | 150.63 MHz | 149.16 MHz | | |
-| clk_tx | 125 MHz | 131.04 MHz | 137.38 MHz | | |
-| capture, port 2 | 250 MHz | 496.03 MHz | 445.04 MHz | | |
-| capture, port 3 | 250 MHz | 496.03 MHz | 496.03 MHz | | |
-| estimate after placement, clk_core | | 88.82 MHz | 74.16 MHz | 83.54 MHz | 79.50 MHz |
-| place and route time | | 32 minutes | 26 minutes | stopped after 22 minutes of routing | stopped after 17 minutes of routing |
+| clk_core | 90 MHz | 97.21 MHz | 90.30 MHz | 95.21 MHz | 97.01 MHz |
+| clk_ctrl | 50 MHz | 124.10 MHz | 125.30 MHz | 114.53 MHz | 139.88 MHz |
+| clk_rx[0] | 125 MHz | 155.57 MHz | 140.17 MHz | 149.86 MHz | 149.84 MHz |
+| clk_rx[1] | 125 MHz | 131.65 MHz | 148.24 MHz | 151.61 MHz | 143.49 MHz |
+| clk_rx[2] | 125 MHz | 134.26 MHz | 132.64 MHz | 127.84 MHz | 136.39 MHz |
+| clk_rx[3] | 125 MHz | 148.99 MHz | 143.76 MHz | 132.29 MHz | 140.86 MHz |
+| clk_tx | 125 MHz | 155.91 MHz | 161.11 MHz | 154.92 MHz | 159.80 MHz |
+| capture, port 2 | 250 MHz | 454.13 MHz | 489.24 MHz | 488.04 MHz | 472.14 MHz |
+| capture, port 3 | 250 MHz | 451.88 MHz | 460.83 MHz | 469.04 MHz | 446.23 MHz |
+| estimate after placement, clk_core | | 77.69 MHz | 69.34 MHz | 76.92 MHz | 75.16 MHz |
+| placement and routing time | | 650 s and 1,080 s | 526 s and 783 s | 703 s and 1,019 s | 631 s and 832 s |
 
-nextpnr printed no hold violation on either routed seed, and it checks hold
-within each clock (clock and reset plan, Hold checks). Seeds 2 and 3 followed
-exactly the iterations of the same seeds on e2a138f, which were stopped in
-the same stall after 32 and 27 minutes of routing (runs/pnr).
+nextpnr printed no hold violation on any seed, and it checks hold within each
+clock (clock and reset plan, Hold checks). clk_tx keeps at least 10% margin
+(137.5 MHz) on every seed. An earlier release run on 9624771 still applied
+the band floorplan, whose fill check stopped every seed before placement at
+this netlist's 91.7% fill. With the check taken to 100%, seed 4 stalled in
+routing and seed 1 missed clk_rx[2] (120.95 MHz), so the flow now places
+without it (runs/pnr, The release 2.1 netlist).
 
 ## Known issues
 
-- Two of the four seeds of the release netlist stalled in routing. Seed 2
-  had 70,258 of 313,967 arcs left after 1,903 s of routing, with batches of
-  1,000 iterations taking 58 to 190 s and no progress for its last 10,000
-  iterations, and seed 3 had 88,765 of 313,877 left after 1,608 s, at 25 to
-  85 s a batch. Both were stopped (runs/pnr). Seed 2 had been the committed
-  seed, so the committed seed is now seed 4, which met every clock like
-  seed 1. In release 1.1 one seed in four stalled the same way. Router2's
-  heat maps of such placements put the last overused wires around the
-  output column at the right end of band 0 and around the block RAM rows
-  of bands 2 and 3, but router1 does not report where its overuse is, and
-  the cause is not fixed.
-- The placement decides the core clock more than the logic does. The two
-  seeds that routed reach 102.04 and 95.57 MHz on clk_core from placement
-  estimates of 88.82 and 74.16 MHz. The floorplan holds only the block RAMs
-  and the capture logic of ports 2 and 3. Holding all the logic never
-  legalised at the card's fill, and holding the parsers alone legalised but
-  its refinement stalled (floorplan, Placer limits).
-- The floorplan derives its bands from the netlist, and bands 1 and 0 stay
-  about 3 points above the die's 83.3% fill (86.2 and 86.5%), because port
-  2's lane pins hold the edge between bands 0 and 2 at row 49 at the latest.
-  The 90% limit of its check is a chosen margin, not a measured routing
-  limit. Synthesis names about 1,700 LUTs of logic shared in a pair after
-  port 0's nets, so the matcher counts them in band 0 (floorplan, Units).
-- The slowest clk_tx path on every seed runs from the request synchronizer
-  of a storage port's credit crossing through ten LUT levels, about 2.0 ns
-  of logic and 5.3 to 6.1 ns of routing. It met on the routed seeds (131.04
-  and 137.38 MHz against 125 MHz), but it missed by 0.09 ns on one seed of
-  an earlier 18-slot netlist (runs/pnr).
-- The divider flops of ports 2 and 3 are held at their clock pins, 5.1 to
-  5.9 ns of routing from the global buffers that the packer places at the
-  top of the die (seeds 4 and 1 of edf7e2f). That route is untimed insertion delay of clk_rx[2] and
-  clk_rx[3]. Nothing that is checked depends on it, because both crossings
-  of those clocks are asynchronous FIFOs, but holding the flops next to
-  their buffers would serve better.
-- The input timing budget of the 250 MHz capture of ports 2 and 3 is not
-  closed: nextpnr's database has no DELAYG delay, and the IDDRX1F clock has no
-  pulse-width margin (interface timing budgets).
+- The lane training adds about 290 logic cells a lane, 4,640 for the 16
+  lanes, and with the engine changes the card fills 91.7% of its logic cells
+  (76,671 of 83,640, `make pack` on f5f0251). The receive port is over its
+  own budget (`make rx-area`, 3,691 cells a port against 2,800), and no band
+  split of the floorplan stays under its former 90% fill margin (the fullest
+  band needs 96.2%). One search engine per port, shared by its four lanes in
+  turn, would cost four times the training time, which the 100 µs retrain
+  limit does not allow.
+- Data that stays legal 8b/10b one bit off (a run of `1,2,3,4,5,6,` in frame
+  contents) can let a setting past an eye edge pass its judgment, so a lane
+  trained on such traffic can end 2 to 26 steps off its eye's middle, still
+  inside the eye (`make io-training-text`, a listed miss, review row T6).
+- The DELAYF step of 25 ps is assumed, and the DELAYF model follows the
+  port behavior that the specification gives from the High-Speed I/O
+  documentation, whose text was not at hand to check against. The IDDRX1F
+  clock pulse width of ports 2 and 3 has no margin (interface timing
+  budgets, with every assumed figure marked).
+- The card does not follow drift after training. A drift larger than the
+  margin left to the nearer edge costs a retrain, and its records in flight
+  are lost and named (specification, Drift after training).
+- The testbench's senders idle until `status_led` rises after each training,
+  so no case sends frames while a port trains, and review row T5 has no
+  top-level case. The training check accepts the eye of any start setting
+  after a restart, so it would not catch a lane that retrains onto an eye cut
+  by the end of the range (review row T9).
+- Retrains take 11.4 to 18.2 µs instead of under 1 µs, because every
+  retrain searches each lane's eye (`make top-cases` on f5f0251). They stay
+  inside the 100 µs limit.
+- Two nested rate cases miss. `rate_nested_objects` carries 151.9 to 154.4
+  MB/s a port (128.6 to 129.5 before the pass-over), because its records
+  enter about 6.6 objects each and an entered object still waits about 9
+  cycles for its key. Entering objects speculatively and applying the key's
+  result when it returns is estimated at 300 to 400 more logic cells a pair.
+  `rate_nested_above_leaf` fails its measurement, because its ports share
+  less than 1,000 slots of steady traffic after their first credit waits
+  (profile figure 155.4 MB/s a port). Chain records of seven entered objects
+  are one cycle slower per entered object than in release 2.0 (150.0 cycles,
+  153.6 MB/s, `make engine-profile`).
+- The engine pair placed alone misses its 120 MHz target: 115.74 MHz on
+  seed 1 (`make engine-pair-ooc` on f5f0251), 113.10 to 118.09 MHz on the
+  other seeds. Its worst path runs through the verdict queue's full compare
+  into the queue's write data. Registered queue flags, proven equal to the
+  compares, took the ring control off the worst path on every seed but left
+  seed 1 at 113.49 MHz, limited by the parser's pair decode (nine LUT levels
+  as ABC maps it) and its skip count, so that change is not in the release
+  (runs/overlap). The card's core clock is met on all four seeds (table
+  above).
+- The DP16KD model is checked against Yosys's block RAM mapping, because the
+  installed Yosys declares DP16KD as an empty black box. An error shared by
+  that mapping and the model would pass. On a read of a word that the other
+  port writes in the same cycle the model returns the old word, where Yosys
+  leaves the result open, so no simulation would show a card that depends on
+  such a collision.
+- Switch windows take frame times from the sender's clock, up to 60 ns before
+  the pins, and the 0.2 µs commit latency in the specification is an
+  estimate. tests/mutants.csv has no row for the planted copies of the switch
+  and reset checks, since no operator of tools/mutants.py draws a one-port
+  edit.
+- At a data-path reset the checker fixes the resume point and the record in
+  flight from the run log, but the start of the lost run is bounded (53,184
+  bytes of returned records a port), not exact, unless the reset is drained.
+  Counter reads during traffic are checked within the receive FIFO and ring
+  windows, and only those after the run are exact.
+- The storage credit gap after a transmit reset is 13 bit times against the
+  12 that the interface asks for, one bit (64 ns) of margin. The senders' 12-bit
+  time-out has been exercised only with idle gaps of 14 µs or more.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
-  a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes, 752.9
-  MB/s for four ports, and the half-input point at 800 MB/s would be 3.9 MB/s
-  above the output link. The arithmetic is in the specification, Link framing.
-  The card's own paths carry the full framed rate of every port.
+  a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes,
+  752.9 MB/s for four ports (specification, Link framing).
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is 48,293 LUT4 with 5,514 carry cells and 1,195 LUT RAMs, 69,710
+- The logic is 53,678 LUT4 with 6,024 carry cells and 1,195 LUT RAMs, 76,671
   logic cells in all, against the requirements' estimate of 50,700 LUTs, and
-  188 block RAMs against 124. The 18 slots added 890 logic cells to the card,
-  against the requirements' estimate of about 1,600 LUTs, and the skip change
-  362 a pair.
-- Records shorter than the specification's 2.5 C bytes run below the port
-  rate, as the specification allows: 60-byte records of one pair take
-  163.6 MB/s a port (`make parser-rate-table` on e2a138f). The rows from
-  80 bytes up carry the port rate.
-- A brace at a depth where some query path goes deeper still waits about 10
-  cycles for its key's result before an unmatched object is skipped. No rate
-  run has such a query, so small unmatched objects under it can still run
-  below the port rate.
-- An image written for the 16 slots of release 1 leaves slots 16 and 17 as
-  the query before last wrote them. They cannot change a verdict, because the
-  products of such an image name neither slot, but they are still walked and
-  add up to four constant reads to each value they are bound to.
-- The storage credit gap after a transmit reset is 13 bit times against the
-  12 that the interface asks for, one bit (64 ns) of margin, and the
-  testbench's storage sender has no 12-bit time-out of its own, so a cut
-  message followed by a new one is not exercised on the sender side.
-- The checker takes the query of each record from its tag, and it does not
-  check that a record carries a new query only after its commit. A card that
-  applied the shadow query early would pass as long as its verdicts match
-  its tags. The switch cases also assume that a commit follows the frame
-  that their script names, which nothing checks.
-- Synthesis still merges logic that is the same in the two engines of a pair.
-  The table bus slices of the four pairs are kept apart, but the two engines
-  of a pair share one copy of the parser's table registers (runs/pnr).
-- The DP16KD model used by every simulation is written from the memory's
-  documented behavior and checked against no vendor model.
-- The simulation checks inside the parser and the key unit ($error) fail the
-  parser smoke test, but the engine and top-level testbenches judge a run by
-  its mismatches only, so such a message alone does not fail them. No message
-  appears in any passing log.
-- The value unit placed alone (`make value-ooc`) is slower since the walks
-  overlap, 106 to 121 MHz over four seeds against 115 to 123 before, with
-  the predicate's unchanged logic as its worst path. The engine pair and the
-  card meet their clocks.
+  188 block RAMs against 124.
+- The card uses 15 of the 16 global networks, six of them for resets.
+- The divider flops of ports 2 and 3 are held at their clock pins. On the
+  committed seed 4 the packer put their global buffers at X3/Y46, 0.93 and
+  1.13 ns of routing away, but in the pin test top level it put them at the
+  top of the die, 5.49 and 5.16 ns away (`make capture-delays` and `make
+  io-pin-pnr` on f5f0251). That route is untimed insertion delay of
+  clk_rx[2] and clk_rx[3], behind asynchronous FIFOs on both sides.
+- Synthesis still merges logic that is the same in the two engines of a pair,
+  so the two engines of a pair share one copy of the parser's table registers.
+- The value unit placed alone (`make value-ooc`) reaches 111.83 MHz, with
+  the predicate's logic as its worst path.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
   land in that window, since the reset is written by SPI itself.
 - After a loss of PLL lock the card filters with the tables of bank 0 and
   tags records with query ID 0 until the host commits a query again.
-- Reset cases predict the records lost at a data-path reset within a window
-  of the card's buffering, not exactly, and do not read the frames and bytes
-  counters.
-- A storage sender must send a sync frame at least every 10 us while idle
+- A storage sender must send a sync frame at least every 10 µs while idle
   (interface, Storage port frames); the card cannot name records lost in a
   scan's last frame otherwise.

@@ -129,3 +129,25 @@ included, and none failed: 93.5% of 3,734 RTL lines, against the goal of 90%.
 each fail. The least-covered file is still the 8b/10b decoder's ROM table
 (rtl/io/dec8b10b_rom.v, 6.1%), whose case tables run only at elaboration,
 then rx_framer.v (80.6%) and parser_step.v (88.7%).
+
+## Release run on f5f0251
+
+`make coverage` ran inside `make -k -j10 full` on a clean checkout of
+f5f0251 over all 42 top-level cases, the seven training cases and the new
+switch and reset cases included, and none failed: 93.4% of 4,126 RTL lines,
+against the goal of 90%. `make coverage-selftest` saw a garbled line,
+missing data and a goal of 100% each fail. The least-covered files:
+
+| File | Lines | Covered | |
+|---|---|---|---|
+| rtl/io/dec8b10b_rom.v | 148 | 9 | 6.1% |
+| rtl/merge/credit_tx.v | 48 | 28 | 58.3% |
+| rtl/rx/rx_framer.v | 139 | 112 | 80.6% |
+| rtl/engine/parser_step.v | 133 | 115 | 86.5% |
+| rtl/reg/counter_bank.v | 91 | 82 | 90.1% |
+
+The ROM table of the 8b/10b decoder runs only at elaboration, and so do the
+20 uncovered lines of the storage credit sender `credit_tx.v`, which is new
+in this release: they are the CRC-8 functions that build the fixed parity
+masks of its check bits as constants. Its messages are checked bit for bit
+by `make merge-smoke`, which CI runs.

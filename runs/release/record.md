@@ -1,5 +1,70 @@
 # Release runs
 
+## Release 2.1 on f5f0251
+
+Every release check ran once on a clean clone of f5f0251 with an empty build
+folder, on 2026-12-22, on a new machine with an empty /var/cache. `make -k
+-j10 full` ran from 14:07 UTC and ended at 16:06 UTC, after 118 minutes,
+with every target run. Its failed targets are the listed misses
+(`engine-profile` on the chain record and `rate` on the two nested cases)
+and the three model targets (below). `make engine-pair-ooc` ran on a second
+clone of the same commit, and `make capture-delays` on the first clone after
+the place and route. `.ci/run` ran on a third clone of f5f0251 and on a
+clone of 2d720b9, which changes only the CI scripts, both with CI=true, an
+empty HOME and only /usr/local/bin, /usr/bin and /bin on the PATH.
+
+rumur was not installed on this machine, so the three model targets of the
+full run failed at once with `rumur not found`. It was installed from
+Debian's packages (`apt-get install rumur`, v2025.02.02) and the three
+targets ran again on the same clone while the full run went on.
+
+| Target | Result |
+|---|---|
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 1,216 s on f5f0251 (stages one target at a time: docs 1 s, lint 24 s, unit tests with both top-level cases 796 s, synthesis 283 s, pack 11 s, planted faults 95 s), and in 559 s on 2d720b9 (targets side by side: 1, 8, 220, 235, 9 and 85 s), both under the load of the release runs |
+| `make top-cases` | `top-cases: 42 cases, failed: none`, in 93 minutes |
+| `make top-tb-selftest` | every spoiled input and planted copy caught, the early switch on port 3, the late and early commit, the extra lost record, the tripped key unit check, the credit time-out and the training checks included |
+| `make top-channel-check` | `channel check: 16 lanes as predicted, 0 failed`, for the 25 ps step and the two step cases |
+| `make rate` | `rate: 12 cases, failed: rate_nested_objects rate_nested_above_leaf`; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects`, and `rate_nested_above_leaf` fails its measurement with `the ports share less than 1000 slots of traffic` (runs/rate) |
+| `make rate-selftest` | short lane dump, checker miss, missing capture, throttled ports and late output each failed |
+| `make coverage` | `coverage: PASS, 93.4% of 4126 lines under rtl, goal 90%` over 42 cases |
+| `make coverage-selftest` | garbled line, missing data and a goal of 100% each failed |
+| `make top-icarus` | `751 passed, 0 failed`, testbench pass, no unknown control output |
+| `make top-gate` | flat netlist of `make synth`, Verilator build 860 s, `751 passed, 0 failed` |
+| `make top-gate-fault` | inverted LUT caught (`733 passed, 14 failed`) |
+| `make model` | link, core and two-port core models pass, seven counterexamples reproduced (after rumur was installed) |
+| `make engine-tb-full` | every case run passes at three seeds and stall rates; `engine-tb-slots` 38.00 cycles a record for both images |
+| `make engine-tb-coverage` | `rtl/engine: 2043 of 2062 lines, 99.1 %` |
+| `make engine-profile`, `engine-profile-bad` | pairs 92.0, letters 84.2, nested 104.4 to 104.7, leaf 115.0, sizes 103.8 to 111.0 cycles, all met except chain (150.0 cycles, 153.6 MB/s, a listed miss); slow record and cut profile caught |
+| `make parser-rate-table`, `parser-rate-table-bad` | 9 rows, 0 misses under 188.2 MB/s, 60 bytes at 41.0 cycles and 263.4 MB/s; bad rows caught |
+| `make prims-dp16kd-card` | `188 DP16KD in 9 configurations, 0 not covered` |
+| `make io-loopback-verilator` | pass |
+| `make io-pin-pnr` | every clock met, capture at 489.48 and 462.75 MHz |
+| `make -j4 pnr-seeds` (in `full`) | every clock met on all four seeds, no hold violation, `timing: 4 passed, 0 failed`; clk_core 97.21, 90.30, 95.21 and 97.01 MHz on seeds 4, 1, 2 and 3 |
+| `make crossings` | `115 instances in 30 rows checked, 0 failures` on seed 4, worst hold slack 0.316 ns in the fabric, 0.466 ns on I/O paths |
+| `make crossings-fault` | tightened bound, renamed synchronizer and failing hold path caught |
+| `make bitstream` (`ecppack --compress`) | seed 4 packs into 1,867,555 bytes |
+| `make capture-delays` | worst route from an IDDRX1F output into a capture RAM 1.083 ns (port 2) and 1.016 ns (port 3) on seed 4; divider flops 0.933 and 1.126 ns from their global buffers at X3/Y46 |
+| `make engine-pair-ooc` | `Max frequency for clock 'clk': 115.74 MHz (FAIL at 120.00 MHz)` |
+
+The place and route gave exactly the clock figures of the runs on 9624771
+with `FLOORPLAN=0` (below), as expected for the same netlist and command.
+Retrains took 11.4 to 18.2 µs after every clock stop, lane slip and reset of
+the top-level cases, against 100 µs, with one retrain of port 2 in
+`retrain_backpressure` timed at 0.62 µs.
+
+### Earlier run on 9624771 and 221f31c
+
+`make -j8 full` on a clean clone of 9624771 from 08:39 UTC was cut by the
+end of its session before `make top-cases` and `make coverage` finished. In
+that run every seed of the place and route stopped in the floorplan script
+before placement, because at the 91.7% fill of the trained card no band
+keeps the 10% of its LUTs free that the script asks for (runs/pnr, The
+release 2.1 netlist). All four seeds were then placed and routed on the same
+netlist without the floorplan (`make -j4 pnr-seeds FLOORPLAN=0`), and all
+four met every clock. Commit 221f31c makes that the default and changes
+nothing else. The rate, engine, gate-level and Icarus figures of that run
+equal those of f5f0251 above, and CI on 9624771 passed in 1,072 s.
+
 ## Release 2.0 on e2a138f and edf7e2f
 
 Every release check ran once on clean clones with empty build folders, on
