@@ -87,7 +87,7 @@ places with the band floorplan of flow/floorplan.py. Either way,
 flow/capture_place.py holds the 250 MHz capture logic of ports 2 and 3 at
 its pins.
 `build/` may be a link to a cache folder. Stage folders are named after a hash
-of their inputs, so a later session reuses only results whose inputs are the
+of their inputs, so a later build reuses only results whose inputs are the
 same.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database, Verilator

@@ -55,7 +55,7 @@ the top-level cases, against 100 µs, with one retrain of port 2 in
 ### Earlier run on 9624771 and 221f31c
 
 `make -j8 full` on a clean clone of 9624771 from 08:39 UTC was cut by the
-end of its session before `make top-cases` and `make coverage` finished. In
+stop of its machine before `make top-cases` and `make coverage` finished. In
 that run every seed of the place and route stopped in the floorplan script
 before placement, because at the 91.7% fill of the trained card no band
 keeps the 10% of its LUTs free that the script asks for (runs/pnr, The
