@@ -167,7 +167,7 @@ without it (runs/pnr, The release 2.1 netlist).
 - The lane training adds about 290 logic cells a lane, 4,640 for the 16
   lanes, and with the engine changes the card fills 91.7% of its logic cells
   (76,671 of 83,640, `make pack` on f5f0251). The receive port is over its
-  own budget (`make rx-area`, 3,691 cells a port against 2,800), and no band
+  own budget (`make rx-area` on f5f0251, 3,717 cells a port against 2,800), and no band
   split of the floorplan stays under its former 90% fill margin (the fullest
   band needs 96.2%). One search engine per port, shared by its four lanes in
   turn, would cost four times the training time, which the 100 µs retrain
@@ -239,6 +239,9 @@ without it (runs/pnr, The release 2.1 netlist).
   logic cells in all, against the requirements' estimate of 50,700 LUTs, and
   188 block RAMs against 124.
 - The card uses 15 of the 16 global networks, six of them for resets.
+- Seed 1 meets clk_core with 0.3% to spare (90.30 MHz against 90 MHz), and
+  the placer's estimates of clk_core lie 12 to 21 MHz below the routed
+  figures, so a change that moves the placement can cost that seed.
 - The divider flops of ports 2 and 3 are held at their clock pins. On the
   committed seed 4 the packer put their global buffers at X3/Y46, 0.93 and
   1.13 ns of routing away, but in the pin test top level it put them at the
@@ -247,8 +250,9 @@ without it (runs/pnr, The release 2.1 netlist).
   clk_rx[2] and clk_rx[3], behind asynchronous FIFOs on both sides.
 - Synthesis still merges logic that is the same in the two engines of a pair,
   so the two engines of a pair share one copy of the parser's table registers.
-- The value unit placed alone (`make value-ooc`) reaches 111.83 MHz, with
-  the predicate's logic as its worst path.
+- The value unit placed alone misses its 120 MHz target at 111.83 MHz
+  (`make value-ooc` on f5f0251), with the predicate's logic as its worst
+  path.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
   land in that window, since the reset is written by SPI itself.
