@@ -240,7 +240,7 @@ without it (runs/pnr, The release 2.1 netlist).
   188 block RAMs against 124.
 - The card uses 15 of the 16 global networks, six of them for resets.
 - Seed 1 meets clk_core with 0.3% to spare (90.30 MHz against 90 MHz), and
-  the placer's estimates of clk_core lie 12 to 21 MHz below the routed
+  the placer's estimates of clk_core lie 18 to 22 MHz below the routed
   figures, so a change that moves the placement can cost that seed.
 - The divider flops of ports 2 and 3 are held at their clock pins. On the
   committed seed 4 the packer put their global buffers at X3/Y46, 0.93 and
