@@ -14,7 +14,7 @@ TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1
                  --top-module scan_card_tb -j 4
 
 .PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-tb-selftest top-channel-check \
-        top-training-skew
+        top-training-skew top-training-slip
 
 top-tb-lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1fs --top-module scan_card_tb \
@@ -85,6 +85,9 @@ top-channel-check: $(TOP_CHANNEL)/channel_tb.vvp
 top-training-skew: $(TOP_TB_VL)
 	$(TOP_TB_RUN) tests/cases/training_skew $(TOP_TB_BUILD)/training_skew $(TOP_TB_VL)
 
+top-training-slip: $(TOP_TB_VL)
+	$(TOP_TB_RUN) tests/cases/training_lane_slip $(TOP_TB_BUILD)/training_lane_slip $(TOP_TB_VL)
+
 top-icarus: $(TOP_TB_IVL)
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/icarus vvp -n $(TOP_TB_IVL)
 
@@ -131,14 +134,19 @@ TOP_TB_PLANT = $(PYTHON) tools/plant.py $(1) $(TOP_TB_BUILD)/plant/$(1)/rtl \
 # Verilator goes on after the messages, where only the log scan can fail it.
 # A trained delay two steps off the one the card read must fail the training
 # check, and a jitter that the channel does not have must fail the channel
-# check.
+# check. So must lane 1 of port 3 of training_lane_slip trained after its
+# slip on the piece of an eye that the end of the range cuts (113, W 28,
+# high_end), where the rule of the start settings gives the whole eye.
 TOP_TB_DELAY_OFF := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
     word = re.search(r"^register 0180 ([0-9a-f]{8})", text, re.M); value = int(word.group(1), 16); \
     spoiled = value & ~0x7F | (value + 2) & 0x7F; \
     open(sys.argv[1], "w").write(text.replace(word.group(0), "register 0180 %08x" % spoiled, 1))'
+TOP_TB_CUT_EYE := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
+    word = re.search(r"^register 018d [0-9a-f]{8}", text, re.M); \
+    open(sys.argv[1], "w").write(text.replace(word.group(0), "register 018d 80021c71", 1))'
 
 
-top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew
+top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip
 	rm -rf $(TOP_TB_BUILD)/selftest
 	mkdir -p $(TOP_TB_BUILD)/selftest/bad_id $(TOP_TB_BUILD)/selftest/lanes
 	$(TOP_TB_ENV) $(PYTHON) -m scanmodel.check --golden tests/cases/smoke $(TOP_TB_BUILD)/selftest/golden.txt
@@ -211,6 +219,13 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.training_check tests/cases/training_skew \
 	    $(TOP_TB_BUILD)/selftest/delay_off > $(TOP_TB_BUILD)/selftest/delay_off/training.log
 	grep -q '^port 0 lane 0 word .*: delay [0-9]*, eye middle' $(TOP_TB_BUILD)/selftest/delay_off/training.log
+	rm -rf $(TOP_TB_BUILD)/selftest/cut_eye
+	cp -r $(TOP_TB_BUILD)/training_lane_slip $(TOP_TB_BUILD)/selftest/cut_eye
+	$(TOP_TB_CUT_EYE) $(TOP_TB_BUILD)/selftest/cut_eye/training_log.txt
+	! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.training_check tests/cases/training_lane_slip \
+	    $(TOP_TB_BUILD)/selftest/cut_eye > $(TOP_TB_BUILD)/selftest/cut_eye/training.log
+	grep -q '^port 3 lane 1 word 0x80021c71 .*start setting 64: delay 113, eye middle' \
+	    $(TOP_TB_BUILD)/selftest/cut_eye/training.log
 	rm -rf $(TOP_TB_BUILD)/selftest/jitter
 	cp -r tests/cases/training_skew $(TOP_TB_BUILD)/selftest/jitter
 	sed -i 's/^jitter_ps 300$$/jitter_ps 250/' $(TOP_TB_BUILD)/selftest/jitter/channel.txt
@@ -221,8 +236,8 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	    "lowered host credit, raised port credit, short and unwatched credit gaps, retrain limit, slow port," \
 	    "dropped status_led, raised frames and lost counts, an untaken message after a cut, a sender" \
 	    "without its credit time-out, a card that drops one record too many at a reset, late and early" \
-	    "commit, early switch on port 3, tripped key unit check, a trained delay off by two steps and a" \
-	    "wrong channel jitter caught"
+	    "commit, early switch on port 3, tripped key unit check, a trained delay off by two steps, a" \
+	    "restarted lane on a cut eye and a wrong channel jitter caught"
 
 LINT_TARGETS += top-tb-lint
 TEST_TARGETS += top-smoke top-smoke-faults

@@ -952,7 +952,7 @@ def write_case(name, directory, case=None, banner=None):
         elif kind == "reset_ctrl":
             lines.append(f"reset_ctrl {step[1]}")
         elif kind == "read":
-            read(step[1], step[2], step[3])
+            read(*step[1:])
         elif kind == "counters":
             counters()
         elif kind == "record":

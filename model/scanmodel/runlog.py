@@ -40,6 +40,8 @@ class RunLog:
     done: float = None                                # end of wait_done
     frame_lines: dict = field(default_factory=dict)   # port to [(index, began, ended, count, credits, length, cut)]
     commits: list = field(default_factory=list)       # (ns of the completing SCK edge, query ID)
+    start: float = None                               # the script's start step
+    releases: dict = field(default_factory=dict)      # port to [ns] of every receive reset release
 
 
 def read_run_log(directory):
@@ -79,6 +81,8 @@ def read_run_log(directory):
                         log.reads.append((values[0], int(fields[2], 16), int(fields[3], 16)))
                     elif owner == "tb" and kind == "done":
                         log.done = values[0]
+                    elif owner == "tb" and kind == "start":
+                        log.start = values[0]
                     elif owner != "tb" and kind == "frame":
                         log.frames.setdefault(owner, []).append(
                             (values[1], values[2], int(values[3]), int(values[4]), int(values[5]), int(values[6])))
@@ -93,7 +97,9 @@ def read_run_log(directory):
                         log.disturbances.setdefault(owner, []).append((values[0], values[1], int(values[2])))
                     elif owner != "tb" and kind == "cut":
                         log.cuts.setdefault(owner, []).append((values[0], int(values[1]), values[2]))
-                    elif owner != "tb" and kind in ("wait", "access"):
+                    elif owner != "tb" and kind == "access":
+                        log.releases.setdefault(owner, []).append(values[0])
+                    elif owner != "tb" and kind == "wait":
                         continue
                     else:
                         raise ValueError(kind)

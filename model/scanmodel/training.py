@@ -12,8 +12,10 @@ from dataclasses import dataclass
 
 from . import cases as casesmod
 from . import query as querymod
+from . import records
 from .cases import (COUNTER_BASE, PORTS, REGISTER_SNAPSHOT, REGISTER_STATUS, Port, full_ports, plain_port,
                     write_case)
+from .storage import split_stream
 
 SETTINGS = 128
 START_SETTINGS = (64, 48, 80, 96, 112)
@@ -104,13 +106,164 @@ def eye(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, bit_ps=BIT_PS, start=None
     return Eye(start, low, high, (first + last) / 2, last - first)
 
 
-def judge_word(word, skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, restarted=False):
+# Search timing in ns. A judgment takes 16 or 24 symbols of 20 ns after the
+# 6 that follow a move, and a step one MOVE pulse. A failing judgment may end
+# at its first bad symbol. The latest times add a hunt of one idle slot for
+# the first lock and after every failed start setting, and a margin for each
+# judgment's decision and disparity wait that the specification leaves open.
+SYMBOL_NS = 20.0
+SKIP_NS = 6 * SYMBOL_NS
+COARSE_NS = 16 * SYMBOL_NS
+FINE_NS = 24 * SYMBOL_NS
+MOVE_NS = 16.0
+HUNT_NS = 2720.0
+MARGIN_NS = 200.0
+
+
+@dataclass
+class Judgment:
+    setting: int
+    fine: bool
+    passed: bool
+    confirm: int       # setting judged next if this one fails, None where none is
+    at_start: bool     # a failure here moves the lane on from its start setting
+    earliest: float    # end, ns after the training began
+    latest: float
+
+
+class Search:
+    """The search of one lane from its release in a clean channel, judgment
+    by judgment, with the earliest and latest time at which each ends."""
+
+    def __init__(self, skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS):
+        self.passes = lambda setting: passes(skew_ps, jitter_ps, step_ps, setting)
+        self.judgments = []
+        self.setting = START_SETTINGS[0]
+        self.earliest, self.latest = 0.0, HUNT_NS
+        self.moved = False
+
+        # Step 1
+        self.start = None
+        for index, setting in enumerate(START_SETTINGS):
+            if index:
+                self.latest += HUNT_NS
+            self.move_to(setting)
+            if self.judge(setting, False, None, at_start=self.passes(setting)):
+                self.start = setting
+                break
+        if self.start is None:
+            raise ValueError(f"no start setting passes at a skew of {skew_ps} ps")
+
+        # Steps 2 and 3
+        self.low = self.side(-1)
+        self.move_to(self.start)
+        self.high = self.side(1)
+
+        # Step 4
+        centre = (self.low + self.high) // 2
+        self.move_to(centre)
+        self.judge(centre, True, None, at_start=centre == self.start)
+
+    def move_to(self, setting):
+        steps = abs(setting - self.setting)
+        self.earliest += steps * MOVE_NS
+        self.latest += steps * MOVE_NS
+        self.moved = self.moved or steps > 0
+        self.setting = setting
+
+    def judge(self, setting, fine, confirm, at_start):
+        passed = self.passes(setting)
+        length = FINE_NS if fine else COARSE_NS
+        self.earliest += (length + (SKIP_NS if self.moved else 0.0)) if passed else SYMBOL_NS
+        self.latest += length + SKIP_NS + MARGIN_NS
+        self.moved = False
+        self.judgments.append(Judgment(setting, fine, passed, confirm, at_start, self.earliest, self.latest))
+        return passed
+
+    def confirming(self, direction, last):
+        """8 steps into the eye from the last passing setting, or S if that
+        is nearer"""
+        return max(last - 8, self.start) if direction > 0 else min(last + 8, self.start)
+
+    def side(self, direction):
+        end = SETTINGS - 1 if direction > 0 else 0
+        last = self.start
+        failed = None
+        while last != end:
+            setting = min(last + 8, end) if direction > 0 else max(last - 8, end)
+            confirm = self.confirming(direction, last)
+            self.move_to(setting)
+            if not self.judge(setting, False, confirm, confirm == self.start):
+                failed = setting
+                break
+            last = setting
+        if failed is None:
+            return last
+        self.confirm(confirm)
+        setting = last + direction
+        while setting != failed:
+            confirm = self.confirming(direction, last)
+            self.move_to(setting)
+            if not self.judge(setting, True, confirm, confirm == self.start):
+                self.confirm(confirm)
+                break
+            last = setting
+            setting += direction
+        return last
+
+    def confirm(self, setting):
+        self.move_to(setting)
+        self.judge(setting, True, None, setting == self.start)
+
+    def hit(self, time_ns):
+        """Judgments that a disturbance at time_ns after the release can fail:
+        the next one to end after it, within the bounds of both ends."""
+        earlier = 0.0
+        found = []
+        for judgment in self.judgments:
+            if earlier <= time_ns <= judgment.latest:
+                found.append(judgment)
+            earlier = judgment.earliest
+        return found
+
+
+def start_after(skew_ps, jitter_ps, step_ps, start):
+    """The start setting that a lane takes when it begins at the one after
+    start: the next one in the order that passes, or, once every one has
+    failed, the first from 64 again."""
+    index = START_SETTINGS.index(start)
+    for setting in START_SETTINGS[index + 1:] + START_SETTINGS[:index + 1]:
+        if passes(skew_ps, jitter_ps, step_ps, setting):
+            return setting
+    return start
+
+
+def restart_starts(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, disturbed_ns=None):
+    """Start settings that a lane may be trained from after one disturbance
+    at disturbed_ns after its training began. A lane that starts over begins
+    again at 64, so the first start setting that passes is taken again,
+    unless the disturbance can have failed a judgment at that setting, or
+    one whose confirming judgment is made there. Then the next start setting
+    that passes will do as well. Also returns the judgments it can have
+    failed."""
+    search = Search(skew_ps, jitter_ps, step_ps)
+    starts = [search.start]
+    if disturbed_ns is None:
+        return starts, []
+    hit = search.hit(disturbed_ns)
+    if any(j.at_start for j in hit):
+        after = start_after(skew_ps, jitter_ps, step_ps, search.start)
+        if after != search.start:
+            starts.append(after)
+    return starts, hit
+
+
+def judge_word(word, skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, starts=(None,)):
     """Mismatch texts of one LANE_TRAINING word against the eye of its skew,
     and that eye. The trained delay must lie within one step of the eye's
     middle and the width within one step of its length, and the flags must
-    be exact. After a restart the eye of any start setting that passes will
-    do."""
-    starts = [s for s in START_SETTINGS if passes(skew_ps, jitter_ps, step_ps, s)] if restarted else [None]
+    be exact. The eye is that of the first start setting that passes, or
+    that of one of the start settings given."""
     judged = [(judge_eye(word, found), found)
               for found in (eye(skew_ps, jitter_ps, step_ps, start=s) for s in starts)]
     return min(judged, key=lambda item: len(item[0]))
@@ -294,18 +447,51 @@ def build(name):
             ("reset", 1, 2000, 1, RESET_FRAME, True),
             ("read", LANE_TRAINING + 8, 0, 0x80000000),
             ("reset_ctrl", 2000), ("refused", 0)])
+    elif name == "training_reset_stopped":
+        # Port 3 stops its clock before STOPPED_FRAME, 2 us after the frame
+        # before it so that the frame is not lost with the stop, and the data
+        # path is reset while the clock is still stopped. Its training words hold the first
+        # training until the reset and must read 0 from the reset until the
+        # port has trained again after its clock returns. The other senders
+        # wait at STOPPED_FRAME while the card drains, so the reset loses only
+        # the records still open there.
+        training = Training(spread_skews(440))
+        case["ports"] = {p: Port(plain_port(450 + p, 260, short=False), pauses={STOPPED_FRAME: 200000})
+                         for p in (0, 1, 2)}
+        case["ports"][3] = Port(ending_on_record(453, 260, STOPPED_FRAME), pauses={STOPPED_FRAME: 2000},
+                                stops={STOPPED_FRAME: (0, STOPPED_NS)})
+        case["allow_cut"] = True
+        port3 = LANE_TRAINING + 12
+        case["script"] = finish(opening() + [
+            ("start",), ("wait_frames", STOPPED_FRAME), ("wait", 20000),
+            ("record", port3, 4), ("read", REGISTER_STATUS, 0x7, 0xF),
+            ("reset", 1, 2000, 1, STOPPED_FRAME, True),
+            ("read", port3, 0, 0xFFFFFFFF, 4), ("read", REGISTER_STATUS, 0, 0x8)], dict.fromkeys(range(PORTS), 1))
     else:
         raise KeyError(name)
     return case, training
 
 
+def ending_on_record(seed, count, frame):
+    """Full frames of orders, except that frame - 1 is cut at the last record
+    end in it, so a clock stop before frame leaves no record in flight."""
+    stream = records.stream(records.order_stream(seed, count))
+    cuts = [i + 1 for i, byte in enumerate(stream) if byte == 0x0A and 512 * (frame - 1) < i + 1 <= 512 * frame]
+    if not cuts:
+        raise ValueError(f"seed {seed}: no record ends in frame {frame - 1}")
+    lengths = [512] * (frame - 1) + [cuts[-1] - 512 * (frame - 1)]
+    return split_stream(stream, iter(lengths + [512] * len(stream)))
+
+
 CASES = ["training_skew", "training_drift", "training_clock_stop", "training_lane_slip", "training_resets",
-         "training_step_half", "training_step_double"]
+         "training_step_half", "training_step_double", "training_reset_stopped"]
 
 DRIFT_FRAME = 400
 JUMP_LANE = (2, 2)
 DRIFT_NS = 600000
 RESET_FRAME = 40
+STOPPED_FRAME = 40
+STOPPED_NS = 250000
 
 
 def write_channel(path, training, banner):

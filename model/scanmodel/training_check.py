@@ -7,7 +7,7 @@ import os
 import sys
 
 from .runlog import read_run_log
-from .training import LANE_TRAINING, judge_word
+from .training import LANE_TRAINING, judge_word, restart_starts
 
 # A training ends before the port aligns, at most one alignment slot (43.5 us)
 # after it. The skew must have been still since the last disturbance before
@@ -71,6 +71,19 @@ def read_drifts(log_dir):
     return drifts
 
 
+def disturbed_lanes(case_dir, port):
+    """Lanes that a disturbance in mid-training can move: lane 1 alone when
+    the port's only such events are slips of lane 1"""
+    kinds = set()
+    with open(os.path.join(case_dir, f"port{port}_events.txt"), encoding="ascii") as handle:
+        handle.readline()
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] != "end":
+                kinds.add(fields[0])
+    return {1} if "train_slip" in kinds and "train_stop" not in kinds else {0, 1, 2, 3}
+
+
 def aligned_at(leds, port, time):
     level = 0
     for when, value in leds.get(port, []):
@@ -118,15 +131,27 @@ def check(case_dir, log_dir):
         if moving:
             lines.append(f"{name}: the skew moved during the training before {rises[-1] / 1000:.3f} us")
             continue
-        # A disturbance while the port trained may have made a lane start
-        # over at another start setting
-        earlier = rises[-2] if len(rises) > 1 else 0.0
-        restarted = any(earlier < b < rises[-1] and not aligned_at(log.leds, port, b)
-                        for b, _, _ in log.disturbances.get(port, []))
-        faults, expected = judge_word(value, skew, channel["jitter"], channel["step"], restarted)
+        # The training began at the last release of the port reset before
+        # the rise, or at the start. A disturbance after that can have made
+        # the lane start over, and the start setting it then takes depends
+        # on the judgment that the disturbance failed.
+        if log.start is None:
+            raise ValueError("the run log has no start line")
+        began = max([r for r in log.releases.get(port, []) if r < rises[-1]], default=log.start)
+        inside = [b for b, _, _ in log.disturbances.get(port, []) if began < b < rises[-1]]
+        if len(inside) > 1:
+            lines.append(f"{name}: {len(inside)} disturbances in one training, which the start setting "
+                         f"rule cannot place")
+            continue
+        disturbed = inside[0] - began if inside and lane in disturbed_lanes(case_dir, port) else None
+        starts, hit = restart_starts(skew, channel["jitter"], channel["step"], disturbed)
+        faults, expected = judge_word(value, skew, channel["jitter"], channel["step"], starts)
         text = (f"{name}: skew {skew:.0f} ps, delay {value & 0x7F} width {value >> 8 & 0xFF}, "
-                f"eye middle {expected.middle:.2f} length {expected.span:.2f} steps"
-                + (f" from start setting {expected.start} after a restart" if restarted else ""))
+                f"eye middle {expected.middle:.2f} length {expected.span:.2f} steps")
+        if disturbed is not None:
+            text += (f", disturbed {disturbed / 1000:.3f} us into the training at setting "
+                     + "/".join(str(j.setting) for j in hit)
+                     + f", start setting {' or '.join(str(s) for s in starts)}")
         if faults:
             lines.append(f"{text}: {', '.join(faults)}")
         else:

@@ -1122,6 +1122,8 @@ module scan_card_tb;
             end else if (token == "start") begin
                 start_time = $realtime;
                 start = 1'b1;
+                if (log_file != 0)
+                    $fwrite(log_file, "start %0.3f\n", $realtime);
             end else if (token == "wait_frames") begin
                 status = $fscanf(script, "%d", value);
                 $display("wait_frames %0d from %0.3f us, ports at %0d %0d %0d %0d frames", value,

@@ -6,7 +6,8 @@ import pytest
 from scanmodel import check, training_check
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import read_expect
-from scanmodel.training import CASES, eye, judge_word, passes, spread_skews, write_training_case
+from scanmodel.training import (CASES, Search, eye, judge_word, passes, restart_starts, spread_skews,
+                                write_training_case)
 
 COMMITTED = os.path.join(os.path.dirname(__file__), "..", "cases")
 
@@ -62,3 +63,30 @@ def test_word_judgement():
 def test_training_check_fails_without_its_logs(tmp_path):
     directory = os.path.join(COMMITTED, "training_skew")
     assert training_check.main([directory, str(tmp_path)]) == 1
+
+
+def test_search_finds_the_eye_of_every_spread_lane():
+    for skew in spread_skews(300).values():
+        search, found = Search(skew), eye(skew)
+        assert (search.start, search.low, search.high) == (found.start, found.low, found.high)
+
+
+def test_restart_takes_the_first_start_setting_again():
+    # lane 1 of port 3 of training_lane_slip, slipped in its low side fine search
+    starts, hit = restart_starts(-182, disturbed_ns=7020)
+    assert starts == [64]
+    assert [j.setting for j in hit][-1] == 28
+    cut = eye(-182, start=112)
+    assert (cut.delay, cut.width, cut.high_end) == (113, 28, True)
+    assert judge_word(cut.word, -182, starts=starts)[0]
+    assert judge_word(eye(-182).word, -182, starts=starts)[0] == []
+
+
+def test_restart_after_a_failure_at_the_start_setting():
+    # eye from 0 to 51, which 48 holds, and a piece of the next one from 80
+    starts, _ = restart_starts(414, disturbed_ns=800)
+    assert starts == [48, 80]
+    assert judge_word(eye(414, start=80).word, 414, starts=starts)[0] == []
+    starts, hit = restart_starts(414, disturbed_ns=30000)
+    assert (starts, hit) == ([48], [])
+    assert judge_word(eye(414, start=80).word, 414, starts=starts)[0]
