@@ -704,9 +704,15 @@ now stands.
      - minor
      - The interface gives 45.2 µs from the release. The control copy is
        cleared while the data path is in reset.
-     - A top-level case that reads ``LANE_TRAINING`` after a data-path reset
-       with a port's clock stopped, not yet written.
-     - open
+     - ``training_reset_stopped``: port 3's clock stops for 250 µs, its four
+       words read with ``trained`` set 18 µs into the stop, the data path is
+       reset 76 µs into it, and the words read 0 from the first core cycle
+       after the reset while ``STATUS`` shows port 3 down. Port 3 trains again
+       18.1 µs after its clock returns. It passes on 4cec3cd
+       (runs/training), and a copy of ``reg_port`` that keeps the training
+       words over a data-path reset fails it. The 45.2 µs figure is not
+       measured.
+     - passes
    * - T6
      - A run of 16 or more bytes 0x4A (D10.2) on one lane during a judgment
        past an edge reads one bit off as D21.5, which is legal, so the
@@ -778,8 +784,12 @@ now stands.
        (*Design specification*, "Disturbances during training").
      - ``make top-cases`` on 2aed119: in ``training_lane_slip`` lane 1 of
        port 3 restarts from 64 and is trained to 47 with ``W`` = 56 (eye
-       middle 47.28). The training check still accepts the eye of any start
-       setting after a restart, so it would not catch a return of the fault.
+       middle 47.28). The training check now takes, after a restart, only
+       the eye of the start setting that this rule gives, with the search
+       timed from the specification's figures (*Top-level testbench cases*,
+       "Training check"). The seven training cases pass it, and the run log
+       of ``training_lane_slip`` with that lane's word changed to 113,
+       ``W`` = 28 and ``high_end`` fails it in ``make top-tb-selftest``.
      - passes
    * - P1
      - Seeds 2 and 3 of release 2.0 stalled in router1 with about 70,000 and

@@ -485,6 +485,11 @@ Case                          Ports   Content
                                       of 12.5 ps, whose range is shorter than a bit
 ``training_step_double``      0-3     the same with a step of 50 ps, whose range holds three
                                       bits
+``training_reset_stopped``    0-3     port 3 stops its clock after frame 39 for 250 us, and
+                                      the data path is reset 76 us into the stop while the other
+                                      senders wait. Port 3's ``LANE_TRAINING`` words are read
+                                      before the reset and must read 0 from the first core cycle
+                                      after it, then port 3 trains again when its clock returns
 ============================  ======  =========================================================
 
 Rate cases
@@ -760,6 +765,7 @@ Target                 Run
 ``top-smoke-faults``   ``smoke_faults`` in Verilator (in CI)
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-training-skew``  ``training_skew`` in Verilator, for the self-test
+``top-training-slip``  ``training_lane_slip`` in Verilator, for the self-test
 ``top-channel-check``  every DELAYF setting of every lane of ``training_skew``
                        sampled through the board channel in Icarus, against
                        the eye model
@@ -790,8 +796,11 @@ Target                 Run
                        or earlier in the log. Two planted copies of the RTL
                        must fail (Planted faults below), and so must the training check of
                        ``training_skew`` with the delay of lane 0 of port 0
-                       moved by two steps, and the channel check with a jitter
-                       of 250 ps where the channel has 300 ps.
+                       moved by two steps, the training check of
+                       ``training_lane_slip`` with lane 1 of port 3 reported
+                       on the piece of eye at the end of the range (113,
+                       ``W`` = 28, ``high_end``), and the channel check with a
+                       jitter of 250 ps where the channel has 300 ps.
 =====================  ============================================================
 
 A card that loses one record too many
@@ -935,10 +944,8 @@ Trained delay            Every ``LANE_TRAINING`` word of a ``record`` step has `
                          the lane's at the port's last rise of ``status_led`` before the read.
                          A word fails if its lane's skew moved after the end of the last
                          disturbance before that rise, or in the 100 us before the rise if
-                         that is shorter, and a case fails if it reads no word. A lane that
-                         starts over begins at another start setting, so after a
-                         disturbance that began while the port's ``status_led`` was low,
-                         the eye around any start setting that passes is taken.
+                         that is shorter, and a case fails if it reads no word. The eye is
+                         that of the start setting that the search takes, as given below.
 Disturbance in training  ``in_training p n``: at least ``n`` disturbances of port ``p`` began
                          while its ``status_led`` was low.
 Reset in training        ``reset_in_training bits ports``: every reset step with these bits
@@ -948,6 +955,36 @@ Reset in training        ``reset_in_training bits ports``: every reset step with
 Drift retrain            A drift after which its port's ``status_led`` falls ends with the
                          port up again within 100 us of the drift's start.
 =======================  =====================================================================
+
+A training begins at the last release of its port's reset before the rise
+of ``status_led``, taken from the sender's ``access`` lines, or at the
+script's ``start`` for the first one. Without a disturbance after that, the
+lane must be trained on the eye of the first start setting that passes. A
+lane that starts over begins at 64 again, so a disturbance changes that only
+when the judgment it fails is made at the start setting ``S`` or is followed
+by a confirming judgment at ``S``. The lane then begins at the start setting
+after ``S``, and the eye of the next one in the order that passes is also
+accepted. A slip moves lane 1 alone, so the other lanes of a port whose only
+mid-training events are ``train_slip`` must keep the first eye. A training
+with two disturbances fails the check, because it cannot place the second.
+
+To find the judgment that a disturbance meets, ``scanmodel.training.Search``
+runs the search of the specification on the lane's eye and bounds the end of
+every judgment from the training's beginning. The earliest end counts 20 ns
+a symbol, 6 skipped symbols after every move, 16 judged symbols for a coarse
+judgment and 24 for a fine one, one symbol for a judgment that fails, and
+16 ns a step. The latest end adds 2.72 us for the first lock and for the
+hunt after every failed start setting, the skipped symbols everywhere, and
+200 ns a judgment for the decision and the disparity wait, which the
+specification does not bound. A disturbance can fail every judgment whose
+end may come after it and the end of the one before may come before it.
+Since the bounds are wide, both eyes are accepted wherever there is doubt.
+For example, lane 1 of port 3 of ``training_lane_slip`` (skew -182 ps) has
+its eye from 20 to 75 around 64. Its slip 7.0 us after the release falls in
+the fine search of the low side, whose earliest possible end is 6.79 us
+(setting 19). The first judgment that leads to ``S`` on the high side
+(coarse 72) cannot start before the confirming judgment at 28 ends, 7.54 us
+after the release, so the lane must be trained to 47 or 48 with ``W`` = 56.
 
 Every training case also has ``retrain_limit_us 100``, and its script reads
 ``STATUS`` for all four ports aligned and, after a ``SNAPSHOT``, the
@@ -972,7 +1009,11 @@ against 0.50 to 0.99 us on release 2.0. Two older cases fail on the trained card
 control reset (*Design review*, T8) and ``core_reset_mid_traffic`` at a
 storage credit message that the sender decodes across the data-path reset,
 for want of the 12-bit time-out named in the known issues. The record of
-these runs is in runs/training.
+these runs is in runs/training. With the check of the start setting above,
+the eight training cases pass on 4cec3cd. Lane 1 of port 2 of
+``training_lane_slip`` was trained from the second start setting that passes
+(80), which the rule allows for its slip, on an eye cut by the end of the
+range (``W`` = 52).
 
 Gate-level runs
 ^^^^^^^^^^^^^^^
