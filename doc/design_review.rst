@@ -791,7 +791,7 @@ now stands.
        middle 47.28). The training check now takes, after a restart, only
        the eye of the start setting that this rule gives, with the search
        timed from the specification's figures (*Top-level testbench cases*,
-       "Training check"). The seven training cases pass it, and the run log
+       "Training check"). The eight training cases pass it on 1683198, and the log
        of ``training_lane_slip`` with that lane's word changed to 113,
        ``W`` = 28 and ``high_end`` fails it in ``make top-tb-selftest``.
      - passes

@@ -108,19 +108,22 @@ or I/O standard line of constraints/scan_card.lpf has changed since release
 2.0 (and `git diff 98b75c7 -- constraints/`, release 1.1, is empty too).
 Every figure below comes from one run of each target on a clean checkout
 of f5f0251 with an empty build folder (runs/release): `make -j10 full`,
-`make engine-pair-ooc` and `make capture-delays`. CI ran on 2d720b9, which
-changes only the CI scripts. Later commits change documents and run records.
+`make engine-pair-ooc` and `make capture-delays`. Commit 1683198 adds the
+case `training_reset_stopped` and the restart rule of the training check,
+and changes no RTL, so every top-level case, `make top-tb-selftest` and CI
+ran again on a clean checkout of it. Later commits change documents and run
+records.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 414 pytest cases pass | `make ci` |
+| Reference model | 419 pytest cases pass on 1683198 (414 on f5f0251) | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 559 s on a clean checkout of 2d720b9 with CI=true and an empty HOME, stages running their targets side by side, under the load of the release runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
-| Top-level cases | 42 of 42 pass against the reference model: the seven training cases, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases` |
-| Lane training | the seven training cases train every lane within one step of its eye's middle (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
+| CI | `ci: 6 passed, 0 failed` in 619 s on a clean checkout of 1683198 with CI=true and an empty HOME, stages running their targets side by side, under the load of other runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
+| Top-level cases | 43 of 43 pass against the reference model on 1683198: the eight training cases with the restart rule, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (42 of 42 on f5f0251) | `make top-cases`, runs/release |
+| Lane training | the eight training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off and a wrong channel jitter each fail | `make top-tb-selftest` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts and a wrong channel jitter each fail (on 1683198) | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
 | Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; `rate_nested_objects` misses at 151.9 to 154.4 MB/s a port, and `rate_nested_above_leaf` cannot be measured (the ports share less than 1,000 slots of steady traffic) | `make rate`, runs/rate |
@@ -185,10 +188,16 @@ without it (runs/pnr, The release 2.1 netlist).
   margin left to the nearer edge costs a retrain, and its records in flight
   are lost and named (specification, Drift after training).
 - The testbench's senders idle until `status_led` rises after each training,
-  so no case sends frames while a port trains, and review row T5 has no
-  top-level case. The training check accepts the eye of any start setting
-  after a restart, so it would not catch a lane that retrains onto an eye cut
-  by the end of the range (review row T9).
+  so no case sends frames on a port while it trains.
+- The specification's restart rule can still leave a lane on an eye that the
+  end of the delay range cuts. In `training_lane_slip` lane 1 of port 2
+  slipped when a confirming judgment at start setting 48 was due and was
+  trained from 80 to 101 with a width of 52 and `high_end` set, about half
+  the margin of its whole eye (runs/training). The training check accepts
+  it, as the rule allows. The check times each judgment with bounds of its
+  own (20 ns a symbol, 2.72 µs a hunt, 200 ns of allowance a judgment),
+  since the specification does not say when a failing judgment ends, and it
+  fails a training with two disturbances, which the rule does not place.
 - Retrains take 11.4 to 18.2 µs instead of under 1 µs, because every
   retrain searches each lane's eye (`make top-cases` on f5f0251). They stay
   inside the 100 µs limit.

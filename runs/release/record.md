@@ -52,6 +52,26 @@ Retrains took 11.4 to 18.2 µs after every clock stop, lane slip and reset of
 the top-level cases, against 100 µs, with one retrain of port 2 in
 `retrain_backpressure` timed at 0.62 µs.
 
+### Training checks on 1683198
+
+Commit 1683198 adds the top-level case `training_reset_stopped` (review row
+T5) and the restart rule of the training check (row T9), and writes a
+`start` line into the testbench's run log. It changes no RTL. On a clean
+clone of it every top-level case ran through `tb/top/run_case.sh`, as `make
+top-cases` runs them but eight at a time, from 16:17 to 16:34 UTC, and
+`make top-tb-selftest` and `.ci/run` ran beside them.
+
+| Target | Result |
+|---|---|
+| every case of `make top-cases` | 43 cases, none failed; the eight training cases pass the training check (16 to 33 words and disturbances each) |
+| `make top-tb-selftest` | every spoiled input and planted copy caught, the restarted lane on a cut eye included |
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 619 s (docs 1 s, lint 8 s, unit tests 225 s, synthesis 267 s, pack 12 s, planted faults 105 s) |
+
+Retrains took 11.4 to 18.2 µs again, and 0.62 µs after the lane slip of
+`retrain_backpressure`. The copy of `reg_port` that keeps the training words
+over a data-path reset, which fails `training_reset_stopped`, was run once by
+hand and is not part of the self-test (runs/training).
+
 ### Earlier run on 9624771 and 221f31c
 
 `make -j8 full` on a clean clone of 9624771 from 08:39 UTC was cut by the
