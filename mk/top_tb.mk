@@ -50,16 +50,17 @@ top-smoke: $(TOP_TB_VL)
 top-smoke-faults: $(TOP_TB_VL)
 	$(TOP_TB_RUN) tests/cases/smoke_faults $(TOP_TB_BUILD)/smoke_faults $(TOP_TB_VL)
 
-# Every case runs even after a failure, and the target fails at the end
-top-cases: $(TOP_TB_VL)
+# Every case runs even after a failure, TOP_CASES_JOBS at a time, and the
+# target fails at the end
+TOP_CASES_JOBS ?= 4
+
+top-cases: $(TOP_TB_VL) tools/run_cases.sh
 	@test -n "$(TOP_TB_CASES)" || { echo "top-cases: no case in tests/cases"; exit 1; }
-	@failed=""; \
-	for case in $(TOP_TB_CASES); do \
-	    echo "=== $$case"; \
-	    $(TOP_TB_RUN) tests/cases/$$case $(TOP_TB_BUILD)/cases/$$case $(TOP_TB_VL) || failed="$$failed $$case"; \
-	done; \
-	echo "top-cases: $(words $(TOP_TB_CASES)) cases, failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@tools/run_cases.sh $(TOP_CASES_JOBS) $(TOP_TB_BUILD)/cases $(TOP_TB_VL) $(TOP_TB_CASES) \
+	    > $(TOP_TB_BUILD)/cases.log; status=$$?; cat $(TOP_TB_BUILD)/cases.log; \
+	failed=$$(sed -n 's/^run_cases: [0-9]* cases, failed://p' $(TOP_TB_BUILD)/cases.log); \
+	echo "top-cases: $(words $(TOP_TB_CASES)) cases, failed:$${failed:- missing report}"; \
+	exit $$status
 
 # Every delay setting of every lane of training_skew and of the two step
 # cases sampled through the board channel must pass or fail as the eye model
@@ -149,6 +150,9 @@ TOP_TB_CUT_EYE := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read();
 top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip
 	rm -rf $(TOP_TB_BUILD)/selftest
 	mkdir -p $(TOP_TB_BUILD)/selftest/bad_id $(TOP_TB_BUILD)/selftest/lanes
+	! tools/run_cases.sh 2 $(TOP_TB_BUILD)/selftest/run_cases $(TOP_TB_VL) escapes no_such_case \
+	    > $(TOP_TB_BUILD)/selftest/run_cases.log
+	grep -q '^run_cases: 2 cases, failed: no_such_case$$' $(TOP_TB_BUILD)/selftest/run_cases.log
 	$(TOP_TB_ENV) $(PYTHON) -m scanmodel.check --golden tests/cases/smoke $(TOP_TB_BUILD)/selftest/golden.txt
 	$(TOP_TB_FLIP) $(TOP_TB_BUILD)/selftest/golden.txt $(TOP_TB_BUILD)/selftest/flipped.txt 10000 4
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/selftest/golden $(TOP_TB_VL) \
@@ -232,7 +236,7 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	! $(TOP_TB_ENV) $(PYTHON) tb/top/channel_check.py $(TOP_TB_BUILD)/selftest/jitter \
 	    $(TOP_CHANNEL)/sampled.txt > $(TOP_TB_BUILD)/selftest/jitter/check.log
 	grep -q '^lane 0.0 skew .*, predicted ' $(TOP_TB_BUILD)/selftest/jitter/check.log
-	@echo "top-tb-selftest: golden replay passed, flipped capture, wrong register value, flipped lane bit," \
+	@echo "top-tb-selftest: golden replay passed, a missing case in a run of cases, flipped capture, wrong register value, flipped lane bit," \
 	    "lowered host credit, raised port credit, short and unwatched credit gaps, retrain limit, slow port," \
 	    "dropped status_led, raised frames and lost counts, an untaken message after a cut, a sender" \
 	    "without its credit time-out, a card that drops one record too many at a reset, late and early" \

@@ -57,7 +57,7 @@ Full-size runs are make targets outside CI:
 | Command | Run |
 |---|---|
 | `make model` | Murphi models of the link protocol (rumur) |
-| `make top-cases` | every top-level case in Verilator |
+| `make top-cases` | every top-level case in Verilator, four at a time (`TOP_CASES_JOBS`) |
 | `make top-tb-selftest` | the testbench's own checks, each seen to fail on a spoiled input |
 | `make top-channel-check` | the board channel of the training cases sampled at every delay, against the eye model |
 | `make io-training` | the lane training bench in both capture styles, with its planted wrong centre (`io-training-fault`) |
@@ -66,7 +66,7 @@ Full-size runs are make targets outside CI:
 | `make top-gate-fault` | the same run with one LUT inverted, which must fail |
 | `make top-gate-modules` | the smoke case on a netlist mapped module by module, quicker and not linked to the placed one |
 | `make rate` | full-length rate runs |
-| `make coverage` | line coverage of the RTL over every top-level case |
+| `make coverage` | line coverage of the RTL over every top-level case, also four at a time |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
 | `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
 | `make prims-dp16kd-card` | the DP16KD configurations of the synthesized card against those of the block RAM comparison |
