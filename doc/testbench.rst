@@ -763,7 +763,8 @@ Target                 Run
 =====================  ============================================================
 ``top-smoke``          ``smoke`` in Verilator with the sender check (in CI)
 ``top-smoke-faults``   ``smoke_faults`` in Verilator (in CI)
-``top-cases``          every case under ``tests/cases`` in Verilator
+``top-cases``          every case under ``tests/cases`` in Verilator,
+                       ``TOP_CASES_JOBS`` (4) at a time
 ``top-training-skew``  ``training_skew`` in Verilator, for the self-test
 ``top-training-slip``  ``training_lane_slip`` in Verilator, for the self-test
 ``top-channel-check``  every DELAYF setting of every lane of ``training_skew``
