@@ -111,23 +111,24 @@ of f5f0251 with an empty build folder (runs/release): `make -j10 full`,
 `make engine-pair-ooc` and `make capture-delays`. Commit 1683198 adds the
 case `training_reset_stopped` and the restart rule of the training check,
 and changes no RTL, so every top-level case, `make top-tb-selftest` and CI
-ran again on a clean checkout of it. Later commits change documents and run
-records.
+ran again on a clean checkout of it. Commit 1ad05bf runs the cases four at a
+time, and `make top-cases`, `make coverage`, both self-tests and CI ran again
+on a clean checkout of it. Later commits change documents and run records.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 419 pytest cases pass on 1683198 (414 on f5f0251) | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 619 s on a clean checkout of 1683198 with CI=true and an empty HOME, stages running their targets side by side, under the load of other runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
-| Top-level cases | 43 of 43 pass against the reference model on 1683198: the eight training cases with the restart rule, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (42 of 42 on f5f0251) | `make top-cases`, runs/release |
+| CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME, stages running their targets side by side: 619 s on 1683198 and 846 s on 1ad05bf, each under the load of other runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
+| Top-level cases | 43 of 43 pass against the reference model on 1683198 and on 1ad05bf: the eight training cases with the restart rule, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (42 of 42 on f5f0251) | `make top-cases`, runs/release |
 | Lane training | the eight training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts and a wrong channel jitter each fail (on 1683198) | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
 | Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; `rate_nested_objects` misses at 151.9 to 154.4 MB/s a port, and `rate_nested_above_leaf` cannot be measured (the ports share less than 1,000 slots of steady traffic) | `make rate`, runs/rate |
-| Line coverage | 93.4% of 4,126 RTL lines over 42 cases (goal 90%) | `make coverage`, runs/coverage |
+| Line coverage | 93.4% of 4,126 RTL lines over 43 cases on 1ad05bf (goal 90%), and over 42 cases on f5f0251 | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
 | Engine cases | 96 runs pass at three seeds and stall rates, `engine_nested_skip` included; `engine-tb-slots` gives 38.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |

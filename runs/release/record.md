@@ -72,6 +72,23 @@ Retrains took 11.4 to 18.2 µs again, and 0.62 µs after the lane slip of
 over a data-path reset, which fails `training_reset_stopped`, was run once by
 hand and is not part of the self-test (runs/training).
 
+### Cases four at a time on 1ad05bf
+
+Commit 1ad05bf runs the cases of `make top-cases` and `make coverage` four
+at a time through `tools/run_cases.sh` and changes no RTL or case. On a
+clean clone of it `make -k -j10 top-cases coverage coverage-selftest
+top-tb-selftest` ran from 16:58 to 17:40 UTC, 42 minutes against the 93 and
+118 minutes of the same targets one case at a time in the full run of
+f5f0251, and `.ci/run` ran beside it on another clone.
+
+| Target | Result |
+|---|---|
+| `make top-cases` | `top-cases: 43 cases, failed: none` |
+| `make coverage` | `coverage: PASS, 93.4% of 4126 lines under rtl, goal 90%` over 43 cases |
+| `make coverage-selftest` | garbled line, missing data, a goal of 100% and a case without coverage data each failed |
+| `make top-tb-selftest` | every spoiled input caught, a missing case in a run of cases included |
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 846 s under the load of the eight simulations beside it |
+
 ### Earlier run on 9624771 and 221f31c
 
 `make -j8 full` on a clean clone of 9624771 from 08:39 UTC was cut by the
