@@ -135,7 +135,19 @@ Event              Fields                           Action
                                                     start the training preamble again
 ``train_slip``     ``frame after_ns bits``          likewise, delay lane 1 by ``bits`` more bit
                                                     times
+``live_training``  ``0 0 0``                        through every training of the run, send sync
+                                                    frames and data frames as credit allows, in
+                                                    place of idles until ``status_led`` rises
 =================  ===============================  ==============================================
+
+By default a sender idles after every port reset and retrain until its
+``status_led`` is up, so no frame is lost to a training. The interface lets
+the storage side go on as at any other time (*Scan-offload card interface*,
+"Storage port frames"), and ``live_training`` does that. The sender then
+writes an ``align`` line to its run log for every /A/ slot it sends while
+``status_led`` is low, because the checker needs them to find the frames that
+arrived after the port aligned. ``train_stop`` and ``train_slip`` need the
+wait and have no effect on a live port.
 
 At one frame the pause comes first, then the wait for a reset, then a stop
 before the /S/ and a slip before the /S/.
@@ -371,6 +383,32 @@ add up to no more than the 16,384 of the output FIFO. Entries after the restart 
 carry query ``q`` or a later one, and no record may come twice. Without the run
 log the checker falls back on the window of ``expect.txt``.
 
+A port with ``live_training`` loses the frames that arrive before it aligns,
+and the records in them are named as for any gap. The generator cannot know
+when the port aligns, so ``expect.txt`` holds the losses of a sender that
+waits, and the checker replaces them with a prediction from the run log.
+The port aligns on an /A/ slot, so a frame is either lost whole or received
+whole. The data frames that the sender started between the beginning of a
+training and that /A/ are taken as discarded frames and run through the same
+model as above. The first good header after the alignment then gives the
+notice of the records that started in the lost frames, and records resume at
+its ``record_count``. At the first training after the start the sender has no
+credit, so only sync frames are lost, and the first good header sets the
+numbering without a notice.
+
+The interface does not say how long after the /A/ ``status_led`` rises, so
+the checker cannot tell from the log alone which /A/ the port aligned on. It
+allows every /A/ slot that the sender sent after the release of the port
+reset and before ``status_led`` rose, and none after the first /A/ that
+follows the release by 45.2 us, the longest training. Each allowed slot gives
+a prediction of every notice and record of the port. The checker takes the
+latest slot whose notices all appear in the capture, notes how long before the
+rise it was sent, and checks every entry of the port against that prediction.
+A capture whose notices fit no allowed slot fails. The counters ``lost``,
+``frames``, ``bytes``, ``accepted``, ``host_evaluate`` and ``rejected`` of a
+live port are read with a mask of 0, and the checker compares their values
+after the end of the run with the prediction.
+
 Counters
 ^^^^^^^^
 
@@ -490,6 +528,11 @@ Case                          Ports   Content
                                       senders wait. Port 3's ``LANE_TRAINING`` words are read
                                       before the reset and must read 0 from the first core cycle
                                       after it, then port 3 trains again when its clock returns
+``training_live_frames``      0-3     the channel of ``training_skew``, full frames on every port,
+                                      and ports 0 and 1 sending through their trainings
+                                      (``live_training``) and stopping their clocks for 3 us in
+                                      frames 30 and 45, so the frames sent before they align
+                                      again are lost
 ============================  ======  =========================================================
 
 Rate cases
@@ -724,7 +767,8 @@ line per storage port with the release time, the credit line's last rise and
 its first fall after the release (-1 when no message follows before the next
 reset or the end of the run). A sender's log holds every data and sync frame
 it starts, every credit message it decodes, every part message it drops after
-12 idle bits, its waits and its disturbances.
+12 idle bits, its waits and its disturbances, and on a live port the /A/
+slots sent while ``status_led`` is low.
 The checker reads both, and ``tb/top/spoil_log.py`` spoils a copy of them for
 the self-test. A case with a board channel also gets ``training_log.txt``,
 with every word of a ``record`` step and every reset step (its bits, the
@@ -766,6 +810,7 @@ Target                 Run
 ``top-cases``          every case under ``tests/cases`` in Verilator
 ``top-training-skew``  ``training_skew`` in Verilator, for the self-test
 ``top-training-slip``  ``training_lane_slip`` in Verilator, for the self-test
+``top-training-live``  ``training_live_frames`` in Verilator, for the self-test
 ``top-channel-check``  every DELAYF setting of every lane of ``training_skew``
                        sampled through the board channel in Icarus, against
                        the eye model
@@ -799,8 +844,11 @@ Target                 Run
                        moved by two steps, the training check of
                        ``training_lane_slip`` with lane 1 of port 3 reported
                        on the piece of eye at the end of the range (113,
-                       ``W`` = 28, ``high_end``), and the channel check with a
-                       jitter of 250 ps where the channel has 300 ps.
+                       ``W`` = 28, ``high_end``), the channel check with a
+                       jitter of 250 ps where the channel has 300 ps, and the
+                       check of ``training_live_frames`` with port 0's
+                       ``status_led`` rising one /A/ slot earlier after its
+                       clock stop than it did.
 =====================  ============================================================
 
 A card that loses one record too many
@@ -1014,6 +1062,10 @@ the eight training cases pass on 4cec3cd. Lane 1 of port 2 of
 ``training_lane_slip`` was trained from the second start setting that passes
 (80), which the rule allows for its slip, on an eye cut by the end of the
 range (``W`` = 52).
+
+``training_live_frames`` is the first case in which frames arrive while a
+port trains, so lanes are judged on frame contents as well as idles. Its run
+is recorded in runs/training, with the records lost in each training.
 
 Gate-level runs
 ^^^^^^^^^^^^^^^

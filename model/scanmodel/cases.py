@@ -123,9 +123,10 @@ class Port:
     also to the bits that lane 1 falls behind, pauses to ns, resets name the
     frames before which the sender waits for a port reset from the script,
     and keep names the retrains that must leave the other ports "aligned" or
-    at their full "rates"."""
+    at their full "rates". A live port sends its frames while it trains."""
 
-    def __init__(self, frames, stops=None, pauses=None, slips=None, resets=(), stop_ns=3000, keep=None):
+    def __init__(self, frames, stops=None, pauses=None, slips=None, resets=(), stop_ns=3000, keep=None,
+                 live=False):
         self.frames = frames
         self.clock_stops = stops or {}
         self.pauses = pauses or {}
@@ -133,6 +134,7 @@ class Port:
         self.resets = set(resets)
         self.stop_ns = stop_ns
         self.keep = keep or {}
+        self.live = live
 
     @property
     def stops(self):
@@ -789,6 +791,9 @@ def commit_place(frames, waited, slack, anchor):
     return after, later[0] if later else None
 
 
+LIVE_COUNTERS = ("accepted", "host_evaluate", "rejected", "lost", "frames", "bytes")
+
+
 def write_case(name, directory, case=None, banner=None):
     case = case or build(name)
     os.makedirs(directory, exist_ok=True)
@@ -873,7 +878,7 @@ def write_case(name, directory, case=None, banner=None):
         with open(os.path.join(directory, f"port{p}_events.txt"), "w", encoding="ascii") as handle:
             handle.write(banner)
             numbering = {id(f): i for i, f in enumerate(sent)}
-            events = []
+            events = ["live_training 0 0 0"] if port.live else []
             for index, frame in enumerate(port.frames):
                 if id(frame) not in numbering:
                     continue
@@ -975,6 +980,11 @@ def write_case(name, directory, case=None, banner=None):
             # After a data-path reset the checker compares frames and bytes
             # with the frames sent since the reset
             if reset_steps and key in ("frames", "bytes"):
+                read(COUNTER_BASE + 16 * p + offset, 0, 0)
+                continue
+            # A live port loses what its trainings take, which only the run
+            # log shows, so the checker compares these
+            if case["ports"][p].live and key in LIVE_COUNTERS:
                 read(COUNTER_BASE + 16 * p + offset, 0, 0)
                 continue
             read(COUNTER_BASE + 16 * p + offset, per_port[p][key] & 0xFFFFFFFF)

@@ -7,8 +7,9 @@ import sys
 
 from .expect import VERDICT_FLAGS as FLAGS
 from .expect import LossItem, OversizeItem, RecordItem, ResetItem, golden_entries, read_expect
+from .live import check_live_counters, refine_live
 from .output import capture_of, decode_capture, pack_frames
-from .resets import refine_resets
+from .resets import live_ports, refine_resets
 from .resets import OUTPUT_FIFO, PORT_HELD_BYTES
 from .runlog import read_run_log, run_checks
 from .switch import allowed as switch_allowed
@@ -329,10 +330,18 @@ def main(argv):
         return 1
 
     # The run log fixes where each data-path reset cut the port streams,
-    # and the switch windows and commit places
+    # the switch windows and commit places, and what live ports lost
+    report = decode_capture(capture, expectation.allow_cut, expectation.resets > 0)
     refined = []
     windows = None
     switch_lines, switch_passed = [], 0
+    live_lines, live_notes, live_passed = [], [], 0
+    try:
+        live = live_ports(argv[0])
+    except OSError as error:
+        live, live_lines = set(), [f"check: {error}"]
+    if live and log_dir is None:
+        live_lines.append(f"check: ports {sorted(live)} send while they train, which needs the run log")
     if log_dir is not None:
         try:
             run_log = read_run_log(log_dir)
@@ -344,6 +353,15 @@ def main(argv):
                 refined = refine_resets(expectation, argv[0], run_log)
             except (OSError, ValueError) as error:
                 refined = [f"check: {error}"]
+        if run_log is not None and live:
+            try:
+                lines_found, live_notes, lost_frames = refine_live(expectation, argv[0], run_log, live,
+                                                                   report.entries)
+                counter_lines, live_passed = check_live_counters(expectation, run_log, live, lost_frames,
+                                                                 expectation.order)
+                live_lines += lines_found + counter_lines
+            except (OSError, ValueError, IndexError) as error:
+                live_lines.append(f"check: live training: {error}")
         if run_log is not None:
             try:
                 streams, port_windows, switch_lines, switch_passed = switch_checks(
@@ -353,11 +371,12 @@ def main(argv):
             except (OSError, ValueError) as error:
                 switch_lines = [f"check: switch windows: {error}"]
 
-    report = decode_capture(capture, expectation.allow_cut, expectation.resets > 0)
     lines, passed, failed = compare(expectation, report, windows)
-    lines += refined + switch_lines
-    passed += switch_passed
-    failed += len(refined) + len(switch_lines)
+    lines += refined + switch_lines + live_lines
+    passed += switch_passed + live_passed
+    failed += len(refined) + len(switch_lines) + len(live_lines)
+    for note in live_notes:
+        print(note)
 
     # Credit and retrain checks need the testbench's run log
     if log_dir is None:

@@ -69,6 +69,17 @@ def read_port_case(case_dir, port):
     return frames, stops
 
 
+def live_ports(case_dir):
+    """Ports whose sender goes on sending while the port trains"""
+    found = set()
+    for port in range(PORTS):
+        with open(f"{case_dir}/port{port}_events.txt", encoding="ascii") as handle:
+            handle.readline()
+            if "live_training" in handle.read().split():
+                found.add(port)
+    return found
+
+
 def records_started(frames, index):
     """Records that start before the first byte of frames[index], or in the
     whole stream when index is past the last frame."""
@@ -209,6 +220,7 @@ def check_counters(case_dir, log):
     if not reads:
         return lines, passed
     epochs = {}
+    live = live_ports(case_dir)
     for port in range(PORTS):
         frames, stops = read_port_case(case_dir, port)
         epochs[port] = port_epochs(frames, stops, log.frames.get(port, []), log.frame_numbers.get(port, []),
@@ -218,6 +230,9 @@ def check_counters(case_dir, log):
     for snapshot, port, offset, value in reads:
         values.setdefault((snapshot, port), {})[offset] = value
     for (snapshot, port), read in sorted(values.items()):
+        # the training check of a live port counts its own
+        if port in live:
+            continue
         if set(read) != {LOST, FRAMES, BYTES}:
             lines.append(f"port {port} counters at {snapshot / 1000:.3f} us: lost, frames and bytes "
                          f"are not all read")

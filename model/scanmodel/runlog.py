@@ -42,6 +42,8 @@ class RunLog:
     commits: list = field(default_factory=list)       # (ns of the completing SCK edge, query ID)
     start: float = None                               # the script's start step
     releases: dict = field(default_factory=dict)      # port to [ns] of every receive reset release
+    sync_frames: dict = field(default_factory=dict)   # port to [(began, case index of the data frame)]
+    aligns: dict = field(default_factory=dict)        # port to [ns] of /A/ slots sent while not aligned
 
 
 def read_run_log(directory):
@@ -91,6 +93,9 @@ def read_run_log(directory):
                             (int(values[0]), values[1], values[2], *(int(v) for v in values[3:7])))
                     elif owner != "tb" and kind == "sync":
                         log.syncs.setdefault(owner, []).append((values[1], int(values[2])))
+                        log.sync_frames.setdefault(owner, []).append((values[1], int(values[0])))
+                    elif owner != "tb" and kind == "align":
+                        log.aligns.setdefault(owner, []).append(values[0])
                     elif owner != "tb" and kind == "credit":
                         log.credits.setdefault(owner, []).append((values[0], values[1], int(values[2])))
                     elif owner != "tb" and kind == "disturbance":

@@ -361,6 +361,16 @@ def build(name):
         training = Training(spread_skews(300))
         case["ports"] = full_ports(310, range(PORTS), 240)
         case["script"] = finish(opening() + [("start",)], dict.fromkeys(range(PORTS), 0))
+    elif name == "training_live_frames":
+        # The channel of training_skew. Ports 0 and 1 send through their
+        # trainings as credit allows, and stop their clocks in mid-frame at
+        # LIVE_STOPS, while ports 2 and 3 run as usual.
+        training = Training(spread_skews(300))
+        case["ports"] = full_ports(470, range(PORTS), 400)
+        for p, (frame, slot) in LIVE_STOPS.items():
+            case["ports"][p].live = True
+            case["ports"][p].stops = {frame: (slot, 3000)}
+        case["script"] = finish(opening() + [("start",)], {0: 1, 1: 1, 2: 0, 3: 0})
     elif name in ("training_step_half", "training_step_double"):
         # The same spread with a DELAYF step of half and twice the assumed
         # one. At 12.5 ps the range is shorter than a bit, and at 50 ps it
@@ -484,7 +494,7 @@ def ending_on_record(seed, count, frame):
 
 
 CASES = ["training_skew", "training_drift", "training_clock_stop", "training_lane_slip", "training_resets",
-         "training_step_half", "training_step_double", "training_reset_stopped"]
+         "training_step_half", "training_step_double", "training_reset_stopped", "training_live_frames"]
 
 DRIFT_FRAME = 400
 JUMP_LANE = (2, 2)
@@ -492,6 +502,10 @@ DRIFT_NS = 600000
 RESET_FRAME = 40
 STOPPED_FRAME = 40
 STOPPED_NS = 250000
+
+# Frame and slot of the clock stop on each live port. Both stops come well
+# over 1 us after the /T/ of the frame before.
+LIVE_STOPS = {0: (30, 100), 1: (45, 80)}
 
 
 def write_channel(path, training, banner):

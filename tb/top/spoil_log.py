@@ -1,7 +1,7 @@
 """Spoil a copy of a run log so that one of the checker's run-log checks must fail.
 
-Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched|frames|lost|cut|late_commit|early_commit
-       RUN_DIRECTORY
+Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched|frames|lost|cut|late_commit|early_commit|
+       live_rise RUN_DIRECTORY
 
 host       lowers every host credit_limit to 1000 bytes
 port       raises the last credit message to port 0 by 17 credits
@@ -16,6 +16,9 @@ lost       raises the last lost count read from port 0 by one
 cut        takes out port 0's credit message that follows its first cut one
 late_commit   moves the last commit 100 us later
 early_commit  moves the last commit 100 us earlier
+live_rise  moves port 0's status_led rise after its first disturbance back to
+           between the last two /A/ slots it sent before the rise, so that the
+           port seems to have aligned one /A/ earlier
 """
 import sys
 
@@ -67,7 +70,7 @@ def move_commit(lines, shift):
 
 def main(argv):
     kinds = ("host", "port", "retrain", "gap", "unwatched", "frames", "lost", "cut",
-             "late_commit", "early_commit")
+             "late_commit", "early_commit", "live_rise")
     if len(argv) != 2 or argv[0] not in kinds:
         print(__doc__)
         return 2
@@ -86,6 +89,20 @@ def main(argv):
         edit(f"{directory}/port0_log.txt", drop_after_cut)
     elif kind in ("late_commit", "early_commit"):
         edit(f"{directory}/tb_log.txt", lambda lines: move_commit(lines, 1.0e5 if kind == "late_commit" else -1.0e5))
+    elif kind == "live_rise":
+        with open(f"{directory}/port0_log.txt", encoding="ascii") as handle:
+            sender = [line.split() for line in handle if line.strip()]
+        began = next(float(f[1]) for f in sender if f[0] == "disturbance")
+        aligns = [float(f[1]) for f in sender if f[0] == "align" and float(f[1]) > began]
+
+        def earlier(lines):
+            rise = next(i for i, f in enumerate(lines)
+                        if f[0] == "led" and f[1] == "0" and f[2] == "1" and float(f[3]) > began)
+            before = [t for t in aligns if t < float(lines[rise][3])]
+            lines[rise][3] = f"{(before[-2] + before[-1]) / 2:.3f}"
+            return lines
+
+        edit(f"{directory}/tb_log.txt", earlier)
     elif kind == "unwatched":
         edit(f"{directory}/tb_log.txt", lambda lines: lines + [["tx_release", "5000.000", "1"]])
     else:

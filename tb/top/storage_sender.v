@@ -200,6 +200,7 @@ module storage_sender #(
     integer    release_edges;
     reg        began_aligned;
     integer    training_frame;
+    reg        live;
 
     initial begin
         link_clock = 1'b0;
@@ -230,6 +231,7 @@ module storage_sender #(
         release_edges = 0;
         began_aligned = 1'b0;
         training_frame = 0;
+        live = 1'b0;
     end
 
     // The edge count advances before the reset synchronizer moves, so the
@@ -337,8 +339,11 @@ module storage_sender #(
                         if (status != 3 || (token != "stop" && token != "pause" && token != "destroy_start"
                                             && token != "slip" && token != "await_reset"
                                             && token != "keep_aligned" && token != "keep_rates"
-                                            && token != "train_stop" && token != "train_slip"))
+                                            && token != "train_stop" && token != "train_slip"
+                                            && token != "live_training"))
                             $fatal(1, "FAIL port %0d: event %0s cannot be read", PORT, token);
+                        if (token == "live_training" && (frame != 0 || slot != 0 || ns != 0))
+                            $fatal(1, "FAIL port %0d: live_training is given as frame 0 for the whole run", PORT);
                         if ((token == "slip" || token == "train_slip") && (ns < 1 || skew[1] + ns > 63))
                             $fatal(1, "FAIL port %0d: a slip takes lane 1 past 63 bits", PORT);
                         event_total = event_total + 1;
@@ -405,12 +410,16 @@ module storage_sender #(
         end
     endtask
 
-    // Counting idle slots only, every sixteenth is /A/
+    // Counting idle slots only, every sixteenth is /A/. The checker needs the
+    // /A/ slots of a live training to find the frames that came after the
+    // port aligned.
     task send_idle;
         begin
-            if (idle_count % 16 == 15)
+            if (idle_count % 16 == 15) begin
+                if (live && log_file != 0 && card_aligned !== 1'b1)
+                    $fwrite(log_file, "align %0.3f\n", $realtime);
                 send_slot({4{SYMBOL_ALIGN}}, 4'hF, WATCH_RISE);
-            else
+            end else
                 send_slot({4{SYMBOL_IDLE}}, 4'hF, WATCH_RISE);
             idle_count = idle_count + 1;
         end
@@ -432,7 +441,8 @@ module storage_sender #(
     // The card then trains its lane delays and aligns on the first /A/ after
     // that, so the sender idles on until status_led is up and no frame is
     // lost to the training. Disturbances planned for the middle of a
-    // training come in this wait.
+    // training come in this wait. A port with live_training skips the wait
+    // and sends frames as its credit allows, so those frames are lost.
     localparam real ALIGN_LIMIT_NS = 1.0e6;
 
     real    train_began;
@@ -458,7 +468,7 @@ module storage_sender #(
                 first = 1'b0;
                 watching = 1'b1;
 
-                while (card_aligned !== 1'b1 && !reset_cut && !train_again
+                while (!live && card_aligned !== 1'b1 && !reset_cut && !train_again
                        && $realtime - train_began < ALIGN_LIMIT_NS) begin
                     send_idle;
 
@@ -480,7 +490,7 @@ module storage_sender #(
                         note_disturbance($realtime);
                     end
                 end
-                if (card_aligned !== 1'b1 && !reset_cut && !train_again)
+                if (!live && card_aligned !== 1'b1 && !reset_cut && !train_again)
                     fail("status_led not up 1 ms after training began");
             end
             trained = 1'b1;
@@ -705,6 +715,7 @@ module storage_sender #(
 
         // The port comes out of reset within three cycles of its clock
         // starting, so the first training is not watched.
+        live = find_event("live_training", 0) >= 0;
         wait (start);
         train(1'b0);
         recover;

@@ -27,7 +27,12 @@ def test_training_case_passes_with_a_correct_card(case, tmp_path, capsys):
     directory = os.path.join(COMMITTED, case)
     capture = tmp_path / "capture.txt"
     write_capture(capture, golden_capture(read_expect(os.path.join(directory, "expect.txt"))))
-    assert check.main([directory, str(capture)]) == 0
+    # A live port's losses come from the run log, and without it the check fails
+    if case == "training_live_frames":
+        assert check.main([directory, str(capture)]) == 1
+        assert "which needs the run log" in capsys.readouterr().out
+    else:
+        assert check.main([directory, str(capture)]) == 0
 
 
 def test_examples_of_the_specification():
