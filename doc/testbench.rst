@@ -146,8 +146,8 @@ the storage side go on as at any other time (*Scan-offload card interface*,
 "Storage port frames"), and ``live_training`` does that. The sender then
 writes an ``align`` line to its run log for every /A/ slot it sends while
 ``status_led`` is low, because the checker needs them to find the frames that
-arrived after the port aligned. ``train_stop`` and ``train_slip`` need the
-wait and have no effect on a live port.
+arrived after the port aligned. ``train_stop`` and ``train_slip`` come in
+the wait, so the testbench refuses them on a live port.
 
 At one frame the pause comes first, then the wait for a reset, then a stop
 before the /S/ and a slip before the /S/.

@@ -674,6 +674,7 @@ module storage_sender #(
     // sender
     integer frame;
     integer lane;
+    integer index;
     integer found;
     integer prepared;
     real    last_sync;
@@ -702,6 +703,13 @@ module storage_sender #(
             $fatal(1, "FAIL port %0d: no +case", PORT);
         load_frames;
         load_events;
+
+        // A live sender never waits in a training, and the mid-training
+        // disturbances come in that wait
+        live = find_event("live_training", 0) >= 0;
+        for (index = 0; index < event_total; index = index + 1)
+            if (live && (event_kind[index] == "train_stop" || event_kind[index] == "train_slip"))
+                $fatal(1, "FAIL port %0d: train_stop and train_slip need a sender without live_training", PORT);
         if ($value$plusargs("lane_dump=%s", lane_dump_dir) != 0) begin
             $sformat(path, "%0s/port%0d_lanes.txt", lane_dump_dir, PORT);
             lane_dump = $fopen(path, "w");
@@ -715,7 +723,6 @@ module storage_sender #(
 
         // The port comes out of reset within three cycles of its clock
         // starting, so the first training is not watched.
-        live = find_event("live_training", 0) >= 0;
         wait (start);
         train(1'b0);
         recover;
