@@ -1,4 +1,5 @@
 """Records lost at a data-path reset and the port counters, from the run log."""
+import os
 from dataclasses import dataclass, field, replace
 
 from .crc import crc32
@@ -73,7 +74,11 @@ def live_ports(case_dir):
     """Ports whose sender goes on sending while the port trains"""
     found = set()
     for port in range(PORTS):
-        with open(f"{case_dir}/port{port}_events.txt", encoding="ascii") as handle:
+        # a case without event files, such as the merger's, has no live port
+        path = f"{case_dir}/port{port}_events.txt"
+        if not os.path.exists(path):
+            continue
+        with open(path, encoding="ascii") as handle:
             handle.readline()
             if "live_training" in handle.read().split():
                 found.add(port)
