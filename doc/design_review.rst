@@ -795,6 +795,28 @@ now stands.
        of ``training_lane_slip`` with that lane's word changed to 113,
        ``W`` = 28 and ``high_end`` fails it in ``make top-tb-selftest``.
      - passes
+   * - T10
+     - The interface lets a storage sender go on sending frames while its
+       port trains and names the records lost in them, but every sender of
+       the testbench idled until ``status_led`` rose, so no frame reached a
+       training in any case. Where a sender keeps its credit over a
+       data-path reset, the interface also says both that such records are
+       named as for any retrain and that the first header after the reset
+       sets the numbering with no notice.
+     - minor
+     - The sender event ``live_training`` sends on through every training as
+       credit allows. The checker takes the data frames started before the
+       /A/ that aligned the port as discarded frames and predicts every
+       notice and counter from the Losses rules. The interface gives no
+       delay from that /A/ to ``status_led``, so the checker allows every
+       /A/ before the rise, and the contradiction after a data-path reset is
+       not resolved (the checker follows the Losses rule).
+     - ``make top-cases`` on 554cb70: ``training_live_frames`` passes, with
+       ports 0 and 1 losing 7 data frames each in their retrains and every
+       notice and counter as predicted. ``make top-tb-selftest``: its log
+       with ``status_led`` moved one /A/ earlier fails. No case sends frames
+       into a training after a data-path reset.
+     - open
    * - P1
      - Seeds 2 and 3 of release 2.0 stalled in router1 with about 70,000 and
        89,000 of 314,000 arcs left. Routed again from the same placement with

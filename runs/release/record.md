@@ -89,6 +89,30 @@ f5f0251, and `.ci/run` ran beside it on another clone.
 | `make top-tb-selftest` | every spoiled input caught, a missing case in a run of cases included |
 | `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 846 s under the load of the eight simulations beside it |
 
+### Frames sent into a training, 554cb70 and 75084d5
+
+Commit 554cb70 adds the sender event `live_training` and case
+`training_live_frames`, and changes no RTL. On a clean clone of it `make -k
+-j12 top-cases coverage coverage-selftest top-tb-selftest
+TOP_CASES_JOBS=5` ran from 18:02 to 18:33 UTC.
+
+| Target | Result |
+|---|---|
+| `make top-cases` | `top-cases: 44 cases, failed: none` |
+| `make coverage` | `coverage: PASS, 93.4% of 4126 lines under rtl, goal 90%` over 44 cases |
+| `make coverage-selftest` | garbled line, missing data, a goal of 100% and a case without coverage data each failed |
+| `make top-tb-selftest` | every spoiled input caught, the live training that seems to align one /A/ early included |
+| `.ci/run` (`make ci`) | `ci: 5 passed, 1 failed` in 632 s: `merge-smoke` failed with `No such file or directory: 'build/merge/smoke/port0_events.txt'` |
+
+The checker of 554cb70 looked for the live ports in every port's event file,
+and the merger's smoke test checks a case folder that has none. Commit
+75084d5 takes a missing event file as a port without live training, and on
+a clean clone of it `.ci/run` gave `ci: 6 passed, 0 failed` in 721 s (docs
+1 s, lint 12 s, unit tests 293 s with 425 model tests, synthesis 300 s, pack
+12 s, planted faults 101 s), under the load of the case runs. Every case
+folder under tests/cases has its event files, so the case runs above are not
+touched by that change.
+
 ### Earlier run on 9624771 and 221f31c
 
 `make -j8 full` on a clean clone of 9624771 from 08:39 UTC was cut by the
