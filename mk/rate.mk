@@ -60,7 +60,9 @@ rate: $(addprefix rate-run-,$(RATE_RUN))
 # measured against a case that returns nothing, where the full port rate is
 # due. It must also fail on a capture whose later entries leave 32 us late
 # while the lanes still show the full rate, and on that input no other check
-# may fire, because only the card's own rate is wrong there.
+# may fire, because only the card's own rate is wrong there. A throttled run
+# whose port 0 ends 10 us after the last first wait leaves no shared window,
+# which must fail too.
 RATE_PROBE := $(firstword $(RATE_CASES))
 RATE_SLOW  := rate_throttled
 
@@ -95,6 +97,12 @@ rate-selftest: rate-run-$(RATE_PROBE) rate-run-$(RATE_SLOW)
 	    > $(RATE_BUILD)/selftest/late_output/rate.log
 	grep -q '^FAIL port [0-9]: the card takes' $(RATE_BUILD)/selftest/late_output/rate.log
 	! grep '^FAIL' $(RATE_BUILD)/selftest/late_output/rate.log | grep -v -q 'the card takes'
-	@echo "rate-selftest: short lane dump, checker miss, missing capture, throttled ports and late output each failed"
+	cp -r $(RATE_BUILD)/runs/$(RATE_SLOW) $(RATE_BUILD)/selftest/no_window
+	head -n 625000 $(RATE_BUILD)/runs/$(RATE_SLOW)/lanes/port0_lanes.txt \
+	    > $(RATE_BUILD)/selftest/no_window/lanes/port0_lanes.txt
+	! $(RATE_ENV) $(PYTHON) $(RATE_TOOL) measure tests/cases/$(RATE_SLOW) $(RATE_BUILD)/selftest/no_window \
+	    > $(RATE_BUILD)/selftest/no_window/rate.log
+	grep -q '^FAIL the ports share [0-9]* slots of steady traffic' $(RATE_BUILD)/selftest/no_window/rate.log
+	@echo "rate-selftest: short lane dump, checker miss, missing capture, throttled ports, late output and a throttled port cut after its first wait each failed"
 
 FULL_TARGETS += rate rate-selftest

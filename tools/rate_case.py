@@ -732,7 +732,7 @@ def steady_input(ports):
     first = max(port["settled"] for port in ports)
     last = min(port["data"][-1][1] for port in ports)
     if last - first < 1000 * 10:
-        raise MeasureError("the ports share less than 1000 slots of traffic")
+        return None, max(last - first, 0) // 10
     # A frame counts with the part of its slots, trailing idle included, that
     # lies inside the window
     payload = 0.0
@@ -743,7 +743,7 @@ def steady_input(ports):
             if overlap > 0:
                 payload += length * overlap / (end - start)
     return payload / ((last - first) * SLOT_NS / 10) * 1000.0, first * SLOT_NS / 10 / 1000.0, \
-        last * SLOT_NS / 10 / 1000.0
+        last * SLOT_NS / 10 / 1000.0, (last - first) // 10
 
 
 def sustained_rate(port, departures):
@@ -796,7 +796,11 @@ def measure(case_dir, run_dir):
             problems.append(f"port {p}: {port['frames']} data frames on the lanes, {sent} in the case")
     output = output_rate(os.path.join(run_dir, "capture.txt"), expectation)
     target, share = expected_input(expectation, ports)
-    total, window_first, window_last = steady_input(ports)
+    # A slow card whose ports first wait for credit near their end leaves no
+    # shared window. The rate together then fails unmeasured, and the figures
+    # of each port still print.
+    steady = steady_input(ports)
+    total = steady[0]
     card = []
     for p, port in enumerate(ports):
         try:
@@ -815,14 +819,20 @@ def measure(case_dir, run_dir):
         print(f"{p:<4}  {port['frames']:<6}  {port['first_us']:<8.1f}  {port['span_us']:<7.1f}  "
               f"{port['rate']:<6.1f}  {port['rate'] / PORT_CAPACITY:<8.1%}  {port['waits']:<5}  "
               f"{port['wait_us']:<7.1f}  {port['syncs']:<11}  {own}")
-    print(f"ports together {total:.1f} MB/s from {window_first:.1f} to {window_last:.1f} us, "
-          f"{total / target:.1%} of the expected input")
+    if total is None:
+        print(f"ports together not measured, {steady[1]} slots of steady traffic shared")
+    else:
+        print(f"ports together {total:.1f} MB/s from {steady[1]:.1f} to {steady[2]:.1f} us, "
+              f"{total / target:.1%} of the expected input")
     print(f"output: {output['frames']} data frames over {output['span_us']:.1f} us, "
           f"{output['rate']:.1f} MB/s of entries ({output['records'] / output['payload']:.1%} record bytes), "
           f"utilization {output['utilization']:.1%}, largest frame {output['largest']} bytes")
     print(f"testbench {'pass' if testbench else 'FAIL'}, checker {'pass' if checker else 'FAIL'} ({last})")
 
-    if total < ALLOWANCE * target:
+    if total is None:
+        problems.append(f"the ports share {steady[1]} slots of steady traffic after their first "
+                        f"credit waits, fewer than 1000, so their rate together is not measured")
+    elif total < ALLOWANCE * target:
         problems.append(f"the ports carry {total:.1f} MB/s, below {ALLOWANCE:.0%} of {target:.1f}")
     if target >= PORTS * PORT_CAPACITY:
         for p, port in enumerate(ports):

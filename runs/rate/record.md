@@ -595,3 +595,27 @@ ports carry 184.9 to 186.6 MB/s and the card takes 151.9 to 154.4 MB/s a
 port, with 8 to 16 credit waits a port, and `rate_nested_above_leaf` again
 fails its measurement with `the ports share less than 1000 slots of
 traffic`. Both stay listed misses. The other ten cases pass.
+
+### A measurement for the above-leaf case
+
+The measurement stopped at the shared window and printed nothing about the
+ports. `tools/rate_case.py measure` now goes on when fewer than 1,000 slots
+are shared: it prints each port's figures and the card's own rate, and the
+case fails with `the ports share N slots of steady traffic after their first
+credit waits, fewer than 1000, so their rate together is not measured`. We
+measured the f5f0251 run folder of `rate_nested_above_leaf` again with it:
+
+```
+0     387     19.1      1054.4   187.9   99.8%     2      1.7      2            155.0      177.1 in 999
+1     387     16.6      1058.1   187.3   99.5%     5      5.5      5            154.4      177.2 in 982
+2     387     19.2      1058.5   187.2   99.4%     6      5.8      6            154.1      168.9 in 933
+3     387     16.7      1054.2   188.0   99.9%     2      1.6      2            154.8      183.3 in 1026
+ports together not measured, 232 slots of steady traffic shared
+```
+
+So the card takes 154.1 to 155.0 MB/s a port in `rate_nested_above_leaf`, close
+to the 155.4 MB/s of the profile. The buffers hide most of the gap over
+a run of 1,536 records, so each port carries 99.4 to 99.9% of 188.2 MB/s
+with 2 to 6 credit waits, all near its end. `make rate-selftest` gained a
+spoiled input for this branch: the throttled run with port 0's lane dump cut
+10 us after the last port's first wait must fail with that message.
