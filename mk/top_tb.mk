@@ -14,7 +14,7 @@ TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1
                  --top-module scan_card_tb -j 4
 
 .PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-tb-selftest top-channel-check \
-        top-training-skew top-training-slip top-training-live
+        top-training-skew top-training-slip top-training-live top-training-live-reset
 
 top-tb-lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1fs --top-module scan_card_tb \
@@ -92,6 +92,9 @@ top-training-slip: $(TOP_TB_VL)
 top-training-live: $(TOP_TB_VL)
 	$(TOP_TB_RUN) tests/cases/training_live_frames $(TOP_TB_BUILD)/training_live_frames $(TOP_TB_VL)
 
+top-training-live-reset: $(TOP_TB_VL)
+	$(TOP_TB_RUN) tests/cases/training_live_reset $(TOP_TB_BUILD)/training_live_reset $(TOP_TB_VL)
+
 top-icarus: $(TOP_TB_IVL)
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/icarus vvp -n $(TOP_TB_IVL)
 
@@ -142,7 +145,9 @@ TOP_TB_PLANT = $(PYTHON) tools/plant.py $(1) $(TOP_TB_BUILD)/plant/$(1)/rtl \
 # slip on the piece of an eye that the end of the range cuts (113, W 28,
 # high_end), where the rule of the start settings gives the whole eye.
 # The log of training_live_frames with port 0's status_led rising one /A/
-# earlier after its clock stop must fail the records lost in the training.
+# earlier after its clock stop must fail the records lost in the training,
+# and so must the log of training_live_reset with port 2's rise after the
+# data-path reset moved beyond the bound after every /A/.
 TOP_TB_DELAY_OFF := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
     word = re.search(r"^register 0180 ([0-9a-f]{8})", text, re.M); value = int(word.group(1), 16); \
     spoiled = value & ~0x7F | (value + 2) & 0x7F; \
@@ -152,7 +157,8 @@ TOP_TB_CUT_EYE := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read();
     open(sys.argv[1], "w").write(text.replace(word.group(0), "register 018d 80021c71", 1))'
 
 
-top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip top-training-live
+top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip top-training-live \
+        top-training-live-reset
 	rm -rf $(TOP_TB_BUILD)/selftest
 	mkdir -p $(TOP_TB_BUILD)/selftest/bad_id $(TOP_TB_BUILD)/selftest/lanes
 	! tools/run_cases.sh 2 $(TOP_TB_BUILD)/selftest/run_cases $(TOP_TB_VL) escapes no_such_case \
@@ -243,12 +249,17 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	grep -q '^lane 0.0 skew .*, predicted ' $(TOP_TB_BUILD)/selftest/jitter/check.log
 	$(call TOP_TB_SPOIL,training_live_frames,live_rise,live_rise,tests/cases/training_live_frames)
 	grep -q '^port 0: loss notice [0-9]* to [0-9]* is port 0 loss ' $(TOP_TB_BUILD)/selftest/live_rise/check.log
+	grep -q '^port 0 training 1 from .*: 0 /A/ slots sent ' $(TOP_TB_BUILD)/selftest/live_rise/check.log
+	$(call TOP_TB_SPOIL,training_live_reset,late_rise,late_rise,tests/cases/training_live_reset)
+	grep -q '^port 2 training 1 from .*: 0 /A/ slots sent .* where exactly one must be' \
+	    $(TOP_TB_BUILD)/selftest/late_rise/check.log
 	@echo "top-tb-selftest: golden replay passed, a missing case in a run of cases, flipped capture, wrong register value, flipped lane bit," \
 	    "lowered host credit, raised port credit, short and unwatched credit gaps, retrain limit, slow port," \
 	    "dropped status_led, raised frames and lost counts, an untaken message after a cut, a sender" \
 	    "without its credit time-out, a card that drops one record too many at a reset, late and early" \
 	    "commit, early switch on port 3, tripped key unit check, a trained delay off by two steps, a" \
-	    "restarted lane on a cut eye, a wrong channel jitter and a live training aligned one /A/ early caught"
+	    "restarted lane on a cut eye, a wrong channel jitter, a live training aligned one /A/ early and a live" \
+	    "port whose status_led rises after a data-path reset later than the bound allows caught"
 
 LINT_TARGETS += top-tb-lint
 TEST_TARGETS += top-smoke top-smoke-faults

@@ -975,16 +975,16 @@ def write_case(name, directory, case=None, banner=None):
         for key, offset in COUNTER_OFFSETS.items():
             if len(queries) > 1 and key in ("accepted", "host_evaluate", "rejected"):
                 continue
+            # A live port loses what its trainings take, which only the run
+            # log shows, so the checker compares these
+            if case["ports"][p].live and key in LIVE_COUNTERS:
+                read(COUNTER_BASE + 16 * p + offset, 0, 0)
+                continue
             if reset_steps and key in ("accepted", "host_evaluate", "rejected"):
                 continue
             # After a data-path reset the checker compares frames and bytes
             # with the frames sent since the reset
             if reset_steps and key in ("frames", "bytes"):
-                read(COUNTER_BASE + 16 * p + offset, 0, 0)
-                continue
-            # A live port loses what its trainings take, which only the run
-            # log shows, so the checker compares these
-            if case["ports"][p].live and key in LIVE_COUNTERS:
                 read(COUNTER_BASE + 16 * p + offset, 0, 0)
                 continue
             read(COUNTER_BASE + 16 * p + offset, per_port[p][key] & 0xFFFFFFFF)

@@ -7,7 +7,7 @@ import sys
 
 from .expect import VERDICT_FLAGS as FLAGS
 from .expect import LossItem, OversizeItem, RecordItem, ResetItem, golden_entries, read_expect
-from .live import check_live_counters, refine_live
+from .live import align_live, check_live_counters, refine_live, resume_times
 from .output import capture_of, decode_capture, pack_frames
 from .resets import live_ports, refine_resets
 from .resets import OUTPUT_FIFO, PORT_HELD_BYTES
@@ -348,18 +348,26 @@ def main(argv):
         except (OSError, ValueError) as error:
             run_log = None
             refined = [f"check: {error}"]
+        aligned, arrivals = {}, None
+        if run_log is not None and live:
+            try:
+                aligned, lines_found, live_notes = align_live(argv[0], run_log, live)
+                arrivals = resume_times(run_log, live, aligned)
+                live_lines += lines_found
+            except (OSError, ValueError, IndexError) as error:
+                live_lines.append(f"check: live training: {error}")
         if run_log is not None and expectation.resets:
             try:
-                refined = refine_resets(expectation, argv[0], run_log)
+                refined = refine_resets(expectation, argv[0], run_log, arrivals)
             except (OSError, ValueError) as error:
                 refined = [f"check: {error}"]
         if run_log is not None and live:
             try:
-                lines_found, live_notes, lost_frames = refine_live(expectation, argv[0], run_log, live,
-                                                                   report.entries)
+                lines_found, notes_found, lost_frames = refine_live(expectation, argv[0], run_log, live, aligned)
                 counter_lines, live_passed = check_live_counters(expectation, run_log, live, lost_frames,
                                                                  expectation.order)
                 live_lines += lines_found + counter_lines
+                live_notes += notes_found
             except (OSError, ValueError, IndexError) as error:
                 live_lines.append(f"check: live training: {error}")
         if run_log is not None:

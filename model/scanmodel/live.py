@@ -1,14 +1,44 @@
 """Records that a live port loses while it trains, from the run log."""
+import os
 from dataclasses import replace
 
-from .expect import LossItem, OversizeItem, RecordItem, port_items
+from .expect import LossItem, OversizeItem, RecordItem, ResetItem, insert_reset, port_items
 from .resets import COUNTER_BASE, read_port_case
 
 # Training ends within 45.2 us of the release of the port reset, and the
 # port aligns on the next /A/ after it
 TRAINING_NS = 45200.0
 
+# status_led rises more than 86 ns and at most 208 ns after the aligning /A/
+# has ended on the port's latest lane at the pins (interface, Storage port
+# frames)
+RISE_EARLIEST_NS = 86.0
+RISE_LATEST_NS = 208.0
+
+# The sender logs an /A/ as its slot begins, and the slot's last bit ends
+# 22 ns later on the least skewed lane. The latest lane comes up to three
+# slots after it.
+SLOT_END_NS = 22.0
+LANE_SKEW_NS = 60.0
+
+# Fixed delay of the board channel, as in tb/top/lane_channel.v
+CHANNEL_BASE_NS = 1.5
+
 ACCEPTED, HOST, REJECTED, LOST, FRAMES, BYTES = 1, 2, 3, 5, 6, 9
+
+
+def channel_span(case_dir, port):
+    """Least and greatest delay of the board channel on the port's lanes, or
+    none without channel.txt"""
+    path = os.path.join(case_dir, "channel.txt")
+    if not os.path.exists(path):
+        return 0.0, 0.0
+    from .training_check import read_channel
+    channel = read_channel(path)
+    skews = [skew for (p, _), skew in channel["skews"].items() if p == port]
+    jitter = channel["jitter"]
+    return (CHANNEL_BASE_NS + (min(skews) - jitter) / 1000.0,
+            CHANNEL_BASE_NS + (max(skews) + jitter) / 1000.0)
 
 
 def trainings(log, port):
@@ -28,80 +58,109 @@ def trainings(log, port):
     return found
 
 
-def candidates(log, port, began, release, rise):
-    """/A/ slots that the port can have aligned on: sent before status_led
-    rose, after the release, and not after the first /A/ that follows the
-    end of the longest training."""
-    slots = [t for t in log.aligns.get(port, []) if (release or began) < t < rise]
+def window(span):
+    """Earliest and latest time before the rise of status_led at which the
+    sender can have begun the aligning /A/"""
+    return (SLOT_END_NS + span[0] + RISE_EARLIEST_NS,
+            SLOT_END_NS + LANE_SKEW_NS + span[1] + RISE_LATEST_NS)
+
+
+def candidates(log, port, began, release, rise, span):
+    """/A/ slots that the port can have aligned on: sent after the release,
+    within the bound before status_led rose, and not after the first /A/
+    that follows the end of the longest training."""
+    earliest, latest = window(span)
+    slots = [t for t in log.aligns.get(port, []) if (release or began) < t and earliest <= rise - t <= latest]
     if release is not None:
-        late = [t for t in slots if t >= release + TRAINING_NS]
+        late = [t for t in log.aligns.get(port, []) if t >= release + TRAINING_NS]
         if late:
             slots = [t for t in slots if t <= late[0]]
     return slots
 
 
-def predict(frames, stops, log, port, aligned):
-    """Items of the port when each training aligned on the /A/ given, with
-    the data frames sent between its start and that /A/ lost as gaps"""
-    lost = set()
-    for (began, _, _), slot in zip(trainings(log, port), aligned):
-        lost |= {line[0] for line in log.frame_lines.get(port, []) if began <= line[1] < slot}
-    marked = [replace(f, fate="crc") if i in lost and f.fate == "good" else f for i, f in enumerate(frames)]
-    return port_items(port, marked, [], stops).items, lost
+def reset_trainings(log, port, trained):
+    """For every data-path reset, the trainings of the port that it starts:
+    those that begin from its rise up to the port's first rise of
+    status_led after its fall."""
+    owned = []
+    for rise, fall in log.core_resets:
+        up = min((t for t, level in log.leds.get(port, []) if level == 1 and t > fall), default=float("inf"))
+        owned.append([number for number, (began, _, _) in enumerate(trained) if rise <= began <= up])
+    return owned
 
 
-def refine_live(expectation, case_dir, log, ports, entries):
-    """Replaces the expected items of each live port by the prediction. Where
-    several /A/ slots are allowed, the loss notice of the capture picks one of
-    them, and a capture whose notices match none fails. Returns mismatch
-    lines, notes and the frames lost of each port."""
-    lines, notes, lost_frames = [], [], {}
+def align_live(case_dir, log, ports):
+    """The /A/ slot that each training of each live port aligned on, from
+    the bound on the rise of status_led. Returns {port: [(began, slot)]},
+    mismatch lines and notes."""
+    aligned, lines, notes = {}, [], []
     for port in sorted(ports):
-        frames, stops = read_port_case(case_dir, port)
-        static = {item.sequence: item for item in expectation.ports.get(port, [])
-                  if isinstance(item, (RecordItem, OversizeItem))}
-        notices = {(e.sequence, int.from_bytes(e.payload[:4], "little")) for e in entries
-                   if e.port == port and "loss" in e.flags}
-        first_entry = min((e.sequence for e in entries if e.port == port and "loss" not in e.flags), default=None)
-
-        # each training on its own, in order, with the earlier ones chosen
-        aligned = []
+        span = channel_span(case_dir, port)
+        earliest, latest = window(span)
+        aligned[port] = []
         for number, (began, release, rise) in enumerate(trainings(log, port)):
             where = f"port {port} training {number} from {began / 1000:.3f} us"
             if rise is None:
                 lines.append(f"{where}: status_led never rose")
                 break
-            slots = candidates(log, port, began, release, rise)
-            if not slots:
-                lines.append(f"{where}: no /A/ slot sent before status_led rose at {rise / 1000:.3f} us")
+            slots = candidates(log, port, began, release, rise, span)
+            if len(slots) != 1:
+                lines.append(f"{where}: {len(slots)} /A/ slots sent {earliest / 1000:.3f} to {latest / 1000:.3f} us "
+                             f"before status_led rose at {rise / 1000:.3f} us, where exactly one must be")
                 break
-            options = []
-            for slot in slots:
-                items, _ = predict(frames, stops, log, port, aligned + [slot] + [rise] * 9)
-                named = {(i.first, i.last) for i in items if isinstance(i, LossItem)}
-                firsts = [i.sequence for i in items if isinstance(i, (RecordItem, OversizeItem))]
-                options.append((slot, named, firsts[0] if firsts else None))
+            notes.append(f"{where}: aligned on the /A/ sent {(rise - slots[0]) / 1000:.3f} us before status_led "
+                         f"rose, the only one {earliest / 1000:.3f} to {latest / 1000:.3f} us before it")
+            aligned[port].append((began, slots[0]))
+    return aligned, lines, notes
 
-            # Notices that every allowed slot gives say nothing of the slot
-            common = set.intersection(*(named for _, named, _ in options))
-            distinct = {frozenset(named) for _, named, _ in options}
-            chosen = None
-            for slot, named, first in reversed(options):
-                if number == 0 and first_entry is not None and first is not None and first > first_entry:
-                    continue
-                if named - common <= notices:
-                    chosen = slot
-                    break
-            if chosen is None:
-                chosen = slots[-1]
-                lines.append(f"{where}: the notices of the capture match none of the {len(slots)} /A/ slots "
-                             f"before status_led rose at {rise / 1000:.3f} us")
-            notes.append(f"{where}: aligned on the /A/ sent {(rise - chosen) / 1000:.3f} us before status_led "
-                         f"rose, {len(slots)} /A/ slots allowed, {len(distinct)} distinct predictions")
-            aligned.append(chosen)
 
-        items, lost = predict(frames, stops, log, port, aligned + [0.0] * 9)
-        lost_frames[port] = lost
+def resume_times(log, ports, aligned):
+    """For each live port, the time after which the frames sent after each
+    data-path reset reach the card: the aligning /A/ of the last training
+    that the reset starts"""
+    times = {}
+    for port in sorted(ports):
+        trained = trainings(log, port)
+        slots = aligned.get(port, [])
+        times[port] = []
+        for owned in reset_trainings(log, port, trained):
+            known = [slots[n][1] for n in owned if n < len(slots)]
+            times[port].append(known[-1] if known and len(known) == len(owned) else None)
+    return times
+
+
+def predict(frames, stops, log, port, aligned):
+    """Items of the port when each training aligned on the /A/ given. The
+    data frames sent between the start of a training and that /A/ are lost,
+    as gaps, except in the trainings that a data-path reset starts, whose
+    frames belong to the run that the reset loses. Returns the items and
+    the frames lost as gaps and with a reset."""
+    trained = trainings(log, port)
+    by_reset = {n for owned in reset_trainings(log, port, trained) for n in owned}
+    named, unnamed = set(), set()
+    for number, ((began, _, _), slot) in enumerate(zip(trained, aligned)):
+        lost = {line[0] for line in log.frame_lines.get(port, []) if began <= line[1] < slot}
+        if number in by_reset:
+            unnamed |= lost
+        else:
+            named |= lost
+    marked = [replace(f, fate="crc") if i in named and f.fate == "good" else f for i, f in enumerate(frames)]
+    return port_items(port, marked, [], stops).items, named, unnamed
+
+
+def refine_live(expectation, case_dir, log, ports, aligned):
+    """Replaces the expected items of each live port by the prediction from
+    the /A/ slots that its trainings aligned on, keeping the data-path resets
+    that refine_resets has fixed. Returns mismatch lines, notes and the
+    frames each port lost in its trainings."""
+    lines, notes, lost_frames = [], [], {}
+    for port in sorted(ports):
+        frames, stops = read_port_case(case_dir, port)
+        static = {item.sequence: item for item in expectation.ports.get(port, [])
+                  if isinstance(item, (RecordItem, OversizeItem))}
+        resets = [item for item in expectation.ports.get(port, []) if isinstance(item, ResetItem)]
+        items, named, unnamed = predict(frames, stops, log, port, [slot for _, slot in aligned.get(port, [])])
+        lost_frames[port] = named | unnamed
         kept = []
         for item in items:
             if isinstance(item, LossItem):
@@ -112,16 +171,18 @@ def refine_live(expectation, case_dir, log, ports, entries):
                 lines.append(f"port {port}: seq {item.sequence} is not in the case as predicted")
                 continue
             kept.append(known)
+        for reset in resets:
+            kept = insert_reset(kept, reset)
         expectation.ports[port] = kept
-        named = sum(i.last - i.first + 1 for i in kept if isinstance(i, LossItem))
-        notes.append(f"port {port}: {len(lost)} data frames lost while the port trained, "
-                     f"{named} records named in loss notices")
+        count = sum(i.last - i.first + 1 for i in kept if isinstance(i, LossItem))
+        notes.append(f"port {port}: {len(named)} data frames lost while the port trained, {count} records named "
+                     f"in loss notices, {len(unnamed)} data frames lost in trainings after data-path resets")
     return lines, notes, lost_frames
 
 
 def check_live_counters(expectation, log, ports, lost_frames, order):
     """Counters of each live port after the run's end against the items and
-    the frames that arrived"""
+    the frames that arrived since the last data-path reset"""
     lines, passed = [], 0
     if log.done is None:
         return [f"port {p} counters: the run did not end" for p in sorted(ports)], 0
@@ -130,12 +191,16 @@ def check_live_counters(expectation, log, ports, lost_frames, order):
         port, offset = divmod(address - COUNTER_BASE, 16)
         if port in ports and time > log.done:
             last[port, offset] = value
+    since = log.core_resets[-1][0] if log.core_resets else float("-inf")
     for port in sorted(ports):
         items = expectation.ports.get(port, [])
+        resets = [i for i in items if isinstance(i, ResetItem)]
+        resume = resets[-1].last + 1 if resets else 0
         query = order[0] if len(order) == 1 else None
-        outcomes = [i.outcomes.get(query) for i in items if isinstance(i, RecordItem)]
-        received = [line for line in log.frame_lines.get(port, []) if not line[6] and line[0] not in lost_frames[port]]
-        expected = {LOST: sum(i.last - i.first + 1 for i in items if isinstance(i, LossItem)),
+        outcomes = [i.outcomes.get(query) for i in items if isinstance(i, RecordItem) and i.sequence >= resume]
+        received = [line for line in log.frame_lines.get(port, [])
+                    if not line[6] and line[0] not in lost_frames[port] and line[1] >= since]
+        expected = {LOST: sum(i.last - i.first + 1 for i in items if isinstance(i, LossItem) and i.first >= resume),
                     FRAMES: len(received), BYTES: sum(line[5] for line in received) & 0xFFFFFFFF}
         if query is not None:
             expected[ACCEPTED] = outcomes.count("accept")

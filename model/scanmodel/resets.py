@@ -143,11 +143,13 @@ def port_epochs(frames, stops, sent, numbers, resets):
     return epochs
 
 
-def refine_resets(expectation, case_dir, log):
+def refine_resets(expectation, case_dir, log, arrivals=None):
     """Replace the window of every data-path reset with what the run log
     fixes: the port resumes at the first record that starts in the frames
     sent after the reset, and the lost records run back from the record in
     flight at the reset over no more returned bytes than the card holds.
+    arrivals maps a live port to the time of each reset from which its
+    frames reach the card, the /A/ that it aligned on after the reset.
     Returns lines of problems."""
     lines = []
     for port, items in expectation.ports.items():
@@ -166,7 +168,8 @@ def refine_resets(expectation, case_dir, log):
 
         # A window never reaches back past the point where the last reset resumed
         floor = 0
-        for item, (rise, _) in zip(resets, log.core_resets):
+        times = (arrivals or {}).get(port, [None] * len(resets))
+        for item, (rise, _), arrival in zip(resets, log.core_resets, times):
             received = [i for i, f in sorted(sent.items()) if f[1] <= rise - LANE_NS and not f[5]]
             if received:
                 last = received[-1]
@@ -175,7 +178,11 @@ def refine_resets(expectation, case_dir, log):
                     in_flight -= 1
             else:
                 in_flight = 0
-            after = [i for i, f in sorted(sent.items()) if f[0] >= rise and not f[5]
+            # Frames that a live port sends before it aligns again are lost
+            if port in (arrivals or {}) and arrival is None:
+                lines.append(f"port {port}: no aligning /A/ after the data-path reset at {rise / 1000:.3f} us")
+                continue
+            after = [i for i, f in sorted(sent.items()) if f[0] >= (arrival or rise) and not f[5]
                      and frames[i].fate == "good" and frames[i].first_valid]
             resume = frames[after[0]].record_count if after else total
 

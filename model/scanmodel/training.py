@@ -371,6 +371,19 @@ def build(name):
             case["ports"][p].live = True
             case["ports"][p].stops = {frame: (slot, 3000)}
         case["script"] = finish(opening() + [("start",)], {0: 1, 1: 1, 2: 0, 3: 0})
+    elif name == "training_live_reset":
+        # The channel of training_skew and full frames on every port. Ports 1
+        # and 2, one of each capture style, send through their trainings, and
+        # the data path is reset under traffic, so they send frames into the
+        # training that follows while ports 0 and 3 wait for status_led.
+        training = Training(spread_skews(300))
+        case["ports"] = full_ports(480, range(PORTS), 300)
+        for p in LIVE_RESET_PORTS:
+            case["ports"][p].live = True
+        case["allow_cut"] = True
+        case["script"] = finish(opening() + [("start",), ("wait_frames", LIVE_RESET_FRAME),
+                                             ("reset", 1, 2000, casesmod.RESUME_FRAMES), ("wait", 30000),
+                                             ("counters",)])
     elif name in ("training_step_half", "training_step_double"):
         # The same spread with a DELAYF step of half and twice the assumed
         # one. At 12.5 ps the range is shorter than a bit, and at 50 ps it
@@ -494,7 +507,8 @@ def ending_on_record(seed, count, frame):
 
 
 CASES = ["training_skew", "training_drift", "training_clock_stop", "training_lane_slip", "training_resets",
-         "training_step_half", "training_step_double", "training_reset_stopped", "training_live_frames"]
+         "training_step_half", "training_step_double", "training_reset_stopped", "training_live_frames",
+         "training_live_reset"]
 
 DRIFT_FRAME = 400
 JUMP_LANE = (2, 2)
@@ -506,6 +520,11 @@ STOPPED_NS = 250000
 # Frame and slot of the clock stop on each live port. Both stops come well
 # over 1 us after the /T/ of the frame before.
 LIVE_STOPS = {0: (30, 100), 1: (45, 80)}
+
+# Live ports of training_live_reset and the frame count after which the
+# data path is reset
+LIVE_RESET_PORTS = (1, 2)
+LIVE_RESET_FRAME = 100
 
 
 def write_channel(path, training, banner):

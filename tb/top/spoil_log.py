@@ -1,7 +1,7 @@
 """Spoil a copy of a run log so that one of the checker's run-log checks must fail.
 
 Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched|frames|lost|cut|late_commit|early_commit|
-       live_rise RUN_DIRECTORY
+       live_rise|late_rise RUN_DIRECTORY
 
 host       lowers every host credit_limit to 1000 bytes
 port       raises the last credit message to port 0 by 17 credits
@@ -19,6 +19,8 @@ early_commit  moves the last commit 100 us earlier
 live_rise  moves port 0's status_led rise after its first disturbance back to
            between the last two /A/ slots it sent before the rise, so that the
            port seems to have aligned one /A/ earlier
+late_rise  moves port 2's status_led rise after the first data-path reset
+           150 ns later, beyond the bound after the /A/ it aligned on
 """
 import sys
 
@@ -70,7 +72,7 @@ def move_commit(lines, shift):
 
 def main(argv):
     kinds = ("host", "port", "retrain", "gap", "unwatched", "frames", "lost", "cut",
-             "late_commit", "early_commit", "live_rise")
+             "late_commit", "early_commit", "live_rise", "late_rise")
     if len(argv) != 2 or argv[0] not in kinds:
         print(__doc__)
         return 2
@@ -103,6 +105,15 @@ def main(argv):
             return lines
 
         edit(f"{directory}/tb_log.txt", earlier)
+    elif kind == "late_rise":
+        def later(lines):
+            reset = next(float(f[2]) for f in lines if f[0] == "core_reset")
+            rise = next(i for i, f in enumerate(lines)
+                        if f[0] == "led" and f[1] == "2" and f[2] == "1" and float(f[3]) > reset)
+            lines[rise][3] = f"{float(lines[rise][3]) + 150:.3f}"
+            return lines
+
+        edit(f"{directory}/tb_log.txt", later)
     elif kind == "unwatched":
         edit(f"{directory}/tb_log.txt", lambda lines: lines + [["tx_release", "5000.000", "1"]])
     else:

@@ -28,7 +28,7 @@ def test_training_case_passes_with_a_correct_card(case, tmp_path, capsys):
     capture = tmp_path / "capture.txt"
     write_capture(capture, golden_capture(read_expect(os.path.join(directory, "expect.txt"))))
     # A live port's losses come from the run log, and without it the check fails
-    if case == "training_live_frames":
+    if case in ("training_live_frames", "training_live_reset"):
         assert check.main([directory, str(capture)]) == 1
         assert "which needs the run log" in capsys.readouterr().out
     else:
