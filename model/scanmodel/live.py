@@ -9,10 +9,10 @@ from .resets import COUNTER_BASE, read_port_case
 # port aligns on the next /A/ after it
 TRAINING_NS = 45200.0
 
-# status_led rises more than 86 ns and at most 208 ns after the aligning /A/
+# status_led rises at least 85 ns and at most 208 ns after the aligning /A/
 # has ended on the port's latest lane at the pins (interface, Storage port
 # frames)
-RISE_EARLIEST_NS = 86.0
+RISE_EARLIEST_NS = 85.0
 RISE_LATEST_NS = 208.0
 
 # The sender logs an /A/ as its slot begins, and the slot's last bit ends

@@ -99,3 +99,15 @@ def test_record_of_the_training_window_delivered_fails():
     report.entries.insert(position, delivered)
     lines, _ = judge(report)
     assert f"port 0: unexpected entry (port 0 seq {delivered.sequence} " in " ".join(lines)
+
+
+def test_training_after_a_data_path_reset_names_nothing():
+    log = run_log()
+    log.core_resets = [(100000.0, 102500.0)]
+    frames, stops = read_port_case(CASE, 0)
+    items, named, unnamed = predict(frames, stops, log, 0, [FIRST_ALIGNS[-1], RETRAIN_ALIGNS[-1]])
+    assert named == set()
+    assert unnamed == set(range(31, 38))
+
+    # The clock stop of the case still names what frame 30 held
+    assert [(i.first, i.last) for i in items if isinstance(i, LossItem)] == [(70, 70), (71, 73)]
