@@ -805,18 +805,26 @@ now stands.
        sets the numbering with no notice.
      - minor
      - The sender event ``live_training`` sends on through every training as
-       credit allows. The checker takes the data frames started before the
-       /A/ that aligned the port as discarded frames and predicts every
-       notice and counter from the Losses rules. The interface gives no
-       delay from that /A/ to ``status_led``, so the checker allows every
-       /A/ before the rise, and the contradiction after a data-path reset is
-       not resolved (the checker follows the Losses rule).
-     - ``make top-cases`` on 554cb70: ``training_live_frames`` passes, with
-       ports 0 and 1 losing 7 data frames each in their retrains and every
-       notice and counter as predicted. ``make top-tb-selftest``: its log
-       with ``status_led`` moved one /A/ earlier fails. No case sends frames
-       into a training after a data-path reset.
-     - open
+       credit allows. The interface now gives the rise of ``status_led`` 85
+       to 208 ns after the end of the aligning /A/, derived from the
+       synchronizers and pipeline of the receive port and link monitor, and
+       the checker allows only the one /A/ inside that bound. The RTL keeps
+       no record number after a data-path reset, so the frames lost in the
+       training that follows are part of the reset's unnamed run, and the
+       interface says so once, in Losses. The checker predicts every notice
+       and counter from these rules, and no RTL was changed.
+     - Runs on 752161a, checked with 0c4826c (runs/training):
+       ``training_live_reset`` passes, with ports 1 and 2 losing 3 and 4
+       data frames in the training after the data-path reset and no notice,
+       and ``training_live_frames`` passes with one /A/ in the bound in every
+       training. The reset cases
+       ``training_resets``, ``training_reset_stopped``,
+       ``reset_each_domain`` and the three ``core_reset_*`` cases pass.
+       ``make top-tb-selftest``, started on 752161a with its two live logs
+       checked by 0c4826c, passes: the log of ``training_live_frames`` with
+       ``status_led`` one /A/ early and the log of ``training_live_reset``
+       with port 2's rise 150 ns late both fail.
+     - passes
    * - P1
      - Seeds 2 and 3 of release 2.0 stalled in router1 with about 70,000 and
        89,000 of 314,000 arcs left. Routed again from the same placement with

@@ -118,9 +118,36 @@ card judges its delay settings on whatever symbols arrive, and each lane needs
 only one /I/ to lock on, which the idle slot between frames provides.
 Training ends within 45.2 us of the release of the port reset, and the port
 aligns on the next /A/ after it.
-Frames that arrive before the port is aligned are lost, and their records are
-named in loss notices as for any retrain. The storage side needs no change
-and is not told that a port trains.
+Frames that arrive before the port is aligned are lost like discarded frames,
+and the section Losses gives which of their records are named. The storage
+side needs no change and is not told that a port trains.
+
+``status_led`` of a port rises at least 85 ns and at most 208 ns after the
+/A/ slot that aligned the port has ended on the port's latest lane at the
+pins. Two /A/ slots are at least 320 ns apart, so the rise points to exactly
+one of them. The bound is taken at the status register, without the output
+buffer. It adds up the stages below at the nominal periods (``clk_rx`` 8 ns,
+the 250 MHz capture clock of ports 2 and 3 4 ns, ``clk_ctrl`` 20 ns) and
+rounds the totals outward to whole nanoseconds. The specification gives no
+clock tolerance, and an offset of 100 ppm on every clock would move the
+totals by less than 0.1 ns.
+
+=================================================  =================  ===================
+Stage after the end of the /A/ slot                Ports 0 and 1      Ports 2 and 3
+=================================================  =================  ===================
+last bit sampled after the delay line (0 to        -2 to 3.2 ns       -2 to 3.2 ns
+127 steps)
+word of four bits in ``clk_rx``                    0 to 1 ``clk_rx``  1.5 to 3 capture
+                                                                      cycles
+capture FIFO, write count and read four to six     none               1 to 2 capture
+words behind it                                                       cycles and 5 to 7
+                                                                      ``clk_rx``
+comma gearing, decode table, deskew FIFO and the   6 ``clk_rx``       6 ``clk_rx``
+aligned flag
+synchronizer into ``clk_ctrl`` and the status      2 to 4             2 to 4
+register                                           ``clk_ctrl``       ``clk_ctrl``
+total                                              86 to 139.2 ns     136 to 207.2 ns
+=================================================  =================  ===================
 
 Credit streams
 --------------
@@ -264,8 +291,14 @@ in the gap and a second notice names them, if ``R > N``. Bytes before
 ``first_offset`` in that frame belong to record ``R - 1`` and are dropped.
 
 Bytes of a frame that holds no record start are dropped too, and the card
-goes on dropping until a record starts. After a data-path reset the first good
-header sets the numbering with no notice.
+goes on dropping until a record starts.
+
+A data-path reset leaves the card with no expected record number, so the first
+good header after it sets the numbering with no notice. The run of records
+that the reset loses without a notice (see Resets and port-down) therefore
+reaches up to that header. It includes the records of frames that the storage
+side sends while the port trains after the reset, although the link monitor
+also takes down a port that was up at the reset.
 
 For example, records 100 to 104 are in flight and frame 8, which holds the end
 of record 100, records 101 and 102 and the start of 103, fails its CRC. Frame 9
@@ -720,9 +753,9 @@ Resets and port-down
        more for 0.32 us right after that, before it can align.
    * - ``RESET`` bit 0 while records are in the card
      - Each port loses one run of records without a notice. The run ends just
-       before the first record that starts in the frames that arrive after
-       the reset, where the port resumes. It begins at the first record whose
-       entry had not left whole, which is the record in flight at the reset or
+       before the first record that starts in the good frames that the port
+       receives once it is aligned after the reset, where the port resumes.
+       It begins at the first record whose entry had not left whole, which is the record in flight at the reset or
        an earlier one. The returned records from its start up to the record
        in flight hold at most 53,184 bytes, counted without newlines, and none
        when the card had sent everything before the reset. Over all four

@@ -383,31 +383,39 @@ add up to no more than the 16,384 of the output FIFO. Entries after the restart 
 carry query ``q`` or a later one, and no record may come twice. Without the run
 log the checker falls back on the window of ``expect.txt``.
 
-A port with ``live_training`` loses the frames that arrive before it aligns,
-and the records in them are named as for any gap. The generator cannot know
-when the port aligns, so ``expect.txt`` holds the losses of a sender that
-waits, and the checker replaces them with a prediction from the run log.
-The port aligns on an /A/ slot, so a frame is either lost whole or received
-whole. The data frames that the sender started between the beginning of a
-training and that /A/ are taken as discarded frames and run through the same
-model as above. The first good header after the alignment then gives the
-notice of the records that started in the lost frames, and records resume at
-its ``record_count``. At the first training after the start the sender has no
-credit, so only sync frames are lost, and the first good header sets the
-numbering without a notice.
+A port with ``live_training`` loses the frames that arrive before it aligns.
+The generator cannot know when the port aligns, so ``expect.txt`` holds the
+losses of a sender that waits, and the checker replaces them with a
+prediction from the run log. The port aligns on an /A/ slot, so a frame is
+either lost whole or received whole. In a retrain the data frames that the
+sender started between the beginning of the training and that /A/ are taken
+as discarded frames and run through the same model as above. The first good
+header after the alignment then gives the notice of the records that started
+in the lost frames, and records resume at its ``record_count``. At the first
+training after the start the sender has no credit, so only sync frames are
+lost, and the first good header sets the numbering without a notice.
 
-The interface does not say how long after the /A/ ``status_led`` rises, so
-the checker cannot tell from the log alone which /A/ the port aligned on. It
-allows every /A/ slot that the sender sent after the release of the port
-reset and before ``status_led`` rose, and none after the first /A/ that
-follows the release by 45.2 us, the longest training. Each allowed slot gives
-a prediction of every notice and record of the port. The checker takes the
-latest slot whose notices all appear in the capture, notes how long before the
-rise it was sent, and checks every entry of the port against that prediction.
-A capture whose notices fit no allowed slot fails. The counters ``lost``,
-``frames``, ``bytes``, ``accepted``, ``host_evaluate`` and ``rejected`` of a
-live port are read with a mask of 0, and the checker compares their values
-after the end of the run with the prediction.
+A training that a data-path reset starts (one that begins between the reset's
+rise and the port's first rise of ``status_led`` after it) names nothing,
+because the card has no expected record number after the reset. Its lost
+frames fall in the reset's run, and the checker takes the port's resume point
+from the first frame that the sender started after the aligning /A/ instead
+of after the reset. The counters of a live port after the run then count from
+that resume point and from the frames started after the last reset.
+
+The checker finds the aligning /A/ from the bound on the rise of
+``status_led`` (*Scan-offload card interface*, "Storage port frames"). The
+sender logs an /A/ as its slot begins, and the slot ends 22 ns later on the
+least skewed lane and up to 60 ns after that on the latest one. With the
+delay of the board channel from ``channel.txt`` (1.5 ns, the lanes' skews and
+the jitter), the /A/ must have begun between about 107 and 293 ns before the
+rise in the training cases, and exactly one /A/ sent after the release of the
+port reset must lie there. None or two fail the training, and so does an /A/
+later than the first one that follows the release by 45.2 us, the longest
+training. The counters ``lost``, ``frames``, ``bytes``, ``accepted``,
+``host_evaluate`` and ``rejected`` of a live port are read with a mask of 0,
+and the checker compares their values after the end of the run with the
+prediction.
 
 Counters
 ^^^^^^^^
@@ -533,6 +541,10 @@ Case                          Ports   Content
                                       (``live_training``) and stopping their clocks for 3 us in
                                       frames 30 and 45, so the frames sent before they align
                                       again are lost
+``training_live_reset``       0-3     the channel of ``training_skew``, full frames on every port,
+                                      and a data-path reset after 100 frames while ports 1 and 2
+                                      send through their trainings, so the frames they send
+                                      before they align again fall in the reset's run
 ============================  ======  =========================================================
 
 Rate cases
@@ -802,55 +814,59 @@ Plusarg                 Effect
 alignment and deskew and compares the frames, the sync frames and the /A/ rule
 with the case, so the senders are checked independently of the card.
 
-=====================  ============================================================
-Target                 Run
-=====================  ============================================================
-``top-smoke``          ``smoke`` in Verilator with the sender check (in CI)
-``top-smoke-faults``   ``smoke_faults`` in Verilator (in CI)
-``top-cases``          every case under ``tests/cases`` in Verilator,
-                       ``TOP_CASES_JOBS`` (4) at a time
-``top-training-skew``  ``training_skew`` in Verilator, for the self-test
-``top-training-slip``  ``training_lane_slip`` in Verilator, for the self-test
-``top-training-live``  ``training_live_frames`` in Verilator, for the self-test
-``top-channel-check``  every DELAYF setting of every lane of ``training_skew``
-                       sampled through the board channel in Icarus, against
-                       the eye model
-``top-icarus``         ``smoke`` in Icarus, four-state
-``top-gate``           ``smoke`` on the flat netlist of ``synth``, which is the
-                       netlist that nextpnr places
-``top-gate-fault``     ``smoke`` on a copy of that netlist with one LUT inverted
-                       must fail in the checker
-``top-gate-modules``   ``smoke`` on the netlist that Yosys writes with
-                       ``synth_ecp5 -noflatten``
-``top-tb-selftest``    the golden capture replayed through the capture path must
-                       pass, and a flipped capture bit, a wrong expected register
-                       value and a flipped lane bit must each fail. So must a
-                       host credit log lowered to 1000 bytes, a storage credit
-                       message raised by 17 credits, a credit gap cut to
-                       100 ns, a transmit reset release that no credit line
-                       saw, a retrain limit of 0.1 us,
-                       a retrain of ``smoke_faults`` marked ``keep_rates``
-                       with another port's frames taken out and another port's
-                       ``status_led`` dropped, a ``frames`` and a ``lost`` read
-                       of ``smoke_faults`` raised by one, a ``tx_reset`` log
-                       without the message after a cut, ``tx_reset`` with the
-                       senders' credit time-out off, and
-                       ``core_reset_mid_traffic`` on a card that drops one
-                       record more at a reset (below).
-                       A run of ``commit_mid_record``
-                       must pass, and fail with its commit moved 100 us later
-                       or earlier in the log. Two planted copies of the RTL
-                       must fail (Planted faults below), and so must the training check of
-                       ``training_skew`` with the delay of lane 0 of port 0
-                       moved by two steps, the training check of
-                       ``training_lane_slip`` with lane 1 of port 3 reported
-                       on the piece of eye at the end of the range (113,
-                       ``W`` = 28, ``high_end``), the channel check with a
-                       jitter of 250 ps where the channel has 300 ps, and the
-                       check of ``training_live_frames`` with port 0's
-                       ``status_led`` rising one /A/ slot earlier after its
-                       clock stop than it did.
-=====================  ============================================================
+===========================  ============================================================
+Target                       Run
+===========================  ============================================================
+``top-smoke``                ``smoke`` in Verilator with the sender check (in CI)
+``top-smoke-faults``         ``smoke_faults`` in Verilator (in CI)
+``top-cases``                every case under ``tests/cases`` in Verilator,
+                             ``TOP_CASES_JOBS`` (4) at a time
+``top-training-skew``        ``training_skew`` in Verilator, for the self-test
+``top-training-slip``        ``training_lane_slip`` in Verilator, for the self-test
+``top-training-live``        ``training_live_frames`` in Verilator, for the self-test
+``top-training-live-reset``  ``training_live_reset`` in Verilator, for the self-test
+``top-channel-check``        every DELAYF setting of every lane of ``training_skew``
+                             sampled through the board channel in Icarus, against
+                             the eye model
+``top-icarus``               ``smoke`` in Icarus, four-state
+``top-gate``                 ``smoke`` on the flat netlist of ``synth``, which is the
+                             netlist that nextpnr places
+``top-gate-fault``           ``smoke`` on a copy of that netlist with one LUT inverted
+                             must fail in the checker
+``top-gate-modules``         ``smoke`` on the netlist that Yosys writes with
+                             ``synth_ecp5 -noflatten``
+``top-tb-selftest``          the golden capture replayed through the capture path must
+                             pass, and a flipped capture bit, a wrong expected register
+                             value and a flipped lane bit must each fail. So must a
+                             host credit log lowered to 1000 bytes, a storage credit
+                             message raised by 17 credits, a credit gap cut to
+                             100 ns, a transmit reset release that no credit line
+                             saw, a retrain limit of 0.1 us,
+                             a retrain of ``smoke_faults`` marked ``keep_rates``
+                             with another port's frames taken out and another port's
+                             ``status_led`` dropped, a ``frames`` and a ``lost`` read
+                             of ``smoke_faults`` raised by one, a ``tx_reset`` log
+                             without the message after a cut, ``tx_reset`` with the
+                             senders' credit time-out off, and
+                             ``core_reset_mid_traffic`` on a card that drops one
+                             record more at a reset (below).
+                             A run of ``commit_mid_record``
+                             must pass, and fail with its commit moved 100 us later
+                             or earlier in the log. Two planted copies of the RTL
+                             must fail (Planted faults below), and so must the training check of
+                             ``training_skew`` with the delay of lane 0 of port 0
+                             moved by two steps, the training check of
+                             ``training_lane_slip`` with lane 1 of port 3 reported
+                             on the piece of eye at the end of the range (113,
+                             ``W`` = 28, ``high_end``), the channel check with a
+                             jitter of 250 ps where the channel has 300 ps, the
+                             check of ``training_live_frames`` with port 0's
+                             ``status_led`` rising one /A/ slot earlier after its
+                             clock stop than it did, and the check of
+                             ``training_live_reset`` with port 2's ``status_led``
+                             rising 150 ns later after the data-path reset, which
+                             leaves no /A/ inside the bound.
+===========================  ============================================================
 
 A card that loses one record too many
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1067,6 +1083,9 @@ range (``W`` = 52).
 ``training_live_frames`` is the first case in which frames arrive while a
 port trains, so lanes are judged on frame contents as well as idles. Its run
 is recorded in runs/training, with the records lost in each training.
+``training_live_reset`` sends frames into the training after a data-path
+reset. Its run and the bound on the rise of ``status_led`` are recorded in
+runs/training as well.
 
 Gate-level runs
 ^^^^^^^^^^^^^^^

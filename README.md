@@ -117,8 +117,11 @@ on a clean checkout of it. Commit 554cb70 adds the sender event
 `live_training` and case `training_live_frames`, again without RTL changes,
 and the same targets ran on a clean checkout of it. Its CI failed in the
 merger's smoke test, whose case folder has no event files, and 75084d5
-fixes that in the checker, with CI passing on a clean checkout of it. Later
-commits change documents and run records.
+fixes that in the checker, with CI passing on a clean checkout of it. Commit
+752161a adds the case `training_live_reset` and the bound on `status_led` to
+the checker, again without RTL changes. The two live cases and the six reset
+cases ran on it, but not the whole of `make top-cases`. Later commits change
+documents and run records.
 
 | Check | Result | Run |
 |---|---|---|
@@ -129,7 +132,7 @@ commits change documents and run records.
 | Top-level cases | 44 of 44 pass against the reference model on 554cb70: the nine training cases, `training_live_frames` with frames sent into the retrains of two ports among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (43 of 43 on 1683198 and 1ad05bf, 42 of 42 on f5f0251) | `make top-cases`, runs/release |
 | Lane training | the nine training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases and a live training whose port seems to align one /A/ early each fail (on 554cb70) | `make top-tb-selftest` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases and a live training whose port seems to align one /A/ early each fail (on 554cb70), and so does a live port whose `status_led` rises 150 ns too late after a data-path reset (on 752161a, its live logs checked by 0c4826c) | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
 | Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; `rate_nested_objects` misses at 151.9 to 154.4 MB/s a port, and `rate_nested_above_leaf` cannot be measured (the ports share less than 1,000 slots of steady traffic) | `make rate`, runs/rate |
@@ -193,19 +196,20 @@ without it (runs/pnr, The release 2.1 netlist).
 - The card does not follow drift after training. A drift larger than the
   margin left to the nearer edge costs a retrain, and its records in flight
   are lost and named (specification, Drift after training).
-- Only `training_live_frames` sends frames into a training (event
-  `live_training`), on ports 0 and 1 through a retrain after a clock stop.
-  At the first training a sender has no credit, so only sync frames reach
-  it, and no case sends frames into a training after a data-path reset or a
-  port `RESET`, or disturbs a training that carries frames. The interface
-  gives no delay from the /A/ that aligns a port to the rise of
-  `status_led`, so the checker allows every /A/ before the rise, up to the
-  45.2 µs training limit, and the card's notices pick among them (6 slots
-  and 2 predictions in each retrain of the case). Where a sender keeps its
-  credit over a data-path reset, the interface says both that records lost in
-  the training are named as for any retrain and that the first header after
-  such a reset sets the numbering with no notice. The checker follows the
-  second (runs/training).
+- Two cases send frames into a training (event `live_training`):
+  `training_live_frames` on ports 0 and 1 through a retrain after a clock
+  stop, and `training_live_reset` on ports 1 and 2 through the training after
+  a data-path reset (runs/training, on 752161a). The interface now bounds the
+  rise of `status_led` to 85 to 208 ns after the end of the aligning /A/, and
+  the checker allows only the one /A/ inside it. Records of frames lost in the
+  training after a data-path reset fall in the reset's run without a notice,
+  which is what the RTL does and what the interface now says. The bound rests
+  on the simulation models of IDDRX2F and IDDRX1F and the assumed DELAYF step.
+  At the first training a sender has no credit, so only sync frames reach it.
+  No case sends frames into a training after a port `RESET`, makes a
+  data-path reset while a live port retrains, or disturbs a training that
+  carries frames, and counter reads of a live port during traffic are not
+  checked.
 - The specification's restart rule can still leave a lane on an eye that the
   end of the delay range cuts. In `training_lane_slip` lane 1 of port 2
   slipped when a confirming judgment at start setting 48 was due and was
