@@ -119,8 +119,11 @@ and the same targets ran on a clean checkout of it. Its CI failed in the
 merger's smoke test, whose case folder has no event files, and 75084d5
 fixes that in the checker, with CI passing on a clean checkout of it. Commit
 752161a adds the case `training_live_reset` and the bound on `status_led` to
-the checker, again without RTL changes. The two live cases and the six reset
-cases ran on it, but not the whole of `make top-cases`. Later commits change
+the checker, again without RTL changes, and 0c4826c moves the bound's earliest
+rise to 85 ns. `make top-cases` (45 of 45 cases pass in 36 min, three at a
+time) and `make top-tb-selftest` started on 752161a, and the cases that ended
+after 0c4826c, both live cases among them, were checked by its checker. The
+other targets of the table below were not run again. Later commits change
 documents and run records.
 
 | Check | Result | Run |
@@ -129,7 +132,7 @@ documents and run records.
 | Reference model | 425 pytest cases pass on 75084d5 (414 on f5f0251) | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
 | CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME, stages running their targets side by side: 721 s on 75084d5, 619 s on 1683198 and 846 s on 1ad05bf, each under the load of other runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
-| Top-level cases | 44 of 44 pass against the reference model on 554cb70: the nine training cases, `training_live_frames` with frames sent into the retrains of two ports among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (43 of 43 on 1683198 and 1ad05bf, 42 of 42 on f5f0251) | `make top-cases`, runs/release |
+| Top-level cases | 45 of 45 pass on 752161a and 0c4826c with `training_live_reset`, which sends frames into the training after a data-path reset, and 44 of 44 against the reference model on 554cb70: the nine training cases, `training_live_frames` with frames sent into the retrains of two ports among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (43 of 43 on 1683198 and 1ad05bf, 42 of 42 on f5f0251) | `make top-cases`, runs/release |
 | Lane training | the nine training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases and a live training whose port seems to align one /A/ early each fail (on 554cb70), and so does a live port whose `status_led` rises 150 ns too late after a data-path reset (on 752161a, its live logs checked by 0c4826c) | `make top-tb-selftest` |

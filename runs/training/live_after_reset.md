@@ -48,7 +48,10 @@ reset's resume point is taken from the first frame started after its aligning
 Simulated on the RTL and testbench of 752161a (unchanged since 8533cd0)
 through `tb/top/run_case.sh`, four at a time, and checked again with the
 checker of 0c4826c, which only moves the earliest rise from 86 to 85 ns.
-`make top-cases TOP_TB_CASES=training_live_reset` on 752161a passes as well.
+`make top-cases TOP_TB_CASES=training_live_reset` on 752161a passes as well,
+and so does the whole `make top-cases`, 45 of 45 in 36 min three at a time,
+started on 752161a with its later cases, both live ones among them, checked
+by 0c4826c.
 `training_live_reset` resets the data path after 100 frames while ports 1
 and 2 send through their trainings.
 
