@@ -108,6 +108,8 @@ port 0: loss notice 71 to 73 is port 0 loss 71 to 91
 alignment on an earlier /A/, and shows that a training started by a
 data-path reset names nothing.
 
+`make -j4 test` passes on fe9d3fe in 5 min 44 s.
+
 ## Unchecked
 
 - The bound rests on the IDDRX2F and IDDRX1F models and the assumed 25 ps
