@@ -7,9 +7,10 @@ Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
 testbench cases*. The status comes from the release runs of 2.1, recorded
-in runs/release: ``make -j10 full`` on a clean checkout of commit f5f0251,
-with the place and route on all four seeds, the crossing check and the
-bitstream. Figures of a row that name another commit come from the run that
+in runs/release: ``make -k -j10 full`` on a clean checkout of commit
+125d520, with the place and route on all four seeds, the crossing check and
+the bitstream. Its RTL and flow are those of f5f0251, the first release run,
+whose figures are the same. Figures of a row that name another commit come from the run that
 decided the fix. A row reads "passes" when every test it names exists and
 passed in those runs, and "open" otherwise.
 
@@ -813,7 +814,9 @@ now stands.
        training that follows are part of the reset's unnamed run, and the
        interface says so once, in Losses. The checker predicts every notice
        and counter from these rules, and no RTL was changed.
-     - Runs on 752161a, checked with 0c4826c (runs/training):
+     - ``make top-cases`` on 125d520 passes all 45 cases, and
+       ``make top-tb-selftest`` catches both live logs below. Runs on
+       752161a, checked with 0c4826c (runs/training):
        ``training_live_reset`` passes, with ports 1 and 2 losing 3 and 4
        data frames in the training after the data-path reset and no notice,
        and ``training_live_frames`` passes with one /A/ in the bound in every

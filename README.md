@@ -107,39 +107,28 @@ clocks of release 2.0: `git diff 7c01b83 -- constraints/` is empty, so no pin
 or I/O standard line of constraints/scan_card.lpf has changed since release
 2.0 (and `git diff 98b75c7 -- constraints/`, release 1.1, is empty too).
 Every figure below comes from one run of each target on a clean checkout
-of f5f0251 with an empty build folder (runs/release): `make -j10 full`,
-`make engine-pair-ooc` and `make capture-delays`. Commit 1683198 adds the
-case `training_reset_stopped` and the restart rule of the training check,
-and changes no RTL, so every top-level case, `make top-tb-selftest` and CI
-ran again on a clean checkout of it. Commit 1ad05bf runs the cases four at a
-time, and `make top-cases`, `make coverage`, both self-tests and CI ran again
-on a clean checkout of it. Commit 554cb70 adds the sender event
-`live_training` and case `training_live_frames`, again without RTL changes,
-and the same targets ran on a clean checkout of it. Its CI failed in the
-merger's smoke test, whose case folder has no event files, and 75084d5
-fixes that in the checker, with CI passing on a clean checkout of it. Commit
-752161a adds the case `training_live_reset` and the bound on `status_led` to
-the checker, again without RTL changes, and 0c4826c moves the bound's earliest
-rise to 85 ns. `make top-cases` (45 of 45 cases pass in 36 min, three at a
-time) and `make top-tb-selftest` started on 752161a, and the cases that ended
-after 0c4826c, both live cases among them, were checked by its checker. The
-other targets of the table below were not run again. Later commits change
-documents and run records.
+of 125d520 with an empty build folder (runs/release): `make -k -j10 full`
+(70 minutes), `make capture-delays` after it, and `make engine-pair-ooc`,
+`make value-ooc`, `make rx-area` and `make io-training-text` on a second
+clean checkout. CI figures are from `.ci/run` on dd69e27, which adds only a
+run record line. The RTL, primitive models, constraints and flow scripts of
+125d520 are those of f5f0251, the first release run, and every figure that
+both runs give is the same. Later commits change documents and run records.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 425 pytest cases pass on 75084d5 (414 on f5f0251) | `make ci` |
+| Reference model | 431 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME, stages running their targets side by side: 721 s on 75084d5, 619 s on 1683198 and 846 s on 1ad05bf, each under the load of other runs (1,216 s with the stages' targets one after another on f5f0251) | `.ci/run` |
-| Top-level cases | 45 of 45 pass on 752161a and 0c4826c with `training_live_reset`, which sends frames into the training after a data-path reset, and 44 of 44 against the reference model on 554cb70: the nine training cases, `training_live_frames` with frames sent into the retrains of two ports among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record (43 of 43 on 1683198 and 1ad05bf, 42 of 42 on f5f0251) | `make top-cases`, runs/release |
-| Lane training | the nine training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
-| Retrain time | 11.4 to 18.2 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases and a live training whose port seems to align one /A/ early each fail (on 554cb70), and so does a live port whose `status_led` rises 150 ns too late after a data-path reset (on 752161a, its live logs checked by 0c4826c) | `make top-tb-selftest` |
+| CI | `ci: 6 passed, 0 failed` in 848 s on a clean checkout of dd69e27 with CI=true and an empty HOME, under the load of the release run (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s); pytest installed by pip for the pyenv python3 on PATH | `.ci/run` |
+| Top-level cases | 45 of 45 pass against the reference model: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
+| Lane training | the training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
+| Retrain time | 11.4 to 21.3 µs after every clock stop, lane slip and reset of the top-level cases (21.3 µs in `training_live_frames`, 18.3 µs at most in the others), and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases, a live training whose port seems to align one /A/ early and a live port whose `status_led` rises 150 ns too late after a data-path reset each fail | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
-| Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; `rate_nested_objects` misses at 151.9 to 154.4 MB/s a port, and `rate_nested_above_leaf` cannot be measured (the ports share less than 1,000 slots of steady traffic) | `make rate`, runs/rate |
-| Line coverage | 93.4% of 4,126 RTL lines over 44 cases on 554cb70 (goal 90%), and the same share over 42 cases on f5f0251 | `make coverage`, runs/coverage |
+| Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects` and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`, both misses; every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest`, runs/rate |
+| Line coverage | 93.4% of 4,126 RTL lines over 45 cases (goal 90%), and a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
 | Engine cases | 96 runs pass at three seeds and stall rates, `engine_nested_skip` included; `engine-tb-slots` gives 38.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |
@@ -167,7 +156,7 @@ documents and run records.
 | capture, port 2 | 250 MHz | 454.13 MHz | 489.24 MHz | 488.04 MHz | 472.14 MHz |
 | capture, port 3 | 250 MHz | 451.88 MHz | 460.83 MHz | 469.04 MHz | 446.23 MHz |
 | estimate after placement, clk_core | | 77.69 MHz | 69.34 MHz | 76.92 MHz | 75.16 MHz |
-| placement and routing time | | 650 s and 1,080 s | 526 s and 783 s | 703 s and 1,019 s | 631 s and 832 s |
+| placement and routing time, under the load of the other runs | | 779 s and 1,811 s | 678 s and 1,348 s | 867 s and 1,722 s | 793 s and 1,413 s |
 
 nextpnr printed no hold violation on any seed, and it checks hold within each
 clock (clock and reset plan, Hold checks). clk_tx keeps at least 10% margin
@@ -181,8 +170,8 @@ without it (runs/pnr, The release 2.1 netlist).
 
 - The lane training adds about 290 logic cells a lane, 4,640 for the 16
   lanes, and with the engine changes the card fills 91.7% of its logic cells
-  (76,671 of 83,640, `make pack` on f5f0251). The receive port is over its
-  own budget (`make rx-area` on f5f0251, 3,717 cells a port against 2,800), and no band
+  (76,671 of 83,640, `make pack` on 125d520). The receive port is over its
+  own budget (`make rx-area` on 125d520, 3,717 cells a port against 2,800), and no band
   split of the floorplan stays under its former 90% fill margin (the fullest
   band needs 96.2%). One search engine per port, shared by its four lanes in
   turn, would cost four times the training time, which the 100 µs retrain
@@ -202,7 +191,7 @@ without it (runs/pnr, The release 2.1 netlist).
 - Two cases send frames into a training (event `live_training`):
   `training_live_frames` on ports 0 and 1 through a retrain after a clock
   stop, and `training_live_reset` on ports 1 and 2 through the training after
-  a data-path reset (runs/training, on 752161a). The interface now bounds the
+  a data-path reset (runs/training). The interface now bounds the
   rise of `status_led` to 85 to 208 ns after the end of the aligning /A/, and
   the checker allows only the one /A/ inside it. Records of frames lost in the
   training after a data-path reset fall in the reset's run without a notice,
@@ -222,22 +211,26 @@ without it (runs/pnr, The release 2.1 netlist).
   own (20 ns a symbol, 2.72 µs a hunt, 200 ns of allowance a judgment),
   since the specification does not say when a failing judgment ends, and it
   fails a training with two disturbances, which the rule does not place.
-- Retrains take 11.4 to 18.2 µs instead of under 1 µs, because every
-  retrain searches each lane's eye (`make top-cases` on f5f0251). They stay
+- Retrains take 11.4 to 21.3 µs instead of under 1 µs, because every
+  retrain searches each lane's eye (`make top-cases` on 125d520). They stay
   inside the 100 µs limit.
-- Two nested rate cases miss. `rate_nested_objects` carries 151.9 to 154.4
-  MB/s a port (128.6 to 129.5 before the pass-over), because its records
-  enter about 6.6 objects each and an entered object still waits about 9
-  cycles for its key. Entering objects speculatively and applying the key's
-  result when it returns is estimated at 300 to 400 more logic cells a pair.
-  `rate_nested_above_leaf` fails its measurement, because its ports share
-  less than 1,000 slots of steady traffic after their first credit waits
-  (profile figure 155.4 MB/s a port). Chain records of seven entered objects
-  are one cycle slower per entered object than in release 2.0 (150.0 cycles,
-  153.6 MB/s, `make engine-profile`).
+- Two nested rate cases miss (`make rate` on 125d520). The card takes
+  151.9 to 154.4 MB/s a port in `rate_nested_objects` (128.6 to 129.5 before
+  the pass-over) and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`,
+  against 188.2. Their records enter about 6.6 objects each, and an entered
+  object still waits about 9 cycles for its key. Entering objects
+  speculatively and applying the key's result when it returns is estimated
+  at 300 to 400 more logic cells a pair. With the 258 cells a pair of the
+  pass-over that is 558 to 658, above the budget of about 500 cells a pair,
+  so it was not built. In `rate_nested_above_leaf` the buffers hide most of
+  the gap over 1,536 records, and the four ports share only 232 slots of
+  traffic after their first credit waits, so their rate together is not
+  measured and the case fails on that too. Chain records of seven entered
+  objects are one cycle slower per entered object than in release 2.0 (150.0
+  cycles, 153.6 MB/s, `make engine-profile`).
 - The engine pair placed alone misses its 120 MHz target: 115.74 MHz on
-  seed 1 (`make engine-pair-ooc` on f5f0251), 113.10 to 118.09 MHz on the
-  other seeds. Its worst path runs through the verdict queue's full compare
+  seed 1 (`make engine-pair-ooc` on 125d520), and 113.10 to 118.09 MHz on
+  the other seeds, run by hand on the same netlist at f5f0251. Its worst path runs through the verdict queue's full compare
   into the queue's write data. Registered queue flags, proven equal to the
   compares, took the ring control off the worst path on every seed but left
   seed 1 at 113.49 MHz, limited by the parser's pair decode (nine LUT levels
@@ -279,12 +272,12 @@ without it (runs/pnr, The release 2.1 netlist).
   committed seed 4 the packer put their global buffers at X3/Y46, 0.93 and
   1.13 ns of routing away, but in the pin test top level it put them at the
   top of the die, 5.49 and 5.16 ns away (`make capture-delays` and `make
-  io-pin-pnr` on f5f0251). That route is untimed insertion delay of
+  io-pin-pnr` on 125d520). That route is untimed insertion delay of
   clk_rx[2] and clk_rx[3], behind asynchronous FIFOs on both sides.
 - Synthesis still merges logic that is the same in the two engines of a pair,
   so the two engines of a pair share one copy of the parser's table registers.
 - The value unit placed alone misses its 120 MHz target at 111.83 MHz
-  (`make value-ooc` on f5f0251), with the predicate's logic as its worst
+  (`make value-ooc` on 125d520), with the predicate's logic as its worst
   path.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot

@@ -619,3 +619,12 @@ a run of 1,536 records, so each port carries 99.4 to 99.9% of 188.2 MB/s
 with 2 to 6 credit waits, all near its end. `make rate-selftest` gained a
 spoiled input for this branch: the throttled run with port 0's lane dump cut
 10 us after the last port's first wait must fail with that message.
+
+## Release 2.1 on 125d520
+
+`make rate` and `make rate-selftest` in `make -k -j10 full` on a clean clone
+of 125d520 gave the figures of f5f0251: `rate: 12 cases, failed:
+rate_nested_objects rate_nested_above_leaf`, the card taking 151.9 to 154.4
+MB/s a port in the first and 154.1 to 155.0 MB/s in the second, with the
+measurement above. The self-test caught all six spoiled inputs, the cut
+throttled run included.

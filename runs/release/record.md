@@ -1,5 +1,58 @@
 # Release runs
 
+## Release 2.1 on 125d520
+
+Commit 125d520 adds to f5f0251 the bound on `status_led`, the loss rule for
+frames sent into a training after a data-path reset and case
+`training_live_reset` (runs/training), the rate measurement without a shared
+window (runs/rate) and the CI install fix, with no change to the RTL, the
+primitive models, the constraints or the flow scripts. Every release check
+ran again on a clean clone of it with an empty build folder, on 2026-12-22.
+`make -k -j10 full` ran from 21:22 to 22:32 UTC, 70 minutes, with every
+target run, and `make capture-delays` ran after it on the same clone. `make
+engine-pair-ooc`, `make value-ooc`, `make rx-area` and `make io-training-text`
+ran side by side on a second clean clone of 125d520. `.ci/run` ran on a
+clean clone of dd69e27, which adds one line to a run record, with CI=true
+and an empty HOME. The failed targets of the full run are the listed misses
+(`engine-profile` on the chain record and `rate` on the two nested cases),
+and the four side targets fail on their listed misses as well.
+
+| Target | Result |
+|---|---|
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 848 s (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), 431 pytest cases, pytest installed by pip for the pyenv python3 on PATH |
+| `make top-cases` | `top-cases: 45 cases, failed: none` |
+| `make top-tb-selftest` | every spoiled input and planted copy caught, the live port whose `status_led` rises after a data-path reset later than the bound allows included |
+| `make top-channel-check` | `channel check: 16 lanes as predicted, 0 failed`, for the 25 ps step and the two step cases |
+| `make rate` | `rate: 12 cases, failed: rate_nested_objects rate_nested_above_leaf`; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects` and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`, whose ports share 232 slots of traffic after their first credit waits |
+| `make rate-selftest` | short lane dump, checker miss, missing capture, throttled ports, late output and a throttled port cut after its first wait each failed |
+| `make coverage` | `coverage: PASS, 93.4% of 4126 lines under rtl, goal 90%` over 45 cases |
+| `make coverage-selftest` | garbled line, missing data, a goal of 100% and a case without coverage data each failed |
+| `make top-icarus` | `751 passed, 0 failed`, testbench pass |
+| `make top-gate`, `top-gate-fault` | `751 passed, 0 failed` on the flat netlist (Verilator build 1,149 s), inverted LUT caught |
+| `make model` | link, core and two-port core models pass, seven counterexamples reproduced |
+| `make engine-tb-full` | 96 runs pass; `engine-tb-slots` 38.00 cycles a record for both images |
+| `make engine-tb-coverage` | `rtl/engine: 2043 of 2062 lines, 99.1 %` |
+| `make engine-profile`, `engine-profile-bad` | pairs 92.0, letters 84.2, nested and size records 103.8 to 115.0 cycles, met; chain 150.0 cycles, 153.6 MB/s, a listed miss; slow record and cut profile caught |
+| `make parser-rate-table`, `parser-rate-table-bad` | 9 rows, 0 misses under 188.2 MB/s; bad rows caught |
+| `make prims-dp16kd-card` | `188 DP16KD in 9 configurations, 0 not covered` |
+| `make io-pin-pnr` | every clock met, capture at 489.48 and 462.75 MHz |
+| `make -j4 pnr-seeds` (in `full`) | `timing: 4 passed, 0 failed`, every clock met on all four seeds, no hold violation printed; clk_core 97.21, 90.30, 95.21 and 97.01 MHz on seeds 4, 1, 2 and 3, clk_tx 155.91, 161.11, 154.92 and 159.80 MHz |
+| `make crossings`, `crossings-fault` | `115 instances in 30 rows checked, 0 failures` on seed 4, worst hold 0.316 ns in clk_core and 0.466 ns on I/O paths; the three planted faults caught |
+| `make bitstream` | seed 4 packs into 1,867,555 bytes |
+| `make capture-delays` | 1.083 ns (port 2) and 1.016 ns (port 3) into the capture RAM on seed 4, divider flops 0.933 and 1.126 ns from their global buffers at X3/Y46 |
+| `make engine-pair-ooc` | `115.74 MHz (FAIL at 120.00 MHz)`, a listed miss |
+| `make value-ooc` | `111.83 MHz (FAIL at 120.00 MHz)`, a listed miss |
+| `make rx-area` | `3717 logic cells, over the budget of 2800`, a listed miss |
+| `make io-training-text` | 7 of 8 lanes off the middle of their eye (review row T6), a listed miss |
+
+The netlist hash of the place and route (b9a61f719f6c24a2) is that of the
+f5f0251 run, and every clock figure, hold slack and the placement picture
+are the same. Placement and routing took longer under the load of the other
+targets (678 to 867 s and 1,348 to 1,811 s a seed, against 526 to 703 s and
+783 to 1,080 s). Retrains took 11.4 to 21.3 µs in the top-level cases, the
+longest in `training_live_frames`, and 0.62 µs once in
+`retrain_backpressure`, against 100 µs.
+
 ## Release 2.1 on f5f0251
 
 Every release check ran once on a clean clone of f5f0251 with an empty build
