@@ -120,7 +120,7 @@ both runs give is the same. Later commits change documents and run records.
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 431 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME: 848 s on dd69e27 under the load of the release run (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), and 667 s on 48e4455, which adds only documents; on 8fac3d0 .ci/run installed pytest by pip for the pyenv python3 on PATH | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME: 848 s on dd69e27 under the load of the release run (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), and 667 s on 48e4455, which adds only documents; the first run of the fixed .ci/run, on 3810e1d with the .ci/run of 8533cd0, installed pytest by pip for the pyenv python3 on PATH and passed | `.ci/run` |
 | Top-level cases | 45 of 45 pass against the reference model: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
 | Lane training | the training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 21.3 µs after every clock stop, lane slip and reset of the top-level cases (21.3 µs in `training_live_frames`, 18.3 µs at most in the others), and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |

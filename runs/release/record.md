@@ -19,7 +19,7 @@ and the four side targets fail on their listed misses as well.
 
 | Target | Result |
 |---|---|
-| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 848 s on dd69e27 (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), 431 pytest cases, and in 667 s on 48e4455, which adds the documents of this run; the first run of the fixed .ci/run, on 8fac3d0, installed pytest by pip for the pyenv python3 on PATH and passed |
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 848 s on dd69e27 (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), 431 pytest cases, and in 667 s on 48e4455, which adds the documents of this run; the first run of the fixed .ci/run, on 3810e1d with the .ci/run of 8533cd0, installed pytest by pip for the pyenv python3 on PATH and passed |
 | `make top-cases` | `top-cases: 45 cases, failed: none` |
 | `make top-tb-selftest` | every spoiled input and planted copy caught, the live port whose `status_led` rises after a data-path reset later than the bound allows included |
 | `make top-channel-check` | `channel check: 16 lanes as predicted, 0 failed`, for the 25 ps step and the two step cases |
