@@ -95,6 +95,8 @@ pnr-one:
 	    elif [ $$status -eq 0 ]; then touch done; fi; }
 	test ! -f $(SEED_DIR)/done || $(PYTHON) flow/placement_png.py $(SEED_DIR)/placed.json \
 	    $(SEED_DIR)/placement.png
+	test ! -f $(SEED_DIR)/done || $(PYTHON) flow/unit_extent.py $(SEED_DIR)/placed.json \
+	    > $(SEED_DIR)/unit_extent.txt
 	$(if $(PNR_FLOORPLAN),test ! -f $(SEED_DIR)/done || $(PYTHON) flow/band_report.py \
 	    $(SEED_DIR)/placed.json --regions $(SEED_DIR)/floorplan.json)
 	$(PYTHON) flow/timing.py $(SEED_DIR)/report.json --log $(SEED_DIR)/nextpnr.log
