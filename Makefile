@@ -48,6 +48,10 @@ ifneq ($(filter full,$(MAKECMDGOALS)),)
 MAKEFLAGS += --keep-going
 endif
 
+# checks of single units that a release runs with the rest
+FULL_TARGETS += capture-delays rx-area rx-area-fault engine-pair-ooc \
+                value-ooc io-training-text
+
 full: $(FULL_TARGETS)
 
 clean:
