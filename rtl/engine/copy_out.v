@@ -85,6 +85,7 @@ module copy_out (
         .empty     (buffer_empty),
         /* verilator lint_off PINCONNECTEMPTY */
         // reserved already bounds the fill
+        .full      (),
         .count     ()
         /* verilator lint_on PINCONNECTEMPTY */
     );

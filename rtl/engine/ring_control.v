@@ -210,6 +210,10 @@ module ring_control (
         .pop       (oversize_end_pop),
         .head_data (oversize_end_head),
         .empty     (oversize_end_empty),
+        /* verilator lint_off PINCONNECTEMPTY */
+        // the writer is held by the count, two entries short of full
+        .full      (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .count     (oversize_end_count)
     );
 
@@ -255,9 +259,9 @@ module ring_control (
     // Offer walker
 
     wire        verdict_empty;
-    wire [4:0]  verdict_count;
+    wire        verdict_full;
     wire [62:0] verdict_head;
-    wire        verdict_room = verdict_count != 5'd16;
+    wire        verdict_room = !verdict_full;
 
     wire        mark_here   = mark_pending && mark_index == offer_index;
     wire [13:0] offer_span  = offer_end[13:0] - offer_start;
@@ -273,7 +277,13 @@ module ring_control (
 
     wire        verdict_push = take_normal || take_aborted || take_oversize && !open_passed ||
                                pass_open;
-    wire [62:0] verdict_entry = pass_open ? {record_seq, 14'd0, 15'd0, TYPE_OVERSIZE} :
+    // Entry select
+    // A push from the idle state can only be an open oversize record passed
+    // on, and every other push comes from a loaded offer. The state selects
+    // the entry, because pass_open runs through the index compares and the
+    // queue flags.
+    wire        push_open     = offer_state == OFFER_IDLE;
+    wire [62:0] verdict_entry = push_open ? {record_seq, 14'd0, 15'd0, TYPE_OVERSIZE} :
                                 {offer_seq, offer_span, offer_end, offer_type};
 
     assign rec_valid  = offer_ready && offer_type == TYPE_NORMAL && verdict_room;
@@ -321,18 +331,21 @@ module ring_control (
     wire [1:0]  verdict_type   = verdict_head[1:0];
 
     wire        release_empty;
-    wire [4:0]  release_count;
+    wire        release_full;
     wire [16:0] release_head;
-    wire        release_room = release_count != 5'd16;
+    wire        release_room = !release_full;
     wire        release_pop;
 
     wire verdict_open  = !verdict_empty && !vd_valid && release_room;
     wire verdict_value = vu_valid && vu_ready;
     wire verdict_other = verdict_open && verdict_type != TYPE_NORMAL;
     wire verdict_pop   = verdict_value || verdict_other;
-    wire verdict_keep  = verdict_value ? vu_verdict != 2'd0 : verdict_type == TYPE_OVERSIZE;
+    // A pop takes a value unit verdict exactly when the head is a normal
+    // record, so the head type alone selects what the pop writes.
+    wire verdict_normal = verdict_type == TYPE_NORMAL;
+    wire verdict_keep   = verdict_normal ? vu_verdict != 2'd0 : verdict_type == TYPE_OVERSIZE;
 
-    assign vu_ready = verdict_open && verdict_type == TYPE_NORMAL;
+    assign vu_ready = verdict_open && verdict_normal;
 
     ring_queue #(
         .WIDTH      (63),
@@ -345,7 +358,10 @@ module ring_control (
         .pop       (verdict_pop),
         .head_data (verdict_head),
         .empty     (verdict_empty),
-        .count     (verdict_count)
+        .full      (verdict_full),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     always @(posedge clk or posedge rst)
@@ -360,9 +376,9 @@ module ring_control (
             vd_valid     <= 1'b1;
             vd_seq       <= verdict_seq;
             vd_query_id  <= query_id;
-            vd_malformed <= verdict_value && vu_verdict[1] && vu_malformed;
+            vd_malformed <= verdict_normal && vu_verdict[1] && vu_malformed;
             vd_length    <= verdict_type == TYPE_OVERSIZE ? 14'd0 : verdict_length;
-            if (verdict_value)
+            if (verdict_normal)
                 vd_kind <= vu_verdict == 2'd0 ? VERDICT_REJECT :
                            vu_verdict == 2'd1 ? VERDICT_ACCEPT : VERDICT_HOST;
             else
@@ -391,7 +407,10 @@ module ring_control (
         .pop       (release_pop),
         .head_data (release_head),
         .empty     (release_empty),
-        .count     (release_count)
+        .full      (release_full),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .count     ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     wire        release_keep     = release_head[16];
@@ -465,5 +484,16 @@ module ring_control (
             else if (tail_state == TAIL_COPY && beat_taken)
                 free_pointer <= free_pointer + 15'd8;
         end
+
+`ifndef SYNTHESIS
+    // Select check
+    always @(posedge clk or posedge rst)
+        if (!rst) begin
+            if (verdict_push && push_open != pass_open)
+                $error("ring_control %m: verdict entry selected by the offer state differs from pass_open");
+            if (verdict_pop && verdict_normal != verdict_value)
+                $error("ring_control %m: verdict pop with a head type that does not match the value unit handshake");
+        end
+`endif
 
 endmodule

@@ -11,11 +11,14 @@ module ring_queue #(
     input  wire             pop,
     output wire [WIDTH-1:0] head_data,
 
-    output wire             empty,
+    output reg              empty,
+    output reg              full,
     output wire [ADDR_WIDTH:0] count
 );
 
-    reg [WIDTH-1:0]    memory [0:(1 << ADDR_WIDTH) - 1];
+    localparam [ADDR_WIDTH:0] DEPTH = 1 << ADDR_WIDTH;
+
+    reg [WIDTH-1:0]    memory [0:DEPTH - 1];
     reg [ADDR_WIDTH:0] write_pointer;
     reg [ADDR_WIDTH:0] read_pointer;
 
@@ -36,6 +39,59 @@ module ring_queue #(
 
     assign head_data = memory[read_pointer[ADDR_WIDTH-1:0]];
     assign count     = write_pointer - read_pointer;
-    assign empty     = write_pointer == read_pointer;
+
+    // Registered flags
+    // The flags are kept equal to count == 0 and count == DEPTH, so that a
+    // caller's handshake does not run through the pointer compare. The compares
+    // against one entry short are taken from registers only, so push and pop
+    // pass a single LUT on their way into the flags.
+    wire last_one  = count == {{ADDR_WIDTH{1'b0}}, 1'b1};
+    wire last_free = count == DEPTH - 1'b1;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            empty <= 1'b1;
+            full  <= 1'b0;
+        end else if (push && !pop) begin
+            empty <= 1'b0;
+            full  <= last_free;
+        end else if (pop && !push) begin
+            empty <= last_one;
+            full  <= 1'b0;
+        end
+
+`ifndef SYNTHESIS
+`ifndef FORMAL
+    // Flag check
+    always @(posedge clk or posedge rst)
+        if (!rst) begin
+            if (empty != (count == {(ADDR_WIDTH + 1){1'b0}}) || full != (count == DEPTH))
+                $error("ring_queue %m: a registered flag differs from the count %0d", count);
+            if (push && !pop && full)
+                $error("ring_queue %m: push into a full queue");
+            if (pop && empty)
+                $error("ring_queue %m: pop from an empty queue");
+        end
+`endif
+`endif
+
+`ifdef FORMAL
+    // Proof of the flags
+    reg formal_started = 1'b0;
+
+    always @(posedge clk)
+        formal_started <= 1'b1;
+
+    always @(*) begin
+        assume(rst == !formal_started);
+        if (!rst) begin
+            assume(!(push && !pop && full));
+            assume(!(pop && empty));
+            assert(count <= DEPTH);
+            assert(empty == (count == {(ADDR_WIDTH + 1){1'b0}}));
+            assert(full == (count == DEPTH));
+        end
+    end
+`endif
 
 endmodule
