@@ -7,7 +7,7 @@ ENGINE_RING_DIR  := $(BUILD)/engine_ring
 ENGINE_RING_MHZ  := 120
 
 .PHONY: lint-engine engine-smoke engine-smoke-fault engine-ooc engine-pair-ooc engine-pair-ooc-check \
-        engine-pair-ooc-bad
+        engine-pair-ooc-bad engine-pair-ooc-seeds ring-queue-proof ring-queue-proof-bad
 
 lint-engine:
 	@test -n "$(ENGINE_SRC)" || { echo "lint-engine: no files in rtl/engine"; exit 1; }
@@ -89,6 +89,20 @@ engine-pair-ooc-check:
 	    grep "PASS at $(ENGINE_PAIR_MHZ).00 MHz" \
 	    || { echo "engine-pair-ooc: no passing clock figure in $(ENGINE_PAIR_LOG)"; exit 1; }
 
+# Seeds 2 to 4 on the netlist of the last engine-pair-ooc, one target a seed so
+# that make -j runs them side by side. Each seed is judged as seed 1 is.
+ENGINE_PAIR_SEEDS := 2 3 4
+
+engine-pair-ooc-seeds: $(addprefix engine-pair-ooc-seed-,$(ENGINE_PAIR_SEEDS))
+
+engine-pair-ooc-seed-%:
+	@test -s $(ENGINE_PAIR_DIR)/engine_pair.json || { echo "engine-pair-ooc-seeds: run engine-pair-ooc first"; exit 1; }
+	rm -f $(ENGINE_PAIR_DIR)/report$*.json $(ENGINE_PAIR_DIR)/nextpnr$*.log
+	-$(NEXTPNR) $(DEVICE_FLAGS) --json $(ENGINE_PAIR_DIR)/engine_pair.json --out-of-context \
+	    --freq $(ENGINE_PAIR_MHZ) --placer static --seed $* \
+	    --report $(ENGINE_PAIR_DIR)/report$*.json -l $(ENGINE_PAIR_DIR)/nextpnr$*.log -q
+	$(MAKE) --no-print-directory engine-pair-ooc-check ENGINE_PAIR_LOG=$(ENGINE_PAIR_DIR)/nextpnr$*.log
+
 # A copy of the log with the clock figure turned into a miss must fail the check
 engine-pair-ooc-bad:
 	@test -s $(ENGINE_PAIR_DIR)/nextpnr.log || { echo "engine-pair-ooc-bad: run engine-pair-ooc first"; exit 1; }
@@ -98,6 +112,51 @@ engine-pair-ooc-bad:
 	! $(MAKE) --no-print-directory engine-pair-ooc-check ENGINE_PAIR_LOG=$(ENGINE_PAIR_DIR)/nextpnr_missed.log
 	@echo "engine-pair-ooc-bad: missed clock caught"
 
+# Registered queue flags
+# k-induction shows the empty and full flags of ring_queue equal to the count
+# compares they replace, at the verdict queue's depth of 16 and at 4. A task
+# passes only on its status file, so an undecided or crashed proof fails.
+RING_PROOF_DIR := $(BUILD)/ring_proof
+
+# Arguments: work folder, RTL file to prove
+define ring_queue_prove
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp tb/formal/ring_queue.sby $(1)/
+	cp $(2) $(1)/ring_queue.v
+	cd $(1) && timeout 300 sby -f ring_queue.sby > sby.log 2>&1; true
+	for task in verdict beats; do \
+	    test -f $(1)/ring_queue_$$task/status || { echo "ring-queue-proof: no status for $$task in $(1)"; exit 1; }; \
+	    echo "ring-queue-proof: $$task $$(cut -d' ' -f1 $(1)/ring_queue_$$task/status) in $(1)"; \
+	done
+endef
+
+ring-queue-proof: tb/formal/ring_queue.sby rtl/engine/ring_queue.v
+	$(call ring_queue_prove,$(RING_PROOF_DIR)/rtl,rtl/engine/ring_queue.v)
+	for task in verdict beats; do \
+	    grep -q '^PASS' $(RING_PROOF_DIR)/rtl/ring_queue_$$task/status || exit 1; \
+	done
+
+# A full flag that never rises and an empty flag that never rises again must
+# each fail both tasks
+ring-queue-proof-bad: tb/formal/ring_queue.sby rtl/engine/ring_queue.v
+	mkdir -p $(RING_PROOF_DIR)
+	sed 's/full  <= last_free;/full  <= 1'"'"'b0;/' rtl/engine/ring_queue.v > $(RING_PROOF_DIR)/never_full.v
+	sed 's/empty <= last_one;/empty <= 1'"'"'b0;/' rtl/engine/ring_queue.v > $(RING_PROOF_DIR)/never_empty.v
+	for fault in never_full never_empty; do \
+	    ! cmp -s rtl/engine/ring_queue.v $(RING_PROOF_DIR)/$$fault.v || { echo "ring-queue-proof-bad: $$fault not planted"; exit 1; }; \
+	done
+	$(call ring_queue_prove,$(RING_PROOF_DIR)/never_full,$(RING_PROOF_DIR)/never_full.v)
+	$(call ring_queue_prove,$(RING_PROOF_DIR)/never_empty,$(RING_PROOF_DIR)/never_empty.v)
+	for fault in never_full never_empty; do \
+	    for task in verdict beats; do \
+	        grep -q '^FAIL' $(RING_PROOF_DIR)/$$fault/ring_queue_$$task/status \
+	            || { echo "ring-queue-proof-bad: $$fault was not caught in $$task"; exit 1; }; \
+	    done; \
+	done
+	@echo "ring-queue-proof-bad: both planted flags caught"
+
 LINT_TARGETS += lint-engine
 TEST_TARGETS += engine-smoke engine-smoke-fault
+FULL_TARGETS += ring-queue-proof ring-queue-proof-bad
 OOC_TARGETS  += engine-ooc engine-pair-ooc

@@ -77,11 +77,13 @@ engine-tb-rate: $(ENGINE_TB_VL)
 	    $(ENGINE_TB_VL) +case=tests/cases/engine_rate +stall=0 +rate_from=50
 	$(PYTHON) tb/engine/overhead.py $(ENGINE_TB_BUILD)/logs/rate.log 128 $(ENGINE_TB_C_LIMIT)
 
-# Four faults are planted in copies of the RTL and each must be reported: the
+# Six faults are planted in copies of the RTL and each must be reported: the
 # landing block's in-string flag dropped (the skip fault of the design review),
-# a verdict valid left unknown by reset, write ready raised during reset, and
-# the key unit's simulation check tripped on every key. The last one changes no
-# verdict, so only its error lines can fail the run. The overhead check must
+# a verdict valid left unknown by reset, write ready raised during reset, a
+# queue empty flag that never rises again, the verdict entry selected by the
+# wrong offer state, and the key unit's simulation check tripped on every key.
+# The last three must each show their own check's error line. The key check
+# changes no verdict, so only its error lines can fail that run. The overhead check must
 # also refuse a rate above its limit.
 # Arguments: fault name, file, sed edit, case and options, expected report.
 define engine_tb_plant
@@ -101,6 +103,8 @@ engine-tb-fault: $(ENGINE_TB_SRC) $(ENGINE_TB_RTL) tools/plant.py tools/sim_erro
 	$(call engine_tb_plant,skip,skip_controller.v,"s/land_string <= sum_data\[12\];/land_string <= 1'b0;/",engine_skip_string +timeout=20000,"^MISMATCH")
 	$(call engine_tb_plant,vdreset,ring_control.v,"/^            vd_valid     <= 1'b0;$$/d",engine_reset +max_steps=40,"^MISMATCH vd_valid unknown")
 	$(call engine_tb_plant,wrready,ring_control.v,"s/assign wr_ready = !bank_loading/assign wr_ready = rst || !bank_loading/",engine_reset +max_steps=40,"^MISMATCH write accepted in reset")
+	$(call engine_tb_plant,queueflag,ring_queue.v,"s/empty <= last_one;/empty <= 1'b0;/",engine_structure +max_steps=40,"^ERROR: .*ring_queue .*a registered flag differs")
+	$(call engine_tb_plant,entryselect,ring_control.v,"s/push_open     = offer_state == OFFER_IDLE;/push_open     = offer_state != OFFER_IDLE;/",engine_structure +max_steps=40,"^ERROR: .*verdict entry selected by the offer state")
 	$(PYTHON) tools/plant.py key_check $(ENGINE_TB_BUILD)/fault/keycheck/rtl
 	$(IVERILOG) -g2012 -o $(ENGINE_TB_BUILD)/fault/keycheck/engine_tb.vvp -s engine_tb \
 	    $(ENGINE_TB_SRC) $(ENGINE_TB_BUILD)/fault/keycheck/rtl/engine/*.v
