@@ -304,10 +304,13 @@ with bank 0 in words 0 to 255 and bank 1 in words 256 to 511. Entry ``i`` of ban
 words hold key bytes 0 to 15 and 16 to 31. In the first word, bits 143:128 hold
 ``valid`` (bit 10), ``level`` (bits 9:6) and ``length`` (bits 5:0), and bits
 159:144 the path mask. Bits 159:128 of the second word are not written. The two
-parsers share the one read port and take turns when both ask. A table write
-takes the cycle from both. The host still writes an entry's fields and path
-mask as words 0 and 1 of its 16 table words (*Scan-offload card interface*),
-and the store puts both into the first word's top 32 bits.
+parsers share the one read port and take turns when both ask. A dictionary
+write takes one cycle from both, the cycle in which the store writes its block
+RAM. That is two cycles after ``tbl_we`` reaches the pair, because the pair
+registers the table bus and the store registers the write again. The host
+still writes an entry's fields and path mask as words 0 and 1 of its 16 table
+words (*Scan-offload card interface*), and the store puts both into the first
+word's top 32 bits.
 
 Receive FIFO descriptors (clk_rx to clk_core)
 ---------------------------------------------

@@ -5,8 +5,8 @@
 // An entry's first field word holds level, length and path mask together, so
 // a key of up to 16 bytes needs one read. Every table write lands whole in one
 // RAM or in one half of a field word, and no word is read back and merged. The
-// single read port is shared by the two parsers, and it is still refused in a
-// table write cycle so that ks_ready keeps its meaning.
+// single read port is shared by the two parsers, and it is still refused in the
+// cycle a table write lands so that ks_ready keeps its meaning.
 module key_store (
     input  wire         clk,
     input  wire         rst,
@@ -90,10 +90,13 @@ module key_store (
     assign key_write[3] = write_valid && write_slot[2] && write_slot[1:0] == 2'd3;
 
     // Read arbitration
-    // The parsers take turns when both ask.
+    // The parsers take turns when both ask. A read is refused in the cycle of
+    // the registered write rather than in the cycle the table bus asks, because
+    // the address decode from the pair's table bus register ran on through
+    // ks_ready into the parser's key staging.
     reg  turn;
-    assign a_ready = !dictionary_write && (!b_en || !turn);
-    assign b_ready = !dictionary_write && (!a_en || turn);
+    assign a_ready = !write_valid && (!b_en || !turn);
+    assign b_ready = !write_valid && (!a_en || turn);
 
     wire       read_any  = (a_en && a_ready) || (b_en && b_ready);
     wire [8:0] read_addr = (a_en && a_ready) ? a_addr : b_addr;
@@ -101,7 +104,7 @@ module key_store (
     always @(posedge clk or posedge rst)
         if (rst)
             turn <= 1'b0;
-        else if (a_en && b_en && !dictionary_write)
+        else if (a_en && b_en && !write_valid)
             turn <= !turn;
 
     // Two-cycle read
