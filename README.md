@@ -69,6 +69,8 @@ Full-size runs are make targets outside CI:
 | `make coverage` | line coverage of the RTL over every top-level case, also four at a time |
 | `make engine-tb-full` | every engine case at three seeds and stall rates |
 | `make engine-pair-ooc` | the engine pair placed alone at 120 MHz |
+| `make -j3 engine-pair-ooc-seeds` | seeds 2 to 4 of the engine pair on the netlist of `make engine-pair-ooc`, side by side |
+| `make ring-queue-proof` | sby proof that the ring queues' registered flags equal their count compares, with two planted flags (`ring-queue-proof-bad`) |
 | `make prims-dp16kd-card` | the DP16KD configurations of the synthesized card against those of the block RAM comparison |
 | `make engine-profile` | cycle profile of the engine pair on records of short pairs |
 | `make pnr` | place and route on the committed seed |
@@ -91,9 +93,10 @@ of their inputs, so a later build reuses only results whose inputs are the
 same.
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database, Verilator
-5.046, Icarus Verilog 13, Python 3.11 with pytest, rumur 2025.02.02 (Debian
-package, installed by hand with `apt-get install rumur`; without it the
-model targets of `make full` fail with `rumur not found`).
+5.046, Icarus Verilog 13, SymbiYosys with Yices (`make ring-queue-proof`),
+Python 3.11 with pytest, rumur 2025.02.02 (Debian package, installed by hand
+with `apt-get install rumur`; without it the model targets of `make full` fail
+with `rumur not found`).
 
 ## Status
 
@@ -228,15 +231,15 @@ without it (runs/pnr, The release 2.1 netlist).
   measured and the case fails on that too. Chain records of seven entered
   objects are one cycle slower per entered object than in release 2.0 (150.0
   cycles, 153.6 MB/s, `make engine-profile`).
-- The engine pair placed alone misses its 120 MHz target: 115.74 MHz on
-  seed 1 (`make engine-pair-ooc` on 125d520), and 113.10 to 118.09 MHz on
-  the other seeds, run by hand on the same netlist at f5f0251. Its worst path runs through the verdict queue's full compare
-  into the queue's write data. Registered queue flags, proven equal to the
-  compares, took the ring control off the worst path on every seed but left
-  seed 1 at 113.49 MHz, limited by the parser's pair decode (nine LUT levels
-  as ABC maps it) and its skip count, so that change is not in the release
-  (runs/overlap). The card's core clock is met on all four seeds (table
-  above).
+- The engine pair placed alone misses its 120 MHz target: 114.76 MHz on
+  seed 1 and 111.67 to 113.42 MHz on seeds 2 to 4 (`make engine-pair-ooc`
+  and `make -j3 engine-pair-ooc-seeds` on c421331), against 115.74 MHz on
+  seed 1 for the release RTL. Registered queue flags, proven equal to the
+  compares, took the ring control off the worst path, and the key store and
+  predicate are off it too. Every worst path is now in the parser: its
+  tokenizer state, its pair decode from the word RAM and its key compare
+  (runs/timing). The card's core clock is met on all four seeds of the
+  release (table above), and the card has not been placed again since.
 - The DP16KD model is checked against Yosys's block RAM mapping, because the
   installed Yosys declares DP16KD as an empty black box. An error shared by
   that mapping and the model would pass. On a read of a word that the other
@@ -276,9 +279,6 @@ without it (runs/pnr, The release 2.1 netlist).
   clk_rx[2] and clk_rx[3], behind asynchronous FIFOs on both sides.
 - Synthesis still merges logic that is the same in the two engines of a pair,
   so the two engines of a pair share one copy of the parser's table registers.
-- The value unit placed alone misses its 120 MHz target at 111.83 MHz
-  (`make value-ooc` on 125d520), with the predicate's logic as its worst
-  path.
 - At the start of a data-path reset with the committed bank at 1,
   commit_pending reads 1 for two core cycles (query_state). An SPI read cannot
   land in that window, since the reset is written by SPI itself.
