@@ -14,7 +14,8 @@ TOP_TB_VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1
                  --top-module scan_card_tb -j 4
 
 .PHONY: top-tb-lint top-smoke top-smoke-faults top-cases top-icarus top-tb-selftest top-channel-check \
-        top-training-skew top-training-slip top-training-live top-training-live-reset
+        top-training-skew top-training-slip top-training-live top-training-live-reset \
+        top-training-live-disturbed top-training-live-counters
 
 top-tb-lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ns/1fs --top-module scan_card_tb \
@@ -95,6 +96,12 @@ top-training-live: $(TOP_TB_VL)
 top-training-live-reset: $(TOP_TB_VL)
 	$(TOP_TB_RUN) tests/cases/training_live_reset $(TOP_TB_BUILD)/training_live_reset $(TOP_TB_VL)
 
+top-training-live-disturbed: $(TOP_TB_VL)
+	$(TOP_TB_RUN) tests/cases/training_live_disturbed $(TOP_TB_BUILD)/training_live_disturbed $(TOP_TB_VL)
+
+top-training-live-counters: $(TOP_TB_VL)
+	$(TOP_TB_RUN) tests/cases/training_live_counters $(TOP_TB_BUILD)/training_live_counters $(TOP_TB_VL)
+
 top-icarus: $(TOP_TB_IVL)
 	$(TOP_TB_RUN) tests/cases/smoke $(TOP_TB_BUILD)/icarus vvp -n $(TOP_TB_IVL)
 
@@ -147,7 +154,11 @@ TOP_TB_PLANT = $(PYTHON) tools/plant.py $(1) $(TOP_TB_BUILD)/plant/$(1)/rtl \
 # The log of training_live_frames with port 0's status_led rising one /A/
 # earlier after its clock stop must fail the records lost in the training,
 # and so must the log of training_live_reset with port 2's rise after the
-# data-path reset moved beyond the bound after every /A/.
+# data-path reset moved beyond the bound after every /A/. A live port's lost
+# count read in its retrain and raised by one must fail the counter window,
+# and a rise later than the longest training after a slip must fail the
+# alignment. Senders with a credit time-out of 13 and of 11 bits must fail
+# the gaps of 12 and of 11 bits in credit_timeout.
 TOP_TB_DELAY_OFF := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
     word = re.search(r"^register 0180 ([0-9a-f]{8})", text, re.M); value = int(word.group(1), 16); \
     spoiled = value & ~0x7F | (value + 2) & 0x7F; \
@@ -158,7 +169,7 @@ TOP_TB_CUT_EYE := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read();
 
 
 top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip top-training-live \
-        top-training-live-reset
+        top-training-live-reset top-training-live-disturbed top-training-live-counters
 	rm -rf $(TOP_TB_BUILD)/selftest
 	mkdir -p $(TOP_TB_BUILD)/selftest/bad_id $(TOP_TB_BUILD)/selftest/lanes
 	! tools/run_cases.sh 2 $(TOP_TB_BUILD)/selftest/run_cases $(TOP_TB_VL) escapes no_such_case \
@@ -253,13 +264,26 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	$(call TOP_TB_SPOIL,training_live_reset,late_rise,late_rise,tests/cases/training_live_reset)
 	grep -q '^port 2 training 1 from .*: 0 /A/ slots sent .* where exactly one must be' \
 	    $(TOP_TB_BUILD)/selftest/late_rise/check.log
+	$(call TOP_TB_SPOIL,training_live_counters,live_lost,live_lost,tests/cases/training_live_counters)
+	grep -q '^port 0 counters at .*: lost [0-9]*, expected [0-9]* to [0-9]* in whole notices' \
+	    $(TOP_TB_BUILD)/selftest/live_lost/check.log
+	$(call TOP_TB_SPOIL,training_live_disturbed,late_slip_rise,late_slip_rise,tests/cases/training_live_disturbed)
+	grep -q '^port 1 training [12] from .*: 0 /A/ slots sent' $(TOP_TB_BUILD)/selftest/late_slip_rise/check.log
+	! $(TOP_TB_RUN) tests/cases/credit_timeout $(TOP_TB_BUILD)/selftest/late_timeout $(TOP_TB_VL) +credit_timeout=13
+	grep -q '^port 0 credit time-out: 3 characters and 768 ns .*: the part message was not dropped' \
+	    $(TOP_TB_BUILD)/selftest/late_timeout/check.log
+	! $(TOP_TB_RUN) tests/cases/credit_timeout $(TOP_TB_BUILD)/selftest/early_timeout $(TOP_TB_VL) +credit_timeout=11
+	grep -q '^port 0 credit time-out: 3 characters and 704 ns .*: the message was cut' \
+	    $(TOP_TB_BUILD)/selftest/early_timeout/check.log
 	@echo "top-tb-selftest: golden replay passed, a missing case in a run of cases, flipped capture, wrong register value, flipped lane bit," \
 	    "lowered host credit, raised port credit, short and unwatched credit gaps, retrain limit, slow port," \
 	    "dropped status_led, raised frames and lost counts, an untaken message after a cut, a sender" \
 	    "without its credit time-out, a card that drops one record too many at a reset, late and early" \
 	    "commit, early switch on port 3, tripped key unit check, a trained delay off by two steps, a" \
-	    "restarted lane on a cut eye, a wrong channel jitter, a live training aligned one /A/ early and a live" \
-	    "port whose status_led rises after a data-path reset later than the bound allows caught"
+	    "restarted lane on a cut eye, a wrong channel jitter, a live training aligned one /A/ early, a live" \
+	    "port whose status_led rises after a data-path reset later than the bound allows, a raised lost count" \
+	    "of a live port in its retrain, a live port aligned after the longest training that follows a slip," \
+	    "and senders with credit time-outs of 13 and 11 bits caught"
 
 LINT_TARGETS += top-tb-lint
 TEST_TARGETS += top-smoke top-smoke-faults

@@ -123,10 +123,12 @@ class Port:
     also to the bits that lane 1 falls behind, pauses to ns, resets name the
     frames before which the sender waits for a port reset from the script,
     and keep names the retrains that must leave the other ports "aligned" or
-    at their full "rates". A live port sends its frames while it trains."""
+    at their full "rates". A live port sends its frames while it trains.
+    credit_gaps maps a frame to the characters and idle ns of a test message
+    that the sender hears in place of the card's credit line before it."""
 
     def __init__(self, frames, stops=None, pauses=None, slips=None, resets=(), stop_ns=3000, keep=None,
-                 live=False):
+                 live=False, credit_gaps=None):
         self.frames = frames
         self.clock_stops = stops or {}
         self.pauses = pauses or {}
@@ -135,6 +137,7 @@ class Port:
         self.stop_ns = stop_ns
         self.keep = keep or {}
         self.live = live
+        self.credit_gaps = credit_gaps or {}
 
     @property
     def stops(self):
@@ -601,6 +604,14 @@ def build(name):
         case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
                           ("wait_frames", 20), ("commit_only", 1, anchors), ("settled", 1), ("refused", 0)]
         case["tail_ns"] = 200000
+    elif name == "credit_timeout":
+        # Idle gaps inside a credit message just under and just over the
+        # senders' 12-bit time-out, and the card's own gap after a transmit
+        # reset that cuts its messages
+        for p in range(PORTS):
+            case["ports"][p] = Port(plain_port(260 + p, 90, odd_rate=0), credit_gaps=CREDIT_GAPS[p])
+        case["tx_reset"] = (55,)
+        case["allow_cut"] = True
     elif name == "smoke_faults":
         # Short frames on every port with a CRC error, a destroyed /S/, a
         # pause and a 3 us clock stop, the host credit held at 4096 bytes for
@@ -627,7 +638,16 @@ CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_sw
          "oversize", "escapes", "tx_reset", "commit_port_idle", "commit_port_down", "commit_one_record",
          "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
          "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
-         "smoke_faults", "eighteen_slots", "query_switch_18", "commit_mid_record"]
+         "smoke_faults", "eighteen_slots", "query_switch_18", "commit_mid_record", "credit_timeout"]
+
+# Part characters and idle ns of each test message of credit_timeout, by
+# frame: 10 to 15.6 bits of 64 ns, with exactly 12 on ports 0 and 2
+CREDIT_GAPS = {
+    0: {10: (3, 704), 30: (3, 768)},
+    1: {10: (3, 767), 30: (3, 832)},
+    2: {10: (1, 640), 30: (5, 768)},
+    3: {10: (5, 704), 30: (1, 1000)},
+}
 
 # Frame of retrain_backpressure at which port 2 first waits for credit, read
 # from a run of the case without its events
@@ -897,6 +917,8 @@ def write_case(name, directory, case=None, banner=None):
                     events.append(f"slip {sent_index} {port.slips[index][0]} {port.slips[index][1]}")
                 if frame.fate == "start":
                     events.append(f"destroy_start {sent_index} 0 0")
+                if index in port.credit_gaps:
+                    events.append("credit_gap {} {} {}".format(sent_index, *port.credit_gaps[index]))
             handle.write("".join(line + "\n" for line in events) + "end\n")
 
     # Register script

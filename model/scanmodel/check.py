@@ -7,7 +7,7 @@ import sys
 
 from .expect import VERDICT_FLAGS as FLAGS
 from .expect import LossItem, OversizeItem, RecordItem, ResetItem, golden_entries, read_expect
-from .live import align_live, check_live_counters, refine_live, resume_times
+from .live import align_live, check_live_counters, named_losses, refine_live, resume_times
 from .output import capture_of, decode_capture, pack_frames
 from .resets import live_ports, refine_resets
 from .resets import OUTPUT_FIFO, PORT_HELD_BYTES
@@ -175,18 +175,25 @@ class PortChecker:
         return not any(item.outcomes.get(q) in ("reject", "blank") for q in allowed)
 
     def reset(self, item, window):
-        """Records of the window up to the first one missing must come before
-        the output link restarts, the rest up to a resume point are lost
-        without a notice, and the port goes on from that point."""
+        """Records and notices of the window up to the first one missing must
+        come before the output link restarts, the rest up to a resume point
+        are lost without a notice, and the port goes on from that point."""
         matched = None
         for record in window:
             entry = self.peek()
             before = entry is not None and self.epochs[self.position] == self.epoch
+            if isinstance(record, LossItem):
+                if before and entry.sequence == record.first and "loss" in entry.flags:
+                    self.loss(record)
+                    matched = record.last
+                    continue
+                break
             if before and entry.sequence == record.sequence and not entry.flags & {"loss", "oversize"}:
                 self.record(record)
                 matched = record.sequence
             elif self.returned(record):
                 break
+        window = [r for r in window if isinstance(r, RecordItem)]
         lost_from = matched + 1 if matched is not None else window[0].sequence if window else item.last + 1
         self.passed += sum(1 for r in window if r.sequence < lost_from and not self.returned(r))
         if item.received is not None:
@@ -222,7 +229,8 @@ class PortChecker:
             item = items.pop(0)
             if isinstance(item, ResetItem):
                 window = []
-                while items and isinstance(items[0], RecordItem) and items[0].sequence <= item.last:
+                while items and (isinstance(items[0], RecordItem) and items[0].sequence <= item.last
+                                 or isinstance(items[0], LossItem) and items[0].first <= item.last):
                     window.append(items.pop(0))
                 self.reset(item, window)
             elif isinstance(item, RecordItem):
@@ -348,7 +356,7 @@ def main(argv):
         except (OSError, ValueError) as error:
             run_log = None
             refined = [f"check: {error}"]
-        aligned, arrivals = {}, None
+        aligned, arrivals, lost_frames = {}, None, None
         if run_log is not None and live:
             try:
                 aligned, lines_found, live_notes = align_live(argv[0], run_log, live)
@@ -356,9 +364,14 @@ def main(argv):
                 live_lines += lines_found
             except (OSError, ValueError, IndexError) as error:
                 live_lines.append(f"check: live training: {error}")
+        if run_log is not None and live:
+            try:
+                lost_frames = named_losses(argv[0], run_log, live, aligned)
+            except (OSError, ValueError, IndexError) as error:
+                live_lines.append(f"check: live training: {error}")
         if run_log is not None and expectation.resets:
             try:
-                refined = refine_resets(expectation, argv[0], run_log, arrivals)
+                refined = refine_resets(expectation, argv[0], run_log, arrivals, lost_frames)
             except (OSError, ValueError) as error:
                 refined = [f"check: {error}"]
         if run_log is not None and live:
@@ -392,7 +405,7 @@ def main(argv):
               file=sys.stderr)
     else:
         try:
-            log_lines, log_passed, notes = run_checks(capture, log_dir, f"{argv[0]}/expect.txt")
+            log_lines, log_passed, notes = run_checks(capture, log_dir, f"{argv[0]}/expect.txt", lost_frames)
         except (OSError, ValueError) as error:
             log_lines, log_passed, notes = [f"check: {error}"], 0, []
         for note in notes:

@@ -1,6 +1,6 @@
 """Records that a live port loses while it trains, from the run log."""
 import os
-from dataclasses import replace
+from dataclasses import dataclass, replace
 
 from .expect import LossItem, OversizeItem, RecordItem, ResetItem, insert_reset, port_items
 from .resets import COUNTER_BASE, read_port_case
@@ -8,6 +8,17 @@ from .resets import COUNTER_BASE, read_port_case
 # Training ends within 45.2 us of the release of the port reset, and the
 # port aligns on the next /A/ after it
 TRAINING_NS = 45200.0
+
+# A slip, or a clock stop too short for the link monitor, makes a lane start
+# over without a port reset. The port is then aligned within 91.1 us of the
+# disturbance, of which the wait for the next /A/ takes 43.5 us, so the
+# training ends within 47.6 us of it (Design specification, "Disturbances
+# during training").
+RESTART_NS = 47600.0
+
+# A frame that a reset of its port cuts is logged as it ends, just before
+# the sender logs the disturbance
+CUT_NS = 100.0
 
 # status_led rises at least 85 ns and at most 208 ns after the aligning /A/
 # has ended on the port's latest lane at the pins (interface, Storage port
@@ -41,21 +52,46 @@ def channel_span(case_dir, port):
             CHANNEL_BASE_NS + (max(skews) + jitter) / 1000.0)
 
 
+@dataclass
+class Training:
+    """One training of a port. It begins at the script's start or at a
+    disturbance, and its release is the last release of the port reset
+    after that and before the next disturbance (none for the first training,
+    whose release is not logged, and none for a slip). A training that the
+    next disturbance cuts before status_led rises has cut set to that
+    disturbance, and it ends on the /A/ of the training that follows."""
+    began: float
+    release: float
+    rise: float
+    cut: float = None
+    ended: float = None
+
+    def __iter__(self):
+        return iter((self.began, self.release, self.rise))
+
+
 def trainings(log, port):
-    """(began, release, rise) of every training of the port. The first one
-    begins at the script's start and its release is not logged. A retrain
-    begins at its disturbance and is released at the next receive reset
-    release."""
-    rises = [t for t, level in log.leds.get(port, []) if level == 1]
+    """Every training of the port, in order"""
+    rises = sorted(t for t, level in log.leds.get(port, []) if level == 1)
+    releases = sorted(log.releases.get(port, []))
+    starts = [(log.start, log.start)] + [(began, ended) for began, ended, _ in log.disturbances.get(port, [])]
     found = []
-    starts = [(log.start, None)]
-    for began, _, _ in log.disturbances.get(port, []):
-        release = min((t for t in log.releases.get(port, []) if t >= began), default=None)
-        starts.append((began, release))
-    for began, release in starts:
+    for number, (began, ended) in enumerate(starts):
+        following = starts[number + 1][0] if number + 1 < len(starts) else float("inf")
+        release = max((t for t in releases if began <= t < following), default=None) if number else None
         rise = min((t for t in rises if t > (release if release is not None else began)), default=None)
-        found.append((began, release, rise))
+        cut = following if rise is None or following < rise else None
+        if cut == float("inf"):
+            cut = None
+        found.append(Training(began, release, rise, cut, ended))
     return found
+
+
+def group_end(trained, number):
+    """The training that ends the run of cut trainings from number on"""
+    while trained[number].cut is not None and number + 1 < len(trained):
+        number += 1
+    return number
 
 
 def window(span):
@@ -65,14 +101,25 @@ def window(span):
             SLOT_END_NS + LANE_SKEW_NS + span[1] + RISE_LATEST_NS)
 
 
-def candidates(log, port, began, release, rise, span):
-    """/A/ slots that the port can have aligned on: sent after the release,
-    within the bound before status_led rose, and not after the first /A/
-    that follows the end of the longest training."""
+def candidates(log, port, trained, number, span):
+    """/A/ slots that the port can have aligned on: sent after the last
+    release and the last disturbance, within the bound before status_led
+    rose, and not after the first /A/ that follows the end of the longest
+    training. After a slip in mid-training that end counts from the slip,
+    and after a short clock stop from the clock's return."""
     earliest, latest = window(span)
-    slots = [t for t in log.aligns.get(port, []) if (release or began) < t and earliest <= rise - t <= latest]
-    if release is not None:
-        late = [t for t in log.aligns.get(port, []) if t >= release + TRAINING_NS]
+    training = trained[number]
+    releases = [t.release for t in trained[:number + 1] if t.release is not None]
+    after = max(releases + [training.began])
+    slots = [t for t in log.aligns.get(port, []) if after < t and earliest <= training.rise - t <= latest]
+    if training.release is not None:
+        end = training.release + TRAINING_NS
+    elif number:
+        end = training.ended + RESTART_NS
+    else:
+        end = None
+    if end is not None:
+        late = [t for t in log.aligns.get(port, []) if t >= end]
         if late:
             slots = [t for t in slots if t <= late[0]]
     return slots
@@ -85,32 +132,40 @@ def reset_trainings(log, port, trained):
     owned = []
     for rise, fall in log.core_resets:
         up = min((t for t, level in log.leds.get(port, []) if level == 1 and t > fall), default=float("inf"))
-        owned.append([number for number, (began, _, _) in enumerate(trained) if rise <= began <= up])
+        owned.append([number for number, training in enumerate(trained) if rise <= training.began <= up])
     return owned
 
 
 def align_live(case_dir, log, ports):
     """The /A/ slot that each training of each live port aligned on, from
-    the bound on the rise of status_led. Returns {port: [(began, slot)]},
-    mismatch lines and notes."""
+    the bound on the rise of status_led. A training cut by the next
+    disturbance takes the /A/ of the training that ends the run. Returns
+    {port: [(began, slot)]}, mismatch lines and notes."""
     aligned, lines, notes = {}, [], []
     for port in sorted(ports):
         span = channel_span(case_dir, port)
         earliest, latest = window(span)
         aligned[port] = []
-        for number, (began, release, rise) in enumerate(trainings(log, port)):
-            where = f"port {port} training {number} from {began / 1000:.3f} us"
+        trained = trainings(log, port)
+        for number, training in enumerate(trained):
+            where = f"port {port} training {number} from {training.began / 1000:.3f} us"
+            last = group_end(trained, number)
+            if training.cut is not None and last != number:
+                notes.append(f"{where}: cut by the disturbance at {training.cut / 1000:.3f} us before "
+                             f"status_led rose, so it ends with training {last}")
+            rise = trained[last].rise
             if rise is None:
                 lines.append(f"{where}: status_led never rose")
                 break
-            slots = candidates(log, port, began, release, rise, span)
+            slots = candidates(log, port, trained, last, span)
             if len(slots) != 1:
                 lines.append(f"{where}: {len(slots)} /A/ slots sent {earliest / 1000:.3f} to {latest / 1000:.3f} us "
                              f"before status_led rose at {rise / 1000:.3f} us, where exactly one must be")
                 break
-            notes.append(f"{where}: aligned on the /A/ sent {(rise - slots[0]) / 1000:.3f} us before status_led "
-                         f"rose, the only one {earliest / 1000:.3f} to {latest / 1000:.3f} us before it")
-            aligned[port].append((began, slots[0]))
+            if last == number:
+                notes.append(f"{where}: aligned on the /A/ sent {(rise - slots[0]) / 1000:.3f} us before "
+                             f"status_led rose, the only one {earliest / 1000:.3f} to {latest / 1000:.3f} us before it")
+            aligned[port].append((training.began, slots[0]))
     return aligned, lines, notes
 
 
@@ -131,21 +186,37 @@ def resume_times(log, ports, aligned):
 
 def predict(frames, stops, log, port, aligned):
     """Items of the port when each training aligned on the /A/ given. The
-    data frames sent between the start of a training and that /A/ are lost,
-    as gaps, except in the trainings that a data-path reset starts, whose
-    frames belong to the run that the reset loses. Returns the items and
-    the frames lost as gaps and with a reset."""
+    data frames sent between the start of a training and that /A/, or the
+    next disturbance if it comes first, are lost as gaps, and so is a frame
+    that the disturbance cut. The frames of the trainings that a data-path
+    reset starts are left to the run that the reset loses. Returns the
+    items and the frames lost as gaps and with a reset."""
     trained = trainings(log, port)
     by_reset = {n for owned in reset_trainings(log, port, trained) for n in owned}
     named, unnamed = set(), set()
-    for number, ((began, _, _), slot) in enumerate(zip(trained, aligned)):
-        lost = {line[0] for line in log.frame_lines.get(port, []) if began <= line[1] < slot}
+    for number, (training, slot) in enumerate(zip(trained, aligned)):
+        end = training.cut if training.cut is not None else slot
+        lines = log.frame_lines.get(port, [])
+        lost = {line[0] for line in lines if training.began <= line[1] < end}
+        lost |= {line[0] for line in lines if line[6] and line[0] not in stops
+                 and training.began - CUT_NS <= line[2] < end}
         if number in by_reset:
             unnamed |= lost
         else:
             named |= lost
     marked = [replace(f, fate="crc") if i in named and f.fate == "good" else f for i, f in enumerate(frames)]
     return port_items(port, marked, [], stops).items, named, unnamed
+
+
+def named_losses(case_dir, log, ports, aligned):
+    """Frames that each live port lost in the trainings that name their
+    records, which a data-path reset does not count as received"""
+    found = {}
+    for port in sorted(ports):
+        frames, stops = read_port_case(case_dir, port)
+        _, named, _ = predict(frames, stops, log, port, [slot for _, slot in aligned.get(port, [])])
+        found[port] = named
+    return found
 
 
 def refine_live(expectation, case_dir, log, ports, aligned):

@@ -105,10 +105,11 @@ class Epoch:
     notices: list = field(default_factory=list)
 
 
-def port_epochs(frames, stops, sent, numbers, resets):
+def port_epochs(frames, stops, sent, numbers, resets, lost=()):
     """Epochs of one port. sent is the sender's log of data frames, in order,
     numbers their indices in the case, and resets the (rise, fall) of every
-    data-path reset."""
+    data-path reset. lost holds the frames that a live port lost in its
+    trainings, which count as gaps."""
     epochs = [Epoch(0.0)]
     model = PortModel(0, [])
     pending = list(resets)
@@ -125,9 +126,9 @@ def port_epochs(frames, stops, sent, numbers, resets):
         known = len(model.items)
 
         stop = stops.get(index)
-        if stop is not None:
+        if stop is not None or index in lost:
             model.gap()
-        if stop or cut:
+        if stop or cut or index in lost:
             pass
         elif frame.fate == "good":
             model.good_frame(frame)
@@ -143,14 +144,15 @@ def port_epochs(frames, stops, sent, numbers, resets):
     return epochs
 
 
-def refine_resets(expectation, case_dir, log, arrivals=None):
+def refine_resets(expectation, case_dir, log, arrivals=None, lost=None):
     """Replace the window of every data-path reset with what the run log
     fixes: the port resumes at the first record that starts in the frames
     sent after the reset, and the lost records run back from the record in
     flight at the reset over no more returned bytes than the card holds.
     arrivals maps a live port to the time of each reset from which its
-    frames reach the card, the /A/ that it aligned on after the reset.
-    Returns lines of problems."""
+    frames reach the card, the /A/ that it aligned on after the reset, and
+    lost to the frames it lost in a training before the reset. Returns lines
+    of problems."""
     lines = []
     for port, items in expectation.ports.items():
         resets = [item for item in items if isinstance(item, ResetItem)]
@@ -170,7 +172,8 @@ def refine_resets(expectation, case_dir, log, arrivals=None):
         floor = 0
         times = (arrivals or {}).get(port, [None] * len(resets))
         for item, (rise, _), arrival in zip(resets, log.core_resets, times):
-            received = [i for i, f in sorted(sent.items()) if f[1] <= rise - LANE_NS and not f[5]]
+            received = [i for i, f in sorted(sent.items()) if f[1] <= rise - LANE_NS and not f[5]
+                        and i not in (lost or {}).get(port, ())]
             if received:
                 last = received[-1]
                 in_flight = records_started(frames, last + 1)
@@ -198,6 +201,12 @@ def refine_resets(expectation, case_dir, log, arrivals=None):
                 first = record.sequence
             refined = ResetItem(min(first, resume), resume - 1, item.query_id, (resume,), item.drained,
                                 in_flight, bound)
+
+            # A notice can leave before the reset only for a gap that the
+            # card had found by then, which names no record past the one in
+            # flight. Later notices of the window fall in the reset's run.
+            kept = [i for i in kept if not (isinstance(i, LossItem) and in_flight < i.first <= refined.last
+                                            and i.first >= refined.first)]
             kept = insert_reset(kept, refined)
             floor = resume
         expectation.ports[port] = kept
@@ -219,13 +228,14 @@ def counter_reads(log):
     return reads
 
 
-def check_counters(case_dir, log):
+def check_counters(case_dir, log, lost=None):
     """Every read of lost, frames and bytes against the frames that the sender
     had sent when the counters were copied. After the run's end the copy is
     exact. Before it a frame may be counted or not while its end lies within
     the copy window, frames and bytes must come from the same frames, the
     count may lag by the receive FIFO, and lost must be a whole number of
-    notices, lagging by at most the rings."""
+    notices, lagging by at most the rings. lost maps a live port to the
+    frames it lost in its trainings, without which its reads fail."""
     lines = []
     passed = 0
     reads = counter_reads(log)
@@ -236,14 +246,15 @@ def check_counters(case_dir, log):
     for port in range(PORTS):
         frames, stops = read_port_case(case_dir, port)
         epochs[port] = port_epochs(frames, stops, log.frames.get(port, []), log.frame_numbers.get(port, []),
-                                   log.core_resets)
+                                   log.core_resets, (lost or {}).get(port, set()))
 
     values = {}
     for snapshot, port, offset, value in reads:
         values.setdefault((snapshot, port), {})[offset] = value
     for (snapshot, port), read in sorted(values.items()):
-        # the training check of a live port counts its own
-        if port in live:
+        if port in live and port not in (lost or {}):
+            lines.append(f"port {port} counters at {snapshot / 1000:.3f} us: the frames that the live port "
+                         f"lost in its trainings are not known")
             continue
         if set(read) != {LOST, FRAMES, BYTES}:
             lines.append(f"port {port} counters at {snapshot / 1000:.3f} us: lost, frames and bytes "

@@ -44,6 +44,7 @@ class RunLog:
     releases: dict = field(default_factory=dict)      # port to [ns] of every receive reset release
     sync_frames: dict = field(default_factory=dict)   # port to [(began, case index of the data frame)]
     aligns: dict = field(default_factory=dict)        # port to [ns] of /A/ slots sent while not aligned
+    gap_tests: dict = field(default_factory=dict)     # port to [(began, characters, gap ns, resumed, limit)]
 
 
 def read_run_log(directory):
@@ -96,6 +97,9 @@ def read_run_log(directory):
                         log.sync_frames.setdefault(owner, []).append((values[1], int(values[0])))
                     elif owner != "tb" and kind == "align":
                         log.aligns.setdefault(owner, []).append(values[0])
+                    elif owner != "tb" and kind == "gap_test":
+                        log.gap_tests.setdefault(owner, []).append(
+                            (values[0], int(values[1]), values[2], values[3], int(values[4])))
                     elif owner != "tb" and kind == "credit":
                         log.credits.setdefault(owner, []).append((values[0], values[1], int(values[2])))
                     elif owner != "tb" and kind == "disturbance":
@@ -240,6 +244,57 @@ def check_credit_gap(log):
                              f"is not in the run log")
     if log.tx_releases and not checked:
         lines.append("credit gap: no message after any transmit reset to check")
+    gaps = [fall - max(release, rise) for _, release, rise, fall in log.credit_gaps if fall >= 0]
+    if gaps and log.tx_releases:
+        notes.append(f"credit gap: shortest {min(gaps):.1f} ns ({min(gaps) / 64.0:.2f} bits) on {len(gaps)} "
+                     f"lines after {len(log.tx_releases)} transmit resets")
+    return lines, passed, notes
+
+
+def credit_gap_events(case_dir):
+    """Number of credit_gap events of each port in the case"""
+    counts = {}
+    for port in range(4):
+        path = os.path.join(case_dir, f"port{port}_events.txt")
+        if not os.path.exists(path):
+            continue
+        with open(path, encoding="ascii") as handle:
+            handle.readline()
+            counts[port] = handle.read().split().count("credit_gap")
+    return counts
+
+
+def check_credit_timeout(log, case_dir):
+    """Every idle gap that a credit_gap event put inside a message: from 12
+    bits on the sender drops the part and takes the whole message after
+    the gap, and below 12 bits it takes the message whole, with the limit
+    it carried. Every event of the case must be in the log."""
+    lines, notes, passed = [], [], 0
+    for port, count in sorted(credit_gap_events(case_dir).items()):
+        tests = log.gap_tests.get(port, [])
+        if len(tests) != count:
+            lines.append(f"port {port} credit time-out: {count} credit_gap events in the case, "
+                         f"{len(tests)} in the run log")
+        credits = log.credits.get(port, [])
+        cuts = log.cuts.get(port, [])
+        for began, characters, gap, resumed, limit in tests:
+            where = (f"port {port} credit time-out: {characters} characters and {gap:.0f} ns "
+                     f"({gap / 64.0:.2f} bits) idle from {began / 1000:.3f} us")
+            dropping = gap >= CREDIT_GAP_NS
+            taken_at = resumed if dropping else began
+            taken = [c for c in credits if abs(c[0] - taken_at) < 1.0]
+            dropped = [c for c in cuts if began < c[0] <= resumed + 1.0]
+            if dropping and not any(abs(t - resumed) < 1.0 and n == characters for t, n, _ in dropped):
+                lines.append(f"{where}: the part message was not dropped")
+            elif not dropping and dropped:
+                lines.append(f"{where}: the message was cut at {dropped[0][0] / 1000:.3f} us")
+            elif not taken or taken[0][2] != limit:
+                what = "the message after the gap" if dropping else "the message"
+                lines.append(f"{where}: {what} with limit {limit} was not taken")
+            else:
+                passed += 1
+                notes.append(f"{where}: " + ("part dropped, next message taken" if dropping
+                                             else "message taken whole"))
     return lines, passed, notes
 
 
@@ -335,8 +390,9 @@ def check_retrains(log, limit):
     return lines, passed, notes
 
 
-def run_checks(capture, log_dir, expect_path):
-    """Mismatch lines, passed count and notes of every run-log check."""
+def run_checks(capture, log_dir, expect_path, lost=None):
+    """Mismatch lines, passed count and notes of every run-log check. lost
+    maps a live port to the frames it lost in its trainings."""
     log = read_run_log(log_dir)
     lines, passed = [], 0
     for check_lines, check_passed in (check_host_credit(capture, log), check_port_credit(log)):
@@ -346,9 +402,13 @@ def run_checks(capture, log_dir, expect_path):
     cut_lines, cut_passed = check_credit_cuts(log, read_cut_every_line(expect_path))
     gap_lines += cut_lines
     gap_passed += cut_passed
+    timeout_lines, timeout_passed, timeout_notes = check_credit_timeout(log, os.path.dirname(expect_path))
+    gap_lines += timeout_lines
+    gap_passed += timeout_passed
+    gap_notes += timeout_notes
     retrain_lines, retrain_passed, notes = check_retrains(log, read_retrain_limit(expect_path))
     try:
-        counter_lines, counter_passed = check_counters(os.path.dirname(expect_path), log)
+        counter_lines, counter_passed = check_counters(os.path.dirname(expect_path), log, lost)
     except (OSError, ValueError, IndexError) as error:
         counter_lines, counter_passed = [f"counters: {error}"], 0
     retrain_lines += counter_lines

@@ -384,6 +384,63 @@ def build(name):
         case["script"] = finish(opening() + [("start",), ("wait_frames", LIVE_RESET_FRAME),
                                              ("reset", 1, 2000, casesmod.RESUME_FRAMES), ("wait", 30000),
                                              ("counters",)])
+    elif name == "training_live_port_reset":
+        # Ports 1 and 2 send through their trainings, and each is reset
+        # alone by RESET while it carries frames and the other ports run on.
+        # The counters of every port are read after each reset.
+        training = Training(spread_skews(300))
+        case["ports"] = full_ports(500, range(PORTS), 560)
+        for p in LIVE_RESET_PORTS:
+            case["ports"][p].live = True
+        script = opening() + [("start",)]
+        for p, frame in PORT_RESETS.items():
+            script += [("wait_frames", frame), ("reset", 2 << p, 2000), ("counters",)]
+        case["script"] = finish(script, {0: 0, 1: 1, 2: 1, 3: 0})
+    elif name == "training_live_retrain_reset":
+        # Port 1 slips lane 1 and port 2 stops its clock in frame
+        # RETRAIN_RESET_FRAME, and both send through the retrain that
+        # follows. The data path is reset while they train, and the other
+        # ports are up and carry traffic.
+        training = Training(spread_skews(300), reset_checks=[(0x01, 0x6)])
+        case["ports"] = full_ports(510, range(PORTS), 360)
+        for p in LIVE_RESET_PORTS:
+            case["ports"][p].live = True
+        case["ports"][1].slips = {RETRAIN_RESET_FRAME: (60, 1)}
+        case["ports"][2].stops = {RETRAIN_RESET_FRAME: (100, 3000)}
+        case["allow_cut"] = True
+        case["script"] = finish(opening() + [("start",), ("wait_frames", RETRAIN_RESET_FRAME), ("wait", 5000),
+                                             ("reset", 1, 2000, casesmod.RESUME_FRAMES), ("wait", 30000),
+                                             ("counters",)])
+    elif name == "training_live_disturbed":
+        # The retrains of training_live_frames on ports 0 and 1, each
+        # disturbed while it carries frames: a 3 us clock stop that the link
+        # monitor sees on port 0 and a slip of lane 1 by one bit on port 1.
+        # Port 2 stops its clock for 0.5 us, too short for the monitor,
+        # during the retrain after a stop in frame 60.
+        training = Training(spread_skews(300), in_training={0: 1, 1: 1, 2: 1})
+        case["ports"] = full_ports(470, range(PORTS), 400)
+        for p, (frame, slot) in LIVE_STOPS.items():
+            case["ports"][p].live = True
+            case["ports"][p].stops = {frame: (slot, 3000)}
+        case["ports"][2].live = True
+        case["ports"][2].stops = {60: (100, 3000)}
+        training.events = {0: ["train_stop 30 6000 3000"], 1: ["train_slip 45 6000 1"],
+                           2: ["train_stop 60 6000 500"]}
+        case["script"] = finish(opening() + [("start",)], {0: 1, 1: 1, 2: 1, 3: 0})
+    elif name == "training_live_counters":
+        # Ports 0 and 3 send through their trainings and stop their clocks
+        # for 3 us in frames 100 and 205. The counters of every port are read
+        # under traffic, before the first stop, in each retrain and after
+        # both.
+        training = Training(spread_skews(300))
+        case["ports"] = full_ports(520, range(PORTS), 900)
+        for p, frame in COUNTER_STOPS.items():
+            case["ports"][p].live = True
+            case["ports"][p].stops = {frame: (100, 3000)}
+        script = opening() + [("start",), ("wait_frames", 20), ("counters",)]
+        for frame in sorted(COUNTER_STOPS.values()) + [300]:
+            script += [("wait_frames", frame), ("counters",)]
+        case["script"] = finish(script, {0: 1, 1: 0, 2: 0, 3: 1})
     elif name in ("training_step_half", "training_step_double"):
         # The same spread with a DELAYF step of half and twice the assumed
         # one. At 12.5 ps the range is shorter than a bit, and at 50 ps it
@@ -508,7 +565,8 @@ def ending_on_record(seed, count, frame):
 
 CASES = ["training_skew", "training_drift", "training_clock_stop", "training_lane_slip", "training_resets",
          "training_step_half", "training_step_double", "training_reset_stopped", "training_live_frames",
-         "training_live_reset"]
+         "training_live_reset", "training_live_port_reset", "training_live_retrain_reset",
+         "training_live_disturbed", "training_live_counters"]
 
 DRIFT_FRAME = 400
 JUMP_LANE = (2, 2)
@@ -525,6 +583,16 @@ LIVE_STOPS = {0: (30, 100), 1: (45, 80)}
 # data path is reset
 LIVE_RESET_PORTS = (1, 2)
 LIVE_RESET_FRAME = 100
+
+# Frame count after which each live port of training_live_port_reset is
+# reset alone
+PORT_RESETS = {1: 60, 2: 160}
+
+# Frame of the slip and the clock stop of training_live_retrain_reset
+RETRAIN_RESET_FRAME = 100
+
+# Live ports of training_live_counters and the frame of their clock stops
+COUNTER_STOPS = {0: 100, 3: 205}
 
 
 def write_channel(path, training, banner):

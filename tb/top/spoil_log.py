@@ -1,7 +1,7 @@
 """Spoil a copy of a run log so that one of the checker's run-log checks must fail.
 
 Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched|frames|lost|cut|late_commit|early_commit|
-       live_rise|late_rise RUN_DIRECTORY
+       live_rise|late_rise|live_lost|late_slip_rise RUN_DIRECTORY
 
 host       lowers every host credit_limit to 1000 bytes
 port       raises the last credit message to port 0 by 17 credits
@@ -21,6 +21,12 @@ live_rise  moves port 0's status_led rise after its first disturbance back to
            port seems to have aligned one /A/ earlier
 late_rise  moves port 2's status_led rise after the first data-path reset
            150 ns later, beyond the bound after the /A/ it aligned on
+live_lost  raises the first lost count read from port 0 after its first
+           disturbance by one
+late_slip_rise  moves port 1's status_led rise after its second disturbance
+           to 60 us after it, with an /A/ 50 us after it and one inside the
+           bound before the new rise, so that the port seems to have aligned
+           after the longest training that follows a slip
 """
 import sys
 
@@ -59,6 +65,19 @@ def raise_read(address, last):
     return change
 
 
+def raise_read_after(address, time):
+    def change(lines):
+        fields = next(f for f in lines if f[0] == "read" and int(f[2], 16) == address and float(f[1]) > time)
+        fields[3] = f"{int(fields[3], 16) + 1:08x}"
+        return lines
+    return change
+
+
+def sender_lines(path):
+    with open(path, encoding="ascii") as handle:
+        return [line.split() for line in handle if line.strip()]
+
+
 def drop_after_cut(lines):
     cut = next(float(f[1]) for f in lines if f[0] == "cut")
     return [f for f in lines if not (f[0] == "credit" and abs(float(f[1]) - cut) < 1.0)]
@@ -72,7 +91,7 @@ def move_commit(lines, shift):
 
 def main(argv):
     kinds = ("host", "port", "retrain", "gap", "unwatched", "frames", "lost", "cut",
-             "late_commit", "early_commit", "live_rise", "late_rise")
+             "late_commit", "early_commit", "live_rise", "late_rise", "live_lost", "late_slip_rise")
     if len(argv) != 2 or argv[0] not in kinds:
         print(__doc__)
         return 2
@@ -114,6 +133,23 @@ def main(argv):
             return lines
 
         edit(f"{directory}/tb_log.txt", later)
+    elif kind == "live_lost":
+        began = next(float(f[1]) for f in sender_lines(f"{directory}/port0_log.txt") if f[0] == "disturbance")
+        edit(f"{directory}/tb_log.txt", raise_read_after(0x0105, began))
+    elif kind == "late_slip_rise":
+        ended = [float(f[2]) for f in sender_lines(f"{directory}/port1_log.txt") if f[0] == "disturbance"][1]
+        rise = ended + 60000.0
+
+        def later(lines):
+            index = next(i for i, f in enumerate(lines)
+                         if f[0] == "led" and f[1] == "1" and f[2] == "1" and float(f[3]) > ended)
+            lines[index][3] = f"{rise:.3f}"
+            return lines
+
+        edit(f"{directory}/tb_log.txt", later)
+        edit(f"{directory}/port1_log.txt", lambda lines: [f for f in lines if not (
+            f[0] == "align" and float(f[1]) > ended)] + [["align", f"{ended + 50000.0:.3f}"],
+                                                         ["align", f"{rise - 200.0:.3f}"]])
     elif kind == "unwatched":
         edit(f"{directory}/tb_log.txt", lambda lines: lines + [["tx_release", "5000.000", "1"]])
     else:

@@ -200,7 +200,9 @@ module storage_sender #(
     integer    release_edges;
     reg        began_aligned;
     integer    training_frame;
+    integer    trained_for;
     reg        live;
+    integer    gap_event;
 
     initial begin
         link_clock = 1'b0;
@@ -231,7 +233,9 @@ module storage_sender #(
         release_edges = 0;
         began_aligned = 1'b0;
         training_frame = 0;
+        trained_for = 0;
         live = 1'b0;
+        gap_event = -1;
     end
 
     // The edge count advances before the reset synchronizer moves, so the
@@ -340,12 +344,14 @@ module storage_sender #(
                                             && token != "slip" && token != "await_reset"
                                             && token != "keep_aligned" && token != "keep_rates"
                                             && token != "train_stop" && token != "train_slip"
-                                            && token != "live_training"))
+                                            && token != "live_training" && token != "credit_gap"))
                             $fatal(1, "FAIL port %0d: event %0s cannot be read", PORT, token);
                         if (token == "live_training" && (frame != 0 || slot != 0 || ns != 0))
                             $fatal(1, "FAIL port %0d: live_training is given as frame 0 for the whole run", PORT);
                         if ((token == "slip" || token == "train_slip") && (ns < 1 || skew[1] + ns > 63))
                             $fatal(1, "FAIL port %0d: a slip takes lane 1 past 63 bits", PORT);
+                        if (token == "credit_gap" && (slot < 1 || slot > 5 || ns < 0))
+                            $fatal(1, "FAIL port %0d: credit_gap takes 1 to 5 characters and a gap in ns", PORT);
                         event_total = event_total + 1;
                     end
                 end
@@ -455,6 +461,7 @@ module storage_sender #(
         reg     first;
         begin
             first = align_first;
+            trained_for = training_frame;
             train_again = 1'b1;
             while (train_again) begin
                 train_again = 1'b0;
@@ -603,7 +610,9 @@ module storage_sender #(
     // After a slip the sender idles until the card has taken the port down,
     // so that the port reset never meets a data frame. The port can also
     // realign by itself before the link monitor acts, and then the wait ends
-    // once status_led is back. It gives up after 20 us.
+    // once status_led is back. It gives up after 20 us. A live sender goes
+    // on with its frames instead, so the port finds no /A/ to realign on and
+    // the link monitor's reset cuts whatever frame it meets.
     task slip_lane;
         input integer bits;
         real finish_time;
@@ -613,16 +622,45 @@ module storage_sender #(
             began_aligned = card_aligned === 1'b1;
             skew[1] = skew[1] + bits;
             note_disturbance($realtime);
-            finish_time = $realtime + 20000.0;
-            dropped = 1'b0;
-            while (!reset_cut && $realtime < finish_time && !(dropped && card_aligned === 1'b1)) begin
-                send_idle;
-                if (card_aligned !== 1'b1)
-                    dropped = 1'b1;
+            if (!live) begin
+                finish_time = $realtime + 20000.0;
+                dropped = 1'b0;
+                while (!reset_cut && $realtime < finish_time && !(dropped && card_aligned === 1'b1)) begin
+                    send_idle;
+                    if (card_aligned !== 1'b1)
+                        dropped = 1'b1;
+                end
+                if (!reset_cut)
+                    train(1'b0);
+                recover;
             end
-            if (!reset_cut)
-                train(1'b0);
-            recover;
+        end
+    endtask
+
+    // A live sender has no wait in its training, so a train_stop or
+    // train_slip of its current training comes between two frames or two
+    // idle slots, once its time has come and while status_led is still low.
+    reg live_disturbed;
+
+    task disturb_live;
+        begin
+            live_disturbed = 1'b0;
+            if (live && card_aligned !== 1'b1) begin
+                planned = find_event("train_stop", trained_for);
+                if (planned >= 0 && $realtime - train_began >= event_slot[planned]) begin
+                    event_kind[planned] = "done";
+                    live_disturbed = 1'b1;
+                    stop_port(event_ns[planned]);
+                end
+                planned = find_event("train_slip", trained_for);
+                if (planned >= 0 && $realtime - train_began >= event_slot[planned] && card_aligned !== 1'b1) begin
+                    event_kind[planned] = "done";
+                    live_disturbed = 1'b1;
+                    began_aligned = 1'b0;
+                    skew[1] = skew[1] + event_ns[planned];
+                    note_disturbance($realtime);
+                end
+            end
         end
     endtask
 
@@ -674,7 +712,6 @@ module storage_sender #(
     // sender
     integer frame;
     integer lane;
-    integer index;
     integer found;
     integer prepared;
     real    last_sync;
@@ -704,12 +741,7 @@ module storage_sender #(
         load_frames;
         load_events;
 
-        // A live sender never waits in a training, and the mid-training
-        // disturbances come in that wait
         live = find_event("live_training", 0) >= 0;
-        for (index = 0; index < event_total; index = index + 1)
-            if (live && (event_kind[index] == "train_stop" || event_kind[index] == "train_slip"))
-                $fatal(1, "FAIL port %0d: train_stop and train_slip need a sender without live_training", PORT);
         if ($value$plusargs("lane_dump=%s", lane_dump_dir) != 0) begin
             $sformat(path, "%0s/port%0d_lanes.txt", lane_dump_dir, PORT);
             lane_dump = $fopen(path, "w");
@@ -764,7 +796,15 @@ module storage_sender #(
                 found = find_event("slip", frame);
                 if (found >= 0 && event_slot[found] == 0)
                     slip_lane(event_ns[found]);
+
+                found = find_event("credit_gap", frame);
+                if (found >= 0) begin
+                    if (gap_event >= 0)
+                        fail("a credit_gap event comes before the last one has ended");
+                    gap_event = found;
+                end
             end
+            disturb_live;
 
             // sync frames after training and every 5 us while credit is short
             wait_began = $realtime;
@@ -775,9 +815,11 @@ module storage_sender #(
             end
             while (!credit_ok(frame) && !reset_cut) begin
                 send_idle;
-                if ($realtime - last_sync >= SYNC_INTERVAL_NS && !reset_cut) begin
+                disturb_live;
+                if (($realtime - last_sync >= SYNC_INTERVAL_NS || live_disturbed) && !reset_cut) begin
                     send_sync(frame);
                     last_sync = $realtime;
+                    trained = 1'b0;
                 end
             end
             if (log_file != 0 && $realtime > wait_began)
@@ -825,6 +867,112 @@ module storage_sender #(
         end
     endfunction
 
+    // The line as the receiver hears it. A credit_gap event puts a message
+    // with an idle gap inside it in place of the card's line, and the switch
+    // both ways is made while the card's line lies between two messages.
+    localparam integer TIMEOUT_LIMIT_BITS = 12;
+
+    reg        testing;
+    reg        test_line;
+    integer    card_characters;
+    real       card_stop_end;
+    real       card_fall;
+    wire       heard = testing ? test_line : credit_line;
+
+    initial begin
+        testing = 1'b0;
+        test_line = 1'b1;
+        card_characters = 0;
+        card_stop_end = 0.0;
+        card_fall = 0.0;
+    end
+
+    /* verilator lint_off BLKSEQ */
+    always @(negedge credit_line)
+        card_fall = $realtime;
+    /* verilator lint_on BLKSEQ */
+
+    always begin
+        @(negedge credit_line);
+        #(BIT_NS * 9.5);
+        card_stop_end = $realtime + BIT_NS / 2.0;
+        card_characters = card_characters + 1;
+    end
+
+    // The card leaves no idle bit inside a message, so a line still high
+    // half a bit after a stop bit lies between two messages.
+    task wait_card_gap;
+        real limit;
+        begin
+            limit = $realtime + 100000.0;
+            while (!(card_characters > 0 && $realtime >= card_stop_end + BIT_NS / 2.0
+                     && card_fall < card_stop_end - 1.0 && credit_line === 1'b1) && $realtime < limit)
+                #(BIT_NS / 8.0);
+            if ($realtime >= limit)
+                fail("no gap between two credit messages for a credit_gap event");
+        end
+    endtask
+
+    task send_test_character;
+        input [7:0] value;
+        integer b;
+        begin
+            test_line = 1'b0;
+            #(BIT_NS);
+            for (b = 0; b < 8; b = b + 1) begin
+                test_line = value[b];
+                #(BIT_NS);
+            end
+            test_line = 1'b1;
+            #(BIT_NS);
+        end
+    endtask
+
+    // A part message repeats the last limit heard, so the sender never gains
+    // a credit that the card did not give. Below 12 idle bits the rest of
+    // the message follows the gap, and from 12 on a whole message does, as
+    // after a message that a transmit reset cuts.
+    reg [7:0] test_message [0:5];
+    real      test_began;
+    real      test_resumed;
+    integer   test_index;
+
+    always begin
+        wait (gap_event >= 0);
+        wait_card_gap;
+        testing = 1'b1;
+        test_message[0] = 8'hA5;
+        {test_message[4], test_message[3], test_message[2], test_message[1]} = credit_limit;
+        test_message[5] = 8'd0;
+        for (test_index = 1; test_index < 5; test_index = test_index + 1)
+            test_message[5] = crc8_step(test_message[5], test_message[test_index]);
+
+        #(2.0 * BIT_NS);
+        test_began = $realtime;
+        for (test_index = 0; test_index < event_slot[gap_event]; test_index = test_index + 1)
+            send_test_character(test_message[test_index]);
+        /* verilator lint_off ZERODLY */
+        #(event_ns[gap_event] * 1.0);
+        /* verilator lint_on ZERODLY */
+        test_resumed = $realtime;
+        if (event_ns[gap_event] < TIMEOUT_LIMIT_BITS * BIT_NS) begin
+            for (test_index = event_slot[gap_event]; test_index < 6; test_index = test_index + 1)
+                send_test_character(test_message[test_index]);
+        end else begin
+            for (test_index = 0; test_index < 6; test_index = test_index + 1)
+                send_test_character(test_message[test_index]);
+        end
+        if (log_file != 0)
+            $fwrite(log_file, "gap_test %0.3f %0d %0d %0.3f %0d\n", test_began, event_slot[gap_event],
+                    event_ns[gap_event], test_resumed, {test_message[4], test_message[3], test_message[2],
+                                                        test_message[1]});
+
+        #(2.0 * BIT_NS);
+        wait_card_gap;
+        testing = 1'b0;
+        gap_event = -1;
+    end
+
     reg [7:0]  character;
     reg [7:0]  message [0:5];
     integer    received;
@@ -846,23 +994,25 @@ module storage_sender #(
             timeout_bits = 12;
     end
 
+    // Times carry the rounding of the fs time base into ns, so a start bit
+    // exactly 12 bits after the stop bit is taken as 12 bits.
     always begin
-        @(negedge credit_line);
+        @(negedge heard);
         character_start = $realtime;
-        if (received > 0 && timeout_bits > 0 && character_start - stop_end >= timeout_bits * BIT_NS) begin
+        if (received > 0 && timeout_bits > 0 && character_start - stop_end >= timeout_bits * BIT_NS - 0.01) begin
             if (log_file != 0)
                 $fwrite(log_file, "cut %0.3f %0d %0.3f\n", character_start, received, character_start - stop_end);
             received = 0;
         end
         #(BIT_NS / 2.0);
-        if (credit_line === 1'b0) begin
+        if (heard === 1'b0) begin
             for (i = 0; i < 8; i = i + 1) begin
                 #(BIT_NS);
-                character[i] = credit_line;
+                character[i] = heard;
             end
             #(BIT_NS);
             stop_end = $realtime + BIT_NS / 2.0;
-            if (credit_line === 1'b1) begin
+            if (heard === 1'b1) begin
                 if (received == 0 && character != 8'hA5) begin
                     received = 0;
                 end else begin

@@ -83,7 +83,7 @@ def test_case_files_give_the_expected_entries(case):
         for i in range(0, len(events) - 1, 4):
             kind, index, slot, ns = events[i], int(events[i + 1]), int(events[i + 2]), int(events[i + 3])
             assert 0 <= index < len(frames) and kind in ("stop", "destroy_start", "pause", "slip", "await_reset",
-                                                          "keep_aligned", "keep_rates")
+                                                          "keep_aligned", "keep_rates", "credit_gap")
             if kind == "slip":
                 stops[index] = slot
             elif kind == "await_reset":

@@ -6,6 +6,7 @@ import pytest
 from scanmodel import check, training_check
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import read_expect
+from scanmodel.resets import live_ports
 from scanmodel.training import (CASES, Search, eye, judge_word, passes, restart_starts, spread_skews,
                                 write_training_case)
 
@@ -28,7 +29,7 @@ def test_training_case_passes_with_a_correct_card(case, tmp_path, capsys):
     capture = tmp_path / "capture.txt"
     write_capture(capture, golden_capture(read_expect(os.path.join(directory, "expect.txt"))))
     # A live port's losses come from the run log, and without it the check fails
-    if case in ("training_live_frames", "training_live_reset"):
+    if live_ports(directory):
         assert check.main([directory, str(capture)]) == 1
         assert "which needs the run log" in capsys.readouterr().out
     else:
