@@ -138,6 +138,12 @@ Event              Fields                           Action
 ``live_training``  ``0 0 0``                        through every training of the run, send sync
                                                     frames and data frames as credit allows, in
                                                     place of idles until ``status_led`` rises
+``credit_gap``     ``frame characters ns``          before the frame, let the sender's credit
+                                                    receiver hear a test message in place of the
+                                                    card's line: ``characters`` of its six
+                                                    characters, ``ns`` of idle line, then the rest
+                                                    of it, or a whole message when ``ns`` is 768
+                                                    (12 bits) or more
 =================  ===============================  ==============================================
 
 By default a sender idles after every port reset and retrain until its
@@ -146,8 +152,19 @@ the storage side go on as at any other time (*Scan-offload card interface*,
 "Storage port frames"), and ``live_training`` does that. The sender then
 writes an ``align`` line to its run log for every /A/ slot it sends while
 ``status_led`` is low, because the checker needs them to find the frames that
-arrived after the port aligned. ``train_stop`` and ``train_slip`` come in
-the wait, so the testbench refuses them on a live port.
+arrived after the port aligned. A live sender has no wait, so its
+``train_stop`` and ``train_slip`` come between two frames, or between two idle
+slots while it waits for credit, once their time has come and while
+``status_led`` is still low. A sync frame follows them, as after any
+training.
+
+A test message of ``credit_gap`` repeats the last limit that the sender
+heard, so it never gives a credit that the card did not. The sender switches
+to it, and back to the card's line, only while the card's line lies between
+two messages, which it finds from a stop bit that no start bit follows
+within half a bit (the card leaves no idle bit inside a message). It logs
+each test message with its start, its part, its gap and the start of what
+follows the gap.
 
 At one frame the pause comes first, then the wait for a reset, then a stop
 before the /S/ and a slip before the /S/.
@@ -287,6 +304,10 @@ Credit gap          After every release of the transmit reset (alone or as part 
                     saw must be in the log for all four lines. A line that sends no message
                     after a release is noted and not checked, and a case with transmit resets
                     in which no line could be checked fails.
+Credit time-out     Every ``credit_gap`` of the case is in the sender's log. From 12 idle bits
+                    on, the part is dropped and the whole message after the gap is taken
+                    with its limit. Below 12 bits, nothing is dropped and the message is
+                    taken whole from its first character.
 Credit cut          A sender drops a part credit message after 12 idle bits and takes the
                     message whose start bit ended the wait. In a case whose ``expect.txt``
                     holds ``cut_every_line 1`` (``tx_reset``), every storage credit line must
@@ -403,6 +424,22 @@ from the first frame that the sender started after the aligning /A/ instead
 of after the reset. The counters of a live port after the run then count from
 that resume point and from the frames started after the last reset.
 
+A disturbance can also come while a live port trains, so that the
+training never aligns by itself. The checker then joins it to the training
+that follows. The frames lost are those that the sender started from the
+beginning of the first training up to the /A/ that the last one aligned on,
+and each part is named or not by the rule of the training it belongs to. So
+when the data path is reset during a retrain, the frames sent before the
+reset are lost as gaps of the retrain and the later ones fall in the
+reset's run. A frame that a reset of the port cuts is lost too. The notice
+of the record in flight at the port-down may have left before the reset or
+fall in the reset's run, and the checker accepts both. A slip, or a clock
+stop too short for the link monitor, makes the lanes start over without a
+port reset. The port is then aligned within 91.1 us of the disturbance
+(*Design specification*, "Disturbances during training"), of which 43.5 us
+are the wait for an /A/, so the /A/ it aligns on must not come after the
+first one sent 47.6 us after the disturbance ended.
+
 The checker finds the aligning /A/ from the bound on the rise of
 ``status_led`` (*Scan-offload card interface*, "Storage port frames"). The
 sender logs an /A/ as its slot begins, and the slot ends 22 ns later on the
@@ -434,7 +471,24 @@ whole notices in order. It holds at least the notices that lie 34,748 bytes of
 stream before the lowest frame count, which is what two rings can hold (16,352
 bytes each and a newline for each of their 1,022 records at most), and at most
 the notices that the highest frame count has revealed. A snapshot after ``wait_done`` is exact: every
-frame sent since the last data-path reset and every notice.
+frame sent since the last data-path reset and every notice. On a live port
+the frames lost in its trainings are taken out first, so they are neither
+counted nor reveal anything, and the notice of their records comes with the
+first good header after the alignment. Without the prediction of those
+frames a read of a live port fails.
+
+The interface states these windows only in part. It says that ``frames`` and
+``bytes`` count a frame as it leaves the receive FIFO, that up to 16 credits
+of frames can wait there, that ``lost`` can trail by the notices behind the
+records in the two rings, and that a copy is complete within 1 us of its
+write. It does not say how long a frame takes from its /T/ at the pins to
+the receive FIFO. We take 1 us, the time within which a frame may still be
+lost with a clock stop (*Scan-offload card interface*, "Resets and
+port-down"), so a frame whose /T/ came 1 us before the write is in the FIFO
+when the copy is made. It does not give the rings' size as such either, and
+we take the 32,704 bytes from the 36,800 a port that a data-path reset can
+lose beyond the output FIFO, less the 4,096 of the receive FIFO, and add a
+newline for each record.
 
 Cases
 -----
@@ -545,6 +599,26 @@ Case                          Ports   Content
                                       and a data-path reset after 100 frames while ports 1 and 2
                                       send through their trainings, so the frames they send
                                       before they align again fall in the reset's run
+``training_live_port_reset``  0-3     the channel of ``training_skew``, full frames on every port,
+                                      and a ``RESET`` of port 1 after 60 frames and of port 2
+                                      after 160, each in mid-frame while it sends through its
+                                      trainings and the other ports run on, with the counters
+                                      read after each reset
+``training_live_retrain_``    0-3     the channel of ``training_skew``, full frames on every port,
+``reset``                             ports 1 and 2 sending through their trainings, a slip of
+                                      lane 1 of port 1 and a 3 us clock stop of port 2 in frame
+                                      100, and a data-path reset written while both retrain
+``training_live_disturbed``   0-3     the retrains of ``training_live_frames`` on ports 0 and 1,
+                                      and one after a stop in frame 60 on port 2, disturbed
+                                      while they carry frames, by a 3 us clock stop, a slip of
+                                      lane 1 by one bit and a 0.5 us clock stop
+``training_live_counters``    0-3     the channel of ``training_skew``, full frames on every port,
+                                      3 us clock stops of the live ports 0 and 3 in frames 100
+                                      and 205, and the counters of every port read under traffic
+                                      after 20, 100, 205 and 300 frames
+``credit_timeout``            0-3     test messages with an idle gap of 10 to 15.6 bits inside,
+                                      two on every storage credit line, and a transmit reset
+                                      after 55 frames
 ============================  ======  =========================================================
 
 Rate cases
@@ -693,10 +767,17 @@ Where the sender rules leave a choice, the testbench makes it as follows.
 - The host sends no credit message before ``start``.
 - The credit receiver drops a part message when its line stays idle for 12
   bits or more, counted from the end of the last stop bit, and logs the cut.
+  Below 12 bits it keeps the part. The interface asks a storage sender only
+  to drop the part from 12 bits on. The card's own messages have no idle bit
+  inside them, so a sender may also drop earlier, and ours takes the latest
+  time-out allowed.
 - After a slip the sender idles until the card has reset the port, so that
   the reset never meets a data frame. If the port realigns by itself first,
   the wait ends when its ``status_led`` is back, and it ends after 20 us in
-  any case.
+  any case. A sender with ``live_training`` goes on with its frames instead.
+  An idling sender lets the port find an /A/ within 16 idle slots, well
+  inside the link monitor's 1 us, so with it a slip of one bit costs no
+  retrain.
 - A replayed capture starts once the first host credit message has been sent,
   as the card itself starts no frame before it.
 - After the 64 training idles the sender sends idles until its port's
@@ -825,6 +906,10 @@ Target                       Run
 ``top-training-slip``        ``training_lane_slip`` in Verilator, for the self-test
 ``top-training-live``        ``training_live_frames`` in Verilator, for the self-test
 ``top-training-live-reset``  ``training_live_reset`` in Verilator, for the self-test
+``top-training-live-``       ``training_live_disturbed`` in Verilator, for the self-test
+``disturbed``
+``top-training-live-``       ``training_live_counters`` in Verilator, for the self-test
+``counters``
 ``top-channel-check``        every DELAYF setting of every lane of ``training_skew``
                              sampled through the board channel in Icarus, against
                              the eye model
@@ -865,7 +950,14 @@ Target                       Run
                              clock stop than it did, and the check of
                              ``training_live_reset`` with port 2's ``status_led``
                              rising 150 ns later after the data-path reset, which
-                             leaves no /A/ inside the bound.
+                             leaves no /A/ inside the bound. So must the check of
+                             ``training_live_counters`` with the ``lost`` count
+                             that port 0 reads in its retrain raised by one, the
+                             check of ``training_live_disturbed`` with port 1
+                             aligned 60 us after its slip and an /A/ sent after
+                             the longest training that follows it, and runs of
+                             ``credit_timeout`` with senders whose time-out is 13
+                             and 11 bits.
 ===========================  ============================================================
 
 A card that loses one record too many
@@ -1085,7 +1177,8 @@ port trains, so lanes are judged on frame contents as well as idles. Its run
 is recorded in runs/training, with the records lost in each training.
 ``training_live_reset`` sends frames into the training after a data-path
 reset. Its run and the bound on the rise of ``status_led`` are recorded in
-runs/training as well.
+runs/training as well, and so are the runs of the four live cases after it
+and of ``credit_timeout``.
 
 Gate-level runs
 ^^^^^^^^^^^^^^^

@@ -397,18 +397,20 @@ def build(name):
             script += [("wait_frames", frame), ("reset", 2 << p, 2000), ("counters",)]
         case["script"] = finish(script, {0: 0, 1: 1, 2: 1, 3: 0})
     elif name == "training_live_retrain_reset":
-        # Port 1 slips lane 1 and port 2 stops its clock in frame
-        # RETRAIN_RESET_FRAME, and both send through the retrain that
-        # follows. The data path is reset while they train, and the other
+        # Port 1 slips lane 1 in the frame after RETRAIN_RESET_FRAME and port
+        # 2 stops its clock in that frame, and both send through the retrain
+        # that follows. The slip comes later because the link monitor resets
+        # the port 1 us after it, where a stop keeps the port in reset for
+        # its 3 us. The data path is reset while they train, and the other
         # ports are up and carry traffic.
         training = Training(spread_skews(300), reset_checks=[(0x01, 0x6)])
         case["ports"] = full_ports(510, range(PORTS), 360)
         for p in LIVE_RESET_PORTS:
             case["ports"][p].live = True
-        case["ports"][1].slips = {RETRAIN_RESET_FRAME: (60, 1)}
+        case["ports"][1].slips = {RETRAIN_RESET_FRAME + 1: (60, 1)}
         case["ports"][2].stops = {RETRAIN_RESET_FRAME: (100, 3000)}
         case["allow_cut"] = True
-        case["script"] = finish(opening() + [("start",), ("wait_frames", RETRAIN_RESET_FRAME), ("wait", 5000),
+        case["script"] = finish(opening() + [("start",), ("wait_frames", RETRAIN_RESET_FRAME), ("wait", 4000),
                                              ("reset", 1, 2000, casesmod.RESUME_FRAMES), ("wait", 30000),
                                              ("counters",)])
     elif name == "training_live_disturbed":
@@ -430,8 +432,8 @@ def build(name):
     elif name == "training_live_counters":
         # Ports 0 and 3 send through their trainings and stop their clocks
         # for 3 us in frames 100 and 205. The counters of every port are read
-        # under traffic, before the first stop, in each retrain and after
-        # both.
+        # under traffic before the first stop, after each stop and once more
+        # before the end.
         training = Training(spread_skews(300))
         case["ports"] = full_ports(520, range(PORTS), 900)
         for p, frame in COUNTER_STOPS.items():

@@ -124,7 +124,7 @@ both runs give is the same. Later commits change documents and run records.
 | Top-level cases | 45 of 45 pass against the reference model: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
 | Lane training | the training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 21.3 µs after every clock stop, lane slip and reset of the top-level cases (21.3 µs in `training_live_frames`, 18.3 µs at most in the others), and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases, a live training whose port seems to align one /A/ early and a live port whose `status_led` rises 150 ns too late after a data-path reset each fail | `make top-tb-selftest` |
+| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases, a live training whose port seems to align one /A/ early, a live port whose `status_led` rises 150 ns too late after a data-path reset, a raised `lost` read of a live port in its retrain, a live port aligned after the longest training that follows a slip, and senders with credit time-outs of 13 and 11 bits each fail | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
 | Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects` and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`, both misses; every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest`, runs/rate |
@@ -198,10 +198,13 @@ without it (runs/pnr, The release 2.1 netlist).
   which is what the RTL does and what the interface now says. The bound rests
   on the simulation models of IDDRX2F and IDDRX1F and the assumed DELAYF step.
   At the first training a sender has no credit, so only sync frames reach it.
-  No case sends frames into a training after a port `RESET`, makes a
-  data-path reset while a live port retrains, or disturbs a training that
-  carries frames, and counter reads of a live port during traffic are not
-  checked.
+  Four more cases send frames into a training after a port `RESET`, into a
+  retrain that a data-path reset cuts, and into retrains disturbed by a
+  clock stop or a slip, and read a live port's counters under traffic
+  (runs/training/cases_2_2.md). All pass. The interface does not give the
+  delay from a frame's /T/ to its count, so the counter windows take 1 µs
+  for it. In the data-path reset case no notice of the records in flight at
+  the two port-downs left before the reset, which the interface allows.
 - The specification's restart rule can still leave a lane on an eye that the
   end of the delay range cuts. In `training_lane_slip` lane 1 of port 2
   slipped when a confirming judgment at start setting 48 was due and was
