@@ -493,133 +493,134 @@ newline for each record.
 Cases
 -----
 
-============================  ======  =========================================================
-Case                          Ports   Content
-============================  ======  =========================================================
-``smoke``                     0-3     mixed orders in short frames, one query, a pause on port 2
-``skip_string``               0, 1    skipped objects whose landing block starts inside a
-                                      string, on a quote and after a backslash, at every offset
-                                      in a 16-byte block
-``losses``                    0-2     the example of the section Losses on port 0, and a
-                                      payload error, a dropped frame, a destroyed /S/ and two
-                                      CRC errors in a row on port 1
-``crc_twenty``                0, 2    twenty CRC errors on port 2, then full-length frames
-``clock_stop``                0, 1,   a 3 us clock stop inside a frame on port 3 and between
-                              3       frames on port 1, with the host credit held at 2048 bytes
-                                      for 40 us
-``query_switch``              0-3     a second query committed after 20 frames of every port
-``oversize``                  1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
-``escapes``                   0       every two-character escape in keys and values, ``\u``
-                                      keys and values, and integers at the signed 64-bit limits
-``tx_reset``                  0-3     transmit resets of 2 us after 15, 30 and 45 frames of
-                                      every port, which together cut a credit message on
-                                      every storage credit line, and the counters read after
-                                      each
-``smoke_faults``              0-3     the CI case: short frames with a CRC error, a destroyed
-                                      /S/, a pause, a 3 us clock stop and a reset of port 0,
-                                      the counters read after it, and the host credit held
-                                      at 4096 bytes for 60 us
-``retrain_backpressure``      0-3     host credit held at 2048 bytes for 600 us while port 2
-                                      fills the card with accepted records. A 2 us clock stop
-                                      cuts the last frame port 2 is granted, and a slip of lane
-                                      1 by one symbol follows 40 us later. A 20 us stop comes
-                                      once the credit is free. Every retrain must end within
-                                      100 us and leave the other ports aligned and at their rate.
-``reset_each_domain``         0-3     two data-path resets with the senders waiting and the
-                                      card drained, followed by a counter read and a shadow
-                                      table write, then a reset of each receive port, a
-                                      transmit reset and a control reset, each in mid-traffic,
-                                      and ``lost``, ``frames`` and ``bytes`` of every port read
-                                      after every reset
-``credit_window_lost``        0, 1    eight full frames of port 1, its whole window of 16
-                                      credits, lost on the link and recovered from sync frames
-``commit_port_idle``          0-2     a second and a third query committed while port 2 has
-                                      sent all of its frames and port 3 has none
-``commit_port_down``          0-3     the second query committed during a 20 us clock stop of
-                                      port 2, whose last frame comes 250 us later, then a
-                                      third query
-``commit_one_record``         0-3     the second query committed while port 3 holds back its
-                                      last record, which alone follows it, then a third query
-``second_port_down``          0, 2    two clock stops on port 2 within 7 us, while the host
-                                      credit trickles in at 51.2 MB/s and the dispatcher of
-                                      port 2 waits for ring space
-``core_reset_mid_traffic``    0-3     a data-path reset after 160 full frames of every port,
-                                      and the counters read 30 us later
-``core_reset_during_switch``  0-3     a data-path reset while the third query's commit waits
-                                      behind records that the withheld host credit holds back,
-                                      and the counters read after it
-``core_reset_after_switch``   0-3     a data-path reset just after all eight engines took the
-                                      third query, and the counters read after it
-``eighteen_slots``            0-3     five queries committed in turn, whose slots 16 and 17 hold
-                                      every comparator kind (``int_eq`` and ``int_range`` at the
-                                      signed 64-bit limits, 32-byte ``str_eq`` and
-                                      ``str_prefix``, ``is_true``, ``is_false``, ``is_null`` and
-                                      ``exists``), each read by a plain and an inverted literal
-                                      that alone decides a record, with unknown values from
-                                      ``\u`` escapes and non-integers
-``query_switch_18``           0-3     a 16-slot program, two 18-slot ones and a 16-slot one again
-                                      in the bank that held 18 slots, whose products read slots
-                                      16 and 17 inverted, committed under traffic
-``commit_mid_record``         0-3     the second query committed while ports 0 and 3 pause 128
-                                      bytes into a record that only it returns, port 1 pauses
-                                      at the end of such a record and port 2 runs on
-``training_skew``             0-3     every lane its own skew from -0.8 to +0.8 ns, one lane of
-                                      every port beyond what the centered DELAYG samples, full
-                                      frames on every port
-``training_drift``            0-3     every lane drifts by up to 60% of the margin its trained
-                                      delay leaves, over 600 us of traffic, then lane 2 of port
-                                      2 goes on past its eye edge while its sender waits before
-                                      frame 400, and the port must retrain there
-``training_clock_stop``       0-3     clock stops of 3 us and 0.5 us during the first training of
-                                      ports 0 and 1, and during the retrain of ports 2 and 3
-                                      after a stop before a frame and one in mid-frame
-``training_lane_slip``        0-3     slips of lane 1 by 1 and 3 bits during the first training
-                                      of ports 0 and 1, and by 2 and 1 bits during the retrain
-                                      of ports 2 and 3 after a clock stop
-``training_resets``           0-3     a reset of port 1 during its first training, a transmit
-                                      reset during its next one, a reset of port 2 and a
-                                      data-path reset while it trains, and a control reset while
-                                      every port trains after that, with port 2 carrying no
-                                      frames
-``training_step_half``        0-3     a spread like that of ``training_skew`` with a DELAYF step
-                                      of 12.5 ps, whose range is shorter than a bit
-``training_step_double``      0-3     the same with a step of 50 ps, whose range holds three
-                                      bits
-``training_reset_stopped``    0-3     port 3 stops its clock after frame 39 for 250 us, and
-                                      the data path is reset 76 us into the stop while the other
-                                      senders wait. Port 3's ``LANE_TRAINING`` words are read
-                                      before the reset and must read 0 from the first core cycle
-                                      after it, then port 3 trains again when its clock returns
-``training_live_frames``      0-3     the channel of ``training_skew``, full frames on every port,
-                                      and ports 0 and 1 sending through their trainings
-                                      (``live_training``) and stopping their clocks for 3 us in
-                                      frames 30 and 45, so the frames sent before they align
-                                      again are lost
-``training_live_reset``       0-3     the channel of ``training_skew``, full frames on every port,
-                                      and a data-path reset after 100 frames while ports 1 and 2
-                                      send through their trainings, so the frames they send
-                                      before they align again fall in the reset's run
-``training_live_port_reset``  0-3     the channel of ``training_skew``, full frames on every port,
-                                      and a ``RESET`` of port 1 after 60 frames and of port 2
-                                      after 160, each in mid-frame while it sends through its
-                                      trainings and the other ports run on, with the counters
-                                      read after each reset
-``training_live_retrain_``    0-3     the channel of ``training_skew``, full frames on every port,
-``reset``                             ports 1 and 2 sending through their trainings, a slip of
-                                      lane 1 of port 1 and a 3 us clock stop of port 2 in frame
-                                      100, and a data-path reset written while both retrain
-``training_live_disturbed``   0-3     the retrains of ``training_live_frames`` on ports 0 and 1,
-                                      and one after a stop in frame 60 on port 2, disturbed
-                                      while they carry frames, by a 3 us clock stop, a slip of
-                                      lane 1 by one bit and a 0.5 us clock stop
-``training_live_counters``    0-3     the channel of ``training_skew``, full frames on every port,
-                                      3 us clock stops of the live ports 0 and 3 in frames 100
-                                      and 205, and the counters of every port read under traffic
-                                      after 20, 100, 205 and 300 frames
-``credit_timeout``            0-3     test messages with an idle gap of 10 to 15.6 bits inside,
-                                      two on every storage credit line, and a transmit reset
-                                      after 55 frames
-============================  ======  =========================================================
+===============================  ======  =========================================================
+Case                             Ports   Content
+===============================  ======  =========================================================
+``smoke``                        0-3     mixed orders in short frames, one query, a pause on port 2
+``skip_string``                  0, 1    skipped objects whose landing block starts inside a
+                                         string, on a quote and after a backslash, at every offset
+                                         in a 16-byte block
+``losses``                       0-2     the example of the section Losses on port 0, and a
+                                         payload error, a dropped frame, a destroyed /S/ and two
+                                         CRC errors in a row on port 1
+``crc_twenty``                   0, 2    twenty CRC errors on port 2, then full-length frames
+``clock_stop``                   0, 1,   a 3 us clock stop inside a frame on port 3 and between
+                                 3       frames on port 1, with the host credit held at 2048 bytes
+                                         for 40 us
+``query_switch``                 0-3     a second query committed after 20 frames of every port
+``oversize``                     1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
+``escapes``                      0       every two-character escape in keys and values, ``\u``
+                                         keys and values, and integers at the signed 64-bit limits
+``tx_reset``                     0-3     transmit resets of 2 us after 15, 30 and 45 frames of
+                                         every port, which together cut a credit message on
+                                         every storage credit line, and the counters read after
+                                         each
+``smoke_faults``                 0-3     the CI case: short frames with a CRC error, a destroyed
+                                         /S/, a pause, a 3 us clock stop and a reset of port 0,
+                                         the counters read after it, and the host credit held
+                                         at 4096 bytes for 60 us
+``retrain_backpressure``         0-3     host credit held at 2048 bytes for 600 us while port 2
+                                         fills the card with accepted records. A 2 us clock stop
+                                         cuts the last frame port 2 is granted, and a slip of lane
+                                         1 by one symbol follows 40 us later. A 20 us stop comes
+                                         once the credit is free. Every retrain must end within
+                                         100 us and leave the other ports aligned and at their rate.
+``reset_each_domain``            0-3     two data-path resets with the senders waiting and the
+                                         card drained, followed by a counter read and a shadow
+                                         table write, then a reset of each receive port, a
+                                         transmit reset and a control reset, each in mid-traffic,
+                                         and ``lost``, ``frames`` and ``bytes`` of every port read
+                                         after every reset
+``credit_window_lost``           0, 1    eight full frames of port 1, its whole window of 16
+                                         credits, lost on the link and recovered from sync frames
+``commit_port_idle``             0-2     a second and a third query committed while port 2 has
+                                         sent all of its frames and port 3 has none
+``commit_port_down``             0-3     the second query committed during a 20 us clock stop of
+                                         port 2, whose last frame comes 250 us later, then a
+                                         third query
+``commit_one_record``            0-3     the second query committed while port 3 holds back its
+                                         last record, which alone follows it, then a third query
+``second_port_down``             0, 2    two clock stops on port 2 within 7 us, while the host
+                                         credit trickles in at 51.2 MB/s and the dispatcher of
+                                         port 2 waits for ring space
+``core_reset_mid_traffic``       0-3     a data-path reset after 160 full frames of every port,
+                                         and the counters read 30 us later
+``core_reset_during_switch``     0-3     a data-path reset while the third query's commit waits
+                                         behind records that the withheld host credit holds back,
+                                         and the counters read after it
+``core_reset_after_switch``      0-3     a data-path reset just after all eight engines took the
+                                         third query, and the counters read after it
+``eighteen_slots``               0-3     five queries committed in turn, whose slots 16 and 17 hold
+                                         every comparator kind (``int_eq`` and ``int_range`` at the
+                                         signed 64-bit limits, 32-byte ``str_eq`` and
+                                         ``str_prefix``, ``is_true``, ``is_false``, ``is_null`` and
+                                         ``exists``), each read by a plain and an inverted literal
+                                         that alone decides a record, with unknown values from
+                                         ``\u`` escapes and non-integers
+``query_switch_18``              0-3     a 16-slot program, two 18-slot ones and a 16-slot one again
+                                         in the bank that held 18 slots, whose products read slots
+                                         16 and 17 inverted, committed under traffic
+``commit_mid_record``            0-3     the second query committed while ports 0 and 3 pause 128
+                                         bytes into a record that only it returns, port 1 pauses
+                                         at the end of such a record and port 2 runs on
+``training_skew``                0-3     every lane its own skew from -0.8 to +0.8 ns, one lane of
+                                         every port beyond what the centered DELAYG samples, full
+                                         frames on every port
+``training_drift``               0-3     every lane drifts by up to 60% of the margin its trained
+                                         delay leaves, over 600 us of traffic, then lane 2 of port
+                                         2 goes on past its eye edge while its sender waits before
+                                         frame 400, and the port must retrain there
+``training_clock_stop``          0-3     clock stops of 3 us and 0.5 us during the first training of
+                                         ports 0 and 1, and during the retrain of ports 2 and 3
+                                         after a stop before a frame and one in mid-frame
+``training_lane_slip``           0-3     slips of lane 1 by 1 and 3 bits during the first training
+                                         of ports 0 and 1, and by 2 and 1 bits during the retrain
+                                         of ports 2 and 3 after a clock stop
+``training_resets``              0-3     a reset of port 1 during its first training, a transmit
+                                         reset during its next one, a reset of port 2 and a
+                                         data-path reset while it trains, and a control reset while
+                                         every port trains after that, with port 2 carrying no
+                                         frames
+``training_step_half``           0-3     a spread like that of ``training_skew`` with a DELAYF step
+                                         of 12.5 ps, whose range is shorter than a bit
+``training_step_double``         0-3     the same with a step of 50 ps, whose range holds three
+                                         bits
+``training_reset_stopped``       0-3     port 3 stops its clock after frame 39 for 250 us, and
+                                         the data path is reset 76 us into the stop while the other
+                                         senders wait. Port 3's ``LANE_TRAINING`` words are read
+                                         before the reset and must read 0 from the first core cycle
+                                         after it, then port 3 trains again when its clock returns
+``training_live_frames``         0-3     the channel of ``training_skew``, full frames on every port,
+                                         and ports 0 and 1 sending through their trainings
+                                         (``live_training``) and stopping their clocks for 3 us in
+                                         frames 30 and 45, so the frames sent before they align
+                                         again are lost
+``training_live_reset``          0-3     the channel of ``training_skew``, full frames on every port,
+                                         and a data-path reset after 100 frames while ports 1 and 2
+                                         send through their trainings, so the frames they send
+                                         before they align again fall in the reset's run
+``training_live_port_reset``     0-3     the channel of ``training_skew``, full frames on every port,
+                                         and a ``RESET`` of port 1 after 60 frames and of port 2
+                                         after 160, each in mid-frame while it sends through its
+                                         trainings and the other ports run on, with the counters
+                                         read after each reset
+``training_live_retrain_reset``  0-3     the channel of ``training_skew``, full frames on every port,
+                                         ports 1 and 2 sending through their trainings, a slip of
+                                         lane 1 of port 1 in frame 101 and a 3 us clock stop of port
+                                         2 in frame 100, and a data-path reset written while both
+                                         retrain
+``training_live_disturbed``      0-3     the retrains of ``training_live_frames`` on ports 0 and 1,
+                                         and one after a stop in frame 60 on port 2, disturbed
+                                         while they carry frames, by a 3 us clock stop, a slip of
+                                         lane 1 by one bit and a 0.5 us clock stop
+``training_live_counters``       0-3     the channel of ``training_skew``, full frames on every port,
+                                         3 us clock stops of the live ports 0 and 3 in frames 100
+                                         and 205, and the counters of every port read under traffic
+                                         after 20, 100, 205 and 300 frames
+``credit_timeout``               0-3     test messages with an idle gap of 10 to 15.6 bits inside,
+                                         two on every storage credit line, and a transmit reset
+                                         after 55 frames
+===============================  ======  =========================================================
 
 Rate cases
 ^^^^^^^^^^
@@ -895,70 +896,68 @@ Plusarg                 Effect
 alignment and deskew and compares the frames, the sync frames and the /A/ rule
 with the case, so the senders are checked independently of the card.
 
-===========================  ============================================================
-Target                       Run
-===========================  ============================================================
-``top-smoke``                ``smoke`` in Verilator with the sender check (in CI)
-``top-smoke-faults``         ``smoke_faults`` in Verilator (in CI)
-``top-cases``                every case under ``tests/cases`` in Verilator,
-                             ``TOP_CASES_JOBS`` (4) at a time
-``top-training-skew``        ``training_skew`` in Verilator, for the self-test
-``top-training-slip``        ``training_lane_slip`` in Verilator, for the self-test
-``top-training-live``        ``training_live_frames`` in Verilator, for the self-test
-``top-training-live-reset``  ``training_live_reset`` in Verilator, for the self-test
-``top-training-live-``       ``training_live_disturbed`` in Verilator, for the self-test
-``disturbed``
-``top-training-live-``       ``training_live_counters`` in Verilator, for the self-test
-``counters``
-``top-channel-check``        every DELAYF setting of every lane of ``training_skew``
-                             sampled through the board channel in Icarus, against
-                             the eye model
-``top-icarus``               ``smoke`` in Icarus, four-state
-``top-gate``                 ``smoke`` on the flat netlist of ``synth``, which is the
-                             netlist that nextpnr places
-``top-gate-fault``           ``smoke`` on a copy of that netlist with one LUT inverted
-                             must fail in the checker
-``top-gate-modules``         ``smoke`` on the netlist that Yosys writes with
-                             ``synth_ecp5 -noflatten``
-``top-tb-selftest``          the golden capture replayed through the capture path must
-                             pass, and a flipped capture bit, a wrong expected register
-                             value and a flipped lane bit must each fail. So must a
-                             host credit log lowered to 1000 bytes, a storage credit
-                             message raised by 17 credits, a credit gap cut to
-                             100 ns, a transmit reset release that no credit line
-                             saw, a retrain limit of 0.1 us,
-                             a retrain of ``smoke_faults`` marked ``keep_rates``
-                             with another port's frames taken out and another port's
-                             ``status_led`` dropped, a ``frames`` and a ``lost`` read
-                             of ``smoke_faults`` raised by one, a ``tx_reset`` log
-                             without the message after a cut, ``tx_reset`` with the
-                             senders' credit time-out off, and
-                             ``core_reset_mid_traffic`` on a card that drops one
-                             record more at a reset (below).
-                             A run of ``commit_mid_record``
-                             must pass, and fail with its commit moved 100 us later
-                             or earlier in the log. Two planted copies of the RTL
-                             must fail (Planted faults below), and so must the training check of
-                             ``training_skew`` with the delay of lane 0 of port 0
-                             moved by two steps, the training check of
-                             ``training_lane_slip`` with lane 1 of port 3 reported
-                             on the piece of eye at the end of the range (113,
-                             ``W`` = 28, ``high_end``), the channel check with a
-                             jitter of 250 ps where the channel has 300 ps, the
-                             check of ``training_live_frames`` with port 0's
-                             ``status_led`` rising one /A/ slot earlier after its
-                             clock stop than it did, and the check of
-                             ``training_live_reset`` with port 2's ``status_led``
-                             rising 150 ns later after the data-path reset, which
-                             leaves no /A/ inside the bound. So must the check of
-                             ``training_live_counters`` with the ``lost`` count
-                             that port 0 reads in its retrain raised by one, the
-                             check of ``training_live_disturbed`` with port 1
-                             aligned 60 us after its slip and an /A/ sent after
-                             the longest training that follows it, and runs of
-                             ``credit_timeout`` with senders whose time-out is 13
-                             and 11 bits.
-===========================  ============================================================
+===============================  ============================================================
+Target                           Run
+===============================  ============================================================
+``top-smoke``                    ``smoke`` in Verilator with the sender check (in CI)
+``top-smoke-faults``             ``smoke_faults`` in Verilator (in CI)
+``top-cases``                    every case under ``tests/cases`` in Verilator,
+                                 ``TOP_CASES_JOBS`` (4) at a time
+``top-training-skew``            ``training_skew`` in Verilator, for the self-test
+``top-training-slip``            ``training_lane_slip`` in Verilator, for the self-test
+``top-training-live``            ``training_live_frames`` in Verilator, for the self-test
+``top-training-live-reset``      ``training_live_reset`` in Verilator, for the self-test
+``top-training-live-disturbed``  ``training_live_disturbed`` in Verilator, for the self-test
+``top-training-live-counters``   ``training_live_counters`` in Verilator, for the self-test
+``top-channel-check``            every DELAYF setting of every lane of ``training_skew``
+                                 sampled through the board channel in Icarus, against
+                                 the eye model
+``top-icarus``                   ``smoke`` in Icarus, four-state
+``top-gate``                     ``smoke`` on the flat netlist of ``synth``, which is the
+                                 netlist that nextpnr places
+``top-gate-fault``               ``smoke`` on a copy of that netlist with one LUT inverted
+                                 must fail in the checker
+``top-gate-modules``             ``smoke`` on the netlist that Yosys writes with
+                                 ``synth_ecp5 -noflatten``
+``top-tb-selftest``              the golden capture replayed through the capture path must
+                                 pass, and a flipped capture bit, a wrong expected register
+                                 value and a flipped lane bit must each fail. So must a
+                                 host credit log lowered to 1000 bytes, a storage credit
+                                 message raised by 17 credits, a credit gap cut to
+                                 100 ns, a transmit reset release that no credit line
+                                 saw, a retrain limit of 0.1 us,
+                                 a retrain of ``smoke_faults`` marked ``keep_rates``
+                                 with another port's frames taken out and another port's
+                                 ``status_led`` dropped, a ``frames`` and a ``lost`` read
+                                 of ``smoke_faults`` raised by one, a ``tx_reset`` log
+                                 without the message after a cut, ``tx_reset`` with the
+                                 senders' credit time-out off, and
+                                 ``core_reset_mid_traffic`` on a card that drops one
+                                 record more at a reset (below).
+                                 A run of ``commit_mid_record``
+                                 must pass, and fail with its commit moved 100 us later
+                                 or earlier in the log. Two planted copies of the RTL
+                                 must fail (Planted faults below), and so must the training check of
+                                 ``training_skew`` with the delay of lane 0 of port 0
+                                 moved by two steps, the training check of
+                                 ``training_lane_slip`` with lane 1 of port 3 reported
+                                 on the piece of eye at the end of the range (113,
+                                 ``W`` = 28, ``high_end``), the channel check with a
+                                 jitter of 250 ps where the channel has 300 ps, the
+                                 check of ``training_live_frames`` with port 0's
+                                 ``status_led`` rising one /A/ slot earlier after its
+                                 clock stop than it did, and the check of
+                                 ``training_live_reset`` with port 2's ``status_led``
+                                 rising 150 ns later after the data-path reset, which
+                                 leaves no /A/ inside the bound. So must the check of
+                                 ``training_live_counters`` with the ``lost`` count
+                                 that port 0 reads in its retrain raised by one, the
+                                 check of ``training_live_disturbed`` with port 1
+                                 aligned 60 us after its slip and an /A/ sent after
+                                 the longest training that follows it, and runs of
+                                 ``credit_timeout`` with senders whose time-out is 13
+                                 and 11 bits.
+===============================  ============================================================
 
 A card that loses one record too many
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
