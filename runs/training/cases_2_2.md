@@ -168,6 +168,26 @@ that it says nothing for a storage line, since the card's messages have no
 idle bit inside them, and our sender keeps the part, which the case checks
 on both sides of the limit.
 
+## Self-test
+
+`make -j3 top-tb-selftest` passes on ad0ccca, whose testbench and the cases
+it runs are those of 05ed8c3, in about 22 minutes. The new spoiled inputs
+fail as they must:
+
+```
+port 0 counters at 1164.400 us: lost 2, expected 0 to 22 in whole notices
+port 1 training 1 from 999.994 us: 0 /A/ slots sent 0.107 to 0.292 us before status_led rose at 1070.207 us, where exactly one must be
+port 0 credit time-out: 3 characters and 768 ns (12.00 bits) idle from 921.925 us: the part message was not dropped
+port 2 credit time-out: 5 characters and 768 ns (12.00 bits) idle from 921.988 us: the part message was not dropped
+```
+
+The first line is the raised `lost` read of port 0 in its retrain. The
+second is `training_live_disturbed` with port 1 aligned 60 us after its slip
+and an /A/ sent 50 us after it, beyond the 47.6 us bound. The last two come
+from the sender with a 13-bit time-out, which still cut the card's own
+13-bit gap after the transmit reset. The sender with an 11-bit time-out cut
+the 11-bit gaps on ports 0 and 3.
+
 ## Regressions
 
 `training_live_frames`, `training_live_reset` and `tx_reset` pass with the
