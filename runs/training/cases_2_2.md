@@ -186,7 +186,8 @@ second is `training_live_disturbed` with port 1 aligned 60 us after its slip
 and an /A/ sent 50 us after it, beyond the 47.6 us bound. The last two come
 from the sender with a 13-bit time-out, which still cut the card's own
 13-bit gap after the transmit reset. The sender with an 11-bit time-out cut
-the 11-bit gaps on ports 0 and 3.
+the gaps of 11 and 11.98 bits on ports 0, 1 and 3 and kept the 10-bit one
+on port 2.
 
 ## Regressions
 
