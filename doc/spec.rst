@@ -313,6 +313,240 @@ lookup, and a larger one its bytes at two a cycle. Every entered object still
 waits for its key, and one cycle more than before, so records whose objects
 are mostly entered gain little or lose, as the chain records show.
 
+Objects entered before their key's result
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This is the design that replaces the pass-over above. It is not yet in the
+RTL, and every figure in it that names no run is an estimate.
+
+The pass-over helps unmatched objects but not entered ones. ``make
+engine-profile`` on e601947 (RTL of 821f3d1) still takes 150.0 cycles for
+each chain record on both engines, a miss. Its trace of one record
+(``+trace=60``) shows every level going the same way. The brace of ``o`` is
+taken in cycle 11 of the record, the object is counted through as a skip
+for 7 cycles, the result arrives in cycle 18, ten cycles after the key's
+closing quote, and two restore cycles follow. The byte after the brace is
+taken again in cycle 21 instead of cycle 12.
+
+==========  =====================  ===================  ============
+Level       Brace taken (cycle)    Byte after it taken  Cycles lost
+==========  =====================  ===================  ============
+``o``       11                     21                   9
+``p``       23                     34                   10
+``q``       37                     47                   9
+``r``       49                     60                   10
+``w``       63                     73                   9
+``x``       75                     86                   10
+``y``       89                     99                   9
+**Total**                                               **66**
+==========  =====================  ===================  ============
+
+The other 84 cycles are 5 of fetch, 1 idle, 2 of record end and 76 of
+tokenizing, which is what the record costs when no object waits. The same
+profile gives 103.8 to 115.0 cycles for the nested, leaf and size records
+and 92.0 and 84.2 for pairs and letters, as in release 2.1.
+
+Entering at once
+""""""""""""""""
+
+When the tokenizer takes a brace whose key is still looked up, and some
+path is longer than the depth, it enters the object as if the key had
+matched. It goes to ``S_OPEN`` one level deeper and carries on. Keys inside
+are looked up and their values go into the event queue as usual. Nothing
+is reread, so the pass-over's return to the brace, its word buffer pin and
+its dropped results all go away.
+
+This works because the live mask is now applied when a result comes back
+instead of at the key end. The key unit returns the entry's raw outcome
+(hit, unknown, the entry's path mask with the paths that end here and with
+the paths that go on, and the key's level). A result stage in the parser
+reads ``live`` of the level above, ANDs it in and registers ``complete``,
+``continue`` and ``goes``. Every result of a key at level ``d`` writes
+``live[d]`` with its ``continue`` mask, zero included, whether or not the
+value is an object. Results come back in key order, so the last result of
+level ``d`` before any key inside an object is always the result of that
+object's own key. A result whose level is one below the result just staged
+takes the mask from the stage register, because that write has not landed
+yet. The key unit loses ``in_live``, ``staged_live`` and ``compare_live``.
+
+Take ``{"o":{"p":{"q":...}}}`` under ``o.p.q.r.w.x.y.z``. The key ``p``
+ends about four cycles after ``o`` and reaches the result stage about four
+cycles after it. By then ``live[1]`` holds the result of ``o``, so ``p`` is
+judged against the paths that go through ``o``, exactly as if the
+tokenizer had waited at the brace.
+
+Pending objects
+"""""""""""""""
+
+The parser keeps, for each of the eight levels, a pending flag and the
+two-bit sequence number of the key whose result decides the object opened
+from that level. Every key end takes the next sequence number, and every
+result advances a result counter. At most three lookups are outstanding
+(two keys on their way and one read), so two bits tell them apart, and at
+most three objects can be pending at once. A fourth key end is held by the
+existing key-end hold, so no separate limit is needed.
+
+=================  ====  ===================================================
+Register           Bits  Meaning
+=================  ====  ===================================================
+``pending``        8     object opened from level ``d`` still waits for its key
+``pending_seq``    16    sequence number of that key, two bits a level
+``key_seq``        2     sequence number of the next key end
+``result_seq``     2     sequence number of the next result
+``convert``        1     registered decision to turn a pending object into a skip
+``convert_level``  3     its level
+=================  ====  ===================================================
+
+A pending flag is set when its brace is taken and cleared when its result
+arrives, or when the object closes first. The pending objects always
+enclose the tokenizer and nest, so the result that arrives is always for
+the outermost one, and a result for a closed object needs no action
+because its inner values are dropped by their own masks.
+
+A matching result only clears the flag. The object's keys were judged
+against its mask and the tokenizer is already where it would have been.
+
+A result with ``goes`` clear on a pending level arms ``convert``. In the
+next cycle the tokenizer takes no bytes. If the flag of that level is still
+set with the same sequence number, the tokenizer turns the object into a
+skip from where it stands:
+
+* The open bracket count is ``depth + skip_count`` in ``S_SKIP`` (a
+  grammar error sets the depth to zero and the count to the brackets still
+  open, so the sum holds there too) and ``depth`` in any other state. The
+  skip count becomes that count less ``d``, the depth becomes ``d``, the
+  state ``S_SKIP`` and the lost flag is cleared.
+* Every pending flag from ``d`` up is cleared, because those objects lie
+  inside the one now skipped.
+* If a key inside has ended and its value has not started, an orphan entry
+  is pushed for its result. If a string or token value inside is open, a
+  bare end entry is pushed, so the queue's drop of that value stops there.
+* A key still streaming gets no end, and the next key's start resets the
+  key unit's hash.
+
+Bracket counting needs nothing else. The string and escape state is found
+when a pair is loaded and never depends on the grammar state, so brackets
+inside strings are already coded as string bytes. The next block's summary
+is read at every block's second pair whatever the state, so the boundary
+test applies at the first block start after the conversion. A conversion
+in the middle of a split pair only leaves that block to be counted through
+byte by byte, as after a landing.
+
+Every inner value of a skipped object has a zero mask, so the event queue
+drops it at its head and the value unit receives exactly the entries that
+a skip at the brace gives. Take ``"a":{"k":"xyz","m":{"n":1}}`` with ``a``
+unmatched and its result arriving while the tokenizer is in ``"n"``. The
+queue holds entries for ``k``, for the object of ``m`` and for nothing of
+``n`` yet. The open count is 3 and ``d`` is 1, so the skip closes after two
+brackets. The results of ``k``, ``m`` and ``n`` all come back zero, ``k``
+and ``m`` are dropped, and ``n`` takes the orphan pushed at the conversion.
+
+A grammar error inside a pending object would not be seen if the object
+were skipped. The error is taken as usual, and a conversion clears the
+lost flag again, so the record is judged as if the object had been skipped.
+An error outside every pending object stays.
+
+Record end, verdict and query switch
+""""""""""""""""""""""""""""""""""""
+
+The record end waits until no level is pending, ``convert`` is clear and
+the result stage is empty, as well as for the key unit as now. A record
+that ends inside a pending object is malformed whether the object is
+entered or skipped, and the wait only orders the conversion's entries ahead
+of the record end. The verdict and value capture see only values with a
+nonzero mask, in record order, so the first-value rule and the comparator
+walks are unchanged. All pending state is cleared when a record is taken.
+Since every result of a record is back before its end entry, the bank flip
+at an epoch mark still falls between the last result of one record and the
+first key of the next. Oversize records never reach the parser.
+
+Cycles
+""""""
+
+A chain record loses none of the 66 waiting cycles. Entering adds no
+cycle of its own, because the brace is taken like a matched one. The pair
+queue of the timing plan below adds one fetch cycle a record, and the eight
+keys of the chain, about 3.5 cycles apart, meet the key-end hold. The
+pairs record holds 0.9 cycles a key at that spacing, so we allow 2 a key:
+
+==============================================  ==========
+Chain record                                    Cycles
+==============================================  ==========
+Release 2.1 (``make engine-profile``)           150.0
+Waits of seven entered objects                  −66
+Fetch through the pair queue                    +1
+Key-end holds, 8 keys at up to 2 each           +16
+**Estimate**                                    **85 to 101**
+==============================================  ==========
+
+This is under the 143.0 cycles of release 2.0 and the target of 143.0.
+
+A 128-byte record and its newline carry 188.2 MB/s on a pair in 123.4
+cycles. The profile of ``rate_nested_objects`` gave 154.7 cycles on
+60f993a with 6.6 entered objects a record. Taking about 9.5 cycles off
+each leaves 92 cycles. Unmatched objects are now tokenized instead of
+counted through, at about 1.4 bytes a cycle against 1.6, which costs about
+6 cycles on their 80 bytes, and their inner keys add about six lookups and
+up to 6 cycles of holds. That gives about 104 cycles a record, 223 MB/s a
+port, and ``rate_nested_above_leaf`` is the same within a few cycles. The
+nested, leaf and size records of the profile gain their 1 to 2 entered
+objects and lose the same tokenizing, so they should stay between 95 and
+115 cycles. Queries of top-level paths never have a pending object, so the
+pairs, letters and every row of ``make parser-rate-table`` change only by
+the one fetch cycle, which the 60-byte row's 41 cycles of the value unit
+absorbs.
+
+Cells
+"""""
+
+The estimate is for a pair, two parsers:
+
+=============================================================  ===============
+Part                                                           Logic cells
+=============================================================  ===============
+Pass-over removed (return, pin, restore, owed, drop)           −220 to −260
+Pending flags, sequence numbers, conversion count              +140 to +180
+Result stage (mask, bypass, goes), less the key unit's copies  +60 to +100
+Conversion entries and record end wait                         +20 to +40
+**Function**                                                   **−40 to +100**
+Pair queue, two pairs of about 45 bits                         +80 to +120
+Registered head of the event queue                             +50 to +70
+**Total**                                                      **+90 to +290**
+=============================================================  ===============
+
+That is against the 300 to 400 cells a pair estimated earlier on top of
+the pass-over, because entering needs no way back to the brace.
+
+Timing plan
+"""""""""""
+
+Four of the worst clk_core paths of the routed release 2.1 card run
+through the parser, and each gets its own change.
+
+* Pair decode (seed 1, 11.07 ns, nine LUT levels from ``pair_class1``
+  through the take to ``word_read``). A two-entry pair queue is placed
+  between the word buffer and the pair register. The queue loads from the
+  word buffer while its registered fill is below two, so ``word_read`` and
+  the byte classify no longer wait on the take. The take only selects the
+  next pair register, which costs one cycle at every record start and
+  skip landing.
+* Skip start (seed 1). The pass-over's cancel leaves the skip
+  controller's start, which then comes from the ``hand_off`` flop alone.
+* Event entry pop (seed 2, 10.50 ns, ``entry_read`` through the LUT RAM to
+  ``entry_pop``). The head entry is kept in a register that loads from the
+  RAM at the next read address, with a write-through when the queue holds
+  at most one entry, so the pop decision starts from flops.
+* Key result into the event queue (seed 3, 10.31 ns, through
+  ``staged_long`` to ``crowded_next``). The new result stage is a register
+  between the key unit and the queue's result RAM. ``results_crowded`` is
+  found from the registered count with one more slot of margin (keys end
+  while four slots are left), so it no longer waits on the value unit's
+  ready. The key store's grant path is changed with the key store.
+
+Each change must keep ``make engine-tb-full``, the profile and the parser
+rate table, and the engine pair placed alone must reach at least its
+115.74 MHz of release 2.1 on seed 1.
+
 Per-record overhead
 -------------------
 
