@@ -99,12 +99,29 @@ module parser_events (
         if (push)
             entries[entry_write] <= push_entry;
 
+    // Head entry
+    // The head is kept in a register so that the pop decision starts from
+    // flops. It loads the entry after it from the RAM on a pop, and takes the
+    // entry being pushed when the queue holds at most the head, because that
+    // entry has not reached the RAM yet.
+    reg  [26:0] head;
+    reg         beyond_head;
+    wire [26:0] after_head = entries[entry_read_next[4:0]];
+
+    always @(posedge clk) begin
+        if (entry_pop)
+            head <= beyond_head ? after_head : push_entry;
+        else if (entry_count == 6'd0)
+            head <= push_entry;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             entry_write <= 5'd0;
             entry_read  <= 5'd0;
             entry_count <= 6'd0;
             full_flag   <= 1'b0;
+            beyond_head <= 1'b0;
         end else begin
             if (push)
                 entry_write <= entry_write_next[4:0];
@@ -113,9 +130,11 @@ module parser_events (
             if (push && !entry_pop) begin
                 entry_count <= entry_count_up;
                 full_flag   <= at_least(entry_count, 6'd29);
+                beyond_head <= entry_count != 6'd0;
             end else if (!push && entry_pop) begin
                 entry_count <= entry_count_down;
                 full_flag   <= at_least(entry_count, 6'd31);
+                beyond_head <= at_least(entry_count, 6'd3);
             end
         end
 
@@ -127,11 +146,12 @@ module parser_events (
     reg [4:0]  result_count;
     wire       result_pop;
 
-    // Keys may end only while three slots are left, which covers the two keys
+    // Keys may end only while four slots are left. Three cover the two keys
     // that can be on their way to the store and one key whose value never
-    // started. The flag is registered with the count.
+    // started. The fourth lets the flag follow the registered count a cycle
+    // late, so it does not wait on the value unit's ready.
     // The pop arrives late in the cycle, so it only selects between
-    // precomputed counts and flags.
+    // precomputed counts.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5:0] result_count_up   = step_up({1'b0, result_count});
     wire [5:0] result_count_down = step_down({1'b0, result_count});
@@ -141,9 +161,7 @@ module parser_events (
     wire       result_both       = result_valid == result_pop;
     wire [4:0] result_count_next = result_both ? result_count
                                  : result_valid ? result_count_up[4:0] : result_count_down[4:0];
-    wire       crowded_next      = result_both ? at_least({1'b0, result_count}, 6'd13)
-                                 : result_valid ? at_least({1'b0, result_count}, 6'd12)
-                                 : at_least({1'b0, result_count}, 6'd14);
+    wire       crowded_next      = at_least({1'b0, result_count}, 6'd12);
 
     always @(posedge clk)
         if (result_valid)
@@ -164,8 +182,13 @@ module parser_events (
             result_count <= result_count_next;
         end
 
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if ((push && entry_count == 6'd32 && !entry_pop) || (result_valid && result_count == 5'd16 && !result_pop))
+            $error("parser_events: write to a full queue");
+`endif
+
     // Head entry fields
-    wire [26:0] head       = entries[entry_read];
     wire [1:0]  head_kind  = head[1:0];
     wire        head_start = head[2];
     wire        head_end   = head[3];
