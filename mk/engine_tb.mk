@@ -6,7 +6,8 @@ ENGINE_TB_RTL   := $(sort $(wildcard rtl/engine/*.v))
 ENGINE_TB_TOOL  := tools/engine_case.py
 ENGINE_TB_RUN   := tb/engine/run_case.sh
 ENGINE_TB_CASES := engine_structure engine_skip_string engine_ops engine_wide engine_long \
-                   engine_switch engine_reset engine_skip_blocks engine_nested_skip
+                   engine_switch engine_reset engine_skip_blocks engine_nested_skip \
+                   engine_nested_entry
 ENGINE_TB_RATES := engine_rate engine_rate_reject engine_rate_pair engine_rate_front engine_rate_mixed
 ENGINE_TB_FOUR_STATE := engine_reset engine_skip_string
 

@@ -1034,6 +1034,105 @@ def case_nested_skip(name):
     return script
 
 
+# Objects entered before their key's result
+# Unmatched objects get keys that share a prefix with a query key, so every
+# lookup reads the store and its result comes late. What follows the brace is
+# padded by 0 to 30 bytes, so the result lands on each kind of byte inside.
+ENTRY_INNER = [
+    b'"k":"a}b]c\\"{\\\\"', b'"k":12345678901', b'"k":true', b'"k":null',
+    b'"kkkkkkkkkkkkkkkkkkkkkk":1', b'"k" : "v"', b'"k":[[1,2],{"a":"]"},"}"]',
+    b'"k":{"o":{"p":{"q":1}}}', b'"o":{"p":"x"}', b'"k":{}', b'"k":[]',
+    b'"k":[' + b",".join([b'"' + b"x" * 9 + b'"'] * 6) + b']',
+    b'"k":{"a":[' + b'"}"' * 0 + b",".join([b'{"b":"]]"}'] * 5) + b']}',
+    b'"\\u0041":{"p":1}', b'"i":{"s":"A-1"}', b'"n":true', b'"b":3', b'"s":"A-1"',
+]
+
+
+def entry_query(query_id):
+    paths = [["o", "p", "q", "r", "w", "x", "y", "z"], ["o", "i", "s"], ["o", "i", "t", "u"],
+             ["a", "b"], ["o", "n"], ["k"]]
+    slots = [
+        {"op": "int_eq", "path": 0, "low": 8},
+        {"op": "str_eq", "path": 1, "const": "A-1"},
+        {"op": "exists", "path": 2},
+        {"op": "int_range", "path": 3, "low": 0, "high": 9},
+        {"op": "is_true", "path": 4},
+        {"op": "exists", "path": 5},
+    ]
+    products = [{"care": [0]}, {"care": [1, 4]}, {"care": [3]}, {"care": [2, 5]}]
+    return {"query_id": query_id, "paths": paths, "slots": slots, "products": products}
+
+
+ENTRY_NEAR = [b"ox", b"oo", b"o_", b"ix", b"pq", b"qr", b"a_", b"ab", b"oi", b"w"]
+
+
+def entry_inner(rng, pad):
+    parts = [b'"pad":"' + pad_string(pad).encode() + b'"'] if pad else []
+    parts.append(rng.choice(ENTRY_INNER))
+    if rng.random() < 0.5:
+        parts.append(rng.choice(ENTRY_INNER))
+    return b"{" + b",".join(parts) + b"}"
+
+
+def entry_chain(rng, depth, tail):
+    """The eight-level path with an unmatched key at one level, or none."""
+    keys = [b"o", b"p", b"q", b"r", b"w", b"x", b"y", b"z"]
+    text = tail
+    for level in reversed(range(depth)):
+        key = keys[level]
+        text = b'{"' + key + b'":' + text + b"}"
+    return text
+
+
+def entry_record(rng, pad):
+    members = [b'"pre":' + rng.choice([b"1", b'"x"', b"[1]", b"{}"])] if rng.random() < 0.5 else []
+    shape = rng.randrange(6)
+    if shape == 0:
+        members.append(b'"' + rng.choice(ENTRY_NEAR) + b'":' + entry_inner(rng, pad))
+    elif shape == 1:
+        inner = entry_inner(rng, pad)
+        members.append(b'"o":{"' + rng.choice([b"ix", b"pp", b"n_", b"i"]) + b'":' + inner
+                       + rng.choice([b"", b',"n":true', b',"i":{"s":"A-1"}']) + b"}")
+    elif shape == 2:
+        depth = rng.randrange(1, 8)
+        value = rng.choice([b"8", b"7", b'"8"', entry_inner(rng, pad)])
+        chain = entry_chain(rng, depth, b'{"' + rng.choice(ENTRY_NEAR) + b'":' + value + b"}")
+        members.append(chain[1:-1])
+    elif shape == 3:
+        members.append(entry_chain(rng, 8, rng.choice([b"8", b"9", b"{}", b'{"z":1}']))[1:-1])
+    elif shape == 4:
+        members.append(b'"a":' + rng.choice([b'{"b":' + str(rng.randrange(12)).encode() + b"}",
+                                             entry_inner(rng, pad)]))
+    else:
+        members.append(b'"o":{"i":{"t":' + entry_inner(rng, pad) + b',"s":"A-1"},"n":true}')
+    if rng.random() < 0.6:
+        members.append(b'"k":' + rng.choice([b"1", b'"v"', entry_inner(rng, pad)]))
+    rng.shuffle(members)
+    return b"{" + b",".join(members) + b"}"
+
+
+def case_nested_entry(name):
+    script = Script(name, 2222)
+    rng = script.rng
+    script.load(entry_query(14))
+    script.commit()
+
+    # Every padding, so the late result meets every byte of the inner kinds
+    for pad in range(31):
+        for n, inner in enumerate(ENTRY_INNER):
+            script.record(b'{"ox":{' + (b'"pad":"' + pad_string(pad).encode() + b'",' if pad else b"")
+                          + inner + b',"n":true}' + (b',"o":{"n":true,"i":{"s":"A-1"}}' if n % 2 else b"")
+                          + b"}")
+    for _ in range(400):
+        script.record(entry_record(rng, rng.randrange(31)))
+
+    # A record that ends inside an object still waiting for its key
+    for pad in range(0, 24, 3):
+        script.record(b'{"ox":{"pad":"' + pad_string(pad).encode() + b'","k":{"a":1')
+        script.record(b'{"o":{"p":{"pad":"' + pad_string(pad).encode() + b'"')
+    return script
+
+
 # Slots 16 and 17 under a first-release image
 # All slots test the record's last value with a 32-byte constant, and the
 # records are short, so the value unit and not the tokenizer sets the pace.
@@ -1083,6 +1182,7 @@ CASES = {
     "engine_reset": case_reset,
     "engine_skip_blocks": case_skip_blocks,
     "engine_nested_skip": case_nested_skip,
+    "engine_nested_entry": case_nested_entry,
     "engine_rate": lambda name: case_rate(name, True, (0,), 400),
     "engine_rate_reject": lambda name: case_rate(name, False, (1,), 400),
     "engine_rate_pair": lambda name: case_rate(name, True, (0, 1), 800),
