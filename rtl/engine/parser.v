@@ -264,12 +264,22 @@ module parser (
     reg  [13:0] load_offset;
     wire [9:0]  pair_block = pair_index[12:3];
 
-    // Whether a pair can be loaded is kept in a register, worked out for both
-    // outcomes of this cycle's load, so the load enable waits only on the
-    // tokenizer.
+    // Pair queue
+    // Classified pairs wait in a queue of two ahead of the pair register. The
+    // queue loads while its registered fill is below two, so the word
+    // buffer's read position and the byte decode never wait on the take, and
+    // the take only selects the next pair register. Whether a pair can be
+    // loaded is kept in a register, worked out for both outcomes of this
+    // cycle's load.
     wire        pair_done;
     reg         can_load;
-    wire        load_pair = (!pair_valid || pair_done) && can_load && !restart && phase == R_RUN;
+    reg  [1:0]  queue_fill;
+    reg         queue_write;
+    reg         queue_read;
+    reg  [47:0] queue_pairs [0:1];
+    wire        load_pair = queue_fill != 2'd2 && can_load && !restart && phase == R_RUN;
+    wire        pair_take = (!pair_valid || pair_done) && queue_fill != 2'd0 && !restart
+                            && phase == R_RUN;
     wire [79:0] head_word = words[word_read];
     reg  [15:0] head_pair;
     reg  [1:0]  head_quote;
@@ -330,6 +340,7 @@ module parser (
             read_pipe  <= 2'b00;
             word_count <= 4'd0;
             pair_valid <= 1'b0;
+            queue_fill <= 2'd0;
             can_load   <= 1'b0;
             fetch_done <= 1'b1;
             pairs_left <= 1'b0;
@@ -337,12 +348,14 @@ module parser (
             read_pipe  <= {read_pipe[0], 1'b0};
             word_count <= words_kept + {1'b0, words_back[2:0]};
             pair_valid <= 1'b0;
+            queue_fill <= 2'd0;
             can_load   <= words_kept != 4'd0 || words_back[2:0] != 3'd0;
             pairs_left <= 1'b1;
         end else if (restart) begin
             read_pipe  <= 2'b00;
             word_count <= 4'd0;
             pair_valid <= 1'b0;
+            queue_fill <= 2'd0;
             can_load   <= 1'b0;
             fetch_done <= 1'b0;
             pairs_left <= 1'b1;
@@ -353,10 +366,14 @@ module parser (
                 word_count <= word_count + 4'd1;
             else if (!word_arrive && word_pop)
                 word_count <= word_count - 4'd1;
-            if (load_pair)
+            if (pair_take)
                 pair_valid <= 1'b1;
             else if (pair_done)
                 pair_valid <= 1'b0;
+            if (load_pair && !pair_take)
+                queue_fill <= queue_fill + 2'd1;
+            else if (!load_pair && pair_take)
+                queue_fill <= queue_fill - 2'd1;
             if (issue && fetch_addr == fetch_last)
                 fetch_done <= 1'b1;
             if (load_pair && last_pair)
@@ -389,22 +406,37 @@ module parser (
             if (word_pop)
                 word_read <= word_read + 3'd1;
             if (load_pair) begin
-                load_offset      <= load_offset + 14'd2;
-                pair_byte0       <= head_pair[7:0];
-                pair_byte1       <= head_pair[15:8];
-                pair_class0      <= lexical0[3:0];
-                pair_class1      <= lexical1[3:0];
-                pair_combo       <= combo(head_raw0[3:0], head_raw1[3:0], head_quote[0],
-                                              lexical_string, lexical_escape);
-                pair_number      <= number1;
-                lexical_string   <= lexical1[5];
-                lexical_escape   <= lexical1[4];
-                pair_second      <= !(last_pair && odd_length);
-                pair_last        <= last_pair;
-                pair_index       <= load_offset[13:1];
-                pair_block_start <= load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block;
+                load_offset    <= load_offset + 14'd2;
+                lexical_string <= lexical1[5];
+                lexical_escape <= lexical1[4];
             end
         end
+    end
+
+    // The pair at offset 2 of a block reads the next block's summary when it
+    // reaches the pair register, not the queue, so the summary is still held
+    // when the next block's first pair is tested.
+    always @(posedge clk) begin
+        if (restart) begin
+            queue_write <= 1'b0;
+            queue_read  <= 1'b0;
+        end else begin
+            if (load_pair)
+                queue_write <= !queue_write;
+            if (pair_take)
+                queue_read <= !queue_read;
+        end
+        if (load_pair)
+            queue_pairs[queue_write] <= {
+                load_offset[3:0] == 4'd2 && load_offset[13:4] != last_block,
+                load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block,
+                load_offset[13:1], last_pair, !(last_pair && odd_length), number1,
+                combo(head_raw0[3:0], head_raw1[3:0], head_quote[0], lexical_string,
+                      lexical_escape),
+                lexical1[3:0], lexical0[3:0], head_pair};
+        if (pair_take)
+            {pair_block_start, pair_index, pair_last, pair_second, pair_number, pair_combo,
+             pair_class1, pair_class0, pair_byte1, pair_byte0} <= queue_pairs[queue_read][46:0];
     end
 
     // Tables
@@ -1096,7 +1128,7 @@ module parser (
             ahead_read <= 1'b0;
             ahead_pipe <= 2'b00;
         end else begin
-            ahead_read <= load_pair && load_offset[3:0] == 4'd2 && load_offset[13:4] != last_block;
+            ahead_read <= pair_take && queue_pairs[queue_read][47];
             ahead_pipe <= {ahead_pipe[0], ahead_read && !walk_en};
         end
 
