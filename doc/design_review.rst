@@ -875,3 +875,83 @@ now stands.
        the earlier summary) and seed 5 of 200f204 run with a limit of 1500 s,
        which was stopped with 42,740 arcs left and failed (runs/pnr).
      - passes
+
+Review of objects entered before their key's result
+----------------------------------------------------
+
+The tokenizer now enters an object whose key is still looked up and turns it
+into a skip if the key's result leads no path into it (*Design
+specification*, "Objects entered before their key's result"). The design was
+reviewed from the specification and the RTL of the key unit before its RTL was
+written. The review worked a three-level chain, objects that close before
+their result, outer and inner misses, a record cut inside an object, oversize
+records, an epoch flip, strings with brackets across a block, four nested
+lookups, the chain's cycle count, the rate estimate and the cells, under paths
+``a.b.c``, ``a.x.y`` and ``id``. It showed the three faults Q2 to Q4 and found
+the other cases to hold. Q1 stands for the scheme as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - Every entered object waited for its key's result, 9 to 10 cycles a
+       level, so the chain records took 150.0 cycles and both nested rate
+       cases carried about 150 MB/s a port against 188.2 MB/s.
+     - major
+     - The object is entered at once, the live mask is applied when the
+       result comes back, and a late result that leads nowhere turns the
+       object into a skip from where the tokenizer stands.
+     - ``engine_nested_entry`` (unmatched objects whose result meets every
+       kind of byte inside, chains to eight levels, records cut inside an
+       object), ``make engine-tb-full``, ``make engine-profile``, ``make
+       rate`` for ``rate_nested_objects`` and ``rate_nested_above_leaf``.
+     - open
+   * - Q2
+     - ``{"a":{"b":{"c":5}},"id":1}`` followed on the same engine by
+       ``{"k":1,"a":{"b":{"c":5}}}`` under ``a.b.c == 5``. The record take
+       cleared the sequence counters while the result of ``id`` was still
+       in the compare, so the result of ``k`` matched the number of ``a``,
+       the object of ``a`` was skipped and the record was rejected. With
+       ``{"a":{"b":1`` as the second record the flag never cleared and the
+       port stopped.
+     - critical
+     - The key and result counters run freely and are cleared only by
+       reset. The record end no longer claims that every result is back.
+     - ``engine_entry_sequence``: such pairs of records back to back on
+       one engine, with keys of up to 40 bytes and the cut record.
+     - open
+   * - Q3
+     - ``{"q":{"list":[10,20,...,120]},"id":1}``. The array's skip was
+       handed to the skip controller in the cycle the miss of ``q`` was
+       staged. The conversion added the open object to the stale
+       ``skip_count``, the landing overwrote it with the count of the array
+       alone, the skip ended at the array's close and the balanced record
+       was returned malformed.
+     - major
+     - The conversion waits for phase ``R_RUN`` with no ``restart`` and no
+       ``hand_off``, that is after any landing, when ``depth +
+       skip_count`` is the true open count.
+     - ``engine_entry_walk``: arrays and unmatched objects of one to four
+       blocks inside unmatched and matched objects, shifted over a block.
+     - open
+   * - Q4
+     - ``{"q":{"x" 1},"id":1}`` under ``id == 1``. The grammar error's skip
+       passed the close of ``q`` as a count step, ``pending`` stayed set,
+       and the conversion counted from a bracket already closed, so the
+       record ended in ``S_SKIP`` and was returned malformed.
+     - minor
+     - While the lost flag is set and any level is pending, the tokenizer
+       stops. A miss then converts from the error with the lost flag
+       cleared, or goes to ``S_AFTER`` when the error was the object's own
+       close, and a match leaves the error standing.
+     - ``engine_entry_error``: grammar errors at each place inside
+       unmatched objects, each record expected to give the verdict of the
+       same record with a valid object in its place.
+     - open

@@ -369,6 +369,13 @@ object's own key. A result whose level is one below the result just staged
 takes the mask from the stage register, because that write has not landed
 yet. The key unit loses ``in_live``, ``staged_live`` and ``compare_live``.
 
+A key at level 1 takes no mask at all. Its entry's ends and continues are
+already limited to the paths of the query, so ``live[0]`` is never read
+and no result has to wait for a record's first brace. A key with a ``\u``
+escape or over 32 bytes gets, as its raw ``complete``, every path at least
+as long as its level, which the mask then limits to the live ones, as the
+old ``staged_live`` did.
+
 Take ``{"o":{"p":{"q":...}}}`` under ``o.p.q.r.w.x.y.z``. The key ``p``
 ends about four cycles after ``o`` and reaches the result stage about four
 cycles after it. By then ``live[1]`` holds the result of ``o``, so ``p`` is
@@ -381,10 +388,13 @@ Pending objects
 The parser keeps, for each of the eight levels, a pending flag and the
 two-bit sequence number of the key whose result decides the object opened
 from that level. Every key end takes the next sequence number, and every
-result advances a result counter. At most three lookups are outstanding
-(two keys on their way and one read), so two bits tell them apart, and at
-most three objects can be pending at once. A fourth key end is held by the
-existing key-end hold, so no separate limit is needed.
+result leaving the result stage advances a result counter. Both counters
+run freely and are cleared only by reset, never at a record take, because
+the last lookup of a record can still be in the compare when the next
+record is taken. Every key end gets exactly one result, so the two stay
+paired. At most four lookups are outstanding (three in the key unit and
+one in the result stage), and two bits tell four apart. A simulation check
+reports a fifth.
 
 =================  ====  ===================================================
 Register           Bits  Meaning
@@ -392,30 +402,40 @@ Register           Bits  Meaning
 ``pending``        8     object opened from level ``d`` still waits for its key
 ``pending_seq``    16    sequence number of that key, two bits a level
 ``key_seq``        2     sequence number of the next key end
-``result_seq``     2     sequence number of the next result
+``result_seq``     2     sequence number of the result in the stage
 ``convert``        1     registered decision to turn a pending object into a skip
 ``convert_level``  3     its level
+``error_hold``     1     grammar error inside a pending object, tokenizer stopped
 =================  ====  ===================================================
 
 A pending flag is set when its brace is taken and cleared when its result
-arrives, or when the object closes first. The pending objects always
-enclose the tokenizer and nest, so the result that arrives is always for
-the outermost one, and a result for a closed object needs no action
-because its inner values are dropped by their own masks.
+arrives, or when the object closes first. A result that arrives in the
+cycle its brace is taken is matched against the brace directly. The
+pending objects always enclose the tokenizer and nest, so the result that
+arrives is always for the outermost one, and a result for a closed object
+needs no action because its inner values are dropped by their own masks.
 
 A matching result only clears the flag. The object's keys were judged
 against its mask and the tokenizer is already where it would have been.
 
-A result with ``goes`` clear on a pending level arms ``convert``. In the
-next cycle the tokenizer takes no bytes. If the flag of that level is still
-set with the same sequence number, the tokenizer turns the object into a
-skip from where it stands:
+A result with ``goes`` clear on a pending level arms ``convert``. From the
+next cycle the tokenizer takes no bytes until the conversion is done. The
+conversion waits for phase ``R_RUN`` with no ``restart`` and no
+``hand_off``. While the skip controller walks the block summaries, the
+live count is in the controller and ``skip_count`` is stale, and in the
+cycle of ``hand_off`` the controller's start count has already been
+registered. After the landing, ``depth + skip_count`` is the true open
+count again. If the flag of that level is still set, the tokenizer turns
+the object into a skip from where it stands:
 
 * The open bracket count is ``depth + skip_count`` in ``S_SKIP`` (a
   grammar error sets the depth to zero and the count to the brackets still
   open, so the sum holds there too) and ``depth`` in any other state. The
   skip count becomes that count less ``d``, the depth becomes ``d``, the
-  state ``S_SKIP`` and the lost flag is cleared.
+  state ``S_SKIP`` and the lost flag is cleared. When the count equals
+  ``d``, which only a grammar error on the object's own close leaves, the
+  state becomes ``S_AFTER`` at depth ``d`` instead, as after the skip's
+  last close.
 * Every pending flag from ``d`` up is cleared, because those objects lie
   inside the one now skipped.
 * If a key inside has ended and its value has not started, an orphan entry
@@ -442,23 +462,36 @@ brackets. The results of ``k``, ``m`` and ``n`` all come back zero, ``k``
 and ``m`` are dropped, and ``n`` takes the orphan pushed at the conversion.
 
 A grammar error inside a pending object would not be seen if the object
-were skipped. The error is taken as usual, and a conversion clears the
-lost flag again, so the record is judged as if the object had been skipped.
-An error outside every pending object stays.
+were skipped. The error is taken as usual, but while the lost flag is set
+and any level is pending, the tokenizer stops (``error_hold``). Closes in
+the error's skip are count steps, not depth steps, so without the stop the
+skip could pass the object's close unseen, and a later conversion would
+count from a bracket that is already closed. Take ``{"q":{"x" 1},"id":1}``
+under ``id == 1``. The ``1`` after the key ``x`` is an error, and the
+tokenizer stops on it with ``q`` pending. The result of ``q`` finds no
+path, the conversion clears the lost flag and skips to the ``}`` of ``q``,
+and ``id`` is read, as a skip at the brace would read it. When every
+pending result matches instead, the flags clear and the error's skip goes
+on. An error outside every pending object stays and never stops the
+tokenizer. Records with grammar errors are rare, so the stop costs no rate.
 
 Record end, verdict and query switch
 """"""""""""""""""""""""""""""""""""
 
-The record end waits until no level is pending, ``convert`` is clear and
-the result stage is empty, as well as for the key unit as now. A record
+The record end waits until no level is pending, ``convert`` and the
+conversion's entries are done, as well as for the key unit as now. The key
+unit's wait covers a key only until the compare takes it, so the last
+results of a record can come back after its end entry and after the next
+record is taken. That is why the sequence counters run freely. A record
 that ends inside a pending object is malformed whether the object is
 entered or skipped, and the wait only orders the conversion's entries ahead
 of the record end. The verdict and value capture see only values with a
 nonzero mask, in record order, so the first-value rule and the comparator
-walks are unchanged. All pending state is cleared when a record is taken.
-Since every result of a record is back before its end entry, the bank flip
-at an epoch mark still falls between the last result of one record and the
-first key of the next. Oversize records never reach the parser.
+walks are unchanged. The pending flags and ``convert`` are clear when a
+record is taken. A bank flip at an epoch mark happens only once every
+earlier record has its verdict, and a verdict needs every result of its
+record, so no result of the old query meets the new bank. Oversize records
+never reach the parser.
 
 Cycles
 """"""
@@ -480,6 +513,9 @@ Key-end holds, 8 keys at up to 2 each           +16
 ==============================================  ==========
 
 This is under the 143.0 cycles of release 2.0 and the target of 143.0.
+The estimate leaves out the cycle of each skip landing through the pair
+queue and the stopped cycle of each conversion, which are a few cycles a
+record on the nested records and none on the chain.
 
 A 128-byte record and its newline carry 188.2 MB/s on a pair in 123.4
 cycles. The profile of ``rate_nested_objects`` gave 154.7 cycles on
@@ -529,7 +565,9 @@ through the parser, and each gets its own change.
   word buffer while its registered fill is below two, so ``word_read`` and
   the byte classify no longer wait on the take. The take only selects the
   next pair register, which costs one cycle at every record start and
-  skip landing.
+  skip landing. The pair at offset 2 of a block still reads the next
+  block's summary when it reaches the pair register, not the queue, so the
+  summary is held until the next block's first pair has been tested.
 * Skip start (seed 1). The pass-over's cancel leaves the skip
   controller's start, which then comes from the ``hand_off`` flop alone.
 * Event entry pop (seed 2, 10.50 ns, ``entry_read`` through the LUT RAM to

@@ -79,9 +79,10 @@ class Script:
     def reset(self, beats, cycles):
         self.steps.append(("reset", beats, cycles))
 
-    def record(self, data, engine=None, abort=None):
+    def record(self, data, engine=None, abort=None, like=None):
         """Write one record. With abort, only its first abort bytes are written
-        and an abort beat follows."""
+        and an abort beat follows. With like, the verdict is that of the
+        record like, for records whose own verdict the model leaves open."""
         if self.committed is None:
             raise CaseError(f"{self.name}: record before the first commit")
         data = bytes(data)
@@ -96,7 +97,7 @@ class Script:
         elif len(data) > RECORD_LIMIT:
             kind, malformed = KIND_OVERSIZE, 0
         else:
-            verdict = recordmod.evaluate(data, self.committed)
+            verdict = recordmod.evaluate(data if like is None else bytes(like), self.committed)
             if not verdict.fixed:
                 raise CaseError(f"{self.name}: record {self.sequence} has no fixed verdict "
                                 f"({verdict.note}): {data[:80]!r}")
@@ -1133,6 +1134,76 @@ def case_nested_entry(name):
     return script
 
 
+def review_query(query_id):
+    """The query of the review of entered objects: every path at most three
+    levels deep, accepted on a.b.c == 5 or id == 1."""
+    return {"query_id": query_id, "paths": [["a", "b", "c"], ["a", "x", "y"], ["id"]],
+            "slots": [{"op": "int_eq", "path": 0, "low": 5}, {"op": "exists", "path": 1},
+                      {"op": "int_eq", "path": 2, "low": 1}],
+            "products": [{"care": [0]}, {"care": [2]}]}
+
+
+def case_entry_sequence(name):
+    """A record whose last key is still in the compare at its end, and then a
+    record that enters an object on the same engine."""
+    script = Script(name, 3333)
+    rng = script.rng
+    script.load(review_query(15))
+    script.commit()
+    for n in range(200):
+        last = rng.choice([b"id", b"i", b"idx", b"k" * rng.randrange(1, 41)])
+        first = rng.choice([b"k", b"id", b"kk" * rng.randrange(1, 20), b"a_"])
+        engine = n % 2
+        script.record(b'{"a":{"b":{"c":5}},"' + last + b'":' + rng.choice([b"1", b"2"]) + b"}", engine=engine)
+        script.record(b'{"' + first + b'":' + rng.choice([b"1", b"2"]) + b',"a":{"b":{"c":'
+                      + rng.choice([b"5", b"6"]) + b"}}}", engine=engine)
+        if n % 10 == 0:
+            script.record(b'{"a":{"b":1', engine=engine)
+            script.record(b'{"a":{"b":{"c":5}},"id":2}', engine=engine)
+    return script
+
+
+def case_entry_walk(name):
+    """Skips long enough for the skip controller inside objects whose key's
+    result comes while the controller walks."""
+    script = Script(name, 4444)
+    rng = script.rng
+    script.load(review_query(11))
+    script.commit()
+    for pad in range(16):
+        for blocks in range(1, 5):
+            items = b",".join(b"%d" % (10 * (k + 1)) for k in range(4 * blocks))
+            lead = b'"p":"' + pad_string(pad).encode() + b'",' if pad else b""
+            script.record(b'{' + lead + b'"q":{"list":[' + items + b']},"id":1}')
+            script.record(b'{' + lead + b'"q":{"r":{"list":[' + items + b'],"s":{"t":"]"}}},"id":'
+                          + rng.choice([b"1", b"2"]) + b"}")
+            script.record(b'{' + lead + b'"a":{"b":{"c":5,"list":[' + items + b']},"x":{"y":1}},"id":2}')
+            script.record(b'{' + lead + b'"a":{"list":[' + items + b'],"b":{"c":' + rng.choice([b"5", b"4"])
+                          + b'}},"id":2}')
+            script.record(b'{' + lead + b'"q":{"o":{"k":"' + b"}" * (6 * blocks) + b'"},"id":1},"id":2}')
+    return script
+
+
+# Grammar errors inside an unmatched object, at the key, the colon, the value
+# and the separators, and on the object's own close
+ENTRY_ERRORS = [b'"x" 1', b'"x":1,', b'"x"::1', b'"x":1 2', b'"x":tru', b'"x":{"y":1,}',
+                b'"x":[1,}', b'1', b'"x":"v" "y":2', b'"x":{"y" 1}']
+
+
+def case_entry_error(name):
+    script = Script(name, 5555)
+    rng = script.rng
+    script.load(review_query(10))
+    script.commit()
+    for pad in range(0, 24):
+        for error in ENTRY_ERRORS:
+            lead = b'"p":"' + pad_string(pad).encode() + b'",' if pad else b""
+            tail = b',"id":' + rng.choice([b"1", b"2"]) + b',"a":{"b":{"c":' + rng.choice([b"5", b"6"]) + b"}}}"
+            record = b"{" + lead + b'"q":{' + error + b"}" + tail
+            script.record(record, like=b"{" + lead + b'"q":{}' + tail)
+    return script
+
+
 # Slots 16 and 17 under a first-release image
 # All slots test the record's last value with a 32-byte constant, and the
 # records are short, so the value unit and not the tokenizer sets the pace.
@@ -1183,6 +1254,9 @@ CASES = {
     "engine_skip_blocks": case_skip_blocks,
     "engine_nested_skip": case_nested_skip,
     "engine_nested_entry": case_nested_entry,
+    "engine_entry_sequence": case_entry_sequence,
+    "engine_entry_walk": case_entry_walk,
+    "engine_entry_error": case_entry_error,
     "engine_rate": lambda name: case_rate(name, True, (0,), 400),
     "engine_rate_reject": lambda name: case_rate(name, False, (1,), 400),
     "engine_rate_pair": lambda name: case_rate(name, True, (0, 1), 800),
