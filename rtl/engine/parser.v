@@ -9,8 +9,9 @@
 // the summary of the next block, read ahead, tells whether the close lies in
 // that block. If it does not, the skip controller walks the later summaries
 // and lands the tokenizer in the closing block. An object whose key is still
-// being looked up is passed over the same way, and the tokenizer reloads the
-// bytes after its brace if the key turns out to lead into it.
+// being looked up is entered at once, and the live mask is applied when each
+// result comes back. If the key turns out to lead nowhere, the object is
+// turned into a skip from wherever the tokenizer stands.
 module parser (
     input  wire         clk,
     input  wire         rst,
@@ -156,8 +157,10 @@ module parser (
 
     // Tokenizer states
     localparam S_PRE    = 4'd0;
-    localparam S_OPEN   = 4'd1;
     localparam S_VALUE  = 4'd5;
+    localparam S_STRING = 4'd6;
+    localparam S_TOKEN  = 4'd7;
+    localparam S_AFTER  = 4'd8;
     localparam S_SKIP   = 4'd9;
     localparam S_POST   = 4'd10;
     localparam S_BAD    = 4'd11;
@@ -167,8 +170,6 @@ module parser (
     localparam R_RUN  = 2'd1;
     localparam R_SKIP = 2'd2;
     localparam R_END  = 2'd3;
-
-    localparam [2:0] V_OBJECT = 3'd5;
 
     // Queue entry kinds
     localparam [1:0] K_RECORD_START = 2'd0;
@@ -192,22 +193,16 @@ module parser (
     wire        land_string;
     wire        land_escape;
 
-    // Object passed over
-    reg         late_pending;
-    reg         passing;
-    reg  [1:0]  owed;
-    reg         later_key;
-    reg         dropping;
-    reg         resume;
-    reg  [12:0] pass_pair;
-    reg         pass_second;
-    reg  [3:0]  pass_depth;
-    reg         pass_beyond;
-    reg         pin_valid;
-    reg         restore;
-    wire        pass_hold;
-    wire        rewind;
-    wire        result_kept;
+    // Objects entered before their key's result
+    reg  [7:0]  pending;
+    reg  [15:0] pending_seq;
+    reg  [1:0]  key_seq;
+    reg  [1:0]  result_seq;
+    reg         convert;
+    reg  [2:0]  convert_level;
+    reg         convert_push;
+    reg         convert_orphan;
+    reg         error_hold;
 
     wire        take_record = phase == R_IDLE && rec_valid && !queue_full;
     assign rec_ready = phase == R_IDLE && !queue_full;
@@ -218,16 +213,14 @@ module parser (
     wire [9:0]  last_block = length_less_one[13:4];
     wire        odd_length = !length_less_one[0];
 
-    // Fetch restart, at a record start, a skip landing or the brace of an
-    // object passed over, as a byte pair index
+    // Fetch restart, at a record start or a skip landing, as a byte pair index
     reg         restart;
     reg  [12:0] restart_pair;
 
-    // Word fetch
-    // The word buffer has eight places but is filled only four words ahead,
-    // so the last four words taken from it are still there. A return to a
-    // brace whose word is among them restores the buffer instead of reading
-    // the ring again.
+    // Word fetch, four words ahead
+    // The buffer has eight places although four are used, because a
+    // four-place memory is not mapped to LUT RAM and its flop and mux
+    // version adds levels to the load path.
     reg  [10:0] fetch_addr;
     reg  [10:0] fetch_last;
     reg         fetch_done;
@@ -260,9 +253,8 @@ module parser (
     reg         pair_second;
     reg         pair_last;
     reg         pair_block_start;
-    reg  [12:0] pair_index;
+    reg  [9:0]  pair_block;
     reg  [13:0] load_offset;
-    wire [9:0]  pair_block = pair_index[12:3];
 
     // Pair queue
     // Classified pairs wait in a queue of two ahead of the pair register. The
@@ -276,7 +268,9 @@ module parser (
     reg  [1:0]  queue_fill;
     reg         queue_write;
     reg         queue_read;
-    reg  [47:0] queue_pairs [0:1];
+    reg  [44:0] queue_first;
+    reg  [44:0] queue_second;
+    wire [44:0] queue_head = queue_read ? queue_second : queue_first;
     wire        load_pair = queue_fill != 2'd2 && can_load && !restart && phase == R_RUN;
     wire        pair_take = (!pair_valid || pair_done) && queue_fill != 2'd0 && !restart
                             && phase == R_RUN;
@@ -319,21 +313,11 @@ module parser (
     wire        last_pair      = load_offset[13:1] == length_less_one[13:1];
     wire        pair_ends_word = load_offset[2:1] == 2'd3 || last_pair;
     wire        word_pop  = load_pair && pair_ends_word;
-    wire        word_arrive = read_pipe[1] && (!restart || restore);
+    wire        word_arrive = read_pipe[1] && !restart;
 
     wire [3:0]  words_kept  = word_count + {3'b0, word_arrive};
     wire        load_after  = (words_kept != {3'b0, pair_ends_word}) && !last_pair;
     wire        still_load  = words_kept != 4'd0 && pairs_left;
-
-    // Words taken since the brace's word. The record's last word is taken
-    // with its last pair, even when the load position stays inside it. At
-    // most one word is taken a cycle, and the pin is dropped at seven, so the
-    // low bits never wrap.
-    wire [3:0]  resume_word = pass_pair[5:2] + {3'b0, pass_second && pass_pair[1:0] == 2'd3};
-    wire        tail_taken  = !pairs_left && load_offset[2:1] != 2'd0;
-    wire [3:0]  words_back  = load_offset[6:3] - resume_word + {3'b0, tail_taken};
-    wire        can_restore = pin_valid && !restart && words_back < 4'd7
-                              && {1'b0, words_back[2:0]} + words_owed < 4'd7;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -344,13 +328,6 @@ module parser (
             can_load   <= 1'b0;
             fetch_done <= 1'b1;
             pairs_left <= 1'b0;
-        end else if (restart && restore) begin
-            read_pipe  <= {read_pipe[0], 1'b0};
-            word_count <= words_kept + {1'b0, words_back[2:0]};
-            pair_valid <= 1'b0;
-            queue_fill <= 2'd0;
-            can_load   <= words_kept != 4'd0 || words_back[2:0] != 3'd0;
-            pairs_left <= 1'b1;
         end else if (restart) begin
             read_pipe  <= 2'b00;
             word_count <= 4'd0;
@@ -386,15 +363,10 @@ module parser (
 
     always @(posedge clk) begin
         if (restart) begin
-            if (restore) begin
-                word_read  <= word_read - words_back[2:0];
-                word_write <= word_write + {2'b0, word_arrive};
-            end else begin
-                fetch_addr <= base_word + restart_pair[12:2];
-                fetch_last <= base_word + length_less_one[13:3];
-                word_write <= 3'd0;
-                word_read  <= 3'd0;
-            end
+            fetch_addr     <= base_word + restart_pair[12:2];
+            fetch_last     <= base_word + length_less_one[13:3];
+            word_write     <= 3'd0;
+            word_read      <= 3'd0;
             load_offset    <= {restart_pair, 1'b0};
             lexical_string <= restart_string;
             lexical_escape <= restart_escape;
@@ -413,6 +385,13 @@ module parser (
         end
     end
 
+    wire [44:0] queue_entry = {load_offset[3:0] == 4'd2 && load_offset[13:4] != last_block,
+                load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block,
+                load_offset[13:4], last_pair, !(last_pair && odd_length), number1,
+                combo(head_raw0[3:0], head_raw1[3:0], head_quote[0], lexical_string,
+                      lexical_escape),
+                lexical1[3:0], lexical0[3:0], head_pair};
+
     // The pair at offset 2 of a block reads the next block's summary when it
     // reaches the pair register, not the queue, so the summary is still held
     // when the next block's first pair is tested.
@@ -426,18 +405,15 @@ module parser (
             if (pair_take)
                 queue_read <= !queue_read;
         end
-        if (load_pair)
-            queue_pairs[queue_write] <= {
-                load_offset[3:0] == 4'd2 && load_offset[13:4] != last_block,
-                load_offset[3:0] == 4'd0 && load_offset[13:4] != last_block,
-                load_offset[13:1], last_pair, !(last_pair && odd_length), number1,
-                combo(head_raw0[3:0], head_raw1[3:0], head_quote[0], lexical_string,
-                      lexical_escape),
-                lexical1[3:0], lexical0[3:0], head_pair};
+        if (load_pair && !queue_write)
+            queue_first <= queue_entry;
+        if (load_pair && queue_write)
+            queue_second <= queue_entry;
         if (pair_take)
-            {pair_block_start, pair_index, pair_last, pair_second, pair_number, pair_combo,
-             pair_class1, pair_class0, pair_byte1, pair_byte0} <= queue_pairs[queue_read][46:0];
+            {pair_block_start, pair_block, pair_last, pair_second, pair_number, pair_combo,
+             pair_class1, pair_class0, pair_byte1, pair_byte0} <= queue_head[43:0];
     end
+
 
     // Tables
     wire [31:0] seed;
@@ -458,12 +434,6 @@ module parser (
         .path_lengths (path_lengths)
     );
 
-    reg [15:0] paths_used;
-    integer p;
-    always @*
-        for (p = 0; p < 16; p = p + 1)
-            paths_used[p] = path_lengths[4*p +: 4] != 4'd0;
-
     // Tokenizer state
     reg  [3:0]   state;
     reg  [13:0]  skip_count;
@@ -475,11 +445,9 @@ module parser (
     reg          token_number;
     reg          awaiting_value;
     reg          result_held;
-    reg  [1:0]   lookups;
-    reg  [15:0]  result_continue_held;
+    reg  [2:0]   lookups;
     reg          result_enters;
     reg          result_unwanted;
-    reg  [15:0]  live [0:15];
     reg          landed;
     reg          key_end_pending;
 
@@ -487,13 +455,20 @@ module parser (
     wire        result_unknown;
     wire [15:0] result_complete;
     wire [15:0] result_continue;
-    wire        result_goes;
+    wire [3:0]  result_level;
+
+    reg         stage_valid;
+    reg         stage_unknown;
+    reg  [15:0] stage_complete;
+    reg  [15:0] stage_continue;
+    reg         stage_goes;
+    reg  [3:0]  stage_level;
 
     reg  hand_off;
-    reg  value_free;
     reg  enters_here;
 
-    wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off;
+    wire run = phase == R_RUN && !restart && pair_valid && !queue_full && !hand_off && !convert
+               && !error_hold;
 
     // State update
     wire        take0;
@@ -524,7 +499,6 @@ module parser (
         .count_one       (count_one),
         .result_enters   (enters_here),
         .lookup_busy     (lookup_busy),
-        .pass_hold       (pass_hold),
         .results_crowded (results_crowded),
         .take0           (take0),
         .take1           (take1),
@@ -625,13 +599,12 @@ module parser (
     wire        key_ended = (use_combo && step_combo[0]) || (use0 && step0[0])
                          || (use1 && step1[0]);
 
-    // Objects that no path can enter
-    // When no path of the query is longer than the depth, no key here can lead
-    // into an object, so a brace is skipped without waiting for its key's
-    // result. The tokenizer sees the held result and its enter flag through
-    // copies with this folded in, so its own logic is unchanged. The copies
-    // follow the depth a cycle late, which is soon enough because a key lies
-    // between every depth step and the next value.
+    // Enter decision
+    // A brace is entered when the latest key's result leads a path into it,
+    // or when that result is not back yet and some path of the query is
+    // longer than the depth. Otherwise it is skipped at once. The flag follows
+    // the depth a cycle late, which is soon enough because a key lies between
+    // every depth step and the next value.
     reg  [15:0] paths_deeper;
     integer     path;
 
@@ -640,26 +613,17 @@ module parser (
             paths_deeper[path] = path_lengths[4*path +: 4] > depth;
 
     wire        none_deeper = paths_deeper == 16'b0;
-    wire        held_next   = !key_ended && (result_kept ? lookups == 2'd1 : result_held);
-    wire        enters_next = result_kept ? result_goes : result_enters;
+    wire        held_next   = !key_ended && (stage_valid ? lookups == 3'd1 : result_held);
+    wire        enters_next = stage_valid ? stage_goes : result_enters;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            value_free <= 1'b0;
-        else
-            value_free <= held_next || none_deeper;
-
-    // The enter flag is only set once the latest key's result is in, so a
-    // brace taken while its key is looked up is always skipped.
     always @(posedge clk)
-        enters_here <= enters_next && held_next && !none_deeper;
+        enters_here <= !none_deeper && (!held_next || enters_next);
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (run && state == S_VALUE && (value_free != (result_held || none_deeper)
-                                        || enters_here != (result_enters && result_held
-                                                           && !none_deeper)))
-            $error("parser: value reached before the depth flag follows the depth");
+        if (run && state == S_VALUE
+            && enters_here != (!none_deeper && (!result_held || result_enters)))
+            $error("parser: value reached before the enter flag follows the depth");
 `endif
 
     // Outputs a cycle later
@@ -667,7 +631,6 @@ module parser (
     // taken, so it repeats the same decisions. Its outputs are the entries,
     // the key bytes and the live mask writes, none of which feed back.
     reg        late_run;
-    reg        late_half;
     reg [1:0]  late_take;
     reg [3:0]  late_state;
     reg [3:0]  late_middle_state;
@@ -695,7 +658,6 @@ module parser (
 
     always @(posedge clk) begin
         late_take           <= {take1, take0};
-        late_half           <= half;
         late_state           <= state;
         late_middle_state    <= middle_state;
         late_middle_number   <= use0 ? step0[8] : token_number;
@@ -721,8 +683,6 @@ module parser (
     wire       key_end;
     wire [1:0] key_valid;
     wire [1:0] key_escaped;
-    wire       live_write;
-    wire       live_first;
 
     parser_step step (
         .run             (late_run),
@@ -747,9 +707,7 @@ module parser (
         .key_begin       (key_begin),
         .key_end         (key_end),
         .key_valid       (key_valid),
-        .key_escaped     (key_escaped),
-        .live_write      (live_write),
-        .live_first      (live_first)
+        .key_escaped     (key_escaped)
     );
 
     // Value bytes of the pair, packed from byte 0 up
@@ -766,11 +724,9 @@ module parser (
                               || (entry_count != 2'd0 && !(result_held && result_unwanted)));
 
     // Record phases
-    // The half flag is also set by a return to a brace before its pair
-    // arrives, so the pair's own flags count only once it is valid.
     wire        record_tail = pair_done && pair_last && pair_valid;
     wire        end_ready   = phase == R_END && !late_run && !key_pending && !key_end_pending
-                              && !queue_full && !passing;
+                              && !queue_full && pending == 8'b0 && !convert && !convert_push;
     wire        push_orphan = end_ready && awaiting_value;
     wire        push_end    = end_ready && !awaiting_value;
     wire        malformed   = state == S_BAD || (state != S_POST && state != S_PRE);
@@ -779,9 +735,6 @@ module parser (
         if (rst) begin
             phase   <= R_IDLE;
             restart <= 1'b0;
-        end else if (rewind) begin
-            phase   <= R_RUN;
-            restart <= 1'b1;
         end else begin
             restart <= 1'b0;
             case (phase)
@@ -791,7 +744,7 @@ module parser (
                         restart <= 1'b1;
                     end
                 R_RUN:
-                    if (hand_off && !restart)
+                    if (hand_off)
                         phase <= R_SKIP;
                     else if (record_tail)
                         phase <= R_END;
@@ -816,16 +769,152 @@ module parser (
             restart_string  <= 1'b0;
             restart_escape  <= 1'b0;
         end
-        if (rewind) begin
-            restart_pair    <= pass_pair + {12'b0, pass_second};
-            restart_string  <= 1'b0;
-            restart_escape  <= 1'b0;
-        end else if (phase == R_SKIP && skip_done) begin
+        if (phase == R_SKIP && skip_done) begin
             restart_pair    <= {pair_block + land_offset + 10'd1, 3'b0};
             restart_string  <= land_string;
             restart_escape  <= land_escape;
         end
     end
+
+    // Result stage
+    // The live mask of the level above is applied as each result comes
+    // back. Results come back in key order, so the last result of a level
+    // before any key inside an object is that object's own key. A result one
+    // level below the staged one takes the mask from the stage, because the
+    // stage's write has not landed yet. Level 1 keys need no mask, since an
+    // entry's masks hold only the query's paths.
+    (* ram_style = "distributed" *)
+    reg  [15:0] live [0:7];
+    wire [3:0]  parent_level = result_level - 4'd1;
+    wire [15:0] parent_live  = result_level == 4'd1 ? 16'hFFFF
+                             : stage_valid && stage_level == parent_level ? stage_continue
+                             : live[parent_level[2:0]];
+    wire [15:0] masked_continue = result_continue & parent_live;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stage_valid <= 1'b0;
+        else
+            stage_valid <= result_valid;
+
+    always @(posedge clk) begin
+        if (result_valid) begin
+            stage_unknown  <= result_unknown;
+            stage_complete <= result_complete & parent_live;
+            stage_continue <= masked_continue;
+            stage_goes     <= masked_continue != 16'b0;
+            stage_level    <= result_level;
+        end
+        if (stage_valid)
+            live[stage_level[2:0]] <= stage_continue;
+        if (stage_valid) begin
+            result_enters   <= stage_goes;
+            result_unwanted <= !stage_unknown && stage_complete == 16'b0;
+        end
+    end
+
+    // Pending objects
+    // An object entered before its key's result is pending at the level of
+    // its key, with the key's number. Key and result numbers run freely,
+    // because the last results of a record can come back after the next
+    // record is taken, and at most four lookups are outstanding. A result
+    // that leads nowhere arms the conversion of its object into a skip.
+    wire [2:0]  depth_slot  = depth[2:0];
+    wire [2:0]  stage_slot  = stage_level[2:0];
+    wire        brace_taken = state == S_VALUE && enters_here && depth != 4'd8
+                              && ((use0 && pair_class0 == CODE_BRACE)
+                               || (use1 && pair_class1 == CODE_BRACE));
+    wire        early       = brace_taken && !result_held;
+    wire [1:0]  brace_seq   = key_seq - 2'd1;
+    wire        stage_mine  = pending[stage_slot] && pending_seq[2*stage_slot +: 2] == result_seq;
+    wire        stage_brace = early && brace_seq == result_seq;
+    wire        decided     = stage_valid && (stage_mine || stage_brace);
+
+    // The conversion waits for any walk to land, because the walk keeps the
+    // live count and skip_count is stale until the landing.
+    wire        convert_now = convert && (phase == R_RUN || phase == R_END) && !restart
+                              && !hand_off;
+    wire        converting  = convert_now && pending[convert_level];
+    wire [13:0] open_over   = (state == S_SKIP ? skip_count : 14'd0) + {10'b0, depth}
+                              - {11'b0, convert_level};
+
+    // Levels below a depth, for the flags that a close or a conversion clears
+    function [7:0] below;
+        input [3:0] level;
+        integer     b;
+        for (b = 0; b < 8; b = b + 1)
+            below[b] = b < level;
+    endfunction
+
+    // A close clears its level's flag a cycle late, from the depth register,
+    // to keep the flags out of the tokenizer's own paths. A result in that
+    // cycle can only arm a conversion that then finds the flag clear. The
+    // error's skip zeroes the depth, so the flags are kept while lost is set.
+    reg  [7:0]  pending_next;
+    always @* begin
+        pending_next = pending;
+        if (!lost)
+            pending_next = pending_next & below(depth);
+        if (early)
+            pending_next[depth_slot] = 1'b1;
+        if (decided && stage_goes)
+            pending_next[stage_slot] = 1'b0;
+        if (convert_now)
+            pending_next = pending_next & below({1'b0, convert_level});
+    end
+
+    // A grammar error's skip counts closes without moving the depth, so it
+    // could pass a pending object's close unseen. The tokenizer stops until
+    // every pending result is back.
+    wire lost_next = run ? lo : lost && !converting;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pending        <= 8'b0;
+            key_seq        <= 2'd0;
+            result_seq     <= 2'd0;
+            convert        <= 1'b0;
+            convert_push   <= 1'b0;
+            convert_orphan <= 1'b0;
+            error_hold     <= 1'b0;
+        end else begin
+            pending    <= take_record ? 8'b0 : pending_next;
+            error_hold <= !take_record && lost_next && pending != 8'b0;
+            if (key_ended)
+                key_seq <= key_seq + 2'd1;
+            if (stage_valid)
+                result_seq <= result_seq + 2'd1;
+
+            if (convert_now)
+                convert <= 1'b0;
+            else if (decided && !stage_goes)
+                convert <= 1'b1;
+
+            convert_push   <= converting && (awaiting_value || state == S_STRING
+                                             || state == S_TOKEN);
+            convert_orphan <= awaiting_value;
+        end
+
+    always @(posedge clk) begin
+        if (early)
+            pending_seq[2*depth_slot +: 2] <= brace_seq;
+        if (decided && !stage_goes && !convert)
+            convert_level <= stage_slot;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (lookups > 3'd4)
+            $error("parser: more than four lookups outstanding");
+
+    always @(posedge clk)
+        if (stage_valid && stage_brace && stage_level != depth)
+            $error("parser: result of an entered brace at another level");
+
+    always @(posedge clk)
+        if (converting && open_over[13])
+            $error("parser: object turned into a skip after its close");
+`endif
 
     // Tokenizer registers
     always @(posedge clk or posedge rst)
@@ -834,14 +923,14 @@ module parser (
             half           <= 1'b0;
             awaiting_value <= 1'b0;
             result_held    <= 1'b0;
-            lookups        <= 2'd0;
+            lookups        <= 3'd0;
             landed         <= 1'b0;
         end else begin
-            // A reload inside a block has not read the next summary ahead, so
-            // the next block's first pair is not tested either.
+            // A landing inside a block has not read the next summary ahead,
+            // so the next block's first pair is not tested either.
             if (take_record)
                 landed <= 1'b0;
-            else if ((phase == R_SKIP && skip_done) || rewind)
+            else if (phase == R_SKIP && skip_done)
                 landed <= 1'b1;
             else if (pair_done && pair_block_start && pair_valid)
                 landed <= 1'b0;
@@ -867,165 +956,31 @@ module parser (
                 token_number   <= tn;
                 awaiting_value <= aw;
                 half           <= (half || take0) && !pair_done;
-            end else if (resume) begin
-                // Nothing runs in the restart cycle, so the state entering
-                // the object is set here.
-                state          <= S_OPEN;
-                depth          <= pass_depth + 4'd1;
-                depth_one      <= 1'b0;
+            end else if (converting) begin
+                // A count of exactly the level is left only by a grammar
+                // error on the object's own close, which the skip would have
+                // ended on.
+                state          <= open_over == 14'd0 ? S_AFTER : S_SKIP;
+                skip_count     <= open_over;
+                count_one      <= open_over == 14'd1;
+                depth          <= {1'b0, convert_level};
+                depth_one      <= convert_level == 3'd1;
                 lost           <= 1'b0;
                 awaiting_value <= 1'b0;
-                half           <= !pass_second;
             end else if (push_orphan)
                 awaiting_value <= 1'b0;
 
-            // With lookups overlapping, a result is the latest key's only
-            // when no other lookup is still outstanding. A discarded result
-            // still counts as returned.
-            if (key_ended && !result_valid)
-                lookups <= lookups + 2'd1;
-            else if (!key_ended && result_valid)
-                lookups <= lookups - 2'd1;
+            // A result is the latest key's only when no other lookup is
+            // still outstanding.
+            if (key_ended && !stage_valid)
+                lookups <= lookups + 3'd1;
+            else if (!key_ended && stage_valid)
+                lookups <= lookups - 3'd1;
             if (key_ended)
                 result_held <= 1'b0;
-            else if (result_kept)
-                result_held <= lookups == 2'd1;
+            else if (stage_valid)
+                result_held <= lookups == 3'd1;
         end
-
-    // Live path masks
-    // The write lands at the end of the second cycle after the object opens.
-    // A key inside ends two cycles after the opening at the earliest, because
-    // its quotes are active bytes that share a cycle neither with the brace
-    // nor with each other, and the key unit reads the mask in the late step a
-    // cycle after that.
-    reg        live_pending;
-    reg [3:0]  live_slot;
-    reg [15:0] live_value;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            live_pending <= 1'b0;
-        else
-            live_pending <= (late_run && live_write) || resume;
-
-    always @(posedge clk) begin
-        if (result_kept) begin
-            result_continue_held <= result_continue;
-            result_enters        <= result_goes;
-            result_unwanted      <= !result_unknown && result_complete == 16'b0;
-        end
-        // The key's result is held by the cycle after the return.
-        if (resume) begin
-            live_slot  <= pass_depth;
-            live_value <= result_continue_held;
-        end else if (late_run && live_write) begin
-            live_slot  <= live_first ? 4'd0 : late_depth;
-            live_value <= live_first ? paths_used : result_continue_held;
-        end
-        if (live_pending)
-            live[live_slot] <= live_value;
-    end
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-        if (late_run && key_end && live_pending && live_slot == late_depth - 4'd1)
-            $error("parser: key end reads a live mask before its write lands");
-
-    always @(posedge clk)
-        if (resume && late_run && live_write)
-            $error("parser: live mask written while an object is passed over");
-`endif
-
-    // Objects passed over
-    // A brace taken while its key is looked up starts a skip at once. The
-    // lookups still outstanding are counted down, and the result that
-    // brings the count to zero is the key's own. Until then the tokenizer
-    // stops at the value of any later key and at the record end. If the key
-    // leads into the object, the tokenizer goes back to the byte after the
-    // brace, and the result of a key that ended past the object is dropped.
-    // The return to the brace is decided from the key's result as it
-    // arrives, a cycle before the hold of the next value is released.
-    // A brace that is the record's last byte is not returned to, because
-    // entering it and skipping it leave the same entries.
-    wire pass_start  = late_run && entry_start && entry_vtype == V_OBJECT && late_pending;
-    wire pass_known  = passing && owed == 2'd0;
-    wire pass_result = passing && result_valid && owed == 2'd1;
-    wire pass_enters = (pass_result && result_goes) || (pass_known && result_enters);
-    wire drop_result = result_valid && dropping;
-
-    assign rewind      = pass_enters && !pass_beyond;
-    // The hold is kept in a register, worked out from the next values of
-    // the registers it follows, so the tokenizer's take logic sees a flop.
-    wire       passing_next = pass_start || (passing && !(pass_known || pass_enters));
-    wire [1:0] owed_next    = pass_start ? lookups - {1'b0, result_valid}
-                            : result_valid && owed != 2'd0 ? owed - 2'd1 : owed;
-    wire       enters_kept  = result_kept ? result_goes : result_enters;
-    reg        hold_flag;
-
-    assign pass_hold = hold_flag;
-    assign result_kept = result_valid && !drop_result;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            late_pending <= 1'b0;
-            passing      <= 1'b0;
-            hold_flag    <= 1'b0;
-            pin_valid    <= 1'b0;
-            restore      <= 1'b0;
-            owed         <= 2'd0;
-            later_key    <= 1'b0;
-            dropping     <= 1'b0;
-            resume       <= 1'b0;
-        end else begin
-            late_pending <= !value_free;
-            resume       <= rewind;
-            restore      <= rewind && can_restore;
-
-            // A restart after the brace empties the buffer
-            if (pass_start)
-                pin_valid <= 1'b1;
-            else if (restart || words_back >= 4'd7)
-                pin_valid <= 1'b0;
-
-            passing   <= passing_next;
-            owed      <= owed_next;
-            hold_flag <= passing_next && !(owed_next == 2'd0 && !enters_kept);
-
-            if (pass_start)
-                later_key <= 1'b0;
-            else if (passing && key_ended)
-                later_key <= 1'b1;
-
-            // A result that arrives with the return is the object's own key's.
-            if (rewind)
-                dropping <= later_key || key_ended;
-            else if (result_valid)
-                dropping <= 1'b0;
-        end
-
-    // The brace's place and depth are kept from every cycle in S_VALUE, so
-    // the last copy is from the cycle that takes it. Which byte of its pair
-    // it was is found a cycle later, to keep the tokenizer's byte select free
-    // of the extra load: the brace is the second byte when the first was
-    // taken before or is a blank.
-    wire late_second = late_half || late_class0 != CODE_BRACE;
-
-    always @(posedge clk) begin
-        if (state == S_VALUE && !pass_hold) begin
-            pass_pair  <= pair_index;
-            pass_depth <= depth;
-        end
-        if (pass_start) begin
-            pass_second <= late_second;
-            pass_beyond <= late_second && pass_pair == length_less_one[13:1];
-        end
-    end
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-        if (pass_start && passing)
-            $error("parser: object passed over while another one is");
-`endif
 
     // Key unit
     parser_key key (
@@ -1037,7 +992,6 @@ module parser (
         .key_bytes       (key_bytes),
         .key_escaped     (key_escaped),
         .key_end         (late_run && key_end),
-        .key_live        (live[late_depth - 4'd1]),
         .key_busy        (key_busy),
         .key_pending     (key_pending),
         .bank            (bank),
@@ -1053,7 +1007,7 @@ module parser (
         .result_unknown  (result_unknown),
         .result_complete (result_complete),
         .result_continue (result_continue),
-        .result_goes     (result_goes)
+        .result_level    (result_level)
     );
 
     // Event queue
@@ -1066,6 +1020,8 @@ module parser (
             entry = {20'b0, 3'b0, 1'b1, 1'b1, K_ORPHAN};
         else if (push_end)
             entry = {state == S_PRE, malformed && state != S_PRE, 18'b0, 3'b0, 2'b0, K_RECORD_END};
+        else if (convert_push)
+            entry = {20'b0, 3'b0, 1'b1, convert_orphan, convert_orphan ? K_ORPHAN : K_VALUE};
         else
             entry = {2'b0, entry_count, entry_data, entry_vtype, entry_end, entry_start,
                      entry_orphan ? K_ORPHAN : K_VALUE};
@@ -1080,7 +1036,7 @@ module parser (
         if (rst)
             entry_staged <= 1'b0;
         else
-            entry_staged <= take_record || push_orphan || push_end || entry_push;
+            entry_staged <= take_record || push_orphan || push_end || convert_push || entry_push;
 
     always @(posedge clk)
         entry_stage <= entry;
@@ -1091,9 +1047,9 @@ module parser (
         .push            (entry_staged),
         .push_entry      (entry_stage),
         .full            (queue_full),
-        .result_valid    (result_kept),
-        .result_unknown  (result_unknown),
-        .result_complete (result_complete),
+        .result_valid    (stage_valid),
+        .result_unknown  (stage_unknown),
+        .result_complete (stage_complete),
         .results_crowded (results_crowded),
         .ev_valid        (ev_valid),
         .ev_ready        (ev_ready),
@@ -1128,7 +1084,7 @@ module parser (
             ahead_read <= 1'b0;
             ahead_pipe <= 2'b00;
         end else begin
-            ahead_read <= pair_take && queue_pairs[queue_read][47];
+            ahead_read <= pair_take && queue_head[44];
             ahead_pipe <= {ahead_pipe[0], ahead_read && !walk_en};
         end
 
@@ -1170,8 +1126,8 @@ module parser (
     skip_controller skip (
         .clk          (clk),
         .rst          (rst),
-        .start        (hand_off && !restart),
-        .cancel       (rewind),
+        .start        (hand_off),
+        .cancel       (1'b0),
         .start_block  (next_block),
         .blocks_after (last_block + ~pair_block),
         .start_count  (walk_count),

@@ -26,7 +26,6 @@ module parser_advance (
     input  wire        count_one,
     input  wire        result_enters,
     input  wire        lookup_busy,
-    input  wire        pass_hold,
     input  wire        results_crowded,
 
     output reg         take0,
@@ -235,17 +234,13 @@ module parser_advance (
         end
     endfunction
 
-    // A key end needs the lookup unit. An object whose key is still looked up
-    // is passed over, and behind it the next key's colon and value wait for
-    // the outcome.
+    // A key end needs the lookup unit
     function blocked;
         input [3:0] code;
         input [3:0] from_state;
         input       busy;
         input       crowded;
-        input       behind;
-        blocked = (from_state == S_KEY && code == CODE_ENDS && (busy || crowded))
-               || ((from_state == S_COLON || from_state == S_VALUE) && behind);
+        blocked = from_state == S_KEY && code == CODE_ENDS && (busy || crowded);
     endfunction
 
     // Byte select
@@ -256,8 +251,8 @@ module parser_advance (
     // token start.
     wire active0  = !half && active(state, pair_class0);
     wire active1  = pair_second && active(state, pair_class1);
-    wire blocked0 = blocked(pair_class0, state, lookup_busy, results_crowded, pass_hold);
-    wire blocked1 = blocked(pair_class1, state, lookup_busy, results_crowded, pass_hold);
+    wire blocked0 = blocked(pair_class0, state, lookup_busy, results_crowded);
+    wire blocked1 = blocked(pair_class1, state, lookup_busy, results_crowded);
     wire starts   = state == S_VALUE && token_byte(pair_class0);
     wire follows  = pair_second && (in_string_byte(pair_class1)
                                     || (pair_class1 == CODE_BLANK && !starts)

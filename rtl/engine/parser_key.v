@@ -7,6 +7,8 @@
 // bytes takes one store word and a longer one two. Up to two keys can be on
 // their way to the store while a third is read, and the tokenizer holds a key
 // end whenever the staged slot might still be taken when that key reaches it.
+// The result is the entry's raw outcome with the key's level, and the parser
+// applies the live mask of the level above when the result comes back.
 module parser_key (
     input  wire         clk,
     input  wire         rst,
@@ -17,7 +19,6 @@ module parser_key (
     input  wire [15:0]  key_bytes,
     input  wire [1:0]   key_escaped,
     input  wire         key_end,
-    input  wire [15:0]  key_live,
     output reg          key_busy,
     output reg          key_pending,
 
@@ -36,7 +37,7 @@ module parser_key (
     output reg          result_unknown,
     output reg  [15:0]  result_complete,
     output reg  [15:0]  result_continue,
-    output reg          result_goes
+    output reg  [3:0]   result_level
 );
 
     localparam [5:0] LENGTH_OVER = 6'd33;
@@ -48,7 +49,6 @@ module parser_key (
     reg [15:0] in_bytes;
     reg [1:0]  in_escaped;
     reg        in_end;
-    reg [15:0] in_live;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -66,8 +66,6 @@ module parser_key (
             in_level <= key_level;
         in_bytes   <= key_bytes;
         in_escaped <= key_escaped;
-        if (key_end)
-            in_live <= key_live;
     end
 
     // Escape decode
@@ -225,7 +223,6 @@ module parser_key (
     reg [31:0]  staged_present;
     reg [5:0]   staged_length;
     reg [3:0]   staged_level;
-    reg [15:0]  staged_live;
     reg [15:0]  staged_ends;
     reg [15:0]  staged_goes;
     reg         staged_unknown;
@@ -246,7 +243,6 @@ module parser_key (
     reg [255:0] compare_bytes;
     reg [5:0]   compare_length;
     reg [3:0]   compare_level;
-    reg [15:0]  compare_live;
     reg [31:0]  beyond;
     reg [15:0]  compare_ends;
     reg [15:0]  compare_goes;
@@ -308,11 +304,7 @@ module parser_key (
 
     wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
     wire        hit     = high_equal_held & meta_equal & (&low_equal);
-    wire [15:0] matched = mask & compare_live & {16{hit}};
-
-    // Whether any path goes on is found beside the byte compare, so the
-    // parser's enter decision does not wait on a wide OR of the result.
-    wire        any_goes = (mask & compare_live & compare_goes) != 16'b0;
+    wire [15:0] matched = mask & {16{hit}};
 
     // Lookup control
     always @(posedge clk or posedge rst)
@@ -347,7 +339,6 @@ module parser_key (
             staged_present <= present;
             staged_length  <= length;
             staged_level   <= level;
-            staged_live    <= in_live;
             staged_ends    <= ends_here;
             staged_goes    <= goes_on;
             staged_unknown <= unknown;
@@ -360,7 +351,6 @@ module parser_key (
             index_bank     <= staged_bank;
             compare_length <= staged_length;
             compare_level  <= staged_level;
-            compare_live   <= staged_live;
             compare_ends   <= staged_ends;
             compare_goes   <= staged_goes;
             compare_bytes  <= staged_bytes;
@@ -371,17 +361,18 @@ module parser_key (
         else if (high_pipe[1])
             high_equal_held <= &high_equal;
 
-        // Results, from a finished read or from a key taken without one
+        // Results, from a finished read or from a key taken without one. An
+        // unknown key is reported on every path at least as long as its level.
         if (finishing) begin
             result_unknown  <= 1'b0;
             result_complete <= matched & compare_ends;
             result_continue <= matched & compare_goes;
-            result_goes     <= hit && any_goes;
+            result_level    <= compare_level;
         end else if (take && staged_direct) begin
             result_unknown  <= staged_unknown;
-            result_complete <= staged_unknown ? staged_live : 16'b0;
+            result_complete <= staged_unknown ? staged_ends | staged_goes : 16'b0;
             result_continue <= 16'b0;
-            result_goes     <= 1'b0;
+            result_level    <= staged_level;
         end
     end
 

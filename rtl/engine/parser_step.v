@@ -1,7 +1,7 @@
 // Tokenizer outputs of one byte pair
 //
 // The step applies the grammar to the taken bytes of a pair and gives the value
-// entry, the key bytes and the live mask write they produce. It runs a cycle
+// entry and the key bytes they produce. It runs a cycle
 // after parser_advance, on registered copies of that cycle's inputs, with the
 // bytes that parser_advance took and the state it found between them, so each
 // byte is decoded on its own and the step repeats the same decisions.
@@ -33,10 +33,7 @@ module parser_step (
     output reg         key_begin,
     output reg         key_end,
     output reg  [1:0]  key_valid,
-    output reg  [1:0]  key_escaped,
-
-    output reg         live_write,
-    output reg         live_first
+    output reg  [1:0]  key_escaped
 );
 
     // Byte classes, expanded from the codes given by the parser
@@ -130,8 +127,6 @@ module parser_step (
         key_end      = 1'b0;
         key_valid    = 2'b00;
         key_escaped  = 2'b00;
-        live_write   = 1'b0;
-        live_first   = 1'b0;
 
         // At most one byte of a pair moves the state, so the depth and skip
         // count flags of the pair's start hold for both bytes.
@@ -155,11 +150,9 @@ module parser_step (
 
                 case (s)
                     S_PRE:
-                        if (cl[C_BRACE]) begin
-                            s          = S_OPEN;
-                            live_write = 1'b1;
-                            live_first = 1'b1;
-                        end else if (!cl[C_BLANK])
+                        if (cl[C_BRACE])
+                            s = S_OPEN;
+                        else if (!cl[C_BLANK])
                             s = S_BAD;
 
                     S_OPEN, S_NEXT:
@@ -200,10 +193,9 @@ module parser_step (
                             entry_start = 1'b1;
                             entry_end   = 1'b1;
                             entry_vtype = cl[C_BRACE] ? V_OBJECT : V_ARRAY;
-                            if (cl[C_BRACE] && result_enters && depth != 4'd8) begin
-                                s          = S_OPEN;
-                                live_write = 1'b1;
-                            end else
+                            if (cl[C_BRACE] && result_enters && depth != 4'd8)
+                                s = S_OPEN;
+                            else
                                 s = S_SKIP;
                         end else if (cl[C_CLOSE] || cl[C_COMMA] || cl[C_COLON])
                             error = 1'b1;

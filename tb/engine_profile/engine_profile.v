@@ -22,9 +22,9 @@ module engine_profile;
             integer key_held = 0;
             integer crowded_held = 0;
             integer object_held = 0;
-            integer behind_held = 0;
-            integer passed = 0;
-            integer entered = 0;
+            integer convert_held = 0;
+            integer early = 0;
+            integer converted = 0;
             integer other_held = 0;
             integer fetch = 0;
             integer full = 0;
@@ -87,9 +87,9 @@ module engine_profile;
                     end else if (engine_tb.dut.engines[n].unit.parse.take0 || engine_tb.dut.engines[n].unit.parse.take1) begin
                         split_first = split_first + 1;
                         what = "split pair, first byte";
-                    end else if ((engine_tb.dut.engines[n].unit.parse.state == 4'd4 || engine_tb.dut.engines[n].unit.parse.state == 4'd5) && engine_tb.dut.engines[n].unit.parse.pass_hold) begin
-                        behind_held = behind_held + 1;
-                        what = "held behind an object";
+                    end else if (engine_tb.dut.engines[n].unit.parse.convert || engine_tb.dut.engines[n].unit.parse.error_hold) begin
+                        convert_held = convert_held + 1;
+                        what = "held for a conversion";
                     end else if (engine_tb.dut.engines[n].unit.parse.state == 4'd3 && engine_tb.dut.engines[n].unit.parse.lookup_busy) begin
                         key_held = key_held + 1;
                         what = "key end held, lookup";
@@ -105,21 +105,21 @@ module engine_profile;
                     end
 
                     if (n == 0 && taken == trace_record)
-                        $display("engine_profile trace: cycle %0d phase %0d state %0d depth %0d pair %s%s take %b%b pass %b%0d result %b %0s",
+                        $display("engine_profile trace: cycle %0d phase %0d state %0d depth %0d pair %s%s take %b%b pending %b result %b %0s",
                                  window, engine_tb.dut.engines[n].unit.parse.phase, engine_tb.dut.engines[n].unit.parse.state, engine_tb.dut.engines[n].unit.parse.depth,
                                  engine_tb.dut.engines[n].unit.parse.pair_valid ? engine_tb.dut.engines[n].unit.parse.pair_byte0 : 8'h2e,
                                  engine_tb.dut.engines[n].unit.parse.pair_valid && engine_tb.dut.engines[n].unit.parse.pair_second ? engine_tb.dut.engines[n].unit.parse.pair_byte1 : 8'h2e,
-                                 engine_tb.dut.engines[n].unit.parse.take0, engine_tb.dut.engines[n].unit.parse.take1, engine_tb.dut.engines[n].unit.parse.passing, engine_tb.dut.engines[n].unit.parse.owed,
-                                 engine_tb.dut.engines[n].unit.parse.result_valid, what);
+                                 engine_tb.dut.engines[n].unit.parse.take0, engine_tb.dut.engines[n].unit.parse.take1, engine_tb.dut.engines[n].unit.parse.pending,
+                                 engine_tb.dut.engines[n].unit.parse.stage_valid, what);
 
                     bytes = bytes + (engine_tb.dut.engines[n].unit.parse.take0 ? 1 : 0)
                                   + (engine_tb.dut.engines[n].unit.parse.take1 ? 1 : 0);
                     if (engine_tb.dut.engines[n].unit.parse.key_ended)
                         keys = keys + 1;
-                    if (engine_tb.dut.engines[n].unit.parse.pass_start)
-                        passed = passed + 1;
-                    if (engine_tb.dut.engines[n].unit.parse.resume)
-                        entered = entered + 1;
+                    if (engine_tb.dut.engines[n].unit.parse.early)
+                        early = early + 1;
+                    if (engine_tb.dut.engines[n].unit.parse.converting)
+                        converted = converted + 1;
 
                     // Spacing of key ends at level 1 within a record
                     if (engine_tb.dut.engines[n].unit.parse.key_ended
@@ -151,10 +151,10 @@ module engine_profile;
 
     task report(input integer e, input integer window, input integer whole, input integer split_first,
                 input integer split_second, input integer key_held, input integer crowded_held,
-                input integer object_held, input integer behind_held, input integer other_held,
+                input integer object_held, input integer convert_held, input integer other_held,
                 input integer fetch,
                 input integer full, input integer skip, input integer record_end, input integer idle,
-                input integer bytes, input integer keys, input integer passed, input integer entered,
+                input integer bytes, input integer keys, input integer early, input integer converted,
                 input integer reads, input integer refused,
                 input integer events, input integer setup, input integer spacing,
                 input integer spacings);
@@ -167,7 +167,7 @@ module engine_profile;
             show(e, "key end held for lookup", key_held);
             show(e, "key end held, results full", crowded_held);
             show(e, "object held for its key", object_held);
-            show(e, "held behind an object", behind_held);
+            show(e, "held for a conversion", convert_held);
             show(e, "other holds", other_held);
             show(e, "fetch and restart", fetch);
             show(e, "event queue full", full);
@@ -176,8 +176,8 @@ module engine_profile;
             show(e, "idle", idle);
             show(e, "bytes taken", bytes);
             show(e, "keys", keys);
-            show(e, "objects passed over", passed);
-            show(e, "objects entered again", entered);
+            show(e, "objects entered early", early);
+            show(e, "objects turned into skips", converted);
             show(e, "key store reads", reads);
             show(e, "key store refusals", refused);
             show(e, "value events", events);
@@ -190,16 +190,16 @@ module engine_profile;
     initial begin
         wait (side[0].taken >= LAST && side[1].taken >= LAST);
         report(0, side[0].window, side[0].whole, side[0].split_first, side[0].split_second,
-               side[0].key_held, side[0].crowded_held, side[0].object_held, side[0].behind_held,
+               side[0].key_held, side[0].crowded_held, side[0].object_held, side[0].convert_held,
                side[0].other_held,
                side[0].fetch, side[0].full, side[0].skip, side[0].record_end, side[0].idle,
-               side[0].bytes, side[0].keys, side[0].passed, side[0].entered, side[0].reads, side[0].refused, side[0].events,
+               side[0].bytes, side[0].keys, side[0].early, side[0].converted, side[0].reads, side[0].refused, side[0].events,
                side[0].setup, side[0].spacing, side[0].spacings);
         report(1, side[1].window, side[1].whole, side[1].split_first, side[1].split_second,
-               side[1].key_held, side[1].crowded_held, side[1].object_held, side[1].behind_held,
+               side[1].key_held, side[1].crowded_held, side[1].object_held, side[1].convert_held,
                side[1].other_held,
                side[1].fetch, side[1].full, side[1].skip, side[1].record_end, side[1].idle,
-               side[1].bytes, side[1].keys, side[1].passed, side[1].entered, side[1].reads, side[1].refused, side[1].events,
+               side[1].bytes, side[1].keys, side[1].early, side[1].converted, side[1].reads, side[1].refused, side[1].events,
                side[1].setup, side[1].spacing, side[1].spacings);
     end
 
