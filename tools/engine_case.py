@@ -1201,6 +1201,16 @@ def case_entry_error(name):
             tail = b',"id":' + rng.choice([b"1", b"2"]) + b',"a":{"b":{"c":' + rng.choice([b"5", b"6"]) + b"}}}"
             record = b"{" + lead + b'"q":{' + error + b"}" + tail
             script.record(record, like=b"{" + lead + b'"q":{}' + tail)
+
+    # The same one level down, inside an object that some path enters, so
+    # two levels can be pending when the error comes
+    for pad in range(0, 24, 2):
+        for error in ENTRY_ERRORS:
+            lead = b'"p":"' + pad_string(pad).encode() + b'",' if pad else b""
+            value = rng.choice([b"5", b"6"])
+            tail = b',"b":{"c":' + value + b'}},"id":' + rng.choice([b"1", b"2"]) + b"}"
+            record = b'{"a":{' + lead + b'"q":{' + error + b"}" + tail
+            script.record(record, like=b'{"a":{' + lead + b'"q":{}' + tail)
     return script
 
 
