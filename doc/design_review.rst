@@ -910,9 +910,11 @@ the other cases to hold. Q1 stands for the scheme as a whole.
        object into a skip from where the tokenizer stands.
      - ``engine_nested_entry`` (unmatched objects whose result meets every
        kind of byte inside, chains to eight levels, records cut inside an
-       object), ``make engine-tb-full``, ``make engine-profile``, ``make
-       rate`` for ``rate_nested_objects`` and ``rate_nested_above_leaf``.
-     - open
+       object) and ``make engine-tb-full`` on 5fd0958. ``make
+       engine-profile`` on 5fd0958 gives 85.0 cycles for the chain records,
+       and ``make rate`` on 5fd0958 carries 188.2 MB/s a port in both
+       nested cases and in every other case.
+     - passes
    * - Q2
      - ``{"a":{"b":{"c":5}},"id":1}`` followed on the same engine by
        ``{"k":1,"a":{"b":{"c":5}}}`` under ``a.b.c == 5``. The record take
@@ -925,8 +927,10 @@ the other cases to hold. Q1 stands for the scheme as a whole.
      - The key and result counters run freely and are cleared only by
        reset. The record end no longer claims that every result is back.
      - ``engine_entry_sequence``: such pairs of records back to back on
-       one engine, with keys of up to 40 bytes and the cut record.
-     - open
+       one engine, with keys of up to 40 bytes and the cut record. A copy
+       of 5fd0958 that clears the counters at the take fails it (49 of 375
+       checks and a stopped port).
+     - passes
    * - Q3
      - ``{"q":{"list":[10,20,...,120]},"id":1}``. The array's skip was
        handed to the skip controller in the cycle the miss of ``q`` was
@@ -939,8 +943,10 @@ the other cases to hold. Q1 stands for the scheme as a whole.
        ``hand_off``, that is after any landing, when ``depth +
        skip_count`` is the true open count.
      - ``engine_entry_walk``: arrays and unmatched objects of one to four
-       blocks inside unmatched and matched objects, shifted over a block.
-     - open
+       blocks inside unmatched and matched objects, shifted over a block. A
+       copy of 5fd0958 that converts during the walk fails it (42 of 527
+       checks).
+     - passes
    * - Q4
      - ``{"q":{"x" 1},"id":1}`` under ``id == 1``. The grammar error's skip
        passed the close of ``q`` as a count step, ``pending`` stayed set,
@@ -953,5 +959,6 @@ the other cases to hold. Q1 stands for the scheme as a whole.
        close, and a match leaves the error standing.
      - ``engine_entry_error``: grammar errors at each place inside
        unmatched objects, each record expected to give the verdict of the
-       same record with a valid object in its place.
-     - open
+       same record with a valid object in its place. A copy of 5fd0958
+       without the stop fails it (98 of 310 checks).
+     - passes

@@ -316,8 +316,9 @@ are mostly entered gain little or lose, as the chain records show.
 Objects entered before their key's result
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-This is the design that replaces the pass-over above. It is not yet in the
-RTL, and every figure in it that names no run is an estimate.
+This design replaced the pass-over above in the RTL of 5fd0958. Figures
+that name no run are the estimates it was planned with, and the measured
+ones follow them under Cycles and Cells.
 
 The pass-over helps unmatched objects but not entered ones. ``make
 engine-profile`` on e601947 (RTL of 821f3d1) still takes 150.0 cycles for
@@ -409,7 +410,10 @@ Register           Bits  Meaning
 =================  ====  ===================================================
 
 A pending flag is set when its brace is taken and cleared when its result
-arrives, or when the object closes first. A result that arrives in the
+arrives, or when the object closes first. A close clears the flag a cycle
+late, from the depth register, so the flags stay out of the tokenizer's
+own paths. A result in that cycle can only arm a conversion that then
+finds the flag clear, which costs one stopped cycle. A result that arrives in the
 cycle its brace is taken is matched against the brace directly. The
 pending objects always enclose the tokenizer and nest, so the result that
 arrives is always for the outermost one, and a result for a closed object
@@ -517,6 +521,32 @@ The estimate leaves out the cycle of each skip landing through the pair
 queue and the stopped cycle of each conversion, which are a few cycles a
 record on the nested records and none on the chain.
 
+``make engine-profile`` on 5fd0958 gives, for engine 0, against the RTL of
+d9898c4 (measured on c7c3ec8, whose event queue change left every figure
+as it was):
+
+=======  ======================  ===================  ==================
+Records  Cycles a record before  Cycles a record now  Port rate now
+=======  ======================  ===================  ==================
+pairs    92.0                    88.5                 260.3 MB/s
+letters  84.2                    83.8                 277.0 MB/s
+nested   104.4                   89.5                 257.4 MB/s
+leaf     115.0                   90.0                 256.1 MB/s
+size7    110.8                   92.7                 248.5 MB/s
+size12   103.8                   88.8                 259.5 MB/s
+size20   103.9                   86.9                 265.1 MB/s
+chain    150.0                   85.0                 271.1 MB/s
+=======  ======================  ===================  ==================
+
+The chain record is 52 cycles of whole pairs, 24 of split pairs, 6 of
+fetch, 2 of record end and 1 idle, with its seven objects entered early
+and no key end held. The nested records enter 7.4 objects early and turn
+1.5 into skips, which stops the tokenizer for 2.4 cycles a record. Every
+rate case of ``make rate`` carries 188.2 MB/s a port on 5fd0958 (sources
+3d1a1c4326579b37), ``rate_nested_objects`` and ``rate_nested_above_leaf``
+included, and every row of ``make parser-rate-table`` stays over the port
+rate, the short records at 83.3 cycles and 267.8 MB/s.
+
 A 128-byte record and its newline carry 188.2 MB/s on a pair in 123.4
 cycles. The profile of ``rate_nested_objects`` gave 154.7 cycles on
 60f993a with 6.6 entered objects a record. Taking about 9.5 cycles off
@@ -553,6 +583,11 @@ Registered head of the event queue                             +50 to +70
 That is against the 300 to 400 cells a pair estimated earlier on top of
 the pass-over, because entering needs no way back to the brace.
 
+``make engine-pair-ooc`` packs the pair of 5fd0958 into 14,273 logic cells
+against 13,798 for d9898c4, which is 475 more, above the estimate. Yosys
+gives 10,091 LUT4, 1,072 CCU2C, 240 DPR16X4 and 8,579 flip-flops against
+9,634, 1,067, 240 and 8,425.
+
 Timing plan
 """""""""""
 
@@ -565,7 +600,11 @@ through the parser, and each gets its own change.
   word buffer while its registered fill is below two, so ``word_read`` and
   the byte classify no longer wait on the take. The take only selects the
   next pair register, which costs one cycle at every record start and
-  skip landing. The pair at offset 2 of a block still reads the next
+  skip landing. The queue is kept in flip-flops, because Yosys maps two
+  places of 45 bits to LUT RAM and that puts the byte classify into a RAM
+  write. The word buffer keeps its eight places although four are used,
+  since a four-place memory is mapped to flops and muxes that add levels
+  to the same path. The pair at offset 2 of a block still reads the next
   block's summary when it reaches the pair register, not the queue, so the
   summary is held until the next block's first pair has been tested.
 * Skip start (seed 1). The pass-over's cancel leaves the skip
@@ -583,7 +622,10 @@ through the parser, and each gets its own change.
 
 Each change must keep ``make engine-tb-full``, the profile and the parser
 rate table, and the engine pair placed alone must reach at least its
-115.74 MHz of release 2.1 on seed 1.
+115.74 MHz of release 2.1 on seed 1. On 5fd0958 it reaches 126.01 MHz on
+seed 1, and its worst path is no longer in the parser but in
+``ring_control``, from the release queue through ``wr_ready`` to the write
+of ``oversize_ends`` (7.94 ns, 6.20 ns of it routing).
 
 Per-record overhead
 -------------------

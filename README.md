@@ -113,7 +113,11 @@ of 125d520 with an empty build folder (runs/release): `make -k -j10 full`
 clean checkout. CI figures are from `.ci/run` on dd69e27, which adds only a
 run record line, and on 48e4455, which adds documents. The RTL, primitive models, constraints and flow scripts of
 125d520 are those of f5f0251, the first release run, and every figure that
-both runs give is the same. Later commits change documents and run records.
+both runs give is the same. Later commits change documents and run records,
+except that 5fd0958 makes the parser enter a nested object before its key's
+result instead of passing over it, with three timing changes of the parser
+before it (runs/nested/record_2_2.md). The rows that name 5fd0958 give the
+runs made on that commit, and the rest still stand for 125d520.
 
 | Check | Result | Run |
 |---|---|---|
@@ -121,23 +125,23 @@ both runs give is the same. Later commits change documents and run records.
 | Reference model | 431 pytest cases pass | `make ci` |
 | Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
 | CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME: 848 s on dd69e27 under the load of the release run (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), and 667 s on 48e4455, which adds only documents; the first run of the fixed .ci/run, on 3810e1d with the .ci/run of 8533cd0, installed pytest by pip for the pyenv python3 on PATH and passed | `.ci/run` |
-| Top-level cases | 45 of 45 pass against the reference model: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
+| Top-level cases | 45 of 45 pass against the reference model on 125d520 and on 5fd0958: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
 | Lane training | the training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
 | Retrain time | 11.4 to 21.3 µs after every clock stop, lane slip and reset of the top-level cases (21.3 µs in `training_live_frames`, 18.3 µs at most in the others), and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
 | Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases, a live training whose port seems to align one /A/ early and a live port whose `status_led` rises 150 ns too late after a data-path reset each fail | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
 | Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
-| Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects` and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`, both misses; every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest`, runs/rate |
+| Rate runs | 12 of 12 pass on 5fd0958, at 188.2 MB/s a port, the full framed rate, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s on 125d520); every spoiled input of `make rate-selftest` fails (125d520) | `make rate`, `make rate-selftest`, runs/nested |
 | Line coverage | 93.4% of 4,126 RTL lines over 45 cases (goal 90%), and a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage`, runs/coverage |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
-| Engine cases | 96 runs pass at three seeds and stall rates, `engine_nested_skip` included; `engine-tb-slots` gives 38.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |
-| Engine profile | pairs 92.0 cycles an engine (250.4 MB/s a port), one-letter records 84.2 (275.8 MB/s), small unmatched objects under paths three to eight levels deep 103.8 to 115.0 (200.4 to 222.0 MB/s); chain records of seven entered objects 150.0 cycles (153.6 MB/s), a miss | `make engine-profile`, runs/nested |
-| Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s; `C` is 48 cycles in the worst layout, so `2.5 C` is 120 bytes | `make parser-rate-table`, doc/spec.rst |
+| Engine cases | 139 runs pass on 5fd0958 at three seeds and stall rates, `engine_nested_skip`, `engine_nested_entry` and the three cases of the review of entered objects included; `engine-tb-slots` gives 39.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |
+| Engine profile | on 5fd0958, pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 (277.0 MB/s), small unmatched objects under paths three to eight levels deep 86.9 to 92.7 (248.5 to 265.1 MB/s), chain records of seven entered objects 85.0 cycles (271.1 MB/s) against the target of 143.0 | `make engine-profile`, runs/nested |
+| Per-record overhead | every row of the parser rate table meets 188.2 MB/s on 5fd0958, 60-byte records at 41.0 cycles and 263.4 MB/s; `C` is 48 cycles in the worst layout, so `2.5 C` is 120 bytes | `make parser-rate-table`, doc/spec.rst |
 | Engine line coverage | 2,043 of 2,062 lines of rtl/engine, 99.1% | `make engine-tb-coverage` |
 | DP16KD model | no mismatch against Yosys's block RAM mapping in ten memories of the card's shapes, six planted differences caught, the card's 188 DP16KD in nine configurations, each covered | `make prims-dp16kd-yosys`, `make prims-dp16kd-card` |
-| Synthesis and pack | 76,671 of 83,640 logic cells (91.7%), 53,678 LUT4, 6,024 CCU2C, 1,195 DPR16X4, 47,389 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack` |
-| Engine pair out of context | 115.74 MHz against 120 MHz, missed | `make engine-pair-ooc` |
+| Synthesis and pack | 76,671 of 83,640 logic cells (91.7%), 53,678 LUT4, 6,024 CCU2C, 1,195 DPR16X4, 47,389 flip-flops, 188 of 208 DP16KD, no multipliers; 78,519 (93.9%), 55,436 LUT4, 6,051 CCU2C and 48,005 flip-flops on 5fd0958, over the budget of 76,671 | `make pack` |
+| Engine pair out of context | 126.01 MHz against 120 MHz on seed 1 on 5fd0958 (115.74 MHz on 125d520), 14,273 logic cells | `make engine-pair-ooc` |
 | Place and route | every clock met on all four seeds, the committed seed 4 included, placed without the floorplan; no hold violation printed (table below) | `make -j4 pnr-seeds`, runs/pnr |
 | Clock crossings | 115 instances in 30 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric (clk_core), 0.466 ns on I/O paths; a tightened bound, a renamed synchronizer and a failing hold path each fail | `make crossings`, `make crossings-fault`, doc/spec.rst |
 | Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.08 ns (port 2) and 1.02 ns (port 3) from an IDDRX1F output into the capture RAM on seed 4 | `make capture-delays`, doc/io_timing.rst |
@@ -214,29 +218,22 @@ without it (runs/pnr, The release 2.1 netlist).
 - Retrains take 11.4 to 21.3 µs instead of under 1 µs, because every
   retrain searches each lane's eye (`make top-cases` on 125d520). They stay
   inside the 100 µs limit.
-- Two nested rate cases miss (`make rate` on 125d520). The card takes
-  151.9 to 154.4 MB/s a port in `rate_nested_objects` (128.6 to 129.5 before
-  the pass-over) and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`,
-  against 188.2. Their records enter about 6.6 objects each, and an entered
-  object still waits about 9 cycles for its key. Entering objects
-  speculatively and applying the key's result when it returns is estimated
-  at 300 to 400 more logic cells a pair. With the 258 cells a pair of the
-  pass-over that is 558 to 658, above the budget of about 500 cells a pair,
-  so it was not built. In `rate_nested_above_leaf` the buffers hide most of
-  the gap over 1,536 records, and the four ports share only 232 slots of
-  traffic after their first credit waits, so their rate together is not
-  measured and the case fails on that too. Chain records of seven entered
-  objects are one cycle slower per entered object than in release 2.0 (150.0
-  cycles, 153.6 MB/s, `make engine-profile`).
-- The engine pair placed alone misses its 120 MHz target: 115.74 MHz on
-  seed 1 (`make engine-pair-ooc` on 125d520), and 113.10 to 118.09 MHz on
-  the other seeds, run by hand on the same netlist at f5f0251. Its worst path runs through the verdict queue's full compare
-  into the queue's write data. Registered queue flags, proven equal to the
-  compares, took the ring control off the worst path on every seed but left
-  seed 1 at 113.49 MHz, limited by the parser's pair decode (nine LUT levels
-  as ABC maps it) and its skip count, so that change is not in the release
-  (runs/overlap). The card's core clock is met on all four seeds (table
-  above).
+- Entering nested objects before their key's result (5fd0958) brings both
+  nested rate cases to 188.2 MB/s a port and the chain records to 85.0
+  cycles, and the engine pair placed alone to 126.01 MHz on seed 1, but it
+  adds 475 logic cells a pair (`make engine-pair-ooc`, 14,273 against 13,798
+  on d9898c4). `make pack` on 5fd0958 gives 78,519 logic cells (93.9%),
+  1,848 over the 76,671 of 125d520, so the card keeps its budget only if the
+  receive port's savings cover that. Of the 475 cells a pair, 183 are the
+  pair queue (the same RTL without it packs into 14,090), the event queue
+  head costs 7 and the rest is the entry itself.
+- On 125d520 the engine pair placed alone missed its 120 MHz target: 115.74
+  MHz on seed 1 and 113.10 to 118.09 MHz on the other seeds. Its worst path
+  ran through the verdict queue's full compare into the queue's write data,
+  and behind it the parser's pair decode and skip count (runs/overlap). On
+  5fd0958 the parser is off the worst path, which runs from the ring
+  control's release queue through `wr_ready` into `oversize_ends` (7.94 ns).
+  The card's core clock is met on all four seeds of 125d520 (table above).
 - The DP16KD model is checked against Yosys's block RAM mapping, because the
   installed Yosys declares DP16KD as an empty black box. An error shared by
   that mapping and the model would pass. On a read of a word that the other
