@@ -141,7 +141,7 @@ runs made on that commit, and the rest still stand for 125d520.
 | Engine line coverage | 2,043 of 2,062 lines of rtl/engine, 99.1% | `make engine-tb-coverage` |
 | DP16KD model | no mismatch against Yosys's block RAM mapping in ten memories of the card's shapes, six planted differences caught, the card's 188 DP16KD in nine configurations, each covered | `make prims-dp16kd-yosys`, `make prims-dp16kd-card` |
 | Synthesis and pack | 76,671 of 83,640 logic cells (91.7%), 53,678 LUT4, 6,024 CCU2C, 1,195 DPR16X4, 47,389 flip-flops, 188 of 208 DP16KD, no multipliers; 78,519 (93.9%), 55,436 LUT4, 6,051 CCU2C and 48,005 flip-flops on 5fd0958, over the budget of 76,671 | `make pack` |
-| Engine pair out of context | 126.01 MHz against 120 MHz on seed 1 on 5fd0958 (115.74 MHz on 125d520), 14,273 logic cells | `make engine-pair-ooc` |
+| Engine pair out of context | 126.01 MHz against 120 MHz on seed 1 on 5fd0958 (115.74 MHz on 125d520), 14,273 logic cells; 119.19 and 123.85 MHz on seeds 2 and 3, run by hand on the same netlist | `make engine-pair-ooc` |
 | Place and route | every clock met on all four seeds, the committed seed 4 included, placed without the floorplan; no hold violation printed (table below) | `make -j4 pnr-seeds`, runs/pnr |
 | Clock crossings | 115 instances in 30 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric (clk_core), 0.466 ns on I/O paths; a tightened bound, a renamed synchronizer and a failing hold path each fail | `make crossings`, `make crossings-fault`, doc/spec.rst |
 | Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.08 ns (port 2) and 1.02 ns (port 3) from an IDDRX1F output into the capture RAM on seed 4 | `make capture-delays`, doc/io_timing.rst |

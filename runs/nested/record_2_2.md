@@ -99,6 +99,14 @@ MB/s, the unmatched objects at 79.0 cycles and 291.6 MB/s.
 | d9898c4 | 115.74 MHz (125d520, same parser) | 13,798 | 9,634 / 1,067 / 240 / 8,425 |
 | 5fd0958 | 126.01 MHz | 14,273 | 10,091 / 1,072 / 240 / 8,579 |
 
+The same netlist of 5fd0958 placed by hand with the target's nextpnr command
+reaches 119.19 MHz on seed 2 and 123.85 MHz on seed 3. The worst path of
+seed 2 is the pair load, from `word_read` through the word buffer and the
+pair pattern flags into the pair queue (8.39 ns, 6.55 ns of it routing),
+which no longer waits on the take. `make parser-ooc` places the parser
+alone at 127.15 MHz, its worst path running from `state` through the enter
+decision to the enable of `skip_count` (7.86 ns).
+
 The cells of d9898c4 come from the same Yosys command and a nextpnr pack of
 its netlist. The same pack gives 13,805 cells on c7c3ec8 (event queue head)
 and 14,140 on 1f703b2 (pair queue in LUT RAM, pass-over kept), and a copy of
@@ -119,7 +127,8 @@ and 1,971 on 5fd0958.
 
 ## Tests
 
-`make lint`, `make engine-tb-full` (139 runs, the four new cases at three
+`make lint`, `make engine-tb` (with its planted faults), `make
+engine-tb-full` (139 runs, the four new cases at three
 seeds and stall rates and in Icarus), `make parser-smoke`, `make
 parser-rate` and `make top-cases` (45 of 45 against the reference model)
 pass on 5fd0958. The grammar-error records one level down were added to
@@ -137,6 +146,7 @@ where release 2.1 gave 38.00, the pair queue's cycle at the record start.
   seen to fire. A copy with the results-full flag tied low still passed
   `engine_rate_pair`, `engine_ops` and two scratch cases of 28 to 40 short
   values a record at a 90% stall, because the entry queue fills first.
-- Seeds 2 and 3 of the engine pair were not placed.
-- The parser's own worst path out of context (`make parser-ooc`) was not
-  read.
+- Seed 2 of the engine pair misses 120 MHz at 119.19 MHz, still above
+  the 115.74 MHz of release 2.1. Seed 1 is the one the target checks.
+- The full card was not placed and routed on 5fd0958, so the pair-decode,
+  entry pop and result paths of the routed card were not measured again.
