@@ -313,6 +313,320 @@ lookup, and a larger one its bytes at two a cycle. Every entered object still
 waits for its key, and one cycle more than before, so records whose objects
 are mostly entered gain little or lose, as the chain records show.
 
+Objects entered before their key's result
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This design replaced the pass-over above in the RTL of 5fd0958. Figures
+that name no run are the estimates it was planned with, and the measured
+ones follow them under Cycles and Cells.
+
+The pass-over helps unmatched objects but not entered ones. ``make
+engine-profile`` on e601947 (RTL of 821f3d1) still takes 150.0 cycles for
+each chain record on both engines, a miss. Its trace of one record
+(``+trace=60``) shows every level going the same way. The brace of ``o`` is
+taken in cycle 11 of the record, the object is counted through as a skip
+for 7 cycles, the result arrives in cycle 18, ten cycles after the key's
+closing quote, and two restore cycles follow. The byte after the brace is
+taken again in cycle 21 instead of cycle 12.
+
+==========  =====================  ===================  ============
+Level       Brace taken (cycle)    Byte after it taken  Cycles lost
+==========  =====================  ===================  ============
+``o``       11                     21                   9
+``p``       23                     34                   10
+``q``       37                     47                   9
+``r``       49                     60                   10
+``w``       63                     73                   9
+``x``       75                     86                   10
+``y``       89                     99                   9
+**Total**                                               **66**
+==========  =====================  ===================  ============
+
+The other 84 cycles are 5 of fetch, 1 idle, 2 of record end and 76 of
+tokenizing, which is what the record costs when no object waits. The same
+profile gives 103.8 to 115.0 cycles for the nested, leaf and size records
+and 92.0 and 84.2 for pairs and letters, as in release 2.1.
+
+Entering at once
+""""""""""""""""
+
+When the tokenizer takes a brace whose key is still looked up, and some
+path is longer than the depth, it enters the object as if the key had
+matched. It goes to ``S_OPEN`` one level deeper and carries on. Keys inside
+are looked up and their values go into the event queue as usual. Nothing
+is reread, so the pass-over's return to the brace, its word buffer pin and
+its dropped results all go away.
+
+This works because the live mask is now applied when a result comes back
+instead of at the key end. The key unit returns the entry's raw outcome
+(hit, unknown, the entry's path mask with the paths that end here and with
+the paths that go on, and the key's level). A result stage in the parser
+reads ``live`` of the level above, ANDs it in and registers ``complete``,
+``continue`` and ``goes``. Every result of a key at level ``d`` writes
+``live[d]`` with its ``continue`` mask, zero included, whether or not the
+value is an object. Results come back in key order, so the last result of
+level ``d`` before any key inside an object is always the result of that
+object's own key. A result whose level is one below the result just staged
+takes the mask from the stage register, because that write has not landed
+yet. The key unit loses ``in_live``, ``staged_live`` and ``compare_live``.
+
+A key at level 1 takes no mask at all. Its entry's ends and continues are
+already limited to the paths of the query, so ``live[0]`` is never read
+and no result has to wait for a record's first brace. A key with a ``\u``
+escape or over 32 bytes gets, as its raw ``complete``, every path at least
+as long as its level, which the mask then limits to the live ones, as the
+old ``staged_live`` did.
+
+Take ``{"o":{"p":{"q":...}}}`` under ``o.p.q.r.w.x.y.z``. The key ``p``
+ends about four cycles after ``o`` and reaches the result stage about four
+cycles after it. By then ``live[1]`` holds the result of ``o``, so ``p`` is
+judged against the paths that go through ``o``, exactly as if the
+tokenizer had waited at the brace.
+
+Pending objects
+"""""""""""""""
+
+The parser keeps, for each of the eight levels, a pending flag and the
+two-bit sequence number of the key whose result decides the object opened
+from that level. Every key end takes the next sequence number, and every
+result leaving the result stage advances a result counter. Both counters
+run freely and are cleared only by reset, never at a record take, because
+the last lookup of a record can still be in the compare when the next
+record is taken. Every key end gets exactly one result, so the two stay
+paired. At most four lookups are outstanding (three in the key unit and
+one in the result stage), and two bits tell four apart. A simulation check
+reports a fifth.
+
+=================  ====  ===================================================
+Register           Bits  Meaning
+=================  ====  ===================================================
+``pending``        8     object opened from level ``d`` still waits for its key
+``pending_seq``    16    sequence number of that key, two bits a level
+``key_seq``        2     sequence number of the next key end
+``result_seq``     2     sequence number of the result in the stage
+``convert``        1     registered decision to turn a pending object into a skip
+``convert_level``  3     its level
+``error_hold``     1     grammar error inside a pending object, tokenizer stopped
+=================  ====  ===================================================
+
+A pending flag is set when its brace is taken and cleared when its result
+arrives, or when the object closes first. A close clears the flag a cycle
+late, from the depth register, so the flags stay out of the tokenizer's
+own paths. A result in that cycle can only arm a conversion that then
+finds the flag clear, which costs one stopped cycle. A result that arrives in the
+cycle its brace is taken is matched against the brace directly. The
+pending objects always enclose the tokenizer and nest, so the result that
+arrives is always for the outermost one, and a result for a closed object
+needs no action because its inner values are dropped by their own masks.
+
+A matching result only clears the flag. The object's keys were judged
+against its mask and the tokenizer is already where it would have been.
+
+A result with ``goes`` clear on a pending level arms ``convert``. From the
+next cycle the tokenizer takes no bytes until the conversion is done. The
+conversion waits for phase ``R_RUN`` with no ``restart`` and no
+``hand_off``. While the skip controller walks the block summaries, the
+live count is in the controller and ``skip_count`` is stale, and in the
+cycle of ``hand_off`` the controller's start count has already been
+registered. After the landing, ``depth + skip_count`` is the true open
+count again. If the flag of that level is still set, the tokenizer turns
+the object into a skip from where it stands:
+
+* The open bracket count is ``depth + skip_count`` in ``S_SKIP`` (a
+  grammar error sets the depth to zero and the count to the brackets still
+  open, so the sum holds there too) and ``depth`` in any other state. The
+  skip count becomes that count less ``d``, the depth becomes ``d``, the
+  state ``S_SKIP`` and the lost flag is cleared. When the count equals
+  ``d``, which only a grammar error on the object's own close leaves, the
+  state becomes ``S_AFTER`` at depth ``d`` instead, as after the skip's
+  last close.
+* Every pending flag from ``d`` up is cleared, because those objects lie
+  inside the one now skipped.
+* If a key inside has ended and its value has not started, an orphan entry
+  is pushed for its result. If a string or token value inside is open, a
+  bare end entry is pushed, so the queue's drop of that value stops there.
+* A key still streaming gets no end, and the next key's start resets the
+  key unit's hash.
+
+Bracket counting needs nothing else. The string and escape state is found
+when a pair is loaded and never depends on the grammar state, so brackets
+inside strings are already coded as string bytes. The next block's summary
+is read at every block's second pair whatever the state, so the boundary
+test applies at the first block start after the conversion. A conversion
+in the middle of a split pair only leaves that block to be counted through
+byte by byte, as after a landing.
+
+Every inner value of a skipped object has a zero mask, so the event queue
+drops it at its head and the value unit receives exactly the entries that
+a skip at the brace gives. Take ``"a":{"k":"xyz","m":{"n":1}}`` with ``a``
+unmatched and its result arriving while the tokenizer is in ``"n"``. The
+queue holds entries for ``k``, for the object of ``m`` and for nothing of
+``n`` yet. The open count is 3 and ``d`` is 1, so the skip closes after two
+brackets. The results of ``k``, ``m`` and ``n`` all come back zero, ``k``
+and ``m`` are dropped, and ``n`` takes the orphan pushed at the conversion.
+
+A grammar error inside a pending object would not be seen if the object
+were skipped. The error is taken as usual, but while the lost flag is set
+and any level is pending, the tokenizer stops (``error_hold``). Closes in
+the error's skip are count steps, not depth steps, so without the stop the
+skip could pass the object's close unseen, and a later conversion would
+count from a bracket that is already closed. Take ``{"q":{"x" 1},"id":1}``
+under ``id == 1``. The ``1`` after the key ``x`` is an error, and the
+tokenizer stops on it with ``q`` pending. The result of ``q`` finds no
+path, the conversion clears the lost flag and skips to the ``}`` of ``q``,
+and ``id`` is read, as a skip at the brace would read it. When every
+pending result matches instead, the flags clear and the error's skip goes
+on. An error outside every pending object stays and never stops the
+tokenizer. Records with grammar errors are rare, so the stop costs no rate.
+
+Record end, verdict and query switch
+""""""""""""""""""""""""""""""""""""
+
+The record end waits until no level is pending, ``convert`` and the
+conversion's entries are done, as well as for the key unit as now. The key
+unit's wait covers a key only until the compare takes it, so the last
+results of a record can come back after its end entry and after the next
+record is taken. That is why the sequence counters run freely. A record
+that ends inside a pending object is malformed whether the object is
+entered or skipped, and the wait only orders the conversion's entries ahead
+of the record end. The verdict and value capture see only values with a
+nonzero mask, in record order, so the first-value rule and the comparator
+walks are unchanged. The pending flags and ``convert`` are clear when a
+record is taken. A bank flip at an epoch mark happens only once every
+earlier record has its verdict, and a verdict needs every result of its
+record, so no result of the old query meets the new bank. Oversize records
+never reach the parser.
+
+Cycles
+""""""
+
+A chain record loses none of the 66 waiting cycles. Entering adds no
+cycle of its own, because the brace is taken like a matched one. The pair
+queue of the timing plan below adds one fetch cycle a record, and the eight
+keys of the chain, about 3.5 cycles apart, meet the key-end hold. The
+pairs record holds 0.9 cycles a key at that spacing, so we allow 2 a key:
+
+==============================================  ==========
+Chain record                                    Cycles
+==============================================  ==========
+Release 2.1 (``make engine-profile``)           150.0
+Waits of seven entered objects                  −66
+Fetch through the pair queue                    +1
+Key-end holds, 8 keys at up to 2 each           +16
+**Estimate**                                    **85 to 101**
+==============================================  ==========
+
+This is under the 143.0 cycles of release 2.0 and the target of 143.0.
+The estimate leaves out the cycle of each skip landing through the pair
+queue and the stopped cycle of each conversion, which are a few cycles a
+record on the nested records and none on the chain.
+
+``make engine-profile`` on 5fd0958 gives, for engine 0, against the RTL of
+d9898c4 (measured on c7c3ec8, whose event queue change left every figure
+as it was):
+
+=======  ======================  ===================  ==================
+Records  Cycles a record before  Cycles a record now  Port rate now
+=======  ======================  ===================  ==================
+pairs    92.0                    88.5                 260.3 MB/s
+letters  84.2                    83.8                 277.0 MB/s
+nested   104.4                   89.5                 257.4 MB/s
+leaf     115.0                   90.0                 256.1 MB/s
+size7    110.8                   92.7                 248.5 MB/s
+size12   103.8                   88.8                 259.5 MB/s
+size20   103.9                   86.9                 265.1 MB/s
+chain    150.0                   85.0                 271.1 MB/s
+=======  ======================  ===================  ==================
+
+The chain record is 52 cycles of whole pairs, 24 of split pairs, 6 of
+fetch, 2 of record end and 1 idle, with its seven objects entered early
+and no key end held. The nested records enter 7.4 objects early and turn
+1.5 into skips, which stops the tokenizer for 2.4 cycles a record. Every
+rate case of ``make rate`` carries 188.2 MB/s a port on 5fd0958 (sources
+3d1a1c4326579b37), ``rate_nested_objects`` and ``rate_nested_above_leaf``
+included, and every row of ``make parser-rate-table`` stays over the port
+rate, the short records at 83.3 cycles and 267.8 MB/s.
+
+A 128-byte record and its newline carry 188.2 MB/s on a pair in 123.4
+cycles. The profile of ``rate_nested_objects`` gave 154.7 cycles on
+60f993a with 6.6 entered objects a record. Taking about 9.5 cycles off
+each leaves 92 cycles. Unmatched objects are now tokenized instead of
+counted through, at about 1.4 bytes a cycle against 1.6, which costs about
+6 cycles on their 80 bytes, and their inner keys add about six lookups and
+up to 6 cycles of holds. That gives about 104 cycles a record, 223 MB/s a
+port, and ``rate_nested_above_leaf`` is the same within a few cycles. The
+nested, leaf and size records of the profile gain their 1 to 2 entered
+objects and lose the same tokenizing, so they should stay between 95 and
+115 cycles. Queries of top-level paths never have a pending object, so the
+pairs, letters and every row of ``make parser-rate-table`` change only by
+the one fetch cycle, which the 60-byte row's 41 cycles of the value unit
+absorbs.
+
+Cells
+"""""
+
+The estimate is for a pair, two parsers:
+
+=============================================================  ===============
+Part                                                           Logic cells
+=============================================================  ===============
+Pass-over removed (return, pin, restore, owed, drop)           −220 to −260
+Pending flags, sequence numbers, conversion count              +140 to +180
+Result stage (mask, bypass, goes), less the key unit's copies  +60 to +100
+Conversion entries and record end wait                         +20 to +40
+**Function**                                                   **−40 to +100**
+Pair queue, two pairs of about 45 bits                         +80 to +120
+Registered head of the event queue                             +50 to +70
+**Total**                                                      **+90 to +290**
+=============================================================  ===============
+
+That is against the 300 to 400 cells a pair estimated earlier on top of
+the pass-over, because entering needs no way back to the brace.
+
+``make engine-pair-ooc`` packs the pair of 5fd0958 into 14,273 logic cells
+against 13,798 for d9898c4, which is 475 more, above the estimate. Yosys
+gives 10,091 LUT4, 1,072 CCU2C, 240 DPR16X4 and 8,579 flip-flops against
+9,634, 1,067, 240 and 8,425.
+
+Timing plan
+"""""""""""
+
+Four of the worst clk_core paths of the routed release 2.1 card run
+through the parser, and each gets its own change.
+
+* Pair decode (seed 1, 11.07 ns, nine LUT levels from ``pair_class1``
+  through the take to ``word_read``). A two-entry pair queue is placed
+  between the word buffer and the pair register. The queue loads from the
+  word buffer while its registered fill is below two, so ``word_read`` and
+  the byte classify no longer wait on the take. The take only selects the
+  next pair register, which costs one cycle at every record start and
+  skip landing. The queue is kept in flip-flops, because Yosys maps two
+  places of 45 bits to LUT RAM and that puts the byte classify into a RAM
+  write. The word buffer keeps its eight places although four are used,
+  since a four-place memory is mapped to flops and muxes that add levels
+  to the same path. The pair at offset 2 of a block still reads the next
+  block's summary when it reaches the pair register, not the queue, so the
+  summary is held until the next block's first pair has been tested.
+* Skip start (seed 1). The pass-over's cancel leaves the skip
+  controller's start, which then comes from the ``hand_off`` flop alone.
+* Event entry pop (seed 2, 10.50 ns, ``entry_read`` through the LUT RAM to
+  ``entry_pop``). The head entry is kept in a register that loads from the
+  RAM at the next read address, with a write-through when the queue holds
+  at most one entry, so the pop decision starts from flops.
+* Key result into the event queue (seed 3, 10.31 ns, through
+  ``staged_long`` to ``crowded_next``). The new result stage is a register
+  between the key unit and the queue's result RAM. ``results_crowded`` is
+  found from the registered count with one more slot of margin (keys end
+  while four slots are left), so it no longer waits on the value unit's
+  ready. The key store's grant path is changed with the key store.
+
+Each change must keep ``make engine-tb-full``, the profile and the parser
+rate table, and the engine pair placed alone must reach at least its
+115.74 MHz of release 2.1 on seed 1. On 5fd0958 it reaches 126.01 MHz on
+seed 1, and its worst path is no longer in the parser but in
+``ring_control``, from the release queue through ``wr_ready`` to the write
+of ``oversize_ends`` (7.94 ns, 6.20 ns of it routing).
+
 Per-record overhead
 -------------------
 
