@@ -106,17 +106,26 @@ module rx_collect (
         end
 
     // Loss FIFO
+    // The head is read from block RAM at the next read position, so it is
+    // ready a cycle after a pop. A loss entry reaches the order FIFO head at
+    // least three cycles after its push, long after its write has landed,
+    // so a read that meets the write of the same entry does not matter.
+    (* ram_style = "block", no_rw_check *)
     reg  [63:0] loss_memory [0:LOSS_DEPTH-1];
+    reg  [63:0] loss_head;
     reg  [4:0]  loss_write;
     reg  [4:0]  loss_read;
     wire        loss_push = order_push && order_kind == ENTRY_LOSS;
     wire        loss_pop;
-    wire [63:0] loss_head = loss_memory[loss_read[3:0]];
+    wire [4:0]  loss_next = loss_read + {4'd0, loss_pop};
     wire [4:0]  loss_used = loss_write - loss_read;
 
     always @(posedge clk)
         if (loss_push)
             loss_memory[loss_write[3:0]] <= {loss_last, loss_first};
+
+    always @(posedge clk)
+        loss_head <= loss_memory[loss_next[3:0]];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -127,7 +136,7 @@ module rx_collect (
             if (loss_push)
                 loss_write <= loss_write + 5'd1;
             if (loss_pop)
-                loss_read <= loss_read + 5'd1;
+                loss_read <= loss_next;
             loss_room <= loss_used < LOSS_DEPTH[4:0] - 5'd1;
         end
 

@@ -1,7 +1,7 @@
 // Receive descriptors, written in clk_rx and read in clk_core
 //
-// Data descriptors go into a 16-entry distributed RAM, which is enough
-// because each one holds a receive FIFO slot until it is read. A sync or loss
+// Data descriptors go into a 16-entry block RAM, which is enough because
+// each one holds a receive FIFO slot until it is read. A sync or loss
 // descriptor is written only into an empty FIFO, so at most one is held and
 // it is always the oldest. It goes into registers of its own with the pointer
 // it was written at, and a read at that pointer takes its fields from there.
@@ -13,6 +13,7 @@ module rx_descriptor_ram (
     input  wire [59:0] write_data,
     input  wire [4:0]  read_seen,
 
+    input  wire        read_clk,
     input  wire [4:0]  read_addr,
     output wire [59:0] read_data
 );
@@ -20,6 +21,7 @@ module rx_descriptor_ram (
     localparam [1:0] KIND_DATA = 2'd0;
 
     // Data descriptors
+    (* ram_style = "block" *)
     reg  [57:0] memory [0:15];
     wire        data_write  = write_enable && write_data[59:58] == KIND_DATA;
     wire        other_write = write_enable && !data_write;
@@ -51,12 +53,18 @@ module rx_descriptor_ram (
             other_fields <= {write_data[59:56], write_data[35:4]};
 
     // Read
-    // The core takes read_data only while the descriptor is committed, when
-    // both stores have settled. The dispatcher reads no length, offset or
-    // slot from a sync or loss descriptor, so those come from the RAM as
-    // they are.
+    // The block RAM reads at every core edge, so its output is the entry at
+    // the address of the cycle before. The dispatcher keeps its pointer for
+    // at least two cycles after each step, and it takes read_data only once
+    // the descriptor is committed, a cycle after the write pointer reaches
+    // the first synchronizer flop, when both stores have settled. The
+    // dispatcher reads no length, offset or slot from a sync or loss
+    // descriptor, so those come from the RAM as they are.
+    reg  [57:0] data_entry;
     wire        other_read = other_valid && read_addr == other_pointer;
-    wire [57:0] data_entry = memory[read_addr[3:0]];
+
+    always @(posedge read_clk)
+        data_entry <= memory[read_addr[3:0]];
 
     assign read_data = other_read ? {other_fields[35:32], data_entry[55:36], other_fields[31:0],
                                      data_entry[3:0]} :

@@ -182,6 +182,7 @@ module rx_port (
         .write_addr   (descriptor_write_addr),
         .write_data   (descriptor_write_data),
         .read_seen    (read_pointer_seen),
+        .read_clk     (clk_core),
         .read_addr    (descriptor_read_pointer),
         .read_data    (descriptor_read_data)
     );

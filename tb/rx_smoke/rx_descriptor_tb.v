@@ -19,6 +19,7 @@ module rx_descriptor_tb;
         .write_addr   (write_addr),
         .write_data   (write_data),
         .read_seen    (read_seen),
+        .read_clk     (clk_core),
         .read_addr    (read_addr),
         .read_data    (read_data)
     );
@@ -62,6 +63,7 @@ module rx_descriptor_tb;
         begin
             @(negedge clk_core);
             read_addr = pointer[4:0];
+            @(posedge clk_core);
             #1;
             mask   = kind == 2'd0 ? COMPARED_DATA : COMPARED_OTHER;
             wanted = descriptor(pointer, kind);
