@@ -250,7 +250,7 @@ the analytic step take about 10 minutes.
      - stopped after 33 minutes in the legaliser
    * - RAM only
      - 2
-     - placed in 17 minutes with seed 1 (see Runs)
+     - placed in 17 minutes with seed 1 (place and route record, "Floorplan runs of earlier releases")
 
 Without the floorplan the same netlist legalises in a few minutes. A cell held
 in a region whose bels another cell has already taken rips that cell up, and
@@ -335,29 +335,6 @@ insertion delay of ``clk_rx[p]``, which nextpnr does not time, and the
 capture FIFO crosses between the two clocks through Gray-coded counts, so no
 checked path depends on it.
 
-Parser regions
-~~~~~~~~~~~~~~
-
-The parsers decided the core clock in every failing run, so we tried holding
-them alone in generous regions, on the 18-slot netlist with seed 2. Every
-cell under ``storage[p].engines.engines[e].unit.parse``, with the cells of its
-clusters (about 2,700 LUTs and 1,720 flip-flops an engine), was held in the
-engine region of its band, which it shared with the rest of the pair. A pair's two parsers then take about a third of their region
-(5,449 of 17,072 LUTs for port 0). The block RAMs were held as before.
-
-This time the static placer legalised. The strict legalisation of all 71,190
-cells ended about 8 minutes after nextpnr started, as fast as with the block
-RAMs alone, at a wire length of 483,979 against 457,663 for the block RAMs
-alone. Its annealing refinement then slowed down. It reached its iteration 10
-(wire length 401,316, against 392,694 at the same iteration without the parser
-regions) within 5 minutes and printed nothing more in the next 15 minutes, while
-runs without them on the same machine went from iteration 10 to 20 in about
-4 minutes and ended at iteration 39. We
-stopped it after 27 minutes, so it has no timing estimate and was not routed,
-and the cause of the slow refinement was not found. Parser regions are not in
-the flow, and whether they bound the parsers' spread enough to pay for
-themselves is still open.
-
 Value lanes
 -----------
 
@@ -390,319 +367,9 @@ counter showed it spinning in a loop of random draws. In nextpnr's annealer a
 cell that is held in a region draws bels only within a small window around
 its place, clamped to the region's bounding box, so a held cell that is not
 on one of its region's bels and has none in its window is never placed
-again. The parser regions stopped at the same iteration (see Parser regions),
-which fits the same cause. The lane region is therefore one contiguous run of
+again. The parser regions stopped at the same iteration (place and route
+record, "Floorplan runs of earlier releases"), which fits the same cause. The lane region is therefore one contiguous run of
 sites, like the other block RAM regions.
 
 The reset nets were the other nets that router1 kept routing again. They are
 now driven onto global networks (*Clock and reset plan*, "Resets").
-
-Runs
-----
-
-Every run below is of synthesis ``b3bd009f9eb4d58e`` with ``--placer static``
-and the default router. None of the floorplanned runs has finished routing,
-so the table gives nextpnr's estimate after placement for every run, and the
-routed figure of the one baseline run that finished. "RAM rows 46, 70" is the
-first version of the output side's RAM region, and "RAM rows 22, 46" the one
-in ``flow/floorplan.py``. Without the floorplan, routing of seed 1 took 66
-minutes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 8 11 11 11 10 10 10 10
-
-   * - Clock
-     - Target
-     - no floorplan, seed 1, routed
-     - no floorplan, seed 1, placed
-     - no floorplan, seed 2, placed
-     - RAM rows 46, 70, seed 2, placed
-     - RAM rows 46, 70, seed 1, placed
-     - RAM rows 22, 46, seed 2, placed
-     - RAM rows 22, 46, seed 1, placed
-   * - ``clk_core``
-     - 90 MHz
-     - 83.08
-     - 65.65
-     - 71.46
-     - 84.98
-     - 80.65
-     - 77.89
-     - 76.99
-   * - ``clk_tx``
-     - 125 MHz
-     - 130.80
-     - 103.55
-     - 143.04
-     - 104.73
-     - 106.19
-     - 120.37
-     - 109.81
-   * - ``clk_ctrl``
-     - 50 MHz
-     - 112.91
-     - 89.57
-     - 111.25
-     - 106.12
-     - 111.87
-     - 124.86
-     - 127.21
-   * - ``clk_rx[0]``
-     - 125 MHz
-     - 144.22
-     - 113.03
-     - 146.65
-     - 154.06
-     - 171.61
-     - 164.39
-     - 170.21
-   * - ``clk_rx[1]``
-     - 125 MHz
-     - 146.78
-     - 148.39
-     - 140.27
-     - 168.44
-     - 174.00
-     - 162.73
-     - 173.82
-   * - ``clk_rx[2]``
-     - 125 MHz
-     - 163.21
-     - 166.64
-     - 146.65
-     - 166.61
-     - 156.37
-     - 169.52
-     - 164.91
-   * - ``clk_rx[3]``
-     - 125 MHz
-     - 152.18
-     - 139.06
-     - 166.14
-     - 173.22
-     - 155.40
-     - 170.33
-     - 175.72
-   * - capture, port 2
-     - 250 MHz
-     - 322.89
-     - 223.81
-     - 277.78
-     - 374.53
-     - 423.73
-     - 412.88
-     - 383.44
-   * - capture, port 3
-     - 250 MHz
-     - 388.50
-     - 309.79
-     - 236.97
-     - 322.68
-     - 366.03
-     - 402.58
-     - 423.73
-
-The estimates after placement are rough. Without the floorplan, seed 1 rose
-from 65.65 MHz to 83.08 MHz on ``clk_core`` in routing. Held by their RAMs,
-the engines stay in their bands: in the placed run of seed 1 with the
-committed regions, 81 to 88% of each engine pair's LUTs and flip-flops lie in
-its band's rows, where without the floorplan (seed 1) engine 0 of port 0
-spread from row 11 to row 90 between its 10th and 90th percentiles. The
-register port did not stay on top (rows 6 to 52 between the same percentiles),
-because its logic is not held. The slowest routed core path of the baseline runs inside the
-parser of engine 1 of port 0 from row 24 to row 60 and on to row 9, 2.19 ns of
-logic and 9.84 ns of routing.
-
-We moved the output side's RAMs from rows 46 and 70 to rows 22 and 46, next to
-the transmit pins, because the first version had ``clk_tx`` at 104.73 and
-106.19 MHz after placement and the baseline placement had put the output FIFO
-in rows 22 and 46. The estimate then rose to 120.37 MHz on seed 2 and
-109.81 MHz on seed 1, but the baseline estimates already spread from 103.55 to
-143.04 MHz, so this is not yet shown to be a fix.
-
-The router made slower progress on the floorplanned placements. Seed 1 of the
-first version still had 228,386 overused wires after 31 minutes of routing
-(172,000 arcs routed), where the baseline of the same seed was down to 97,247
-after 12 minutes. The bands hold 80 to 83% of their LUTs, against 80.2% for the
-die as a whole, and that density may be the cause.
-
-On the netlist of 278a4f5 (synthesis ``3992293792c4b26c``), which gives the
-core reset a copy per unit and keeps the pairs' table bus slices apart, the
-router no longer stalls. Seed 1 with the block RAM regions of
-``flow/floorplan.py`` was placed with an estimate of 81.14 MHz on ``clk_core``,
-routed in 46 minutes and reached 102.56 MHz, with every clock met. The same
-seed without the floorplan reached 87.66 MHz. The other three seeds have not
-been run with the floorplan.
-
-On the netlist of 43a07ad (synthesis ``f88a4062fd09a2d0``), with the copies
-moved into the reset synchronizer, seeds 1 and 2 without the floorplan reached
-86.39 and 78.30 MHz on ``clk_core``. With the block RAM regions the same seeds
-reached 94.73 and 98.48 MHz and met every clock, and their bands held 74.7 to
-89.1% of their LUTs (port 0 the fullest), and the placement of seed 2 kept
-each port in its band. The release runs of 98b75c7
-are made with the floorplan. Seed 3 met every clock there too (99.87 MHz),
-after 66 minutes of routing, and seed 4 stopped converging with about 29,700
-of 303,803 arcs left. The band of port 0 was the fullest at 89.1%, against 74.7% for
-port 2, and the derived bands described above replace those fixed rows.
-
-Seed 4 of release 1.1
-~~~~~~~~~~~~~~~~~~~~~
-
-Seed 4 of the release run of 98b75c7 stopped converging in router1 and kept
-no placed design. We placed it again with the same netlist, script and
-command and ``--no-route`` (the placement is the same, with the same estimate
-of 73.35 MHz on ``clk_core``), and routed a second copy with router2 and
-``--router2-heatmap`` to see where the overused wires are. The table compares
-it with seed 2, which routed. The band figures are from
-``flow/band_report.py`` on the placed designs, the overuse from the router2
-heat maps.
-
-======================================================  =========  =========
-Measure                                                 seed 2     seed 4
-======================================================  =========  =========
-LUTs placed in the rows of band 0 (27 to 48)            79.2%      78.8%
-LUTs of port 0's engine region placed outside it        3,812      4,072
-LUTs of port 2's engines in columns 105 to 124,         139        355
-rows 36 to 47
-nets across the edge of bands 1 and 0 (rows 26 and 27)  1,453      1,590
-router2 overused wires, iteration 20                    268        380
-router2 overused wires, iteration 40                    59         78
-overuse at iteration 40 in band 0, and in columns       24, 30     56, 70
-105 to 124
-======================================================  =========  =========
-
-The coarse figures hardly differ. Both placements fill band 0's rows to
-about 79%, not to the 89.1% the script planned, because about 4,000 of the
-pair's LUTs spill into the neighbouring bands, and the wire demand
-estimated from bounding boxes is even a little lower on seed 4. What differs
-is where the last overused wires are. At iteration 40, 36 of seed 4's 156
-lie in columns 105 to 124 of rows 36 to 47, against 8 of 118 on seed 2, and
-34 in columns 60 to 85 of band 3, against 12. The first place is the right
-end of band 0, next to the output column and the output side's block RAMs in
-row 46. The output column is not held, and in both placements the engines
-of ports 0 and 2 fill it (1,100 to 1,600 LUTs each in columns 117 to 124),
-while the result merger sits further in (columns 97 to 117). On seed 4 the
-engines of port 2 also climb into that corner of band 0, so three units meet
-there. The nets that stay overused are mostly those of the engines of ports
-0 and 3. Router1 does not report where its overuse is, so we have not shown
-that its stall was in the same places.
-
-Router2 did finish seed 4, in 552 s and 198 iterations, but its routes are
-slow: ``clk_core`` 81.85 MHz, ``clk_rx[0]`` 97.97 MHz, ``clk_rx[1]``
-119.52 MHz and ``clk_tx`` 115.97 MHz, all missed. So the placement of seed 4
-can be routed, and router1's failure on it is one of convergence, not of
-wires that do not exist.
-
-Derived bands on the 18-slot netlist
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The four seeds of commit 082e32c, which derives the bands, were placed and
-routed side by side on the 18-slot netlist with the flow's command line
-(``--placer static``, router1). All four used the layout in the Bands table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 9 12 12 12 12
-
-   * - Clock
-     - Target
-     - Seed 2
-     - Seed 1
-     - Seed 3
-     - Seed 4
-   * - ``clk_core``
-     - 90 MHz
-     - 104.20
-     - 104.78
-     - not routed
-     - 98.72
-   * - ``clk_tx``
-     - 125 MHz
-     - 137.12
-     - 134.73
-     -
-     - 123.67, missed
-   * - ``clk_ctrl``
-     - 50 MHz
-     - 132.66
-     - 124.81
-     -
-     - 137.46
-   * - ``clk_rx[0]`` to ``[3]``
-     - 125 MHz
-     - 160.05, 152.95, 143.45, 150.26
-     - 160.75, 160.05, 145.43, 150.90
-     -
-     - 165.70, 147.38, 145.05, 153.92
-   * - capture, ports 2 and 3
-     - 250 MHz
-     - 435.92, 442.67
-     - 413.22, 449.24
-     -
-     - 453.31, 475.29
-   * - estimate after placement, ``clk_core``
-     -
-     - 81.14
-     - 86.81
-     - 86.02
-     - 75.06
-   * - routing time
-     -
-     - 16 minutes
-     - 20 minutes
-     - stopped after 67 minutes
-     - 11 minutes
-
-The placements fill the band rows to 80 to 84% as placed (port 0's band to
-80.1% on seed 2, against the 84.4% the script plans, because about 3,100 of
-its LUTs are placed outside it). The slowest ``clk_core`` paths of seeds 2, 1
-and 4 stay inside one engine (the key store read data of port 1 on seed 2,
-a parser's word pop on seeds 1 and 4), with 7.2 to 7.8 ns of routing. The
-``clk_tx`` path on every seed, also in release 1.1, is the logic after the
-request synchronizer of a port's credit crossing (``storage[p].credit_crossing``),
-about 2.0 ns of logic in ten LUT levels and 5.3 to 6.1 ns of routing, and it
-misses on seed 4 by 0.09 ns. Those cells are matched to the engine region but
-are not held, and they are placed at the left edge beside the receive logic.
-
-Seeds 2 and 1 met every clock, with ``clk_core`` at 104.20 and 104.78 MHz
-against 98.48 and 94.73 MHz on release 1.1, and seed 4 met ``clk_core`` at
-98.72 MHz and routed in 11 minutes. Seed 3 did not finish. Its router1 run
-went from 131,538 arcs left to 124,468 over 35 minutes, fell to 70,023 in the
-next 6 minutes and then rose again to 70,964, at 50 to 240 s a batch of 1,000
-iterations, and it was stopped after 67 minutes of routing. A second copy of
-seed 3 routed with router2 finished in 357 s but at 77.58 MHz on
-``clk_core`` (``clk_rx[2]`` 110.29 MHz, ``clk_tx`` 114.36 MHz). Its heat maps
-put the last overused wires around the block RAM rows inside the engine bands
-(columns 84 to 95 of rows 80 to 87 in band 3, and column 100 of rows 64 to 75
-in band 2), not in the corner that held them on seed 4 of release 1.1. With the
-derived bands the fullest band went from 89.1% to 84.4% of its plan, and the
-seeds that routed reached a higher core clock than those of release 1.1.
-The netlists differ (two more comparator slots a bank), so this is no
-controlled comparison. One seed in four still stalls in router1, now at a
-different place.
-
-Release 2.0
-~~~~~~~~~~~
-
-The release netlist of e2a138f (69,710 logic cells, 83.3%) was placed on the
-four seeds with the derived bands and the capture regions, on e2a138f and
-again on edf7e2f, which only makes seed 4 the committed seed. The two runs
-gave the same figures. Seeds 4 and 1 met every clock, at 102.04 and
-95.57 MHz on ``clk_core`` from estimates of 88.82 and 74.16 MHz after
-placement. Seeds 2 and 3 stalled in router1 with about 70,000 and 89,000
-arcs left and were stopped. The bands held 86.2, 86.5, 82.2 and 81.3% of
-their LUTs as planned, and 83.5, 82.2, 81.5 and 86.3% of the LUT bels of
-their rows in use as placed on seed 4. The fullest band is thus lower than
-in release 1.1 (89.1%), but two seeds in four stalled against one, so the
-band fill alone does not decide whether router1 finishes.
-
-Release 2.1
-~~~~~~~~~~~
-
-The release netlist of f5f0251 (76,671 logic cells, 91.7%) was placed on the
-four seeds without the bands, with the capture regions only, in ``make -j10
-full`` on a clean checkout. All four seeds met every clock, at 97.21, 90.30,
-95.21 and 97.01 MHz on ``clk_core`` (seeds 4, 1, 2 and 3) from estimates of
-69 to 78 MHz after placement, in 783 to 1,080 s of routing. The placement
-of the committed seed 4, coloured by unit, is runs/pnr/placement_seed4.png.
