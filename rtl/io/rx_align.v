@@ -15,7 +15,8 @@ module rx_align (
     output wire [3:0]  delay_move,
     output wire [3:0]  delay_direction,
     output wire        trained,
-    output wire [67:0] training_result
+    output wire [67:0] training_result,
+    output reg         training_restart
 );
 
     // lanes
@@ -23,6 +24,8 @@ module rx_align (
     wire [3:0]  train_hold;
     wire [3:0]  train_relock;
     wire [3:0]  train_resync;
+    wire [3:0]  train_restarting;
+    wire [3:0]  lane_comma;
     wire [3:0]  lane_trained;
     wire [3:0]  lane_valid;
     wire [3:0]  lane_locked;
@@ -56,15 +59,19 @@ module rx_align (
                 .table_entry(table_entry[13*m +: 13])
             );
 
+            assign lane_comma[m] = lane_valid[m] && lane_k[m] && lane_data[8*m +: 8] == 8'hBC;
+
             rx_train delay (
                 .clk(clk),
                 .rst(rst),
                 .locked(lane_locked[m]),
                 .sym_valid(lane_valid[m]),
                 .sym_error(lane_error[m]),
+                .sym_comma(lane_comma[m]),
                 .hold(train_hold[m]),
                 .relock(train_relock[m]),
                 .resync(train_resync[m]),
+                .restarting(train_restarting[m]),
                 .delay_loadn(delay_loadn[m]),
                 .delay_move(delay_move[m]),
                 .delay_direction(delay_direction[m]),
@@ -91,6 +98,21 @@ module rx_align (
     endgenerate
 
     assign trained = &lane_trained;
+
+    // The toggle tells the link monitor to count its 100 us again, at the
+    // release of the port reset and whenever a lane starts over, so a
+    // training that restarts is not cut short.
+    reg released;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            released         <= 1'b0;
+            training_restart <= 1'b0;
+        end else begin
+            released <= 1'b1;
+            if (!released || |train_restarting)
+                training_restart <= !training_restart;
+        end
 
     rx_deskew #(.LANES(4)) deskew (
         .clk(clk),

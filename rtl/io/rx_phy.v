@@ -20,7 +20,8 @@ module rx_phy #(
     output wire [3:0]  slot_k,
     output wire        slot_error,
     output wire        aligned,
-    output reg  [68:0] training
+    output reg  [68:0] training,
+    output wire        training_restart
 );
 
     wire [15:0] words;
@@ -160,7 +161,8 @@ module rx_phy #(
         .delay_move(delay_move),
         .delay_direction(delay_direction),
         .trained(trained),
-        .training_result(training_result)
+        .training_result(training_result),
+        .training_restart(training_restart)
     );
 
     // Results of the last training survive a port reset, so they are kept on

@@ -1,7 +1,8 @@
 // Delay training of one storage lane.
 // After the port reset the lane hunts for a comma at a start setting, then
 // holds its symbol boundary and walks its DELAYF down and up, judging each
-// setting on the lane's own decode errors: coarse strides of 8 until a
+// setting on the lane's own decode errors and on a comma at the held
+// boundary: coarse strides of 8 until a
 // setting fails or the range ends, then single steps back from the last
 // passing setting. Every failure is confirmed deeper in the eye, so a lane
 // that has lost its data starts over, and the lane ends at the middle of the
@@ -19,9 +20,11 @@ module rx_train #(
     input  wire       locked,
     input  wire       sym_valid,
     input  wire       sym_error,
+    input  wire       sym_comma,
     output reg        hold,
     output reg        relock,
     output reg        resync,
+    output reg        restarting,
 
     output reg        delay_loadn,
     output reg        delay_move,
@@ -86,7 +89,7 @@ module rx_train #(
     reg       loading;
     reg       moving;
     reg [5:0] symbols;
-    reg       error_seen;
+    reg       comma_seen;
 
     // Starting over at the first start setting keeps a lane that lost its
     // data off the pieces of eye that the ends of the range cut.
@@ -160,7 +163,8 @@ module rx_train #(
             loading         <= 1'b0;
             moving          <= 1'b0;
             symbols         <= 6'd0;
-            error_seen      <= 1'b0;
+            comma_seen      <= 1'b0;
+            restarting      <= 1'b0;
             hold            <= 1'b0;
             relock          <= 1'b0;
             resync          <= 1'b0;
@@ -171,8 +175,9 @@ module rx_train #(
             low_end         <= 1'b0;
             high_end        <= 1'b0;
         end else begin
-            relock <= 1'b0;
-            resync <= 1'b0;
+            relock     <= 1'b0;
+            resync     <= 1'b0;
+            restarting <= 1'b0;
 
             case (state)
                 // LOADN low for a cycle returns the DELAYF to DEL_VALUE
@@ -207,7 +212,7 @@ module rx_train #(
                         purpose     <= FOR_START;
                         fine_window <= 1'b0;
                         symbols     <= 6'd0;
-                        error_seen  <= 1'b0;
+                        comma_seen  <= 1'b0;
                         state       <= STATE_JUDGE;
                     end
 
@@ -219,7 +224,7 @@ module rx_train #(
                         if (setting == target) begin
                             resync     <= 1'b1;
                             symbols    <= 6'd0;
-                            error_seen <= 1'b0;
+                            comma_seen <= 1'b0;
                             if (purpose == FOR_HUNT) begin
                                 hold    <= 1'b0;
                                 relock  <= 1'b1;
@@ -239,16 +244,25 @@ module rx_train #(
                         setting    <= setting + (delay_direction ? 7'h7F : 7'h01);
                     end
 
-                // skipped symbols, then the judged window
+                // Skipped symbols, then the judged window. A window that
+                // has held its symbols goes on until a K28.5 comes at the
+                // held boundary, because data one bit off can decode cleanly
+                // and a comma cannot.
                 STATE_JUDGE:
                     if (sym_valid) begin
-                        symbols  <= symbols + 6'd1;
                         at_start <= setting == start;
-                        if (symbols >= SKIP_SYMBOLS[5:0] && sym_error)
-                            error_seen <= 1'b1;
-                        if (symbols == window_last) begin
-                            passed <= !(error_seen || (symbols >= SKIP_SYMBOLS[5:0] && sym_error));
-                            state  <= STATE_DECIDE;
+                        if (symbols != window_last)
+                            symbols <= symbols + 6'd1;
+                        if (symbols >= SKIP_SYMBOLS[5:0]) begin
+                            if (sym_comma)
+                                comma_seen <= 1'b1;
+                            if (sym_error) begin
+                                passed <= 1'b0;
+                                state  <= STATE_DECIDE;
+                            end else if (symbols == window_last && (comma_seen || sym_comma)) begin
+                                passed <= 1'b1;
+                                state  <= STATE_DECIDE;
+                            end
                         end
                     end
 
@@ -261,6 +275,7 @@ module rx_train #(
                                 state     <= STATE_SETTLE;
                             end else if (start_index == 3'd4) begin
                                 start_index <= 3'd0;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end else begin
                                 start_index <= next_start;
@@ -288,6 +303,7 @@ module rx_train #(
                         FOR_CONFIRM:
                             if (!passed) begin
                                 start_index <= restart_index;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end else begin
                                 fine  <= 1'b1;
@@ -299,6 +315,7 @@ module rx_train #(
                                 state <= STATE_DONE;
                             end else begin
                                 start_index <= restart_index;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end
                     endcase

@@ -4,12 +4,14 @@
 // latch the port's pointer, hold the port reset for 16 cycles once the core
 // acknowledges, then wait for the port to come back by itself. While it is
 // down, a stopped clock or 100 us without alignment resets it again, with no
-// latch request, so that its lane training starts over.
+// latch request, so that its lane training starts over. The 100 us count
+// starts again whenever the port's training restarts.
 module link_monitor (
     input  wire clk,
     input  wire rst,
 
     input  wire rx_alive,
+    input  wire restart,
     input  wire aligned,
     input  wire down_ack,
 
@@ -34,10 +36,12 @@ module link_monitor (
     wire alive_seen;
     wire aligned_seen;
     wire ack_seen;
+    wire restart_seen;
 
     sync_bit alive_sync (.clk(clk), .rst(rst), .d(rx_alive), .q(alive_seen));
     sync_bit aligned_sync (.clk(clk), .rst(rst), .d(aligned), .q(aligned_seen));
     sync_bit ack_sync (.clk(clk), .rst(rst), .d(down_ack), .q(ack_seen));
+    sync_bit restart_sync (.clk(clk), .rst(rst), .d(restart), .q(restart_seen));
 
     // clock and alignment timers
     reg       alive_last;
@@ -75,15 +79,20 @@ module link_monitor (
     reg  [2:0]  state;
     reg  [3:0]  hold_count;
     reg  [12:0] down_cycles;
+    reg         restart_last;
     wire        down_too_long = down_cycles == DOWN_LAST;
 
     always @(posedge clk or posedge rst)
-        if (rst)
-            down_cycles <= 13'd0;
-        else if (state != STATE_DOWN)
-            down_cycles <= 13'd0;
-        else if (!down_too_long)
-            down_cycles <= down_cycles + 13'd1;
+        if (rst) begin
+            down_cycles  <= 13'd0;
+            restart_last <= 1'b0;
+        end else begin
+            restart_last <= restart_seen;
+            if (state != STATE_DOWN || restart_seen != restart_last)
+                down_cycles <= 13'd0;
+            else if (!down_too_long)
+                down_cycles <= down_cycles + 13'd1;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin

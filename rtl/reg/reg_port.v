@@ -23,6 +23,7 @@ module reg_port (
 
     // link monitors and lane training, the training words already in clk_ctrl
     input  wire [3:0]    rx_alive,
+    input  wire [3:0]    training_restart,
     input  wire [3:0]    aligned,
     output wire [3:0]    down_req,
     input  wire [3:0]    down_ack,
@@ -227,6 +228,7 @@ module reg_port (
                 .clk          (clk_ctrl),
                 .rst          (rst_ctrl),
                 .rx_alive     (rx_alive[p]),
+                .restart      (training_restart[p]),
                 .aligned      (aligned[p]),
                 .down_ack     (down_ack[p]),
                 .down_req     (down_req[p]),

@@ -90,6 +90,7 @@ module scan_card (
     wire [275:0] training_ctrl;
     wire [3:0]   training_update;
     wire [3:0]   rx_alive;
+    wire [3:0]   training_restart;
     wire [3:0]   aligned;
     wire [3:0]   down_req;
     wire [3:0]   down_ack;
@@ -187,7 +188,8 @@ module scan_card (
                 .slot_k    (slot_k),
                 .slot_error(slot_error),
                 .aligned   (aligned[port]),
-                .training  (training_rx[69*port +: 69])
+                .training  (training_rx[69*port +: 69]),
+                .training_restart(training_restart[port])
             );
 
             wire rst_rx_fabric;
@@ -410,6 +412,7 @@ module scan_card (
         .retrain_rst_port(retrain_rst_port),
         .status_led      (status_led),
         .rx_alive        (rx_alive),
+        .training_restart(training_restart),
         .aligned         (aligned),
         .down_req        (down_req),
         .down_ack        (down_ack),

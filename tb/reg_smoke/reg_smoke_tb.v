@@ -272,6 +272,7 @@ module reg_smoke_tb;
         .retrain_rst_port (retrain_rst_port),
         .status_led       (status_led),
         .rx_alive         (rx_alive),
+        .training_restart (4'b0000),
         .aligned          (aligned_in),
         .down_req         (down_req),
         .down_ack         (down_ack),
