@@ -104,7 +104,8 @@ io-training: $(IO_TRAIN_VVP)
 	@failed=""; \
 	for run in $(IO_TRAIN_RUNS); do \
 	    name=$${run%%:*}; rest=$${run#*:}; args=$$(echo $${rest%:*} | sed 's/+/ +/g'); \
-	    timeout 600 vvp -n $(IO_TRAIN_VVP) $$args +max_loads=$${rest##*:} > $(IO_DIR)/training_$$name.log 2>&1; \
+	    timeout 600 vvp -n $(IO_TRAIN_VVP) $$args +max_loads=$${rest##*:} +credit_frames=5 \
+	        > $(IO_DIR)/training_$$name.log 2>&1; \
 	    if grep -q '^PASS tb_lane_training' $(IO_DIR)/training_$$name.log \
 	            && ! grep -q '^FAIL' $(IO_DIR)/training_$$name.log; then \
 	        echo "io-training: $$name passed, $$(grep -h 'trained .* us' $(IO_DIR)/training_$$name.log | tr '\n' ' ')"; \
@@ -115,12 +116,14 @@ io-training: $(IO_TRAIN_VVP)
 	test -z "$$failed"
 
 # Frames of the text "1,2,3,4,5,6," read one bit off as legal code words, so
-# a setting past an edge can pass. The first run sends whole frames of it and
-# the second ten slots of it between ten of counting bytes, which also carries
-# a wrong running disparity past the skipped symbols. Both are known misses.
+# only the comma gate keeps a setting past an edge from passing. The first run
+# sends whole frames of it and the second ten slots of it between ten of
+# counting bytes, which also carries a wrong running disparity past the
+# skipped symbols.
 io-training-text: $(IO_TRAIN_VVP)
-	timeout 600 vvp -n $(IO_TRAIN_VVP) +run_us=100 +pattern=1 > $(IO_DIR)/training_text.log 2>&1
-	timeout 600 vvp -n $(IO_TRAIN_VVP) +run_us=100 +pattern=3 +max_loads=2 > $(IO_DIR)/training_text_runs.log 2>&1
+	timeout 600 vvp -n $(IO_TRAIN_VVP) +run_us=100 +pattern=1 +credit_frames=5 > $(IO_DIR)/training_text.log 2>&1
+	timeout 600 vvp -n $(IO_TRAIN_VVP) +run_us=100 +pattern=3 +max_loads=2 +credit_frames=5 \
+	    > $(IO_DIR)/training_text_runs.log 2>&1
 	@grep -E '^(PASS|FAIL) tb_' $(IO_DIR)/training_text.log $(IO_DIR)/training_text_runs.log
 	@grep -q '^PASS tb_lane_training' $(IO_DIR)/training_text.log
 	@grep -q '^PASS tb_lane_training' $(IO_DIR)/training_text_runs.log
@@ -132,7 +135,8 @@ io-training-fault: tb/io/tb_lane_training.v $(IO_SIM_SRC)
 	@! cmp -s rtl/io/rx_train.v $(IO_DIR)/training_fault/rx_train.v || { echo "io-training-fault: fault line not found"; exit 1; }
 	$(IVERILOG) -g2012 -o $(IO_DIR)/training_fault/training.vvp tb/io/tb_lane_training.v \
 	    $(filter-out rtl/io/rx_train.v,$(IO_SIM_SRC)) $(IO_DIR)/training_fault/rx_train.v
-	timeout 600 vvp -n $(IO_DIR)/training_fault/training.vvp +run_us=100 > $(IO_DIR)/training_fault/run.log 2>&1 || true
+	timeout 600 vvp -n $(IO_DIR)/training_fault/training.vvp +run_us=100 +credit_frames=5 \
+	    > $(IO_DIR)/training_fault/run.log 2>&1 || true
 	@grep -q '^FAIL lane' $(IO_DIR)/training_fault/run.log \
 	    || { echo "io-training-fault: the wrong centre was not caught"; exit 1; }
 	@! grep -q '^PASS' $(IO_DIR)/training_fault/run.log

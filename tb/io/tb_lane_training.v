@@ -20,6 +20,7 @@ module tb_lane_training;
     integer pattern;
     integer skew_set;
     integer max_loads;
+    integer credit_frames;
     reg     trace;
 
     initial begin
@@ -33,6 +34,7 @@ module tb_lane_training;
         if (!$value$plusargs("pattern=%d", pattern))         pattern = 0;
         if (!$value$plusargs("skews=%d", skew_set))          skew_set = 0;
         if (!$value$plusargs("max_loads=%d", max_loads))     max_loads = 1;
+        if (!$value$plusargs("credit_frames=%d", credit_frames)) credit_frames = 0;
         trace = $test$plusargs("trace");
     end
 
@@ -80,7 +82,10 @@ module tb_lane_training;
     // at full rate, and /A/ in every sixteenth idle slot. Pattern 0 sends
     // counting bytes, 1 the text "1,2,3,4,5,6,", 2 a run of 0x4A in the
     // middle of each frame, and 3 the text and counting bytes in turn, ten
-    // slots of each.
+    // slots of each. With credit_frames the sender keeps the credit rule of
+    // the interface. While a port is not aligned it starts at most that many
+    // frames (5 frames of 536 bytes take 15 of the 16 credits) and otherwise
+    // sends idles, and the count starts again once both ports are aligned.
     localparam [7:0] IDLE  = 8'hBC;
     localparam [7:0] ALIGN = 8'h7C;
     localparam [7:0] START = 8'hFB;
@@ -90,6 +95,8 @@ module tb_lane_training;
     integer idle_left  = 64;
     integer idle_count = 0;
     integer sent       = 0;
+    integer unaligned_frames = 0;
+    wire    both_aligned;
     integer b;
     reg [63:0] next_data;
     reg [7:0]  next_k;
@@ -127,10 +134,18 @@ module tb_lane_training;
                 next_data = (idle_count % 16 == 15) ? {8{ALIGN}} : {8{IDLE}};
                 next_k = 8'hFF;
                 idle_count = idle_count + 1;
+            end else if (credit_frames > 0 && !both_aligned && unaligned_frames >= credit_frames) begin
+                next_data = (idle_count % 16 == 15) ? {8{ALIGN}} : {8{IDLE}};
+                next_k = 8'hFF;
+                idle_count = idle_count + 1;
             end else begin
                 next_data = {8{START}};
                 next_k = 8'hFF;
                 frame_left = 135;
+                if (both_aligned)
+                    unaligned_frames = 0;
+                else
+                    unaligned_frames = unaligned_frames + 1;
             end
         end
     endtask
@@ -201,6 +216,8 @@ module tb_lane_training;
     wire [1:0]   rx_error;
     wire [1:0]   rx_aligned;
     wire [137:0] training;
+
+    assign both_aligned = &rx_aligned;
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : port
@@ -378,6 +395,10 @@ module tb_lane_training;
         end
     endtask
 
+    // Slowest training from the release of the port reset, 33.4 us without
+    // data frames and 26.56 us of waits on 16 credits of frames
+    localparam real TRAIN_NS = 59960.0;
+
     integer p;
 
     initial begin
@@ -421,8 +442,8 @@ module tb_lane_training;
             if (trained_at[p] == 0.0 || aligned_at[p] == 0.0) begin
                 $display("FAIL port %0d did not train and align", p);
                 failures = failures + 1;
-            end else if (disturbed_at == released_at && trained_at[p] - released_at > 45200.0) begin
-                $display("FAIL port %0d trained later than 45.2 us after the release", p);
+            end else if (disturbed_at == released_at && trained_at[p] - released_at > TRAIN_NS) begin
+                $display("FAIL port %0d trained later than %0.1f us after the release", p, TRAIN_NS / 1000.0);
                 failures = failures + 1;
             end else if (aligned_at[p] - disturbed_at > 100000.0) begin
                 $display("FAIL port %0d aligned later than 100 us after the last disturbance", p);
