@@ -114,10 +114,13 @@ good header.
 While a port trains its lanes, after every reset of the port and every
 retrain, the sender goes on exactly as at any other time: idle slots with
 /A/ in every sixteenth, sync frames and data frames as its credit allows. The
-card judges its delay settings on whatever symbols arrive, and each lane needs
-only one /I/ to lock on, which the idle slot between frames provides.
-Training ends within 45.2 us of the release of the port reset, and the port
-aligns on the next /A/ after it.
+card judges its delay settings on whatever symbols arrive, and a setting
+passes only on a window that holds an /I/, so a judgment that meets a data
+frame waits for the /I/ after it. The bound below rests on the credit rule,
+which lets at most 16 credits of data frames reach a training port. Training
+ends within 59.8 us of the release of the port reset (33.2 us without data
+frames), and the port aligns within 62.4 us of the release, on the next /A/
+after the training.
 Frames that arrive before the port is aligned are lost like discarded frames,
 and the section Losses gives which of their records are named. The storage
 side needs no change and is not told that a port trains.

@@ -1462,21 +1462,62 @@ setting past the edge samples the neighbouring bit, so every symbol arrives
 one bit off and fails. The passing settings are therefore the eye of the
 locked bit, and both ways out of it fail alike.
 
-After the last MOVE of a step the lane's next 6 symbols are not judged. They
-cover the pipeline from the pin to the decoder, at most 12 ``clk_rx`` cycles
-or 5 symbols. The move also marks the lane's running disparity as unknown,
-because a failing setting can leave it wrong, and a run of code words that
-are neutral in both sub-blocks (the text ``1,2,3,4,5,6,``, D17.1 to D22.1 and
-D12.1) can carry a wrong one past any fixed number of symbols. While it is unknown, the lane
-reports a code word as an error only if it is illegal under both running
-disparities, and the first code word that sets the running disparity by
-itself (any code word of non-zero disparity, or a comma) makes it known
-again. The setting is then judged on the 16 symbols that follow (a coarse
-judgment, 0.44 µs with the 6 that are skipped) or on 24 (a fine judgment,
-0.60 µs). It fails if any of them has a code error, a disparity error or a
-comma off the held boundary. Every symbol counts, idles, alignment characters
-and frame contents alike, because every 8b/10b code word is checked for its
-code and its disparity.
+Data one bit off is not always illegal. The text ``1,2,3,4,5,6,`` (D17.1 to
+D22.1 and D12.1) and a run of 0x4A (D10.2) both read as legal code words one
+bit off, so a judgment made on code and disparity errors alone can pass a
+setting past an edge. The comma is the one symbol that cannot deceive. K28.5
+is the only comma of the symbols in use, and legal 8b/10b data never shows
+the comma pattern across a symbol boundary, so one bit off every /I/ shows its
+comma off the held boundary, which fails the judgment. We therefore let a
+setting pass only on a window that holds a K28.5 at the held boundary
+(``rx_align`` gives each ``rx_train`` the flag ``sym_comma``, a valid K28.5
+from ``rx_lane``).
+
+After the last MOVE of a step the lane's next 6 symbols are not judged. The
+move also marks the lane's running disparity as unknown, because a failing
+setting can leave it wrong. While it is unknown, the lane reports a code word
+as an error only if it is illegal under both running disparities, and the
+first code word that sets the running disparity by itself (any code word of
+non-zero disparity, or a comma) makes it known again. Every symbol after the
+6 is judged, idles, alignment characters and frame contents alike.
+
+========  ================================================================
+Outcome   Rule
+========  ================================================================
+Fail      The first judged symbol with a code error, a disparity error or a
+          comma off the held boundary ends the judgment as failed.
+Pass      At least ``N`` symbols have been judged, at least one of them was
+          a K28.5, and none failed. ``N`` is 16 for a coarse judgment and 24
+          for a fine one.
+Waiting   Neither has happened yet. The window goes on, so a judgment that
+          reaches ``N`` inside a data frame waits for the next /I/.
+========  ================================================================
+
+The end of a window is exact in decoded symbols. Cycle 0 is the first
+``clk_rx`` cycle with MOVE low after the last step, in which ``rx_train``
+sees its target reached. The judgment counts the symbols that ``rx_lane``
+delivers from cycle 1 on. It ends on the first judged symbol that fails, or
+on the later of judged symbol ``N`` and the first judged K28.5. The lane
+records the outcome in the next cycle and starts its next move three cycles
+later, or four when DIRECTION changes. A symbol arrives every 2 or 3 cycles,
+so with a K28.5 in time a coarse window ends by cycle 56 and a fine one by
+cycle 76. Without data frames a K28.5 comes within every 16 symbols (Time to
+train), so these are the ends of every passing window without frames.
+
+A hunt ends in the first cycle from cycle 5 on in which ``rx_lane`` reports
+the lane locked. The relock pulse is in cycle 1, and the lane locks on the
+first comma that reaches its decoder after it. The judgment at the start
+setting then counts its symbols from the cycle after the lock.
+
+At the pins these ends are a bound only, because the pipeline from the pin
+to the decoder output takes 30 to 43 ns on ports 0 and 1 and 80 to 111 ns on
+ports 2 and 3, and a comma off the boundary is reported with the next symbol,
+20 ns later. A check at the pins must allow the later of these on each port.
+Note that the 6 skipped symbols last at least 15 cycles (120 ns), so on ports
+2 and 3 the first judged symbols can still hold bits sampled before the last
+step, and a comma off the boundary among them is reported in the judged
+window. A judgment at a start setting that lies exactly on an edge can then
+fail where the same setting passed before (Known limits).
 
 Search
 ^^^^^^
@@ -1576,32 +1617,70 @@ Time to train
 ^^^^^^^^^^^^^
 
 The slowest lane decides when the port is trained. The table adds, for one
-lane, the longest part of each kind, counted from the first lock: four failed
-start settings, coarse passes across the whole range, the eye's edges at the
-far ends of both coarse passes, and a failure on each side both coarse and
-fine, each followed by its confirming judgment. No lane meets all of these at
-once (a lane that fails four start settings has an eye of under 0.8 ns, which
-the coarse passes cross in at most 6 judgments), so the sum is an upper bound.
+lane, the longest part of each kind without data frames: five hunts (the
+first lock and four failed start settings), coarse passes across the whole
+range, the eye's edges at the far ends of both coarse passes, and a failure
+on each side both coarse and fine, each followed by its confirming judgment.
+No lane meets all of these at once (a lane that fails four start settings
+has an eye of under 0.8 ns, which the coarse passes cross in at most 6
+judgments), so the sum is an upper bound.
 
 ==============================================================  =======  ========
 Part                                                            Count    Time
 ==============================================================  =======  ========
-Hunts after a failed start setting, a comma in every 136 slots  4        10.88 µs
-Coarse judgments, 5 start settings and 16 over the range        21       9.24 µs
-Fine judgments, 7 a side, 4 confirming and 1 at the centre      19       11.40 µs
+Hunts, a K28.5 within 16 slots                                  5        2.40 µs
+Coarse judgments, 5 start settings and 16 over the range        21       10.25 µs
+Fine judgments, 7 a side, 4 confirming and 1 at the centre      19       12.31 µs
 Moves, 80 between start settings and at most 432 in the search  512      8.19 µs
-**Training of the slowest lane, from its first lock**                    **39.7 µs**
+**Training without data frames, from the release**                       **33.2 µs**
 ==============================================================  =======  ========
 
-The coarse passes judge at most 16 settings whatever ``S`` is, since their
-strides of 8 cover the 127 steps once, and a fine pass meets at most 7
-settings between a failing coarse setting and the last passing one. The moves
-of the search are at most ``S`` down, 128 up and 64 to the centre, 304 with
-``S = 112``, and each confirming judgment adds at most 32. The count of
-judgments does not depend on the step, so the figure holds for a step that
-is off by a factor of two. Counted from the release of the port reset, the
-first lock adds one more idle slot (2.72 µs), and an /A/ in one of the five
-idle slots hunted adds another, for 45.2 µs at most.
+A coarse judgment takes 61 cycles (0.488 µs) and a fine one 81 (0.648 µs),
+which is the window up to cycle 56 or 76 (Judging a setting) and the cycles
+that record the outcome, choose the next setting and set DIRECTION. A hunt
+takes at most 60 cycles (0.48 µs): 16 slots for the next K28.5, a slot for
+the comma itself, 111 ns from the pins to the comma search and the wait
+before the lock is trusted. The coarse passes judge at most 16 settings
+whatever ``S`` is, since their strides of 8 cover the 127 steps once, and a
+fine pass meets at most 7 settings between a failing coarse setting and the
+last passing one. The moves of the search are at most ``S`` down, 128 up and
+64 to the centre, 304 with ``S = 112``, and each confirming judgment adds at
+most 32. The count of judgments does not depend on the step, so the figure
+holds for a step that is off by a factor of two.
+
+Without data frames a K28.5 reaches the lane within every 16 symbols. The
+longest run of slots without an /I/ is a sync frame, an /A/ and a sync frame
+(15 slots), so every window of 16 judged symbols holds one. Data frames
+lengthen judgments and hunts, which wait for an /I/. A data frame lengthens
+at most one wait of a lane, by its own length, the idle slot after it, an
+/A/ and a sync frame next to it, and we keep 3 slots of lane skew as margin.
+How many data frames can reach a training port is set by the credit window.
+The card computes a port's limit as the ``credit_count`` of its last good
+header, plus that frame's credits, plus the room free in the receive FIFO,
+which is at most 16 credits. A retrain does not reset this account
+(``rx_commit`` is on the data-path reset), and lost frames take no room, so
+between the last good header and the first one after the training the sender
+can use at most 16 credits. A credit is 256 bytes, so a frame takes at most 64
+payload words and 7 other slots a credit, 71 slots. Sixteen credits therefore
+bring at most 16 waits of 71 + 1 + 8 + 3 = 83 slots, 1328 slots or
+26.56 µs. A port is trained at most 33.2 + 26.56 = 59.8 µs after the release
+of its reset.
+
+After the training the port aligns on the next /A/. The sender puts one in
+every 16 idle slots. Data frames are already counted above, and a sync frame
+before every idle slot adds at most 7 slots each, so the /A/ comes within
+128 slots of the end of the training. With 3 slots of lane skew and 2 cycles
+of deskew that is 2.64 µs. The whole frame count falls into the training or
+into the wait for /A/, but never twice, because a sender without credit sends
+only idles and sync frames. Counted from the release of the port reset, the
+training and the alignment take at most 33.2 + 26.56 + 2.64 = 62.4 µs.
+
+Take as an example a port that released its reset while the sender had its
+whole window of 16 credits open. The sender can put its frames into the
+first judgments of every lane, each of which then ends at the /I/ after a
+frame, and the lanes carry on at the pace of idles once the credits are
+spent. ``make io-training`` on f2a5a1e sends 5 frames (15 credits) before the
+ports align, and both ports train in 23.0 to 33.3 µs.
 
 Step off by a factor of two
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1621,13 +1700,15 @@ Disturbances during training
 
 - A slip moves the lane's data by whole bits, so every setting fails at the
   held boundary. The first judgment after the slip fails, the confirming
-  judgment fails too, and the lane starts over. The longest stretch without a
-  judgment is the move back to ``S`` (at most 112 steps), so this takes at
-  most 3.2 µs after the slip. The training then begins again at 64, as after
-  the release, and the port is aligned at most 3.2 + 2.72 + 39.7 + 43.5 =
-  89.1 µs after the slip. When the failing confirmation was made at ``S``,
-  the lane begins at the start setting after it and moves at most 128 steps
-  more between its start settings (2.0 µs), for 91.1 µs at most.
+  judgment fails too, and the lane starts over. The longest stretch without
+  a judgment is the move back to ``S`` (at most 112 steps), so without data
+  frames this takes at most 1.79 + 0.13 + 0.49 + 0.26 + 0.65 = 3.4 µs after
+  the slip. The training then begins again at 64, as after the release, and
+  the port is aligned at most 3.4 + 33.2 + 26.56 + 2.64 = 65.8 µs after the
+  slip. The credit count is spent only once, because it runs from the last
+  good header whatever the restarts. When the failing confirmation was made
+  at ``S``, the lane begins at the start setting after it and moves at most
+  128 steps more between its start settings (2.0 µs), for 67.8 µs at most.
 
   Starting again at 64 matters because the range is more than a bit at
   25 ps. A start setting near an end can pass inside a piece of an eye that
@@ -1640,19 +1721,26 @@ Disturbances during training
   is not aligned, the monitor holds the port reset for as long as it sees the
   clock stopped, with no latch request and no count in ``retrains``. The
   training starts again when the clock returns and ends, with the next
-  alignment slot, within 0.1 + 39.7 + 43.5 = 83.3 µs of the return.
+  alignment slot, within 0.1 + 62.4 = 62.5 µs of the return.
 - A shorter clock stop freezes the training with its clock. The lane may come
   back a few bits off (the capture FIFO of ports 2 and 3 starts over, and the
   edge-clock divider of ports 0 and 1 may come back on another phase), which
   the judgments handle as a slip, or at the same place, and the search goes
   on. A trained lane that comes back off its boundary hunts for a comma again.
-- A port that is not aligned 100 µs after the release of its reset is reset
-  again by its link monitor for 16 control cycles, with no latch request and
-  no count in ``retrains``, and trains from the start. The slowest training
-  and alignment take 2.72 + 39.7 + 43.5 = 85.9 µs from the release, so the
-  time-out never cuts a training that would succeed. It ends a training that
-  cannot, such as one that keeps failing its start settings or a lane trained
-  on data that deceived its judgments (Known limits).
+- A port that is not aligned 100 µs after its training last started is
+  reset again by its link monitor for 16 control cycles, with no latch
+  request and no count in ``retrains``, and trains from the start.
+  ``rx_align`` toggles ``training_restart`` in the first cycle after every
+  release of the port reset and whenever a lane starts over (a failed
+  confirmation or centre judgment, or all five start settings failed). The
+  monitor takes it through a synchronizer like ``rx_alive``, and every
+  change starts its 100 µs again. The slowest training and alignment take
+  62.4 µs from a release and 64.4 µs from a restart (the 2.0 µs of moves to
+  the next start setting added), so the time-out never cuts a training that
+  would succeed, also after a restart. It ends a training that hangs, such as
+  a hunt or a window on a lane that never shows a comma. A lane whose eye
+  holds none of the start settings keeps starting over by itself, and the
+  time-out then does not reset the port.
 - A reset of the port, by ``RESET`` or by a data-path reset, stops the
   training, and it starts from step 1 when the reset ends. The stored results
   are cleared only by a data-path reset. A transmit reset does not touch the
@@ -1691,34 +1779,31 @@ Each lane locks on the first comma it sees (``rx_lane``), trains its delay
 (Lane training), and the port aligns on the first alignment slot that every
 lane shows once all four are trained (``rx_deskew``). Commas come only in
 ``/I/`` slots, and the interface guarantees an alignment slot in every 16 idle
-slots. During traffic a sender may put a single idle slot after each 135-slot
-frame, so the next alignment slot can be 16 frames and 16 idle slots away,
-2176 slots or 43.5 µs. The worst case is a loss of alignment with no idle
-preamble to lock on:
+slots. The worst case is a loss of alignment with the sender's whole credit
+window still open:
 
-===========================================================  ==========
-Step                                                         Time
-===========================================================  ==========
-Alignment loss seen, synchronizer and 50 control cycles      1.05 µs
-Latch request, latch in the core, acknowledge                0.1 µs
-Port reset of 16 control cycles and its release              0.35 µs
-First comma, in the next idle slot                           2.72 µs
-Training of the slowest lane                                 39.7 µs
-Next alignment slot                                          43.5 µs
-**From the loss to the first frame**                         **87.4 µs**
-===========================================================  ==========
+=============================================================  ==========
+Step                                                           Time
+=============================================================  ==========
+Alignment loss seen, synchronizer and 50 control cycles        1.05 µs
+Latch request, latch in the core, acknowledge                  0.1 µs
+Port reset of 16 control cycles and its release                0.35 µs
+Training without data frames                                   33.2 µs
+Waits on data frames, 16 credits of 83 slots                   26.56 µs
+Next alignment slot without data frames, with skew and deskew  2.64 µs
+**From the loss to the first frame**                           **63.9 µs**
+=============================================================  ==========
 
-That leaves 12.6 µs of the 100 µs. A clock stop shorter than the 1 µs
-detection time can end this way too, and adds its own length, for 88.4 µs at
+That leaves 36.1 µs of the 100 µs. A clock stop shorter than the 1 µs
+detection time ends this way too and adds its own length, for 64.9 µs at
 most. A longer stop is seen from the stopped clock after 1.1 µs, and the port
 reset is applied while the clock is still stopped. Its release waits for the
 clock, because a synchronous release needs one. When the clock returns, the
-reset is released within three cycles and the sender sends at least 64 idle
-slots (1.28 µs). The lanes lock on the first of them, but the training
-outlasts the preamble, so the port aligns on the next alignment slot after
-it, at most 83.3 µs after the return. A stop of up to 16.7 µs is therefore
-over within 100 µs. For a longer stop we count the 100 µs from the clock's return,
-since no port can train without its clock.
+reset is released within three cycles, and the port aligns at most 62.5 µs
+later. A stop of up to 37.5 µs is therefore over within 100 µs. For a longer
+stop we count the 100 µs from the clock's return, since no port can train
+without its clock. A slip inside the training ends at most 67.8 µs after the
+slip (Disturbances during training).
 
 Link protocol
 -------------
@@ -1792,20 +1877,15 @@ Known limits
   but the trained delays and eye widths are read in steps of unknown size.
 - A trained lane does not follow drift. A drift of more than half its eye
   costs a retrain.
-- A judgment can be deceived by data that is still legal 8b/10b one bit off.
-  A run of the byte 0x4A (``J``, D10.2, 0101010101) on one lane reads one bit
-  off as 0xB5 (D21.5), and frames of repeated short text such as
-  ``1,2,3,4,5,6,`` read one bit off as legal code words too. A setting past
-  an edge then passes, the eye seems wider than it is, and the lane is
-  trained off the middle of its eye and possibly near an edge. In
-  ``make io-training-text`` most lanes trained in frames of that text are
-  off by more than a step (a known miss). The confirming and centre
-  judgments catch a lane that ends outside its eye once such data ends, and
-  the link monitor's time-out the rest, but the retrain can then miss
-  100 µs.
+- On ports 2 and 3 the 6 skipped symbols do not cover the whole pipeline
+  from the pin to the decoder (Judging a setting). A lane whose start setting
+  lies exactly on an edge can then fail a confirmation at that setting and
+  start over once. In ``make io-training`` on f2a5a1e this costs the ``double_step``
+  run its pass (lane 7 starts over once, and every lane is still trained
+  within a step of its eye's middle). The skip is kept as in release 2.1.
 - Every retrain now trains, so the frames that arrive before the port aligns
-  again are lost and named in loss notices, up to 87.4 µs of traffic (about
-  16 KB at the full port rate). Before training, a port whose clock stopped
+  again are lost and named in loss notices, up to 63.9 µs of traffic (about
+  13 KB at the full port rate). Before training, a port whose clock stopped
   aligned inside the sender's preamble of 64 idle slots and lost no frame
   after it.
 - A disturbance late in a training can make the link monitor's time-out reset
