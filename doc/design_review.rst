@@ -730,8 +730,9 @@ now stands.
      - ``make io-training-text`` on 9a8edb2, first run: frames of
        ``1,2,3,4,5,6,`` during training. Seven of the eight lanes end 2 to
        26 steps off the middle of their eye, all inside it, with widths of
-       up to 128 steps. It stays as a known miss.
-     - open
+       up to 128 steps. Closed by the comma gate (Review of the shared
+       training sequencer).
+     - closed
    * - T7
      - The interface says that ``LANE_TRAINING`` is read live and not copied
        by ``SNAPSHOT``, "like ``retrains``". ``retrains`` is a port counter,
@@ -961,4 +962,58 @@ the other cases to hold. Q1 stands for the scheme as a whole.
        unmatched objects, each record expected to give the verdict of the
        same record with a valid object in its place. A copy of 5fd0958
        without the stop fails it (98 of 310 checks).
+     - passes
+
+Review of the shared training sequencer
+---------------------------------------
+
+A redesign of the training with one sequencer a port was reviewed, built and
+not kept. It judged the four lanes of a port in common windows, let a setting
+pass only on a window that held an /I/ at the held boundary, and swept a lane
+whose eye an end of the range cut a second time. Its review found the comma
+gate sound and the bound of 16 credits of data frames into a training to
+hold. Built, the sequencer came to 3,711 logic cells for a port's receive
+side against the specification's 2,800, missed 165 MHz, and failed
+top-level training cases on a lane whose start setting lay between two eyes.
+Its rows (T11 to T17) therefore close with that design, and only the comma
+gate, the credit bound of the time to train and the restart of the link
+monitor's time-out were taken into the per-lane training of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T11 to T17
+     - Faults of the shared sequencer (the confirmation after a second
+       sweep, the time-out against a restarted training, window ends that
+       left out the pipeline, window ends stated at the pins, the area
+       estimate, a lane between two eyes and a bench that ignored credit).
+     - as found
+     - The sequencer is not kept. The per-lane training takes its comma
+       gate, its credit bound and its restart of the time-out, and states
+       its window ends in decoded symbols and cycles (*Design
+       specification*, "Judging a setting").
+     - The per-lane runs of row T6 below.
+     - not kept
+   * - T6
+     - A run of 16 or more bytes 0x4A (D10.2), or frames of the text
+       ``1,2,3,4,5,6,``, read one bit off are legal code, so a setting past
+       an edge passed and the eye seemed wider than it was.
+     - minor
+     - Every judgment of ``rx_train`` passes only once it has held its 16
+       or 24 symbols and a K28.5 at the held boundary, and ends as failed
+       on its first failing symbol (*Design specification*, "Judging a
+       setting"). The io training bench keeps the credit rule
+       (``+credit_frames``), and its time bound is the specification's
+       59.8 µs.
+     - ``make io-training-text`` on f2a5a1e: both runs pass, and every lane
+       is within one step of its eye's middle, where 852f78d's parent left
+       seven lanes 2 to 26 steps off in the first run and two in the
+       second (runs/training).
      - passes
