@@ -179,10 +179,13 @@ without it (runs/pnr, The release 2.1 netlist).
   band needs 96.2%). One search engine per port, shared by its four lanes in
   turn, would cost four times the training time, which the 100 µs retrain
   limit does not allow.
-- Data that stays legal 8b/10b one bit off (a run of `1,2,3,4,5,6,` in frame
-  contents) can let a setting past an eye edge pass its judgment, so a lane
-  trained on such traffic can end 2 to 26 steps off its eye's middle, still
-  inside the eye (`make io-training-text`, a listed miss, review row T6).
+- `make io-training` fails two of its seven runs on f2a5a1e. In
+  `double_step` a lane whose start setting lies exactly on an edge starts over
+  once, because on ports 2 and 3 the 6 skipped symbols do not cover the
+  pipeline from the pin to the decoder. In `clock_stop` three lanes end off
+  their eye's middle after a 0.5 µs stop (runs/training/record.md).
+- `rx_align` placed alone reaches 164.66 MHz against 165.02 MHz on f2a5a1e
+  (`make rx-area`), on the decode table path of `rx_lane`.
 - The DELAYF step of 25 ps is assumed, and the DELAYF model follows the
   port behavior that the specification gives from the High-Speed I/O
   documentation, whose text was not at hand to check against. The IDDRX1F

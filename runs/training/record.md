@@ -163,3 +163,82 @@ the old restart rule too. The lane above was read from its log.
 
 Place and route of the card, `make crossings` for the new held word, the
 Verilator loopback and the gate-level runs were not run with the training.
+
+# Comma gate on the per-lane training
+
+Frames whose data stays legal 8b/10b one bit off (the text `1,2,3,4,5,6,`)
+let a setting past an eye edge pass its judgment, so `make io-training-text`
+left lanes 2 to 26 steps off the middle of their eye (review row T6). We
+kept the per-lane search of release 2.1 and changed only its judgment. A
+window now passes once it has held its 16 or 24 symbols and a K28.5 at the
+held boundary, goes on until a K28.5 comes, and ends as failed on its first
+failing symbol. `rx_align` also toggles `training_restart` at every release
+of the port reset and whenever a lane starts over, and the link monitor counts
+its 100 us again from each change.
+
+The io training bench used to send frames without credit, which a sender may
+not do. With the gate every judgment would then wait for the idle after a
+135-slot frame, so every training run now uses the credit-keeping sender
+(`+credit_frames=5`), and the bench holds a training to the specification's
+59.8 us from the release instead of 45.2 us. Nothing else of its pass
+criteria changed.
+
+## io-training-text
+
+| Run | rc (4186e0c), sender without credit | f2a5a1e, credit kept |
+|---|---|---|
+| `text` (`+pattern=1`) | fail, 7 lanes off by 2 to 26 steps, widths up to 128 | pass, every lane within one step, ports trained 27.50 / 27.74 us |
+| `text_runs` (`+pattern=3`) | fail, lanes 0 and 3 off by 4 and 3 steps | pass, every lane within one step, 27.50 / 27.74 us |
+
+```
+lane 1: lag 1.650 ns, trained 63, width 128, ends 11; eye 15 to 94, middle 54, loads 0   (rc)
+lane 1: lag 1.650 ns, trained 54, width 80, ends 00; eye 15 to 94, middle 54, loads 0    (f2a5a1e)
+```
+
+## io-training on f2a5a1e
+
+| Run | Result | Ports trained after the release |
+|---|---|---|
+| base | pass | 27.50 / 27.74 us |
+| half_step | pass | 23.76 / 26.20 us |
+| double_step | fail, lane 7 started over once (limit 0) | 23.02 / 24.84 us |
+| jitter | pass | 29.46 / 29.20 us |
+| narrow_eyes | pass | 23.16 / 23.40 us |
+| clock_stop | fail, lanes 0, 3 and 7 off their middles | 33.28 / 28.24 us |
+| slip | pass | 27.50 / 27.74 us |
+
+`io-training-fault` still catches the wrong centre.
+
+In `double_step` lane 7 (port 1, IDDRX1F) locks at 64, which lies exactly on
+an edge at 50 ps. Its confirmation at 64 fails on the first judged symbol, a
+comma reported off the boundary, and the lane starts over at the next start
+setting and trains to 43 (middle 44). The 6 skipped symbols last at least
+120 ns, while the pipeline of ports 2 and 3 takes up to 111 ns and a comma
+off the boundary is reported a symbol later, so that symbol holds bits
+sampled during the move. A copy with 8 skipped symbols passes the run (both
+ports trained by 23.54 us), but the skip was kept as in release 2.1 and the
+run stays a listed miss. In `clock_stop` (0.5 us at 16 us, no link monitor in
+the bench) lanes 3 and 7 end with widths of 27 and 48 inside eyes of 75 and
+79 steps and never start over, so a judgment failed by the stop was taken as
+an edge after its confirmation passed. Its cause was not traced further.
+
+## Area and timing
+
+`make rx-area` on f2a5a1e:
+
+```
+rx_area_check: TRELLIS_COMB  1704  TRELLIS_FF   779  TRELLIS_RAMW    12  DP16KD     2  build/rx_area/ooc/rx_align.nextpnr.log
+rx_area_check: TRELLIS_COMB  1849  TRELLIS_FF  1173  TRELLIS_RAMW    10  DP16KD     7  build/rx_area/ooc/rx_port.nextpnr.log
+rx_area_check: 3553 logic cells, over the budget of 2800
+```
+
+| Unit | rc (4186e0c) | f2a5a1e |
+|---|---|---|
+| `rx_align` logic cells | 1,673 | 1,704 |
+| `rx_align` flip-flops | 773 | 779 |
+| `rx_align` placed alone, clk | 170.01 MHz | 164.66 MHz, fails 165.02 |
+
+The gate costs 31 cells a port. `rx_align` now misses its unit target by
+0.4%, on the path from the decode table's block RAM output into `sym_error`
+of lane 3, which the gate does not touch. It is listed as a miss, and a
+second seed was not tried.
