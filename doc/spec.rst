@@ -1583,8 +1583,9 @@ apart, and every eye that has a piece of 0.4 ns or more inside the range
 holds one. The narrowest eye of the input budget is 1298 ps (*External
 interface timing*, "Storage port inputs"), so the search finds every eye that
 the budget allows. An eye narrower than 0.4 ns can be missed, and the lane
-then tries the five settings again until the link monitor's time-out, under
-Disturbances during training below, resets the port.
+then tries the five settings again. Every such restart also restarts the link
+monitor's time-out (Disturbances during training), so the port is not reset
+for it.
 
 As an example, take a lane whose bits change 0.3 ns before each sampling
 clock edge, with a 25 ps step and the sampling model of the simulation,
