@@ -242,3 +242,35 @@ The gate costs 31 cells a port. `rx_align` now misses its unit target by
 0.4%, on the path from the decode table's block RAM output into `sym_error`
 of lane 3, which the gate does not touch. It is listed as a miss, and a
 second seed was not tried.
+
+## Top-level cases on f2a5a1e
+
+`tools/run_cases.sh` with the seven cases below, from the same Verilator
+build, reports `run_cases: 7 cases, failed: none`. Every case passes its
+testbench, its checker and, where it has a board channel, its training
+check. `make top-channel-check` passes (16 lanes as predicted, and the
+centered DELAYG fails lanes 0.1, 1.2, 2.2 and 3.1), and so do `make
+io-loopback` (slowest realignment 23.24 us) and `make reg-smoke`.
+
+| Case | Retrains, from the loss to alignment |
+|---|---|
+| `training_skew` | none, 16 of 16 training checks |
+| `training_clock_stop` | port 0 15.75, port 1 9.77, port 2 15.14, port 3 7.90 us |
+| `training_lane_slip` | port 0 14.95, port 1 15.17, port 2 10.22, port 3 15.00 us |
+| `training_live_frames` | port 0 29.76, port 1 29.42 us |
+| `clock_stop` | port 1 11.70, port 3 11.77 us |
+| `retrain_backpressure` | port 2 14.91, 0.62 and 14.91 us |
+| `smoke_faults` | port 0 14.58 us |
+
+Ports 2 and 3 of `training_clock_stop` and `training_lane_slip` each had one
+retrain cut by a second planned disturbance, which the checker does not time.
+The slowest, 29.76 us with live frames, is well inside the 63.9 us that the
+specification allows after a loss.
+
+## Not run
+
+The whole `make top-cases` set, place and route of the card, `make
+crossings` for the new `training_restart` crossing and a case in which the
+link monitor's time-out meets a restarted training. `make reg-smoke` ties
+`training_restart` low, so the monitor's restart is exercised only through
+the top-level cases above.
