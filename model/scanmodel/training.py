@@ -107,12 +107,12 @@ def eye(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, bit_ps=BIT_PS, start=None
 
 
 # Search timing in ns. A judgment takes 16 or 24 symbols of 20 ns after the
-# 6 that follow a move, and a step one MOVE pulse. A failing judgment may end
+# 8 that follow a move, and a step one MOVE pulse. A failing judgment may end
 # at its first bad symbol. The latest times add a hunt of one idle slot for
 # the first lock and after every failed start setting, and a margin for each
 # judgment's decision and disparity wait that the specification leaves open.
 SYMBOL_NS = 20.0
-SKIP_NS = 6 * SYMBOL_NS
+SKIP_NS = 8 * SYMBOL_NS
 COARSE_NS = 16 * SYMBOL_NS
 FINE_NS = 24 * SYMBOL_NS
 MOVE_NS = 16.0
@@ -200,12 +200,14 @@ class Search:
         if failed is None:
             return last
         self.confirm(confirm)
+        self.recheck(failed)
         setting = last + direction
         while setting != failed:
             confirm = self.confirming(direction, last)
             self.move_to(setting)
             if not self.judge(setting, True, confirm, confirm == self.start):
                 self.confirm(confirm)
+                self.recheck(setting)
                 break
             last = setting
             setting += direction
@@ -214,6 +216,12 @@ class Search:
     def confirm(self, setting):
         self.move_to(setting)
         self.judge(setting, True, None, setting == self.start)
+
+    def recheck(self, setting):
+        """a failure counts as an edge once it fails again after its
+        passing confirmation"""
+        self.move_to(setting)
+        self.judge(setting, True, None, False)
 
     def hit(self, time_ns):
         """Judgments that a disturbance at time_ns after the release can fail:

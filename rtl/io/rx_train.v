@@ -6,11 +6,13 @@
 // setting fails or the range ends, then single steps back from the last
 // passing setting. Every failure is confirmed deeper in the eye, so a lane
 // that has lost its data starts over, and the lane ends at the middle of the
-// passing settings once that setting passes a last judgment. A lane that
+// passing settings once that setting passes a last judgment. A failure whose
+// confirmation passes is judged once more before it counts as an edge, so a
+// disturbance during one window cannot end a side early. A lane that
 // starts over takes the start settings again from 64, unless the judgment that
 // failed was made at its own start setting.
 module rx_train #(
-    parameter SKIP_SYMBOLS   = 6,
+    parameter SKIP_SYMBOLS   = 8,
     parameter COARSE_SYMBOLS = 16,
     parameter FINE_SYMBOLS   = 24
 ) (
@@ -82,6 +84,9 @@ module rx_train #(
     reg       fine;
     reg [6:0] last_pass;
     reg [6:0] failed_at;
+    reg [6:0] suspect;
+    reg       recheck;
+    reg       edge_found;
     reg [6:0] low_edge;
     reg       passed;
     reg       at_start;
@@ -141,7 +146,8 @@ module rx_train #(
 
             centre    <= {1'b0, low_edge[6:1]} + {1'b0, last_pass[6:1]} + {6'd0, low_edge[0] & last_pass[0]};
             span      <= {1'b0, last_pass} - {1'b0, low_edge} + 8'd1;
-            side_done <= fine ? outward[6:0] == failed_at : last_pass == (high_side ? TOP : 7'd0);
+            side_done <= edge_found || (fine ? outward[6:0] == failed_at
+                                             : last_pass == (high_side ? TOP : 7'd0));
         end
 
     always @(posedge clk or posedge rst)
@@ -157,6 +163,9 @@ module rx_train #(
             fine            <= 1'b0;
             last_pass       <= 7'd0;
             failed_at       <= 7'd0;
+            suspect         <= 7'd0;
+            recheck         <= 1'b0;
+            edge_found      <= 1'b0;
             low_edge        <= 7'd0;
             passed          <= 1'b0;
             at_start        <= 1'b0;
@@ -196,6 +205,8 @@ module rx_train #(
                         purpose     <= FOR_HUNT;
                         high_side   <= 1'b0;
                         fine        <= 1'b0;
+                        recheck     <= 1'b0;
+                        edge_found  <= 1'b0;
                         low_end     <= 1'b0;
                         high_end    <= 1'b0;
                         hold        <= 1'b0;
@@ -284,30 +295,45 @@ module rx_train #(
                                 state       <= STATE_MOVE;
                             end
 
+                        // A second failure after a passing confirmation is
+                        // an edge. A coarse one starts the fine pass and a
+                        // fine one closes the side.
                         FOR_SEARCH:
                             if (passed) begin
                                 last_pass <= setting;
+                                recheck   <= 1'b0;
                                 state     <= STATE_SETTLE;
+                            end else if (recheck) begin
+                                recheck    <= 1'b0;
+                                fine       <= 1'b1;
+                                edge_found <= fine;
+                                state      <= STATE_SETTLE;
                             end else begin
-                                failed_at   <= setting;
+                                if (!fine)
+                                    failed_at <= setting;
+                                suspect     <= setting;
                                 target      <= confirm;
                                 purpose     <= FOR_CONFIRM;
                                 fine_window <= 1'b1;
                                 state       <= STATE_MOVE;
                             end
 
-                        // A passing confirmation leaves last_pass as it was.
-                        // A failing one at the start setting means that the
-                        // start lies on an edge, so the lane moves on to the
-                        // next start setting instead of taking it again.
+                        // A passing confirmation sends the lane back to the
+                        // setting that failed. A failing one at the start
+                        // setting means that the start lies on an edge, so
+                        // the lane moves on to the next start setting instead
+                        // of taking it again.
                         FOR_CONFIRM:
                             if (!passed) begin
                                 start_index <= restart_index;
                                 restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end else begin
-                                fine  <= 1'b1;
-                                state <= STATE_SETTLE;
+                                target      <= suspect;
+                                purpose     <= FOR_SEARCH;
+                                recheck     <= 1'b1;
+                                fine_window <= 1'b1;
+                                state       <= STATE_MOVE;
                             end
 
                         default:
@@ -328,6 +354,7 @@ module rx_train #(
                 STATE_NEXT: begin
                     purpose <= FOR_SEARCH;
                     if (side_done) begin
+                        edge_found <= 1'b0;
                         if (!high_side) begin
                             low_edge  <= last_pass;
                             low_end   <= !fine;

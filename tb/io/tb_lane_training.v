@@ -397,7 +397,7 @@ module tb_lane_training;
 
     // Slowest training from the release of the port reset, 33.4 us without
     // data frames and 26.56 us of waits on 16 credits of frames
-    localparam real TRAIN_NS = 59760.0;
+    localparam real TRAIN_NS = 65160.0;
 
     integer p;
 

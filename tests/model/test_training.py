@@ -81,7 +81,7 @@ def test_restart_takes_the_first_start_setting_again():
     # lane 1 of port 3 of training_lane_slip, slipped in its low side fine search
     starts, hit = restart_starts(-182, disturbed_ns=7020)
     assert starts == [64]
-    assert [j.setting for j in hit][-1] == 28
+    assert [j.setting for j in hit][-1] == 20
     cut = eye(-182, start=112)
     assert (cut.delay, cut.width, cut.high_end) == (113, 28, True)
     assert judge_word(cut.word, -182, starts=starts)[0]
