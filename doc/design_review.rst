@@ -1011,7 +1011,7 @@ monitor's time-out were taken into the per-lane training of release 2.1.
        on its first failing symbol (*Design specification*, "Judging a
        setting"). The io training bench keeps the credit rule
        (``+credit_frames``), and its time bound is the specification's
-       59.8 µs.
+       65.2 µs.
      - ``make io-training-text`` on f2a5a1e: both runs pass, and every lane
        is within one step of its eye's middle, where 852f78d's parent left
        seven lanes 2 to 26 steps off in the first run and two in the

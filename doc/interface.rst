@@ -118,8 +118,8 @@ card judges its delay settings on whatever symbols arrive, and a setting
 passes only on a window that holds an /I/, so a judgment that meets a data
 frame waits for the /I/ after it. The bound below rests on the credit rule,
 which lets at most 16 credits of data frames reach a training port. Training
-ends within 59.8 us of the release of the port reset (33.2 us without data
-frames), and the port aligns within 62.4 us of the release, on the next /A/
+ends within 65.2 us of the release of the port reset (38.6 us without data
+frames), and the port aligns within 67.8 us of the release, on the next /A/
 after the training.
 Frames that arrive before the port is aligned are lost like discarded frames,
 and the section Losses gives which of their records are named. The storage

@@ -1473,13 +1473,13 @@ setting pass only on a window that holds a K28.5 at the held boundary
 (``rx_align`` gives each ``rx_train`` the flag ``sym_comma``, a valid K28.5
 from ``rx_lane``).
 
-After the last MOVE of a step the lane's next 6 symbols are not judged. The
+After the last MOVE of a step the lane's next 8 symbols are not judged. The
 move also marks the lane's running disparity as unknown, because a failing
 setting can leave it wrong. While it is unknown, the lane reports a code word
 as an error only if it is illegal under both running disparities, and the
 first code word that sets the running disparity by itself (any code word of
 non-zero disparity, or a comma) makes it known again. Every symbol after the
-6 is judged, idles, alignment characters and frame contents alike.
+8 is judged, idles, alignment characters and frame contents alike.
 
 ========  ================================================================
 Outcome   Rule
@@ -1500,8 +1500,8 @@ delivers from cycle 1 on. It ends on the first judged symbol that fails, or
 on the later of judged symbol ``N`` and the first judged K28.5. The lane
 records the outcome in the next cycle and starts its next move three cycles
 later, or four when DIRECTION changes. A symbol arrives every 2 or 3 cycles,
-so with a K28.5 in time a coarse window ends by cycle 56 and a fine one by
-cycle 76. Without data frames a K28.5 comes within every 16 symbols (Time to
+so with a K28.5 in time a coarse window ends by cycle 61 and a fine one by
+cycle 81. Without data frames a K28.5 comes within every 16 symbols (Time to
 train), so these are the ends of every passing window without frames.
 
 A hunt ends in the first cycle from cycle 5 on in which ``rx_lane`` reports
@@ -1513,11 +1513,15 @@ At the pins these ends are a bound only, because the pipeline from the pin
 to the decoder output takes 30 to 43 ns on ports 0 and 1 and 80 to 111 ns on
 ports 2 and 3, and a comma off the boundary is reported with the next symbol,
 20 ns later. A check at the pins must allow the later of these on each port.
-Note that the 6 skipped symbols last at least 15 cycles (120 ns), so on ports
-2 and 3 the first judged symbols can still hold bits sampled before the last
-step, and a comma off the boundary among them is reported in the judged
-window. A judgment at a start setting that lies exactly on an edge can then
-fail where the same setting passed before (Known limits).
+
+The skip covers the longest of these paths. The first bit of a symbol reaches
+the pins 18 ns before its last one, so on ports 2 and 3 a symbol can hold bits
+that entered the pins up to 111 + 18 = 129 ns before it is decoded, and a
+comma off the boundary among them is reported 20 ns later still, 149 ns in
+all. The 8 skipped symbols last at least 20 cycles (160 ns), so every judged
+symbol on every port was sampled at the new setting. With 6 skipped symbols
+(at least 120 ns) a judgment at a start setting that lies exactly on an edge
+could fail on bits from the setting before the move.
 
 Search
 ^^^^^^
@@ -1559,8 +1563,12 @@ confirming setting, 8 steps further into the eye than the last setting that
 passed, or ``S`` if that is nearer. The confirming setting lies well inside
 the eye, away from the jitter at its edge, so it passes unless the lane has
 lost its data, through a slip, a clock stop too short for the link monitor to
-see, or a burst of errors. If it passes, the search goes on from the last
-passing setting. If it fails, the lane starts over from step 1. A failing
+see, or a burst of errors. If it passes, the lane moves back to the setting
+that failed and judges it again (fine). Only a second failure there counts as
+an edge, which starts the fine pass after a coarse failure and closes the side
+after a fine one. If the repeated judgment passes, the search goes on from
+that setting as from any passing one. If the confirming judgment fails, the
+lane starts over from step 1. A failing
 judgment in step 4 starts it over too. The port keeps training until all four
 lanes are trained.
 
@@ -1630,14 +1638,14 @@ judgments), so the sum is an upper bound.
 Part                                                            Count    Time
 ==============================================================  =======  ========
 Hunts, a K28.5 within 16 slots                                  5        2.40 µs
-Coarse judgments, 5 start settings and 16 over the range        21       10.25 µs
-Fine judgments, 7 a side, 4 confirming and 1 at the centre      19       12.31 µs
-Moves, 80 between start settings and at most 432 in the search  512      8.19 µs
-**Training without data frames, from the release**                       **33.2 µs**
+Coarse judgments, 5 start settings and 16 over the range        21       11.09 µs
+Fine judgments, 7 a side, 4 confirming, 4 repeated, 1 centre    23       15.83 µs
+Moves, 80 between start settings and at most 496 in the search  576      9.22 µs
+**Training without data frames, from the release**                       **38.6 µs**
 ==============================================================  =======  ========
 
-A coarse judgment takes 61 cycles (0.488 µs) and a fine one 81 (0.648 µs),
-which is the window up to cycle 56 or 76 (Judging a setting) and the cycles
+A coarse judgment takes 66 cycles (0.528 µs) and a fine one 86 (0.688 µs),
+which is the window up to cycle 61 or 81 (Judging a setting) and the cycles
 that record the outcome, choose the next setting and set DIRECTION. A hunt
 takes at most 60 cycles (0.48 µs): 16 slots for the next K28.5, a slot for
 the comma itself, 111 ns from the pins to the comma search and the wait
@@ -1645,8 +1653,8 @@ before the lock is trusted. The coarse passes judge at most 16 settings
 whatever ``S`` is, since their strides of 8 cover the 127 steps once, and a
 fine pass meets at most 7 settings between a failing coarse setting and the
 last passing one. The moves of the search are at most ``S`` down, 128 up and
-64 to the centre, 304 with ``S = 112``, and each confirming judgment adds at
-most 32. The count of judgments does not depend on the step, so the figure
+64 to the centre, 304 with ``S = 112``, and each confirming judgment with the
+repeated judgment of the failing setting adds at most 48. The count of judgments does not depend on the step, so the figure
 holds for a step that is off by a factor of two.
 
 Without data frames a K28.5 reaches the lane within every 16 symbols. The
@@ -1664,7 +1672,7 @@ between the last good header and the first one after the training the sender
 can use at most 16 credits. A credit is 256 bytes, so a frame takes at most 64
 payload words and 7 other slots a credit, 71 slots. Sixteen credits therefore
 bring at most 16 waits of 71 + 1 + 8 + 3 = 83 slots, 1328 slots or
-26.56 µs. A port is trained at most 33.2 + 26.56 = 59.8 µs after the release
+26.56 µs. A port is trained at most 38.6 + 26.56 = 65.2 µs after the release
 of its reset.
 
 After the training the port aligns on the next /A/. The sender puts one in
@@ -1674,14 +1682,14 @@ before every idle slot adds at most 7 slots each, so the /A/ comes within
 of deskew that is 2.64 µs. The whole frame count falls into the training or
 into the wait for /A/, but never twice, because a sender without credit sends
 only idles and sync frames. Counted from the release of the port reset, the
-training and the alignment take at most 33.2 + 26.56 + 2.64 = 62.4 µs.
+training and the alignment take at most 38.6 + 26.56 + 2.64 = 67.8 µs.
 
 Take as an example a port that released its reset while the sender had its
 whole window of 16 credits open. The sender can put its frames into the
 first judgments of every lane, each of which then ends at the /I/ after a
 frame, and the lanes carry on at the pace of idles once the credits are
-spent. ``make io-training`` on f2a5a1e sends 5 frames (15 credits) before the
-ports align, and both ports train in 23.0 to 33.3 µs.
+spent. ``make io-training`` on 8cbc23a sends 5 frames (15 credits) before
+the ports align, and both ports train in 24.9 to 36.2 µs.
 
 Step off by a factor of two
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1703,13 +1711,13 @@ Disturbances during training
   held boundary. The first judgment after the slip fails, the confirming
   judgment fails too, and the lane starts over. The longest stretch without
   a judgment is the move back to ``S`` (at most 112 steps), so without data
-  frames this takes at most 1.79 + 0.13 + 0.49 + 0.26 + 0.65 = 3.4 µs after
+  frames this takes at most 1.79 + 0.13 + 0.53 + 0.26 + 0.69 = 3.4 µs after
   the slip. The training then begins again at 64, as after the release, and
-  the port is aligned at most 3.4 + 33.2 + 26.56 + 2.64 = 65.8 µs after the
+  the port is aligned at most 3.4 + 38.6 + 26.56 + 2.64 = 71.2 µs after the
   slip. The credit count is spent only once, because it runs from the last
   good header whatever the restarts. When the failing confirmation was made
   at ``S``, the lane begins at the start setting after it and moves at most
-  128 steps more between its start settings (2.0 µs), for 67.8 µs at most.
+  128 steps more between its start settings (2.0 µs), for 73.2 µs at most.
 
   Starting again at 64 matters because the range is more than a bit at
   25 ps. A start setting near an end can pass inside a piece of an eye that
@@ -1722,12 +1730,27 @@ Disturbances during training
   is not aligned, the monitor holds the port reset for as long as it sees the
   clock stopped, with no latch request and no count in ``retrains``. The
   training starts again when the clock returns and ends, with the next
-  alignment slot, within 0.1 + 62.4 = 62.5 µs of the return.
+  alignment slot, within 0.1 + 67.8 = 67.9 µs of the return.
 - A shorter clock stop freezes the training with its clock. The lane may come
   back a few bits off (the capture FIFO of ports 2 and 3 starts over, and the
   edge-clock divider of ports 0 and 1 may come back on another phase), which
-  the judgments handle as a slip, or at the same place, and the search goes
-  on. A trained lane that comes back off its boundary hunts for a comma again.
+  the judgments handle as a slip, or at the same place. A window that is open
+  across the stop sees symbols from both sides of it. It passes only on a
+  K28.5 at the held boundary, which a lane that came back off by some bits
+  cannot show, and it can fail on the symbols that the stop spoiled even
+  where the setting is good. The confirming judgment then passes, and the
+  repeated judgment of the same setting passes too, so the search goes on
+  and the stop moves no edge. A lane that came back off its bits fails the
+  confirming judgment and starts over. A trained lane that comes back off its
+  boundary hunts for a comma again.
+
+  As an example, in the ``clock_stop`` run of ``make io-training`` the stop
+  meets the coarse judgment of lane 3 at 72 on the high side. That judgment
+  fails 48 ns after the clock returns, the confirmation at 64 passes, 72
+  passes when it is judged again, and the lane is trained to 90 with
+  ``W = 75``, the middle of its eye. Without the repeated judgment the same
+  lane closed its high side at 79 after a failure of this kind at 80 and was
+  trained to 66 with ``W = 27``.
 - A port that is not aligned 100 µs after its training last started is
   reset again by its link monitor for 16 control cycles, with no latch
   request and no count in ``retrains``, and trains from the start.
@@ -1736,7 +1759,7 @@ Disturbances during training
   confirmation or centre judgment, or all five start settings failed). The
   monitor takes it through a synchronizer like ``rx_alive``, and every
   change starts its 100 µs again. The slowest training and alignment take
-  62.4 µs from a release and 64.4 µs from a restart (the 2.0 µs of moves to
+  67.8 µs from a release and 69.8 µs from a restart (the 2.0 µs of moves to
   the next start setting added), so the time-out never cuts a training that
   would succeed, also after a restart. It ends a training that hangs, such as
   a hunt or a window on a lane that never shows a comma. A lane whose eye
@@ -1789,21 +1812,21 @@ Step                                                           Time
 Alignment loss seen, synchronizer and 50 control cycles        1.05 µs
 Latch request, latch in the core, acknowledge                  0.1 µs
 Port reset of 16 control cycles and its release                0.35 µs
-Training without data frames                                   33.2 µs
+Training without data frames                                   38.6 µs
 Waits on data frames, 16 credits of 83 slots                   26.56 µs
 Next alignment slot without data frames, with skew and deskew  2.64 µs
-**From the loss to the first frame**                           **63.9 µs**
+**From the loss to the first frame**                           **69.3 µs**
 =============================================================  ==========
 
-That leaves 36.1 µs of the 100 µs. A clock stop shorter than the 1 µs
-detection time ends this way too and adds its own length, for 64.9 µs at
+That leaves 30.7 µs of the 100 µs. A clock stop shorter than the 1 µs
+detection time ends this way too and adds its own length, for 70.3 µs at
 most. A longer stop is seen from the stopped clock after 1.1 µs, and the port
 reset is applied while the clock is still stopped. Its release waits for the
 clock, because a synchronous release needs one. When the clock returns, the
-reset is released within three cycles, and the port aligns at most 62.5 µs
-later. A stop of up to 37.5 µs is therefore over within 100 µs. For a longer
+reset is released within three cycles, and the port aligns at most 67.9 µs
+later. A stop of up to 32.1 µs is therefore over within 100 µs. For a longer
 stop we count the 100 µs from the clock's return, since no port can train
-without its clock. A slip inside the training ends at most 67.8 µs after the
+without its clock. A slip inside the training ends at most 73.2 µs after the
 slip (Disturbances during training).
 
 Link protocol
@@ -1878,20 +1901,14 @@ Known limits
   but the trained delays and eye widths are read in steps of unknown size.
 - A trained lane does not follow drift. A drift of more than half its eye
   costs a retrain.
-- On ports 2 and 3 the 6 skipped symbols do not cover the whole pipeline
-  from the pin to the decoder (Judging a setting). A lane whose start setting
-  lies exactly on an edge can then fail a confirmation at that setting and
-  start over once. In ``make io-training`` on f2a5a1e this costs the ``double_step``
-  run its pass (lane 7 starts over once, and every lane is still trained
-  within a step of its eye's middle). The skip is kept as in release 2.1.
 - Every retrain now trains, so the frames that arrive before the port aligns
-  again are lost and named in loss notices, up to 63.9 µs of traffic (about
-  13 KB at the full port rate). Before training, a port whose clock stopped
+  again are lost and named in loss notices, up to 69.3 µs of traffic (about
+  14 KB at the full port rate). Before training, a port whose clock stopped
   aligned inside the sender's preamble of 64 idle slots and lost no frame
   after it.
 - A disturbance late in a training can make the link monitor's time-out reset
   the port before the restarted training ends, so such a port aligns within
-  100 + 85.9 µs of the first release.
+  100 + 67.8 µs of the first release.
 - Records of very short key-value pairs run below the port rate, because
   almost every byte is active (*Design review*, D2).
 - An object that a path enters waits for its key's result, about 9 cycles,

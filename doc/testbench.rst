@@ -1127,7 +1127,7 @@ with two disturbances fails the check, because it cannot place the second.
 To find the judgment that a disturbance meets, ``scanmodel.training.Search``
 runs the search of the specification on the lane's eye and bounds the end of
 every judgment from the training's beginning. The earliest end counts 20 ns
-a symbol, 6 skipped symbols after every move, 16 judged symbols for a coarse
+a symbol, 8 skipped symbols after every move, 16 judged symbols for a coarse
 judgment and 24 for a fine one, one symbol for a judgment that fails, and
 16 ns a step. The latest end adds 2.72 us for the first lock and for the
 hunt after every failed start setting, the skipped symbols everywhere, and
@@ -1137,9 +1137,9 @@ end may come after it and the end of the one before may come before it.
 Since the bounds are wide, both eyes are accepted wherever there is doubt.
 For example, lane 1 of port 3 of ``training_lane_slip`` (skew -182 ps) has
 its eye from 20 to 75 around 64. Its slip 7.0 us after the release falls in
-the fine search of the low side, whose earliest possible end is 6.79 us
+the fine search of the low side, whose earliest possible end is 7.44 us
 (setting 19). The first judgment that leads to ``S`` on the high side
-(coarse 72) cannot start before the confirming judgment at 28 ends, 7.54 us
+(coarse 72) cannot start before the repeated judgment at 19 ends, 8.38 us
 after the release, so the lane must be trained to 47 or 48 with ``W`` = 56.
 
 Every training case also has ``retrain_limit_us 100``, and its script reads

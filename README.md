@@ -179,11 +179,6 @@ without it (runs/pnr, The release 2.1 netlist).
   band needs 96.2%). One search engine per port, shared by its four lanes in
   turn, would cost four times the training time, which the 100 µs retrain
   limit does not allow.
-- `make io-training` fails two of its seven runs on f2a5a1e. In
-  `double_step` a lane whose start setting lies exactly on an edge starts over
-  once, because on ports 2 and 3 the 6 skipped symbols do not cover the
-  pipeline from the pin to the decoder. In `clock_stop` three lanes end off
-  their eye's middle after a 0.5 µs stop (runs/training/record.md).
 - `rx_align` placed alone reaches 164.66 MHz against 165.02 MHz on f2a5a1e
   (`make rx-area`), on the decode table path of `rx_lane`.
 - The DELAYF step of 25 ps is assumed, and the DELAYF model follows the

@@ -274,3 +274,110 @@ crossings` for the new `training_restart` crossing and a case in which the
 link monitor's time-out meets a restarted training. `make reg-smoke` ties
 `training_restart` low, so the monitor's restart is exercised only through
 the top-level cases above.
+
+# Skip and repeated judgment after the comma gate
+
+`make io-training` on f2a5a1e failed `double_step` and `clock_stop`. Both
+came from the judgments, so both are fixed in `rx_train` alone.
+
+In `double_step` lane 7 (port 1, IDDRX1F) passes its start setting 64, which
+lies on an edge at 50 ps, fails the coarse judgment at 56 and fails the
+confirming judgment back at 64, so it starts over once against a limit of 0.
+The skipped symbols were too few for ports 2 and 3. A judged symbol there can
+hold bits that entered the pins up to 129 ns before it is decoded, and a
+comma off the boundary is reported 20 ns after that, while 6 skipped symbols
+last only 120 ns. The skip is now 8 symbols (at least 160 ns), which covers
+149 ns.
+
+```
+ 3248000 lane 7 judged setting 56: fail
+ 3528000 lane 7 judged setting 64: fail
+ 3544000 lane 7 loads its delay (1)
+```
+
+In `clock_stop` the 0.5 us stop (from 18.36 to 18.86 us in the trace) falls
+inside a judgment on lanes 0, 3 and 7 (a fine one on lane 0 and coarse ones
+on lanes 3 and 7). Each of these judgments fails just
+after the clock returns, although its setting lies inside the eye, and the
+confirming judgment then passes because the lanes came back on their own
+bits. The search took a passing confirmation as proof that the failing
+setting was an edge, so lane 0 closed its low side at 37, lane 3 its high
+side at 79 and lane 7 its high side at 95. The search had this weakness
+before the comma gate too. The gate's windows wait for an /I/ and so move
+every judgment in time, which would explain why the stop now meets a window
+on these lanes, but the older RTL was not traced. The trace (`+trace`) for
+lane 3:
+
+```
+17904000 lane 3 judged setting 72: pass
+18860000 forwarded clock back after 500 ns
+18908000 lane 3 judged setting 80: fail
+19788000 lane 3 judged setting 64: pass
+20564000 lane 3 judged setting 73: pass
+...
+24404000 lane 3 judged setting 79: pass
+25244000 lane 3 judged setting 66: pass
+```
+
+A failure whose confirmation passes is now judged once more (fine) at the
+same setting, and only a second failure counts as an edge. If the repeated
+judgment passes, the search goes on from that setting. A lane that came back
+off its bits still fails its confirmation and starts over as before. The
+same trace after the fix shows lane 3 failing 72 during the stop, passing the
+confirmation at 64 and passing 72 again, and then finding its eye up to 127.
+The repeated judgments and the longer skip lengthen the training without
+frames from 33.2 to 38.6 us (specification, Time to train), and the io bench
+bound follows at 65.16 us. `scanmodel.training.Search` follows the same
+search, so its earliest ends move. Its unit test of the slip in
+`training_lane_slip` now expects the fine judgment at 20, not the
+confirmation at 28, as the last one that the slip can meet.
+
+Each change alone, built from copies of `rx_train`:
+
+| Run | f2a5a1e | skip of 8 only | repeated judgment only | both |
+|---|---|---|---|---|
+| double_step | fail, lane 7 starts over once | pass | fail, lane 7 starts over once | pass |
+| clock_stop | fail, lanes 0, 3 and 7 off | fail, lanes 0, 3 and 7 off | pass | pass |
+
+## io-training on 8cbc23a
+
+| Run | f2a5a1e | 8cbc23a, ports trained after the release |
+|---|---|---|
+| base | pass | pass, 30.08 / 30.34 us |
+| half_step | pass | pass, 25.12 / 27.22 us |
+| double_step | fail, lane 7 started over once | pass, 24.96 / 24.88 us |
+| jitter | pass | pass, 31.54 / 31.88 us |
+| narrow_eyes | pass | pass, 25.02 / 24.88 us |
+| clock_stop | fail, lanes 0, 3 and 7 off their middles | pass, 36.14 / 34.72 us |
+| slip | pass | pass, 30.08 / 30.34 us |
+
+```
+lane 3: lag 2.700 ns, trained 66, width 27, ends 00; eye 53 to 127, middle 90, loads 0   (f2a5a1e)
+lane 3: lag 2.700 ns, trained 90, width 75, ends 10; eye 53 to 127, middle 90, loads 0   (8cbc23a)
+```
+
+`make io-training-text` passes both runs, `make io-training-fault` still
+catches the wrong centre, `make lint` passes and `make model-py-test` passes
+its 442 tests.
+
+## Top-level cases on 8cbc23a
+
+`make top-cases` with `training_clock_stop`, `training_lane_slip` and
+`smoke_faults` reports `run_cases: 3 cases, failed: none`, and both training
+cases pass 20 of 20 training checks.
+
+| Case | Retrains, from the loss to alignment |
+|---|---|
+| `training_clock_stop` | port 0 18.63, port 1 12.33, port 2 18.02, port 3 10.46 us |
+| `training_lane_slip` | port 0 17.51, port 1 17.73, port 2 11.82, port 3 18.20 us |
+| `smoke_faults` | port 0 15.86, port 3 13.37 us |
+
+As before, ports 2 and 3 of the two training cases each had one retrain cut
+by a second planned disturbance, which the checker does not time.
+
+## Not run
+
+`make rx-area` and the out-of-context timing of `rx_align` were not run, so
+the cost of the three new registers a lane and the 164.66 MHz of f2a5a1e are
+unchecked. The rest of `make top-cases`, place and route of the card and the
+gate-level runs were not run either.
