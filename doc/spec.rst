@@ -1689,7 +1689,7 @@ whole window of 16 credits open. The sender can put its frames into the
 first judgments of every lane, each of which then ends at the /I/ after a
 frame, and the lanes carry on at the pace of idles once the credits are
 spent. ``make io-training`` on 8cbc23a sends 5 frames (15 credits) before
-the ports align, and both ports train in 24.9 to 36.2 µs.
+the ports align, and both ports train in 24.9 to 36.1 µs.
 
 Step off by a factor of two
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
