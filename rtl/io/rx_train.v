@@ -1,15 +1,18 @@
 // Delay training of one storage lane.
 // After the port reset the lane hunts for a comma at a start setting, then
 // holds its symbol boundary and walks its DELAYF down and up, judging each
-// setting on the lane's own decode errors: coarse strides of 8 until a
+// setting on the lane's own decode errors and on a comma at the held
+// boundary: coarse strides of 8 until a
 // setting fails or the range ends, then single steps back from the last
 // passing setting. Every failure is confirmed deeper in the eye, so a lane
 // that has lost its data starts over, and the lane ends at the middle of the
-// passing settings once that setting passes a last judgment. A lane that
+// passing settings once that setting passes a last judgment. A failure whose
+// confirmation passes is judged once more before it counts as an edge, so a
+// disturbance during one window cannot end a side early. A lane that
 // starts over takes the start settings again from 64, unless the judgment that
 // failed was made at its own start setting.
 module rx_train #(
-    parameter SKIP_SYMBOLS   = 6,
+    parameter SKIP_SYMBOLS   = 8,
     parameter COARSE_SYMBOLS = 16,
     parameter FINE_SYMBOLS   = 24
 ) (
@@ -19,9 +22,11 @@ module rx_train #(
     input  wire       locked,
     input  wire       sym_valid,
     input  wire       sym_error,
+    input  wire       sym_comma,
     output reg        hold,
     output reg        relock,
     output reg        resync,
+    output reg        restarting,
 
     output reg        delay_loadn,
     output reg        delay_move,
@@ -79,6 +84,9 @@ module rx_train #(
     reg       fine;
     reg [6:0] last_pass;
     reg [6:0] failed_at;
+    reg [6:0] suspect;
+    reg       recheck;
+    reg       edge_found;
     reg [6:0] low_edge;
     reg       passed;
     reg       at_start;
@@ -86,7 +94,7 @@ module rx_train #(
     reg       loading;
     reg       moving;
     reg [5:0] symbols;
-    reg       error_seen;
+    reg       comma_seen;
 
     // Starting over at the first start setting keeps a lane that lost its
     // data off the pieces of eye that the ends of the range cut.
@@ -138,7 +146,8 @@ module rx_train #(
 
             centre    <= {1'b0, low_edge[6:1]} + {1'b0, last_pass[6:1]} + {6'd0, low_edge[0] & last_pass[0]};
             span      <= {1'b0, last_pass} - {1'b0, low_edge} + 8'd1;
-            side_done <= fine ? outward[6:0] == failed_at : last_pass == (high_side ? TOP : 7'd0);
+            side_done <= edge_found || (fine ? outward[6:0] == failed_at
+                                             : last_pass == (high_side ? TOP : 7'd0));
         end
 
     always @(posedge clk or posedge rst)
@@ -154,13 +163,17 @@ module rx_train #(
             fine            <= 1'b0;
             last_pass       <= 7'd0;
             failed_at       <= 7'd0;
+            suspect         <= 7'd0;
+            recheck         <= 1'b0;
+            edge_found      <= 1'b0;
             low_edge        <= 7'd0;
             passed          <= 1'b0;
             at_start        <= 1'b0;
             loading         <= 1'b0;
             moving          <= 1'b0;
             symbols         <= 6'd0;
-            error_seen      <= 1'b0;
+            comma_seen      <= 1'b0;
+            restarting      <= 1'b0;
             hold            <= 1'b0;
             relock          <= 1'b0;
             resync          <= 1'b0;
@@ -171,8 +184,9 @@ module rx_train #(
             low_end         <= 1'b0;
             high_end        <= 1'b0;
         end else begin
-            relock <= 1'b0;
-            resync <= 1'b0;
+            relock     <= 1'b0;
+            resync     <= 1'b0;
+            restarting <= 1'b0;
 
             case (state)
                 // LOADN low for a cycle returns the DELAYF to DEL_VALUE
@@ -191,6 +205,8 @@ module rx_train #(
                         purpose     <= FOR_HUNT;
                         high_side   <= 1'b0;
                         fine        <= 1'b0;
+                        recheck     <= 1'b0;
+                        edge_found  <= 1'b0;
                         low_end     <= 1'b0;
                         high_end    <= 1'b0;
                         hold        <= 1'b0;
@@ -207,7 +223,7 @@ module rx_train #(
                         purpose     <= FOR_START;
                         fine_window <= 1'b0;
                         symbols     <= 6'd0;
-                        error_seen  <= 1'b0;
+                        comma_seen  <= 1'b0;
                         state       <= STATE_JUDGE;
                     end
 
@@ -219,7 +235,7 @@ module rx_train #(
                         if (setting == target) begin
                             resync     <= 1'b1;
                             symbols    <= 6'd0;
-                            error_seen <= 1'b0;
+                            comma_seen <= 1'b0;
                             if (purpose == FOR_HUNT) begin
                                 hold    <= 1'b0;
                                 relock  <= 1'b1;
@@ -239,16 +255,25 @@ module rx_train #(
                         setting    <= setting + (delay_direction ? 7'h7F : 7'h01);
                     end
 
-                // skipped symbols, then the judged window
+                // Skipped symbols, then the judged window. A window that
+                // has held its symbols goes on until a K28.5 comes at the
+                // held boundary, because data one bit off can decode cleanly
+                // and a comma cannot.
                 STATE_JUDGE:
                     if (sym_valid) begin
-                        symbols  <= symbols + 6'd1;
                         at_start <= setting == start;
-                        if (symbols >= SKIP_SYMBOLS[5:0] && sym_error)
-                            error_seen <= 1'b1;
-                        if (symbols == window_last) begin
-                            passed <= !(error_seen || (symbols >= SKIP_SYMBOLS[5:0] && sym_error));
-                            state  <= STATE_DECIDE;
+                        if (symbols != window_last)
+                            symbols <= symbols + 6'd1;
+                        if (symbols >= SKIP_SYMBOLS[5:0]) begin
+                            if (sym_comma)
+                                comma_seen <= 1'b1;
+                            if (sym_error) begin
+                                passed <= 1'b0;
+                                state  <= STATE_DECIDE;
+                            end else if (symbols == window_last && (comma_seen || sym_comma)) begin
+                                passed <= 1'b1;
+                                state  <= STATE_DECIDE;
+                            end
                         end
                     end
 
@@ -261,6 +286,7 @@ module rx_train #(
                                 state     <= STATE_SETTLE;
                             end else if (start_index == 3'd4) begin
                                 start_index <= 3'd0;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end else begin
                                 start_index <= next_start;
@@ -269,29 +295,45 @@ module rx_train #(
                                 state       <= STATE_MOVE;
                             end
 
+                        // A second failure after a passing confirmation is
+                        // an edge. A coarse one starts the fine pass and a
+                        // fine one closes the side.
                         FOR_SEARCH:
                             if (passed) begin
                                 last_pass <= setting;
+                                recheck   <= 1'b0;
                                 state     <= STATE_SETTLE;
+                            end else if (recheck) begin
+                                recheck    <= 1'b0;
+                                fine       <= 1'b1;
+                                edge_found <= fine;
+                                state      <= STATE_SETTLE;
                             end else begin
-                                failed_at   <= setting;
+                                if (!fine)
+                                    failed_at <= setting;
+                                suspect     <= setting;
                                 target      <= confirm;
                                 purpose     <= FOR_CONFIRM;
                                 fine_window <= 1'b1;
                                 state       <= STATE_MOVE;
                             end
 
-                        // A passing confirmation leaves last_pass as it was.
-                        // A failing one at the start setting means that the
-                        // start lies on an edge, so the lane moves on to the
-                        // next start setting instead of taking it again.
+                        // A passing confirmation sends the lane back to the
+                        // setting that failed. A failing one at the start
+                        // setting means that the start lies on an edge, so
+                        // the lane moves on to the next start setting instead
+                        // of taking it again.
                         FOR_CONFIRM:
                             if (!passed) begin
                                 start_index <= restart_index;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end else begin
-                                fine  <= 1'b1;
-                                state <= STATE_SETTLE;
+                                target      <= suspect;
+                                purpose     <= FOR_SEARCH;
+                                recheck     <= 1'b1;
+                                fine_window <= 1'b1;
+                                state       <= STATE_MOVE;
                             end
 
                         default:
@@ -299,6 +341,7 @@ module rx_train #(
                                 state <= STATE_DONE;
                             end else begin
                                 start_index <= restart_index;
+                                restarting  <= 1'b1;
                                 state       <= STATE_LOAD;
                             end
                     endcase
@@ -311,6 +354,7 @@ module rx_train #(
                 STATE_NEXT: begin
                     purpose <= FOR_SEARCH;
                     if (side_done) begin
+                        edge_found <= 1'b0;
                         if (!high_side) begin
                             low_edge  <= last_pass;
                             low_end   <= !fine;
