@@ -1102,6 +1102,12 @@ Trained delay            Every ``LANE_TRAINING`` word of a ``record`` step has `
                          disturbance before that rise, or in the 100 us before the rise if
                          that is shorter, and a case fails if it reads no word. The eye is
                          that of the start setting that the search takes, as given below.
+Whole eye                A word with ``low_end`` or ``high_end`` set fails when the lane's skew
+                         gives an eye with neither end at 0 or 127, whatever start setting
+                         the lane took.
+Training time            Every rise of ``status_led`` that ends a training lies between the
+                         earliest and latest ends that the counts of the port's lanes give,
+                         as below.
 Disturbance in training  ``in_training p n``: at least ``n`` disturbances of port ``p`` began
                          while its ``status_led`` was low.
 Reset in training        ``reset_in_training bits ports``: every reset step with these bits
@@ -1126,21 +1132,92 @@ with two disturbances fails the check, because it cannot place the second.
 
 To find the judgment that a disturbance meets, ``scanmodel.training.Search``
 runs the search of the specification on the lane's eye and bounds the end of
-every judgment from the training's beginning. The earliest end counts 20 ns
-a symbol, 6 skipped symbols after every move, 16 judged symbols for a coarse
-judgment and 24 for a fine one, one symbol for a judgment that fails, and
-16 ns a step. The latest end adds 2.72 us for the first lock and for the
-hunt after every failed start setting, the skipped symbols everywhere, and
-200 ns a judgment for the decision and the disparity wait, which the
-specification does not bound. A disturbance can fail every judgment whose
-end may come after it and the end of the one before may come before it.
-Since the bounds are wide, both eyes are accepted wherever there is doubt.
-For example, lane 1 of port 3 of ``training_lane_slip`` (skew -182 ps) has
-its eye from 20 to 75 around 64. Its slip 7.0 us after the release falls in
-the fine search of the low side, whose earliest possible end is 6.79 us
-(setting 19). The first judgment that leads to ``S`` on the high side
-(coarse 72) cannot start before the confirming judgment at 28 ends, 7.54 us
-after the release, so the lane must be trained to 47 or 48 with ``W`` = 56.
+every judgment and hunt from the training's beginning. The latest ends are
+the specification's (*Design specification*, "Judging a setting" and "Time
+to train"): 61 cycles of 8 ns for a coarse judgment, 81 for a fine one, 60
+for a hunt and 2 for each step. The earliest ends count 20 ns a symbol less
+one cycle, 6 skipped symbols after a move, 16 or 24 judged symbols for a
+judgment that passes and one for a judgment that fails, 4 cycles to record
+the outcome and start the next move, and 5 cycles for a hunt. A disturbance
+at the pins reaches the judgment through the pipeline of the port (43 ns on
+ports 0 and 1, 111 ns on ports 2 and 3) and a comma off the boundary is
+reported one symbol later, so every judgment window is widened by that
+allowance on both sides. A disturbance can fail every judgment whose window
+it may fall in. For example, lane 1 of port 3 of ``training_lane_slip``
+(skew -182 ps) has its eye from 20 to 75 around 64, and its slip 7.0 us
+after the release falls in the fine search of the low side (settings 22 to
+20), so the lane must be trained to 47 or 48 with ``W`` = 56.
+
+Training times
+""""""""""""""
+
+The time check takes the same counts for every lane of a port in its clean
+channel. The port's latest end after a release is that of its slowest lane,
+and each data frame sent into the training adds its own length and 12 slots
+(the idle after it, an /A/, a sync frame and 3 slots of lane skew). The
+alignment adds 2.64 us (128 slots, 3 slots of lane skew and 2 cycles of
+deskew), and ``status_led`` rises 85 to 208 ns after the aligning /A/ has
+ended at the pins, with the channel's greatest delay on top. The earliest
+end is the slowest lane's earliest one with no frame at all. After a slip or
+a clock stop too short for the link monitor, the lane starts over at the
+latest at the end of the confirming judgment that follows the judgment in
+progress. The check takes the longest such stretch of any lane of the port,
+with the pipeline allowance above and 128 steps to the start setting after
+``S``, counts it from the end of the disturbance and adds a whole training
+after it. A training that the next disturbance cuts is not timed. The table
+gives the bounds of ``training_lane_slip`` as an example.
+
+====  ==========================  ==========================  ===========================
+Port  Earliest end, no frames     Latest end, no frames       Longest stretch to restart
+====  ==========================  ==========================  ===========================
+0     14.76 us                    18.27 us                    4.06 us
+1     14.34 us                    17.85 us                    4.26 us
+2     14.26 us                    16.89 us                    4.34 us
+3     14.84 us                    19.24 us                    4.15 us
+====  ==========================  ==========================  ===========================
+
+Every lane's counts stay below the specification's sums (33.2 us, and
+3.4 + 2.0 us to a restart), which add parts that no lane meets at once.
+
+The live cases place the aligning /A/ of a port under traffic with the
+specification's own figures, because their frames come in bursts that the
+credit window bounds rather than in the trickle of the other cases. The
+/A/ must come no later than the first one sent 59.8 us after the release of
+the port reset (62.4 us to the alignment, less 2.64 us for the /A/) or
+65.16 us after the end of a slip or short clock stop (67.8 us less the
+same 2.64 us).
+
+The testbench sees the pins and the registers, not the judgments, so these
+rules are checked with the following weaknesses.
+
+- The end of a judgment window is exact in decoded symbols, but the check
+  sees only the pins. It widens each window by the port's pipeline and one
+  symbol, so a disturbance near the end of a window is taken to fail either
+  judgment, and both start settings are then accepted.
+- The training's own end is not seen. The check bounds the rise of
+  ``status_led`` instead, which adds the wait for the /A/ and the rise delay
+  to the latest end.
+- The release of the first training is not logged, so its bounds count from
+  the script's ``start``. If the release came earlier, the earliest bound is
+  looser than the rule by that much.
+- A slip in step 1 does not start the lane over but moves it to the next
+  start setting. The check covers it only with the same stretch and a whole
+  training after it, which is an upper bound and not the rule.
+- Every frame sent between the beginning of a training and the rise is
+  counted as a wait of the training, also one that fell into the wait for
+  the /A/, so a late alignment by up to one frame would pass.
+- The whole-eye check takes the eye from the channel's skew. A lane whose
+  skew gives two cut eyes and no whole one (lane 1 of port 2 of
+  ``training_lane_slip``, 414 ps, with eyes from 0 to 51 and from 76 to 127)
+  passes it on either eye.
+
+An older checker, written for a search with two sweeps a port that was not
+kept, also had a target ``top-training-old-rule`` that built the card with
+the old eye rule and expected ``training_lane_slip`` to fail on it. The card
+here keeps that old rule (a restarted lane begins at the start setting after
+``S``), so the target has nothing to compare against and is left out. The
+whole-eye check and its spoiled input in ``make top-tb-selftest`` stand in
+for it.
 
 Every training case also has ``retrain_limit_us 100``, and its script reads
 ``STATUS`` for all four ports aligned and, after a ``SNAPSHOT``, the
@@ -1177,7 +1254,8 @@ is recorded in runs/training, with the records lost in each training.
 ``training_live_reset`` sends frames into the training after a data-path
 reset. Its run and the bound on the rise of ``status_led`` are recorded in
 runs/training as well, and so are the runs of the four live cases after it
-and of ``credit_timeout``.
+and of ``credit_timeout``. The runs of the training and retrain cases with
+the check's bounds from the specification are in runs/training/cases_2_2.md.
 
 Gate-level runs
 ^^^^^^^^^^^^^^^

@@ -133,6 +133,12 @@ TOP_TB_SPOIL = rm -rf $(TOP_TB_BUILD)/selftest/$(2) && cp -r $(TOP_TB_BUILD)/$(1
     && ! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.check $(4) $(TOP_TB_BUILD)/selftest/$(2)/capture.txt \
         --log $(TOP_TB_BUILD)/selftest/$(2) > $(TOP_TB_BUILD)/selftest/$(2)/check.log
 
+# The same for the training check. Arguments: run, copy, spoil_log.py kind, case.
+TOP_TB_TRAINING_SPOIL = rm -rf $(TOP_TB_BUILD)/selftest/$(2) && cp -r $(TOP_TB_BUILD)/$(1) $(TOP_TB_BUILD)/selftest/$(2) \
+    && $(TOP_TB_ENV) $(PYTHON) tb/top/spoil_log.py $(3) $(TOP_TB_BUILD)/selftest/$(2) \
+    && ! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.training_check $(4) $(TOP_TB_BUILD)/selftest/$(2) \
+        > $(TOP_TB_BUILD)/selftest/$(2)/training.log
+
 # Planted faults in copies of the RTL, each built like the testbench.
 # Arguments: fault name of tools/plant.py.
 TOP_TB_PLANT = $(PYTHON) tools/plant.py $(1) $(TOP_TB_BUILD)/plant/$(1)/rtl \
@@ -148,24 +154,27 @@ TOP_TB_PLANT = $(PYTHON) tools/plant.py $(1) $(TOP_TB_BUILD)/plant/$(1)/rtl \
 # Verilator goes on after the messages, where only the log scan can fail it.
 # A trained delay two steps off the one the card read must fail the training
 # check, and a jitter that the channel does not have must fail the channel
-# check. So must lane 1 of port 3 of training_lane_slip trained after its
-# slip on the piece of an eye that the end of the range cuts (113, W 28,
-# high_end), where the rule of the start settings gives the whole eye.
+# check. Lane 0 of port 1 of training_skew read as trained on the piece of an
+# eye that the end of the range cuts (113, W 28, high_end) must fail the
+# whole-eye check, because its skew of -182 ps gives a whole eye from 20 to
+# 75. Port 0 of training_skew aligned later and earlier than its lanes'
+# counts allow, and port 0 of training_lane_slip aligned later than the
+# restart after its slip allows, must fail the training times.
 # The log of training_live_frames with port 0's status_led rising one /A/
 # earlier after its clock stop must fail the records lost in the training,
 # and so must the log of training_live_reset with port 2's rise after the
 # data-path reset moved beyond the bound after every /A/. A live port's lost
 # count read in its retrain and raised by one must fail the counter window,
-# and a rise later than the longest training after a slip must fail the
-# alignment. Senders with a credit time-out of 13 and of 11 bits must fail
-# the gaps of 12 and of 11 bits in credit_timeout.
+# and rises later than the longest training after a slip and after a release
+# must fail the alignment. Senders with a credit time-out of 13 and of 11
+# bits must fail the gaps of 12 and of 11 bits in credit_timeout.
 TOP_TB_DELAY_OFF := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
     word = re.search(r"^register 0180 ([0-9a-f]{8})", text, re.M); value = int(word.group(1), 16); \
     spoiled = value & ~0x7F | (value + 2) & 0x7F; \
     open(sys.argv[1], "w").write(text.replace(word.group(0), "register 0180 %08x" % spoiled, 1))'
 TOP_TB_CUT_EYE := $(PYTHON) -c 'import sys, re; text = open(sys.argv[1]).read(); \
-    word = re.search(r"^register 018d [0-9a-f]{8}", text, re.M); \
-    open(sys.argv[1], "w").write(text.replace(word.group(0), "register 018d 80021c71", 1))'
+    word = re.search(r"^register 0184 [0-9a-f]{8}", text, re.M); \
+    open(sys.argv[1], "w").write(text.replace(word.group(0), "register 0184 80021c71", 1))'
 
 
 top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke-faults tools/plant.py tools/sim_errors.sh top-channel-check top-training-skew top-training-slip top-training-live \
@@ -246,12 +255,21 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	    $(TOP_TB_BUILD)/selftest/delay_off > $(TOP_TB_BUILD)/selftest/delay_off/training.log
 	grep -q '^port 0 lane 0 word .*: delay [0-9]*, eye middle' $(TOP_TB_BUILD)/selftest/delay_off/training.log
 	rm -rf $(TOP_TB_BUILD)/selftest/cut_eye
-	cp -r $(TOP_TB_BUILD)/training_lane_slip $(TOP_TB_BUILD)/selftest/cut_eye
+	cp -r $(TOP_TB_BUILD)/training_skew $(TOP_TB_BUILD)/selftest/cut_eye
 	$(TOP_TB_CUT_EYE) $(TOP_TB_BUILD)/selftest/cut_eye/training_log.txt
-	! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.training_check tests/cases/training_lane_slip \
+	! $(TOP_TB_ENV) $(PYTHON) -m scanmodel.training_check tests/cases/training_skew \
 	    $(TOP_TB_BUILD)/selftest/cut_eye > $(TOP_TB_BUILD)/selftest/cut_eye/training.log
-	grep -q '^port 3 lane 1 word 0x80021c71 .*start setting 64: delay 113, eye middle' \
+	grep -q '^port 1 lane 0 word 0x80021c71 .*trained on an eye that an end of the range cuts' \
 	    $(TOP_TB_BUILD)/selftest/cut_eye/training.log
+	$(call TOP_TB_TRAINING_SPOIL,training_skew,late_train,late_train,tests/cases/training_skew)
+	grep -q '^port 0 training 0 from .*: outside the bounds of the training' \
+	    $(TOP_TB_BUILD)/selftest/late_train/training.log
+	$(call TOP_TB_TRAINING_SPOIL,training_skew,early_train,early_train,tests/cases/training_skew)
+	grep -q '^port 0 training 0 from .*: outside the bounds of the training' \
+	    $(TOP_TB_BUILD)/selftest/early_train/training.log
+	$(call TOP_TB_TRAINING_SPOIL,training_lane_slip,late_restart,late_restart,tests/cases/training_lane_slip)
+	grep -q '^port 0 training 1 from .*after the restart it leads to.*: outside the bounds of the training' \
+	    $(TOP_TB_BUILD)/selftest/late_restart/training.log
 	rm -rf $(TOP_TB_BUILD)/selftest/jitter
 	cp -r tests/cases/training_skew $(TOP_TB_BUILD)/selftest/jitter
 	sed -i 's/^jitter_ps 300$$/jitter_ps 250/' $(TOP_TB_BUILD)/selftest/jitter/channel.txt
@@ -269,6 +287,8 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	    $(TOP_TB_BUILD)/selftest/live_lost/check.log
 	$(call TOP_TB_SPOIL,training_live_disturbed,late_slip_rise,late_slip_rise,tests/cases/training_live_disturbed)
 	grep -q '^port 1 training [12] from .*: 0 /A/ slots sent' $(TOP_TB_BUILD)/selftest/late_slip_rise/check.log
+	$(call TOP_TB_SPOIL,training_live_reset,late_release_rise,late_release_rise,tests/cases/training_live_reset)
+	grep -q '^port 1 training [0-9]* from .*: 0 /A/ slots sent' $(TOP_TB_BUILD)/selftest/late_release_rise/check.log
 	! $(TOP_TB_RUN) tests/cases/credit_timeout $(TOP_TB_BUILD)/selftest/late_timeout $(TOP_TB_VL) +credit_timeout=13
 	grep -q '^port 0 credit time-out: 3 characters and 768 ns .*: the part message was not dropped' \
 	    $(TOP_TB_BUILD)/selftest/late_timeout/check.log
@@ -280,9 +300,11 @@ top-tb-selftest: $(TOP_TB_VL) $(TOP_TB_DROP)/vl/scan_card_tb top-smoke top-smoke
 	    "dropped status_led, raised frames and lost counts, an untaken message after a cut, a sender" \
 	    "without its credit time-out, a card that drops one record too many at a reset, late and early" \
 	    "commit, early switch on port 3, tripped key unit check, a trained delay off by two steps, a" \
-	    "restarted lane on a cut eye, a wrong channel jitter, a live training aligned one /A/ early, a live" \
-	    "port whose status_led rises after a data-path reset later than the bound allows, a raised lost count" \
-	    "of a live port in its retrain, a live port aligned after the longest training that follows a slip," \
+	    "lane on a cut eye where the range holds a whole one, trainings that end too late and too early, a" \
+	    "restart after a slip that ends too late, a wrong channel jitter, a live training aligned one /A/ early," \
+	    "a live port whose status_led rises after a data-path reset later than the bound allows, a raised lost" \
+	    "count of a live port in its retrain, live ports aligned after the longest training that follows a slip" \
+	    "and a release," \
 	    "and senders with credit time-outs of 13 and 11 bits caught"
 
 LINT_TARGETS += top-tb-lint

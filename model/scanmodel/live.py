@@ -5,16 +5,16 @@ from dataclasses import dataclass, replace
 from .expect import LossItem, OversizeItem, RecordItem, ResetItem, insert_reset, port_items
 from .resets import COUNTER_BASE, read_port_case
 
-# Training ends within 45.2 us of the release of the port reset, and the
-# port aligns on the next /A/ after it
-TRAINING_NS = 45200.0
+# Training with 16 credits of frames ends within 59.8 us of the release of
+# the port reset, and the port aligns on the next /A/ after it (Design
+# specification, "Time to train")
+TRAINING_NS = 59800.0
 
 # A slip, or a clock stop too short for the link monitor, makes a lane start
-# over without a port reset. The port is then aligned within 91.1 us of the
-# disturbance, of which the wait for the next /A/ takes 43.5 us, so the
-# training ends within 47.6 us of it (Design specification, "Disturbances
-# during training").
-RESTART_NS = 47600.0
+# over without a port reset. The port is then aligned within 67.8 us of the
+# disturbance, of which the wait for the next /A/ takes 2.64 us (Design
+# specification, "Disturbances during training").
+RESTART_NS = 67800.0 - 2640.0
 
 # A frame that a reset of its port cuts is logged as it ends, just before
 # the sender logs the disturbance

@@ -106,18 +106,44 @@ def eye(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, bit_ps=BIT_PS, start=None
     return Eye(start, low, high, (first + last) / 2, last - first)
 
 
-# Search timing in ns. A judgment takes 16 or 24 symbols of 20 ns after the
-# 6 that follow a move, and a step one MOVE pulse. A failing judgment may end
-# at its first bad symbol. The latest times add a hunt of one idle slot for
-# the first lock and after every failed start setting, and a margin for each
-# judgment's decision and disparity wait that the specification leaves open.
+# Search timing, from the specification's window ends and counts. A coarse
+# judgment takes at most 61 cycles of 8 ns and a fine one 81 (the window to
+# cycle 56 or 76, the outcome and the next move), a hunt at most 60 and a
+# step one MOVE pulse of 2 cycles. The earliest ends take symbols of 20 ns
+# less one cycle, the 6 skipped symbols after a move, the first judged
+# symbol for a failure, and the 4 cycles that record the outcome and start
+# the next move.
+CYCLE_NS = 8.0
 SYMBOL_NS = 20.0
 SKIP_NS = 6 * SYMBOL_NS
-COARSE_NS = 16 * SYMBOL_NS
-FINE_NS = 24 * SYMBOL_NS
-MOVE_NS = 16.0
-HUNT_NS = 2720.0
-MARGIN_NS = 200.0
+COARSE_SYMBOLS, FINE_SYMBOLS = 16, 24
+COARSE_NS = 61 * CYCLE_NS
+FINE_NS = 81 * CYCLE_NS
+DECIDE_NS = 4 * CYCLE_NS
+MOVE_NS = 2 * CYCLE_NS
+HUNT_EARLIEST_NS = 5 * CYCLE_NS
+HUNT_NS = 60 * CYCLE_NS
+
+# A disturbance at the pins reaches the judgment through 43 ns of pipeline
+# on ports 0 and 1 and 111 ns on ports 2 and 3, and a comma off the boundary
+# is reported with the next symbol
+PIPELINE_NS = (43.0, 43.0, 111.0, 111.0)
+
+# A lane that starts over at the start setting after S moves at most 128
+# steps more between its start settings
+START_AFTER_NS = 128 * MOVE_NS
+
+# A data frame lengthens one wait of a lane by its own slots, the idle slot
+# after it, an /A/, a sync frame next to it and 3 slots of lane skew
+FRAME_WAIT_NS = (1 + 1 + 7 + 3) * SYMBOL_NS
+
+# After the training the port aligns on an /A/ within 128 slots, with 3
+# slots of lane skew and 2 cycles of deskew
+ALIGN_NS = 128 * SYMBOL_NS + 3 * SYMBOL_NS + 2 * CYCLE_NS
+
+
+def frame_wait_ns(began, ended):
+    return ended - began + FRAME_WAIT_NS
 
 
 @dataclass
@@ -139,15 +165,17 @@ class Search:
         self.passes = lambda setting: passes(skew_ps, jitter_ps, step_ps, setting)
         self.judgments = []
         self.setting = START_SETTINGS[0]
-        self.earliest, self.latest = 0.0, HUNT_NS
+        self.earliest, self.latest = HUNT_EARLIEST_NS, HUNT_NS
         self.moved = False
 
         # Step 1
         self.start = None
         for index, setting in enumerate(START_SETTINGS):
             if index:
+                self.earliest += HUNT_EARLIEST_NS
                 self.latest += HUNT_NS
             self.move_to(setting)
+            self.moved = False
             if self.judge(setting, False, None, at_start=self.passes(setting)):
                 self.start = setting
                 break
@@ -173,9 +201,10 @@ class Search:
 
     def judge(self, setting, fine, confirm, at_start):
         passed = self.passes(setting)
-        length = FINE_NS if fine else COARSE_NS
-        self.earliest += (length + (SKIP_NS if self.moved else 0.0)) if passed else SYMBOL_NS
-        self.latest += length + SKIP_NS + MARGIN_NS
+        skip = SKIP_NS if self.moved else 0.0
+        symbols = (FINE_SYMBOLS if fine else COARSE_SYMBOLS) if passed else 1
+        self.earliest += skip + symbols * SYMBOL_NS - CYCLE_NS + DECIDE_NS
+        self.latest += FINE_NS if fine else COARSE_NS
         self.moved = False
         self.judgments.append(Judgment(setting, fine, passed, confirm, at_start, self.earliest, self.latest))
         return passed
@@ -215,16 +244,47 @@ class Search:
         self.move_to(setting)
         self.judge(setting, True, None, setting == self.start)
 
-    def hit(self, time_ns):
+    def hit(self, time_ns, allowance=0.0):
         """Judgments that a disturbance at time_ns after the release can fail:
-        the next one to end after it, within the bounds of both ends."""
+        the next one to end after it, within the bounds of both ends and
+        the allowance for the pipeline from the pins"""
         earlier = 0.0
         found = []
         for judgment in self.judgments:
-            if earlier <= time_ns <= judgment.latest:
+            if earlier - allowance <= time_ns <= judgment.latest + allowance:
                 found.append(judgment)
             earlier = judgment.earliest
         return found
+
+    def stretch(self, allowance=0.0):
+        """Longest time from a disturbance to the end of the judgment after
+        which the lane starts over: the judgment in progress, and the
+        confirming judgment that follows it"""
+        longest, earlier = 0.0, 0.0
+        for judgment in self.judgments:
+            span = judgment.latest - earlier
+            if judgment.confirm is not None:
+                span += abs(judgment.confirm - judgment.setting) * MOVE_NS + FINE_NS
+            longest = max(longest, span)
+            earlier = judgment.latest
+        return longest + allowance
+
+
+def port_latest(skews, jitter_ps=JITTER_PS, step_ps=STEP_PS):
+    """Latest end of a port's training after the release without data
+    frames, from the counts of its slowest lane"""
+    return max(Search(skew, jitter_ps, step_ps).latest for skew in skews)
+
+
+def port_earliest(skews, jitter_ps=JITTER_PS, step_ps=STEP_PS):
+    return max(Search(skew, jitter_ps, step_ps).earliest for skew in skews)
+
+
+def restart_stretch(skews, port, jitter_ps=JITTER_PS, step_ps=STEP_PS):
+    """Longest time from a disturbance of the port to the restart it leads
+    to, with the moves to the start setting after S"""
+    allowance = PIPELINE_NS[port] + SYMBOL_NS
+    return max(Search(skew, jitter_ps, step_ps).stretch(allowance) for skew in skews) + START_AFTER_NS
 
 
 def start_after(skew_ps, jitter_ps, step_ps, start):
@@ -238,7 +298,7 @@ def start_after(skew_ps, jitter_ps, step_ps, start):
     return start
 
 
-def restart_starts(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, disturbed_ns=None):
+def restart_starts(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, disturbed_ns=None, allowance=0.0):
     """Start settings that a lane may be trained from after one disturbance
     at disturbed_ns after its training began. A lane that starts over begins
     again at 64, so the first start setting that passes is taken again,
@@ -250,12 +310,34 @@ def restart_starts(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, disturbed_ns=N
     starts = [search.start]
     if disturbed_ns is None:
         return starts, []
-    hit = search.hit(disturbed_ns)
+    hit = search.hit(disturbed_ns, allowance)
     if any(j.at_start for j in hit):
         after = start_after(skew_ps, jitter_ps, step_ps, search.start)
         if after != search.start:
             starts.append(after)
     return starts, hit
+
+
+def eye_pieces(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, bit_ps=BIT_PS):
+    """(lowest, highest) passing setting of every bit's eye inside the range"""
+    pieces = []
+    for bit in range(-2, math.ceil(SETTINGS * step_ps / bit_ps) + 2):
+        inside = [s for s in range(SETTINGS)
+                  if bit * bit_ps + jitter_ps < skew_ps + s * step_ps < (bit + 1) * bit_ps - jitter_ps]
+        if inside:
+            pieces.append((inside[0], inside[-1]))
+    return pieces
+
+
+def whole_eye_in_range(skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, bit_ps=BIT_PS):
+    return any(0 < low and high < SETTINGS - 1 for low, high in eye_pieces(skew_ps, jitter_ps, step_ps, bit_ps))
+
+
+def eye_faults(word, skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS):
+    """A word at an end of the range fails where the range holds a whole eye"""
+    if word >> 16 & 3 and whole_eye_in_range(skew_ps, jitter_ps, step_ps):
+        return ["trained on an eye that an end of the range cuts, where the range holds a whole one"]
+    return []
 
 
 def judge_word(word, skew_ps, jitter_ps=JITTER_PS, step_ps=STEP_PS, starts=(None,)):

@@ -6,12 +6,13 @@ Usage: python3 -m scanmodel.training_check CASE_DIR LOG_DIR
 import os
 import sys
 
+from .live import RISE_EARLIEST_NS, RISE_LATEST_NS, SLOT_END_NS, channel_span, trainings
 from .runlog import read_run_log
-from .training import LANE_TRAINING, judge_word, restart_starts
+from .training import (ALIGN_NS, LANE_TRAINING, PIPELINE_NS, SYMBOL_NS, eye_faults, frame_wait_ns, judge_word,
+                       port_earliest, port_latest, restart_starts, restart_stretch)
 
-# A training ends before the port aligns, at most one alignment slot (43.5 us)
-# after it. The skew must have been still since the last disturbance before
-# the rise, or for this long if that is shorter.
+# The skew must have been still since the last disturbance before the rise,
+# or for this long if that is shorter
 STILL_NS = 100000.0
 RETRAIN_LIMIT_NS = 100000.0
 
@@ -104,6 +105,50 @@ def skew_at(channel, drifts, port, lane, time, since):
     return skew, moving
 
 
+def training_times(case_dir, channel, log):
+    """The rise of status_led after every training against the ends that the
+    counts of the port's lanes give, with the data frames sent into it"""
+    lines, passed = [], 0
+    if log.start is None:
+        raise ValueError("the run log has no start line")
+    for port in range(4):
+        skews = [channel["skews"][port, k] for k in range(4)]
+        earliest_ns = port_earliest(skews, channel["jitter"], channel["step"])
+        latest_ns = port_latest(skews, channel["jitter"], channel["step"])
+        stretch = restart_stretch(skews, port, channel["jitter"], channel["step"])
+        rise_after = SLOT_END_NS + channel_span(case_dir, port)[1] + RISE_LATEST_NS
+        trained = trainings(log, port)
+        for number, training in enumerate(trained):
+            if training.rise is None or training.cut is not None:
+                continue
+            where = f"port {port} training {number} from {training.began / 1000:.3f} us"
+            earliest = None
+            if training.release is not None or number == 0:
+                origin = training.release if training.release is not None else log.start
+                earliest = origin + earliest_ns + RISE_EARLIEST_NS
+                how = "after the release" if training.release is not None else "after the start"
+            elif trained[number - 1].rise is not None and trained[number - 1].rise < training.began:
+                print(f"{where}: aligned when it was disturbed without a reset, so it did not train")
+                continue
+            else:
+                # A slip, or a clock stop too short for the link monitor,
+                # starts the lane over within the stretch after it ends
+                origin = training.ended + stretch
+                how = "after the restart it leads to"
+            frames = [(b, e) for b, e, *_ in log.frames.get(port, []) if training.began <= b < training.rise]
+            waits = sum(frame_wait_ns(b, e) for b, e in frames)
+            latest = origin + latest_ns + waits + ALIGN_NS + rise_after
+            text = (f"{where}: status_led rose at {training.rise / 1000:.3f} us, "
+                    + (f"earliest {earliest / 1000:.3f} us, " if earliest is not None else "")
+                    + f"latest {latest / 1000:.3f} us {how} with {len(frames)} data frames sent into it")
+            if training.rise > latest or earliest is not None and training.rise < earliest:
+                lines.append(text + ": outside the bounds of the training")
+            else:
+                passed += 1
+                print(text)
+    return lines, passed
+
+
 def check(case_dir, log_dir):
     channel = read_channel(os.path.join(case_dir, "channel.txt"))
     registers, resets = read_training_log(log_dir)
@@ -144,8 +189,10 @@ def check(case_dir, log_dir):
                          f"rule cannot place")
             continue
         disturbed = inside[0] - began if inside and lane in disturbed_lanes(case_dir, port) else None
-        starts, hit = restart_starts(skew, channel["jitter"], channel["step"], disturbed)
+        starts, hit = restart_starts(skew, channel["jitter"], channel["step"], disturbed,
+                                     PIPELINE_NS[port] + SYMBOL_NS)
         faults, expected = judge_word(value, skew, channel["jitter"], channel["step"], starts)
+        faults += eye_faults(value, skew, channel["jitter"], channel["step"])
         text = (f"{name}: skew {skew:.0f} ps, delay {value & 0x7F} width {value >> 8 & 0xFF}, "
                 f"eye middle {expected.middle:.2f} length {expected.span:.2f} steps")
         if disturbed is not None:
@@ -157,6 +204,11 @@ def check(case_dir, log_dir):
         else:
             passed += 1
             print(text)
+
+    # Rise of status_led after each training
+    timed, count = training_times(case_dir, channel, log)
+    lines += timed
+    passed += count
 
     # Disturbances that must land while the port trains
     for port, least in sorted(channel["in_training"].items()):

@@ -1,7 +1,8 @@
 """Spoil a copy of a run log so that one of the checker's run-log checks must fail.
 
 Usage: python3 tb/top/spoil_log.py host|port|retrain|gap|unwatched|frames|lost|cut|late_commit|early_commit|
-       live_rise|late_rise|live_lost|late_slip_rise RUN_DIRECTORY
+       live_rise|late_rise|live_lost|late_slip_rise|late_release_rise|late_train|early_train|
+       late_restart RUN_DIRECTORY
 
 host       lowers every host credit_limit to 1000 bytes
 port       raises the last credit message to port 0 by 17 credits
@@ -24,9 +25,17 @@ late_rise  moves port 2's status_led rise after the first data-path reset
 live_lost  raises the first lost count read from port 0 after its first
            disturbance by one
 late_slip_rise  moves port 1's status_led rise after its second disturbance
-           to 60 us after it, with an /A/ 50 us after it and one inside the
+           to 120 us after it, with an /A/ 110 us after it and one inside the
            bound before the new rise, so that the port seems to have aligned
            after the longest training that follows a slip
+late_release_rise  the same for port 1 after the release that follows the
+           first data-path reset, with the rise 100 us and the /A/ 90 us
+           after the release
+late_train   moves port 0's first rise of status_led to 70 us after the start,
+           beyond the latest end of its training
+early_train  moves it to 5 us after the start, before the earliest end
+late_restart moves port 0's first rise after its first disturbance to 120 us
+           after that disturbance, beyond the latest end of the restart
 """
 import sys
 
@@ -89,9 +98,42 @@ def move_commit(lines, shift):
     return lines
 
 
+def move_rise(port, after, rise, moved=None):
+    """Moves the port's first rise of status_led after the time given, and
+    keeps the old time in moved"""
+    def change(lines):
+        index = next(i for i, f in enumerate(lines)
+                     if f[0] == "led" and f[1] == str(port) and f[2] == "1" and float(f[3]) > after)
+        if moved is not None:
+            moved.append(float(lines[index][3]))
+        lines[index][3] = f"{rise:.3f}"
+        return lines
+    return change
+
+
+def late_training(directory, port, after, rise):
+    """A sender that is not live starts its frames on the rise of
+    status_led, so the frames it sent between the old rise and the new one
+    are taken out"""
+    moved = []
+    edit(f"{directory}/tb_log.txt", move_rise(port, after, rise, moved))
+    edit(f"{directory}/port{port}_log.txt", lambda lines: [
+        f for f in lines if not (f[0] == "frame" and moved[0] <= float(f[2]) < rise)])
+
+
+def late_alignment(directory, port, after, late, rise):
+    """The rise moved to rise, with the port's /A/ slots after the time
+    given replaced by one at late and one just inside the bound before the
+    rise"""
+    edit(f"{directory}/tb_log.txt", move_rise(port, after, rise))
+    edit(f"{directory}/port{port}_log.txt", lambda lines: [f for f in lines if not (
+        f[0] == "align" and float(f[1]) > after)] + [["align", f"{late:.3f}"], ["align", f"{rise - 200.0:.3f}"]])
+
+
 def main(argv):
     kinds = ("host", "port", "retrain", "gap", "unwatched", "frames", "lost", "cut",
-             "late_commit", "early_commit", "live_rise", "late_rise", "live_lost", "late_slip_rise")
+             "late_commit", "early_commit", "live_rise", "late_rise", "live_lost", "late_slip_rise",
+             "late_release_rise", "late_train", "early_train", "late_restart")
     if len(argv) != 2 or argv[0] not in kinds:
         print(__doc__)
         return 2
@@ -138,18 +180,18 @@ def main(argv):
         edit(f"{directory}/tb_log.txt", raise_read_after(0x0105, began))
     elif kind == "late_slip_rise":
         ended = [float(f[2]) for f in sender_lines(f"{directory}/port1_log.txt") if f[0] == "disturbance"][1]
-        rise = ended + 60000.0
-
-        def later(lines):
-            index = next(i for i, f in enumerate(lines)
-                         if f[0] == "led" and f[1] == "1" and f[2] == "1" and float(f[3]) > ended)
-            lines[index][3] = f"{rise:.3f}"
-            return lines
-
-        edit(f"{directory}/tb_log.txt", later)
-        edit(f"{directory}/port1_log.txt", lambda lines: [f for f in lines if not (
-            f[0] == "align" and float(f[1]) > ended)] + [["align", f"{ended + 50000.0:.3f}"],
-                                                         ["align", f"{rise - 200.0:.3f}"]])
+        late_alignment(directory, 1, ended, ended + 110000.0, ended + 120000.0)
+    elif kind == "late_release_rise":
+        reset = next(float(f[2]) for f in sender_lines(f"{directory}/tb_log.txt") if f[0] == "core_reset")
+        release = next(float(f[1]) for f in sender_lines(f"{directory}/port1_log.txt")
+                       if f[0] == "access" and float(f[1]) > reset)
+        late_alignment(directory, 1, release, release + 90000.0, release + 100000.0)
+    elif kind in ("late_train", "early_train"):
+        start = next(float(f[1]) for f in sender_lines(f"{directory}/tb_log.txt") if f[0] == "start")
+        late_training(directory, 0, start, start + (70000.0 if kind == "late_train" else 5000.0))
+    elif kind == "late_restart":
+        began = next(float(f[1]) for f in sender_lines(f"{directory}/port0_log.txt") if f[0] == "disturbance")
+        late_training(directory, 0, began, began + 120000.0)
     elif kind == "unwatched":
         edit(f"{directory}/tb_log.txt", lambda lines: lines + [["tx_release", "5000.000", "1"]])
     else:

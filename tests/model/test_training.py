@@ -7,7 +7,8 @@ from scanmodel import check, training_check
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import read_expect
 from scanmodel.resets import live_ports
-from scanmodel.training import (CASES, Search, eye, judge_word, passes, restart_starts, spread_skews,
+from scanmodel.training import (CASES, Search, eye, eye_faults, judge_word, passes, port_earliest, port_latest,
+                                restart_starts, restart_stretch, spread_skews, whole_eye_in_range,
                                 write_training_case)
 
 COMMITTED = os.path.join(os.path.dirname(__file__), "..", "cases")
@@ -81,7 +82,7 @@ def test_restart_takes_the_first_start_setting_again():
     # lane 1 of port 3 of training_lane_slip, slipped in its low side fine search
     starts, hit = restart_starts(-182, disturbed_ns=7020)
     assert starts == [64]
-    assert [j.setting for j in hit][-1] == 28
+    assert [j.setting for j in hit][-1] == 20
     cut = eye(-182, start=112)
     assert (cut.delay, cut.width, cut.high_end) == (113, 28, True)
     assert judge_word(cut.word, -182, starts=starts)[0]
@@ -96,3 +97,24 @@ def test_restart_after_a_failure_at_the_start_setting():
     starts, hit = restart_starts(414, disturbed_ns=30000)
     assert (starts, hit) == ([48], [])
     assert judge_word(eye(414, start=80).word, 414, starts=starts)[0]
+
+
+def test_whole_eye_in_range():
+    assert whole_eye_in_range(-182)
+    assert not whole_eye_in_range(414)
+    assert not whole_eye_in_range(-182, step_ps=12.5)
+
+
+def test_lane_counts_within_time_to_train():
+    skews = list(spread_skews(300).values())
+    assert port_latest(skews) <= 33200.0
+    assert all(restart_stretch(skews, port) <= 3400.0 + 2000.0 for port in range(4))
+    assert port_earliest(skews) < port_latest(skews)
+
+
+def test_cut_eye_faults():
+    cut = eye(-182, start=112)
+    assert eye_faults(cut.word, -182)
+    assert eye_faults(eye(-182).word, -182) == []
+    assert eye_faults(eye(414, start=80).word, 414) == []
+    assert eye_faults(eye(414, start=48).word, 414) == []

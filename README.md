@@ -211,12 +211,15 @@ without it (runs/pnr, The release 2.1 netlist).
 - The specification's restart rule can still leave a lane on an eye that the
   end of the delay range cuts. In `training_lane_slip` lane 1 of port 2
   slipped when a confirming judgment at start setting 48 was due and was
-  trained from 80 to 101 with a width of 52 and `high_end` set, about half
-  the margin of its whole eye (runs/training). The training check accepts
-  it, as the rule allows. The check times each judgment with bounds of its
-  own (20 ns a symbol, 2.72 µs a hunt, 200 ns of allowance a judgment),
-  since the specification does not say when a failing judgment ends, and it
-  fails a training with two disturbances, which the rule does not place.
+  trained from 80 to 101 with a width of 52 and `high_end` set
+  (runs/training). The range holds no whole eye for that lane's skew (its
+  other eye, from 0 to 51, is cut at 0 and no wider), so the whole-eye check
+  accepts it. The check fails a lane on a cut
+  eye only where a whole one lies in the range, and it still fails a
+  training with two disturbances, which the rule does not place. Its
+  judgment windows are the specification's, widened by the pipeline from
+  the pins, and it times the rise of `status_led` rather than the end of the
+  training (doc/testbench.rst, Training times).
 - Retrains take 11.4 to 21.3 µs instead of under 1 µs, because every
   retrain searches each lane's eye (`make top-cases` on 125d520). They stay
   inside the 100 µs limit.
