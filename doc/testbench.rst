@@ -1197,6 +1197,9 @@ rules are checked with the following weaknesses.
 - The training's own end is not seen. The check bounds the rise of
   ``status_led`` instead, which adds the wait for the /A/ and the rise delay
   to the latest end.
+- The specification gives latest ends only. The earliest ends are the
+  checker's own count of symbols and cycles, so a rise before them points
+  at that count as much as at the card.
 - The release of the first training is not logged, so its bounds count from
   the script's ``start``. If the release came earlier, the earliest bound is
   looser than the rule by that much.

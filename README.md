@@ -220,6 +220,14 @@ without it (runs/pnr, The release 2.1 netlist).
   judgment windows are the specification's, widened by the pipeline from
   the pins, and it times the rise of `status_led` rather than the end of the
   training (doc/testbench.rst, Training times).
+- Two training cases fail the training check (runs/training/cases_2_2.md
+  on 45c11db). In `training_resets` lane 2 of port 3 was trained from start
+  setting 80 on a cut eye after the data-path reset, with no disturbance
+  that the start setting rule allows for, most likely because the skipped
+  symbols do not cover the pipeline of ports 2 and 3. In
+  `training_live_retrain_reset` the reset write began 0.17 µs after port 1's
+  slip, before its `status_led` fell, so the case no longer meets the port
+  in its retrain on this training.
 - Retrains take 11.4 to 21.3 µs instead of under 1 µs, because every
   retrain searches each lane's eye (`make top-cases` on 125d520). They stay
   inside the 100 µs limit.

@@ -198,3 +198,140 @@ records. The two live cases gain two passes each, their final counter
 reads, which the counter check now also takes. `make model-py-test` passes
 442 tests. `make top-cases` and `make coverage` over all 50 cases were not
 run.
+
+# Training check with the specification's bounds
+
+The comma-gated training of this branch comes with exact window ends and
+training times in the specification, so the training check no longer keeps
+bounds of its own. Each lane's search is timed with the specification's
+counts (61 cycles a coarse judgment, 81 a fine one, 60 a hunt, 2 a step),
+and every judgment window is widened by the port's pipeline from the pins
+and one symbol, because the testbench sees the pins only. Every rise of
+`status_led` that ends a training must fall between the slowest lane's
+earliest and latest ends, with the frames sent into the training, 2.64 us
+for the /A/ and the rise delay. After a slip or short stop the check adds the
+port's longest stretch to a restart. The live cases place the aligning /A/
+with the specification's 59.8 us after a release and 65.16 us after a slip.
+A new check fails a lane at an end of the range where the skew gives a
+whole eye inside it. `top-training-old-rule` of the earlier checker was not
+taken over, because this card keeps the old restart rule.
+
+The cases ran in Verilator on the binary of e011aff (RTL and testbench
+sources are the same on 45c11db), through `tools/run_cases.sh 4`, and their
+capture and training checks were run again with the checker of 45c11db.
+
+| Bound | Before | After (45c11db) |
+|---|---|---|
+| Judgment, latest | 16 or 24 symbols, 6 skipped, 200 ns | 61 or 81 cycles (0.488 or 0.648 us) |
+| Hunt, latest | 2.72 us | 0.48 us |
+| Port 3 of `training_lane_slip`, latest end | 29.76 us | 19.24 us |
+| Port 3 of `training_lane_slip`, earliest end | 13.76 us | 14.84 us |
+| Live alignment after a release | first /A/ after 45.2 us | first /A/ after 59.8 us |
+| Live alignment after a slip | first /A/ after 47.6 us | first /A/ after 65.16 us |
+
+## Results
+
+| Case | Capture check | Training check | Retrains (us) | Wall |
+|---|---|---|---|---|
+| `training_skew` | 1979 passed | 20 passed | none | 200 s |
+| `training_step_half` | 1350 passed | 20 passed | none | 174 s |
+| `training_step_double` | 1352 passed | 20 passed | none | 168 s |
+| `training_drift` | 8617 passed | 38 passed | p2 14.96 | 504 s |
+| `training_clock_stop` | 1373 passed | 26 passed | p1 9.77, p0 15.75, p3 7.90, p2 15.14 | 172 s |
+| `training_lane_slip` | 1367 passed | 26 passed | p0 14.95, p1 15.17, p2 10.22, p3 15.00 | 171 s |
+| `training_resets` | 1487 passed | **30 passed, 1 failed** | p1 15.22, p2 15.27, p3 15.39, p1 15.65, p0 16.29 | 179 s |
+| `training_reset_stopped` | 2132 passed | 28 passed | p2 15.07, p1 15.33, p0 15.65, p3 15.91 | 202 s |
+| `training_live_frames` | 2813 passed | 22 passed | p0 29.76, p1 29.42 | 237 s |
+| `training_live_reset` | 2151 passed | 24 passed | p0 16.29, p3 16.35, p1 23.49, p2 24.19 | 215 s |
+| `training_live_port_reset` | 3678 passed | 22 passed | p1 29.10, p2 29.48 | 280 s |
+| `training_live_retrain_reset` | 2461 passed | **24 passed, 1 failed** | p0 15.97, p3 16.03, p1 19.27, p2 21.71 | 215 s |
+| `training_live_disturbed` | 2804 passed | 26 passed | p0 25.50, p1 25.22, p2 22.46 | 239 s |
+| `training_live_counters` | 5466 passed | 22 passed | p0 29.76, p3 29.51 | 355 s |
+| `clock_stop` | 630 passed | no channel | p3 11.77, p1 11.70 | 60 s |
+| `retrain_backpressure` | 3817 passed | no channel | p2 14.91, 0.62, 14.91 | 149 s |
+| `second_port_down` | 1524 passed | no channel | p2 14.64, 14.96 | 150 s |
+| `reset_each_domain` | 4932 passed | no channel | 11.38 to 15.07 (12 retrains) | 219 s |
+| `tx_reset` | 1358 passed | no channel | none | 119 s |
+| `credit_timeout` | 1087 passed | no channel | none | 86 s |
+| `smoke_faults` | 950 passed | no channel | p3 11.77, p0 14.58 | 83 s |
+
+The testbench itself passed in every case. Every timed rise of `status_led`
+fell inside its bounds, for example:
+
+```
+port 0 training 1 from 861.019 us: status_led rose at 875.970 us, latest 886.222 us after the restart it leads to with 0 data frames sent into it
+port 2 training 2 from 1051.532 us: status_led rose at 1074.490 us, latest 1092.103 us after the restart it leads to with 5 data frames sent into it
+port 1 training 3 from 1163.371 us: status_led rose at 1197.190 us, earliest 1192.441 us, latest 1203.776 us after the release with 2 data frames sent into it
+```
+
+The closest rise to an earliest bound was port 2 of `training_drift` after
+its release, 36 ns after it (1981.170 us against 1981.134 us). The
+specification gives only latest ends, and the earliest ones are the
+checker's own count of symbols, so a rise before them would need a look at
+that count before it is taken as a fault. The closest rise to a latest bound
+came 3.80 us before it, and after a restart 9.80 us before it.
+
+## Failures
+
+`training_resets` fails on the RTL. Port 3 lane 2 (skew 414 ps) was trained
+on the eye from 76 to 127 after the data-path reset released at about
+1087.2 us, although nothing disturbed that training:
+
+```
+port 3 lane 2 word 0x80023465 read at 1434.090 us: skew 414 ps, delay 101 width 52, eye middle 25.72 length 51.44 steps: delay 101, eye middle 25.72, ends 01, expected 10
+```
+
+The rule wants start setting 48 and its eye from 0 to 51. The lane reached
+start setting 80, so a judgment at 48 failed without a disturbance. The
+likeliest cause is the known limit of ports 2 and 3, where the 6 skipped
+symbols do not cover the pipeline from the pins. The confirming judgment at
+48 after the failing coarse 56 can then see a comma off the boundary that
+was sampled at 56, so the lane starts over at 80. The testbench cannot see
+the judgment, so this cause is not confirmed. The same skew on port 3 lane 0
+of `training_skew` was trained from 48.
+
+`training_live_retrain_reset` fails on the case's timing, not on the RTL or
+the check. Its reset write began at 1152.100 us, 0.17 us after port 1's slip
+at 1151.930 us, and port 1's `status_led` fell only at 1152.170 us, so the
+reset check found port 1 aligned:
+
+```
+reset 01 at 1164.000 us, status_led 1011 when its write began, ports 0110 training: a port that must train was aligned
+```
+
+The case begins the write 4 us after `wait_frames 100` and slips port 1 in
+frame 101, which on the release 2.1 training put the slip well ahead of the
+write. The case stays as it is, and the miss is listed.
+
+The expected miss of `training_lane_slip` did not occur. Its lane 1 of
+port 2 (414 ps) was again trained from 80 on a cut eye (delay 101, W 52,
+`high_end`), but at that skew the other eye is cut as well (0 to 51, at 0),
+so the range holds no whole eye and the whole-eye check accepts it. Port 3
+lane 1 (-182 ps), where a cut eye at 112 and a whole eye from 20 to 75 both
+exist, was trained on the whole one (47, W 56). The whole-eye check has not
+yet seen a real failure.
+
+At a 12.5 ps step (`training_step_half`) port 0 lane 1 (skew -807 ps) was
+trained on a cut eye of 39 steps where another cut eye is 41 wide. Neither is
+whole, and the rule allows either, so the check accepts it.
+
+## Self-test
+
+The new spoiled inputs fail as they must:
+
+```
+port 1 lane 0 word 0x80021c71 read at 1265.700 us: skew -182 ps, delay 113 width 28, ... trained on an eye that an end of the range cuts, where the range holds a whole one
+port 0 training 0 from 855.000 us: status_led rose at 925.000 us, earliest 869.925 us, latest 877.108 us after the start with 0 data frames sent into it: outside the bounds of the training
+port 0 training 0 from 855.000 us: status_led rose at 860.000 us, earliest 869.925 us, latest 877.108 us after the start with 0 data frames sent into it: outside the bounds of the training
+port 0 training 1 from 861.019 us: status_led rose at 981.019 us, latest 886.222 us after the restart it leads to with 0 data frames sent into it: outside the bounds of the training
+port 1 training 1 from 999.994 us: 0 /A/ slots sent 0.107 to 0.292 us before status_led rose at 1130.207 us, where exactly one must be
+port 1 training 1 from 1159.370 us: 0 /A/ slots sent 0.107 to 0.292 us before status_led rose at 1274.347 us, where exactly one must be
+```
+
+These are the cut eye of `training_skew`, its port 0 aligned at 70 us and at
+5 us after the start, port 0 of `training_lane_slip` aligned 120 us after its
+slip, and the live ports aligned after the longest training that follows a
+slip and a release. The older spoil `live_rise` (port 0 of
+`training_live_frames` aligned one /A/ earlier) no longer fails on these
+runs, with the checker of 45c11db and with that of e011aff alike, so it is
+not caused by the new bounds.
