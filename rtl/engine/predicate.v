@@ -68,22 +68,14 @@ module predicate #(
                 invert_mask <= masks[36*k + 18 +: SLOTS];
             end
 
-            // Product terms on carry chains
-            // A product needs every cared literal to be true, or none to be
-            // false, across all slots. Each of those two ANDs is taken as the
-            // carry out of an increment so that it maps onto a carry chain. As
-            // LUT trees they left seven LUT levels from the masks to the verdict.
-            wire [SLOTS-1:0] literal_false = (~invert_mask & outcome_false) |
-                                             (invert_mask & outcome_true);
-            wire [SLOTS-1:0] slot_live     = ~care_mask | ~literal_false;
-            wire [SLOTS-1:0] slot_true     = slot_live & ~(care_mask & outcome_unknown);
-            wire [SLOTS:0]   live_carry    = {1'b0, slot_live} + 1'b1;
-            wire [SLOTS:0]   true_carry    = {1'b0, slot_true} + 1'b1;
-            wire             product_live  = live_carry[SLOTS] && |care_mask;
+            wire literal_false   = |(care_mask & ((~invert_mask & outcome_false) |
+                                                  (invert_mask & outcome_true)));
+            wire literal_unknown = |(care_mask & outcome_unknown);
+            wire product_false   = literal_false || ~|care_mask;
 
             always @(*) begin
-                group_true[k]    = product_live && true_carry[SLOTS];
-                group_unknown[k] = product_live && !true_carry[SLOTS];
+                group_true[k]    = !product_false && !literal_unknown;
+                group_unknown[k] = !product_false && literal_unknown;
             end
         end
     endgenerate
