@@ -6,12 +6,12 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from the release runs of 2.1, recorded
+testbench cases*. The status comes from the release run of 2.2, recorded
 in runs/release: ``make -k -j10 full`` on a clean checkout of commit
-125d520, with the place and route on all four seeds, the crossing check and
-the bitstream. Its RTL and flow are those of f5f0251, the first release run,
-whose figures are the same. Figures of a row that name another commit come from the run that
-decided the fix. A row reads "passes" when every test it names exists and
+1e738ce. Its place and route did not meet the core clock, so the crossing
+check, the hold check and the bitstream did not run, and rows that name them
+keep the status of release 2.1 (``make -k -j10 full`` on 125d520). Figures
+of a row that name another commit come from the run that decided the fix. A row reads "passes" when every test it names exists and
 passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts

@@ -1,6 +1,52 @@
 Floorplan
 =========
 
+The release is placed without a floorplan. Only the 250 MHz capture logic of
+ports 2 and 3 and the divider flops of their receive clocks are held, in
+three small regions at their pins (Capture logic at the pins below), because
+their timing is set by the distance from the pin to the capture RAM. Every
+other cell, the block RAMs included, is left to nextpnr's static placer. The
+band floorplan described further down is kept as an option
+(``FLOORPLAN=1``), but at the fill of release 2.2 its check refuses the
+netlist (Band floorplan).
+
+On the committed seed 4 of release 2.2 (``make pnr`` on 1e738ce) the units
+lie as follows, from ``flow/unit_extent.py``, which the flow runs on every
+placed seed. The columns and rows hold 90% of each unit's cells, and the
+last column counts the unit's DP16KD in each block RAM row.
+
+======================  ======  ============  ==========  =======================
+Unit                    Cells   Columns       Rows        DP16KD by row
+======================  ======  ============  ==========  =======================
+engine pair, port 0     22,110  55 to 120     27 to 92    22: 7, 46: 10, 70: 6,
+                                                          82: 16
+engine pair, port 1     24,373  31 to 121     41 to 89    22: 2, 46: 1, 70: 23,
+                                                          82: 13
+engine pair, port 2     22,583  68 to 120     3 to 63     22: 13, 46: 15, 70: 7,
+                                                          82: 4
+engine pair, port 3     22,119  6 to 56       3 to 66     22: 15, 46: 12, 70: 8,
+                                                          82: 4
+receive side, port 0    5,848   4 to 71       16 to 50    22: 4, 46: 5
+receive side, port 1    5,853   3 to 59       21 to 62    22: 4, 46: 4, 70: 1
+receive side, port 2    6,014   3 to 64       49 to 85    22: 1, 46: 1, 70: 2,
+                                                          82: 5
+receive side, port 3    6,012   3 to 41       53 to 92    46: 1, 70: 3, 82: 5
+output side             4,650   26 to 123     20 to 91    22: 4, 46: 1, 70: 2,
+                                                          82: 1
+register port           4,089   12 to 65      20 to 48    22: 2, 46: 2
+======================  ======  ============  ==========  =======================
+
+The receive sides stay at the left edge, next to their pins in banks 7 and
+6, and the engine pairs of ports 2 and 3 take the upper half of the die. The
+pairs of ports 0 and 1 share the lower half, and at 93.2% fill each of them
+spreads over most of it. The worst core clock path of the seed lies in the
+pair of port 1, between cells 50 columns and 30 rows apart, and the seed
+misses clk_core at 87.07 MHz (place and route record, "Release 2.2"). The
+picture of the placement, coloured by unit, is runs/pnr/placement_seed4.png.
+
+Band floorplan
+--------------
+
 The card is placed in four horizontal bands, one for each storage port, in the
 order in which the ports' pins run down the left side of the die: port 1 at
 the top, then ports 0, 2 and 3. A band holds its port's receive logic against
@@ -27,7 +73,10 @@ at that fill no band split keeps the 10% of its LUTs free that the check asks
 for (the band of port 0 needs 96.2%). With the check taken to 100%, seed 4
 stalled in routing with about 243,000 arcs left and seed 1 routed but missed
 clk_rx[2] at 120.95 MHz, while all four seeds placed without the floorplan met
-every clock (runs/pnr). The capture logic of ports 2 and 3 is held at its pins
+every clock (runs/pnr). At the 93.2% of release 2.2 the check refuses the
+netlist before placement, because the engine region of port 1 would need
+15,854 of its 15,936 LUTs and three sets of block RAM regions need more
+DP16KD than they share. The capture logic of ports 2 and 3 is held at its pins
 either way.
 
 Device grid

@@ -100,164 +100,182 @@ with `rumur not found`).
 
 ## Status
 
-This is release 2.1. Every storage lane now trains its own input delay
-(DELAYF) at each bring-up and retrain, the checker derives each record's
-query from the commit time and the records that a reset may lose,
-simulation errors fail every run, unmatched objects under nested queries are
-passed over while their key is looked up, and the verdict of a record runs
-under the next record's parse. The card keeps the pins, I/O standards and
-clocks of release 2.0: `git diff 7c01b83 -- constraints/` is empty, so no pin
-or I/O standard line of constraints/scan_card.lpf has changed since release
-2.0 (and `git diff 98b75c7 -- constraints/`, release 1.1, is empty too).
-Every figure below comes from one run of each target on a clean checkout
-of 125d520 with an empty build folder (runs/release): `make -k -j10 full`
-(70 minutes), `make capture-delays` after it, and `make engine-pair-ooc`,
-`make value-ooc`, `make rx-area` and `make io-training-text` on a second
-clean checkout. CI figures are from `.ci/run` on dd69e27, which adds only a
-run record line, and on 48e4455, which adds documents. The RTL, primitive models, constraints and flow scripts of
-125d520 are those of f5f0251, the first release run, and every figure that
-both runs give is the same. Later commits change documents and run records.
+This is release 2.2. The parser now enters a nested object before its key's
+result and applies the result when it returns, so records that enter nested
+objects run at the port rate. Every lane judgment passes only on a window that
+holds a K28.5 at the held symbol boundary, so data that stays legal 8b/10b
+one bit off no longer lets a setting past an eye edge pass, and the link
+monitor starts its 100 µs time-out again at every training restart. The
+receive port keeps its loss notices and data descriptors in block RAM, and
+the ring queues keep registered flags. Five new top-level cases send frames
+into disturbed trainings, read live counters under traffic and exercise the
+storage credit time-out, and the training check takes its bounds from the
+specification. The card is not closed in this release: no seed met every
+clock (table below). The card keeps the pins, I/O standards and clocks of
+release 2.1: `git diff 125d520 -- constraints/` is empty, so no pin or I/O
+standard line of constraints/scan_card.lpf has changed (nor since release
+2.0, 7c01b83, or release 1.1, 98b75c7).
+
+Every figure below comes from one run on a clean checkout of 1e738ce with an
+empty build folder (runs/release): `make -k -j10 full` from 03:12 UTC, which
+now also runs `make rx-area`, `make engine-pair-ooc`, `make value-ooc`,
+`make io-training-text` and `make capture-delays`. `.ci/run` ran on another
+clean checkout of 1e738ce with CI=true and an empty HOME. Later commits change
+documents and run records only.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 431 pytest cases pass | `make ci` |
-| Unit testbenches | all pass (engine pair with the nested skip case, receive port, merger, register port, value unit, parser, PHY loopback with training, 8b/10b, DELAYF model, DP16KD model and its comparison with Yosys's block RAM mapping, floorplan and timing-summary checks) | `make ci` |
-| CI | `ci: 6 passed, 0 failed` on clean checkouts with CI=true and an empty HOME: 848 s on dd69e27 under the load of the release run (docs 1 s, lint 15 s, unit tests 347 s, synthesis 363 s, pack 14 s, planted faults 105 s), and 667 s on 48e4455, which adds only documents; the first run of the fixed .ci/run, on 3810e1d with the .ci/run of 8533cd0, installed pytest by pip for the pyenv python3 on PATH and passed | `.ci/run` |
-| Top-level cases | 45 of 45 pass against the reference model: the ten training cases, `training_live_frames` with frames sent into the retrains of two ports and `training_live_reset` with frames sent into the training after a data-path reset among them, the switch and commit cases, the reset cases with their bounds on lost records and their counter reads, and the twelve rate cases, record by record | `make top-cases`, runs/release |
-| Lane training | the training cases train every lane within one step of the middle of the eye that the restart rule selects (channel of per-lane skew from -0.8 to +0.8 ns and 300 ps jitter, steps of 12.5, 25 and 50 ps), `training_reset_stopped` reads a stopped port's training words cleared by a data-path reset, and the channel check finds lanes that the centered DELAYG of release 2.0 samples wrongly; the training bench passes in both capture styles | `make top-cases`, `make top-channel-check`, `make io-training`, runs/training |
-| Retrain time | 11.4 to 21.3 µs after every clock stop, lane slip and reset of the top-level cases (21.3 µs in `training_live_frames`, 18.3 µs at most in the others), and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs | `make top-cases` |
-| Testbench self-test | golden replay passes, and a flipped capture bit, a wrong register value, a flipped lane bit, a lowered host credit, a raised storage credit, short and unwatched storage credit gaps, a retrain limit, a slow port, a dropped status_led, raised frames and lost reads, an untaken credit message after a cut, a sender without its credit time-out, a card that drops one record too many at a reset, a commit moved 100 µs later or earlier, a card whose port 3 switches one record early, a key unit check that fires without a verdict change, a trained delay two steps off, a restarted lane on the piece of an eye that the range cuts, a wrong channel jitter, a missing case in a run of cases, a live training whose port seems to align one /A/ early, a live port whose `status_led` rises 150 ns too late after a data-path reset, a raised `lost` read of a live port in its retrain, a live port aligned after the longest training that follows a slip, and senders with credit time-outs of 13 and 11 bits each fail | `make top-tb-selftest` |
-| Four-state run | smoke case passes in Icarus (751 passed, 0 failed), no unknown control output after reset | `make top-icarus` |
-| Gate-level smoke | passes (751 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault`, runs/gate |
-| Rate runs | 10 of 12 pass at 188.2 MB/s a port, the full framed rate; the card takes 151.9 to 154.4 MB/s a port in `rate_nested_objects` and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`, both misses; every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest`, runs/rate |
-| Line coverage | 93.4% of 4,126 RTL lines over 45 cases (goal 90%), and a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage`, runs/coverage |
+| Reference model | 445 pytest cases pass | `make ci` |
+| Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
+| CI | `ci: 6 passed, 0 failed` in 761 s on a clean checkout with CI=true and an empty HOME (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s) | `.ci/run` |
+| Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes, and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
+| Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
+| Retrain time | 10.5 to 31.8 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
+| Testbench self-test | @SELFTEST@ | `make top-tb-selftest` |
+| Four-state run | smoke case passes in Icarus (746 passed, 0 failed) | `make top-icarus` |
+| Gate-level smoke | @GATE@ | `make top-gate`, `make top-gate-fault` |
+| Rate runs | 12 of 12 pass at 188.2 MB/s a port, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s in release 2.1); every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
+| Line coverage | 93.6% of 4,178 RTL lines over 50 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
-| Protocol models | both Murphi models pass, seven counterexamples reproduced | `make model`, runs/model |
-| Engine cases | 96 runs pass at three seeds and stall rates, `engine_nested_skip` included; `engine-tb-slots` gives 38.00 cycles a record for a 16-slot image after an 18-slot query and for the same image loaded fresh | `make engine-tb-full` |
-| Engine profile | pairs 92.0 cycles an engine (250.4 MB/s a port), one-letter records 84.2 (275.8 MB/s), small unmatched objects under paths three to eight levels deep 103.8 to 115.0 (200.4 to 222.0 MB/s); chain records of seven entered objects 150.0 cycles (153.6 MB/s), a miss | `make engine-profile`, runs/nested |
-| Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s; `C` is 48 cycles in the worst layout, so `2.5 C` is 120 bytes | `make parser-rate-table`, doc/spec.rst |
-| Engine line coverage | 2,043 of 2,062 lines of rtl/engine, 99.1% | `make engine-tb-coverage` |
-| DP16KD model | no mismatch against Yosys's block RAM mapping in ten memories of the card's shapes, six planted differences caught, the card's 188 DP16KD in nine configurations, each covered | `make prims-dp16kd-yosys`, `make prims-dp16kd-card` |
-| Synthesis and pack | 76,671 of 83,640 logic cells (91.7%), 53,678 LUT4, 6,024 CCU2C, 1,195 DPR16X4, 47,389 flip-flops, 188 of 208 DP16KD, no multipliers | `make pack` |
-| Engine pair out of context | 115.74 MHz against 120 MHz, missed | `make engine-pair-ooc` |
-| Place and route | every clock met on all four seeds, the committed seed 4 included, placed without the floorplan; no hold violation printed (table below) | `make -j4 pnr-seeds`, runs/pnr |
-| Clock crossings | 115 instances in 30 rows within their bounds on the routed seed 4, every synchronizer in the table; worst hold slack 0.316 ns in the fabric (clk_core), 0.466 ns on I/O paths; a tightened bound, a renamed synchronizer and a failing hold path each fail | `make crossings`, `make crossings-fault`, doc/spec.rst |
-| Capture of ports 2 and 3 | held at its pins by flow/capture_place.py; at most 1.08 ns (port 2) and 1.02 ns (port 3) from an IDDRX1F output into the capture RAM on seed 4 | `make capture-delays`, doc/io_timing.rst |
-| Pin test top level | every clock met, capture at 489.48 and 462.75 MHz | `make io-pin-pnr` |
-| Bitstream | seed 4 packs with `ecppack --compress` into 1,867,555 bytes (not committed) | `make bitstream` |
+| Protocol models | both Murphi models pass, counterexamples reproduced | `make model` |
+| Engine cases | @ENGINETB@ | `make engine-tb-full` |
+| Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 to 84.0, nested and leaf records 90.2 to 91.0, chain records of seven entered objects 85.0 cycles (271.1 MB/s) against 143.0 | `make engine-profile`, runs/nested |
+| Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s | `make parser-rate-table` |
+| DP16KD | the card's 204 DP16KD in 10 configurations, each covered by the model's comparison | `make prims-dp16kd-card` |
+| Synthesis and pack | 77,965 of 83,640 logic cells (93.2%), 204 of 208 DP16KD, no multipliers, over the budget of 76,671 | `make pack` |
+| Receive port | 3,588 logic cells a port against 2,800 (rx_align 1,739, rx_port 1,849), rx_align at 165.10 MHz | `make rx-area` |
+| Engine pair out of context | 120.13 MHz against 120 MHz on seed 1 (115.74 MHz in release 2.1) | `make engine-pair-ooc` |
+| Value unit out of context | 111.83 MHz against 120 MHz, a listed miss | `make value-ooc` |
+| Place and route | no seed meets every clock: the committed seed 4 routes with clk_core at 87.07 MHz, and seeds 1, 2 and 3 stalled in router1 and were stopped at 3,600 s (table below) | `make -j4 pnr-seeds`, runs/pnr |
+| Clock crossings, bitstream, capture delays | not run, because the committed seed failed its timing | `make crossings`, `make bitstream`, `make capture-delays` |
 
 | Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 97.21 MHz | 90.30 MHz | 95.21 MHz | 97.01 MHz |
-| clk_ctrl | 50 MHz | 124.10 MHz | 125.30 MHz | 114.53 MHz | 139.88 MHz |
-| clk_rx[0] | 125 MHz | 155.57 MHz | 140.17 MHz | 149.86 MHz | 149.84 MHz |
-| clk_rx[1] | 125 MHz | 131.65 MHz | 148.24 MHz | 151.61 MHz | 143.49 MHz |
-| clk_rx[2] | 125 MHz | 134.26 MHz | 132.64 MHz | 127.84 MHz | 136.39 MHz |
-| clk_rx[3] | 125 MHz | 148.99 MHz | 143.76 MHz | 132.29 MHz | 140.86 MHz |
-| clk_tx | 125 MHz | 155.91 MHz | 161.11 MHz | 154.92 MHz | 159.80 MHz |
-| capture, port 2 | 250 MHz | 454.13 MHz | 489.24 MHz | 488.04 MHz | 472.14 MHz |
-| capture, port 3 | 250 MHz | 451.88 MHz | 460.83 MHz | 469.04 MHz | 446.23 MHz |
-| estimate after placement, clk_core | | 77.69 MHz | 69.34 MHz | 76.92 MHz | 75.16 MHz |
-| placement and routing time, under the load of the other runs | | 779 s and 1,811 s | 678 s and 1,348 s | 867 s and 1,722 s | 793 s and 1,413 s |
+| clk_core | 90 MHz | 87.07 MHz, missed | stopped | stopped | stopped |
+| clk_ctrl | 50 MHz | 124.81 MHz | | | |
+| clk_rx[0] | 125 MHz | 134.46 MHz | | | |
+| clk_rx[1] | 125 MHz | 146.97 MHz | | | |
+| clk_rx[2] | 125 MHz | 140.21 MHz | | | |
+| clk_rx[3] | 125 MHz | 137.61 MHz | | | |
+| clk_tx | 125 MHz | 143.74 MHz | | | |
+| capture, port 2 | 250 MHz | 496.28 MHz | | | |
+| capture, port 3 | 250 MHz | 487.09 MHz | | | |
+| estimate after placement, clk_core | | 64.83 MHz | 54.90 MHz | 78.87 MHz | 88.87 MHz |
+| arcs left when stopped | | | 205,272 | 70,165 | 233,633 |
 
-nextpnr printed no hold violation on any seed, and it checks hold within each
-clock (clock and reset plan, Hold checks). clk_tx keeps at least 10% margin
-(137.5 MHz) on every seed. An earlier release run on 9624771 still applied
-the band floorplan, whose fill check stopped every seed before placement at
-this netlist's 91.7% fill. With the check taken to 100%, seed 4 stalled in
-routing and seed 1 missed clk_rx[2] (120.95 MHz), so the flow now places
-without it (runs/pnr, The release 2.1 netlist).
+The worst clk_core path of seed 4 runs from the parser's `depth` through its
+key unit's `goes_on` to `enters_here`, the new entry decision, with 10.0 ns of
+its 11.5 ns in routing: the engine pair of port 1 is spread over columns 31
+to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
 
 ## Known issues
 
-- The lane training adds about 290 logic cells a lane, 4,640 for the 16
-  lanes, and with the engine changes the card fills 91.7% of its logic cells
-  (76,671 of 83,640, `make pack` on 125d520). The receive port is over its
-  own budget (`make rx-area` on 125d520, 3,717 cells a port against 2,800), and no band
-  split of the floorplan stays under its former 90% fill margin (the fullest
-  band needs 96.2%). One search engine per port, shared by its four lanes in
-  turn, would cost four times the training time, which the 100 µs retrain
-  limit does not allow.
-- `rx_align` placed alone reaches 164.66 MHz against 165.02 MHz on f2a5a1e
-  (`make rx-area`), on the decode table path of `rx_lane`.
+- The card is over its logic budget. `make pack` on 1e738ce gives 77,965 of
+  83,640 logic cells (93.2%) against the 76,671 of release 2.1 that the
+  nested-object change was to stay within. Entering objects before their
+  key's result adds 475 cells a pair, 183 of them in the parser's pair queue
+  that takes the pair decode off the core clock's worst path, and the
+  registered ring queue flags and the key store change add about 600 cells
+  in all. The predicate's carry-chain ANDs, which brought the value unit
+  placed alone to 132.29 MHz, cost another 1,140 cells. At 94.7% fill
+  (the netlist with them) seed 2 missed clk_core at 83.82 MHz and seed 3
+  stalled in routing, so the release keeps the predicate of release 2.1
+  (runs/pnr, Release 2.2).
+- The receive port is over its budget: `make rx-area` gives 3,588 logic
+  cells a port against 2,800 (3,717 on 125d520). Moving the loss-notice and
+  descriptor stores into block RAM saved 195 cells a port for 4 more DP16KD
+  a port (204 of 208 in the card). One training sequencer a port, shared by
+  its four lanes, was designed, reviewed and built, and came to 3,711 cells a
+  port with every lane still holding its own target, adders and pass bits,
+  so it was not kept (runs/training/area_breakdown.md). The comma gate of
+  the kept per-lane training adds 31 cells. The rest would have to come from
+  sharing the lanes' adders in turn and from `rx_dispatch` (842 cells), which
+  was not tried.
+- `rx_align` placed alone reaches 165.10 MHz against its 165.02 MHz target
+  (`make rx-area` on 1e738ce), 0.05% of margin, on the decode table path of
+  `rx_lane`.
+- The whole-eye rule is not built. The per-lane search keeps the restart rule
+  of release 2.1, which can leave a lane on an eye that an end of the delay
+  range cuts. The shared sequencer had a second sweep for that, and it
+  failed on a lane whose start setting lay between two eyes. In the cases
+  of this release the whole-eye check of the testbench has found no lane on a
+  cut eye where a whole one lies in the range. In
+  `training_lane_slip` lane 1 of port 2 is trained on the cut eye from 80
+  (width 52, `high_end` set), but its other eye, from 0 to 51, is cut too.
+- Five top-level cases fail (`make top-cases` on 1e738ce). In
+  `training_skew`, `training_live_frames`, `training_live_disturbed` and
+  `training_live_port_reset` lane 0 of port 3 (skew 414 ps) is trained from
+  80 to 101 with `high_end` set, where the specification's order of start
+  settings gives start setting 48 and the eye below, so a judgment at 48
+  failed without a disturbance. Its range holds only two cut eyes (0 to 51
+  and 76 to 127), so the margin is about the same, but the cause was not
+  found. `training_live_retrain_reset` fails because its data-path reset is
+  written 0.17 µs after port 1's slip, before that port's `status_led` falls,
+  so the case does not meet the port in its retrain with this training's
+  timing.
+- The `live_rise` spoil of `make top-tb-selftest` (port 0 of
+  `training_live_frames` seeming to align one /A/ earlier) is no longer
+  caught, because no data frame starts between those two /A/ slots in this
+  card's run, so the losses come out the same. The self-test therefore fails.
+- The training check sees the pins and not the judgments. It widens every
+  window by the port's pipeline and one symbol, bounds the rise of
+  `status_led` rather than the end of the training, counts its earliest ends
+  itself (the specification gives latest ends only), times the first
+  training from the script's start, and covers a slip in the start settings
+  with an upper bound only (doc/testbench.rst, Training times).
+- Retrains take 10.5 to 31.8 µs (top-level cases on 1e738ce) instead of under 1 µs, because every retrain
+  searches each lane's eye and every judgment waits for a K28.5. The
+  specification bounds them at 69.3 µs from a loss and 73.2 µs after a slip.
+- The engine pair placed alone meets its 120 MHz target on seed 1 with
+  0.1% to spare (120.13 MHz, `make engine-pair-ooc` on 1e738ce). Its seeds
+  2 to 4 were not run on this netlist.
+- The value unit placed alone misses its 120 MHz target at 111.83 MHz
+  (`make value-ooc` on 1e738ce), with the predicate's logic as its worst
+  path. The carry-chain predicate that met it on four seeds was taken out for
+  area (first item).
+- The card does not meet its core clock. On the committed seed 4 clk_core
+  routes at 87.07 MHz against 90, and seeds 1, 2 and 3 stalled in router1
+  and were stopped at the limit of 3,600 s with 205,272, 70,165 and 233,633
+  arcs left (`make -j4 pnr-seeds` on 1e738ce). The worst path is the
+  parser's new entry decision (`depth` to `key.goes_on` to `enters_here`),
+  with 10.0 ns of its 11.5 ns in routing, because at 93.2% fill the engine
+  pair of port 1 spreads over columns 31 to 121. The aim of 5% margin on
+  four seeds is far off. Crossings, hold, the bitstream and the capture
+  delays of the routed card were not checked for this release, since their
+  targets need a seed that meets timing. Making room (the receive port's
+  training and `rx_dispatch`, and the 183 cells a pair of the pair queue) and
+  registering the entry decision are the next steps.
+- The band floorplan cannot be used at this fill. Its check refuses the
+  release netlist before placement: the engine region of port 1 needs 15,854
+  of its 15,936 LUTs and three sets of block RAM regions need more DP16KD
+  than they share (runs/pnr, Release 2.2).
 - The DELAYF step of 25 ps is assumed, and the DELAYF model follows the
   port behavior that the specification gives from the High-Speed I/O
   documentation, whose text was not at hand to check against. The IDDRX1F
   clock pulse width of ports 2 and 3 has no margin (interface timing
-  budgets, with every assumed figure marked).
+  budgets, with every assumed figure marked). The `status_led` bound and the
+  pin-to-decoder delays that the training's skip covers rest on the
+  simulation models of IDDRX2F and IDDRX1F.
 - The card does not follow drift after training. A drift larger than the
   margin left to the nearer edge costs a retrain, and its records in flight
   are lost and named (specification, Drift after training).
-- Two cases send frames into a training (event `live_training`):
-  `training_live_frames` on ports 0 and 1 through a retrain after a clock
-  stop, and `training_live_reset` on ports 1 and 2 through the training after
-  a data-path reset (runs/training). The interface now bounds the
-  rise of `status_led` to 85 to 208 ns after the end of the aligning /A/, and
-  the checker allows only the one /A/ inside it. Records of frames lost in the
-  training after a data-path reset fall in the reset's run without a notice,
-  which is what the RTL does and what the interface now says. The bound rests
-  on the simulation models of IDDRX2F and IDDRX1F and the assumed DELAYF step.
-  At the first training a sender has no credit, so only sync frames reach it.
-  Four more cases send frames into a training after a port `RESET`, into a
-  retrain that a data-path reset cuts, and into retrains disturbed by a
-  clock stop or a slip, and read a live port's counters under traffic
-  (runs/training/cases_2_2.md). All pass. The interface does not give the
-  delay from a frame's /T/ to its count, so the counter windows take 1 µs
-  for it. In the data-path reset case no notice of the records in flight at
-  the two port-downs left before the reset, which the interface allows.
-- The specification's restart rule can still leave a lane on an eye that the
-  end of the delay range cuts. In `training_lane_slip` lane 1 of port 2
-  slipped when a confirming judgment at start setting 48 was due and was
-  trained from 80 to 101 with a width of 52 and `high_end` set
-  (runs/training). The range holds no whole eye for that lane's skew (its
-  other eye, from 0 to 51, is cut at 0 and no wider), so the whole-eye check
-  accepts it. The check fails a lane on a cut
-  eye only where a whole one lies in the range, and it still fails a
-  training with two disturbances, which the rule does not place. Its
-  judgment windows are the specification's, widened by the pipeline from
-  the pins, and it times the rise of `status_led` rather than the end of the
-  training (doc/testbench.rst, Training times).
-- Two training cases fail the training check (runs/training/cases_2_2.md
-  on 45c11db). In `training_resets` lane 2 of port 3 was trained from start
-  setting 80 on a cut eye after the data-path reset, with no disturbance
-  that the start setting rule allows for, most likely because the skipped
-  symbols do not cover the pipeline of ports 2 and 3. In
-  `training_live_retrain_reset` the reset write began 0.17 µs after port 1's
-  slip, before its `status_led` fell, so the case no longer meets the port
-  in its retrain on this training.
-- Retrains take 11.4 to 21.3 µs instead of under 1 µs, because every
-  retrain searches each lane's eye (`make top-cases` on 125d520). They stay
-  inside the 100 µs limit.
-- Two nested rate cases miss (`make rate` on 125d520). The card takes
-  151.9 to 154.4 MB/s a port in `rate_nested_objects` (128.6 to 129.5 before
-  the pass-over) and 154.1 to 155.0 MB/s in `rate_nested_above_leaf`,
-  against 188.2. Their records enter about 6.6 objects each, and an entered
-  object still waits about 9 cycles for its key. Entering objects
-  speculatively and applying the key's result when it returns is estimated
-  at 300 to 400 more logic cells a pair. With the 258 cells a pair of the
-  pass-over that is 558 to 658, above the budget of about 500 cells a pair,
-  so it was not built. In `rate_nested_above_leaf` the buffers hide most of
-  the gap over 1,536 records, and the four ports share only 232 slots of
-  traffic after their first credit waits, so their rate together is not
-  measured and the case fails on that too. Chain records of seven entered
-  objects are one cycle slower per entered object than in release 2.0 (150.0
-  cycles, 153.6 MB/s, `make engine-profile`).
-- The engine pair placed alone misses its 120 MHz target: 114.76 MHz on
-  seed 1 and 111.67 to 113.42 MHz on seeds 2 to 4 (`make engine-pair-ooc`
-  and `make -j3 engine-pair-ooc-seeds` on c421331), against 115.74 MHz on
-  seed 1 for the release RTL. Registered queue flags, proven equal to the
-  compares, took the ring control off the worst path, and the key store and
-  predicate are off it too. Every worst path is now in the parser: its
-  tokenizer state, its pair decode from the word RAM and its key compare
-  (runs/timing). The card's core clock is met on all four seeds of the
-  release (table above), and the card has not been placed again since.
+- At the first training a sender has no credit, so only sync frames reach
+  it. The interface does not give the delay from a frame's /T/ to its count,
+  so the live counter windows take 1 µs for it. In
+  `training_live_retrain_reset` no notice names the records in flight at the
+  two port-downs left before the reset, which the interface allows. The
+  checker now lets a loss notice fall inside a data-path reset's window,
+  which loosens the reset check, and no spoiled input covers that.
 - The DP16KD model is checked against Yosys's block RAM mapping, because the
   installed Yosys declares DP16KD as an empty black box. An error shared by
   that mapping and the model would pass. On a read of a word that the other
   port writes in the same cycle the model returns the old word, where Yosys
   leaves the result open, so no simulation would show a card that depends on
   such a collision.
+- The new simulation check on writes to a full event or result queue of the
+  parser has not been seen to fire, because the entry queue fills first
+  (runs/nested/record_2_2.md).
 - Switch windows take frame times from the sender's clock, up to 60 ns before
   the pins, and the 0.2 µs commit latency in the specification is an
   estimate. tests/mutants.csv has no row for the planted copies of the switch
@@ -266,29 +284,26 @@ without it (runs/pnr, The release 2.1 netlist).
 - At a data-path reset the checker fixes the resume point and the record in
   flight from the run log, but the start of the lost run is bounded (53,184
   bytes of returned records a port), not exact, unless the reset is drained.
-  Counter reads during traffic are checked within the receive FIFO and ring
-  windows, and only those after the run are exact.
 - The storage credit gap after a transmit reset is 13 bit times against the
-  12 that the interface asks for, one bit (64 ns) of margin. The senders' 12-bit
-  time-out has been exercised only with idle gaps of 14 µs or more.
+  12 that the interface asks for, one bit (64 ns) of margin. `credit_timeout`
+  shows the senders' time-out keeping a message whole across gaps of 640 to
+  767 ns and dropping its part at 768 ns and more. Keeping it whole below 12
+  bits is the testbench's choice, since the interface says nothing there.
 - The requirements' sustained 800 MB/s cannot pass the storage frame format:
   a port carries at most 188.2 MB/s of payload over its 200 MB/s of lanes,
   752.9 MB/s for four ports (specification, Link framing).
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is 53,678 LUT4 with 6,024 carry cells and 1,195 LUT RAMs, 76,671
-  logic cells in all, against the requirements' estimate of 50,700 LUTs, and
-  188 block RAMs against 124.
+- The logic is 55,700 LUT4 with 6,046 carry cells and 1,071 LUT RAMs, 77,965 logic
+  cells in all, against the requirements' estimate of 50,700 LUTs,
+  and 204 block RAMs against 124.
 - The card uses 15 of the 16 global networks, six of them for resets.
-- Seed 1 meets clk_core with 0.3% to spare (90.30 MHz against 90 MHz), and
-  the placer's estimates of clk_core lie 18 to 22 MHz below the routed
-  figures, so a change that moves the placement can cost that seed.
-- The divider flops of ports 2 and 3 are held at their clock pins. On the
-  committed seed 4 the packer put their global buffers at X3/Y46, 0.93 and
-  1.13 ns of routing away, but in the pin test top level it put them at the
-  top of the die, 5.49 and 5.16 ns away (`make capture-delays` and `make
-  io-pin-pnr` on 125d520). That route is untimed insertion delay of
-  clk_rx[2] and clk_rx[3], behind asynchronous FIFOs on both sides.
+- The divider flops of ports 2 and 3 are held at their clock pins, but the
+  packer places their global buffers before any pre-place script runs
+  (5.49 and 5.12 ns of routing to buffers at X67/Y0 in the pin test top
+  level, `make io-pin-pnr` on 1e738ce; the routed card was not measured,
+  because `make capture-delays` did not run). That route is untimed insertion delay of clk_rx[2] and
+  clk_rx[3], behind asynchronous FIFOs on both sides.
 - Synthesis still merges logic that is the same in the two engines of a pair,
   so the two engines of a pair share one copy of the parser's table registers.
 - At the start of a data-path reset with the committed bank at 1,

@@ -833,3 +833,68 @@ the flow, and whether they bound the parsers' spread enough to pay for
 themselves is still open.
 
 
+
+# Release 2.2
+
+## The netlist with the carry-chain predicate
+
+The netlist of branch rc (release 2.1's training, the nested-object entry,
+the ring queue flags, the key store change and the predicate's ANDs on carry
+chains) packed into 79,188 logic cells, 94.7% of the die. Its four seeds
+were placed side by side without the floorplan while other runs shared the
+machine:
+
+| Seed | Estimate after placement | Routed clk_core | Other clocks |
+|---|---|---|---|
+| 1 | 69.02 MHz | 91.85 MHz | met |
+| 2 | 67.57 MHz | 83.82 MHz, missed | clk_rx[2] 119.70 MHz, missed |
+| 3 | 69.92 MHz | stalled in router1 with 245,979 arcs left after 746 s of routing, stopped by hand | |
+| 4 | 70.84 MHz | 13,962 arcs left after 2,398 s of routing when last read | |
+
+The worst path of seed 2 ran from the parser's `pair_class0` through the
+tokenizer's next state to the clock enable of `pair_byte0`, 1.84 ns of logic
+and 10.10 ns of routing, with the parser of engine 1 of port 1 spread from row
+7 to row 55. The predicate went back to its release 2.1 logic for the
+release run.
+
+## The release netlist of 1e738ce
+
+The release netlist packed into 77,965 logic cells (93.2%). In `make -k
+-j10 full` all four seeds started at 03:27 UTC with the limit of 3,600 s:
+
+```
+seed 4: ERROR: Max frequency for clock '$glbnet$clk_core': 87.07 MHz (FAIL at 90.00 MHz)
+seed 1:  217000 |  46304  170483 |  529   471 |  205272|  102.61  1727.12|
+seed 2:  501000 | 131490  364934 |  490   510 |   70165|   41.60  1636.59|
+seed 3:  178000 |  39780  138216 |  645   355 |  233633|  236.64  1546.20|
+```
+
+Seed 4 routed and met every clock but clk_core. Seeds 1, 2 and 3 were down to
+tens of seconds per thousand router1 iterations, their last lines above, and
+were stopped at the limit. The estimates after placement were 64.83, 54.90,
+78.87 and 88.87 MHz on seeds 4, 1, 2 and 3.
+
+The worst clk_core path of seed 4 runs from `parse.depth` of engine 1 of port
+1 through four LUTs of `key.goes_on` and two of `enters_next` to the flip-flop
+`enters_here`, the decision to enter an object before its key's result: 1.48 ns
+of logic and 10.01 ns of routing, with hops from (49,88) to (98,60) and from
+(99,55) to (56,80). `flow/unit_extent.py` on the placed seed shows why: the
+engine pair of port 1 holds 90% of its cells in columns 31 to 121 and rows 41
+to 89, and every pair spans at least 50 columns and 45 rows.
+
+The band floorplan was tried on the release netlist too. Its check refuses it
+before placement:
+
+```
+region engines1 needs 15854 of its 15936 LUTs, more than 90%
+region engines0 needs 14117 of its 14560 LUTs, more than 90%
+regions engines1, receive1, engines0, receive0, output, registers, lanes1, lanes0 need 108 DP16KD and share 104
+```
+
+So neither placement keeps its margin at this fill, and the 5% margin that
+was aimed at on four seeds is not reached. The causes are the fill and the
+new entry decision, which sits on a path of six LUT levels from the depth
+counter. Registering the entry decision and making room in the receive port
+are the fixes that follow. Crossings, hold, the bitstream and the capture
+delays were not checked, because their targets wait for a committed seed that
+meets timing.

@@ -1,5 +1,78 @@
 # Release runs
 
+## Release 2.2 on 1e738ce
+
+Commit 1e738ce adds to release 2.1 the entry of nested objects before their
+key's result (runs/nested/record_2_2.md), the comma gate on every lane
+judgment with 8 skipped symbols and a repeated judgment of a failure
+(runs/training/record.md), the restart of the link monitor's time-out at every
+training restart, the loss-notice and descriptor stores of the receive port in
+block RAM, registered ring queue flags and the key store's write cycle
+(runs/timing/record.md), five new training cases and a training check bounded
+by the specification (runs/training/cases_2_2.md). `make -k -j10 full` ran on
+a clean clone of 1e738ce with an empty build folder from 03:12 UTC on
+2026-12-23, and `.ci/run` on a second clean clone with CI=true and an empty
+HOME.
+
+An earlier start of the same run on b191642 was stopped after 9 minutes. Its
+netlist still had the predicate of c421331 with its ANDs on carry chains, and
+the same netlist with the release 2.1 training (branch rc, 79,188 logic cells,
+94.7%) had just missed clk_core on seed 2 at 83.82 MHz and stalled in
+routing on seed 3 (runs/pnr, Release 2.2). 1e738ce takes the predicate back
+to release 2.1, 1,223 logic cells fewer.
+
+| Target | Result |
+|---|---|
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 761 s (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), 445 pytest cases |
+| `make pack` | 77,965 of 83,640 logic cells (93.2%), 204 of 208 DP16KD, over the budget of 76,671 |
+| `make rx-area` | `3588 logic cells, over the budget of 2800` (rx_align 1,739, rx_port 1,849); rx_align 165.10 MHz against 165.02 |
+| `make rate` | `rate: 12 cases, failed: none`; `rate_nested_objects` and `rate_nested_above_leaf` at 188.2 MB/s on all four ports |
+| `make rate-selftest` | every spoiled input failed |
+| `make engine-profile` | pairs 88.50, letters 83.84 to 84.00, nested 90.18 to 90.56, leaf 90.72 to 90.99, size 88.80 to 92.92, chain 85.00 cycles (271.1 MB/s), all met |
+| `make parser-rate-table` | 9 rows, 0 misses under 188.2 MB/s |
+| `make engine-pair-ooc` | 120.13 MHz against 120 MHz on seed 1, met |
+| `make value-ooc` | 111.83 MHz against 120 MHz, a listed miss |
+| `make io-training-text` | both runs pass: every lane within one step of its eye's middle on frames of text that read as legal code one bit off |
+| `make top-cases` | `50 cases, failed: training_live_disturbed training_live_frames training_live_port_reset training_live_retrain_reset training_skew` |
+| `make top-channel-check` | 16 lanes as predicted, 0 failed |
+| `make coverage` | `coverage: PASS, 93.6% of 4178 lines under rtl, goal 90%`, with the five failing cases among its runs |
+| `make model` | link and two-port core models pass, counterexamples reproduced |
+| `make top-icarus` | smoke case 746 passed, 0 failed |
+| `make prims-dp16kd-card` | 204 DP16KD in 10 configurations, 0 not covered |
+| `make -j4 pnr-seeds` (in `full`) | no seed met every clock: seed 4 routed with clk_core at 87.07 MHz, seeds 1, 2 and 3 stalled in router1 and were stopped at the limit of 3,600 s |
+| `make crossings`, `make bitstream`, `make capture-delays` | not run, because the committed seed failed its timing |
+@MORE@
+
+Four of the failing cases fail on one lane, lane 0 of port 3 (skew 414 ps).
+Its range holds two cut eyes, from 0 to 51 and from 76 to 127. The check
+expects the lane to pass start setting 48 after 64 fails and to end near 25
+with `low_end`, but the card trained it from 80 to 101 with `high_end`, so a
+judgment at 48 failed without a disturbance. Both eyes are cut and about as
+wide, so the lane keeps the same margin, but the card does not follow the
+specification's order of start settings there, and the cause was not found.
+`training_live_retrain_reset` fails because its reset write begins while
+port 1 is still aligned after its slip, so the case does not meet the port in
+its retrain on this training.
+
+Before and after, against release 2.1 on 125d520:
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| Logic cells (`make pack`) | 76,671 (91.7%) | 77,965 (93.2%) |
+| DP16KD | 188 | 204 |
+| Receive port cells (`make rx-area`) | 3,717 | 3,588 |
+| Rate runs at 188.2 MB/s a port | 10 of 12 | 12 of 12 |
+| `rate_nested_objects`, MB/s a port | 151.9 to 154.4 | 188.2 |
+| `rate_nested_above_leaf`, MB/s a port | 154.1 to 155.0 | 188.2 |
+| Chain records, cycles | 150.0 | 85.0 |
+| Engine pair alone, seed 1 | 115.74 MHz | 120.13 MHz |
+| `io-training-text` | 7 of 8 lanes off the middle | every lane within one step |
+| Retrain times in the top-level cases | 11.4 to 21.3 µs | 10.5 to 31.8 µs (0.62 µs after the slip of `retrain_backpressure`) |
+| clk_core, seeds 4, 1, 2, 3 | 97.21, 90.30, 95.21, 97.01 MHz | 87.07 MHz, stopped, stopped, stopped |
+| clk_tx, seeds 4, 1, 2, 3 | 155.91, 161.11, 154.92, 159.80 MHz | 143.74 MHz, stopped, stopped, stopped |
+| Line coverage | 93.4% of 4,126 | 93.6% of 4,178 |
+
+
 ## Release 2.1 on 125d520
 
 Commit 125d520 adds to f5f0251 the bound on `status_led`, the loss rule for
