@@ -111,7 +111,7 @@ rx-area: rx-area-rx_align rx-area-rx_port
 	    $(RX_AREA)/rx_align.nextpnr.log $(RX_AREA)/rx_port.nextpnr.log
 
 # The same figures against a budget they exceed must fail
-rx-area-fault:
+rx-area-fault: rx-area-rx_align rx-area-rx_port
 	@! $(PYTHON) tb/rx_smoke/rx_area_check.py 1000 \
 	    $(RX_AREA)/rx_align.nextpnr.log $(RX_AREA)/rx_port.nextpnr.log > $(RX_AREA)/area_fault.log
 	@grep -q 'over the budget of 1000' $(RX_AREA)/area_fault.log \

@@ -132,14 +132,14 @@ documents and run records only.
 | Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes, and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 10.5 to 31.8 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
-| Testbench self-test | @SELFTEST@ | `make top-tb-selftest` |
+| Testbench self-test | not run in the release run, because make gives up a target whose case runs failed (the failing training cases are among them); on its branch every new spoiled input failed, and the older `live_rise` spoil is no longer caught (known issues) | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (746 passed, 0 failed) | `make top-icarus` |
-| Gate-level smoke | @GATE@ | `make top-gate`, `make top-gate-fault` |
+| Gate-level smoke | passes (746 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault` |
 | Rate runs | 12 of 12 pass at 188.2 MB/s a port, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s in release 2.1); every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
 | Line coverage | 93.6% of 4,178 RTL lines over 50 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, counterexamples reproduced | `make model` |
-| Engine cases | @ENGINETB@ | `make engine-tb-full` |
+| Engine cases | 136 case runs at three seeds and stall rates pass, `engine_nested_entry` and the three cases of the review of entered objects included, and `engine-tb-slots` gives 39.00 cycles a record for both images; engine line coverage 2,064 of 2,072 lines (99.6%) | `make engine-tb-full` |
 | Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 to 84.0, nested and leaf records 90.2 to 91.0, chain records of seven entered objects 85.0 cycles (271.1 MB/s) against 143.0 | `make engine-profile`, runs/nested |
 | Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s | `make parser-rate-table` |
 | DP16KD | the card's 204 DP16KD in 10 configurations, each covered by the model's comparison | `make prims-dp16kd-card` |
@@ -148,6 +148,7 @@ documents and run records only.
 | Engine pair out of context | 120.13 MHz against 120 MHz on seed 1 (115.74 MHz in release 2.1) | `make engine-pair-ooc` |
 | Value unit out of context | 111.83 MHz against 120 MHz, a listed miss | `make value-ooc` |
 | Place and route | no seed meets every clock: the committed seed 4 routes with clk_core at 87.07 MHz, and seeds 1, 2 and 3 stalled in router1 and were stopped at 3,600 s (table below) | `make -j4 pnr-seeds`, runs/pnr |
+| Pin test top level | every clock met, capture at 489.24 and 479.85 MHz | `make io-pin-pnr` |
 | Clock crossings, bitstream, capture delays | not run, because the committed seed failed its timing | `make crossings`, `make bitstream`, `make capture-delays` |
 
 | Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
@@ -214,6 +215,9 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   written 0.17 µs after port 1's slip, before that port's `status_led` falls,
   so the case does not meet the port in its retrain with this training's
   timing.
+- `make top-tb-selftest` did not run in the release run, because make gives up
+  a target whose case runs failed. Its spoiled inputs were last run on the
+  branch of the training check, where every new one failed as it should.
 - The `live_rise` spoil of `make top-tb-selftest` (port 0 of
   `training_live_frames` seeming to align one /A/ earlier) is no longer
   caught, because no data frame starts between those two /A/ slots in this

@@ -19,7 +19,8 @@ netlist still had the predicate of c421331 with its ANDs on carry chains, and
 the same netlist with the release 2.1 training (branch rc, 79,188 logic cells,
 94.7%) had just missed clk_core on seed 2 at 83.82 MHz and stalled in
 routing on seed 3 (runs/pnr, Release 2.2). 1e738ce takes the predicate back
-to release 2.1, 1,223 logic cells fewer.
+to release 2.1 and packs into 77,965 logic cells against the 79,188 of that
+netlist, which also lacked the comma gate.
 
 | Target | Result |
 |---|---|
@@ -39,9 +40,14 @@ to release 2.1, 1,223 logic cells fewer.
 | `make model` | link and two-port core models pass, counterexamples reproduced |
 | `make top-icarus` | smoke case 746 passed, 0 failed |
 | `make prims-dp16kd-card` | 204 DP16KD in 10 configurations, 0 not covered |
+| `make io-pin-pnr` | every clock met, capture at 489.24 and 479.85 MHz |
 | `make -j4 pnr-seeds` (in `full`) | no seed met every clock: seed 4 routed with clk_core at 87.07 MHz, seeds 1, 2 and 3 stalled in router1 and were stopped at the limit of 3,600 s |
 | `make crossings`, `make bitstream`, `make capture-delays` | not run, because the committed seed failed its timing |
-@MORE@
+| `make engine-tb-full` | 136 case runs pass, 0 failed; `engine-tb-slots` 39.00 cycles a record for both images |
+| `make engine-tb-coverage` | `rtl/engine: 2064 of 2072 lines, 99.6 %` |
+| `make top-gate`, `top-gate-fault` | smoke 746 passed, 0 failed on the flat netlist (Verilator build 1,086 s), inverted LUT caught |
+| `make top-tb-selftest` | not run: make gave it up, because its case runs include the failing training cases |
+| `make rx-area-fault` | failed in the run, because it read the area logs before `make rx-area` had written them; with a prerequisite on them (mk/rx.mk, after 1e738ce) it reports `exceeded budget caught` on the same clone |
 
 Four of the failing cases fail on one lane, lane 0 of port 3 (skew 414 ps).
 Its range holds two cut eyes, from 0 to 51 and from 76 to 127. The check
