@@ -120,8 +120,9 @@ Every figure below comes from one run on a clean checkout of 1e738ce with an
 empty build folder (runs/release): `make -k -j10 full` from 03:12 UTC, which
 now also runs `make rx-area`, `make engine-pair-ooc`, `make value-ooc`,
 `make io-training-text` and `make capture-delays`. `.ci/run` ran on another
-clean checkout of 1e738ce with CI=true and an empty HOME. Later commits change
-documents and run records only.
+clean checkout of 1e738ce with CI=true and an empty HOME, and again on
+bb9f6c4. Later commits change documents and run records, and bb9f6c4 makes
+`make rx-area-fault` wait for the logs it reads (runs/release).
 
 | Check | Result | Run |
 |---|---|---|
@@ -179,7 +180,8 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   that takes the pair decode off the core clock's worst path, and the
   registered ring queue flags and the key store change add about 600 cells
   in all. The predicate's carry-chain ANDs, which brought the value unit
-  placed alone to 132.29 MHz, cost another 1,140 cells. At 94.7% fill
+  placed alone to 132.29 MHz, cost about 1,100 cells more (79,188 with
+  them and without the comma gate, against 77,965). At 94.7% fill
   (the netlist with them) seed 2 missed clk_core at 83.82 MHz and seed 3
   stalled in routing, so the release keeps the predicate of release 2.1
   (runs/pnr, Release 2.2).
