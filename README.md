@@ -129,7 +129,7 @@ bb9f6c4. Later commits change documents and run records, and bb9f6c4 makes
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 445 pytest cases pass | `make ci` |
 | Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 761 s on a clean checkout with CI=true and an empty HOME (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s) | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` in 761 s on a clean checkout of 1e738ce with CI=true and an empty HOME (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), and in 651 s on bb9f6c4 | `.ci/run` |
 | Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes, and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 10.5 to 31.8 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |

@@ -24,7 +24,7 @@ netlist, which also lacked the comma gate.
 
 | Target | Result |
 |---|---|
-| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 761 s (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), 445 pytest cases |
+| `.ci/run` (`make ci`) | `ci: 6 passed, 0 failed` in 761 s (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), 445 pytest cases, and in 651 s on bb9f6c4, which adds the ordering of `rx-area-fault` |
 | `make pack` | 77,965 of 83,640 logic cells (93.2%), 204 of 208 DP16KD, over the budget of 76,671 |
 | `make rx-area` | `3588 logic cells, over the budget of 2800` (rx_align 1,739, rx_port 1,849); rx_align 165.10 MHz against 165.02 |
 | `make rate` | `rate: 12 cases, failed: none`; `rate_nested_objects` and `rate_nested_above_leaf` at 188.2 MB/s on all four ports |
