@@ -39,7 +39,8 @@ module compare_bank #(
     input  wire [5:0]         string_length,
     input  wire               string_has_u,
     input  wire [5:0]         string_u_position,
-    input  wire [63:0]        number_value,
+    input  wire [63:0]        number_magnitude,
+    input  wire               number_negative,
     input  wire               number_integer,
 
     output wire               string_swap,
@@ -137,6 +138,10 @@ module compare_bank #(
     assign pending_any = pending_flag;
 
     // Value lanes
+    // A negative number is held as the ones' complement of its magnitude, one
+    // below its value, and the compares add the missing one as a carry-in. This
+    // keeps a negation carry chain out of the capture.
+    //
     // The walk load swaps the capture's string buffers, so the next value is
     // written into the buffer that the walk does not read, and the buffer number
     // travels with each read. The lanes load one cycle after the walk load,
@@ -144,6 +149,7 @@ module compare_bank #(
     // The capture keeps the value for that cycle, since the next value start
     // reaches it one cycle later at the earliest.
     reg [63:0] lane_number;
+    reg        lane_negative;
     reg        lane_integer;
     reg [5:0]  lane_length;
     reg        lane_has_u;
@@ -168,12 +174,14 @@ module compare_bank #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             lane_number     <= 64'd0;
+            lane_negative   <= 1'b0;
             lane_integer    <= 1'b0;
             lane_length     <= 6'd0;
             lane_has_u      <= 1'b0;
             lane_u_position <= 6'd0;
         end else if (lane_load) begin
-            lane_number     <= number_value;
+            lane_number     <= number_magnitude ^ {64{number_negative}};
+            lane_negative   <= number_negative;
             lane_integer    <= number_integer;
             lane_length     <= string_length;
             lane_has_u      <= string_has_u;
@@ -331,6 +339,7 @@ module compare_bank #(
     reg [127:0] c_constant;
     reg [127:0] c_bytes;
     reg [63:0]  c_number;
+    reg         c_negative;
     reg         c_integer;
     reg [5:0]   c_value_length;
     reg         c_has_u;
@@ -349,6 +358,7 @@ module compare_bank #(
             c_constant     <= 128'd0;
             c_bytes        <= 128'd0;
             c_number       <= 64'd0;
+            c_negative     <= 1'b0;
             c_integer      <= 1'b0;
             c_value_length <= 6'd0;
             c_has_u        <= 1'b0;
@@ -363,6 +373,7 @@ module compare_bank #(
             c_constant     <= constant;
             c_bytes        <= string_read_bytes;
             c_number       <= lane_number;
+            c_negative     <= lane_negative;
             c_integer      <= lane_integer;
             c_value_length <= lane_length;
             c_has_u        <= lane_has_u;
@@ -370,13 +381,20 @@ module compare_bank #(
         end
 
     // Numeric lane compare
-    // Each 64-bit compare is split into 32-bit halves here and joined in stage D
-    wire signed [31:0] value_upper = c_number[63:32];
-    wire signed [31:0] low_upper   = c_constant[63:32];
-    wire signed [31:0] high_upper  = c_constant[127:96];
-    wire        [31:0] value_lower = c_number[31:0];
-    wire        [31:0] low_lower   = c_constant[31:0];
-    wire        [31:0] high_lower  = c_constant[95:64];
+    // Both differences are taken 65 bits wide, so neither can overflow. The
+    // value is c_number plus c_negative, low - value is zero or negative when
+    // the value reaches low, and value - high - 1 is negative when it stays at
+    // or below high. The extra low bit brings c_negative into each subtractor,
+    // so each difference is one carry chain.
+    wire [64:0] value_wide = {c_negative, c_number};
+    wire [64:0] low_wide   = {c_constant[63], c_constant[63:0]};
+    wire [64:0] high_wide  = {c_constant[127], c_constant[127:64]};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [65:0] low_difference  = {low_wide, 1'b0} - {value_wide, c_negative};
+    wire [65:0] high_difference = {value_wide, c_negative} - {high_wide, 1'b1};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        low_zero        = low_difference[65:1] == 65'd0;
 
     // String lane compare, one half of the constant per read
     // Byte j of the half counts while 16 * c_half + j is below c_length
@@ -403,13 +421,9 @@ module compare_bank #(
     reg       d_numeric;
     reg       d_int_eq;
     reg       d_integer;
-    reg       d_upper_equal_low;
-    reg       d_upper_below_low;
-    reg       d_lower_equal_low;
-    reg       d_lower_below_low;
-    reg       d_upper_equal_high;
-    reg       d_upper_above_high;
-    reg       d_lower_above_high;
+    reg       d_number_equal;
+    reg       d_low_ok;
+    reg       d_high_ok;
     reg       d_half_match;
     reg       d_length_ok;
     reg       d_u_unknown;
@@ -424,13 +438,9 @@ module compare_bank #(
             d_numeric          <= 1'b0;
             d_int_eq           <= 1'b0;
             d_integer          <= 1'b0;
-            d_upper_equal_low  <= 1'b0;
-            d_upper_below_low  <= 1'b0;
-            d_lower_equal_low  <= 1'b0;
-            d_lower_below_low  <= 1'b0;
-            d_upper_equal_high <= 1'b0;
-            d_upper_above_high <= 1'b0;
-            d_lower_above_high <= 1'b0;
+            d_number_equal     <= 1'b0;
+            d_low_ok           <= 1'b0;
+            d_high_ok          <= 1'b0;
             d_half_match       <= 1'b0;
             d_length_ok        <= 1'b0;
             d_u_unknown        <= 1'b0;
@@ -443,13 +453,9 @@ module compare_bank #(
             d_numeric          <= c_numeric;
             d_int_eq           <= c_equal;
             d_integer          <= c_integer;
-            d_upper_equal_low  <= value_upper == low_upper;
-            d_upper_below_low  <= value_upper < low_upper;
-            d_lower_equal_low  <= value_lower == low_lower;
-            d_lower_below_low  <= value_lower < low_lower;
-            d_upper_equal_high <= value_upper == high_upper;
-            d_upper_above_high <= value_upper > high_upper;
-            d_lower_above_high <= value_lower > high_lower;
+            d_number_equal     <= low_zero;
+            d_low_ok           <= low_difference[65] || low_zero;
+            d_high_ok          <= high_difference[65];
             d_half_match       <= &byte_match;
             d_length_ok        <= string_length_ok;
             d_u_unknown        <= string_u_unknown;
@@ -464,10 +470,7 @@ module compare_bank #(
             first_half_match <= d_half_match;
 
     wire string_match   = d_half_match && (!d_half || first_half_match);
-    wire number_equal   = d_upper_equal_low && d_lower_equal_low;
-    wire number_low_ok  = !d_upper_below_low && !(d_upper_equal_low && d_lower_below_low);
-    wire number_high_ok = !d_upper_above_high && !(d_upper_equal_high && d_lower_above_high);
-    wire number_true    = d_integer && (d_int_eq ? number_equal : number_low_ok && number_high_ok);
+    wire number_true    = d_integer && (d_int_eq ? d_number_equal : d_low_ok && d_high_ok);
 
     wire result_unknown = d_numeric ? !d_integer : d_u_unknown;
     wire result_true    = d_numeric ? number_true

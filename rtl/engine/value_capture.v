@@ -5,7 +5,8 @@
 // decoded position into LUT RAM, one byte lane per position modulo 16 and two
 // buffers, so the comparator bank can read the last value while the next one
 // streams in. A number token is accumulated as an unsigned magnitude, two digits a
-// cycle through two chained multiply-by-ten adders, and is negated when read out.
+// cycle through two chained multiply-by-ten adders, and leaves as magnitude and
+// sign.
 module value_capture (
     input  wire         clk,
     input  wire         rst,
@@ -23,7 +24,8 @@ module value_capture (
     output reg  [5:0]   string_length,
     output reg          string_has_u,
     output reg  [5:0]   string_u_position,
-    output wire [63:0]  number_value,
+    output wire [63:0]  number_magnitude,
+    output wire         number_negative,
     output wire         number_integer,
 
     input  wire         read_buffer,
@@ -287,8 +289,9 @@ module value_capture (
     // Read out
     wire magnitude_top = magnitude[63] && !(|magnitude[62:0]);
 
-    assign number_value   = negative ? -magnitude[63:0] : magnitude[63:0];
-    assign number_integer = is_number && digits_seen && !not_integer && !magnitude_over &&
-                            !(magnitude_top && !negative);
+    assign number_magnitude = magnitude[63:0];
+    assign number_negative  = negative;
+    assign number_integer   = is_number && digits_seen && !not_integer && !magnitude_over &&
+                              !(magnitude_top && !negative);
 
 endmodule

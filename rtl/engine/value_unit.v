@@ -366,7 +366,8 @@ module value_unit #(
     wire [5:0]   string_length;
     wire         string_has_u;
     wire [5:0]   string_u_position;
-    wire [63:0]  number_value;
+    wire [63:0]  number_magnitude;
+    wire         number_negative;
     wire         number_integer;
     wire         string_swap;
     wire         string_read_buffer;
@@ -387,7 +388,8 @@ module value_unit #(
         .string_length     (string_length),
         .string_has_u      (string_has_u),
         .string_u_position (string_u_position),
-        .number_value      (number_value),
+        .number_magnitude  (number_magnitude),
+        .number_negative   (number_negative),
         .number_integer    (number_integer),
         .read_buffer       (string_read_buffer),
         .read_half         (string_read_half),
@@ -460,7 +462,8 @@ module value_unit #(
         .string_length      (string_length),
         .string_has_u       (string_has_u),
         .string_u_position  (string_u_position),
-        .number_value       (number_value),
+        .number_magnitude   (number_magnitude),
+        .number_negative    (number_negative),
         .number_integer     (number_integer),
         .string_swap        (string_swap),
         .string_read_buffer (string_read_buffer),
