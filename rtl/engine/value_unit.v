@@ -326,12 +326,23 @@ module value_unit #(
         else if (load_write && load_write_product)
             product_named <= product_named | load_care;
 
+    // Slot being written, one-hot
+    // A copy runs its steps back to back, so a one marked at the first slot's
+    // read and shifted once a cycle lines up with each slot's write.
+    reg [SLOTS-1:0] write_select;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_select <= {SLOTS{1'b0}};
+        else
+            write_select <= {write_select[SLOTS-2:0], load_read && load_read_step == 5'd4};
+
     reg write_named;
 
     always @(*) begin
         write_named = 1'b1;
         for (s = 16; s < SLOTS; s = s + 1)
-            if (load_write_slot == s[4:0])
+            if (write_select[s])
                 write_named = product_named[s];
     end
 
@@ -351,7 +362,7 @@ module value_unit #(
 
     always @(posedge clk)
         for (s = 0; s < SLOTS; s = s + 1)
-            if (load_write_word && load_write_slot == s[4:0]) begin
+            if (write_select[s]) begin
                 slot_path[4*s +: 4]      <= load_word[7:4];
                 slot_active[s]           <= word_op >= OP_INT_EQ && word_op <= OP_EXISTS;
                 slot_numeric[s]          <= word_numeric;
