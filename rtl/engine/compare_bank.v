@@ -399,9 +399,9 @@ module compare_bank #(
     // String lane compare, one half of the constant per read
     // Byte j of the half counts while 16 * c_half + j is below c_length
     wire [15:0] below_low = ~(16'hffff << c_length[3:0]);
-    wire [15:0] byte_used = c_length[5] ? 16'hffff :
-                            c_half      ? (c_length[4] ? below_low : 16'h0000) :
-                                          (c_length[4] ? 16'hffff : below_low);
+    wire        all_used  = c_length[5] || (!c_half && c_length[4]);
+    wire        some_used = !c_half || c_length[4];
+    wire [15:0] byte_used = {16{all_used}} | ({16{some_used}} & below_low);
 
     reg [15:0] byte_match;
 
