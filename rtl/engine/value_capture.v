@@ -38,15 +38,23 @@ module value_capture (
 
     localparam [5:0] LENGTH_OVER = 6'd33;
 
-    function [7:0] unescape;
+    // The escapes \b \f \n \r \t stand for 0x08 to 0x0d, which share their
+    // upper five bits, so only a flag and the low three bits are registered.
+    // The five letters differ in bits 4 to 1.
+    function is_control;
         input [7:0] code;
-        case (code)
-            "b":     unescape = 8'h08;
-            "f":     unescape = 8'h0c;
-            "n":     unescape = 8'h0a;
-            "r":     unescape = 8'h0d;
-            "t":     unescape = 8'h09;
-            default: unescape = code;
+        is_control = (code == "b") || (code == "f") || (code == "n") ||
+                     (code == "r") || (code == "t");
+    endfunction
+
+    function [2:0] control_low;
+        input [3:0] letter;
+        case (letter)
+            4'b0011: control_low = 3'h4;
+            4'b0111: control_low = 3'h2;
+            4'b1001: control_low = 3'h5;
+            4'b1010: control_low = 3'h1;
+            default: control_low = 3'h0;
         endcase
     endfunction
 
@@ -87,8 +95,10 @@ module value_capture (
     reg  [7:0] byte0;
     reg  [7:0] byte1;
     reg        two;
-    reg  [7:0] unescaped0;
-    reg  [7:0] unescaped1;
+    reg        control0;
+    reg        control1;
+    reg  [2:0] control_low0;
+    reg  [2:0] control_low1;
     reg        backslash0;
     reg        backslash1;
     reg        letter_u0;
@@ -113,8 +123,10 @@ module value_capture (
             byte0        <= 8'd0;
             byte1        <= 8'd0;
             two          <= 1'b0;
-            unescaped0   <= 8'd0;
-            unescaped1   <= 8'd0;
+            control0     <= 1'b0;
+            control1     <= 1'b0;
+            control_low0 <= 3'd0;
+            control_low1 <= 3'd0;
             backslash0   <= 1'b0;
             backslash1   <= 1'b0;
             letter_u0    <= 1'b0;
@@ -131,8 +143,10 @@ module value_capture (
             byte0        <= load_byte0;
             byte1        <= load_byte1;
             two          <= load_two;
-            unescaped0   <= unescape(load_byte0);
-            unescaped1   <= unescape(load_byte1);
+            control0     <= is_control(load_byte0);
+            control1     <= is_control(load_byte1);
+            control_low0 <= control_low(load_byte0[4:1]);
+            control_low1 <= control_low(load_byte1[4:1]);
             backslash0   <= load_byte0 == "\\";
             backslash1   <= load_two && load_byte1 == "\\";
             letter_u0    <= load_byte0 == "u";
@@ -154,13 +168,13 @@ module value_capture (
     wire byte0_backslash = !escape && backslash0;
     wire byte0_u         = escape && letter_u0;
     wire byte0_emit      = !byte0_backslash && !byte0_u;
-    wire [7:0] byte0_out = escape ? unescaped0 : byte0;
+    wire [7:0] byte0_out = escape && control0 ? {5'b00001, control_low0} : byte0;
 
     wire escape_after0   = byte0_backslash;
     wire byte1_backslash = !escape_after0 && backslash1;
     wire byte1_u         = escape_after0 && letter_u1;
     wire byte1_emit      = two && !byte1_backslash && !byte1_u && !byte0_u;
-    wire [7:0] byte1_out = escape_after0 ? unescaped1 : byte1;
+    wire [7:0] byte1_out = escape_after0 && control1 ? {5'b00001, control_low1} : byte1;
 
     wire       string_beat = beat && is_string && !frozen;
     wire [1:0] emit_count  = {1'b0, byte0_emit} + {1'b0, byte1_emit};
