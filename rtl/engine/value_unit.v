@@ -326,12 +326,23 @@ module value_unit #(
         else if (load_write && load_write_product)
             product_named <= product_named | load_care;
 
+    // Slot being written, one-hot
+    // A copy runs its steps back to back, so a one marked at the first slot's
+    // read and shifted once a cycle lines up with each slot's write.
+    reg [SLOTS-1:0] write_select;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_select <= {SLOTS{1'b0}};
+        else
+            write_select <= {write_select[SLOTS-2:0], load_read && load_read_step == 5'd4};
+
     reg write_named;
 
     always @(*) begin
         write_named = 1'b1;
         for (s = 16; s < SLOTS; s = s + 1)
-            if (load_write_slot == s[4:0])
+            if (write_select[s])
                 write_named = product_named[s];
     end
 
@@ -351,7 +362,7 @@ module value_unit #(
 
     always @(posedge clk)
         for (s = 0; s < SLOTS; s = s + 1)
-            if (load_write_word && load_write_slot == s[4:0]) begin
+            if (write_select[s]) begin
                 slot_path[4*s +: 4]      <= load_word[7:4];
                 slot_active[s]           <= word_op >= OP_INT_EQ && word_op <= OP_EXISTS;
                 slot_numeric[s]          <= word_numeric;
@@ -366,7 +377,8 @@ module value_unit #(
     wire [5:0]   string_length;
     wire         string_has_u;
     wire [5:0]   string_u_position;
-    wire [63:0]  number_value;
+    wire [63:0]  number_magnitude;
+    wire         number_negative;
     wire         number_integer;
     wire         string_swap;
     wire         string_read_buffer;
@@ -387,7 +399,8 @@ module value_unit #(
         .string_length     (string_length),
         .string_has_u      (string_has_u),
         .string_u_position (string_u_position),
-        .number_value      (number_value),
+        .number_magnitude  (number_magnitude),
+        .number_negative   (number_negative),
         .number_integer    (number_integer),
         .read_buffer       (string_read_buffer),
         .read_half         (string_read_half),
@@ -460,7 +473,8 @@ module value_unit #(
         .string_length      (string_length),
         .string_has_u       (string_has_u),
         .string_u_position  (string_u_position),
-        .number_value       (number_value),
+        .number_magnitude   (number_magnitude),
+        .number_negative    (number_negative),
         .number_integer     (number_integer),
         .string_swap        (string_swap),
         .string_read_buffer (string_read_buffer),
