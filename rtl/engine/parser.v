@@ -182,6 +182,7 @@ module parser (
     reg  [9:0]  base_block;
     reg  [13:0] length_less_one;
     reg         bank;
+    reg  [3:0]  record_deepest;
 
     wire        queue_full;
     wire        results_crowded;
@@ -420,18 +421,20 @@ module parser (
     wire [5:0]  bucket;
     wire [6:0]  displacement;
     wire [63:0] path_lengths;
+    wire [7:0]  deepest_lengths;
 
     parser_tables tables (
-        .clk          (clk),
-        .tbl_we       (tbl_we),
-        .tbl_addr     (tbl_addr),
-        .tbl_wdata    (tbl_wdata),
-        .commit_bank  (commit_bank),
-        .bank         (bank),
-        .seed         (seed),
-        .bucket       (bucket),
-        .displacement (displacement),
-        .path_lengths (path_lengths)
+        .clk             (clk),
+        .tbl_we          (tbl_we),
+        .tbl_addr        (tbl_addr),
+        .tbl_wdata       (tbl_wdata),
+        .commit_bank     (commit_bank),
+        .bank            (bank),
+        .seed            (seed),
+        .bucket          (bucket),
+        .displacement    (displacement),
+        .path_lengths    (path_lengths),
+        .deepest_lengths (deepest_lengths)
     );
 
     // Tokenizer state
@@ -604,7 +607,19 @@ module parser (
     // or when that result is not back yet and some path of the query is
     // longer than the depth. Otherwise it is skipped at once. The flag follows
     // the depth a cycle late, which is soon enough because a key lies between
-    // every depth step and the next value.
+    // every depth step and the next value. Some path is longer than the depth
+    // exactly when the deepest length of the record's bank is, so only that
+    // one value is compared.
+    wire        deeper      = record_deepest > depth;
+    wire        held_next   = !key_ended && (stage_valid ? lookups == 3'd1 : result_held);
+    wire        enters_next = stage_valid ? stage_goes : result_enters;
+
+    always @(posedge clk)
+        enters_here <= deeper && (!held_next || enters_next);
+
+`ifndef SYNTHESIS
+    // The check works from all sixteen lengths, so it also catches a wrong
+    // deepest length.
     reg  [15:0] paths_deeper;
     integer     path;
 
@@ -612,18 +627,16 @@ module parser (
         for (path = 0; path < 16; path = path + 1)
             paths_deeper[path] = path_lengths[4*path +: 4] > depth;
 
-    wire        none_deeper = paths_deeper == 16'b0;
-    wire        held_next   = !key_ended && (stage_valid ? lookups == 3'd1 : result_held);
-    wire        enters_next = stage_valid ? stage_goes : result_enters;
+    wire none_deeper = paths_deeper == 16'b0;
 
-    always @(posedge clk)
-        enters_here <= !none_deeper && (!held_next || enters_next);
-
-`ifndef SYNTHESIS
     always @(posedge clk)
         if (run && state == S_VALUE
             && enters_here != (!none_deeper && (!result_held || result_enters)))
             $error("parser: value reached before the enter flag follows the depth");
+
+    always @(posedge clk)
+        if (take_record && tables.deepest_stale[rec_bank])
+            $error("parser: record taken before the deepest length of its bank settled");
 `endif
 
     // Outputs a cycle later
@@ -765,6 +778,7 @@ module parser (
             base_block      <= rec_addr[13:4];
             length_less_one <= rec_length - 14'd1;
             bank            <= rec_bank;
+            record_deepest  <= rec_bank ? deepest_lengths[7:4] : deepest_lengths[3:0];
             restart_pair    <= 13'd0;
             restart_string  <= 1'b0;
             restart_escape  <= 1'b0;

@@ -11,7 +11,8 @@ module parser_tables (
     output wire [31:0] seed,
     input  wire [5:0]  bucket,
     output wire [6:0]  displacement,
-    output wire [63:0] path_lengths
+    output wire [63:0] path_lengths,
+    output wire [7:0]  deepest_lengths
 );
 
     // Table storage has no reset because the committed query must survive a
@@ -62,6 +63,69 @@ module parser_tables (
                 else
                     length_bank0[4*p +: 4] <= tbl_wdata[3:0];
             end
+
+    // Deepest path length of each bank
+    // A LUT-RAM copy of both banks' lengths is read by a free-running sweep,
+    // one bank every 16 cycles, and the running maximum is kept at the end of
+    // each bank's pass, so the value settles at most 48 cycles after the last
+    // length write to its bank. Only a COMMIT, a later SPI word, makes the
+    // shadow bank a record's bank. Words complete at least 32 SCK periods
+    // apart, and the oversampled SCK takes two clk_ctrl cycles a period or
+    // more, which is 1.28 us or 115 core cycles.
+    (* ram_style = "distributed" *)
+    reg [3:0] length_copy [0:31];
+    reg [4:0] sweep;
+    reg [3:0] sweep_max;
+    reg [3:0] deepest_bank0;
+    reg [3:0] deepest_bank1;
+
+    initial begin
+        sweep         = 5'd0;
+        sweep_max     = 4'd0;
+        deepest_bank0 = 4'd0;
+        deepest_bank1 = 4'd0;
+        for (entry = 0; entry < 32; entry = entry + 1)
+            length_copy[entry] = 4'd0;
+    end
+
+    wire       length_write = tbl_we && tbl_addr[15:4] == 12'h108;
+    wire [3:0] swept        = length_copy[sweep];
+    wire [3:0] running      = sweep[3:0] == 4'd0 || swept > sweep_max ? swept : sweep_max;
+
+    always @(posedge clk) begin
+        if (length_write)
+            length_copy[{shadow, tbl_addr[3:0]}] <= tbl_wdata[3:0];
+
+        sweep     <= sweep + 5'd1;
+        sweep_max <= running;
+        if (sweep == 5'd15)
+            deepest_bank0 <= running;
+        if (sweep == 5'd31)
+            deepest_bank1 <= running;
+    end
+
+    assign deepest_lengths = {deepest_bank1, deepest_bank0};
+
+`ifndef SYNTHESIS
+    // A bank is stale from a length write until a whole pass of the sweep
+    // has run after it.
+    reg [1:0] deepest_stale;
+    reg       pass_written;
+    wire      swept_write = length_write && shadow == sweep[4];
+
+    initial begin
+        deepest_stale = 2'b00;
+        pass_written  = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        pass_written <= (sweep[3:0] != 4'd0 && pass_written) || swept_write;
+        if (sweep[3:0] == 4'd15 && !pass_written && !swept_write)
+            deepest_stale[sweep[4]] <= 1'b0;
+        if (length_write)
+            deepest_stale[shadow] <= 1'b1;
+    end
+`endif
 
     // Read side
     // The displacement is read in every cycle and comes a cycle after its
