@@ -909,9 +909,13 @@ module parser (
             convert_orphan <= awaiting_value;
         end
 
+    // One enable per level, because an indexed part-select write is mapped
+    // as a shifter in front of every bit.
+    integer slot;
     always @(posedge clk) begin
-        if (early)
-            pending_seq[2*depth_slot +: 2] <= brace_seq;
+        for (slot = 0; slot < 8; slot = slot + 1)
+            if (early && depth_slot == slot[2:0])
+                pending_seq[2*slot +: 2] <= brace_seq;
         if (decided && !stage_goes && !convert)
             convert_level <= stage_slot;
     end
