@@ -1140,12 +1140,6 @@ module parser (
             $error("parser: skip closed in a block that its summary passed over");
 `endif
 
-    // Blocks after the next one, last_block - pair_block - 1. The operands
-    // are doubled so that the inversions stay inside the carry cells.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [10:0] blocks_after = {last_block, 1'b0} - {pair_block, 1'b1};
-    /* verilator lint_on UNUSEDSIGNAL */
-
     // Skip controller
     skip_controller skip (
         .clk          (clk),
@@ -1153,7 +1147,7 @@ module parser (
         .start        (hand_off),
         .cancel       (1'b0),
         .start_block  (next_block),
-        .blocks_after (blocks_after[10:1]),
+        .blocks_after (last_block + ~pair_block),
         .start_count  (walk_count),
         .sum_en       (walk_en),
         .sum_addr     (walk_addr),

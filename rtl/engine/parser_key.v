@@ -243,7 +243,7 @@ module parser_key (
     reg [255:0] compare_bytes;
     reg [5:0]   compare_length;
     reg [3:0]   compare_level;
-    reg [31:0]  compare_present;
+    reg [31:0]  beyond;
     reg [15:0]  compare_ends;
     reg [15:0]  compare_goes;
     reg [1:0]   low_pipe;
@@ -298,9 +298,8 @@ module parser_key (
     integer b;
     always @*
         for (b = 0; b < 16; b = b + 1) begin
-            low_equal[b]  = ks_data[8*b +: 8] == compare_bytes[8*b +: 8] || !compare_present[b];
-            high_equal[b] = ks_data[8*b +: 8] == compare_bytes[128 + 8*b +: 8]
-                            || !compare_present[16 + b];
+            low_equal[b]  = ks_data[8*b +: 8] == compare_bytes[8*b +: 8] || beyond[b];
+            high_equal[b] = ks_data[8*b +: 8] == compare_bytes[128 + 8*b +: 8] || beyond[16 + b];
         end
 
     wire meta_equal = meta[10] && meta[9:6] == compare_level && meta[5:0] == compare_length;
@@ -355,7 +354,7 @@ module parser_key (
             compare_ends   <= staged_ends;
             compare_goes   <= staged_goes;
             compare_bytes  <= staged_bytes;
-            compare_present <= staged_present;
+            beyond         <= ~staged_present;
         end
         if (take)
             high_equal_held <= !staged_long;
