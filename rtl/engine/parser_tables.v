@@ -107,9 +107,9 @@ module parser_tables (
     assign deepest_lengths = {deepest_bank1, deepest_bank0};
 
 `ifndef SYNTHESIS
-    // A bank is stale from a length write until a whole pass of the sweep
-    // has run after it.
-    reg [1:0] deepest_stale;
+    // A bank is stale from a length write until a whole pass has run after
+    // it, and the parser's record check reads the flags.
+    /* verilator lint_off UNUSEDSIGNAL */ reg [1:0] deepest_stale; /* verilator lint_on UNUSEDSIGNAL */
     reg       pass_written;
     wire      swept_write = length_write && shadow == sweep[4];
 
