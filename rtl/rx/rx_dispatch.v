@@ -135,15 +135,15 @@ module rx_dispatch (
     reg  [1:0]  feed_shift;
     reg  [1:0]  feed_tail;
     reg         pipe_valid;
-    reg  [1:0]  pipe_shift;
-    reg  [2:0]  pipe_count;
+    reg  [1:0]  pipe_start;
+    reg  [1:0]  pipe_end;
     reg         raw_valid;
-    reg  [1:0]  raw_shift;
-    reg  [2:0]  raw_count;
+    reg  [1:0]  raw_start;
+    reg  [1:0]  raw_end;
     reg  [31:0] raw_data;
 
     // Word queue between the RAM and the byte buffer
-    reg  [38:0] word_queue [0:3];
+    reg  [39:0] word_queue [0:3];
     reg  [2:0]  word_write;
     reg  [2:0]  word_read;
     wire [2:0]  word_count = word_write - word_read;
@@ -153,34 +153,40 @@ module rx_dispatch (
     wire        feed_end   = feed_word == feed_last_word;
     wire [1:0]  issue_shift = feed_first ? feed_shift : 2'd0;
     wire [1:0]  issue_end   = feed_end ? feed_tail : 2'd3;
-    wire [2:0]  issue_count = {1'b0, issue_end} - {1'b0, issue_shift} + 3'd1;
 
     assign payload_read = feed_issue;
     assign payload_addr = {frame_slot + {3'd0, feed_word[6]}, feed_word[5:0]};
 
     // Beat assembly
     // hold keeps the first hold_count bytes of a beat whose end has not yet
-    // arrived, and the head word is read from word byte skip on. A beat is
-    // the held bytes followed by the word's bytes, so one rotation of the
-    // word by skip - hold_count serves the beat and the next held bytes.
+    // arrived, and head_byte is the first byte of the head word still to be
+    // read. A beat is the held bytes followed by the word's bytes, so one
+    // rotation of the word by head_byte - hold_count serves the beat and the
+    // next held bytes.
     // A record that ends on a four-byte boundary sees its newline only in
     // the next beat and so ends with an empty beat.
+    // Words are queued as read, with their first and last byte. skip is zero
+    // until the head word has given a beat and stays, so a zero skip stands
+    // for the word's own first byte.
     reg  [23:0] hold;
     reg  [1:0]  hold_count;
     reg  [1:0]  skip;
 
-    wire [38:0] word_head  = word_queue[word_read[1:0]];
+    wire [39:0] word_head  = word_queue[word_read[1:0]];
     wire        word_valid = word_count != 3'd0;
     wire [31:0] word_bytes = word_head[31:0];
     wire [3:0]  word_lines = word_head[35:32];
-    wire [2:0]  word_size  = word_head[38:36];
+    wire [1:0]  word_end   = word_head[37:36];
+    wire [1:0]  word_start = word_head[39:38];
+    wire [2:0]  word_size  = {1'b0, word_end} + 3'd1;
+    wire [1:0]  head_byte  = skip == 2'd0 ? word_start : skip;
 
-    wire [1:0]  rotation   = skip - hold_count;
+    wire [1:0]  rotation   = head_byte - hold_count;
     wire [63:0] doubled    = {word_bytes, word_bytes};
     wire [31:0] rotated    = doubled[8*rotation +: 32];
     wire [31:0] merged;
-    wire [3:0]  newline_at = word_lines & (4'b1111 << skip) & ~(4'b1111 << word_size);
-    wire [2:0]  avail      = {1'b0, hold_count} + word_size - {1'b0, skip};
+    wire [3:0]  newline_at = word_lines & (4'b1111 << head_byte) & ~(4'b1111 << word_size);
+    wire [2:0]  avail      = {1'b0, hold_count} + word_size - {1'b0, head_byte};
     genvar      g;
 
     generate
@@ -196,11 +202,11 @@ module rx_dispatch (
         end
     endgenerate
 
-    // first newline in the word from skip on, and its place in the beat
+    // first newline in the word from head_byte on, and its place in the beat
     wire       found    = |newline_at;
     wire [1:0] line_end = newline_at[0] ? 2'd0 : newline_at[1] ? 2'd1 :
                           newline_at[2] ? 2'd2 : 2'd3;
-    wire [2:0] line_at  = {1'b0, line_end} - {1'b0, skip} + {1'b0, hold_count};
+    wire [2:0] line_at  = {1'b0, line_end} - {1'b0, head_byte} + {1'b0, hold_count};
 
     wire        beat_found = found && !line_at[2];
     wire        beat_full  = !beat_found && avail[2];
@@ -503,19 +509,19 @@ module rx_dispatch (
     always @(posedge clk or posedge rst)
         if (rst) begin
             pipe_valid <= 1'b0;
-            pipe_shift <= 2'd0;
-            pipe_count <= 3'd0;
+            pipe_start <= 2'd0;
+            pipe_end   <= 2'd0;
             raw_valid  <= 1'b0;
-            raw_shift  <= 2'd0;
-            raw_count  <= 3'd0;
+            raw_start  <= 2'd0;
+            raw_end    <= 2'd0;
             raw_data   <= 32'd0;
         end else begin
             pipe_valid <= feed_issue;
-            pipe_shift <= issue_shift;
-            pipe_count <= issue_count;
+            pipe_start <= issue_shift;
+            pipe_end   <= issue_end;
             raw_valid  <= pipe_valid;
-            raw_shift  <= pipe_shift;
-            raw_count  <= pipe_count;
+            raw_start  <= pipe_start;
+            raw_end    <= pipe_end;
             raw_data   <= payload_data;
         end
 
@@ -551,17 +557,16 @@ module rx_dispatch (
         end
 
     // Word queue
-    wire [31:0] aligned_bytes = raw_data >> {raw_shift, 3'd0};
-    reg  [3:0]  aligned_lines;
+    reg  [3:0]  raw_lines;
     integer     k;
 
     always @(*)
         for (k = 0; k < 4; k = k + 1)
-            aligned_lines[k] = aligned_bytes[8*k +: 8] == NEWLINE;
+            raw_lines[k] = raw_data[8*k +: 8] == NEWLINE;
 
     always @(posedge clk)
         if (raw_valid)
-            word_queue[word_write[1:0]] <= {raw_count, aligned_lines, aligned_bytes};
+            word_queue[word_write[1:0]] <= {raw_start, raw_end, raw_lines, raw_data};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
