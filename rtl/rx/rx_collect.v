@@ -13,7 +13,7 @@ module rx_collect (
     input  wire        order_push,
     input  wire [1:0]  order_kind,
     input  wire [31:0] loss_first,
-    input  wire [31:0] loss_last,
+    input  wire [31:0] loss_end,
     output reg         order_room,
     output reg         loss_room,
     output wire [1:0]  entry_taken,
@@ -110,6 +110,8 @@ module rx_collect (
     // ready a cycle after a pop. A loss entry reaches the order FIFO head at
     // least three cycles after its push, long after its write has landed,
     // so a read that meets the write of the same entry does not matter.
+    // An entry holds the first lost number and the one after the last, so
+    // the lost count takes a single subtraction.
     (* ram_style = "block", no_rw_check *)
     reg  [63:0] loss_memory [0:LOSS_DEPTH-1];
     reg  [63:0] loss_head;
@@ -122,7 +124,7 @@ module rx_collect (
 
     always @(posedge clk)
         if (loss_push)
-            loss_memory[loss_write[3:0]] <= {loss_last, loss_first};
+            loss_memory[loss_write[3:0]] <= {loss_end, loss_first};
 
     always @(posedge clk)
         loss_head <= loss_memory[loss_next[3:0]];
@@ -180,7 +182,7 @@ module rx_collect (
             job_kind     <= JOB_LOSS;
             job_engine   <= 1'b0;
             job_seq      <= loss_head[31:0];
-            job_last_seq <= loss_head[63:32];
+            job_last_seq <= loss_head[63:32] - 32'd1;
             job_flags    <= 2'd0;
             job_query_id <= 4'd0;
         end else if (job_ready) begin
@@ -203,7 +205,7 @@ module rx_collect (
             ev_oversize      <= verdict_take && verdict_kind == VERDICT_OVERSIZE;
             ev_lost          <= loss_take;
             if (loss_take)
-                ev_lost_count <= loss_head[63:32] - loss_head[31:0] + 32'd1;
+                ev_lost_count <= loss_head[63:32] - loss_head[31:0];
         end
 
 endmodule

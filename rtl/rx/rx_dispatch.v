@@ -31,7 +31,7 @@ module rx_dispatch (
     output wire        order_push,
     output wire [1:0]  order_kind,
     output wire [31:0] loss_first,
-    output wire [31:0] loss_last,
+    output wire [31:0] loss_end,
     input  wire        order_room,
     input  wire        loss_room,
     input  wire [1:0]  entry_taken,
@@ -106,6 +106,7 @@ module rx_dispatch (
 
     // Record state
     reg  [31:0] record_number;
+    wire [31:0] record_next = record_number + 32'd1;
     reg         numbered;
     reg         dropping;
     reg         engine_open;
@@ -354,7 +355,7 @@ module rx_dispatch (
     assign order_push = beat_push && record_start || notice_push || renumber_push;
     assign order_kind = notice_push || renumber_push ? ENTRY_LOSS : {1'b0, beat_engine};
     assign loss_first = record_number;
-    assign loss_last  = notice_push ? record_number : frame_record_count - 32'd1;
+    assign loss_end   = notice_push ? record_next : frame_record_count;
 
     // Descriptor walk
     wire descriptor_ready = descriptor_read_pointer != descriptor_write_pointer;
@@ -448,7 +449,7 @@ module rx_dispatch (
                 open_engine <= beat_engine;
                 engine_open <= !held_last;
                 if (held_last)
-                    record_number <= record_number + 32'd1;
+                    record_number <= record_next;
             end
 
             if (abort_push)
@@ -457,7 +458,7 @@ module rx_dispatch (
             if (state == STATE_NOTICE && !notice_wait) begin
                 dropping <= 1'b1;
                 if (gap_in_flight)
-                    record_number <= record_number + 32'd1;
+                    record_number <= record_next;
             end
 
             if (header_done && dropping) begin

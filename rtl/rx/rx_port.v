@@ -233,7 +233,7 @@ module rx_port (
     wire        order_push;
     wire [1:0]  order_kind;
     wire [31:0] loss_first;
-    wire [31:0] loss_last;
+    wire [31:0] loss_end;
     wire        order_room;
     wire        loss_room;
     wire [1:0]  entry_taken;
@@ -259,7 +259,7 @@ module rx_port (
         .order_push               (order_push),
         .order_kind               (order_kind),
         .loss_first               (loss_first),
-        .loss_last                (loss_last),
+        .loss_end                 (loss_end),
         .order_room               (order_room),
         .loss_room                (loss_room),
         .entry_taken              (entry_taken),
@@ -280,7 +280,7 @@ module rx_port (
         .order_push       (order_push),
         .order_kind       (order_kind),
         .loss_first       (loss_first),
-        .loss_last        (loss_last),
+        .loss_end         (loss_end),
         .order_room       (order_room),
         .loss_room        (loss_room),
         .entry_taken      (entry_taken),
