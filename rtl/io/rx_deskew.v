@@ -36,20 +36,20 @@ module rx_deskew #(
     wire [LANES*8-1:0] head_data;
     wire [LANES-1:0]   pop;
 
-    // lane FIFOs of eight symbols: marker, error, k, data
+    // lane FIFOs of eight symbols: /A/, marker, error, k, data
     genvar g;
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
-            reg  [10:0] fifo [0:7];
+            reg  [11:0] fifo [0:7];
             reg  [3:0]  write_pointer;
             reg  [3:0]  read_pointer;
             reg         previous_align;
             wire        is_align = lane_k[g] && lane_data[g*8 +: 8] == ALIGN_SYMBOL;
-            wire [10:0] head = fifo[read_pointer[2:0]];
+            wire [11:0] head = fifo[read_pointer[2:0]];
 
             always @(posedge clk)
                 if (lane_valid[g])
-                    fifo[write_pointer[2:0]] <= {is_align && !previous_align, lane_error[g],
+                    fifo[write_pointer[2:0]] <= {is_align, is_align && !previous_align, lane_error[g],
                                                  lane_k[g], lane_data[g*8 +: 8]};
 
             always @(posedge clk or posedge rst)
@@ -76,7 +76,7 @@ module rx_deskew #(
             assign head_error[g]    = head[9];
             assign head_k[g]        = head[8];
             assign head_data[g*8 +: 8] = head[7:0];
-            assign head_align[g]    = head[8] && head[7:0] == ALIGN_SYMBOL;
+            assign head_align[g]    = head[11];
         end
     endgenerate
 
