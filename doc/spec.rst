@@ -902,7 +902,7 @@ Buffers and credits
 Buffer                  Size                          Derivation
 ======================  ============================  ============================================
 Receive FIFO            4 KB, 2 block RAMs            16 credits of 256 bytes, the credit window
-Receive descriptors     16 and one held apart         16 data frames and one sync or loss entry,
+Receive descriptors     32 entries, 2 block RAMs      16 data frames and one sync or loss entry,
                         (``rx_descriptor_ram``)       17 at most
 Record ring             16 KB per engine, 8 block     two records of 8192 bytes, one waiting for
                         RAMs                          copy-out while the next is written
@@ -928,8 +928,8 @@ failed frame or a sync descriptor at a good sync frame, so that the record in
 flight is closed without waiting for data. Sync frames keep coming
 every 10 µs while a sender has no credit, and this rule keeps them from filling
 the descriptor FIFO. It never holds more than 16 data descriptors and one sync
-or loss descriptor, and ``rx_descriptor_ram`` keeps that one in registers of its
-own, since it is always the oldest.
+or loss descriptor, and ``rx_descriptor_ram`` addresses its 32 entries with the
+whole 5-bit pointer, so those 17 never share an entry.
 
 The dispatcher holds at most 35 bytes between the receive FIFO and the
 engines: four words in its word queue, three bytes of a beat whose end has not

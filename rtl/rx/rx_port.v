@@ -177,11 +177,9 @@ module rx_port (
 
     rx_descriptor_ram descriptors (
         .write_clk    (clk_rx),
-        .write_rst    (rst_rx_path),
         .write_enable (descriptor_write),
         .write_addr   (descriptor_write_addr),
         .write_data   (descriptor_write_data),
-        .read_seen    (read_pointer_seen),
         .read_clk     (clk_core),
         .read_addr    (descriptor_read_pointer),
         .read_data    (descriptor_read_data)

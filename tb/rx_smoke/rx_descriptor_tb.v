@@ -4,21 +4,17 @@ module rx_descriptor_tb;
 
     reg         clk_rx   = 1'b0;
     reg         clk_core = 1'b0;
-    reg         rst      = 1'b1;
     reg         write_enable = 1'b0;
     reg  [4:0]  write_addr   = 5'd0;
     reg  [59:0] write_data   = 60'd0;
-    reg  [4:0]  read_seen    = 5'd0;
     reg  [4:0]  read_addr    = 5'd0;
     wire [59:0] read_data;
 
     rx_descriptor_ram dut (
         .write_clk    (clk_rx),
-        .write_rst    (rst),
         .write_enable (write_enable),
         .write_addr   (write_addr),
         .write_data   (write_data),
-        .read_seen    (read_seen),
         .read_clk     (clk_core),
         .read_addr    (read_addr),
         .read_data    (read_data)
@@ -79,7 +75,7 @@ module rx_descriptor_tb;
 
     initial begin
         corrupt = $test$plusargs("corrupt");
-        #20 rst = 1'b0;
+        #20;
 
         // a loss descriptor into the empty store, then 16 data descriptors
         write_descriptor(0, 2'd2);
@@ -90,19 +86,16 @@ module rx_descriptor_tb;
         for (n = 0; n <= 16; n = n + 1) begin
             read_descriptor(n, n == 0 ? 2'd2 : 2'd0);
             @(negedge clk_rx);
-            read_seen = n + 1;
         end
 
         // a sync descriptor into the empty store, and a pointer that wraps
         write_descriptor(17, 2'd1);
         read_descriptor(17, 2'd1);
         @(negedge clk_rx);
-        read_seen = 18;
         for (n = 18; n < 50; n = n + 1) begin
             write_descriptor(n, 2'd0);
             read_descriptor(n, 2'd0);
             @(negedge clk_rx);
-            read_seen = n + 1;
         end
 
         if (failures == 0)
