@@ -61,7 +61,9 @@ module rx_collect (
     // verdict is taken, so two 16 KB rings hold at most 2048 records without
     // a verdict, and only loss entries can fill the FIFO before the rings.
     // Both room flags are registered from the pointers alone and leave one
-    // entry spare for the push that can land while they update.
+    // entry spare for the push that can land while they update. They test
+    // the count below ORDER_DEPTH - 1 or LOSS_DEPTH - 1 bit by bit, which
+    // takes fewer cells than a compare on a carry chain.
     reg  [1:0]  order_memory [0:ORDER_DEPTH-1];
     reg  [11:0] order_write;
     reg  [11:0] order_read;
@@ -96,7 +98,7 @@ module rx_collect (
             if (order_fetch)
                 order_read <= order_read + 12'd1;
             order_fetching <= order_fetch;
-            order_room     <= order_used < ORDER_DEPTH[11:0] - 12'd1;
+            order_room     <= !order_used[11] && !(&order_used[10:0]);
             if (order_fetching) begin
                 head_valid <= 1'b1;
                 head_kind  <= order_data;
@@ -139,7 +141,7 @@ module rx_collect (
                 loss_write <= loss_write + 5'd1;
             if (loss_pop)
                 loss_read <= loss_next;
-            loss_room <= loss_used < LOSS_DEPTH[4:0] - 5'd1;
+            loss_room <= !loss_used[4] && !(&loss_used[3:0]);
         end
 
     // Verdicts
