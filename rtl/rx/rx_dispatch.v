@@ -116,6 +116,12 @@ module rx_dispatch (
     reg         gap_then_header;
     reg  [12:0] balance;
 
+    // No beat is in flight while dropping, so the record number and the end
+    // of a loss entry share one choice between the header's count and the
+    // next number.
+    wire        number_from_frame = state == STATE_HEADER && dropping;
+    wire [31:0] number_pick       = number_from_frame ? frame_record_count : record_next;
+
     // Records started in a gap
     // renumber_loss is registered, and STATE_NUMBER gives it a cycle to settle
     // after the record count or the record number has changed.
@@ -355,7 +361,7 @@ module rx_dispatch (
     assign order_push = beat_push && record_start || notice_push || renumber_push;
     assign order_kind = notice_push || renumber_push ? ENTRY_LOSS : {1'b0, beat_engine};
     assign loss_first = record_number;
-    assign loss_end   = notice_push ? record_next : frame_record_count;
+    assign loss_end   = number_pick;
 
     // Descriptor walk
     wire descriptor_ready = descriptor_read_pointer != descriptor_write_pointer;
@@ -449,7 +455,7 @@ module rx_dispatch (
                 open_engine <= beat_engine;
                 engine_open <= !held_last;
                 if (held_last)
-                    record_number <= record_next;
+                    record_number <= number_pick;
             end
 
             if (abort_push)
@@ -458,11 +464,11 @@ module rx_dispatch (
             if (state == STATE_NOTICE && !notice_wait) begin
                 dropping <= 1'b1;
                 if (gap_in_flight)
-                    record_number <= record_next;
+                    record_number <= number_pick;
             end
 
             if (header_done && dropping) begin
-                record_number <= frame_record_count;
+                record_number <= number_pick;
                 numbered <= 1'b1;
                 if (feed_start)
                     dropping <= 1'b0;
