@@ -136,14 +136,16 @@ module rx_commit (
     // Both flags are registered to keep the Gray decode out of the framer's
     // paths. free_slots then lags a commit by a cycle, which the next header
     // cannot reach, and queue_empty counts a commit from the cycle it is asked.
-    wire [4:0] occupancy = written - freed_seen;
+    // free_slots is WINDOW less the slots in use, taken as WINDOW + freed_seen
+    // (freed_seen with bit 4 inverted) less written in a single subtraction.
+    wire [4:0] window_freed = {!freed_seen[4], freed_seen[3:0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             free_slots  <= WINDOW;
             queue_empty <= 1'b0;
         end else begin
-            free_slots  <= WINDOW - occupancy;
+            free_slots  <= window_freed - written;
             queue_empty <= write_pointer == read_pointer_seen && !stage_valid &&
                            !(commit && commit_store);
         end
