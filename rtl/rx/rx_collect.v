@@ -108,14 +108,18 @@ module rx_collect (
         end
 
     // Loss FIFO
-    // The head is read from block RAM at the next read position, so it is
-    // ready a cycle after a pop. A loss entry reaches the order FIFO head at
-    // least three cycles after its push, long after its write has landed,
-    // so a read that meets the write of the same entry does not matter.
+    // The head is read from block RAM at the next read position and
+    // registered once more, which keeps the slow block RAM output off the
+    // carry chains of the jobs. It is ready two cycles after a pop, a cycle
+    // before the order FIFO can show its next entry. A loss entry reaches
+    // the order FIFO head at least three cycles after its push, once its
+    // write has passed both registers, so a read that meets the write of the
+    // same entry does not matter.
     // An entry holds the first lost number and the one after the last, so
     // the lost count takes a single subtraction.
     (* ram_style = "block", no_rw_check *)
     reg  [63:0] loss_memory [0:LOSS_DEPTH-1];
+    reg  [63:0] loss_read_data;
     reg  [63:0] loss_head;
     reg  [4:0]  loss_write;
     reg  [4:0]  loss_read;
@@ -128,8 +132,10 @@ module rx_collect (
         if (loss_push)
             loss_memory[loss_write[3:0]] <= {loss_end, loss_first};
 
-    always @(posedge clk)
-        loss_head <= loss_memory[loss_next[3:0]];
+    always @(posedge clk) begin
+        loss_read_data <= loss_memory[loss_next[3:0]];
+        loss_head      <= loss_read_data;
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
