@@ -149,7 +149,9 @@ module rx_framer (
     reg  [31:0] crc;
     wire [31:0] crc_shifted;
     wire [31:0] crc_next = crc_shifted ^ word;
-    reg         crc_match;
+    // The CRC word is the last slot folded in before the /T/, so the
+    // register itself tells a good frame there.
+    wire        crc_match = crc == 32'hFFFFFFFF;
     reg         header_sync;
     reg         gap_pending;
     reg         run_marked;
@@ -219,7 +221,6 @@ module rx_framer (
             word_index   <= 7'd0;
             words_left   <= 7'd0;
             payload_last <= 1'b0;
-            crc_match    <= 1'b0;
         end else if (lost_alignment) begin
             state <= STATE_IDLE;
         end else if (slot_present) begin
@@ -264,8 +265,7 @@ module rx_framer (
                         if (!is_data) begin
                             state <= is_idle ? STATE_IDLE : STATE_JUNK;
                         end else begin
-                            crc_match <= crc_next == 32'hFFFFFFFF;
-                            state     <= STATE_END;
+                            state <= STATE_END;
                         end
                     STATE_END:
                         state <= is_end || is_idle ? STATE_IDLE : STATE_JUNK;
