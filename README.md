@@ -185,19 +185,22 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   (the netlist with them) seed 2 missed clk_core at 83.82 MHz and seed 3
   stalled in routing, so the release keeps the predicate of release 2.1
   (runs/pnr, Release 2.2).
-- The receive port is over its budget: `make rx-area` gives 3,588 logic
-  cells a port against 2,800 (3,717 on 125d520). Moving the loss-notice and
-  descriptor stores into block RAM saved 195 cells a port for 4 more DP16KD
-  a port (204 of 208 in the card). One training sequencer a port, shared by
-  its four lanes, was designed, reviewed and built, and came to 3,711 cells a
-  port with every lane still holding its own target, adders and pass bits,
-  so it was not kept (runs/training/area_breakdown.md). The comma gate of
-  the kept per-lane training adds 31 cells. The rest would have to come from
-  sharing the lanes' adders in turn and from `rx_dispatch` (842 cells), which
-  was not tried.
-- `rx_align` placed alone reaches 165.10 MHz against its 165.02 MHz target
-  (`make rx-area` on 1e738ce), 0.05% of margin, on the decode table path of
-  `rx_lane`.
+- The receive port is over its budget: `make rx-area` on b50b27c gives 3,359
+  logic cells a port against 2,800 (3,588 on 1e738ce, 3,717 on 125d520).
+  Moving the loss-notice and descriptor stores into block RAM saved 195 cells
+  a port for 4 more DP16KD a port (204 of 208 in the card). One training
+  sequencer a port, shared by its four lanes, was designed, reviewed and
+  built, and came to 3,711 cells a port with every lane still holding its own
+  target, adders and pass bits, so it was not kept
+  (runs/training/area_breakdown.md). The comma gate of the kept per-lane
+  training adds 31 cells. The units of `rx_port` and the deskew then gave up
+  229 cells a port with their ports unchanged cycle for cycle, `rx_dispatch`
+  going from 839 to 711 cells alone (runs/rx_area/record.md). The lane
+  training, about 1,040 cells a port, was left as it is, and the rest would
+  have to come from sharing the lanes' adders in turn, which was not tried.
+- `rx_align` placed alone reaches 169.29 MHz against its 165.02 MHz target
+  (`make rx-area` on b50b27c, 165.10 MHz on 1e738ce), on the decode table
+  path of `rx_lane`.
 - The whole-eye rule is not built. The per-lane search keeps the restart rule
   of release 2.1, which can leave a lane on an eye that an end of the delay
   range cuts. The shared sequencer had a second sweep for that, and it
