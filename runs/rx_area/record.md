@@ -56,13 +56,13 @@ descriptor overwritten`.
 | `make rx-area`, rx_align `clk` | 165.10 MHz (165.02) | 169.29 MHz |
 | `make rx-area`, rx_port `clk_core` | 126.69 MHz (120) | 151.77 MHz |
 | `make rx-area`, rx_port `clk_rx` | 171.97 MHz (165.02) | 172.95 MHz |
-| `make rx-ooc`, `clk_core` | 130.57 MHz (120) | 162.95 MHz on e8a22ae |
-| `make rx-ooc`, `clk_rx` | 173.40 MHz (164.99) | 176.30 MHz on e8a22ae |
+| `make rx-ooc`, `clk_core` | 130.57 MHz (120) | 155.42 MHz |
+| `make rx-ooc`, `clk_rx` | 173.40 MHz (164.99) | 201.57 MHz |
 
 After the loss entry change the slowest core path of `make rx-ooc` ran from
 the loss FIFO's block RAM output (4.26 ns clock to output) into the carry chain
 of the last lost number, at 128.70 MHz against 130.57 MHz before. The second
-register on the head took that path away. It costs 64 flip-flops and no
+register on the head took that path away (162.95 MHz on e8a22ae). It costs 64 flip-flops and no
 cycle, because the head is ready two cycles after a pop and the order FIFO
 can show the next entry three cycles after it.
 
