@@ -13,7 +13,7 @@ module rx_collect (
     input  wire        order_push,
     input  wire [1:0]  order_kind,
     input  wire [31:0] loss_first,
-    input  wire [31:0] loss_last,
+    input  wire [31:0] loss_end,
     output reg         order_room,
     output reg         loss_room,
     output wire [1:0]  entry_taken,
@@ -61,7 +61,9 @@ module rx_collect (
     // verdict is taken, so two 16 KB rings hold at most 2048 records without
     // a verdict, and only loss entries can fill the FIFO before the rings.
     // Both room flags are registered from the pointers alone and leave one
-    // entry spare for the push that can land while they update.
+    // entry spare for the push that can land while they update. They test
+    // the count below ORDER_DEPTH - 1 or LOSS_DEPTH - 1 bit by bit, which
+    // takes fewer cells than a compare on a carry chain.
     reg  [1:0]  order_memory [0:ORDER_DEPTH-1];
     reg  [11:0] order_write;
     reg  [11:0] order_read;
@@ -96,7 +98,7 @@ module rx_collect (
             if (order_fetch)
                 order_read <= order_read + 12'd1;
             order_fetching <= order_fetch;
-            order_room     <= order_used < ORDER_DEPTH[11:0] - 12'd1;
+            order_room     <= !order_used[11] && !(&order_used[10:0]);
             if (order_fetching) begin
                 head_valid <= 1'b1;
                 head_kind  <= order_data;
@@ -106,12 +108,18 @@ module rx_collect (
         end
 
     // Loss FIFO
-    // The head is read from block RAM at the next read position, so it is
-    // ready a cycle after a pop. A loss entry reaches the order FIFO head at
-    // least three cycles after its push, long after its write has landed,
-    // so a read that meets the write of the same entry does not matter.
+    // The head is read from block RAM at the next read position and
+    // registered once more, which keeps the slow block RAM output off the
+    // carry chains of the jobs. It is ready two cycles after a pop, a cycle
+    // before the order FIFO can show its next entry. A loss entry reaches
+    // the order FIFO head at least three cycles after its push, once its
+    // write has passed both registers, so a read that meets the write of the
+    // same entry does not matter.
+    // An entry holds the first lost number and the one after the last, so
+    // the lost count takes a single subtraction.
     (* ram_style = "block", no_rw_check *)
     reg  [63:0] loss_memory [0:LOSS_DEPTH-1];
+    reg  [63:0] loss_read_data;
     reg  [63:0] loss_head;
     reg  [4:0]  loss_write;
     reg  [4:0]  loss_read;
@@ -122,10 +130,12 @@ module rx_collect (
 
     always @(posedge clk)
         if (loss_push)
-            loss_memory[loss_write[3:0]] <= {loss_last, loss_first};
+            loss_memory[loss_write[3:0]] <= {loss_end, loss_first};
 
-    always @(posedge clk)
-        loss_head <= loss_memory[loss_next[3:0]];
+    always @(posedge clk) begin
+        loss_read_data <= loss_memory[loss_next[3:0]];
+        loss_head      <= loss_read_data;
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -137,7 +147,7 @@ module rx_collect (
                 loss_write <= loss_write + 5'd1;
             if (loss_pop)
                 loss_read <= loss_next;
-            loss_room <= loss_used < LOSS_DEPTH[4:0] - 5'd1;
+            loss_room <= !loss_used[4] && !(&loss_used[3:0]);
         end
 
     // Verdicts
@@ -180,7 +190,7 @@ module rx_collect (
             job_kind     <= JOB_LOSS;
             job_engine   <= 1'b0;
             job_seq      <= loss_head[31:0];
-            job_last_seq <= loss_head[63:32];
+            job_last_seq <= loss_head[63:32] - 32'd1;
             job_flags    <= 2'd0;
             job_query_id <= 4'd0;
         end else if (job_ready) begin
@@ -203,7 +213,7 @@ module rx_collect (
             ev_oversize      <= verdict_take && verdict_kind == VERDICT_OVERSIZE;
             ev_lost          <= loss_take;
             if (loss_take)
-                ev_lost_count <= loss_head[63:32] - loss_head[31:0] + 32'd1;
+                ev_lost_count <= loss_head[63:32] - loss_head[31:0];
         end
 
 endmodule

@@ -177,11 +177,9 @@ module rx_port (
 
     rx_descriptor_ram descriptors (
         .write_clk    (clk_rx),
-        .write_rst    (rst_rx_path),
         .write_enable (descriptor_write),
         .write_addr   (descriptor_write_addr),
         .write_data   (descriptor_write_data),
-        .read_seen    (read_pointer_seen),
         .read_clk     (clk_core),
         .read_addr    (descriptor_read_pointer),
         .read_data    (descriptor_read_data)
@@ -233,7 +231,7 @@ module rx_port (
     wire        order_push;
     wire [1:0]  order_kind;
     wire [31:0] loss_first;
-    wire [31:0] loss_last;
+    wire [31:0] loss_end;
     wire        order_room;
     wire        loss_room;
     wire [1:0]  entry_taken;
@@ -259,7 +257,7 @@ module rx_port (
         .order_push               (order_push),
         .order_kind               (order_kind),
         .loss_first               (loss_first),
-        .loss_last                (loss_last),
+        .loss_end                 (loss_end),
         .order_room               (order_room),
         .loss_room                (loss_room),
         .entry_taken              (entry_taken),
@@ -280,7 +278,7 @@ module rx_port (
         .order_push       (order_push),
         .order_kind       (order_kind),
         .loss_first       (loss_first),
-        .loss_last        (loss_last),
+        .loss_end         (loss_end),
         .order_room       (order_room),
         .loss_room        (loss_room),
         .entry_taken      (entry_taken),
