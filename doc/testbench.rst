@@ -493,134 +493,139 @@ newline for each record.
 Cases
 -----
 
-===============================  ======  =========================================================
-Case                             Ports   Content
-===============================  ======  =========================================================
-``smoke``                        0-3     mixed orders in short frames, one query, a pause on port 2
-``skip_string``                  0, 1    skipped objects whose landing block starts inside a
-                                         string, on a quote and after a backslash, at every offset
-                                         in a 16-byte block
-``losses``                       0-2     the example of the section Losses on port 0, and a
-                                         payload error, a dropped frame, a destroyed /S/ and two
-                                         CRC errors in a row on port 1
-``crc_twenty``                   0, 2    twenty CRC errors on port 2, then full-length frames
-``clock_stop``                   0, 1,   a 3 us clock stop inside a frame on port 3 and between
-                                 3       frames on port 1, with the host credit held at 2048 bytes
-                                         for 40 us
-``query_switch``                 0-3     a second query committed after 20 frames of every port
-``oversize``                     1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
-``escapes``                      0       every two-character escape in keys and values, ``\u``
-                                         keys and values, and integers at the signed 64-bit limits
-``tx_reset``                     0-3     transmit resets of 2 us after 15, 30 and 45 frames of
-                                         every port, which together cut a credit message on
-                                         every storage credit line, and the counters read after
-                                         each
-``smoke_faults``                 0-3     the CI case: short frames with a CRC error, a destroyed
-                                         /S/, a pause, a 3 us clock stop and a reset of port 0,
-                                         the counters read after it, and the host credit held
-                                         at 4096 bytes for 60 us
-``retrain_backpressure``         0-3     host credit held at 2048 bytes for 600 us while port 2
-                                         fills the card with accepted records. A 2 us clock stop
-                                         cuts the last frame port 2 is granted, and a slip of lane
-                                         1 by one symbol follows 40 us later. A 20 us stop comes
-                                         once the credit is free. Every retrain must end within
-                                         100 us and leave the other ports aligned and at their rate.
-``reset_each_domain``            0-3     two data-path resets with the senders waiting and the
-                                         card drained, followed by a counter read and a shadow
-                                         table write, then a reset of each receive port, a
-                                         transmit reset and a control reset, each in mid-traffic,
-                                         and ``lost``, ``frames`` and ``bytes`` of every port read
-                                         after every reset
-``credit_window_lost``           0, 1    eight full frames of port 1, its whole window of 16
-                                         credits, lost on the link and recovered from sync frames
-``commit_port_idle``             0-2     a second and a third query committed while port 2 has
-                                         sent all of its frames and port 3 has none
-``commit_port_down``             0-3     the second query committed during a 20 us clock stop of
-                                         port 2, whose last frame comes 250 us later, then a
-                                         third query
-``commit_one_record``            0-3     the second query committed while port 3 holds back its
-                                         last record, which alone follows it, then a third query
-``second_port_down``             0, 2    two clock stops on port 2 within 7 us, while the host
-                                         credit trickles in at 51.2 MB/s and the dispatcher of
-                                         port 2 waits for ring space
-``core_reset_mid_traffic``       0-3     a data-path reset after 160 full frames of every port,
-                                         and the counters read 30 us later
-``core_reset_during_switch``     0-3     a data-path reset while the third query's commit waits
-                                         behind records that the withheld host credit holds back,
-                                         and the counters read after it
-``core_reset_after_switch``      0-3     a data-path reset just after all eight engines took the
-                                         third query, and the counters read after it
-``eighteen_slots``               0-3     five queries committed in turn, whose slots 16 and 17 hold
-                                         every comparator kind (``int_eq`` and ``int_range`` at the
-                                         signed 64-bit limits, 32-byte ``str_eq`` and
-                                         ``str_prefix``, ``is_true``, ``is_false``, ``is_null`` and
-                                         ``exists``), each read by a plain and an inverted literal
-                                         that alone decides a record, with unknown values from
-                                         ``\u`` escapes and non-integers
-``query_switch_18``              0-3     a 16-slot program, two 18-slot ones and a 16-slot one again
-                                         in the bank that held 18 slots, whose products read slots
-                                         16 and 17 inverted, committed under traffic
-``commit_mid_record``            0-3     the second query committed while ports 0 and 3 pause 128
-                                         bytes into a record that only it returns, port 1 pauses
-                                         at the end of such a record and port 2 runs on
-``training_skew``                0-3     every lane its own skew from -0.8 to +0.8 ns, one lane of
-                                         every port beyond what the centered DELAYG samples, full
-                                         frames on every port
-``training_drift``               0-3     every lane drifts by up to 60% of the margin its trained
-                                         delay leaves, over 600 us of traffic, then lane 2 of port
-                                         2 goes on past its eye edge while its sender waits before
-                                         frame 400, and the port must retrain there
-``training_clock_stop``          0-3     clock stops of 3 us and 0.5 us during the first training of
-                                         ports 0 and 1, and during the retrain of ports 2 and 3
-                                         after a stop before a frame and one in mid-frame
-``training_lane_slip``           0-3     slips of lane 1 by 1 and 3 bits during the first training
-                                         of ports 0 and 1, and by 2 and 1 bits during the retrain
-                                         of ports 2 and 3 after a clock stop
-``training_resets``              0-3     a reset of port 1 during its first training, a transmit
-                                         reset during its next one, a reset of port 2 and a
-                                         data-path reset while it trains, and a control reset while
-                                         every port trains after that, with port 2 carrying no
-                                         frames
-``training_step_half``           0-3     a spread like that of ``training_skew`` with a DELAYF step
-                                         of 12.5 ps, whose range is shorter than a bit
-``training_step_double``         0-3     the same with a step of 50 ps, whose range holds three
-                                         bits
-``training_reset_stopped``       0-3     port 3 stops its clock after frame 39 for 250 us, and
-                                         the data path is reset 76 us into the stop while the other
-                                         senders wait. Port 3's ``LANE_TRAINING`` words are read
-                                         before the reset and must read 0 from the first core cycle
-                                         after it, then port 3 trains again when its clock returns
-``training_live_frames``         0-3     the channel of ``training_skew``, full frames on every port,
-                                         and ports 0 and 1 sending through their trainings
-                                         (``live_training``) and stopping their clocks for 3 us in
-                                         frames 30 and 45, so the frames sent before they align
-                                         again are lost
-``training_live_reset``          0-3     the channel of ``training_skew``, full frames on every port,
-                                         and a data-path reset after 100 frames while ports 1 and 2
-                                         send through their trainings, so the frames they send
-                                         before they align again fall in the reset's run
-``training_live_port_reset``     0-3     the channel of ``training_skew``, full frames on every port,
-                                         and a ``RESET`` of port 1 after 60 frames and of port 2
-                                         after 160, each in mid-frame while it sends through its
-                                         trainings and the other ports run on, with the counters
-                                         read after each reset
-``training_live_retrain_reset``  0-3     the channel of ``training_skew``, full frames on every port,
-                                         ports 1 and 2 sending through their trainings, a slip of
-                                         lane 1 of port 1 in frame 101 and a 3 us clock stop of port
-                                         2 in frame 100, and a data-path reset written while both
-                                         retrain
-``training_live_disturbed``      0-3     the retrains of ``training_live_frames`` on ports 0 and 1,
-                                         and one after a stop in frame 60 on port 2, disturbed
-                                         while they carry frames, by a 3 us clock stop, a slip of
-                                         lane 1 by one bit and a 0.5 us clock stop
-``training_live_counters``       0-3     the channel of ``training_skew``, full frames on every port,
-                                         3 us clock stops of the live ports 0 and 3 in frames 100
-                                         and 205, and the counters of every port read under traffic
-                                         after 20, 100, 205 and 300 frames
-``credit_timeout``               0-3     test messages with an idle gap of 10 to 15.6 bits inside,
-                                         two on every storage credit line, and a transmit reset
-                                         after 55 frames
-===============================  ======  =========================================================
+====================================  ======  =========================================================
+Case                                  Ports   Content
+====================================  ======  =========================================================
+``smoke``                             0-3     mixed orders in short frames, one query, a pause on port 2
+``skip_string``                       0, 1    skipped objects whose landing block starts inside a
+                                              string, on a quote and after a backslash, at every offset
+                                              in a 16-byte block
+``losses``                            0-2     the example of the section Losses on port 0, and a
+                                              payload error, a dropped frame, a destroyed /S/ and two
+                                              CRC errors in a row on port 1
+``crc_twenty``                        0, 2    twenty CRC errors on port 2, then full-length frames
+``clock_stop``                        0, 1,   a 3 us clock stop inside a frame on port 3 and between
+                                      3       frames on port 1, with the host credit held at 2048 bytes
+                                              for 40 us
+``query_switch``                      0-3     a second query committed after 20 frames of every port
+``oversize``                          1, 2    records of 8192 to 20000 bytes, and one cut by a CRC error
+``escapes``                           0       every two-character escape in keys and values, ``\u``
+                                              keys and values, and integers at the signed 64-bit limits
+``tx_reset``                          0-3     transmit resets of 2 us after 15, 30 and 45 frames of
+                                              every port, which together cut a credit message on
+                                              every storage credit line, and the counters read after
+                                              each
+``smoke_faults``                      0-3     the CI case: short frames with a CRC error, a destroyed
+                                              /S/, a pause, a 3 us clock stop and a reset of port 0,
+                                              the counters read after it, and the host credit held
+                                              at 4096 bytes for 60 us
+``retrain_backpressure``              0-3     host credit held at 2048 bytes for 600 us while port 2
+                                              fills the card with accepted records. A 2 us clock stop
+                                              cuts the last frame port 2 is granted, and a slip of lane
+                                              1 by one symbol follows 40 us later. A 20 us stop comes
+                                              once the credit is free. Every retrain must end within
+                                              100 us and leave the other ports aligned and at their rate.
+``reset_each_domain``                 0-3     two data-path resets with the senders waiting and the
+                                              card drained, followed by a counter read and a shadow
+                                              table write, then a reset of each receive port, a
+                                              transmit reset and a control reset, each in mid-traffic,
+                                              and ``lost``, ``frames`` and ``bytes`` of every port read
+                                              after every reset
+``credit_window_lost``                0, 1    eight full frames of port 1, its whole window of 16
+                                              credits, lost on the link and recovered from sync frames
+``commit_port_idle``                  0-2     a second and a third query committed while port 2 has
+                                              sent all of its frames and port 3 has none
+``commit_port_down``                  0-3     the second query committed during a 20 us clock stop of
+                                              port 2, whose last frame comes 250 us later, then a
+                                              third query
+``commit_one_record``                 0-3     the second query committed while port 3 holds back its
+                                              last record, which alone follows it, then a third query
+``second_port_down``                  0, 2    two clock stops on port 2 within 7 us, while the host
+                                              credit trickles in at 51.2 MB/s and the dispatcher of
+                                              port 2 waits for ring space
+``core_reset_mid_traffic``            0-3     a data-path reset after 160 full frames of every port,
+                                              and the counters read 30 us later
+``core_reset_during_switch``          0-3     a data-path reset while the third query's commit waits
+                                              behind records that the withheld host credit holds back,
+                                              and the counters read after it
+``core_reset_after_switch``           0-3     a data-path reset just after all eight engines took the
+                                              third query, and the counters read after it
+``eighteen_slots``                    0-3     five queries committed in turn, whose slots 16 and 17 hold
+                                              every comparator kind (``int_eq`` and ``int_range`` at the
+                                              signed 64-bit limits, 32-byte ``str_eq`` and
+                                              ``str_prefix``, ``is_true``, ``is_false``, ``is_null`` and
+                                              ``exists``), each read by a plain and an inverted literal
+                                              that alone decides a record, with unknown values from
+                                              ``\u`` escapes and non-integers
+``query_switch_18``                   0-3     a 16-slot program, two 18-slot ones and a 16-slot one again
+                                              in the bank that held 18 slots, whose products read slots
+                                              16 and 17 inverted, committed under traffic
+``commit_mid_record``                 0-3     the second query committed while ports 0 and 3 pause 128
+                                              bytes into a record that only it returns, port 1 pauses
+                                              at the end of such a record and port 2 runs on
+``training_skew``                     0-3     every lane its own skew from -0.8 to +0.8 ns, one lane of
+                                              every port beyond what the centered DELAYG samples, full
+                                              frames on every port
+``training_drift``                    0-3     every lane drifts by up to 60% of the margin its trained
+                                              delay leaves, over 600 us of traffic, then lane 2 of port
+                                              2 goes on past its eye edge while its sender waits before
+                                              frame 400, and the port must retrain there
+``training_clock_stop``               0-3     clock stops of 3 us and 0.5 us during the first training of
+                                              ports 0 and 1, and during the retrain of ports 2 and 3
+                                              after a stop before a frame and one in mid-frame
+``training_lane_slip``                0-3     slips of lane 1 by 1 and 3 bits during the first training
+                                              of ports 0 and 1, and by 2 and 1 bits during the retrain
+                                              of ports 2 and 3 after a clock stop
+``training_resets``                   0-3     a reset of port 1 during its first training, a transmit
+                                              reset during its next one, a reset of port 2 and a
+                                              data-path reset while it trains, and a control reset while
+                                              every port trains after that, with port 2 carrying no
+                                              frames
+``training_step_half``                0-3     a spread like that of ``training_skew`` with a DELAYF step
+                                              of 12.5 ps, whose range is shorter than a bit
+``training_step_double``              0-3     the same with a step of 50 ps, whose range holds three
+                                              bits
+``training_reset_stopped``            0-3     port 3 stops its clock after frame 39 for 250 us, and
+                                              the data path is reset 76 us into the stop while the other
+                                              senders wait. Port 3's ``LANE_TRAINING`` words are read
+                                              before the reset and must read 0 from the first core cycle
+                                              after it, then port 3 trains again when its clock returns
+``training_live_frames``              0-3     the channel of ``training_skew``, full frames on every port,
+                                              and ports 0 and 1 sending through their trainings
+                                              (``live_training``) and stopping their clocks for 3 us in
+                                              frames 30 and 45, so the frames sent before they align
+                                              again are lost
+``training_live_reset``               0-3     the channel of ``training_skew``, full frames on every port,
+                                              and a data-path reset after 100 frames while ports 1 and 2
+                                              send through their trainings, so the frames they send
+                                              before they align again fall in the reset's run
+``training_live_port_reset``          0-3     the channel of ``training_skew``, full frames on every port,
+                                              and a ``RESET`` of port 1 after 60 frames and of port 2
+                                              after 160, each in mid-frame while it sends through its
+                                              trainings and the other ports run on, with the counters
+                                              read after each reset
+``training_live_retrain_reset``       0-3     the channel of ``training_skew``, full frames on every port,
+                                              ports 1 and 2 sending through their trainings, a slip of
+                                              lane 1 of port 1 in frame 101 and a 3 us clock stop of port
+                                              2 in frame 100, and a data-path reset written while both
+                                              retrain
+``training_live_retrain_reset_down``  0-3     the slip of ``training_live_retrain_reset`` in frame 101 of
+                                              port 1, which pauses for 120 us before frame 100, and a
+                                              data-path reset written once port 1 must be down and
+                                              taking hold before it can have trained again (see Reset
+                                              in a retrain), with port 2 sending through its trainings
+``training_live_disturbed``           0-3     the retrains of ``training_live_frames`` on ports 0 and 1,
+                                              and one after a stop in frame 60 on port 2, disturbed
+                                              while they carry frames, by a 3 us clock stop, a slip of
+                                              lane 1 by one bit and a 0.5 us clock stop
+``training_live_counters``            0-3     the channel of ``training_skew``, full frames on every port,
+                                              3 us clock stops of the live ports 0 and 3 in frames 100
+                                              and 205, and the counters of every port read under traffic
+                                              after 20, 100, 205 and 300 frames
+``credit_timeout``                    0-3     test messages with an idle gap of 10 to 15.6 bits inside,
+                                              two on every storage credit line, and a transmit reset
+                                              after 55 frames
+====================================  ======  =========================================================
 
 Rate cases
 ^^^^^^^^^^
@@ -1228,6 +1233,45 @@ Every training case also has ``retrain_limit_us 100``, and its script reads
 retrain to the one that started the training. ``training_resets`` leaves the
 counts out, because the resets that the link monitors add after its
 data-path reset make them depend on timing.
+
+Reset in a retrain
+""""""""""""""""""
+
+The ``reset_in_training`` rule asks for a port that is down when the reset
+write begins and still down when the reset takes hold, 11.9 us later. The
+script cannot see a sender's frames, only when every port has sent ``k`` of
+them, so ``training_live_retrain_reset_down`` makes port 1 the last port to
+reach its slip. Every port has aligned within 67.8 us of the start and sends
+its first data frame at most 12.8 us later (a sync frame and two credit
+messages), so a pause of 120 us before frame 100 leaves port 1 behind the
+others. ``wait_frames 101`` then ends within 100 ns of the end of port 1's
+frame 100, and the slip comes 60 slots into frame 101. The generator
+(``scanmodel.training.reset_after_slip``) takes the two ends of the write's
+window from the specification, counted from the end of ``wait_frames``.
+
+=============================================================  =============
+Point                                                          Time
+=============================================================  =============
+Slip at slot 60 of frame 101                                   1.1 to 1.2 us
+Slot 14 of frame 102 has ended, which holds the first symbol   1.48 us
+that lane 1 shows as no code word one bit late, in either
+starting disparity
+``status_led`` of port 1 low, 139.2 ns of the stages of its    1.64 us
+rise and 2 ``clk_rx`` for the deskew to restart
+Latest start of the write                                      7.76 us
+Earliest rise of ``status_led``: the link monitor's 1 us, 16   19.66 us
+control cycles of port reset, port 1's earliest training of
+17.15 us and 85 ns after the aligning /A/
+=============================================================  =============
+
+The write begins in the middle, 4.7 us after ``wait_frames``, and holds by
+16.6 us. The earliest training is the checker's own count (Training times),
+since the specification gives latest ends only. A lane shows a code error
+only when the slipped data is not legal code, and data one bit off can be
+(the run of D10.2 and the text of the specification's example both are), so
+the generator refuses a frame after the slip in which lane 1 shows none.
+Port 2 is live but has no disturbance, because only one port's frames can
+be placed this way.
 
 Results
 """""""

@@ -11,6 +11,7 @@ import sys
 from dataclasses import dataclass
 
 from . import cases as casesmod
+from . import codec
 from . import query as querymod
 from . import records
 from .cases import (COUNTER_BASE, PORTS, REGISTER_SNAPSHOT, REGISTER_STATUS, Port, full_ports, plain_port,
@@ -144,6 +145,73 @@ ALIGN_NS = 128 * SYMBOL_NS + 3 * SYMBOL_NS + 2 * CYCLE_NS
 
 def frame_wait_ns(began, ended):
     return ended - began + FRAME_WAIT_NS
+
+
+# A port that loses its alignment is taken down by its link monitor 1 us
+# later and held in reset for 16 control cycles. status_led rises at least
+# 85 ns after the aligning /A/. For its fall after a failing symbol on ports
+# 0 and 1 we take the stages of its rise (at most 139.2 ns) and 2 clk_rx
+# more for the deskew to restart.
+MONITOR_NS = 1000.0
+PORT_RESET_NS = 16 * 20.0
+RISE_EARLIEST_NS = 85.0
+FALL_LATEST_NS = 139.2 + 2 * CYCLE_NS
+
+# wait_frames looks at the frame counts every 100 ns, and a reset write is
+# one SPI word with its gap
+FRAMES_POLL_NS = 100.0
+RESET_WRITE_NS = (1 + 2 + 4) * 8 * casesmod.SPI_BIT_NS + casesmod.SPI_GAP_NS
+
+
+def lane_symbols_of(frame, lane):
+    """(byte, k) of one lane from the /S/ of a frame to its /T/"""
+    return ([(codec.K27_7, True)] + [(word >> 8 * lane & 0xFF, False) for word in frame.words()]
+            + [(codec.K29_7, True)])
+
+
+def slip_error(before, after, bits=1):
+    """Index in after of the first symbol that the lane, delayed by bits,
+    shows as no code word under either running disparity, or None. before
+    holds the symbols from the /S/ of the frame that the slip cuts up to
+    the last one sent, and the sender may start it in either disparity.
+    The later index of the two counts."""
+    found = []
+    for start in (-1, 1):
+        rd = start
+        codes = []
+        for byte, k in before + after:
+            code, rd = codec.encode_symbol(byte, k, rd)
+            codes.append(code)
+        previous = len(before) - 1
+        index = None
+        for j, code in enumerate(codes[len(before):]):
+            held = codes[previous + j] >> (10 - bits)
+            window = held | (code << bits) & 0x3FF
+            if codec.decode_symbol(window, -1)[3] == "code":
+                index = j
+                break
+        if index is None:
+            return None
+        found.append(index)
+    return max(found)
+
+
+def reset_after_slip(frames, frame, slot, skews, bits=1):
+    """Wait from a wait_frames of frame frames, which the slipping port is
+    the last to meet, to the write of a data-path reset that finds the port
+    down and takes hold before the port can be up again. The slip comes at
+    slot of frame, and the middle of the window is taken."""
+    error = slip_error(lane_symbols_of(frames[frame], 1)[:slot], lane_symbols_of(frames[frame + 1], 1), bits)
+    if error is None:
+        raise ValueError(f"frame {frame + 1} shows no code error after a slip of {bits} bits")
+    slip_early, slip_late = slot * SYMBOL_NS - FRAMES_POLL_NS, slot * SYMBOL_NS
+    fallen = slip_late + (error + 1) * SYMBOL_NS + FALL_LATEST_NS
+    risen = slip_early + MONITOR_NS + PORT_RESET_NS + port_earliest(skews) + RISE_EARLIEST_NS
+    latest = risen - RESET_WRITE_NS
+    if latest <= fallen:
+        raise ValueError(f"no time to write the reset: port down by {fallen:.0f} ns, "
+                         f"the write must begin by {latest:.0f} ns")
+    return round((fallen + latest) / 2 / 100) * 100
 
 
 @dataclass
@@ -503,6 +571,27 @@ def build(name):
         case["script"] = finish(opening() + [("start",), ("wait_frames", RETRAIN_RESET_FRAME), ("wait", 4000),
                                              ("reset", 1, 2000, casesmod.RESUME_FRAMES), ("wait", 30000),
                                              ("counters",)])
+    elif name == "training_live_retrain_reset_down":
+        # Port 1 slips lane 1 in mid-frame as in training_live_retrain_reset,
+        # and the data-path reset is written once the port must be down and
+        # takes hold before it can have trained again. Port 1 pauses before
+        # the frame ahead of the slip, so that the script's wait_frames ends
+        # with that frame and the slip follows it at a known time. Port 2
+        # sends through its trainings without a disturbance, because the
+        # script can place only one port's frames.
+        training = Training(spread_skews(300), reset_checks=[(0x01, 0x2)])
+        case["ports"] = full_ports(540, range(PORTS), 560)
+        for p in LIVE_RESET_PORTS:
+            case["ports"][p].live = True
+        slipping = case["ports"][1]
+        slipping.pauses = {DOWN_SLIP_FRAME - 1: DOWN_PAUSE_NS}
+        slipping.slips = {DOWN_SLIP_FRAME: (DOWN_SLIP_SLOT, 1)}
+        wait = reset_after_slip(slipping.frames, DOWN_SLIP_FRAME, DOWN_SLIP_SLOT,
+                                [training.skews[1, k] for k in range(4)])
+        case["allow_cut"] = True
+        case["script"] = finish(opening() + [("start",), ("wait_frames", DOWN_SLIP_FRAME), ("wait", wait),
+                                             ("reset", 1, 2000, DOWN_RESUME_FRAMES), ("wait", 30000),
+                                             ("counters",)])
     elif name == "training_live_disturbed":
         # The retrains of training_live_frames on ports 0 and 1, each
         # disturbed while it carries frames: a 3 us clock stop that the link
@@ -658,7 +747,7 @@ def ending_on_record(seed, count, frame):
 CASES = ["training_skew", "training_drift", "training_clock_stop", "training_lane_slip", "training_resets",
          "training_step_half", "training_step_double", "training_reset_stopped", "training_live_frames",
          "training_live_reset", "training_live_port_reset", "training_live_retrain_reset",
-         "training_live_disturbed", "training_live_counters"]
+         "training_live_retrain_reset_down", "training_live_disturbed", "training_live_counters"]
 
 DRIFT_FRAME = 400
 JUMP_LANE = (2, 2)
@@ -682,6 +771,17 @@ PORT_RESETS = {1: 60, 2: 160}
 
 # Frame of the slip and the clock stop of training_live_retrain_reset
 RETRAIN_RESET_FRAME = 100
+
+# Slip of training_live_retrain_reset_down. Every port has aligned within
+# 67.8 us of the start and sends its first data frame at most a sync frame
+# and two credit messages (12.8 us) later, so a pause of 120 us leaves port 1
+# behind every other port from then on. The others are then 15 to 74 frames
+# ahead, and the reset's resume frames cover that, the reset write and 16
+# credits sent into a training.
+DOWN_SLIP_FRAME = 101
+DOWN_SLIP_SLOT = 60
+DOWN_PAUSE_NS = 120000
+DOWN_RESUME_FRAMES = 100
 
 # Live ports of training_live_counters and the frame of their clock stops
 COUNTER_STOPS = {0: 100, 3: 205}

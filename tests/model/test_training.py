@@ -7,9 +7,11 @@ from scanmodel import check, training_check
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import read_expect
 from scanmodel.resets import live_ports
-from scanmodel.training import (CASES, Search, eye, eye_faults, judge_word, passes, port_earliest, port_latest,
-                                restart_starts, restart_stretch, spread_skews, whole_eye_in_range,
-                                write_training_case)
+from scanmodel.training import (CASES, DOWN_SLIP_FRAME, DOWN_SLIP_SLOT, FALL_LATEST_NS, FRAMES_POLL_NS,
+                                MONITOR_NS, PORT_RESET_NS, RESET_WRITE_NS, RISE_EARLIEST_NS, SYMBOL_NS, Search,
+                                build, eye, eye_faults, judge_word, lane_symbols_of, passes, port_earliest,
+                                port_latest, reset_after_slip, restart_starts, restart_stretch, slip_error,
+                                spread_skews, whole_eye_in_range, write_training_case)
 
 COMMITTED = os.path.join(os.path.dirname(__file__), "..", "cases")
 
@@ -118,3 +120,33 @@ def test_cut_eye_faults():
     assert eye_faults(eye(-182).word, -182) == []
     assert eye_faults(eye(414, start=80).word, 414) == []
     assert eye_faults(eye(414, start=48).word, 414) == []
+
+
+def test_data_that_hides_a_slip():
+    # Both texts that the specification gives read as legal code one bit off
+    assert slip_error([(0x4A, False)] * 4, [(0x4A, False)] * 40) is None
+    text = [(byte, False) for byte in b"1,2,3,4,5,6," * 4]
+    assert slip_error(text[:3], text[3:]) is None
+
+
+def test_reset_after_slip_needs_a_code_error():
+    class Hiding:
+        def words(self):
+            return [0x4A4A4A4A] * 133
+
+    with pytest.raises(ValueError, match="no code error"):
+        reset_after_slip([Hiding()] * 3, 1, 60, [-182, -760, -293, -532])
+
+
+def test_reset_after_slip_finds_the_port_down():
+    case, training = build("training_live_retrain_reset_down")
+    frames = case["ports"][1].frames
+    skews = [training.skews[1, k] for k in range(4)]
+    slot = DOWN_SLIP_SLOT * SYMBOL_NS
+    error = slip_error(lane_symbols_of(frames[DOWN_SLIP_FRAME], 1)[:DOWN_SLIP_SLOT],
+                       lane_symbols_of(frames[DOWN_SLIP_FRAME + 1], 1))
+    wait = next(step[1] for step in case["script"] if step[0] == "wait")
+    assert error is not None
+    assert wait >= slot + (error + 1) * SYMBOL_NS + FALL_LATEST_NS
+    assert (wait + RESET_WRITE_NS <= slot - FRAMES_POLL_NS + MONITOR_NS + PORT_RESET_NS + port_earliest(skews)
+            + RISE_EARLIEST_NS)
