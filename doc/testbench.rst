@@ -1303,6 +1303,10 @@ reset. Its run and the bound on the rise of ``status_led`` are recorded in
 runs/training as well, and so are the runs of the four live cases after it
 and of ``credit_timeout``. The runs of the training and retrain cases with
 the check's bounds from the specification are in runs/training/cases_2_2.md.
+``training_live_retrain_reset_down`` passes on 13b71a5 with the reset taking
+hold 13.2 us into port 1's retraining, where ``training_live_retrain_reset``
+began its write 0.19 us after the slip and 0.07 us before port 1's
+``status_led`` fell (runs/training/retrain_reset_down.md).
 
 Gate-level runs
 ^^^^^^^^^^^^^^^

@@ -216,7 +216,13 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   found. `training_live_retrain_reset` fails because its data-path reset is
   written 0.17 µs after port 1's slip, before that port's `status_led` falls,
   so the case does not meet the port in its retrain with this training's
-  timing.
+  timing. The interface allows that fall, since a slipped lane costs the
+  alignment only at its first error, so the case's fixed wait is at fault.
+  `training_live_retrain_reset_down` writes the reset between the latest fall
+  and the earliest rise that the specification's figures give, and it passes
+  on 13b71a5 with the reset 13.2 µs into port 1's retraining
+  (runs/training/retrain_reset_down.md). Its earliest rise rests on the
+  checker's own count of the shortest training.
 - `make top-tb-selftest` did not run in the release run, because make gives up
   a target whose case runs failed. Its spoiled inputs were last run on the
   branch of the training check, where every new one failed as it should.
