@@ -1238,13 +1238,13 @@ Reset in a retrain
 """"""""""""""""""
 
 The ``reset_in_training`` rule asks for a port that is down when the reset
-write begins and still down when the reset takes hold, 11.9 us later. The
+write begins and still down when the write and its gap end, 11.9 us later. The
 script cannot see a sender's frames, only when every port has sent ``k`` of
 them, so ``training_live_retrain_reset_down`` makes port 1 the last port to
 reach its slip. Every port has aligned within 67.8 us of the start and sends
 its first data frame at most 12.8 us later (a sync frame and two credit
-messages), so a pause of 120 us before frame 100 leaves port 1 behind the
-others. ``wait_frames 101`` then ends within 100 ns of the end of port 1's
+messages). The card then keeps every port at its link rate, so a pause of
+120 us before frame 100 leaves port 1 behind the others. ``wait_frames 101`` then ends within 100 ns of the end of port 1's
 frame 100, and the slip comes 60 slots into frame 101. The generator
 (``scanmodel.training.reset_after_slip``) takes the two ends of the write's
 window from the specification, counted from the end of ``wait_frames``.

@@ -774,10 +774,11 @@ RETRAIN_RESET_FRAME = 100
 
 # Slip of training_live_retrain_reset_down. Every port has aligned within
 # 67.8 us of the start and sends its first data frame at most a sync frame
-# and two credit messages (12.8 us) later, so a pause of 120 us leaves port 1
-# behind every other port from then on. The others are then 15 to 74 frames
-# ahead, and the reset's resume frames cover that, the reset write and 16
-# credits sent into a training.
+# and two credit messages (12.8 us) later. The card keeps every port at its
+# link rate after that, so a pause of 120 us leaves port 1 behind every
+# other port from then on. The others are then 15 to 74 frames ahead, and
+# the reset's resume frames cover that, the reset write and 16 credits sent
+# into a training.
 DOWN_SLIP_FRAME = 101
 DOWN_SLIP_SLOT = 60
 DOWN_PAUSE_NS = 120000
