@@ -55,5 +55,12 @@ The reset therefore met port 1 in the search of its retrain, which the
 earlier case never did. Port 2 has no disturbance in the new case and
 trained after the reset with 5 data frames sent into it. `make top-smoke`,
 `make top-smoke-faults` and `make model-py-test` (450 passed) pass on the
-same tree. `make top-cases`, `make coverage` and `make top-tb-selftest` were
-not run with the new case.
+same tree. `make top-cases TOP_CASES_JOBS=3` on 74a6de8 gives the same five
+failures as the release run, now of 51 cases, and the new case passes there
+with the same times:
+
+```
+top-cases: 51 cases, failed: training_live_disturbed training_live_frames training_live_port_reset training_live_retrain_reset training_skew
+```
+
+`make coverage` and `make top-tb-selftest` were not run with the new case.
