@@ -128,9 +128,11 @@ module ring_control (
     wire close_fire  = data_beat && wr_last || abort_fire;
 
     wire [13:0] length_sum = (record_open ? record_length : 14'd0) + {11'd0, wr_count};
-    wire        passes     = record_open && record_oversize || length_sum > RECORD_LIMIT;
-    wire [14:0] beat_end   = write_pointer + {12'd0, wr_count};
-    wire [14:0] close_end  = data_beat ? beat_end : write_pointer;
+    wire        passes     = record_open && record_oversize || length_sum[13] && |length_sum[12:0];
+    // An abort closes the record at the write pointer, so its count is masked
+    // and both closes share one adder and one rounding step.
+    wire [2:0]  close_count = wr_kind == KIND_DATA ? wr_count : 3'd0;
+    wire [14:0] close_end   = write_pointer + {12'd0, close_count};
     wire [1:0]  close_type = data_beat ? (passes ? TYPE_OVERSIZE : TYPE_NORMAL) :
                              (record_oversize ? TYPE_OVERSIZE : TYPE_ABORTED);
     wire [31:0] close_seq  = record_open ? record_seq : wr_seq;
@@ -154,18 +156,18 @@ module ring_control (
             if (!record_open)
                 record_seq <= wr_seq;
             if (wr_last) begin
-                write_pointer   <= block_round(beat_end);
+                write_pointer   <= block_round(close_end);
                 head_index      <= head_index + 1'b1;
                 record_open     <= 1'b0;
                 record_oversize <= 1'b0;
             end else begin
-                write_pointer   <= write_pointer + 15'd4;
+                write_pointer   <= {write_pointer[14:2] + 13'd1, 2'b00};
                 record_open     <= 1'b1;
                 record_oversize <= passes;
                 record_length   <= length_sum;
             end
         end else if (abort_fire) begin
-            write_pointer   <= block_round(write_pointer);
+            write_pointer   <= block_round(close_end);
             head_index      <= head_index + 1'b1;
             record_open     <= 1'b0;
             record_oversize <= 1'b0;
@@ -221,12 +223,16 @@ module ring_control (
     wire [14:0] ring_used  = write_pointer - free_pointer;
     wire [10:0] table_used = head_index - offer_index;
 
+    // The limits are tested bit by bit (16352 is 0x3fe0, 1022 is 0x3fe),
+    // because a compare against a constant is otherwise given a carry chain.
+    wire ring_over  = ring_used[14] || &ring_used[13:5] && |ring_used[4:0];
+    wire table_over = table_used[10] || &table_used[9:0];
+
     always @(posedge clk or posedge rst)
         if (rst)
             space_ready <= 1'b0;
         else
-            space_ready <= ring_used <= RING_USED_LIMIT && table_used <= TABLE_USED_LIMIT &&
-                           oversize_end_count <= 3'd2;
+            space_ready <= !ring_over && !table_over && oversize_end_count <= 3'd2;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -264,7 +270,7 @@ module ring_control (
     wire        verdict_room = !verdict_full;
 
     wire        mark_here   = mark_pending && mark_index == offer_index;
-    wire [13:0] offer_span  = offer_end[13:0] - offer_start;
+    wire [13:0] offer_span  = {offer_end[13:4] - offer_start[13:4], offer_end[3:0]};
     wire        offer_ready = offer_state == OFFER_LOADED && !mark_here && !bank_loading;
 
     wire take_normal   = offer_ready && offer_type == TYPE_NORMAL && verdict_room && rec_ready;
@@ -281,10 +287,12 @@ module ring_control (
     // A push from the idle state can only be an open oversize record passed
     // on, and every other push comes from a loaded offer. The state selects
     // the entry, because pass_open runs through the index compares and the
-    // queue flags.
+    // queue flags. Only the sequence number and type are selected. The length
+    // and end of an oversize entry are never read, because its verdict has no
+    // length and its release takes the end from the oversize queue.
     wire        push_open     = offer_state == OFFER_IDLE;
-    wire [62:0] verdict_entry = push_open ? {record_seq, 14'd0, 15'd0, TYPE_OVERSIZE} :
-                                {offer_seq, offer_span, offer_end, offer_type};
+    wire [62:0] verdict_entry = {push_open ? record_seq : offer_seq, offer_span, offer_end,
+                                 push_open ? TYPE_OVERSIZE : offer_type};
 
     assign rec_valid  = offer_ready && offer_type == TYPE_NORMAL && verdict_room;
     assign rec_addr   = offer_start;
@@ -421,8 +429,11 @@ module ring_control (
     reg [13:0] chunk_length;
     reg        chunk_final;
 
+    // A freed record is never oversize, because oversize records are always
+    // kept. So record_end serves every release, and one subtraction gives both
+    // the normal chunk length and what is left of an oversize record.
     wire [14:0] record_end     = release_oversize ? oversize_end : release_end;
-    wire [14:0] end_remaining  = oversize_end - free_pointer;
+    wire [14:0] end_remaining  = record_end - free_pointer;
     wire [14:0] ring_waiting   = write_pointer - free_pointer;
     wire        chunk_empty    = chunk_length == 14'd0;
     wire        record_freed   = tail_state == TAIL_IDLE && !release_empty && !release_keep;
@@ -449,9 +460,9 @@ module ring_control (
             case (tail_state)
                 TAIL_IDLE:
                     if (record_freed) begin
-                        free_pointer <= block_round(release_end);
+                        free_pointer <= block_round(record_end);
                     end else if (!release_empty && !release_oversize) begin
-                        chunk_length <= release_end[13:0] - free_pointer[13:0];
+                        chunk_length <= end_remaining[13:0];
                         chunk_final  <= 1'b1;
                         tail_state   <= TAIL_OFFER;
                     end else if (!release_empty && !oversize_end_empty) begin
@@ -482,7 +493,7 @@ module ring_control (
             if (record_copied)
                 free_pointer <= block_round(record_end);
             else if (tail_state == TAIL_COPY && beat_taken)
-                free_pointer <= free_pointer + 15'd8;
+                free_pointer <= {free_pointer[14:3] + 12'd1, 3'b000};
         end
 
 `ifndef SYNTHESIS
