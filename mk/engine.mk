@@ -29,10 +29,14 @@ engine-smoke: $(ENGINE_RING_DIR)/smoke.vvp
 	@cat $(ENGINE_RING_DIR)/smoke.log
 	@grep -q '^PASS engine_smoke' $(ENGINE_RING_DIR)/smoke.log
 	@! grep -q '^FAIL' $(ENGINE_RING_DIR)/smoke.log
+	@! grep -q '^ERROR' $(ENGINE_RING_DIR)/smoke.log
 
 # The same run with one expected ring byte flipped must fail, and so must a
 # copy of the ring that ends an oversize record while a whole chunk is left.
+# A copy that reads the ring at the word being written must trip the
+# collision check of ring_ram.
 ENGINE_RING_PLANT := $(ENGINE_RING_DIR)/chunk_fault
+ENGINE_RING_COLLIDE := $(ENGINE_RING_DIR)/collision_fault
 
 engine-smoke-fault: $(ENGINE_RING_DIR)/smoke.vvp
 	vvp -n $< +corrupt > $(ENGINE_RING_DIR)/smoke_fault.log
@@ -49,7 +53,16 @@ engine-smoke-fault: $(ENGINE_RING_DIR)/smoke.vvp
 	@grep -q '^FAIL oversize final chunk with a whole chunk left' $(ENGINE_RING_PLANT)/smoke.log \
 	    || { echo "engine-smoke-fault: the early final chunk was not caught"; exit 1; }
 	@! grep -q '^PASS' $(ENGINE_RING_PLANT)/smoke.log
-	@echo "engine-smoke-fault: flipped byte and early final chunk caught"
+	rm -rf $(ENGINE_RING_COLLIDE)
+	mkdir -p $(ENGINE_RING_COLLIDE)
+	cp $(ENGINE_RING_SRC) $(ENGINE_RING_COLLIDE)/
+	sed -i 's/\.read_addr    (ring_word),/.read_addr    (beat_pointer[13:3]),/' $(ENGINE_RING_COLLIDE)/ring_store.v
+	! cmp -s rtl/engine/ring_store.v $(ENGINE_RING_COLLIDE)/ring_store.v
+	$(IVERILOG) -g2012 -o $(ENGINE_RING_COLLIDE)/smoke.vvp -y $(ENGINE_RING_COLLIDE) tb/engine_smoke/engine_smoke.v
+	vvp -n $(ENGINE_RING_COLLIDE)/smoke.vvp > $(ENGINE_RING_COLLIDE)/smoke.log || true
+	@grep -q '^ERROR: .*ring_ram .* in the cycle of its write' $(ENGINE_RING_COLLIDE)/smoke.log \
+	    || { echo "engine-smoke-fault: the ring read at the write word was not caught"; exit 1; }
+	@echo "engine-smoke-fault: flipped byte, early final chunk and ring collision caught"
 
 engine-ooc: $(ENGINE_RING_SRC)
 	mkdir -p $(ENGINE_RING_DIR)

@@ -14,6 +14,11 @@ module ring_ram #(
     output reg  [WIDTH-1:0]      read_data
 );
 
+    // A read of the word written in the same cycle is left undefined, which
+    // saves a collision bypass on every bit. Every reader stays inside records
+    // or chunks that are already written, and the check below reports a
+    // collision in simulation.
+    (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:(1 << ADDR_WIDTH) - 1];
 
     always @(posedge clk)
@@ -23,5 +28,12 @@ module ring_ram #(
     always @(posedge clk)
         if (read_enable)
             read_data <= memory[read_addr];
+
+`ifndef SYNTHESIS
+    // Collision check
+    always @(posedge clk)
+        if (write_enable && read_enable && write_addr == read_addr)
+            $error("ring_ram %m: read of word %0d in the cycle of its write", read_addr);
+`endif
 
 endmodule
