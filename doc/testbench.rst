@@ -1447,15 +1447,19 @@ outcome, and the model picks one legal outcome.
 
 * A read of a word that the other port writes in the same cycle. Yosys's
   library gives DP16KD no result for this. For a memory marked
-  ``no_rw_check`` (the key store, the comparator constants and the
-  displacement table) its netlist reads an unknown word. For any other memory
-  on one clock it adds bypass logic so that the DP16KD's result is never
-  used. The model returns the old word, and it agreed with Yosys on every
-  collision where Yosys gave a value. The RTL of the ``no_rw_check`` memories
+  ``no_rw_check`` (the key store, the comparator constants, the
+  displacement table and the engine's ring, block summaries and record
+  descriptors in ``ring_ram``) its netlist reads an unknown word. For any
+  other memory on one clock it adds bypass logic so that the DP16KD's result
+  is never used. The model returns the old word, and it agreed with Yosys on
+  every collision where Yosys gave a value. The RTL of the table memories
   notes that the host writes only the bank that no record reads, which this
-  testbench does not check. Because the old word is a plausible result, a
-  simulation on the model would not show a card that depends on a
-  collision.
+  testbench does not check. ``ring_ram`` instead reports every collision in
+  simulation as an error, because its readers stay inside records and chunks
+  that are already written, and ``make engine-smoke-fault`` shows the check
+  firing on a copy that reads the word being written. Because the old word is
+  a plausible result, a simulation on the model would not show a card that
+  depends on a collision in the table memories.
 * Two writes to one word in one cycle. Yosys gives DP16KD no write priority,
   and the model writes bit by bit, so the simulator's order decides. The
   doubtful reads in the table above follow such writes, and about half of
