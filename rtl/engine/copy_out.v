@@ -26,7 +26,7 @@ module copy_out (
     localparam BUFFER_WORDS = 4;
 
     reg [10:0] words_to_read;
-    reg [10:0] beats_to_send;
+    reg        part_to_read;
     reg [3:0]  last_count;
     reg [2:0]  reserved;
     reg [1:0]  grant_delay;
@@ -34,10 +34,18 @@ module copy_out (
     wire        buffer_empty;
     wire [63:0] buffer_head;
 
-    assign read_request = words_to_read != 11'd0 && reserved < BUFFER_WORDS;
+    // The words still to read are the whole words left plus a partial last
+    // one, which is read first so that the load needs no adder. The beats
+    // still to send are those words plus the reserved ones, because every
+    // chunk starts with nothing reserved.
+    wire whole_none = words_to_read == 11'd0;
+    wire words_none = whole_none && !part_to_read;
+    wire words_one  = part_to_read ? whole_none : words_to_read == 11'd1;
+
+    assign read_request = !words_none && reserved < BUFFER_WORDS;
     assign co_valid     = !buffer_empty;
     assign co_data      = buffer_head;
-    assign co_last      = beats_to_send == 11'd1;
+    assign co_last      = words_one && reserved == 3'd0 || words_none && reserved == 3'd1;
     assign co_count     = co_last ? last_count : 4'd8;
     assign beat_taken   = co_valid && co_ready;
     assign chunk_done   = beat_taken && co_last;
@@ -48,24 +56,25 @@ module copy_out (
     always @(posedge clk or posedge rst)
         if (rst) begin
             words_to_read <= 11'd0;
-            beats_to_send <= 11'd0;
+            part_to_read  <= 1'b0;
             last_count    <= 4'd8;
             read_word     <= 11'd0;
             reserved      <= 3'd0;
             grant_delay   <= 2'd0;
         end else begin
             if (chunk_start) begin
-                words_to_read <= chunk_length[13:3] + {10'd0, chunk_length[2:0] != 3'd0};
-                beats_to_send <= chunk_length[13:3] + {10'd0, chunk_length[2:0] != 3'd0};
+                words_to_read <= chunk_length[13:3];
+                part_to_read  <= chunk_length[2:0] != 3'd0;
                 last_count    <= chunk_length[2:0] == 3'd0 ? 4'd8 : {1'b0, chunk_length[2:0]};
                 read_word     <= chunk_word;
             end else begin
                 if (read_issued) begin
-                    words_to_read <= words_to_read - 1'b1;
-                    read_word     <= read_word + 1'b1;
+                    if (part_to_read)
+                        part_to_read <= 1'b0;
+                    else
+                        words_to_read <= words_to_read - 1'b1;
+                    read_word <= read_word + 1'b1;
                 end
-                if (beat_taken)
-                    beats_to_send <= beats_to_send - 1'b1;
             end
             reserved    <= reserved + {2'd0, read_issued} - {2'd0, beat_taken};
             grant_delay <= {grant_delay[0], read_issued};
