@@ -26,15 +26,18 @@ module ring_queue #(
         if (push)
             memory[write_pointer[ADDR_WIDTH-1:0]] <= push_data;
 
+    wire [ADDR_WIDTH:0] write_next = write_pointer + 1'b1;
+    wire [ADDR_WIDTH:0] read_next  = read_pointer + 1'b1;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             write_pointer <= {(ADDR_WIDTH + 1){1'b0}};
             read_pointer  <= {(ADDR_WIDTH + 1){1'b0}};
         end else begin
             if (push)
-                write_pointer <= write_pointer + 1'b1;
+                write_pointer <= write_next;
             if (pop)
-                read_pointer <= read_pointer + 1'b1;
+                read_pointer <= read_next;
         end
 
     assign head_data = memory[read_pointer[ADDR_WIDTH-1:0]];
@@ -44,9 +47,10 @@ module ring_queue #(
     // The flags are kept equal to count == 0 and count == DEPTH, so that a
     // caller's handshake does not run through the pointer compare. The compares
     // against one entry short are taken from registers only, so push and pop
-    // pass a single LUT on their way into the flags.
-    wire last_one  = count == {{ADDR_WIDTH{1'b0}}, 1'b1};
-    wire last_free = count == DEPTH - 1'b1;
+    // pass a single LUT on their way into the flags. They compare the pointer
+    // increments, so a queue whose count is not used needs no subtraction.
+    wire last_one  = write_pointer == read_next;
+    wire last_free = write_next == {~read_pointer[ADDR_WIDTH], read_pointer[ADDR_WIDTH-1:0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
