@@ -92,7 +92,6 @@ module merger #(
 
     // Port readiness and entry sizes
     reg  [3:0]  port_ready;
-    reg  [3:0]  port_fits;
     reg  [13:0] port_length [0:3];
     reg  [2:0]  port_engine [0:3];
     integer p;
@@ -109,8 +108,11 @@ module merger #(
             port_ready[p] = job_valid[p] && !job_ready[p] &&
                             (empty_last_due[p] || job_kind[2*p +: 2] == KIND_LOSS ||
                              co_avail[port_engine[p]] && !co_start[port_engine[p]]);
-            port_fits[p] = frame_bytes == 14'd0 || !frame_room[14] && port_length[p] <= frame_room[13:0];
         end
+
+    // Only the port being checked is compared against the frame room
+    wire entry_port_fits = frame_bytes == 14'd0 ||
+                           !frame_room[14] && port_length[entry_port] <= frame_room[13:0];
 
     // Round-robin pick, starting after the last port served
     reg [1:0] pick;
@@ -241,7 +243,7 @@ module merger #(
                     entry_split    <= !empty_last_due[entry_port] && job_kind[2*entry_port +: 2] == KIND_OVERSIZE &&
                                       co_final[port_engine[entry_port]] && port_length[entry_port] == CHUNK_BYTES;
                     entry_tag_only <= empty_last_due[entry_port];
-                    entry_fits     <= port_fits[entry_port];
+                    entry_fits     <= entry_port_fits;
                     entry_seq      <= job_seq[32*entry_port +: 32];
                     entry_last_seq <= job_last_seq[32*entry_port +: 32];
                     entry_flags    <= job_flags[2*entry_port +: 2];
