@@ -159,6 +159,11 @@ module tx_link #(
     reg  covered;
     reg  no_credit;
 
+    // Credit against the waiting frame. The length has 14 bits, so credit
+    // above bit 13 covers any frame and only the low bits take a carry chain.
+    wire available_high = available[30:14] != 17'd0;
+    wire available_fits = available[13:0] >= waiting_length;
+
     wire preamble_done = preamble == PREAMBLE_SLOTS;
     wire ready_data    = waiting && covered;
     wire may_launch    = state == IDLE && preamble_done && settle <= 2'd1 && !reload;
@@ -276,9 +281,9 @@ module tx_link #(
             waiting_length     <= descriptor_length;
             waiting_byte_count <= descriptor_byte_count;
             available          <= credit_limit - working_byte_count;
-            covered            <= credit_valid && !available[31] && available[30:0] >= {17'd0, waiting_length};
+            covered            <= credit_valid && !available[31] && (available_high || available_fits);
             no_credit          <= !credit_valid || available[31] ||
-                                  (waiting ? available[30:0] < {17'd0, waiting_length} : available == 32'd0);
+                                  (waiting ? !available_high && !available_fits : available == 32'd0);
         end
 
     // Slot sequencer
