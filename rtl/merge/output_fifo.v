@@ -87,7 +87,10 @@ module output_fifo (
 
     // The merger decides on a word one cycle before it is written here, and
     // space lags used by another cycle, so two words may be in flight unseen.
-    // Stopping at 2045 keeps the FIFO from ever holding more than 2047.
+    // Stopping at 2045 keeps the FIFO from ever holding more than 2047. The
+    // limit is tested bit by bit (2045 is 0x7fd), because a compare against a
+    // constant is otherwise given a carry chain.
+    wire used_over = used_next[11] || &used_next[10:1];
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
             write_address    <= 11'd0;
@@ -111,7 +114,7 @@ module output_fifo (
             end
 
             used             <= used_next;
-            space            <= used_next <= 12'd2045;
+            space            <= !used_over;
             descriptor_space <= descriptors_held < 5'd15;
         end
 
