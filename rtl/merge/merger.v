@@ -74,7 +74,6 @@ module merger #(
     reg         entry_final;
     reg         entry_split;
     reg         entry_tag_only;
-    reg         entry_fits;
     reg  [31:0] entry_seq;
     reg  [31:0] entry_last_seq;
     reg  [1:0]  entry_flags;
@@ -89,6 +88,10 @@ module merger #(
     reg  [2:0]  hold_count;
 
     wire beat_free = !beat_valid || fifo_space;
+
+    // The entry is compared against the frame room once its length is
+    // registered. Neither changes between CHECK and START.
+    wire entry_fits = frame_bytes == 14'd0 || !frame_room[14] && entry_length <= frame_room[13:0];
 
     // Port readiness and entry sizes
     reg  [3:0]  port_ready;
@@ -110,9 +113,6 @@ module merger #(
                              co_avail[port_engine[p]] && !co_start[port_engine[p]]);
         end
 
-    // Only the port being checked is compared against the frame room
-    wire entry_port_fits = frame_bytes == 14'd0 ||
-                           !frame_room[14] && port_length[entry_port] <= frame_room[13:0];
 
     // Round-robin pick, starting after the last port served
     reg [1:0] pick;
@@ -180,7 +180,6 @@ module merger #(
             entry_final            <= 1'b0;
             entry_split            <= 1'b0;
             entry_tag_only         <= 1'b0;
-            entry_fits             <= 1'b0;
             entry_seq              <= 32'd0;
             entry_last_seq         <= 32'd0;
             entry_flags            <= 2'd0;
@@ -243,7 +242,6 @@ module merger #(
                     entry_split    <= !empty_last_due[entry_port] && job_kind[2*entry_port +: 2] == KIND_OVERSIZE &&
                                       co_final[port_engine[entry_port]] && port_length[entry_port] == CHUNK_BYTES;
                     entry_tag_only <= empty_last_due[entry_port];
-                    entry_fits     <= entry_port_fits;
                     entry_seq      <= job_seq[32*entry_port +: 32];
                     entry_last_seq <= job_last_seq[32*entry_port +: 32];
                     entry_flags    <= job_flags[2*entry_port +: 2];
