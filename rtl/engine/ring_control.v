@@ -72,14 +72,7 @@ module ring_control (
     localparam VERDICT_OVERSIZE = 3'd3;
     localparam VERDICT_ABORTED  = 3'd4;
 
-    localparam [13:0] RECORD_LIMIT = 14'd8192;
-    localparam [14:0] CHUNK_BYTES  = 15'd4096;
-
-    // The ready flag is registered from the previous cycle's state, so two more
-    // beats can land after a limit is crossed. Each limit leaves room for them,
-    // at up to 16 bytes and one descriptor a beat.
-    localparam [14:0] RING_USED_LIMIT  = 15'd16352;
-    localparam [10:0] TABLE_USED_LIMIT = 11'd1022;
+    localparam [14:0] CHUNK_BYTES = 15'd4096;
 
     function [14:0] block_round;
         input [14:0] pointer;
@@ -128,7 +121,8 @@ module ring_control (
     wire close_fire  = data_beat && wr_last || abort_fire;
 
     wire [13:0] length_sum = (record_open ? record_length : 14'd0) + {11'd0, wr_count};
-    wire        passes     = record_open && record_oversize || length_sum[13] && |length_sum[12:0];
+    wire        past_limit = length_sum[13] && |length_sum[12:0];
+    wire        passes     = record_open && record_oversize || past_limit;
     // An abort closes the record at the write pointer, so its count is masked
     // and both closes share one adder and one rounding step.
     wire [2:0]  close_count = wr_kind == KIND_DATA ? wr_count : 3'd0;
@@ -223,8 +217,12 @@ module ring_control (
     wire [14:0] ring_used  = write_pointer - free_pointer;
     wire [10:0] table_used = head_index - offer_index;
 
-    // The limits are tested bit by bit (16352 is 0x3fe0, 1022 is 0x3fe),
-    // because a compare against a constant is otherwise given a carry chain.
+    // The ready flag is registered from the previous cycle's state, so two more
+    // beats can land after a limit is crossed. The limits of 16352 ring bytes
+    // and 1022 descriptors leave room for them, at up to 16 bytes and one
+    // descriptor a beat. They are tested bit by bit (0x3fe0 and 0x3fe), as is
+    // the record limit of 8192 bytes in past_limit, because a compare against
+    // a constant is otherwise given a carry chain.
     wire ring_over  = ring_used[14] || &ring_used[13:5] && |ring_used[4:0];
     wire table_over = table_used[10] || &table_used[9:0];
 
