@@ -113,7 +113,6 @@ module merger #(
                              co_avail[port_engine[p]] && !co_start[port_engine[p]]);
         end
 
-
     // Round-robin pick, starting after the last port served
     reg [1:0] pick;
     reg       any_ready;

@@ -91,6 +91,7 @@ module output_fifo (
     // limit is tested bit by bit (2045 is 0x7fd), because a compare against a
     // constant is otherwise given a carry chain.
     wire used_over = used_next[11] || &used_next[10:1];
+
     always @(posedge clk_core or posedge rst_core)
         if (rst_core) begin
             write_address    <= 11'd0;
