@@ -121,8 +121,7 @@ module ring_control (
     wire close_fire  = data_beat && wr_last || abort_fire;
 
     wire [13:0] length_sum = (record_open ? record_length : 14'd0) + {11'd0, wr_count};
-    wire        past_limit = length_sum[13] && |length_sum[12:0];
-    wire        passes     = record_open && record_oversize || past_limit;
+    wire        passes     = record_open && record_oversize || length_sum[13] && |length_sum[12:0];
     // An abort closes the record at the write pointer, so its count is masked
     // and both closes share one adder and one rounding step.
     wire [2:0]  close_count = wr_kind == KIND_DATA ? wr_count : 3'd0;
@@ -221,8 +220,8 @@ module ring_control (
     // beats can land after a limit is crossed. The limits of 16352 ring bytes
     // and 1022 descriptors leave room for them, at up to 16 bytes and one
     // descriptor a beat. They are tested bit by bit (0x3fe0 and 0x3fe), as is
-    // the record limit of 8192 bytes in past_limit, because a compare against
-    // a constant is otherwise given a carry chain.
+    // the record limit of 8192 bytes in passes, because a compare against a
+    // constant is otherwise given a carry chain.
     wire ring_over  = ring_used[14] || &ring_used[13:5] && |ring_used[4:0];
     wire table_over = table_used[10] || &table_used[9:0];
 
