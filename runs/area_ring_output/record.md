@@ -5,7 +5,7 @@ We took the engine's ring bookkeeping and the output side apart module by
 module, each synthesized alone (`synth_ecp5 -nowidelut -noflatten`, cells
 counted as LUT4 + 2 x CCU2C + 6 x DPR16X4), read where the cells went, and
 changed only what keeps every module cycle-exact at its ports. The card now
-packs into 74,807 logic cells (`make pack` on 27a6c91).
+packs into 74,807 logic cells (`make pack` on 5fdffc3).
 
 ## Causes and fixes
 
@@ -53,7 +53,7 @@ bits, and `output_fifo` tests its 2045-word limit bit by bit.
 
 ## Results
 
-| Module (one instance) | Instances | 1e738ce | 27a6c91 |
+| Module (one instance) | Instances | 1e738ce | 5fdffc3 |
 |---|---|---|---|
 | ring_control | 8 | 592 | 453 |
 | ring_ram, all ten of an engine | 8 | 270 | 0 |
@@ -77,24 +77,33 @@ of `reg_port` (243). We measured each by stubbing it in a copy and found no
 cycle-exact form that was smaller. A rotating funnel came out 13 to 21 cells
 larger.
 
-| Out-of-context run | 1e738ce | 27a6c91 |
+| Out-of-context run | 1e738ce | 5fdffc3 |
 |---|---|---|
 | engine-pair-ooc, seeds 1, 2, 3, 4 | 120.13, 123.00, 120.54, 120.25 MHz | 121.37, 121.62, 115.90, 118.91 MHz |
 | merge-ooc clk_core, seeds 1, 2, 3 | 161.66, 160.62, 149.45 MHz | 151.38, 153.42, 152.81 MHz |
 | merge-ooc clk_tx, seeds 1, 2, 3 | 171.73, 157.31, 185.46 MHz | 181.65, 181.49, 163.56 MHz |
 | reg-ooc clk_core, clk_ctrl, clk_tx | 181.88, 149.39, 181.46 MHz | the same (RTL unchanged) |
 
-The committed seed 1 meets its target in every target. On seeds 3 and 4 the
-engine pair misses 120 MHz, and every one of its critical paths on both
-netlists runs inside the parser, from the word buffer through the tokenizer
-into `queue_first`, which no change here touches. Seeds 2 to 4 are run with
-the seed targets or by hand on the same netlists and are not part of
-`make engine-pair-ooc`. On merge-ooc the core clock of the merger falls from
+Seed 1, the one the targets use, meets every clock in every target. On seeds
+3 and 4 the engine pair misses 120 MHz, and every one of its critical paths
+on both netlists runs inside the parser, from the word buffer through the
+tokenizer into `queue_first`, which no change here touches. Seed 3 of
+merge-ooc misses clk_tx at 163.56 MHz against 165.02, as seed 2 of 1e738ce
+did at 157.31 MHz. Seeds 2 to 4 were run with `engine-pair-ooc-seeds` or by
+hand on the same netlists and are not part of `make engine-pair-ooc` or
+`make merge-ooc`. On merge-ooc the core clock of the merger falls from
 about 160 to about 152 MHz, against a target of 120. The same merger RTL as
 1e738ce on the new output FIFO and framer gave 139.96 MHz on seed 1, through
 the old port compare, so most of the spread is placement. A first version
 that compared the selected port's length in CHECK gave 144.78 MHz and was
 replaced.
+
+The engine pair sits at the edge of its target, and its seed-1 figure moves
+with the netlist's names. Naming the record limit test in a wire of its own
+(9c35f5e), with the same logic, gave 117.29 MHz on seed 1 through the key
+compare of the parser, and 5fdffc3 takes the expression back inline, which
+gives the netlist of a1da800 apart from source attributes and 121.37 MHz
+again.
 
 ## Tests
 
@@ -110,5 +119,8 @@ replaced.
 | `prims-dp16kd-card` | 204 DP16KD in 10 configurations, 0 not covered |
 | `make pack` | 74,807 of 83,640 logic cells (89.4%), 204 of 208 DP16KD |
 
-Place and route of the whole card, the gate-level smoke test, coverage and
-the top-level cases were not run on these changes.
+The simulations and `engine-tb-full` ran on a1da800 to 9c35f5e, whose logic
+is that of 5fdffc3 (the later commits change names, comments and blank lines),
+and `make pack`, `engine-pair-ooc` and `merge-ooc` ran on 5fdffc3. Place and
+route of the whole card, the gate-level smoke test, coverage and the
+top-level cases were not run on these changes.
