@@ -119,8 +119,10 @@ again.
 | `prims-dp16kd-card` | 204 DP16KD in 10 configurations, 0 not covered |
 | `make pack` | 74,807 of 83,640 logic cells (89.4%), 204 of 208 DP16KD |
 
-The simulations and `engine-tb-full` ran on a1da800 to 9c35f5e, whose logic
-is that of 5fdffc3 (the later commits change names, comments and blank lines),
-and `make pack`, `engine-pair-ooc` and `merge-ooc` ran on 5fdffc3. Place and
-route of the whole card, the gate-level smoke test, coverage and the
-top-level cases were not run on these changes.
+Every target in the table ran again on 5fdffc3 and passed, except
+`engine-tb-full` and `prims-dp16kd-card`, which ran on a1da800 and 27a6c91.
+Their logic is that of 5fdffc3, because the later commits change only the
+frame room test of the merger (covered by the merge and top-level smoke
+tests), names, comments and blank lines. Place and route of the whole card,
+the gate-level smoke test, coverage and the top-level cases were not run on
+these changes.
