@@ -74,7 +74,6 @@ module merger #(
     reg         entry_final;
     reg         entry_split;
     reg         entry_tag_only;
-    reg         entry_fits;
     reg  [31:0] entry_seq;
     reg  [31:0] entry_last_seq;
     reg  [1:0]  entry_flags;
@@ -90,9 +89,12 @@ module merger #(
 
     wire beat_free = !beat_valid || fifo_space;
 
+    // The entry is compared against the frame room once its length is
+    // registered. Neither changes between CHECK and START.
+    wire entry_fits = frame_bytes == 14'd0 || !frame_room[14] && entry_length <= frame_room[13:0];
+
     // Port readiness and entry sizes
     reg  [3:0]  port_ready;
-    reg  [3:0]  port_fits;
     reg  [13:0] port_length [0:3];
     reg  [2:0]  port_engine [0:3];
     integer p;
@@ -109,7 +111,6 @@ module merger #(
             port_ready[p] = job_valid[p] && !job_ready[p] &&
                             (empty_last_due[p] || job_kind[2*p +: 2] == KIND_LOSS ||
                              co_avail[port_engine[p]] && !co_start[port_engine[p]]);
-            port_fits[p] = frame_bytes == 14'd0 || !frame_room[14] && port_length[p] <= frame_room[13:0];
         end
 
     // Round-robin pick, starting after the last port served
@@ -178,7 +179,6 @@ module merger #(
             entry_final            <= 1'b0;
             entry_split            <= 1'b0;
             entry_tag_only         <= 1'b0;
-            entry_fits             <= 1'b0;
             entry_seq              <= 32'd0;
             entry_last_seq         <= 32'd0;
             entry_flags            <= 2'd0;
@@ -241,7 +241,6 @@ module merger #(
                     entry_split    <= !empty_last_due[entry_port] && job_kind[2*entry_port +: 2] == KIND_OVERSIZE &&
                                       co_final[port_engine[entry_port]] && port_length[entry_port] == CHUNK_BYTES;
                     entry_tag_only <= empty_last_due[entry_port];
-                    entry_fits     <= port_fits[entry_port];
                     entry_seq      <= job_seq[32*entry_port +: 32];
                     entry_last_seq <= job_last_seq[32*entry_port +: 32];
                     entry_flags    <= job_flags[2*entry_port +: 2];
