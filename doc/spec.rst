@@ -357,6 +357,19 @@ are looked up and their values go into the event queue as usual. Nothing
 is reread, so the pass-over's return to the brace, its word buffer pin and
 its dropped results all go away.
 
+Some path is longer than the depth exactly when the deepest path length of
+the record's bank is, so the decision compares ``depth`` with one 4-bit
+register, ``record_deepest``, which the parser takes with the record.
+``parser_tables`` keeps the deepest length of each bank from a LUT-RAM copy
+of both banks' lengths, read by a free-running sweep that passes each bank
+every 32 cycles. A bank's value settles at most 48 cycles after a length
+write to it. Writes go only to the shadow bank, and only a later ``COMMIT``
+word makes it a record's bank. SPI words complete at least 32 SCK periods
+apart, and the oversampled SCK takes at least two ``clk_ctrl`` cycles a
+period, so the commit reaches the core at least 1.28 µs (115 core cycles)
+after the last table write. A simulation check reports a record taken under
+a bank whose value has not settled.
+
 This works because the live mask is now applied when a result comes back
 instead of at the key end. The key unit returns the entry's raw outcome
 (hit, unknown, the entry's path mask with the paths that end here and with
