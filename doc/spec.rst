@@ -1504,10 +1504,11 @@ so with a K28.5 in time a coarse window ends by cycle 61 and a fine one by
 cycle 81. Without data frames a K28.5 comes within every 16 symbols (Time to
 train), so these are the ends of every passing window without frames.
 
-A hunt ends in the first cycle from cycle 5 on in which ``rx_lane`` reports
-the lane locked. The relock pulse is in cycle 1, and the lane locks on the
-first comma that reaches its decoder after it. The judgment at the start
-setting then counts its symbols from the cycle after the lock.
+A hunt ends in the first cycle from cycle 20 on in which ``rx_lane`` reports
+the lane locked. The relock is held from cycle 1 to cycle 16, and the lane
+locks on the first comma that reaches its comma search after that, so the
+lock is registered at the end of cycle 17 at the earliest. The judgment at
+the start setting then counts its symbols from the cycle after the lock.
 
 At the pins these ends are a bound only, because the pipeline from the pin
 to the decoder output takes 30 to 43 ns on ports 0 and 1 and 80 to 111 ns on
@@ -1522,6 +1523,19 @@ all. The 8 skipped symbols last at least 20 cycles (160 ns), so every judged
 symbol on every port was sampled at the new setting. With 6 skipped symbols
 (at least 120 ns) a judgment at a start setting that lies exactly on an edge
 could fail on bits from the setting before the move.
+
+The held relock does the same for the comma that fixes the boundary. The lock
+is registered two cycles before the comma leaves the decoder, so on ports 2
+and 3 a comma whose first bit entered the pins before the last step can lock
+the lane up to 111 - 16 + 18 = 113 ns after cycle 0, and the first lock
+allowed comes at 144 ns. Such a comma matters because the move to a start
+setting can cross the jitter band of an edge, where the data is taken one bit
+late. For example, lane 0 of port 3 of ``training_skew`` (skew 414 ps) fails
+64 and moves on to 48, passing settings 52 to 63 in the band. With a relock in
+cycle 1 alone, the lane locked at the end of cycle 2 on a comma captured at
+settings 53 and 52, one bit off the boundary of 48, so every judged symbol at
+48 failed although the setting is 86 ps clear of the band, and the lane went
+on to its other eye from 80.
 
 Search
 ^^^^^^
@@ -1647,15 +1661,16 @@ Moves, 80 between start settings and at most 496 in the search  576      9.22 µ
 A coarse judgment takes 66 cycles (0.528 µs) and a fine one 86 (0.688 µs),
 which is the window up to cycle 61 or 81 (Judging a setting) and the cycles
 that record the outcome, choose the next setting and set DIRECTION. A hunt
-takes at most 60 cycles (0.48 µs): 16 slots for the next K28.5, a slot for
-the comma itself, 111 ns from the pins to the comma search and the wait
-before the lock is trusted. The coarse passes judge at most 16 settings
-whatever ``S`` is, since their strides of 8 cover the 127 steps once, and a
-fine pass meets at most 7 settings between a failing coarse setting and the
-last passing one. The moves of the search are at most ``S`` down, 128 up and
-64 to the centre, 304 with ``S = 112``, and each confirming judgment with the
-repeated judgment of the failing setting adds at most 48. The count of judgments does not depend on the step, so the figure
-holds for a step that is off by a factor of two.
+takes at most 60 cycles (0.48 µs): the relock to the end of cycle 16 (136 ns),
+at most 16 slots and one cycle until the next K28.5 reaches the comma search
+(328 ns), and the cycle in which the lock is seen. The coarse passes judge at
+most 16 settings whatever ``S`` is, since their strides of 8 cover the 127
+steps once, and a fine pass meets at most 7 settings between a failing coarse
+setting and the last passing one. The moves of the search are at most ``S``
+down, 128 up and 64 to the centre, 304 with ``S = 112``, and each confirming
+judgment with the repeated judgment of the failing setting adds at most 48.
+The count of judgments does not depend on the step, so the figure holds for a
+step that is off by a factor of two.
 
 Without data frames a K28.5 reaches the lane within every 16 symbols. The
 longest run of slots without an /I/ is a sync frame, an /A/ and a sync frame

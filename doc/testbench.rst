@@ -1138,7 +1138,7 @@ to train"): 66 cycles of 8 ns for a coarse judgment, 86 for a fine one, 60
 for a hunt and 2 for each step. The earliest ends count 20 ns a symbol less
 one cycle, 8 skipped symbols after a move, 16 or 24 judged symbols for a
 judgment that passes and one for a judgment that fails, 4 cycles to record
-the outcome and start the next move, and 5 cycles for a hunt. A disturbance
+the outcome and start the next move, and 20 cycles for a hunt. A disturbance
 at the pins reaches the judgment through the pipeline of the port (43 ns on
 ports 0 and 1, 111 ns on ports 2 and 3) and a comma off the boundary is
 reported one symbol later, so every judgment window is widened by that

@@ -121,7 +121,7 @@ COARSE_NS = 66 * CYCLE_NS
 FINE_NS = 86 * CYCLE_NS
 DECIDE_NS = 4 * CYCLE_NS
 MOVE_NS = 2 * CYCLE_NS
-HUNT_EARLIEST_NS = 5 * CYCLE_NS
+HUNT_EARLIEST_NS = 20 * CYCLE_NS
 HUNT_NS = 60 * CYCLE_NS
 
 # A disturbance at the pins reaches the judgment through 43 ns of pipeline

@@ -42,6 +42,9 @@ module rx_train #(
     localparam [6:0] LOAD_SETTING = 7'd64;
     localparam [6:0] TOP          = 7'd127;
 
+    // cycles 1 to 16 of a hunt
+    localparam [5:0] FLUSH_CYCLES = 6'd16;
+
     localparam [3:0] STATE_LOAD   = 4'd0;
     localparam [3:0] STATE_HUNT   = 4'd1;
     localparam [3:0] STATE_MOVE   = 4'd2;
@@ -213,11 +216,15 @@ module rx_train #(
                         state       <= STATE_MOVE;
                     end
 
-                // The lane's lock is trusted only a few cycles after the
-                // relock pulse, once the old lock has cleared.
+                // Relock stays high until every bit captured before the last
+                // step has gone past the comma search, up to 129 ns on ports
+                // 2 and 3, because a comma taken while the delay crossed an
+                // edge fixes the boundary one bit off. The lock is trusted a
+                // few cycles after that.
                 STATE_HUNT:
-                    if (symbols < 6'd4) begin
+                    if (symbols < FLUSH_CYCLES + 6'd3) begin
                         symbols <= symbols + 6'd1;
+                        relock  <= symbols < FLUSH_CYCLES - 6'd1;
                     end else if (locked) begin
                         hold        <= 1'b1;
                         purpose     <= FOR_START;
