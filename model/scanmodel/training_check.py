@@ -105,23 +105,30 @@ def skew_at(channel, drifts, port, lane, time, since):
     return skew, moving
 
 
-def training_times(case_dir, channel, log):
+def training_times(case_dir, channel, log, drifts=()):
     """The rise of status_led after every training against the ends that the
-    counts of the port's lanes give, with the data frames sent into it"""
+    counts of the port's lanes give, with the data frames sent into it. The
+    counts are those of the skews that the lanes have while they train, so a
+    drift before the training gives the eyes after it."""
     lines, passed = [], 0
     if log.start is None:
         raise ValueError("the run log has no start line")
     for port in range(4):
-        skews = [channel["skews"][port, k] for k in range(4)]
-        earliest_ns = port_earliest(skews, channel["jitter"], channel["step"])
-        latest_ns = port_latest(skews, channel["jitter"], channel["step"])
-        stretch = restart_stretch(skews, port, channel["jitter"], channel["step"])
         rise_after = SLOT_END_NS + channel_span(case_dir, port)[1] + RISE_LATEST_NS
         trained = trainings(log, port)
         for number, training in enumerate(trained):
             if training.rise is None or training.cut is not None:
                 continue
             where = f"port {port} training {number} from {training.began / 1000:.3f} us"
+            searched = training.release if training.release is not None else training.began
+            lanes = [skew_at(channel, drifts, port, k, training.rise, searched) for k in range(4)]
+            if any(moving for _, moving in lanes):
+                lines.append(f"{where}: the skew moved during the training, so its ends cannot be counted")
+                continue
+            skews = [skew for skew, _ in lanes]
+            earliest_ns = port_earliest(skews, channel["jitter"], channel["step"])
+            latest_ns = port_latest(skews, channel["jitter"], channel["step"])
+            stretch = restart_stretch(skews, port, channel["jitter"], channel["step"])
             earliest = None
             if training.release is not None or number == 0:
                 origin = training.release if training.release is not None else log.start
@@ -206,7 +213,7 @@ def check(case_dir, log_dir):
             print(text)
 
     # Rise of status_led after each training
-    timed, count = training_times(case_dir, channel, log)
+    timed, count = training_times(case_dir, channel, log, drifts)
     lines += timed
     passed += count
 
