@@ -1505,9 +1505,9 @@ cycle 81. Without data frames a K28.5 comes within every 16 symbols (Time to
 train), so these are the ends of every passing window without frames.
 
 A hunt ends in the first cycle from cycle 20 on in which ``rx_lane`` reports
-the lane locked. The relock is held from cycle 1 to cycle 16, and the lane
+the lane locked. The relock is held from cycle 1 to cycle 17, and the lane
 locks on the first comma that reaches its comma search after that, so the
-lock is registered at the end of cycle 17 at the earliest. The judgment at
+lock is registered at the end of cycle 18 at the earliest. The judgment at
 the start setting then counts its symbols from the cycle after the lock.
 
 At the pins these ends are a bound only, because the pipeline from the pin
@@ -1528,7 +1528,7 @@ The held relock does the same for the comma that fixes the boundary. The lock
 is registered two cycles before the comma leaves the decoder, so on ports 2
 and 3 a comma whose first bit entered the pins before the last step can lock
 the lane up to 111 - 16 + 18 = 113 ns after cycle 0, and the first lock
-allowed comes at 144 ns. Such a comma matters because the move to a start
+allowed comes at 152 ns. Such a comma matters because the move to a start
 setting can cross the jitter band of an edge, where the data is taken one bit
 late. For example, lane 0 of port 3 of ``training_skew`` (skew 414 ps) fails
 64 and moves on to 48, passing settings 52 to 63 in the band. With a relock in
@@ -1661,7 +1661,7 @@ Moves, 80 between start settings and at most 496 in the search  576      9.22 µ
 A coarse judgment takes 66 cycles (0.528 µs) and a fine one 86 (0.688 µs),
 which is the window up to cycle 61 or 81 (Judging a setting) and the cycles
 that record the outcome, choose the next setting and set DIRECTION. A hunt
-takes at most 60 cycles (0.48 µs): the relock to the end of cycle 16 (136 ns),
+takes at most 60 cycles (0.48 µs): the relock to the end of cycle 17 (144 ns),
 at most 16 slots and one cycle until the next K28.5 reaches the comma search
 (328 ns), and the cycle in which the lock is seen. The coarse passes judge at
 most 16 settings whatever ``S`` is, since their strides of 8 cover the 127

@@ -42,8 +42,9 @@ module rx_train #(
     localparam [6:0] LOAD_SETTING = 7'd64;
     localparam [6:0] TOP          = 7'd127;
 
-    // cycles 1 to 16 of a hunt
+    // relock in cycles 1 to 17 of a hunt, lock trusted from cycle 20
     localparam [5:0] FLUSH_CYCLES = 6'd16;
+    localparam [5:0] HUNT_CYCLES  = 6'd19;
 
     localparam [3:0] STATE_LOAD   = 4'd0;
     localparam [3:0] STATE_HUNT   = 4'd1;
@@ -222,9 +223,9 @@ module rx_train #(
                 // edge fixes the boundary one bit off. The lock is trusted a
                 // few cycles after that.
                 STATE_HUNT:
-                    if (symbols < FLUSH_CYCLES + 6'd3) begin
+                    if (symbols != HUNT_CYCLES) begin
                         symbols <= symbols + 6'd1;
-                        relock  <= symbols < FLUSH_CYCLES - 6'd1;
+                        relock  <= symbols < FLUSH_CYCLES;
                     end else if (locked) begin
                         hold        <= 1'b1;
                         purpose     <= FOR_START;
