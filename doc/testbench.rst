@@ -1152,23 +1152,23 @@ Training times
 """"""""""""""
 
 The time check takes the same counts for every lane of a port in its clean
-channel, with the skew that the lane has when ``status_led`` rises, so a training
-after a drift is counted on the eyes that the drift left. A drift that still
-moves after the release of the port reset fails the check, because no one eye
-gives its counts. The port's latest end after a release is that of its slowest
-lane, and each data frame sent into the training adds its own length and 12
-slots (the idle after it, an /A/, a sync frame and 3 slots of lane skew). The
-alignment adds 2.64 us (128 slots, 3 slots of lane skew and 2 cycles of
-deskew), and ``status_led`` rises 85 to 208 ns after the aligning /A/ has
-ended at the pins, with the channel's greatest delay on top. The earliest end
-is the slowest lane's earliest one with no frame at all. After a slip or a
-clock stop too short for the link monitor, the lane starts over at the latest
-at the end of the confirming judgment that follows the judgment in progress.
-The check takes the longest such stretch of any lane of the port, with the
-pipeline allowance above and 128 steps to the start setting after ``S``,
-counts it from the end of the disturbance and adds a whole training after it.
-A training that the next disturbance cuts is not timed. The table gives the
-bounds of ``training_lane_slip`` as an example.
+channel, with the skew that the lane has when ``status_led`` rises, so a
+training after a drift is counted on the eyes that the drift left. A drift
+that still moves after the release of the port reset fails the check, because
+no one eye gives its counts. The port's latest end after a release is that of
+its slowest lane, and each data frame sent into the training adds its own
+length and 12 slots (the idle after it, an /A/, a sync frame and 3 slots of
+lane skew). The alignment adds 2.64 us (128 slots, 3 slots of lane skew and 2
+cycles of deskew), and ``status_led`` rises 85 to 208 ns after the aligning
+/A/ has ended at the pins, with the channel's greatest delay on top. The
+earliest end is the slowest lane's earliest one with no frame at all. After a
+slip or a clock stop too short for the link monitor, the lane starts over at
+the latest at the end of the confirming judgment that follows the judgment in
+progress. The check takes the longest such stretch of any lane of the port,
+with the pipeline allowance above and 128 steps to the start setting after
+``S``, counts it from the end of the disturbance and adds a whole training
+after it. A training that the next disturbance cuts is not timed. The table
+gives the bounds of ``training_lane_slip`` as an example.
 
 ====  ==========================  ==========================  ===========================
 Port  Earliest end, no frames     Latest end, no frames       Longest stretch to restart

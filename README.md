@@ -130,7 +130,7 @@ bb9f6c4. Later commits change documents and run records, and bb9f6c4 makes
 | Reference model | 445 pytest cases pass | `make ci` |
 | Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
 | CI | `ci: 6 passed, 0 failed` in 761 s on a clean checkout of 1e738ce with CI=true and an empty HOME (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), and in 651 s on bb9f6c4 | `.ci/run` |
-| Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes, and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
+| Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes (fixed after the release, known issues), and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 10.5 to 31.8 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
 | Testbench self-test | not run in the release run, because make gives up a target whose case runs failed (the failing training cases are among them); on its branch every new spoiled input failed, and the older `live_rise` spoil is no longer caught (known issues) | `make top-tb-selftest` |
@@ -206,17 +206,19 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   cut eye where a whole one lies in the range. In
   `training_lane_slip` lane 1 of port 2 is trained on the cut eye from 80
   (width 52, `high_end` set), but its other eye, from 0 to 51, is cut too.
-- Five top-level cases fail (`make top-cases` on 1e738ce). In
-  `training_skew`, `training_live_frames`, `training_live_disturbed` and
-  `training_live_port_reset` lane 0 of port 3 (skew 414 ps) is trained from
-  80 to 101 with `high_end` set, where the specification's order of start
-  settings gives start setting 48 and the eye below, so a judgment at 48
-  failed without a disturbance. Its range holds only two cut eyes (0 to 51
-  and 76 to 127), so the margin is about the same, but the cause was not
-  found. `training_live_retrain_reset` fails because its data-path reset is
-  written 0.17 µs after port 1's slip, before that port's `status_led` falls,
-  so the case does not meet the port in its retrain with this training's
-  timing.
+- Five top-level cases failed in the release run (`make top-cases` on
+  1e738ce). In `training_skew`, `training_live_frames`,
+  `training_live_disturbed` and `training_live_port_reset` lane 0 of port 3
+  (skew 414 ps) was trained from 80 to 101 with `high_end` set instead of
+  from start setting 48. Its hunt at 48 locked on a comma captured while the
+  delay was still moving through the jitter band at 52 and 53, one bit off
+  the boundary of 48, so every judged symbol failed. `rx_train` now holds
+  the relock for 17 cycles after a move, and the four cases pass on 9254d18
+  (runs/training/port3_lane0.md). This costs 14 logic cells a port.
+  `training_live_retrain_reset` still fails because its data-path reset is
+  written 0.17 µs after port 1's slip, before that port's `status_led`
+  falls, so the case does not meet the port in its retrain with this
+  training's timing.
 - `make top-tb-selftest` did not run in the release run, because make gives up
   a target whose case runs failed. Its spoiled inputs were last run on the
   branch of the training check, where every new one failed as it should.
