@@ -44,10 +44,10 @@ judgment.
 The channel model is right at this setting. Through the card's DELAYF the
 transitions at 48 came 1.314 and 1.914 ns after a capture clock edge, which
 is the skew plus delay of 1614 ps with the 300 ps of jitter either way, and
-86 ps clear of the next edge. `make top-channel-check` samples the lane
-with 0 errors at 44 to 51 and 724 at 52 and 53, as the eye model predicts.
-The order of start settings in the specification is also right, because 48
-passes once the boundary is found on data taken at 48.
+86 ps clear of the next edge. `make top-channel-check` samples the lane with
+0 errors at every setting from 0 to 51 and 724 at 52 and 53, as the eye
+model predicts. The order of start settings in the specification is also
+right, because 48 passes once the boundary is found on data taken at 48.
 
 The judged symbols were already covered, since the 8 skipped symbols last
 longer than the 149 ns that bits from before a move can stay in the
@@ -172,9 +172,11 @@ listed in the README. The steps after it (`late_rise`, `live_lost`,
 `late_slip_rise`, `late_release_rise` and the two credit time-outs) did not
 run.
 
-The other 43 top-level cases, `make top-tb-selftest` and the model's
-pytest cases were not run again on 9254d18, whose hunt differs from b41b38c
-by one cycle of relock. Coverage, synthesis of the card, the pack and place
+On 9254d18 `training_drift` (38 passed, 0 failed), `training_clock_stop`
+(26) and `training_resets` (31) pass their training checks, testbenches and
+capture checks. The other 40 top-level cases, `make top-tb-selftest` and
+the model's pytest cases were not run again on 9254d18, whose hunt differs
+from b41b38c by one cycle of relock. Coverage, synthesis of the card, the pack and place
 and route were not run on any of these commits. The four failing cases were
 run before the fix only for `training_skew`, and the other figures in the
 first column of the table come from the release run. The hunt's latest end
