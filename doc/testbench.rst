@@ -1143,7 +1143,7 @@ to train"): 66 cycles of 8 ns for a coarse judgment, 86 for a fine one, 60
 for a hunt and 2 for each step. The earliest ends count 20 ns a symbol less
 one cycle, 8 skipped symbols after a move, 16 or 24 judged symbols for a
 judgment that passes and one for a judgment that fails, 4 cycles to record
-the outcome and start the next move, and 5 cycles for a hunt. A disturbance
+the outcome and start the next move, and 20 cycles for a hunt. A disturbance
 at the pins reaches the judgment through the pipeline of the port (43 ns on
 ports 0 and 1, 111 ns on ports 2 and 3) and a comma off the boundary is
 reported one symbol later, so every judgment window is widened by that
@@ -1157,15 +1157,18 @@ Training times
 """"""""""""""
 
 The time check takes the same counts for every lane of a port in its clean
-channel. The port's latest end after a release is that of its slowest lane,
-and each data frame sent into the training adds its own length and 12 slots
-(the idle after it, an /A/, a sync frame and 3 slots of lane skew). The
-alignment adds 2.64 us (128 slots, 3 slots of lane skew and 2 cycles of
-deskew), and ``status_led`` rises 85 to 208 ns after the aligning /A/ has
-ended at the pins, with the channel's greatest delay on top. The earliest
-end is the slowest lane's earliest one with no frame at all. After a slip or
-a clock stop too short for the link monitor, the lane starts over at the
-latest at the end of the confirming judgment that follows the judgment in
+channel, with the skew that the lane has when ``status_led`` rises, so a
+training after a drift is counted on the eyes that the drift left. A drift
+that still moves after the release of the port reset fails the check, because
+no one eye gives its counts. The port's latest end after a release is that of
+its slowest lane, and each data frame sent into the training adds its own
+length and 12 slots (the idle after it, an /A/, a sync frame and 3 slots of
+lane skew). The alignment adds 2.64 us (128 slots, 3 slots of lane skew and 2
+cycles of deskew), and ``status_led`` rises 85 to 208 ns after the aligning
+/A/ has ended at the pins, with the channel's greatest delay on top. The
+earliest end is the slowest lane's earliest one with no frame at all. After a
+slip or a clock stop too short for the link monitor, the lane starts over at
+the latest at the end of the confirming judgment that follows the judgment in
 progress. The check takes the longest such stretch of any lane of the port,
 with the pipeline allowance above and 128 steps to the start setting after
 ``S``, counts it from the end of the disturbance and adds a whole training
@@ -1175,10 +1178,10 @@ gives the bounds of ``training_lane_slip`` as an example.
 ====  ==========================  ==========================  ===========================
 Port  Earliest end, no frames     Latest end, no frames       Longest stretch to restart
 ====  ==========================  ==========================  ===========================
-0     17.48 us                    23.01 us                    4.29 us
-1     16.83 us                    21.54 us                    4.46 us
-2     16.93 us                    21.54 us                    4.45 us
-3     17.53 us                    23.98 us                    4.37 us
+0     17.72 us                    23.01 us                    4.29 us
+1     16.95 us                    21.54 us                    4.46 us
+2     17.05 us                    21.54 us                    4.45 us
+3     17.89 us                    23.98 us                    4.37 us
 ====  ==========================  ==========================  ===========================
 
 Every lane's counts stay below the specification's sums (38.6 us, and
