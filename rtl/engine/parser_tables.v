@@ -21,7 +21,9 @@ module parser_tables (
     reg [31:0] seed_bank1;
     // Writes land in the shadow bank, and no record is parsed under that bank
     // while table writes are accepted, so the RAM needs no collision bypass.
-    (* ram_style = "block", no_rw_check *)
+    // The table is LUT RAM because the card's block RAM sites are nearly all
+    // taken, and a full block RAM row crowds the routing around it.
+    (* ram_style = "distributed", no_rw_check *)
     reg [6:0]  displacement_bank [0:127];
     reg [6:0]  displacement_read;
     reg [63:0] length_bank0;

@@ -108,16 +108,15 @@ module rx_collect (
         end
 
     // Loss FIFO
-    // The head is read from block RAM at the next read position and
-    // registered once more, which keeps the slow block RAM output off the
-    // carry chains of the jobs. It is ready two cycles after a pop, a cycle
+    // The head is read from LUT RAM at the next read position and registered
+    // once more, which keeps the RAM output off the carry chains of the jobs. It is ready two cycles after a pop, a cycle
     // before the order FIFO can show its next entry. A loss entry reaches
     // the order FIFO head at least three cycles after its push, once its
     // write has passed both registers, so a read that meets the write of the
     // same entry does not matter.
     // An entry holds the first lost number and the one after the last, so
     // the lost count takes a single subtraction.
-    (* ram_style = "block", no_rw_check *)
+    (* ram_style = "distributed", no_rw_check *)
     reg  [63:0] loss_memory [0:LOSS_DEPTH-1];
     reg  [63:0] loss_read_data;
     reg  [63:0] loss_head;
