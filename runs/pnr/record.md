@@ -898,3 +898,81 @@ counter. Registering the entry decision and making room in the receive port
 are the fixes that follow. Crossings, hold, the bitstream and the capture
 delays were not checked, because their targets wait for a committed seed that
 meets timing.
+
+## The trimmed netlist with 204 DP16KD
+
+The value, parser, receive, ring and output changes of this release took the
+card from 77,965 to 71,751 logic cells (85.8%) at the same 204 DP16KD
+(synthesis 5c4d459384dd2914, on the integration branch before the training
+fix). Its four seeds were placed side by side with the flow's command line
+while unit tests shared the machine:
+
+| Seed | Estimate after placement | Routed clk_core | Other clocks | Routing time |
+|---|---|---|---|---|
+| 1 | 76.26 MHz | 94.58 MHz | clk_rx[3] 117.83 MHz, missed | 1,807 s |
+| 2 | 70.25 MHz | 92.46 MHz | met, clk_tx 129.68 MHz | 1,499 s |
+| 3 | 66.41 MHz | 86.10 MHz, missed | met | 1,300 s |
+| 4 | 73.62 MHz | stopped by hand after 1,643 s with 312,461 of 317,513 arcs left | | |
+
+Seed 4 stalled from its first minute. Its arcs left never fell below
+312,000 while each batch of 1,000 iterations grew from 1 s to 207 s. Seed 1
+missed clk_rx[3] in the read side of port 3's capture crossing, a path of
+carry chains and LUTs that stays within rows 90 to 93 of columns 2 to 4 and
+still took 6.0 ns of routing, so that corner was crowded. The worst
+clk_core path of seeds 2 and 3 is the key compare in `parser_key`, from
+`compare_bytes` through the equality tree to `result_complete`, with one hop
+of 3.4 and 3.9 ns:
+
+```
+routing  3.90  9.51 Net storage[2].engines.engines[0].unit.parse.key.high_equal_held_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z[2] (44,85) -> (51,12)
+Info: 2.02 ns logic, 9.60 ns routing
+```
+
+On seed 3 the key store of port 2 lies on block RAM rows 46, 70 and 82 and
+the parser's compare bytes on row 88, while the result registers of the same
+parser sit on rows 12 to 15. `flow/unit_extent.py` on seed 2 shows every
+engine pair with block RAMs on all four block RAM rows and spread over rows
+3 to 91:
+
+```
+unit_extent: engine pair, port 0     20705  columns  25 to 121  rows  6 to 90  centre  78.9, 40.0  RAM rows 22:18 46:11 70:4 82:6
+unit_extent: engine pair, port 3     20717  columns  25 to 119  rows  3 to 90  centre  66.4, 45.1  RAM rows 22:5 46:6 70:13 82:15
+```
+
+With 204 of 208 DP16KD every block RAM row is full, so the placer has no
+choice of site for any block RAM, and each pair is pulled over the whole
+height of the die. Every netlist of this release with 204 DP16KD lost at
+least two of its four seeds to a stall or a missed clock (1e738ce four, the
+netlist with the carry-chain predicate two of the three that finished or
+stalled, this one three), while release 2.1 with 188 DP16KD met every clock
+on all four seeds. The release netlist therefore keeps the displacement
+tables of the parsers and the loss notice stores of the receive ports in LUT
+RAM (188 DP16KD, 73,186 logic cells, a8dba36).
+
+## Router2 on a stalled seed
+
+Seed 3 of 1e738ce (synthesis 73c7f1c9f07c173f), which stalled in router1
+with 233,633 arcs left in the release run, was placed again with the same
+command (estimate 88.87 MHz, as in the release run) and routed with
+`--router router2 --tmg-ripup`. Its overused wires fell to 8,254 at
+iteration 20 and rose again to 36,451 at iteration 34, while the timing
+failures it counted rose from 11 to 10,028, so it was stopped after about 40
+minutes of routing:
+
+```
+Info:     iter=20 wires=1477815 overused=8254 overuse=8286 tmgfail=546 archfail=NA
+Info:     iter=34 wires=1564337 overused=36451 overuse=37003 tmgfail=10028 archfail=NA
+```
+
+Router2 is no way out at that fill either, and the flow keeps router1.
+
+## The band floorplan on the release netlist
+
+At 87.5% fill the band floorplan still does not keep its margin. Its check
+refuses the release netlist before placement:
+
+```
+RuntimeError: floorplan: region engines1 needs 13212 of its 14576 LUTs, more than 90%; region receive1 needs 3493 of its 3864 LUTs, more than 90%
+```
+
+So only the placement without the floorplan was run for the release.
