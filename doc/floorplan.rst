@@ -10,7 +10,7 @@ band floorplan described further down is kept as an option
 (``FLOORPLAN=1``), but at the fill of release 2.2 its check refuses the
 netlist (Band floorplan).
 
-On the committed seed 4 of release 2.2 (``make pnr`` on 1e738ce) the units
+On the committed seed 4 of release 2.2 (``make pnr`` on a2ab5f3) the units
 lie as follows, from ``flow/unit_extent.py``, which the flow runs on every
 placed seed. The columns and rows hold 90% of each unit's cells, and the
 last column counts the unit's DP16KD in each block RAM row.
@@ -18,31 +18,29 @@ last column counts the unit's DP16KD in each block RAM row.
 ======================  ======  ============  ==========  =======================
 Unit                    Cells   Columns       Rows        DP16KD by row
 ======================  ======  ============  ==========  =======================
-engine pair, port 0     22,110  55 to 120     27 to 92    22: 7, 46: 10, 70: 6,
-                                                          82: 16
-engine pair, port 1     24,373  31 to 121     41 to 89    22: 2, 46: 1, 70: 23,
-                                                          82: 13
-engine pair, port 2     22,583  68 to 120     3 to 63     22: 13, 46: 15, 70: 7,
-                                                          82: 4
-engine pair, port 3     22,119  6 to 56       3 to 66     22: 15, 46: 12, 70: 8,
-                                                          82: 4
-receive side, port 0    5,848   4 to 71       16 to 50    22: 4, 46: 5
-receive side, port 1    5,853   3 to 59       21 to 62    22: 4, 46: 4, 70: 1
-receive side, port 2    6,014   3 to 64       49 to 85    22: 1, 46: 1, 70: 2,
+engine pair, port 0     20,922  22 to 110     4 to 47     22: 25, 46: 9, 70: 3
+engine pair, port 1     21,014  23 to 115     47 to 92    46: 3, 70: 10, 82: 24
+engine pair, port 2     21,010  36 to 121     3 to 57     22: 14, 46: 17, 70: 6
+engine pair, port 3     21,167  14 to 122     44 to 88    22: 1, 46: 16, 70: 15,
                                                           82: 5
-receive side, port 3    6,012   3 to 41       53 to 92    46: 1, 70: 3, 82: 5
-output side             4,650   26 to 123     20 to 91    22: 4, 46: 1, 70: 2,
-                                                          82: 1
-register port           4,089   12 to 65      20 to 48    22: 2, 46: 2
+receive side, port 0    5,796   3 to 45       20 to 53    22: 3, 46: 3, 70: 1
+receive side, port 1    5,846   3 to 48       7 to 80     22: 1, 46: 1, 70: 5
+receive side, port 2    6,022   4 to 62       41 to 91    70: 2, 82: 5
+receive side, port 3    5,963   3 to 39       57 to 93    70: 1, 82: 6
+output side             6,527   18 to 123     26 to 90    22: 6, 46: 2
+register port           4,217   7 to 80       4 to 66     22: 2, 46: 1, 70: 1
 ======================  ======  ============  ==========  =======================
 
 The receive sides stay at the left edge, next to their pins in banks 7 and
-6, and the engine pairs of ports 2 and 3 take the upper half of the die. The
-pairs of ports 0 and 1 share the lower half, and at 93.2% fill each of them
-spreads over most of it. The worst core clock path of the seed lies in the
-pair of port 1, between cells 50 columns and 30 rows apart, and the seed
-misses clk_core at 87.07 MHz (place and route record, "Release 2.2"). The
-picture of the placement, coloured by unit, is runs/pnr/placement_seed4.png.
+6. The engine pairs of ports 0 and 2 share the upper half of the die and
+those of ports 1 and 3 the lower half, each pair with most of its block RAMs
+on the one or two block RAM rows of its half. The card fills 87.5% of its
+logic cells and 188 of the 208 DP16KD, so the placer has free block RAM
+sites in every row, and no pair spans the whole height of the die as the
+pairs of the release netlist with 204 DP16KD did. The seed meets clk_core at
+99.39 MHz, and its worst core path lies within one parser (place and route
+record, "Release 2.2"). The picture of the placement, coloured by unit, is
+runs/pnr/placement_seed4.png.
 
 Band floorplan
 --------------
@@ -76,8 +74,10 @@ clk_rx[2] at 120.95 MHz, while all four seeds placed without the floorplan met
 every clock (runs/pnr). At the 93.2% of release 2.2 the check refuses the
 netlist before placement, because the engine region of port 1 would need
 15,854 of its 15,936 LUTs and three sets of block RAM regions need more
-DP16KD than they share. The capture logic of ports 2 and 3 is held at its pins
-either way.
+DP16KD than they share. The release netlist, at 87.5%, is still refused,
+because the engine region of port 1 would need 13,212 of its 14,576 LUTs and
+the receive region of port 1 3,493 of its 3,864. The capture logic of ports 2
+and 3 is held at its pins either way.
 
 Device grid
 -----------

@@ -1150,9 +1150,10 @@ no delay and the clocks of a crossing are unrelated.
      - 20 ns
    * - rx
      - ctrl
-     - ``rx_alive`` toggle, ``aligned``
+     - ``rx_alive`` toggle, training restart toggle, ``aligned``
      - ``sync_bit``
      - ``registers.monitor[*].link.alive_sync``,
+       ``registers.monitor[*].link.restart_sync``,
        ``registers.monitor[*].link.aligned_sync``
      - 20 ns
    * - core
