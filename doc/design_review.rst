@@ -1017,3 +1017,42 @@ monitor's time-out were taken into the per-lane training of release 2.1.
        seven lanes 2 to 26 steps off in the first run and two in the
        second (runs/training).
      - passes
+
+Faults found by the release cases
+---------------------------------
+
+The training check of the top-level cases found one more fault of the
+per-lane training after the comma gate was in. It was traced in the RTL and
+fixed, and its row follows the form of the review rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T18
+     - Lane 0 of port 3 in ``training_skew`` (skew 414 ps) fails start
+       setting 64 and moves down to 48, where the eye is open. The hunt sent
+       its relock in the first cycle after the move only, so the lane locked
+       on the first comma to reach its comma search. Bits take about 80 ns
+       from the pins to that search on port 3, so the comma had been
+       captured at settings 53 and 52, inside the jitter band, and the
+       boundary it fixed was one bit off for 48. Every judged symbol failed,
+       and the lane was trained from 80 to 101 on the other eye with
+       ``high_end`` set.
+     - major
+     - The hunt holds the relock from its cycle 1 to 17 and trusts the lock
+       from cycle 20, after every bit captured before the move has passed the
+       comma search. The earliest end of a hunt in the specification and the
+       training check becomes cycle 20 (*Design specification*, "Lane
+       training").
+     - ``make top-cases`` on a2ab5f3: ``training_skew``,
+       ``training_live_frames``, ``training_live_disturbed`` and
+       ``training_live_port_reset`` pass, with the lane trained to 25 with
+       ``low_end`` set (runs/training/port3_lane0.md).
+     - passes

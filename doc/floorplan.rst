@@ -71,12 +71,12 @@ at that fill no band split keeps the 10% of its LUTs free that the check asks
 for (the band of port 0 needs 96.2%). With the check taken to 100%, seed 4
 stalled in routing with about 243,000 arcs left and seed 1 routed but missed
 clk_rx[2] at 120.95 MHz, while all four seeds placed without the floorplan met
-every clock (runs/pnr). At the 93.2% of release 2.2 the check refuses the
-netlist before placement, because the engine region of port 1 would need
-15,854 of its 15,936 LUTs and three sets of block RAM regions need more
+every clock (runs/pnr). The first netlist of release 2.2, at 93.2%, was
+refused before placement, because the engine region of port 1 would have
+needed 15,854 of its 15,936 LUTs and three sets of block RAM regions more
 DP16KD than they share. The release netlist, at 87.5%, is still refused,
-because the engine region of port 1 would need 13,212 of its 14,576 LUTs and
-the receive region of port 1 3,493 of its 3,864. The capture logic of ports 2
+because the engine region of port 1 would need 13,212 of its 14,576 LUTs
+(90.6%) and the receive region of port 1 3,493 of its 3,864 (90.4%). The capture logic of ports 2
 and 3 is held at its pins either way.
 
 Device grid
