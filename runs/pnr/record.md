@@ -976,3 +976,89 @@ RuntimeError: floorplan: region engines1 needs 13212 of its 14576 LUTs, more tha
 ```
 
 So only the placement without the floorplan was run for the release.
+
+## The release netlist of a2ab5f3
+
+The release netlist (synthesis of a2ab5f3, 73,186 logic cells, 87.5%, and
+188 of 208 DP16KD) was placed on all four seeds side by side in `make -k
+-j10 full` on a clean clone, with the flow's command line and without the
+floorplan. Every seed routed, in 738 to 895 s of routing, with no batch of
+router1 over a few seconds:
+
+| Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 99.39 MHz | 98.01 MHz | 95.18 MHz | 87.41 MHz, missed |
+| clk_ctrl | 50 MHz | 121.14 MHz | 127.06 MHz | 128.65 MHz | 113.91 MHz |
+| clk_rx[0] | 125 MHz | 152.67 MHz | 155.28 MHz | 132.17 MHz | 135.91 MHz |
+| clk_rx[1] | 125 MHz | 143.47 MHz | 133.28 MHz | 143.08 MHz | 156.91 MHz |
+| clk_rx[2] | 125 MHz | 128.09 MHz | 131.56 MHz | 142.47 MHz | 139.74 MHz |
+| clk_rx[3] | 125 MHz | 144.97 MHz | 119.25 MHz, missed | 145.54 MHz | 140.33 MHz |
+| clk_tx | 125 MHz | 149.93 MHz | 150.88 MHz | 144.55 MHz | 122.43 MHz, missed |
+| capture, port 2 | 250 MHz | 489.24 MHz | 477.78 MHz | 493.83 MHz | 489.00 MHz |
+| capture, port 3 | 250 MHz | 438.02 MHz | 458.93 MHz | 478.01 MHz | 459.35 MHz |
+| estimate after placement, clk_core | | 81.43 MHz | 72.75 MHz | 77.36 MHz | 68.46 MHz |
+| routing time | | 742 s | 895 s | 813 s | 738 s |
+
+```
+timing: build/pnr/3ab9a43898783f84/seed3/report.json: NOT MET
+timing: 2 passed, 2 failed
+```
+
+The committed seed 4 and seed 2 meet every clock, which is what the release
+needs, and nextpnr printed no hold violation on any seed. Seed 4 has 10.4%
+of margin on clk_core and seed 2 5.8%. The aim of 5% on every seed is not
+met. Seed 3 misses clk_core and clk_tx, and seed 1 misses clk_rx[3]:
+
+- The worst clk_core path of seed 4 stays within one parser of port 3, from
+  the word buffer through the byte classify to the pair queue (`queue_first`),
+  in columns 64 to 73 and rows 45 to 55: 2.19 ns of logic and 7.87 ns of
+  routing. This is the path that the engine pair placed alone has as its
+  worst too.
+- Seed 3's clk_core path is the loop of a parser's event queue of port 1,
+  from `events.head` to `entry_pop` and back, whose cells lie at columns 32
+  and 103 of rows 71 to 74, so two hops take 3.35 and 3.37 ns (1.84 ns of
+  logic, 9.60 ns of routing). Its clk_tx path is the credit serializer of
+  port 2, from `check` to the enable of `credit_line`, spread from (88,86)
+  over (43,80) to (91,93) (0.94 ns of logic, 7.23 ns of routing).
+- Seed 1's clk_rx[3] path is the one of the trimmed netlist's seed 1, the
+  read side of port 3's capture crossing, carry chains and LUTs within
+  columns 2 to 4 of rows 90 to 93 (2.48 ns of logic, 5.90 ns of routing).
+  Those rows are the corner below the capture region of port 3, where the
+  capture logic, the lane decode and the pins' own cells crowd the few
+  tiles that the crossing's read side can use.
+
+`make crossings` failed in the run on a2ab5f3, because the crossing table of
+the specification did not name the link monitor's synchronizer of the
+training restart toggle, which release 2.2 added:
+
+```
+crossings: FAIL synchronizer registers.monitor[0].link.restart_sync (sync_bit) is not in the table
+crossings: 115 instances in 30 rows checked, 4 failures
+```
+
+The row of the `rx_alive` toggle now names it too (bb0b6f7, documents only),
+and `make crossings crossings-fault` on the same clone at bb0b6f7, with the
+routed design of a2ab5f3, passes:
+
+```
+crossings: 119 instances in 30 rows checked, 0 failures
+crossings-fault: tightened bound, renamed synchronizer and failing hold path caught
+```
+
+The worst hold slack is 0.316 ns in the fabric (clk_core, clk_rx[0]) and
+0.466 ns on the I/O paths. `make capture-delays` reads at most 1.009 ns
+(port 2) and 1.016 ns (port 3) from an IDDRX1F output into a capture RAM on
+seed 4, and the divider flops of ports 2 and 3 lie 1.132 and 1.069 ns from
+their global buffers at X3/Y46. The routed configuration of seed 4 packs
+with `ecppack --compress` into a bitstream of 1,832,493 bytes, which is not
+committed. The placement picture is runs/pnr/placement_seed4.png.
+
+| | Release 2.1 (f5f0251) | 1e738ce | Release 2.2 (a2ab5f3) |
+|---|---|---|---|
+| Logic cells at pack | 76,671 (91.7%) | 77,965 (93.2%) | 73,186 (87.5%) |
+| DP16KD | 188 | 204 | 188 |
+| Seeds routed | 4 of 4 | 1 of 4 | 4 of 4 |
+| clk_core, seeds 4, 1, 2, 3 | 97.21, 90.30, 95.21, 97.01 MHz | 87.07 MHz, three stopped | 99.39, 98.01, 95.18, 87.41 MHz |
+| clk_tx, seeds 4, 1, 2, 3 | 155.91, 161.11, 154.92, 159.80 MHz | 143.74 MHz, three stopped | 149.93, 150.88, 144.55, 122.43 MHz |
+| Seeds meeting every clock | 4 | 0 | 2 (4 and 2) |
+| Worst hold slack, fabric and I/O | 0.316 and 0.466 ns | not checked | 0.316 and 0.466 ns |
