@@ -34,7 +34,7 @@ register port           4,217   7 to 80       4 to 66     22: 2, 46: 1, 70: 1
 The receive sides stay at the left edge, next to their pins in banks 7 and
 6. The engine pairs of ports 0 and 2 share the upper half of the die and
 those of ports 1 and 3 the lower half, each pair with most of its block RAMs
-on the one or two block RAM rows of its half. The card fills 87.5% of its
+on the one or two block RAM rows of its half. The card fills 87.6% of its
 logic cells and 188 of the 208 DP16KD, so the placer has free block RAM
 sites in every row, and no pair spans the whole height of the die as the
 pairs of the release netlist with 204 DP16KD did. The seed meets clk_core at
@@ -74,9 +74,9 @@ clk_rx[2] at 120.95 MHz, while all four seeds placed without the floorplan met
 every clock (runs/pnr). The first netlist of release 2.2, at 93.2%, was
 refused before placement, because the engine region of port 1 would have
 needed 15,854 of its 15,936 LUTs and three sets of block RAM regions more
-DP16KD than they share. The release netlist, at 87.5%, is still refused,
-because the engine region of port 1 would need 13,212 of its 14,576 LUTs
-(90.6%) and the receive region of port 1 3,493 of its 3,864 (90.4%). The capture logic of ports 2
+DP16KD than they share. The release netlist, at 87.6%, is still refused,
+because the engine region of port 1 would need 13,101 of its 14,272 LUTs
+(91.8%) and that of port 0 13,133 of its 14,448 (90.9%). The capture logic of ports 2
 and 3 is held at its pins either way.
 
 Device grid

@@ -968,19 +968,21 @@ Router2 is no way out at that fill either, and the flow keeps router1.
 
 ## The band floorplan on the release netlist
 
-At 87.5% fill the band floorplan still does not keep its margin. Its check
-refuses the release netlist before placement:
+At 87.6% fill the band floorplan still does not keep its margin. Its check
+refuses the release netlist of a2ab5f3 before placement, as it refused the
+netlist of a8dba36 (engines1 13,212 of 14,576 LUTs, receive1 3,493 of
+3,864):
 
 ```
-RuntimeError: floorplan: region engines1 needs 13212 of its 14576 LUTs, more than 90%; region receive1 needs 3493 of its 3864 LUTs, more than 90%
+RuntimeError: floorplan: region engines1 needs 13101 of its 14272 LUTs, more than 90%; region engines0 needs 13133 of its 14448 LUTs, more than 90%
 ```
 
 So only the placement without the floorplan was run for the release.
 
 ## The release netlist of a2ab5f3
 
-The release netlist (synthesis of a2ab5f3, 73,186 logic cells, 87.5%, and
-188 of 208 DP16KD) was placed on all four seeds side by side in `make -k
+The release netlist (synthesis 273ac7544106c0b2 of a2ab5f3, 73,245 logic
+cells, 87.6%, and 188 of 208 DP16KD) was placed on all four seeds side by side in `make -k
 -j10 full` on a clean clone, with the flow's command line and without the
 floorplan. Every seed routed, in 738 to 895 s of routing, with no batch of
 router1 over a few seconds:
@@ -1055,7 +1057,7 @@ committed. The placement picture is runs/pnr/placement_seed4.png.
 
 | | Release 2.1 (f5f0251) | 1e738ce | Release 2.2 (a2ab5f3) |
 |---|---|---|---|
-| Logic cells at pack | 76,671 (91.7%) | 77,965 (93.2%) | 73,186 (87.5%) |
+| Logic cells at pack | 76,671 (91.7%) | 77,965 (93.2%) | 73,245 (87.6%) |
 | DP16KD | 188 | 204 | 188 |
 | Seeds routed | 4 of 4 | 1 of 4 | 4 of 4 |
 | clk_core, seeds 4, 1, 2, 3 | 97.21, 90.30, 95.21, 97.01 MHz | 87.07 MHz, three stopped | 99.39, 98.01, 95.18, 87.41 MHz |
