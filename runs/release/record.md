@@ -1,5 +1,84 @@
 # Release runs
 
+## Release 2.2 on a2ab5f3
+
+Commit a2ab5f3 adds to 1e738ce the area work of this release (the value
+units, runs/value_area/record.md; the parser's entry decision, which now
+compares the depth with the deepest path length of the record's bank,
+runs/parser_entry/record.md; the receive port, runs/rx_area/record.md; the
+ring and output side, runs/area_ring_output/record.md), the hunt's relock
+hold that fixes lane 0 of port 3 (runs/training/port3_lane0.md), case
+`training_live_retrain_reset_down` (runs/training/retrain_reset_down.md)
+and the displacement tables and loss notice stores in LUT RAM, which leave
+20 block RAM sites free (place and route record, "The trimmed netlist with
+204 DP16KD"). Every area change keeps its unit's ports cycle for cycle.
+`make -k -j10 full` ran on a clean clone of a2ab5f3 with an empty build
+folder from 07:46 to 08:46 UTC on 2026-12-23. `make pack` was run after it
+on the same clone, and `make crossings crossings-fault` again at bb0b6f7,
+which adds the missing crossing row to the specification. The failed
+targets of the run are the listed misses below.
+
+| Target | Result |
+|---|---|
+| `make pack` | 73,245 of 83,640 logic cells (87.6%), 47,064 flip-flops, 188 of 208 DP16KD, within the budget of 76,671 |
+| `make rx-area` | `3460 logic cells, over the budget of 2800` (rx_align 1,742, rx_port 1,718); rx_align 170.47 MHz against 165.02, a listed miss |
+| `make rate`, `rate-selftest` | `rate: 12 cases, failed: none`, every case at 188.2 MB/s a port; every spoiled input failed |
+| `make engine-profile`, `engine-profile-bad` | pairs 88.50, letters 83.84 to 84.00, nested 90.18 to 90.56, leaf 90.72 to 90.99, size 86.90 to 92.92, chain 85.00 cycles (271.1 MB/s), all met; slow record and cut profile caught |
+| `make parser-rate-table`, `parser-rate-table-bad` | 9 rows, 0 misses under 188.2 MB/s; bad rows caught |
+| `make engine-pair-ooc` | 120.64 MHz against 120 MHz on seed 1, met |
+| `make value-ooc` | 119.60 MHz against 120 MHz, a listed miss |
+| `make io-training`, `io-training-fault`, `io-training-text` | all runs pass, wrong centre caught, every lane within one step of its eye's middle on frames of text |
+| `make top-cases` | `51 cases, failed: training_live_retrain_reset`, a listed miss; `training_live_retrain_reset_down` passes |
+| `make top-tb-selftest` | fails at the `live_rise` spoil, a listed miss; every spoil and planted copy before it was caught, and the steps after it did not run |
+| `make top-channel-check` | 16 lanes as predicted, 0 failed |
+| `make coverage`, `coverage-selftest` | `coverage: PASS, 93.6% of 4194 lines under rtl, goal 90%` over 51 cases; garbled line, missing data, a goal of 100% and a case without data each failed |
+| `make model` | link, core and two-port core models pass, counterexamples reproduced |
+| `make top-icarus` | smoke case 751 passed, 0 failed |
+| `make top-gate`, `top-gate-fault` | smoke 747 passed, 0 failed on the flat netlist (Verilator build 919 s), inverted LUT caught |
+| `make engine-tb-full` | 139 case runs pass, 0 failed; `engine-tb-slots` 39.00 cycles a record |
+| `make engine-tb-coverage` | `rtl/engine: 2097 of 2105 lines, 99.6 %` |
+| `make ring-queue-proof`, `ring-queue-proof-bad` | both tasks pass, both planted flags fail |
+| `make prims-dp16kd-card` | 188 DP16KD in 9 configurations, 0 not covered |
+| `make io-pin-pnr` | every clock met, capture at 477.78 and 454.13 MHz |
+| `make -j4 pnr-seeds` (in `full`) | `timing: 2 passed, 2 failed`: seeds 4 and 2 meet every clock (clk_core 99.39 and 95.18 MHz), seed 1 misses clk_rx[3] at 119.25 MHz and seed 3 clk_core at 87.41 and clk_tx at 122.43 MHz; no hold violation printed |
+| `make crossings`, `crossings-fault` | on a2ab5f3 `115 instances in 30 rows checked, 4 failures`, the link monitor's `restart_sync` missing from the table; on bb0b6f7 `119 instances in 30 rows checked, 0 failures`, worst hold 0.316 ns in the fabric and 0.466 ns on I/O paths, planted faults caught |
+| `make capture-delays` | 1.009 ns (port 2) and 1.016 ns (port 3) into the capture RAM on seed 4 |
+| `make bitstream` | seed 4 packs into 1,832,493 bytes |
+| `make rx-area-fault` | exceeded budget caught |
+
+`.ci/run` ran on a clean clone of the documents commit that follows, with
+CI=true and an empty HOME (README, Status).
+
+Retrains took 9.5 to 33.1 µs in the top-level cases, the longest in
+`training_live_frames` and `training_live_counters`, and 0.62 µs once in
+`retrain_backpressure`, against 100 µs.
+
+Before and after, against release 2.1 on 125d520 and the first release 2.2
+run on 1e738ce:
+
+| Figure | Release 2.1 | 1e738ce | Release 2.2 (a2ab5f3) |
+|---|---|---|---|
+| Logic cells (`make pack`) | 76,671 (91.7%) | 77,965 (93.2%) | 73,245 (87.6%) |
+| DP16KD | 188 | 204 | 188 |
+| Receive port cells (`make rx-area`) | 3,717 | 3,588 | 3,460 |
+| Rate runs at 188.2 MB/s a port | 10 of 12 | 12 of 12 | 12 of 12 |
+| `rate_nested_objects`, MB/s a port | 151.9 to 154.4 | 188.2 | 188.2 |
+| `rate_nested_above_leaf`, MB/s a port | 154.1 to 155.0 | 188.2 | 188.2 |
+| Chain records, cycles | 150.0 | 85.0 | 85.0 |
+| Engine pair alone, seed 1 | 115.74 MHz | 120.13 MHz | 120.64 MHz |
+| Value unit alone, seed 1 | 111.83 MHz | 111.83 MHz | 119.60 MHz |
+| Top-level cases passing | 45 of 45 | 45 of 50 | 50 of 51 |
+| Retrain times in the top-level cases | 11.4 to 21.3 µs | 10.5 to 31.8 µs | 9.5 to 33.1 µs |
+| clk_core, seeds 4, 1, 2, 3 | 97.21, 90.30, 95.21, 97.01 MHz | 87.07 MHz, stopped, stopped, stopped | 99.39, 98.01, 95.18, 87.41 MHz |
+| clk_tx, seeds 4, 1, 2, 3 | 155.91, 161.11, 154.92, 159.80 MHz | 143.74 MHz, stopped, stopped, stopped | 149.93, 150.88, 144.55, 122.43 MHz |
+| Seeds meeting every clock | 4 of 4 | 0 of 4 | 2 of 4 |
+| Line coverage | 93.4% of 4,126 | 93.6% of 4,178 | 93.6% of 4,194 |
+
+Not run: the band floorplan seeds, because the floorplan's check refuses the
+release netlist (place and route record, "The band floorplan on the release
+netlist"), and the steps of `make top-tb-selftest` after its `live_rise`
+spoil.
+
 ## Release 2.2 on 1e738ce
 
 Commit 1e738ce adds to release 2.1 the entry of nested objects before their
