@@ -100,107 +100,108 @@ with `rumur not found`).
 
 ## Status
 
-This is release 2.2. The parser now enters a nested object before its key's
+This is release 2.2. The parser enters a nested object before its key's
 result and applies the result when it returns, so records that enter nested
 objects run at the port rate. Every lane judgment passes only on a window that
 holds a K28.5 at the held symbol boundary, so data that stays legal 8b/10b
-one bit off no longer lets a setting past an eye edge pass, and the link
-monitor starts its 100 µs time-out again at every training restart. The
-receive port keeps its loss notices and data descriptors in block RAM, and
-the ring queues keep registered flags. Five new top-level cases send frames
-into disturbed trainings, read live counters under traffic and exercise the
-storage credit time-out, and the training check takes its bounds from the
-specification. The card is not closed in this release: no seed met every
-clock (table below). The card keeps the pins, I/O standards and clocks of
+one bit off no longer lets a setting past an eye edge pass, and a hunt
+trusts its lock only once every bit captured before the last delay step has
+left the comma search. The link monitor starts its 100 µs time-out again at
+every training restart. The value units, parsers, receive ports, rings and
+output side were made smaller with their ports unchanged cycle for cycle, so
+the card packs into 73,245 logic cells (87.6%) against 77,965 at the first
+release 2.2 run and 76,671 in release 2.1, and it keeps 20 of its 208 block
+RAM sites free. The committed seed and seed 2 meet every clock, hold
+included (table below). The card keeps the pins, I/O standards and clocks of
 release 2.1: `git diff 125d520 -- constraints/` is empty, so no pin or I/O
 standard line of constraints/scan_card.lpf has changed (nor since release
 2.0, 7c01b83, or release 1.1, 98b75c7).
 
-Every figure below comes from one run on a clean checkout of 1e738ce with an
-empty build folder (runs/release): `make -k -j10 full` from 03:12 UTC, which
-now also runs `make rx-area`, `make engine-pair-ooc`, `make value-ooc`,
-`make io-training-text` and `make capture-delays`. `.ci/run` ran on another
-clean checkout of 1e738ce with CI=true and an empty HOME, and again on
-bb9f6c4. Later commits change documents and run records, and bb9f6c4 makes
-`make rx-area-fault` wait for the logs it reads (runs/release).
+Every figure below comes from one run of `make -k -j10 full` on a clean
+checkout of a2ab5f3 with an empty build folder, from 07:46 UTC, and `make
+pack` after it on the same checkout (runs/release). `make crossings` failed
+in that run because the specification's crossing table lacked one
+synchronizer. bb0b6f7 adds the row, a change to documents only, and the
+crossing figures come from `make crossings crossings-fault` at bb0b6f7 on
+the routed design of a2ab5f3. CI_SENTENCE Later commits change documents and
+run records only.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 445 pytest cases pass | `make ci` |
+| Reference model | CI_PYTEST pytest cases pass | `make ci` |
 | Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 761 s on a clean checkout of 1e738ce with CI=true and an empty HOME (unit tests 308 s, synthesis 309 s, pack 14 s, planted faults 110 s), and in 651 s on bb9f6c4 | `.ci/run` |
-| Top-level cases | 45 of 50 pass against the reference model, record by record. Four fail the training check on lane 0 of port 3, trained on the other of its two cut eyes (fixed after the release, known issues), and `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
+| CI | CI_ROW | `.ci/run` |
+| Top-level cases | 50 of 51 pass against the reference model, record by record, the four cases that failed on lane 0 of port 3 at 1e738ce among them; `training_live_retrain_reset` fails because its reset meets port 1 still aligned, and `training_live_retrain_reset_down`, which writes the reset inside port 1's retrain, passes (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
-| Retrain time | 10.5 to 31.8 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
-| Testbench self-test | not run in the release run, because make gives up a target whose case runs failed (the failing training cases are among them); on its branch every new spoiled input failed, and the older `live_rise` spoil is no longer caught (known issues) | `make top-tb-selftest` |
-| Four-state run | smoke case passes in Icarus (746 passed, 0 failed) | `make top-icarus` |
-| Gate-level smoke | passes (746 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault` |
+| Retrain time | 9.5 to 33.1 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
+| Testbench self-test | fails at its `live_rise` spoil, which is no longer caught (known issues); every spoil and planted copy before it was caught | `make top-tb-selftest` |
+| Four-state run | smoke case passes in Icarus (751 passed, 0 failed) | `make top-icarus` |
+| Gate-level smoke | passes (747 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault` |
 | Rate runs | 12 of 12 pass at 188.2 MB/s a port, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s in release 2.1); every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
-| Line coverage | 93.6% of 4,178 RTL lines over 50 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
-| Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
+| Line coverage | 93.6% of 4,194 RTL lines over 51 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
+| Planted faults | CI_MUTANTS | `make mutants` |
 | Protocol models | both Murphi models pass, counterexamples reproduced | `make model` |
-| Engine cases | 136 case runs at three seeds and stall rates pass, `engine_nested_entry` and the three cases of the review of entered objects included, and `engine-tb-slots` gives 39.00 cycles a record for both images; engine line coverage 2,064 of 2,072 lines (99.6%) | `make engine-tb-full` |
+| Engine cases | 139 case runs at three seeds and stall rates pass, and `engine-tb-slots` gives 39.00 cycles a record; engine line coverage 2,097 of 2,105 lines (99.6%) | `make engine-tb-full` |
 | Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 to 84.0, nested and leaf records 90.2 to 91.0, chain records of seven entered objects 85.0 cycles (271.1 MB/s) against 143.0 | `make engine-profile`, runs/nested |
-| Per-record overhead | every row of the parser rate table meets 188.2 MB/s, 60-byte records at 41.0 cycles and 263.4 MB/s | `make parser-rate-table` |
-| DP16KD | the card's 204 DP16KD in 10 configurations, each covered by the model's comparison | `make prims-dp16kd-card` |
-| Synthesis and pack | 77,965 of 83,640 logic cells (93.2%), 204 of 208 DP16KD, no multipliers, over the budget of 76,671 | `make pack` |
-| Receive port | 3,588 logic cells a port against 2,800 (rx_align 1,739, rx_port 1,849), rx_align at 165.10 MHz | `make rx-area` |
-| Engine pair out of context | 120.13 MHz against 120 MHz on seed 1 (115.74 MHz in release 2.1) | `make engine-pair-ooc` |
-| Value unit out of context | 111.83 MHz against 120 MHz, a listed miss | `make value-ooc` |
-| Place and route | no seed meets every clock: the committed seed 4 routes with clk_core at 87.07 MHz, and seeds 1, 2 and 3 stalled in router1 and were stopped at 3,600 s (table below) | `make -j4 pnr-seeds`, runs/pnr |
-| Pin test top level | every clock met, capture at 489.24 and 479.85 MHz | `make io-pin-pnr` |
-| Clock crossings, bitstream, capture delays | not run, because the committed seed failed its timing | `make crossings`, `make bitstream`, `make capture-delays` |
+| Per-record overhead | every row of the parser rate table meets 188.2 MB/s | `make parser-rate-table` |
+| DP16KD | the card's 188 DP16KD in 9 configurations, each covered by the model's comparison | `make prims-dp16kd-card` |
+| Synthesis and pack | 73,245 of 83,640 logic cells (87.6%), 188 of 208 DP16KD, no multipliers, within the budget of 76,671 | `make pack` |
+| Receive port | 3,460 logic cells a port against 2,800 (rx_align 1,742, rx_port 1,718), rx_align at 170.47 MHz, a listed miss | `make rx-area` |
+| Engine pair out of context | 120.64 MHz against 120 MHz on seed 1 (115.74 MHz in release 2.1) | `make engine-pair-ooc` |
+| Value unit out of context | 119.60 MHz against 120 MHz, a listed miss (111.83 MHz in release 2.1) | `make value-ooc` |
+| Place and route | the committed seed 4 and seed 2 meet every clock, seed 1 misses clk_rx[3] and seed 3 clk_core and clk_tx (table below); no hold violation printed | `make -j4 pnr-seeds`, runs/pnr |
+| Clock crossings | 119 instances in 30 rows within their bounds, worst hold slack 0.316 ns in the fabric and 0.466 ns on the I/O paths, and the three planted faults caught (bb0b6f7 on the routed design of a2ab5f3) | `make crossings`, `make crossings-fault` |
+| Capture delays | at most 1.009 ns (port 2) and 1.016 ns (port 3) from an IDDRX1F into its capture RAM on seed 4 | `make capture-delays` |
+| Bitstream | seed 4 packs into 1,832,493 bytes (not committed) | `make bitstream` |
+| Pin test top level | every clock met, capture at 477.78 and 454.13 MHz | `make io-pin-pnr` |
 
 | Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 87.07 MHz, missed | stopped | stopped | stopped |
-| clk_ctrl | 50 MHz | 124.81 MHz | | | |
-| clk_rx[0] | 125 MHz | 134.46 MHz | | | |
-| clk_rx[1] | 125 MHz | 146.97 MHz | | | |
-| clk_rx[2] | 125 MHz | 140.21 MHz | | | |
-| clk_rx[3] | 125 MHz | 137.61 MHz | | | |
-| clk_tx | 125 MHz | 143.74 MHz | | | |
-| capture, port 2 | 250 MHz | 496.28 MHz | | | |
-| capture, port 3 | 250 MHz | 487.09 MHz | | | |
-| estimate after placement, clk_core | | 64.83 MHz | 54.90 MHz | 78.87 MHz | 88.87 MHz |
-| arcs left when stopped | | | 205,272 | 70,165 | 233,633 |
+| clk_core | 90 MHz | 99.39 MHz | 98.01 MHz | 95.18 MHz | 87.41 MHz, missed |
+| clk_ctrl | 50 MHz | 121.14 MHz | 127.06 MHz | 128.65 MHz | 113.91 MHz |
+| clk_rx[0] | 125 MHz | 152.67 MHz | 155.28 MHz | 132.17 MHz | 135.91 MHz |
+| clk_rx[1] | 125 MHz | 143.47 MHz | 133.28 MHz | 143.08 MHz | 156.91 MHz |
+| clk_rx[2] | 125 MHz | 128.09 MHz | 131.56 MHz | 142.47 MHz | 139.74 MHz |
+| clk_rx[3] | 125 MHz | 144.97 MHz | 119.25 MHz, missed | 145.54 MHz | 140.33 MHz |
+| clk_tx | 125 MHz | 149.93 MHz | 150.88 MHz | 144.55 MHz | 122.43 MHz, missed |
+| capture, port 2 | 250 MHz | 489.24 MHz | 477.78 MHz | 493.83 MHz | 489.00 MHz |
+| capture, port 3 | 250 MHz | 438.02 MHz | 458.93 MHz | 478.01 MHz | 459.35 MHz |
+| estimate after placement, clk_core | | 81.43 MHz | 72.75 MHz | 77.36 MHz | 68.46 MHz |
 
-The worst clk_core path of seed 4 runs from the parser's `depth` through its
-key unit's `goes_on` to `enters_here`, the new entry decision, with 10.0 ns of
-its 11.5 ns in routing: the engine pair of port 1 is spread over columns 31
-to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
+The worst clk_core path of seed 4 stays within one parser, from the word
+buffer through the byte classify to the pair queue, with 7.9 ns of its
+10.1 ns in routing (runs/pnr, Release 2.2).
 
 ## Known issues
 
-- The card is over its logic budget. `make pack` on 1e738ce gives 77,965 of
-  83,640 logic cells (93.2%) against the 76,671 of release 2.1 that the
-  nested-object change was to stay within. Entering objects before their
-  key's result adds 475 cells a pair, 183 of them in the parser's pair queue
-  that takes the pair decode off the core clock's worst path, and the
-  registered ring queue flags and the key store change add about 600 cells
-  in all. The predicate's carry-chain ANDs, which brought the value unit
-  placed alone to 132.29 MHz, cost about 1,100 cells more (79,188 with
-  them and without the comma gate, against 77,965). At 94.7% fill
-  (the netlist with them) seed 2 missed clk_core at 83.82 MHz and seed 3
-  stalled in routing, so the release keeps the predicate of release 2.1
+- Two of the four seeds miss a clock (`make -j4 pnr-seeds` on a2ab5f3).
+  Seed 3 misses clk_core at 87.41 MHz on a parser's event queue loop of port
+  1, whose cells lie 71 columns apart, and clk_tx at 122.43 MHz on the
+  credit serializer of port 2, spread over 48 columns. Seed 1 misses
+  clk_rx[3] at 119.25 MHz on the read side of port 3's capture crossing,
+  in the crowded corner below the capture region (rows 90 to 93). The
+  committed seed and seed 2 meet every clock, which the release needs, but
+  the aim of 5% of margin (94.5 MHz on clk_core) on every seed is not met.
+  The engines are still spread because nothing holds them, and the band
+  floorplan cannot be used (next item).
+- The band floorplan cannot be used at this fill. Its check refuses the
+  release netlist before placement, because the engine regions of ports 1
+  and 0 would need 91.8% and 90.9% of their LUTs against its limit of 90%
   (runs/pnr, Release 2.2).
-- The receive port is over its budget: `make rx-area` on b50b27c gives 3,359
-  logic cells a port against 2,800 (3,588 on 1e738ce, 3,717 on 125d520).
-  Moving the loss-notice and descriptor stores into block RAM saved 195 cells
-  a port for 4 more DP16KD a port (204 of 208 in the card). One training
-  sequencer a port, shared by its four lanes, was designed, reviewed and
-  built, and came to 3,711 cells a port with every lane still holding its own
-  target, adders and pass bits, so it was not kept
-  (runs/training/area_breakdown.md). The comma gate of the kept per-lane
-  training adds 31 cells. The units of `rx_port` and the deskew then gave up
-  229 cells a port with their ports unchanged cycle for cycle, `rx_dispatch`
-  going from 839 to 711 cells alone (runs/rx_area/record.md). The lane
-  training, about 1,040 cells a port, was left as it is, and the rest would
-  have to come from sharing the lanes' adders in turn, which was not tried.
-- `rx_align` placed alone reaches 169.29 MHz against its 165.02 MHz target
-  (`make rx-area` on b50b27c, 165.10 MHz on 1e738ce), on the decode table
-  path of `rx_lane`.
+- The receive port is over its budget: `make rx-area` on a2ab5f3 gives
+  3,460 logic cells a port against 2,800 (3,588 on 1e738ce, 3,717 in release
+  2.1). The units of `rx_port` and the deskew gave up 229 cells a port with
+  their ports unchanged cycle for cycle, `rx_dispatch` going from 839 to 711
+  cells alone (runs/rx_area/record.md). The loss notice store went back into
+  LUT RAM for about 90 cells a port, to free block RAM sites for the
+  engines, and the hunt's relock hold adds 14. One training sequencer a port,
+  shared by its four lanes, was designed, reviewed and built, and came to
+  3,711 cells a port with every lane still holding its own target, adders
+  and pass bits, so it was not kept (runs/training/area_breakdown.md). The
+  lane training, about 1,040 cells a port, is the rest, and sharing the
+  lanes' adders in turn, which changes the training's structure and needs a
+  design review first, was not tried.
 - The whole-eye rule is not built. The per-lane search keeps the restart rule
   of release 2.1, which can leave a lane on an eye that an end of the delay
   range cuts. The shared sequencer had a second sweep for that, and it
@@ -209,64 +210,54 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   cut eye where a whole one lies in the range. In
   `training_lane_slip` lane 1 of port 2 is trained on the cut eye from 80
   (width 52, `high_end` set), but its other eye, from 0 to 51, is cut too.
-- Five top-level cases failed in the release run (`make top-cases` on
-  1e738ce). In `training_skew`, `training_live_frames`,
-  `training_live_disturbed` and `training_live_port_reset` lane 0 of port 3
-  (skew 414 ps) was trained from 80 to 101 with `high_end` set instead of
-  from start setting 48. Its hunt at 48 locked on a comma captured while the
-  delay was still moving through the jitter band at 52 and 53, one bit off
-  the boundary of 48, so every judged symbol failed. `rx_train` now holds
-  the relock for 17 cycles after a move, and the four cases pass on 9254d18
-  (runs/training/port3_lane0.md). This costs 14 logic cells a port.
-  `training_live_retrain_reset` still fails because its data-path reset is
-  written 0.17 µs after port 1's slip, before that port's `status_led`
-  falls, so the case does not meet the port in its retrain with this
-  training's timing. The interface allows that fall, since a slipped lane costs the
+- `training_live_retrain_reset` fails (`make top-cases` on a2ab5f3) because
+  its data-path reset is written about 0.2 µs after port 1's slip, before
+  that port's `status_led` falls, so the case does not meet the port in its
+  retrain. The interface allows that fall, since a slipped lane costs the
   alignment only at its first error, so the case's fixed wait is at fault.
   `training_live_retrain_reset_down` writes the reset between the latest fall
   and the earliest rise that the specification's figures give, and it passes
-  on 13b71a5 with the reset 13.2 µs into port 1's retraining
+  with the reset 13.2 µs into port 1's retraining
   (runs/training/retrain_reset_down.md). Its earliest rise rests on the
   checker's own count of the shortest training.
-- `make top-tb-selftest` did not run in the release run, because make gives up
-  a target whose case runs failed. Its spoiled inputs were last run on the
-  branch of the training check, where every new one failed as it should.
-- The `live_rise` spoil of `make top-tb-selftest` (port 0 of
-  `training_live_frames` seeming to align one /A/ earlier) is no longer
-  caught, because no data frame starts between those two /A/ slots in this
-  card's run, so the losses come out the same. The self-test therefore fails.
+- `make top-tb-selftest` fails at its `live_rise` spoil (port 0 of
+  `training_live_frames` seeming to align one /A/ earlier), which is no
+  longer caught, because no data frame starts between those two /A/ slots in
+  this card's run, so the losses come out the same. Its steps after that
+  spoil did not run in the release run.
+- The value unit placed alone misses its 120 MHz target at 119.60 MHz
+  (`make value-ooc` on a2ab5f3, 111.83 MHz in release 2.1), with the
+  predicate's logic as its worst path. The numeric compare's single carry
+  chains took cells and levels out of the unit, but the predicate was not
+  changed, and the carry-chain predicate that met the target cost about
+  1,100 logic cells over the eight value units.
+- The engine pair placed alone meets its 120 MHz target on seed 1 with
+  0.5% to spare (120.64 MHz, `make engine-pair-ooc` on a2ab5f3). Its seeds
+  2 to 4 were not run on the release netlist. On the branches of this
+  release two of seeds 2 to 4 missed 120 MHz, by up to 4 MHz, on the word
+  buffer to pair queue path of the parser.
+- The ring RAMs carry no collision bypass (`no_rw_check`). That no reader
+  meets the word being written rests on the ring's rules (the parser and the
+  skip walker read complete records, copy-out reads chunks behind the write
+  pointer, the offer walker reads closed descriptors) and on a simulation
+  check in `ring_ram` that every run passes, not on a proof
+  (runs/area_ring_output/record.md).
+- The entry decision reads the deepest path length of the record's bank,
+  which a sweep of LUT RAM keeps and which settles at most 48 core cycles
+  after a length write. That no record is parsed under a bank before it
+  settles rests on the commit arriving at least 115 core cycles after the
+  last table write (specification, Entering at once) and on a simulation
+  check, not on a proof.
 - The training check sees the pins and not the judgments. It widens every
   window by the port's pipeline and one symbol, bounds the rise of
   `status_led` rather than the end of the training, counts its earliest ends
   itself (the specification gives latest ends only), times the first
   training from the script's start, and covers a slip in the start settings
   with an upper bound only (doc/testbench.rst, Training times).
-- Retrains take 10.5 to 31.8 µs (top-level cases on 1e738ce) instead of under 1 µs, because every retrain
-  searches each lane's eye and every judgment waits for a K28.5. The
-  specification bounds them at 69.3 µs from a loss and 73.2 µs after a slip.
-- The engine pair placed alone meets its 120 MHz target on seed 1 with
-  0.1% to spare (120.13 MHz, `make engine-pair-ooc` on 1e738ce). Its seeds
-  2 to 4 were not run on this netlist.
-- The value unit placed alone misses its 120 MHz target at 111.83 MHz
-  (`make value-ooc` on 1e738ce), with the predicate's logic as its worst
-  path. The carry-chain predicate that met it on four seeds was taken out for
-  area (first item).
-- The card does not meet its core clock. On the committed seed 4 clk_core
-  routes at 87.07 MHz against 90, and seeds 1, 2 and 3 stalled in router1
-  and were stopped at the limit of 3,600 s with 205,272, 70,165 and 233,633
-  arcs left (`make -j4 pnr-seeds` on 1e738ce). The worst path is the
-  parser's new entry decision (`depth` to `key.goes_on` to `enters_here`),
-  with 10.0 ns of its 11.5 ns in routing, because at 93.2% fill the engine
-  pair of port 1 spreads over columns 31 to 121. The aim of 5% margin on
-  four seeds is far off. Crossings, hold, the bitstream and the capture
-  delays of the routed card were not checked for this release, since their
-  targets need a seed that meets timing. Making room (the receive port's
-  training and `rx_dispatch`, and the 183 cells a pair of the pair queue) and
-  registering the entry decision are the next steps.
-- The band floorplan cannot be used at this fill. Its check refuses the
-  release netlist before placement: the engine region of port 1 needs 15,854
-  of its 15,936 LUTs and three sets of block RAM regions need more DP16KD
-  than they share (runs/pnr, Release 2.2).
+- Retrains take 9.5 to 33.1 µs (top-level cases on a2ab5f3) instead of under
+  1 µs, because every retrain searches each lane's eye and every judgment
+  waits for a K28.5. The specification bounds them at 69.3 µs from a loss
+  and 73.2 µs after a slip.
 - The DELAYF step of 25 ps is assumed, and the DELAYF model follows the
   port behavior that the specification gives from the High-Speed I/O
   documentation, whose text was not at hand to check against. The IDDRX1F
@@ -282,15 +273,15 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   so the live counter windows take 1 µs for it. In
   `training_live_retrain_reset` no notice names the records in flight at the
   two port-downs left before the reset, which the interface allows. The
-  checker now lets a loss notice fall inside a data-path reset's window,
-  which loosens the reset check, and no spoiled input covers that.
+  checker lets a loss notice fall inside a data-path reset's window, which
+  loosens the reset check, and no spoiled input covers that.
 - The DP16KD model is checked against Yosys's block RAM mapping, because the
   installed Yosys declares DP16KD as an empty black box. An error shared by
   that mapping and the model would pass. On a read of a word that the other
   port writes in the same cycle the model returns the old word, where Yosys
   leaves the result open, so no simulation would show a card that depends on
   such a collision.
-- The new simulation check on writes to a full event or result queue of the
+- The simulation check on writes to a full event or result queue of the
   parser has not been seen to fire, because the entry queue fills first
   (runs/nested/record_2_2.md).
 - Switch windows take frame times from the sender's clock, up to 60 ns before
@@ -311,16 +302,17 @@ to 121 and rows 41 to 89 (runs/pnr, Release 2.2).
   752.9 MB/s for four ports (specification, Link framing).
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- The logic is 55,700 LUT4 with 6,046 carry cells and 1,071 LUT RAMs, 77,965 logic
-  cells in all, against the requirements' estimate of 50,700 LUTs,
-  and 204 block RAMs against 124.
+- Synthesis gives 51,664 LUT4, 5,316 carry cells and 1,279 LUT RAMs, 73,245
+  logic cells in all at pack, against the requirements' estimate of 50,700
+  LUTs, and 188 block RAMs against 124.
 - The card uses 15 of the 16 global networks, six of them for resets.
 - The divider flops of ports 2 and 3 are held at their clock pins, but the
-  packer places their global buffers before any pre-place script runs
-  (5.49 and 5.12 ns of routing to buffers at X67/Y0 in the pin test top
-  level, `make io-pin-pnr` on 1e738ce; the routed card was not measured,
-  because `make capture-delays` did not run). That route is untimed insertion delay of clk_rx[2] and
-  clk_rx[3], behind asynchronous FIFOs on both sides.
+  packer places their global buffers before any pre-place script runs. In
+  the routed card the flops lie 1.132 and 1.069 ns from their buffers at
+  X3/Y46 (`make capture-delays` on a2ab5f3), while the pin test top level
+  routes 5.53 and 5.11 ns to buffers at X67/Y0 (`make io-pin-pnr`). That
+  route is untimed insertion delay of clk_rx[2] and clk_rx[3], behind
+  asynchronous FIFOs on both sides.
 - Synthesis still merges logic that is the same in the two engines of a pair,
   so the two engines of a pair share one copy of the parser's table registers.
 - At the start of a data-path reset with the committed bank at 1,
