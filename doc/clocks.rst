@@ -293,6 +293,8 @@ From            To               Signal          Method
                                                  ``gray_sync``, equal rates
 ``clk_rx[p]``   ``clk_cap[p]``   reset           ``reset_sync`` on ``clk_cap[p]``
 ``clk_rx[p]``   ``clk_ctrl``     ``rx_alive``    two-flop synchronizer in the link monitor
+``clk_rx[p]``   ``clk_ctrl``     training        two-flop synchronizer in the link monitor
+                                 restart toggle
 ==============  ===============  ==============  =====================================================
 
 The capture FIFO reader waits for four words before it starts and then reads
@@ -358,10 +360,11 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
 delays of the database, and with no clock skew as in nextpnr. The figures
-below come from the routed design of the committed seed 4 of release 2.1
-(``make -j10 full`` on a clean checkout of commit f5f0251, synthesis hash
-b0e63ba2d232850b, placed without the band floorplan and with the capture
-regions), whose nextpnr log has no hold violation. The I/O rows are the paths
+below come from the routed design of the committed seed 4 of release 2.2
+(``make -k -j10 full`` on a clean checkout of commit a2ab5f3, synthesis hash
+273ac7544106c0b2, placed without the band floorplan and with the capture
+regions, and ``make crossings`` at bb0b6f7 on that design), whose nextpnr
+log has no hold violation. The I/O rows are the paths
 from the IDDR outputs to the first fabric register and from the gearbox into
 ODDRX2F.
 
@@ -370,21 +373,23 @@ Clock             Worst hold slack    Path
 ================  ==================  =======================================
 ``clk_core``      0.316 ns            register into a block RAM address
 ``clk_ctrl``      0.357 ns            register to register
-``clk_rx[0]``     0.357 ns            register to register
+``clk_rx[0]``     0.316 ns            register into a block RAM address
 ``clk_rx[1]``     0.357 ns            register to register
 ``clk_rx[2]``     0.357 ns            register to register
-``clk_rx[3]``     0.351 ns            register into a LUT RAM write address
+``clk_rx[3]``     0.357 ns            register to register
 ``clk_tx``        0.357 ns            register to register
 ``clk_cap[2]``    0.359 ns            register to register
-``clk_cap[3]``    0.378 ns            register into a LUT RAM write address
-``clk_rx[0]``     0.557 ns            IDDRX2F to the lane logic
-``clk_rx[1]``     1.036 ns            IDDRX2F to the lane logic
+``clk_cap[3]``    0.359 ns            register to register
+``clk_rx[0]``     0.966 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     0.557 ns            IDDRX2F to the lane logic
 ``clk_cap[2]``    0.466 ns            IDDRX1F to the capture FIFO
-``clk_cap[3]``    0.534 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    0.477 ns            IDDRX1F to the capture FIFO
 ``clk_tx``        0.718 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
-Release 2.0 (seed 4 of commit edf7e2f, with the floorplan) had the same
+Release 2.1 (seed 4 of commit f5f0251) had the same worst slacks, 0.316 ns
+in ``clk_core`` and 0.466 ns in ``clk_cap[2]``. Release 2.0 (seed 4 of
+commit edf7e2f, with the floorplan) had the same
 worst fabric slack, 0.316 ns in ``clk_core``, and 0.527 ns as its worst I/O
 one, in ``clk_cap[2]``. In release 1.1 (seed 2 of commit 98b75c7, capture
 logic not held) the worst fabric hold slack was 0.251 ns in ``clk_core`` and
