@@ -1261,14 +1261,14 @@ that lane 1 shows as no code word one bit late, in either
 starting disparity
 ``status_led`` of port 1 low, 139.2 ns of the stages of its    1.64 us
 rise and 2 ``clk_rx`` for the deskew to restart
-Latest start of the write                                      7.76 us
-Earliest rise of ``status_led``: the link monitor's 1 us, 16   19.66 us
+Latest start of the write                                      7.88 us
+Earliest rise of ``status_led``: the link monitor's 1 us, 16   19.78 us
 control cycles of port reset, port 1's earliest training of
-17.15 us and 85 ns after the aligning /A/
+17.27 us and 85 ns after the aligning /A/
 =============================================================  =============
 
-The write begins in the middle, 4.7 us after ``wait_frames``, and holds by
-16.6 us. The earliest training is the checker's own count (Training times),
+The write begins in the middle, 4.8 us after ``wait_frames``, and holds by
+16.7 us. The earliest training is the checker's own count (Training times),
 since the specification gives latest ends only. A lane shows a code error
 only when the slipped data is not legal code, and data one bit off can be
 (the run of D10.2 and the text of the specification's example both are), so

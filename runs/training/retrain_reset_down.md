@@ -64,3 +64,27 @@ top-cases: 51 cases, failed: training_live_disturbed training_live_frames traini
 ```
 
 `make coverage` and `make top-tb-selftest` were not run with the new case.
+
+## Regenerated for the 20-cycle hunt
+
+The hunt's relock hold (runs/training/port3_lane0.md) raised the training
+model's earliest end of a hunt from cycle 5 to cycle 20, and with it port 1's
+earliest training in this case from 17.15 to 17.27 µs. The committed case
+had been generated before that change, so `make model-py-test` failed in CI
+on cf80c4b (`regenerate training_live_retrain_reset_down: ['spi.txt']`,
+449 passed, 1 failed) although `make top-cases` on a2ab5f3 had passed the
+old file. The case was generated again (fc5c0f8). The window now runs from
+1.64 to 7.88 µs after `wait_frames`, the earliest rise is 19.78 µs, and the
+write moves from 4.7 to 4.8 µs. The case alone, run with
+`tools/run_cases.sh` and the Verilator model of a2ab5f3 on fc5c0f8, whose
+RTL, testbench and model are those of a2ab5f3, passes:
+
+```
+reset 01 at 1292.700 us, status_led 1101 when its write began, ports 0010 training
+port 1 training 3 from 1292.072 us: status_led rose at 1326.850 us, earliest 1323.974 us, latest 1334.205 us after the release with 1 data frames sent into it
+training check: 25 passed, 0 failed
+training_live_retrain_reset_down: simulated 2228.332 us, wall 244 s, testbench pass, checker pass, training pass
+```
+
+The other 50 cases and coverage were not run again with the regenerated
+file.
