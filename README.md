@@ -123,15 +123,20 @@ pack` after it on the same checkout (runs/release). `make crossings` failed
 in that run because the specification's crossing table lacked one
 synchronizer. bb0b6f7 adds the row, a change to documents only, and the
 crossing figures come from `make crossings crossings-fault` at bb0b6f7 on
-the routed design of a2ab5f3. CI_SENTENCE Later commits change documents and
-run records only.
+the routed design of a2ab5f3. `.ci/run` failed on a clean checkout of
+cf80c4b, because `training_live_retrain_reset_down` had been generated before
+the training model's 20-cycle hunt. fc5c0f8 generates it again, its reset
+write moving from 4.7 to 4.8 µs after its frame wait, and the case passes
+alone on the Verilator model of a2ab5f3 (runs/training/retrain_reset_down.md).
+`.ci/run` then passed on a clean checkout of 3eef796 with CI=true and an
+empty HOME. Later commits change documents and run records only.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | CI_PYTEST pytest cases pass | `make ci` |
+| Reference model | 450 pytest cases pass | `make ci` |
 | Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
-| CI | CI_ROW | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` in 594 s on a clean checkout of 3eef796 with CI=true and an empty HOME (unit tests 235 s, synthesis 247 s, pack 10 s, planted faults 87 s); the run on cf80c4b failed its unit tests on the case regenerated in fc5c0f8 | `.ci/run` |
 | Top-level cases | 50 of 51 pass against the reference model, record by record, the four cases that failed on lane 0 of port 3 at 1e738ce among them; `training_live_retrain_reset` fails because its reset meets port 1 still aligned, and `training_live_retrain_reset_down`, which writes the reset inside port 1's retrain, passes (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 9.5 to 33.1 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
@@ -140,7 +145,7 @@ run records only.
 | Gate-level smoke | passes (747 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault` |
 | Rate runs | 12 of 12 pass at 188.2 MB/s a port, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s in release 2.1); every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
 | Line coverage | 93.6% of 4,194 RTL lines over 51 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
-| Planted faults | CI_MUTANTS | `make mutants` |
+| Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, counterexamples reproduced | `make model` |
 | Engine cases | 139 case runs at three seeds and stall rates pass, and `engine-tb-slots` gives 39.00 cycles a record; engine line coverage 2,097 of 2,105 lines (99.6%) | `make engine-tb-full` |
 | Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 to 84.0, nested and leaf records 90.2 to 91.0, chain records of seven entered objects 85.0 cycles (271.1 MB/s) against 143.0 | `make engine-profile`, runs/nested |

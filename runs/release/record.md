@@ -46,8 +46,14 @@ targets of the run are the listed misses below.
 | `make bitstream` | seed 4 packs into 1,832,493 bytes |
 | `make rx-area-fault` | exceeded budget caught |
 
-`.ci/run` ran on a clean clone of the documents commit that follows, with
-CI=true and an empty HOME (README, Status).
+`.ci/run` on a clean clone of cf80c4b, with CI=true and an empty HOME,
+failed `make model-py-test` (`ci: 5 passed, 1 failed` in 478 s), because
+`training_live_retrain_reset_down` had been generated before the training
+model's 20-cycle hunt. fc5c0f8 generates it again, and the case passes alone
+on the Verilator model of a2ab5f3 (runs/training/retrain_reset_down.md). On
+a clean clone of 3eef796 `.ci/run` gave `ci: 6 passed, 0 failed` in 594 s
+(unit tests 235 s, synthesis 247 s, pack 10 s, planted faults 87 s) with 450
+pytest cases.
 
 Retrains took 9.5 to 33.1 µs in the top-level cases, the longest in
 `training_live_frames` and `training_live_counters`, and 0.62 µs once in
