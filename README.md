@@ -237,10 +237,12 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   changed, and the carry-chain predicate that met the target cost about
   1,100 logic cells over the eight value units.
 - The engine pair placed alone meets its 120 MHz target on seed 1 with
-  0.5% to spare (120.64 MHz, `make engine-pair-ooc` on a2ab5f3). Its seeds
-  2 to 4 were not run on the release netlist. On the branches of this
-  release two of seeds 2 to 4 missed 120 MHz, by up to 4 MHz, on the word
-  buffer to pair queue path of the parser.
+  0.5% to spare (120.64 MHz, `make engine-pair-ooc` on a2ab5f3) and on seed
+  3 (122.47 MHz), but misses it on seeds 2 and 4 at 115.09 and 115.79 MHz
+  (`make -j3 engine-pair-ooc-seeds` on the same netlist, run after the
+  release run). Seed 2's worst path is the key compare into
+  `result_complete` and seed 4's the word buffer to the pair queue, both in
+  the parser with 6.6 to 6.9 ns of routing.
 - The ring RAMs carry no collision bypass (`no_rw_check`). That no reader
   meets the word being written rests on the ring's rules (the parser and the
   skip walker read complete records, copy-out reads chunks behind the write

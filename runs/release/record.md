@@ -25,7 +25,7 @@ targets of the run are the listed misses below.
 | `make rate`, `rate-selftest` | `rate: 12 cases, failed: none`, every case at 188.2 MB/s a port; every spoiled input failed |
 | `make engine-profile`, `engine-profile-bad` | pairs 88.50, letters 83.84 to 84.00, nested 90.18 to 90.56, leaf 90.72 to 90.99, size 86.90 to 92.92, chain 85.00 cycles (271.1 MB/s), all met; slow record and cut profile caught |
 | `make parser-rate-table`, `parser-rate-table-bad` | 9 rows, 0 misses under 188.2 MB/s; bad rows caught |
-| `make engine-pair-ooc` | 120.64 MHz against 120 MHz on seed 1, met |
+| `make engine-pair-ooc` | 120.64 MHz against 120 MHz on seed 1, met; `make -j3 engine-pair-ooc-seeds`, run after the release run on the same clone, gives 115.09, 122.47 and 115.79 MHz on seeds 2, 3 and 4, two listed misses |
 | `make value-ooc` | 119.60 MHz against 120 MHz, a listed miss |
 | `make io-training`, `io-training-fault`, `io-training-text` | all runs pass, wrong centre caught, every lane within one step of its eye's middle on frames of text |
 | `make top-cases` | `51 cases, failed: training_live_retrain_reset`, a listed miss; `training_live_retrain_reset_down` passes |
