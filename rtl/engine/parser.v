@@ -845,9 +845,12 @@ module parser (
     wire        decided     = stage_valid && (stage_mine || stage_brace);
 
     // The conversion waits for any walk to land, because the walk keeps the
-    // live count and skip_count is stale until the landing.
+    // live count and skip_count is stale until the landing. It also waits
+    // while the event queue is full, because it pushes an entry two cycles
+    // later, as a tokenizer step does, and the queue's margin has room for
+    // just the two entries of the steps before the flag rose.
     wire        convert_now = convert && (phase == R_RUN || phase == R_END) && !restart
-                              && !hand_off;
+                              && !hand_off && !queue_full;
     wire        converting  = convert_now && pending[convert_level];
     wire [13:0] open_over   = (state == S_SKIP ? skip_count : 14'd0) + {10'b0, depth}
                               - {11'b0, convert_level};
@@ -1050,11 +1053,32 @@ module parser (
     reg        entry_staged;
     reg [26:0] entry_stage;
 
+    wire       entry_next = take_record || push_orphan || push_end || convert_push || entry_push;
+
     always @(posedge clk or posedge rst)
         if (rst)
             entry_staged <= 1'b0;
         else
-            entry_staged <= take_record || push_orphan || push_end || convert_push || entry_push;
+            entry_staged <= entry_next;
+
+`ifndef SYNTHESIS
+    // Queue margins
+    // The queue's flags only count what is queued, so these checks add the
+    // entries and results still on their way. Either sum above a capacity
+    // means that a source pushed past the margin, even where pops hid it.
+    always @(posedge clk)
+        if ({2'b0, take_record} + {2'b0, push_orphan} + {2'b0, push_end} + {2'b0, convert_push}
+            + {2'b0, entry_push} > 3'd1)
+            $error("parser: two event queue entries in one cycle");
+
+    always @(posedge clk)
+        if ({1'b0, events.entry_count} + {6'b0, entry_staged} + {6'b0, entry_next} > 7'd32)
+            $error("parser: event entries past the queue's 32");
+
+    always @(posedge clk)
+        if ({1'b0, events.result_count} + {3'b0, lookups} > 6'd16)
+            $error("parser: key results past the queue's 16");
+`endif
 
     always @(posedge clk)
         entry_stage <= entry;

@@ -183,9 +183,15 @@ module parser_events (
         end
 
 `ifndef SYNTHESIS
+    // The head register holds a copy of the oldest entry, so the RAM would
+    // take a 33rd entry over it. The margin is 32 all the same.
     always @(posedge clk)
-        if ((push && entry_count == 6'd32 && !entry_pop) || (result_valid && result_count == 5'd16 && !result_pop))
-            $error("parser_events: write to a full queue");
+        if (push && !entry_pop && entry_count == 6'd32)
+            $error("parser_events: write to a full queue, entry past 32");
+
+    always @(posedge clk)
+        if (result_valid && !result_pop && result_count == 5'd16)
+            $error("parser_events: write to a full queue, result past 16");
 `endif
 
     // Head entry fields

@@ -162,7 +162,7 @@ module rx_framer (
 
     // Frame outcome on this slot
     wire lost_alignment = !link_aligned && in_frame;
-    wire frame_cut      = slot_present && in_frame && !is_data && !(state == STATE_END && is_end);
+    wire frame_cut      = slot_present && in_frame && (state == STATE_END ? !is_end : !is_data);
     wire header_bad     = slot_present && is_data && state == STATE_HEADER &&
                           word_index[1:0] == 2'd0 && !h0_data_ok && !h0_sync_ok;
     wire stray_data     = slot_present && is_data && state == STATE_IDLE;
