@@ -17,6 +17,12 @@ Module                      File                Contents
 ``rx_phy``                  rtl/io              capture, gearing, comma alignment, deskew, 8b/10b
                                                 decode; ``STYLE`` 0 for IDDRX2F, 1 for IDDRX1F
 ``tx_phy``                  rtl/io              8b/10b encode, gearing, ODDRX2F, forwarded clock
+``dec8b10b``                rtl/io              one 8b/10b code group (``code``, ``rd_in``) to
+                                                ``data``, ``k``, ``rd_out`` and ``error``
+``enc8b10b``                rtl/io              ``data`` and ``k`` with ``rd_in`` to one code
+                                                group (``code``, ``rd_out``); in both, ``code[0]``
+                                                is bit a, the first bit on the line, and ``rd``
+                                                1 is RD+
 ``rx_port``                 rtl/rx              framing, CRC, receive FIFO, credit account,
                                                 dispatcher, order FIFO, verdict collector
 ``engine_pair``             rtl/engine          two engines and their shared key store

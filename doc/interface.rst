@@ -102,7 +102,8 @@ find gaps and to correct its credit account. Without them, records that start
 in a lost last frame of a scan would never be named.
 
 The card checks every frame. A frame with a bad CRC, a reserved type, a length
-over 512, a data slot or /T/ in the wrong place, or a lane error is discarded.
+over 512, a data slot, an idle, /A/, /S/ or /T/ in the wrong place, or a lane
+error is discarded.
 Data slots outside a frame are discarded the same way, so a frame whose /S/ was
 destroyed is a discarded frame. A CRC error can hide the type, so a damaged
 sync frame is a gap like any other. Of a frame that passes, the card compares
@@ -165,7 +166,8 @@ Byte  Value
 ====  ============================================================
 0     ``0xA5``
 1-4   ``credit_limit``, 32 bits, little-endian
-5     CRC-8 of bytes 1 to 4, polynomial ``0x07``, initial value 0
+5     CRC-8 of bytes 1 to 4, polynomial ``0x07``, initial value 0, not
+      reflected and with no final XOR
 ====  ============================================================
 
 ``credit_limit`` is cumulative. On a storage port it counts credits of 256
@@ -235,14 +237,18 @@ CRC         4-7     0
 The payload is ``ceil(length/8)`` words, padded with zero bytes.
 ``frame_number`` and ``byte_count`` start at 0 after a data-path reset. A sync
 frame has length 0, carries the ``frame_number`` and ``byte_count`` of the next
-data frame, and is sent when the card has had no credit for 10 us. A frame that
+data frame, and is sent when the card has had no credit for 10 us, and again
+every 10 us while it has none. A frame that
 is sent again after a transmit reset is the same frame, bit for bit.
 
 The payload of a data frame is a sequence of entries packed byte by byte with
 no gaps. An entry is an 8-byte tag and then ``tag.length`` bytes. A frame ends
 on an entry boundary and holds at least one entry. The card closes a frame when
 the next entry would take it past 8200 bytes, when it holds 4096 bytes or
-more, or when no entry has come for 2 us.
+more, or when no entry has come for 2 us. At an idle card with output credit,
+the output frame that carries a record's entry ends at most 125.4 us after the
+/T/ of the storage frame that holds the record's newline (*Design
+specification*, section "Record latency").
 
 Record tag
 ^^^^^^^^^^
@@ -492,7 +498,9 @@ Address  Name                 Type  Contents
 0x0003   ``STATUS``           RO    bits 3:0 port aligned, bit 4 output credit
                                     seen, bit 8 ``commit_pending``, bits 15:12
                                     query ID of the last commit, bits 23:16
-                                    engines switched
+                                    engines switched, one bit an engine, set
+                                    while it runs the committed tables, so all
+                                    eight are set when no switch is pending
 0x0004   ``COMMIT``           WO    bits 3:0 query ID of the shadow tables;
                                     any write commits
 0x0005   ``TABLE_REFUSED``    RO    count of refused table writes and commits
@@ -510,21 +518,30 @@ across all counters. Port ``p`` has its block at ``0x0100 + 16*p``.
 ======  =====================  ==============================================
 Offset  Name                   Counts
 ======  =====================  ==============================================
-0       ``records``            records written to an engine, whole or in part
+0       ``records``            records written to an engine, whole or in
+                               part. A record cut at a gap before its fourth
+                               byte is not counted.
 1       ``accepted``           records returned with no flag
 2       ``host_evaluate``      records returned with ``host_evaluate``
 3       ``rejected``           records dropped, blank ones included
 4       ``oversize``           oversize records
 5       ``lost``               records named in loss notices
 6       ``frames``             good data frames
-7       ``frame_errors``       discarded frames and gaps found
+7       ``frame_errors``       discarded frames, and good headers whose
+                               ``byte_count`` is not the one expected. A port
+                               going down counts in ``retrains``. A frame
+                               that it cuts counts here at the next good
+                               header, and also as a discarded frame when the
+                               lanes lose their alignment inside it.
 8       ``retrains``           times the port went down
 9       ``bytes``              payload bytes in good frames
 10      ``stall_cycles``       core cycles the dispatcher waited for space
 ======  =====================  ==============================================
 
 The output link has its block at ``0x0140``: offset 0 ``frames``, 1 ``bytes``,
-2 ``credit_stall_cycles``, 3 ``resent_frames``.
+2 ``credit_stall_cycles``, 3 ``resent_frames``. ``resent_frames`` counts the
+data frames that the framer starts again after a transmit reset, also when the
+first start had not reached the pins.
 
 A port counts ``frames`` and ``bytes`` when a frame leaves its receive FIFO,
 and ``lost`` when the port's entries reach a notice, in order. A snapshot
@@ -582,7 +599,8 @@ Address       Contents
 A comparator slot takes 16 words: word 0 has ``op`` in bits 3:0, the path in
 bits 7:4 and ``const_length`` in bits 13:8, words 1 and 2 are ``low`` (low word
 first), words 3 and 4 are ``high``, and words 8 to 15 are the string constant,
-byte 0 in bits 7:0 of word 8. A dictionary entry takes 16 words: word 0 has
+four bytes a word, byte 0 in bits 7:0 of word 8 and byte 4 in bits 7:0 of
+word 9. A dictionary entry takes 16 words: word 0 has
 ``valid`` in bit 15, ``level`` in bits 11:8 and ``length`` in bits 5:0, word 1
 has the mask of paths that use the entry in bits 15:0, and words 8 to 15 are
 the key bytes packed like a string constant.
@@ -590,8 +608,9 @@ the key bytes packed like a string constant.
 SPI
 ---
 
-SPI runs in mode 0 (data sampled on the rising edge of ``spi_sck``) with the
-most significant bit first, at up to 5 MHz. ``spi_cs_n`` must be high for at
+SPI runs in mode 0 (data sampled on the rising edge of ``spi_sck``) at up to
+5 MHz. Addresses and register words go most significant bit first, so bit 31
+of a register is the first data bit. ``spi_cs_n`` must be high for at
 least 400 ns between transfers. A transfer is a command byte, a 16-bit word
 address and then data.
 
@@ -783,6 +802,9 @@ Resets and port-down
    * - Clock stop within 1 us after a frame's /T/
      - The frame may be lost with the retrain, and its records are then named
        in loss notices.
+   * - Clock stop shorter than 1 us
+     - The port may keep its alignment. If it loses it, ``retrains`` counts one
+       and the port aligns again within 70.3 us of the start of the stop.
    * - A second port-down before the card has drained the first
      - Each port-down closes the record in flight at its own place in the
        stream, and the records are named as for two gaps.

@@ -77,9 +77,9 @@ Record bytes   Cycles/entry    Bytes/cycle     MB/s at 90 MHz
 8192           1031            8.0             716
 =============  ==============  ==============  ==============
 
-The output link carries 396.1 MB/s of entries (*Design specification*,
-section "Link framing"), so the merger outruns the link for every record of
-59 bytes or more. For shorter records the engines bound the input, because
+The output link carries at least 395.4 MB/s of entries (*Design
+specification*, section "Link framing"), so the merger outruns the link for
+every record of 58 bytes or more. For shorter records the engines bound the input, because
 they spend ``L/2 + C`` cycles on each record. With ``C = 51`` and both engines
 of every port busy, the entries that make up half the input need at most
 68.5 million merger cycles per second, at records of 105 bytes, which is a

@@ -83,7 +83,7 @@ Verdict collector           core   one verdict                      90 M records
 Copy-out                    core   8 bytes in cycles the parser     540 MB/s        94       5.7
                                    leaves free                      per engine
 Merger                      core   8 bytes                          720 MB/s        376.5    1.9
-Output link                 tx     8 lanes at 500 Mb/s              396.1 MB/s      376.5    1.05
+Output link                 tx     8 lanes at 500 Mb/s              395.4 MB/s      376.5    1.05
 ==========================  =====  ===============================  ==============  =======  ======
 
 The capture stage of ports 0 and 1 delivers four bits per lane per 125 MHz
@@ -892,21 +892,57 @@ cannot be shown at the pins and stays open.
 
 The output link sends entries (an 8-byte tag and the record without its
 newline) back to back, with ``/S/``, one header word, one CRC word, ``/T/`` and
-an idle slot per frame. Under load a frame is closed once it holds 4096 bytes,
-so it costs 5 slots in at least 517, and the link carries at least 396.1 MB/s
-of entries.
+an idle slot per frame, so a frame of ``L`` bytes takes ``ceil(L/8) + 5``
+slots. Under load a frame is closed once it holds 4096 bytes or more. The
+least efficient such frame holds 4097 bytes in ``ceil(4097/8) + 5`` = 518
+slots of 8 bytes, so the link carries at least 400 MB/s x 4097/4144 =
+395.4 MB/s of entries. A short frame closed ahead of a long entry is followed
+by the frame of that entry, and the two together do better than this.
 
 The requirements put the half-input point where accepted bytes with their tags
 are half the input. At the 752.9 MB/s that the storage ports can deliver, that
 is 376.5 MB/s, and the output link keeps up with 5% to spare. At the
-requirements' 800 MB/s it would be 400 MB/s, which is 3.9 MB/s more than the
-output link can carry, and the card would throttle the storage side by 1%. This
-follows from the same contradiction and is recorded with it.
+requirements' 800 MB/s it would be 400 MB/s, which is up to 4.6 MB/s more than
+the output link can carry, and the card would throttle the storage side by up
+to 1.2%. This follows from the same contradiction and is recorded with it.
 
 As an example, take 128-byte records with every second one accepted. Each pair
 of records brings 258 bytes and sends 136, which is 52.7% of the input and
-slightly past the half-input point. At 752.9 MB/s it needs 396.9 MB/s, so the
-card throttles the ports by 0.2% and loses no record.
+slightly past the half-input point. At 752.9 MB/s it needs 396.9 MB/s, and
+frames of 31 entries (4216 bytes) carry 396.2 MB/s, so the card throttles the
+ports by 0.2% and loses no record.
+
+Record latency
+^^^^^^^^^^^^^^
+
+A host sizes its time-outs from the longest time between the /T/ of the
+storage frame that holds a record's newline and the end of the output frame
+that carries the record's entry. We take an idle card with output credit, so
+the record waits for nothing but its own steps. The parser takes at least one
+byte in every cycle that it runs, and the densest records of ``make
+engine-profile`` take 0.72 cycles a byte (see Tokenizer and key lookup), so we
+allow one cycle a byte. The longest record that is not oversize, 8192 bytes,
+gives the longest time:
+
+================================================================  ============  ==========
+Step                                                              Time          Source
+================================================================  ============  ==========
+Receive pipeline and commit into the core                         0.21 µs       estimate
+Dispatcher reads the rest of the frame, 128 cycles                1.42 µs       dispatcher
+Record start, 8192 bytes at one cycle a byte, record end          91.12 µs      estimate
+Value unit tail, ``C`` of 48 cycles                               0.53 µs       value unit
+Copy-out, ``ceil(8192/8) + 7`` cycles                             11.46 µs      merger
+Frame close and crossing into ``clk_tx``                          0.1 µs        estimate
+Output frame of 8200 bytes, 1029 slots up to the end of /T/       20.58 µs      interface
+**From the /T/ to the end of the output frame**                   **125.4 µs**
+================================================================  ============  ==========
+
+The entry brings its frame to 4096 bytes or more, so the frame closes at once.
+An entry under 4096 bytes waits for the 2 µs close, but its record is at most
+4087 bytes long, and the same steps with that close give 65.9 µs. An
+oversize record leaves in fragments as its chunks of 4096 bytes fill, and
+the link sends a fragment faster than a port brings the next chunk, so its
+last fragment waits behind at most one other and ends far sooner.
 
 Buffers and credits
 -------------------
@@ -1097,9 +1133,11 @@ no delay and the clocks of a crossing are unrelated.
    * - rx
      - core
      - receive descriptors
-     - LUT RAM and registers, written before the pointer steps
+     - block RAM of 32 entries (``rx_descriptor_ram``), written before the
+       pointer steps and read into a ``clk_core`` register two core cycles
+       after the Gray pointer step
      - ``storage[*].receive.descriptors``
-     - 11.1 ns
+     - none
    * - rx
      - core
      - descriptor write pointer

@@ -53,7 +53,9 @@ CASES = {
 # 32 KB of rings per port and 16 KB of output FIFO, about 430 us of output
 DRAIN_NS = 600000
 
-# Link figures of the design specification, section "Link framing"
+# Link figures of the design specification, section "Link framing". The
+# output figure is that of the 4096-byte frames of a backlog, above the
+# section's lower bound of 395.4 MB/s, so a throttled run is held to more.
 SLOT_NS = 20.0
 PORT_FRAME_SLOTS = 136
 PORT_CAPACITY = MAX_PAYLOAD / (PORT_FRAME_SLOTS * SLOT_NS) * 1000.0
