@@ -625,6 +625,10 @@ Case                                  Ports   Content
 ``credit_timeout``                    0-3     test messages with an idle gap of 10 to 15.6 bits inside,
                                               two on every storage credit line, and a transmit reset
                                               after 55 frames
+``parser_queue_skip``                 0       a record of 1533 bytes and eleven short ones in full
+                                              frames, with paths of two levels, repeated keys, carriage
+                                              returns, tabs and raw bytes above 0x7F, on which the
+                                              parser's event queue took an entry while full
 ====================================  ======  =========================================================
 
 Rate cases

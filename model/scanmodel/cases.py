@@ -5,6 +5,7 @@ Usage: python3 -m scanmodel.cases <case> <directory>
 """
 import os
 import random
+import re
 import sys
 
 from . import query as querymod
@@ -115,6 +116,51 @@ def eighteen_slot_queries():
         upper_slots_query(9, {"op": "int_eq", "path": 4, "low": INT64_MAX},
                           {"op": "int_range", "path": 4, "low": INT64_MIN, "high": -1}),
     ]
+
+
+# Records on which the parser's event queue took an entry while full. <XX>
+# stands for one raw byte, so the carriage returns, tabs and bytes above 0x7F
+# stay where the records have them.
+QUEUE_QUERY = {
+    "query_id": 14,
+    "paths": [["b", "Rhf HF"], ["b"], ["OpLho0"], ["b", "Rhf HF"]],
+    "slots": [{"op": "off"}] * 4 + [{"op": "str_prefix", "path": 1, "const": ""}] + [{"op": "off"}] * 5
+             + [{"op": "int_eq", "path": 3, "low": -414312739568}],
+    "products": [{"care": [4, 10], "invert": [4, 10]}],
+}
+
+QUEUE_RECORDS = [
+    r' {"E1il":{"Um":"back\\slash","mr7cVfG":false,"hkwkS":null},"yG0": {"Rhf HF" <0D>:null ,"Rhf HF":-1,'
+    r'"Rhf HF":-9223372036854775808},"E1il":"a\"b","b":{"lUmx\u0065vE":56016896971322,"Um":null<09>}}',
+    r'{"E1il":null,"rEBCY" :"\tqV\t:Y<BE>f83oIEArY\b]0C[4\"\bM\fn<A1>R",'
+    r'"E1il":"3fSy<B6>fB\/\rwRVW{D_M]wf E97\fQ1EA\\",'
+    r'"OpLho0":{"Rhf HF":false,<09>"Rhf HF"<0D>:18446744073709551616,"vrq4L":<09>""}}',
+    r'{"name":null,"nU4OVdN" :60450986171437,"cx-eOVli":{"Um" :true,"lUmxvE":false} ,"zFE":-363775,'
+    r'"zFE":{"lUmxvE":-1,"Ih83NXuCPTSd2_ObshKgo ZY66W0yNFF-":"x","1cFg":null}}<0D>',
+    r'{"yG0" :[],"GreZ3K":-9223372036854775809 }',
+    r'{"a\/b": null}',
+    r'{"b":{"z9xY"<09>:false,"Um":true,"Um":"","n5Ca":true  },"N":"\n1},E:\r]Eb9q\bSE-a86g5\fFUsR,jc",'
+    r'"ZcxOl":{}}',
+    r'{"E1il":{"lUmxvE":-0,"lUmxvE":"3fSy<B6>fB\/\rwRVW{D_M]wf E97\fQ1EA\\","4pG K":60450986171437,'
+    r'"oHxtaTZ0XzWLJcfXpbus8oGPcqYZ9CLL.Ri":false,"v.A":false},"N"<0D>: <0D>[60,false<09>],'
+    r'"0szSJUqb":null, "b":"shipped"}',
+    r'{}',
+    r' {"name":[2,<09> "0]sHyf6S4}Xkfy", 123456789012345678901234567890],"OpLho0":"ship/ped"}',
+    r' {"5jXSoxu":"0123456789abcdef0123456789abcdeX"}',
+    r'{"uxvLc3":[  <09> ],"b"<0D>:{"Rhf HF" <0D>:null,'
+    r'"dXFY1zcqMCHEw6vNxE5ntX55HsFHp2Dkuhx":-9223372036854775808,<0D>"lUmxvE":2.5, "OaQuDe":null,'
+    r'"1cFg"<0D>:"x"},"yG0":{"1cFg":"0123456789abcdef0123456789abcdef"}}',
+]
+
+
+def marked_bytes(text):
+    """text as bytes, with every <XX> replaced by the byte of hex value XX."""
+    return re.sub(rb"<([0-9A-F]{2})>", lambda match: bytes([int(match.group(1), 16)]), text.encode("ascii"))
+
+
+def queue_stream():
+    pad = b'{"pad":"' + b"p" * 1523 + b'"}'
+    return records.stream([pad] + [marked_bytes(text) for text in QUEUE_RECORDS])
 
 
 class Port:
@@ -604,6 +650,11 @@ def build(name):
         case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
                           ("wait_frames", 20), ("commit_only", 1, anchors), ("settled", 1), ("refused", 0)]
         case["tail_ns"] = 200000
+    elif name == "parser_queue_skip":
+        # The first record is long, so the verdicts of the records that the
+        # other engine takes meanwhile wait behind it
+        case["queries"] = [querymod.from_dict(QUEUE_QUERY)]
+        case["ports"][0] = Port(split_stream(queue_stream(), frame_lengths(0, short=False)))
     elif name == "credit_timeout":
         # Idle gaps inside a credit message just under and just over the
         # senders' 12-bit time-out, and the card's own gap after a transmit
@@ -638,7 +689,8 @@ CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_sw
          "oversize", "escapes", "tx_reset", "commit_port_idle", "commit_port_down", "commit_one_record",
          "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
          "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
-         "smoke_faults", "eighteen_slots", "query_switch_18", "commit_mid_record", "credit_timeout"]
+         "smoke_faults", "eighteen_slots", "query_switch_18", "commit_mid_record", "credit_timeout",
+         "parser_queue_skip"]
 
 # Part characters and idle ns of each test message of credit_timeout, by
 # frame: 10 to 15.6 bits of 64 ns, with exactly 12 on ports 0 and 2

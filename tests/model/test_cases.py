@@ -5,8 +5,8 @@ import zlib
 import pytest
 
 from scanmodel import check
-from scanmodel.cases import (CASES, ORDERS, ORDERS_SHIPPED, PENDING, SHIPPED, eighteen_slot_queries,
-                             switch_program_queries, write_case)
+from scanmodel.cases import (CASES, ORDERS, ORDERS_SHIPPED, PENDING, QUEUE_QUERY, SHIPPED,
+                             eighteen_slot_queries, switch_program_queries, write_case)
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import RecordItem, ResetItem, port_items, read_expect
 from scanmodel.query import from_dict
@@ -71,7 +71,8 @@ def test_case_files_give_the_expected_entries(case):
     """Rebuild each port's expectation from the files the testbench reads."""
     directory = os.path.join(COMMITTED, case)
     expectation = read_expect(os.path.join(directory, "expect.txt"))
-    known = [ORDERS, PENDING, SHIPPED, ORDERS_SHIPPED] + eighteen_slot_queries() + switch_program_queries()
+    known = [ORDERS, PENDING, SHIPPED, ORDERS_SHIPPED, QUEUE_QUERY]
+    known += eighteen_slot_queries() + switch_program_queries()
     queries = [q for q in map(from_dict, known) if q.query_id in expectation.order]
     queries.sort(key=lambda q: expectation.order.index(q.query_id))
 
