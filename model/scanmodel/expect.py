@@ -72,6 +72,7 @@ class PortModel:
     current: bytearray = field(default_factory=bytearray)
     expected_bytes: int = None
     unfixed: list = field(default_factory=list)
+    frame_errors: int = 0
 
     def in_flight(self):
         return len(self.current) > 0
@@ -87,6 +88,7 @@ class PortModel:
 
     def good_frame(self, frame):
         if self.expected_bytes is not None and frame.byte_count != self.expected_bytes:
+            self.frame_errors += 1
             self.gap()
         self.expected_bytes = (frame.byte_count + frame.length) & 0xFFFFFFFF
 
@@ -138,8 +140,11 @@ def port_items(port, frames, queries, stops=None):
 
         if frame.fate == "good":
             model.good_frame(frame)
-        elif frame.fate in ("payload", "crc"):
+        elif frame.fate in ("payload", "crc", "extra"):
+            model.frame_errors += 1
             model.gap()
+        elif frame.fate == "start":
+            model.frame_errors += 1
         # A dropped frame, or one without its /S/, is never seen, so the next
         # header's byte_count shows the gap.
     return model

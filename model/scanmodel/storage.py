@@ -9,7 +9,10 @@ CREDIT_BYTES = 256
 TYPE_DATA = 0
 TYPE_SYNC = 1
 
-FATES = ("good", "payload", "crc", "start", "drop")
+FATES = ("good", "payload", "crc", "start", "drop", "extra")
+
+# Word of the data slot that an "extra" frame sends where its /T/ is due
+EXTRA_WORD = 0x20202020
 
 
 @dataclass
@@ -43,7 +46,7 @@ class Frame:
         return body + [crc32(data)]
 
     def words(self):
-        """Words as sent, with a payload or CRC error applied."""
+        """Words as sent, with a payload, CRC or slot error applied."""
         words = self.clean_words()
         if self.fate == "payload":
             # Flip one bit of the middle payload byte, which stays a data symbol
@@ -51,6 +54,10 @@ class Frame:
             words[4 + offset // 4] ^= 1 << (8 * (offset % 4))
         elif self.fate == "crc":
             words[-1] ^= 0x00010000
+        elif self.fate == "extra":
+            # The CRC word is taken over the extra word as well
+            body = words[:-1] + [EXTRA_WORD]
+            words = words[:-1] + [crc32(b"".join(word.to_bytes(4, "little") for word in body)), EXTRA_WORD]
         return words
 
     def sync(self):

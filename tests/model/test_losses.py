@@ -68,6 +68,31 @@ def test_crc_error_in_a_frame_of_short_records():
     assert covered[-1] == 59
 
 
+def test_extra_slot_loses_what_a_crc_error_loses():
+    texts = short_records(60)
+    frames = split_stream(records.stream(texts), iter([100] * 100))
+    spoiled = {}
+    for fate in ("crc", "extra"):
+        marked = list(frames)
+        marked[4] = with_fate(frames[4], fate)
+        spoiled[fate] = port_items(0, marked, [SHIPPED])
+    assert spoiled["extra"].items == spoiled["crc"].items
+    assert len(losses(spoiled["extra"].items)) == 2
+    check_numbering(spoiled["extra"].items, texts)
+
+
+def test_frame_errors_count_discards_and_headers_out_of_step():
+    texts = short_records(200)
+    frames = split_stream(records.stream(texts), iter([100] * 100))
+    assert port_items(0, frames, [SHIPPED]).frame_errors == 0
+
+    # Two discards in a row leave one header out of step, and a dropped frame
+    # is found by its next header alone
+    for index, fate in ((5, "extra"), (10, "crc"), (11, "payload"), (15, "start"), (20, "drop")):
+        frames[index] = with_fate(frames[index], fate)
+    assert port_items(0, frames, [SHIPPED]).frame_errors == 4 + 4
+
+
 def test_twenty_crc_errors_on_one_port():
     texts = records.order_stream(5, 400, odd_rate=0)
     frames = split_stream(records.stream(texts), iter([512] * 1000))

@@ -3,7 +3,7 @@ import zlib
 from scanmodel.codec import K27_7, K28_5, K29_7
 from scanmodel.credit import decode_messages, encode_message, message_bits, stream_bits
 from scanmodel.crc import crc8
-from scanmodel.storage import TYPE_SYNC, split_stream, with_fate, frame_slots
+from scanmodel.storage import EXTRA_WORD, TYPE_SYNC, split_stream, with_fate, frame_slots
 
 STREAM = b'{"a":1}\n{"b":2}\n\n{"c":3}\n'
 
@@ -63,6 +63,19 @@ def test_injected_errors():
     assert frame_slots(frame)[0] == (bytes([K27_7] * 4), (1, 1, 1, 1))
     assert frame_slots(frame)[-1] == (bytes([K29_7] * 4), (1, 1, 1, 1))
     assert frame_slots(with_fate(frame, "start"))[0][0] == bytes([K28_5] * 4)
+
+
+def test_extra_slot_before_the_end():
+    frame = split_stream(b"x" * 99 + b"\n", iter([100]))[0]
+    words = with_fate(frame, "extra").words()
+    clean = frame.words()
+    assert len(clean) == 4 + 25 + 1
+    assert words[:29] == clean[:29] and words[-1] == EXTRA_WORD and len(words) == len(clean) + 1
+    assert words[29] == zlib.crc32(b"".join(w.to_bytes(4, "little") for w in clean[:29] + [EXTRA_WORD]))
+    assert not good_crc(words) and not good_crc(words[:-1])
+    slots = frame_slots(with_fate(frame, "extra"))
+    assert slots[-2] == (EXTRA_WORD.to_bytes(4, "little"), (0, 0, 0, 0))
+    assert slots[-1] == (bytes([K29_7] * 4), (1, 1, 1, 1))
 
 
 def test_credits_per_frame():
