@@ -85,7 +85,9 @@ words are the slots between /S/ and /T/ (header, payload and CRC), with byte
 after it, so it can be sent in its place while the port waits for credit.
 Frames with an injected CRC or payload error already hold the wrong word, and
 frames that the storage side loses are left out of the file, so the next
-header shows the gap.
+header shows the gap. A frame with a data slot where its /T/ is due holds one
+word more after its CRC word (``0x20202020``), and its CRC word is taken over
+the header, the payload and that word.
 
 The testbench sends the frames in file order and follows the sender rules of
 the interface document. In particular:
@@ -206,7 +208,8 @@ query of a case is written into the shadow bank before ``start``, so that its
 ``commit`` follows ``wait_frames`` within one SPI transfer. At the end the
 script takes a snapshot and reads the port counters that the model predicts
 exactly: ``oversize``, ``lost``, ``frames`` and ``bytes``, and also ``accepted``,
-``host_evaluate`` and ``rejected`` when the case has one query. A case with a
+``host_evaluate`` and ``rejected`` when the case has one query, and
+``frame_errors`` when the case asks for it (``frame_extra_slot``). A case with a
 data-path reset reads ``frames`` and ``bytes`` with a mask of 0, because they
 restart at a moment that only the run log shows, and the checker compares them.
 After every reset the reset cases also write ``SNAPSHOT`` and read offsets 5 to
@@ -374,6 +377,15 @@ gives the second notice and the point where records resume. A dropped frame
 and a frame without its /S/ are found at the next header, which gives the same
 notices as a frame discarded on the spot. The first good header after the
 start sets the numbering and gives no notice.
+
+The model also counts ``frame_errors``, one for every discarded frame and one
+for every good header whose ``byte_count`` is not the expected one. A frame
+with a bad CRC, a payload error, a destroyed /S/ or a data slot where its /T/
+is due is one discarded frame, and the good frame after it is out of step, so
+together they count two. A frame lost on the link counts one, and two
+discarded frames in a row before a good one count three. The interface does
+not say how a port-down is counted, so the generator refuses a ``frame_errors``
+read on a port with a clock stop, a slip, a port reset or a live training.
 
 A data-path reset loses one run of records on each port without a notice
 (*Design specification*, section "Records lost at a reset"). The generator
@@ -629,6 +641,10 @@ Case                                  Ports   Content
                                               frames, with paths of two levels, repeated keys, carriage
                                               returns, tabs and raw bytes above 0x7F, on which the
                                               parser's event queue took an entry while full
+``frame_extra_slot``                  0, 1    seven discarded frames on port 1, one of them a 100-byte
+                                              frame with a data slot where its /T/ is due, and a frame
+                                              lost on the link, with ``frame_errors`` of both ports read
+                                              at the end
 ====================================  ======  =========================================================
 
 Rate cases

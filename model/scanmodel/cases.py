@@ -30,6 +30,7 @@ TRANSMIT_RESET = 1 << 5
 
 COUNTER_OFFSETS = {"accepted": 1, "host_evaluate": 2, "rejected": 3, "oversize": 4, "lost": 5,
                    "frames": 6, "bytes": 9}
+FRAME_ERRORS = 7
 
 ORDERS = {
     "query_id": 1,
@@ -650,6 +651,19 @@ def build(name):
         case["script"] = [("tables", 0), ("commit", 0), ("refused", 0), ("tables", 1), ("start",),
                           ("wait_frames", 20), ("commit_only", 1, anchors), ("settled", 1), ("refused", 0)]
         case["tail_ns"] = 200000
+    elif name == "frame_extra_slot":
+        # Port 1 discards seven frames, frame 10 of them for a data slot where
+        # its /T/ is due, and a CRC error follows another at frames 50 and 51.
+        # With the frame lost on the link, seven good headers are out of step.
+        lengths = frame_lengths(341)
+        lengths = iter([100 if index == 10 else next(lengths) for index in range(400)])
+        frames = split_stream(records.stream(records.order_stream(340, 160)), lengths)
+        for index, fate in ((10, "extra"), (18, "crc"), (26, "payload"), (34, "start"), (42, "drop"),
+                            (50, "crc"), (51, "crc"), (60, "crc")):
+            frames[index] = with_fate(frames[index], fate)
+        case["ports"][1] = Port(frames)
+        case["ports"][0] = Port(plain_port(342, 60))
+        case["frame_errors"] = True
     elif name == "parser_queue_skip":
         # The first record is long, so the verdicts of the records that the
         # other engine takes meanwhile wait behind it
@@ -690,7 +704,7 @@ CASES = ["smoke", "skip_string", "losses", "crc_twenty", "clock_stop", "query_sw
          "second_port_down", "core_reset_mid_traffic", "core_reset_during_switch",
          "core_reset_after_switch", "retrain_backpressure", "reset_each_domain", "credit_window_lost",
          "smoke_faults", "eighteen_slots", "query_switch_18", "commit_mid_record", "credit_timeout",
-         "parser_queue_skip"]
+         "parser_queue_skip", "frame_extra_slot"]
 
 # Part characters and idle ns of each test message of credit_timeout, by
 # frame: 10 to 15.6 bits of 64 ns, with exactly 12 on ports 0 and 2
@@ -888,6 +902,10 @@ def write_case(name, directory, case=None, banner=None):
             raise ValueError(f"{name} port {p}: records with open verdicts {model.unfixed[:3]}")
         items[p] = model.items
         counts = dict.fromkeys(COUNTER_OFFSETS, 0)
+        if case.get("frame_errors"):
+            if port.stops or port.live:
+                raise ValueError(f"{name} port {p}: frame_errors is not predicted for a port that goes down")
+            counts["frame_errors"] = model.frame_errors
         for index, frame in enumerate(port.frames):
             if frame.fate == "good" and port.stops.get(index, 0) == 0:
                 counts["frames"] += 1
@@ -1062,6 +1080,8 @@ def write_case(name, directory, case=None, banner=None):
                 read(COUNTER_BASE + 16 * p + offset, 0, 0)
                 continue
             read(COUNTER_BASE + 16 * p + offset, per_port[p][key] & 0xFFFFFFFF)
+        if case.get("frame_errors"):
+            read(COUNTER_BASE + 16 * p + FRAME_ERRORS, per_port[p]["frame_errors"])
     lines.append("end")
     with open(os.path.join(directory, "spi.txt"), "w", encoding="ascii") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -5,7 +5,7 @@ import zlib
 import pytest
 
 from scanmodel import check
-from scanmodel.cases import (CASES, ORDERS, ORDERS_SHIPPED, PENDING, QUEUE_QUERY, SHIPPED,
+from scanmodel.cases import (CASES, ORDERS, ORDERS_SHIPPED, PENDING, QUEUE_QUERY, SHIPPED, build,
                              eighteen_slot_queries, switch_program_queries, write_case)
 from scanmodel.check import golden_capture, write_capture
 from scanmodel.expect import RecordItem, ResetItem, port_items, read_expect
@@ -118,3 +118,10 @@ def strip(item):
             o in ("accept", "host", "malformed") for o in item.outcomes.values()):
         return RecordItem(item.sequence, b"", item.outcomes)
     return item
+
+
+def test_frame_errors_are_not_predicted_across_a_port_down(tmp_path):
+    case = build("frame_extra_slot")
+    case["ports"][1].clock_stops = {70: 0}
+    with pytest.raises(ValueError, match="frame_errors"):
+        write_case("frame_extra_slot", str(tmp_path), case)
