@@ -7,7 +7,8 @@ ENGINE_TB_TOOL  := tools/engine_case.py
 ENGINE_TB_RUN   := tb/engine/run_case.sh
 ENGINE_TB_CASES := engine_structure engine_skip_string engine_ops engine_wide engine_long \
                    engine_switch engine_reset engine_skip_blocks engine_nested_skip \
-                   engine_nested_entry engine_entry_sequence engine_entry_walk engine_entry_error
+                   engine_nested_entry engine_entry_sequence engine_entry_walk engine_entry_error \
+                   engine_two_levels
 ENGINE_TB_RATES := engine_rate engine_rate_reject engine_rate_pair engine_rate_front engine_rate_mixed
 ENGINE_TB_FOUR_STATE := engine_reset engine_skip_string
 

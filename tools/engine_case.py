@@ -51,6 +51,7 @@ class Script:
         self.committed = None
         self.loaded = None
         self.counts = {}
+        self.in_order = False
 
     def load(self, description, first_release=False):
         """Queue a query load. A first-release image holds the words of 16
@@ -128,6 +129,8 @@ class Script:
 
         with open(os.path.join(directory, "records.txt"), "w") as handle:
             handle.write(banner)
+            if self.in_order:
+                handle.write("in_order\n")
             for step in self.steps:
                 if step[0] != "record":
                     handle.write(" ".join(str(field) for field in step) + "\n")
@@ -1253,6 +1256,137 @@ def case_slots(name, history, first_release=True):
     return script
 
 
+# Paths of two levels
+# The keys of a query and of its records come from one small set, so keys
+# repeat inside an object, reach a path at the wrong level or under an object
+# that no path reaches, and hold scalars where a path goes on. Blanks include
+# carriage returns and tabs, strings hold escapes and raw bytes above 0x7F,
+# and integers go past the signed 64-bit range. The verdicts are taken in
+# record order, as the port's collector takes them, and long records come in
+# between, so an engine often waits for the other one with its event queue
+# filling.
+TWO_LEVEL_LETTERS = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789"
+TWO_LEVEL_BLANKS = [b"", b"", b"", b"", b" ", b"\t", b"\r", b" \r"]
+TWO_LEVEL_ESCAPES = [b'\\"', b"\\\\", b"\\/", b"\\b", b"\\f", b"\\n", b"\\r", b"\\t"]
+TWO_LEVEL_QUERIES = 6
+TWO_LEVEL_RECORDS = 100
+
+
+def two_level_word(rng, shortest, longest):
+    word = "".join(rng.choice(TWO_LEVEL_LETTERS) for _ in range(rng.randrange(shortest, longest + 1)))
+    if len(word) > 3 and rng.random() < 0.2:
+        cut = rng.randrange(1, len(word) - 1)
+        word = word[:cut] + rng.choice(" -._") + word[cut + 1:]
+    return word.encode()
+
+
+def two_level_blank(rng):
+    return rng.choice(TWO_LEVEL_BLANKS)
+
+
+def two_level_string(rng, length):
+    parts = []
+    for _ in range(length):
+        draw = rng.random()
+        if draw < 0.06:
+            parts.append(rng.choice(TWO_LEVEL_ESCAPES))
+        elif draw < 0.08:
+            parts.append(bytes([rng.randrange(0x80, 0x100)]))
+        elif draw < 0.09:
+            parts.append(b"\\u%04x" % rng.randrange(0x20, 0x7F))
+        else:
+            parts.append(rng.choice(TWO_LEVEL_LETTERS + " {}[]:,").encode())
+    return b'"' + b"".join(parts) + b'"'
+
+
+def two_level_scalar(rng):
+    return rng.choice([b"null", b"true", b"false", b"0", b"-0", b"-1", b"2.5", b"1e3",
+                       b"%d" % rng.randrange(-10 ** 6, 10 ** 6), b"%d" % rng.randrange(INT64_MIN, INT64_MAX),
+                       b"-9223372036854775808", b"-9223372036854775809", b"18446744073709551616",
+                       two_level_string(rng, rng.randrange(0, 8))])
+
+
+def two_level_object(rng, members):
+    comma = two_level_blank(rng) + b"," + two_level_blank(rng)
+    return b"{" + two_level_blank(rng) + comma.join(members) + two_level_blank(rng) + b"}"
+
+
+def two_level_member(rng, key, value):
+    return b'"' + key + b'"' + two_level_blank(rng) + b":" + two_level_blank(rng) + value
+
+
+def two_level_query(rng, query_id):
+    """Two paths of one key and two of two keys, and 18 slots that test them.
+    Returns the query and its keys: the two single keys, the shared first
+    key of the long paths, their two second keys and three more."""
+    keys = []
+    while len(keys) < 8:
+        key = two_level_word(rng, 1, 8)
+        if key not in keys:
+            keys.append(key)
+    paths = [[keys[0]], [keys[1]], [keys[2], keys[3]], [keys[2], keys[4]]]
+    slots = []
+    for s in range(18):
+        path = 0 if s < 12 else rng.randrange(4)
+        if path < 2 or rng.random() < 0.5:
+            slots.append({"op": rng.choice(["str_eq", "str_prefix"]), "path": path,
+                          "const": two_level_word(rng, 0, 32)})
+        else:
+            slots.append({"op": rng.choice(["int_eq", "is_null", "exists", "is_true"]), "path": path,
+                          "low": rng.randrange(-(1 << 40), 1 << 40)})
+    products = []
+    for _ in range(rng.randrange(1, 5)):
+        care = rng.sample(range(18), rng.randrange(1, 4))
+        products.append({"care": care, "invert": [s for s in care if rng.random() < 0.5]})
+    return {"query_id": query_id, "paths": paths, "slots": slots, "products": products}, keys
+
+
+def two_level_record(rng, keys):
+    members = []
+    for _ in range(rng.randrange(1, 9)):
+        draw = rng.random()
+        if draw < 0.3:
+            key = keys[0] if rng.random() < 0.8 else keys[1]
+            members.append(two_level_member(rng, key, two_level_string(rng, rng.randrange(10, 70))))
+        elif draw < 0.6:
+            inner = [two_level_member(rng, rng.choice(keys + [two_level_word(rng, 1, 6)]),
+                                      rng.choice([two_level_scalar(rng),
+                                                  two_level_string(rng, rng.randrange(0, 40))]))
+                     for _ in range(rng.randrange(0, 4))]
+            key = rng.choice(keys[5:] + [two_level_word(rng, 1, 8)])
+            members.append(two_level_member(rng, key, two_level_object(rng, inner)))
+        elif draw < 0.75:
+            inner = [two_level_member(rng, rng.choice(keys[3:5] + [two_level_word(rng, 1, 6)]),
+                                      two_level_scalar(rng))
+                     for _ in range(rng.randrange(0, 4))]
+            members.append(two_level_member(rng, keys[2], two_level_object(rng, inner)))
+        else:
+            key = rng.choice(keys + [two_level_word(rng, 1, 33)])
+            members.append(two_level_member(rng, key, two_level_scalar(rng)))
+    return rng.choice([b"", b" "]) + two_level_object(rng, members)
+
+
+def case_two_levels(name):
+    script = Script(name, 7777)
+    rng = script.rng
+    script.in_order = True
+    for number in range(TWO_LEVEL_QUERIES):
+        description, keys = two_level_query(rng, number + 1)
+        script.load(description)
+        script.commit()
+        written = 0
+        while written < TWO_LEVEL_RECORDS:
+            if rng.random() < 0.05:
+                data = b'{"pad":"' + pad_string(rng.randrange(100, 2000)).encode() + b'"}'
+            else:
+                data = two_level_record(rng, keys)
+            if not recordmod.evaluate(data, script.committed).fixed:
+                continue
+            script.record(data)
+            written += 1
+    return script
+
+
 CASES = {
     "engine_structure": case_structure,
     "engine_skip_string": case_skip_string,
@@ -1267,6 +1401,7 @@ CASES = {
     "engine_entry_sequence": case_entry_sequence,
     "engine_entry_walk": case_entry_walk,
     "engine_entry_error": case_entry_error,
+    "engine_two_levels": case_two_levels,
     "engine_rate": lambda name: case_rate(name, True, (0,), 400),
     "engine_rate_reject": lambda name: case_rate(name, False, (1,), 400),
     "engine_rate_pair": lambda name: case_rate(name, True, (0, 1), 800),

@@ -108,6 +108,7 @@ module engine_tb;
     integer rate_from;
     integer table_gap;
     integer max_steps;
+    reg     in_order = 1'b0;
 
     // Case contents
     integer query_count;
@@ -255,6 +256,14 @@ module engine_tb;
                 end
                 if (token == "end")
                     break;
+                if (token == "in_order") begin
+                    if (s != 0) begin
+                        fail_line("records.txt: in_order after the first step");
+                        finish_run;
+                    end
+                    in_order = 1'b1;
+                    continue;
+                end
                 if (s == MAX_STEPS) begin
                     fail_line("records.txt: too many steps");
                     finish_run;
@@ -399,6 +408,20 @@ module engine_tb;
             last_progress = cycle;
         end
     endtask
+
+    // With in_order the verdicts are taken in record order across the two
+    // engines, as the port's collector takes them, so an engine can wait for
+    // a long time while the other one works through a long record.
+    function next_in_order(input integer engine);
+        integer other;
+        begin
+            other = 1 - engine;
+            next_in_order = verdict_head[other] == verdict_tail[other] ||
+                            verdict_head[engine] != verdict_tail[engine] &&
+                            verdict_queue[engine * QUEUE + verdict_head[engine] % QUEUE] <
+                            verdict_queue[other * QUEUE + verdict_head[other] % QUEUE];
+        end
+    endfunction
 
     // Integer engine number and count, low bits used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -570,8 +593,9 @@ module engine_tb;
 
         read_tables;
         read_records;
-        $display("engine_tb: %s, %0d queries, %0d steps, stalls %0d%%, seed %0d",
-                 case_dir, query_count, step_count, stall_percent, seed);
+        $display("engine_tb: %s, %0d queries, %0d steps, stalls %0d%%, seed %0d%s",
+                 case_dir, query_count, step_count, stall_percent, seed,
+                 in_order ? ", verdicts in record order" : "");
 
         // Power-on reset
         #1 rst = 1'b1;
@@ -707,7 +731,8 @@ module engine_tb;
                 @(negedge clk);
                 forever begin
                     verdict_random = next_random(verdict_random);
-                    verdict_ready = !rst && verdict_random % 100 >= stall_percent;
+                    verdict_ready = !rst && verdict_random % 100 >= stall_percent
+                                    && (!in_order || next_in_order(n));
                     #1;
                     take = verdict_ready && vd_valid[n];
                     got_kind = kind;
