@@ -288,9 +288,19 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   port writes in the same cycle the model returns the old word, where Yosys
   leaves the result open, so no simulation would show a card that depends on
   such a collision.
-- The simulation check on writes to a full event or result queue of the
-  parser has not been seen to fire, because the entry queue fills first
-  (runs/nested/record_2_2.md).
+- The parser's event queue takes an entry while full. Its simulation check
+  `parser_events: write to a full queue` stops `parser_queue_skip` in engine
+  1 of port 0 at 384.9 µs, and `engine_two_levels` at 0 and 30 % stalls, on
+  the RTL of d1c7e96. In the run we traced, an entered object turned into a
+  skip in the cycle in which the full flag rose, and its entry came on top of
+  the two that the flag allows for (runs/regressions/record.md).
+  `engine_two_levels` is one of the cases of `make engine-tb`, so CI fails
+  there until the parser is mended. The check on the parser's result queue
+  has not been seen to fire.
+- A storage frame with a data slot where its /T/ is due is discarded but not
+  counted in `frame_errors`, so only the next header's `byte_count` is
+  counted. `frame_extra_slot` reads 13 for port 1 against 14, its only
+  failure, on the RTL of d1c7e96 (runs/regressions/record.md).
 - Switch windows take frame times from the sender's clock, up to 60 ns before
   the pins, and the 0.2 µs commit latency in the specification is an
   estimate. tests/mutants.csv has no row for the planted copies of the switch
