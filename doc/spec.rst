@@ -438,7 +438,8 @@ against its mask and the tokenizer is already where it would have been.
 A result with ``goes`` clear on a pending level arms ``convert``. From the
 next cycle the tokenizer takes no bytes until the conversion is done. The
 conversion waits for phase ``R_RUN`` with no ``restart`` and no
-``hand_off``. While the skip controller walks the block summaries, the
+``hand_off``, and for the event queue's full flag to be clear (see Queue
+margins). While the skip controller walks the block summaries, the
 live count is in the controller and ``skip_count`` is stale, and in the
 cycle of ``hand_off`` the controller's start count has already been
 registered. After the landing, ``depth + skip_count`` is the true open
@@ -509,6 +510,30 @@ record is taken. A bank flip at an epoch mark happens only once every
 earlier record has its verdict, and a verdict needs every result of its
 record, so no result of the old query meets the new bank. Oversize records
 never reach the parser.
+
+Queue margins
+"""""""""""""
+
+The event queue (``parser_events``) holds 32 entries and its result queue
+16 key results. Every entry waits a cycle in a stage register on its way
+in. A tokenizer step and a conversion decide their entry two cycles before it is
+written, and a record take, a record end and the orphan at a record end
+decide it one cycle before, each only while the queue's full flag is clear.
+At most one of them decides in a cycle. The flag is registered with the
+count and set from 30 entries, so a push that was decided with the flag
+clear finds at most 29 entries at its decision and at most two pushes
+decided before it, and the queue never holds more than 32. Results come one
+for each key end. A key end waits while ``results_crowded`` is set, which
+follows 12 or more results a cycle late, and two key ends are never
+adjacent, so a key end finds at most 11 results queued a cycle before. With
+at most four lookups outstanding (see Pending objects) the results queued
+and on their way never pass 16.
+
+Simulation checks in ``parser`` add the entries and results on their way to
+those queued and stop a run above 32 or 16, or at two entries decided in one
+cycle, and ``parser_events`` stops a run at a write to a full queue. The
+head of the entry queue is a register that copies the oldest RAM entry, so
+the RAM would take a 33rd entry over that copy, but the margin is 32.
 
 Cycles
 """"""

@@ -79,12 +79,16 @@ engine-tb-rate: $(ENGINE_TB_VL)
 	    $(ENGINE_TB_VL) +case=tests/cases/engine_rate +stall=0 +rate_from=50
 	$(PYTHON) tb/engine/overhead.py $(ENGINE_TB_BUILD)/logs/rate.log 128 $(ENGINE_TB_C_LIMIT)
 
-# Six faults are planted in copies of the RTL and each must be reported: the
+# Nine faults are planted in copies of the RTL and each must be reported: the
 # landing block's in-string flag dropped (the skip fault of the design review),
 # a verdict valid left unknown by reset, write ready raised during reset, a
 # queue empty flag that never rises again, the verdict entry selected by the
-# wrong offer state, and the key unit's simulation check tripped on every key.
-# The last three must each show their own check's error line. The key check
+# wrong offer state, a parser conversion that ignores the full event queue,
+# the key result margin and the one-entry rule of the parser's queue checks
+# tightened, and the key unit's simulation check tripped on every key.
+# The last seven must each show their own check's error line. No case fills
+# the result queue past 16 even with its crowded flag removed, so that check
+# is shown live by its tightened copy only. The key check
 # changes no verdict, so only its error lines can fail that run. The overhead check must
 # also refuse a rate above its limit.
 # Arguments: fault name, file, sed edit, case and options, expected report.
@@ -106,6 +110,9 @@ engine-tb-fault: $(ENGINE_TB_SRC) $(ENGINE_TB_RTL) tools/plant.py tools/sim_erro
 	$(call engine_tb_plant,vdreset,ring_control.v,"/^            vd_valid     <= 1'b0;$$/d",engine_reset +max_steps=40,"^MISMATCH vd_valid unknown")
 	$(call engine_tb_plant,wrready,ring_control.v,"s/assign wr_ready = !bank_loading/assign wr_ready = rst || !bank_loading/",engine_reset +max_steps=40,"^MISMATCH write accepted in reset")
 	$(call engine_tb_plant,queueflag,ring_queue.v,"s/empty <= last_one;/empty <= 1'b0;/",engine_structure +max_steps=40,"^ERROR: .*ring_queue .*a registered flag differs")
+	$(call engine_tb_plant,convertfull,parser.v,"s/ \&\& !hand_off \&\& !queue_full;/ \&\& !hand_off;/",engine_two_levels +stall=30 +seed=1,"^ERROR: .*parser: event entries past the queue's 32")
+	$(call engine_tb_plant,resultmargin,parser.v,"s/lookups} > 6'd16/lookups} > 6'd2/",engine_structure +max_steps=40,"^ERROR: .*parser: key results past the queue's 16")
+	$(call engine_tb_plant,oneentry,parser.v,"s/entry_push} > 3'd1/entry_push} > 3'd0/",engine_structure +max_steps=40,"^ERROR: .*parser: two event queue entries in one cycle")
 	$(call engine_tb_plant,entryselect,ring_control.v,"s/push_open     = offer_state == OFFER_IDLE;/push_open     = offer_state != OFFER_IDLE;/",engine_structure +max_steps=40,"^ERROR: .*verdict entry selected by the offer state")
 	$(PYTHON) tools/plant.py key_check $(ENGINE_TB_BUILD)/fault/keycheck/rtl
 	$(IVERILOG) -g2012 -o $(ENGINE_TB_BUILD)/fault/keycheck/engine_tb.vvp -s engine_tb \

@@ -8,7 +8,7 @@ RX_SEED  ?= 1
 RX_OOC_SEED ?= 1
 RX_OOC   := $(RX_DIR)/ooc_seed$(RX_OOC_SEED)
 
-.PHONY: lint-rx rx-smoke rx-smoke-fault rx-rate rx-ooc rx-decode rx-decode-fault rx-descriptor \
+.PHONY: lint-rx rx-smoke rx-smoke-fault rx-crc-match-fault rx-rate rx-ooc rx-decode rx-decode-fault rx-descriptor \
         rx-descriptor-fault rx-area rx-area-fault
 
 lint-rx:
@@ -48,6 +48,24 @@ rx-smoke-fault: $(RX_SMOKE)/rx_smoke.vvp
 	@grep -q '^FAIL record 12 bytes differ' $(RX_SMOKE_FAULT)/check.log \
 	    || { echo "rx-smoke-fault: the flipped byte was not caught"; exit 1; }
 	@echo "rx-smoke-fault: flipped byte caught"
+
+# The framer's registered CRC compare must be reported by its check when it
+# never rises
+RX_CRC_FAULT := $(RX_DIR)/crc_match_fault
+
+rx-crc-match-fault: tb/rx_smoke/rx_smoke_tb.v $(RX_SRC) $(RX_LIB)
+	rm -rf $(RX_CRC_FAULT)
+	mkdir -p $(RX_CRC_FAULT)/rtl
+	cp $(RX_SRC) $(RX_CRC_FAULT)/rtl/
+	sed -i "s/crc_match <= crc_next == 32'hFFFFFFFF;/crc_match <= 1'b0;/" $(RX_CRC_FAULT)/rtl/rx_framer.v
+	! cmp -s rtl/rx/rx_framer.v $(RX_CRC_FAULT)/rtl/rx_framer.v
+	$(IVERILOG) -g2012 -Wno-timescale -o $(RX_CRC_FAULT)/rx_smoke.vvp -s rx_smoke_tb \
+	    tb/rx_smoke/rx_smoke_tb.v $(RX_CRC_FAULT)/rtl/*.v $(RX_LIB)
+	$(PYTHON) tb/rx_smoke/rx_smoke_case.py $(RX_CRC_FAULT) $(RX_SEED)
+	cd $(RX_CRC_FAULT) && timeout 120 vvp -n rx_smoke.vvp > run.log; true
+	@grep -q 'rx_framer: crc_match differs from the CRC register' $(RX_CRC_FAULT)/run.log \
+	    || { echo "rx-crc-match-fault: the planted compare was not reported"; exit 1; }
+	@echo "rx-crc-match-fault: planted compare reported"
 
 # Full frames of 128-byte records, with the receive FIFO filled and then drained
 rx-rate: $(RX_SMOKE)/rx_smoke.vvp
@@ -146,6 +164,6 @@ rx-ooc: $(RX_SRC) $(RX_LIB) rtl/rx/rx_port_ooc.sdc
 	$(PYTHON) flow/timing.py $(RX_OOC)/report.json --log $(RX_OOC)/nextpnr.log
 
 LINT_TARGETS += lint-rx
-TEST_TARGETS += rx-smoke rx-smoke-fault rx-rate rx-decode rx-decode-fault rx-descriptor \
+TEST_TARGETS += rx-smoke rx-smoke-fault rx-crc-match-fault rx-rate rx-decode rx-decode-fault rx-descriptor \
                 rx-descriptor-fault
 OOC_TARGETS  += rx-ooc rx-area

@@ -150,8 +150,10 @@ module rx_framer (
     wire [31:0] crc_shifted;
     wire [31:0] crc_next = crc_shifted ^ word;
     // The CRC word is the last slot folded in before the /T/, so the
-    // register itself tells a good frame there.
-    wire        crc_match = crc == 32'hFFFFFFFF;
+    // register itself tells a good frame there. crc_match is the compare of
+    // that register, registered beside it from the next value, to keep the
+    // 32-bit compare off the commit path.
+    reg         crc_match;
     reg         header_sync;
     reg         gap_pending;
     reg         run_marked;
@@ -296,12 +298,22 @@ module rx_framer (
     endgenerate
 
     always @(posedge clk or posedge rst)
-        if (rst)
-            crc <= CRC_START;
-        else if (slot_present && is_start)
-            crc <= CRC_START;
-        else if (slot_present && is_data)
-            crc <= crc_next;
+        if (rst) begin
+            crc       <= CRC_START;
+            crc_match <= 1'b0;
+        end else if (slot_present && is_start) begin
+            crc       <= CRC_START;
+            crc_match <= 1'b0;
+        end else if (slot_present && is_data) begin
+            crc       <= crc_next;
+            crc_match <= crc_next == 32'hFFFFFFFF;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (crc_match != (crc == 32'hFFFFFFFF))
+            $error("rx_framer: crc_match differs from the CRC register");
+`endif
 
     // Header fields
     // These registers have no reset. The commit stage samples them after the
