@@ -1056,3 +1056,52 @@ fixed, and its row follows the form of the review rows.
        ``training_live_port_reset`` pass, with the lane trained to 25 with
        ``low_end`` set (runs/training/port3_lane0.md).
      - passes
+
+Faults found after release 2.2
+------------------------------
+
+Two faults of release 2.2 were shown with inputs from outside its cases,
+traced in the RTL and fixed. Their rows follow the form of the review rows.
+The review of objects entered before their key's result had checked the
+conversion's entries for order but not against the queue's margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A record of 1533 bytes and eleven records under a query with paths
+       of two levels on port 0 (``parser_queue_skip``). An engine's event
+       queue holds 29 entries while the tokenizer runs, and its full flag
+       rises at 30. In that cycle a key result turns an entered object into
+       a skip. The two tokenizer entries on their way bring the queue to
+       32, and the conversion's closing entry, which never looked at the
+       flag, comes as the 33rd. The head register's copy of the oldest entry
+       hid it there, but a second conversion before the queue drained would
+       overwrite a queued entry and change a verdict.
+     - critical
+     - The conversion waits while the queue is full, like a tokenizer step.
+       Simulation checks add the entries and results on their way to those
+       queued and stop a run above 32 or 16 (*Design specification*, "Queue
+       margins").
+     - ``parser_queue_skip``; ``engine_two_levels``, whose verdicts are
+       taken in record order across both engines; ``make engine-tb-fault``
+       with the old conversion planted.
+     - open
+   * - R2
+     - A data frame on port 1 with one data slot between its CRC word and
+       its /T/ (``frame_extra_slot``). The framer moves it to junk without
+       a discard, so only the next header's ``byte_count`` mismatch is
+       counted and ``frame_errors`` reads 13 for 7 discarded frames and 7
+       mismatches.
+     - minor
+     - A data slot where the /T/ is due cuts the frame, as any other slot
+       in the wrong place does.
+     - ``frame_extra_slot``, with ``frame_errors`` read exactly.
+     - open
