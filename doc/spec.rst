@@ -1327,19 +1327,17 @@ no delay and the clocks of a crossing are unrelated.
      - 20 ns
 
 On the routed design of the committed seed 4 from a clean checkout of commit
-f5f0251 (synthesis hash b0e63ba2d232850b, placed without the band floorplan
-and with the capture regions, every clock met), ``make crossings`` checks 115
-instances in the 30 rows, finds each of the 94 synchronizers of the netlist
-in the table and each row in the netlist, and reports no failure. No Gray
-count takes more than 1.75 ns against 8 ns, with a skew of at most 0.76 ns,
-the storage credit limit crosses in at most 1.71 ns against 8 ns, the
-receive descriptors reach the core in at most 5.16 ns against 11.1 ns, and
-the lane training results reach the control clock in at most 3.12 ns against
-20 ns. The synchronizer input with the least margin is the training
-acknowledge of port 2, at 2.82 ns against 8 ns. The worst hold slack is
-0.316 ns in the fabric (``clk_core``) and 0.466 ns on the I/O paths.
-Release 2.0 (seed 4 of edf7e2f, with the floorplan) checked 103 instances in
-29 rows with no failure.
+310361f (release 2.3, synthesis hash 5c7a762b4529ed56, placed without the
+band floorplan and with the capture regions, every clock met), ``make
+crossings`` checks 119 instances in the 30 rows, finds each of the 98
+synchronizers of the netlist in the table and each row in the netlist, and
+reports no failure. No Gray count takes more than 1.15 ns against 8 ns, with
+a skew of at most 0.51 ns, the storage credit limit crosses in at most
+1.63 ns against 8 ns, and the lane training results reach the control clock
+in at most 2.27 ns against 20 ns. The synchronizer input with the least
+margin is the training acknowledge of port 1, at 1.50 ns against 8 ns. The
+worst hold slack is 0.351 ns in the fabric (``clk_core``) and 0.457 ns on
+the I/O paths.
 
 An earlier run on the routed design of seed 1 of commit 9cb8c29 found that
 ``scan_card`` gave ``rx_phy`` the raw port hold as its reset, so 305 registers
