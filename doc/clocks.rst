@@ -360,34 +360,35 @@ ODDRX2F has zero setup and hold in the database and is not checked by anyone.
 ``make crossings`` therefore also computes the worst hold slack of every clock
 from the routed design, with the fast routing figures and the smallest cell
 delays of the database, and with no clock skew as in nextpnr. The figures
-below come from the routed design of the committed seed 4 of release 2.2
-(``make -k -j10 full`` on a clean checkout of commit a2ab5f3, synthesis hash
-273ac7544106c0b2, placed without the band floorplan and with the capture
-regions, and ``make crossings`` at bb0b6f7 on that design), whose nextpnr
-log has no hold violation. The I/O rows are the paths
+below come from the routed design of the committed seed 4 of release 2.3
+(``make -k -j10 full`` on a clean checkout of commit 310361f, synthesis hash
+5c7a762b4529ed56, placed without the band floorplan and with the capture
+regions), whose nextpnr log has no hold violation. The I/O rows are the paths
 from the IDDR outputs to the first fabric register and from the gearbox into
 ODDRX2F.
 
 ================  ==================  =======================================
 Clock             Worst hold slack    Path
 ================  ==================  =======================================
-``clk_core``      0.316 ns            register into a block RAM address
+``clk_core``      0.351 ns            register into a LUT RAM write address
 ``clk_ctrl``      0.357 ns            register to register
-``clk_rx[0]``     0.316 ns            register into a block RAM address
+``clk_rx[0]``     0.357 ns            register to register
 ``clk_rx[1]``     0.357 ns            register to register
 ``clk_rx[2]``     0.357 ns            register to register
 ``clk_rx[3]``     0.357 ns            register to register
 ``clk_tx``        0.357 ns            register to register
-``clk_cap[2]``    0.359 ns            register to register
-``clk_cap[3]``    0.359 ns            register to register
-``clk_rx[0]``     0.966 ns            IDDRX2F to the lane logic
-``clk_rx[1]``     0.557 ns            IDDRX2F to the lane logic
-``clk_cap[2]``    0.466 ns            IDDRX1F to the capture FIFO
-``clk_cap[3]``    0.477 ns            IDDRX1F to the capture FIFO
+``clk_cap[2]``    0.357 ns            register to register
+``clk_cap[3]``    0.357 ns            register to register
+``clk_rx[0]``     0.862 ns            IDDRX2F to the lane logic
+``clk_rx[1]``     0.599 ns            IDDRX2F to the lane logic
+``clk_cap[2]``    0.457 ns            IDDRX1F to the capture FIFO
+``clk_cap[3]``    0.575 ns            IDDRX1F to its first pair register
 ``clk_tx``        0.718 ns            gearbox to ODDRX2F
 ================  ==================  =======================================
 
-Release 2.1 (seed 4 of commit f5f0251) had the same worst slacks, 0.316 ns
+Release 2.2 (seed 4 of commit a2ab5f3) had 0.316 ns in ``clk_core`` and
+``clk_rx[0]``, both a register into a block RAM address, and 0.466 ns in
+``clk_cap[2]``. Release 2.1 (seed 4 of commit f5f0251) had the same worst slacks, 0.316 ns
 in ``clk_core`` and 0.466 ns in ``clk_cap[2]``. Release 2.0 (seed 4 of
 commit edf7e2f, with the floorplan) had the same
 worst fabric slack, 0.316 ns in ``clk_core``, and 0.527 ns as its worst I/O

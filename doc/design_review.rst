@@ -6,12 +6,10 @@ cases through it: rates, buffer depths, clock crossings, resources and pins.
 Every fault below was shown with a failing case, and the design specification
 carries each fix that has been made. A row stays open until the test that
 covers it exists and passes. The top-level cases are described in *Top-level
-testbench cases*. The status comes from the release run of 2.2, recorded
+testbench cases*. The status comes from the release run of 2.3, recorded
 in runs/release: ``make -k -j10 full`` on a clean checkout of commit
-1e738ce. Its place and route did not meet the core clock, so the crossing
-check, the hold check and the bitstream did not run, and rows that name them
-keep the status of release 2.1 (``make -k -j10 full`` on 125d520). Figures
-of a row that name another commit come from the run that decided the fix. A row reads "passes" when every test it names exists and
+310361f. Figures of a row that name another commit come from the run that
+decided the fix. A row reads "passes" when every test it names exists and
 passed in those runs, and "open" otherwise.
 
 Severity follows the effect on the host. A critical fault loses or corrupts
@@ -1092,8 +1090,9 @@ conversion's entries for order but not against the queue's margin.
        margins").
      - ``parser_queue_skip``; ``engine_two_levels``, whose verdicts are
        taken in record order across both engines; ``make engine-tb-fault``
+       (in ``make ci``)
        with the old conversion planted.
-     - open
+     - passes
    * - R2
      - A data frame on port 1 with one data slot between its CRC word and
        its /T/ (``frame_extra_slot``). The framer moves it to junk without
@@ -1104,4 +1103,4 @@ conversion's entries for order but not against the queue's margin.
      - A data slot where the /T/ is due cuts the frame, as any other slot
        in the wrong place does.
      - ``frame_extra_slot``, with ``frame_errors`` read exactly.
-     - open
+     - passes

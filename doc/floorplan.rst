@@ -7,10 +7,10 @@ three small regions at their pins (Capture logic at the pins below), because
 their timing is set by the distance from the pin to the capture RAM. Every
 other cell, the block RAMs included, is left to nextpnr's static placer. The
 band floorplan described further down is kept as an option
-(``FLOORPLAN=1``), but at the fill of release 2.2 its check refuses the
-netlist (Band floorplan).
+(``FLOORPLAN=1``), but at the fill of releases 2.2 and 2.3 its check refuses
+the netlist (Band floorplan).
 
-On the committed seed 4 of release 2.2 (``make pnr`` on a2ab5f3) the units
+On the committed seed 4 of release 2.3 (``make pnr`` on 310361f) the units
 lie as follows, from ``flow/unit_extent.py``, which the flow runs on every
 placed seed. The columns and rows hold 90% of each unit's cells, and the
 last column counts the unit's DP16KD in each block RAM row.
@@ -18,29 +18,29 @@ last column counts the unit's DP16KD in each block RAM row.
 ======================  ======  ============  ==========  =======================
 Unit                    Cells   Columns       Rows        DP16KD by row
 ======================  ======  ============  ==========  =======================
-engine pair, port 0     20,922  22 to 110     4 to 47     22: 25, 46: 9, 70: 3
-engine pair, port 1     21,014  23 to 115     47 to 92    46: 3, 70: 10, 82: 24
-engine pair, port 2     21,010  36 to 121     3 to 57     22: 14, 46: 17, 70: 6
-engine pair, port 3     21,167  14 to 122     44 to 88    22: 1, 46: 16, 70: 15,
-                                                          82: 5
-receive side, port 0    5,796   3 to 45       20 to 53    22: 3, 46: 3, 70: 1
-receive side, port 1    5,846   3 to 48       7 to 80     22: 1, 46: 1, 70: 5
-receive side, port 2    6,022   4 to 62       41 to 91    70: 2, 82: 5
-receive side, port 3    5,963   3 to 39       57 to 93    70: 1, 82: 6
-output side             6,527   18 to 123     26 to 90    22: 6, 46: 2
-register port           4,217   7 to 80       4 to 66     22: 2, 46: 1, 70: 1
+engine pair, port 0     21,523  24 to 123     44 to 86    22: 3, 46: 12, 70: 13,
+                                                          82: 9
+engine pair, port 1     20,988  7 to 101      5 to 52     22: 11, 46: 25, 70: 1
+engine pair, port 2     20,888  23 to 117     3 to 71     22: 12, 46: 3, 70: 22
+engine pair, port 3     21,382  33 to 111     11 to 92    22: 8, 70: 2, 82: 27
+receive side, port 0    5,850   4 to 86       37 to 63    46: 6, 70: 1
+receive side, port 1    5,877   3 to 76       20 to 53    22: 3, 46: 3, 70: 1
+receive side, port 2    5,982   3 to 72       53 to 78    70: 6, 82: 1
+receive side, port 3    5,992   3 to 79       65 to 93    82: 7
+output side             5,916   29 to 124     18 to 83    22: 3, 46: 3, 70: 2
+register port           4,012   15 to 81      23 to 50    22: 4
 ======================  ======  ============  ==========  =======================
 
-The receive sides stay at the left edge, next to their pins in banks 7 and
-6. The engine pairs of ports 0 and 2 share the upper half of the die and
-those of ports 1 and 3 the lower half, each pair with most of its block RAMs
-on the one or two block RAM rows of its half. The card fills 87.6% of its
-logic cells and 188 of the 208 DP16KD, so the placer has free block RAM
-sites in every row, and no pair spans the whole height of the die as the
-pairs of the release netlist with 204 DP16KD did. The seed meets clk_core at
-99.39 MHz, and its worst core path lies within one parser (place and route
-record, "Release 2.2"). The picture of the placement, coloured by unit, is
-runs/pnr/placement_seed4.png.
+The receive sides start at the left edge, next to their pins in banks 7 and
+6, in the order of those pins from the top: ports 1, 0, 2 and 3. The engine
+pairs of ports 1 and 2 lie in the upper half of the die and that of port 0
+in the lower half, each with most of its block RAMs on one or two block RAM
+rows of its half. The pair of port 3 spans rows 11 to 92, with 27 of its
+DP16KD on the lowest block RAM row and 8 on the highest. Nothing holds the
+pairs, so another seed or netlist lies them out differently. The seed meets
+clk_core at 91.41 MHz, and its worst core path lies within one parser (place
+and route record, "Release 2.3"). The picture of the placement, coloured by
+unit, is runs/pnr/placement_seed4.png.
 
 Band floorplan
 --------------
@@ -74,10 +74,12 @@ clk_rx[2] at 120.95 MHz, while all four seeds placed without the floorplan met
 every clock (runs/pnr). The first netlist of release 2.2, at 93.2%, was
 refused before placement, because the engine region of port 1 would have
 needed 15,854 of its 15,936 LUTs and three sets of block RAM regions more
-DP16KD than they share. The release netlist, at 87.6%, is still refused,
+DP16KD than they share. The netlist of release 2.2, at 87.6%, was refused
 because the engine region of port 1 would need 13,101 of its 14,272 LUTs
-(91.8%) and that of port 0 13,133 of its 14,448 (90.9%). The capture logic of ports 2
-and 3 is held at its pins either way.
+(91.8%) and that of port 0 13,133 of its 14,448 (90.9%). That of release
+2.3 is refused because the engine region of port 0 would need 13,620 of its
+14,784 LUTs (92.1%). The capture logic of ports 2 and 3 is held at its pins
+either way.
 
 Device grid
 -----------

@@ -100,103 +100,96 @@ with `rumur not found`).
 
 ## Status
 
-This is release 2.2. The parser enters a nested object before its key's
-result and applies the result when it returns, so records that enter nested
-objects run at the port rate. Every lane judgment passes only on a window that
-holds a K28.5 at the held symbol boundary, so data that stays legal 8b/10b
-one bit off no longer lets a setting past an eye edge pass, and a hunt
-trusts its lock only once every bit captured before the last delay step has
-left the comma search. The link monitor starts its 100 µs time-out again at
-every training restart. The value units, parsers, receive ports, rings and
-output side were made smaller with their ports unchanged cycle for cycle, so
-the card packs into 73,245 logic cells (87.6%) against 77,965 at the first
-release 2.2 run and 76,671 in release 2.1, and it keeps 20 of its 208 block
-RAM sites free. The committed seed and seed 2 meet every clock, hold
-included (table below). The card keeps the pins, I/O standards and clocks of
+This is release 2.3, release 2.2 with two mends and a new place and route.
+The parser's conversion of an entered object into a skip now waits while the
+event queue is full, so no source pushes past the queue's margin of 32
+entries, and simulation checks add the entries and key results on their way
+to those queued (runs/regressions/record.md). A data slot where a frame's /T/
+is due now counts in `frame_errors` as a discarded frame. The framer's CRC
+compare is a register, which took four LUT levels off the receive commit
+path that two seeds of the first mended netlist missed (runs/pnr,
+"Release 2.3"). The committed seed and seed 3 meet every clock, hold
+included (table below). No scripts of an ECO were needed, since the card was
+placed and routed again. The card keeps the pins, I/O standards and clocks of
 release 2.1: `git diff 125d520 -- constraints/` is empty, so no pin or I/O
 standard line of constraints/scan_card.lpf has changed (nor since release
 2.0, 7c01b83, or release 1.1, 98b75c7).
 
 Every figure below comes from one run of `make -k -j10 full` on a clean
-checkout of a2ab5f3 with an empty build folder, from 07:46 UTC, and `make
-pack` after it on the same checkout (runs/release). `make crossings` failed
-in that run because the specification's crossing table lacked one
-synchronizer. bb0b6f7 adds the row, a change to documents only, and the
-crossing figures come from `make crossings crossings-fault` at bb0b6f7 on
-the routed design of a2ab5f3. `.ci/run` failed on a clean checkout of
-cf80c4b, because `training_live_retrain_reset_down` had been generated before
-the training model's 20-cycle hunt. fc5c0f8 generates it again, its reset
-write moving from 4.7 to 4.8 µs after its frame wait, and the case passes
-alone on the Verilator model of a2ab5f3 (runs/training/retrain_reset_down.md).
-`.ci/run` then passed on a clean checkout of 3eef796 with CI=true and an
-empty HOME. Later commits change documents and run records only.
+checkout of 310361f with an empty build folder, from 00:49 UTC on
+2026-12-24, and `make pack` after it on the same checkout (runs/release),
+unless its row names another run. Later commits change documents and run
+records only.
 
 | Check | Result | Run |
 |---|---|---|
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
-| Reference model | 450 pytest cases pass | `make ci` |
-| Unit testbenches | all pass, the lane training bench in both capture styles with its seven runs and its planted wrong centre among them | `make ci` |
-| CI | `ci: 6 passed, 0 failed` in 594 s on a clean checkout of 3eef796 with CI=true and an empty HOME (unit tests 235 s, synthesis 247 s, pack 10 s, planted faults 87 s); the run on cf80c4b failed its unit tests on the case regenerated in fc5c0f8 | `.ci/run` |
-| Top-level cases | 50 of 51 pass against the reference model, record by record, the four cases that failed on lane 0 of port 3 at 1e738ce among them; `training_live_retrain_reset` fails because its reset meets port 1 still aligned, and `training_live_retrain_reset_down`, which writes the reset inside port 1's retrain, passes (known issues) | `make top-cases`, runs/release |
-| Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off (7 of 8 lanes were 2 to 26 steps off in release 2.1); the channel check passes | `make io-training-text`, `make top-channel-check` |
+| Reference model | 460 pytest cases pass | `make ci` |
+| Unit testbenches | all pass, `engine_two_levels` and the planted copies of the parser's queue checks and of the framer's CRC compare among them | `make ci` |
+| CI | CI_RESULT | `.ci/run` |
+| Top-level cases | 52 of 53 pass against the reference model, record by record, `parser_queue_skip` and `frame_extra_slot` among them; `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
+| Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off; the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 9.5 to 33.1 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
 | Testbench self-test | fails at its `live_rise` spoil, which is no longer caught (known issues); every spoil and planted copy before it was caught | `make top-tb-selftest` |
 | Four-state run | smoke case passes in Icarus (751 passed, 0 failed) | `make top-icarus` |
 | Gate-level smoke | passes (747 passed, 0 failed) on the flat netlist of `make synth`, with the project's DP16KD model, and the copy with one LUT inverted fails | `make top-gate`, `make top-gate-fault` |
-| Rate runs | 12 of 12 pass at 188.2 MB/s a port, `rate_nested_objects` and `rate_nested_above_leaf` included (151.9 to 155.0 MB/s in release 2.1); every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
-| Line coverage | 93.6% of 4,194 RTL lines over 51 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
+| Rate runs | 12 of 12 pass at 188.2 MB/s a port; every spoiled input of `make rate-selftest` fails | `make rate`, `make rate-selftest` |
+| Line coverage | 93.8% of 4,207 RTL lines over 53 cases (goal 90%); a garbled line, missing data, a goal of 100% and a case without data each fail | `make coverage` |
 | Planted faults | 4 of 4 active rows caught, one row equivalent | `make mutants` |
 | Protocol models | both Murphi models pass, counterexamples reproduced | `make model` |
-| Engine cases | 139 case runs at three seeds and stall rates pass, and `engine-tb-slots` gives 39.00 cycles a record; engine line coverage 2,097 of 2,105 lines (99.6%) | `make engine-tb-full` |
-| Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8 to 84.0, nested and leaf records 90.2 to 91.0, chain records of seven entered objects 85.0 cycles (271.1 MB/s) against 143.0 | `make engine-profile`, runs/nested |
+| Engine cases | 146 case runs at three seeds and stall rates pass; engine line coverage 2,105 of 2,113 lines (99.6%) | `make engine-tb-full` |
+| Engine profile | pairs 88.5 cycles an engine (260.3 MB/s a port), one-letter records 83.8, nested and leaf records 90.2 and 90.7, chain records of seven entered objects 85.0 cycles (271.1 MB/s) | `make engine-profile` |
 | Per-record overhead | every row of the parser rate table meets 188.2 MB/s | `make parser-rate-table` |
 | DP16KD | the card's 188 DP16KD in 9 configurations, each covered by the model's comparison | `make prims-dp16kd-card` |
-| Synthesis and pack | 73,245 of 83,640 logic cells (87.6%), 188 of 208 DP16KD, no multipliers, within the budget of 76,671 | `make pack` |
-| Receive port | 3,460 logic cells a port against 2,800 (rx_align 1,742, rx_port 1,718), rx_align at 170.47 MHz, a listed miss | `make rx-area` |
-| Engine pair out of context | 120.64 MHz against 120 MHz on seed 1 (115.74 MHz in release 2.1) | `make engine-pair-ooc` |
-| Value unit out of context | 119.60 MHz against 120 MHz, a listed miss (111.83 MHz in release 2.1) | `make value-ooc` |
-| Place and route | the committed seed 4 and seed 2 meet every clock, seed 1 misses clk_rx[3] and seed 3 clk_core and clk_tx (table below); no hold violation printed | `make -j4 pnr-seeds`, runs/pnr |
-| Clock crossings | 119 instances in 30 rows within their bounds, worst hold slack 0.316 ns in the fabric and 0.466 ns on the I/O paths, and the three planted faults caught (bb0b6f7 on the routed design of a2ab5f3) | `make crossings`, `make crossings-fault` |
-| Capture delays | at most 1.009 ns (port 2) and 1.016 ns (port 3) from an IDDRX1F into its capture RAM on seed 4 | `make capture-delays` |
-| Bitstream | seed 4 packs into 1,832,493 bytes (not committed) | `make bitstream` |
+| Synthesis and pack | 73,383 of 83,640 logic cells (87.7%), 188 of 208 DP16KD, no multipliers, within the budget of 76,671 | `make pack` |
+| Receive port | 3,472 logic cells a port against 2,800 (rx_align 1,742, rx_port 1,730), rx_align at 170.47 MHz, a listed miss | `make rx-area` |
+| Engine pair out of context | 113.06 MHz against 120 MHz on seed 1, a listed miss; 119.05, 123.21 and 120.37 MHz on seeds 2 to 4 | `make engine-pair-ooc`, `make -j3 engine-pair-ooc-seeds` |
+| Value unit out of context | 119.60 MHz against 120 MHz, a listed miss | `make value-ooc` |
+| Place and route | the committed seed 4 and seed 3 meet every clock, seed 2 misses clk_rx[2] and seed 1 stopped in routing (table below); no hold violation printed | `make -j4 pnr-seeds`, runs/pnr |
+| Clock crossings | 119 instances in 30 rows within their bounds, worst hold slack 0.351 ns in the fabric and 0.457 ns on the I/O paths, and the three planted faults caught | `make crossings`, `make crossings-fault` |
+| Capture delays | at most 1.083 ns (port 2) and 1.009 ns (port 3) from an IDDRX1F into its capture RAM on seed 4 | `make capture-delays` |
+| Bitstream | seed 4 packs into 1,838,452 bytes (not committed) | `make bitstream` |
 | Pin test top level | every clock met, capture at 477.78 and 454.13 MHz | `make io-pin-pnr` |
 
 | Clock | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| clk_core | 90 MHz | 99.39 MHz | 98.01 MHz | 95.18 MHz | 87.41 MHz, missed |
-| clk_ctrl | 50 MHz | 121.14 MHz | 127.06 MHz | 128.65 MHz | 113.91 MHz |
-| clk_rx[0] | 125 MHz | 152.67 MHz | 155.28 MHz | 132.17 MHz | 135.91 MHz |
-| clk_rx[1] | 125 MHz | 143.47 MHz | 133.28 MHz | 143.08 MHz | 156.91 MHz |
-| clk_rx[2] | 125 MHz | 128.09 MHz | 131.56 MHz | 142.47 MHz | 139.74 MHz |
-| clk_rx[3] | 125 MHz | 144.97 MHz | 119.25 MHz, missed | 145.54 MHz | 140.33 MHz |
-| clk_tx | 125 MHz | 149.93 MHz | 150.88 MHz | 144.55 MHz | 122.43 MHz, missed |
-| capture, port 2 | 250 MHz | 489.24 MHz | 477.78 MHz | 493.83 MHz | 489.00 MHz |
-| capture, port 3 | 250 MHz | 438.02 MHz | 458.93 MHz | 478.01 MHz | 459.35 MHz |
-| estimate after placement, clk_core | | 81.43 MHz | 72.75 MHz | 77.36 MHz | 68.46 MHz |
+| clk_core | 90 MHz | 91.41 MHz | stopped at 3,600 s in routing | 94.76 MHz | 94.76 MHz |
+| clk_ctrl | 50 MHz | 116.39 MHz | | 137.57 MHz | 136.00 MHz |
+| clk_rx[0] | 125 MHz | 129.25 MHz | | 129.38 MHz | 151.26 MHz |
+| clk_rx[1] | 125 MHz | 160.03 MHz | | 149.68 MHz | 130.87 MHz |
+| clk_rx[2] | 125 MHz | 146.18 MHz | | 123.41 MHz, missed | 138.81 MHz |
+| clk_rx[3] | 125 MHz | 137.53 MHz | | 127.26 MHz | 142.90 MHz |
+| clk_tx | 125 MHz | 150.58 MHz | | 135.32 MHz | 137.29 MHz |
+| capture, port 2 | 250 MHz | 452.69 MHz | | 438.79 MHz | 445.04 MHz |
+| capture, port 3 | 250 MHz | 459.77 MHz | | 456.20 MHz | 458.09 MHz |
+| estimate after placement, clk_core | | 66.35 MHz | 72.64 MHz | 75.80 MHz | 79.29 MHz |
 
-The worst clk_core path of seed 4 stays within one parser, from the word
-buffer through the byte classify to the pair queue, with 7.9 ns of its
-10.1 ns in routing (runs/pnr, Release 2.2).
+The worst clk_core path of seed 4 stays within one parser, from the
+tokenizer's lost flag to the clock enable of its word pop, with 9.1 ns of its
+10.9 ns in routing (runs/pnr, "Release 2.3").
 
 ## Known issues
 
-- Two of the four seeds miss a clock (`make -j4 pnr-seeds` on a2ab5f3).
-  Seed 3 misses clk_core at 87.41 MHz on a parser's event queue loop of port
-  1, whose cells lie 71 columns apart, and clk_tx at 122.43 MHz on the
-  credit serializer of port 2, spread over 48 columns. Seed 1 misses
-  clk_rx[3] at 119.25 MHz on the read side of port 3's capture crossing,
-  in the crowded corner below the capture region (rows 90 to 93). The
-  committed seed and seed 2 meet every clock, which the release needs, but
-  the aim of 5% of margin (94.5 MHz on clk_core) on every seed is not met.
-  The engines are still spread because nothing holds them, and the band
-  floorplan cannot be used (next item).
+- Two of the four seeds miss a clock (`make -j4 pnr-seeds` on 310361f).
+  Seed 2 misses clk_rx[2] at 123.41 MHz on the path from a decode table
+  DP16KD of port 2, placed at column 109, to its lane logic at column 43.
+  Seed 1 ran into a router1 stall (44 to 157 s a batch of 1,000 iterations
+  with about 199,000 arcs left) and was stopped by the flow's limit of
+  3,600 s. The committed seed 4 and seed 3 meet every clock, which the
+  release needs, but the aim of 5% of margin (94.5 MHz on clk_core) on every
+  seed is not met: seed 4 reaches 91.41 MHz, with its worst path inside one
+  parser and 9.1 of 10.9 ns in routing. The engines and their block RAMs are
+  spread because nothing holds them, and the band floorplan cannot be used
+  (next item). The event queue's pop loop, which seed 1 of the first mended
+  netlist (fb09020) missed at 81.70 MHz with its two RAMs 50 columns apart, was
+  not changed (runs/pnr, "Release 2.3").
 - The band floorplan cannot be used at this fill. Its check refuses the
-  release netlist before placement, because the engine regions of ports 1
-  and 0 would need 91.8% and 90.9% of their LUTs against its limit of 90%
-  (runs/pnr, Release 2.2).
-- The receive port is over its budget: `make rx-area` on a2ab5f3 gives
-  3,460 logic cells a port against 2,800 (3,588 on 1e738ce, 3,717 in release
-  2.1). The units of `rx_port` and the deskew gave up 229 cells a port with
+  release netlist before placement, because the engine region of port 0
+  would need 13,620 of its 14,784 LUTs (92.1%) against its limit of 90%
+  (runs/pnr, "Release 2.3").
+- The receive port is over its budget: `make rx-area` on 310361f gives
+  3,472 logic cells a port against 2,800 (3,460 in release 2.2, 3,717 in
+  release 2.1). The framer changes of release 2.3 add 12. The units of `rx_port` and the deskew gave up 229 cells a port with
   their ports unchanged cycle for cycle, `rx_dispatch` going from 839 to 711
   cells alone (runs/rx_area/record.md). The loss notice store went back into
   LUT RAM for about 90 cells a port, to free block RAM sites for the
@@ -215,7 +208,7 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   cut eye where a whole one lies in the range. In
   `training_lane_slip` lane 1 of port 2 is trained on the cut eye from 80
   (width 52, `high_end` set), but its other eye, from 0 to 51, is cut too.
-- `training_live_retrain_reset` fails (`make top-cases` on a2ab5f3) because
+- `training_live_retrain_reset` fails (`make top-cases` on 310361f) because
   its data-path reset is written about 0.2 µs after port 1's slip, before
   that port's `status_led` falls, so the case does not meet the port in its
   retrain. The interface allows that fall, since a slipped lane costs the
@@ -231,18 +224,19 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   this card's run, so the losses come out the same. Its steps after that
   spoil did not run in the release run.
 - The value unit placed alone misses its 120 MHz target at 119.60 MHz
-  (`make value-ooc` on a2ab5f3, 111.83 MHz in release 2.1), with the
-  predicate's logic as its worst path. The numeric compare's single carry
+  (`make value-ooc` on 310361f, as in release 2.2, and 111.83 MHz in
+  release 2.1), with the predicate's logic as its worst path. The numeric compare's single carry
   chains took cells and levels out of the unit, but the predicate was not
   changed, and the carry-chain predicate that met the target cost about
   1,100 logic cells over the eight value units.
-- The engine pair placed alone meets its 120 MHz target on seed 1 with
-  0.5% to spare (120.64 MHz, `make engine-pair-ooc` on a2ab5f3) and on seed
-  3 (122.47 MHz), but misses it on seeds 2 and 4 at 115.09 and 115.79 MHz
-  (`make -j3 engine-pair-ooc-seeds` on the same netlist, run after the
-  release run). Seed 2's worst path is the key compare into
-  `result_complete` and seed 4's the word buffer to the pair queue, both in
-  the parser with 6.6 to 6.9 ns of routing.
+- The engine pair placed alone misses its 120 MHz target on seed 1 at
+  113.06 MHz (`make engine-pair-ooc` on 310361f, 120.64 MHz in release 2.2)
+  and on seed 2 at 119.05 MHz, and meets it on seeds 3 and 4 at 123.21 and
+  120.37 MHz (`make -j3 engine-pair-ooc-seeds` on the same engine netlist).
+  Seed 1's worst path runs from the parser's word buffer through the byte
+  classify to the pair queue, 2.02 ns of logic and 6.83 ns of routing, and
+  seed 2's from the key store's read data to `result_complete`. The mends
+  changed no logic on these paths, so the placement moved them.
 - The ring RAMs carry no collision bypass (`no_rw_check`). That no reader
   meets the word being written rests on the ring's rules (the parser and the
   skip walker read complete records, copy-out reads chunks behind the write
@@ -261,7 +255,7 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   itself (the specification gives latest ends only), times the first
   training from the script's start, and covers a slip in the start settings
   with an upper bound only (doc/testbench.rst, Training times).
-- Retrains take 9.5 to 33.1 µs (top-level cases on a2ab5f3) instead of under
+- Retrains take 9.5 to 33.1 µs (top-level cases on 310361f) instead of under
   1 µs, because every retrain searches each lane's eye and every judgment
   waits for a K28.5. The specification bounds them at 69.3 µs from a loss
   and 73.2 µs after a slip.
@@ -288,19 +282,17 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   port writes in the same cycle the model returns the old word, where Yosys
   leaves the result open, so no simulation would show a card that depends on
   such a collision.
-- The parser's event queue takes an entry while full. Its simulation check
-  `parser_events: write to a full queue` stops `parser_queue_skip` in engine
-  1 of port 0 at 384.9 µs, and `engine_two_levels` at 0 and 30 % stalls, on
-  the RTL of d1c7e96. In the run we traced, an entered object turned into a
-  skip in the cycle in which the full flag rose, and its entry came on top of
-  the two that the flag allows for (runs/regressions/record.md).
-  `engine_two_levels` is one of the cases of `make engine-tb`, so CI fails
-  there until the parser is mended. The check on the parser's result queue
-  has not been seen to fire.
-- A storage frame with a data slot where its /T/ is due is discarded but not
-  counted in `frame_errors`, so only the next header's `byte_count` is
-  counted. `frame_extra_slot` reads 13 for port 1 against 14, its only
-  failure, on the RTL of d1c7e96 (runs/regressions/record.md).
+- The check on the parser's result queue has not been seen to fire on the
+  design's own logic. Every key result waits for its entry in the event
+  queue, and no engine case or profile run fills the result queue past 16
+  results and lookups even with its crowded flag removed
+  (`engine_two_levels`, the rate cases and the letters profile were tried),
+  so `make engine-tb-fault` shows the check live on a copy with its bound
+  tightened only. The entry queue's margin check stops the planted copy of
+  the old conversion on `engine_two_levels` (runs/regressions/record.md).
+- `engine_two_levels` caught the event queue fault only with its verdicts
+  taken in record order across both engines, and only at 0 and 30% stalls in
+  Verilator. At 70% stalls the old RTL passed it (runs/regressions/record.md).
 - Switch windows take frame times from the sender's clock, up to 60 ns before
   the pins, and the 0.2 µs commit latency in the specification is an
   estimate. tests/mutants.csv has no row for the planted copies of the switch
@@ -319,14 +311,14 @@ buffer through the byte classify to the pair queue, with 7.9 ns of its
   752.9 MB/s for four ports (specification, Link framing).
 - The design has nine clocks, not the requirements' seven, because the left
   side has only two edge-clock dividers (specification, Clocks).
-- Synthesis gives 51,664 LUT4, 5,316 carry cells and 1,279 LUT RAMs, 73,245
+- Synthesis gives 51,816 LUT4, 5,311 carry cells and 1,279 LUT RAMs, 73,383
   logic cells in all at pack, against the requirements' estimate of 50,700
   LUTs, and 188 block RAMs against 124.
 - The card uses 15 of the 16 global networks, six of them for resets.
 - The divider flops of ports 2 and 3 are held at their clock pins, but the
   packer places their global buffers before any pre-place script runs. In
-  the routed card the flops lie 1.132 and 1.069 ns from their buffers at
-  X3/Y46 (`make capture-delays` on a2ab5f3), while the pin test top level
+  the routed card the flops lie 0.933 and 1.126 ns from their buffers at
+  X3/Y46 (`make capture-delays` on 310361f), while the pin test top level
   routes 5.53 and 5.11 ns to buffers at X67/Y0 (`make io-pin-pnr`). That
   route is untimed insertion delay of clk_rx[2] and clk_rx[3], behind
   asynchronous FIFOs on both sides.

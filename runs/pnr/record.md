@@ -1064,3 +1064,96 @@ committed. The placement picture is runs/pnr/placement_seed4.png.
 | clk_tx, seeds 4, 1, 2, 3 | 155.91, 161.11, 154.92, 159.80 MHz | 143.74 MHz, three stopped | 149.93, 150.88, 144.55, 122.43 MHz |
 | Seeds meeting every clock | 4 | 0 | 2 (4 and 2) |
 | Worst hold slack, fabric and I/O | 0.316 and 0.466 ns | not checked | 0.316 and 0.466 ns |
+
+# Release 2.3
+
+## Seeds of fb09020
+
+fb09020 holds the parser's conversion on a full event queue and adds a
+discard for a data slot where a frame's /T/ is due. Its netlist (synthesis
+bf442b7a88ef366b) was placed on four seeds side by side in a working build
+(`make -j4 pnr-seeds`):
+
+| Seed | clk_core | Other clocks |
+|---|---|---|
+| 4 (committed) | 94.93 MHz | met |
+| 1 | 81.70 MHz, missed | clk_rx[3] 121.29 MHz, missed |
+| 2 | 90.75 MHz | clk_rx[1] 121.55 MHz, missed |
+| 3 | router1 at 162 s a batch with about 64,600 arcs left after 2,093 s, stopped by hand | |
+
+Only the committed seed met every clock. The receive misses of seeds 1 and 2
+are the same path, from the framer's registers through four LUT levels to
+`commit`, then `commit_store` and the gap and descriptor logic of
+`rx_commit`:
+
+```
+clk-to-q  0.40  0.40 Source storage[1].receive.framer....Q
+routing   2.09  6.23 Net storage[1].receive.committed.commit_store_..._Q[3] (37,28) -> (36,63)
+setup     0.00  8.23 Source storage[1].receive.framer.gap_pending_TRELLIS_FF_Q.CE
+1.65 ns logic, 6.57 ns routing
+```
+
+The first four levels were the 32-bit compare of the CRC register with all
+ones. Seed 1's clk_core path is the event queue's pop loop of engine 0 of
+port 2, with its result RAM and emit logic placed 50 columns from its entry
+RAM (two hops of 3.34 ns), as on seed 3 of release 2.2.
+
+## Fix
+
+7fae008 registers the compare (`crc_match`) beside the CRC register, loaded
+with the compare of the next CRC value wherever the CRC register loads, so it
+equals the old compare in every cycle. A simulation check compares the two,
+and `make rx-crc-match-fault` shows it fire on a compare that never rises.
+The event queue loop was not changed.
+
+## Release run on 310361f
+
+`make -k -j10 full` on a clean clone of 310361f (synthesis 5c7a762b4529ed56)
+placed the four seeds side by side, 00:49 to 01:57 UTC. Seeds 4 and 3 met
+every clock, so the release's rule holds:
+
+```
+timing: build/pnr/b4f152b995749b1e/seed4/report.json: every clock met
+timing: build/pnr/b4f152b995749b1e/seed3/report.json: every clock met
+timing: build/pnr/b4f152b995749b1e/seed2/report.json: NOT MET
+pnr-one: seed 1 stopped at its limit of 3600 s
+timing: build/pnr/b4f152b995749b1e/seed1/report.json: NOT FINISHED
+```
+
+| Clock | Target | Seed 4 (committed) | Seed 3 | Seed 2 | Seed 1 |
+|---|---|---|---|---|---|
+| clk_core | 90 MHz | 91.41 MHz | 94.76 MHz | 94.76 MHz | stopped at 3,600 s, router1 with 199,029 arcs left |
+| clk_ctrl | 50 MHz | 116.39 MHz | 136.00 MHz | 137.57 MHz | |
+| clk_rx[0] to [3] | 125 MHz | 129.25, 160.03, 146.18, 137.53 MHz | 151.26, 130.87, 138.81, 142.90 MHz | 129.38, 149.68, 123.41 (missed), 127.26 MHz | |
+| clk_tx | 125 MHz | 150.58 MHz | 137.29 MHz | 135.32 MHz | |
+| capture, ports 2 and 3 | 250 MHz | 452.69, 459.77 MHz | 445.04, 458.09 MHz | 438.79, 456.20 MHz | |
+| estimate after placement, clk_core | | 66.35 MHz | 79.29 MHz | 75.80 MHz | 72.64 MHz |
+| routing time | | 912 s | 967 s | 1,969 s | |
+
+Seed 2 misses clk_rx[2] on the path from a decode table DP16KD of port 2,
+placed at column 109, to its lane logic at column 43 (4.10 ns clock to
+output and a hop of 2.81 ns). Seed 1 ran at 44 to 157 s a batch of 1,000
+iterations from about 200,000 iterations on and was stopped by the flow's
+limit. The worst clk_core path of seed 4 runs inside the parser of engine 0
+of port 2, from the tokenizer's lost flag to the clock enable of its word
+pop, 1.84 ns of logic and 9.10 ns of routing. No seed reaches the aim of
+94.5 MHz on clk_core with every clock met except seed 3.
+
+The band floorplan's check refuses this netlist too: `make pnr-one SEED=1
+FLOORPLAN=1` on the same clone stops with `region engines0 needs 13620 of its
+14784 LUTs, more than 90%`.
+
+`make crossings` on seed 4: 119 instances in 30 rows, 0 failures, worst hold
+0.351 ns in the fabric and 0.457 ns on the I/O paths. `make capture-delays`
+reads at most 1.083 ns (port 2) and 1.009 ns (port 3). The bitstream of seed
+4 packs into 1,838,452 bytes, not committed. The placement picture
+placement_seed4.png is that of this seed.
+
+| | Release 2.2 (a2ab5f3) | Release 2.3 (310361f) |
+|---|---|---|
+| Logic cells at pack | 73,245 (87.6%) | 73,383 (87.7%) |
+| Committed seed 4, clk_core | 99.39 MHz | 91.41 MHz |
+| Other seeds on clk_core | 98.01, 95.18, 87.41 MHz | 94.76, 94.76 MHz, one stopped |
+| Seeds meeting every clock | 4 and 2 | 4 and 3 |
+| Worst hold slack, fabric and I/O | 0.316 and 0.466 ns | 0.351 and 0.457 ns |
+| Bitstream | 1,832,493 bytes | 1,838,452 bytes |

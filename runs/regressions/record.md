@@ -61,8 +61,39 @@ frame_extra_slot: simulated 1309.500 us, wall 48 s, testbench FAIL, checker pass
 Port 0 reads 0 as expected, and every entry, loss notice and other counter
 passes.
 
-## Not run
+Neither case ran in Icarus. `smoke` passed on the same build next to them,
+751 passed and 0 failed.
 
-Neither case has run on a mended RTL, because there is none yet. Neither ran
-in Icarus, in `make top-cases` with the other cases or in `make coverage`.
-`smoke` passed on the same build next to them, 751 passed and 0 failed.
+## Mend
+
+fb09020 holds the conversion while the event queue's full flag is set, so
+its entry is decided under the same flag as a tokenizer step and lands
+inside the margin of two. New simulation checks in `parser` add the entries
+and key results on their way to those queued and stop a run above 32 or 16,
+or at two entries decided in one cycle. The same commit makes a data slot
+where the /T/ is due a frame cut in `rx_framer`, so the frame gives a
+discard pulse. 7fae008 adds three planted copies to `make engine-tb-fault`.
+
+On the Verilator build of fb09020 (`tb/top/run_case.sh`, the engine
+testbench in `make engine-tb`):
+
+| Run | Result |
+|---|---|
+| `parser_queue_skip` | testbench pass, checker 51 passed, 0 failed |
+| `frame_extra_slot` | testbench pass with `frame_errors` 14 on port 1, checker 469 passed, 0 failed |
+| `make engine-tb`, `engine_two_levels` at seed 1, 30% stalls | 812 passed, 0 failed |
+| old conversion planted, `engine_two_levels` in Icarus at seeds 1 and 2, 0 and 30% stalls | `parser: event entries past the queue's 32` at each, before the queue's own check |
+
+```
+ERROR: build/engine_tb/fault/convertfull/rtl/parser.v:1076: parser: event entries past the queue's 32
+ERROR: build/engine_tb/fault/convertfull/rtl/parser_events.v:190: parser_events: write to a full queue, entry past 32
+```
+
+The result queue's margin check did not fire on a copy with the crowded
+flag removed, on `engine_two_levels`, `engine_rate`, `engine_rate_pair`,
+`engine_rate_mixed`, `engine_slots_after_18_full` and `engine_ops` at 0 and
+70% stalls and on the letters records of the engine profile. Each key
+result leaves with its own entry, and the entry queue fills first, so the
+check is shown live only by a copy with its bound tightened to 2. The
+one-entry check is shown the same way. The release run records the cases
+with all the others (runs/release).

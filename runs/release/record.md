@@ -1,5 +1,65 @@
 # Release runs
 
+## Release 2.3 on 310361f
+
+Commit 310361f adds to release 2.2 the two mends of runs/regressions/record.md
+(the parser's conversion held on a full event queue, with margin checks on
+both of its queues, and a discard for a data slot where a frame's /T/ is
+due), the framer's registered CRC compare (place and route record, "Release
+2.3"), the cases `parser_queue_skip`, `frame_extra_slot` and
+`engine_two_levels`, and changes to documents. `make -k -j10 full` ran on a
+clean clone of 310361f with an empty build folder from 00:49 to 01:57 UTC on
+2026-12-24, and `make pack` after it on the same clone. The failed targets
+of the run are the listed misses below.
+
+| Target | Result |
+|---|---|
+| `make pack` | 73,383 of 83,640 logic cells (87.7%), 47,068 flip-flops, 188 of 208 DP16KD, within the budget of 76,671 |
+| `make rx-area`, `rx-area-fault` | `3472 logic cells, over the budget of 2800` (rx_align 1,742, rx_port 1,730), rx_align 170.47 MHz against 165.02, a listed miss; exceeded budget caught |
+| `make rate`, `rate-selftest` | `rate: 12 cases, failed: none`, every case at 188.2 MB/s a port, `rate_half_acceptance` 394.2 MB/s of entries; every spoiled input failed |
+| `make engine-profile`, `engine-profile-bad` | pairs 88.50, letters 83.84, nested 90.18, leaf 90.72, size 86.90 to 92.70, chain 85.00 cycles (271.1 MB/s), all met; slow record and cut profile caught |
+| `make parser-rate-table`, `parser-rate-table-bad` | 9 rows, 0 misses under 188.2 MB/s; bad rows caught |
+| `make engine-pair-ooc` | 113.06 MHz against 120 MHz on seed 1, a listed miss; `make -j3 engine-pair-ooc-seeds` on the same engine netlist in a working build gives 119.05, 123.21 and 120.37 MHz on seeds 2, 3 and 4 |
+| `make value-ooc` | 119.60 MHz against 120 MHz, a listed miss |
+| `make io-training`, `io-training-fault`, `io-training-text` | all runs pass, wrong centre caught, every lane within one step of its eye's middle on frames of text |
+| `make top-cases` | `53 cases, failed: training_live_retrain_reset`, a listed miss; `parser_queue_skip` and `frame_extra_slot` pass |
+| `make top-tb-selftest` | fails at the `live_rise` spoil, a listed miss; every spoil and planted copy before it was caught, and the steps after it did not run |
+| `make top-channel-check` | 16 lanes as predicted, 0 failed |
+| `make coverage`, `coverage-selftest` | `coverage: PASS, 93.8% of 4207 lines under rtl, goal 90%` over 53 cases; garbled line, missing data, a goal of 100% and a case without data each failed |
+| `make model` | link, core and two-port core models pass, counterexamples reproduced |
+| `make top-icarus` | smoke case 751 passed, 0 failed |
+| `make top-gate`, `top-gate-fault` | smoke 747 passed, 0 failed on the flat netlist (Verilator build 858 s), inverted LUT caught |
+| `make engine-tb-full` | 146 case runs pass, 0 failed; `engine-tb-slots` checked |
+| `make engine-tb-coverage` | `rtl/engine: 2105 of 2113 lines, 99.6 %` |
+| `make ring-queue-proof`, `ring-queue-proof-bad` | both tasks pass, both planted flags fail |
+| `make prims-dp16kd-card` | 188 DP16KD in 9 configurations, 0 not covered |
+| `make io-pin-pnr` | every clock met, capture at 477.78 and 454.13 MHz |
+| `make -j4 pnr-seeds` (in `full`) | `timing: 2 passed, 2 failed`: seeds 4 and 3 meet every clock (clk_core 91.41 and 94.76 MHz), seed 2 misses clk_rx[2] at 123.41 MHz, seed 1 stopped at the flow's limit of 3,600 s; no hold violation printed |
+| `make crossings`, `crossings-fault` | `119 instances in 30 rows checked, 0 failures`, worst hold 0.351 ns in the fabric and 0.457 ns on I/O paths, planted faults caught |
+| `make capture-delays` | 1.083 ns (port 2) and 1.009 ns (port 3) into the capture RAM on seed 4 |
+| `make bitstream` | seed 4 packs into 1,838,452 bytes |
+
+Retrains took 9.5 to 33.1 µs in the top-level cases and 0.62 µs once in
+`retrain_backpressure`, against 100 µs.
+
+Before and after, against release 2.2:
+
+| Figure | Release 2.2 (a2ab5f3) | Release 2.3 (310361f) |
+|---|---|---|
+| Logic cells (`make pack`) | 73,245 (87.6%) | 73,383 (87.7%) |
+| DP16KD | 188 | 188 |
+| Receive port cells (`make rx-area`) | 3,460 | 3,472 |
+| Rate runs at 188.2 MB/s a port | 12 of 12 | 12 of 12 |
+| Chain records, cycles | 85.0 | 85.0 |
+| Engine pair alone, seeds 1 to 4 | 120.64, 115.09, 122.47, 115.79 MHz | 113.06, 119.05, 123.21, 120.37 MHz |
+| Value unit alone, seed 1 | 119.60 MHz | 119.60 MHz |
+| Top-level cases passing | 50 of 51 | 52 of 53 |
+| Line coverage | 93.6% of 4,194 | 93.8% of 4,207 |
+| Retrain times in the top-level cases | 9.5 to 33.1 µs | 9.5 to 33.1 µs |
+| clk_core, seeds 4, 1, 2, 3 | 99.39, 98.01, 95.18, 87.41 MHz | 91.41 MHz, stopped, 94.76, 94.76 MHz |
+| clk_tx, seeds 4, 1, 2, 3 | 149.93, 150.88, 144.55, 122.43 MHz | 150.58 MHz, stopped, 135.32, 137.29 MHz |
+| Seeds meeting every clock | 4 and 2 | 4 and 3 |
+
 ## Release 2.2 on a2ab5f3
 
 Commit a2ab5f3 adds to 1e738ce the area work of this release (the value
