@@ -1090,8 +1090,7 @@ conversion's entries for order but not against the queue's margin.
        margins").
      - ``parser_queue_skip``; ``engine_two_levels``, whose verdicts are
        taken in record order across both engines; ``make engine-tb-fault``
-       (in ``make ci``)
-       with the old conversion planted.
+       with the old conversion planted, in ``make ci``.
      - passes
    * - R2
      - A data frame on port 1 with one data slot between its CRC word and
