@@ -126,7 +126,7 @@ records only.
 | Documents, lint (Verilator -Wall, every unit and the whole card) | pass | `make ci` |
 | Reference model | 460 pytest cases pass | `make ci` |
 | Unit testbenches | all pass, `engine_two_levels` and the planted copies of the parser's queue checks and of the framer's CRC compare among them | `make ci` |
-| CI | CI_RESULT | `.ci/run` |
+| CI | `ci: 6 passed, 0 failed` in 576 s on a clean checkout of 90f5b5e with CI=true and an empty HOME (unit tests 219 s, synthesis 239 s, pack 13 s, planted faults 92 s) | `.ci/run` |
 | Top-level cases | 52 of 53 pass against the reference model, record by record, `parser_queue_skip` and `frame_extra_slot` among them; `training_live_retrain_reset` fails because its reset meets port 1 still aligned (known issues) | `make top-cases`, runs/release |
 | Lane training | `io-training-text` trains every lane within one step of its eye's middle on frames of text that read as legal code one bit off; the channel check passes | `make io-training-text`, `make top-channel-check` |
 | Retrain time | 9.5 to 33.1 µs after every clock stop, lane slip and reset of the top-level cases, and 0.62 µs after the lane slip of `retrain_backpressure`, against 100 µs; the specification bounds them at 69.3 µs from a loss of alignment | `make top-cases` |
@@ -290,6 +290,12 @@ tokenizer's lost flag to the clock enable of its word pop, with 9.1 ns of its
   so `make engine-tb-fault` shows the check live on a copy with its bound
   tightened only. The entry queue's margin check stops the planted copy of
   the old conversion on `engine_two_levels` (runs/regressions/record.md).
+- `frame_errors` is read exactly only in `frame_extra_slot`. The case
+  generator refuses such a read on a port that goes down, so the count of a
+  frame cut by a port-down (interface, Counters) is checked by no case.
+  Copies of `clock_stop` and `second_port_down` with extra reads, run on
+  fb09020 and not committed, read 1 and 2 on the ports whose frames were
+  cut.
 - `engine_two_levels` caught the event queue fault only with its verdicts
   taken in record order across both engines, and only at 0 and 30% stalls in
   Verilator. At 70% stalls the old RTL passed it (runs/regressions/record.md).

@@ -39,6 +39,10 @@ of the run are the listed misses below.
 | `make capture-delays` | 1.083 ns (port 2) and 1.009 ns (port 3) into the capture RAM on seed 4 |
 | `make bitstream` | seed 4 packs into 1,838,452 bytes |
 
+`.ci/run` on a clean clone of 90f5b5e, with CI=true and an empty HOME, gave
+`ci: 6 passed, 0 failed` in 576 s (unit tests 219 s, synthesis 239 s, pack
+13 s, planted faults 92 s) with 460 pytest cases.
+
 Retrains took 9.5 to 33.1 µs in the top-level cases and 0.62 µs once in
 `retrain_backpressure`, against 100 µs.
 
