@@ -299,6 +299,10 @@ record the card expected to start was ``N``, records ``N`` to ``R - 1`` started
 in the gap and a second notice names them, if ``R > N``. Bytes before
 ``first_offset`` in that frame belong to record ``R - 1`` and are dropped.
 
+A sync frame ends a gap only when no earlier frame waits in the receive FIFO,
+so when only sync frames lie between two gaps, one notice can name the records
+of both.
+
 Bytes of a frame that holds no record start are dropped too, and the card
 goes on dropping until a record starts.
 
@@ -529,10 +533,11 @@ Offset  Name                   Counts
 6       ``frames``             good data frames
 7       ``frame_errors``       discarded frames, and good headers whose
                                ``byte_count`` is not the one expected. A port
-                               going down counts in ``retrains``. A frame
-                               that it cuts counts here at the next good
-                               header, and also as a discarded frame when the
-                               lanes lose their alignment inside it.
+                               going down counts in ``retrains``. A frame cut
+                               by a clock stop counts here once, at the next
+                               good header. A frame with a lane error counts
+                               twice, as a discarded frame and at the next
+                               good header.
 8       ``retrains``           times the port went down
 9       ``bytes``              payload bytes in good frames
 10      ``stall_cycles``       core cycles the dispatcher waited for space
